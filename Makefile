@@ -13,8 +13,9 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI test suite
-test: $(TEST_TARGETS)
-	@echo "all test targets done: $(TEST_TARGETS)"
+test:
+	@test -n "$(TEST_TARGETS)" || { echo "no test targets defined"; exit 1; }
+	@scripts/run_tests.sh $(TEST_TARGETS)
 
 # full-size runs outside CI (place and route of both images, long benches)
 full: $(FULL_TARGETS)

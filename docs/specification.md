@@ -460,7 +460,7 @@ high.
 | 2 | clk125 | clk100 | hand-off register held a whole slot; capture at clk100 slot phase 2 | routed delay < 8 ns |
 | 2 | clk100 | clk125 | same, capture at clk125 phase 2 | routed delay < 8 ns |
 | 2 | clk125 | clk100 | slot toggle, 2-flop synchroniser, two legal outcomes | |
-| 3 | clk_sys | clk125, clk100 | toggle request with id, echoed acknowledge, time-out "clock absent" | |
+| 3 | clk_sys | clk125, clk100 | toggle request with id, echoed acknowledge with status, four-phase reset handshake (6.4) | |
 | 4 | clk125 | clk_sys | event FIFO, gray pointers | |
 | 4 | clk_rx | clk_sys | receive FIFO, gray pointers | |
 
@@ -470,6 +470,32 @@ Afterwards the counter free-runs modulo 4 and the toggle is checked every slot: 
 the cycle of phase 1 or phase 2 (the two legal synchroniser outcomes, DR-10); other outcomes are
 counted and flagged, never re-found while running. Capturing at phase 2 of clk100 is at least one
 clk100 cycle after the sender's update and one cycle before its next update for both outcomes.
+
+### 6.4 Register crossing protocol (crossing 3)
+
+A register access to a slot-clocked unit is a request toggle from clk_sys with a 2-bit id on a bus
+that is held while the request is pending, answered by an acknowledge toggle from the unit with the
+echoed id and a status (performed or absorbed). The protocol was model-checked with Rumur
+(`formal/reg_bridge.m`, run by `make model`); every variant below was run, and the unsafe ones give
+the counterexample named.
+
+| rule | counterexample without it |
+|---|---|
+| The unit's reset loads its acknowledge from the synchronised request and marks it absorbed; the answer is "ok" only for a performed acknowledge with the current id | a request absorbed by the reset is answered ok with a stale id after the ids wrap (`absorb-unmarked`) |
+| No bare time-out: "clock absent" is answered for a pending request only while clk_sys holds the unit's reset and sees the unit's in-reset flag | the unit performs a request that was already answered absent (`naive-timeout`) |
+| The reset request and the in-reset flag form a four-phase handshake: a new reset request waits until the flag has been seen low | a stale in-reset flag lets clk_sys answer absent while the unit is out of reset (`two-phase-reset`) |
+| The unit's reset path has at least one synchroniser stage more than the request path, and the reset is released only when no request is pending | a request answered absent reaches the unit after its reset ends (`short-reset-path`) |
+
+New requests while the unit is seen in reset are answered "clock absent" without being sent. The
+sequencer stops the unit's clock (PLL reset) only after the in-reset flag; the model shows that this
+is not needed for safety once there is no bare time-out (`pll-reset-without-flag` holds), and the
+design keeps it. A request pending when a clock dies before the unit captures its reset stays
+pending until the clock returns, so a UDP reply can be late but never wrong; a client retry with the
+same sequence number is not executed twice. The model leaves out the address and data (abstracted
+to the id), the second destination domain (clk100 is a copy of the clk125 case), liveness, and clock
+ratios (every interleaving of the two clocks is allowed). It checks four requests with 1-bit wire
+ids (five requests: 3,237 states, under a second). The register bridge RTL is not built yet; each
+counterexample is a directed case in its test plan (section 8.4).
 
 ## 7 Clock loss and start-up
 
@@ -499,6 +525,23 @@ intervention is needed. The run state therefore always starts at local slot 1024
 stores; the model's slot index `i` is local slot `1024 + i`, and front ends tag data slot `i` with
 `i mod 8`. Because the slot counter restarts from the sync and every stage is slot
 addressed, latency returns to 40 slots.
+
+### 7.3 Reset of one domain alone
+
+Every reset is synchronous in its own domain and comes from the sequencer in clk_sys through a
+synchroniser. No port accepts a transfer while the logic behind it is in reset.
+
+| domain | reset when | what it clears | ports while in reset |
+|---|---|---|---|
+| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers, builders, decision, pad, output link (sends training words) | register requests absorbed (6.4); hand-off to clk100 presents valid 0; event FIFO write side stopped first |
+| clk125_r | with clk125 | right lane receivers, write side of the right-link FIFOs | FIFO reset in order: reader stopped, writer reset, reader reset |
+| clk100 | with clk125 | fitter and classifier pipelines; candidates in flight are dropped | hand-off captures ignored; register requests absorbed |
+| clk_sys | power-up until PLL_LOCAL locks | registers to their reset values, sequencer to HOLD | the UDP port answers nothing |
+| clk_rx | RXC absent for 1 us | receive FIFO write side | FIFO reset in order; a partial frame is dropped and counted |
+
+The test plan for each domain: its reset alone in mid-traffic, and a register access or transfer in
+the first cycle after the reset ends. In this image the clk125/clk100 case is run by the pin bench
+through clock loss; the others wait for the register bridge, readout and Ethernet.
 
 ## 8 Registers
 
@@ -542,6 +585,15 @@ The page bit is taken at admission and travels with the candidate through builde
 classifier, so a candidate never mixes pages. Writes to the old page are refused (status 2) until
 the last candidate on it has left the engines (48 slots after PAGE_SWITCH_SLOT has been reached
 by admission). A named slot already passed takes effect for the next admitted candidate.
+
+### 8.4 Register bridge test plan
+
+Directed cases for the register bridge bench, one per counterexample of 6.4: a request absorbed by a
+reset after the ids wrap (answer must be "clock absent"); a request pending across a clock stop and
+a reset (never performed and answered absent); a second reset request while the in-reset flag is
+still high from the first; a request issued one cycle before the reset release. Requests on every
+clk_sys cycle around reset assertion and release of clk125 and clk100 (DR-8): each write is
+performed exactly once or answered "clock absent", never both.
 
 ## 9 Training and physics figures
 
