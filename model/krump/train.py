@@ -1,0 +1,351 @@
+"""Training of the fitter and classifier networks.
+
+Both networks are trained in float with the integer formats in the loop
+(Specification, sections 4.7, 4.8 and 9): weights live in the units of the
+signed 9-bit integers, every layer is scaled as the engine scales it, and a
+final quantisation-aware phase rounds the weights, floors the activation
+addresses and uses the integer tables, with straight-through gradients. The
+quantised networks are then judged only with the bit-exact forward passes of
+``krump.network``. S_CUT is tuned on the tuning seeds.
+
+Usage: python -m krump.train [--placeholder] [--quick]
+"""
+
+from __future__ import annotations
+
+import argparse
+import json
+import os
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+# Pin BLAS to one thread before NumPy loads, so training is reproducible
+for _variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_variable, "1")
+
+import numpy as np  # noqa: E402
+
+from krump import generator, model, network, seeds  # noqa: E402
+from krump.network import ClassifierWeights, FitterWeights  # noqa: E402
+
+PLACEHOLDER_S_CUT = 128
+
+# Generator runs (Specification, sections 2.3 and 9)
+RUN_SLOTS = 2000
+OCCUPANCY = "nominal"
+
+# Activation table scales, address units per unit of tanh argument
+FIT_TABLE_SCALES = (64.0, 64.0)
+CLS_TABLE_SCALES = (32.0, 32.0)
+
+# Classifier logit per score unit
+SCORE_PER_LOGIT = 16.0
+
+# Optimiser
+BATCH = 256
+FLOAT_EPOCHS = {"fitter": 150, "classifier": 100}
+QUANTISED_EPOCHS = {"fitter": 30, "classifier": 20}
+LEARNING_RATE = (2.0, 0.05)
+ADAM_BETAS = (0.9, 0.999)
+ADAM_EPSILON = 1e-8
+
+# Cut tuning: keep fraction aimed for on the tuning seeds, above the 97% bar
+KEEP_TARGET = 0.985
+Z_CUT = 60
+
+WEIGHT_LIMIT = (network.WEIGHT_MIN - 0.49, network.WEIGHT_MAX + 0.49)
+
+
+# Truth of a candidate
+FAKE, VERTEX, DISPLACED = 0, 1, 2
+KIND_CODES = {"fake": FAKE, "vertex": VERTEX, "displaced": DISPLACED}
+
+
+@dataclass
+class Samples:
+    """Built candidates with truth: x (N, 12) int, kind (N,), z0_cm, theta_deg (NaN for fakes)."""
+
+    x: np.ndarray
+    kind: np.ndarray
+    z0_cm: np.ndarray
+    theta_deg: np.ndarray
+
+
+def collect(seed_range: range, label: str) -> Samples:
+    """Built candidates of one generator run per seed, with truth (Specification, section 9).
+
+    A candidate is true when one truth track made at least two of its counted
+    axial records, and a fake otherwise; its targets are that track's z0 and
+    theta.
+    """
+    parts = []
+    start = time.time()
+    for count, seed in enumerate(seed_range, start=1):
+        run = generator.generate(RUN_SLOTS, OCCUPANCY, seed)
+        built = model.features(run)
+        kind = np.where(built.track < 0, FAKE,
+                        np.where(built.kind == generator.KIND_DISPLACED, DISPLACED, VERTEX))
+        z0 = built.z0_true
+        theta = np.degrees(built.theta_true)
+        parts.append(Samples(x=built.X.astype(np.int64), kind=kind, z0_cm=z0, theta_deg=theta))
+        if count % 25 == 0 or count == len(seed_range):
+            print(f"train: {label}: {count}/{len(seed_range)} runs ({time.time() - start:.0f} s)",
+                  flush=True)
+    return Samples(x=np.concatenate([p.x for p in parts]),
+                   kind=np.concatenate([p.kind for p in parts]),
+                   z0_cm=np.concatenate([p.z0_cm for p in parts]),
+                   theta_deg=np.concatenate([p.theta_deg for p in parts]))
+
+
+@dataclass
+class Layers:
+    """Float parameters in integer weight units, one (m, n + 1) array per layer."""
+
+    params: list[np.ndarray]
+    scales: tuple[float, float]
+
+
+def _weights(param: np.ndarray, quantised: bool) -> np.ndarray:
+    """Effective weights: rounded and clipped in the quantised phase."""
+    if quantised:
+        return np.clip(np.round(param), network.WEIGHT_MIN, network.WEIGHT_MAX)
+    return param
+
+
+def _hidden(u: np.ndarray, scale: float, quantised: bool) -> tuple[np.ndarray, np.ndarray]:
+    """Activation and its straight-through derivative (Specification, section 4.7).
+
+    The quantised phase reads the integer table at ``sat10(floor(u))``; the
+    gradient is that of ``256 * tanh(u / scale)``, zero where the address
+    saturates.
+    """
+    if quantised:
+        address = np.clip(np.floor(u), network.INPUT_MIN, network.INPUT_MAX)
+        value = np.clip(np.round(256.0 * np.tanh(address / scale)), network.TABLE_MIN, network.TABLE_MAX)
+        inside = (u >= network.INPUT_MIN) & (u < network.INPUT_MAX + 1)
+    else:
+        value = 256.0 * np.tanh(u / scale)
+        inside = np.ones_like(u, dtype=bool)
+    slope = (256.0 / scale) * (1.0 - np.tanh(u / scale) ** 2) * inside
+    return value, slope
+
+
+def forward(layers: Layers, x: np.ndarray, quantised: bool) -> tuple[np.ndarray, list]:
+    """Float forward with the engine's scaling; returns the output and a cache."""
+    cache = []
+    h = x.astype(np.float64)
+    for index, param in enumerate(layers.params):
+        weight = _weights(param, quantised)
+        u = h @ weight[:, :-1].T / network.BIAS_INPUT + weight[:, -1]
+        cache.append((h, weight))
+        if index < len(layers.params) - 1:
+            h, slope = _hidden(u, layers.scales[index], quantised)
+            cache[-1] = (cache[-1][0], weight, slope)
+        else:
+            out = np.floor(u) if quantised else u
+    return out, cache
+
+
+def backward(layers: Layers, cache: list, grad_out: np.ndarray) -> list[np.ndarray]:
+    """Gradients of the parameters for the output gradient ``grad_out``."""
+    grads: list[np.ndarray] = [np.zeros(0)] * len(layers.params)
+    grad_u = grad_out
+    for index in range(len(layers.params) - 1, -1, -1):
+        entry = cache[index]
+        h, weight = entry[0], entry[1]
+        grad = np.empty_like(layers.params[index])
+        grad[:, :-1] = grad_u.T @ h / network.BIAS_INPUT
+        grad[:, -1] = grad_u.sum(axis=0)
+        grads[index] = grad
+        if index > 0:
+            grad_h = grad_u @ weight[:, :-1] / network.BIAS_INPUT
+            grad_u = grad_h * cache[index - 1][2]
+    return grads
+
+
+def _initial(shape_list: list[tuple[int, int]], x: np.ndarray, scales: tuple[float, float],
+             rng: np.random.Generator) -> list[np.ndarray]:
+    """Initial parameters that put each hidden layer's addresses near its table scale."""
+    params = []
+    spread = float(np.sqrt(np.sum(np.var(x, axis=0))))
+    hidden_spread = 256.0 * 0.6 * np.sqrt(shape_list[0][0])
+    for index, (outputs, inputs) in enumerate(shape_list):
+        input_spread = spread if index == 0 else hidden_spread
+        target = scales[index] if index < len(scales) else 1.0
+        sigma = network.BIAS_INPUT * target / input_spread
+        param = rng.normal(0.0, sigma, (outputs, inputs + 1))
+        param[:, -1] = 0.0
+        params.append(np.clip(param, *WEIGHT_LIMIT))
+    return params
+
+
+def fit(layers: Layers, x: np.ndarray, loss_grad, rng: np.random.Generator, label: str) -> None:
+    """Adam over minibatches: float epochs, then quantisation-aware epochs."""
+    moments = [np.zeros_like(p) for p in layers.params]
+    squares = [np.zeros_like(p) for p in layers.params]
+    step = 0
+    float_epochs = FLOAT_EPOCHS[label]
+    total = float_epochs + QUANTISED_EPOCHS[label]
+    start = time.time()
+    for epoch in range(total):
+        quantised = epoch >= float_epochs
+        rate = LEARNING_RATE[0] * (LEARNING_RATE[1] / LEARNING_RATE[0]) ** (epoch / (total - 1))
+        order = rng.permutation(len(x))
+        losses = []
+        for first in range(0, len(x), BATCH):
+            batch = order[first:first + BATCH]
+            out, cache = forward(layers, x[batch], quantised)
+            loss, grad_out = loss_grad(out, batch)
+            losses.append(loss)
+            grads = backward(layers, cache, grad_out)
+            step += 1
+            for p, g, m, v in zip(layers.params, grads, moments, squares):
+                m *= ADAM_BETAS[0]
+                m += (1 - ADAM_BETAS[0]) * g
+                v *= ADAM_BETAS[1]
+                v += (1 - ADAM_BETAS[1]) * g * g
+                m_hat = m / (1 - ADAM_BETAS[0] ** step)
+                v_hat = v / (1 - ADAM_BETAS[1] ** step)
+                p -= rate * m_hat / (np.sqrt(v_hat) + ADAM_EPSILON)
+                np.clip(p, *WEIGHT_LIMIT, out=p)
+        if epoch % 10 == 0 or epoch == total - 1:
+            phase = "quantised" if quantised else "float"
+            print(f"train: {label} epoch {epoch:3d} {phase:9s} loss {np.mean(losses):.4f} "
+                  f"({time.time() - start:.0f} s)", flush=True)
+
+
+def _integer_layers(layers: Layers) -> list[np.ndarray]:
+    """Two identical pages of each rounded weight array."""
+    return [np.stack([_weights(p, True)] * network.PAGES).astype(np.int16) for p in layers.params]
+
+
+def _tables(scales: tuple[float, float]) -> list[np.ndarray]:
+    """Two identical pages of each activation table."""
+    return [np.stack([network.tanh_table(s)] * network.PAGES) for s in scales]
+
+
+def fitter_targets(data: Samples) -> np.ndarray:
+    """Targets in output LSB: z0 in 0.25 cm, theta - 90 deg in 0.25 deg (Specification, section 4.7)."""
+    z0 = data.z0_cm / network.Z0_LSB_CM
+    theta = (data.theta_deg - network.THETA_OFFSET_DEG) / network.THETA_LSB_DEG
+    return np.clip(np.stack([z0, theta], axis=1), network.INPUT_MIN, network.INPUT_MAX)
+
+
+def train_fitter(data: Samples) -> FitterWeights:
+    """Regress z0 and theta of candidates matched to a true track."""
+    rng = np.random.default_rng(seeds.FITTER_INIT_SEED)
+    true = data.kind != FAKE
+    x = data.x[true]
+    target = fitter_targets(data)[true]
+    spread = target.std(axis=0)
+    shapes = [(network.FIT_HIDDEN, network.INPUTS), (network.FIT_HIDDEN, network.FIT_HIDDEN),
+              (network.FIT_OUTPUTS, network.FIT_HIDDEN)]
+    layers = Layers(_initial(shapes, x, FIT_TABLE_SCALES, rng), FIT_TABLE_SCALES)
+    layers.params[-1][:, -1] = target.mean(axis=0)
+
+    def loss_grad(out: np.ndarray, batch: np.ndarray) -> tuple[float, np.ndarray]:
+        error = (out - target[batch]) / spread
+        return float(np.mean(np.sum(error ** 2, axis=1))), 2.0 * error / spread / len(batch)
+
+    fit(layers, x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED), "fitter")
+    w1, w2, w3 = _integer_layers(layers)
+    act1, act2 = _tables(FIT_TABLE_SCALES)
+    weights = FitterWeights(W1=w1, W2=w2, W3=w3, ACT1=act1, ACT2=act2)
+    weights.check()
+    return weights
+
+
+def train_classifier(data: Samples) -> ClassifierWeights:
+    """Score candidates: 1 for a match to a true track, 0 for a fake."""
+    rng = np.random.default_rng(seeds.CLASSIFIER_INIT_SEED)
+    label = (data.kind != FAKE).astype(np.float64)
+    balance = np.where(label > 0, 0.5 / label.mean(), 0.5 / (1.0 - label.mean()))
+    shapes = [(network.CLS_HIDDEN, network.INPUTS), (network.CLS_HIDDEN, network.CLS_HIDDEN),
+              (network.CLS_OUTPUTS, network.CLS_HIDDEN)]
+    layers = Layers(_initial(shapes, data.x, CLS_TABLE_SCALES, rng), CLS_TABLE_SCALES)
+
+    def loss_grad(out: np.ndarray, batch: np.ndarray) -> tuple[float, np.ndarray]:
+        logit = out[:, 0] / SCORE_PER_LOGIT
+        probability = 1.0 / (1.0 + np.exp(-logit))
+        y = label[batch]
+        weight = balance[batch]
+        loss = -np.mean(weight * (y * np.log(probability + 1e-12) + (1 - y) * np.log(1 - probability + 1e-12)))
+        grad = (weight * (probability - y) / SCORE_PER_LOGIT / len(batch))[:, None]
+        return float(loss), grad
+
+    fit(layers, data.x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED + 1), "classifier")
+    w1, w2, w3 = _integer_layers(layers)
+    act1, act2 = _tables(CLS_TABLE_SCALES)
+    weights = ClassifierWeights(W1=w1, W2=w2, W3=w3, CACT1=act1, CACT2=act2)
+    weights.check()
+    return weights
+
+
+def tune_s_cut(data: Samples, fitter: FitterWeights, classifier: ClassifierWeights) -> dict:
+    """Choose S_CUT on the tuning seeds (Specification, sections 4.9 and 9).
+
+    S_CUT is the largest value that keeps KEEP_TARGET of the vertex candidates
+    the shipping cut accepts; candidates are judged with the integer networks.
+    """
+    z0, _ = network.fitter_forward(data.x, fitter)
+    score = network.classifier_forward(data.x, classifier)
+    shipping = np.abs(z0) <= Z_CUT
+    vertex = shipping & (data.kind == VERTEX)
+    fake = shipping & (data.kind == FAKE)
+    best = 0
+    for cut in range(network.SCORE_MAX + 1):
+        if np.mean(score[vertex] >= cut) >= KEEP_TARGET:
+            best = cut
+    keep = float(np.mean(score[vertex] >= best))
+    reject = float(np.mean(score[fake] < best))
+    efficiency = {str(z): float(np.mean(np.abs(z0[data.kind == VERTEX]) <= z))
+                  for z in (40, 50, 60, 70, 80)}
+    displaced = {str(z): float(np.mean(np.abs(z0[data.kind == DISPLACED]) <= z))
+                 for z in (40, 50, 60, 70, 80)}
+    print(f"train: S_CUT {best}: tuning keep {keep:.4f}, fake rejection {reject:.4f}")
+    print(f"train: Z_CUT scan, vertex pass {efficiency}, displaced pass {displaced}")
+    return {"s_cut": best, "tuning_keep": keep, "tuning_fake_rejection": reject,
+            "z_cut_vertex_pass": efficiency, "z_cut_displaced_pass": displaced,
+            "tuning_vertex_candidates": int(vertex.sum()), "tuning_fake_candidates": int(fake.sum())}
+
+
+def write_placeholder() -> None:
+    """Write deterministic untrained weights to the default weight file."""
+    fitter, classifier = network.placeholder_weights(seeds.PLACEHOLDER_SEED)
+    network.save_weights(network.DEFAULT_WEIGHTS, fitter, classifier, PLACEHOLDER_S_CUT,
+                         "placeholder: python -m krump.train --placeholder")
+    print(f"train: wrote placeholder weights to {network.DEFAULT_WEIGHTS}")
+
+
+def main(argv: list[str] | None = None) -> int:
+    """Command line entry point."""
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--placeholder", action="store_true", help="write untrained weights")
+    parser.add_argument("--out", type=Path, default=network.DEFAULT_WEIGHTS)
+    args = parser.parse_args(argv)
+    if args.placeholder:
+        write_placeholder()
+        return 0
+
+    start = time.time()
+    train = collect(seeds.TRAIN_SEEDS, "train")
+    tune = collect(seeds.TUNE_SEEDS, "tune")
+    print(f"train: {len(train.x)} training and {len(tune.x)} tuning candidates "
+          f"({time.time() - start:.0f} s)", flush=True)
+    fitter = train_fitter(train)
+    classifier = train_classifier(train)
+    record = tune_s_cut(tune, fitter, classifier)
+    record["training_candidates"] = {name: int(np.sum(train.kind == code))
+                                     for name, code in KIND_CODES.items()}
+    record["seconds"] = round(time.time() - start)
+    network.save_weights(args.out, fitter, classifier, record["s_cut"], "python -m krump.train")
+    record_path = args.out.with_name("training.json")
+    record_path.write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
+    print(f"train: wrote {args.out} and {record_path} ({record['seconds']} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -226,8 +226,8 @@ Input: the three records of data slot `n` in local slot `n + 5` (phase 0).
 
 **Store.** A segment store per quadrant (four identical copies, EBR, 1024 x 18) indexed by id.
 Entry: `{slot[9:0], fine[4:0], lr[1:0], prio}`; `lr = 00` means empty. Port A writes record `r` of
-data slot `n` at cycle `r` of local slot `n + 5` (only valid records); at cycles 3 and 4 a scrubber
-reads one id and empties it if its slot tag is 64 or more slots old (modulo 1024). The scrubber
+data slot `n` at cycle `r` of local slot `n + 5` (only valid records); at cycles 3 and 4 of local slot `L` a scrubber
+reads one id and writes it as 0 (empty) if `(L - 5 - slot) mod 1024 >= 64`. The scrubber
 walks all ids, one per slot, so no entry can alias; it never changes a lookup result. Port B serves
 the lookups of one quadrant, one id per cycle. **Lookup visibility:** a lookup read in cycle `p` of
 local slot `L` returns the latest record for that id among data slots up to `L - 6` and the records
@@ -272,11 +272,18 @@ quadrants exchange their edge column of hold (of find slot `f - 1`) and their `s
 threshold, and none again while its votes stay at or above threshold, whatever hits leave the map
 (second-review case 6).
 
+**Same-slot boundary rule.** A cluster astride a quadrant boundary can have a local maximum on each
+side in the same find slot (for example a straight track at column 96 peaks at (95, 5) and (96, 3)).
+When the selections of quadrant `q - 1` (modulo 4) and quadrant `q` in one find slot lie within the
+hold box of each other (`|c - c'| <= 2` modulo 128 and `|w - w'| <= 2`), quadrant `q` drops its
+selection. Hold is still set around both.
+
 **Ownership (DR-6).** Votes and levels are computed for owned columns plus one guard column on
 each side (from the same hit maps), so each peak is defined by the global rule and reported only by
 the quadrant that owns its column.
 
-**Output:** at phase 0 of local slot `f + 9`: `sel` valid, global column, row, and `f`.
+**Output:** at phase 0 of local slot `f + 9`: `sel` valid, global column, row, and `f`, after
+the same-slot boundary rule.
 
 ### 4.4 Scheduler (one per quadrant, clk125)
 
@@ -291,7 +298,7 @@ overwritten by a newer hit on the same id is lost (lookup visibility, 4.2).
 candidate of the same quadrant has an event slot `e'` with `|e - e'| < 8`, and otherwise admitted.
 A drop counter per cause and quadrant: `busy`, `late` (admitted candidates whose build slot
 `e + B` is already past; zero by construction since `f <= e + D - 1`), `no_t0` (no counted
-record, zero by construction). The admitted candidate carries `(c, w, t0, e, page)` where `page`
+record: rare, when newer hits on the same ids have overwritten every voted record). The admitted candidate carries `(c, w, t0, e, page)` where `page`
 is the weight page of event slot `e` (section 8.3).
 
 **Release.** The candidate is released to the input builder at phase 0 of local slot `e + B` with
@@ -305,8 +312,8 @@ Build slots `e + 18 .. e + 20`. For each stereo superlayer `s'` (1, 3, 5, 7; inp
 * Expected id `k_c = floor(phi*N_s'/(2*pi))` with
   `phi = phi_ref,c + asin(R_REF*omega_w/2) - asin(r_s'*omega_w/2)`, `phi_ref,c` and `omega_w` the
   centre of the cell. Table `rtl/gen/builder_tables.vh` (per owned column, row, superlayer).
-* Ids `k_c - 5 .. k_c + 5` (modulo N_s') are looked up in the quadrant's store copy, id `j` (0..10,
-  from `k_c - 5`) in cycle `j mod 5` of local slot `e + 18 + j div 5`.
+* Ids `k_c - 7 .. k_c + 7` (modulo N_s') are looked up in the quadrant's store copy, id `j` (0..14,
+  from `k_c - 7`) in cycle `j mod 5` of local slot `e + 18 + j div 5`.
 * A record is a match when `-256 <= t - t0 < 256` (units of 1.25 ns, slot difference taken modulo
   1024 and sign-extended). The chosen record is the match with the smallest `|k - k_c|`, ties to
   the smaller `k - k_c`.
@@ -382,7 +389,7 @@ and captured in clk125 at phase 2 of that slot (6.3). The decision then works pe
 * `ungated_q(e)` = same without the score term.
 * bit 0 = any `pass_q(e)`; bit 2 = any `ungated_q(e)`.
 * bit 1 = bit 0 and the number of passing candidates (all quadrants) with event slot in
-  `[e - W_MULT, e]` is 2 or more (`W_MULT` register, default 2). Multiplicity is over event slots,
+  `[e - W_MULT, e]` is 2 or more (`W_MULT` register, default 3, because the event slots of two tracks of one collision differ by up to 3 slots in most events). Multiplicity is over event slots,
   so two tracks of one collision found in different slots still count together (DR-5).
 
 The decision takes local slots `e + 35` and `e + 36`; the frame for event slot `e` is complete at
@@ -560,7 +567,7 @@ through clock loss; the others wait for the register bridge, readout and Etherne
 | 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | 1..4 |
 | 0x0104 | Z_CUT | RW | clk125 | 60 | 0.25 cm |
 | 0x0108 | S_CUT | RW | clk125 | tuned | upgrade image |
-| 0x010C | W_MULT | RW | clk125 | 2 | slots |
+| 0x010C | W_MULT | RW | clk125 | 3 | slots |
 | 0x0110 | L_ACC | RW | clk125 | 10 | accept latency, slots |
 | 0x0114 | APPLY_SLOT | RW | clk125 | 0 | slot at which 0x0100..0x0110 take effect |
 | 0x0200 + 4q | DROP_BUSY_q | R, clear on read | clk125 | 0 | |
@@ -579,8 +586,10 @@ port 0x4B45 to the address of the last register request. Not built in this image
 
 ### 8.3 Weight pages (DR-2, second-review case 5)
 
-Each table has two pages. Writes go to the idle page only. PAGE_SWITCH_SLOT names an event slot:
-candidates whose event slot `e` satisfies `(e - PAGE_SWITCH_SLOT) mod 2^16 < 2^15` use the new page.
+Each table has two pages. Writes go to the idle page only. After reset every candidate uses page 0.
+A write of `{P, S}` to PAGE_SWITCH_SLOT (bit 16 the page `P`, bits 15..0 the event slot `S`) makes
+every candidate whose event slot `e` satisfies `(e - S) mod 2^16 < 2^15` use page `P`, and earlier
+ones the page in use before the write.
 The page bit is taken at admission and travels with the candidate through builder, fitter and
 classifier, so a candidate never mixes pages. Writes to the old page are refused (status 2) until
 the last candidate on it has left the engines (48 slots after PAGE_SWITCH_SLOT has been reached
@@ -602,8 +611,10 @@ run through the model up to the builder. Training, cut-tuning and test samples u
 ranges (`model/krump/seeds.py`). Figures, from the bit-exact integer network on the test sample:
 vertex-track efficiency of the shipping decision, z0 and theta resolution, fake pass rate, and the
 two upgrade bars (keep at least 97% of the vertex tracks that the shipping decision accepts,
-reject at least 40% of the fakes it passes). A fake is a candidate whose cell is not the Hough
-cell of any true track within one column and one row.
+reject at least 40% of the fakes it passes). A candidate is true when one truth track made at least
+two of its counted axial records (4.4), and a fake otherwise. A cell-distance definition was tried
+first and labelled about 29% of clean single tracks as fakes, because the peak rule takes the first
+cell of a plateau.
 
 ## 10 Readout (specified, not built in this image)
 

@@ -1,0 +1,70 @@
+# Test vectors
+
+Every file here except this one is written by `python -m krump.vectors` (or `make vectors`) from
+fixed seeds, with the committed weights in `model/krump/data/weights.npz`. `make test-vectors`
+regenerates them into `build/model/cases` and fails on any difference, so you must run
+`make vectors` and commit the result whenever the model, the generator or the weights change.
+Generation takes about one minute.
+
+## Conventions
+
+Each file starts with one `#` line that names the generating command and the columns. Fields are
+separated by one space. Hex fields are unsigned and zero padded to their width; signed fields
+(z0, theta, x, ALPHA) are two's complement of their width. Slot numbers are local slots: model
+slot `i` is local slot `1024 + i`, the first slot of the run state (Specification, section 7.2).
+Data slots before the first one carry no records, and front ends tag data slot `i` with `i mod 8`.
+Store entries are `{slot[9:0], fine[4:0], lr[1:0], prio}` with `slot` the local data slot modulo
+1024; an empty entry reads `00000`. `t0` is `{slot[9:0], fine[4:0]}`. Register values are the
+reset values (FIND_THRESHOLD 3, Z_CUT 60, W_MULT 2, PAGE_SWITCH_SLOT unset, so every candidate
+uses page 0) and S_CUT is the default of the weight file; `meta.json` of each top-level case lists
+them.
+
+## Top-level cases
+
+`top_empty`, `top_nominal` and `top_saturated` hold 10,000 slots each, generated with seeds 1001,
+1002 and 1003 at occupancy 0, 0.25 and saturated. A collision happens in a slot with probability
+0.10 and carries 1 to 3 tracks, each displaced with probability 0.25 (Specification, section 2.3).
+`dr6_sweep` under `unit/` has the same files for the quadrant-boundary sweep of design review DR-6.
+
+| file | line `i` | columns |
+|---|---|---|
+| `links.hex` | data slot `i` | 24 records of 18 bits (5 hex digits), link-major then lane: `l0r0 l0r1 l0r2 l1r0 ... l7r2`; `00000` is an idle word |
+| `timing.hex` | timing slot `i` | timing payload of 18 bits (section 1.4); accepts are drawn with probability 0.002 per slot and do not change F |
+| `expect_F.hex` | output slot `i` | F (68 bits, 17 hex digits) of the data frame sent in local slot `1024 + i`, which carries event slot `i - 40`; for `i < 40` only run, image and `e mod 16` are set. Shipping image |
+| `expect_F_upgrade.hex` | output slot `i` | the same for the upgrade image (score gate, image bit 1) |
+| `meta.json` | | seed, slots, occupancy, rates, registers, weight file provenance, candidate and drop counts, decision bits set |
+
+## Unit cases
+
+`unit/` holds one set per occupancy tag (`nominal`, `saturated`), each from a 1,500-slot run
+(seeds 2001 and 2002), plus single files for the engines and the decision.
+
+| file | one line per | columns |
+|---|---|---|
+| `window_<tag>_sl<s>.hex` | local slot `L` of superlayer `s` | `slot` (L); `rec0 rec1 rec2`, the records of data slot `L - 5` presented at phase 0 of L; for axial superlayers `hitmap`, the map of find slot `L - 6` (bit id = id, N bits); then five lookups, one per cycle `p` = 0..4: `id<p>` (9 bits), `data<p>` the entry returned by the read of cycle p (one cycle later on the port), `chk<p>` |
+| `finder_<tag>.hex` | find slot `f` | `f`; `map0 map2 map4 map6`, the hit maps of find slot f (presented at f + 6); per quadrant q: `valid<q> col<q> row<q>` (sel of f, output at f + 9), `hold_first<q> hold_last<q>` the 11 hold bits (bit = row) of the quadrant's first and last owned column after find slot f |
+| `scheduler_<tag>.hex` | finder selection, in order of f then quadrant | `f q col row`; per axial index a = 0..3 and j = 0..4 `id<a>_<j> data<a>_<j>`, the id read in cycle j of slot f + 9 and the entry returned (`000 00000` for j at or beyond the pattern width); `status` (0 admitted, 1 busy, 2 late, 3 no_t0); `t0`; `e` (local event slot, 0 for no_t0); `page` |
+| `builder_<tag>.hex` | admitted candidate | `q e col row t0 page`; per stereo index i = 0..3 and j = 0..14 `id<i>_<j> data<i>_<j>`, id `k_c - 7 + j` read in cycle `j mod 5` of slot `e + 18 + j div 5` and the entry returned; `x0 .. x11` (10 bits) |
+| `network.hex` | candidate at one engine | `e` (local event slot), `page`, `x0 .. x11`, expected `z0 theta` (10 bits) of the fitter and `score` (8 bits) of the classifier |
+| `decision.hex` | event slot `e` | `e`; per quadrant `valid z0 theta score` of the engine result for e; `F_shipping F_upgrade` (68 bits) |
+| `dr6_sweep/tracks.txt` | sweep track | `e`, `phi0`, `omega` (1/m), true column and row, finder selections and admitted candidates of the track, then `q:col:row` of each selection |
+
+Lookups of the window files read, in cycles 0 and 1, the id of record 1 of the current data slot
+(before and in the cycle of its write), in cycle 2 the id of record 2, in cycle 3 the id of record
+0 of the previous data slot and in cycle 4 a random id. `chk` is 0 for an entry 56 or more slots
+old: the scrubber may already have emptied it, so a bench must then accept either `data` or an
+entry with `lr = 00`.
+
+`network.hex` takes the built inputs of both unit runs and appends the inputs all -512 and all
+511. The first half of the stream arrives back to back (one candidate every 8 slots), the rest with
+gaps of 8 to 20 slots, and the page alternates every 16 candidates. `decision.hex` is drawn with
+seed 2301: each quadrant has a result with probability 0.5 at spacings of 8 to 11 slots, z0 in
+-100..100 (across the Z_CUT of 60), theta in -512..511 and score in 0..255.
+
+The DR-6 sweep puts one noise-free vertex track (z0 = 0, theta = 90 degrees, every segment
+recorded, no background) every 16 slots, with its azimuth at R_REF from two columns below to two
+columns above each quadrant boundary in quarter-column steps, at curvatures -0.006, 0 and
+0.006 cm^-1 (204 tracks, seed 2401). `meta.json` gives `tracks_without_exactly_one_selection`.
+That count is 1 with the algorithm of Specification, section 4.3: the track on the boundary at
+column 96 with zero curvature has two local peaks, (95, 5) in quadrant 2 and (96, 3) in quadrant 3,
+in the same find slot, and the hold of one quadrant reaches the other only from the next find slot.
