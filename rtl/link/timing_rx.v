@@ -1,0 +1,196 @@
+`default_nettype none
+// Timing link receiver
+//
+// Function: the timing lane. A gearbox and alignment unit (tag = bit 0 of the training
+// counter), a 2-entry buffer written at the word's tag bit and read in phase 4 of local slot
+// s - 1 at index (s - L_RX) mod 2, a lane monitor and a saturating error count. accept,
+// sync and cmd of timing slot s - 5 are held through local slot s with valid; all four are
+// 0 unless run was high in phase 4 of slot s - 1 and the word read was a data word with
+// even parity. The slot-timing unit loads the local slot counter from sync_load so that
+// the next slot is L_RX + 1 (section 3.2).
+// sync_load is not taken from the tag-indexed read: a sync word written in local slot u is
+// held on sync_load through slot u + 2, whatever the slot counter shows. Before the first
+// load the counter's parity is arbitrary, and the indexed read would present the sync in
+// slot u + 1 or u + 2 depending on it, moving the slot labelling, and with it the latency,
+// by one slot from one recovery to the next. Once the counter is loaded, the indexed read
+// presents every word in slot u + 2 as well (read lag 5 to 9 cycles), so sync and
+// sync_load agree in run. The labelling then follows the cycle in which the timing word is
+// written; a timing lane whose words complete within a cycle of a slot boundary can move it
+// by one slot when a new eye scan picks a tap on the other side of an ECLK edge.
+// Clock: clk125.
+// Latency: timing word of timing slot m to the outputs in local slot m + 5 (cycle table of
+// link_rx rows 1 to 5, then row 8). Throughput one word per slot.
+// Specification, sections 1.4, 3.2 and 12.
+module timing_rx #(
+    parameter ERROR_COUNT_BITS = 16                // width of the saturating error count
+) (
+    // clock and reset
+    input  wire        clk125,                     // main fabric clock
+    input  wire        rst,                        // synchronous reset
+    // slot timing
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        slot_start,                 // phase 0
+    input  wire [15:0] slot,                       // local slot counter
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [2:0]  phase,                      // clk125 cycle in the slot, 0..4
+    // control
+    input  wire        train,                      // acquire alignment (level)
+    input  wire        run,                        // run state
+    // lane from IDDRX2F
+    input  wire [3:0]  lane_bits,                  // bit 0 earliest
+    // DELAYF control
+    output wire        delay_loadn,                // load tap 0, active low
+    output wire        delay_move,                 // step one tap
+    output wire        delay_direction,            // 0 up
+    // timing slot s - 5, held through local slot s
+    output reg         accept,                     // accept
+    output reg         sync,                       // sync
+    output reg  [2:0]  cmd,                        // command
+    output reg         valid,                      // data word read in run
+    output reg         sync_load,                  // sync written two slots before
+    // status
+    output wire        aligned,                    // lane aligned
+    output wire        lock,                       // lane has not lost lock
+    output reg  [ERROR_COUNT_BITS-1:0] error_count // bad words in run
+);
+
+    localparam L_RX = 5;
+    localparam [0:0] READ_OFFSET = ((8 + 1 - L_RX) % 2) != 0;   // entry of slot s - L_RX, read in s - 1
+    localparam [2:0] LAST_PHASE = 3'd4;
+    localparam ENTRY_BITS = 6;                     // {good, accept, sync, cmd}
+
+    wire [19:0] word;
+    wire        word_valid;
+    wire        word_training;
+    wire        word_follows;
+    wire        lane_aligned;
+    wire [2:0]  coarse;
+    wire [1:0]  fine;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0] word_previous;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    lane_gearbox #(
+        .LANE(0)
+    ) gearbox (
+        .clk(clk125),
+        .rst(rst),
+        .bits(lane_bits),
+        .coarse(coarse),
+        .fine(fine),
+        .word(word),
+        .word_previous(word_previous),
+        .word_valid(word_valid),
+        .word_training(word_training),
+        .word_follows(word_follows)
+    );
+
+    lane_align #(
+        .LANES(1)
+    ) align (
+        .clk(clk125),
+        .rst(rst),
+        .train(train),
+        .word_valid(word_valid),
+        .word_training(word_training),
+        .word_follows(word_follows),
+        .coarse(coarse),
+        .fine(fine),
+        .delay_loadn(delay_loadn),
+        .delay_move(delay_move),
+        .delay_direction(delay_direction),
+        .aligned(lane_aligned)
+    );
+
+    // 2-entry buffer by tag bit
+    reg  [ENTRY_BITS-1:0] buffer [0:1];
+    wire word_good = (~^word) && word[17];
+    wire read_entry = slot[0] ^ READ_OFFSET;
+    wire [ENTRY_BITS-1:0] entry = buffer[read_entry];
+    wire entry_good = entry[5];
+    wire entry_valid = run && lane_aligned && entry_good;
+
+    always @(posedge clk125) begin
+        if (rst) begin
+            buffer[0] <= {ENTRY_BITS{1'b0}};
+            buffer[1] <= {ENTRY_BITS{1'b0}};
+        end else if (word_valid && lane_aligned) begin
+            buffer[word[19]] <= {word_good, word[16:12]};
+        end
+    end
+
+    always @(posedge clk125) begin
+        if (rst) begin
+            accept <= 1'b0;
+            sync <= 1'b0;
+            cmd <= 3'd0;
+            valid <= 1'b0;
+        end else if (phase == LAST_PHASE) begin
+            valid <= entry_valid;
+            accept <= entry_valid && entry[4];
+            sync <= entry_valid && entry[3];
+            cmd <= entry_valid ? entry[2:0] : 3'd0;
+        end
+    end
+
+    // sync presented two slots after the slot it was written in
+    reg  sync_written;
+    reg  sync_delayed;
+    wire write_sync = word_valid && lane_aligned && word_good && word[15];
+
+    always @(posedge clk125) begin
+        if (rst) begin
+            sync_written <= 1'b0;
+            sync_delayed <= 1'b0;
+            sync_load <= 1'b0;
+        end else if (phase == LAST_PHASE) begin
+            sync_load <= sync_delayed;
+            sync_delayed <= sync_written || write_sync;
+            sync_written <= 1'b0;
+        end else if (write_sync) begin
+            sync_written <= 1'b1;
+        end
+    end
+
+    // monitor, tag toggling every slot
+    reg  check_valid;
+    reg  [19:0] check_word;
+    reg  expected_tag;
+    wire error;
+
+    always @(posedge clk125) begin
+        if (rst) begin
+            check_valid <= 1'b0;
+            check_word <= 20'd0;
+            expected_tag <= 1'b0;
+        end else begin
+            check_valid <= word_valid && lane_aligned;
+            check_word <= word;
+            if (check_valid)
+                expected_tag <= run ? !expected_tag : check_word[19];
+        end
+    end
+
+    lane_monitor monitor (
+        .clk125(clk125),
+        .rst(rst),
+        .aligned(lane_aligned),
+        .run(run),
+        .check(check_valid),
+        .word(check_word),
+        .expected_tag(!expected_tag),
+        .error(error),
+        .lock(lock)
+    );
+
+    always @(posedge clk125) begin
+        if (rst)
+            error_count <= {ERROR_COUNT_BITS{1'b0}};
+        else if (error && error_count != {ERROR_COUNT_BITS{1'b1}})
+            error_count <= error_count + 1'b1;
+    end
+
+    assign aligned = lane_aligned;
+
+endmodule
+`default_nettype wire

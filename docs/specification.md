@@ -183,14 +183,16 @@ DELAYF in front of it has 128 taps. Start-up and recovery (section 7) run, per l
 1. **Eye scan.** For each tap `t = 0, 8, ..., 120` the DELAYF is loaded with `t`, 16 cycles pass,
    and the bit-alignment search of step 2 runs. The tap is good when the search finds an offset and
    the next 8 words at that offset pass the training check. The chosen tap is the centre of the
-   longest run of consecutive good taps (the lower centre for an even count). The lane fails when
-   no tap is good.
+   longest run of consecutive good taps that found the same offset (the lower centre for an even
+   count; on equal runs the first). The lane fails when no tap is good. One alignment unit per
+   link serves its three lanes in turn.
 2. **Bit alignment.** Offsets 0..19 are tried in order, three words each; the first that passes the
    acquisition check of 1.3 is taken.
 3. **Lane grouping.** The three lanes of a link are grouped by training counter value: each lane
    word enters a 2-word delay line, and the link word of one slot (60 bits) is formed in the cycle
    in which the last of the three lanes delivers its word with that counter. The delays found are
-   frozen for the run state; lane-to-lane skew up to one slot is absorbed.
+   frozen for the run state; lane-to-lane skew up to one slot is absorbed (counters compared
+   modulo 4).
 4. **Run.** The link word's 3-bit tag is `{lane2.tag, lane1.tag, lane0.tag}`. The link word is
    written into an 8-entry alignment buffer at index tag; entry `(s - L_RX) mod 8` is read at phase
    0 of local slot `s`, where `L_RX = 5`. Tag mismatch, parity error or a word that is neither data
@@ -203,14 +205,27 @@ The receive window: a frame for slot `s` whose first bit reaches the pins betwee
 after the nominal arrival (the local slot `s` edge) is delivered in local slot `s + 5`.
 
 **Output per link:** in every local slot `s`, at phase 0, the three 18-bit records of data slot
-`s - 5` and a valid flag (0 while not in run state; records then read as zero).
+`s - 5` and a valid flag, held for the slot. `rec_valid` requires the run state and the link
+aligned for 15 slots (which also covers stale FIFO entries after a one-side reset); otherwise the
+records read as zero. Errors are counted only in run: tag (the expected 3-bit tag free-runs in run),
+parity and word type, per lane into a saturating 16-bit count cleared by reset; `lock` is the AND
+of the three lanes' lock.
 
 ### 3.2 Timing receiver (clk125)
 
 The same lane receiver on the timing pair; 2-entry alignment buffer indexed by the single tag bit,
 read with `L_RX = 5`. Output per local slot: accept, sync and command of timing slot `s - 5`.
-A sync read in local slot `s` loads the local slot counter so that the next slot is
-`L_RX + 1` (the sync word's own slot becomes slot 0).
+
+A sync word written into the buffer in local slot `u` raises `sync_load` through slot `u + 2`,
+whatever the slot counter shows, and the slot-timing unit loads the counter so that the next slot
+is `L_RX + 1` (the sync word's own slot becomes slot 0). The load is not taken from the
+tag-indexed read: before the first sync the counter's parity is arbitrary, and the indexed read
+would present the sync one slot early or late depending on it, moving the slot labelling, and the
+latency, by one slot from one recovery to the next. After the load the indexed read presents every
+word in slot `u + 2` too, so both agree in run. The labelling follows the clk125 cycle in which
+the timing word completes; the timing source must deliver it at least one cycle away from a slot
+boundary (its cable delay is fixed), or a new eye scan that picks a tap across an eclk edge can
+move it by one slot.
 
 ## 4 Main path
 
@@ -464,6 +479,8 @@ high.
 | # | from | to | mechanism | bound |
 |---|---|---|---|---|
 | 1 | clk125_r | clk125 | 8-deep gray-pointer FIFO per right link | absorbed by the alignment buffer |
+| 1 | clk125 | clk125_r | `train` level, two-flop synchroniser per right link | level, held for slots |
+| 1 | clk125_r | clk125 | lanes-grouped flag, two-flop synchroniser per right link | level, held for slots |
 | 2 | clk125 | clk100 | hand-off register held a whole slot; capture at clk100 slot phase 2 | routed delay < 8 ns |
 | 2 | clk100 | clk125 | same, capture at clk125 phase 2 | routed delay < 8 ns |
 | 2 | clk125 | clk100 | slot toggle, 2-flop synchroniser, two legal outcomes | |
@@ -637,8 +654,8 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 
 | module | clock | inputs | outputs |
 |---|---|---|---|
-| `link_rx` | clk125 (lanes on clk125 or clk125_r) | 3 x IDDRX2F 4-bit groups; `train` (start acquisition); `run` | DELAYF controls; at phase 0 of slot s: `rec0..rec2[17:0]` of data slot s-5, `rec_valid`; `aligned`, `lock`, error count |
-| `timing_rx` | clk125 | 1 x 4-bit group; `train`; `run` | at phase 0 of slot s: `accept`, `sync`, `cmd[2:0]` of timing slot s-5, `valid`; `aligned`, `lock` |
+| `link_rx` | clk125 (right links also clk125_r with `rst_r`) | 3 x IDDRX2F 4-bit groups; `train` (level: rising edge clears alignment); `run` | DELAYF controls; at phase 0 of slot s: `rec0..rec2[17:0]` of data slot s-5, `rec_valid`; `aligned`, `lock`, `error_count` |
+| `timing_rx` | clk125 | 1 x 4-bit group; `train`; `run` | at phase 0 of slot s: `accept`, `sync`, `cmd[2:0]` of timing slot s-5, `valid`; `sync_load`; `aligned`, `lock`, `error_count` |
 | `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant) | lookup data `lk_data[17:0]` one cycle after the request; axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
 | `hough_finder` | clk125 | the four axial hit maps; neighbours' hold edge columns and `sel` | at phase 0 of f+9: `sel_valid`, `sel_col[6:0]`, `sel_row[3:0]`, `sel_slot[15:0]` (= f) |
 | `track_scheduler` | clk125 | `sel`; lookup data from the four axial windows' copy q; page select | lookup requests; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
