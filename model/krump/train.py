@@ -8,7 +8,7 @@ addresses and uses the integer tables, with straight-through gradients. The
 quantised networks are then judged only with the bit-exact forward passes of
 ``krump.network``. S_CUT is tuned on the tuning seeds.
 
-Usage: python -m krump.train [--placeholder] [--quick]
+Usage: python -m krump.train [--out FILE] | --placeholder
 """
 
 from __future__ import annotations
@@ -40,7 +40,7 @@ OCCUPANCY = "nominal"
 FIT_TABLE_SCALES = (64.0, 64.0)
 CLS_TABLE_SCALES = (32.0, 32.0)
 
-# Classifier logit per score unit
+# Score units per unit of classifier logit
 SCORE_PER_LOGIT = 16.0
 
 # Optimiser
@@ -51,9 +51,13 @@ LEARNING_RATE = (2.0, 0.05)
 ADAM_BETAS = (0.9, 0.999)
 ADAM_EPSILON = 1e-8
 
+# Classifier initialisations tried; the small network lands in unequal optima
+CLASSIFIER_RESTARTS = 4
+
 # Cut tuning: keep fraction aimed for on the tuning seeds, above the 97% bar
 KEEP_TARGET = 0.985
 Z_CUT = 60
+Z_CUT_SCAN = (40, 50, 60, 70, 80)
 
 WEIGHT_LIMIT = (network.WEIGHT_MIN - 0.49, network.WEIGHT_MAX + 0.49)
 
@@ -257,9 +261,12 @@ def train_fitter(data: Samples) -> FitterWeights:
     return weights
 
 
-def train_classifier(data: Samples) -> ClassifierWeights:
-    """Score candidates: 1 for a match to a true track, 0 for a fake."""
-    rng = np.random.default_rng(seeds.CLASSIFIER_INIT_SEED)
+def train_classifier(data: Samples, restart: int) -> ClassifierWeights:
+    """Score candidates: 1 for a match to a true track, 0 for a fake.
+
+    ``restart`` picks the initialisation and minibatch order.
+    """
+    rng = np.random.default_rng(seeds.CLASSIFIER_INIT_SEED + restart)
     label = (data.kind != FAKE).astype(np.float64)
     balance = np.where(label > 0, 0.5 / label.mean(), 0.5 / (1.0 - label.mean()))
     shapes = [(network.CLS_HIDDEN, network.INPUTS), (network.CLS_HIDDEN, network.CLS_HIDDEN),
@@ -275,7 +282,8 @@ def train_classifier(data: Samples) -> ClassifierWeights:
         grad = (weight * (probability - y) / SCORE_PER_LOGIT / len(batch))[:, None]
         return float(loss), grad
 
-    fit(layers, data.x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED + 1), "classifier")
+    fit(layers, data.x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED + 1 + restart),
+        "classifier")
     w1, w2, w3 = _integer_layers(layers)
     act1, act2 = _tables(CLS_TABLE_SCALES)
     weights = ClassifierWeights(W1=w1, W2=w2, W3=w3, CACT1=act1, CACT2=act2)
@@ -300,15 +308,24 @@ def tune_s_cut(data: Samples, fitter: FitterWeights, classifier: ClassifierWeigh
             best = cut
     keep = float(np.mean(score[vertex] >= best))
     reject = float(np.mean(score[fake] < best))
-    efficiency = {str(z): float(np.mean(np.abs(z0[data.kind == VERTEX]) <= z))
-                  for z in (40, 50, 60, 70, 80)}
-    displaced = {str(z): float(np.mean(np.abs(z0[data.kind == DISPLACED]) <= z))
-                 for z in (40, 50, 60, 70, 80)}
     print(f"train: S_CUT {best}: tuning keep {keep:.4f}, fake rejection {reject:.4f}")
-    print(f"train: Z_CUT scan, vertex pass {efficiency}, displaced pass {displaced}")
     return {"s_cut": best, "tuning_keep": keep, "tuning_fake_rejection": reject,
-            "z_cut_vertex_pass": efficiency, "z_cut_displaced_pass": displaced,
             "tuning_vertex_candidates": int(vertex.sum()), "tuning_fake_candidates": int(fake.sum())}
+
+
+def z_cut_scan(data: Samples, fitter: FitterWeights) -> dict:
+    """Fraction of vertex and displaced candidates within |z0| <= Z_CUT for a few Z_CUT values.
+
+    A check of the register default Z_CUT = 60 on the tuning seeds
+    (Specification, section 4.9); the default is not changed here.
+    """
+    z0, _ = network.fitter_forward(data.x, fitter)
+    scan = {}
+    for name, kind in (("vertex", VERTEX), ("displaced", DISPLACED)):
+        scan[name] = {str(cut): round(float(np.mean(np.abs(z0[data.kind == kind]) <= cut)), 4)
+                      for cut in Z_CUT_SCAN}
+    print(f"train: Z_CUT scan on the tuning seeds {scan}")
+    return scan
 
 
 def write_placeholder() -> None:
@@ -335,8 +352,20 @@ def main(argv: list[str] | None = None) -> int:
     print(f"train: {len(train.x)} training and {len(tune.x)} tuning candidates "
           f"({time.time() - start:.0f} s)", flush=True)
     fitter = train_fitter(train)
-    classifier = train_classifier(train)
-    record = tune_s_cut(tune, fitter, classifier)
+    # keep the restart that rejects most fakes at the keep target on the tuning seeds
+    best: tuple[ClassifierWeights, dict] | None = None
+    rejections = []
+    for restart in range(CLASSIFIER_RESTARTS):
+        candidate = train_classifier(train, restart)
+        tuned = tune_s_cut(tune, fitter, candidate)
+        rejections.append(round(tuned["tuning_fake_rejection"], 4))
+        if best is None or tuned["tuning_fake_rejection"] > best[1]["tuning_fake_rejection"]:
+            best = (candidate, tuned)
+    assert best is not None
+    classifier, record = best
+    record["restart_fake_rejections"] = rejections
+    record["z_cut_scan"] = z_cut_scan(tune, fitter)
+    print(f"train: restarts reject {rejections}, kept S_CUT {record['s_cut']}")
     record["training_candidates"] = {name: int(np.sum(train.kind == code))
                                      for name, code in KIND_CODES.items()}
     record["seconds"] = round(time.time() - start)

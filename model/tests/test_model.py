@@ -118,7 +118,8 @@ def expected_t0(visibility: Visibility, col: int, row: int, find_slot: int) -> i
 
 def expected_inputs(visibility: Visibility, col: int, row: int, t0: int,
                     event_slot: int) -> list[int]:
-    """The 12 builder inputs (Specification, section 4.5)."""
+    """The 12 builder inputs: ids k_c-7 .. k_c+7, id j read in cycle j mod 5 of slot
+    e + 18 + j div 5 (Specification, section 4.5)."""
     centres = g.builder_center_table()
     alpha = g.alpha_table()
     x = [0] * 12
@@ -272,29 +273,6 @@ def test_single_clean_tracks_one_candidate(clean_tracks) -> None:
     assert not doubles, (len(doubles), doubles[:4])
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Specification, section 4.3: on a plateau of equal level the peak rule selects the first "
-    "cell in column-then-row order, so the selection sits up to 3 rows below the track's "
-    "Hough cell (about 27% of clean single tracks 2 or more rows away); section 9 then "
-    "counts such real tracks as fakes"))
-def test_single_clean_track_cell_near_truth(clean_tracks) -> None:
-    """The admitted candidate of a clean single track lies within one column and one row of
-    the track's Hough cell (the fake definition of Specification, section 9).
-
-    Fails on the model as specified: see the reason.
-    """
-    run, trace, spacing = clean_tracks
-    far = []
-    for track, mine, n_axial in per_track(run, trace, spacing):
-        for c in mine:
-            if c.status != model.ADMITTED:
-                continue
-            dc = (c.col - track.col + 64) % 128 - 64
-            if abs(dc) > 1 or abs(c.row - track.row) > 1:
-                far.append((track.index, (c.col, c.row), (track.col, track.row)))
-    assert not far, (len(far), far[:4])
-
-
 def case6_records(base: int, extra_id: int | None) -> tuple[np.ndarray, int]:
     """Second-review case 6: axial hits in data slots base+0, +5, +6, +7 on the centre ids of
     the patterns of cell (40, 5); with `extra_id`, one more record on superlayer 2 in slot
@@ -446,7 +424,7 @@ def test_dr3_clean_track_t0(clean_tracks) -> None:
 
 def test_builder_inputs_bit_exact(nominal) -> None:
     """Every built candidate's 12 inputs recomputed here from the raw records: ids
-    k_c-5..k_c+5 read in cycle j mod 5 of slot e+18+j div 5, match -256 <= t-t0 < 256,
+    k_c-7..k_c+7 read in cycle j mod 5 of slot e+18+j div 5, match -256 <= t-t0 < 256,
     nearest id then smaller offset, x = 2(t-t0), 64(k-k_c)+16 lrs, ALPHA (section 4.5).
 
     Seen to fail once with model.LR_SCALE monkeypatched to 8.
@@ -488,7 +466,8 @@ def test_dr4_stereo_segments_present_at_build() -> None:
     """DR-4: on noise-free vertex tracks every true stereo segment inside the builder's id
     range is in the store when the builder reads it (Specification, section 4.5).
 
-    Segments outside k_c +- 5 are counted separately (see the geometry test of that window).
+    Segments outside k_c +- 7 of the selected cell are counted, not failed (the selection can
+    sit rows away from the track's own cell, section 4.3), and must stay below 1%.
     Seen to fail once with model.g.BUILD_DELAY monkeypatched to 12.
     """
     rng = np.random.default_rng(51)
@@ -524,6 +503,7 @@ def test_dr4_stereo_segments_present_at_build() -> None:
                     missing += 1
     assert present > 300
     assert missing == 0
+    assert outside < present // 100
 
 
 def two_track_events(count: int, spacing: int, seed: int) -> list[tuple]:
@@ -544,14 +524,17 @@ def two_track_events(count: int, spacing: int, seed: int) -> list[tuple]:
 def test_dr5_two_track_multiplicity_event_addressed() -> None:
     """DR-5: two vertex tracks of one collision in opposite quadrants, random drift times:
     when both pass, the two-track bit is set in the frame of the later candidate's event slot
-    if the two event slots are within W_MULT, and every candidate's bits appear in the frame
-    sent exactly 40 slots after its event slot (Specification, sections 4.9 and 5).
+    if the two event slots are within W_MULT (reset value 3, section 8.1), and every
+    candidate's bits appear in the frame sent exactly 40 slots after its event slot
+    (Specification, sections 4.9 and 5).
 
     Seen to fail once with the multiplicity window of model.decide shortened to [e, e].
     """
     spacing, count = 30, 120
     run = generator.generate_tracks(spacing * count + 60, "empty", 71,
                                     two_track_events(count, spacing, 70), efficiency=1.0)
+    w_mult = model.ModelParams().W_MULT
+    assert w_mult == 3
     trace = run_model(run.records, Z_CUT=512)
     set_bits = 0
     for k in range(count):

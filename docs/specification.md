@@ -382,7 +382,8 @@ are loaded into the return hand-off register at clk100 slot phase 0 of local slo
 
 **Weight memories.** PDPW16KD, 36-bit read port on clk100, 36-bit write port on clk_sys. Block `b`
 (0..3) holds multipliers `4b .. 4b+3` (bits `9j+8 .. 9j` for multiplier `4b+j`), word address
-`256*page + c`; block 4 holds multipliers 14..17 at address `256*page + (c - 36)`. Activation
+`256*page + c`, except that multipliers 14 and 15 live only in block 4 (block 3 lanes 2 and 3 are
+zero); block 4 holds multipliers 14..17 at address `256*page + (c - 36)`. Activation
 tables ACT1, ACT2: 2048 x 9 (address `1024*page + addr + 512`), own read ports; ACT2 is duplicated
 because layer 3 reads two values per cycle.
 
@@ -391,7 +392,11 @@ because layer 3 reads two values per cycle.
 Network 12 -> 8 -> 8 -> 1 on 9 MULT18X18D, same formats and shifts as the fitter. Layer 1 on
 multipliers 0..7 (`c = 0..12`), layer 2 on 0..7 (`c = 17..25`, 8 inputs and bias), layer 3 on
 multiplier 8 (`c = 30..38`). `score = clamp((a3 >>> 8) + 128, 0, 255)`, unsigned 8-bit. Weight
-blocks: 0 (mult 0..3), 1 (4..7), 2 (mult 8 in bits 8..0). Tables CACT1, CACT2.
+blocks: 0 (mult 0..3), 1 (4..7), 2 (mult 8 in bits 8..0 at address `256*page + (c - 30)`, other
+lanes zero). Tables CACT1, CACT2.
+
+**Default tables.** Activation entries are `clamp(round(256*tanh(addr/s)), -256, 255)` with `s = 64`
+for the fitter and `s = 32` for the classifier; one image serves both ACT2 copies.
 
 ### 4.9 Hand-off back and decision (clk125)
 
@@ -592,7 +597,14 @@ through clock loss; the others wait for the register bridge, readout and Etherne
 | 0x0300 + 4l | LINK_ERR_l | R | clk125 | 0 | l = 0..8 (8 = timing) |
 | 0x0400 | PAGE_SWITCH_SLOT | RW | clk125 | 0 | event slot from which the other page is used |
 | 0x0404 | PAGE_ACTIVE | R | clk125 | 0 | page of the newest admitted candidate |
-| 0x10000 + ... | table windows | W | clk_sys | | weights and activation tables, idle page only |
+| 0x10000 .. 0x3FFFC | table windows | W | clk_sys | | weights and activation tables, idle page only, all four quadrants at once |
+
+Table window address: `0x10000 + 0x20000*network + 0x8000*page + 0x1000*table + 4*word`, network 0
+the fitter and 1 the classifier. Fitter tables 0..4 are the weight blocks, 5 ACT1, 6 ACT2;
+classifier tables 0..2 the weight blocks, 3 CACT1, 4 CACT2. A weight write has `word = 4*row +
+lane` with the weight in data bits 8..0 (one lane per write, the 9-bit byte enables of PDPW16KD);
+an activation write has `word = addr + 512`. `model/krump/data/table_load_page1.txt` is a load of
+page 1.
 
 ### 8.2 UDP protocols
 
@@ -631,7 +643,11 @@ two upgrade bars (keep at least 97% of the vertex tracks that the shipping decis
 reject at least 40% of the fakes it passes). A candidate is true when one truth track made at least
 two of its counted axial records (4.4), and a fake otherwise. A cell-distance definition was tried
 first and labelled about 29% of clean single tracks as fakes, because the peak rule takes the first
-cell of a plateau.
+cell of a plateau. The resolution's 95% width is the 95th percentile of the absolute residual; a
+vertex track counts as accepted when any candidate that belongs to it passes; tracks within 64
+slots of either end of a run are left out; bar (a) is counted per track and bar (b) per candidate.
+S_CUT is the largest cut that keeps 98.5% of the shipping-accepted vertex candidates on the tuning
+seeds.
 
 ## 10 Readout (specified, not built in this image)
 
