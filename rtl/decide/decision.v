@@ -1,0 +1,220 @@
+`default_nettype none
+// Trigger decision
+//
+// Function: per event slot e, takes the four quadrant results that arrive in
+//   slot e+34, applies the |z0| cut and, in the upgrade image, the score
+//   gate, counts passing candidates over the event slots [e - W_MULT, e]
+//   and forms the 68-bit field vector F of the output frame.
+// Clock: clk125.
+// Latency: results captured at phase 2 of e+34 (seen from phase 3); cuts in
+//   phase 0 of e+35, multiplicity in phases 0 and 2 of e+36, F registered
+//   for phase 0 of e+37 and held for the slot.
+// Throughput: one event slot per slot, every slot (an event slot without a
+//   candidate gives F with only run, image and e mod 16 set).
+// Specification, sections 1.5 (F and quadrant summary), 4.9 and 12.
+module decision #(
+    parameter UPGRADE = 0                         // 1: classifier score gates the decision
+) (
+    // clock, reset and slot timing (clk125)
+    input  wire         clk125,
+    input  wire         rst_clk125,               // synchronous, active high
+    input  wire         slot_start,               // 1 in phase 0
+    input  wire [2:0]   phase,                    // slot phase 0..4
+    input  wire [15:0]  slot,                     // local slot counter
+
+    // registers, changed only at slot boundaries
+    input  wire [15:0]  z_cut,                    // Z_CUT, 0.25 cm
+    input  wire [8:0]   s_cut,                    // S_CUT (upgrade image)
+    input  wire [3:0]   w_mult,                   // W_MULT, slots
+
+    // quadrant results from the return hand-offs, quadrant q in field q
+    input  wire [3:0]   result_valid,             // result present
+    input  wire [63:0]  result_e,                 // event slot, 16 bits each
+    input  wire [39:0]  result_z0,                // signed, 10 bits each
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [39:0]  result_theta,             // signed, 10 bits each; F carries theta >>> 7
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0]  result_score,             // unsigned, 8 bits each
+
+    // output frame field vector
+    output reg  [67:0]  F,                        // for event slot slot - 37
+    output reg          F_valid                   // 0 in reset and until the first full frame
+);
+
+    localparam QUADRANTS = 4;
+    localparam SUMMARY_BITS = 13;
+    localparam SUMMARY_BASE = 16;
+    localparam HISTORY = 16;                      // event slots e, e-1, ..., e-15
+    localparam [15:0] RESULT_DELAY = 16'd34;      // results of e arrive in slot e+34
+    localparam [2:0] LAST_PHASE = 3'd4;
+    localparam [2:0] WINDOW_PHASE = 3'd2;
+    localparam [2:0] OUTPUT_PHASE = 3'd4;
+    localparam VERTEX_BIT = 0;
+    localparam TWO_TRACK_BIT = 1;
+    localparam UNGATED_BIT = 2;
+    localparam RUN_BIT = 8;
+    localparam IMAGE_BIT = 9;
+    localparam EVENT_SHIFT = 12;
+    localparam Z0_SHIFT = 3;
+    localparam THETA_SHIFT = 7;
+    localparam SCORE_SHIFT = 6;
+
+    // ------------------------------------------------------------------
+    // Cuts and summaries, phase 0 of e+35
+    // ------------------------------------------------------------------
+
+    // event slot whose results are cut at the next phase 0, formed in phase 4 of e+34
+    reg [15:0] cut_event;
+    reg        cut_event_formed;
+
+    always @(posedge clk125)
+        if (rst_clk125) begin
+            cut_event <= 16'd0;
+            cut_event_formed <= 1'b0;
+        end else if (phase == LAST_PHASE) begin
+            cut_event <= slot - RESULT_DELAY;
+            cut_event_formed <= 1'b1;
+        end
+
+    reg [QUADRANTS-1:0]              cut_pass;
+    reg [QUADRANTS-1:0]              cut_ungated;
+    reg [QUADRANTS*SUMMARY_BITS-1:0] cut_summary;
+    reg [3:0]                        cut_e;          // e mod 16
+
+    genvar q;
+    generate
+        for (q = 0; q < QUADRANTS; q = q + 1) begin : quadrant
+            wire signed [9:0] z0 = result_z0[q * 10 +: 10];
+            wire [7:0]        score = result_score[q * 8 +: 8];
+            wire              present = result_valid[q] && result_e[q * 16 +: 16] == cut_event;
+
+            // |z0| <= Z_CUT, as ~z0 < Z_CUT for negative z0 so that no negation is needed
+            wire [9:0]  z0_inverted = ~z0;
+            wire        within_below = {6'd0, z0_inverted} < z_cut;
+            wire        within_above = {6'd0, z0} <= z_cut;
+            wire        ungated = present && (z0[9] ? within_below : within_above);
+            // score >= S_CUT
+            wire        score_passes = (UPGRADE == 0) || {1'b0, score} >= s_cut;
+            wire        passes = ungated && score_passes;
+
+            // z0 >>> 3 saturated to 6 bits, theta >>> 7 fits 3 bits
+            wire signed [6:0] z0_coarse = z0[9:Z0_SHIFT];
+            wire [5:0] z0_field = (z0_coarse > 7'sd31) ? 6'h1f :
+                                  (z0_coarse < -7'sd32) ? 6'h20 : z0_coarse[5:0];
+            wire [2:0] theta_field = result_theta[q * 10 + THETA_SHIFT +: 10 - THETA_SHIFT];
+            wire [1:0] score_field = (UPGRADE != 0) ? score[7:SCORE_SHIFT] : 2'd0;
+            wire [SUMMARY_BITS-1:0] summary = present ? {score_field, theta_field, z0_field, passes, 1'b1}
+                                                      : {SUMMARY_BITS{1'b0}};
+
+            always @(posedge clk125) begin
+                if (rst_clk125) begin
+                    cut_pass[q] <= 1'b0;
+                    cut_ungated[q] <= 1'b0;
+                    cut_summary[q * SUMMARY_BITS +: SUMMARY_BITS] <= {SUMMARY_BITS{1'b0}};
+                end else if (slot_start) begin
+                    cut_pass[q] <= passes;
+                    cut_ungated[q] <= ungated;
+                    cut_summary[q * SUMMARY_BITS +: SUMMARY_BITS] <= summary;
+                end
+            end
+        end
+    endgenerate
+
+    reg cut_loaded;
+
+    always @(posedge clk125) begin
+        if (rst_clk125) begin
+            cut_loaded <= 1'b0;
+            cut_e <= 4'd0;
+        end else if (slot_start) begin
+            cut_loaded <= cut_event_formed;
+            cut_e <= cut_event[3:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Multiplicity over event slots, slot e+36
+    // ------------------------------------------------------------------
+
+    // one or more, two or more passing candidates in this event slot
+    wire any_pass = |cut_pass;
+    wire two_pass = (cut_pass[0] && (cut_pass[1] || cut_pass[2] || cut_pass[3])) ||
+                    (cut_pass[1] && (cut_pass[2] || cut_pass[3])) || (cut_pass[2] && cut_pass[3]);
+
+    reg [HISTORY-1:0]                one_history;     // bit k: a candidate of e-k passed
+    reg [HISTORY-1:0]                two_history;     // bit k: two of e-k passed
+    reg                              frame_vertex;
+    reg                              frame_ungated;
+    reg [QUADRANTS*SUMMARY_BITS-1:0] frame_summary;
+    reg [3:0]                        frame_e;
+    reg                              frame_two_tracks;
+    reg                              frame_loaded;
+
+    always @(posedge clk125) begin
+        if (rst_clk125) begin
+            one_history <= {HISTORY{1'b0}};
+            two_history <= {HISTORY{1'b0}};
+            frame_vertex <= 1'b0;
+            frame_ungated <= 1'b0;
+            frame_summary <= {QUADRANTS*SUMMARY_BITS{1'b0}};
+            frame_loaded <= 1'b0;
+            frame_e <= 4'd0;
+        end else if (slot_start) begin
+            frame_e <= cut_e;
+            frame_loaded <= cut_loaded;
+            one_history <= {one_history[HISTORY-2:0], any_pass};
+            two_history <= {two_history[HISTORY-2:0], two_pass};
+            frame_vertex <= any_pass;
+            frame_ungated <= |cut_ungated;
+            frame_summary <= cut_summary;
+        end
+    end
+
+    // event slots e-W_MULT .. e
+    reg [HISTORY-1:0] window_mask;
+    integer k;
+    always @(*)
+        for (k = 0; k < HISTORY; k = k + 1)
+            window_mask[k] = k <= w_mult;
+
+    // two or more passing candidates in the window: one slot with two, or two slots with one
+    wire [HISTORY-1:0] window_one = one_history & window_mask;
+    wire [HISTORY-1:0] window_two = two_history & window_mask;
+    wire               window_pair = |(window_one & (window_one - 1'b1));
+
+    always @(posedge clk125) begin
+        if (rst_clk125)
+            frame_two_tracks <= 1'b0;
+        else if (phase == WINDOW_PHASE)
+            frame_two_tracks <= frame_vertex && (|window_two || window_pair);
+    end
+
+    // ------------------------------------------------------------------
+    // Field vector for phase 0 of e+37
+    // ------------------------------------------------------------------
+
+    reg [67:0] frame;
+
+    always @(*) begin
+        frame = 68'd0;
+        frame[VERTEX_BIT] = frame_vertex;
+        frame[TWO_TRACK_BIT] = frame_two_tracks;
+        frame[UNGATED_BIT] = frame_ungated;
+        frame[RUN_BIT] = 1'b1;
+        frame[IMAGE_BIT] = (UPGRADE != 0);
+        frame[EVENT_SHIFT +: 4] = frame_e;
+        frame[SUMMARY_BASE +: QUADRANTS*SUMMARY_BITS] = frame_summary;
+    end
+
+    always @(posedge clk125) begin
+        if (rst_clk125) begin
+            F <= 68'd0;
+            F_valid <= 1'b0;
+        end else if (phase == OUTPUT_PHASE) begin
+            F <= frame;
+            F_valid <= frame_loaded;
+        end
+    end
+
+endmodule
+`default_nettype wire

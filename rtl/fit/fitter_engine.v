@@ -1,0 +1,513 @@
+`default_nettype none
+// Fitter engine
+//
+// Function: z0/theta network 12 -> 14 -> 14 -> 2 of one quadrant on 18
+//   multipliers. Multipliers 0..13 run layer 1 (schedule cycles 0..12) and
+//   layer 2 (17..31), multipliers 14..17 run layer 3 (36..43). Each working
+//   multiplier takes a new weight from the weight blocks in every cycle.
+//   The page bit arrives with the candidate and selects the half of every
+//   weight block and activation table that the candidate uses.
+// Clocks: clk100; table write ports on clk_sys.
+// Latency: the candidate is taken in clk100 slot phase 3 of local slot e+21
+//   (the cycle after the hand-off capture, schedule cycle -1); results are
+//   registered by cycle 47 (phase 3 of e+33) and stay valid for four cycles,
+//   so the return hand-off loads them for phase 0 of e+34.
+// Throughput: one candidate every 32 clk100 cycles (8 slots), two in flight.
+// Specification, section 4.7 (schedule, formats, memory layout) and 8.3
+// (pages).
+//
+// Pipeline of schedule cycle c (cycles relative to c = 0 in phase 0 of e+22):
+//
+//   | step                                  | cycle |
+//   |---------------------------------------|-------|
+//   | weight word c read from the block     | c - 1 |
+//   | weight and input in operand registers | c     |
+//   | product register                      | c + 1 |
+//   | accumulator                           | c + 2 |
+//
+//   ACT1 is read in cycles 16..29 (h1[i] enters the operand register in
+//   cycle 17 + i), ACT2 and block 4 in cycles 35..42.
+module fitter_engine #(
+    parameter W0_FILE   = "rtl/gen/fit_w0.mem",
+    parameter W1_FILE   = "rtl/gen/fit_w1.mem",
+    parameter W2_FILE   = "rtl/gen/fit_w2.mem",
+    parameter W3_FILE   = "rtl/gen/fit_w3.mem",
+    parameter W4_FILE   = "rtl/gen/fit_w4.mem",
+    parameter ACT1_FILE = "rtl/gen/fit_act1.mem",
+    parameter ACT2_FILE = "rtl/gen/fit_act2.mem"
+) (
+    // clock, reset and slot phase (clk100)
+    input  wire         clk100,
+    input  wire         rst_clk100,          // synchronous, active high
+    input  wire [1:0]   phase_clk100,        // clk100 slot phase 0..3
+
+    // candidate from the hand-off, captured at phase 2
+    input  wire         valid_in,            // candidate present
+    input  wire [119:0] x_in,                // input i in bits 10i+9..10i
+    input  wire [15:0]  e_in,                // event slot
+    input  wire         page_in,             // weight page
+
+    // results, to the return hand-off
+    output reg          valid_out,           // set in cycles 47..50
+    output reg  [9:0]   z0,                  // signed, 0.25 cm
+    output reg  [9:0]   theta,               // signed, 0.25 deg from 90 deg
+    output reg  [15:0]  e_out,               // event slot
+
+    // table write port (clk_sys)
+    input  wire         clk_sys,
+    input  wire         table_write_sys,     // write one entry
+    input  wire [13:0]  table_address_sys,   // {page, table[2:0], word[9:0]}
+    input  wire [8:0]   table_data_sys       // signed 9-bit weight or entry
+);
+
+    // network formats
+    localparam HIDDEN = 14;
+    localparam LAYER3_MULTIPLIERS = 4;
+    localparam LAYER3_BLOCK = 4;
+    localparam INPUT_BITS = 10;
+    localparam WEIGHT_BITS = 9;
+    localparam WORD_BITS = 36;
+    localparam PRODUCT_BITS = 19;
+    localparam ACCUMULATOR_BITS = 24;
+    localparam ADDRESS_BITS = 10;
+    localparam SHIFT = 8;
+    localparam [INPUT_BITS-1:0] BIAS_INPUT = 10'd256;
+
+    // schedule
+    localparam [1:0] START_PHASE = 2'd3;
+    localparam [4:0] LAYER1_FIRST = 5'd0;
+    localparam [4:0] LAYER1_LAST = 5'd12;
+    localparam [4:0] LAYER2_FIRST = 5'd17;
+    localparam [4:0] LAYER2_LAST = 5'd31;
+    localparam [2:0] LAYER3_LAST_STEP = 3'd7;
+    localparam ACT2_LOW_LAST = 7;            // h2[0..7] on the low copy, h2[8..13] on the high
+    localparam [2:0] LAYER3_BIAS_STEP = 3'd6;
+    localparam [1:0] OUTPUT_HOLD_LAST = 2'd3;
+
+    // write window tables
+    localparam [2:0] TABLE_ACT1 = 3'd5;
+    localparam [2:0] TABLE_ACT2 = 3'd6;
+
+    // sat10(value >>> 8), two's complement
+    function [ADDRESS_BITS-1:0] saturate_shifted;
+        input signed [ACCUMULATOR_BITS:0] value;
+        reg signed [ACCUMULATOR_BITS:0] shifted;
+        begin
+            shifted = value >>> SHIFT;
+            if (shifted > 511)
+                saturate_shifted = 10'h1ff;
+            else if (shifted < -512)
+                saturate_shifted = 10'h200;
+            else
+                saturate_shifted = shifted[ADDRESS_BITS-1:0];
+        end
+    endfunction
+
+    // activation table index addr + 512
+    function [ADDRESS_BITS-1:0] table_index;
+        input signed [ACCUMULATOR_BITS-1:0] accumulator;
+        reg [ADDRESS_BITS-1:0] address;
+        begin
+            address = saturate_shifted({accumulator[ACCUMULATOR_BITS-1], accumulator});
+            table_index = {~address[ADDRESS_BITS-1], address[ADDRESS_BITS-2:0]};
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Table writes (clk_sys)
+    // ------------------------------------------------------------------
+
+    wire       write_page_sys = table_address_sys[13];
+    wire [2:0] write_table_sys = table_address_sys[12:10];
+    wire [9:0] write_word_sys = table_address_sys[9:0];
+
+    // ------------------------------------------------------------------
+    // Issue: weight reads for multipliers 0..13
+    // ------------------------------------------------------------------
+
+    reg       issue_busy;
+    reg [4:0] issue_count;
+    reg       issue_page_held;
+
+    wire       start = valid_in && phase_clk100 == START_PHASE && !issue_busy;
+    wire [4:0] issue_cycle = start ? LAYER1_FIRST : issue_count;
+    wire       issue_page = start ? page_in : issue_page_held;
+    wire       issue_valid = start || issue_busy;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            issue_busy <= 1'b0;
+        else if (issue_valid)
+            issue_busy <= issue_cycle != LAYER2_LAST;
+        if (issue_valid) begin
+            issue_count <= issue_cycle + 5'd1;
+            issue_page_held <= issue_page;
+        end
+    end
+
+    wire [8:0] hidden_read_address = {issue_page, 3'b000, issue_cycle};
+
+    // candidate held for layers 1 and 2
+    reg [119:0] x_shift;
+    reg [15:0]  front_e;
+    reg         front_page;
+
+    // operand-stage control (schedule cycle c)
+    reg op_work, op_hidden, op_bias, op_first, op_last;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            op_work <= 1'b0;
+        else
+            op_work <= issue_valid &&
+                       (issue_cycle <= LAYER1_LAST || issue_cycle >= LAYER2_FIRST);
+        op_hidden <= issue_cycle >= LAYER2_FIRST;
+        op_bias <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
+        op_first <= issue_cycle == LAYER1_FIRST || issue_cycle == LAYER2_FIRST;
+        op_last <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
+    end
+
+    // take the candidate
+    always @(posedge clk100) begin
+        if (start) begin
+            x_shift <= x_in;
+            front_e <= e_in;
+            front_page <= page_in;
+        end else if (op_work && !op_hidden) begin
+            x_shift <= x_shift >> INPUT_BITS;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Weight blocks and activation tables
+    // ------------------------------------------------------------------
+
+    // lanes 2 and 3 of block 3 belong to multipliers 14 and 15, which read block 4
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5*WORD_BITS-1:0] weight_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [8:0]             layer3_read_address;
+    wire [10:0]            act1_read_address;
+    wire [10:0]            act2_low_read_address;
+    wire [10:0]            act2_high_read_address;
+    wire [8:0]             act1_data;
+    wire [8:0]             act2_low_data;
+    wire [8:0]             act2_high_data;
+
+    weight_memory #(.INIT_FILE(W0_FILE)) weight_block_0 (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == 3'd0),
+        .write_address_sys({write_page_sys, write_word_sys[9:2]}),
+        .write_lane_sys(write_word_sys[1:0]),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(hidden_read_address),
+        .read_data(weight_data[0*WORD_BITS +: WORD_BITS])
+    );
+
+    weight_memory #(.INIT_FILE(W1_FILE)) weight_block_1 (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == 3'd1),
+        .write_address_sys({write_page_sys, write_word_sys[9:2]}),
+        .write_lane_sys(write_word_sys[1:0]),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(hidden_read_address),
+        .read_data(weight_data[1*WORD_BITS +: WORD_BITS])
+    );
+
+    weight_memory #(.INIT_FILE(W2_FILE)) weight_block_2 (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == 3'd2),
+        .write_address_sys({write_page_sys, write_word_sys[9:2]}),
+        .write_lane_sys(write_word_sys[1:0]),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(hidden_read_address),
+        .read_data(weight_data[2*WORD_BITS +: WORD_BITS])
+    );
+
+    weight_memory #(.INIT_FILE(W3_FILE)) weight_block_3 (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == 3'd3),
+        .write_address_sys({write_page_sys, write_word_sys[9:2]}),
+        .write_lane_sys(write_word_sys[1:0]),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(hidden_read_address),
+        .read_data(weight_data[3*WORD_BITS +: WORD_BITS])
+    );
+
+    weight_memory #(.INIT_FILE(W4_FILE)) weight_block_4 (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == 3'd4),
+        .write_address_sys({write_page_sys, write_word_sys[9:2]}),
+        .write_lane_sys(write_word_sys[1:0]),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(layer3_read_address),
+        .read_data(weight_data[4*WORD_BITS +: WORD_BITS])
+    );
+
+    activation_table #(.INIT_FILE(ACT1_FILE)) act1_table (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == TABLE_ACT1),
+        .write_address_sys({write_page_sys, write_word_sys}),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(act1_read_address),
+        .read_data(act1_data)
+    );
+
+    // ACT2 twice, because layer 3 reads two entries per cycle
+    activation_table #(.INIT_FILE(ACT2_FILE)) act2_low_table (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == TABLE_ACT2),
+        .write_address_sys({write_page_sys, write_word_sys}),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(act2_low_read_address),
+        .read_data(act2_low_data)
+    );
+
+    activation_table #(.INIT_FILE(ACT2_FILE)) act2_high_table (
+        .clk_sys(clk_sys),
+        .write_sys(table_write_sys && write_table_sys == TABLE_ACT2),
+        .write_address_sys({write_page_sys, write_word_sys}),
+        .write_data_sys(table_data_sys),
+        .clk100(clk100),
+        .read_address(act2_high_read_address),
+        .read_data(act2_high_data)
+    );
+
+    // ------------------------------------------------------------------
+    // Layers 1 and 2 on multipliers 0..13
+    // ------------------------------------------------------------------
+
+    reg signed [INPUT_BITS-1:0] hidden_operand;
+    reg mul_work, mul_hidden, mul_first, mul_last;
+    reg acc_work, acc_hidden, acc_first, acc_last;
+    reg layer1_done, layer2_done;
+
+    // select input, hidden value or bias
+    always @(posedge clk100) begin
+        if (op_bias)
+            hidden_operand <= BIAS_INPUT;
+        else if (op_hidden)
+            hidden_operand <= {act1_data[8], act1_data};
+        else
+            hidden_operand <= x_shift[INPUT_BITS-1:0];
+    end
+
+    // control follows the operands
+    always @(posedge clk100) begin
+        if (rst_clk100) begin
+            mul_work <= 1'b0;
+            acc_work <= 1'b0;
+            layer1_done <= 1'b0;
+            layer2_done <= 1'b0;
+        end else begin
+            mul_work <= op_work;
+            acc_work <= mul_work;
+            layer1_done <= acc_work && acc_last && !acc_hidden;
+            layer2_done <= acc_work && acc_last && acc_hidden;
+        end
+        mul_hidden <= op_hidden;
+        mul_first <= op_first;
+        mul_last <= op_last;
+        acc_hidden <= mul_hidden;
+        acc_first <= mul_first;
+        acc_last <= mul_last;
+    end
+
+    // candidate context for the activations and layer 3
+    reg [15:0] middle_e;
+    reg        middle_page;
+    reg [15:0] back_e;
+    reg        back_page;
+
+    always @(posedge clk100) begin
+        if (layer1_done) begin
+            middle_e <= front_e;
+            middle_page <= front_page;
+        end
+        if (layer2_done) begin
+            back_e <= middle_e;
+            back_page <= middle_page;
+        end
+    end
+
+    // activation addresses: one chain for ACT1, two for the ACT2 copies
+    wire [HIDDEN*ADDRESS_BITS-1:0] act1_chain;
+    wire [HIDDEN*ADDRESS_BITS-1:0] act2_chain;
+
+    genvar m;
+    generate
+        for (m = 0; m < HIDDEN; m = m + 1) begin : hidden_multiplier
+            reg signed [WEIGHT_BITS-1:0]      weight_operand;
+            reg signed [PRODUCT_BITS-1:0]     product;
+            reg signed [ACCUMULATOR_BITS-1:0] accumulator;
+            reg [ADDRESS_BITS-1:0]            act1_entry;
+            wire signed [ACCUMULATOR_BITS-1:0] product_extended =
+                {{(ACCUMULATOR_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+            reg [ADDRESS_BITS-1:0]            act2_entry;
+
+            // new weight every cycle
+            always @(posedge clk100) begin
+                weight_operand <= weight_data[(m / 4) * WORD_BITS + (m % 4) * WEIGHT_BITS +: WEIGHT_BITS];
+                product <= weight_operand * hidden_operand;
+                if (acc_work)
+                    accumulator <= acc_first ? product_extended : accumulator + product_extended;
+            end
+
+            wire [ADDRESS_BITS-1:0] act1_next;
+            wire [ADDRESS_BITS-1:0] act2_next;
+
+            // last entry of each chain refills with zero
+            if (m == HIDDEN - 1) begin : chain_end
+                assign act1_next = {ADDRESS_BITS{1'b0}};
+                assign act2_next = {ADDRESS_BITS{1'b0}};
+            end else if (m == ACT2_LOW_LAST) begin : low_chain_end
+                assign act1_next = act1_chain[(m + 1) * ADDRESS_BITS +: ADDRESS_BITS];
+                assign act2_next = {ADDRESS_BITS{1'b0}};
+            end else begin : chain_link
+                assign act1_next = act1_chain[(m + 1) * ADDRESS_BITS +: ADDRESS_BITS];
+                assign act2_next = act2_chain[(m + 1) * ADDRESS_BITS +: ADDRESS_BITS];
+            end
+
+            // load addresses when a layer ends, then shift towards the head
+            always @(posedge clk100) begin
+                act1_entry <= layer1_done ? table_index(accumulator) : act1_next;
+                act2_entry <= layer2_done ? table_index(accumulator) : act2_next;
+            end
+
+            assign act1_chain[m * ADDRESS_BITS +: ADDRESS_BITS] = act1_entry;
+            assign act2_chain[m * ADDRESS_BITS +: ADDRESS_BITS] = act2_entry;
+        end
+    endgenerate
+
+    assign act1_read_address = {middle_page, act1_chain[0 +: ADDRESS_BITS]};
+    assign act2_low_read_address = {back_page, act2_chain[0 +: ADDRESS_BITS]};
+    assign act2_high_read_address = {back_page, act2_chain[(ACT2_LOW_LAST + 1) * ADDRESS_BITS +: ADDRESS_BITS]};
+
+    // ------------------------------------------------------------------
+    // Layer 3 on multipliers 14..17 (14 + 2o + half)
+    // ------------------------------------------------------------------
+
+    reg       layer3_busy;
+    reg [2:0] layer3_step;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            layer3_busy <= 1'b0;
+        else if (layer2_done)
+            layer3_busy <= 1'b1;
+        else if (layer3_step == LAYER3_LAST_STEP)
+            layer3_busy <= 1'b0;
+        if (layer2_done)
+            layer3_step <= 3'd0;
+        else if (layer3_busy)
+            layer3_step <= layer3_step + 3'd1;
+    end
+
+    assign layer3_read_address = {back_page, 5'b00000, layer3_step};
+
+    reg       layer3_op_work;
+    reg [2:0] layer3_op_step;
+    reg signed [INPUT_BITS-1:0] layer3_low_operand;
+    reg signed [INPUT_BITS-1:0] layer3_high_operand;
+    reg layer3_mul_work, layer3_mul_first, layer3_mul_last;
+    reg layer3_acc_work, layer3_acc_first, layer3_acc_last;
+    reg layer3_done;
+
+    always @(posedge clk100) begin
+        if (rst_clk100) begin
+            layer3_op_work <= 1'b0;
+            layer3_mul_work <= 1'b0;
+            layer3_acc_work <= 1'b0;
+            layer3_done <= 1'b0;
+        end else begin
+            layer3_op_work <= layer3_busy;
+            layer3_mul_work <= layer3_op_work;
+            layer3_acc_work <= layer3_mul_work;
+            layer3_done <= layer3_acc_work && layer3_acc_last;
+        end
+        layer3_op_step <= layer3_step;
+        layer3_mul_first <= layer3_op_step == 3'd0;
+        layer3_mul_last <= layer3_op_step == LAYER3_LAST_STEP;
+        layer3_acc_first <= layer3_mul_first;
+        layer3_acc_last <= layer3_mul_last;
+    end
+
+    // h2[k] on the low half, h2[8+k], the bias and input 15 (zero) on the high half
+    always @(posedge clk100) begin
+        layer3_low_operand <= {act2_low_data[8], act2_low_data};
+        if (layer3_op_step < LAYER3_BIAS_STEP)
+            layer3_high_operand <= {act2_high_data[8], act2_high_data};
+        else if (layer3_op_step == LAYER3_BIAS_STEP)
+            layer3_high_operand <= BIAS_INPUT;
+        else
+            layer3_high_operand <= {INPUT_BITS{1'b0}};
+    end
+
+    wire [LAYER3_MULTIPLIERS*ACCUMULATOR_BITS-1:0] layer3_sums;
+
+    genvar j;
+    generate
+        for (j = 0; j < LAYER3_MULTIPLIERS; j = j + 1) begin : output_multiplier
+            reg signed [WEIGHT_BITS-1:0]      weight_operand;
+            reg signed [PRODUCT_BITS-1:0]     product;
+            reg signed [ACCUMULATOR_BITS-1:0] accumulator;
+            wire signed [INPUT_BITS-1:0]       input_operand;
+            wire signed [ACCUMULATOR_BITS-1:0] product_extended =
+                {{(ACCUMULATOR_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+
+            if (j % 2 == 1) begin : high_half
+                assign input_operand = layer3_high_operand;
+            end else begin : low_half
+                assign input_operand = layer3_low_operand;
+            end
+
+            always @(posedge clk100) begin
+                weight_operand <= weight_data[LAYER3_BLOCK * WORD_BITS + j * WEIGHT_BITS +: WEIGHT_BITS];
+                product <= weight_operand * input_operand;
+                if (layer3_acc_work)
+                    accumulator <= layer3_acc_first ? product_extended : accumulator + product_extended;
+            end
+
+            assign layer3_sums[j * ACCUMULATOR_BITS +: ACCUMULATOR_BITS] = accumulator;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------
+
+    wire signed [ACCUMULATOR_BITS-1:0] z0_low = layer3_sums[0 * ACCUMULATOR_BITS +: ACCUMULATOR_BITS];
+    wire signed [ACCUMULATOR_BITS-1:0] z0_high = layer3_sums[1 * ACCUMULATOR_BITS +: ACCUMULATOR_BITS];
+    wire signed [ACCUMULATOR_BITS-1:0] theta_low = layer3_sums[2 * ACCUMULATOR_BITS +: ACCUMULATOR_BITS];
+    wire signed [ACCUMULATOR_BITS-1:0] theta_high = layer3_sums[3 * ACCUMULATOR_BITS +: ACCUMULATOR_BITS];
+    wire signed [ACCUMULATOR_BITS:0]   z0_sum = z0_low + z0_high;
+    wire signed [ACCUMULATOR_BITS:0]   theta_sum = theta_low + theta_high;
+
+    reg [1:0] hold_count;
+
+    always @(posedge clk100) begin
+        if (rst_clk100) begin
+            valid_out <= 1'b0;
+        end else if (layer3_done) begin
+            valid_out <= 1'b1;
+            hold_count <= OUTPUT_HOLD_LAST;
+        end else if (valid_out) begin
+            valid_out <= hold_count != 2'd0;
+            hold_count <= hold_count - 2'd1;
+        end
+        if (layer3_done) begin
+            z0 <= saturate_shifted(z0_sum);
+            theta <= saturate_shifted(theta_sum);
+            e_out <= back_e;
+        end
+    end
+
+endmodule
+`default_nettype wire

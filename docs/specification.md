@@ -337,7 +337,8 @@ Build slots `e + 18 .. e + 20`. For each stereo superlayer `s'` (1, 3, 5, 7; inp
   -1 left, 0 undecided (wire position), `x[3i+2] = ALPHA[w][i]` (crossing angle table:
   `round(256*asin(r_s'*omega_w/2))`). Without a match `x[3i] = x[3i+1] = 0`.
 
-Output at phase 0 of local slot `e + 21`: the 12 inputs, `e`, `page`, valid.
+Output from phase 1 of local slot `e + 21` (the last lookup's data returns in phase 0): the 12
+inputs, `e`, `page`, valid, held through the slot.
 
 The stereo window opens one maximum drift before `t0` (second-review case 2): a stereo hit can be
 faster than the fastest axial hit, so the drift time is signed. Because every segment of a
@@ -347,9 +348,9 @@ lookups from local slot `e + 13`, every stereo segment of the event is in the st
 
 ### 4.6 Hand-off clk125 to clk100
 
-The sender holds the builder output for the whole local slot `e + 21`. The receiver captures it
-in the clk100 cycle of clk100 slot phase 2 of that slot (6.3); the fit starts at clk100 slot phase
-0 of local slot `e + 22`. One slot.
+The sender loads the builder output at the end of clk125 phase 1 of local slot `e + 21` and holds
+it. The receiver loads it at the end of the clk100 cycle of slot phase 2 of that slot (6.3); the
+fit starts at clk100 slot phase 0 of local slot `e + 22`. One slot.
 
 ### 4.7 Fitter engine (one per quadrant, clk100)
 
@@ -497,8 +498,13 @@ clk100 slot phase: clk125 toggles a flag at phase 0 of every slot. clk100 synchr
 start-up the clk100 slot phase counter is set so that the cycle seeing the toggle is phase 1.
 Afterwards the counter free-runs modulo 4 and the toggle is checked every slot: it must be seen in
 the cycle of phase 1 or phase 2 (the two legal synchroniser outcomes, DR-10); other outcomes are
-counted and flagged, never re-found while running. Capturing at phase 2 of clk100 is at least one
-clk100 cycle after the sender's update and one cycle before its next update for both outcomes.
+counted and flagged, never re-found while running. clk100 slot phase 0 starts between 0 and 10 ns
+after the slot edge. "Capture at phase p" means the receiver loads at the end of its phase-p
+cycle: the forward receiver (clk100) at the end of phase 2 of the slot in which the clk125 sender
+loaded at the end of phase 1; the return sender (clk100) loads at the end of phase 3 of the slot
+before, and the clk125 receiver at the end of phase 2. At the 8 ns routed bound this leaves at
+least 6 ns of setup and 16 ns of hold margin in both directions for every clk100 phase offset from
+0 to 10 ns (swept in 0.1 ns steps in the engine benches).
 
 ### 6.4 Register crossing protocol (crossing 3)
 
@@ -586,10 +592,10 @@ through clock loss; the others wait for the register bridge, readout and Etherne
 | 0x000C | CONTROL | RW | sys | 0 | bit 0 force recovery |
 | 0x0010 | T_LOST | RW | sys | 125 | clk_sys cycles of missing edges that mean loss |
 | 0x0014 | T_STABLE | RW | sys | 125000 | clk_sys cycles of regular edges before recovery |
-| 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | 1..4 |
-| 0x0104 | Z_CUT | RW | clk125 | 60 | 0.25 cm |
-| 0x0108 | S_CUT | RW | clk125 | tuned | upgrade image |
-| 0x010C | W_MULT | RW | clk125 | 3 | slots |
+| 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | bits 2..0, 1..4 |
+| 0x0104 | Z_CUT | RW | clk125 | 60 | bits 15..0, 0.25 cm |
+| 0x0108 | S_CUT | RW | clk125 | 93 | bits 8..0, 0..256 (256 blocks every candidate); upgrade image |
+| 0x010C | W_MULT | RW | clk125 | 3 | bits 3..0, slots |
 | 0x0110 | L_ACC | RW | clk125 | 10 | accept latency, slots |
 | 0x0114 | APPLY_SLOT | RW | clk125 | 0 | slot at which 0x0100..0x0110 take effect |
 | 0x0200 + 4q | DROP_BUSY_q | R, clear on read | clk125 | 0 | |
@@ -604,7 +610,8 @@ the fitter and 1 the classifier. Fitter tables 0..4 are the weight blocks, 5 ACT
 classifier tables 0..2 the weight blocks, 3 CACT1, 4 CACT2. A weight write has `word = 4*row +
 lane` with the weight in data bits 8..0 (one lane per write, the 9-bit byte enables of PDPW16KD);
 an activation write has `word = addr + 512`. `model/krump/data/table_load_page1.txt` is a load of
-page 1.
+page 1. Inside the engines the table-write port address is `{page, table[2:0], word[9:0]}` (window
+offset bits 15..2); a write to ACT2 goes to both copies.
 
 ### 8.2 UDP protocols
 
@@ -675,7 +682,7 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant) | lookup data `lk_data[17:0]` one cycle after the request; axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
 | `hough_finder` | clk125 | the four axial hit maps; neighbours' hold edge columns and `sel` | at phase 0 of f+9: `sel_valid`, `sel_col[6:0]`, `sel_row[3:0]`, `sel_slot[15:0]` (= f) |
 | `track_scheduler` | clk125 | `sel`; lookup data from the four axial windows' copy q; page select | lookup requests; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
-| `input_builder` | clk125 | candidate; lookup data from the four stereo windows' copy q | lookup requests; held through slot e+21: `x[119:0]` (input `i` in bits `10i+9..10i`), `e`, `page`, `valid` |
+| `input_builder` | clk125 | candidate; lookup data from the four stereo windows' copy q | lookup requests; from phase 1 of slot e+21, held through the slot: `x[119:0]` (input `i` in bits `10i+9..10i`), `e`, `page`, `valid` |
 | `handoff_125_100` | clk125 -> clk100 | held register | captured at clk100 slot phase 2 |
 | `fitter_engine` | clk100 | captured inputs | held through slot e+34: `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
 | `classifier_engine` | clk100 | captured inputs | held through slot e+34: `score[7:0]`, `e`, `valid` |
