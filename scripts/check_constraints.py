@@ -148,6 +148,9 @@ def main() -> int:
             used[site] = key
             io_type = lpf["io_types"].get(name) or lpf["io_types"].get(key)
             check(io_type in IO_TYPES_25V, f"{key}: I/O type {io_type} not a 2.5 V type")
+            # the LVDS pairs of the architecture's pin table carry the _p suffix
+            if name.endswith("_p"):
+                check(io_type == "LVDS", f"{key}: differential port with I/O type {io_type}")
             info = pins.get(site, {})
             bank = info.get("bank")
             check(bank in lpf["banks"], f"{key}: bank {bank} has no VCCIO constraint")

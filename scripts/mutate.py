@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+"""Planted-fault check: every committed fault must be caught by the check it names.
+
+The fault table (tests/mutations.tsv) is committed before any run. `draw` only appends rows: it picks
+lines of the named files with a seeded generator and gives each one a fault from the fixed operator
+list below. `run` copies the tree for each row, plants the fault on the line whose text matches the
+row (so a fault follows its line when the line moves), runs the row's make target in the copy and
+expects it to fail. A row whose line no longer exists, or whose operator no longer applies, is an
+error: the row must be updated to follow its line, or retired only if its logic was deleted.
+"""
+
+from __future__ import annotations
+
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutations.tsv"
+# a planted fault that stops the build proves nothing about the checks
+BUILD_ERROR = re.compile(r"^%Error|syntax error|ERROR: Module|Unable to parse", re.M)
+COLUMNS = ["id", "file", "occurrence", "line", "operator", "check", "status"]
+
+
+def _swap(pattern: str, replacement: str):
+    regex = re.compile(pattern)
+
+    def apply(text: str) -> str | None:
+        if not regex.search(text):
+            return None
+        return regex.sub(replacement, text, count=1)
+
+    return apply
+
+
+def _const_inc(text: str) -> str | None:
+    """Increment the first constant value: a sized decimal literal's value, or a plain decimal
+    number outside a bit range."""
+    code = text.split("//")[0]
+    sized = re.search(r"\d+'[sS]?[dD](\d+)", code)
+    if sized:
+        value = int(sized.group(1))
+        return text[: sized.start(1)] + str(value + 1) + text[sized.end(1):]
+    ranges = [m.span() for m in re.finditer(r"\[[^\]]*\]", code)]
+    for match in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", code):
+        if any(start <= match.start() < end for start, end in ranges):
+            continue
+        value = int(match.group(1))
+        return text[: match.start()] + str(value + 1) + text[match.end():]
+    return None
+
+
+def _lpf_frequency_half(text: str) -> str | None:
+    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([\d.]+)(\s*MHz)", text)
+    if not match:
+        return None
+    half = float(match.group(2)) / 2
+    return text[: match.start(2)] + f"{half:g}" + text[match.end(2):]
+
+
+def _lpf_iotype(text: str) -> str | None:
+    if "IO_TYPE=LVDS" in text:
+        return text.replace("IO_TYPE=LVDS", "IO_TYPE=LVCMOS25", 1)
+    return None
+
+
+# fixed operator list
+OPERATORS = {
+    "eq-to-ne": _swap(r"==", "!="),
+    "ne-to-eq": _swap(r"!=", "=="),
+    "lt-to-le": _swap(r"(?<![<=])<(?![<=])", "<="),
+    "and-to-or": _swap(r"&&", "||"),
+    "or-to-and": _swap(r"\|\|", "&&"),
+    "plus-to-minus": _swap(r"(?<![+\w])\+(?![+:])", "-"),
+    "const-inc": _const_inc,
+    "lpf-frequency-half": _lpf_frequency_half,
+    "lpf-iotype": _lpf_iotype,
+}
+
+
+def read_table() -> list[dict[str, str]]:
+    if not TABLE.exists():
+        return []
+    rows = []
+    for raw in TABLE.read_text().splitlines():
+        if not raw.strip() or raw.startswith("#"):
+            continue
+        fields = raw.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise SystemExit(f"mutate: malformed row in {TABLE}: {raw!r}")
+        rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows: list[dict[str, str]]) -> None:
+    header = "# planted faults; written by scripts/mutate.py draw, rows only appended\n"
+    header += "#" + "\t".join(COLUMNS) + "\n"
+    body = "".join("\t".join(row[c] for c in COLUMNS) + "\n" for row in rows)
+    TABLE.write_text(header + body)
+
+
+def locate(path: Path, line_text: str, occurrence: int) -> int:
+    """Index of the occurrence-th line whose stripped text equals line_text."""
+    seen = 0
+    for index, text in enumerate(path.read_text().splitlines()):
+        if text.strip() == line_text:
+            if seen == occurrence:
+                return index
+            seen += 1
+    raise LookupError(f"{path}: line not found (occurrence {occurrence}): {line_text}")
+
+
+def draw(args: argparse.Namespace) -> int:
+    rows = read_table()
+    rng = random.Random(args.seed)
+    next_id = 1 + max((int(r["id"]) for r in rows), default=0)
+    candidates = []
+    operators = args.operators.split(",")
+    unknown = [o for o in operators if o not in OPERATORS]
+    if unknown:
+        raise SystemExit(f"mutate: unknown operators {unknown}")
+    for name in args.files:
+        lines = (ROOT / name).read_text().splitlines()
+        counts: dict[str, int] = {}
+        for text in lines:
+            stripped = text.strip()
+            occurrence = counts.get(stripped, 0)
+            counts[stripped] = occurrence + 1
+            if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                continue
+            for operator in operators:
+                if OPERATORS[operator](stripped) is not None:
+                    candidates.append((name, occurrence, stripped, operator))
+    rng.shuffle(candidates)
+    taken = {(r["file"], r["line"]) for r in rows}
+    added = 0
+    for name, occurrence, stripped, operator in candidates:
+        if added == args.count:
+            break
+        if (name, stripped) in taken:
+            continue
+        rows.append({"id": str(next_id), "file": name, "occurrence": str(occurrence), "line": stripped,
+                     "operator": operator, "check": args.check, "status": "active"})
+        taken.add((name, stripped))
+        next_id += 1
+        added += 1
+        print(f"drew {next_id - 1}: {name}: {operator}: {stripped}")
+    write_table(rows)
+    return 0
+
+
+def copy_tree(destination: Path) -> None:
+    if destination.exists():
+        shutil.rmtree(destination)
+    def ignore(directory: str, names: list[str]) -> set[str]:
+        skipped = {n for n in names if n in (".git", "__pycache__", "obj_dir", ".pytest_cache")}
+        if Path(directory) == ROOT:
+            skipped.add("build")
+        return skipped
+
+    shutil.copytree(ROOT, destination, ignore=ignore, symlinks=True)
+
+
+def run(args: argparse.Namespace) -> int:
+    rows = [r for r in read_table() if r["status"] == "active"]
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+    elif len(rows) < 3:
+        print(f"mutate: only {len(rows)} active planted faults, at least 3 are required")
+        return 1
+    work = Path(args.work).resolve()
+    caught = missed = 0
+    for row in rows:
+        start = time.time()
+        copy = work / f"fault{row['id']}"
+        copy_tree(copy)
+        target = copy / row["file"]
+        lines = target.read_text().splitlines(keepends=True)
+        index = locate(target, row["line"], int(row["occurrence"]))
+        mutated = OPERATORS[row["operator"]](lines[index].rstrip("\n"))
+        if mutated is None:
+            raise SystemExit(f"mutate: operator {row['operator']} no longer applies to row {row['id']}")
+        lines[index] = mutated + "\n"
+        target.write_text("".join(lines))
+        build = copy / "build"
+        build.mkdir(exist_ok=True)
+        result = subprocess.run(["make", "--no-print-directory", "-C", str(copy), row["check"]],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        (work / f"fault{row['id']}.log").write_text(result.stdout)
+        if result.returncode != 0 and BUILD_ERROR.search(result.stdout):
+            missed += 1
+            verdict = "DOES NOT BUILD (redraw: the row leaves the table)"
+        elif result.returncode != 0:
+            caught += 1
+            verdict = "caught"
+        else:
+            missed += 1
+            verdict = "MISSED"
+        print(f"fault {row['id']} {row['file']}:{index + 1} {row['operator']} by {row['check']}: "
+              f"{verdict} ({time.time() - start:.0f} s)")
+        if not args.keep:
+            shutil.rmtree(copy)
+    print(f"{caught} passed, {missed} failed")
+    return 0 if missed == 0 else 1
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    sub = parser.add_subparsers(dest="command", required=True)
+    p_draw = sub.add_parser("draw", help="append rows to the fault table")
+    p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--count", type=int, default=1)
+    p_draw.add_argument("--check", required=True, help="make target that must catch the fault")
+    p_draw.add_argument("--operators", default=",".join(OPERATORS),
+                        help="comma-separated subset of: " + ", ".join(OPERATORS))
+    p_draw.add_argument("files", nargs="+")
+    p_run = sub.add_parser("run", help="plant every active fault and run its check")
+    p_run.add_argument("--work", default=str(ROOT / "build" / "mutants"))
+    p_run.add_argument("--only", nargs="*")
+    p_run.add_argument("--keep", action="store_true")
+    args = parser.parse_args()
+    return draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
