@@ -9,4 +9,4 @@ check-constraints:
 test-faults:
 	$(PYTHON) scripts/mutate.py run --work $(CURDIR)/$(BUILD)/mutants
 
-TEST_TARGETS += check-constraints
+TEST_TARGETS += check-constraints test-faults

@@ -1,6 +1,7 @@
 # Test vectors
 
-Every file here except this one is written by `python -m krump.vectors` (or `make vectors`) from
+Every file here except this one and `unit/tables/` (see its own README, written by
+`tb/unit/tables/gen_tables.py`) is written by `python -m krump.vectors` (or `make vectors`) from
 fixed seeds, with the committed weights in `model/krump/data/weights.npz`. `make test-vectors`
 regenerates them into `build/model/cases` and fails on any difference, so you must run
 `make vectors` and commit the result whenever the model, the generator or the weights change.
