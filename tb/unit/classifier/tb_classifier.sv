@@ -1,0 +1,245 @@
+// Classifier engine unit bench
+//
+// One classifier_engine on clk100 fed with the candidates of network.hex as the clk125-to-clk100
+// hand-off presents them: loaded at the end of clk100 slot phase 2 of local slot e+21 and held
+// for one slot (Specification, sections 4.6 and 4.8). Schedule cycle 0 is clk100 slot phase 0
+// of e+22. Checked for every candidate:
+//   - score and e in cycles 47..50 (loaded into the return hand-off at phase 0 of e+34 with
+//     the fitter's results), valid low in cycle 46;
+//   - DR-1: weight blocks 0 and 1 read word 256*page + c in cycle c-1 for every working cycle
+//     c = 0..12 and 17..25, and block 2 reads 256*page + (c-30) in cycle c-1 for c = 30..38,
+//     so every multiplier takes a new weight in every cycle, also with candidates back to back
+//     (the first half of network.hex arrives one every 8 slots). Section 4.8 does not give the
+//     address of block 2; the offset c-30 is read by analogy with the fitter's block 4.
+//
+// With +load=FILE the table write port (clk_sys) first writes every line of FILE
+// (`address data`, address {page, table, word}) before the first candidate, so that page 1
+// can hold tables that differ from page 0 (DR-2; vectors from page_vectors.py).
+//
+// Plusargs: +vectors=FILE (network.hex), +load=FILE. Run from the repository root (weight
+// images in rtl/gen).
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_classifier;
+`include "unit_bench.svh"
+
+    localparam int N_INPUTS = 12;
+    localparam int SLOT_CYCLES = 4;          // clk100 cycles per slot
+    localparam int HANDOFF_SLOTS = 21;       // hand-off holds the candidate in slot e+21
+    localparam int START_SLOTS = 22;         // schedule cycle 0 at phase 0 of e+22
+    localparam int RESULT_FIRST = 47;        // results registered by cycle 47
+    localparam int RESULT_LAST = 50;
+    localparam int LAYER1_LAST = 12;
+    localparam int LAYER2_FIRST = 17;
+    localparam int LAYER2_LAST = 25;
+    localparam int LAYER3_FIRST = 30;
+    localparam int LAYER3_LAST = 38;
+    localparam int FIRST_SLOT = 1024;
+    localparam int RESET_CYCLES = 10;
+
+    typedef struct {
+        logic [15:0] event_slot;
+        logic        page;
+        logic [119:0] x;
+        logic [7:0]  score;
+    } candidate_t;
+
+    candidate_t candidates [$];
+
+    function automatic bit load(input string path);
+        string lines[$];
+        string fields[$];
+        if (!bench_read_lines(path, lines)) return 0;
+        foreach (lines[n]) begin
+            candidate_t c;
+            bench_split(lines[n], fields);
+            if (fields.size() != 3 + N_INPUTS + 2) begin
+                bench_error($sformatf("line %0d of %s has %0d fields", n, path, fields.size()));
+                return 0;
+            end
+            c.event_slot = 16'(bench_hex(fields[0]));
+            c.page = bench_hex(fields[1]) != 0;
+            for (int i = 0; i < N_INPUTS; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            c.score = 8'(bench_hex(fields[4 + N_INPUTS]));
+            if (candidates.size() > 0 && int'(c.event_slot) < int'(candidates[$].event_slot) + 8) begin
+                bench_error($sformatf("line %0d: candidates closer than 8 slots", n));
+                return 0;
+            end
+            candidates.push_back(c);
+        end
+        return candidates.size() > 0;
+    endfunction
+
+    // clk100 and its slot phase
+    logic clk100 = 1'b0;
+    always #5 clk100 = ~clk100;
+    logic rst_clk100 = 1'b1;
+    logic [1:0] phase_clk100 = 2'd3;
+    logic [15:0] slot = 16'(FIRST_SLOT - 1);
+    int cycle = 0;                    // clk100 cycles since reset; cycle = 4*(slot-FIRST_SLOT)+phase
+    // +reset_at=S: the engine reset is raised again from phase 1 of local slot S for
+    // +reset_cycles=N cycles; comparisons stop there and valid_out must stay low
+    int reset_at = -1;
+    int reset_cycles = 7;
+    int mid_count = 0;
+    bit after_reset = 0;
+    logic in_reset_q = 1'b0;
+    initial begin
+        if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+        if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 7;
+    end
+    always @(posedge clk100) begin
+        if (cycle >= RESET_CYCLES) begin
+            phase_clk100 <= phase_clk100 + 2'd1;
+            if (phase_clk100 == 2'd3) slot <= slot + 16'd1;
+        end
+        cycle <= cycle + 1;
+        if (reset_at >= 0 && phase_clk100 == 2'd0 && slot == 16'(reset_at)) mid_count <= reset_cycles;
+        else if (mid_count > 0) mid_count <= mid_count - 1;
+        rst_clk100 <= cycle < RESET_CYCLES - 1
+                      || (reset_at >= 0 && phase_clk100 == 2'd0 && slot == 16'(reset_at))
+                      || mid_count > 1;
+        in_reset_q <= rst_clk100 && cycle >= RESET_CYCLES;
+        if (rst_clk100 && cycle >= RESET_CYCLES) after_reset <= 1;
+    end
+
+    // DUT
+    logic valid_in = 1'b0;
+    logic [119:0] x_in = '0;
+    logic [15:0] e_in = '0;
+    logic page_in = 1'b0;
+    logic valid_out;
+    logic [7:0] score;
+    logic [15:0] e_out;
+
+    classifier_engine dut (
+        .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase_clk100),
+        .valid_in(valid_in), .x_in(x_in), .e_in(e_in), .page_in(page_in),
+        .valid_out(valid_out), .score(score), .e_out(e_out),
+        .clk_sys(clk_sys), .table_write_sys(table_write_sys),
+        .table_address_sys(table_address_sys), .table_data_sys(table_data_sys));
+
+    // table writes on clk_sys, asynchronous to clk100
+    logic clk_sys = 1'b0;
+    initial begin
+        #1.3;
+        forever #4 clk_sys = ~clk_sys;
+    end
+    logic table_write_sys = 1'b0;
+    logic [13:0] table_address_sys = '0;
+    logic [8:0] table_data_sys = '0;
+    bit load_done = 0;
+
+    task automatic load_tables(input string path);
+        string lines[$];
+        string fields[$];
+        if (!bench_read_lines(path, lines) || lines.size() == 0) begin
+            bench_error($sformatf("cannot read the table load %s", path));
+            return;
+        end
+        foreach (lines[n]) begin
+            bench_split(lines[n], fields);
+            if (fields.size() != 2) begin
+                bench_error($sformatf("bad line %0d of %s", n, path));
+                return;
+            end
+            @(posedge clk_sys);
+            table_write_sys <= 1'b1;
+            table_address_sys <= 14'(bench_hex(fields[0]));
+            table_data_sys <= 9'(bench_hex(fields[1]));
+        end
+        @(posedge clk_sys);
+        table_write_sys <= 1'b0;
+        $display("%0d table writes", lines.size());
+    endtask
+
+    // hand-off register: loaded at the end of phase 2 of e+21, held one slot
+    int next = 0;
+    always @(posedge clk100) begin
+        if (phase_clk100 == 2'd2) begin
+            valid_in <= 1'b0;
+            if (next < candidates.size()
+                    && slot == 16'(candidates[next].event_slot + HANDOFF_SLOTS)) begin
+                valid_in <= 1'b1;
+                x_in <= candidates[next].x;
+                e_in <= candidates[next].event_slot;
+                page_in <= candidates[next].page;
+                next <= next + 1;
+            end
+        end
+    end
+
+    // schedule cycle of a candidate at the current clk100 cycle
+    function automatic int schedule_cycle(input candidate_t c);
+        return (int'(slot) - int'(c.event_slot) - START_SLOTS) * SLOT_CYCLES + int'(phase_clk100);
+    endfunction
+
+    // checks in the middle of each cycle
+    int results_checked = 0;
+    int reads_checked = 0;
+    always @(negedge clk100) begin
+        if (in_reset_q) begin
+            `CHECK($sformatf("slot %h phase %0d valid_out in reset", slot, phase_clk100), valid_out, 1'b0)
+            bench_reset_checks++;
+        end
+        if (!rst_clk100 && !after_reset) begin
+            foreach (candidates[n]) begin
+                int c;
+                c = schedule_cycle(candidates[n]);
+                if (c < -1 || c > RESULT_LAST) continue;
+                // results
+                if (c >= RESULT_FIRST && c <= RESULT_LAST) begin
+                    `CHECK($sformatf("e=%h valid in cycle %0d", candidates[n].event_slot, c), valid_out, 1'b1)
+                    `CHECK($sformatf("e=%h score", candidates[n].event_slot), score, candidates[n].score)
+                    `CHECK($sformatf("e=%h e", candidates[n].event_slot), e_out, candidates[n].event_slot)
+                    if (c == RESULT_FIRST + 1) results_checked++;
+                end
+                if (c == RESULT_FIRST - 1)
+                    `CHECK($sformatf("e=%h valid before cycle 47", candidates[n].event_slot), valid_out, 1'b0)
+                // DR-1: a new weight word per cycle for every working multiplier
+                if ((c + 1 <= LAYER1_LAST) || (c + 1 >= LAYER2_FIRST && c + 1 <= LAYER2_LAST)) begin
+                    `CHECK($sformatf("e=%h block 0 read for cycle %0d", candidates[n].event_slot, c + 1),
+                           dut.weight_block_0.read_address, {candidates[n].page, 8'(c + 1)})
+                    `CHECK($sformatf("e=%h block 1 read for cycle %0d", candidates[n].event_slot, c + 1),
+                           dut.weight_block_1.read_address, {candidates[n].page, 8'(c + 1)})
+                    reads_checked++;
+                end
+                if (c + 1 >= LAYER3_FIRST && c + 1 <= LAYER3_LAST) begin
+                    `CHECK($sformatf("e=%h block 2 read for cycle %0d", candidates[n].event_slot, c + 1),
+                           dut.weight_block_2.read_address, {candidates[n].page, 8'(c + 1 - LAYER3_FIRST)})
+                    reads_checked++;
+                end
+            end
+        end
+    end
+
+    initial begin
+        string path;
+        string load_path;
+        int back_to_back;
+        if (!$value$plusargs("vectors=%s", path)) path = "";
+        if (!load(path)) begin
+            bench_error("cannot read the vectors (+vectors=FILE)");
+            bench_finish();
+        end
+        back_to_back = 0;
+        for (int n = 1; n < candidates.size(); n++)
+            if (candidates[n].event_slot == candidates[n - 1].event_slot + 8) back_to_back++;
+        if (int'(candidates[0].event_slot) + HANDOFF_SLOTS < FIRST_SLOT + 1)
+            bench_error("first candidate before the bench starts");
+        $display("classifier: %0d candidates, %0d of them 8 slots after the previous one",
+                 candidates.size(), back_to_back);
+        if ($value$plusargs("load=%s", load_path)) begin
+            load_tables(load_path);
+            if (int'(slot) >= int'(candidates[0].event_slot) + HANDOFF_SLOTS)
+                bench_error("table load not finished before the first candidate");
+        end
+        wait (slot == 16'(candidates[$].event_slot + START_SLOTS + RESULT_LAST / SLOT_CYCLES + 2));
+        if (!after_reset) `CHECK("candidates with results checked", results_checked, candidates.size())
+        $display("classifier: %0d weight-read cycles checked", reads_checked);
+        bench_finish();
+    end
+endmodule
+
+`default_nettype wire

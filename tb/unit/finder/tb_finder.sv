@@ -1,0 +1,297 @@
+// Hough finder unit bench
+//
+// Four hough_finder instances with their neighbour exchange closed in a ring, driven by the
+// hit maps of finder_<tag>.hex and checked, find slot by find slot, against the model
+// (Specification, section 4.3). The map of find slot f is applied at phase 0 of local slot f+6;
+// the selection of f must appear at phase 0 of local slot f+9 (15 cycles) and hold through
+// phase 4, while phase 4 of f+8 still shows the selection of f-1. The edge-column hold bits of
+// find slot f are checked at phase 0 of local slot f+8.
+//
+// Plusargs: +vectors=FILE (finder_<tag>.hex), +dr6=DIR (the DR-6 sweep, optional).
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_finder;
+`include "unit_bench.svh"
+
+    localparam int N_QUADRANTS = 4;
+    localparam int MAP_SLOTS = 6;         // map of find slot f at local slot f+6
+    localparam int SELECT_SLOTS = 9;      // selection of f at local slot f+9
+    localparam int HOLD_CHECK_SLOTS = 8;  // edge hold of f checked at local slot f+8
+    localparam int FIRST_SLOT = 1024;
+    localparam int DRIFT_SLOTS = 8;
+    localparam int FIND_THRESHOLD = 3;
+
+    logic clk125, rst125, slot_start;
+    logic [2:0] phase;
+    logic [15:0] slot;
+    logic mid_reset, after_reset, in_reset_q = 1'b0;
+
+    unit_slot_clock #(.FIRST_SLOT(FIRST_SLOT)) clock (
+        .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .mid_reset(mid_reset), .after_reset(after_reset));
+
+    // a unit in reset presents valid = 0 on every output (Specification, section 12); checked
+    // in every cycle after a mid-traffic reset edge and in the first cycle after the reset
+    always @(posedge clk125) in_reset_q <= mid_reset;
+
+    // expected values per find slot, indexed by f - first find slot
+    typedef struct {
+        logic [127:0] map0;
+        logic [191:0] map2;
+        logic [255:0] map4;
+        logic [319:0] map6;
+        logic [3:0]   valid;
+        logic [6:0]   col [N_QUADRANTS];
+        logic [3:0]   row [N_QUADRANTS];
+        logic [10:0]  hold_first [N_QUADRANTS];
+        logic [10:0]  hold_last [N_QUADRANTS];
+    } find_slot_t;
+
+    find_slot_t vectors [$];
+    int first_find_slot;
+    bit per_slot_expected;
+
+    // DUT
+    logic [127:0] hitmap_sl0;
+    logic [191:0] hitmap_sl2;
+    logic [255:0] hitmap_sl4;
+    logic [319:0] hitmap_sl6;
+    logic [10:0] first_hold [N_QUADRANTS];
+    logic [10:0] last_hold [N_QUADRANTS];
+    logic [11:0] exchange_sel [N_QUADRANTS];
+    logic sel_valid [N_QUADRANTS];
+    logic [6:0] sel_col [N_QUADRANTS];
+    logic [3:0] sel_row [N_QUADRANTS];
+    logic [15:0] sel_slot [N_QUADRANTS];
+
+    for (genvar q = 0; q < N_QUADRANTS; q++) begin : quadrant
+        hough_finder #(.QUADRANT(q)) dut (
+            .clk125(clk125), .rst125(rst125),
+            .slot_start(slot_start), .phase(phase), .slot(slot),
+            .clear(1'b0), .find_threshold(3'(FIND_THRESHOLD)),
+            .hitmap_sl0(hitmap_sl0), .hitmap_sl2(hitmap_sl2),
+            .hitmap_sl4(hitmap_sl4), .hitmap_sl6(hitmap_sl6),
+            .first_hold_out(first_hold[q]), .last_hold_out(last_hold[q]),
+            .left_hold_in(last_hold[(q + N_QUADRANTS - 1) % N_QUADRANTS]),
+            .right_hold_in(first_hold[(q + 1) % N_QUADRANTS]),
+            .exchange_sel_out(exchange_sel[q]),
+            .left_sel_in(exchange_sel[(q + N_QUADRANTS - 1) % N_QUADRANTS]),
+            .right_sel_in(exchange_sel[(q + 1) % N_QUADRANTS]),
+            .sel_valid(sel_valid[q]), .sel_col(sel_col[q]), .sel_row(sel_row[q]),
+            .sel_slot(sel_slot[q]));
+    end
+
+    // read finder_<tag>.hex
+    function automatic bit load_finder(input string path);
+        string lines[$];
+        if (!bench_read_lines(path, lines)) return 0;
+        foreach (lines[n]) begin
+            find_slot_t v;
+            int f, count;
+            logic [3:0] valid [N_QUADRANTS];
+            count = $sscanf(lines[n],
+                "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                f, v.map0, v.map2, v.map4, v.map6,
+                valid[0], v.col[0], v.row[0], v.hold_first[0], v.hold_last[0],
+                valid[1], v.col[1], v.row[1], v.hold_first[1], v.hold_last[1],
+                valid[2], v.col[2], v.row[2], v.hold_first[2], v.hold_last[2],
+                valid[3], v.col[3], v.row[3], v.hold_first[3], v.hold_last[3]);
+            if (count != 25) begin
+                bench_error($sformatf("bad line %0d of %s", n, path));
+                return 0;
+            end
+            for (int q = 0; q < N_QUADRANTS; q++) v.valid[q] = valid[q][0];
+            if (n == 0) first_find_slot = f;
+            else if (f != first_find_slot + n) begin
+                bench_error($sformatf("find slot %h out of order in %s", f, path));
+                return 0;
+            end
+            vectors.push_back(v);
+        end
+        return vectors.size() > 0;
+    endfunction
+
+    // DR-6 sweep: maps from the axial links of links.hex, expected cells from tracks.txt
+    typedef struct {
+        int event_slot;
+        int selections;
+        string cells;
+    } sweep_track_t;
+    sweep_track_t sweep_tracks [$];
+    int sweep_spacing;
+
+    function automatic bit load_sweep(input string dir);
+        string lines[$];
+        logic [17:0] records [$][24];
+        if (!bench_read_lines({dir, "/links.hex"}, lines)) return 0;
+        foreach (lines[n]) begin
+            logic [17:0] r [24];
+            int count;
+            count = $sscanf(lines[n], "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7], r[8], r[9], r[10], r[11],
+                r[12], r[13], r[14], r[15], r[16], r[17], r[18], r[19], r[20], r[21], r[22], r[23]);
+            if (count != 24) begin
+                bench_error($sformatf("bad line %0d of links.hex", n));
+                return 0;
+            end
+            records.push_back(r);
+        end
+        first_find_slot = FIRST_SLOT;
+        // hit map of find slot f: ids with a valid record in data slots f-D+1 .. f (section 4.2)
+        for (int f = 0; f < records.size(); f++) begin
+            find_slot_t v;
+            v.map0 = '0; v.map2 = '0; v.map4 = '0; v.map6 = '0; v.valid = '0;
+            for (int s = (f - DRIFT_SLOTS + 1 < 0 ? 0 : f - DRIFT_SLOTS + 1); s <= f; s++)
+                for (int link = 0; link < 4; link++)
+                    for (int lane = 0; lane < 3; lane++) begin
+                        logic [17:0] rec;
+                        rec = records[s][3 * link + lane];
+                        if (rec[17])
+                            case (link)
+                                0: v.map0[rec[16:8]] = 1'b1;
+                                1: v.map2[rec[16:8]] = 1'b1;
+                                2: v.map4[rec[16:8]] = 1'b1;
+                                default: v.map6[rec[16:8]] = 1'b1;
+                            endcase
+                    end
+            vectors.push_back(v);
+        end
+        lines.delete();
+        if (!bench_read_lines({dir, "/tracks.txt"}, lines)) return 0;
+        foreach (lines[n]) begin
+            sweep_track_t t;
+            real phi0, omega;
+            int column, row, admitted, offset;
+            if ($sscanf(lines[n], "%h %f %f %d %d %d %d", t.event_slot, phi0, omega, column, row,
+                        t.selections, admitted) != 7) begin
+                bench_error($sformatf("bad line %0d of tracks.txt", n));
+                return 0;
+            end
+            // the cells are the fields after the seventh
+            offset = 0;
+            for (int field = 0, i = 0; i < lines[n].len(); i++)
+                if (lines[n][i] == " ") begin
+                    field++;
+                    if (field == 7) offset = i + 1;
+                end
+            t.cells = lines[n].substr(offset, lines[n].len() - 1);
+            while (t.cells.len() > 0 && (t.cells[t.cells.len() - 1] == "\n"
+                                         || t.cells[t.cells.len() - 1] == " "))
+                t.cells = t.cells.substr(0, t.cells.len() - 2);
+            sweep_tracks.push_back(t);
+        end
+        sweep_spacing = sweep_tracks.size() > 1 ? sweep_tracks[1].event_slot - sweep_tracks[0].event_slot : 16;
+        return 1;
+    endfunction
+
+    // drive the map of find slot slot-6 from phase 0 of each slot
+    always @(posedge clk125) begin
+        int index;
+        if (phase == 3'd4) begin
+            index = int'(slot) + 1 - MAP_SLOTS - first_find_slot;
+            if (index >= 0 && index < vectors.size()) begin
+                hitmap_sl0 <= vectors[index].map0;
+                hitmap_sl2 <= vectors[index].map2;
+                hitmap_sl4 <= vectors[index].map4;
+                hitmap_sl6 <= vectors[index].map6;
+            end else begin
+                hitmap_sl0 <= '0; hitmap_sl2 <= '0; hitmap_sl4 <= '0; hitmap_sl6 <= '0;
+            end
+        end
+    end
+
+    // selections seen by the bench, for the DR-6 sweep
+    string seen_cells [int];
+    int seen_count [int];
+
+    // check in the middle of each cycle
+    always @(negedge clk125) begin
+        int index;
+        if (in_reset_q) begin
+            for (int q = 0; q < N_QUADRANTS; q++)
+                `CHECK($sformatf("slot %h phase %0d q=%0d sel_valid in reset", slot, phase, q),
+                       sel_valid[q], 1'b0)
+            bench_reset_checks++;
+        end
+        if (!rst125 && !after_reset && vectors.size() > 0) begin
+            // selection of f at phase 0..4 of f+9
+            index = int'(slot) - SELECT_SLOTS - first_find_slot;
+            if (index >= 0 && index < vectors.size()) begin
+                for (int q = 0; q < N_QUADRANTS; q++) begin
+                    if (per_slot_expected) begin
+                    `CHECK($sformatf("f=%h q=%0d phase %0d valid", first_find_slot + index, q, phase),
+                           sel_valid[q], vectors[index].valid[q])
+                    if (vectors[index].valid[q] && sel_valid[q]) begin
+                        `CHECK($sformatf("f=%h q=%0d col", first_find_slot + index, q),
+                               sel_col[q], vectors[index].col[q])
+                        `CHECK($sformatf("f=%h q=%0d row", first_find_slot + index, q),
+                               sel_row[q], vectors[index].row[q])
+                        `CHECK($sformatf("f=%h q=%0d slot", first_find_slot + index, q),
+                               sel_slot[q], 16'(first_find_slot + index))
+                    end
+                    end
+                    if (phase == 3'd0 && sel_valid[q]) begin
+                        int track;
+                        track = (first_find_slot + index - FIRST_SLOT) / sweep_spacing;
+                        seen_cells[track] = {seen_cells.exists(track) ? {seen_cells[track], " "} : "",
+                                             $sformatf("%0d:%0d:%0d", q, sel_col[q], sel_row[q])};
+                        seen_count[track] = seen_count.exists(track) ? seen_count[track] + 1 : 1;
+                    end
+                end
+            end
+            // hold of f at phase 0 of f+8
+            index = int'(slot) - HOLD_CHECK_SLOTS - first_find_slot;
+            if (per_slot_expected && phase == 3'd0 && index >= 0 && index < vectors.size())
+                for (int q = 0; q < N_QUADRANTS; q++) begin
+                    `CHECK($sformatf("f=%h q=%0d hold first column", first_find_slot + index, q),
+                           first_hold[q], vectors[index].hold_first[q])
+                    `CHECK($sformatf("f=%h q=%0d hold last column", first_find_slot + index, q),
+                           last_hold[q], vectors[index].hold_last[q])
+                end
+        end
+    end
+
+    initial begin
+        string path, dir;
+        bit loaded;
+        hitmap_sl0 = '0; hitmap_sl2 = '0; hitmap_sl4 = '0; hitmap_sl6 = '0;
+        if ($value$plusargs("dr6=%s", dir)) begin
+            per_slot_expected = 0;
+            loaded = load_sweep(dir);
+        end else begin
+            per_slot_expected = 1;
+            if (!$value$plusargs("vectors=%s", path)) path = "";
+            loaded = load_finder(path);
+        end
+        if (!loaded) begin
+            bench_error("cannot read the vectors (+vectors=FILE or +dr6=DIR)");
+            bench_finish();
+        end
+        $display("finder: %0d find slots from %h", vectors.size(), first_find_slot);
+        wait (!rst125);
+        repeat ((vectors.size() + SELECT_SLOTS + 2) * 5) @(posedge clk125);
+        if (sweep_tracks.size() > 0 && !after_reset) begin
+            int without_one = 0;
+            foreach (sweep_tracks[k]) begin
+                int track;
+                string cells;
+                track = (sweep_tracks[k].event_slot - FIRST_SLOT) / sweep_spacing;
+                cells = seen_cells.exists(track) ? seen_cells[track] : "";
+                `CHECK($sformatf("DR-6 track %0d selections", k),
+                       seen_count.exists(track) ? seen_count[track] : 0, sweep_tracks[k].selections)
+                if (cells != sweep_tracks[k].cells) begin
+                    bench_failed++;
+                    $display("MISMATCH DR-6 track %0d cells: got '%s' expected '%s'", k, cells,
+                             sweep_tracks[k].cells);
+                end else bench_passed++;
+                if ((seen_count.exists(track) ? seen_count[track] : 0) != 1) without_one++;
+            end
+            $display("finder: DR-6 sweep, %0d tracks, %0d without exactly one selection",
+                     sweep_tracks.size(), without_one);
+        end
+        bench_finish();
+    end
+endmodule
+
+`default_nettype wire

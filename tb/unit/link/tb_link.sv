@@ -1,0 +1,291 @@
+// Link receiver unit bench
+//
+// One link_rx driven with 4-bit IDDRX2F groups directly (bit 0 earliest, on lane_bits one
+// cycle after the bits are sampled, as the project's IDDRX2F model does); the DELAYF controls
+// are ignored, so every tap sees the same clean bits (Specification, sections 1.3 and 3.1).
+// For each of RUNS arrival delays (lane 0 delayed 0..39 bits after the local slot edge, lanes 1
+// and 2 a further 7 and 13 bits, at most 40), the bench:
+//   1. DR-7: holds train high for NEGATIVE_CYCLES while the lanes carry only data words (the
+//      crafted lane-0 payload alternating 0x00000 and 0x20001, random records on lanes 1 and
+//      2): aligned must stay low;
+//   2. sends training words (counter = local slot + a random start, flags random) until
+//      aligned, then data words of top_nominal/links.hex (link 0), tag = data slot mod 8, with
+//      the crafted payload on lane 0 for one stretch of slots;
+//   3. in run, checks rec0..rec2 of data slot s in phases 0 and 4 of local slot s+5,
+//      rec_valid, lock and a zero error count.
+//
+// With RIGHT = 1 (a right link) the lanes run on clk125_r, +right_phase_ns after clk125, and
+// the link crosses to clk125 through its FIFO; the stream origin is then the first clk125_r
+// edge of local slot 1024, so the largest delay is cut to stay within two slots at the pins.
+//
+// Plusargs: +links=FILE (links.hex of a top-level case), +runs=N (default 40), +seed=N,
+// +right_phase_ns=X (0 < X < 8, default 3).
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_link #(
+    parameter int RIGHT = 0                   // 1: right link, lanes on clk125_r
+);
+`include "unit_bench.svh"
+
+    localparam int LANES = 3;
+    localparam int WORD_BITS = 20;
+    localparam int GROUP_BITS = 4;
+    localparam int SLOT_CYCLES = 5;
+    localparam int L_RX = 5;
+    localparam int WINDOW_BITS = 40;                    // 2 slots at the pins
+    localparam real BIT_NS = 2.0;
+    localparam int LANE_SKEW_BITS [LANES] = '{0, 7, 13};
+    localparam int NEGATIVE_CYCLES = 40000;             // longer than one full eye scan
+    localparam int ALIGN_TIMEOUT_CYCLES = 200000;
+    localparam int RUN_DELAY_SLOTS = 20;                // data words before run is raised
+    localparam int SETTLE_SLOTS = 20;                   // run slots before records are checked
+    localparam int CHECK_SLOTS = 300;
+    localparam int CRAFTED_FIRST = 100;                 // check slots carrying the crafted payload
+    localparam int CRAFTED_LAST = 180;
+    localparam logic [17:0] CRAFTED_EVEN = 18'h00000;
+    localparam logic [17:0] CRAFTED_ODD = 18'h20001;
+
+    logic clk125, rst125, slot_start;
+    logic [2:0] phase;
+    logic [15:0] slot;
+
+    unit_slot_clock #(.FIRST_SLOT(1024)) clock (
+        .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot));
+
+    // bench reset of the receiver between runs
+    logic rst_dut = 1'b1;
+    logic train = 1'b0;
+    logic run = 1'b0;
+    logic [11:0] lane_bits = '0;
+    logic [2:0] delay_loadn, delay_move, delay_direction;
+    logic [17:0] rec0, rec1, rec2;
+    logic rec_valid, aligned, lock;
+    logic [15:0] error_count;
+
+    // right-side lane clock
+    logic clk125_r = 1'b0;
+    real right_phase_ns = 3.0;
+    int max_delay_bits = WINDOW_BITS;
+    initial if (RIGHT != 0) begin
+        if (!$value$plusargs("right_phase_ns=%f", right_phase_ns)) right_phase_ns = 3.0;
+        max_delay_bits = WINDOW_BITS - int'($ceil(right_phase_ns / BIT_NS));
+        #(right_phase_ns);
+        forever #4 clk125_r = ~clk125_r;
+    end
+    wire lane_clock = (RIGHT != 0) ? clk125_r : clk125;
+
+    link_rx #(.RIGHT_SIDE(RIGHT)) dut (
+        .clk125(clk125), .rst(rst_dut | rst125), .clk125_r(clk125_r), .rst_r(rst_dut | rst125),
+        .slot_start(slot_start), .slot(slot), .phase(phase),
+        .train(train), .run(run), .lane_bits(lane_bits),
+        .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+        .rec0(rec0), .rec1(rec1), .rec2(rec2), .rec_valid(rec_valid),
+        .aligned(aligned), .lock(lock), .error_count(error_count));
+
+    // payload source
+    typedef enum {SEND_DATA_ONLY, SEND_TRAINING, SEND_RUN} mode_t;
+    mode_t mode = SEND_DATA_ONLY;
+    logic [17:0] records [$][LANES];
+    int lane_delay [LANES];
+    int training_start;
+    int data_first_slot;                                // local slot of records[0]
+    int seed;
+
+    function automatic logic parity_of(input logic [19:0] word);
+        return ^word;
+    endfunction
+
+    function automatic logic [19:0] lane_word(input logic tag, input logic [17:0] payload);
+        logic [19:0] word;
+        word = {tag, 1'b0, payload};
+        word[18] = parity_of(word);
+        return word;
+    endfunction
+
+    // random payload per (slot, lane), fixed for the run
+    function automatic logic [17:0] random_record(input int s, input int lane);
+        int unsigned h;
+        h = (s * 1103515245 + lane * 12345 + seed * 2654435761) ^ (s >> 3);
+        h = h * 2246822519 + 3266489917;
+        return {1'b1, 17'(h >> 7)};
+    endfunction
+
+    // the record sent in local slot s on a lane while in run
+    function automatic logic [17:0] sent_record(input int s, input int lane);
+        int index;
+        index = s - data_first_slot;
+        if (lane == 0 && index >= CRAFTED_FIRST && index <= CRAFTED_LAST)
+            return (s % 2 == 0) ? CRAFTED_EVEN : CRAFTED_ODD;
+        if (index < 0) return 18'd0;
+        return records[index % records.size()][lane];
+    endfunction
+
+    // word of local slot s on a lane
+    function automatic logic [19:0] word_of(input int s, input int lane);
+        logic [7:0] counter;
+        logic [3:0] flags;
+        case (mode)
+            SEND_TRAINING: begin
+                counter = 8'(s + training_start);
+                flags = 4'(s * 7 + lane);
+                return lane_word(counter[lane], {2'b01, counter, flags, ~counter[3:0]});
+            end
+            SEND_DATA_ONLY:
+                return lane_word(1'(s >> lane),
+                                 lane == 0 ? ((s % 2 == 0) ? CRAFTED_EVEN : CRAFTED_ODD)
+                                           : random_record(s, lane));
+            default:
+                return lane_word(1'(s >> lane), sent_record(s, lane));
+        endcase
+    endfunction
+
+    // serialiser: bit b of the stream (b = 0 at the local slot 1024 edge), MSB first
+    function automatic logic stream_bit(input longint b, input int lane);
+        longint position;
+        int s;
+        position = b - lane_delay[lane];
+        if (position < 0) return 1'b0;
+        s = 1024 + int'(position / WORD_BITS);
+        return word_of(s, lane)[WORD_BITS - 1 - int'(position % WORD_BITS)];
+    endfunction
+
+    // cycle c samples bits 4c .. 4c+3; they reach lane_bits in cycle c+1 (cycle 0 is phase 0
+    // of local slot 1024)
+    longint cycle_index = 0;
+    bit counting = 0;
+    always @(posedge lane_clock) begin
+        if (counting || (phase == 3'd0 && slot == 16'd1024 && !rst125)) begin
+            counting <= 1;
+            for (int lane = 0; lane < LANES; lane++)
+                for (int i = 0; i < GROUP_BITS; i++)
+                    lane_bits[GROUP_BITS * lane + i] <= stream_bit(GROUP_BITS * cycle_index + i, lane);
+            cycle_index <= cycle_index + 1;
+        end
+    end
+
+    // local slot number without the 16-bit wrap
+    int slot_wraps = 0;
+    always @(posedge clk125)
+        if (phase == 3'd4 && slot == 16'hffff) slot_wraps <= slot_wraps + 1;
+
+    function automatic int slot_abs();
+        return slot_wraps * 65536 + int'(slot);
+    endfunction
+
+    // checks of the records in run
+    bit checking = 0;
+    int checked_slots = 0;
+    always @(negedge clk125) begin
+        if (checking && (phase == 3'd0 || phase == 3'd4)) begin
+            int s;
+            s = slot_abs() - L_RX;
+            `CHECK($sformatf("slot %0d phase %0d rec_valid", s, phase), rec_valid, 1'b1)
+            `CHECK($sformatf("data slot %0d rec0", s), rec0, sent_record(s, 0))
+            `CHECK($sformatf("data slot %0d rec1", s), rec1, sent_record(s, 1))
+            `CHECK($sformatf("data slot %0d rec2", s), rec2, sent_record(s, 2))
+            if (phase == 3'd0) checked_slots++;
+        end
+    end
+
+    function automatic bit load(input string path);
+        string lines[$];
+        string fields[$];
+        if (!bench_read_lines(path, lines)) return 0;
+        foreach (lines[n]) begin
+            logic [17:0] r [LANES];
+            bench_split(lines[n], fields);
+            if (fields.size() != 24) return 0;
+            for (int lane = 0; lane < LANES; lane++) r[lane] = 18'(bench_hex(fields[lane]));
+            records.push_back(r);
+        end
+        return records.size() > 0;
+    endfunction
+
+    task automatic wait_slot_start();
+        @(posedge clk125);
+        while (phase != 3'd4) @(posedge clk125);
+    endtask
+
+    initial begin
+        string path;
+        int runs;
+        if (!$value$plusargs("links=%s", path)) path = "";
+        if (!$value$plusargs("runs=%d", runs)) runs = 40;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!load(path)) begin
+            bench_error("cannot read the link records (+links=FILE)");
+            bench_finish();
+        end
+        $display("link: %0d slots of records, %0d runs", records.size(), runs);
+        wait (!rst125);
+        for (int r = 0; r < runs; r++) begin
+            int waited;
+            int delay;
+            int failed_before;
+            failed_before = bench_failed;
+            delay = r % max_delay_bits;
+            for (int lane = 0; lane < LANES; lane++)
+                lane_delay[lane] = (delay + LANE_SKEW_BITS[lane] > max_delay_bits)
+                                   ? max_delay_bits : delay + LANE_SKEW_BITS[lane];
+            training_start = (r * 37 + seed) % 256;
+
+            // DR-7: data only, train high, never aligned
+            mode = SEND_DATA_ONLY;
+            rst_dut <= 1'b1;
+            repeat (4) @(posedge clk125);
+            rst_dut <= 1'b0;
+            train <= 1'b1;
+            run <= 1'b0;
+            waited = 0;
+            repeat (NEGATIVE_CYCLES) begin
+                @(posedge clk125);
+                if (aligned) waited++;
+            end
+            `CHECK($sformatf("run %0d delay %0d: cycles aligned on data only", r, delay), waited, 0)
+
+            // training
+            train <= 1'b0;
+            @(posedge clk125);
+            mode = SEND_TRAINING;
+            repeat (2 * SLOT_CYCLES) @(posedge clk125);
+            train <= 1'b1;
+            waited = 0;
+            while (!aligned && waited < ALIGN_TIMEOUT_CYCLES) begin
+                @(posedge clk125);
+                waited++;
+            end
+            `CHECK($sformatf("run %0d delay %0d: aligned", r, delay), aligned, 1'b1)
+            if (!aligned) begin
+                $display("link: run %0d, delays %0d %0d %0d bits: not aligned after %0d cycles",
+                         r, lane_delay[0], lane_delay[1], lane_delay[2], waited);
+                continue;
+            end
+
+            // data, then run
+            wait_slot_start();
+            data_first_slot = slot_abs() + 1 + max_delay_bits / WORD_BITS + 1;
+            mode = SEND_RUN;
+            train <= 1'b0;
+            repeat (RUN_DELAY_SLOTS * SLOT_CYCLES) @(posedge clk125);
+            wait_slot_start();
+            run <= 1'b1;
+            repeat (SETTLE_SLOTS * SLOT_CYCLES) @(posedge clk125);
+            wait_slot_start();
+            checking = 1;
+            repeat (CHECK_SLOTS * SLOT_CYCLES) @(posedge clk125);
+            checking = 0;
+            `CHECK($sformatf("run %0d delay %0d: error count", r, delay), error_count, 16'd0)
+            `CHECK($sformatf("run %0d delay %0d: lock", r, delay), lock, 1'b1)
+            `CHECK($sformatf("run %0d delay %0d: still aligned", r, delay), aligned, 1'b1)
+            run <= 1'b0;
+            $display("link: run %0d, delays %0d %0d %0d bits: aligned after %0d cycles, %0d failed",
+                     r, lane_delay[0], lane_delay[1], lane_delay[2], waited,
+                     bench_failed - failed_before);
+        end
+        $display("link: %0d slots of records checked", checked_slots);
+        bench_finish();
+    end
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,266 @@
+// Track scheduler unit bench
+//
+// Four track_scheduler instances (one per quadrant) fed with the finder selections of
+// scheduler_<tag>.hex (Specification, sections 4.4 and 12). A selection of find slot f is
+// presented in phases 0..4 of local slot f+9. In cycle j of that slot the scheduler must
+// request, for every axial superlayer whose pattern is wider than j, the vector's id<a>_<j>;
+// the bench answers one cycle later with data<a>_<j> (zero for other requests). Checked:
+// every admitted candidate is presented with its column, row, t0, e and page in phases 0..4
+// of local slot e+18 and cand_valid is low in every other cycle; the drop counters equal the
+// vector's drops per cause, read at phase 0 of local slot f+11 after every selection.
+//
+// With +page_switch=S a write of {1, S} to PAGE_SWITCH_SLOT is made after reset, before the
+// first selection; every admitted candidate whose event slot e satisfies
+// (e - S) mod 2^16 < 2^15 must then carry page 1 and the others page 0, and PAGE_ACTIVE must
+// follow the newest admission (Specification, sections 8.1 and 8.3). The expected page is
+// computed here from that rule, not taken from the vectors.
+//
+// Plusargs: +vectors=FILE (scheduler_<tag>.hex), +page_switch=S (decimal local slot).
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_scheduler;
+`include "unit_bench.svh"
+    /* verilator lint_off UNUSEDPARAM */
+`include "hough_patterns.vh"
+    /* verilator lint_on UNUSEDPARAM */
+
+    localparam int N_QUADRANTS = 4;
+    localparam int N_AXIAL = 4;
+    localparam int WIDTH_MAX = 5;
+    localparam int SELECT_SLOTS = 9;       // selection at f+9
+    localparam int COUNT_SLOTS = 11;       // drop counters read at phase 0 of f+11
+    localparam int RELEASE_SLOTS = 18;     // candidate in slot e+18
+    localparam int FIRST_SLOT = 1024;
+    localparam int STATUS_ADMITTED = 0;
+
+    logic clk125, rst125, slot_start;
+    logic [2:0] phase;
+    logic [15:0] slot;
+    logic mid_reset, after_reset, in_reset_q = 1'b0;
+
+    unit_slot_clock #(.FIRST_SLOT(FIRST_SLOT)) clock (
+        .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .mid_reset(mid_reset), .after_reset(after_reset));
+
+    // a unit in reset presents valid = 0 on every output (Specification, section 12); checked
+    // in every cycle after a mid-traffic reset edge and in the first cycle after the reset
+    always @(posedge clk125) in_reset_q <= mid_reset;
+
+    typedef struct {
+        logic [15:0] find_slot;
+        int          quadrant;
+        logic [6:0]  col;
+        logic [3:0]  row;
+        logic [8:0]  id [N_AXIAL][WIDTH_MAX];
+        logic [17:0] data [N_AXIAL][WIDTH_MAX];
+        int          status;
+        logic [14:0] t0;
+        logic [15:0] event_slot;
+        logic        page;
+        int          drops [3];     // cumulative busy, late, no_t0 of the quadrant after this one
+    } selection_t;
+
+    selection_t selections [N_QUADRANTS][$];
+    int total = 0;
+    int last_find_slot = 0;
+
+    function automatic int pattern_width(input int col, input int row, input int a);
+        return int'(HOUGH_PATTERN_WM1[((col * HOUGH_N_ROWS + row) * N_AXIAL + a) * 3 +: 3]) + 1;
+    endfunction
+
+    function automatic bit load(input string path);
+        string lines[$];
+        string fields[$];
+        int drops [N_QUADRANTS][3];
+        if (!bench_read_lines(path, lines)) return 0;
+        foreach (drops[q, k]) drops[q][k] = 0;
+        foreach (lines[n]) begin
+            selection_t s;
+            int k;
+            bench_split(lines[n], fields);
+            if (fields.size() != 4 + 2 * N_AXIAL * WIDTH_MAX + 4) begin
+                bench_error($sformatf("line %0d of %s has %0d fields", n, path, fields.size()));
+                return 0;
+            end
+            s.find_slot = 16'(bench_hex(fields[0]));
+            s.quadrant = int'(bench_hex(fields[1]));
+            s.col = 7'(bench_hex(fields[2]));
+            s.row = 4'(bench_hex(fields[3]));
+            k = 4;
+            for (int a = 0; a < N_AXIAL; a++)
+                for (int j = 0; j < WIDTH_MAX; j++) begin
+                    s.id[a][j] = 9'(bench_hex(fields[k]));
+                    s.data[a][j] = 18'(bench_hex(fields[k + 1]));
+                    k += 2;
+                end
+            s.status = int'(bench_hex(fields[k]));
+            s.t0 = 15'(bench_hex(fields[k + 1]));
+            s.event_slot = 16'(bench_hex(fields[k + 2]));
+            s.page = bench_hex(fields[k + 3]) != 0;
+            if (s.quadrant < 0 || s.quadrant >= N_QUADRANTS || s.status < 0 || s.status > 3) begin
+                bench_error($sformatf("bad line %0d of %s", n, path));
+                return 0;
+            end
+            if (s.status != STATUS_ADMITTED) drops[s.quadrant][s.status - 1]++;
+            for (int c = 0; c < 3; c++) s.drops[c] = drops[s.quadrant][c];
+            selections[s.quadrant].push_back(s);
+            if (int'(s.find_slot) > last_find_slot) last_find_slot = int'(s.find_slot);
+            total++;
+        end
+        return total > 0;
+    endfunction
+
+    int released [N_QUADRANTS];
+
+    // PAGE_SWITCH_SLOT write
+    int page_switch = -1;
+    logic [16:0] page_switch_slot = '0;
+    logic page_switch_load = 1'b0;
+
+    function automatic logic expected_page(input selection_t s);
+        if (page_switch < 0) return s.page;
+        return 16'(s.event_slot - 16'(page_switch)) < 16'h8000;
+    endfunction
+
+    for (genvar q = 0; q < N_QUADRANTS; q++) begin : quadrant
+        logic sel_valid = 1'b0;
+        logic [6:0] sel_col = '0;
+        logic [3:0] sel_row = '0;
+        logic [15:0] sel_slot = '0;
+        logic [3:0] lk_en;
+        logic [35:0] lk_id;
+        logic [71:0] lk_data = '0;
+        logic cand_valid, cand_page, page_active;
+        logic [6:0] cand_col;
+        logic [3:0] cand_row;
+        logic [14:0] cand_t0;
+        logic [15:0] cand_e;
+        logic [15:0] drop_busy, drop_late, drop_no_t0;
+
+        track_scheduler #(.QUADRANT(q)) dut (
+            .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
+            .clear(1'b0), .page_switch_slot(page_switch_slot), .page_switch_load(page_switch_load),
+            .page_active(page_active),
+            .sel_valid(sel_valid), .sel_col(sel_col), .sel_row(sel_row), .sel_slot(sel_slot),
+            .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data),
+            .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row), .cand_t0(cand_t0),
+            .cand_e(cand_e), .cand_page(cand_page),
+            .drop_busy_clear(1'b0), .drop_busy(drop_busy), .drop_late(drop_late),
+            .drop_no_t0(drop_no_t0));
+
+        int next = 0;          // next selection to present
+        int current = -1;      // selection of the current slot
+
+        // present the selection of f in phases 0..4 of f+9
+        always @(posedge clk125) begin
+            if (phase == 3'd4) begin
+                sel_valid <= 1'b0;
+                current <= -1;
+                if (!rst125 && next < selections[q].size()
+                        && 16'(slot + 16'd1) == 16'(selections[q][next].find_slot + SELECT_SLOTS)) begin
+                    sel_valid <= 1'b1;
+                    sel_col <= selections[q][next].col;
+                    sel_row <= selections[q][next].row;
+                    sel_slot <= selections[q][next].find_slot;
+                    current <= next;
+                    next <= next + 1;
+                end
+            end
+        end
+
+        // answer the lookups of cycle j in cycle j+1
+        always @(posedge clk125) begin
+            lk_data <= '0;
+            if (!rst125 && !after_reset && current >= 0) begin
+                selection_t s;
+                int j;
+                s = selections[q][current];
+                j = int'(phase);
+                for (int a = 0; a < N_AXIAL; a++) begin
+                    if (j < pattern_width(s.col, s.row, a)) begin
+                        `CHECK($sformatf("f=%h q=%0d lookup enable a%0d j%0d", s.find_slot, q, a, j),
+                               lk_en[a], 1'b1)
+                        `CHECK($sformatf("f=%h q=%0d lookup id a%0d j%0d", s.find_slot, q, a, j),
+                               lk_id[9 * a +: 9], s.id[a][j])
+                        lk_data[18 * a +: 18] <= s.data[a][j];
+                    end
+                end
+            end
+        end
+
+        // candidates in slot e+18, drop counters at phase 0 of f+11
+        int release_next = 0;
+        always @(negedge clk125) begin
+            if (in_reset_q) begin
+                `CHECK($sformatf("q=%0d slot %h phase %0d cand_valid in reset", q, slot, phase),
+                       cand_valid, 1'b0)
+                bench_reset_checks++;
+            end
+            if (!rst125 && !after_reset) begin
+                int expected;
+                expected = -1;
+                for (int n = 0; n < selections[q].size(); n++)
+                    if (selections[q][n].status == STATUS_ADMITTED
+                            && slot == 16'(selections[q][n].event_slot + RELEASE_SLOTS))
+                        expected = n;
+                `CHECK($sformatf("q=%0d slot %h phase %0d cand_valid", q, slot, phase),
+                       cand_valid, expected >= 0)
+                if (expected >= 0 && cand_valid) begin
+                    selection_t s;
+                    s = selections[q][expected];
+                    `CHECK($sformatf("q=%0d e=%h col", q, s.event_slot), cand_col, s.col)
+                    `CHECK($sformatf("q=%0d e=%h row", q, s.event_slot), cand_row, s.row)
+                    `CHECK($sformatf("q=%0d e=%h t0", q, s.event_slot), cand_t0, s.t0)
+                    `CHECK($sformatf("q=%0d e=%h e", q, s.event_slot), cand_e, s.event_slot)
+                    `CHECK($sformatf("q=%0d e=%h page", q, s.event_slot), cand_page, expected_page(s))
+                    if (phase == 3'd0) released[q]++;
+                end
+                if (phase == 3'd0)
+                    for (int n = 0; n < selections[q].size(); n++)
+                        if (slot == 16'(selections[q][n].find_slot + COUNT_SLOTS)) begin
+                            `CHECK($sformatf("q=%0d f=%h busy drops", q, selections[q][n].find_slot),
+                                   int'(drop_busy), selections[q][n].drops[0])
+                            `CHECK($sformatf("q=%0d f=%h late drops", q, selections[q][n].find_slot),
+                                   int'(drop_late), selections[q][n].drops[1])
+                            `CHECK($sformatf("q=%0d f=%h no_t0 drops", q, selections[q][n].find_slot),
+                                   int'(drop_no_t0), selections[q][n].drops[2])
+                            if (selections[q][n].status == STATUS_ADMITTED)
+                                `CHECK($sformatf("q=%0d f=%h PAGE_ACTIVE", q, selections[q][n].find_slot),
+                                       page_active, expected_page(selections[q][n]))
+                        end
+            end
+        end
+    end
+
+    initial begin
+        string path;
+        int admitted;
+        if (!$value$plusargs("vectors=%s", path)) path = "";
+        if (!load(path)) begin
+            bench_error("cannot read the vectors (+vectors=FILE)");
+            bench_finish();
+        end
+        admitted = 0;
+        for (int q = 0; q < N_QUADRANTS; q++) begin
+            released[q] = 0;
+            foreach (selections[q][n]) if (selections[q][n].status == STATUS_ADMITTED) admitted++;
+        end
+        $display("scheduler: %0d selections, %0d admitted", total, admitted);
+        wait (slot == 16'(FIRST_SLOT) && !rst125);
+        if ($value$plusargs("page_switch=%d", page_switch)) begin
+            @(posedge clk125);
+            page_switch_slot <= {1'b1, 16'(page_switch)};
+            page_switch_load <= 1'b1;
+            @(posedge clk125);
+            page_switch_load <= 1'b0;
+            $display("scheduler: PAGE_SWITCH_SLOT written with page 1, slot %0d", page_switch);
+        end
+        wait (slot == 16'(last_find_slot + RELEASE_SLOTS + 12));
+        if (!after_reset)
+            `CHECK("candidates released", released[0] + released[1] + released[2] + released[3], admitted)
+        bench_finish();
+    end
+endmodule
+
+`default_nettype wire

@@ -684,8 +684,8 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `track_scheduler` | clk125 | `sel`; lookup data from the four axial windows' copy q; page select | lookup requests; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
 | `input_builder` | clk125 | candidate; lookup data from the four stereo windows' copy q | lookup requests; from phase 1 of slot e+21, held through the slot: `x[119:0]` (input `i` in bits `10i+9..10i`), `e`, `page`, `valid` |
 | `handoff_125_100` | clk125 -> clk100 | held register | captured at clk100 slot phase 2 |
-| `fitter_engine` | clk100 | captured inputs | held through slot e+34: `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
-| `classifier_engine` | clk100 | captured inputs | held through slot e+34: `score[7:0]`, `e`, `valid` |
+| `fitter_engine` | clk100 | captured inputs | valid in cycles 47..50 (phase 3 of e+33 to phase 2 of e+34): `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
+| `classifier_engine` | clk100 | captured inputs | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
 | `handoff_100_125` | clk100 -> clk125 | held register | captured at clk125 phase 2 |
 | `decision` | clk125 | four quadrant results | at phase 0 of e+37: `F[67:0]` for event slot e |
 | `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |

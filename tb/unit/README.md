@@ -1,0 +1,44 @@
+# Unit benches
+
+Each bench drives one RTL unit with the model's vectors in `tests/cases/unit/` (format in
+`tests/cases/README.md`), compares every output bit with the model in the cycles the
+specification gives for it, prints one final line `N passed, N failed` and exits with status 1
+on any mismatch. A missing or malformed vector file, or a run in which no check was made, counts
+as a failure. The benches are built with Verilator (`--binary --timing`) into `build/verif/`.
+
+You run one bench with `make test-unit-<name>` and all of them with `make test` (with the rest of
+the CI targets). The model tests run with `make test-model-py`.
+
+| bench | unit | vectors | timing asserted | named cases |
+|---|---|---|---|---|
+| finder | `hough_finder` x 4, exchange in a ring | `finder_<tag>.hex`, `dr6_sweep/` | map at f+6, selection in every phase of f+9 | DR-6 sweep |
+| builder | `input_builder` x 4 | `builder_<tag>.hex`, random set | lookup j in cycle j of e+18, inputs in phases 1..4 of e+21 | DR-3 random t0 |
+| fitter | `fitter_engine` | `network.hex`, page set | results in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
+| classifier | `classifier_engine` | `network.hex`, page set | score in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
+| link | `link_rx`, left and right | `top_nominal/links.hex` | records of data slot s in slot s+5 | DR-7 payloads |
+| window | `seg_window` x 8 | `window_<tag>_sl<s>.hex` | lookup data one cycle later, map in slot f+6 | |
+| scheduler | `track_scheduler` x 4 | `scheduler_<tag>.hex` | lookups in f+9, candidate in slot e+18, counters at f+11 | page switch |
+| decision | `decision`, both images | `decision.hex` | F in every phase of e+37 | |
+
+Two vector sets are written at run time into `build/verif/` by committed scripts:
+`tb/unit/builder/random_t0_vectors.py` (random event times and store entries, expected inputs
+from `krump.model.build_inputs`) and `tb/unit/fitter/page_vectors.py` (random page-1 tables,
+their write-port load and candidates on both pages, expected outputs from `krump.network`).
+
+## Options
+
+| plusarg | benches | meaning |
+|---|---|---|
+| `+reset_at=S` | finder, builder, scheduler, decision, fitter, classifier | raise the unit reset again in local slot S; valid outputs must stay low through it and in the first cycle after, comparisons stop there |
+| `+page_switch=S` | scheduler | write `{1, S}` to PAGE_SWITCH_SLOT after reset; pages are checked by the rule of Specification, section 8.3 |
+| `+load=FILE` | fitter, classifier | write the tables of FILE through the clk_sys port before the first candidate |
+| `+runs=N`, `+right_phase_ns=X` | link | arrival delays swept, phase of clk125_r on a right link |
+
+## Limits
+
+The link bench drives the 4-bit groups directly, so every DELAYF tap sees the same bits and the
+choice of tap is not exercised; jitter and the IDDRX2F itself are not modelled. The window has no
+valid output, so it has no reset run. None of the benches above covers `timing_rx`, `out_link`
+or the hand-offs. The control units have their own bench in `ctrl/` (`make test-ctrl`) and the
+table loads under traffic theirs in `tables/` (`make test-unit-tables`); both use
+`common/unit_bench.svh`.
