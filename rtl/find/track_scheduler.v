@@ -1,0 +1,541 @@
+// Track scheduler
+//
+// Event time, admission and release of one quadrant's candidates (Specification, sections 4.4
+// and 8.3). Clock: clk125. The selection of find slot f arrives at phase 0 of local slot f+9;
+// its pattern ids are looked up in cycles 0..4 of that slot, the candidate is admitted or
+// dropped at phase 4 of local slot f+10 and released from phase 0 to phase 4 of local slot e+18.
+// One selection per local slot.
+`default_nettype none
+
+module track_scheduler #(
+    parameter integer QUADRANT = 0,            // owns columns 32q .. 32q+31
+    parameter integer COUNT_WIDTH = 16         // drop counters, saturating
+) (
+    input  wire                   clk125,
+    input  wire                   rst125,
+
+    // slot timing
+    input  wire                   slot_start,         // phase 0
+    input  wire [2:0]             phase,              // 0..4
+    input  wire [15:0]            slot,               // local slot counter
+
+    // control
+    input  wire                   clear,              // flush: pipeline, queue and history cleared
+    input  wire [16:0]            page_switch_slot,   // PAGE_SWITCH_SLOT {page, event slot}
+    input  wire                   page_switch_load,   // one cycle per register write
+    output reg                    page_active,        // PAGE_ACTIVE, page of the newest admission
+
+    // selection of find slot f, phase 0 of local slot f+9
+    input  wire                   sel_valid,
+    input  wire [6:0]             sel_col,
+    input  wire [3:0]             sel_row,
+    input  wire [15:0]            sel_slot,
+
+    // lookups in copy q of the axial windows, axial index a (SL 2a) in bits [a]
+    output wire [3:0]             lk_en,
+    output wire [4*9-1:0]         lk_id,              // id of axial index a in [9a+8:9a]
+    input  wire [4*18-1:0]        lk_data,            // entry of axial index a in [18a+17:18a]
+
+    // candidate, phase 0 .. 4 of local slot e+18
+    output reg                    cand_valid,
+    output reg  [6:0]             cand_col,
+    output reg  [3:0]             cand_row,
+    output reg  [14:0]            cand_t0,            // {slot[9:0], fine}
+    output reg  [15:0]            cand_e,
+    output reg                    cand_page,
+
+    // drop counters
+    input  wire                   drop_busy_clear,    // DROP_BUSY read (clear on read)
+    output reg  [COUNT_WIDTH-1:0] drop_busy,
+    output reg  [COUNT_WIDTH-1:0] drop_late,
+    output reg  [COUNT_WIDTH-1:0] drop_no_t0
+);
+
+    /* verilator lint_off UNUSEDPARAM */
+`include "hough_patterns.vh"
+    /* verilator lint_on UNUSEDPARAM */
+
+    localparam integer N_AXIAL = 4;
+    localparam integer N_ROWS = HOUGH_N_ROWS;
+    localparam integer LO_WIDTH = 9;
+    localparam integer WM1_WIDTH = 3;
+    localparam integer ID_WIDTH = 9;
+    localparam integer ENTRY_WIDTH = 18;
+    localparam integer OWNED = HOUGH_N_COLS / 4;
+    localparam integer FIRST_COLUMN = OWNED * QUADRANT;
+    localparam integer TABLE_ENTRIES = 32;                  // {column parity, row}
+    localparam integer ROWS_PER_PARITY = 16;
+    localparam integer PAIRS = OWNED / 2;                   // column pairs of the quadrant
+    localparam integer DRIFT_SLOTS = 8;                     // D
+    localparam integer ENGINE_SPACING = 8;                  // |e - e'| < 8 is busy
+    localparam integer BUILD_DELAY = 18;                    // B, release at e+18
+    localparam integer ADMIT_DELAY = 10;                    // admission in f+10
+    localparam integer HISTORY = 4;                         // admitted event slots kept
+    localparam integer QUEUE = 2;                           // admitted candidates waiting
+    localparam integer REL_WIDTH = 8;                       // time after slot f-7, 1.25 ns
+
+    localparam integer EARLIEST = DRIFT_SLOTS - 1;          // e >= f-7
+    localparam integer RELEASE = BUILD_DELAY - 1;           // output loaded in e+17
+    localparam [9:0] COUNTED_SLOTS = DRIFT_SLOTS[9:0];      // slots f-7 .. f
+    localparam [15:0] EARLIEST_EVENT = EARLIEST[15:0];
+    localparam [15:0] RELEASE_LOAD = RELEASE[15:0];
+    localparam [15:0] HISTORY_AGE = 32;                     // older admissions never matter
+    localparam [15:0] PAGE_SETTLED = 32;                    // every later e is past the switch
+    localparam [15:0] HALF_RANGE = 16'h8000;
+    localparam [2:0] PHASE_FIRST_LOOKUP = 3'd0;             // id lo, straight from the selection
+    localparam [2:0] PHASE_COUNT_SLOT = 3'd1;               // f taken for the counted test
+    localparam [2:0] PHASE_TRANSFER = 3'd4;                 // lookup stage to admission stage
+    localparam [2:0] PHASE_FIRST_COUNT = 3'd3;              // first counted entry of a selection
+    localparam [2:0] PHASE_MIN = 3'd3;                      // cycle 8: minimum over superlayers
+    localparam [2:0] PHASE_DECIDE = 3'd4;                   // cycle 9: admission
+    localparam [2:0] PHASE_RELEASE = 3'd4;                  // output loaded for the next slot
+    localparam [COUNT_WIDTH-1:0] COUNT_MAX = {COUNT_WIDTH{1'b1}};
+
+    // A candidate is late when its release slot e+B is not after the admission slot f+10. With
+    // e = f-7+b and b >= 0 this never happens; the flag is kept so the counter follows the
+    // rule if the delays change.
+    function late_for;
+        input [2:0] offset;
+        begin
+            late_for = ({29'd0, offset} + BUILD_DELAY) <= (ADMIT_DELAY + DRIFT_SLOTS - 1);
+        end
+    endfunction
+
+    // patterns of the owned columns: lo(c, w) = lo(c mod 2, w) + (c div 2) * N/64 modulo N,
+    // checked below for every owned cell
+    function integer patterns_periodic;
+        input integer quadrant;
+        integer a, j, w, n, step, first, entry, base_entry, lo, base_lo;
+        begin
+            patterns_periodic = 1;
+            first = OWNED * quadrant;
+            for (a = 0; a < N_AXIAL; a = a + 1) begin
+                n = (a == 0) ? HOUGH_N_SL0 : (a == 1) ? HOUGH_N_SL2
+                  : (a == 2) ? HOUGH_N_SL4 : HOUGH_N_SL6;
+                step = 2 * n / HOUGH_N_COLS;
+                if (step * HOUGH_N_COLS != 2 * n)
+                    patterns_periodic = 0;
+                for (j = 0; j < OWNED; j = j + 1) begin
+                    for (w = 0; w < N_ROWS; w = w + 1) begin
+                        entry = ((first + j) * N_ROWS + w) * N_AXIAL + a;
+                        base_entry = ((first + j % 2) * N_ROWS + w) * N_AXIAL + a;
+                        lo = {23'd0, HOUGH_PATTERN_LO[entry * LO_WIDTH +: LO_WIDTH]};
+                        base_lo = {23'd0, HOUGH_PATTERN_LO[base_entry * LO_WIDTH +: LO_WIDTH]};
+                        if (lo != (base_lo + (j / 2) * step) % n)
+                            patterns_periodic = 0;
+                        if (HOUGH_PATTERN_WM1[entry * WM1_WIDTH +: WM1_WIDTH]
+                            != HOUGH_PATTERN_WM1[base_entry * WM1_WIDTH +: WM1_WIDTH])
+                            patterns_periodic = 0;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    localparam integer PERIODIC = patterns_periodic(QUADRANT);
+
+    genvar a, t;
+
+    // The cycle-0 lookup address is formed from the pattern table without a register stage,
+    // because the selection arrives in the same cycle; the table is reduced to two columns
+    // and an adder so that the path stays short.
+    generate
+        if (PERIODIC == 0) begin : pattern_check
+            hough_pattern_table_is_not_periodic_in_columns failed ();
+        end
+    endgenerate
+
+    // lookup stage (local slot f+9)
+    wire [4:0]  owned_column = sel_col[4:0];
+    wire        column_odd = owned_column[0];
+    wire [3:0]  column_pair = owned_column[4:1];
+    wire [4:0]  table_index = {column_odd, sel_row};
+    reg         lookup_valid;
+    reg  [15:0] lookup_slot;
+    reg  [6:0]  lookup_col;
+    reg  [3:0]  lookup_row;
+
+    wire        start = slot_start && sel_valid && !rst125 && !clear;
+
+    always @(posedge clk125) begin
+        if (rst125 || clear) begin
+            lookup_valid <= 1'b0;
+        end else if (slot_start) begin
+            lookup_valid <= sel_valid;
+        end
+        if (slot_start) begin
+            lookup_slot <= sel_slot;
+            lookup_col <= sel_col;
+            lookup_row <= sel_row;
+        end
+    end
+
+    generate
+        for (a = 0; a < N_AXIAL; a = a + 1) begin : axial
+            localparam integer N = (a == 0) ? HOUGH_N_SL0 : (a == 1) ? HOUGH_N_SL2
+                                 : (a == 2) ? HOUGH_N_SL4 : HOUGH_N_SL6;
+            localparam integer STEP = 2 * N / HOUGH_N_COLS;
+            localparam integer LAST = N - 1;
+            localparam [ID_WIDTH-1:0] LAST_ID = LAST[ID_WIDTH-1:0];
+
+            // two-column tables of lo, lo - N and wm1
+            wire [LO_WIDTH:0]      base_table [0:TABLE_ENTRIES-1];
+            wire [LO_WIDTH:0]      wrapped_table [0:TABLE_ENTRIES-1];
+            wire [WM1_WIDTH-1:0]   width_table [0:TABLE_ENTRIES-1];
+            for (t = 0; t < TABLE_ENTRIES; t = t + 1) begin : entry
+                localparam integer ROW = t % ROWS_PER_PARITY;
+                localparam integer PARITY = t / ROWS_PER_PARITY;
+                localparam integer INDEX = ((FIRST_COLUMN + PARITY) * N_ROWS
+                                            + (ROW < N_ROWS ? ROW : 0)) * N_AXIAL + a;
+                localparam integer LO = {23'd0, HOUGH_PATTERN_LO[INDEX * LO_WIDTH +: LO_WIDTH]};
+                localparam integer LO_WRAPPED = LO - N;
+                assign base_table[t] = LO[LO_WIDTH:0];
+                assign wrapped_table[t] = LO_WRAPPED[LO_WIDTH:0];
+                assign width_table[t] = HOUGH_PATTERN_WM1[INDEX * WM1_WIDTH +: WM1_WIDTH];
+            end
+
+            // cycle 0: lo = (base + pair * STEP) mod N, both sums formed in parallel; the
+            // products are a table so that synthesis does not infer a multiplier
+            wire [LO_WIDTH:0] pair_table [0:PAIRS-1];
+            for (t = 0; t < PAIRS; t = t + 1) begin : pair
+                localparam integer OFFSET = t * STEP;
+                assign pair_table[t] = OFFSET[LO_WIDTH:0];
+            end
+            wire [LO_WIDTH:0] pair_offset = pair_table[column_pair];
+            wire [ID_WIDTH-1:0] sum = base_table[table_index][ID_WIDTH-1:0]
+                                      + pair_offset[ID_WIDTH-1:0];
+            wire [LO_WIDTH:0] sum_wrapped = wrapped_table[table_index] + pair_offset;
+            wire [ID_WIDTH-1:0] first_id = sum_wrapped[LO_WIDTH] ? sum : sum_wrapped[ID_WIDTH-1:0];
+
+            // cycles 1..4: next id modulo N
+            reg  [ID_WIDTH-1:0]  previous_id;
+            reg  [WM1_WIDTH-1:0] width_minus1;
+            wire [ID_WIDTH-1:0]  next_id = (previous_id == LAST_ID) ? {ID_WIDTH{1'b0}}
+                                                                    : previous_id + 1'b1;
+            wire [ID_WIDTH-1:0]  id = (phase == PHASE_FIRST_LOOKUP) ? first_id : next_id;
+
+            always @(posedge clk125) begin
+                previous_id <= id;
+                if (slot_start)
+                    width_minus1 <= width_table[table_index];
+            end
+
+            assign lk_id[ID_WIDTH*a +: ID_WIDTH] = id;
+            assign lk_en[a] = (phase == PHASE_FIRST_LOOKUP) ? start
+                              : (lookup_valid && phase <= width_minus1);
+        end
+    endgenerate
+
+    // counted records: slot in [f-7, f], time relative to the start of slot f-7
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [4*ENTRY_WIDTH-1:0] entry_q;       // prio is not used
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [3:0]               entry_requested;
+    reg  [3:0]               entry_read;
+    reg  [9:0]               count_slot;         // f modulo 1024 for the entries in flight
+    reg  [3:0]               counted;
+    reg  [4*REL_WIDTH-1:0]   relative;
+
+    always @(posedge clk125) begin
+        if (rst125 || clear) begin
+            entry_requested <= 4'd0;
+            entry_read <= 4'd0;
+        end else begin
+            entry_requested <= lk_en;
+            entry_read <= entry_requested;
+        end
+        entry_q <= lk_data;
+        if (phase == PHASE_COUNT_SLOT)
+            count_slot <= lookup_slot[9:0];
+    end
+
+    generate
+        for (a = 0; a < N_AXIAL; a = a + 1) begin : count
+            // entry {slot[9:0], fine[4:0], lr[1:0], prio}
+            wire [9:0] entry_slot = entry_q[ENTRY_WIDTH*a + 8 +: 10];
+            wire [4:0] entry_fine = entry_q[ENTRY_WIDTH*a + 3 +: 5];
+            wire [1:0] entry_lr = entry_q[ENTRY_WIDTH*a + 1 +: 2];
+            wire [9:0] age = count_slot - entry_slot;
+            always @(posedge clk125) begin
+                counted[a] <= entry_read[a] && (entry_lr != 2'b00) && (age < COUNTED_SLOTS);
+                relative[REL_WIDTH*a +: REL_WIDTH] <= {~age[2:0], entry_fine};
+            end
+        end
+    endgenerate
+
+    // earliest counted record per superlayer, cycles 3..7
+    reg [3:0]             have;
+    reg [4*REL_WIDTH-1:0] best;
+
+    generate
+        for (a = 0; a < N_AXIAL; a = a + 1) begin : earliest
+            wire [REL_WIDTH-1:0] value = relative[REL_WIDTH*a +: REL_WIDTH];
+            wire [REL_WIDTH-1:0] current = best[REL_WIDTH*a +: REL_WIDTH];
+            always @(posedge clk125) begin
+                if (rst125 || clear) begin
+                    have[a] <= 1'b0;
+                end else if (phase == PHASE_FIRST_COUNT) begin
+                    have[a] <= counted[a];
+                    best[REL_WIDTH*a +: REL_WIDTH] <= value;
+                end else if (counted[a] && (!have[a] || value < current)) begin
+                    have[a] <= 1'b1;
+                    best[REL_WIDTH*a +: REL_WIDTH] <= value;
+                end
+            end
+        end
+    endgenerate
+
+    // admission stage (local slot f+10)
+    reg         admit_valid;
+    reg  [15:0] admit_origin;      // f-7, event slot of relative time 0
+    reg  [6:0]  admit_col;
+    reg  [3:0]  admit_row;
+
+    always @(posedge clk125) begin
+        if (rst125 || clear) begin
+            admit_valid <= 1'b0;
+        end else if (phase == PHASE_TRANSFER) begin
+            admit_valid <= lookup_valid;
+        end
+        if (phase == PHASE_TRANSFER) begin
+            admit_origin <= lookup_slot - EARLIEST_EVENT;
+            admit_col <= lookup_col;
+            admit_row <= lookup_row;
+        end
+    end
+
+    // cycle 8: earliest over the four superlayers, all pairs compared at once
+    reg                  t0_found;
+    reg [REL_WIDTH-1:0]  t0_relative;
+    reg [3:0]            winner;
+    reg [REL_WIDTH-1:0]  earliest_value;
+    integer first, second;
+
+    always @* begin
+        for (first = 0; first < N_AXIAL; first = first + 1) begin
+            winner[first] = have[first];
+            for (second = 0; second < N_AXIAL; second = second + 1)
+                if (second < first && have[second]
+                    && best[REL_WIDTH*second +: REL_WIDTH] <= best[REL_WIDTH*first +: REL_WIDTH])
+                    winner[first] = 1'b0;
+                else if (second > first && have[second]
+                         && best[REL_WIDTH*second +: REL_WIDTH] < best[REL_WIDTH*first +: REL_WIDTH])
+                    winner[first] = 1'b0;
+        end
+        earliest_value = {REL_WIDTH{1'b0}};
+        for (first = 0; first < N_AXIAL; first = first + 1)
+            earliest_value = earliest_value
+                             | ({REL_WIDTH{winner[first]}} & best[REL_WIDTH*first +: REL_WIDTH]);
+    end
+
+    always @(posedge clk125) begin
+        if (phase == PHASE_MIN) begin
+            t0_found <= |have;
+            t0_relative <= earliest_value;
+        end
+    end
+
+    // admitted event slots of this quadrant, newest first
+    reg [HISTORY-1:0]    history_valid;
+    reg [16*HISTORY-1:0] history_event;
+
+    // cycles 5..7: busy and page for each possible event slot f-7+b, b = 0..7
+    reg [16*HISTORY-1:0]  distance;          // f-7 - e' modulo 2^16
+    reg [5*HISTORY-1:0]   near_distance;     // the same when within -16..15
+    reg [HISTORY-1:0]     near_valid;
+    reg [DRIFT_SLOTS-1:0] busy_for;
+    reg [15:0]            page_distance;     // f-7 - S modulo 2^16
+    reg [DRIFT_SLOTS-1:0] page_for;
+    reg [DRIFT_SLOTS-1:0] allow_for;         // cycle 8: not busy, not late, room to wait
+
+    // weight page state (section 8.3)
+    reg        page_before;                  // page of event slots before the switch
+    reg        switch_armed;
+    reg        switch_page;
+    reg [15:0] switch_slot;
+    wire [15:0] since_switch = slot - switch_slot;
+    wire       switch_reached = since_switch < HALF_RANGE;
+
+    // |d + b| < 8 for a distance d of -16..15, as a set of equalities
+    function spacing_close;
+        input [4:0] near;
+        input integer offset;
+        integer v;
+        begin
+            spacing_close = 1'b0;
+            for (v = -16; v < 16; v = v + 1)
+                if (v + offset > -ENGINE_SPACING && v + offset < ENGINE_SPACING && near == v[4:0])
+                    spacing_close = 1'b1;
+        end
+    endfunction
+
+    // (d + b) mod 2^16 < 2^15 for b = 0..7: the sum flips bit 15 only by a carry out of bit 14
+    function new_half;
+        input [15:0] d;
+        input [2:0] offset;
+        begin
+            new_half = !(d[15] ^ ((&d[14:3]) && ({1'b0, d[2:0]} + {1'b0, offset} > 4'd7)));
+        end
+    endfunction
+
+    integer i, b, waiting, entry_index;
+
+    // one flag per admitted event slot and candidate offset
+    wire [DRIFT_SLOTS-1:0] busy_next;
+    genvar offset, kept;
+    generate
+        for (offset = 0; offset < DRIFT_SLOTS; offset = offset + 1) begin : busy_offset
+            wire [HISTORY-1:0] close;
+            for (kept = 0; kept < HISTORY; kept = kept + 1) begin : admitted
+                assign close[kept] = near_valid[kept]
+                                     && spacing_close(near_distance[5*kept +: 5], offset);
+            end
+            assign busy_next[offset] = |close;
+        end
+    endgenerate
+
+    always @(posedge clk125) begin
+        for (i = 0; i < HISTORY; i = i + 1) begin
+            distance[16*i +: 16] <= admit_origin - history_event[16*i +: 16];
+            near_valid[i] <= history_valid[i] && (distance[16*i+4 +: 12] == 12'h000
+                                                  || distance[16*i+4 +: 12] == 12'hfff);
+            near_distance[5*i +: 5] <= distance[16*i +: 5];
+        end
+        busy_for <= busy_next;
+        page_distance <= admit_origin - switch_slot;
+        for (b = 0; b < DRIFT_SLOTS; b = b + 1)
+            page_for[b] <= (switch_armed && new_half(page_distance, b[2:0])) ? switch_page : page_before;
+        for (b = 0; b < DRIFT_SLOTS; b = b + 1)
+            allow_for[b] <= !busy_for[b] && !late_for(b[2:0]) && (b == 0 || !queue_full);
+    end
+
+    // cycle 9: admission and release
+    reg  [QUEUE-1:0]    queue_valid;          // admitted and waiting for release
+    reg  [7*QUEUE-1:0]  queue_col;
+    reg  [4*QUEUE-1:0]  queue_row;
+    reg  [15*QUEUE-1:0] queue_t0;
+    reg  [16*QUEUE-1:0] queue_event;
+    reg  [QUEUE-1:0]    queue_page;
+    reg  [15:0]         release_event;        // event slot released at the end of this slot
+    reg                 release_waiting;      // a waiting entry is released in this slot
+    reg                 release_index;
+    reg                 queue_write_index;    // free entry for an admission
+
+    wire [2:0]  event_offset = t0_relative[REL_WIDTH-1 -: 3];
+    wire [15:0] event_slot = admit_origin + {13'd0, event_offset};
+    wire [14:0] event_t0 = {event_slot[9:0], t0_relative[4:0]};
+    wire        event_page = page_for[event_offset];
+    wire        decide = phase == PHASE_DECIDE && admit_valid;
+    wire        no_t0 = !t0_found;
+    wire        queue_full = &queue_valid;
+    wire        admit = decide && t0_found && allow_for[event_offset];
+    wire        release_now = admit && event_offset == 3'd0;   // e+17 is this slot
+    wire        busy = busy_for[event_offset] || (queue_full && event_offset != 3'd0);
+    wire        late = late_for(event_offset);
+
+    // the entry released in this slot and the free entry, ready by phase 3
+    always @(posedge clk125) begin
+        if (slot_start)
+            release_event <= slot - RELEASE_LOAD;
+        release_waiting <= 1'b0;
+        release_index <= 1'b0;
+        for (waiting = 0; waiting < QUEUE; waiting = waiting + 1)
+            if (queue_valid[waiting] && queue_event[16*waiting +: 16] == release_event) begin
+                release_waiting <= 1'b1;
+                release_index <= waiting[0];
+            end
+        queue_write_index <= queue_valid[0];
+    end
+
+    always @(posedge clk125) begin
+        if (rst125 || clear) begin
+            queue_valid <= {QUEUE{1'b0}};
+            history_valid <= {HISTORY{1'b0}};
+            cand_valid <= 1'b0;
+            page_active <= 1'b0;
+        end else begin
+            // expire admissions too old to matter, before the slot counter can alias them
+            if (slot_start)
+                for (entry_index = 0; entry_index < HISTORY; entry_index = entry_index + 1)
+                    if ((slot - history_event[16*entry_index +: 16]) >= HISTORY_AGE)
+                        history_valid[entry_index] <= 1'b0;
+
+            if (admit) begin
+                history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+                page_active <= event_page;
+            end
+
+            // release at the end of slot e+17, so the candidate is seen from phase 0 of e+18
+            if (phase == PHASE_RELEASE) begin
+                cand_valid <= release_now || release_waiting;
+                if (release_waiting)
+                    queue_valid[release_index] <= 1'b0;
+                if (admit && !release_now)
+                    queue_valid[queue_write_index] <= 1'b1;
+            end
+        end
+
+        if (admit) begin
+            history_event <= {history_event[16*(HISTORY-1)-1:0], event_slot};
+        end
+
+        for (entry_index = 0; entry_index < QUEUE; entry_index = entry_index + 1)
+            if (admit && !release_now && queue_write_index == entry_index[0]) begin
+                queue_col[7*entry_index +: 7] <= admit_col;
+                queue_row[4*entry_index +: 4] <= admit_row;
+                queue_t0[15*entry_index +: 15] <= event_t0;
+                queue_event[16*entry_index +: 16] <= event_slot;
+                queue_page[entry_index] <= event_page;
+            end
+
+        // fields are loaded in every slot; they matter only with cand_valid
+        if (phase == PHASE_RELEASE) begin
+            cand_col <= release_now ? admit_col : queue_col[7*release_index +: 7];
+            cand_row <= release_now ? admit_row : queue_row[4*release_index +: 4];
+            cand_t0 <= release_now ? event_t0 : queue_t0[15*release_index +: 15];
+            cand_e <= release_now ? event_slot : queue_event[16*release_index +: 16];
+            cand_page <= release_now ? event_page : queue_page[release_index];
+        end
+    end
+
+    // weight page switch: a write keeps the page in use for earlier event slots; once every
+    // later event slot is past the named one the new page becomes the page in use
+    always @(posedge clk125) begin
+        if (rst125) begin
+            page_before <= 1'b0;
+            switch_armed <= 1'b0;
+            switch_page <= 1'b0;
+            switch_slot <= 16'd0;
+        end else if (page_switch_load) begin
+            page_before <= (switch_armed && switch_reached) ? switch_page : page_before;
+            switch_armed <= 1'b1;
+            switch_page <= page_switch_slot[16];
+            switch_slot <= page_switch_slot[15:0];
+        end else if (switch_armed && switch_reached && since_switch >= PAGE_SETTLED) begin
+            page_before <= switch_page;
+            switch_armed <= 1'b0;
+        end
+    end
+
+    // drop counters
+    always @(posedge clk125) begin
+        if (rst125) begin
+            drop_busy <= {COUNT_WIDTH{1'b0}};
+            drop_late <= {COUNT_WIDTH{1'b0}};
+            drop_no_t0 <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            if (drop_busy_clear)
+                drop_busy <= {COUNT_WIDTH{1'b0}};
+            else if (decide && t0_found && (busy || (queue_full && event_offset != 0))
+                     && drop_busy != COUNT_MAX)
+                drop_busy <= drop_busy + 1'b1;
+            if (decide && t0_found && !busy && late && drop_late != COUNT_MAX)
+                drop_late <= drop_late + 1'b1;
+            if (decide && no_t0 && drop_no_t0 != COUNT_MAX)
+                drop_no_t0 <= drop_no_t0 + 1'b1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire
