@@ -88,7 +88,8 @@ One lane, frame as in 1.1. Tag bit = bit 0 of the timing source's slot counter.
 | 14..12 | command: 0 none, 1 link training (front ends send training), 2..7 reserved |
 | 11..0 | reserved, 0 |
 
-The timing source serves the board's requests (section 7.2): while the output link shows
+The timing source serves the board's requests (section 7.2), and treats an output link that
+carries no valid words (its lanes held low in reset) as requesting training: while the output link shows
 `train_req`, it commands link training on every front end and sends training words on the timing
 lane itself; when `train_req` clears and `sync_req` is set, it sends data words, and one sync.
 
@@ -96,7 +97,8 @@ lane itself; when `train_req` clears and `sync_req` is set, it sends data words,
 
 Four lanes. Tag bit of lane `k` = bit `k` of the local slot counter of the slot in which the word
 is sent. In the run state every slot carries a data frame; otherwise every lane sends training
-words (1.3) with the flags `{0, 0, sync_req, train_req}`.
+words (1.3) with the flags `{0, 0, sync_req, train_req}`. The word sent in slot `s` uses the run
+and request state of slot `s - 1`, taken in phase 2.
 
 A data frame carries a 68-bit field vector `F`; lane `k` payload = `{1'b1, F[17k+16 : 17k]}`.
 
@@ -572,7 +574,7 @@ synchroniser. No port accepts a transfer while the logic behind it is in reset.
 
 | domain | reset when | what it clears | ports while in reset |
 |---|---|---|---|
-| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers, builders, decision, pad, output link (sends training words) | register requests absorbed (6.4); hand-off to clk100 presents valid 0; event FIFO write side stopped first |
+| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers, builders, decision, pad; the output link drives its lanes low while its own reset is held and sends training words from the TRAIN state on | register requests absorbed (6.4); hand-off to clk100 presents valid 0; event FIFO write side stopped first |
 | clk125_r | with clk125 | right lane receivers, write side of the right-link FIFOs | FIFO reset in order: reader stopped, writer reset, reader reset |
 | clk100 | with clk125 | fitter and classifier pipelines; candidates in flight are dropped | hand-off captures ignored; register requests absorbed |
 | clk_sys | power-up until PLL_LOCAL locks | registers to their reset values, sequencer to HOLD | the UDP port answers nothing |

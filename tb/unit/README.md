@@ -38,7 +38,10 @@ their write-port load and candidates on both pages, expected outputs from `krump
 
 The link bench drives the 4-bit groups directly, so every DELAYF tap sees the same bits and the
 choice of tap is not exercised; jitter and the IDDRX2F itself are not modelled. The window has no
-valid output, so it has no reset run. None of the benches above covers `timing_rx`, `out_link`
-or the hand-offs. The control units have their own bench in `ctrl/` (`make test-ctrl`) and the
+valid output, so it has no reset run. `timing_rx/`, `out_link/` and `handoff/` have their own
+benches (`make test-unit-timing-rx test-unit-out-link test-unit-handoff`, mk/verif_io.mk): the
+timing lane at every delay of 0..39 bits and both counter parities, the output words at every bit
+time across the slot-counter wrap, and the hand-offs with the clk100 offset swept 0..10 ns in
+0.1 ns steps at routed delays of 0 and 8 ns. The control units have their own bench in `ctrl/` (`make test-ctrl`) and the
 table loads under traffic theirs in `tables/` (`make test-unit-tables`); both use
 `common/unit_bench.svh`.
