@@ -7,6 +7,6 @@ check-constraints:
 
 # planted faults (tests/mutations.tsv): each must be caught by the check its row names
 test-faults:
-	$(PYTHON) scripts/mutate.py run --work $(CURDIR)/$(BUILD)/mutants
+	$(PYTHON) scripts/mutate.py run --work $(abspath $(BUILD))/mutants
 
 TEST_TARGETS += check-constraints test-faults

@@ -18,6 +18,7 @@ test-gen:
 	$(PYTHON) -m krump.gen --out $(MODEL_BUILD)/gen
 	diff -u rtl/gen/hough_patterns.vh $(MODEL_BUILD)/gen/hough_patterns.vh
 	diff -u rtl/gen/builder_tables.vh $(MODEL_BUILD)/gen/builder_tables.vh
+	diff -u rtl/gen/reg_defaults.vh $(MODEL_BUILD)/gen/reg_defaults.vh
 	@echo "test-gen: generated tables match rtl/gen"
 
 # Regenerate every vector set and compare with the committed ones

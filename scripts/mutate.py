@@ -174,6 +174,8 @@ def run(args: argparse.Namespace) -> int:
         print(f"mutate: only {len(rows)} active planted faults, at least 3 are required")
         return 1
     work = Path(args.work).resolve()
+    if ROOT in work.parents and work.relative_to(ROOT).parts[0] != "build":
+        raise SystemExit(f"mutate: work folder {work} lies inside the tree outside build/")
     caught = missed = 0
     for row in rows:
         start = time.time()
@@ -189,7 +191,9 @@ def run(args: argparse.Namespace) -> int:
         target.write_text("".join(lines))
         build = copy / "build"
         build.mkdir(exist_ok=True)
-        result = subprocess.run(["make", "--no-print-directory", "-C", str(copy), row["check"]],
+        # the copy builds in its own build folder, whatever BUILD the caller has set
+        result = subprocess.run(["make", "--no-print-directory", "-C", str(copy), "BUILD=build",
+                                 row["check"]],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         (work / f"fault{row['id']}.log").write_text(result.stdout)
         if result.returncode != 0 and BUILD_ERROR.search(result.stdout):
