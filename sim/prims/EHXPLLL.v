@@ -1,0 +1,301 @@
+// ECP5 EHXPLLL behavioural model
+//
+// Simulation only (Verilator --timing, `timescale 1ps/1ps). The model measures the CLKI period and,
+// once CLKI has been regular for the lock time, runs every enabled output on a fixed grid tied to a
+// CLKI rising edge. The output named by FEEDBK_PATH rises with CLKI, so its frequency is
+// f(CLKI) * CLKFB_DIV / CLKI_DIV, the VCO runs at that frequency times the feedback divider, and
+// output k runs at f(VCO) / CLKOk_DIV. The zero-phase setting of an output is CPHASE = DIV - 1
+// (the convention of the ecppll parameter calculation), so output k is delayed from the feedback
+// output by (CPHASE_k - DIV_k + 1) - (CPHASE_fb - DIV_fb + 1) + (FPHASE_k - FPHASE_fb) / 8 VCO
+// periods. This convention is taken from the tools, not from a measurement; +pll_phase_convention=
+// absolute drops the DIV - 1 terms (the other convention found in published designs) so that a
+// design can be run under both. CLKFB, the dynamic phase ports and STDBY are not modelled.
+//
+// When CLKI misses an edge (no edge for 1.5 periods) LOCK falls and the outputs keep running on their
+// old grid, as a real VCO keeps oscillating. When CLKI is regular again for the lock time, the grid
+// moves to the new CLKI phase: each output finishes its current cycle, stays low for at least half a
+// period and restarts on the new grid. RST holds every output low and LOCK low.
+//
+// Plusargs (every instance reads them; +pll_match=TEXT limits the phase and jitter plusargs to
+// instances whose hierarchical name contains TEXT):
+//   +pll_lock_cycles=N         CLKI cycles of regular input before lock (default 16)
+//   +pll_on_loss=stop          outputs stop low while CLKI is missing (default: keep running)
+//   +pll_clkop_phase_ps=N      extra delay of CLKOP, likewise clkos, clkos2, clkos3 (ps, may be < 0)
+//   +pll_clkop_jitter_ps=N     uniform random displacement of every CLKOP edge in [-N, N] ps, likewise
+//                              for the other outputs
+//   +pll_seed=N                seed of the jitter generator
+//   +pll_phase_convention=absolute   CPHASE counts VCO periods without the DIV - 1 offset
+`timescale 1ps/1ps
+`default_nettype none
+module EHXPLLL #(
+    parameter integer CLKI_DIV = 1,
+    parameter integer CLKFB_DIV = 1,
+    parameter integer CLKOP_DIV = 8,
+    parameter integer CLKOS_DIV = 8,
+    parameter integer CLKOS2_DIV = 8,
+    parameter integer CLKOS3_DIV = 8,
+    parameter CLKOP_ENABLE = "ENABLED",
+    parameter CLKOS_ENABLE = "DISABLED",
+    parameter CLKOS2_ENABLE = "DISABLED",
+    parameter CLKOS3_ENABLE = "DISABLED",
+    parameter integer CLKOP_CPHASE = 0,
+    parameter integer CLKOS_CPHASE = 0,
+    parameter integer CLKOS2_CPHASE = 0,
+    parameter integer CLKOS3_CPHASE = 0,
+    parameter integer CLKOP_FPHASE = 0,
+    parameter integer CLKOS_FPHASE = 0,
+    parameter integer CLKOS2_FPHASE = 0,
+    parameter integer CLKOS3_FPHASE = 0,
+    parameter FEEDBK_PATH = "CLKOP",
+    parameter CLKOP_TRIM_POL = "RISING",
+    parameter integer CLKOP_TRIM_DELAY = 0,
+    parameter CLKOS_TRIM_POL = "RISING",
+    parameter integer CLKOS_TRIM_DELAY = 0,
+    parameter OUTDIVIDER_MUXA = "DIVA",
+    parameter OUTDIVIDER_MUXB = "DIVB",
+    parameter OUTDIVIDER_MUXC = "DIVC",
+    parameter OUTDIVIDER_MUXD = "DIVD",
+    parameter integer PLL_LOCK_MODE = 0,
+    parameter integer PLL_LOCK_DELAY = 200,
+    parameter STDBY_ENABLE = "DISABLED",
+    parameter REFIN_RESET = "DISABLED",
+    parameter SYNC_ENABLE = "DISABLED",
+    parameter INT_LOCK_STICKY = "ENABLED",
+    parameter DPHASE_SOURCE = "DISABLED",
+    parameter PLLRST_ENA = "DISABLED",
+    parameter INTFB_WAKE = "DISABLED"
+) (
+    input  wire CLKI,
+    input  wire CLKFB,
+    input  wire PHASESEL1,
+    input  wire PHASESEL0,
+    input  wire PHASEDIR,
+    input  wire PHASESTEP,
+    input  wire PHASELOADREG,
+    input  wire STDBY,
+    input  wire PLLWAKESYNC,
+    input  wire RST,
+    input  wire ENCLKOP,
+    input  wire ENCLKOS,
+    input  wire ENCLKOS2,
+    input  wire ENCLKOS3,
+    output reg  CLKOP,
+    output reg  CLKOS,
+    output reg  CLKOS2,
+    output reg  CLKOS3,
+    output reg  LOCK,
+    output wire INTLOCK,
+    output wire REFCLK,
+    output wire CLKINTFB
+);
+    localparam integer N_OUTPUTS = 4;
+    localparam integer DEFAULT_LOCK_CYCLES = 16;
+    localparam real PERIOD_TOLERANCE = 0.01;
+
+    assign INTLOCK = LOCK;
+    assign REFCLK = CLKI;
+    assign CLKINTFB = CLKOP;
+
+    // Feedback divider of the output that closes the loop
+    function integer feedback_div(input integer unused);
+        begin
+            if (FEEDBK_PATH == "CLKOS") feedback_div = CLKOS_DIV;
+            else if (FEEDBK_PATH == "CLKOS2") feedback_div = CLKOS2_DIV;
+            else if (FEEDBK_PATH == "CLKOS3") feedback_div = CLKOS3_DIV;
+            else feedback_div = CLKOP_DIV;
+        end
+    endfunction
+
+    function real feedback_phase(input integer unused);
+        begin
+            if (FEEDBK_PATH == "CLKOS") feedback_phase = CLKOS_CPHASE + CLKOS_FPHASE / 8.0;
+            else if (FEEDBK_PATH == "CLKOS2") feedback_phase = CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0;
+            else if (FEEDBK_PATH == "CLKOS3") feedback_phase = CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
+            else feedback_phase = CLKOP_CPHASE + CLKOP_FPHASE / 8.0;
+            if (!absolute_phase) feedback_phase = feedback_phase - (feedback_div(0) - 1);
+        end
+    endfunction
+
+    // Plusargs
+    integer lock_cycles;
+    integer stop_on_loss;
+    integer seed;
+    integer extra_phase_ps [0:N_OUTPUTS-1];
+    integer jitter_ps [0:N_OUTPUTS-1];
+    reg [8*16-1:0] loss_mode;
+    reg [8*16-1:0] convention;
+    reg absolute_phase = 1'b0;
+    string match_text;
+    string instance_name;
+
+    function automatic bit name_matches(input string text, input string name);
+        int i;
+        begin
+            name_matches = (text.len() == 0);
+            for (i = 0; i + text.len() <= name.len() && !name_matches; i = i + 1)
+                if (name.substr(i, i + text.len() - 1) == text) name_matches = 1'b1;
+        end
+    endfunction
+
+    initial begin : read_plusargs
+        string port_name [0:N_OUTPUTS-1];
+        integer k;
+        bit selected;
+        port_name[0] = "clkop";
+        port_name[1] = "clkos";
+        port_name[2] = "clkos2";
+        port_name[3] = "clkos3";
+        instance_name = $sformatf("%m");
+        if (!$value$plusargs("pll_match=%s", match_text)) match_text = "";
+        selected = name_matches(match_text, instance_name);
+        if (!$value$plusargs("pll_lock_cycles=%d", lock_cycles)) lock_cycles = DEFAULT_LOCK_CYCLES;
+        stop_on_loss = 0;
+        if ($value$plusargs("pll_on_loss=%s", loss_mode)) stop_on_loss = (loss_mode == "stop");
+        if (!$value$plusargs("pll_seed=%d", seed)) seed = 1;
+        if ($value$plusargs("pll_phase_convention=%s", convention)) absolute_phase = (convention == "absolute");
+        for (k = 0; k < N_OUTPUTS; k = k + 1) begin
+            extra_phase_ps[k] = 0;
+            jitter_ps[k] = 0;
+            if (selected) begin
+                if (!$value$plusargs($sformatf("pll_%s_phase_ps=%%d", port_name[k]), extra_phase_ps[k]))
+                    extra_phase_ps[k] = 0;
+                if (!$value$plusargs($sformatf("pll_%s_jitter_ps=%%d", port_name[k]), jitter_ps[k]))
+                    jitter_ps[k] = 0;
+            end
+        end
+    end
+
+    // Input period measurement and lock
+    realtime last_edge_time;
+    realtime input_period;
+    realtime grid_base;            // CLKI rising edge the output grid is tied to
+    integer regular_edges;
+    integer grid_generation;       // increments whenever the grid moves
+    reg running;                   // outputs run on the current grid
+
+    initial begin
+        LOCK = 1'b0;
+        running = 1'b0;
+        last_edge_time = 0;
+        input_period = 0;
+        grid_base = 0;
+        regular_edges = 0;
+        grid_generation = 0;
+    end
+
+    always @(posedge CLKI or posedge RST) begin
+        if (RST) begin
+            LOCK <= 1'b0;
+            running <= 1'b0;
+            regular_edges = 0;
+        end else begin
+            if (last_edge_time > 0 && input_period > 0 &&
+                    $realtime - last_edge_time > input_period * (1.0 - PERIOD_TOLERANCE) &&
+                    $realtime - last_edge_time < input_period * (1.0 + PERIOD_TOLERANCE))
+                regular_edges = regular_edges + 1;
+            else
+                regular_edges = 0;
+            if (last_edge_time > 0) input_period = $realtime - last_edge_time;
+            last_edge_time = $realtime;
+            if (!LOCK && regular_edges >= lock_cycles) begin
+                grid_base = $realtime;
+                grid_generation = grid_generation + 1;
+                running <= 1'b1;
+                LOCK <= 1'b1;
+            end
+        end
+    end
+
+    // Loss detection: no CLKI edge for 1.5 periods
+    initial begin : loss_watch
+        forever begin
+            if (LOCK && input_period > 0) begin
+                #(input_period / 2);
+                if ($realtime - last_edge_time > input_period * 1.5) begin
+                    LOCK <= 1'b0;
+                    regular_edges = 0;
+                    if (stop_on_loss != 0) running <= 1'b0;
+                end
+            end else begin
+                @(posedge LOCK);
+            end
+        end
+    end
+
+    // Output grids
+    function real vco_period(input integer unused);
+        begin
+            vco_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_div(0));
+        end
+    endfunction
+
+    function integer jitter_draw(input integer index);
+        integer value;
+        begin
+            if (jitter_ps[index] > 0) begin
+                value = $random(seed);
+                if (value < 0) value = -value;
+                jitter_draw = value % (2 * jitter_ps[index] + 1) - jitter_ps[index];
+            end else begin
+                jitter_draw = 0;
+            end
+        end
+    endfunction
+
+    task set_output(input integer index, input reg value);
+        begin
+            case (index)
+                0: CLKOP = value;
+                1: CLKOS = value;
+                2: CLKOS2 = value;
+                default: CLKOS3 = value;
+            endcase
+        end
+    endtask
+
+    task automatic run_output(input integer index, input integer divider, input real cphase,
+                              input bit enabled);
+        real period;
+        real offset;
+        real next_rise;
+        real target;
+        integer generation;
+        begin
+            set_output(index, 1'b0);
+            if (enabled) begin
+                forever begin
+                    if (!running) begin
+                        set_output(index, 1'b0);
+                        @(posedge running);
+                    end
+                    generation = grid_generation;
+                    period = vco_period(0) * divider;
+                    offset = (cphase - (absolute_phase ? 0 : divider - 1) - feedback_phase(0)) * vco_period(0)
+                             + extra_phase_ps[index];
+                    while (offset < 0) offset = offset + period;
+                    while (offset >= period) offset = offset - period;
+
+                    // first rise on the new grid at least half a period from now
+                    next_rise = grid_base + offset;
+                    while (next_rise < $realtime + period / 2) next_rise = next_rise + period;
+                    while (running && generation == grid_generation) begin
+                        target = next_rise + jitter_draw(index);
+                        if (target > $realtime) #(target - $realtime);
+                        set_output(index, 1'b1);
+                        target = next_rise + period / 2 + jitter_draw(index);
+                        if (target > $realtime) #(target - $realtime);
+                        set_output(index, 1'b0);
+                        next_rise = next_rise + period;
+                    end
+                end
+            end
+        end
+    endtask
+
+    initial run_output(0, CLKOP_DIV, CLKOP_CPHASE + CLKOP_FPHASE / 8.0, CLKOP_ENABLE == "ENABLED");
+    initial run_output(1, CLKOS_DIV, CLKOS_CPHASE + CLKOS_FPHASE / 8.0, CLKOS_ENABLE == "ENABLED");
+    initial run_output(2, CLKOS2_DIV, CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0, CLKOS2_ENABLE == "ENABLED");
+    initial run_output(3, CLKOS3_DIV, CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0, CLKOS3_ENABLE == "ENABLED");
+
+endmodule
+`default_nettype wire
