@@ -33,6 +33,7 @@ WIRE_SCALE: int = 64
 LR_SCALE: int = 16
 LR_SIGN: dict[int, int] = {frames.LR_LEFT: -1, frames.LR_RIGHT: 1, frames.LR_UNDECIDED: 0}
 HOLD_RADIUS: int = 2
+SCRUB_AGE: int = 64  # slots; Specification, section 4.2
 MATCH_MIN_RECORDS: int = 2
 LEVEL_OFFSET: int = 2
 
@@ -89,8 +90,10 @@ class SegmentStore:
 
     ``begin_slot(L, records)`` is called at local slot L with the records of data slot L - 5;
     ``lookup`` then answers reads of cycle p of that slot; ``end_slot`` commits the records.
-    The scrubber is not modelled: it empties only entries 64 or more slots old, which no
-    lookup of the main path counts, and the model keeps true slot numbers, so no entry aliases.
+    The scrubber empties every entry 64 or more slots old before its 10-bit slot tag can alias
+    (it visits each id within 512 slots); a lookup therefore reads an entry that old as empty.
+    Without that rule the builder, which compares 10-bit tags, matched entries about 1024 slots
+    old, which the RTL had scrubbed.
     """
 
     def __init__(self, n_cells: int) -> None:
@@ -110,17 +113,23 @@ class SegmentStore:
             if fields.valid:
                 self.pending.append((lane, fields.seg_id, fields.fine, fields.lr, fields.prio))
 
-    def lookup(self, seg_id: int, cycle: int) -> tuple[int, int, int, int]:
-        """(slot, fine, lr, prio) seen by a read in ``cycle``; slot -1 and lr 0 when empty."""
+    def lookup(self, seg_id: int, cycle: int, raw: bool = False) -> tuple[int, int, int, int]:
+        """(slot, fine, lr, prio) seen by a read in ``cycle``; slot -1 and lr 0 when empty.
+
+        ``raw`` gives the record as written, ignoring the scrubber (whose walk position the model
+        does not follow); the window vectors use it and mark entries that old as unchecked.
+        """
         for lane, pid, fine, lr, prio in reversed(self.pending):
             if lane <= cycle and pid == seg_id:
                 return self.pending_slot, fine, lr, prio
-        return (int(self.slot[seg_id]), int(self.fine[seg_id]), int(self.lr[seg_id]),
-                int(self.prio[seg_id]))
+        slot = int(self.slot[seg_id])
+        if slot < 0 or (not raw and self.pending_slot - slot >= SCRUB_AGE):
+            return -1, 0, 0, 0
+        return slot, int(self.fine[seg_id]), int(self.lr[seg_id]), int(self.prio[seg_id])
 
-    def lookup_entry(self, seg_id: int, cycle: int) -> int:
+    def lookup_entry(self, seg_id: int, cycle: int, raw: bool = False) -> int:
         """18-bit entry seen by a read (0 when empty)."""
-        slot, fine, lr, prio = self.lookup(seg_id, cycle)
+        slot, fine, lr, prio = self.lookup(seg_id, cycle, raw)
         return 0 if slot < 0 else pack_entry(slot, fine, lr, prio)
 
     def end_slot(self) -> None:

@@ -158,9 +158,10 @@ def window_vectors(out: pathlib.Path, tag: str, run: gen.Run, trace: m.Trace) ->
             for cycle, seg_id in enumerate(wanted):
                 if seg_id < 0:
                     seg_id = int(rng.integers(g.N_SL[sl]))
-                entry_slot = store.lookup(seg_id, cycle)[0]
+                entry_slot = store.lookup(seg_id, cycle, raw=True)[0]
                 fresh = entry_slot < 0 or data_slot - entry_slot < STALE_AGE
-                fields += [hex_field(seg_id, 9), hex_field(store.lookup_entry(seg_id, cycle), 18),
+                fields += [hex_field(seg_id, 9),
+                           hex_field(store.lookup_entry(seg_id, cycle, raw=True), 18),
                            str(int(fresh))]
             lines.append(" ".join(fields))
             store.end_slot()
