@@ -239,11 +239,16 @@ module tb_ctrl;
             jittered_toggle <= #(delay) toggle_first;
         end
 
+        wire [1:0] phase;
+        wire [7:0] phase_copies;
+        bit copies_differ = 0;
+        always @(posedge clk100) if (phase_copies !== {4{phase}}) copies_differ = 1;
+
         clk100_slot_phase dut (
             .clk100(clk100), .reset(reset100),
             .slot_toggle_clk125(unit == BAD_UNIT ? bad_toggle
                                 : unit >= FIXED_UNITS ? jittered_toggle : toggle_first),
-            .find_clk100(find100), .phase100(), .slot_start100(),
+            .find_clk100(find100), .phase100(phase), .phase100_copy(phase_copies), .slot_start100(),
             .found_clk100(found100[unit]), .error_count(errors100[unit]),
             .error_seen(error_seen100[unit]));
     end
@@ -256,12 +261,21 @@ module tb_ctrl;
         find100 = 1'b1;
     endtask
 
+    function automatic bit copies_differ_any();
+        bit differ = 0;
+        differ |= clk100_unit[0].copies_differ;
+        differ |= clk100_unit[FIXED_UNITS].copies_differ;
+        differ |= clk100_unit[BAD_UNIT].copies_differ;
+        return differ;
+    endfunction
+
     task automatic drift_toggle();
         drift = 1'b1;
     endtask
 
     task automatic check_clk100();
         `CHECK("jitter units saw both outcomes", late_outcomes > 100 && early_outcomes > 100, 1'b1)
+        `CHECK("engine phase copies equal the phase", copies_differ_any(), 1'b0)
         for (int unit = 0; unit < UNITS100; unit++) begin
             `CHECK($sformatf("clk100 phase found, unit %0d", unit), found100[unit], 1'b1)
             if (unit == BAD_UNIT) begin

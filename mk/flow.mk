@@ -1,0 +1,55 @@
+# Implementation flow: synthesis, place and route, packing, out-of-context timing
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_PLACER ?= static
+FLOW_SEEDS ?= 1 2 3 4
+UNIT ?=
+FREQ ?= 125
+SYNTH_INPUTS := rtl flow/synth.sh flow/sources.py
+
+.PHONY: synth synth-upgrade pnr-ship pnr-upgrade pack-ship ooc
+
+# shipping image, then the utilisation check
+synth:
+	scripts/stamp.sh $(FLOW_BUILD)/ship/synth.stamp $(SYNTH_INPUTS) -- \
+	    flow/synth.sh 0 $(FLOW_BUILD)/ship
+	$(PYTHON) flow/utilisation.py $(FLOW_BUILD)/ship/stat.txt --image shipping
+
+synth-upgrade:
+	scripts/stamp.sh $(FLOW_BUILD)/upgrade/synth.stamp $(SYNTH_INPUTS) -- \
+	    flow/synth.sh 1 $(FLOW_BUILD)/upgrade
+	$(PYTHON) flow/utilisation.py $(FLOW_BUILD)/upgrade/stat.txt --image upgrade
+
+# release runs: every clock met on the committed seed and on at least one other
+pnr-ship: synth
+	flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship shipping \
+	    $(FLOW_PLACER) strict $(FLOW_SEEDS)
+
+pnr-upgrade: synth-upgrade
+	flow/seeds.sh $(FLOW_BUILD)/upgrade/krump_top.json $(FLOW_BUILD)/upgrade upgrade \
+	    $(FLOW_PLACER) strict $(FLOW_SEEDS)
+
+# CI: place, route and pack the committed seed; timing is printed, judged by pnr-ship
+pack-ship: synth
+	flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship-pack shipping \
+	    $(FLOW_PLACER) explore $(firstword $(FLOW_SEEDS))
+	test -s $(FLOW_BUILD)/ship-pack/seed$(firstword $(FLOW_SEEDS))/krump.bit
+	@echo "pack-ship: bitstream packed"
+
+# out-of-context timing of one unit: make ooc UNIT=hough_finder FREQ=125
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: name the module, make ooc UNIT=<module>"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/ooc/$(UNIT)
+	$(PYTHON) flow/sources.py > $(FLOW_BUILD)/ooc/$(UNIT)/sources.txt
+	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/ooc/$(UNIT)/yosys.log -p "read_verilog -defer -I rtl/gen \
+	    $$(tr '\n' ' ' < $(FLOW_BUILD)/ooc/$(UNIT)/sources.txt); hierarchy -top $(UNIT); \
+	    synth_ecp5 -nowidelut -top $(UNIT) -json $(FLOW_BUILD)/ooc/$(UNIT)/$(UNIT).json; \
+	    tee -q -o $(FLOW_BUILD)/ooc/$(UNIT)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(FREQ) \
+	    --json $(FLOW_BUILD)/ooc/$(UNIT)/$(UNIT).json --placer $(FLOW_PLACER) \
+	    --report $(FLOW_BUILD)/ooc/$(UNIT)/report.json --log $(FLOW_BUILD)/ooc/$(UNIT)/nextpnr.log \
+	    --quiet --timing-allow-fail
+	@grep -E "Max frequency|Total LUT4s" $(FLOW_BUILD)/ooc/$(UNIT)/nextpnr.log | tail -n 4
+
+TEST_TARGETS += synth
+FULL_TARGETS += pnr-ship pnr-upgrade

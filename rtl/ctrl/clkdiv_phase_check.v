@@ -1,0 +1,102 @@
+// CLKDIVF phase check
+//
+// Samples slot_ref (25 MHz, high from 10 to 30 ns of the slot) in clk125 through two
+// flip-flops, aligns the slot phase on its first rise and counts highs per slot over
+// CHECK_SLOTS slots. The first CLKDIVF phase shows two highs in every slot, the second
+// three. Clock domain: clk125 (slot_ref is asynchronous). Latency: CHECK_SLOTS + 1 slots
+// from start to done. Specification, section 6.2.
+`default_nettype none
+
+module clkdiv_phase_check #(
+    parameter integer CHECK_SLOTS = 32,   // slots counted before the verdict
+    parameter integer PHASES = 5,         // clk125 cycles per slot
+    parameter integer GOOD_HIGHS = 2      // samples high per slot at the first phase
+) (
+    input  wire       clk125,
+    input  wire       reset,           // synchronous
+    input  wire       slot_ref,        // PLL_SLOT CLKOS2, asynchronous to clk125 as a data input
+    input  wire       start_clk125,    // check requested, synchronised level; low clears
+    input  wire [2:0] phase,           // slot phase from slot_timing
+    output wire       align,           // this cycle sees slot_ref rise: it is slot phase 3
+    output reg        done_clk125,     // verdict ready, held while start_clk125 stays high
+    output reg        good_clk125      // every slot showed GOOD_HIGHS highs
+);
+
+    localparam integer SLOT_COUNT_BITS = 6;
+    localparam integer LAST_PHASE_VALUE = PHASES - 1;
+    localparam integer LAST_SLOT_VALUE = CHECK_SLOTS - 1;
+    localparam [2:0] LAST_PHASE = LAST_PHASE_VALUE[2:0];
+    localparam [SLOT_COUNT_BITS-1:0] LAST_SLOT = LAST_SLOT_VALUE[SLOT_COUNT_BITS-1:0];
+    localparam [2:0] GOOD_COUNT = GOOD_HIGHS[2:0];
+
+    localparam [1:0] STATE_ALIGN = 2'd0;
+    localparam [1:0] STATE_COUNT = 2'd1;
+    localparam [1:0] STATE_DONE = 2'd2;
+
+    reg [1:0] state;
+    reg       sample_meta;
+    reg       sample;
+    reg       sample_last;
+    reg [2:0] highs;
+    reg [SLOT_COUNT_BITS-1:0] slots_counted;
+    reg       any_bad;
+    reg       first_window;
+
+    wire rise = sample && !sample_last;
+
+    assign align = !reset && start_clk125 && (state == STATE_ALIGN) && rise;
+    wire [2:0] highs_now = highs + {2'd0, sample};
+
+    // Sample slot_ref
+    always @(posedge clk125) begin
+        sample_meta <= slot_ref;
+        sample <= sample_meta;
+        sample_last <= sample;
+    end
+
+    // Align, count and decide
+    always @(posedge clk125) begin
+        if (reset || !start_clk125) begin
+            state <= STATE_ALIGN;
+            done_clk125 <= 1'b0;
+            good_clk125 <= 1'b0;
+            highs <= 3'd0;
+            slots_counted <= {SLOT_COUNT_BITS{1'b0}};
+            any_bad <= 1'b0;
+            first_window <= 1'b1;
+        end else begin
+            case (state)
+                STATE_ALIGN: begin
+                    if (rise) begin
+                        state <= STATE_COUNT;
+                        highs <= 3'd0;
+                        first_window <= 1'b1;
+                    end
+                end
+                STATE_COUNT: begin
+                    // The first window starts mid-slot, so it is not judged
+                    if (phase == LAST_PHASE) begin
+                        highs <= 3'd0;
+                        first_window <= 1'b0;
+                        if (!first_window) begin
+                            if (highs_now != GOOD_COUNT)
+                                any_bad <= 1'b1;
+                            if (slots_counted == LAST_SLOT)
+                                state <= STATE_DONE;
+                            slots_counted <= slots_counted + 1'b1;
+                        end
+                    end else begin
+                        highs <= highs_now;
+                    end
+                end
+                default: begin
+                    done_clk125 <= 1'b1;
+                    good_clk125 <= !any_bad;
+                end
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

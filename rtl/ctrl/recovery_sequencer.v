@@ -1,0 +1,172 @@
+// Recovery sequencer
+//
+// Start-up and clock-loss recovery: HOLD, PLL, ECLK, PHASE, TRAIN, SYNC, FLUSH, RUN.
+// Every input from another domain arrives synchronised (suffix _sys); every output is a
+// registered level that the destination synchronises. Clock domain: clk_sys. Latency: one
+// cycle per state decision. Specification, section 7.2.
+`default_nettype none
+
+module recovery_sequencer #(
+    parameter integer PLL_RESET_CYCLES = 32,     // PLL reset pulse, clk_sys cycles
+    parameter integer ECLK_STEP_CYCLES = 16,     // each step of the ECLKSYNCB/CLKDIVF sequence
+    parameter integer STATE_TIMEOUT = 1250000,   // 10 ms in PLL, ECLK or PHASE before a retry
+    parameter integer TIMER_BITS = 24
+) (
+    input  wire       clk_sys,
+    input  wire       reset,               // synchronous, enters HOLD
+    // requests and monitor
+    input  wire       force_recovery,      // CONTROL bit 0 written with 1
+    input  wire       clock_present,       // slot clock regular for T_STABLE
+    input  wire       loss_event,          // missing edge or lock loss
+    // progress, synchronised into clk_sys
+    input  wire       pll_locked_sys,      // PLL_SLOT and PLL_RIGHT locked
+    input  wire       check_done_sys,      // CLKDIVF phase check finished
+    input  wire       check_good_sys,      // and found the first phase
+    input  wire       phase_found_sys,     // clk100 slot phase found
+    input  wire       lanes_aligned_sys,   // all 25 input lanes aligned
+    input  wire       sync_seen_sys,       // timing link sync loaded the slot counter
+    input  wire       run_sys,             // clk125 run state reached at slot 1024
+    // clock primitives, asynchronous at their pins
+    output reg        pll_reset,
+    output reg        eclk_stop,
+    output reg        clkdiv_reset,
+    // levels for the other domains
+    output reg        hold_control_sys,    // clk125 control logic (slot timing, phase check) in reset
+    output reg        hold_links_sys,      // receivers and output link in reset
+    output reg        hold_main_sys,       // main path units in reset
+    output reg        check_start_sys,     // run the CLKDIVF phase check
+    output reg        find_phase_sys,      // find and keep the clk100 slot phase
+    output reg        train_sys,           // receivers acquire alignment
+    output reg        train_req_sys,       // output link flag train_req
+    output reg        sync_req_sys,        // output link flag sync_req
+    output reg        armed_sys,           // accept a sync and run from slot 1024
+    // status
+    output reg  [2:0] state,
+    output reg        restart_monitor,     // one cycle on entry to HOLD
+    output reg  [7:0] check_retries        // CLKDIVF releases that gave the second phase
+);
+
+    localparam [2:0] STATE_HOLD = 3'd0;
+    localparam [2:0] STATE_PLL = 3'd1;
+    localparam [2:0] STATE_ECLK = 3'd2;
+    localparam [2:0] STATE_PHASE = 3'd3;
+    localparam [2:0] STATE_TRAIN = 3'd4;
+    localparam [2:0] STATE_SYNC = 3'd5;
+    localparam [2:0] STATE_FLUSH = 3'd6;
+    localparam [2:0] STATE_RUN = 3'd7;
+
+    // ECLK steps: stop and reset, release divider, start edge clock, check
+    localparam [1:0] STEP_STOP = 2'd0;
+    localparam [1:0] STEP_RELEASE = 2'd1;
+    localparam [1:0] STEP_START = 2'd2;
+    localparam [1:0] STEP_CHECK = 2'd3;
+
+    localparam [TIMER_BITS-1:0] RESET_TIME = PLL_RESET_CYCLES[TIMER_BITS-1:0];
+    localparam [TIMER_BITS-1:0] STEP_TIME = ECLK_STEP_CYCLES[TIMER_BITS-1:0];
+    localparam [TIMER_BITS-1:0] TIMEOUT = STATE_TIMEOUT[TIMER_BITS-1:0];
+
+    reg [TIMER_BITS-1:0] timer;
+    reg [1:0]            step;
+
+    wire abort = force_recovery || (state != STATE_HOLD && loss_event);
+
+    // State machine
+    always @(posedge clk_sys) begin
+        restart_monitor <= 1'b0;
+        if (reset || abort) begin
+            state <= STATE_HOLD;
+            timer <= {TIMER_BITS{1'b0}};
+            step <= STEP_STOP;
+            restart_monitor <= 1'b1;
+            if (reset)
+                check_retries <= 8'd0;
+        end else begin
+            timer <= timer + 1'b1;
+            case (state)
+                STATE_HOLD: begin
+                    if (clock_present) begin
+                        state <= STATE_PLL;
+                        timer <= {TIMER_BITS{1'b0}};
+                    end
+                end
+                STATE_PLL: begin
+                    if (timer > RESET_TIME && pll_locked_sys) begin
+                        state <= STATE_ECLK;
+                        step <= STEP_STOP;
+                        timer <= {TIMER_BITS{1'b0}};
+                    end else if (timer == TIMEOUT) begin
+                        state <= STATE_HOLD;
+                        restart_monitor <= 1'b1;
+                    end
+                end
+                STATE_ECLK: begin
+                    case (step)
+                        STEP_STOP, STEP_RELEASE, STEP_START: begin
+                            if (timer == STEP_TIME) begin
+                                step <= step + 1'b1;
+                                timer <= {TIMER_BITS{1'b0}};
+                            end
+                        end
+                        default: begin
+                            if (check_done_sys) begin
+                                timer <= {TIMER_BITS{1'b0}};
+                                if (check_good_sys) begin
+                                    state <= STATE_PHASE;
+                                end else begin
+                                    step <= STEP_STOP;
+                                    if (check_retries != 8'hFF)
+                                        check_retries <= check_retries + 1'b1;
+                                end
+                            end else if (timer == TIMEOUT) begin
+                                step <= STEP_STOP;
+                                timer <= {TIMER_BITS{1'b0}};
+                            end
+                        end
+                    endcase
+                end
+                STATE_PHASE: begin
+                    if (phase_found_sys)
+                        state <= STATE_TRAIN;
+                    else if (timer == TIMEOUT) begin
+                        state <= STATE_ECLK;
+                        step <= STEP_STOP;
+                        timer <= {TIMER_BITS{1'b0}};
+                    end
+                end
+                STATE_TRAIN: begin
+                    if (lanes_aligned_sys)
+                        state <= STATE_SYNC;
+                end
+                STATE_SYNC: begin
+                    if (sync_seen_sys)
+                        state <= STATE_FLUSH;
+                end
+                STATE_FLUSH: begin
+                    if (run_sys)
+                        state <= STATE_RUN;
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // Outputs by state
+    always @(posedge clk_sys) begin
+        pll_reset <= (state == STATE_HOLD) || (state == STATE_PLL && timer <= RESET_TIME);
+        eclk_stop <= (state < STATE_ECLK) || (state == STATE_ECLK && step < STEP_START);
+        clkdiv_reset <= (state < STATE_ECLK) || (state == STATE_ECLK && step == STEP_STOP);
+        hold_control_sys <= (state < STATE_ECLK);
+        hold_links_sys <= (state < STATE_TRAIN);
+        hold_main_sys <= (state < STATE_FLUSH);
+        check_start_sys <= (state == STATE_ECLK && step == STEP_CHECK && !check_done_sys);
+        find_phase_sys <= (state >= STATE_PHASE);
+        train_sys <= (state == STATE_TRAIN);
+        train_req_sys <= (state <= STATE_TRAIN);
+        sync_req_sys <= (state == STATE_SYNC);
+        armed_sys <= (state >= STATE_SYNC);
+    end
+
+endmodule
+
+`default_nettype wire

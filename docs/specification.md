@@ -97,8 +97,9 @@ lane itself; when `train_req` clears and `sync_req` is set, it sends data words,
 
 Four lanes. Tag bit of lane `k` = bit `k` of the local slot counter of the slot in which the word
 is sent. In the run state every slot carries a data frame; otherwise every lane sends training
-words (1.3) with the flags `{0, 0, sync_req, train_req}`. The word sent in slot `s` uses the run
-and request state of slot `s - 1`, taken in phase 2.
+words (1.3) with the flags `{0, 0, sync_req, train_req}`. A data frame is sent in every slot of the
+run state, from local slot 1024 on; the request flags of a training word sent in slot `s` are those
+of slot `s - 1`, taken in phase 2.
 
 A data frame carries a 68-bit field vector `F`; lane `k` payload = `{1'b1, F[17k+16 : 17k]}`.
 
@@ -244,8 +245,10 @@ Input: the three records of data slot `n` in local slot `n + 5` (phase 0).
 **Store.** A segment store per quadrant (four identical copies, EBR, 1024 x 18) indexed by id.
 Entry: `{slot[9:0], fine[4:0], lr[1:0], prio}`; `lr = 00` means empty. Port A writes record `r` of
 data slot `n` at cycle `r` of local slot `n + 5` (only valid records); at cycle 3 of local slot `L` a scrubber
-reads one id and at cycle 4 of slot `L + 1` writes it as 0 (empty) if `(L - 5 - slot) mod 1024 >= 64`
-and no record was written to it in between. The scrubber
+reads one id and at cycle 4 of slot `L + 1` writes it as 0 (empty) if it is 64 or more slots older
+than data slot `L - 4` (10-bit slot arithmetic) and no record was written to it in between. A
+lookup therefore reads every entry 64 or more slots old as empty or as a record outside every match
+window; the model reads it as empty. The scrubber
 walks all ids, one per slot, so no entry can alias; it never changes a lookup result. Port B serves
 the lookups of one quadrant, one id per cycle. **Lookup visibility:** a lookup read in cycle `p` of
 local slot `L` returns the latest record for that id among data slots up to `L - 6` and the records
@@ -475,6 +478,13 @@ and the unit benches assert it.
 
 PLL_SLOT: VCO 500 MHz, CLKOP /2, CLKOS /5, CLKOS2 /20 phase 90 degrees, feedback CLKOP.
 
+Sites, as placed by nextpnr-ecp5: PLL_SLOT X1/Y4/EHXPLL_UL, PLL_RIGHT X124/Y94/EHXPLL_LR (a BEL
+attribute keeps it off the lower-left PLL), PLL_LOCAL X125/Y4/EHXPLL_UR. Left side: ECLKBRIDGECS1,
+BRGECLKSYNC1 and CLKDIV1 at X0/Y46 drive ECLK1 of banks 6 and 7; right side: ECLKBRIDGECS0,
+BRGECLKSYNC0 and CLKDIV0 at X126/Y46 drive ECLK0 of banks 2 and 3. The slot clock reaches PLL_RIGHT
+through a DCCA on global 4. The order is PLL, bridge, ECLKSYNCB (the other order does not route),
+and both bridge inputs carry the clock.
+
 ### 6.2 CLKDIVF phase (second-review case 1)
 
 A slot is 10 eclk_l cycles and clk125 divides eclk_l by two, so after a CLKDIVF release clk125
@@ -483,8 +493,12 @@ from 10 to 30 ns of the slot. clk125 samples slot_ref through two flip-flops; ov
 consecutive cycles the first phase sees two highs and the second three, each sample at least 2 ns
 from a slot_ref edge. The sequencer releases CLKDIVF, counts highs over 32 slots and, if any slot
 showed three, resets CLKDIVF and tries again. The specified phase is the first one (clk125 rises at
-the slot edge). Phase 0 of the slot counter is the cycle after the one whose sample is the first
-high.
+the slot edge), and phase 0 of the slot counter is the clk125 cycle that starts at the slot edge:
+through the two-flop sampler the rise of slot_ref is seen in phase 3. Which CLKDIVF phase this
+selects rests on the EHXPLLL static-phase convention (CPHASE = DIV - 1 taken as zero phase, as the
+tools generate it); it could not be confirmed here. Under the other convention seen in public
+designs slot_ref sits 4 ns earlier, and the check picks the other phase every time: latency stays
+the same across recoveries but the output moves 4 ns (two bits) early.
 
 ### 6.3 Crossings
 
@@ -501,7 +515,9 @@ high.
 | 4 | clk_rx | clk_sys | receive FIFO, gray pointers | |
 
 clk100 slot phase: clk125 toggles a flag at phase 0 of every slot. clk100 synchronises it; at
-start-up the clk100 slot phase counter is set so that the cycle seeing the toggle is phase 1.
+start-up the unit watches 16 toggles and sets the clk100 slot phase counter so that the earlier of
+the two outcomes seen is phase 1 (taking whichever outcome came first would count every later early
+outcome as an error).
 Afterwards the counter free-runs modulo 4 and the toggle is checked every slot: it must be seen in
 the cycle of phase 1 or phase 2 (the two legal synchroniser outcomes, DR-10); other outcomes are
 counted and flagged, never re-found while running. clk100 slot phase 0 starts between 0 and 10 ns
@@ -556,7 +572,7 @@ regular for 1 ms (both register-settable; benches use shorter values).
 | PLL | PLL_SLOT and PLL_RIGHT reset, then released | both locked |
 | ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, phase check (6.2), repeat | phase is the first one |
 | PHASE | clk100 slot phase found (6.3) | found |
-| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment | all lanes aligned |
+| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment | all lanes aligned (no time-out: one dead lane holds the board here) |
 | SYNC | train_req = 0, sync_req = 1 | a sync received on the timing link |
 | FLUSH | FIFOs reset in order; receivers deliver no records; every window store entry is emptied (port A, one id per cycle); hold, maps, queues and pads cleared | the local slot counter reaches 1024 after the sync |
 | RUN | data frames on the output link | any loss event (7.1) -> HOLD |
@@ -697,6 +713,10 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `handoff_100_125` | clk100 -> clk125 | held register | captured at clk125 phase 2 |
 | `decision` | clk125 | four quadrant results | at phase 0 of e+37: `F[67:0]` for event slot e |
 | `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |
+
+The window, finder and scheduler also have `clear` (driven in SYNC and FLUSH); the finder presents
+its selection one cycle ahead (`ahead_*`, phase 4 of f+8) so that the scheduler can register its
+first lookup id; the scheduler has `page_switch_load` and `drop_busy_clear`.
 
 Generated tables live in `rtl/gen/` and are written by `python -m krump.gen`; weight and
 activation initial values are `rtl/gen/*.mem` files written by `python -m krump.export`.
