@@ -69,8 +69,9 @@ What the timing source must do
 The timing source reads the flags of the board's output link. While ``train_req`` is set it
 commands link training on every front end and sends training words on the board's timing lane.
 When ``train_req`` clears and ``sync_req`` is set it sends data words and exactly one sync; the
-board's slot counter then labels the sync word's slot as slot 0. Its timing words must complete at
-the board at least one clk125 cycle away from a slot boundary (a fixed cable delay does this).
+board's slot counter then labels the sync word's slot as slot 0. The timing word of its slot ``m``
+must reach the board's pins between 62 and 78 ns after the nominal edge of slot ``m`` (the range
+the pin bench runs); earlier words number the board's slots one or two ahead.
 
 Registers
 ---------

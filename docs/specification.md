@@ -226,9 +226,12 @@ tag-indexed read: before the first sync the counter's parity is arbitrary, and t
 would present the sync one slot early or late depending on it, moving the slot labelling, and the
 latency, by one slot from one recovery to the next. After the load the indexed read presents every
 word in slot `u + 2` too, so both agree in run. The labelling follows the clk125 cycle in which
-the timing word completes; the timing source must deliver it at least one cycle away from a slot
-boundary (its cable delay is fixed), or a new eye scan that picks a tap across an eclk edge can
-move it by one slot.
+the timing word completes, so the timing lane has a receive window one slot wide where the front-end
+links have two slots: the timing source must deliver the word of its slot `m` at the board's pins
+between 62 and 78 ns after the nominal edge of slot `m` (the range the pin bench runs; its exact
+edges were not measured). Arrivals 0 to 60 ns late number the board's slots one or two ahead of the
+timing source (pin-bench runs `timing_skew_*`, kept as known misses). A three-bit slot tag in the
+timing payload's reserved bits would give the timing lane the same two-slot window as the links.
 
 ## 4 Main path
 
