@@ -3,9 +3,10 @@
 // Vote array, peaks, hold and selection of one phi quadrant, with the same-slot boundary
 // rule (Specification, section 4.3). Clock: clk125. The hit maps of find slot f are taken at
 // phase 0 of local slot f+6; the selected cell of find slot f is presented from phase 0 to
-// phase 4 of local slot f+9 (15 cycles). One find slot per local slot. The hold loop (hold of
-// find slot f-1 to hold of find slot f, with the neighbours' edge columns and selections)
-// closes in five cycles.
+// phase 4 of local slot f+9 (15 cycles), and ahead of that, in phases 2..4 of local slot f+8,
+// to the track scheduler's lookup address registers. One find slot per local slot. The
+// hold loop (hold of find slot f-1 to hold of find slot f, with the neighbours' edge columns
+// and selections) closes in five cycles.
 `default_nettype none
 
 module hough_finder #(
@@ -39,6 +40,11 @@ module hough_finder #(
     output wire [11:0]   exchange_sel_out,     // {valid, column[6:0], row[3:0]} to both neighbours
     input  wire [11:0]   left_sel_in,          // exchange_sel_out of quadrant q-1
     input  wire [11:0]   right_sel_in,         // exchange_sel_out of quadrant q+1
+
+    // selected cell of find slot f ahead of the output, phases 2 .. 4 of local slot f+8
+    output wire          ahead_valid,
+    output wire [6:0]    ahead_col,
+    output wire [3:0]    ahead_row,
 
     // selected cell of find slot f, phase 0 .. 4 of local slot f+9
     output reg           sel_valid,
@@ -434,6 +440,13 @@ module hough_finder #(
     reg       kept;
     reg [6:0] kept_column;
     reg [3:0] kept_row;
+
+    // The kept selection is also presented before the output registers load it, so the
+    // scheduler can register its first lookup ids instead of forming them from sel_col in
+    // phase 0. sel_valid equals ahead_valid of phase 4 unless a reset or flush comes between.
+    assign ahead_valid = kept;
+    assign ahead_col = kept_column;
+    assign ahead_row = kept_row;
 
     always @(posedge clk125) begin
         if (rst125 || clear) begin

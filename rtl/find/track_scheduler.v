@@ -1,10 +1,11 @@
 // Track scheduler
 //
 // Event time, admission and release of one quadrant's candidates (Specification, sections 4.4
-// and 8.3). Clock: clk125. The selection of find slot f arrives at phase 0 of local slot f+9;
-// its pattern ids are looked up in cycles 0..4 of that slot, the candidate is admitted or
-// dropped at phase 4 of local slot f+10 and released from phase 0 to phase 4 of local slot e+18.
-// One selection per local slot.
+// and 8.3). Clock: clk125. The selection of find slot f arrives at phase 0 of local slot f+9,
+// and ahead of that on the ahead port (cell in phase 3, valid in phase 4 of local slot f+8),
+// from which the lookup ids are registered; its pattern ids are looked up in cycles 0..4 of
+// local slot f+9, the candidate is admitted or dropped at phase 4 of local slot f+10 and
+// released from phase 0 to phase 4 of local slot e+18. One selection per local slot.
 `default_nettype none
 
 module track_scheduler #(
@@ -30,6 +31,13 @@ module track_scheduler #(
     input  wire [6:0]             sel_col,
     input  wire [3:0]             sel_row,
     input  wire [15:0]            sel_slot,
+
+    // the same selection ahead: cell in phases 3 and 4, valid in phase 4 of local slot f+8
+    input  wire                   ahead_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [6:0]             ahead_col,          // owned column in bits 4..0
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [3:0]             ahead_row,
 
     // lookups in copy q of the axial windows, axial index a (SL 2a) in bits [a]
     output wire [3:0]             lk_en,
@@ -82,7 +90,8 @@ module track_scheduler #(
     localparam [15:0] HISTORY_AGE = 32;                     // older admissions never matter
     localparam [15:0] PAGE_SETTLED = 32;                    // every later e is past the switch
     localparam [15:0] HALF_RANGE = 16'h8000;
-    localparam [2:0] PHASE_FIRST_LOOKUP = 3'd0;             // id lo, straight from the selection
+    localparam [2:0] PHASE_AHEAD_CELL = 3'd3;               // table values of the ahead cell taken
+    localparam [2:0] PHASE_AHEAD = 3'd4;                    // id lo loaded from the ahead cell
     localparam [2:0] PHASE_COUNT_SLOT = 3'd1;               // f taken for the counted test
     localparam [2:0] PHASE_TRANSFER = 3'd4;                 // lookup stage to admission stage
     localparam [2:0] PHASE_FIRST_COUNT = 3'd3;              // first counted entry of a selection
@@ -134,28 +143,76 @@ module track_scheduler #(
 
     localparam integer PERIODIC = patterns_periodic(QUADRANT);
 
-    genvar a, t;
+    // bit b of the two-column table of lo (or of lo - N when wrapped), one bit per entry
+    // {column parity, row}
+    function [TABLE_ENTRIES-1:0] base_bits;
+        input integer axial;
+        input integer b;
+        input integer wrapped;
+        integer t, n, index, value;
+        begin
+            base_bits = {TABLE_ENTRIES{1'b0}};
+            n = (axial == 0) ? HOUGH_N_SL0 : (axial == 1) ? HOUGH_N_SL2
+              : (axial == 2) ? HOUGH_N_SL4 : HOUGH_N_SL6;
+            for (t = 0; t < TABLE_ENTRIES; t = t + 1) begin
+                index = ((FIRST_COLUMN + t / ROWS_PER_PARITY) * N_ROWS
+                         + ((t % ROWS_PER_PARITY) < N_ROWS ? t % ROWS_PER_PARITY : 0)) * N_AXIAL + axial;
+                value = {23'd0, HOUGH_PATTERN_LO[index * LO_WIDTH +: LO_WIDTH]} - wrapped * n;
+                base_bits[t] = ((value >>> b) % 2) != 0;
+            end
+        end
+    endfunction
 
-    // The cycle-0 lookup address is formed from the pattern table without a register stage,
-    // because the selection arrives in the same cycle; the table is reduced to two columns
-    // and an adder so that the path stays short.
+    // bit b of the width table (hi - lo) of the same entries
+    function [TABLE_ENTRIES-1:0] width_bits;
+        input integer axial;
+        input integer b;
+        integer t, index;
+        begin
+            width_bits = {TABLE_ENTRIES{1'b0}};
+            for (t = 0; t < TABLE_ENTRIES; t = t + 1) begin
+                index = ((FIRST_COLUMN + t / ROWS_PER_PARITY) * N_ROWS
+                         + ((t % ROWS_PER_PARITY) < N_ROWS ? t % ROWS_PER_PARITY : 0)) * N_AXIAL + axial;
+                width_bits[t] = HOUGH_PATTERN_WM1[index * WM1_WIDTH + b];
+            end
+        end
+    endfunction
+
+    // bit b of pair * step for the column pairs of the quadrant
+    function [PAIRS-1:0] offset_bits;
+        input integer step;
+        input integer b;
+        integer t, value;
+        begin
+            for (t = 0; t < PAIRS; t = t + 1) begin
+                value = t * step;
+                offset_bits[t] = ((value >>> b) % 2) != 0;
+            end
+        end
+    endfunction
+
+    genvar a, position;
+
+    // The table values of the ahead cell are registered in phase 3 of local slot f+8 and the
+    // first lookup ids in phase 4, so neither the route from the finder nor the route to the
+    // stores shares a cycle with the id arithmetic. The table is reduced to two columns and an
+    // adder, and every table is indexed one bit at a time so that synthesis infers no
+    // multiplier for the index.
     generate
         if (PERIODIC == 0) begin : pattern_check
             hough_pattern_table_is_not_periodic_in_columns failed ();
         end
     endgenerate
 
-    // lookup stage (local slot f+9)
-    wire [4:0]  owned_column = sel_col[4:0];
+    // ahead cell (phases 3 and 4 of f+8) and lookup stage (local slot f+9)
+    wire [4:0]  owned_column = ahead_col[4:0];
     wire        column_odd = owned_column[0];
     wire [3:0]  column_pair = owned_column[4:1];
-    wire [4:0]  table_index = {column_odd, sel_row};
+    wire [4:0]  table_index = {column_odd, ahead_row};
     reg         lookup_valid;
     reg  [15:0] lookup_slot;
     reg  [6:0]  lookup_col;
     reg  [3:0]  lookup_row;
-
-    wire        start = slot_start && sel_valid && !rst125 && !clear;
 
     always @(posedge clk125) begin
         if (rst125 || clear) begin
@@ -178,51 +235,71 @@ module track_scheduler #(
             localparam integer LAST = N - 1;
             localparam [ID_WIDTH-1:0] LAST_ID = LAST[ID_WIDTH-1:0];
 
-            // two-column tables of lo, lo - N and wm1
-            wire [LO_WIDTH:0]      base_table [0:TABLE_ENTRIES-1];
-            wire [LO_WIDTH:0]      wrapped_table [0:TABLE_ENTRIES-1];
-            wire [WM1_WIDTH-1:0]   width_table [0:TABLE_ENTRIES-1];
-            for (t = 0; t < TABLE_ENTRIES; t = t + 1) begin : entry
-                localparam integer ROW = t % ROWS_PER_PARITY;
-                localparam integer PARITY = t / ROWS_PER_PARITY;
-                localparam integer INDEX = ((FIRST_COLUMN + PARITY) * N_ROWS
-                                            + (ROW < N_ROWS ? ROW : 0)) * N_AXIAL + a;
-                localparam integer LO = {23'd0, HOUGH_PATTERN_LO[INDEX * LO_WIDTH +: LO_WIDTH]};
-                localparam integer LO_WRAPPED = LO - N;
-                assign base_table[t] = LO[LO_WIDTH:0];
-                assign wrapped_table[t] = LO_WRAPPED[LO_WIDTH:0];
-                assign width_table[t] = HOUGH_PATTERN_WM1[INDEX * WM1_WIDTH +: WM1_WIDTH];
+            // tables of lo, lo - N, pair * STEP and hi - lo
+            wire [ID_WIDTH-1:0]  base_value;
+            wire [LO_WIDTH:0]    wrapped_value;
+            wire [LO_WIDTH:0]    pair_offset;
+            wire [WM1_WIDTH-1:0] width_value;
+            for (position = 0; position <= LO_WIDTH; position = position + 1) begin : table_bit
+                localparam [TABLE_ENTRIES-1:0] WRAPPED = base_bits(a, position, 1);
+                localparam [PAIRS-1:0] OFFSET = offset_bits(STEP, position);
+                if (position < ID_WIDTH) begin : base
+                    localparam [TABLE_ENTRIES-1:0] BASE = base_bits(a, position, 0);
+                    assign base_value[position] = BASE[table_index];
+                end
+                assign wrapped_value[position] = WRAPPED[table_index];
+                assign pair_offset[position] = OFFSET[column_pair];
+            end
+            for (position = 0; position < WM1_WIDTH; position = position + 1) begin : width_bit
+                localparam [TABLE_ENTRIES-1:0] WIDTH = width_bits(a, position);
+                assign width_value[position] = WIDTH[table_index];
             end
 
-            // cycle 0: lo = (base + pair * STEP) mod N, both sums formed in parallel; the
-            // products are a table so that synthesis does not infer a multiplier
-            wire [LO_WIDTH:0] pair_table [0:PAIRS-1];
-            for (t = 0; t < PAIRS; t = t + 1) begin : pair
-                localparam integer OFFSET = t * STEP;
-                assign pair_table[t] = OFFSET[LO_WIDTH:0];
-            end
-            wire [LO_WIDTH:0] pair_offset = pair_table[column_pair];
-            wire [ID_WIDTH-1:0] sum = base_table[table_index][ID_WIDTH-1:0]
-                                      + pair_offset[ID_WIDTH-1:0];
-            wire [LO_WIDTH:0] sum_wrapped = wrapped_table[table_index] + pair_offset;
-            wire [ID_WIDTH-1:0] first_id = sum_wrapped[LO_WIDTH] ? sum : sum_wrapped[ID_WIDTH-1:0];
-
-            // cycles 1..4: next id modulo N
-            reg  [ID_WIDTH-1:0]  previous_id;
-            reg  [WM1_WIDTH-1:0] width_minus1;
-            wire [ID_WIDTH-1:0]  next_id = (previous_id == LAST_ID) ? {ID_WIDTH{1'b0}}
-                                                                    : previous_id + 1'b1;
-            wire [ID_WIDTH-1:0]  id = (phase == PHASE_FIRST_LOOKUP) ? first_id : next_id;
+            // phase 3 of f+8: table values
+            reg  [ID_WIDTH-1:0]  base_q;
+            reg  [LO_WIDTH:0]    wrapped_q;
+            reg  [LO_WIDTH:0]    offset_q;
+            reg  [WM1_WIDTH-1:0] width_q;
 
             always @(posedge clk125) begin
-                previous_id <= id;
-                if (slot_start)
-                    width_minus1 <= width_table[table_index];
+                if (phase == PHASE_AHEAD_CELL) begin
+                    base_q <= base_value;
+                    wrapped_q <= wrapped_value;
+                    offset_q <= pair_offset;
+                    width_q <= width_value;
+                end
             end
 
-            assign lk_id[ID_WIDTH*a +: ID_WIDTH] = id;
-            assign lk_en[a] = (phase == PHASE_FIRST_LOOKUP) ? start
-                              : (lookup_valid && phase <= width_minus1);
+            // phase 4 of f+8: lo = (base + pair * STEP) mod N, both sums formed in parallel
+            wire [ID_WIDTH-1:0] sum = base_q + offset_q[ID_WIDTH-1:0];
+            wire [LO_WIDTH:0]   sum_wrapped = wrapped_q + offset_q;
+            wire [ID_WIDTH-1:0] first_id = sum_wrapped[LO_WIDTH] ? sum : sum_wrapped[ID_WIDTH-1:0];
+
+            // request of the next cycle: id lo in cycle 0, then the next id modulo N while the
+            // pattern lasts
+            reg  [ID_WIDTH-1:0]  request_id;
+            reg                  request_enable;
+            reg  [WM1_WIDTH-1:0] width_minus1;
+            wire [ID_WIDTH-1:0]  next_id = (request_id == LAST_ID) ? {ID_WIDTH{1'b0}}
+                                                                   : request_id + 1'b1;
+
+            always @(posedge clk125) begin
+                if (phase == PHASE_AHEAD) begin
+                    request_id <= first_id;
+                    width_minus1 <= width_q;
+                end else begin
+                    request_id <= next_id;
+                end
+                if (rst125 || clear)
+                    request_enable <= 1'b0;
+                else if (phase == PHASE_AHEAD)
+                    request_enable <= ahead_valid;
+                else
+                    request_enable <= request_enable && phase < width_minus1;
+            end
+
+            assign lk_id[ID_WIDTH*a +: ID_WIDTH] = request_id;
+            assign lk_en[a] = request_enable && !rst125 && !clear;
         end
     endgenerate
 

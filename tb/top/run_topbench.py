@@ -48,7 +48,6 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SIMULATED = re.compile(r"(\d+) us simulated")
 FRAME_FAILURES = re.compile(r"F wrong in (\d+) frames, (\d+) of them not data frames")
 # krump_top differs from the model in F; these runs must show no other kind of failure
-F_MISS = "F differs from the model (training frame in local slot 1024, two-track bit, quadrant summaries)"
 
 
 @dataclass
@@ -129,9 +128,6 @@ def suites(build: str) -> dict[str, list[Run]]:
               + sweep_runs("top", "dr10", CI_SWEEP_PHASES_PS, SHORT_SLOTS)
               + [Run("dr12_handoff8_nominal", "top_handoff8", "tests/cases/top_nominal", [f"+slots={SHORT_SLOTS}"])]
               + sweep_runs("top_handoff8", "dr12_handoff8", (0, 5000), SHORT_SLOTS))
-    for run in marked:
-        run.known_miss = F_MISS
-        run.f_only = True
     ci = marked + early
     phases = list(range(0, SWEEP_SPAN_PS, SWEEP_STEP_PS))
     full = (top_runs("top", "full", CI_SLOTS, ["+jitter_ps=200"])
@@ -145,9 +141,6 @@ def suites(build: str) -> dict[str, list[Run]]:
                Run("dr11_restarts", "top", "tests/cases/top_nominal",
                    [f"+slots={SHORT_SLOTS}", "+loss_at=1500", "+loss_count=6", "+loss_ps=3000000",
                     "+loss_phase_ps=-1", "+seed=21"])])
-    for run in full:
-        run.known_miss = F_MISS
-        run.f_only = True
     return {"self": self_test, "ci": ci, "full": full}
 
 

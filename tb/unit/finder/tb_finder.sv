@@ -64,6 +64,9 @@ module tb_finder;
     logic [6:0] sel_col [N_QUADRANTS];
     logic [3:0] sel_row [N_QUADRANTS];
     logic [15:0] sel_slot [N_QUADRANTS];
+    logic ahead_valid [N_QUADRANTS];
+    logic [6:0] ahead_col [N_QUADRANTS];
+    logic [3:0] ahead_row [N_QUADRANTS];
 
     for (genvar q = 0; q < N_QUADRANTS; q++) begin : quadrant
         hough_finder #(.QUADRANT(q)) dut (
@@ -78,6 +81,7 @@ module tb_finder;
             .exchange_sel_out(exchange_sel[q]),
             .left_sel_in(exchange_sel[(q + N_QUADRANTS - 1) % N_QUADRANTS]),
             .right_sel_in(exchange_sel[(q + 1) % N_QUADRANTS]),
+            .ahead_valid(ahead_valid[q]), .ahead_col(ahead_col[q]), .ahead_row(ahead_row[q]),
             .sel_valid(sel_valid[q]), .sel_col(sel_col[q]), .sel_row(sel_row[q]),
             .sel_slot(sel_slot[q]));
     end
@@ -240,6 +244,19 @@ module tb_finder;
                     end
                 end
             end
+            // the same selection ahead, in phases 2..4 of f+8
+            index = int'(slot) + 1 - SELECT_SLOTS - first_find_slot;
+            if (per_slot_expected && phase >= 3'd2 && index >= 0 && index < vectors.size())
+                for (int q = 0; q < N_QUADRANTS; q++) begin
+                    `CHECK($sformatf("f=%h q=%0d ahead valid", first_find_slot + index, q),
+                           ahead_valid[q], vectors[index].valid[q])
+                    if (vectors[index].valid[q] && ahead_valid[q]) begin
+                        `CHECK($sformatf("f=%h q=%0d ahead col", first_find_slot + index, q),
+                               ahead_col[q], vectors[index].col[q])
+                        `CHECK($sformatf("f=%h q=%0d ahead row", first_find_slot + index, q),
+                               ahead_row[q], vectors[index].row[q])
+                    end
+                end
             // hold of f at phase 0 of f+8
             index = int'(slot) - HOLD_CHECK_SLOTS - first_find_slot;
             if (per_slot_expected && phase == 3'd0 && index >= 0 && index < vectors.size())

@@ -2,7 +2,8 @@
 //
 // Four track_scheduler instances (one per quadrant) fed with the finder selections of
 // scheduler_<tag>.hex (Specification, sections 4.4 and 12). A selection of find slot f is
-// presented in phases 0..4 of local slot f+9. In cycle j of that slot the scheduler must
+// presented in phases 0..4 of local slot f+9, and on the ahead port in phases 2..4 of local
+// slot f+8, as the finder does. In cycle j of that slot the scheduler must
 // request, for every axial superlayer whose pattern is wider than j, the vector's id<a>_<j>;
 // the bench answers one cycle later with data<a>_<j> (zero for other requests). Checked:
 // every admitted candidate is presented with its column, row, t0, e and page in phases 0..4
@@ -128,6 +129,9 @@ module tb_scheduler;
         logic [6:0] sel_col = '0;
         logic [3:0] sel_row = '0;
         logic [15:0] sel_slot = '0;
+        logic ahead_valid = 1'b0;
+        logic [6:0] ahead_col = '0;
+        logic [3:0] ahead_row = '0;
         logic [3:0] lk_en;
         logic [35:0] lk_id;
         logic [71:0] lk_data = '0;
@@ -143,6 +147,7 @@ module tb_scheduler;
             .clear(1'b0), .page_switch_slot(page_switch_slot), .page_switch_load(page_switch_load),
             .page_active(page_active),
             .sel_valid(sel_valid), .sel_col(sel_col), .sel_row(sel_row), .sel_slot(sel_slot),
+            .ahead_valid(ahead_valid), .ahead_col(ahead_col), .ahead_row(ahead_row),
             .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data),
             .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row), .cand_t0(cand_t0),
             .cand_e(cand_e), .cand_page(cand_page),
@@ -165,6 +170,19 @@ module tb_scheduler;
                     sel_slot <= selections[q][next].find_slot;
                     current <= next;
                     next <= next + 1;
+                end
+            end
+        end
+
+        // present the same selection ahead, in phases 2..4 of f+8
+        always @(posedge clk125) begin
+            if (phase == 3'd1) begin
+                ahead_valid <= 1'b0;
+                if (!rst125 && next < selections[q].size()
+                        && 16'(slot + 16'd1) == 16'(selections[q][next].find_slot + SELECT_SLOTS)) begin
+                    ahead_valid <= 1'b1;
+                    ahead_col <= selections[q][next].col;
+                    ahead_row <= selections[q][next].row;
                 end
             end
         end

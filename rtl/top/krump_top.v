@@ -1,0 +1,873 @@
+// krump-l1t top level
+//
+// Every pin of the LFE5U-85F-8BG554, the clock tree, the lane I/O cells (DELAYF and
+// IDDRX2F per input lane, ODDRX2F per output lane), the main path units of the
+// specification's unit table, the start-up and recovery control, the register block and
+// the RGMII/MDIO pins. UPGRADE = 1 adds one classifier engine per quadrant.
+// Clock domains: clk125, clk125_r, clk100, clk_sys, clk_rx (edge clocks eclk_l, eclk_r at
+// the I/O cells). Latency: 200 clk125 cycles pin to pin. Throughput: one frame per slot.
+// Specification, sections 4, 6, 7, 8.1, 11, 12.
+`default_nettype none
+
+module krump_top #(
+    parameter integer UPGRADE = 0,                  // 0 shipping, 1 upgrade
+    parameter [30:0]  BUILD = 31'd1,                // VERSION bits 30..0
+    parameter [31:0]  T_LOST_RESET = 32'd125,       // 1 us of missing slot clock edges
+    parameter [31:0]  T_STABLE_RESET = 32'd125000,  // 1 ms of regular edges
+    parameter integer STATE_TIMEOUT = 1250000,      // sequencer retry, clk_sys cycles
+    parameter integer PHY_RESET_CYCLES = 1250000    // PHY reset after clk_sys starts
+) (
+    // slot clock and front-end links (LVDS, banks 2, 3, 6, 7)
+    input  wire        slot_clk_p,     // 25 MHz slot clock
+    input  wire        timing_rx_p,    // timing link lane
+    input  wire [23:0] link_rx_p,      // link l lane k at 3l + k
+    output wire [3:0]  out_link_p,     // output link lanes
+    // local oscillator
+    input  wire        osc_clk,        // 25 MHz
+    // Ethernet PHY
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    input  wire        rgmii_rxc,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    output wire        mdc,
+    inout  wire        mdio,
+    output wire        phy_reset_n,
+    // status
+    output wire [3:0]  led             // run, slot clock present, PLLs locked, error seen
+);
+
+    localparam integer LINKS = 8;
+    localparam integer LEFT_LINKS = 4;
+    localparam integer QUADRANTS = 4;
+    localparam integer OUTPUT_LANES = 4;
+    localparam integer INPUT_WIDTH = 120;        // 12 inputs of 10 bits
+    localparam integer TO_FIT_WIDTH = 1 + INPUT_WIDTH + 16 + 1;
+    localparam integer FROM_FIT_WIDTH = 1 + 10 + 10 + 8 + 16;
+    localparam [2:0]   SEQUENCE_ECLK = 3'd2;
+    localparam [2:0]   SEQUENCE_RUN = 3'd7;
+    localparam [15:0]  RUN_START_SLOT = 16'd1024;   // first slot of the run state after a sync
+
+    // Outputs read by the readout, the register crossing and the UDP protocol, not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]          check_retries_sys;
+    wire                slot_start100;
+    wire [15:0]         phase_error_count_clk100;
+    wire [LINKS-1:0]    link_lock;
+    wire                timing_accept;
+    wire                timing_sync;
+    wire                timing_valid;
+    wire [2:0]          timing_command;
+    wire [9:0]          l_acc;
+    wire [15:0]         apply_slot;
+    wire [7:0]          rx_byte_clk_rx;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Clocks
+    wire eclk_l;
+    wire clk125;
+    wire clk100;
+    wire slot_ref;
+    wire eclk_r;
+    wire clk125_r;
+    wire clk_sys;
+    wire clk_rx;
+    wire pll_slot_locked;
+    wire pll_right_locked;
+    wire pll_local_locked;
+
+    wire pll_reset;
+    wire eclk_stop;
+    wire clkdiv_reset;
+
+    clock_tree clocks (
+        .slot_clk(slot_clk_p),
+        .osc_clk(osc_clk),
+        .pll_reset(pll_reset),
+        .eclk_stop(eclk_stop),
+        .clkdiv_reset(clkdiv_reset),
+        .eclk_l(eclk_l),
+        .clk125(clk125),
+        .clk100(clk100),
+        .slot_ref(slot_ref),
+        .pll_slot_locked(pll_slot_locked),
+        .eclk_r(eclk_r),
+        .clk125_r(clk125_r),
+        .pll_right_locked(pll_right_locked),
+        .clk_sys(clk_sys),
+        .pll_local_locked(pll_local_locked)
+    );
+
+    assign clk_rx = rgmii_rxc;
+
+    // clk_sys reset until PLL_LOCAL locks
+    wire locked_local_sys;
+    sync_level #(.INITIAL(1'b0)) local_lock_sync (
+        .clk(clk_sys),
+        .data_in(pll_local_locked),
+        .data_out(locked_local_sys)
+    );
+    wire reset_sys = !locked_local_sys;
+
+    wire reset_clk_rx;
+    sync_level #(.INITIAL(1'b1)) rx_reset_sync (
+        .clk(clk_rx),
+        .data_in(reset_sys),
+        .data_out(reset_clk_rx)
+    );
+
+    // Recovery sequencer outputs
+    wire       hold_control_sys;
+    wire       hold_links_sys;
+    wire       hold_main_sys;
+    wire       check_start_sys;
+    wire       find_phase_sys;
+    wire       train_sys;
+    wire       train_req_sys;
+    wire       sync_req_sys;
+    wire       armed_sys;
+    wire [2:0] sequence_state_sys;
+    wire       restart_monitor_sys;
+
+    // clk125 control levels
+    wire hold_control_clk125;
+    wire hold_links_clk125;
+    wire hold_main_clk125;
+    wire check_start_clk125;
+    wire train_clk125;
+    wire train_req_clk125;
+    wire sync_req_clk125;
+    wire armed_clk125;
+
+    sync_level #(.WIDTH(8), .INITIAL(8'b0000_0111)) control_to_clk125 (
+        .clk(clk125),
+        .data_in({hold_control_sys, hold_links_sys, hold_main_sys, check_start_sys,
+                  train_sys, train_req_sys, sync_req_sys, armed_sys}),
+        .data_out({hold_control_clk125, hold_links_clk125, hold_main_clk125, check_start_clk125,
+                   train_clk125, train_req_clk125, sync_req_clk125, armed_clk125})
+    );
+
+    wire hold_links_clk125_r;
+    sync_level #(.INITIAL(1'b1)) control_to_clk125_r (
+        .clk(clk125_r),
+        .data_in(hold_links_sys),
+        .data_out(hold_links_clk125_r)
+    );
+
+    wire hold_control_clk100;
+    wire hold_main_clk100;
+    wire find_phase_clk100;
+    sync_level #(.WIDTH(3), .INITIAL(3'b110)) control_to_clk100 (
+        .clk(clk100),
+        .data_in({hold_control_sys, hold_main_sys, find_phase_sys}),
+        .data_out({hold_control_clk100, hold_main_clk100, find_phase_clk100})
+    );
+
+    // Slot timing and CLKDIVF phase check (clk125)
+    wire [2:0]  phase;
+    wire        slot_start;
+    wire [15:0] slot;
+    wire        slot_toggle_clk125;
+    wire        sync_seen_clk125;
+    wire        run_clk125;
+    wire        align;
+    wire        check_done_clk125;
+    wire        check_good_clk125;
+    wire        timing_sync_load;
+
+    slot_timing timing (
+        .clk125(clk125),
+        .reset(hold_control_clk125),
+        .align(align),
+        .sync_load(timing_sync_load),
+        .armed_clk125(armed_clk125),
+        .phase(phase),
+        .slot_start(slot_start),
+        .slot(slot),
+        .slot_toggle(slot_toggle_clk125),
+        .sync_seen(sync_seen_clk125),
+        .run(run_clk125)
+    );
+
+    clkdiv_phase_check phase_check (
+        .clk125(clk125),
+        .reset(hold_control_clk125),
+        .slot_ref(slot_ref),
+        .start_clk125(check_start_clk125),
+        .phase(phase),
+        .align(align),
+        .done_clk125(check_done_clk125),
+        .good_clk125(check_good_clk125)
+    );
+
+    // clk100 slot phase
+    wire [2*QUADRANTS-1:0] phase100_engine;
+    wire        phase_found_clk100;
+    wire        phase_error_seen_clk100;
+
+    clk100_slot_phase phase100_unit (
+        .clk100(clk100),
+        .reset(hold_control_clk100),
+        .slot_toggle_clk125(slot_toggle_clk125),
+        .find_clk100(find_phase_clk100),
+        .phase100(),
+        .phase100_copy(phase100_engine),
+        .slot_start100(slot_start100),
+        .found_clk100(phase_found_clk100),
+        .error_count(phase_error_count_clk100),
+        .error_seen(phase_error_seen_clk100)
+    );
+
+    // Input lane I/O cells
+    wire [LINKS*3-1:0] delay_loadn;
+    wire [LINKS*3-1:0] delay_move;
+    wire [LINKS*3-1:0] delay_direction;
+    wire [LINKS*12-1:0] lane_bits;
+    wire timing_delay_loadn;
+    wire timing_delay_move;
+    wire timing_delay_direction;
+    wire [3:0] timing_lane_bits;
+
+    genvar lane;
+    genvar link;
+    genvar quadrant;
+    genvar superlayer;
+
+    generate
+        for (lane = 0; lane < LINKS * 3; lane = lane + 1) begin : input_lane
+            wire delayed;
+            prim_delayf delay (
+                .a(link_rx_p[lane]),
+                .z(delayed),
+                .loadn(delay_loadn[lane]),
+                .move(delay_move[lane]),
+                .direction(delay_direction[lane]),
+                .cflag()
+            );
+            if (lane < LEFT_LINKS * 3) begin : left
+                prim_iddrx2f gearbox (
+                    .eclk(eclk_l),
+                    .sclk(clk125),
+                    .rst(hold_links_clk125),
+                    .d(delayed),
+                    .q(lane_bits[4*lane+3:4*lane])
+                );
+            end else begin : right
+                prim_iddrx2f gearbox (
+                    .eclk(eclk_r),
+                    .sclk(clk125_r),
+                    .rst(hold_links_clk125_r),
+                    .d(delayed),
+                    .q(lane_bits[4*lane+3:4*lane])
+                );
+            end
+        end
+    endgenerate
+
+    wire timing_delayed;
+    prim_delayf timing_delay (
+        .a(timing_rx_p),
+        .z(timing_delayed),
+        .loadn(timing_delay_loadn),
+        .move(timing_delay_move),
+        .direction(timing_delay_direction),
+        .cflag()
+    );
+
+    prim_iddrx2f timing_gearbox (
+        .eclk(eclk_l),
+        .sclk(clk125),
+        .rst(hold_links_clk125),
+        .d(timing_delayed),
+        .q(timing_lane_bits)
+    );
+
+    // Link receivers
+    wire [LINKS*18-1:0] rec0;
+    wire [LINKS*18-1:0] rec1;
+    wire [LINKS*18-1:0] rec2;
+    wire [LINKS-1:0]    rec_valid;
+    wire [LINKS-1:0]    link_aligned;
+
+    generate
+        for (link = 0; link < LINKS; link = link + 1) begin : receiver
+            link_rx #(
+                .RIGHT_SIDE(link >= LEFT_LINKS ? 1 : 0)
+            ) unit (
+                .clk125(clk125),
+                .rst(hold_links_clk125),
+                .clk125_r(clk125_r),
+                .rst_r(hold_links_clk125_r),
+                .slot_start(slot_start),
+                .phase(phase),
+                .slot(slot),
+                .train(train_clk125),
+                .run(run_clk125),
+                .lane_bits(lane_bits[12*link+11:12*link]),
+                .delay_loadn(delay_loadn[3*link+2:3*link]),
+                .delay_move(delay_move[3*link+2:3*link]),
+                .delay_direction(delay_direction[3*link+2:3*link]),
+                .rec0(rec0[18*link+17:18*link]),
+                .rec1(rec1[18*link+17:18*link]),
+                .rec2(rec2[18*link+17:18*link]),
+                .rec_valid(rec_valid[link]),
+                .aligned(link_aligned[link]),
+                .lock(link_lock[link]),
+                .error_count()
+            );
+        end
+    endgenerate
+
+    // Timing receiver
+    wire       timing_aligned;
+    wire       timing_lock;
+
+    timing_rx timing_receiver (
+        .clk125(clk125),
+        .rst(hold_links_clk125),
+        .slot_start(slot_start),
+        .phase(phase),
+        .slot(slot),
+        .train(train_clk125),
+        .run(run_clk125),
+        .lane_bits(timing_lane_bits),
+        .delay_loadn(timing_delay_loadn),
+        .delay_move(timing_delay_move),
+        .delay_direction(timing_delay_direction),
+        .accept(timing_accept),
+        .sync(timing_sync),
+        .cmd(timing_command),
+        .valid(timing_valid),
+        .sync_load(timing_sync_load),
+        .aligned(timing_aligned),
+        .lock(timing_lock),
+        .error_count()
+    );
+
+    // Register block and its slot-clocked settings
+    wire [2:0]  find_threshold;
+    wire [15:0] z_cut;
+    wire [8:0]  s_cut;
+    wire [3:0]  w_mult;
+    wire [16:0] page_switch_slot;
+    wire        page_switch_load;
+
+    // Segment windows: superlayer s on link s/2 (axial) or 4 + s/2 (stereo)
+    wire clear_clk125 = armed_clk125 && !run_clk125;
+
+    wire [4*QUADRANTS-1:0]    axial_lookup_enable;   // window a, quadrant q at [4a + q]
+    wire [4*QUADRANTS*9-1:0]  axial_lookup_id;       // window a, quadrant q at [36a + 9q +: 9]
+    wire [4*QUADRANTS*18-1:0] axial_lookup_data;     // window a, quadrant q at [72a + 18q +: 18]
+    wire [4*QUADRANTS-1:0]    stereo_lookup_enable;
+    wire [4*QUADRANTS*9-1:0]  stereo_lookup_id;
+    wire [4*QUADRANTS*18-1:0] stereo_lookup_data;
+
+    wire [127:0] hitmap_sl0;
+    wire [191:0] hitmap_sl2;
+    wire [255:0] hitmap_sl4;
+    wire [319:0] hitmap_sl6;
+
+    generate
+        for (superlayer = 0; superlayer < 8; superlayer = superlayer + 1) begin : window
+            localparam integer AXIAL = (superlayer % 2 == 0) ? 1 : 0;
+            localparam integer LINK = (AXIAL != 0) ? superlayer / 2 : LEFT_LINKS + superlayer / 2;
+            localparam integer CELLS = 128 + 32 * superlayer;
+            localparam integer INDEX = superlayer / 2;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [CELLS-1:0] hitmap;    // zero on stereo superlayers
+            /* verilator lint_on UNUSEDSIGNAL */
+            if (AXIAL != 0) begin : axial
+                seg_window #(
+                    .SL(superlayer),
+                    .AXIAL(1),
+                    .N_CELLS(CELLS)
+                ) unit (
+                    .clk125(clk125),
+                    .rst125(hold_main_clk125),
+                    .slot_start(slot_start),
+                    .phase(phase),
+                    .slot(slot),
+                    .clear(clear_clk125),
+                    .rec0(rec0[18*LINK+17:18*LINK]),
+                    .rec1(rec1[18*LINK+17:18*LINK]),
+                    .rec2(rec2[18*LINK+17:18*LINK]),
+                    .rec_valid(rec_valid[LINK]),
+                    .lk_en(axial_lookup_enable[4*INDEX+3:4*INDEX]),
+                    .lk_id(axial_lookup_id[36*INDEX+35:36*INDEX]),
+                    .lk_data(axial_lookup_data[72*INDEX+71:72*INDEX]),
+                    .hitmap(hitmap)
+                );
+            end else begin : stereo
+                seg_window #(
+                    .SL(superlayer),
+                    .AXIAL(0),
+                    .N_CELLS(CELLS)
+                ) unit (
+                    .clk125(clk125),
+                    .rst125(hold_main_clk125),
+                    .slot_start(slot_start),
+                    .phase(phase),
+                    .slot(slot),
+                    .clear(clear_clk125),
+                    .rec0(rec0[18*LINK+17:18*LINK]),
+                    .rec1(rec1[18*LINK+17:18*LINK]),
+                    .rec2(rec2[18*LINK+17:18*LINK]),
+                    .rec_valid(rec_valid[LINK]),
+                    .lk_en(stereo_lookup_enable[4*INDEX+3:4*INDEX]),
+                    .lk_id(stereo_lookup_id[36*INDEX+35:36*INDEX]),
+                    .lk_data(stereo_lookup_data[72*INDEX+71:72*INDEX]),
+                    .hitmap(hitmap)
+                );
+            end
+        end
+    endgenerate
+
+    assign hitmap_sl0 = window[0].hitmap;
+    assign hitmap_sl2 = window[2].hitmap;
+    assign hitmap_sl4 = window[4].hitmap;
+    assign hitmap_sl6 = window[6].hitmap;
+
+    // Quadrant engines
+    wire [QUADRANTS*11-1:0] hold_low_edge;      // hold of column 32q
+    wire [QUADRANTS*11-1:0] hold_high_edge;     // hold of column 32q + 31
+    wire [QUADRANTS*12-1:0] selection;          // {valid, column, row} of find slot f
+    wire [QUADRANTS-1:0]    sel_valid;
+    wire [QUADRANTS*7-1:0]  sel_col;
+    wire [QUADRANTS*4-1:0]  sel_row;
+    wire [QUADRANTS*16-1:0] sel_slot;
+
+    wire [QUADRANTS-1:0]    result_valid;
+    wire [QUADRANTS*10-1:0] result_z0;
+    wire [QUADRANTS*10-1:0] result_theta;
+    wire [QUADRANTS*8-1:0]  result_score;
+    wire [QUADRANTS*16-1:0] result_event;
+
+    generate
+        for (quadrant = 0; quadrant < QUADRANTS; quadrant = quadrant + 1) begin : engine
+            localparam integer LOWER = (quadrant + QUADRANTS - 1) % QUADRANTS;
+            localparam integer UPPER = (quadrant + 1) % QUADRANTS;
+
+            // Hough finder; the selection also one cycle ahead for the scheduler's lookups
+            wire       ahead_valid;
+            wire [6:0] ahead_col;
+            wire [3:0] ahead_row;
+
+            hough_finder #(
+                .QUADRANT(quadrant)
+            ) finder (
+                .clk125(clk125),
+                .rst125(hold_main_clk125),
+                .slot_start(slot_start),
+                .phase(phase),
+                .slot(slot),
+                .clear(clear_clk125),
+                .find_threshold(find_threshold),
+                .hitmap_sl0(hitmap_sl0),
+                .hitmap_sl2(hitmap_sl2),
+                .hitmap_sl4(hitmap_sl4),
+                .hitmap_sl6(hitmap_sl6),
+                .first_hold_out(hold_low_edge[11*quadrant+10:11*quadrant]),
+                .last_hold_out(hold_high_edge[11*quadrant+10:11*quadrant]),
+                .left_hold_in(hold_high_edge[11*LOWER+10:11*LOWER]),
+                .right_hold_in(hold_low_edge[11*UPPER+10:11*UPPER]),
+                .exchange_sel_out(selection[12*quadrant+11:12*quadrant]),
+                .left_sel_in(selection[12*LOWER+11:12*LOWER]),
+                .right_sel_in(selection[12*UPPER+11:12*UPPER]),
+                .sel_valid(sel_valid[quadrant]),
+                .sel_col(sel_col[7*quadrant+6:7*quadrant]),
+                .sel_row(sel_row[4*quadrant+3:4*quadrant]),
+                .sel_slot(sel_slot[16*quadrant+15:16*quadrant]),
+                .ahead_valid(ahead_valid),
+                .ahead_col(ahead_col),
+                .ahead_row(ahead_row)
+            );
+
+            // Scheduler: event time from the axial windows' copy of this quadrant
+            wire        cand_valid;
+            wire [6:0]  cand_col;
+            wire [3:0]  cand_row;
+            wire [14:0] cand_t0;
+            wire [15:0] cand_event;
+            wire        cand_page;
+            wire [3:0]  axial_enable;
+            wire [35:0] axial_id;
+            wire [71:0] axial_data;
+
+            track_scheduler #(
+                .QUADRANT(quadrant)
+            ) scheduler (
+                .clk125(clk125),
+                .rst125(hold_main_clk125),
+                .slot_start(slot_start),
+                .phase(phase),
+                .slot(slot),
+                .clear(clear_clk125),
+                .page_switch_slot(page_switch_slot),
+                .page_switch_load(page_switch_load),
+                .page_active(),
+                .sel_valid(sel_valid[quadrant]),
+                .sel_col(sel_col[7*quadrant+6:7*quadrant]),
+                .sel_row(sel_row[4*quadrant+3:4*quadrant]),
+                .sel_slot(sel_slot[16*quadrant+15:16*quadrant]),
+                .ahead_valid(ahead_valid),
+                .ahead_col(ahead_col),
+                .ahead_row(ahead_row),
+                .lk_en(axial_enable),
+                .lk_id(axial_id),
+                .lk_data(axial_data),
+                .cand_valid(cand_valid),
+                .cand_col(cand_col),
+                .cand_row(cand_row),
+                .cand_t0(cand_t0),
+                .cand_e(cand_event),
+                .cand_page(cand_page),
+                .drop_busy_clear(1'b0),
+                .drop_busy(),
+                .drop_late(),
+                .drop_no_t0()
+            );
+
+            // Builder: inputs from the stereo windows' copy of this quadrant
+            wire                   built_valid;
+            wire [INPUT_WIDTH-1:0] built_inputs;
+            wire [15:0]            built_event;
+            wire                   built_page;
+            wire [3:0]             stereo_enable;
+            wire [35:0]            stereo_id;
+            wire [71:0]            stereo_data;
+
+            input_builder #(
+                .QUADRANT(quadrant)
+            ) builder (
+                .clk125(clk125),
+                .rst_clk125(hold_main_clk125),
+                .slot_start(slot_start),
+                .cand_valid(cand_valid),
+                .cand_col(cand_col),
+                .cand_row(cand_row),
+                .cand_t0(cand_t0),
+                .cand_e(cand_event),
+                .cand_page(cand_page),
+                .lk_en(stereo_enable),
+                .lk_id(stereo_id),
+                .lk_data(stereo_data),
+                .valid(built_valid),
+                .x(built_inputs),
+                .event_slot(built_event),
+                .page(built_page)
+            );
+
+            // Lookup ports of the windows
+            genvar window_index;
+            for (window_index = 0; window_index < 4; window_index = window_index + 1) begin : lookup
+                assign axial_lookup_enable[4*window_index+quadrant] = axial_enable[window_index];
+                assign axial_lookup_id[36*window_index+9*quadrant+8:36*window_index+9*quadrant]
+                    = axial_id[9*window_index+8:9*window_index];
+                assign axial_data[18*window_index+17:18*window_index]
+                    = axial_lookup_data[72*window_index+18*quadrant+17:72*window_index+18*quadrant];
+                assign stereo_lookup_enable[4*window_index+quadrant] = stereo_enable[window_index];
+                assign stereo_lookup_id[36*window_index+9*quadrant+8:36*window_index+9*quadrant]
+                    = stereo_id[9*window_index+8:9*window_index];
+                assign stereo_data[18*window_index+17:18*window_index]
+                    = stereo_lookup_data[72*window_index+18*quadrant+17:72*window_index+18*quadrant];
+            end
+
+            // Hand-off to clk100
+            wire [TO_FIT_WIDTH-1:0] to_fit_clk100;
+            handoff_125_100 #(
+                .WIDTH(TO_FIT_WIDTH)
+            ) to_fit (
+                .clk125(clk125),
+                .rst_clk125(hold_main_clk125),
+                .phase_clk125(phase),
+                .clk100(clk100),
+                .rst_clk100(hold_main_clk100),
+                .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
+                .data_clk125({built_valid, built_inputs, built_event, built_page}),
+                .data_clk100(to_fit_clk100)
+            );
+
+            wire                   fit_valid_in = to_fit_clk100[TO_FIT_WIDTH-1];
+            wire [INPUT_WIDTH-1:0] fit_inputs = to_fit_clk100[TO_FIT_WIDTH-2:17];
+            wire [15:0]            fit_event_in = to_fit_clk100[16:1];
+            wire                   fit_page = to_fit_clk100[0];
+
+            // Fitter
+            wire        fit_valid;
+            wire [9:0]  fit_z0;
+            wire [9:0]  fit_theta;
+            wire [15:0] fit_event;
+
+            fitter_engine fitter (
+                .clk100(clk100),
+                .rst_clk100(hold_main_clk100),
+                .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
+                .valid_in(fit_valid_in),
+                .x_in(fit_inputs),
+                .e_in(fit_event_in),
+                .page_in(fit_page),
+                .valid_out(fit_valid),
+                .z0(fit_z0),
+                .theta(fit_theta),
+                .e_out(fit_event),
+                .clk_sys(clk_sys),
+                .table_write_sys(1'b0),
+                .table_address_sys(14'd0),
+                .table_data_sys(9'd0)
+            );
+
+            // Classifier in the upgrade image
+            wire [7:0] score;
+            if (UPGRADE != 0) begin : classify
+                classifier_engine classifier (
+                    .clk100(clk100),
+                    .rst_clk100(hold_main_clk100),
+                    .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
+                    .valid_in(fit_valid_in),
+                    .x_in(fit_inputs),
+                    .e_in(fit_event_in),
+                    .page_in(fit_page),
+                    .valid_out(),
+                    .score(score),
+                    .e_out(),
+                    .clk_sys(clk_sys),
+                    .table_write_sys(1'b0),
+                    .table_address_sys(14'd0),
+                    .table_data_sys(9'd0)
+                );
+            end else begin : no_classify
+                assign score = 8'd0;
+            end
+
+            // Hand-off back to clk125
+            wire [FROM_FIT_WIDTH-1:0] from_fit_clk125;
+            handoff_100_125 #(
+                .WIDTH(FROM_FIT_WIDTH)
+            ) from_fit (
+                .clk100(clk100),
+                .rst_clk100(hold_main_clk100),
+                .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
+                .data_clk100({fit_valid, fit_z0, fit_theta, score, fit_event}),
+                .clk125(clk125),
+                .rst_clk125(hold_main_clk125),
+                .phase_clk125(phase),
+                .data_clk125(from_fit_clk125)
+            );
+
+            assign result_valid[quadrant] = from_fit_clk125[FROM_FIT_WIDTH-1];
+            assign result_z0[10*quadrant+9:10*quadrant] = from_fit_clk125[43:34];
+            assign result_theta[10*quadrant+9:10*quadrant] = from_fit_clk125[33:24];
+            assign result_score[8*quadrant+7:8*quadrant] = from_fit_clk125[23:16];
+            assign result_event[16*quadrant+15:16*quadrant] = from_fit_clk125[15:0];
+        end
+    endgenerate
+
+    // Decision and output link
+    wire [67:0] field_vector;
+    wire [4*OUTPUT_LANES-1:0] output_groups;
+
+    decision #(
+        .UPGRADE(UPGRADE)
+    ) decide (
+        .clk125(clk125),
+        .rst_clk125(hold_main_clk125),
+        .slot_start(slot_start),
+        .phase(phase),
+        .slot(slot),
+        .result_valid(result_valid),
+        .result_z0(result_z0),
+        .result_theta(result_theta),
+        .result_score(result_score),
+        .result_e(result_event),
+        .z_cut(z_cut),
+        .s_cut(s_cut),
+        .w_mult(w_mult),
+        .F(field_vector),
+        .F_valid()
+    );
+
+    // The output link forms the word of slot s in phase 2 of slot s - 1, so it is given the
+    // run state of the next slot: the first word of the run, in slot 1024, is a data frame.
+    wire run_next_clk125 = run_clk125 || (sync_seen_clk125 && slot == RUN_START_SLOT - 16'd1);
+
+    out_link sender (
+        .clk125(clk125),
+        .rst(hold_control_clk125),
+        .slot_start(slot_start),
+        .phase(phase),
+        .slot(slot),
+        .F(field_vector),
+        .run(run_next_clk125),
+        .train_req(train_req_clk125),
+        .sync_req(sync_req_clk125),
+        .lane_bits(output_groups)
+    );
+
+    generate
+        for (lane = 0; lane < OUTPUT_LANES; lane = lane + 1) begin : output_lane
+            prim_oddrx2f gearbox (
+                .eclk(eclk_l),
+                .sclk(clk125),
+                .rst(hold_control_clk125),
+                .d(output_groups[4*lane+3:4*lane]),
+                .q(out_link_p[lane])
+            );
+        end
+    endgenerate
+
+    // Progress and status into clk_sys
+    wire lanes_aligned_clk125 = (&link_aligned) && timing_aligned;
+    wire pll_locked_sys;
+    wire pll_slot_locked_sys;
+    wire pll_right_locked_sys;
+    wire check_done_sys;
+    wire check_good_sys;
+    wire phase_found_sys;
+    wire lanes_aligned_sys;
+    wire sync_seen_sys;
+    wire run_sys;
+    wire timing_lock_sys;
+    wire phase_error_seen_sys;
+    wire rx_frame_toggle_sys;
+    wire rx_frame_toggle_clk_rx;
+
+    sync_level #(.WIDTH(11)) status_to_sys (
+        .clk(clk_sys),
+        .data_in({pll_slot_locked, pll_right_locked, check_done_clk125, check_good_clk125,
+                  phase_found_clk100, lanes_aligned_clk125, sync_seen_clk125, run_clk125,
+                  timing_lock, phase_error_seen_clk100, rx_frame_toggle_clk_rx}),
+        .data_out({pll_slot_locked_sys, pll_right_locked_sys, check_done_sys, check_good_sys,
+                   phase_found_sys, lanes_aligned_sys, sync_seen_sys, run_sys,
+                   timing_lock_sys, phase_error_seen_sys, rx_frame_toggle_sys})
+    );
+    assign pll_locked_sys = pll_slot_locked_sys && pll_right_locked_sys;
+
+    // Clock monitor and sequencer
+    wire [31:0] t_lost;
+    wire [31:0] t_stable;
+    wire        clock_present;
+    wire        loss_event;
+    wire        force_recovery;
+
+    clock_monitor monitor (
+        .clk_sys(clk_sys),
+        .reset(reset_sys),
+        .restart_sys(restart_monitor_sys),
+        .slot_clk(slot_clk_p),
+        .pll_locked_sys(pll_locked_sys),
+        .expect_lock_sys(sequence_state_sys >= SEQUENCE_ECLK),
+        .timing_lock_sys(timing_lock_sys),
+        .expect_timing_sys(sequence_state_sys == SEQUENCE_RUN),
+        .t_lost(t_lost),
+        .t_stable(t_stable),
+        .present(clock_present),
+        .loss_event(loss_event)
+    );
+
+    recovery_sequencer #(
+        .STATE_TIMEOUT(STATE_TIMEOUT)
+    ) sequencer (
+        .clk_sys(clk_sys),
+        .reset(reset_sys),
+        .force_recovery(force_recovery),
+        .clock_present(clock_present),
+        .loss_event(loss_event),
+        .pll_locked_sys(pll_locked_sys),
+        .check_done_sys(check_done_sys),
+        .check_good_sys(check_good_sys),
+        .phase_found_sys(phase_found_sys),
+        .lanes_aligned_sys(lanes_aligned_sys),
+        .sync_seen_sys(sync_seen_sys),
+        .run_sys(run_sys),
+        .pll_reset(pll_reset),
+        .eclk_stop(eclk_stop),
+        .clkdiv_reset(clkdiv_reset),
+        .hold_control_sys(hold_control_sys),
+        .hold_links_sys(hold_links_sys),
+        .hold_main_sys(hold_main_sys),
+        .check_start_sys(check_start_sys),
+        .find_phase_sys(find_phase_sys),
+        .train_sys(train_sys),
+        .train_req_sys(train_req_sys),
+        .sync_req_sys(sync_req_sys),
+        .armed_sys(armed_sys),
+        .state(sequence_state_sys),
+        .restart_monitor(restart_monitor_sys),
+        .check_retries(check_retries_sys)
+    );
+
+    // Register block, bus idle until the UDP register protocol is built
+    reg rx_frame_seen_sys;
+    reg rx_frame_toggle_last_sys;
+    always @(posedge clk_sys) begin
+        if (reset_sys) begin
+            rx_frame_seen_sys <= 1'b0;
+            rx_frame_toggle_last_sys <= 1'b0;
+        end else begin
+            rx_frame_toggle_last_sys <= rx_frame_toggle_sys;
+            if (rx_frame_toggle_sys != rx_frame_toggle_last_sys)
+                rx_frame_seen_sys <= 1'b1;
+        end
+    end
+
+    wire run_state_sys = (sequence_state_sys == SEQUENCE_RUN);
+
+    reg_block #(
+        .UPGRADE(UPGRADE),
+        .BUILD(BUILD),
+        .T_LOST_RESET(T_LOST_RESET),
+        .T_STABLE_RESET(T_STABLE_RESET)
+    ) registers (
+        .clk_sys(clk_sys),
+        .reset(reset_sys),
+        .request(1'b0),
+        .write(1'b0),
+        .address(32'd0),
+        .write_data(32'd0),
+        .answer(),
+        .read_data(),
+        .answer_status(),
+        .status_bits({rx_frame_seen_sys, phase_error_seen_sys, pll_right_locked_sys,
+                      pll_slot_locked_sys, clock_present, sync_req_sys, train_req_sys,
+                      run_state_sys}),
+        .slot_domain_held(hold_main_sys),
+        .force_recovery(force_recovery),
+        .t_lost(t_lost),
+        .t_stable(t_stable),
+        .find_threshold(find_threshold),
+        .z_cut(z_cut),
+        .s_cut(s_cut),
+        .w_mult(w_mult),
+        .l_acc(l_acc),
+        .apply_slot(apply_slot),
+        .page_switch_slot(page_switch_slot),
+        .page_switch_load(page_switch_load)
+    );
+
+    // Ethernet PHY pins
+    rgmii_io #(
+        .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+    ) phy_pins (
+        .clk_sys(clk_sys),
+        .reset_sys(reset_sys),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd),
+        .mdc(mdc),
+        .mdio(mdio),
+        .phy_reset_n(phy_reset_n),
+        .clk_rx(clk_rx),
+        .reset_clk_rx(reset_clk_rx),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
+        .rx_byte_clk_rx(rx_byte_clk_rx),
+        .rx_frame_toggle_clk_rx(rx_frame_toggle_clk_rx)
+    );
+
+    // Status LEDs
+    assign led = {phase_error_seen_sys, pll_locked_sys, clock_present, run_state_sys};
+
+endmodule
+
+`default_nettype wire

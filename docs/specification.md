@@ -718,7 +718,7 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |
 
 The window, finder and scheduler also have `clear` (driven in SYNC and FLUSH); the finder presents
-its selection one cycle ahead (`ahead_*`, phase 4 of f+8) so that the scheduler can register its
+its selection ahead (`ahead_valid`, `ahead_col`, `ahead_row`, valid in phases 2..4 of f+8; the scheduler takes the cell in phase 3 and registers the ids in phase 4) so that the scheduler can register its
 first lookup id; the scheduler has `page_switch_load` and `drop_busy_clear`.
 
 Generated tables live in `rtl/gen/` and are written by `python -m krump.gen`; weight and
