@@ -12,10 +12,13 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# CI test suite
+# CI test suite: quick checks first, the long implementation runs last
+SLOW_TARGETS := test-topbench synth pack-ship
+ORDERED_TARGETS := $(filter-out $(SLOW_TARGETS),$(TEST_TARGETS)) $(filter $(SLOW_TARGETS),$(TEST_TARGETS))
+
 test:
 	@test -n "$(TEST_TARGETS)" || { echo "no test targets defined"; exit 1; }
-	@scripts/run_tests.sh $(TEST_TARGETS)
+	@scripts/run_tests.sh $(ORDERED_TARGETS)
 
 # full-size runs outside CI (place and route of both images, long benches)
 full: $(FULL_TARGETS)

@@ -31,7 +31,7 @@ pnr-upgrade: synth-upgrade
 
 # CI: place, route and pack the committed seed; timing is printed, judged by pnr-ship
 pack-ship: synth
-	flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship-pack shipping \
+	PNR_TIME_LIMIT=$${PNR_TIME_LIMIT:-60m} flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship-pack shipping \
 	    $(FLOW_PLACER) explore $(firstword $(FLOW_SEEDS))
 	test -s $(FLOW_BUILD)/ship-pack/seed$(firstword $(FLOW_SEEDS))/krump.bit
 	@echo "pack-ship: bitstream packed"
@@ -51,5 +51,5 @@ ooc:
 	    --quiet --timing-allow-fail
 	@grep -E "Max frequency|Total LUT4s" $(FLOW_BUILD)/ooc/$(UNIT)/nextpnr.log | tail -n 4
 
-TEST_TARGETS += synth
+TEST_TARGETS += synth pack-ship
 FULL_TARGETS += pnr-ship pnr-upgrade
