@@ -3,7 +3,7 @@
 The committed weights in `model/krump/data/weights.npz` and the images in `rtl/gen/*.mem` come
 from `make weights`, which runs `python -m krump.train` and then `python -m krump.export`. The
 figures in `figures.md` and `figures.json` come from `make physics` (`python -m krump.physics`)
-at commit `COMMIT`. Training, cut tuning and test use the disjoint seed ranges of
+at commit `722d675` (the weights were trained at `a31ba87`; the model change since then only affects store entries over 1,000 slots old). Training, cut tuning and test use the disjoint seed ranges of
 `model/krump/seeds.py`, and each seed is one generator run of 2000 slots at nominal occupancy.
 
 ## Training
