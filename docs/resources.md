@@ -16,30 +16,30 @@ Command: `flow/synth.sh 0 <dir>` then `python3 flow/utilisation.py <dir>/stat.tx
 `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per CCU2C carry
 cell and six per distributed RAM cell, as nextpnr counts them.
 
-The table below is from the netlist of 2026-12-21 08:55 (`make synth` and `make
-synth-upgrade`). The readout ring, event builder and Ethernet protocol engines are not built
-yet, so the totals are incomplete.
+The table below is from the netlist of commit `d260244` (`flow/unit_usage.py` on the netlist of
+`runs/2026-12-21-ship-final.md`; upgrade totals from `make synth-upgrade` at the same commit). The
+readout ring, event builder and Ethernet protocol engines are not built yet, so the totals are
+incomplete.
 
 | unit | LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|
-| link receivers (8) and timing receiver | 5,625 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,026 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 20,784 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 5,547 | 0 | 8 | 4,800, 16, 0 |
-| fitter engines (4) | 7,246 | 32 | 72 | 8,800, 24, 72 |
-| decision and output link | 454 | 0 | 0 | 1,500, 2, 0 |
-| control, registers, PHY pins | 294 | 0 | 0 | 3,000, 8, 0 |
-| other | 103 | 0 | 0 | |
-| shipping total | 47,079 | 64 | 80 | 49,000, 110, 72 |
-| classifier engines (4), upgrade only | 4,071 | 20 | 36 | 6,400, 16, 36 |
-| upgrade total | 51,149 | 84 | 116 | 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 5,645 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 6,985 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 20,762 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 5,523 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,253 | 32 | 72 | 8,800, 24, 72 |
+| decision and output link | 452 | 0 | 0 | 1,500, 2, 0 |
+| control, registers, PHY pins | 330 | 0 | 0 | 3,000, 8, 0 |
+| other | 81 | 0 | 0 | |
+| shipping total | 47,031 | 64 | 72 | 49,000, 110, 72 |
+| upgrade total (classifier engines 4 x 9 multipliers) | 51,223 | 84 | 108 | 55,400, 126, 108 |
 
-The Hough finders are 1.6 times their estimate, so the shipping image leaves less than 2,000
-LUT4s of the customer's figure for the readout (2,500 estimated) and the Ethernet engines
-(3,000 estimated, 294 built). The input builders use two multipliers each, which the estimate
-did not foresee: the upgrade image uses 116 multipliers, 74 % of the device, against the 69 %
-of the requirements. The fitters use exactly the 72 multipliers of the estimate and 8 EBR each
-(five weight blocks and three activation tables), the classifiers 9 multipliers and 5 EBR each.
+The Hough finders are 1.6 times their estimate, so the shipping image leaves about 2,000 LUT4s of
+the customer's figure for the readout (2,500 estimated) and the Ethernet engines (3,000
+estimated, 330 built). The upgrade image uses 108 multipliers, 69 % of the device. An earlier
+netlist had eight more multipliers in the schedulers' lookup arithmetic; they went with the
+registered lookup ids. The fitters use 8 EBR each (five weight blocks and three activation
+tables) and the classifiers 5 each; the windows 4 each, one store copy per quadrant.
 
 ## Clocks and sites
 
