@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and who were given only the requirements and
-the architecture. Each finding below has a failing case worked through the plan, a severity, the fix
-taken into the specification (or the reason for none) and the test or run that covers it. Results
+Two readings of the requirements and the architecture looked for cases that break the plan; nothing
+was synthesised or simulated in them. Each finding below has a failing case worked through the plan,
+a severity, the fix taken into the specification (or the reason for none) and the test or run that
+covers it. Results
 and the commit of each run are kept in ``docs/review-table.md``.
 
 Severity: *high* breaks a stated requirement in normal operation, *medium* breaks it at a limit, a
