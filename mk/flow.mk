@@ -53,3 +53,9 @@ ooc:
 
 TEST_TARGETS += synth pack-ship
 FULL_TARGETS += pnr-ship pnr-upgrade
+
+# one flash image: upgrade primary, shipping golden (configs from the first seed of each run)
+multiboot: pnr-ship pnr-upgrade
+	flow/multiboot.sh $(FLOW_BUILD)/ship/seed$(firstword $(FLOW_SEEDS))/krump.config \
+	    $(FLOW_BUILD)/upgrade/seed$(firstword $(FLOW_SEEDS))/krump.config $(FLOW_BUILD)/multiboot
+FULL_TARGETS += multiboot

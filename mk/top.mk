@@ -1,8 +1,13 @@
 # Top level: pins, constraints and lint of rtl/top and rtl/ctrl
 
 TOP_BUILD := $(BUILD)/top
-TRELLIS_DATABASE ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
-ECP5_CELLS ?= /usr/local/share/yosys/ecp5/cells_bb.v
+# device database and cell library wherever this machine installed them
+TRELLIS_DATABASE ?= $(firstword $(wildcard \
+    /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json \
+    /usr/share/fpga-trellis/database/ECP5/LFE5U-85F/iodb.json \
+    /usr/share/trellis/database/ECP5/LFE5U-85F/iodb.json) \
+    /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json)
+ECP5_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/yosys)/ecp5/cells_bb.v
 
 .PHONY: pins test-pins lint-top
 

@@ -14,7 +14,10 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-DEFAULT_DATABASE = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+DATABASE_CANDIDATES = [Path(d) / "ECP5" / "LFE5U-85F" / "iodb.json"
+                       for d in ("/usr/local/share/trellis/database", "/usr/share/fpga-trellis/database",
+                                 "/usr/share/trellis/database")]
+DEFAULT_DATABASE = next((p for p in DATABASE_CANDIDATES if p.is_file()), DATABASE_CANDIDATES[0])
 PACKAGE = "CABGA554"
 COMMAND = "python3 scripts/pins.py"
 
