@@ -49,8 +49,8 @@ runs named with them. Nothing here has run on a board.
 | links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `docs/pins.md`, `make check-constraints` (341 checks) |
 | each unit about a third faster than its clock, out of context | met for most units | link_rx 201-215 MHz, window 206-208, finder 183-186, scheduler 184, builder 177, decision 192-204 (167 MHz aim); fitter 144, classifier 166 (133 aim); finder, scheduler and windows together 159-165 (`make ooc-*`) |
 | shipping image closes on the device | **not met** | 47,031 LUT4, 64 EBR, 72 MULT18X18D, 3 PLL; clk125 78.4 / 80.8 / 84.1 MHz of 125 on seeds 1, 3, 4 (seed 2 stalled in the placer's legalisation); clk100 134-137, clk_sys 143-147, clk125_r 144-153 (124.6 on seed 4); hand-offs 1.5-2.3 ns against 8 ns (`runs/2026-12-21-ship-final.md`, picture `runs/2026-12-21-ship-final-seed1.png`); bitstreams pack with timing allowed to fail |
-| upgrade image closes with the shipping floorplan at 69% of the multipliers | open | synthesis (`make synth-upgrade` at `d260244`): 51,223 LUT4, 84 EBR, 108 MULT18X18D (69%), 3 PLL; not placed at this commit, and the floorplanned upgrade of an earlier netlist stalled in placement (`runs/2026-12-21-upgrade.md`) |
-| both images in one multiboot flash | open | `ecpmulti` not run yet |
+| upgrade image closes with the shipping floorplan at 69% of the multipliers | **not met** | 51,223 LUT4, 84 EBR, 108 MULT18X18D (69%), 3 PLL; with the shipping floorplan the placer stalls; without it seed 1 routes at clk125 83.7, clk100 92.4, clk125_r 105.1, clk_sys 145.6 MHz (`runs/2026-12-21-upgrade-final.md`) |
+| both images in one multiboot flash | packed, not closed | `flow/multiboot.sh` (`make multiboot`) assembled a 128 Mbit image, upgrade primary and shipping golden, from the runs above; neither image meets timing and no boot was tried |
 | physics: upgrade keeps at least 97% of the vertex tracks shipping accepts | met | 98.3% (`runs/physics/figures.md`, test seeds never used for training or cut tuning) |
 | physics: upgrade rejects at least 40% of the fakes shipping passes | met | 45.9% (same run) |
 | shipping figures | reported | vertex-track efficiency 42.2%, z0 resolution 7.6 cm RMS, theta 19.2 deg RMS, fake pass 90.0% (same run) |
@@ -87,6 +87,7 @@ runs named with them. Nothing here has run on a board.
 | the event slot follows the fastest axial drift time | 8 of 120 two-track collisions miss the two-track bit at W_MULT 3 (pytest strict xfail) |
 | shipping vertex-track efficiency 42% at nominal occupancy | 64% of the finder's selections are fakes and block the engines for 8 event slots; 94.6% of the vertex tracks that reach an engine pass |
 | TRAIN has no time-out | one dead lane holds the board in training |
+| the upgrade image with the shipping floorplan stalls in nextpnr's static placer (refinement iteration 1 for 30 minutes, twice); a shipping seed stalled in strict legalisation | the cause is not found; the upgrade figures are from a run without the floorplan, so the requirement that the upgrade close with the shipping floorplan held is open |
 | DR-12 hand-off placement boxes not built | nextpnr's static legaliser never finished with them; the routed hand-off delays are read from every run instead (under 2.5 ns against 8 ns) |
 | register bridge, Ethernet, readout not built | out of this image's scope; the register crossing protocol is model-checked (`make model`) and its test plan is in the specification (8.4) |
 | CI takes longer than the 20-minute aim | synthesis alone takes 16 minutes and packing about 25 |
