@@ -90,4 +90,4 @@ runs named with them. Nothing here has run on a board.
 | the upgrade image with the shipping floorplan stalls in nextpnr's static placer (refinement iteration 1 for 30 minutes, twice); a shipping seed stalled in strict legalisation | the cause is not found; the upgrade figures are from a run without the floorplan, so the requirement that the upgrade close with the shipping floorplan held is open |
 | DR-12 hand-off placement boxes not built | nextpnr's static legaliser never finished with them; the routed hand-off delays are read from every run instead (under 2.5 ns against 8 ns) |
 | register bridge, Ethernet, readout not built | out of this image's scope; the register crossing protocol is model-checked (`make model`) and its test plan is in the specification (8.4) |
-| CI takes longer than the 20-minute aim | synthesis alone takes 16 minutes and packing about 25 |
+| CI takes longer than the 20-minute aim | a run of `.ci/run` on a clean clone took 83 minutes on this machine while other runs shared it: synthesis 22, packing 29, pin bench 12 minutes |
