@@ -1,13 +1,4 @@
-"""Weight and activation memory images and register-load files.
-
-Writes the EBR initial values of the fitter and classifier engines in the
-layouts of the Specification, sections 4.7 and 4.8, and register-load lists
-for the table windows of section 8.1. ``read_mem_weights`` reads the images
-back into weight containers, so export followed by read-back can be compared
-with the weights it started from.
-
-Usage: python -m krump.export [--weights FILE] [--out DIR] [--load-out DIR]
-"""
+"""Weight and activation memory images and register-load files."""
 
 from __future__ import annotations
 

@@ -1,8 +1,4 @@
-"""Write the generated Verilog tables of the Hough finder and the input builder.
-
-Specification, sections 4.3 and 4.5. Run as ``python -m krump.gen [--out DIR]``; the default
-directory is rtl/gen of the repository.
-"""
+"""Write the generated Verilog tables of the Hough finder and the input builder."""
 
 from __future__ import annotations
 

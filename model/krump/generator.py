@@ -1,12 +1,4 @@
-"""Toy chamber generator: helix tracks, segments, drift times and background records.
-
-Specification, section 2. ``generate`` is deterministic in its seed (NumPy PCG64).
-
-Default rates: a collision happens in a slot with probability ``track_rate`` = 0.10 and carries
-1, 2 or 3 tracks (equally likely); a track is displaced with probability
-``displaced_fraction`` = 0.25. Occupancy names: "empty" (0), "nominal" (0.25), "saturated"
-(three valid records on every link in every slot).
-"""
+"""Toy chamber generator: helix tracks, segments, drift times and background records."""
 
 from __future__ import annotations
 

@@ -1,8 +1,4 @@
-"""Toy chamber geometry and Hough grid constants.
-
-Specification, sections 2.1 (geometry), 2.2 (drift), 4.3 (Hough grid and patterns),
-4.5 (builder centre and crossing-angle tables) and 5 (latency budget).
-"""
+"""Toy chamber geometry and Hough grid constants."""
 
 from __future__ import annotations
 

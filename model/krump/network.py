@@ -1,10 +1,4 @@
-"""Bit-exact fitter and classifier networks.
-
-Integer forward passes of the fitter (12 -> 14 -> 14 -> 2) and the classifier
-(12 -> 8 -> 8 -> 1), exactly as the engines compute them (Specification,
-sections 4.7 and 4.8). Every array is an integer array; no float reaches a
-result. Each table has two pages (Specification, section 8.3).
-"""
+"""Bit-exact fitter and classifier networks."""
 
 from __future__ import annotations
 

@@ -1,14 +1,4 @@
-"""Physics figures of the shipping and upgrade decisions on the test seeds.
-
-Every generator run of the test seed range goes through the bit-exact model up
-to the decision with the committed weights and S_CUT (Specification, section
-9). A candidate belongs to a track when that track made at least two of its
-counted axial records, and is a fake otherwise (section 9). A track is
-accepted by an image when a candidate that belongs to it passes that image's
-decision.
-
-Usage: python -m krump.physics [--out DIR]
-"""
+"""Physics figures of the shipping and upgrade decisions on the test seeds."""
 
 from __future__ import annotations
 

@@ -1,9 +1,4 @@
-"""Seed ranges of the network samples.
-
-Training, cut tuning and test samples come from disjoint generator seed
-ranges (Specification, section 9), so no figure on the test sample was seen by
-training or by the choice of S_CUT.
-"""
+"""Seed ranges of the network samples."""
 
 from __future__ import annotations
 

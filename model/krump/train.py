@@ -1,15 +1,4 @@
-"""Training of the fitter and classifier networks.
-
-Both networks are trained in float with the integer formats in the loop
-(Specification, sections 4.7, 4.8 and 9): weights live in the units of the
-signed 9-bit integers, every layer is scaled as the engine scales it, and a
-final quantisation-aware phase rounds the weights, floors the activation
-addresses and uses the integer tables, with straight-through gradients. The
-quantised networks are then judged only with the bit-exact forward passes of
-``krump.network``. S_CUT is tuned on the tuning seeds.
-
-Usage: python -m krump.train [--out FILE] | --placeholder
-"""
+"""Training of the fitter and classifier networks."""
 
 from __future__ import annotations
 

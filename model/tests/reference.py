@@ -1,9 +1,4 @@
-"""Independent re-implementations of specified formats and arithmetic, for the model tests.
-
-Written from the specification text alone (Specification, sections 1.1-1.5, 2.1-2.3, 4.3,
-4.5, 4.7, 4.8 and 4.9), with plain Python integers and loops, so that the tests compare the
-model against a second reading of the specification rather than against itself.
-"""
+"""Independent re-implementations of specified formats and arithmetic, for the model tests."""
 
 from __future__ import annotations
 

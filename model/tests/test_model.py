@@ -1,8 +1,4 @@
-"""Main-path model against the specification (Specification, sections 4.2-4.10 and 5).
-
-Records are crafted here field by field (section 1.2) or drawn from the generator; expected
-values are recomputed from the specification text, not taken from the model.
-"""
+"""Main-path model against the specification (Specification, sections 4.2-4.10 and 5)."""
 
 from __future__ import annotations
 

@@ -1,14 +1,5 @@
-// ECP5 CLKDIVF behavioural model
-//
-// Simulation only. DIV = "2.0" or "4.0". RST holds CDIVX low. After RST falls, CDIVX rises on the
-// CLKI rising edge number START (0 = the first one), so the divided clock can start in any of its
-// DIV phases relative to CLKI. ALIGNWD is not modelled.
-//
-// Plusargs (every instance):
-//   +clkdivf_phase=P     start phase of the first release (0..DIV-1); later releases take the
-//                        next phase, so a sequencer that retries always reaches the other phase
-//   +clkdivf_phase=-1    every release takes a random phase (default)
-//   +clkdivf_seed=N      seed of the random phase
+// CLKDIVF model
+
 `timescale 1ps/1ps
 `default_nettype none
 module CLKDIVF #(

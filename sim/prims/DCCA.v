@@ -1,6 +1,5 @@
-// ECP5 DCCA behavioural model
-//
-// Simulation only. CE is sampled while CLKI is low, so the gated clock has no short pulse.
+// DCCA model
+
 `timescale 1ps/1ps
 `default_nettype none
 module DCCA (

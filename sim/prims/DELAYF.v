@@ -1,14 +1,7 @@
+// DELAYF model
+
 `timescale 1ps/1ps
 `default_nettype none
-// DELAYF behavioural model
-//
-// Simulation model of the ECP5 input delay element, written from its documented port
-// behaviour for the project's benches. Z follows A delayed by tap * DELAY_STEP_PS
-// (transport delay). LOADN low loads the tap with DEL_VALUE. A pulse on MOVE moves the
-// tap by one at the falling edge of MOVE (where DIRECTION is sampled): DIRECTION 0
-// increases the delay, 1 decreases it. CFLAG is high when the tap sits at the end of its
-// range in the selected direction. 128 taps of 25 ps. The fixed insertion delay of the
-// silicon is not modelled.
 module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
     /* verilator lint_off UNUSEDPARAM */
     parameter DEL_MODE = "USER_DEFINED";

@@ -1,7 +1,5 @@
-// ECP5 ECLKBRIDGECS behavioural model
-//
-// Simulation only. The bridge carries CLK0 (SEL = 0) or CLK1 (SEL = 1) to the edge clocks of the
-// opposite bank; its routing delay is not modelled.
+// ECLKBRIDGECS model
+
 `timescale 1ps/1ps
 `default_nettype none
 module ECLKBRIDGECS (

@@ -1,7 +1,5 @@
-// ECP5 ECLKSYNCB behavioural model
-//
-// Simulation only. STOP is sampled on falling edges of ECLKI, so the output starts and stops
-// without a short pulse: ECLKO stays low from the first falling edge that sees STOP high.
+// ECLKSYNCB model
+
 `timescale 1ps/1ps
 `default_nettype none
 module ECLKSYNCB (

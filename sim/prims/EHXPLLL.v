@@ -1,30 +1,5 @@
-// ECP5 EHXPLLL behavioural model
-//
-// Simulation only (Verilator --timing, `timescale 1ps/1ps). The model measures the CLKI period and,
-// once CLKI has been regular for the lock time, runs every enabled output on a fixed grid tied to a
-// CLKI rising edge. The output named by FEEDBK_PATH rises with CLKI, so its frequency is
-// f(CLKI) * CLKFB_DIV / CLKI_DIV, the VCO runs at that frequency times the feedback divider, and
-// output k runs at f(VCO) / CLKOk_DIV. The zero-phase setting of an output is CPHASE = DIV - 1
-// (the convention of the ecppll parameter calculation), so output k is delayed from the feedback
-// output by (CPHASE_k - DIV_k + 1) - (CPHASE_fb - DIV_fb + 1) + (FPHASE_k - FPHASE_fb) / 8 VCO
-// periods. This convention is taken from the tools, not from a measurement; +pll_phase_convention=
-// absolute drops the DIV - 1 terms (the other convention found in published designs) so that a
-// design can be run under both. CLKFB, the dynamic phase ports and STDBY are not modelled.
-//
-// When CLKI misses an edge (no edge for 1.5 periods) LOCK falls and the outputs keep running on their
-// old grid, as a real VCO keeps oscillating. When CLKI is regular again for the lock time, the grid
-// moves to the new CLKI phase: each output finishes its current cycle, stays low for at least half a
-// period and restarts on the new grid. RST holds every output low and LOCK low.
-//
-// Plusargs (every instance reads them; +pll_match=TEXT limits the phase and jitter plusargs to
-// instances whose hierarchical name contains TEXT):
-//   +pll_lock_cycles=N         CLKI cycles of regular input before lock (default 16)
-//   +pll_on_loss=stop          outputs stop low while CLKI is missing (default: keep running)
-//   +pll_clkop_phase_ps=N      extra delay of CLKOP, likewise clkos, clkos2, clkos3 (ps, may be < 0)
-//   +pll_clkop_jitter_ps=N     uniform random displacement of every CLKOP edge in [-N, N] ps, likewise
-//                              for the other outputs
-//   +pll_seed=N                seed of the jitter generator
-//   +pll_phase_convention=absolute   CPHASE counts VCO periods without the DIV - 1 offset
+// EHXPLLL model
+
 `timescale 1ps/1ps
 `default_nettype none
 module EHXPLLL #(
@@ -106,6 +81,8 @@ module EHXPLLL #(
         end
     endfunction
 
+    // Zero phase is CPHASE = DIV - 1, the tools' convention and not a measured one, so
+    // +pll_phase_convention=absolute is there to run a design under the other one too.
     function real feedback_phase(input integer unused);
         begin
             if (FEEDBK_PATH == "CLKOS") feedback_phase = CLKOS_CPHASE + CLKOS_FPHASE / 8.0;

@@ -1,7 +1,5 @@
-// ECP5 IDDRX1F behavioural model
-//
-// Simulation only. D is sampled on both edges of SCLK; on the next rising edge Q0 presents the
-// rising-edge sample and Q1 the falling-edge sample that followed it.
+// IDDRX1F model
+
 `timescale 1ps/1ps
 `default_nettype none
 module IDDRX1F #(

@@ -1,15 +1,7 @@
+// IDDRX2F model
+
 `timescale 1ps/1ps
 `default_nettype none
-// IDDRX2F behavioural model
-//
-// Simulation model of the ECP5 4:1 input gearbox, written from its documented behaviour
-// for the project's benches. D is sampled on both edges of ECLK. The four samples taken in
-// one SCLK period (the ECLK rising edge that coincides with the SCLK rising edge first)
-// appear together on Q0..Q3 from the next SCLK rising edge, Q0 the earliest. ECLK must
-// be twice SCLK with rising edges aligned, as CLKDIVF provides. ALIGNWD is not modelled
-// (tie it low).
-//
-// Model latency: a bit sampled in SCLK period c is on Q during period c + 1.
 module IDDRX2F (D, SCLK, ECLK, RST, ALIGNWD, Q3, Q2, Q1, Q0);
     /* verilator lint_off UNUSEDPARAM */
     parameter GSR = "ENABLED";

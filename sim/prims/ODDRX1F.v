@@ -1,7 +1,5 @@
-// ECP5 ODDRX1F behavioural model
-//
-// Simulation only. D0 and D1 are taken on the rising edge of SCLK; Q shows D0 while SCLK is high
-// and D1 while it is low, so D0 leaves first. RST clears both halves.
+// ODDRX1F model
+
 `timescale 1ps/1ps
 `default_nettype none
 module ODDRX1F #(

@@ -1,14 +1,7 @@
+// ODDRX2F model
+
 `timescale 1ps/1ps
 `default_nettype none
-// ODDRX2F behavioural model
-//
-// Simulation model of the ECP5 4:1 output gearbox, written from its documented behaviour
-// for the project's benches. D0..D3 are taken on the SCLK rising edge and sent on Q on the
-// four ECLK edges of the following SCLK period, D0 first (from the ECLK rising edge that
-// coincides with the next SCLK rising edge). ECLK must be twice SCLK with rising edges
-// aligned.
-//
-// Model latency: a group held on D during SCLK period c is on Q during period c + 2.
 module ODDRX2F (SCLK, ECLK, RST, D3, D2, D1, D0, Q);
     /* verilator lint_off UNUSEDPARAM */
     parameter GSR = "ENABLED";

@@ -1,8 +1,4 @@
 // Unit bench utilities
-//
-// Shared by the unit benches: pass and fail counters, the check macro, vector-file reading and
-// the final report line 'N passed, N failed' with a non-zero exit status on any failure. A bench
-// that cannot open or parse its vectors counts a failure, so a missing file never passes.
 
 `ifndef UNIT_BENCH_SVH
 `define UNIT_BENCH_SVH

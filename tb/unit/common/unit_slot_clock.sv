@@ -1,12 +1,5 @@
 // Unit bench slot clock
-//
-// clk125 with the slot timing of Specification, section 4.1: phase counts 0..4, slot_start
-// marks phase 0 and the 16-bit local slot counter steps at phase 0. The first phase 0 after
-// reset carries slot FIRST_SLOT. Reset is held for RESET_CYCLES cycles at the start.
-// With +reset_at=S the unit reset is raised again from phase 2 of local slot S for
-// +reset_cycles=N cycles (default 7) while the slot counter runs on; mid_reset marks those
-// cycles and after_reset every cycle from the first of them, so that a bench stops comparing
-// with the model there and checks instead that the unit presents no valid output.
+
 `timescale 1ns/1ps
 `default_nettype none
 

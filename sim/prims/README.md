@@ -1,0 +1,54 @@
+# Primitive models for simulation
+
+The benches simulate the ECP5 clock and I/O primitives with the behavioural models in this
+folder. They were written from the primitives' documented port behaviour and are used only in
+simulation (Verilator `--timing`, `timescale 1ps/1ps`). Nothing in them was compared with
+silicon, so a figure that depends on one of the conventions below carries that caveat.
+
+## Behaviour
+
+| model | behaviour | not modelled |
+|---|---|---|
+| `EHXPLLL` | Measures the CLKI period and, once CLKI has been regular for the lock time, runs every enabled output on a fixed grid tied to a CLKI rising edge. The feedback output rises with CLKI at f(CLKI) x CLKFB_DIV / CLKI_DIV, the VCO runs at that times the feedback divider, and output k at f(VCO) / CLKOk_DIV. RST holds every output and LOCK low. | CLKFB, dynamic phase ports, STDBY |
+| `CLKDIVF` | DIV "2.0" or "4.0". RST holds CDIVX low. After RST falls, CDIVX rises on CLKI rising edge number START, so the divided clock can start in any of its DIV phases. | ALIGNWD |
+| `ECLKSYNCB` | STOP is sampled on falling edges of ECLKI, so the output starts and stops without a short pulse. | |
+| `ECLKBRIDGECS` | Carries CLK0 (SEL 0) or CLK1 (SEL 1) to the edge clocks of the opposite bank. | routing delay |
+| `DCCA` | CE is sampled while CLKI is low, so the gated clock has no short pulse. | |
+| `DELAYF` | Z follows A delayed by tap x 25 ps over 128 taps (transport delay). LOADN low loads DEL_VALUE; a MOVE pulse moves the tap by one at its falling edge, DIRECTION 0 increasing the delay. CFLAG is high at the end of the range in the selected direction. | fixed insertion delay |
+| `IDDRX1F` | D is sampled on both SCLK edges; on the next rising edge Q0 shows the rising-edge sample and Q1 the falling-edge sample after it. | |
+| `ODDRX1F` | D0 and D1 are taken on the SCLK rising edge; Q shows D0 while SCLK is high and D1 while it is low. RST clears both. | |
+| `IDDRX2F` | D is sampled on both ECLK edges; the four samples of one SCLK period appear on Q0..Q3 (Q0 the earliest) from the next SCLK rising edge. ECLK must be twice SCLK with aligned rising edges. | ALIGNWD (tie low) |
+| `ODDRX2F` | D0..D3 are taken on the SCLK rising edge and sent on the four ECLK edges of the next SCLK period, D0 first. | |
+
+Model latencies: a bit sampled by IDDRX2F in SCLK period c is on Q in period c + 1, and a group
+held on the D inputs of ODDRX2F in period c is on the pin in period c + 2.
+
+## PLL phase convention
+
+The zero-phase setting of a PLL output is taken as CPHASE = DIV - 1, the convention of the
+tools' PLL parameter calculation, so output k lags the feedback output by
+(CPHASE_k - DIV_k + 1) - (CPHASE_fb - DIV_fb + 1) + (FPHASE_k - FPHASE_fb) / 8 VCO periods. This
+convention comes from the tools, not from a measurement. `+pll_phase_convention=absolute` drops
+the DIV - 1 terms (the other convention seen in published designs), so you can run a design
+under both.
+
+## Clock loss
+
+When CLKI misses an edge (no edge for 1.5 periods) LOCK falls and the outputs keep running on
+their old grid, as a real VCO keeps oscillating. When CLKI is regular again for the lock time,
+the grid moves to the new CLKI phase: each output finishes its cycle, stays low for at least
+half a period and restarts. With `+pll_on_loss=stop` the outputs stop low instead.
+
+## Plusargs
+
+| plusarg | models | meaning |
+|---|---|---|
+| `+pll_lock_cycles=N` | EHXPLLL | CLKI cycles of regular input before lock (default 16) |
+| `+pll_on_loss=stop` | EHXPLLL | outputs stop while CLKI is missing (default: keep running) |
+| `+pll_clkop_phase_ps=N` | EHXPLLL | extra delay of CLKOP in ps, may be negative; likewise clkos, clkos2, clkos3 |
+| `+pll_clkop_jitter_ps=N` | EHXPLLL | uniform displacement of every CLKOP edge in [-N, N] ps; likewise the other outputs |
+| `+pll_match=TEXT` | EHXPLLL | limits the phase and jitter plusargs to instances whose name contains TEXT |
+| `+pll_seed=N` | EHXPLLL | seed of the jitter generator |
+| `+pll_phase_convention=absolute` | EHXPLLL | CPHASE without the DIV - 1 offset |
+| `+clkdivf_phase=P` | CLKDIVF | start phase of the first release (0..DIV-1); later releases take the next phase, so a sequencer that retries always reaches the other one; -1 (default) takes a random phase every release |
+| `+clkdivf_seed=N` | CLKDIVF | seed of the random phase |
