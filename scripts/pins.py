@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Pin and bank plan of the LFE5U-85F-8BG554 (Specification, section 11).
-
-Reads the package pin table of the Trellis device database (iodb.json), checks every
-assignment below against it and writes the LPF (constraints/krump.lpf) and the pin
-table (docs/pins.md). Both outputs are generated: edit this file, not them.
-"""
+"""Pin and bank plan of the LFE5U-85F-8BG554 from the Trellis device database."""
 
 from __future__ import annotations
 

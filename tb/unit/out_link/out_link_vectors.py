@@ -1,17 +1,4 @@
-"""Output link vectors: random field vectors F and link states, and the words each slot sends.
-
-Writes one line per local slot ``s`` for tb/unit/out_link/tb_out_link.sv:
-``s F run train_req sync_req w0 w1 w2 w3 check`` (hex). F and the three state levels are held
-through slot ``s``; ``w0 .. w3`` are the four lane words that leave the ODDRX2F during slot ``s``.
-The word for F presented in slot ``s - 3`` (phase 0 of e + 37) leaves in slot ``s`` (e + 40,
-Specification, section 4.10). A slot sends a data frame when run was high in slot ``s - 1``,
-otherwise training words of counter ``s mod 256`` with the flags ``{0, 0, sync_req, train_req}``
-of slot ``s - 1`` (sections 1.3 and 1.5); the output link's own header gives this one-slot
-lead of the state. ``check`` is 0 for the first slots, whose words depend on the reset state.
-Every word is encoded and decoded again with krump.frames.
-
-Usage: python3 tb/unit/out_link/out_link_vectors.py OUT_FILE [SEED]
-"""
+"""Output link vectors: random field vectors F and link states, and the words each slot sends."""
 
 from __future__ import annotations
 
@@ -20,6 +7,9 @@ import sys
 import numpy as np
 
 from krump import frames
+
+# Line per local slot s: s F run train_req sync_req w0 w1 w2 w3 check (hex). F and the states
+# are held through s, w0..w3 leave the ODDRX2F during s, check is 0 while words depend on reset.
 
 FIRST_SLOT = 65400        # the run crosses the 16-bit wrap of the local slot counter
 SLOTS = 1200

@@ -1,15 +1,5 @@
 // Output link unit bench
-//
-// One out_link with its four lanes through the project's ODDRX2F model (prim_oddrx2f) on a
-// 250 MHz edge clock whose rising edges coincide with clk125's. The bench drives F, run,
-// train_req and sync_req from the vectors of out_link_vectors.py, each held through one local
-// slot, and samples every lane's serial output in the middle of each 2 ns bit time. The 20 bits
-// of local slot s (from the clk125 edge that starts phase 0 of s) must be the lane word the
-// vectors give for s: for F presented in slot s - 3 this is the frame of event slot e sent in
-// e + 40 (Specification, section 4.10). Tag, parity and payload are checked apart, so a
-// mismatch names the field. The local slot counter crosses its 16-bit wrap.
-//
-// Plusargs: +vectors=FILE (out_link_vectors.py output).
+
 `timescale 1ns/1ps
 `default_nettype none
 
