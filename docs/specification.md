@@ -5,8 +5,8 @@ drift-chamber track trigger on the LFE5U-85F-8BG554. The Python model (`model/kr
 it bit for bit and the RTL is judged against the model. Where this document and the model
 disagree, the model is wrong until this document is changed. It refines the architecture
 ("krump-l1t architecture") and answers the customer's "Requirements"; the design-review findings
-DR-1 to DR-13 and the second-review cases are tracked in `docs/review-table.md` and
-`doc/design_review.rst`.
+DR-1 to DR-13 and the second-review cases are tracked in the design-review table
+(`doc/design_review.rst`).
 
 Symbols used below: a slot is 40 ns, `D = 8` is the maximum drift depth in slots, `s` is a local
 slot number, `e` an event slot, `f` a find slot, `q` a quadrant (0..3), `SL` a superlayer (0..7).
