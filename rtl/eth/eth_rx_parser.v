@@ -1,0 +1,320 @@
+// Receive frame parser
+`default_nettype none
+
+module eth_rx_parser (
+    input  wire         clk_sys,
+    input  wire         reset_sys,
+    input  wire         reset_reader,
+    input  wire [47:0]  mac_address,
+    input  wire [31:0]  ip_address,
+
+    // frames from the receive FIFO
+    input  wire         byte_valid,
+    input  wire [7:0]   byte_data,
+    input  wire         byte_last,
+
+    // ARP reply request
+    output reg          arp_pending,
+    output reg  [47:0]  arp_mac,
+    output reg  [31:0]  arp_ip,
+    input  wire         arp_done,
+
+    // echo reply request and its buffer
+    output reg          icmp_pending,
+    output reg  [47:0]  icmp_mac,
+    output reg  [31:0]  icmp_ip,
+    output reg  [10:0]  icmp_length,
+    output reg  [15:0]  icmp_checksum,
+    input  wire         icmp_done,
+    input  wire [10:0]  icmp_read_address,
+    output reg  [7:0]   icmp_read_data,
+
+    // register request and its buffer
+    input  wire         engine_busy,
+    input  wire         engine_reply_stored,
+    output reg          request_start,
+    output reg          request_resend,
+    output reg  [15:0]  request_seq,
+    output reg  [7:0]   request_count,
+    output reg  [7:0]   request_op,
+    output reg  [47:0]  request_mac,
+    output reg  [31:0]  request_ip,
+    output reg  [15:0]  request_port,
+    output reg          destination_valid,
+    input  wire [8:0]   request_read_address,
+    output reg  [31:0]  request_read_data,
+
+    // counts
+    output reg          count_good,
+    output reg          count_other,
+    output reg          count_udp_bad
+);
+
+    localparam [15:0] ETHERTYPE_ARP = 16'h0806;
+    localparam [15:0] ETHERTYPE_IP = 16'h0800;
+    localparam [63:0] ARP_REQUEST_HEADER = 64'h0001_0800_0604_0001;
+    localparam [15:0] REGISTER_PORT = 16'h4B52;
+    localparam [7:0]  PROTOCOL_ICMP = 8'd1;
+    localparam [7:0]  PROTOCOL_UDP = 8'd17;
+    localparam [7:0]  MAX_ENTRIES = 8'd120;
+
+    // Buffers. Each is written only while its reader is idle, so the read port needs no
+    // collision logic, which would otherwise sit behind the block RAM output.
+    (* no_rw_check *)
+    reg [7:0]  icmp_memory [0:2047];
+    (* no_rw_check *)
+    reg [31:0] request_memory [0:511];
+    reg [7:0]  icmp_read_word;
+    reg [31:0] request_read_word;
+
+    always @(posedge clk_sys) begin
+        icmp_read_word <= icmp_memory[icmp_read_address];
+        icmp_read_data <= icmp_read_word;
+        request_read_word <= request_memory[request_read_address];
+        request_read_data <= request_read_word;
+    end
+
+    // Frame position and recent bytes
+    reg [10:0] position;
+    reg [23:0] recent;
+    wire [31:0] window = {recent, byte_data};
+    wire first = byte_valid && (position == 11'd0);
+
+    always @(posedge clk_sys) begin
+        if (reset_sys || reset_reader) begin
+            position <= 11'd0;
+            recent <= 24'd0;
+        end else if (byte_valid) begin
+            recent <= window[23:0];
+            if (byte_last)
+                position <= 11'd0;
+            else if (position != 11'h7FF)
+                position <= position + 1'b1;
+        end
+    end
+
+    // Field capture
+    reg [47:0] destination_mac;
+    reg [47:0] source_mac;
+    reg [15:0] ethertype;
+    reg        arp_header_ok;
+    reg [47:0] arp_sender_mac;
+    reg [31:0] arp_sender_ip;
+    reg [31:0] arp_target_ip;
+    reg        ip_version_ok;
+    reg [15:0] ip_length;
+    reg        ip_fragment;
+    reg [7:0]  ip_protocol;
+    reg [31:0] ip_source;
+    reg [31:0] ip_destination;
+    reg [19:0] checksum_sum;
+    reg [16:0] checksum_fold;
+    reg        checksum_ok;
+    reg        icmp_echo;
+    reg [15:0] icmp_checksum_in;
+    reg [15:0] udp_source_port;
+    reg [15:0] udp_destination_port;
+    reg [15:0] udp_length;
+    reg [15:0] payload_seq;
+    reg [7:0]  payload_count;
+    reg [7:0]  payload_op;
+    reg        icmp_capture;
+    reg        request_capture;
+
+    wire [15:0] checksum_fold_low = checksum_fold[15:0] + {15'd0, checksum_fold[16]};
+
+    always @(posedge clk_sys) begin
+        checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+        checksum_ok <= (checksum_fold_low == 16'hFFFF);
+
+        if (first) begin
+            checksum_sum <= 20'd0;
+            // The FIFO reader leaves one idle cycle between frames, which is just enough for the
+            // previous frame's pending flags and request pulses to be current here.
+            icmp_capture <= !icmp_pending;
+            request_capture <= !engine_busy && !request_start && !request_resend;
+        end
+
+        if (byte_valid) begin
+            case (position)
+                11'd0, 11'd1, 11'd2, 11'd3, 11'd4, 11'd5:
+                    destination_mac <= {destination_mac[39:0], byte_data};
+                11'd6, 11'd7, 11'd8, 11'd9, 11'd10, 11'd11:
+                    source_mac <= {source_mac[39:0], byte_data};
+                11'd13: ethertype <= window[15:0];
+                11'd14: ip_version_ok <= (byte_data == 8'h45);
+                11'd17: ip_length <= window[15:0];
+                11'd21: begin
+                    arp_header_ok <= ({recent, byte_data} == ARP_REQUEST_HEADER[31:0]) && arp_header_ok;
+                    ip_fragment <= (window[13:0] != 14'd0);
+                end
+                11'd23: ip_protocol <= byte_data;
+                11'd25: arp_sender_mac[47:16] <= window;
+                11'd27: arp_sender_mac[15:0] <= window[15:0];
+                11'd29: ip_source <= window;
+                11'd31: arp_sender_ip <= window;
+                11'd33: ip_destination <= window;
+                11'd35: begin
+                    icmp_echo <= (window[15:0] == 16'h0800);
+                    udp_source_port <= window[15:0];
+                end
+                11'd37: begin
+                    icmp_checksum_in <= window[15:0];
+                    udp_destination_port <= window[15:0];
+                end
+                11'd39: udp_length <= window[15:0];
+                11'd41: arp_target_ip <= window;
+                11'd43: payload_seq <= window[15:0];
+                11'd44: payload_count <= byte_data;
+                11'd45: payload_op <= byte_data;
+                default: ;
+            endcase
+
+            if (position == 11'd17)
+                arp_header_ok <= ({recent, byte_data} == ARP_REQUEST_HEADER[63:32]);
+
+            if (position >= 11'd15 && position <= 11'd33 && position[0])
+                checksum_sum <= checksum_sum + {4'd0, window[15:0]};
+        end
+    end
+
+    // Store the echo message and the request payload
+    wire [10:0] icmp_offset = position - 11'd34;
+    wire [10:0] request_offset = position - 11'd46;
+
+    always @(posedge clk_sys) begin
+        if (byte_valid && icmp_capture && position >= 11'd34)
+            icmp_memory[icmp_offset] <= byte_data;
+        if (byte_valid && request_capture && position >= 11'd49 && request_offset[1:0] == 2'd3)
+            request_memory[request_offset[10:2]] <= window;
+    end
+
+    // Judge the fields as they arrive, so the last byte only combines flags
+    wire [15:0] udp_expected_short = 16'd12 + {5'd0, payload_count, 3'd0};
+    wire [15:0] udp_expected_burst = 16'd16 + {6'd0, payload_count, 2'd0};
+
+    reg        dest_match;
+    reg        arp_ok;
+    reg        ip_ok;
+    reg        icmp_ok;
+    reg        udp_ours;
+    reg        request_shape;
+    reg        retry;
+    reg [11:0] ip_fit_position;
+    reg        ip_end_reached;
+
+    always @(posedge clk_sys) begin
+        dest_match <= (destination_mac == mac_address) || (destination_mac == 48'hFFFFFFFFFFFF);
+        arp_ok <= (ethertype == ETHERTYPE_ARP) && arp_header_ok && (arp_target_ip == ip_address);
+        ip_ok <= (ethertype == ETHERTYPE_IP) && ip_version_ok && !ip_fragment && checksum_ok
+                 && (ip_destination == ip_address) && (ip_length >= 16'd28)
+                 && (ip_length[15:11] == 5'd0);
+        icmp_ok <= (ip_protocol == PROTOCOL_ICMP) && icmp_echo && (ip_length <= 16'd1500);
+        udp_ours <= (ip_protocol == PROTOCOL_UDP) && (udp_destination_port == REGISTER_PORT);
+        request_shape <= (payload_count != 8'd0) && (udp_length == ip_length - 16'd20)
+                         && ((((payload_op == 8'd1) || (payload_op == 8'd2))
+                              && (payload_count <= MAX_ENTRIES)
+                              && (udp_length == udp_expected_short))
+                             || ((payload_op == 8'd3) && (udp_length == udp_expected_burst)));
+        retry <= destination_valid && (payload_seq == request_seq) && (ip_source == request_ip)
+                 && (udp_source_port == request_port) && engine_reply_stored;
+        ip_fit_position <= {1'b0, ip_length[10:0]} + 12'd16;
+
+        // The IP packet and the FCS fit when a byte follows position 16 + IP length
+        if (first)
+            ip_end_reached <= 1'b0;
+        else if (byte_valid && !byte_last && {1'b0, position} == ip_fit_position)
+            ip_end_reached <= 1'b1;
+    end
+
+    wire judge = byte_valid && byte_last;
+    wire ip_taken = dest_match && ip_ok && ip_end_reached;
+    wire judge_arp = judge && dest_match && arp_ok && !arp_pending;
+    wire judge_icmp = judge && ip_taken && icmp_ok && icmp_capture;
+    wire judge_resend = judge && ip_taken && udp_ours && request_shape && request_capture && retry;
+    wire judge_request = judge && ip_taken && udp_ours && request_shape && request_capture && !retry;
+    wire judge_bad = judge && ip_taken && udp_ours && !(judge_request || judge_resend);
+    wire judge_other = judge && !(judge_arp || judge_icmp || judge_request || judge_resend || judge_bad);
+
+    // Act on the verdict a cycle later, before the next frame's first byte changes the fields
+    reg take_arp;
+    reg take_icmp;
+    reg take_resend;
+    reg take_request;
+    always @(posedge clk_sys) begin
+        take_arp <= judge_arp && !reset_sys;
+        take_icmp <= judge_icmp && !reset_sys;
+        take_resend <= judge_resend && !reset_sys;
+        take_request <= judge_request && !reset_sys;
+    end
+
+    // Update the echo checksum for type 8 to 0 (RFC 1624, equation 3)
+    reg [16:0] icmp_sum;
+    reg [15:0] icmp_reply_checksum;
+    always @(posedge clk_sys) begin
+        icmp_sum <= {1'b0, ~icmp_checksum_in} + 17'h0F7FF;
+        icmp_reply_checksum <= ~(icmp_sum[15:0] + {15'd0, icmp_sum[16]});
+    end
+
+    always @(posedge clk_sys) begin
+        if (reset_sys) begin
+            arp_pending <= 1'b0;
+            arp_mac <= 48'd0;
+            arp_ip <= 32'd0;
+            icmp_pending <= 1'b0;
+            icmp_mac <= 48'd0;
+            icmp_ip <= 32'd0;
+            icmp_length <= 11'd0;
+            icmp_checksum <= 16'd0;
+            request_start <= 1'b0;
+            request_resend <= 1'b0;
+            request_seq <= 16'd0;
+            request_count <= 8'd0;
+            request_op <= 8'd0;
+            request_mac <= 48'd0;
+            request_ip <= 32'd0;
+            request_port <= 16'd0;
+            destination_valid <= 1'b0;
+            count_good <= 1'b0;
+            count_other <= 1'b0;
+            count_udp_bad <= 1'b0;
+        end else begin
+            count_good <= judge && dest_match;
+            count_other <= judge_other;
+            count_udp_bad <= judge_bad;
+            request_start <= take_request;
+            request_resend <= take_resend;
+
+            if (arp_done)
+                arp_pending <= 1'b0;
+            if (take_arp) begin
+                arp_pending <= 1'b1;
+                arp_mac <= arp_sender_mac;
+                arp_ip <= arp_sender_ip;
+            end
+
+            if (icmp_done)
+                icmp_pending <= 1'b0;
+            if (take_icmp) begin
+                icmp_pending <= 1'b1;
+                icmp_mac <= source_mac;
+                icmp_ip <= ip_source;
+                icmp_length <= ip_length[10:0] - 11'd20;
+                icmp_checksum <= icmp_reply_checksum;
+            end
+
+            if (take_request || take_resend) begin
+                request_seq <= payload_seq;
+                request_count <= payload_count;
+                request_op <= payload_op;
+                request_mac <= source_mac;
+                request_ip <= ip_source;
+                request_port <= udp_source_port;
+                destination_valid <= 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
