@@ -19,6 +19,7 @@ silicon, so a figure that depends on one of the conventions below carries that c
 | `ODDRX1F` | D0 and D1 are taken on the SCLK rising edge; Q shows D0 while SCLK is high and D1 while it is low. RST clears both. | |
 | `IDDRX2F` | D is sampled on both ECLK edges; the four samples of one SCLK period appear on Q0..Q3 (Q0 the earliest) from the next SCLK rising edge. ECLK must be twice SCLK with aligned rising edges. | ALIGNWD (tie low) |
 | `ODDRX2F` | D0..D3 are taken on the SCLK rising edge and sent on the four ECLK edges of the next SCLK period, D0 first. | |
+| `DP16KD` | Data widths 1, 2 and 4 on either port (word address AD[13:log2 width]), and the 36-bit mode written on port A with byte enables ADA[3:0] and read on port B at AD[13:5], the low half on DOA. A read is latched on the clock edge when CE is high; with REGMODE "OUTREG" the output register takes the latch on the next edge when OCE is high. Contents start at zero. | widths 9 and 18, different REGMODE_A and REGMODE_B in the 36-bit mode, write modes other than NORMAL, chip selects, GSR, read-during-write on one address |
 
 Model latencies: a bit sampled by IDDRX2F in SCLK period c is on Q in period c + 1, and a group
 held on the D inputs of ODDRX2F in period c is on the pin in period c + 2.
