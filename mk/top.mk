@@ -29,16 +29,16 @@ lint-top:
 	@test -f $(ECP5_CELLS) || { echo "lint-top: $(ECP5_CELLS) missing"; exit 1; }
 	mkdir -p $(TOP_BUILD)
 	$(PYTHON) flow/sources.py | sed "s|^|$(CURDIR)/|" > $(TOP_BUILD)/lint_sources.txt
-	verilator --lint-only -Wall --top-module krump_top -Irtl/gen flow/lint.vlt \
-	    $(ECP5_CELLS) $$(cat $(TOP_BUILD)/lint_sources.txt)
-	verilator --lint-only -Wall --top-module krump_top -GUPGRADE=1 -Irtl/gen flow/lint.vlt \
-	    $(ECP5_CELLS) $$(cat $(TOP_BUILD)/lint_sources.txt)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module krump_top -Irtl/gen flow/lint.vlt \
+	    $(ECP5_CELLS) sim/prims/DP16KD.v $$(cat $(TOP_BUILD)/lint_sources.txt)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module krump_top -GUPGRADE=1 -Irtl/gen flow/lint.vlt \
+	    $(ECP5_CELLS) sim/prims/DP16KD.v $$(cat $(TOP_BUILD)/lint_sources.txt)
 	@echo "lint-top: krump_top clean in both images"
 
 TEST_TARGETS += lint-top test-pins
 
 # control unit bench: rules of sections 3.2, 4.1, 6.2, 6.3, 7.1, 7.2
-CTRL_BENCH_RTL := rtl/ctrl/slot_timing.v rtl/ctrl/clkdiv_phase_check.v rtl/ctrl/clk100_slot_phase.v \
+CTRL_BENCH_RTL := rtl/ctrl/slot_timing.v rtl/ctrl/area_register.v rtl/ctrl/clkdiv_phase_check.v rtl/ctrl/clk100_slot_phase.v \
 	rtl/ctrl/clock_monitor.v rtl/ctrl/recovery_sequencer.v
 
 .PHONY: test-ctrl

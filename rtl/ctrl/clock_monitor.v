@@ -1,11 +1,4 @@
 // Clock monitor
-//
-// Samples the slot clock pin in clk_sys. A level held longer than MISSING_CYCLES is a
-// missing edge; edges missing for t_lost cycles mean the clock is lost, edges regular for
-// t_stable cycles mean it is present. Any missing edge, a lock loss of PLL_SLOT or PLL_RIGHT
-// while they are expected to lock, or a timing lane lock loss in the run state is reported
-// as a loss event that starts the full recovery. Clock domain: clk_sys. Latency: three
-// cycles from pin to missing edge. Specification, section 7.1.
 `default_nettype none
 
 module clock_monitor #(
@@ -15,6 +8,7 @@ module clock_monitor #(
     input  wire                  clk_sys,
     input  wire                  reset,              // synchronous
     input  wire                  restart_sys,        // recovery entered HOLD: count regular edges afresh
+    input  wire                  recovering_sys,     // sequencer out of HOLD
     // slot clock and lock indications
     input  wire                  slot_clk,           // slot clock pin, asynchronous
     input  wire                  pll_locked_sys,     // both slot PLLs locked, synchronised
@@ -26,7 +20,8 @@ module clock_monitor #(
     input  wire [COUNT_BITS-1:0] t_stable,           // T_STABLE, clk_sys cycles
     // state
     output reg                   present,            // edges regular for t_stable
-    output reg                   loss_event          // one cycle: missing edge or lock loss
+    output reg                   loss_event,         // one cycle: missing edge or lock loss
+    output reg  [15:0]           loss_count          // LOSS_COUNT, saturating
 );
 
     localparam integer LEVEL_BITS = 4;
@@ -92,6 +87,14 @@ module clock_monitor #(
             loss_event <= (level_cycles == MISSING_LIMIT && !edge_missing)
                           || (expect_lock_sys && !pll_locked_sys)
                           || (expect_timing_sys && !timing_lock_sys);
+    end
+
+    // Count recoveries started by a loss event
+    always @(posedge clk_sys) begin
+        if (reset)
+            loss_count <= 16'd0;
+        else if (loss_event && recovering_sys && loss_count != 16'hFFFF)
+            loss_count <= loss_count + 1'b1;
     end
 
 endmodule

@@ -1,10 +1,7 @@
 // Level synchroniser
-//
-// Two or more flip-flops per bit into the destination clock. Only for single bits or for
-// buses that are quasi-static while they are read (each bit resolves on its own).
-// Clock domain: clk (destination). Latency: STAGES cycles. Specification, section 6.3.
 `default_nettype none
 
+// Each bit resolves on its own, so a bus must be quasi-static while it is read.
 module sync_level #(
     parameter integer WIDTH = 1,          // bits, each synchronised on its own
     parameter integer STAGES = 2,         // flip-flops in series

@@ -1,16 +1,4 @@
 // Control unit bench
-//
-// Self-checking bench of the clock and start-up control units against the rules of the
-// Specification, sections 3.2, 4.1, 6.2, 6.3, 7.1 and 7.2 (the Python model has no clock
-// level, so the expected values are those rules):
-//   slot_timing + clkdiv_phase_check at both CLKDIVF phases: verdict, and phase 0 on the
-//     clk125 edge at the slot edge;
-//   slot_timing: sync load (next slot L_RX + 1) and run from phase 0 of slot 1024;
-//   clk100_slot_phase at several clk125/clk100 skews: found, no error over the run; a
-//     toggle with a wrong period is counted;
-//   clock_monitor: loss on a stopped slot clock, present again after T_STABLE;
-//   recovery_sequencer: state order HOLD..RUN against a responding environment, one
-//     CLKDIVF retry, return to HOLD on a loss event.
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -307,13 +295,14 @@ module tb_ctrl;
     logic restart_monitor = 1'b0;
     wire  present;
     wire  loss_event;
+    wire  [15:0] loss_count;
 
     clock_monitor monitor (
         .clk_sys(clk_sys), .reset(reset_sys), .restart_sys(restart_monitor),
         .slot_clk(slot_clk), .pll_locked_sys(1'b1), .expect_lock_sys(1'b0),
-        .timing_lock_sys(1'b1), .expect_timing_sys(1'b0),
+        .timing_lock_sys(1'b1), .expect_timing_sys(1'b0), .recovering_sys(1'b1),
         .t_lost(32'(T_LOST)), .t_stable(32'(T_STABLE)),
-        .present(present), .loss_event(loss_event));
+        .present(present), .loss_event(loss_event), .loss_count(loss_count));
 
     task automatic test_monitor();
         int cycles;
@@ -331,6 +320,7 @@ module tb_ctrl;
         `CHECK("present after T_STABLE of regular edges", present, 1'b1)
         `CHECK("present not before T_STABLE", cycles >= T_STABLE, 1'b1)
         `CHECK("no loss event on a running clock", loss_seen, 1'b0)
+        `CHECK("LOSS_COUNT zero on a running clock", loss_count, 16'd0)
         slot_clk_running = 1'b0;
         cycles = 0;
         while (!loss_event && cycles < 20) begin
@@ -340,6 +330,7 @@ module tb_ctrl;
         `CHECK("loss event within 20 cycles of a stopped clock", loss_event, 1'b1)
         repeat (T_LOST + 20) @(posedge clk_sys);
         `CHECK("lost after T_LOST", present, 1'b0)
+        `CHECK("LOSS_COUNT one per stop", loss_count, 16'd1)
         slot_clk_running = 1'b1;
         repeat (T_STABLE / 2) @(posedge clk_sys);
         `CHECK("not present before T_STABLE", present, 1'b0)

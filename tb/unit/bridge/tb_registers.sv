@@ -1,0 +1,407 @@
+// Control register bench
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_registers #(parameter int UPGRADE = 0);
+    `include "unit_bench.svh"
+
+    localparam int LIMIT = 4000;
+
+    // Clocks; the slot clocks can stop
+    logic clk_sys = 1'b0;
+    always #4.0 clk_sys = !clk_sys;
+
+    bit   clk125_running = 1'b1;
+    bit   clk100_running = 1'b1;
+    logic clk125 = 1'b0;
+    logic clk100 = 1'b0;
+    initial forever begin
+        #4.05;
+        if (clk125_running) clk125 = !clk125;
+    end
+    initial forever begin
+        #5.0;
+        if (clk100_running) clk100 = !clk100;
+    end
+
+    // Slot timing stand-ins
+    logic [2:0]  phase = '0;
+    logic [15:0] slot = 16'd1000;
+    wire         slot_start = (phase == 3'd0);
+    always @(posedge clk125) begin
+        phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+        if (phase == 3'd4) slot <= slot + 16'd1;
+    end
+    logic [1:0] phase100 = '0;
+    wire        slot_start100 = (phase100 == 2'd0);
+    always @(posedge clk100) phase100 <= phase100 + 2'd1;
+
+    // Inputs from the rest of the board
+    logic          reset_sys = 1'b1;
+    logic          hold_main_sys = 1'b1;
+    logic [8:0]    link_lock = 9'h1A5;
+    logic [8:0]    link_aligned = 9'h0F3;
+    logic [9*16-1:0] link_error_count;
+    logic [4*16-1:0] drop_busy;
+    logic [4*16-1:0] drop_late;
+    logic [4*16-1:0] drop_no_t0;
+    logic [3:0]    page_active = 4'b0110;
+    logic [3:0]    fit_valid = '0;
+    logic [15:0]   phase_error_count = 16'd7;
+    logic [24:0]   lane_down = 25'h1000005;
+    logic [319:0]  ethernet_counters;
+    logic [127:0]  readout_counters;
+    initial begin
+        for (int i = 0; i < 9; i++) link_error_count[16*i +: 16] = 16'(16'h0100 + i);
+        for (int q = 0; q < 4; q++) begin
+            drop_busy[16*q +: 16] = 16'(16'h0200 + q);
+            drop_late[16*q +: 16] = 16'(16'h0300 + q);
+            drop_no_t0[16*q +: 16] = 16'(16'h0400 + q);
+        end
+        for (int i = 0; i < 10; i++) ethernet_counters[32*i +: 32] = 32'(32'h0E000000 + i);
+        for (int i = 0; i < 4; i++) readout_counters[32*i +: 32] = 32'(32'h0D000000 + i);
+    end
+
+    // Bus
+    logic        bus_request = 1'b0;
+    logic        bus_write = 1'b0;
+    logic [31:0] bus_address = '0;
+    logic [31:0] bus_write_data = '0;
+    wire         bus_answer;
+    wire  [31:0] bus_read_data;
+    wire  [1:0]  bus_status;
+
+    wire         force_recovery;
+    wire  [31:0] t_lost;
+    wire  [31:0] t_stable;
+    wire  [31:0] t_train;
+    wire  [47:0] mac_address;
+    wire  [31:0] ip_address;
+    wire  [3:0]  drop_busy_clear;
+    wire  [2:0]  find_threshold;
+    wire  [15:0] z_cut;
+    wire  [8:0]  s_cut;
+    wire  [3:0]  w_mult;
+    wire  [9:0]  l_acc;
+    wire  [15:0] readout_window;
+    wire  [16:0] page_switch_slot;
+    wire         page_switch_load;
+    wire         fitter_table_write;
+    wire         classifier_table_write;
+    wire  [13:0] table_address;
+    wire  [8:0]  table_data;
+
+    wire slot_units_held;
+
+    control_registers #(.UPGRADE(UPGRADE)) registers (
+        .clk_sys(clk_sys), .reset_sys(reset_sys), .clk125(clk125), .clk100(clk100),
+        .hold_main_sys(hold_main_sys), .slot_units_held_sys(slot_units_held),
+        .bus_request(bus_request), .bus_write(bus_write), .bus_address(bus_address),
+        .bus_write_data(bus_write_data), .bus_answer(bus_answer), .bus_read_data(bus_read_data),
+        .bus_status(bus_status),
+        .status_bits(8'h5A), .sequence_state(3'd7), .check_retries(8'd2), .loss_count(16'd3),
+        .lane_down(lane_down), .ethernet_counters(ethernet_counters),
+        .readout_counters(readout_counters),
+        .force_recovery(force_recovery), .t_lost(t_lost), .t_stable(t_stable), .t_train(t_train),
+        .mac_address(mac_address), .ip_address(ip_address),
+        .slot_start(slot_start), .slot(slot), .link_lock(link_lock), .link_aligned(link_aligned),
+        .link_error_count(link_error_count), .drop_busy(drop_busy), .drop_late(drop_late),
+        .drop_no_t0(drop_no_t0), .page_active(page_active), .drop_busy_clear(drop_busy_clear),
+        .find_threshold(find_threshold), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .l_acc(l_acc), .readout_window(readout_window), .page_switch_slot(page_switch_slot),
+        .page_switch_load(page_switch_load),
+        .slot_start100(slot_start100), .fit_valid_clk100(fit_valid),
+        .phase_error_count_clk100(phase_error_count),
+        .fitter_table_write_sys(fitter_table_write),
+        .classifier_table_write_sys(classifier_table_write),
+        .table_address_sys(table_address), .table_data_sys(table_data));
+
+    // Record strobes
+    int unsigned force_pulses = 0;
+    int unsigned fitter_writes = 0;
+    int unsigned classifier_writes = 0;
+    logic [13:0] last_table_address;
+    logic [8:0]  last_table_data;
+    always @(posedge clk_sys) begin
+        if (force_recovery) force_pulses++;
+        if (fitter_table_write) fitter_writes++;
+        if (classifier_table_write) classifier_writes++;
+        if (fitter_table_write || classifier_table_write) begin
+            last_table_address <= table_address;
+            last_table_data <= table_data;
+        end
+    end
+    int unsigned busy_clears [4] = '{0, 0, 0, 0};
+    always @(posedge clk125)
+        for (int q = 0; q < 4; q++) if (drop_busy_clear[q]) busy_clears[q]++;
+
+    // One bus access, inputs driven at the falling edge
+    int          last_status;
+    logic [31:0] last_data;
+    task automatic access(input bit is_write, input logic [31:0] address, input logic [31:0] data);
+        int waited = 0;
+        @(negedge clk_sys);
+        bus_request = 1'b1;
+        bus_write = is_write;
+        bus_address = address;
+        bus_write_data = data;
+        @(negedge clk_sys);
+        bus_request = 1'b0;
+        while (!bus_answer && waited < LIMIT) begin
+            @(negedge clk_sys);
+            waited++;
+        end
+        if (!bus_answer) begin
+            bench_error($sformatf("no answer to %h", address));
+            last_status = -1;
+            last_data = 'x;
+        end else begin
+            last_status = int'(bus_status);
+            last_data = bus_read_data;
+        end
+    endtask
+
+    task automatic expect_read(input string name, input logic [31:0] address, input logic [31:0] value);
+        access(1'b0, address, 32'd0);
+        `CHECK({name, " status"}, last_status, 0)
+        `CHECK({name, " value"}, last_data, value)
+    endtask
+
+    task automatic expect_status(input string name, input bit is_write, input logic [31:0] address,
+                                 input int status);
+        access(is_write, address, 32'h00010000 | address);
+        `CHECK({name, " status"}, last_status, status)
+    endtask
+
+    task automatic cycles(input int count);
+        repeat (count) @(negedge clk_sys);
+    endtask
+
+    task automatic release_hold();
+        hold_main_sys = 1'b0;
+        cycles(40);
+    endtask
+
+    logic [31:0] table_page0 = 32'h10000 + 32'h0000 + 4 * 5;
+    logic [31:0] table_page1 = 32'h10000 + 32'h8000 + 32'h1000 * 2 + 4 * 9;
+
+    int unsigned absent_answers;
+
+    initial begin
+        logic [15:0] slot_now;
+        cycles(10);
+        reset_sys = 1'b0;
+        cycles(4);
+
+        $display("clk_sys registers, slot units held");
+        expect_read("ID", 32'h0000, 32'h4B524D50);
+        expect_read("VERSION", 32'h0004, {UPGRADE[0], 31'd1});
+        expect_read("STATUS", 32'h0008, 32'h5A);
+        expect_read("SEQUENCE", 32'h0018, 32'h0207);
+        expect_read("LOSS_COUNT", 32'h001C, 32'd3);
+        expect_read("LANE_DOWN", 32'h0020, 32'h1000005);
+        expect_read("T_LOST", 32'h0010, 32'd125);
+        expect_read("T_STABLE", 32'h0014, 32'd125000);
+        expect_read("T_TRAIN", 32'h0024, 32'd1250000);
+        expect_read("MAC_HIGH", 32'h0030, 32'h00000200);
+        expect_read("MAC_LOW", 32'h0034, 32'h4B524D50);
+        expect_read("IP_ADDRESS", 32'h0038, 32'hC0A80164);
+        expect_read("RX_GOOD", 32'h0040, 32'h0E000000);
+        expect_read("EVENTS_SENT", 32'h005C, 32'h0E000007);
+        expect_read("EVENTS_NOWHERE", 32'h0064, 32'h0E000008);
+        expect_read("ARP_ICMP", 32'h0068, 32'h0E000009);
+        expect_read("READOUT 0x7C", 32'h007C, 32'h0D000003);
+        expect_status("write ID refused", 1'b1, 32'h0000, 2);
+        expect_status("unknown 0x0060", 1'b0, 32'h0060, 2);
+        expect_status("unknown 0x0600", 1'b0, 32'h0600, 2);
+        expect_status("unknown 0x1000", 1'b0, 32'h1000, 2);
+        access(1'b1, 32'h0010, 32'd77);
+        `CHECK("T_LOST write", last_status, 0)
+        `CHECK("T_LOST echo", last_data, 32'd77)
+        `CHECK("T_LOST output", t_lost, 32'd77)
+        access(1'b1, 32'h000C, 32'd1);
+        cycles(2);
+        `CHECK("CONTROL bit 0 pulse", force_pulses, 1)
+        expect_status("FIND_THRESHOLD held", 1'b0, 32'h0100, 1);
+        expect_status("PHASE_ERRORS held", 1'b0, 32'h0500, 1);
+        expect_status("PAGE_SWITCH_SLOT held", 1'b1, 32'h0400, 1);
+
+        $display("slot clocks stopped");
+        clk125_running = 1'b0;
+        clk100_running = 1'b0;
+        expect_read("ID without slot clock", 32'h0000, 32'h4B524D50);
+        expect_status("Z_CUT without slot clock", 1'b0, 32'h0104, 1);
+        clk125_running = 1'b1;
+        clk100_running = 1'b1;
+
+        $display("slot registers");
+        `CHECK("ports seen held at start-up", slot_units_held, 1'b1)
+        release_hold();
+        `CHECK("ports not held after the release", slot_units_held, 1'b0)
+        expect_read("FIND_THRESHOLD", 32'h0100, 32'd3);
+        expect_read("Z_CUT", 32'h0104, 32'd60);
+        expect_read("S_CUT", 32'h0108, 32'd93);
+        expect_read("W_MULT", 32'h010C, 32'd3);
+        expect_read("L_ACC", 32'h0110, 32'd10);
+        expect_read("READOUT_WINDOW", 32'h0118, 32'h0702);
+        access(1'b0, 32'h011C, 32'd0);
+        `CHECK("SLOT_NOW status", last_status, 0)
+        `CHECK("SLOT_NOW near slot", (slot - last_data[15:0]) < 16'd4, 1'b1)
+        expect_status("SLOT_NOW write refused", 1'b1, 32'h011C, 2);
+        expect_status("0x0120 refused", 1'b0, 32'h0120, 2);
+        expect_read("DROP_LATE_2", 32'h0218, 32'h0302);
+        expect_read("LINK_ERR_8", 32'h0320, 32'h0108);
+        expect_read("PAGE_ACTIVE", 32'h0404, 32'h6);
+        expect_read("PHASE_ERRORS", 32'h0500, 32'd7);
+        expect_status("PHASE_ERRORS write refused", 1'b1, 32'h0500, 2);
+        expect_read("DROP_BUSY_1", 32'h0204, 32'h0201);
+        `CHECK("DROP_BUSY_1 clear pulse", busy_clears[1], 1)
+        `CHECK("other quadrants not cleared", busy_clears[0] + busy_clears[2] + busy_clears[3], 0)
+
+        $display("FIT_COUNT");
+        expect_read("FIT_COUNT before", 32'h0504, 32'd0);
+        fit_valid = 4'b1011;
+        repeat (5) @(posedge slot_start100);
+        @(negedge clk100);
+        fit_valid = 4'b0000;
+        access(1'b0, 32'h0504, 32'd0);
+        `CHECK("FIT_COUNT 3 per slot", last_data % 3, 0)
+        `CHECK("FIT_COUNT counted", last_data >= 12 && last_data <= 18, 1'b1)
+
+        $display("APPLY_SLOT");
+        access(1'b1, 32'h0104, 32'd77);
+        `CHECK("Z_CUT staged", last_status, 0)
+        expect_read("Z_CUT reads staged", 32'h0104, 32'd77);
+        `CHECK("Z_CUT not yet in effect", z_cut, 16'd60)
+        slot_now = slot;
+        access(1'b1, 32'h0114, 32'(slot_now + 16'd30));
+        begin
+            logic [15:0] applied_slot;
+            int waited = 0;
+            while (z_cut != 16'd77 && waited < 2000) begin
+                @(posedge clk125);
+                waited++;
+            end
+            applied_slot = slot;
+            `CHECK("Z_CUT in effect at APPLY_SLOT", applied_slot, 16'(slot_now + 16'd30))
+            `CHECK("Z_CUT applied in phase 1", phase, 3'd1)
+        end
+        access(1'b1, 32'h0108, 32'd50);
+        access(1'b1, 32'h0114, 32'(slot - 16'd100));
+        cycles(20);
+        `CHECK("passed APPLY_SLOT takes effect at once", s_cut, 9'd50)
+
+        $display("mirrors");
+        cycles(400);
+        expect_read("LINK_STATUS_0", 32'h0080, {11'd0, 3'b101, 1'b1, 1'b1, 16'h0100});
+        expect_read("LINK_STATUS_3", 32'h008C, {11'd0, 3'b000, 1'b0, 1'b0, 16'h0103});
+        expect_read("LINK_STATUS_8", 32'h00A0, {11'd0, 3'b001, 1'b0, 1'b1, 16'h0108});
+        expect_read("DROPS_2", 32'h00C8, 32'h03020202);
+        expect_read("DROPS_NO_T0_3", 32'h00DC, 32'h00000403);
+        clk125_running = 1'b0;
+        drop_late[16*2 +: 16] = 16'h0999;
+        cycles(400);
+        expect_read("DROPS_2 holds without clk125", 32'h00C8, 32'h03020202);
+        clk125_running = 1'b1;
+        cycles(400);
+        expect_read("DROPS_2 refreshed", 32'h00C8, 32'h09990202);
+
+        $display("table windows");
+        expect_status("page 0 in use refused", 1'b1, table_page0, 2);
+        access(1'b1, table_page1, 32'h1FF);
+        `CHECK("page 1 write ok", last_status, 0)
+        cycles(2);
+        `CHECK("fitter strobe", fitter_writes, 1)
+        `CHECK("table address", last_table_address, {1'b1, 3'd2, 10'd9})
+        `CHECK("table data", last_table_data, 9'h1FF)
+        expect_status("table read refused", 1'b0, table_page1, 2);
+        expect_status("fitter table 7 refused", 1'b1, 32'h10000 + 32'h8000 + 32'h7000, 2);
+        expect_status("gap 0x20000 refused", 1'b1, 32'h20000 + 32'h8000, 2);
+        expect_status("classifier in shipping refused", 1'b1, 32'h30000 + 32'h8000, UPGRADE ? 0 : 2);
+        slot_now = slot;
+        access(1'b1, 32'h0400, {15'd0, 1'b1, 16'(slot_now + 16'd20)});
+        `CHECK("PAGE_SWITCH_SLOT write", last_status, 0)
+        expect_status("page 1 refused while switching", 1'b1, table_page1, 2);
+        expect_status("page 0 refused while switching", 1'b1, table_page0, 2);
+        while (16'(slot - slot_now) < 16'd72) @(negedge clk_sys);
+        cycles(10);
+        expect_status("page 0 free after the switch", 1'b1, table_page0, 0);
+        expect_status("page 1 in use after the switch", 1'b1, table_page1, 2);
+
+        $display("clk125 and clk100 reset alone, in mid-traffic");
+        absent_answers = 0;
+        for (int round = 0; round < 24; round++) begin
+            fork
+                begin
+                    cycles(round);
+                    hold_main_sys = 1'b1;
+                    cycles(30 + round);
+                    `CHECK("ports seen held before the clocks may stop", slot_units_held, 1'b1)
+                    if (round % 2 == 1) begin
+                        clk125_running = 1'b0;
+                        clk100_running = 1'b0;
+                        cycles(50);
+                        clk125_running = 1'b1;
+                        clk100_running = 1'b1;
+                    end
+                    hold_main_sys = 1'b0;
+                end
+                begin
+                    for (int n = 0; n < 40; n++) begin
+                        access(1'b0, (n % 2 == 0) ? 32'h0104 : 32'h0500, 32'd0);
+                        if (last_status == 0)
+                            `CHECK("read during reset", last_data, (n % 2 == 0) ? 32'd77 : 32'd7)
+                        else begin
+                            `CHECK("absent during reset", last_status, 1)
+                            absent_answers++;
+                        end
+                        bench_reset_checks++;
+                    end
+                end
+            join
+            // first access once the reset has ended
+            access(1'b0, 32'h0104, 32'd0);
+            if (last_status == 0) `CHECK("first read after reset", last_data, 32'd77)
+            else `CHECK("first read after reset absent", last_status, 1)
+            cycles(40);
+            expect_read("read after reset", 32'h0104, 32'd77);
+        end
+
+        `CHECK("some reads answered absent", absent_answers > 100, 1'b1)
+
+        $display("clk_sys reset alone, in mid-traffic");
+        @(negedge clk_sys);
+        bus_request = 1'b1;
+        bus_write = 1'b0;
+        bus_address = 32'h0104;
+        @(negedge clk_sys);
+        bus_request = 1'b0;
+        cycles(2);
+        reset_sys = 1'b1;
+        cycles(5);
+        // first access in the first cycle after the reset
+        reset_sys = 1'b0;
+        bus_request = 1'b1;
+        bus_address = 32'h0000;
+        @(negedge clk_sys);
+        bus_request = 1'b0;
+        begin
+            int waited;
+            waited = 0;
+            while (!bus_answer && waited < LIMIT) begin
+                @(negedge clk_sys);
+                waited++;
+            end
+            `CHECK("first access after clk_sys reset answered", bus_answer, 1'b1)
+            `CHECK("first access after clk_sys reset status", bus_status, 2'd0)
+            `CHECK("first access after clk_sys reset value", bus_read_data, 32'h4B524D50)
+        end
+        expect_read("T_LOST back to reset value", 32'h0010, 32'd125);
+        expect_read("slot register kept", 32'h0104, 32'd77);
+
+        bench_finish();
+    end
+
+endmodule
+
+`default_nettype wire
