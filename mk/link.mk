@@ -9,7 +9,7 @@ LINK_MODELS := sim/prims/IDDRX2F.v sim/prims/ODDRX2F.v sim/prims/DELAYF.v
 LINK_LINT := verilator --lint-only -Wall
 LINK_OOC_FREQ := 167
 
-.PHONY: lint-link ooc-link
+.PHONY: lint-link ooc-link test-unit-lane-down
 
 # lint every link top, both link_rx sides, and the primitive wrappers on their models
 lint-link:
@@ -47,5 +47,19 @@ ooc-link:
 	  grep "Max frequency" $(LINK_BUILD)/ooc/nextpnr_$$side.log | tail -2; \
 	done
 
-TEST_TARGETS += lint-link
+# TRAIN time-out, LANE_DOWN and rejoin rules of the recovery sequencer
+$(LINK_BUILD)/lane_down/tb_lane_down: tb/unit/link/tb_lane_down.sv rtl/ctrl/recovery_sequencer.v \
+		tb/unit/common/unit_bench.svh
+	rm -rf $(LINK_BUILD)/lane_down
+	mkdir -p $(LINK_BUILD)/lane_down
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -Itb/unit/common --top-module tb_lane_down --Mdir $(LINK_BUILD)/lane_down/obj \
+	  -o tb_lane_down tb/unit/link/tb_lane_down.sv rtl/ctrl/recovery_sequencer.v \
+	  > $(LINK_BUILD)/lane_down/build.log 2>&1 || { tail -n 30 $(LINK_BUILD)/lane_down/build.log; exit 1; }
+	cp $(LINK_BUILD)/lane_down/obj/tb_lane_down $@
+
+test-unit-lane-down: $(LINK_BUILD)/lane_down/tb_lane_down
+	$<
+
+TEST_TARGETS += lint-link test-unit-lane-down
 FULL_TARGETS += ooc-link

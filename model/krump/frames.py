@@ -154,6 +154,19 @@ def link_lane_words(records: Sequence[int], data_slot: int) -> list[int]:
             for lane in range(len(records))]
 
 
+def remove_lanes(records: np.ndarray, lanes: Sequence[int]) -> np.ndarray:
+    """Copy of link records (slots, links, lanes) with the given lanes empty.
+
+    A lane ``3*link + k`` marked down by the TRAIN time-out delivers no records (Specification,
+    sections 3.1 and 7.2); its column reads as 0, the other lanes are unchanged.
+    """
+    kept = np.array(records, dtype=np.int64, copy=True)
+    lanes_per_link = kept.shape[2]
+    for lane in lanes:
+        kept[:, lane // lanes_per_link, lane % lanes_per_link] = 0
+    return kept
+
+
 def training_payload(counter: int, flags: int = 0) -> int:
     """Training payload {01, n[7:0], flags[3:0], ~n[3:0]} (Specification, section 1.3)."""
     counter &= 0xFF

@@ -34,6 +34,7 @@ SWEEP_SPACING: int = 16
 SWEEP_STEPS: int = 17            # quarter-column steps over +-2 columns
 SWEEP_OMEGAS: tuple[float, ...] = (-0.006, 0.0, 0.006)
 STALE_AGE: int = 56              # lookups of older entries may read empty (scrubber)
+DOWN_LANES: tuple[int, ...] = (0, 4, 14, 21)   # lanes 3l + k of the pin bench's down-lane runs
 STATUS_CODE: dict[str, int] = {m.ADMITTED: 0, m.DROP_BUSY: 1, m.DROP_LATE: 2, m.DROP_NO_T0: 3}
 
 
@@ -122,6 +123,16 @@ def write_top(out: pathlib.Path, name: str, run: gen.Run, params: m.ModelParams,
     meta.update(extra)
     (case / "meta.json").write_text(json.dumps(meta, indent=1, sort_keys=True) + "\n")
     return meta
+
+
+def write_lane_down(out: pathlib.Path, name: str, run: gen.Run, params: m.ModelParams) -> None:
+    """expect_F_down<lane>.hex: F with one lane's records removed (sections 3.1 and 7.2)."""
+    for lane in DOWN_LANES:
+        trace = m.TriggerModel(params).run(frames.remove_lanes(run.records, [lane]))
+        write_lines(out / name / "expect_F_down{}.hex".format(lane),
+                    "F (68 bit) sent in slot i, shipping image, lane {} (link {}, lane {}) "
+                    "marked down".format(lane, lane // g.N_LANES, lane % g.N_LANES),
+                    [hex_field(v, frames.F_BITS) for v in trace.F])
 
 
 def window_vectors(out: pathlib.Path, tag: str, run: gen.Run, trace: m.Trace) -> None:
@@ -345,6 +356,8 @@ def main() -> None:
                           "displaced_fraction": gen.DEFAULT_DISPLACED_FRACTION})
         print("vectors: top_{} admitted {} drops {}".format(name, meta["admitted"],
                                                           meta["drops"]))
+        if name == "nominal":
+            write_lane_down(out, "top_" + name, run, params)
 
     # unit cases
     patterns = g.pattern_table()

@@ -288,3 +288,27 @@ def test_output_training_flags() -> None:
     for sync_req in range(2):
         for train_req in range(2):
             assert frames.output_training_flags(sync_req, train_req) == (sync_req << 1) | train_req
+
+
+def test_remove_lanes_empties_only_the_down_lanes() -> None:
+    """A lane marked down reads as empty, every other record is kept (sections 3.1 and 7.2)."""
+    from krump import frames, generator, model
+
+    run = generator.generate(400, "nominal", 7)
+    records = run.records.copy()
+    for lane in (0, 4, 14, 23):
+        kept = frames.remove_lanes(run.records, [lane])
+        assert np.array_equal(run.records, records)
+        assert not kept[:, lane // 3, lane % 3].any()
+        others = np.ones(kept.shape, dtype=bool)
+        others[:, lane // 3, lane % 3] = False
+        assert np.array_equal(kept[others], run.records[others])
+    both = frames.remove_lanes(run.records, [3, 5])
+    assert not both[:, 1, 0].any() and not both[:, 1, 2].any()
+    assert np.array_equal(both[:, 1, 1], run.records[:, 1, 1])
+
+    # records 1 and 2 valid behind an empty record 0 are taken like any others
+    full = model.TriggerModel(model.ModelParams()).run(run.records)
+    down = model.TriggerModel(model.ModelParams()).run(frames.remove_lanes(run.records, [0]))
+    assert len(down.F) == len(full.F)
+    assert any(int(a) != int(b) for a, b in zip(down.F, full.F))

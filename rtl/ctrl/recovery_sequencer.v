@@ -1,9 +1,4 @@
 // Recovery sequencer
-//
-// Start-up and clock-loss recovery: HOLD, PLL, ECLK, PHASE, TRAIN, SYNC, FLUSH, RUN.
-// Every input from another domain arrives synchronised (suffix _sys); every output is a
-// registered level that the destination synchronises. Clock domain: clk_sys. Latency: one
-// cycle per state decision. Specification, section 7.2.
 `default_nettype none
 
 module recovery_sequencer #(
@@ -26,6 +21,10 @@ module recovery_sequencer #(
     input  wire       lanes_aligned_sys,   // all 25 input lanes aligned
     input  wire       sync_seen_sys,       // timing link sync loaded the slot counter
     input  wire       run_sys,             // clk125 run state reached at slot 1024
+    // lanes
+    input  wire [31:0] t_train,            // T_TRAIN, 0 turns the time-out off
+    input  wire [24:0] lane_aligned_sys,   // lane 3l + k of link l, bit 24 the timing lane
+    output reg  [24:0] lane_down_sys,      // LANE_DOWN
     // clock primitives, asynchronous at their pins
     output reg        pll_reset,
     output reg        eclk_stop,
@@ -67,8 +66,13 @@ module recovery_sequencer #(
 
     reg [TIMER_BITS-1:0] timer;
     reg [1:0]            step;
+    reg [31:0]           train_timer;
+    reg                  timed_out;
 
-    wire abort = force_recovery || (state != STATE_HOLD && loss_event);
+    // A down lane that finds the training sequence again starts one recovery, so that it
+    // trains with every other lane and the front end's slot counter is set by the next sync.
+    wire rejoin = (state >= STATE_TRAIN) && |(lane_down_sys[23:0] & lane_aligned_sys[23:0]);
+    wire abort = force_recovery || rejoin || (state != STATE_HOLD && loss_event);
 
     // State machine
     always @(posedge clk_sys) begin
@@ -78,8 +82,12 @@ module recovery_sequencer #(
             timer <= {TIMER_BITS{1'b0}};
             step <= STEP_STOP;
             restart_monitor <= 1'b1;
-            if (reset)
+            if (reset) begin
                 check_retries <= 8'd0;
+                lane_down_sys <= 25'd0;
+                train_timer <= 32'd0;
+                timed_out <= 1'b0;
+            end
         end else begin
             timer <= timer + 1'b1;
             case (state)
@@ -125,8 +133,12 @@ module recovery_sequencer #(
                     endcase
                 end
                 STATE_PHASE: begin
-                    if (phase_found_sys)
+                    if (phase_found_sys) begin
                         state <= STATE_TRAIN;
+                        lane_down_sys <= 25'd0;
+                        train_timer <= 32'd0;
+                        timed_out <= 1'b0;
+                    end
                     else if (timer == TIMEOUT) begin
                         state <= STATE_ECLK;
                         step <= STEP_STOP;
@@ -134,6 +146,14 @@ module recovery_sequencer #(
                     end
                 end
                 STATE_TRAIN: begin
+                    // mark the lanes not aligned at the time-out; the timing lane's mark follows it
+                    train_timer <= train_timer + 32'd1;
+                    if (!timed_out && t_train != 32'd0 && train_timer >= t_train) begin
+                        lane_down_sys <= ~lane_aligned_sys;
+                        timed_out <= 1'b1;
+                    end else if (timed_out) begin
+                        lane_down_sys[24] <= !lane_aligned_sys[24];
+                    end
                     if (lanes_aligned_sys)
                         state <= STATE_SYNC;
                 end

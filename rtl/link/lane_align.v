@@ -1,22 +1,5 @@
 `default_nettype none
 // Lane alignment
-//
-// Function: eye scan and bit alignment of section 3.1 steps 1 and 2, shared by the LANES
-// lanes of one link and run on one lane at a time. For each DELAYF tap 0, 8, .., 120 the
-// tap is loaded, 16 cycles pass, offsets 0..19 are tried in order with three words each
-// (acquisition check of section 1.3), and a tap whose offset is found is good when the
-// next eight words at that offset also pass. The chosen tap is the lower centre of the
-// longest run of consecutive good taps that found the same offset (the first such run on
-// a tie): a change of offset between neighbouring taps marks the edge of the eye as surely
-// as a bad tap. At the chosen tap the search runs once more and its offset is frozen. A
-// lane with no good tap, or no offset at the chosen tap, is scanned again.
-// A rising edge of train clears every lane's alignment; while train is high the lowest
-// lane that is not aligned is scanned. Alignment is held while train is low.
-// Clock: lane clock (clk125, or clk125_r on right links).
-// Latency: per lane at most 16 * (16 + 16 + 300 + 40 + 2) + 240 + 16 + 300 cycles (tap
-// steps, settling, search, confirmation, run update; then the chosen tap), about 6,550
-// cycles or 52 us; the lanes of a link one after the other, about 160 us.
-// Specification, sections 1.3 and 3.1 steps 1 and 2.
 module lane_align #(
     parameter LANES = 3                          // lanes of the link, 1..3
 ) (
@@ -25,6 +8,7 @@ module lane_align #(
     input  wire               rst,               // synchronous reset
     // control
     input  wire               train,             // acquire alignment
+    input  wire [LANES-1:0]   down,              // lanes marked down, searched outside train
     // words from the lane gearboxes
     input  wire [LANES-1:0]   word_valid,        // new word per lane
     input  wire [LANES-1:0]   word_training,     // word passes the training check
@@ -109,19 +93,28 @@ module lane_align #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [6:0] target_tap = {3'b000, target_index} * TAP_STEP;
 
-    // lowest lane not aligned
+    // Pick the next lane after the last one scanned, so that a dead lane cannot keep the
+    // other lanes of its link from being scanned.
+    wire [LANES-1:0] eligible = ~aligned & (train ? {LANES{1'b1}} : down);
     reg  [1:0] next_lane;
     integer k;
+    /* verilator lint_off UNUSEDSIGNAL */
+    integer position;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(*) begin
         next_lane = 2'd0;
-        for (k = LANES - 1; k >= 0; k = k - 1)
-            if (!aligned[k])
-                next_lane = k[1:0];
+        for (k = LANES; k >= 1; k = k - 1) begin
+            position = {30'd0, lane} + k;
+            if (position >= LANES)
+                position = position - LANES;
+            if (eligible[position])
+                next_lane = position[1:0];
+        end
     end
 
     wire rising = train && !train_previous;
-    wire start = train && state == STATE_IDLE && !(&aligned);
+    wire start = state == STATE_IDLE && (|eligible);
 
     always @(posedge clk) begin
         if (rst) begin

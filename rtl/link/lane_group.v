@@ -1,18 +1,5 @@
 `default_nettype none
 // Lane grouping
-//
-// Function: forms one 60-bit link word per slot from the three lanes of a front-end link.
-// Each lane offers its newest word and the one before. Once all lanes are aligned, the
-// first lane whose new word is a training word while every lane's newest word is a
-// training word with the same counter or the next one becomes the emitting lane; each
-// lane's delay (0 newest, 1 previous) is frozen with it. From then on a link word is
-// emitted whenever the emitting lane has a new word. Counters are compared modulo 4, which
-// is exact for lane-to-lane skew up to one slot. Grouping is dropped when any lane loses
-// alignment.
-// Clock: lane clock (clk125 or clk125_r).
-// Latency: 0 cycles (the link word is combinational from the lane words, present in the
-// cycle the emitting lane's word is new). Throughput one link word per 5 cycles.
-// Specification, section 3.1 step 3.
 module lane_group (
     // clock and reset
     input  wire        clk,            // lane clock
@@ -23,6 +10,7 @@ module lane_group (
     input  wire [2:0]  word_valid,     // newest word is new in this cycle
     input  wire [2:0]  word_training,  // newest word is a training word
     input  wire [2:0]  lane_aligned,   // lane alignment frozen
+    input  wire [2:0]  down,           // lanes marked down, left out of the group
     // link word, lane k in bits [20k+19:20k]
     output reg  [59:0] link_word,      // grouped words of one slot
     output wire        link_valid,     // link word present in this cycle
@@ -31,9 +19,13 @@ module lane_group (
 
     localparam LANES = 3;
     localparam WORD_BITS = 20;
+    localparam TYPE_TRAINING = 2'b01;
 
     reg  [1:0] emit_lane;
     reg  [LANES-1:0] lane_delay;
+    reg  [LANES-1:0] down_previous;
+    reg  [2:0] next_tag;
+    wire all_down = &down;
 
     // delay of each lane if lane L emits: its newest counter is L's (0) or one above (1)
     reg  [LANES-1:0] candidate;
@@ -44,21 +36,24 @@ module lane_group (
 
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            candidate[lane] = word_valid[lane];
+            candidate[lane] = word_valid[lane] && !down[lane];
             for (k = 0; k < LANES; k = k + 1) begin
                 difference = word[WORD_BITS*k+8 +: 2] - word[WORD_BITS*lane+8 +: 2];
-                candidate_delay[LANES*lane+k] = difference[0];
-                if (!word_training[k] || difference[1])
+                candidate_delay[LANES*lane+k] = difference[0] && !down[k];
+                if (!down[k] && (!word_training[k] || difference[1]))
                     candidate[lane] = 1'b0;
             end
         end
     end
 
+    // A change of the down set regroups, because the frozen delays belong to the old set.
     always @(posedge clk) begin
-        if (rst || !(&lane_aligned)) begin
+        if (rst || !(&(lane_aligned | down)) || down != down_previous) begin
             grouped <= 1'b0;
             emit_lane <= 2'd0;
             lane_delay <= {LANES{1'b0}};
+        end else if (!grouped && all_down) begin
+            grouped <= 1'b1;
         end else if (!grouped && candidate != {LANES{1'b0}}) begin
             grouped <= 1'b1;
             if (candidate[0]) begin
@@ -74,14 +69,42 @@ module lane_group (
         end
     end
 
+    always @(posedge clk) begin
+        if (rst)
+            down_previous <= {LANES{1'b0}};
+        else
+            down_previous <= down;
+    end
+
     // select each lane's word of the slot
+    reg  [59:0] selected;
+    wire [WORD_BITS-1:0] emitted = selected[WORD_BITS*emit_lane +: WORD_BITS];
+    wire emitted_training = (~^emitted) && emitted[17:16] == TYPE_TRAINING
+                            && emitted[3:0] == ~emitted[11:8];
+    wire [2:0] slot_tag = emitted_training ? emitted[10:8] : next_tag;
+
     always @(*) begin
         for (k = 0; k < LANES; k = k + 1)
-            link_word[WORD_BITS*k +: WORD_BITS] = lane_delay[k]
+            selected[WORD_BITS*k +: WORD_BITS] = lane_delay[k]
                 ? word_previous[WORD_BITS*k +: WORD_BITS] : word[WORD_BITS*k +: WORD_BITS];
     end
 
-    assign link_valid = grouped && word_valid[emit_lane];
+    // Replace a down lane's word by an idle word carrying its tag bit. The tag runs on from
+    // the last training counter, which the front ends send until after the sync.
+    always @(*) begin
+        for (k = 0; k < LANES; k = k + 1)
+            link_word[WORD_BITS*k +: WORD_BITS] = down[k]
+                ? {slot_tag[k], slot_tag[k], 18'd0} : selected[WORD_BITS*k +: WORD_BITS];
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            next_tag <= 3'd0;
+        else if (link_valid)
+            next_tag <= slot_tag + 3'd1;
+    end
+
+    assign link_valid = grouped && !all_down && word_valid[emit_lane];
 
 endmodule
 `default_nettype wire

@@ -1,49 +1,5 @@
 `default_nettype none
 // Front-end link receiver
-//
-// Function: one front-end link of three lanes. Per lane a gearbox; one alignment unit for
-// the three lanes (eye scan, bit alignment on the training sequence); lane grouping by
-// training counter; on right links (RIGHT_SIDE = 1) the crossing FIFO from clk125_r to
-// clk125; lane monitors; an 8-entry alignment buffer written at index
-// {lane2.tag, lane1.tag, lane0.tag} and read in phase 4 of local slot s - 1 at index
-// (s - L_RX) mod 8, so that rec0..rec2 of data slot s - 5 are held through local slot s.
-// Records read as zero and rec_valid is 0 unless, in phase 4 of slot s - 1, run was high and
-// the link had been aligned (in clk125) for 15 slots.
-// error_count counts bad lane words in run (saturating, cleared by reset); lock is low when
-// any lane has seen 16 consecutive bad slots in run.
-// Resets: rst clears the clk125 side (outputs, monitors, FIFO read side); rst_r clears the
-// lanes (alignment is lost until the next train) and the FIFO write side. The FIFO pointers
-// stay consistent when both are reset together or the reader after the writer, as the
-// recovery sequence of section 7.2 does; a reset of one side alone replays at most 15 stale
-// entries, which the 15-slot settling of rec_valid covers. After rst_r the link must be
-// trained again; after rst alone a right link recovers by itself, a left link needs train.
-// Clocks: clk125; lanes, DELAYF controls and lane_bits on clk125_r when RIGHT_SIDE = 1,
-// on clk125 otherwise (clk125_r and rst_r are then unused).
-// Latency: frame of data slot n to rec0..rec2 in local slot n + 5 for a first bit reaching
-// the pins 0 to 2 slots after the local slot n edge (cycle table below). Throughput one
-// link word per slot.
-// Specification, sections 1.2, 3.1, 6.3 crossing 1 and 12.
-//
-// Cycle table: clk125 cycles from the local slot n edge (cycle 0 = phase 0 of slot n), for a
-// frame whose first bit reaches the pins in cycle 0 (nominal) or 10 (2 slots late), chosen tap
-// near 40 (1 ns), IDDRX2F latency of the simulation model. A fine offset of 0 or a tap above
-// 80 each add up to one cycle to rows 3 to 7, a late synchroniser one cycle to row 7.
-//
-//   row  step                                                    nominal   2 slots late
-//   1    first bit of the frame at the pins                      0         10
-//   2    last bit sampled by IDDRX2F (ECLK edge at 40 ns)        5         15
-//   3    group on IDDRX2F Q, word cut and registered             6         16
-//   4    lane word shown, last lane: link word emitted           7         17
-//   5    left: alignment buffer written                          7         17
-//   6    right: FIFO written (clk125_r, up to 8 ns later)        7         17
-//   7    right: Gray pointer through two flip-flops, FIFO read,
-//        alignment buffer written                                10        20
-//   8    alignment buffer read (phase 4 of slot n + 4)           24        24
-//   9    rec0..rec2, rec_valid held (phase 0 of slot n + 5)      25        25
-//
-// At 2 slots late the margin to row 8 is 7 cycles on left links and 3 on right links. The
-// entry of slot n is next written for data slot n + 8, at the earliest in cycle 47, so
-// every arrival in the window shares the read of row 8.
 module link_rx #(
     parameter RIGHT_SIDE = 0,                      // 1: lanes on clk125_r, crossing FIFO
     parameter ERROR_COUNT_BITS = 16                // width of the saturating error count
@@ -63,6 +19,7 @@ module link_rx #(
     // control
     input  wire        train,                      // acquire alignment (level)
     input  wire        run,                        // run state
+    input  wire [2:0]  lane_down,                  // lanes marked down (clk125 level)
     // lanes from IDDRX2F (lane clock)
     input  wire [11:0] lane_bits,                  // lane k in [4k+3:4k], bit 4k earliest
     // DELAYF controls (lane clock)
@@ -76,6 +33,7 @@ module link_rx #(
     output reg         rec_valid,                  // records valid (run, aligned 15 slots)
     // status (clk125)
     output wire        aligned,                    // all lanes aligned and grouped
+    output wire [2:0]  lane_aligned,               // per lane, synchronised into clk125
     output wire        lock,                       // no lane has lost lock
     output reg  [ERROR_COUNT_BITS-1:0] error_count // bad lane words in run
 );
@@ -93,6 +51,7 @@ module link_rx #(
     wire lane_clk;
     wire lane_rst;
     wire train_lane;
+    wire [LANES-1:0] down_lane;
     wire [3*LANES-1:0] coarse;
     wire [2*LANES-1:0] fine;
     wire [LINK_BITS-1:0] lane_word;
@@ -100,7 +59,7 @@ module link_rx #(
     wire [LANES-1:0] lane_word_valid;
     wire [LANES-1:0] lane_word_training;
     wire [LANES-1:0] lane_word_follows;
-    wire [LANES-1:0] lane_aligned;
+    wire [LANES-1:0] lane_aligned_lane;
     wire [LINK_BITS-1:0] link_word;
     wire link_valid;
     wire grouped;
@@ -131,6 +90,7 @@ module link_rx #(
         .clk(lane_clk),
         .rst(lane_rst),
         .train(train_lane),
+        .down(down_lane),
         .word_valid(lane_word_valid),
         .word_training(lane_word_training),
         .word_follows(lane_word_follows),
@@ -139,7 +99,7 @@ module link_rx #(
         .delay_loadn(delay_loadn),
         .delay_move(delay_move),
         .delay_direction(delay_direction),
-        .aligned(lane_aligned)
+        .aligned(lane_aligned_lane)
     );
 
     lane_group group (
@@ -149,7 +109,8 @@ module link_rx #(
         .word_previous(lane_word_previous),
         .word_valid(lane_word_valid),
         .word_training(lane_word_training),
-        .lane_aligned(lane_aligned),
+        .lane_aligned(lane_aligned_lane),
+        .down(down_lane),
         .link_word(link_word),
         .link_valid(link_valid),
         .grouped(grouped)
@@ -171,11 +132,15 @@ module link_rx #(
                 .clk125(clk125),
                 .rst_clk125(rst),
                 .train_clk125(train),
+                .down_clk125(lane_down),
                 .grouped_clk125(aligned_clk125),
+                .aligned_clk125(lane_aligned),
                 .clk125_r(clk125_r),
                 .rst_clk125_r(rst_r),
                 .grouped_clk125_r(grouped),
-                .train_clk125_r(train_lane)
+                .aligned_clk125_r(lane_aligned_lane),
+                .train_clk125_r(train_lane),
+                .down_clk125_r(down_lane)
             );
 
             gray_fifo #(
@@ -197,13 +162,37 @@ module link_rx #(
             assign lane_clk = clk125;
             assign lane_rst = rst;
             assign train_lane = train;
+            assign down_lane = lane_down;
+            assign lane_aligned = lane_aligned_lane;
             assign aligned_clk125 = grouped;
             assign stream_word = link_word;
             assign stream_valid = link_valid;
         end
     endgenerate
 
-    // alignment buffer
+    // Alignment buffer
+    //
+    // The table gives clk125 cycles from the local slot n edge (cycle 0 = phase 0 of slot n)
+    // for a frame whose first bit reaches the pins in cycle 0 (nominal) or 10 (2 slots late),
+    // chosen tap near 40 (1 ns), IDDRX2F latency of the simulation model. A fine offset of 0
+    // or a tap above 80 each add up to one cycle to rows 3 to 7, a late synchroniser one
+    // cycle to row 7.
+    //
+    //   row  step                                                    nominal   2 slots late
+    //   1    first bit of the frame at the pins                      0         10
+    //   2    last bit sampled by IDDRX2F (ECLK edge at 40 ns)        5         15
+    //   3    group on IDDRX2F Q, word cut and registered             6         16
+    //   4    lane word shown, last lane: link word emitted           7         17
+    //   5    left: alignment buffer written                          7         17
+    //   6    right: FIFO written (clk125_r, up to 8 ns later)        7         17
+    //   7    right: Gray pointer through two flip-flops, FIFO read,
+    //        alignment buffer written                                10        20
+    //   8    alignment buffer read (phase 4 of slot n + 4)           24        24
+    //   9    rec0..rec2, rec_valid held (phase 0 of slot n + 5)      25        25
+    //
+    // At 2 slots late the margin to row 8 is 7 cycles on left links and 3 on right links. The
+    // entry of slot n is next written for data slot n + 8, at the earliest in cycle 47, so
+    // every arrival in the window shares the read of row 8.
     reg  [LANES*RECORD_BITS-1:0] buffer [0:7];
     wire [2:0] write_tag = {stream_word[2*WORD_BITS+TAG_BIT], stream_word[WORD_BITS+TAG_BIT],
                             stream_word[TAG_BIT]};
@@ -232,13 +221,19 @@ module link_rx #(
 
     wire settled = (settled_slots == SETTLE_SLOTS);
 
+    // Mask the records of down lanes, because a link with every lane down never writes its
+    // buffer.
+    wire [LANES*RECORD_BITS-1:0] record_mask = {{RECORD_BITS{!lane_down[2]}},
+                                                {RECORD_BITS{!lane_down[1]}},
+                                                {RECORD_BITS{!lane_down[0]}}};
+
     // records of slot s - 5, taken in phase 4 of slot s - 1
     always @(posedge clk125) begin
         if (rst || (phase == LAST_PHASE && !(run && settled))) begin
             {rec2, rec1, rec0} <= {LANES*RECORD_BITS{1'b0}};
             rec_valid <= 1'b0;
         end else if (phase == LAST_PHASE) begin
-            {rec2, rec1, rec0} <= buffer[read_index];
+            {rec2, rec1, rec0} <= buffer[read_index] & record_mask;
             rec_valid <= 1'b1;
         end
     end

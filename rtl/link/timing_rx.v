@@ -1,26 +1,5 @@
 `default_nettype none
 // Timing link receiver
-//
-// Function: the timing lane. A gearbox and alignment unit (tag = bit 0 of the training
-// counter), a 2-entry buffer written at the word's tag bit and read in phase 4 of local slot
-// s - 1 at index (s - L_RX) mod 2, a lane monitor and a saturating error count. accept,
-// sync and cmd of timing slot s - 5 are held through local slot s with valid; all four are
-// 0 unless run was high in phase 4 of slot s - 1 and the word read was a data word with
-// even parity. The slot-timing unit loads the local slot counter from sync_load so that
-// the next slot is L_RX + 1 (section 3.2).
-// sync_load is not taken from the tag-indexed read: a sync word written in local slot u is
-// held on sync_load through slot u + 2, whatever the slot counter shows. Before the first
-// load the counter's parity is arbitrary, and the indexed read would present the sync in
-// slot u + 1 or u + 2 depending on it, moving the slot labelling, and with it the latency,
-// by one slot from one recovery to the next. Once the counter is loaded, the indexed read
-// presents every word in slot u + 2 as well (read lag 5 to 9 cycles), so sync and
-// sync_load agree in run. The labelling then follows the cycle in which the timing word is
-// written; a timing lane whose words complete within a cycle of a slot boundary can move it
-// by one slot when a new eye scan picks a tap on the other side of an ECLK edge.
-// Clock: clk125.
-// Latency: timing word of timing slot m to the outputs in local slot m + 5 (cycle table of
-// link_rx rows 1 to 5, then row 8). Throughput one word per slot.
-// Specification, sections 1.4, 3.2 and 12.
 module timing_rx #(
     parameter ERROR_COUNT_BITS = 16                // width of the saturating error count
 ) (
@@ -91,6 +70,7 @@ module timing_rx #(
         .clk(clk125),
         .rst(rst),
         .train(train),
+        .down(1'b0),
         .word_valid(word_valid),
         .word_training(word_training),
         .word_follows(word_follows),
@@ -133,7 +113,9 @@ module timing_rx #(
         end
     end
 
-    // sync presented two slots after the slot it was written in
+    // Present the sync two slots after the slot it was written in, whatever the slot counter
+    // shows. Before the first load the counter's parity is arbitrary, and the indexed read
+    // would move the labelling, and the latency, by one slot from one recovery to the next.
     reg  sync_written;
     reg  sync_delayed;
     wire write_sync = word_valid && lane_aligned && word_good && word[15];

@@ -1,25 +1,4 @@
 // Link receiver unit bench
-//
-// One link_rx driven with 4-bit IDDRX2F groups directly (bit 0 earliest, on lane_bits one
-// cycle after the bits are sampled, as the project's IDDRX2F model does); the DELAYF controls
-// are ignored, so every tap sees the same clean bits (Specification, sections 1.3 and 3.1).
-// For each of RUNS arrival delays (lane 0 delayed 0..39 bits after the local slot edge, lanes 1
-// and 2 a further 7 and 13 bits, at most 40), the bench:
-//   1. DR-7: holds train high for NEGATIVE_CYCLES while the lanes carry only data words (the
-//      crafted lane-0 payload alternating 0x00000 and 0x20001, random records on lanes 1 and
-//      2): aligned must stay low;
-//   2. sends training words (counter = local slot + a random start, flags random) until
-//      aligned, then data words of top_nominal/links.hex (link 0), tag = data slot mod 8, with
-//      the crafted payload on lane 0 for one stretch of slots;
-//   3. in run, checks rec0..rec2 of data slot s in phases 0 and 4 of local slot s+5,
-//      rec_valid, lock and a zero error count.
-//
-// With RIGHT = 1 (a right link) the lanes run on clk125_r, +right_phase_ns after clk125, and
-// the link crosses to clk125 through its FIFO; the stream origin is then the first clk125_r
-// edge of local slot 1024, so the largest delay is cut to stay within two slots at the pins.
-//
-// Plusargs: +links=FILE (links.hex of a top-level case), +runs=N (default 40), +seed=N,
-// +right_phase_ns=X (0 < X < 8, default 3).
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -59,6 +38,8 @@ module tb_link #(
     logic run = 1'b0;
     logic [11:0] lane_bits = '0;
     logic [2:0] delay_loadn, delay_move, delay_direction;
+    logic [2:0] lane_down = 3'b000;
+    logic [2:0] lane_aligned;
     logic [17:0] rec0, rec1, rec2;
     logic rec_valid, aligned, lock;
     logic [15:0] error_count;
@@ -78,10 +59,10 @@ module tb_link #(
     link_rx #(.RIGHT_SIDE(RIGHT)) dut (
         .clk125(clk125), .rst(rst_dut | rst125), .clk125_r(clk125_r), .rst_r(rst_dut | rst125),
         .slot_start(slot_start), .slot(slot), .phase(phase),
-        .train(train), .run(run), .lane_bits(lane_bits),
+        .train(train), .run(run), .lane_down(lane_down), .lane_bits(lane_bits),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
         .rec0(rec0), .rec1(rec1), .rec2(rec2), .rec_valid(rec_valid),
-        .aligned(aligned), .lock(lock), .error_count(error_count));
+        .aligned(aligned), .lane_aligned(lane_aligned), .lock(lock), .error_count(error_count));
 
     // payload source
     typedef enum {SEND_DATA_ONLY, SEND_TRAINING, SEND_RUN} mode_t;
@@ -89,6 +70,9 @@ module tb_link #(
     logic [17:0] records [$][LANES];
     int lane_delay [LANES];
     int training_start;
+    bit rebased = 0;                                    // training counter restarted at the slot
+    typedef enum {LIVE, STUCK_LOW, STUCK_HIGH, RANDOM_BITS, RETURNING} dead_t;
+    dead_t dead_kind [LANES] = '{LIVE, LIVE, LIVE};
     int data_first_slot;                                // local slot of records[0]
     int seed;
 
@@ -125,9 +109,13 @@ module tb_link #(
     function automatic logic [19:0] word_of(input int s, input int lane);
         logic [7:0] counter;
         logic [3:0] flags;
+        if (dead_kind[lane] == RETURNING) begin
+            counter = 8'(s);
+            return lane_word(counter[lane], {2'b01, counter, 4'd0, ~counter[3:0]});
+        end
         case (mode)
             SEND_TRAINING: begin
-                counter = 8'(s + training_start);
+                counter = rebased ? 8'(s) : 8'(s + training_start);
                 flags = 4'(s * 7 + lane);
                 return lane_word(counter[lane], {2'b01, counter, flags, ~counter[3:0]});
             end
@@ -145,6 +133,12 @@ module tb_link #(
         longint position;
         int s;
         position = b - lane_delay[lane];
+        case (dead_kind[lane])
+            STUCK_LOW: return 1'b0;
+            STUCK_HIGH: return 1'b1;
+            RANDOM_BITS: return 1'((b * 2654435761 + lane * 40503 + seed) >> 13);
+            default: ;
+        endcase
         if (position < 0) return 1'b0;
         s = 1024 + int'(position / WORD_BITS);
         return word_of(s, lane)[WORD_BITS - 1 - int'(position % WORD_BITS)];
@@ -181,9 +175,9 @@ module tb_link #(
             int s;
             s = slot_abs() - L_RX;
             `CHECK($sformatf("slot %0d phase %0d rec_valid", s, phase), rec_valid, 1'b1)
-            `CHECK($sformatf("data slot %0d rec0", s), rec0, sent_record(s, 0))
-            `CHECK($sformatf("data slot %0d rec1", s), rec1, sent_record(s, 1))
-            `CHECK($sformatf("data slot %0d rec2", s), rec2, sent_record(s, 2))
+            `CHECK($sformatf("data slot %0d rec0", s), rec0, lane_down[0] ? 18'd0 : sent_record(s, 0))
+            `CHECK($sformatf("data slot %0d rec1", s), rec1, lane_down[1] ? 18'd0 : sent_record(s, 1))
+            `CHECK($sformatf("data slot %0d rec2", s), rec2, lane_down[2] ? 18'd0 : sent_record(s, 2))
             if (phase == 3'd0) checked_slots++;
         end
     end
@@ -205,6 +199,105 @@ module tb_link #(
     task automatic wait_slot_start();
         @(posedge clk125);
         while (phase != 3'd4) @(posedge clk125);
+    endtask
+
+    // one lane dead or all three: align the rest, group without it, run, find it again
+    task automatic down_run(input int r, input logic [2:0] dead, input dead_t kind);
+        int waited;
+        int delay;
+        string name;
+        delay = (r * 11) % max_delay_bits;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_delay[lane] = (delay + LANE_SKEW_BITS[lane] > max_delay_bits)
+                               ? max_delay_bits : delay + LANE_SKEW_BITS[lane];
+            dead_kind[lane] = dead[lane] ? kind : LIVE;
+        end
+        name = $sformatf("down run %0d, lanes %b %s", r, dead, kind.name());
+        training_start = (r * 53 + seed) % 256;
+        rebased = 0;
+        mode = SEND_TRAINING;
+        lane_down <= 3'b000;
+        rst_dut <= 1'b1;
+        run <= 1'b0;
+        train <= 1'b0;
+        repeat (4) @(posedge clk125);
+        rst_dut <= 1'b0;
+        repeat (2 * SLOT_CYCLES) @(posedge clk125);
+        train <= 1'b1;
+
+        // the live lanes align although a dead one is scanned between them
+        waited = 0;
+        while ((lane_aligned | dead) != 3'b111 && waited < ALIGN_TIMEOUT_CYCLES) begin
+            @(posedge clk125);
+            waited++;
+        end
+        `CHECK($sformatf("%s: live lanes aligned", name), lane_aligned | dead, 3'b111)
+        `CHECK($sformatf("%s: dead lanes not aligned", name), lane_aligned & dead, 3'b000)
+        `CHECK($sformatf("%s: not grouped before lane_down", name), aligned, 1'b0)
+
+        // mark the dead lanes down: the link groups
+        lane_down <= dead;
+        waited = 0;
+        while (!aligned && waited < 1000) begin
+            @(posedge clk125);
+            waited++;
+        end
+        `CHECK($sformatf("%s: grouped after lane_down", name), aligned, 1'b1)
+
+        // the training counter restarts inside training, then data and run
+        repeat (3 * SLOT_CYCLES) @(posedge clk125);
+        wait_slot_start();
+        rebased = 1;
+        repeat (4 * SLOT_CYCLES) @(posedge clk125);
+        wait_slot_start();
+        data_first_slot = slot_abs() + 1 + max_delay_bits / WORD_BITS + 1;
+        mode = SEND_RUN;
+        train <= 1'b0;
+        repeat (RUN_DELAY_SLOTS * SLOT_CYCLES) @(posedge clk125);
+        wait_slot_start();
+        run <= 1'b1;
+        repeat (SETTLE_SLOTS * SLOT_CYCLES) @(posedge clk125);
+        wait_slot_start();
+        checking = 1;
+        repeat (CHECK_SLOTS * SLOT_CYCLES) @(posedge clk125);
+        `CHECK($sformatf("%s: error count", name), error_count, 16'd0)
+        `CHECK($sformatf("%s: lock", name), lock, 1'b1)
+
+        // the dead lane comes back with training words and is found in run
+        if (dead != 3'b111) begin
+            for (int lane = 0; lane < LANES; lane++) dead_kind[lane] = dead[lane] ? RETURNING : LIVE;
+            waited = 0;
+            while ((lane_aligned & dead) != dead && waited < ALIGN_TIMEOUT_CYCLES) begin
+                @(posedge clk125);
+                waited++;
+            end
+            `CHECK($sformatf("%s: found again in run", name), lane_aligned & dead, dead)
+            $display("link: %s: found again after %0d cycles", name, waited);
+            repeat (20 * SLOT_CYCLES) @(posedge clk125);
+        end
+        checking = 0;
+        `CHECK($sformatf("%s: still grouped", name), aligned, 1'b1)
+        run <= 1'b0;
+        lane_down <= 3'b000;
+        for (int lane = 0; lane < LANES; lane++) dead_kind[lane] = LIVE;
+    endtask
+
+    task automatic down_runs();
+        int r;
+        int failed_before;
+        dead_t kinds [3] = '{STUCK_LOW, STUCK_HIGH, RANDOM_BITS};
+        r = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            foreach (kinds[k]) begin
+                failed_before = bench_failed;
+                down_run(r, 3'(1 << lane), kinds[k]);
+                $display("link: down run %0d, lane %0d %s, delay %0d bits: %0d failed", r, lane,
+                         kinds[k].name(), lane_delay[0], bench_failed - failed_before);
+                r++;
+            end
+        failed_before = bench_failed;
+        down_run(r, 3'b111, RANDOM_BITS);
+        $display("link: down run %0d, every lane dead: %0d failed", r, bench_failed - failed_before);
     endtask
 
     initial begin
@@ -283,6 +376,7 @@ module tb_link #(
                      r, lane_delay[0], lane_delay[1], lane_delay[2], waited,
                      bench_failed - failed_before);
         end
+        down_runs();
         $display("link: %0d slots of records checked", checked_slots);
         bench_finish();
     end

@@ -33,7 +33,16 @@ them.
 | `timing.hex` | timing slot `i` | timing payload of 18 bits (section 1.4); accepts are drawn with probability 0.002 per slot and do not change F |
 | `expect_F.hex` | output slot `i` | F (68 bits, 17 hex digits) of the data frame sent in local slot `1024 + i`, which carries event slot `i - 40`; for `i < 40` only run, image and `e mod 16` are set. Shipping image |
 | `expect_F_upgrade.hex` | output slot `i` | the same for the upgrade image (score gate, image bit 1) |
+| `expect_F_down<n>.hex` | output slot `i` | `top_nominal` only: the shipping F with the records of lane `n` (lane `n % 3` of link `n / 3`) removed, for the pin bench's down-lane runs (lanes 0, 4, 14, 21) |
 | `meta.json` | | seed, slots, occupancy, rates, registers, weight file provenance, candidate and drop counts, decision bits set |
+
+## Pin-bench Ethernet cases
+
+`top_pins/` is written by `python3 tb/top/top_vectors.py all` (or `make top-vectors`), not by
+`krump.vectors`, and `make test-top-vectors` checks it. Each case holds `eth_requests.txt` and
+`eth_expect.txt` (formats in `tb/top/README.md`) and, where the case needs them, its own
+`timing.hex`, `expect_F*.hex` and `meta.json`. The other vector files are links to the
+top-level case whose records the case replays.
 
 ## Unit cases
 
