@@ -9,11 +9,11 @@
 
 ENGINE_BUILD := $(BUILD)/engine
 
-ENGINE_MEMORIES := rtl/fit/weight_memory.v rtl/fit/activation_table.v
+ENGINE_MEMORIES := rtl/fit/weight_memory.v rtl/fit/activation_table.v rtl/ctrl/area_register.v
 ENGINE_SOURCES_fitter_engine := rtl/fit/fitter_engine.v $(ENGINE_MEMORIES)
 ENGINE_SOURCES_classifier_engine := rtl/fit/classifier_engine.v $(ENGINE_MEMORIES)
-ENGINE_SOURCES_input_builder := rtl/build/input_builder.v
-ENGINE_SOURCES_input_builder_q3 := rtl/build/input_builder.v
+ENGINE_SOURCES_input_builder := rtl/build/input_builder.v rtl/find/lookup_entry.v
+ENGINE_SOURCES_input_builder_q3 := rtl/build/input_builder.v rtl/find/lookup_entry.v
 ENGINE_SOURCES_decision := rtl/decide/decision.v
 ENGINE_SOURCES_decision_upgrade := rtl/decide/decision.v
 ENGINE_SOURCES_handoff_125_100 := rtl/cdc/handoff_125_100.v
@@ -42,7 +42,7 @@ lint-engine:
 	$(ENGINE_LINT) --top-module fitter_engine $(ENGINE_SOURCES_fitter_engine)
 	$(ENGINE_LINT) --top-module classifier_engine $(ENGINE_SOURCES_classifier_engine)
 	for quadrant in 0 1 2 3; do \
-	  $(ENGINE_LINT) -GQUADRANT=$$quadrant --top-module input_builder rtl/build/input_builder.v || exit 1; \
+	  $(ENGINE_LINT) -GQUADRANT=$$quadrant --top-module input_builder rtl/build/input_builder.v rtl/find/lookup_entry.v || exit 1; \
 	done
 	for image in 0 1; do \
 	  $(ENGINE_LINT) -GUPGRADE=$$image --top-module decision rtl/decide/decision.v || exit 1; \

@@ -29,17 +29,17 @@ $(VERIF_BUILD)/$(1)/$(2): $(3) $(VERIF_COMMON)/unit_bench.svh $(VERIF_COMMON)/un
 endef
 
 VERIF_FINDER_SOURCES := tb/unit/finder/tb_finder.sv rtl/find/hough_finder.v rtl/gen/hough_patterns.vh
-VERIF_BUILDER_SOURCES := tb/unit/builder/tb_builder.sv rtl/build/input_builder.v rtl/gen/builder_tables.vh
-VERIF_FITTER_SOURCES := tb/unit/fitter/tb_fitter.sv rtl/fit/fitter_engine.v rtl/fit/weight_memory.v \
+VERIF_BUILDER_SOURCES := tb/unit/builder/tb_builder.sv rtl/build/input_builder.v rtl/find/lookup_entry.v rtl/gen/builder_tables.vh
+VERIF_FITTER_SOURCES := tb/unit/fitter/tb_fitter.sv rtl/fit/fitter_engine.v rtl/ctrl/area_register.v rtl/fit/weight_memory.v \
 	rtl/fit/activation_table.v $(wildcard rtl/gen/fit_*.mem)
-VERIF_CLASSIFIER_SOURCES := tb/unit/classifier/tb_classifier.sv rtl/fit/classifier_engine.v \
+VERIF_CLASSIFIER_SOURCES := tb/unit/classifier/tb_classifier.sv rtl/fit/classifier_engine.v rtl/ctrl/area_register.v \
 	rtl/fit/weight_memory.v rtl/fit/activation_table.v $(wildcard rtl/gen/cls_*.mem)
 VERIF_LINK_SOURCES := tb/unit/link/tb_link.sv rtl/link/link_rx.v rtl/link/lane_gearbox.v \
 	rtl/link/lane_align.v rtl/link/lane_group.v rtl/link/lane_monitor.v rtl/link/gray_fifo.v \
 	rtl/link/link_sync.v
 VERIF_WINDOW_SOURCES := tb/unit/window/tb_window.sv rtl/find/seg_window.v rtl/find/seg_window_store.v
 VERIF_SCHEDULER_SOURCES := tb/unit/scheduler/tb_scheduler.sv rtl/find/track_scheduler.v \
-	rtl/gen/hough_patterns.vh
+	rtl/find/lookup_entry.v rtl/gen/hough_patterns.vh
 VERIF_DECISION_SOURCES := tb/unit/decision/tb_decision.sv rtl/decide/decision.v
 
 $(eval $(call verif_bench,finder,tb_finder,$(VERIF_FINDER_SOURCES)))
@@ -155,3 +155,5 @@ test-unit-decision: $(VERIF_BUILD)/decision/tb_decision
 	exit $$status
 
 TEST_TARGETS += test-model-py $(addprefix test-unit-,$(VERIF_UNITS))
+# the fitter and classifier benches share the page-1 vectors
+TEST_AFTER += test-unit-classifier:test-unit-fitter

@@ -7,7 +7,7 @@ TABLES_COMMON := tb/unit/common
 TABLES_VERILATOR ?= verilator
 TABLES_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	-I$(TABLES_COMMON) -Irtl/gen
-TABLES_RTL := rtl/fit/fitter_engine.v rtl/fit/classifier_engine.v rtl/fit/weight_memory.v \
+TABLES_RTL := rtl/fit/fitter_engine.v rtl/fit/classifier_engine.v rtl/ctrl/area_register.v rtl/fit/weight_memory.v \
 	rtl/fit/activation_table.v
 TABLES_SOURCES := tb/unit/tables/tb_tables.sv $(TABLES_RTL) $(TABLES_COMMON)/unit_bench.svh \
 	$(wildcard rtl/gen/fit_*.mem) $(wildcard rtl/gen/cls_*.mem)

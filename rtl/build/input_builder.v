@@ -1,52 +1,40 @@
-`default_nettype none
 // Input builder
-//
-// Function: builds the 12 network inputs of one candidate of quadrant
-//   QUADRANT. For each stereo superlayer (index i = 0..3 for SL 1, 3, 5, 7)
-//   it looks up the ids k_c-H .. k_c+H (modulo N, H = BUILDER_HALF_SPAN) in
-//   the quadrant's copy of the segment store, keeps the match nearest to
-//   k_c (ties to the smaller k - k_c) and forms drift time, wire position
-//   and crossing angle.
-// Clock: clk125.
-// Latency: candidate at phase 0 of local slot e+18. Lookup j is requested
-//   in cycle j (phase j mod 5 of slot e+18 + j div 5) and its data returns
-//   in cycle j+1, so with H = 7 the last data arrives in phase 0 of e+21.
-//   The inputs are registers, final from phase 1 of e+21 and held until the
-//   next candidate; valid is set in phases 1..4 of e+21.
-// Throughput: one candidate per 4 slots; the scheduler sends at most one per
-//   8 event slots.
-// Specification, sections 4.5 (lookups, match window, inputs) and 12.
-//
-// k_c - H is formed arithmetically for the first lookup, which must leave in
-// the cycle the candidate arrives: with S = col_local*N/16 + ROW_TERM(w, i),
-// k_c - H = (S >>> 3) mod N. ROW_TERM is derived at elaboration from
-// BUILDER_KC and the decomposition is checked there against every entry of
-// the quadrant's 32 columns; a table that does not decompose stops the
-// elaboration, and so does a span that the 4-bit offset cannot hold.
+`default_nettype none
+
+// The first lookup id is formed arithmetically: with S = col_local*N/16 + ROW_TERM(w, i),
+// k_c - H = (S >>> 3) mod N. ROW_TERM is derived at elaboration from BUILDER_KC and checked
+// there against every entry of the quadrant's 32 columns; a table that does not decompose
+// stops the elaboration, and so does a span that the 4-bit offset cannot hold.
 module input_builder #(
     parameter QUADRANT = 0
 ) (
     // clock, reset and slot timing (clk125)
     input  wire         clk125,
     input  wire         rst_clk125,          // synchronous, active high
-    input  wire         slot_start,          // 1 in phase 0
+    input  wire [2:0]   phase,               // slot phase 0..4
 
-    // candidate from the scheduler, at phase 0 of e+18
-    input  wire         cand_valid,          // candidate released
-    input  wire [6:0]   cand_col,            // global Hough column
-    input  wire [3:0]   cand_row,            // Hough row 0..10
+    // next candidate ahead, phases 3 and 4 of e+17
+    input  wire         next_valid,
+    input  wire [6:0]   next_col,            // global Hough column
+    input  wire [3:0]   next_row,            // Hough row 0..10
+
+    // candidate from the scheduler, phase 0 of e+18
+    input  wire         cand_valid,
     input  wire [14:0]  cand_t0,             // {slot[9:0], fine[4:0]}
     input  wire [15:0]  cand_e,              // event slot
     input  wire         cand_page,           // weight page
 
     // lookups into the stereo windows' store copy QUADRANT
-    output wire [3:0]   lk_en,               // one per stereo superlayer
-    output wire [35:0]  lk_id,               // id of superlayer index i in bits 9i+8..9i
-    input  wire [71:0]  lk_data,             // entry of index i in bits 18i+17..18i
+    output reg  [3:0]   lk_en,               // one per stereo superlayer
+    output reg  [35:0]  lk_id,               // id of superlayer index i in bits 9i+8..9i
+    input  wire [71:0]  lk_data,             // read data of index i in bits 18i+17..18i
+    input  wire [3:0]   lk_write,            // port A write of each stereo window
+    input  wire [35:0]  lk_write_id,
+    input  wire [71:0]  lk_write_data,
 
-    // built inputs, final from phase 1 of e+21
-    output reg          valid,               // set in phases 1..4 of e+21
-    output wire [119:0] x,                   // input i in bits 10i+9..10i
+    // built inputs
+    output reg          valid,               // phases 0..4 of e+21
+    output wire [119:0] x,                   // input i in bits 10i+9..10i, final from phase 2 of e+21
     output reg  [15:0]  event_slot,          // e
     output reg          page                 // weight page
 );
@@ -58,8 +46,11 @@ module input_builder #(
     localparam COLUMNS_PER_QUADRANT = 32;
     localparam [4:0] HALF_SPAN = BUILDER_HALF_SPAN[4:0];
     localparam [4:0] LAST_REQUEST = 2 * HALF_SPAN;          // phase 4 of e+20
-    localparam [4:0] LAST_RESPONSE = LAST_REQUEST + 5'd1;   // phase 0 of e+21
-    localparam [1:0] OUTPUT_HOLD_LAST = 2'd3;               // valid in phases 1..4 of e+21
+    localparam [4:0] LAST_COMPARE = LAST_REQUEST + 5'd2;    // phase 1 of e+21
+    localparam [4:0] VALID_CYCLE = LAST_COMPARE - 5'd2;     // valid from phase 0 of e+21
+    localparam [2:0] OUTPUT_HOLD_LAST = 3'd4;               // valid in phases 0..4 of e+21
+    localparam [2:0] PHASE_FIRST = 3'd4;                    // first id registered, phase 4 of e+17
+    localparam [4:0] DECIDE_INDEX = 5'd1;                   // candidate known, phase 1 of e+18
     localparam ID_BITS = 9;
     localparam RECORD_BITS = 18;
     localparam TIME_BITS = 15;
@@ -141,14 +132,41 @@ module input_builder #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // First lookup id, k_c - H, from the arriving candidate
+    // Candidate registered where it arrives
+    // ------------------------------------------------------------------
+
+    reg        next_valid_q;
+    reg [6:0]  next_col_q;
+    reg [3:0]  next_row_q;
+    reg        cand_valid_q;
+    reg [14:0] cand_t0_q;
+    reg [15:0] cand_e_q;
+    reg        cand_page_q;
+
+    always @(posedge clk125) begin
+        if (rst_clk125) begin
+            next_valid_q <= 1'b0;
+            cand_valid_q <= 1'b0;
+        end else begin
+            next_valid_q <= next_valid;
+            cand_valid_q <= cand_valid && phase == 3'd0;
+        end
+        next_col_q <= next_col;
+        next_row_q <= next_row;
+        cand_t0_q <= cand_t0;
+        cand_e_q <= cand_e;
+        cand_page_q <= cand_page;
+    end
+
+    // ------------------------------------------------------------------
+    // First lookup id, k_c - H, from the candidate ahead
     // ------------------------------------------------------------------
 
     // the scheduler sends only this quadrant's columns
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [1:0] column_quadrant = cand_col[6:5];
+    wire [1:0] column_quadrant = next_col_q[6:5];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [4:0] column_local = cand_col[4:0];
+    wire [4:0] column_local = next_col_q[4:0];
     wire [STEREO*ID_BITS-1:0] first_id;
 
     // elaboration constants are integers; the sums below fit SUM_BITS
@@ -181,7 +199,7 @@ module input_builder #(
                 assign column_terms[w * ENTRY_BITS +: ENTRY_BITS] = w * COLUMN_STEP;
             end
 
-            wire [8:0] row_shift = {cand_row, 4'b0000};
+            wire [8:0] row_shift = {next_row_q, 4'b0000};
             wire [8:0] column_shift = {column_local, 4'b0000};
             wire signed [SUM_BITS-1:0] column_term = column_terms >> column_shift;
             wire signed [SUM_BITS-1:0] term = terms >> row_shift;
@@ -203,34 +221,47 @@ module input_builder #(
     /* verilator lint_on WIDTH */
 
     // ------------------------------------------------------------------
-    // Requests: lookup j in cycle j
+    // Requests: lookup j in cycle j, from registers
     // ------------------------------------------------------------------
 
+    // Lookups 0 and 1 leave before the candidate is known, so they are made for the
+    // candidate ahead and dropped in cycle 1 when no candidate came.
     reg        running;
     reg [4:0]  step;
-    reg [14:0] held_t0;
-    reg [STEREO*ID_BITS-1:0] next_id;
+    reg [4:0]  request_index;
+    reg [14:0] held_offset;                      // 256 - t0
 
-    wire       start = cand_valid && slot_start && !running;
-    wire       requesting = start || (running && step <= LAST_REQUEST);
-    wire [4:0] request_index = start ? 5'd0 : step;
-    wire [STEREO*ID_BITS-1:0] request_id = start ? first_id : next_id;
-
-    assign lk_en = {STEREO{requesting}};
-    assign lk_id = request_id;
+    wire       start = lk_en[0] && request_index == DECIDE_INDEX && cand_valid_q && !running;
+    wire       first = !running && phase == PHASE_FIRST;
 
     always @(posedge clk125) begin
-        if (rst_clk125)
+        if (rst_clk125) begin
             running <= 1'b0;
-        else if (start)
-            running <= 1'b1;
-        else if (step == LAST_RESPONSE)
-            running <= 1'b0;
-        step <= start ? 5'd1 : step + 5'd1;
+            lk_en <= 4'd0;
+        end else begin
+            if (start)
+                running <= 1'b1;
+            else if (step == LAST_COMPARE)
+                running <= 1'b0;
+
+            if (first)
+                lk_en <= {STEREO{next_valid_q}};
+            else if (lk_en[0] && request_index == DECIDE_INDEX && !start)
+                lk_en <= 4'd0;
+            else if (lk_en[0])
+                lk_en <= {STEREO{request_index != LAST_REQUEST}};
+        end
+
+        if (first)
+            request_index <= 5'd0;
+        else
+            request_index <= request_index + 5'd1;
+
+        step <= start ? DECIDE_INDEX + 5'd1 : step + 5'd1;
         if (start) begin
-            held_t0 <= cand_t0;
-            event_slot <= cand_e;
-            page <= cand_page;
+            held_offset <= 15'd256 - cand_t0_q;
+            event_slot <= cand_e_q;
+            page <= cand_page_q;
         end
     end
 
@@ -240,14 +271,17 @@ module input_builder #(
             /* verilator lint_off WIDTH */
             localparam [ID_BITS-1:0] LAST_ID = stereo_cells(i) - 1;
             /* verilator lint_on WIDTH */
-            wire [ID_BITS-1:0] id = request_id[i * ID_BITS +: ID_BITS];
+            wire [ID_BITS-1:0] id = lk_id[i * ID_BITS +: ID_BITS];
             always @(posedge clk125)
-                next_id[i * ID_BITS +: ID_BITS] <= (id == LAST_ID) ? {ID_BITS{1'b0}} : id + 1'b1;
+                if (first)
+                    lk_id[i * ID_BITS +: ID_BITS] <= first_id[i * ID_BITS +: ID_BITS];
+                else
+                    lk_id[i * ID_BITS +: ID_BITS] <= (id == LAST_ID) ? {ID_BITS{1'b0}} : id + 1'b1;
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // Responses: lookup data one cycle after the request
+    // Responses: read data registered where it arrives, compared two cycles after the request
     // ------------------------------------------------------------------
 
     // rank 0 for k = k_c, then -1, +1, -2, +2, ...
@@ -255,35 +289,66 @@ module input_builder #(
     wire [3:0] request_distance = request_below ? HALF_SPAN[3:0] - request_index[3:0]
                                                 : request_index[3:0] - HALF_SPAN[3:0];
 
+    reg       read_valid;
+    reg [4:0] read_rank;
+    reg [3:0] read_offset;
     reg       response_valid;
     reg [4:0] response_rank;
     reg [3:0] response_offset;                    // k - k_c
 
     always @(posedge clk125) begin
-        if (rst_clk125)
+        if (rst_clk125) begin
+            read_valid <= 1'b0;
             response_valid <= 1'b0;
-        else
-            response_valid <= requesting;
-        response_rank <= {request_distance, 1'b0} - {4'd0, request_below};
-        response_offset <= request_index[3:0] - HALF_SPAN[3:0];
+        end else begin
+            read_valid <= lk_en[0];
+            response_valid <= read_valid && (running || start);
+        end
+        read_rank <= {request_distance, 1'b0} - {4'd0, request_below};
+        read_offset <= request_index[3:0] - HALF_SPAN[3:0];
+        response_rank <= read_rank;
+        response_offset <= read_offset;
     end
 
     generate
         for (i = 0; i < STEREO; i = i + 1) begin : superlayer
             // the priority flag (bit 0) is not used by the main path
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [RECORD_BITS-1:0] record = lk_data[i * RECORD_BITS +: RECORD_BITS];
+            wire [RECORD_BITS-1:0] record;
+            wire [RECORD_BITS-1:0] memory_record;
+            wire [RECORD_BITS-1:0] write_record;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire [1:0]           record_lr = record[2:1];
-            wire [TIME_BITS-1:0] record_time = record[17:3];
-            wire [TIME_BITS-1:0] difference = record_time - held_t0;
-            // -256 <= t - t0 < 256 means bits 14..8 are a sign extension
-            wire in_window = difference[TIME_BITS-1:8] == {(TIME_BITS-8){1'b0}} ||
-                             difference[TIME_BITS-1:8] == {(TIME_BITS-8){1'b1}};
-            wire match = response_valid && record_lr != 2'b00 && in_window;
+            wire                   hit;
+
+            lookup_entry #(
+                .ID_WIDTH(ID_BITS),
+                .DATA_WIDTH(RECORD_BITS)
+            ) arrival (
+                .clk125(clk125),
+                .request_id(lk_id[i * ID_BITS +: ID_BITS]),
+                .memory_data(lk_data[i * RECORD_BITS +: RECORD_BITS]),
+                .write_strobe(lk_write[i]),
+                .write_id(lk_write_id[i * ID_BITS +: ID_BITS]),
+                .write_data(lk_write_data[i * RECORD_BITS +: RECORD_BITS]),
+                .entry(record),
+                .memory_entry(memory_record),
+                .write_entry(write_record),
+                .hit(hit)
+            );
+
+            // Both the read and the forwarded entry are evaluated and the forward selects at the
+            // end, so the id compare is not in series with the window test.
+            // sum = t - t0 + 256, so -256 <= t - t0 < 256 is sum < 512
+            wire [TIME_BITS-1:0] memory_sum = memory_record[17:3] + held_offset;
+            wire [TIME_BITS-1:0] write_sum = write_record[17:3] + held_offset;
+            wire memory_match = memory_record[2:1] != 2'b00 && memory_sum[TIME_BITS-1:9] == 6'd0;
+            wire write_match = write_record[2:1] != 2'b00 && write_sum[TIME_BITS-1:9] == 6'd0;
+            wire match = response_valid && (hit ? write_match : memory_match);
+            wire [1:0] record_lr = record[2:1];
+            wire [8:0] difference = (hit ? write_sum[8:0] : memory_sum[8:0]) ^ 9'h100;
 
             // drift time 2*(t - t0), wire position 64*(k - k_c) + 16*lrs
-            wire signed [INPUT_BITS-1:0] drift = {difference[8:0], 1'b0};
+            wire signed [INPUT_BITS-1:0] drift = {difference, 1'b0};
             wire signed [INPUT_BITS-1:0] side = (record_lr == 2'b10) ? 10'sd16 :
                                                 (record_lr == 2'b01) ? -10'sd16 : 10'sd0;
             wire signed [INPUT_BITS-1:0] offset = {response_offset[3:0], 6'b000000};
@@ -321,12 +386,16 @@ module input_builder #(
                 end
             end
             /* verilator lint_off WIDTH */
-            wire [ALPHA_BITS-1:0] row_alpha = alphas >> {cand_row, 4'b0000};
+            wire [ALPHA_BITS-1:0] row_alpha = alphas >> {next_row_q, 4'b0000};
             /* verilator lint_on WIDTH */
+            reg  [ALPHA_BITS-1:0] alpha_ahead;
 
-            always @(posedge clk125)
+            always @(posedge clk125) begin
+                if (first)
+                    alpha_ahead <= row_alpha;
                 if (start)
-                    alpha <= row_alpha;
+                    alpha <= alpha_ahead;
+            end
 
             assign x[(3 * i) * INPUT_BITS +: INPUT_BITS] = best_drift;
             assign x[(3 * i + 1) * INPUT_BITS +: INPUT_BITS] = best_position;
@@ -335,20 +404,20 @@ module input_builder #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // Valid for phases 1..4 of e+21
+    // Valid for phases 0..4 of e+21
     // ------------------------------------------------------------------
 
-    reg [1:0] hold_count;
+    reg [2:0] hold_count;
 
     always @(posedge clk125) begin
         if (rst_clk125) begin
             valid <= 1'b0;
-        end else if (running && step == LAST_RESPONSE) begin
+        end else if (running && step == VALID_CYCLE) begin
             valid <= 1'b1;
             hold_count <= OUTPUT_HOLD_LAST;
         end else if (valid) begin
-            valid <= hold_count != 2'd0;
-            hold_count <= hold_count - 2'd1;
+            valid <= hold_count != 3'd0;
+            hold_count <= hold_count - 3'd1;
         end
     end
 

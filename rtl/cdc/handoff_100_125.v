@@ -1,33 +1,11 @@
-`default_nettype none
 // Hand-off clk100 to clk125
-//
-// Function: carries one engine result per slot from clk100 to clk125
-//   (crossing 2). The sender register loads at the end of clk100 phase 3, so
-//   it shows the result from clk100 phase 0 of local slot e+34, and holds for
-//   a slot; the receiver register loads at the end of clk125 phase 2 of that
-//   slot and holds for a slot.
-// Clocks: clk100 (sender), clk125 (receiver).
-// Latency: the engine result of clk100 phase 3 of slot s-1 is seen in clk125
-//   from phase 3 of slot s.
-// Throughput: one word per slot.
-// Specification, sections 4.9, 6.3 (crossing 2) and 12; design review
-// DR-10, DR-12.
-//
-// Timing, with the clk100 phase numbering of handoff_125_100 (clk100 phase 0
-// begins at T0, 0 < T0 <= 10 ns after the slot edge) and a routed delay d:
-//
-//   | event                           | time (ns)         |
-//   |---------------------------------|-------------------|
-//   | sender changes                  | T0 + d, <= 10 + d |
-//   | receiver samples                | 24                |
-//   | sender changes again            | T0 + 40 + d       |
-//   | setup margin at d = 8 ns        | >= 6              |
-//   | hold margin                     | >= 16             |
-//
-// nextpnr does not time this net. It must stay a direct register-to-register
-// connection and its routed delay must stay below the 8 ns bound, read from
-// the routed report. Under KRUMP_SIM the receiver sees the sender through a
-// transport delay of HANDOFF_DELAY_PS (simulation timescale 1ps/1ps).
+`default_nettype none
+
+// The sender loads at the end of clk100 phase 3 and the receiver at the end of clk125 phase 2
+// (24 ns), which leaves at least 6 ns of setup and 16 ns of hold at the 8 ns routed bound.
+// nextpnr does not time this net, so it must stay a direct register-to-register connection
+// whose routed delay is read from the report. Under KRUMP_SIM the receiver sees the sender
+// through a transport delay of HANDOFF_DELAY_PS (timescale 1ps/1ps).
 `ifndef HANDOFF_DELAY_PS
 `define HANDOFF_DELAY_PS 0
 `endif

@@ -1,92 +1,91 @@
-`default_nettype none
 // Hand-off clk125 to clk100
+`default_nettype none
+
+// The builder's control word (valid, event slot, page) is final from clk125 phase 0 and its
+// inputs from phase 2, so the two groups cross two phases apart, and the engines can read
+// their first weights one cycle before the inputs arrive:
 //
-// Function: carries one builder output per slot from clk125 to clk100
-//   (crossing 2). The sender register loads at the end of clk125 phase 1 of
-//   local slot e+21 (the builder output is final from phase 1) and holds for
-//   a slot; the receiver register loads at the end of clk100 slot phase 2
-//   and holds for a slot, so the fitter and classifier see the candidate
-//   from clk100 phase 3 of e+21.
-// Clocks: clk125 (sender), clk100 (receiver).
-// Latency: the builder output of phase 1 of slot s is seen in clk100 from
-//   phase 3 of slot s.
-// Throughput: one word per slot.
-// Specification, sections 4.6, 6.3 (crossing 2) and 12; design review
-// DR-10, DR-12.
+//   | group   | sender loads (clk125) | receiver loads (clk100) | setup at 8 ns | hold     |
+//   |---------|-----------------------|-------------------------|---------------|----------|
+//   | control | end of phase 0, 8 ns  | end of phase 1, T0 + 20 | >= 4 ns       | >= 18 ns |
+//   | inputs  | end of phase 2, 24 ns | end of phase 3, T0 + 40 | >= 8 ns       | >= 14 ns |
 //
-// Timing. clk125 phase 0 begins at the slot edge (t = 0). The clk100 phase
-// unit numbers its cycles so that clk100 phase 0 begins at T0 with
-// 0 < T0 <= 10 ns, for either synchroniser outcome (the slot toggle changes
-// at the clk125 edge that begins phase 0, and the cycle that first sees it
-// in the second synchroniser flop is phase 1). With a routed delay d on the
-// sender-to-receiver net:
-//
-//   | event                           | time (ns)           |
-//   |---------------------------------|---------------------|
-//   | sender changes                  | 16 + d              |
-//   | receiver samples                | T0 + 30, in (30,40] |
-//   | sender changes again            | 56 + d              |
-//   | setup margin at d = 8 ns        | >= 6                |
-//   | hold margin                     | >= 16               |
-//
-// nextpnr does not time this net. It must stay a direct register-to-register
-// connection (nothing may be placed between the two registers) and its
-// routed delay must stay below the 8 ns bound, which is read from the routed
-// report. Under KRUMP_SIM the receiver sees the sender through a transport
-// delay of HANDOFF_DELAY_PS (simulation timescale 1ps/1ps), so the pin bench
-// can model a routed delay of 0 and of the bound.
+// clk100 phase 0 begins at T0, 0 < T0 <= 10 ns after the slot edge. nextpnr does not time
+// these nets, so each must stay a direct register-to-register connection with a routed delay
+// under the 8 ns bound, read from the routed report. Under KRUMP_SIM the receiver sees the
+// sender through a transport delay of HANDOFF_DELAY_PS (timescale 1ps/1ps).
 `ifndef HANDOFF_DELAY_PS
 `define HANDOFF_DELAY_PS 0
 `endif
 module handoff_125_100 #(
-    parameter WIDTH = 138,
-    // used only under KRUMP_SIM
+    parameter WIDTH = 18,
+    parameter LATE_WIDTH = 120,
     /* verilator lint_off UNUSEDPARAM */
     parameter integer HANDOFF_DELAY_PS = `HANDOFF_DELAY_PS
     /* verilator lint_on UNUSEDPARAM */
 ) (
     // sender (clk125)
-    input  wire             clk125,
-    input  wire             rst_clk125,       // synchronous, active high
-    input  wire [2:0]       phase_clk125,     // slot phase 0..4
-    input  wire [WIDTH-1:0] data_clk125,      // builder output, held through the slot
+    input  wire                  clk125,
+    input  wire                  rst_clk125,
+    input  wire [2:0]            phase_clk125,
+    input  wire [WIDTH-1:0]      data_clk125,      // final from phase 0
+    input  wire [LATE_WIDTH-1:0] late_clk125,      // final from phase 2
 
     // receiver (clk100)
-    input  wire             clk100,
-    input  wire             rst_clk100,       // synchronous, active high
-    input  wire [1:0]       phase_clk100,     // clk100 slot phase 0..3
-    output reg  [WIDTH-1:0] data_clk100       // captured word, held for a slot
+    input  wire                  clk100,
+    input  wire                  rst_clk100,
+    input  wire [1:0]            phase_clk100,
+    output reg  [WIDTH-1:0]      data_clk100,      // from clk100 phase 2
+    output reg  [LATE_WIDTH-1:0] late_clk100       // from clk100 phase 0 of the next slot
 );
 
-    localparam [2:0] SEND_PHASE = 3'd1;
-    localparam [1:0] CAPTURE_PHASE = 2'd2;
+    localparam [2:0] SEND_PHASE = 3'd0;
+    localparam [2:0] LATE_SEND_PHASE = 3'd2;
+    localparam [1:0] CAPTURE_PHASE = 2'd1;
+    localparam [1:0] LATE_CAPTURE_PHASE = 2'd3;
 
-    reg [WIDTH-1:0] held_clk125;
+    reg [WIDTH-1:0]      held_clk125;
+    reg [LATE_WIDTH-1:0] late_held_clk125;
 
     // sender
     always @(posedge clk125) begin
-        if (rst_clk125)
+        if (rst_clk125) begin
             held_clk125 <= {WIDTH{1'b0}};
-        else if (phase_clk125 == SEND_PHASE)
-            held_clk125 <= data_clk125;
+            late_held_clk125 <= {LATE_WIDTH{1'b0}};
+        end else begin
+            if (phase_clk125 == SEND_PHASE)
+                held_clk125 <= data_clk125;
+            if (phase_clk125 == LATE_SEND_PHASE)
+                late_held_clk125 <= late_clk125;
+        end
     end
 
-    // routed net
+    // routed nets
 `ifdef KRUMP_SIM
-    reg [WIDTH-1:0] held_routed;
+    reg [WIDTH-1:0]      held_routed;
+    reg [LATE_WIDTH-1:0] late_routed;
     always @(held_clk125)
         held_routed <= #(HANDOFF_DELAY_PS) held_clk125;
+    always @(late_held_clk125)
+        late_routed <= #(HANDOFF_DELAY_PS) late_held_clk125;
 `else
-    wire [WIDTH-1:0] held_routed = held_clk125;
+    wire [WIDTH-1:0]      held_routed = held_clk125;
+    wire [LATE_WIDTH-1:0] late_routed = late_held_clk125;
 `endif
 
     // receiver
     always @(posedge clk100) begin
-        if (rst_clk100)
+        if (rst_clk100) begin
             data_clk100 <= {WIDTH{1'b0}};
-        else if (phase_clk100 == CAPTURE_PHASE)
-            data_clk100 <= held_routed;
+            late_clk100 <= {LATE_WIDTH{1'b0}};
+        end else begin
+            if (phase_clk100 == CAPTURE_PHASE)
+                data_clk100 <= held_routed;
+            if (phase_clk100 == LATE_CAPTURE_PHASE)
+                late_clk100 <= late_routed;
+        end
     end
 
 endmodule
+
 `default_nettype wire

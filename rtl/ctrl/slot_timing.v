@@ -1,16 +1,14 @@
 // Slot timing
-//
-// Local slot phase (0..4) and 16-bit slot counter in clk125, aligned once by the CLKDIVF
-// phase check, loaded by the timing link's sync, and the start of the run state at slot 1024.
-// Clock domain: clk125. Latency: phase and slot are registered; align and sync act on the
-// next cycle and the next slot start. Specification, sections 3.2, 4.1, 6.2, 7.2.
 `default_nettype none
 
 module slot_timing #(
     parameter integer PHASES = 5,           // clk125 cycles per slot
     parameter integer ALIGN_PHASE = 3,      // phase of the cycle in which the check sees slot_ref rise
     parameter integer RECEIVE_LATENCY = 5,  // L_RX, slots
-    parameter integer RUN_SLOT = 1024       // first slot of the run state after a sync
+    parameter integer RUN_SLOT = 1024,      // first slot of the run state after a sync
+    parameter integer AREAS = 1,            // copies of phase, slot_start and reset
+    parameter integer SLOT_AREAS = 1,       // areas 0 .. SLOT_AREAS-1 also get the slot counter
+    parameter integer CLEAR_AREAS = 1       // areas 0 .. CLEAR_AREAS-1 also get clear
 ) (
     input  wire        clk125,
     input  wire        reset,            // synchronous, holds phase and slot at 0
@@ -20,6 +18,7 @@ module slot_timing #(
     input  wire        sync_load,        // timing word of slot s - L_RX carries the sync
     // sequencer
     input  wire        armed_clk125,     // sequencer in SYNC, FLUSH or RUN, synchronised
+    input  wire        hold_main,        // main path reset, synchronised
     // slot timing of every clk125 unit
     output reg  [2:0]  phase,
     output wire        slot_start,       // phase 0
@@ -27,7 +26,13 @@ module slot_timing #(
     output reg         slot_toggle,      // flips at every phase 0, read by the clk100 slot phase unit
     // start-up progress
     output reg         sync_seen,        // a sync loaded the slot counter since armed_clk125 rose
-    output reg         run               // run state, from phase 0 of RUN_SLOT
+    output reg         run,              // run state, from phase 0 of RUN_SLOT
+    // copies placed beside their users
+    output wire [3*AREAS-1:0]       phase_area,
+    output wire [AREAS-1:0]         slot_start_area,
+    output wire [16*SLOT_AREAS-1:0] slot_area,
+    output wire [AREAS-1:0]         reset_area,       // hold_main one cycle later
+    output wire [CLEAR_AREAS-1:0]   clear_area        // armed and not run
 );
 
     localparam integer PHASE_AFTER_ALIGN_VALUE = (ALIGN_PHASE + 1) % PHASES;
@@ -75,17 +80,76 @@ module slot_timing #(
     end
 
     // Run from slot 1024 after the sync
+    wire run_next = (reset || !armed_clk125) ? 1'b0 :
+                    (phase == LAST_PHASE && sync_seen && slot == FIRST_RUN_SLOT - 16'd1) ? 1'b1 : run;
+
     always @(posedge clk125) begin
-        if (reset || !armed_clk125) begin
+        run <= run_next;
+        if (reset || !armed_clk125)
             sync_seen <= 1'b0;
-            run <= 1'b0;
-        end else begin
-            if (phase == LAST_PHASE && sync_pending)
-                sync_seen <= 1'b1;
-            if (phase == LAST_PHASE && sync_seen && slot == FIRST_RUN_SLOT - 16'd1)
-                run <= 1'b1;
-        end
+        else if (phase == LAST_PHASE && sync_pending)
+            sync_seen <= 1'b1;
     end
+
+    // Area copies. Each copy counts on its own from the same reset and align, so it equals the
+    // master in every cycle. The reset and clear copies, whose inputs are shared, are area
+    // registers, because synthesis merges plain registers with one input despite keep.
+    genvar area;
+    generate
+        for (area = 0; area < AREAS; area = area + 1) begin : copy
+            (* keep *) reg [2:0] phase_copy;
+            (* keep *) reg       slot_start_copy;
+            wire      reset_copy;
+
+            always @(posedge clk125) begin
+                if (reset) begin
+                    phase_copy <= 3'd0;
+                    slot_start_copy <= 1'b1;
+                end else if (align) begin
+                    phase_copy <= PHASE_AFTER_ALIGN;
+                    slot_start_copy <= PHASE_AFTER_ALIGN == 3'd0;
+                end else begin
+                    phase_copy <= (phase_copy == LAST_PHASE) ? 3'd0 : phase_copy + 3'd1;
+                    slot_start_copy <= phase_copy == LAST_PHASE;
+                end
+            end
+
+            area_register reset_register (
+                .clk(clk125),
+                .d(hold_main),
+                .q(reset_copy)
+            );
+
+            assign phase_area[3*area +: 3] = phase_copy;
+            assign slot_start_area[area] = slot_start_copy;
+            assign reset_area[area] = reset_copy;
+
+            if (area < SLOT_AREAS) begin : counter
+                (* keep *) reg [15:0] slot_copy;
+
+                always @(posedge clk125) begin
+                    if (reset)
+                        slot_copy <= 16'd0;
+                    else if (phase_copy == LAST_PHASE)
+                        slot_copy <= sync_pending ? SLOT_AFTER_SYNC : slot_copy + 16'd1;
+                end
+
+                assign slot_area[16*area +: 16] = slot_copy;
+            end
+
+            if (area < CLEAR_AREAS) begin : flush
+                wire clear_copy;
+
+                area_register clear_register (
+                    .clk(clk125),
+                    .d(armed_clk125 && !run_next),
+                    .q(clear_copy)
+                );
+
+                assign clear_area[area] = clear_copy;
+            end
+        end
+    endgenerate
 
 endmodule
 

@@ -1,17 +1,6 @@
-`default_nettype none
 // Trigger decision
-//
-// Function: per event slot e, takes the four quadrant results that arrive in
-//   slot e+34, applies the |z0| cut and, in the upgrade image, the score
-//   gate, counts passing candidates over the event slots [e - W_MULT, e]
-//   and forms the 68-bit field vector F of the output frame.
-// Clock: clk125.
-// Latency: results captured at phase 2 of e+34 (seen from phase 3); cuts in
-//   phase 0 of e+35, multiplicity in phases 0 and 2 of e+36, F registered
-//   for phase 0 of e+37 and held for the slot.
-// Throughput: one event slot per slot, every slot (an event slot without a
-//   candidate gives F with only run, image and e mod 16 set).
-// Specification, sections 1.5 (F and quadrant summary), 4.9 and 12.
+`default_nettype none
+
 module decision #(
     parameter UPGRADE = 0                         // 1: classifier score gates the decision
 ) (
@@ -81,12 +70,30 @@ module decision #(
     reg [QUADRANTS*SUMMARY_BITS-1:0] cut_summary;
     reg [3:0]                        cut_e;          // e mod 16
 
+    // Register the results where they arrive; the return hand-offs hold them from phase 3 of
+    // e+34, so the copy of phase 4 is the one cut at phase 0 of e+35.
+    reg [3:0]  arrived_valid;
+    reg [63:0] arrived_e;
+    reg [39:0] arrived_z0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [39:0] arrived_theta;                     // F carries theta >>> 7
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [31:0] arrived_score;
+
+    always @(posedge clk125) begin
+        arrived_valid <= result_valid;
+        arrived_e <= result_e;
+        arrived_z0 <= result_z0;
+        arrived_theta <= result_theta;
+        arrived_score <= result_score;
+    end
+
     genvar q;
     generate
         for (q = 0; q < QUADRANTS; q = q + 1) begin : quadrant
-            wire signed [9:0] z0 = result_z0[q * 10 +: 10];
-            wire [7:0]        score = result_score[q * 8 +: 8];
-            wire              present = result_valid[q] && result_e[q * 16 +: 16] == cut_event;
+            wire signed [9:0] z0 = arrived_z0[q * 10 +: 10];
+            wire [7:0]        score = arrived_score[q * 8 +: 8];
+            wire              present = arrived_valid[q] && arrived_e[q * 16 +: 16] == cut_event;
 
             // |z0| <= Z_CUT, as ~z0 < Z_CUT for negative z0 so that no negation is needed
             wire [9:0]  z0_inverted = ~z0;
@@ -101,7 +108,7 @@ module decision #(
             wire signed [6:0] z0_coarse = z0[9:Z0_SHIFT];
             wire [5:0] z0_field = (z0_coarse > 7'sd31) ? 6'h1f :
                                   (z0_coarse < -7'sd32) ? 6'h20 : z0_coarse[5:0];
-            wire [2:0] theta_field = result_theta[q * 10 + THETA_SHIFT +: 10 - THETA_SHIFT];
+            wire [2:0] theta_field = arrived_theta[q * 10 + THETA_SHIFT +: 10 - THETA_SHIFT];
             wire [1:0] score_field = (UPGRADE != 0) ? score[7:SCORE_SHIFT] : 2'd0;
             wire [SUMMARY_BITS-1:0] summary = present ? {score_field, theta_field, z0_field, passes, 1'b1}
                                                       : {SUMMARY_BITS{1'b0}};

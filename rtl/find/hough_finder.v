@@ -1,12 +1,4 @@
 // Hough finder
-//
-// Vote array, peaks, hold and selection of one phi quadrant, with the same-slot boundary
-// rule (Specification, section 4.3). Clock: clk125. The hit maps of find slot f are taken at
-// phase 0 of local slot f+6; the selected cell of find slot f is presented from phase 0 to
-// phase 4 of local slot f+9 (15 cycles), and ahead of that, in phases 2..4 of local slot f+8,
-// to the track scheduler's lookup address registers. One find slot per local slot. The
-// hold loop (hold of find slot f-1 to hold of find slot f, with the neighbours' edge columns
-// and selections) closes in five cycles.
 `default_nettype none
 
 module hough_finder #(
@@ -69,12 +61,18 @@ module hough_finder #(
     localparam integer OWNED_CELLS = OWNED * N_ROWS;
     localparam integer LOCAL_CELLS = LOCAL * N_ROWS;
     localparam integer HOLD_RADIUS = 2;                    // hold covers |dc| <= 2, |dw| <= 2
+    localparam integer HALF = OWNED / 2;                   // owned columns per pass
+    localparam integer SPAN = HALF + 2;                    // with the columns either side
+    localparam integer HALF_CELLS = HALF * N_ROWS;
+    localparam integer SPAN_CELLS = SPAN * N_ROWS;
     localparam integer GROUP_SIZE = 4;                     // columns per selection group
-    localparam integer N_GROUPS = OWNED / GROUP_SIZE;
+    localparam integer N_GROUPS = HALF / GROUP_SIZE;
     localparam integer MAX_VOTES = N_AXIAL;
 
-    // Pipeline phases. The map of find slot f is valid in cycle 0 = phase 0 of f+6; stage
-    // registers run every cycle, so stage k holds find slot f in cycles k .. k+4.
+    // Pipeline phases. The map of find slot f is valid in cycle 0 = phase 0 of f+6. The vote,
+    // level and peak stages handle one half of the owned columns per cycle, the first half in
+    // cycles 1, 2, 3 and the second a cycle later; masking and selection follow in cycles 4 to
+    // 7, so the selection of f is ready in cycle 8 as before.
     localparam [2:0] PHASE_HOLD = 3'd3;      // cycle 8, phase 3 of f+7: hold of f loaded
     localparam [2:0] PHASE_KEEP = 3'd1;      // cycle 11, phase 1 of f+8: selection kept
     localparam [2:0] PHASE_OUTPUT = 3'd4;    // cycle 14, phase 4 of f+8: output loaded
@@ -92,10 +90,12 @@ module hough_finder #(
         end
     endfunction
 
-    function [1:0] first_of_four;
-        input [GROUP_SIZE-2:0] bits;      // the last column is taken when the others are clear
+    // one-hot of the first set bit of four
+    function [3:0] first_of_four;
+        input [3:0] bits;
         begin
-            first_of_four = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+            first_of_four = {bits[3] & ~|bits[2:0], bits[2] & ~|bits[1:0], bits[1] & ~bits[0],
+                             bits[0]};
         end
     endfunction
 
@@ -138,7 +138,7 @@ module hough_finder #(
         end
     endfunction
 
-    genvar j, w, k, g;
+    genvar i, j, w, k;
 
     // After a reset or flush the stages still hold earlier maps, so hold is first loaded for
     // the first find slot whose map arrived afterwards, and that slot is the first selection
@@ -157,6 +157,12 @@ module hough_finder #(
     wire hold_running = warm >= WARM_HOLD;
     wire output_running = warm == WARM_OUTPUT;
 
+    // one flag per phase, decoded a cycle ahead
+    reg [4:0] at_phase;
+
+    always @(posedge clk125)
+        at_phase <= {phase == 3'd3, phase == 3'd2, phase == 3'd1, phase == 3'd0, phase == 3'd4};
+
     // threshold of the slot, as one "votes >= THR" flag per vote count
     reg  [2:0]           threshold_q;
     reg  [MAX_VOTES:0]   votes_pass;
@@ -174,52 +180,76 @@ module hough_finder #(
             votes_pass[count] <= count[2:0] >= threshold_q;
     end
 
-    // cycle 0: register the maps
+    // cycles 0 and 1: register the maps of the first, then of the second half
+    wire [N_AXIAL*MAP_WIDTH-1:0] map_in = {hitmap_sl6,
+                                           {(MAP_WIDTH - HOUGH_N_SL4){1'b0}}, hitmap_sl4,
+                                           {(MAP_WIDTH - HOUGH_N_SL2){1'b0}}, hitmap_sl2,
+                                           {(MAP_WIDTH - HOUGH_N_SL0){1'b0}}, hitmap_sl0};
     reg [N_AXIAL*MAP_WIDTH-1:0] map_q;     // axial index a in [320a+319:320a]
 
-    always @(posedge clk125) begin
-        map_q <= {hitmap_sl6,
-                  {(MAP_WIDTH - HOUGH_N_SL4){1'b0}}, hitmap_sl4,
-                  {(MAP_WIDTH - HOUGH_N_SL2){1'b0}}, hitmap_sl2,
-                  {(MAP_WIDTH - HOUGH_N_SL0){1'b0}}, hitmap_sl0};
-    end
+    // The patterns repeat every 16 columns with the ids moved on by 16/128 of the
+    // superlayer, so the second half uses the vote logic of the first on a shifted map.
+    generate
+        for (k = 0; k < N_AXIAL; k = k + 1) begin : map_superlayer
+            localparam integer N = (k == 0) ? HOUGH_N_SL0 : (k == 1) ? HOUGH_N_SL2
+                                 : (k == 2) ? HOUGH_N_SL4 : HOUGH_N_SL6;
+            localparam integer SHIFT = N * HALF / N_COLUMNS;
+            for (i = 0; i < N; i = i + 1) begin : map_id
+                always @(posedge clk125)
+                    map_q[MAP_WIDTH*k + i] <= at_phase[1] ? map_in[MAP_WIDTH*k + (i + SHIFT) % N]
+                                                          : map_in[MAP_WIDTH*k + i];
+            end
+            if (N < MAP_WIDTH) begin : map_unused
+                always @(posedge clk125)
+                    map_q[MAP_WIDTH*k + N +: MAP_WIDTH - N] <= {(MAP_WIDTH - N){1'b0}};
+            end
+        end
+    endgenerate
 
-    // cycle 1: one vote bit per cell and superlayer
-    reg [N_AXIAL*LOCAL_CELLS-1:0] vote_q;
-    // cycle 2: level flags (votes >= 3, votes = 4) and over threshold
-    reg [LOCAL_CELLS-1:0] level1_q;
-    reg [LOCAL_CELLS-1:0] level2_q;
-    reg [OWNED_CELLS-1:0] over_q;
-    // cycle 3: peaks
-    reg [OWNED_CELLS-1:0] peak_q;
-    reg [OWNED_CELLS-1:0] over_d;
-    // cycle 4: unmasked peaks
-    reg [OWNED_CELLS-1:0] unmasked_q;
-    // hold of the previous find slot
-    reg [OWNED_CELLS-1:0] hold;
+    // cycle 1+h: one vote bit per cell and superlayer of half h, with the columns either side
+    reg [N_AXIAL*SPAN_CELLS-1:0] vote_q;
+    // cycle 2+h: level flags (votes >= 3, votes = 4) and over threshold
+    reg [SPAN_CELLS-1:0] level1_q;
+    reg [SPAN_CELLS-1:0] level2_q;
+    reg [HALF_CELLS-1:0] over_q;
+    // cycle 3+h: peaks
+    reg [HALF_CELLS-1:0] peak_q;
+    reg [HALF_CELLS-1:0] over_d;
 
     generate
-        for (j = 0; j < LOCAL; j = j + 1) begin : vote_column
-            localparam integer COLUMN = (FIRST_COLUMN - 1 + j + N_COLUMNS) % N_COLUMNS;
+        for (i = 0; i < SPAN; i = i + 1) begin : vote_column
+            localparam integer COLUMN = (FIRST_COLUMN - 1 + i + N_COLUMNS) % N_COLUMNS;
+            localparam integer REPEAT = (COLUMN + HALF) % N_COLUMNS;
             for (w = 0; w < N_ROWS; w = w + 1) begin : vote_row
-                localparam integer CELL = j * N_ROWS + w;
+                localparam integer CELL = i * N_ROWS + w;
                 localparam integer ENTRY = (COLUMN * N_ROWS + w) * N_AXIAL;
+                localparam integer REPEAT_ENTRY = (REPEAT * N_ROWS + w) * N_AXIAL;
                 wire [N_AXIAL-1:0] votes = vote_q[N_AXIAL*CELL +: N_AXIAL];
                 wire at_least3 = (votes[0] & votes[1] & votes[2]) | (votes[0] & votes[1] & votes[3])
                                | (votes[0] & votes[2] & votes[3]) | (votes[1] & votes[2] & votes[3]);
                 wire all4 = &votes;
 
-                // cycle 1: pattern ORs (identical ranges of neighbouring cells are merged)
+                // pattern ORs (identical ranges of neighbouring cells are merged)
                 for (k = 0; k < N_AXIAL; k = k + 1) begin : superlayer
                     localparam integer N = (k == 0) ? HOUGH_N_SL0 : (k == 1) ? HOUGH_N_SL2
                                          : (k == 2) ? HOUGH_N_SL4 : HOUGH_N_SL6;
+                    localparam integer SHIFT = N * HALF / N_COLUMNS;
                     localparam integer LO = {23'd0, HOUGH_PATTERN_LO[(ENTRY + k) * LO_WIDTH +: LO_WIDTH]};
                     localparam integer WM1 = {29'd0, HOUGH_PATTERN_WM1[(ENTRY + k) * WM1_WIDTH +: WM1_WIDTH]};
+                    localparam integer REPEAT_LO = {23'd0, HOUGH_PATTERN_LO[(REPEAT_ENTRY + k) * LO_WIDTH +: LO_WIDTH]};
+                    localparam integer REPEAT_WM1 = {29'd0, HOUGH_PATTERN_WM1[(REPEAT_ENTRY + k) * WM1_WIDTH +: WM1_WIDTH]};
                     localparam integer ID0 = LO % N;
                     localparam integer ID1 = (LO + 1) % N;
                     localparam integer ID2 = (LO + 2) % N;
                     localparam integer ID3 = (LO + 3) % N;
                     localparam integer ID4 = (LO + 4) % N;
+
+                    // Stop the elaboration on a pattern table without that repeat, by
+                    // instantiating a module that does not exist.
+                    if (REPEAT_LO != (LO + SHIFT) % N || REPEAT_WM1 != WM1) begin : not_repeating
+                        hough_patterns_do_not_repeat_every_16_columns stop ();
+                    end
+
                     always @(posedge clk125) begin
                         vote_q[N_AXIAL*CELL + k] <= map_q[MAP_WIDTH*k + ID0]
                             | ((WM1 >= 1) && map_q[MAP_WIDTH*k + ID1])
@@ -229,14 +259,14 @@ module hough_finder #(
                     end
                 end
 
-                // cycle 2: levels
+                // levels
                 always @(posedge clk125) begin
                     level1_q[CELL] <= at_least3;
                     level2_q[CELL] <= all4;
                 end
 
-                if (j >= 1 && j <= OWNED) begin : owned
-                    localparam integer OWN = (j - 1) * N_ROWS + w;
+                if (i >= 1 && i <= HALF) begin : owned
+                    localparam integer OWN = (i - 1) * N_ROWS + w;
                     wire at_least1 = |votes;
                     wire at_least2 = (votes[0] & votes[1]) | (votes[0] & votes[2])
                                    | (votes[0] & votes[3]) | (votes[1] & votes[2])
@@ -250,15 +280,15 @@ module hough_finder #(
             end
         end
 
-        // cycle 3: peaks of the owned cells
-        for (j = 1; j <= OWNED; j = j + 1) begin : peak_column
+        // peaks of the owned cells of the half
+        for (i = 1; i <= HALF; i = i + 1) begin : peak_column
             for (w = 0; w < N_ROWS; w = w + 1) begin : peak_row
-                localparam integer CELL = j * N_ROWS + w;
-                localparam integer OWN = (j - 1) * N_ROWS + w;
+                localparam integer CELL = i * N_ROWS + w;
+                localparam integer OWN = (i - 1) * N_ROWS + w;
                 localparam [0:0] BELOW = (w > 0);
                 localparam [0:0] ABOVE = (w < N_ROWS - 1);
-                // neighbours before the cell: column j-1 rows w-1..w+1 and column j row w-1;
-                // after it: column j row w+1 and column j+1 rows w-1..w+1
+                // neighbours before the cell: column i-1 rows w-1..w+1 and column i row w-1;
+                // after it: column i row w+1 and column i+1 rows w-1..w+1
                 wire before_level2 =
                     level2_q[CELL - N_ROWS] | (BELOW ? level2_q[CELL - N_ROWS - BELOW] : 1'b0)
                     | (ABOVE ? level2_q[CELL - N_ROWS + ABOVE] : 1'b0)
@@ -283,114 +313,133 @@ module hough_finder #(
         end
     endgenerate
 
-    // cycle 4: masking, with the neighbours' edge columns of find slot f-1
-    wire [LOCAL_CELLS-1:0] hold_local = {right_hold_in, hold, left_hold_in};
-    wire [LOCAL_CELLS-1:0] hold_rows;      // hold within one row, per column
-    reg  [OWNED_CELLS-1:0] held_q;         // hold within one column and one row
+    // cycle 4+h: masking with the hold of find slot f-1, the neighbours' edge columns included
+    wire [LOCAL_CELLS-1:0] hold_local;
+    wire [SPAN_CELLS-1:0]  hold_span = at_phase[0] ? hold_local[HALF_CELLS +: SPAN_CELLS]
+                                                   : hold_local[0 +: SPAN_CELLS];
+    wire [SPAN_CELLS-1:0]  hold_rows;      // hold within one row, per column
+    wire [HALF_CELLS-1:0]  held;           // hold within one column and one row
+    reg  [HALF_CELLS-1:0]  unmasked_q;
+
+    // over and held of both halves, kept for the hold update
+    reg  [OWNED_CELLS-1:0] over_keep;
+    reg  [OWNED_CELLS-1:0] held_keep;
 
     generate
-        for (j = 0; j < LOCAL; j = j + 1) begin : spread_column
+        for (i = 0; i < SPAN; i = i + 1) begin : spread_column
             for (w = 0; w < N_ROWS; w = w + 1) begin : spread_row
-                localparam integer CELL = j * N_ROWS + w;
+                localparam integer CELL = i * N_ROWS + w;
                 localparam [0:0] BELOW = (w > 0);
                 localparam [0:0] ABOVE = (w < N_ROWS - 1);
-                assign hold_rows[CELL] = hold_local[CELL]
-                    | (BELOW ? hold_local[CELL - BELOW] : 1'b0)
-                    | (ABOVE ? hold_local[CELL + ABOVE] : 1'b0);
+                assign hold_rows[CELL] = hold_span[CELL]
+                    | (BELOW ? hold_span[CELL - BELOW] : 1'b0)
+                    | (ABOVE ? hold_span[CELL + ABOVE] : 1'b0);
             end
         end
 
-        for (j = 1; j <= OWNED; j = j + 1) begin : mask_column
+        for (i = 1; i <= HALF; i = i + 1) begin : mask_column
             for (w = 0; w < N_ROWS; w = w + 1) begin : mask_row
-                localparam integer CELL = j * N_ROWS + w;
-                localparam integer OWN = (j - 1) * N_ROWS + w;
-                wire held = hold_rows[CELL - N_ROWS] | hold_rows[CELL] | hold_rows[CELL + N_ROWS];
+                localparam integer CELL = i * N_ROWS + w;
+                localparam integer OWN = (i - 1) * N_ROWS + w;
+                assign held[OWN] = hold_rows[CELL - N_ROWS] | hold_rows[CELL] | hold_rows[CELL + N_ROWS];
 
-                always @(posedge clk125) begin
-                    held_q[OWN] <= held;
-                    unmasked_q[OWN] <= peak_q[OWN] & ~held;
-                end
+                always @(posedge clk125)
+                    unmasked_q[OWN] <= peak_q[OWN] & ~held[OWN];
             end
         end
     endgenerate
 
-    // cycle 5: first unmasked peak of each column
-    reg [OWNED-1:0]   column_any;
-    reg [4*OWNED-1:0] column_row;
-
-    generate
-        for (j = 0; j < OWNED; j = j + 1) begin : select_column
-            wire [N_ROWS-1:0] bits = unmasked_q[j*N_ROWS +: N_ROWS];
-            always @(posedge clk125) begin
-                column_any[j] <= |bits;
-                column_row[4*j +: 4] <= first_row(bits);
-            end
+    always @(posedge clk125) begin
+        if (at_phase[4]) begin
+            over_keep[0 +: HALF_CELLS] <= over_d;
+            held_keep[0 +: HALF_CELLS] <= held;
         end
-    endgenerate
+        if (at_phase[0]) begin
+            over_keep[HALF_CELLS +: HALF_CELLS] <= over_d;
+            held_keep[HALF_CELLS +: HALF_CELLS] <= held;
+        end
+    end
 
-    // cycle 6: first column of each group of four
+    // cycle 5+h: first unmasked peak of each group of four columns
     reg [N_GROUPS-1:0]   group_any;
     reg [2*N_GROUPS-1:0] group_column;
     reg [4*N_GROUPS-1:0] group_row;
 
     generate
-        for (g = 0; g < N_GROUPS; g = g + 1) begin : select_group
-            wire [GROUP_SIZE-1:0] any = column_any[GROUP_SIZE*g +: GROUP_SIZE];
-            wire [1:0] first = first_of_four(any[GROUP_SIZE-2:0]);
-            wire [4*GROUP_SIZE-1:0] rows = column_row[4*GROUP_SIZE*g +: 4*GROUP_SIZE];
+        for (i = 0; i < N_GROUPS; i = i + 1) begin : select_group
+            wire [GROUP_SIZE*N_ROWS-1:0] bits = unmasked_q[i*GROUP_SIZE*N_ROWS +: GROUP_SIZE*N_ROWS];
+            wire [3:0] any = {|bits[3*N_ROWS +: N_ROWS], |bits[2*N_ROWS +: N_ROWS],
+                              |bits[N_ROWS +: N_ROWS], |bits[0 +: N_ROWS]};
+            wire [3:0] first = first_of_four(any);
+
             always @(posedge clk125) begin
-                group_any[g] <= |any;
-                group_column[2*g +: 2] <= first;
-                group_row[4*g +: 4] <= rows[4*first +: 4];
+                group_any[i] <= |any;
+                group_column[2*i +: 2] <= {first[2] | first[3], first[1] | first[3]};
+                group_row[4*i +: 4] <= ({4{first[0]}} & first_row(bits[0 +: N_ROWS]))
+                                     | ({4{first[1]}} & first_row(bits[N_ROWS +: N_ROWS]))
+                                     | ({4{first[2]}} & first_row(bits[2*N_ROWS +: N_ROWS]))
+                                     | ({4{first[3]}} & first_row(bits[3*N_ROWS +: N_ROWS]));
             end
         end
     endgenerate
 
-    // cycle 7: first group, the selected cell of the quadrant
+    // cycle 6+h: first group of the half
+    wire [3:0] group_first = first_of_four(group_any);
+    wire       half_any = |group_any;
+    wire [3:0] half_column = {group_first[2] | group_first[3], group_first[1] | group_first[3],
+                              ({2{group_first[0]}} & group_column[1:0])
+                              | ({2{group_first[1]}} & group_column[3:2])
+                              | ({2{group_first[2]}} & group_column[5:4])
+                              | ({2{group_first[3]}} & group_column[7:6])};
+    wire [3:0] half_row = ({4{group_first[0]}} & group_row[3:0])
+                        | ({4{group_first[1]}} & group_row[7:4])
+                        | ({4{group_first[2]}} & group_row[11:8])
+                        | ({4{group_first[3]}} & group_row[15:12]);
+
+    // cycle 6 keeps the first half, cycle 7 gives the selected cell of the quadrant
+    reg       first_any;
+    reg [3:0] first_column;
+    reg [3:0] first_row_q;
     reg       selected;
     reg [4:0] selected_column;       // owned column 0..31
     reg [3:0] selected_row;
-    integer group;
 
     always @(posedge clk125) begin
-        if (rst125 || clear) begin
-            selected <= 1'b0;
-        end else begin
-            selected <= |group_any;
+        if (at_phase[1]) begin
+            first_any <= half_any;
+            first_column <= half_column;
+            first_row_q <= half_row;
         end
-        selected_column <= 5'd0;
-        selected_row <= 4'd0;
-        for (group = N_GROUPS - 1; group >= 0; group = group - 1) begin
-            if (group_any[group]) begin
-                selected_column <= {group[2:0], group_column[2*group +: 2]};
-                selected_row <= group_row[4*group +: 4];
-            end
+        if (rst125 || clear)
+            selected <= 1'b0;
+        else if (at_phase[2])
+            selected <= first_any | half_any;
+        if (at_phase[2]) begin
+            selected_column <= first_any ? {1'b0, first_column} : {1'b1, half_column};
+            selected_row <= first_any ? first_row_q : half_row;
         end
     end
 
     wire [6:0] selected_global = {FIRST_COLUMN[6:5], selected_column};
     assign exchange_sel_out = {selected, selected_global, selected_row};
 
-    // cycle 8: hold of find slot f, hold_in or over near the selection of this or a
-    // neighbouring quadrant
-    wire       left_valid = left_sel_in[11];
-    wire [6:0] left_column = left_sel_in[10:4];
-    wire [3:0] left_row = left_sel_in[3:0];
-    wire       right_valid = right_sel_in[11];
-    wire [6:0] right_column = right_sel_in[10:4];
-    wire [3:0] right_row = right_sel_in[3:0];
+    // cycle 8: hold of find slot f, held or over near the selection of this or a neighbouring
+    // quadrant. The selections come straight from their registers, because hold of f is due
+    // one cycle after them.
+    reg [OWNED_CELLS-1:0] hold;
+    assign hold_local = {right_hold_in, hold, left_hold_in};
 
     // rows within the hold radius of each selection
     wire [N_ROWS-1:0] own_rows;
-    wire [N_ROWS-1:0] left_rows;
-    wire [N_ROWS-1:0] right_rows;
+    wire [N_ROWS-1:0] left_in_rows;
+    wire [N_ROWS-1:0] right_in_rows;
 
     generate
         for (w = 0; w < N_ROWS; w = w + 1) begin : hold_band
             localparam [3:0] ROW = w;
             assign own_rows[w] = row_near(ROW, selected_row);
-            assign left_rows[w] = row_near(ROW, left_row);
-            assign right_rows[w] = row_near(ROW, right_row);
+            assign left_in_rows[w] = row_near(ROW, left_sel_in[3:0]);
+            assign right_in_rows[w] = row_near(ROW, right_sel_in[3:0]);
         end
 
         for (j = 0; j < OWNED; j = j + 1) begin : hold_column
@@ -400,25 +449,25 @@ module hough_finder #(
             wire left_near_column;
             wire right_near_column;
             if (j < HOLD_RADIUS) begin : left_edge
-                assign left_near_column = left_valid && column_near(GLOBAL[6:0], left_column);
+                assign left_near_column = left_sel_in[11] && column_near(GLOBAL[6:0], left_sel_in[10:4]);
             end else begin : left_far
                 assign left_near_column = 1'b0;
             end
             if (j >= OWNED - HOLD_RADIUS) begin : right_edge
-                assign right_near_column = right_valid && column_near(GLOBAL[6:0], right_column);
+                assign right_near_column = right_sel_in[11] && column_near(GLOBAL[6:0], right_sel_in[10:4]);
             end else begin : right_far
                 assign right_near_column = 1'b0;
             end
 
             for (w = 0; w < N_ROWS; w = w + 1) begin : hold_row
                 localparam integer OWN = j * N_ROWS + w;
-                wire near = (own_column && own_rows[w]) || (left_near_column && left_rows[w])
-                            || (right_near_column && right_rows[w]);
+                wire near = (own_column && own_rows[w]) || (left_near_column && left_in_rows[w])
+                            || (right_near_column && right_in_rows[w]);
                 always @(posedge clk125) begin
                     if (rst125 || clear)
                         hold[OWN] <= 1'b0;
-                    else if (phase == PHASE_HOLD && hold_running)
-                        hold[OWN] <= over_d[OWN] & (held_q[OWN] | near);
+                    else if (at_phase[PHASE_HOLD] && hold_running)
+                        hold[OWN] <= over_keep[OWN] & (held_keep[OWN] | near);
                 end
             end
         end
@@ -426,6 +475,17 @@ module hough_finder #(
 
     assign first_hold_out = hold[0 +: N_ROWS];
     assign last_hold_out = hold[OWNED_CELLS - N_ROWS +: N_ROWS];
+
+    // The left neighbour's selection is registered where it arrives for the same-slot rule,
+    // which looks at it three cycles later.
+    reg [11:0] left_sel_q;
+
+    always @(posedge clk125)
+        left_sel_q <= left_sel_in;
+
+    wire       left_valid = left_sel_q[11];
+    wire [6:0] left_column = left_sel_q[10:4];
+    wire [3:0] left_row = left_sel_q[3:0];
 
     // A selection within the hold box of the left neighbour's selection of the same find slot
     // is dropped (same-slot boundary rule); its hold is still set.

@@ -1,10 +1,4 @@
 // Segment window
-//
-// Segment store and hit map of one superlayer (Specification, sections 4.2 and 7.2).
-// Clock: clk125. Records of data slot n arrive at phase 0 of local slot n+5 and are written in
-// cycles 0, 1, 2 of that slot; a lookup returns data one cycle after its request, one lookup
-// per cycle and quadrant. Axial superlayers present the hit map of find slot f from phase 0 of
-// local slot f+6 to the end of that slot. FLUSH (clear) empties one id per cycle.
 `default_nettype none
 
 module seg_window #(
@@ -36,7 +30,10 @@ module seg_window #(
     // lookups, quadrant q in bits [q]
     input  wire [3:0]              lk_en,        // one lookup request
     input  wire [4*9-1:0]          lk_id,        // id of quadrant q in [9q+8:9q]
-    output wire [4*18-1:0]         lk_data,      // entry of quadrant q in [18q+17:18q], one cycle later
+    output wire [4*18-1:0]         lk_data,      // block RAM read data of quadrant q in [18q+17:18q]
+    output reg                     lk_write,     // port A write of the cycle before
+    output reg  [8:0]              lk_write_id,
+    output reg  [17:0]             lk_write_data,
 
     // hit map of find slot f, phase 0 .. 4 of local slot f+6 (zero for stereo)
     output wire [N_CELLS-1:0]      hitmap
@@ -171,12 +168,24 @@ module seg_window #(
                 scrub_cancel <= 1'b0;
                 scrub_old <= 1'b0;
             end else begin
-                if (store_write && store_id == scrub_write_id)
+                // The write of the cycle before is tested, from its registers, so the test
+                // covers the record writes of phases 0..2 in phases 1..3.
+                if (phase != PHASE_RECORD0 && lk_write && lk_write_id == scrub_write_id)
                     scrub_cancel <= 1'b1;
                 scrub_old <= scrub_entry_loaded && (scrub_lr != 2'b00)
                              && (scrub_age >= SCRUB_AGE);
             end
         end
+    end
+
+    // port A write for the receivers' forward path
+    always @(posedge clk125) begin
+        if (rst125)
+            lk_write <= 1'b0;
+        else
+            lk_write <= store_write;
+        lk_write_id <= store_id;
+        lk_write_data <= store_data;
     end
 
     // four identical copies, port B of copy q serves quadrant q
@@ -193,7 +202,6 @@ module seg_window #(
                 .ADDRESS_WIDTH(STORE_ADDRESS_WIDTH)
             ) store (
                 .clk125(clk125),
-                .rst125(rst125),
                 .a_address({1'b0, store_id}),
                 .a_write(store_write),
                 .a_write_data(store_data),

@@ -1,11 +1,4 @@
 // Track scheduler
-//
-// Event time, admission and release of one quadrant's candidates (Specification, sections 4.4
-// and 8.3). Clock: clk125. The selection of find slot f arrives at phase 0 of local slot f+9,
-// and ahead of that on the ahead port (cell in phase 3, valid in phase 4 of local slot f+8),
-// from which the lookup ids are registered; its pattern ids are looked up in cycles 0..4 of
-// local slot f+9, the candidate is admitted or dropped at phase 4 of local slot f+10 and
-// released from phase 0 to phase 4 of local slot e+18. One selection per local slot.
 `default_nettype none
 
 module track_scheduler #(
@@ -42,7 +35,16 @@ module track_scheduler #(
     // lookups in copy q of the axial windows, axial index a (SL 2a) in bits [a]
     output wire [3:0]             lk_en,
     output wire [4*9-1:0]         lk_id,              // id of axial index a in [9a+8:9a]
-    input  wire [4*18-1:0]        lk_data,            // entry of axial index a in [18a+17:18a]
+    input  wire [4*18-1:0]        lk_data,            // read data of axial index a in [18a+17:18a]
+    input  wire [3:0]             lk_write,           // port A write of each axial window
+    input  wire [4*9-1:0]         lk_write_id,
+    input  wire [4*18-1:0]        lk_write_data,
+
+    // candidate of the next release, phases 3 and 4 of local slot e+17; valid may be set for a
+    // candidate that the admission then drops
+    output reg                    next_valid,
+    output reg  [6:0]             next_col,
+    output reg  [3:0]             next_row,
 
     // candidate, phase 0 .. 4 of local slot e+18
     output reg                    cand_valid,
@@ -84,7 +86,7 @@ module track_scheduler #(
 
     localparam integer EARLIEST = DRIFT_SLOTS - 1;          // e >= f-7
     localparam integer RELEASE = BUILD_DELAY - 1;           // output loaded in e+17
-    localparam [9:0] COUNTED_SLOTS = DRIFT_SLOTS[9:0];      // slots f-7 .. f
+    localparam integer COUNTED_BITS = 3;                    // D = 8 slots f-7 .. f
     localparam [15:0] EARLIEST_EVENT = EARLIEST[15:0];
     localparam [15:0] RELEASE_LOAD = RELEASE[15:0];
     localparam [15:0] HISTORY_AGE = 32;                     // older admissions never matter
@@ -98,6 +100,7 @@ module track_scheduler #(
     localparam [2:0] PHASE_MIN = 3'd3;                      // cycle 8: minimum over superlayers
     localparam [2:0] PHASE_DECIDE = 3'd4;                   // cycle 9: admission
     localparam [2:0] PHASE_RELEASE = 3'd4;                  // output loaded for the next slot
+    localparam [2:0] PHASE_NEXT = 3'd2;                     // next release presented ahead
     localparam [COUNT_WIDTH-1:0] COUNT_MAX = {COUNT_WIDTH{1'b1}};
 
     // A candidate is late when its release slot e+B is not after the admission slot f+10. With
@@ -202,6 +205,9 @@ module track_scheduler #(
         if (PERIODIC == 0) begin : pattern_check
             hough_pattern_table_is_not_periodic_in_columns failed ();
         end
+        if ((1 << COUNTED_BITS) != DRIFT_SLOTS) begin : drift_check
+            counted_bits_do_not_match_drift_slots failed ();
+        end
     endgenerate
 
     // ahead cell (phases 3 and 4 of f+8) and lookup stage (local slot f+9)
@@ -305,8 +311,11 @@ module track_scheduler #(
 
     // counted records: slot in [f-7, f], time relative to the start of slot f-7
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [4*ENTRY_WIDTH-1:0] entry_q;       // prio is not used
+    wire [4*ENTRY_WIDTH-1:0] entry_q;       // forwarded write; prio is not used
+    wire [4*ENTRY_WIDTH-1:0] memory_q;      // block RAM read
+    wire [4*ENTRY_WIDTH-1:0] entry_unused;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]               entry_hit;
     reg  [3:0]               entry_requested;
     reg  [3:0]               entry_read;
     reg  [9:0]               count_slot;         // f modulo 1024 for the entries in flight
@@ -321,21 +330,45 @@ module track_scheduler #(
             entry_requested <= lk_en;
             entry_read <= entry_requested;
         end
-        entry_q <= lk_data;
         if (phase == PHASE_COUNT_SLOT)
             count_slot <= lookup_slot[9:0];
     end
 
+    // register the read data where it arrives
+    generate
+        for (a = 0; a < N_AXIAL; a = a + 1) begin : arrival
+            lookup_entry #(
+                .ID_WIDTH(ID_WIDTH),
+                .DATA_WIDTH(ENTRY_WIDTH)
+            ) stage (
+                .clk125(clk125),
+                .request_id(lk_id[ID_WIDTH*a +: ID_WIDTH]),
+                .memory_data(lk_data[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
+                .write_strobe(lk_write[a]),
+                .write_id(lk_write_id[ID_WIDTH*a +: ID_WIDTH]),
+                .write_data(lk_write_data[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
+                .entry(entry_unused[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
+                .memory_entry(memory_q[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
+                .write_entry(entry_q[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
+                .hit(entry_hit[a])
+            );
+        end
+    endgenerate
+
+    // both entries are tested and the forward selects at the end
     generate
         for (a = 0; a < N_AXIAL; a = a + 1) begin : count
             // entry {slot[9:0], fine[4:0], lr[1:0], prio}
-            wire [9:0] entry_slot = entry_q[ENTRY_WIDTH*a + 8 +: 10];
-            wire [4:0] entry_fine = entry_q[ENTRY_WIDTH*a + 3 +: 5];
-            wire [1:0] entry_lr = entry_q[ENTRY_WIDTH*a + 1 +: 2];
-            wire [9:0] age = count_slot - entry_slot;
+            wire [9:0] memory_age = count_slot - memory_q[ENTRY_WIDTH*a + 8 +: 10];
+            wire [9:0] write_age = count_slot - entry_q[ENTRY_WIDTH*a + 8 +: 10];
+            wire memory_counted = memory_q[ENTRY_WIDTH*a + 1 +: 2] != 2'b00 && memory_age[9:COUNTED_BITS] == 7'd0;
+            wire write_counted = entry_q[ENTRY_WIDTH*a + 1 +: 2] != 2'b00 && write_age[9:COUNTED_BITS] == 7'd0;
+            wire [2:0] age = entry_hit[a] ? write_age[2:0] : memory_age[2:0];
+            wire [4:0] entry_fine = entry_hit[a] ? entry_q[ENTRY_WIDTH*a + 3 +: 5]
+                                                 : memory_q[ENTRY_WIDTH*a + 3 +: 5];
             always @(posedge clk125) begin
-                counted[a] <= entry_read[a] && (entry_lr != 2'b00) && (age < COUNTED_SLOTS);
-                relative[REL_WIDTH*a +: REL_WIDTH] <= {~age[2:0], entry_fine};
+                counted[a] <= entry_read[a] && (entry_hit[a] ? write_counted : memory_counted);
+                relative[REL_WIDTH*a +: REL_WIDTH] <= {~age, entry_fine};
             end
         end
     endgenerate
@@ -381,22 +414,27 @@ module track_scheduler #(
         end
     end
 
-    // cycle 8: earliest over the four superlayers, all pairs compared at once
+    // cycle 8: earliest over the four superlayers, each pair compared once
     reg                  t0_found;
     reg [REL_WIDTH-1:0]  t0_relative;
     reg [3:0]            winner;
     reg [REL_WIDTH-1:0]  earliest_value;
+    reg [15:0]           less;              // [4a + b]: best of a below best of b, a > b
     integer first, second;
 
     always @* begin
+        less = 16'd0;
+        for (first = 0; first < N_AXIAL; first = first + 1)
+            for (second = 0; second < first; second = second + 1)
+                less[4*first + second] = best[REL_WIDTH*first +: REL_WIDTH]
+                                         < best[REL_WIDTH*second +: REL_WIDTH];
+        // ties go to the lower superlayer
         for (first = 0; first < N_AXIAL; first = first + 1) begin
             winner[first] = have[first];
             for (second = 0; second < N_AXIAL; second = second + 1)
-                if (second < first && have[second]
-                    && best[REL_WIDTH*second +: REL_WIDTH] <= best[REL_WIDTH*first +: REL_WIDTH])
+                if (second < first && have[second] && !less[4*first + second])
                     winner[first] = 1'b0;
-                else if (second > first && have[second]
-                         && best[REL_WIDTH*second +: REL_WIDTH] < best[REL_WIDTH*first +: REL_WIDTH])
+                else if (second > first && have[second] && less[4*second + first])
                     winner[first] = 1'b0;
         end
         earliest_value = {REL_WIDTH{1'b0}};
@@ -522,6 +560,18 @@ module track_scheduler #(
                 release_index <= waiting[0];
             end
         queue_write_index <= queue_valid[0];
+    end
+
+    // next release ahead: a waiting entry, else the selection decided in this slot
+    always @(posedge clk125) begin
+        if (rst125 || clear)
+            next_valid <= 1'b0;
+        else if (phase == PHASE_NEXT)
+            next_valid <= release_waiting || admit_valid;
+        if (phase == PHASE_NEXT) begin
+            next_col <= release_waiting ? queue_col[7*release_index +: 7] : admit_col;
+            next_row <= release_waiting ? queue_row[4*release_index +: 4] : admit_row;
+        end
     end
 
     always @(posedge clk125) begin

@@ -1,31 +1,6 @@
-`default_nettype none
 // Classifier engine
-//
-// Function: track-quality network 12 -> 8 -> 8 -> 1 of one quadrant on 9
-//   multipliers (upgrade image). Multipliers 0..7 run layer 1 (schedule
-//   cycles 0..12) and layer 2 (17..25), multiplier 8 runs layer 3 (30..38).
-//   Each working multiplier takes a new weight in every cycle. The page bit
-//   arrives with the candidate. score = clamp((a3 >>> 8) + 128, 0, 255).
-// Clocks: clk100; table write ports on clk_sys.
-// Latency: the candidate is taken in clk100 slot phase 3 of local slot e+21
-//   (schedule cycle -1); the score is ready in cycle 41 and is presented
-//   with the fitter's results, registered by cycle 47 and valid for four
-//   cycles, so both share the return hand-off of phase 0 of e+34.
-// Throughput: one candidate every 32 clk100 cycles (8 slots), two in flight.
-// Specification, sections 4.7 (formats, pipeline), 4.8 (schedule, memory
-// layout) and 8.3 (pages).
-//
-// Pipeline of schedule cycle c (cycles relative to c = 0 in phase 0 of e+22):
-//
-//   | step                                  | cycle |
-//   |---------------------------------------|-------|
-//   | weight word c read from the block     | c - 1 |
-//   | weight and input in operand registers | c     |
-//   | product register                      | c + 1 |
-//   | accumulator                           | c + 2 |
-//
-//   CACT1 is read in cycles 16..23 (h1[i] enters the operand register in
-//   cycle 17 + i), CACT2 and block 2 in cycles 29..37.
+`default_nettype none
+
 module classifier_engine #(
     parameter W0_FILE   = "rtl/gen/cls_w0.mem",
     parameter W1_FILE   = "rtl/gen/cls_w1.mem",
@@ -38,7 +13,7 @@ module classifier_engine #(
     input  wire         rst_clk100,          // synchronous, active high
     input  wire [1:0]   phase_clk100,        // clk100 slot phase 0..3
 
-    // candidate from the hand-off, captured at phase 2
+    // candidate from the hand-off: control from phase 3 of e+21, inputs from phase 0 of e+22
     input  wire         valid_in,            // candidate present
     input  wire [119:0] x_in,                // input i in bits 10i+9..10i
     input  wire [15:0]  e_in,                // event slot
@@ -70,7 +45,7 @@ module classifier_engine #(
     localparam SCORE_MAX = 255;
 
     // schedule
-    localparam [1:0] START_PHASE = 2'd3;
+    localparam [1:0] START_PHASE = 2'd2;
     localparam [4:0] LAYER1_FIRST = 5'd0;
     localparam [4:0] LAYER1_LAST = 5'd12;
     localparam [4:0] LAYER2_FIRST = 5'd17;
@@ -151,8 +126,22 @@ module classifier_engine #(
 
     // candidate held for layers 1 and 2
     reg [119:0] x_shift;
+    reg         take_inputs;                 // cycle 0, inputs captured from phase 0
     reg [15:0]  front_e;
     reg         front_page;
+
+    // word of cycle c read in c - 2, in the halfway register in c - 1
+    reg       read_valid;
+    reg [4:0] read_cycle;
+    reg       start_delayed;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            read_valid <= 1'b0;
+        else
+            read_valid <= issue_valid;
+        read_cycle <= issue_cycle;
+    end
 
     // operand-stage control (schedule cycle c)
     reg op_work, op_hidden, op_bias, op_first, op_last;
@@ -161,23 +150,26 @@ module classifier_engine #(
         if (rst_clk100)
             op_work <= 1'b0;
         else
-            op_work <= issue_valid &&
-                       (issue_cycle <= LAYER1_LAST || issue_cycle >= LAYER2_FIRST);
-        op_hidden <= issue_cycle >= LAYER2_FIRST;
-        op_bias <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
-        op_first <= issue_cycle == LAYER1_FIRST || issue_cycle == LAYER2_FIRST;
-        op_last <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
+            op_work <= read_valid &&
+                       (read_cycle <= LAYER1_LAST || read_cycle >= LAYER2_FIRST);
+        op_hidden <= read_cycle >= LAYER2_FIRST;
+        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_first <= read_cycle == LAYER1_FIRST || read_cycle == LAYER2_FIRST;
+        op_last <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
     end
 
-    // take the candidate
+    // take the candidate in cycle -2, its inputs in cycle 0
     always @(posedge clk100) begin
+        start_delayed <= start && !rst_clk100;
+        take_inputs <= start_delayed && !rst_clk100;
         if (start) begin
-            x_shift <= x_in;
             front_e <= e_in;
             front_page <= page_in;
-        end else if (op_work && !op_hidden) begin
-            x_shift <= x_shift >> INPUT_BITS;
         end
+        if (take_inputs)
+            x_shift <= x_in >> INPUT_BITS;
+        else if (op_work && !op_hidden)
+            x_shift <= x_shift >> INPUT_BITS;
     end
 
     // ------------------------------------------------------------------
@@ -187,6 +179,13 @@ module classifier_engine #(
     // lanes 1..3 of block 2 are not used
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3*WORD_BITS-1:0] weight_data;
+
+    // Register the weights halfway between the block RAM row and the multiplier row, twelve
+    // rows apart; keep stops synthesis from moving the register into the block RAM.
+    (* keep *) reg [3*WORD_BITS-1:0] weight_halfway;
+
+    always @(posedge clk100)
+        weight_halfway <= weight_data;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [8:0]             layer3_read_address;
     wire [10:0]            act1_read_address;
@@ -251,20 +250,10 @@ module classifier_engine #(
     // Layers 1 and 2 on multipliers 0..7
     // ------------------------------------------------------------------
 
-    reg signed [INPUT_BITS-1:0] hidden_operand;
     reg mul_work, mul_hidden, mul_first, mul_last;
     reg acc_work, acc_hidden, acc_first, acc_last;
     reg layer1_done, layer2_done;
-
-    // select input, hidden value or bias
-    always @(posedge clk100) begin
-        if (op_bias)
-            hidden_operand <= BIAS_INPUT;
-        else if (op_hidden)
-            hidden_operand <= {act1_data[8], act1_data};
-        else
-            hidden_operand <= x_shift[INPUT_BITS-1:0];
-    end
+    wire layer2_ending = acc_work && acc_last && acc_hidden;
 
     // control follows the operands
     always @(posedge clk100) begin
@@ -277,7 +266,7 @@ module classifier_engine #(
             mul_work <= op_work;
             acc_work <= mul_work;
             layer1_done <= acc_work && acc_last && !acc_hidden;
-            layer2_done <= acc_work && acc_last && acc_hidden;
+            layer2_done <= layer2_ending;
         end
         mul_hidden <= op_hidden;
         mul_first <= op_first;
@@ -321,9 +310,35 @@ module classifier_engine #(
             wire [ADDRESS_BITS-1:0] act1_next;
             wire [ADDRESS_BITS-1:0] act2_next;
 
+            // Give every multiplier its own operand register, placed beside it, instead of one
+            // register driving the whole row. It is an area register because synthesis merges
+            // plain registers with one input despite keep.
+            reg signed [INPUT_BITS-1:0]  hidden_operand_next;
+            wire signed [INPUT_BITS-1:0] hidden_operand;
+
+            // select input, hidden value or bias
+            always @* begin
+                if (op_bias)
+                    hidden_operand_next = BIAS_INPUT;
+                else if (op_hidden)
+                    hidden_operand_next = {act1_data[8], act1_data};
+                else if (take_inputs)
+                    hidden_operand_next = x_in[INPUT_BITS-1:0];
+                else
+                    hidden_operand_next = x_shift[INPUT_BITS-1:0];
+            end
+
+            area_register #(
+                .WIDTH(INPUT_BITS)
+            ) operand_register (
+                .clk(clk100),
+                .d(hidden_operand_next),
+                .q(hidden_operand)
+            );
+
             // new weight every cycle
             always @(posedge clk100) begin
-                weight_operand <= weight_data[(m / 4) * WORD_BITS + (m % 4) * WEIGHT_BITS +: WEIGHT_BITS];
+                weight_operand <= weight_halfway[(m / 4) * WORD_BITS + (m % 4) * WEIGHT_BITS +: WEIGHT_BITS];
                 product <= weight_operand * hidden_operand;
                 if (acc_work)
                     accumulator <= acc_first ? product_extended : accumulator + product_extended;
@@ -372,7 +387,27 @@ module classifier_engine #(
             layer3_step <= layer3_step + 4'd1;
     end
 
-    assign layer3_read_address = {back_page, 4'b0000, layer3_step};
+    // layer 3 weights are read one cycle ahead of the step, from the cycle before layer2_done
+    reg       layer3_read_busy;
+    reg [3:0] layer3_read_step;
+    reg       layer3_read_page;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            layer3_read_busy <= 1'b0;
+        else if (layer2_ending)
+            layer3_read_busy <= 1'b1;
+        else if (layer3_read_step == LAYER3_LAST_STEP)
+            layer3_read_busy <= 1'b0;
+        if (layer2_ending) begin
+            layer3_read_step <= 4'd0;
+            layer3_read_page <= middle_page;
+        end else if (layer3_read_busy) begin
+            layer3_read_step <= layer3_read_step + 4'd1;
+        end
+    end
+
+    assign layer3_read_address = {layer3_read_page, 4'b0000, layer3_read_step};
 
     reg       layer3_op_work;
     reg [3:0] layer3_op_step;
@@ -408,7 +443,7 @@ module classifier_engine #(
 
     // h2[k], then the bias
     always @(posedge clk100) begin
-        layer3_weight <= weight_data[2 * WORD_BITS +: WEIGHT_BITS];
+        layer3_weight <= weight_halfway[2 * WORD_BITS +: WEIGHT_BITS];
         if (layer3_op_step == LAYER3_LAST_STEP)
             layer3_operand <= BIAS_INPUT;
         else

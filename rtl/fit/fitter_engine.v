@@ -1,32 +1,6 @@
-`default_nettype none
 // Fitter engine
-//
-// Function: z0/theta network 12 -> 14 -> 14 -> 2 of one quadrant on 18
-//   multipliers. Multipliers 0..13 run layer 1 (schedule cycles 0..12) and
-//   layer 2 (17..31), multipliers 14..17 run layer 3 (36..43). Each working
-//   multiplier takes a new weight from the weight blocks in every cycle.
-//   The page bit arrives with the candidate and selects the half of every
-//   weight block and activation table that the candidate uses.
-// Clocks: clk100; table write ports on clk_sys.
-// Latency: the candidate is taken in clk100 slot phase 3 of local slot e+21
-//   (the cycle after the hand-off capture, schedule cycle -1); results are
-//   registered by cycle 47 (phase 3 of e+33) and stay valid for four cycles,
-//   so the return hand-off loads them for phase 0 of e+34.
-// Throughput: one candidate every 32 clk100 cycles (8 slots), two in flight.
-// Specification, section 4.7 (schedule, formats, memory layout) and 8.3
-// (pages).
-//
-// Pipeline of schedule cycle c (cycles relative to c = 0 in phase 0 of e+22):
-//
-//   | step                                  | cycle |
-//   |---------------------------------------|-------|
-//   | weight word c read from the block     | c - 1 |
-//   | weight and input in operand registers | c     |
-//   | product register                      | c + 1 |
-//   | accumulator                           | c + 2 |
-//
-//   ACT1 is read in cycles 16..29 (h1[i] enters the operand register in
-//   cycle 17 + i), ACT2 and block 4 in cycles 35..42.
+`default_nettype none
+
 module fitter_engine #(
     parameter W0_FILE   = "rtl/gen/fit_w0.mem",
     parameter W1_FILE   = "rtl/gen/fit_w1.mem",
@@ -41,7 +15,7 @@ module fitter_engine #(
     input  wire         rst_clk100,          // synchronous, active high
     input  wire [1:0]   phase_clk100,        // clk100 slot phase 0..3
 
-    // candidate from the hand-off, captured at phase 2
+    // candidate from the hand-off: control from phase 3 of e+21, inputs from phase 0 of e+22
     input  wire         valid_in,            // candidate present
     input  wire [119:0] x_in,                // input i in bits 10i+9..10i
     input  wire [15:0]  e_in,                // event slot
@@ -74,7 +48,7 @@ module fitter_engine #(
     localparam [INPUT_BITS-1:0] BIAS_INPUT = 10'd256;
 
     // schedule
-    localparam [1:0] START_PHASE = 2'd3;
+    localparam [1:0] START_PHASE = 2'd2;
     localparam [4:0] LAYER1_FIRST = 5'd0;
     localparam [4:0] LAYER1_LAST = 5'd12;
     localparam [4:0] LAYER2_FIRST = 5'd17;
@@ -149,8 +123,22 @@ module fitter_engine #(
 
     // candidate held for layers 1 and 2
     reg [119:0] x_shift;
+    reg         take_inputs;                 // cycle 0, inputs captured from phase 0
     reg [15:0]  front_e;
     reg         front_page;
+
+    // word of cycle c read in c - 2, in the halfway register in c - 1
+    reg       read_valid;
+    reg [4:0] read_cycle;
+    reg       start_delayed;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            read_valid <= 1'b0;
+        else
+            read_valid <= issue_valid;
+        read_cycle <= issue_cycle;
+    end
 
     // operand-stage control (schedule cycle c)
     reg op_work, op_hidden, op_bias, op_first, op_last;
@@ -159,23 +147,26 @@ module fitter_engine #(
         if (rst_clk100)
             op_work <= 1'b0;
         else
-            op_work <= issue_valid &&
-                       (issue_cycle <= LAYER1_LAST || issue_cycle >= LAYER2_FIRST);
-        op_hidden <= issue_cycle >= LAYER2_FIRST;
-        op_bias <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
-        op_first <= issue_cycle == LAYER1_FIRST || issue_cycle == LAYER2_FIRST;
-        op_last <= issue_cycle == LAYER1_LAST || issue_cycle == LAYER2_LAST;
+            op_work <= read_valid &&
+                       (read_cycle <= LAYER1_LAST || read_cycle >= LAYER2_FIRST);
+        op_hidden <= read_cycle >= LAYER2_FIRST;
+        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_first <= read_cycle == LAYER1_FIRST || read_cycle == LAYER2_FIRST;
+        op_last <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
     end
 
-    // take the candidate
+    // take the candidate in cycle -2, its inputs in cycle 0
     always @(posedge clk100) begin
+        start_delayed <= start && !rst_clk100;
+        take_inputs <= start_delayed && !rst_clk100;
         if (start) begin
-            x_shift <= x_in;
             front_e <= e_in;
             front_page <= page_in;
-        end else if (op_work && !op_hidden) begin
-            x_shift <= x_shift >> INPUT_BITS;
         end
+        if (take_inputs)
+            x_shift <= x_in >> INPUT_BITS;
+        else if (op_work && !op_hidden)
+            x_shift <= x_shift >> INPUT_BITS;
     end
 
     // ------------------------------------------------------------------
@@ -186,6 +177,15 @@ module fitter_engine #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5*WORD_BITS-1:0] weight_data;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Register the weights halfway between the block RAM row and the multiplier row, twelve
+    // rows apart; keep stops synthesis from moving the register into the block RAM.
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *) reg [5*WORD_BITS-1:0] weight_halfway;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk100)
+        weight_halfway <= weight_data;
     wire [8:0]             layer3_read_address;
     wire [10:0]            act1_read_address;
     wire [10:0]            act2_low_read_address;
@@ -284,20 +284,10 @@ module fitter_engine #(
     // Layers 1 and 2 on multipliers 0..13
     // ------------------------------------------------------------------
 
-    reg signed [INPUT_BITS-1:0] hidden_operand;
     reg mul_work, mul_hidden, mul_first, mul_last;
     reg acc_work, acc_hidden, acc_first, acc_last;
     reg layer1_done, layer2_done;
-
-    // select input, hidden value or bias
-    always @(posedge clk100) begin
-        if (op_bias)
-            hidden_operand <= BIAS_INPUT;
-        else if (op_hidden)
-            hidden_operand <= {act1_data[8], act1_data};
-        else
-            hidden_operand <= x_shift[INPUT_BITS-1:0];
-    end
+    wire layer2_ending = acc_work && acc_last && acc_hidden;
 
     // control follows the operands
     always @(posedge clk100) begin
@@ -310,7 +300,7 @@ module fitter_engine #(
             mul_work <= op_work;
             acc_work <= mul_work;
             layer1_done <= acc_work && acc_last && !acc_hidden;
-            layer2_done <= acc_work && acc_last && acc_hidden;
+            layer2_done <= layer2_ending;
         end
         mul_hidden <= op_hidden;
         mul_first <= op_first;
@@ -352,9 +342,35 @@ module fitter_engine #(
                 {{(ACCUMULATOR_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
             reg [ADDRESS_BITS-1:0]            act2_entry;
 
+            // Give every multiplier its own operand register, placed beside it, instead of one
+            // register driving the whole row. It is an area register because synthesis merges
+            // plain registers with one input despite keep.
+            reg signed [INPUT_BITS-1:0]  hidden_operand_next;
+            wire signed [INPUT_BITS-1:0] hidden_operand;
+
+            // select input, hidden value or bias
+            always @* begin
+                if (op_bias)
+                    hidden_operand_next = BIAS_INPUT;
+                else if (op_hidden)
+                    hidden_operand_next = {act1_data[8], act1_data};
+                else if (take_inputs)
+                    hidden_operand_next = x_in[INPUT_BITS-1:0];
+                else
+                    hidden_operand_next = x_shift[INPUT_BITS-1:0];
+            end
+
+            area_register #(
+                .WIDTH(INPUT_BITS)
+            ) operand_register (
+                .clk(clk100),
+                .d(hidden_operand_next),
+                .q(hidden_operand)
+            );
+
             // new weight every cycle
             always @(posedge clk100) begin
-                weight_operand <= weight_data[(m / 4) * WORD_BITS + (m % 4) * WEIGHT_BITS +: WEIGHT_BITS];
+                weight_operand <= weight_halfway[(m / 4) * WORD_BITS + (m % 4) * WEIGHT_BITS +: WEIGHT_BITS];
                 product <= weight_operand * hidden_operand;
                 if (acc_work)
                     accumulator <= acc_first ? product_extended : accumulator + product_extended;
@@ -410,12 +426,30 @@ module fitter_engine #(
             layer3_step <= layer3_step + 3'd1;
     end
 
-    assign layer3_read_address = {back_page, 5'b00000, layer3_step};
+    // layer 3 weights are read one cycle ahead of the step, from the cycle before layer2_done
+    reg       layer3_read_busy;
+    reg [2:0] layer3_read_step;
+    reg       layer3_read_page;
+
+    always @(posedge clk100) begin
+        if (rst_clk100)
+            layer3_read_busy <= 1'b0;
+        else if (layer2_ending)
+            layer3_read_busy <= 1'b1;
+        else if (layer3_read_step == LAYER3_LAST_STEP)
+            layer3_read_busy <= 1'b0;
+        if (layer2_ending) begin
+            layer3_read_step <= 3'd0;
+            layer3_read_page <= middle_page;
+        end else if (layer3_read_busy) begin
+            layer3_read_step <= layer3_read_step + 3'd1;
+        end
+    end
+
+    assign layer3_read_address = {layer3_read_page, 5'b00000, layer3_read_step};
 
     reg       layer3_op_work;
     reg [2:0] layer3_op_step;
-    reg signed [INPUT_BITS-1:0] layer3_low_operand;
-    reg signed [INPUT_BITS-1:0] layer3_high_operand;
     reg layer3_mul_work, layer3_mul_first, layer3_mul_last;
     reg layer3_acc_work, layer3_acc_first, layer3_acc_last;
     reg layer3_done;
@@ -439,17 +473,6 @@ module fitter_engine #(
         layer3_acc_last <= layer3_mul_last;
     end
 
-    // h2[k] on the low half, h2[8+k], the bias and input 15 (zero) on the high half
-    always @(posedge clk100) begin
-        layer3_low_operand <= {act2_low_data[8], act2_low_data};
-        if (layer3_op_step < LAYER3_BIAS_STEP)
-            layer3_high_operand <= {act2_high_data[8], act2_high_data};
-        else if (layer3_op_step == LAYER3_BIAS_STEP)
-            layer3_high_operand <= BIAS_INPUT;
-        else
-            layer3_high_operand <= {INPUT_BITS{1'b0}};
-    end
-
     wire [LAYER3_MULTIPLIERS*ACCUMULATOR_BITS-1:0] layer3_sums;
 
     genvar j;
@@ -458,18 +481,27 @@ module fitter_engine #(
             reg signed [WEIGHT_BITS-1:0]      weight_operand;
             reg signed [PRODUCT_BITS-1:0]     product;
             reg signed [ACCUMULATOR_BITS-1:0] accumulator;
-            wire signed [INPUT_BITS-1:0]       input_operand;
+            (* keep *) reg signed [INPUT_BITS-1:0] input_operand;
             wire signed [ACCUMULATOR_BITS-1:0] product_extended =
                 {{(ACCUMULATOR_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
 
+            // h2[k] on the low half; h2[8+k], the bias and input 15 (zero) on the high half
             if (j % 2 == 1) begin : high_half
-                assign input_operand = layer3_high_operand;
+                always @(posedge clk100) begin
+                    if (layer3_op_step < LAYER3_BIAS_STEP)
+                        input_operand <= {act2_high_data[8], act2_high_data};
+                    else if (layer3_op_step == LAYER3_BIAS_STEP)
+                        input_operand <= BIAS_INPUT;
+                    else
+                        input_operand <= {INPUT_BITS{1'b0}};
+                end
             end else begin : low_half
-                assign input_operand = layer3_low_operand;
+                always @(posedge clk100)
+                    input_operand <= {act2_low_data[8], act2_low_data};
             end
 
             always @(posedge clk100) begin
-                weight_operand <= weight_data[LAYER3_BLOCK * WORD_BITS + j * WEIGHT_BITS +: WEIGHT_BITS];
+                weight_operand <= weight_halfway[LAYER3_BLOCK * WORD_BITS + j * WEIGHT_BITS +: WEIGHT_BITS];
                 product <= weight_operand * input_operand;
                 if (layer3_acc_work)
                     accumulator <= layer3_acc_first ? product_extended : accumulator + product_extended;

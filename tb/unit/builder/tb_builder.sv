@@ -1,11 +1,13 @@
 // Input builder unit bench
 //
 // Four input_builder instances (one per quadrant) fed with the admitted candidates of
-// builder_<tag>.hex (Specification, section 4.5). A candidate is presented at phase 0 of local
-// slot e+18; the bench answers lookup j one cycle after its request with the entry of the
-// vector, checking that lookup j leaves in cycle j (phase j mod 5 of slot e+18 + j div 5) with
-// id k_c-7+j on all four stereo superlayers. The 12 inputs, e and page are checked in phases
-// 1..4 of slot e+21, and valid must be low in phase 0 of e+21 and of e+22.
+// builder_<tag>.hex (Specification, section 4.5). A candidate is presented ahead in phases 3
+// and 4 of local slot e+17 and in full at phase 0 of e+18; the bench answers lookup j one cycle
+// after its request with the entry of the vector, checking that lookup j leaves in cycle j
+// (phase j mod 5 of slot e+18 + j div 5) with id k_c-7+j on all four stereo superlayers. One
+// answer in eight comes through the window's write port instead of the read port, and one in
+// eight has a write to another id beside it. Valid, e and page are checked in phases 0..4 of
+// slot e+21, the 12 inputs in phases 2..4, and valid must be low in phase 0 of e+22.
 //
 // Plusargs: +vectors=FILE (builder_<tag>.hex or builder_random_t0.hex).
 `timescale 1ns/1ps
@@ -98,6 +100,12 @@ module tb_builder;
     always @(posedge clk125) in_reset_q <= mid_reset;
 
     for (genvar q = 0; q < N_QUADRANTS; q++) begin : quadrant
+        logic        next_valid = 1'b0;
+        logic [6:0]  next_col = '0;
+        logic [3:0]  next_row = '0;
+        logic [3:0]  lk_write;
+        logic [35:0] lk_write_id;
+        logic [71:0] lk_write_data;
         logic        cand_valid;
         logic [6:0]  cand_col;
         logic [3:0]  cand_row;
@@ -113,15 +121,29 @@ module tb_builder;
         logic        page;
 
         input_builder #(.QUADRANT(q)) dut (
-            .clk125(clk125), .rst_clk125(rst125), .slot_start(slot_start),
-            .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row),
-            .cand_t0(cand_t0), .cand_e(cand_e), .cand_page(cand_page),
+            .clk125(clk125), .rst_clk125(rst125), .phase(phase),
+            .next_valid(next_valid), .next_col(next_col), .next_row(next_row),
+            .cand_valid(cand_valid), .cand_t0(cand_t0), .cand_e(cand_e), .cand_page(cand_page),
             .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data),
+            .lk_write(lk_write), .lk_write_id(lk_write_id), .lk_write_data(lk_write_data),
             .valid(valid), .x(x), .event_slot(event_slot), .page(page));
 
         int next = 0;       // next candidate to present
         int active = -1;    // candidate whose lookups are running
         int output_index = -1;
+
+        // present the candidate ahead in phases 3 and 4 of e+17
+        always @(posedge clk125) begin
+            if (phase == 3'd2) begin
+                next_valid <= 1'b0;
+                if (!rst125 && next < candidates[q].size()
+                        && 16'(slot + 16'd1) == 16'(candidates[q][next].event_slot + RELEASE_SLOTS)) begin
+                    next_valid <= 1'b1;
+                    next_col <= candidates[q][next].col;
+                    next_row <= candidates[q][next].row;
+                end
+            end
+        end
 
         // present candidates at phase 0 of e+18
         always @(posedge clk125) begin
@@ -143,6 +165,9 @@ module tb_builder;
         always @(posedge clk125) begin
             int cycle;
             lk_data <= '0;
+            lk_write <= '0;
+            lk_write_id <= '0;
+            lk_write_data <= '0;
             if (!rst125 && !after_reset && lk_en != 4'd0) begin
                 if (active < 0) begin
                     bench_error($sformatf("q=%0d lookup without a candidate in slot %h", q, slot));
@@ -160,7 +185,21 @@ module tb_builder;
                         for (int i = 0; i < N_STEREO; i++) begin
                             `CHECK($sformatf("q=%0d e=%h id %0d_%0d", q, c.event_slot, i, cycle),
                                    lk_id[9 * i +: 9], c.id[i][cycle])
-                            lk_data[18 * i +: 18] <= c.data[i][cycle];
+                            case ($urandom_range(7, 0))
+                                0: begin
+                                    lk_data[18 * i +: 18] <= 18'($urandom);
+                                    lk_write[i] <= 1'b1;
+                                    lk_write_id[9 * i +: 9] <= c.id[i][cycle];
+                                    lk_write_data[18 * i +: 18] <= c.data[i][cycle];
+                                end
+                                1: begin
+                                    lk_data[18 * i +: 18] <= c.data[i][cycle];
+                                    lk_write[i] <= 1'b1;
+                                    lk_write_id[9 * i +: 9] <= c.id[i][cycle] ^ 9'd1;
+                                    lk_write_data[18 * i +: 18] <= 18'($urandom);
+                                end
+                                default: lk_data[18 * i +: 18] <= c.data[i][cycle];
+                            endcase
                         end
                     end
                 end
@@ -178,15 +217,17 @@ module tb_builder;
                 int distance;
                 c = candidates[q][active];
                 distance = slot_distance(slot, c.event_slot);
-                if (distance == OUTPUT_SLOTS && phase != 3'd0) begin
+                if (distance == OUTPUT_SLOTS) begin
                     `CHECK($sformatf("q=%0d e=%h valid phase %0d", q, c.event_slot, phase), valid, 1'b1)
                     `CHECK($sformatf("q=%0d e=%h event slot", q, c.event_slot), event_slot, c.event_slot)
                     `CHECK($sformatf("q=%0d e=%h page", q, c.event_slot), page, c.page)
+                end
+                if (distance == OUTPUT_SLOTS && phase >= 3'd2) begin
                     for (int i = 0; i < N_INPUTS; i++)
                         `CHECK($sformatf("q=%0d e=%h t0=%h x%0d", q, c.event_slot, c.t0, i),
                                x[10 * i +: 10], c.x[i])
                 end
-                if ((distance == OUTPUT_SLOTS || distance == OUTPUT_SLOTS + 1) && phase == 3'd0)
+                if (distance == OUTPUT_SLOTS + 1 && phase == 3'd0)
                     `CHECK($sformatf("q=%0d e=%h valid outside the output slot", q, c.event_slot),
                            valid, 1'b0)
             end

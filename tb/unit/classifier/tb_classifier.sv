@@ -1,13 +1,14 @@
 // Classifier engine unit bench
 //
 // One classifier_engine on clk100 fed with the candidates of network.hex as the clk125-to-clk100
-// hand-off presents them: loaded at the end of clk100 slot phase 2 of local slot e+21 and held
-// for one slot (Specification, sections 4.6 and 4.8). Schedule cycle 0 is clk100 slot phase 0
-// of e+22. Checked for every candidate:
+// hand-off presents them: the control word loaded at the end of clk100 slot phase 1 of local
+// slot e+21 and the inputs at the end of phase 3, each held for one slot (Specification,
+// sections 4.6 and 4.8). Schedule cycle 0 is clk100 slot phase 0 of e+22. Checked for every
+// candidate:
 //   - score and e in cycles 47..50 (loaded into the return hand-off at phase 0 of e+34 with
 //     the fitter's results), valid low in cycle 46;
-//   - DR-1: weight blocks 0 and 1 read word 256*page + c in cycle c-1 for every working cycle
-//     c = 0..12 and 17..25, and block 2 reads 256*page + (c-30) in cycle c-1 for c = 30..38,
+//   - DR-1: weight blocks 0 and 1 read word 256*page + c in cycle c-2 for every working cycle
+//     c = 0..12 and 17..25, and block 2 reads 256*page + (c-30) in cycle c-2 for c = 30..38,
 //     so every multiplier takes a new weight in every cycle, also with candidates back to back
 //     (the first half of network.hex arrives one every 8 slots). Section 4.8 does not give the
 //     address of block 2; the offset c-30 is read by analogy with the fitter's block 4.
@@ -154,19 +155,27 @@ module tb_classifier;
         $display("%0d table writes", lines.size());
     endtask
 
-    // hand-off register: loaded at the end of phase 2 of e+21, held one slot
+    // hand-off registers: control loaded at the end of phase 1 of e+21, inputs at the end of
+    // phase 3, each held one slot
     int next = 0;
+    int late_index = -1;
     always @(posedge clk100) begin
-        if (phase_clk100 == 2'd2) begin
+        if (phase_clk100 == 2'd1) begin
             valid_in <= 1'b0;
             if (next < candidates.size()
                     && slot == 16'(candidates[next].event_slot + HANDOFF_SLOTS)) begin
                 valid_in <= 1'b1;
-                x_in <= candidates[next].x;
+                x_in <= {$urandom, $urandom, $urandom, $urandom};
                 e_in <= candidates[next].event_slot;
                 page_in <= candidates[next].page;
+                late_index <= next;
                 next <= next + 1;
             end
+        end
+        // the inputs cross one clk100 cycle after the control word
+        if (phase_clk100 == 2'd3 && late_index >= 0) begin
+            x_in <= candidates[late_index].x;
+            late_index <= -1;
         end
     end
 
@@ -187,7 +196,7 @@ module tb_classifier;
             foreach (candidates[n]) begin
                 int c;
                 c = schedule_cycle(candidates[n]);
-                if (c < -1 || c > RESULT_LAST) continue;
+                if (c < -2 || c > RESULT_LAST) continue;
                 // results
                 if (c >= RESULT_FIRST && c <= RESULT_LAST) begin
                     `CHECK($sformatf("e=%h valid in cycle %0d", candidates[n].event_slot, c), valid_out, 1'b1)
@@ -198,16 +207,16 @@ module tb_classifier;
                 if (c == RESULT_FIRST - 1)
                     `CHECK($sformatf("e=%h valid before cycle 47", candidates[n].event_slot), valid_out, 1'b0)
                 // DR-1: a new weight word per cycle for every working multiplier
-                if ((c + 1 <= LAYER1_LAST) || (c + 1 >= LAYER2_FIRST && c + 1 <= LAYER2_LAST)) begin
-                    `CHECK($sformatf("e=%h block 0 read for cycle %0d", candidates[n].event_slot, c + 1),
-                           dut.weight_block_0.read_address, {candidates[n].page, 8'(c + 1)})
-                    `CHECK($sformatf("e=%h block 1 read for cycle %0d", candidates[n].event_slot, c + 1),
-                           dut.weight_block_1.read_address, {candidates[n].page, 8'(c + 1)})
+                if ((c + 2 <= LAYER1_LAST) || (c + 2 >= LAYER2_FIRST && c + 2 <= LAYER2_LAST)) begin
+                    `CHECK($sformatf("e=%h block 0 read for cycle %0d", candidates[n].event_slot, c + 2),
+                           dut.weight_block_0.read_address, {candidates[n].page, 8'(c + 2)})
+                    `CHECK($sformatf("e=%h block 1 read for cycle %0d", candidates[n].event_slot, c + 2),
+                           dut.weight_block_1.read_address, {candidates[n].page, 8'(c + 2)})
                     reads_checked++;
                 end
-                if (c + 1 >= LAYER3_FIRST && c + 1 <= LAYER3_LAST) begin
-                    `CHECK($sformatf("e=%h block 2 read for cycle %0d", candidates[n].event_slot, c + 1),
-                           dut.weight_block_2.read_address, {candidates[n].page, 8'(c + 1 - LAYER3_FIRST)})
+                if (c + 2 >= LAYER3_FIRST && c + 2 <= LAYER3_LAST) begin
+                    `CHECK($sformatf("e=%h block 2 read for cycle %0d", candidates[n].event_slot, c + 2),
+                           dut.weight_block_2.read_address, {candidates[n].page, 8'(c + 2 - LAYER3_FIRST)})
                     reads_checked++;
                 end
             end

@@ -11,9 +11,10 @@
 // At each offset, after the phase is found, the bench checks for CHECK_SLOTS slots:
 //   * clk100 slot phase 0 starts 0 to 10 ns after the slot edge (section 6.3), and the phase
 //     unit counts no illegal outcome;
-//   * forward: the clk125 sender presents a new random word v[s] from phase 1 of slot s
-//     (section 4.6); the receiver output holds v[s] in clk100 phase 3 of slot s and phases 0..2
-//     of slot s + 1, every cycle compared;
+//   * forward: the clk125 sender presents a new random control word v[s] from phase 0 of slot
+//     s and a new random input word u[s] from phase 2 (section 4.6); the receiver holds v[s] in
+//     clk100 phases 2 and 3 of slot s and phases 0 and 1 of slot s + 1, and u[s] in clk100
+//     phases 0..3 of slot s + 1, every cycle compared;
 //   * return: the clk100 sender presents a new random word w[s] from clk100 phase 3 of slot
 //     s - 1 (engine results in cycles 47..50, section 4.7); the receiver output holds w[s] in
 //     clk125 phases 3 and 4 of slot s and phases 0..2 of slot s + 1 (section 4.9).
@@ -31,7 +32,8 @@
 module tb_handoff;
 `include "unit_bench.svh"
 
-    localparam int FORWARD_WIDTH = 138;
+    localparam int FORWARD_WIDTH = 18;
+    localparam int LATE_WIDTH = 120;
     localparam int RETURN_WIDTH = 45;
     localparam longint CLK125_HALF_PS = 4000;
     localparam longint CLK100_HALF_PS = 5000;
@@ -45,7 +47,8 @@ module tb_handoff;
     localparam int RESET_SLOTS = 4;
     localparam int FIND_TIMEOUT_SLOTS = 200;
     localparam int SETTLE_SLOTS = 4;
-    localparam logic [2:0] SEND_PHASE125 = 3'd1;
+    localparam logic [2:0] SEND_PHASE125 = 3'd0;
+    localparam logic [2:0] LATE_SEND_PHASE125 = 3'd2;
     localparam logic [1:0] SEND_PHASE100 = 2'd3;
 
     // clk125 and its slot timing
@@ -97,6 +100,8 @@ module tb_handoff;
     logic [15:0] phase_errors;
     logic [FORWARD_WIDTH-1:0] forward_clk125 = '0;
     logic [FORWARD_WIDTH-1:0] forward_clk100;
+    logic [LATE_WIDTH-1:0] late_clk125 = '0;
+    logic [LATE_WIDTH-1:0] late_clk100;
     logic [RETURN_WIDTH-1:0] return_clk100 = '0;
     logic [RETURN_WIDTH-1:0] return_clk125;
 
@@ -105,9 +110,11 @@ module tb_handoff;
         .find_clk100(find_clk100), .phase100(phase100), .slot_start100(slot_start100),
         .found_clk100(found_clk100), .error_count(phase_errors), .error_seen(error_seen));
 
-    handoff_125_100 #(.WIDTH(FORWARD_WIDTH)) forward (
+    handoff_125_100 #(.WIDTH(FORWARD_WIDTH), .LATE_WIDTH(LATE_WIDTH)) forward (
         .clk125(clk125), .rst_clk125(rst_clk125), .phase_clk125(phase125), .data_clk125(forward_clk125),
-        .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase100), .data_clk100(forward_clk100));
+        .late_clk125(late_clk125),
+        .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase100), .data_clk100(forward_clk100),
+        .late_clk100(late_clk100));
 
     handoff_100_125 #(.WIDTH(RETURN_WIDTH)) back (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase100), .data_clk100(return_clk100),
@@ -116,6 +123,13 @@ module tb_handoff;
     // words per slot
     logic [FORWARD_WIDTH-1:0] forward_words [longint];
     logic [RETURN_WIDTH-1:0] return_words [longint];
+    logic [LATE_WIDTH-1:0] late_words [longint];
+
+    function automatic logic [LATE_WIDTH-1:0] random_late();
+        logic [LATE_WIDTH-1:0] value;
+        for (int i = 0; i < LATE_WIDTH; i += 32) value[i +: 32] = $urandom;
+        return value;
+    endfunction
 
     function automatic logic [FORWARD_WIDTH-1:0] random_forward();
         logic [FORWARD_WIDTH-1:0] value;
@@ -146,6 +160,10 @@ module tb_handoff;
         if (next_phase == SEND_PHASE125) begin
             forward_words[next_slot] = random_forward();
             forward_clk125 <= forward_words[next_slot];
+        end
+        if (next_phase == LATE_SEND_PHASE125) begin
+            late_words[next_slot] = random_late();
+            late_clk125 <= late_words[next_slot];
         end
 
         // the cycle that ends here
@@ -185,11 +203,15 @@ module tb_handoff;
 
             if (slot100 >= check_first && slot100 <= check_last) begin
                 longint owner;
-                owner = (phase100 == 2'd3) ? slot100 : slot100 - 1;
+                owner = (phase100 >= 2'd2) ? slot100 : slot100 - 1;
                 if (forward_words.exists(owner))
                     `CHECK($sformatf("slot %0d clk100 phase %0d: forward word of slot %0d", slot100, phase100, owner),
                            forward_clk100, forward_words[owner])
                 else bench_error($sformatf("slot %0d: no forward word sent for slot %0d", slot100, owner));
+                if (late_words.exists(slot100 - 1))
+                    `CHECK($sformatf("slot %0d clk100 phase %0d: input word of slot %0d", slot100, phase100, slot100 - 1),
+                           late_clk100, late_words[slot100 - 1])
+                else bench_error($sformatf("slot %0d: no input word sent for slot %0d", slot100, slot100 - 1));
                 if (phase100 == 2'd3) forward_windows++;
             end
 

@@ -136,6 +136,9 @@ module tb_scheduler;
         logic [35:0] lk_id;
         logic [71:0] lk_data = '0;
         logic cand_valid, cand_page, page_active;
+        logic next_valid;
+        logic [6:0] next_col;
+        logic [3:0] next_row;
         logic [6:0] cand_col;
         logic [3:0] cand_row;
         logic [14:0] cand_t0;
@@ -149,6 +152,8 @@ module tb_scheduler;
             .sel_valid(sel_valid), .sel_col(sel_col), .sel_row(sel_row), .sel_slot(sel_slot),
             .ahead_valid(ahead_valid), .ahead_col(ahead_col), .ahead_row(ahead_row),
             .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data),
+            .lk_write(4'd0), .lk_write_id(36'd0), .lk_write_data(72'd0),
+            .next_valid(next_valid), .next_col(next_col), .next_row(next_row),
             .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row), .cand_t0(cand_t0),
             .cand_e(cand_e), .cand_page(cand_page),
             .drop_busy_clear(1'b0), .drop_busy(drop_busy), .drop_late(drop_late),
@@ -234,6 +239,18 @@ module tb_scheduler;
                     `CHECK($sformatf("q=%0d e=%h page", q, s.event_slot), cand_page, expected_page(s))
                     if (phase == 3'd0) released[q]++;
                 end
+                // the candidate ahead, in phases 3 and 4 of e+17
+                if ((phase == 3'd3 || phase == 3'd4) && !after_reset)
+                    for (int n = 0; n < selections[q].size(); n++)
+                        if (selections[q][n].status == STATUS_ADMITTED
+                                && 16'(slot + 16'd1) == 16'(selections[q][n].event_slot + RELEASE_SLOTS)) begin
+                            `CHECK($sformatf("q=%0d e=%h next_valid phase %0d", q, selections[q][n].event_slot, phase),
+                                   next_valid, 1'b1)
+                            `CHECK($sformatf("q=%0d e=%h next_col", q, selections[q][n].event_slot),
+                                   next_col, selections[q][n].col)
+                            `CHECK($sformatf("q=%0d e=%h next_row", q, selections[q][n].event_slot),
+                                   next_row, selections[q][n].row)
+                        end
                 if (phase == 3'd0)
                     for (int n = 0; n < selections[q].size(); n++)
                         if (slot == 16'(selections[q][n].find_slot + COUNT_SLOTS)) begin

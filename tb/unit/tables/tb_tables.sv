@@ -215,19 +215,25 @@ module tb_tables;
     // Candidates and results (clk100)
     // ------------------------------------------------------------------
 
-    // hand-off register: loaded at the end of phase 2 of e+21, held one slot
+    // hand-off registers: control loaded at the end of phase 1 of e+21, inputs at the end of
+    // phase 3, each held one slot
     int next = 0;
+    int late_index = -1;
     always @(posedge clk100) begin
-        if (phase_clk100 == 2'd2) begin
+        if (phase_clk100 == 2'd1) begin
             valid_in <= 1'b0;
             if (next < candidates.size()
                     && slot == 16'(candidates[next].event_slot + HANDOFF_SLOTS)) begin
                 valid_in <= 1'b1;
-                x_in <= candidates[next].x;
                 e_in <= candidates[next].event_slot;
                 page_in <= candidates[next].page;
+                late_index <= next;
                 next <= next + 1;
             end
+        end
+        if (phase_clk100 == 2'd3 && late_index >= 0) begin
+            x_in <= candidates[late_index].x;
+            late_index <= -1;
         end
     end
 

@@ -3,9 +3,10 @@
 // The eight seg_window instances (superlayers 0..7) driven with window_<tag>_sl<s>.hex
 // (Specification, sections 4.2 and 12). The records of data slot L-5 are presented from
 // phase 0 of local slot L, as the link receiver holds them. In cycle p of slot L the vector's
-// id<p> is requested on all four quadrant ports; the entry must appear on every port in the
-// next cycle and equal data<p> (where chk<p> = 0 the scrubber may have emptied the entry, so
-// an entry with lr = 00 is also accepted). Axial windows must present the hit map of find slot
+// id<p> is requested on all four quadrant ports; in the next cycle the block RAM read data of
+// every port, or the window's registered port A write when its id is the one requested, must
+// equal data<p> (where chk<p> = 0 the scrubber may have emptied the entry, so an entry with
+// lr = 00 is also accepted). Axial windows must present the hit map of find slot
 // L-6 in every phase of slot L.
 //
 // Plusargs: +tag=TAG (nominal or saturated), +cases=DIR (default tests/cases/unit).
@@ -47,6 +48,7 @@ module tb_window;
     line_t lines_of [N_SL][$];
     int checked_lookups = 0;
     int scrub_accepted = 0;
+    int forwarded = 0;
 
     function automatic bit load(input string path, input int sl);
         string lines[$];
@@ -87,12 +89,16 @@ module tb_window;
         logic [3:0] lk_en;
         logic [35:0] lk_id;
         logic [71:0] lk_data;
+        logic lk_write;
+        logic [8:0] lk_write_id;
+        logic [17:0] lk_write_data;
         logic [CELLS[sl]-1:0] hitmap;
 
         seg_window #(.SL(sl), .AXIAL(IS_AXIAL[sl] ? 1 : 0), .N_CELLS(CELLS[sl])) dut (
             .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
             .clear(1'b0), .rec0(rec0), .rec1(rec1), .rec2(rec2), .rec_valid(rec_valid),
-            .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data), .hitmap(hitmap));
+            .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data), .lk_write(lk_write),
+            .lk_write_id(lk_write_id), .lk_write_data(lk_write_data), .hitmap(hitmap));
 
         // records and lookups of the next cycle
         always @(posedge clk125) begin
@@ -132,6 +138,10 @@ module tb_window;
                 for (int q = 0; q < N_QUADRANTS; q++) begin
                     logic [17:0] got;
                     got = lk_data[18 * q +: 18];
+                    if (lk_write && lk_write_id == v.id[request_phase]) begin
+                        got = lk_write_data;
+                        if (q == 0) forwarded++;
+                    end
                     if (!v.chk[request_phase] && got !== v.data[request_phase] && got[2:1] == 2'b00) begin
                         scrub_accepted++;
                         bench_passed++;
@@ -166,8 +176,8 @@ module tb_window;
         $display("window %s: %0d slots per superlayer", tag, slots);
         wait (!rst125);
         wait (slot == 16'(FIRST_SLOT + slots + 1));
-        $display("window %s: %0d lookups checked, %0d scrubbed entries accepted", tag,
-                 checked_lookups, scrub_accepted);
+        $display("window %s: %0d lookups checked, %0d scrubbed entries accepted, %0d forwarded writes",
+                 tag, checked_lookups, scrub_accepted, forwarded);
         bench_finish();
     end
 endmodule
