@@ -14,6 +14,7 @@ module krump_top #(
     parameter [30:0]  BUILD = 31'd1,                // VERSION bits 30..0
     parameter [31:0]  T_LOST_RESET = 32'd125,       // 1 us of missing slot clock edges
     parameter [31:0]  T_STABLE_RESET = 32'd125000,  // 1 ms of regular edges
+    parameter [31:0]  T_TRAIN_RESET = 32'd1250000,  // 10 ms in TRAIN before lanes are marked down
     parameter integer STATE_TIMEOUT = 1250000,      // sequencer retry, clk_sys cycles
     parameter integer PHY_RESET_CYCLES = 1250000    // PHY reset after clk_sys starts
 ) (
@@ -43,26 +44,21 @@ module krump_top #(
     localparam integer QUADRANTS = 4;
     localparam integer OUTPUT_LANES = 4;
     localparam integer INPUT_WIDTH = 120;        // 12 inputs of 10 bits
-    localparam integer TO_FIT_WIDTH = 1 + INPUT_WIDTH + 16 + 1;
+    localparam integer TO_FIT_WIDTH = 1 + 16 + 1;
     localparam integer FROM_FIT_WIDTH = 1 + 10 + 10 + 8 + 16;
-    localparam [2:0]   SEQUENCE_ECLK = 3'd2;
-    localparam [2:0]   SEQUENCE_RUN = 3'd7;
     localparam [15:0]  RUN_START_SLOT = 16'd1024;   // first slot of the run state after a sync
 
-    // Outputs read by the readout, the register crossing and the UDP protocol, not built yet
+    // Timing outputs that nothing reads
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0]          check_retries_sys;
+    wire                timing_sync;
+    wire [2:0]          timing_command;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire                timing_accept;
+    wire                timing_valid;
+    wire [9:0]          l_acc;
     wire                slot_start100;
     wire [15:0]         phase_error_count_clk100;
     wire [LINKS-1:0]    link_lock;
-    wire                timing_accept;
-    wire                timing_sync;
-    wire                timing_valid;
-    wire [2:0]          timing_command;
-    wire [9:0]          l_acc;
-    wire [15:0]         apply_slot;
-    wire [7:0]          rx_byte_clk_rx;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Clocks
     wire eclk_l;
@@ -110,13 +106,6 @@ module krump_top #(
     );
     wire reset_sys = !locked_local_sys;
 
-    wire reset_clk_rx;
-    sync_level #(.INITIAL(1'b1)) rx_reset_sync (
-        .clk(clk_rx),
-        .data_in(reset_sys),
-        .data_out(reset_clk_rx)
-    );
-
     // Recovery sequencer outputs
     wire       hold_control_sys;
     wire       hold_links_sys;
@@ -127,8 +116,6 @@ module krump_top #(
     wire       train_req_sys;
     wire       sync_req_sys;
     wire       armed_sys;
-    wire [2:0] sequence_state_sys;
-    wire       restart_monitor_sys;
 
     // clk125 control levels
     wire hold_control_clk125;
@@ -176,18 +163,46 @@ module krump_top #(
     wire        check_good_clk125;
     wire        timing_sync_load;
 
-    slot_timing timing (
+    // Area copies of the slot timing: windows 0..7, finders 8..11, schedulers 12..15, the
+    // decision and output link 16, builders 17..20, hand-offs 21..24
+    localparam integer AREA_WINDOW = 0;
+    localparam integer AREA_FINDER = 8;
+    localparam integer AREA_SCHEDULER = 12;
+    localparam integer AREA_DECISION = 16;
+    localparam integer AREA_BUILDER = 17;
+    localparam integer AREA_HANDOFF = 21;
+    localparam integer AREAS = 25;
+    localparam integer SLOT_AREAS = 17;
+    localparam integer CLEAR_AREAS = 16;
+
+    wire [3*AREAS-1:0]       phase_area;
+    wire [AREAS-1:0]         slot_start_area;
+    wire [16*SLOT_AREAS-1:0] slot_area;
+    wire [AREAS-1:0]         reset_area;
+    wire [CLEAR_AREAS-1:0]   clear_area;
+
+    slot_timing #(
+        .AREAS(AREAS),
+        .SLOT_AREAS(SLOT_AREAS),
+        .CLEAR_AREAS(CLEAR_AREAS)
+    ) timing (
         .clk125(clk125),
         .reset(hold_control_clk125),
         .align(align),
         .sync_load(timing_sync_load),
         .armed_clk125(armed_clk125),
+        .hold_main(hold_main_clk125),
         .phase(phase),
         .slot_start(slot_start),
         .slot(slot),
         .slot_toggle(slot_toggle_clk125),
         .sync_seen(sync_seen_clk125),
-        .run(run_clk125)
+        .run(run_clk125),
+        .phase_area(phase_area),
+        .slot_start_area(slot_start_area),
+        .slot_area(slot_area),
+        .reset_area(reset_area),
+        .clear_area(clear_area)
     );
 
     clkdiv_phase_check phase_check (
@@ -290,6 +305,19 @@ module krump_top #(
     wire [LINKS-1:0]    rec_valid;
     wire [LINKS-1:0]    link_aligned;
 
+    // Lanes marked down by the sequencer, bit 3l + k; bit 24 (timing) stays in clk_sys
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0]         lane_down_sys;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [24:0]         lane_aligned_clk125;
+    wire [LINKS*3-1:0]  lane_down_clk125;
+
+    sync_level #(.WIDTH(LINKS * 3)) lane_down_to_clk125 (
+        .clk(clk125),
+        .data_in(lane_down_sys[LINKS*3-1:0]),
+        .data_out(lane_down_clk125)
+    );
+
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : receiver
             link_rx #(
@@ -304,6 +332,7 @@ module krump_top #(
                 .slot(slot),
                 .train(train_clk125),
                 .run(run_clk125),
+                .lane_down(lane_down_clk125[3*link+2:3*link]),
                 .lane_bits(lane_bits[12*link+11:12*link]),
                 .delay_loadn(delay_loadn[3*link+2:3*link]),
                 .delay_move(delay_move[3*link+2:3*link]),
@@ -313,8 +342,9 @@ module krump_top #(
                 .rec2(rec2[18*link+17:18*link]),
                 .rec_valid(rec_valid[link]),
                 .aligned(link_aligned[link]),
+                .lane_aligned(lane_aligned_clk125[3*link+2:3*link]),
                 .lock(link_lock[link]),
-                .error_count()
+                .error_count(link_error_count[16*link+15:16*link])
             );
         end
     endgenerate
@@ -342,26 +372,50 @@ module krump_top #(
         .sync_load(timing_sync_load),
         .aligned(timing_aligned),
         .lock(timing_lock),
-        .error_count()
+        .error_count(link_error_count[16*8+15:16*8])
     );
+
+    assign lane_aligned_clk125[24] = timing_aligned;
 
     // Register block and its slot-clocked settings
     wire [2:0]  find_threshold;
     wire [15:0] z_cut;
     wire [8:0]  s_cut;
     wire [3:0]  w_mult;
+    wire [15:0] readout_window;
     wire [16:0] page_switch_slot;
     wire        page_switch_load;
 
-    // Segment windows: superlayer s on link s/2 (axial) or 4 + s/2 (stereo)
-    wire clear_clk125 = armed_clk125 && !run_clk125;
+    // Counters read by the registers
+    wire [9*16-1:0]        link_error_count;      // link l in 16l+15..16l, 8 the timing link
+    wire [QUADRANTS*16-1:0] drop_busy;
+    wire [QUADRANTS*16-1:0] drop_late;
+    wire [QUADRANTS*16-1:0] drop_no_t0;
+    wire [QUADRANTS-1:0]    drop_busy_clear;
+    wire [QUADRANTS-1:0]    page_active;
+    wire [QUADRANTS-1:0]    fit_valid_clk100;
 
+    // Table writes from the registers (clk_sys); the shipping image has no classifier
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        classifier_table_write_sys;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        fitter_table_write_sys;
+    wire [13:0] table_address_sys;
+    wire [8:0]  table_data_sys;
+
+    // Segment windows: superlayer s on link s/2 (axial) or 4 + s/2 (stereo)
     wire [4*QUADRANTS-1:0]    axial_lookup_enable;   // window a, quadrant q at [4a + q]
     wire [4*QUADRANTS*9-1:0]  axial_lookup_id;       // window a, quadrant q at [36a + 9q +: 9]
     wire [4*QUADRANTS*18-1:0] axial_lookup_data;     // window a, quadrant q at [72a + 18q +: 18]
     wire [4*QUADRANTS-1:0]    stereo_lookup_enable;
     wire [4*QUADRANTS*9-1:0]  stereo_lookup_id;
     wire [4*QUADRANTS*18-1:0] stereo_lookup_data;
+    wire [3:0]                axial_write;           // port A write of window a at [a]
+    wire [4*9-1:0]            axial_write_id;
+    wire [4*18-1:0]           axial_write_data;
+    wire [3:0]                stereo_write;
+    wire [4*9-1:0]            stereo_write_id;
+    wire [4*18-1:0]           stereo_write_data;
 
     wire [127:0] hitmap_sl0;
     wire [191:0] hitmap_sl2;
@@ -384,11 +438,11 @@ module krump_top #(
                     .N_CELLS(CELLS)
                 ) unit (
                     .clk125(clk125),
-                    .rst125(hold_main_clk125),
-                    .slot_start(slot_start),
-                    .phase(phase),
-                    .slot(slot),
-                    .clear(clear_clk125),
+                    .rst125(reset_area[AREA_WINDOW + superlayer]),
+                    .slot_start(slot_start_area[AREA_WINDOW + superlayer]),
+                    .phase(phase_area[3*(AREA_WINDOW + superlayer) +: 3]),
+                    .slot(slot_area[16*(AREA_WINDOW + superlayer) +: 16]),
+                    .clear(clear_area[AREA_WINDOW + superlayer]),
                     .rec0(rec0[18*LINK+17:18*LINK]),
                     .rec1(rec1[18*LINK+17:18*LINK]),
                     .rec2(rec2[18*LINK+17:18*LINK]),
@@ -396,6 +450,9 @@ module krump_top #(
                     .lk_en(axial_lookup_enable[4*INDEX+3:4*INDEX]),
                     .lk_id(axial_lookup_id[36*INDEX+35:36*INDEX]),
                     .lk_data(axial_lookup_data[72*INDEX+71:72*INDEX]),
+                    .lk_write(axial_write[INDEX]),
+                    .lk_write_id(axial_write_id[9*INDEX +: 9]),
+                    .lk_write_data(axial_write_data[18*INDEX +: 18]),
                     .hitmap(hitmap)
                 );
             end else begin : stereo
@@ -405,11 +462,11 @@ module krump_top #(
                     .N_CELLS(CELLS)
                 ) unit (
                     .clk125(clk125),
-                    .rst125(hold_main_clk125),
-                    .slot_start(slot_start),
-                    .phase(phase),
-                    .slot(slot),
-                    .clear(clear_clk125),
+                    .rst125(reset_area[AREA_WINDOW + superlayer]),
+                    .slot_start(slot_start_area[AREA_WINDOW + superlayer]),
+                    .phase(phase_area[3*(AREA_WINDOW + superlayer) +: 3]),
+                    .slot(slot_area[16*(AREA_WINDOW + superlayer) +: 16]),
+                    .clear(clear_area[AREA_WINDOW + superlayer]),
                     .rec0(rec0[18*LINK+17:18*LINK]),
                     .rec1(rec1[18*LINK+17:18*LINK]),
                     .rec2(rec2[18*LINK+17:18*LINK]),
@@ -417,6 +474,9 @@ module krump_top #(
                     .lk_en(stereo_lookup_enable[4*INDEX+3:4*INDEX]),
                     .lk_id(stereo_lookup_id[36*INDEX+35:36*INDEX]),
                     .lk_data(stereo_lookup_data[72*INDEX+71:72*INDEX]),
+                    .lk_write(stereo_write[INDEX]),
+                    .lk_write_id(stereo_write_id[9*INDEX +: 9]),
+                    .lk_write_data(stereo_write_data[18*INDEX +: 18]),
                     .hitmap(hitmap)
                 );
             end
@@ -457,11 +517,11 @@ module krump_top #(
                 .QUADRANT(quadrant)
             ) finder (
                 .clk125(clk125),
-                .rst125(hold_main_clk125),
-                .slot_start(slot_start),
-                .phase(phase),
-                .slot(slot),
-                .clear(clear_clk125),
+                .rst125(reset_area[AREA_FINDER + quadrant]),
+                .slot_start(slot_start_area[AREA_FINDER + quadrant]),
+                .phase(phase_area[3*(AREA_FINDER + quadrant) +: 3]),
+                .slot(slot_area[16*(AREA_FINDER + quadrant) +: 16]),
+                .clear(clear_area[AREA_FINDER + quadrant]),
                 .find_threshold(find_threshold),
                 .hitmap_sl0(hitmap_sl0),
                 .hitmap_sl2(hitmap_sl2),
@@ -484,9 +544,10 @@ module krump_top #(
             );
 
             // Scheduler: event time from the axial windows' copy of this quadrant
+            wire        next_valid;
+            wire [6:0]  next_col;
+            wire [3:0]  next_row;
             wire        cand_valid;
-            wire [6:0]  cand_col;
-            wire [3:0]  cand_row;
             wire [14:0] cand_t0;
             wire [15:0] cand_event;
             wire        cand_page;
@@ -498,14 +559,14 @@ module krump_top #(
                 .QUADRANT(quadrant)
             ) scheduler (
                 .clk125(clk125),
-                .rst125(hold_main_clk125),
-                .slot_start(slot_start),
-                .phase(phase),
-                .slot(slot),
-                .clear(clear_clk125),
+                .rst125(reset_area[AREA_SCHEDULER + quadrant]),
+                .slot_start(slot_start_area[AREA_SCHEDULER + quadrant]),
+                .phase(phase_area[3*(AREA_SCHEDULER + quadrant) +: 3]),
+                .slot(slot_area[16*(AREA_SCHEDULER + quadrant) +: 16]),
+                .clear(clear_area[AREA_SCHEDULER + quadrant]),
                 .page_switch_slot(page_switch_slot),
                 .page_switch_load(page_switch_load),
-                .page_active(),
+                .page_active(page_active[quadrant]),
                 .sel_valid(sel_valid[quadrant]),
                 .sel_col(sel_col[7*quadrant+6:7*quadrant]),
                 .sel_row(sel_row[4*quadrant+3:4*quadrant]),
@@ -516,16 +577,22 @@ module krump_top #(
                 .lk_en(axial_enable),
                 .lk_id(axial_id),
                 .lk_data(axial_data),
+                .lk_write(axial_write),
+                .lk_write_id(axial_write_id),
+                .lk_write_data(axial_write_data),
+                .next_valid(next_valid),
+                .next_col(next_col),
+                .next_row(next_row),
                 .cand_valid(cand_valid),
-                .cand_col(cand_col),
-                .cand_row(cand_row),
+                .cand_col(),
+                .cand_row(),
                 .cand_t0(cand_t0),
                 .cand_e(cand_event),
                 .cand_page(cand_page),
-                .drop_busy_clear(1'b0),
-                .drop_busy(),
-                .drop_late(),
-                .drop_no_t0()
+                .drop_busy_clear(drop_busy_clear[quadrant]),
+                .drop_busy(drop_busy[16*quadrant+15:16*quadrant]),
+                .drop_late(drop_late[16*quadrant+15:16*quadrant]),
+                .drop_no_t0(drop_no_t0[16*quadrant+15:16*quadrant])
             );
 
             // Builder: inputs from the stereo windows' copy of this quadrant
@@ -541,17 +608,21 @@ module krump_top #(
                 .QUADRANT(quadrant)
             ) builder (
                 .clk125(clk125),
-                .rst_clk125(hold_main_clk125),
-                .slot_start(slot_start),
+                .rst_clk125(reset_area[AREA_BUILDER + quadrant]),
+                .phase(phase_area[3*(AREA_BUILDER + quadrant) +: 3]),
+                .next_valid(next_valid),
+                .next_col(next_col),
+                .next_row(next_row),
                 .cand_valid(cand_valid),
-                .cand_col(cand_col),
-                .cand_row(cand_row),
                 .cand_t0(cand_t0),
                 .cand_e(cand_event),
                 .cand_page(cand_page),
                 .lk_en(stereo_enable),
                 .lk_id(stereo_id),
                 .lk_data(stereo_data),
+                .lk_write(stereo_write),
+                .lk_write_id(stereo_write_id),
+                .lk_write_data(stereo_write_data),
                 .valid(built_valid),
                 .x(built_inputs),
                 .event_slot(built_event),
@@ -573,23 +644,35 @@ module krump_top #(
                     = stereo_lookup_data[72*window_index+18*quadrant+17:72*window_index+18*quadrant];
             end
 
-            // Hand-off to clk100
+            // Engine reset, one copy per quadrant
+            wire reset_engine_clk100;
+            area_register engine_reset_register (
+                .clk(clk100),
+                .d(hold_main_clk100),
+                .q(reset_engine_clk100)
+            );
+
+            // Hand-off to clk100, the inputs one phase after the control word
             wire [TO_FIT_WIDTH-1:0] to_fit_clk100;
+            wire [INPUT_WIDTH-1:0]  fit_inputs;
             handoff_125_100 #(
-                .WIDTH(TO_FIT_WIDTH)
+                .WIDTH(TO_FIT_WIDTH),
+                .LATE_WIDTH(INPUT_WIDTH)
             ) to_fit (
                 .clk125(clk125),
-                .rst_clk125(hold_main_clk125),
-                .phase_clk125(phase),
+                .rst_clk125(reset_area[AREA_HANDOFF + quadrant]),
+                .phase_clk125(phase_area[3*(AREA_HANDOFF + quadrant) +: 3]),
                 .clk100(clk100),
-                .rst_clk100(hold_main_clk100),
+                .rst_clk100(reset_engine_clk100),
                 .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
-                .data_clk125({built_valid, built_inputs, built_event, built_page}),
-                .data_clk100(to_fit_clk100)
+                .data_clk125({built_valid, built_event, built_page}),
+                .late_clk125(built_inputs),
+                .data_clk100(to_fit_clk100),
+                .late_clk100(fit_inputs)
             );
 
             wire                   fit_valid_in = to_fit_clk100[TO_FIT_WIDTH-1];
-            wire [INPUT_WIDTH-1:0] fit_inputs = to_fit_clk100[TO_FIT_WIDTH-2:17];
+            assign fit_valid_clk100[quadrant] = fit_valid_in;
             wire [15:0]            fit_event_in = to_fit_clk100[16:1];
             wire                   fit_page = to_fit_clk100[0];
 
@@ -601,7 +684,7 @@ module krump_top #(
 
             fitter_engine fitter (
                 .clk100(clk100),
-                .rst_clk100(hold_main_clk100),
+                .rst_clk100(reset_engine_clk100),
                 .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
                 .valid_in(fit_valid_in),
                 .x_in(fit_inputs),
@@ -612,9 +695,9 @@ module krump_top #(
                 .theta(fit_theta),
                 .e_out(fit_event),
                 .clk_sys(clk_sys),
-                .table_write_sys(1'b0),
-                .table_address_sys(14'd0),
-                .table_data_sys(9'd0)
+                .table_write_sys(fitter_table_write_sys),
+                .table_address_sys(table_address_sys),
+                .table_data_sys(table_data_sys)
             );
 
             // Classifier in the upgrade image
@@ -622,7 +705,7 @@ module krump_top #(
             if (UPGRADE != 0) begin : classify
                 classifier_engine classifier (
                     .clk100(clk100),
-                    .rst_clk100(hold_main_clk100),
+                    .rst_clk100(reset_engine_clk100),
                     .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
                     .valid_in(fit_valid_in),
                     .x_in(fit_inputs),
@@ -632,9 +715,9 @@ module krump_top #(
                     .score(score),
                     .e_out(),
                     .clk_sys(clk_sys),
-                    .table_write_sys(1'b0),
-                    .table_address_sys(14'd0),
-                    .table_data_sys(9'd0)
+                    .table_write_sys(classifier_table_write_sys),
+                    .table_address_sys(table_address_sys),
+                    .table_data_sys(table_data_sys)
                 );
             end else begin : no_classify
                 assign score = 8'd0;
@@ -646,12 +729,12 @@ module krump_top #(
                 .WIDTH(FROM_FIT_WIDTH)
             ) from_fit (
                 .clk100(clk100),
-                .rst_clk100(hold_main_clk100),
+                .rst_clk100(reset_engine_clk100),
                 .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
                 .data_clk100({fit_valid, fit_z0, fit_theta, score, fit_event}),
                 .clk125(clk125),
-                .rst_clk125(hold_main_clk125),
-                .phase_clk125(phase),
+                .rst_clk125(reset_area[AREA_HANDOFF + quadrant]),
+                .phase_clk125(phase_area[3*(AREA_HANDOFF + quadrant) +: 3]),
                 .data_clk125(from_fit_clk125)
             );
 
@@ -671,10 +754,10 @@ module krump_top #(
         .UPGRADE(UPGRADE)
     ) decide (
         .clk125(clk125),
-        .rst_clk125(hold_main_clk125),
-        .slot_start(slot_start),
-        .phase(phase),
-        .slot(slot),
+        .rst_clk125(reset_area[AREA_DECISION]),
+        .slot_start(slot_start_area[AREA_DECISION]),
+        .phase(phase_area[3*AREA_DECISION +: 3]),
+        .slot(slot_area[16*AREA_DECISION +: 16]),
         .result_valid(result_valid),
         .result_z0(result_z0),
         .result_theta(result_theta),
@@ -694,9 +777,9 @@ module krump_top #(
     out_link sender (
         .clk125(clk125),
         .rst(hold_control_clk125),
-        .slot_start(slot_start),
-        .phase(phase),
-        .slot(slot),
+        .slot_start(slot_start_area[AREA_DECISION]),
+        .phase(phase_area[3*AREA_DECISION +: 3]),
+        .slot(slot_area[16*AREA_DECISION +: 16]),
         .F(field_vector),
         .run(run_next_clk125),
         .train_req(train_req_clk125),
@@ -716,70 +799,71 @@ module krump_top #(
         end
     endgenerate
 
-    // Progress and status into clk_sys
+    // Readout: ring and event builder in clk125, event FIFO read in clk_sys
+    wire         event_valid;
+    wire [31:0]  event_data;
+    wire         event_last;
+    wire [9:0]   event_words;
+    wire         event_ready;
+    wire [127:0] readout_counters;
+
+    readout event_builder (
+        .clk125(clk125),
+        .rst_clk125(hold_main_clk125),
+        .slot_start(slot_start),
+        .slot(slot),
+        .rec0(rec0),
+        .rec1(rec1),
+        .rec2(rec2),
+        .rec_valid(rec_valid),
+        .F(field_vector),
+        .accept(timing_accept),
+        .accept_valid(timing_valid),
+        .l_acc(l_acc),
+        .readout_window(readout_window),
+        .clk_sys(clk_sys),
+        .rst_sys(reset_sys),
+        .stop_sys(hold_main_sys),
+        .event_valid(event_valid),
+        .event_data(event_data),
+        .event_last(event_last),
+        .event_words(event_words),
+        .event_ready(event_ready),
+        .accepts_seen_sys(readout_counters[31:0]),
+        .events_built_sys(readout_counters[63:32]),
+        .dropped_full_sys(readout_counters[95:64]),
+        .dropped_partial_sys(readout_counters[127:96])
+    );
+
+    // Control plane: clock monitor, sequencer, registers, Ethernet
     wire lanes_aligned_clk125 = (&link_aligned) && timing_aligned;
-    wire pll_locked_sys;
-    wire pll_slot_locked_sys;
-    wire pll_right_locked_sys;
-    wire check_done_sys;
-    wire check_good_sys;
-    wire phase_found_sys;
-    wire lanes_aligned_sys;
-    wire sync_seen_sys;
-    wire run_sys;
-    wire timing_lock_sys;
-    wire phase_error_seen_sys;
-    wire rx_frame_toggle_sys;
-    wire rx_frame_toggle_clk_rx;
 
-    sync_level #(.WIDTH(11)) status_to_sys (
-        .clk(clk_sys),
-        .data_in({pll_slot_locked, pll_right_locked, check_done_clk125, check_good_clk125,
-                  phase_found_clk100, lanes_aligned_clk125, sync_seen_clk125, run_clk125,
-                  timing_lock, phase_error_seen_clk100, rx_frame_toggle_clk_rx}),
-        .data_out({pll_slot_locked_sys, pll_right_locked_sys, check_done_sys, check_good_sys,
-                   phase_found_sys, lanes_aligned_sys, sync_seen_sys, run_sys,
-                   timing_lock_sys, phase_error_seen_sys, rx_frame_toggle_sys})
-    );
-    assign pll_locked_sys = pll_slot_locked_sys && pll_right_locked_sys;
-
-    // Clock monitor and sequencer
-    wire [31:0] t_lost;
-    wire [31:0] t_stable;
-    wire        clock_present;
-    wire        loss_event;
-    wire        force_recovery;
-
-    clock_monitor monitor (
+    control_plane #(
+        .UPGRADE(UPGRADE),
+        .BUILD(BUILD),
+        .T_LOST_RESET(T_LOST_RESET),
+        .T_STABLE_RESET(T_STABLE_RESET),
+        .T_TRAIN_RESET(T_TRAIN_RESET),
+        .STATE_TIMEOUT(STATE_TIMEOUT),
+        .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+    ) control (
         .clk_sys(clk_sys),
-        .reset(reset_sys),
-        .restart_sys(restart_monitor_sys),
+        .reset_sys(reset_sys),
+        .clk125(clk125),
+        .clk100(clk100),
+        .clk_rx(clk_rx),
         .slot_clk(slot_clk_p),
-        .pll_locked_sys(pll_locked_sys),
-        .expect_lock_sys(sequence_state_sys >= SEQUENCE_ECLK),
-        .timing_lock_sys(timing_lock_sys),
-        .expect_timing_sys(sequence_state_sys == SEQUENCE_RUN),
-        .t_lost(t_lost),
-        .t_stable(t_stable),
-        .present(clock_present),
-        .loss_event(loss_event)
-    );
-
-    recovery_sequencer #(
-        .STATE_TIMEOUT(STATE_TIMEOUT)
-    ) sequencer (
-        .clk_sys(clk_sys),
-        .reset(reset_sys),
-        .force_recovery(force_recovery),
-        .clock_present(clock_present),
-        .loss_event(loss_event),
-        .pll_locked_sys(pll_locked_sys),
-        .check_done_sys(check_done_sys),
-        .check_good_sys(check_good_sys),
-        .phase_found_sys(phase_found_sys),
-        .lanes_aligned_sys(lanes_aligned_sys),
-        .sync_seen_sys(sync_seen_sys),
-        .run_sys(run_sys),
+        .pll_slot_locked(pll_slot_locked),
+        .pll_right_locked(pll_right_locked),
+        .check_done_clk125(check_done_clk125),
+        .check_good_clk125(check_good_clk125),
+        .phase_found_clk100(phase_found_clk100),
+        .lanes_aligned_clk125(lanes_aligned_clk125),
+        .lane_aligned_clk125(lane_aligned_clk125),
+        .sync_seen_clk125(sync_seen_clk125),
+        .run_clk125(run_clk125),
+        .timing_lock(timing_lock),
+        .phase_error_seen_clk100(phase_error_seen_clk100),
         .pll_reset(pll_reset),
         .eclk_stop(eclk_stop),
         .clkdiv_reset(clkdiv_reset),
@@ -792,81 +876,48 @@ module krump_top #(
         .train_req_sys(train_req_sys),
         .sync_req_sys(sync_req_sys),
         .armed_sys(armed_sys),
-        .state(sequence_state_sys),
-        .restart_monitor(restart_monitor_sys),
-        .check_retries(check_retries_sys)
-    );
-
-    // Register block, bus idle until the UDP register protocol is built
-    reg rx_frame_seen_sys;
-    reg rx_frame_toggle_last_sys;
-    always @(posedge clk_sys) begin
-        if (reset_sys) begin
-            rx_frame_seen_sys <= 1'b0;
-            rx_frame_toggle_last_sys <= 1'b0;
-        end else begin
-            rx_frame_toggle_last_sys <= rx_frame_toggle_sys;
-            if (rx_frame_toggle_sys != rx_frame_toggle_last_sys)
-                rx_frame_seen_sys <= 1'b1;
-        end
-    end
-
-    wire run_state_sys = (sequence_state_sys == SEQUENCE_RUN);
-
-    reg_block #(
-        .UPGRADE(UPGRADE),
-        .BUILD(BUILD),
-        .T_LOST_RESET(T_LOST_RESET),
-        .T_STABLE_RESET(T_STABLE_RESET)
-    ) registers (
-        .clk_sys(clk_sys),
-        .reset(reset_sys),
-        .request(1'b0),
-        .write(1'b0),
-        .address(32'd0),
-        .write_data(32'd0),
-        .answer(),
-        .read_data(),
-        .answer_status(),
-        .status_bits({rx_frame_seen_sys, phase_error_seen_sys, pll_right_locked_sys,
-                      pll_slot_locked_sys, clock_present, sync_req_sys, train_req_sys,
-                      run_state_sys}),
-        .slot_domain_held(hold_main_sys),
-        .force_recovery(force_recovery),
-        .t_lost(t_lost),
-        .t_stable(t_stable),
+        .lane_down_sys(lane_down_sys),
+        .slot_start(slot_start),
+        .slot(slot),
+        .link_lock({timing_lock, link_lock}),
+        .link_aligned({timing_aligned, link_aligned}),
+        .link_error_count(link_error_count),
+        .drop_busy(drop_busy),
+        .drop_late(drop_late),
+        .drop_no_t0(drop_no_t0),
+        .page_active(page_active),
+        .drop_busy_clear(drop_busy_clear),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),
         .w_mult(w_mult),
         .l_acc(l_acc),
-        .apply_slot(apply_slot),
+        .readout_window(readout_window),
         .page_switch_slot(page_switch_slot),
-        .page_switch_load(page_switch_load)
-    );
-
-    // Ethernet PHY pins
-    rgmii_io #(
-        .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
-    ) phy_pins (
-        .clk_sys(clk_sys),
-        .reset_sys(reset_sys),
+        .page_switch_load(page_switch_load),
+        .slot_start100(slot_start100),
+        .fit_valid_clk100(fit_valid_clk100),
+        .phase_error_count_clk100(phase_error_count_clk100),
+        .fitter_table_write_sys(fitter_table_write_sys),
+        .classifier_table_write_sys(classifier_table_write_sys),
+        .table_address_sys(table_address_sys),
+        .table_data_sys(table_data_sys),
+        .event_valid(event_valid),
+        .event_data(event_data),
+        .event_last(event_last),
+        .event_words(event_words),
+        .event_ready(event_ready),
+        .readout_counters(readout_counters),
         .rgmii_txc(rgmii_txc),
         .rgmii_tx_ctl(rgmii_tx_ctl),
         .rgmii_txd(rgmii_txd),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
         .mdc(mdc),
         .mdio(mdio),
         .phy_reset_n(phy_reset_n),
-        .clk_rx(clk_rx),
-        .reset_clk_rx(reset_clk_rx),
-        .rgmii_rx_ctl(rgmii_rx_ctl),
-        .rgmii_rxd(rgmii_rxd),
-        .rx_byte_clk_rx(rx_byte_clk_rx),
-        .rx_frame_toggle_clk_rx(rx_frame_toggle_clk_rx)
+        .led(led)
     );
-
-    // Status LEDs
-    assign led = {phase_error_seen_sys, pll_locked_sys, clock_present, run_state_sys};
 
 endmodule
 
