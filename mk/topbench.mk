@@ -2,9 +2,12 @@
 
 TOPBENCH_BUILD := $(BUILD)/topbench
 TOPBENCH_SOURCES := tb/top/top_bench_pkg.sv tb/top/lane_serializer.sv tb/top/lane_deserializer.sv \
-	tb/top/front_end_emulator.sv tb/top/timing_emulator.sv tb/top/output_checker.sv tb/top/tb_top.sv
+	tb/top/front_end_emulator.sv tb/top/timing_emulator.sv tb/top/output_checker.sv \
+	tb/top/rgmii_phy_model.sv tb/top/ethernet_tester.sv tb/top/tb_top.sv
 TOPBENCH_MODELS := $(wildcard sim/prims/*.v)
-TOPBENCH_JOBS ?= 14
+# Verilator jobs per build and simulations at a time, shared with the other CI targets
+TOPBENCH_JOBS ?= 7
+TOPBENCH_RUN_JOBS ?= 8
 TOPBENCH_VERILATOR := verilator --binary --timing -j $(TOPBENCH_JOBS) --timescale 1ps/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
 	--top-module tb_top -y sim/prims -Irtl/gen
@@ -12,14 +15,15 @@ TOPBENCH_VERILATOR := verilator --binary --timing -j $(TOPBENCH_JOBS) --timescal
 TOPBENCH_RTL = $(shell $(PYTHON) flow/sources.py)
 
 .PHONY: topbench-loopback topbench-top topbench-top-handoff8 topbench-top-upgrade \
-	test-topbench-self test-topbench topbench-full
+	test-topbench-self test-topbench topbench-full top-vectors test-top-vectors
 
 # bench sources against the loopback stand-in
 topbench-loopback:
 	mkdir -p $(TOPBENCH_BUILD)/loopback
 	scripts/stamp.sh $(TOPBENCH_BUILD)/loopback/stamp $(TOPBENCH_SOURCES) tb/top/loopback_board.sv \
-	    $(TOPBENCH_MODELS) -- \
+	    tb/top/rgmii_echo.sv $(TOPBENCH_MODELS) -- \
 	    $(TOPBENCH_VERILATOR) --no-sched-zero-delay -DTOPBENCH_LOOPBACK $(TOPBENCH_SOURCES) tb/top/loopback_board.sv \
+	    tb/top/rgmii_echo.sv \
 	    --Mdir $(TOPBENCH_BUILD)/loopback -o Vtb_top
 
 # krump_top with hand-off delays of 0 and 8 ns (design review DR-12), and the upgrade image
@@ -46,15 +50,27 @@ topbench-top-upgrade:
 
 # the bench's own checks must pass on the stand-in and fail on planted faults and bad vectors
 test-topbench-self: topbench-loopback
-	$(PYTHON) tb/top/run_topbench.py self --build $(TOPBENCH_BUILD)
+	$(PYTHON) tb/top/run_topbench.py self --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
 # CI: empty, nominal, saturated (10,000 slots each), recovery, CLKDIVF phases, short DR-10, DR-12
-test-topbench: topbench-top topbench-top-handoff8
-	$(PYTHON) tb/top/run_topbench.py ci --build $(TOPBENCH_BUILD)
+# build both models side by side
+test-topbench:
+	$(MAKE) --no-print-directory -j 2 topbench-top topbench-top-handoff8
+	$(PYTHON) tb/top/run_topbench.py ci --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
 # full DR-10 sweep at 0 and 8 ns hand-off delay, 10,000 slots per step, upgrade image, restarts
 topbench-full: topbench-top topbench-top-handoff8 topbench-top-upgrade
 	$(PYTHON) tb/top/run_topbench.py full --build $(TOPBENCH_BUILD)
 
-TEST_TARGETS += test-topbench-self test-topbench
+# Ethernet, readout and reset cases of tests/cases/top_pins, written by tb/top/top_vectors.py
+top-vectors:
+	$(PYTHON) tb/top/top_vectors.py all
+
+test-top-vectors:
+	rm -rf $(TOPBENCH_BUILD)/top_pins
+	$(PYTHON) tb/top/top_vectors.py all --out $(TOPBENCH_BUILD)/top_pins
+	diff -r -q tests/cases/top_pins $(TOPBENCH_BUILD)/top_pins && \
+	    echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
+
+TEST_TARGETS += test-topbench-self test-topbench test-top-vectors
 FULL_TARGETS += topbench-full

@@ -1,10 +1,4 @@
 // Front-end link emulator
-//
-// One front-end board: three lanes at 500 Mb/s (Specification, sections 1.2 and 1.3). In every
-// slot it sends training words while the timing source commands training, else the records of
-// its link for data slot i = slot - RUN_START_SLOT from links.hex, or idle words outside the vector
-// range. Lane k carries tag bit k of the slot counter. The link is skewed by a whole number of bits
-// plus a sub-bit part, each lane by a further few hundred ps, and every bit edge gets random jitter.
 `timescale 1ps/1ps
 `default_nettype none
 module front_end_emulator #(
@@ -24,6 +18,13 @@ module front_end_emulator #(
     localparam integer IDLE_PAYLOAD = 0;
 
     logic [RECORD_BITS-1:0] records [$];
+    integer dead_lane = -1;             // lane of this link that is dead, -1 none
+    string dead_kind = "stuck_low";
+    integer dead_return = -1;           // run data slot after which the front end comes back
+    integer dead_seed;
+    bit synced = 1'b0;                  // a sync has restarted the slot counter
+    bit returned = 1'b0;                // back, training after its own reset
+    bit train_seen = 1'b0;              // training commanded since it came back
     integer link_skew_ps;
     integer lane_skew_ps [0:N_LANES-1];
     integer n_vectors;
@@ -75,6 +76,18 @@ module front_end_emulator #(
         lanes[2].u_serializer.jitter_ps = jitter_ps;
         lanes[2].u_serializer.seed = seed + 3;
 
+        // a dead lane: +dead_lane=3l+k, +dead_kind=stuck_low|stuck_high|random, +dead_return=I
+        if ($value$plusargs("dead_lane=%d", value) && value / N_LANES == LINK) begin
+            dead_lane = value % N_LANES;
+            if (!$value$plusargs("dead_kind=%s", dead_kind)) dead_kind = "stuck_low";
+            if (dead_kind != "stuck_low" && dead_kind != "stuck_high" && dead_kind != "random")
+                setup_failure($sformatf("front_end_emulator: unknown +dead_kind=%s", dead_kind));
+            if (!$value$plusargs("dead_return=%d", dead_return)) dead_return = -1;
+            dead_seed = seed + 4;
+            $display("front end %0d: lane %0d dead (%s)%s", LINK, dead_lane, dead_kind,
+                     dead_return < 0 ? "" : $sformatf(", back after run slot %0d", dead_return));
+        end
+
         // records of this link: columns 3*LINK .. 3*LINK+2 of each line
         path = {case_dir, "/links.hex"};
         file = $fopen(path, "r");
@@ -106,8 +119,30 @@ module front_end_emulator #(
         logic [19:0] words [0:N_LANES-1];
         edge_time = $time;
         data_slot = integer'(slot) - RUN_START_SLOT;
+
+        // Come back once, after the given slot of the first run; train until the next
+        // training command has ended, as after a front-end reset.
+        if (slot == 0) synced = 1'b1;
+        if (dead_lane >= 0 && dead_return >= 0 && synced && !returned && data_slot > dead_return) begin
+            returned = 1'b1;
+            $display("front end %0d: back at %0t ps, sends training words", LINK, $time);
+        end
+        if (returned && train) train_seen = 1'b1;
+        if (returned && train_seen && !train) begin
+            dead_lane = -1;
+            returned = 1'b0;
+        end
+
         for (int lane_index = 0; lane_index < N_LANES; lane_index++) begin
-            if (train)
+            if (returned)
+                words[lane_index] = training_word(lane_index, slot[7:0], 4'd0);
+            else if (lane_index == dead_lane && dead_kind == "stuck_low")
+                words[lane_index] = 20'h00000;
+            else if (lane_index == dead_lane && dead_kind == "stuck_high")
+                words[lane_index] = 20'hfffff;
+            else if (lane_index == dead_lane)
+                words[lane_index] = 20'($random(dead_seed));
+            else if (train)
                 words[lane_index] = training_word(lane_index, slot[7:0], 4'd0);
             else if (data_slot >= 0 && data_slot < n_vectors)
                 words[lane_index] = lane_word(slot[lane_index], records[data_slot * N_LANES + lane_index]);

@@ -1,12 +1,4 @@
 // Output link checker
-//
-// Groups the four output lanes into frames, decodes F (Specification, section 1.5) and compares
-// it bit for bit with expect_F.hex in every local slot from RUN_START_SLOT on. Each frame's first
-// bit must leave LATENCY_SLOTS slot-clock edges after the nominal start of its event slot, plus the
-// fixed I/O offset +latency_offset_ps, within +latency_tolerance_ps (Specification, section 5).
-// +expect=NAME reads another file of the case (expect_F_upgrade.hex for the upgrade image).
-// Frames are counted per run: a run starts with each sync, and a stop of the slot clock ends the
-// checked part of a run (frames after the stop are ignored until the next sync).
 `timescale 1ps/1ps
 `default_nettype none
 module output_checker #(
@@ -20,6 +12,7 @@ module output_checker #(
     input  wire [31:0] run,             // syncs sent so far
     input  wire        run_toggle,      // changes with every sync
     input  wire [31:0] clock_stops,     // slot-clock stops so far
+    input  wire [31:0] runs_planned,    // the run in which the check ends
     input  wire [N_LANES-1:0] lane_aligned,
     input  wire [N_LANES*20-1:0] lane_word,
     input  longint unsigned lane_time [0:N_LANES-1],
@@ -35,6 +28,7 @@ module output_checker #(
     localparam integer MAX_REPORTS = 20;
 
     logic [F_BITS-1:0] expected [$];
+    logic [F_BITS-1:0] expected_first [$];  // the first run's frames, when they differ
     longint unsigned edge_time [0:EDGE_HISTORY-1];
     integer edge_run [0:EDGE_HISTORY-1];
     integer edge_slot [0:EDGE_HISTORY-1];
@@ -58,7 +52,6 @@ module output_checker #(
     integer not_data_frames;
     integer frame_failures;             // frames whose F check failed
     integer stop_index;                 // vector index after which the bench stops the clock
-    integer planned_stops;              // slot-clock stops the bench makes
     longint signed latency_min;
     longint signed latency_max;
 
@@ -87,7 +80,6 @@ module output_checker #(
         next_index = 0;
         stops_at_run_start = 0;
         if (!$value$plusargs("loss_at=%d", stop_index)) stop_index = 0;
-        if (!$value$plusargs("loss_count=%d", planned_stops)) planned_stops = 0;
         latency_min = 64'sh7fffffffffffffff;
         latency_max = -64'sh7fffffffffffffff;
         calibrate = 1'b0;
@@ -109,6 +101,20 @@ module output_checker #(
         end
         $fclose(file);
         if (expected.size() == 0) setup_failure($sformatf("output_checker: %s holds no frames", path));
+        if ($value$plusargs("expect_first=%s", expect_name)) begin
+            path = {case_dir, "/", expect_name};
+            file = $fopen(path, "r");
+            if (file == 0) setup_failure($sformatf("output_checker: cannot open %s", path));
+            while ($fgets(line, file) > 0) begin
+                if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "/" || line.getc(0) == "\n")
+                    continue;
+                if ($sscanf(line, "%h", value) != 1) setup_failure($sformatf("output_checker: bad line %s", line));
+                expected_first.push_back(value);
+            end
+            $fclose(file);
+            if (expected_first.size() != expected.size())
+                setup_failure($sformatf("output_checker: %s and the expected frames differ in length", path));
+        end
         if (!$value$plusargs("slots=%d", slots_to_check)) slots_to_check = expected.size();
         if (slots_to_check > expected.size()) begin
             fail($sformatf("+slots=%0d but expect_F.hex has %0d lines", slots_to_check, expected.size()));
@@ -205,6 +211,7 @@ module output_checker #(
     task automatic check_frame(input integer frame_slot);
         logic [19:0] words [0:N_LANES-1];
         logic [F_BITS-1:0] frame;
+        logic [F_BITS-1:0] want;
         bit data;
         bit training;
         bit tags_ok;
@@ -246,14 +253,15 @@ module output_checker #(
         // F bit for bit
         for (int lane_index = 0; lane_index < N_LANES; lane_index++)
             frame[PAYLOAD_PER_LANE*lane_index +: PAYLOAD_PER_LANE] = words[lane_index][PAYLOAD_PER_LANE-1:0];
-        if (data && tags_ok && frame == expected[index]) begin
+        want = (run == 1 && expected_first.size() > 0) ? expected_first[index] : expected[index];
+        if (data && tags_ok && frame == want) begin
             passed = passed + 1;
         end else begin
             frame_failures = frame_failures + 1;
             if (!data) not_data_frames = not_data_frames + 1;
-            else for (int b = 0; b < F_BITS; b++) if (frame[b] != expected[index][b]) bit_errors[b]++;
+            else for (int b = 0; b < F_BITS; b++) if (frame[b] != want[b]) bit_errors[b]++;
             fail($sformatf("run %0d slot %0d (event slot %0d): F %h expected %h%s%s", run, frame_slot,
-                           frame_slot - LATENCY_SLOTS, frame, expected[index], data ? "" : ", not a data frame",
+                           frame_slot - LATENCY_SLOTS, frame, want, data ? "" : ", not a data frame",
                            tags_ok ? "" : ", wrong tags"));
         end
 
@@ -274,7 +282,7 @@ module output_checker #(
             fail($sformatf("run %0d slot %0d: first bit %0d ps after the edge of local slot %0d, expected %0d +- %0d ps",
                            run, frame_slot, latency, frame_slot, latency_offset_ps, latency_tolerance_ps));
         run_checked = run_checked + 1;
-        if (run_checked == slots_to_check && clock_stops == planned_stops) done = 1'b1;
+        if (run_checked == slots_to_check && run == runs_planned) done = 1'b1;
     endtask
     // which F bits differed, for the summary
     function automatic string bit_error_summary();

@@ -37,13 +37,18 @@ SWEEP_STEP_PS = 100
 SWEEP_SPAN_PS = 10000
 CI_SWEEP_PHASES_PS = (0, 100, 200, 2500, 5000, 7500, 9700, 9800, 9900)
 SYNCHRONISER_JITTER_PS = 150     # clk100 edge jitter: the toggle synchroniser resolves randomly near the edge
-# Timing-lane skew of the krump_top runs. The specification's receive window is 0 to 2 slots, but
-# krump_top numbers its slots one or two ahead of the timing source when the sync word arrives
-# less than about 1.5 slots after nominal; the main runs use the late part of the window and the
-# early part is kept as known-miss runs.
+# Timing-lane skew of the krump_top runs. The timing lane's receive window is one slot, measured
+# from 61 ns after the nominal edge (Specification, section 3.2); the main runs stay inside the
+# front-end window too, and the sweep runs every 5 ns from 0 to 95 ns and at both window edges.
 TOP_TIMING_WINDOW = ["+timing_skew_min_ps=62000", "+timing_skew_max_ps=78000"]
-EARLY_TIMING_SKEWS_PS = (0, 20000, 40000)
+TIMING_SWEEP_PS = range(0, 100000, 5000)
+TIMING_WINDOW_START_PS = 61000
+TIMING_WINDOW_END_PS = 101000    # first arrival numbered one slot behind (review case T-1)
+TIMING_EDGE_PS = (60500, 100500, 101000)
+SWEEP_SHORT_SLOTS = 300
 LOOPBACK_TIMING_WINDOW = ["+timing_skew_max_ps=30000"]   # the stand-in files timing words by arrival slot
+UPGRADE_F_MISS = "upgrade image F differs from the model in some slots (main path, not Ethernet)"
+ECHO_FAULTS = ("byte_flipped", "frame_dropped", "fcs_wrong", "short_gap", "setup_violation", "frame_twice")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SIMULATED = re.compile(r"(\d+) us simulated")
 FRAME_FAILURES = re.compile(r"F wrong in (\d+) frames, (\d+) of them not data frames")
@@ -98,6 +103,74 @@ def recovery_runs(binary: str, tag: str) -> list[Run]:
     ]
 
 
+def echo_runs(build: str) -> list[Run]:
+    """Ethernet PHY model, driver and checker on the echo stand-in, with planted faults."""
+    loop = f"{build}/cases/loopback"
+    # the stand-in samples at its pins, with no clock network or input delay
+    echo = f"+eth_case={build}/cases/echo +rgmii_rxc_network_ps=0"
+    runs = [Run("echo_nominal", "loopback", loop, ["+slots=300"] + echo.split()),
+            Run("echo_phy_plus100ppm", "loopback", loop, ["+slots=300", "+phy_ppm=100"] + echo.split()),
+            Run("echo_phy_minus100ppm", "loopback", loop, ["+slots=300", "+phy_ppm=-100"] + echo.split()),
+            Run("echo_skew_500ps", "loopback", loop, ["+slots=300", "+rgmii_rx_delay_ps=500"] + echo.split()),
+            Run("echo_skew_3500ps", "loopback", loop, ["+slots=300", "+rgmii_rx_delay_ps=3500"] + echo.split())]
+    for fault, name in enumerate(ECHO_FAULTS, start=1):
+        runs.append(Run(f"echo_planted_{name}", "loopback", loop, ["+slots=300", f"+echo_fault={fault}"] + echo.split(),
+                        False))
+    runs.append(Run("echo_bad_expect", "loopback", loop, ["+slots=300", f"+eth_case={build}/cases/echo_bad"], False))
+    runs.append(Run("echo_missing_list", "loopback", loop, ["+slots=300", f"+eth_case={build}/cases/missing"],
+                    False))
+    return runs
+
+
+def ethernet_runs(binary: str, tag: str) -> list[Run]:
+    """Ethernet, registers, readout, resets and clock offsets at the pins (Specification, sections 7, 8, 10)."""
+    cases = "tests/cases/top_pins"
+    basic_case = f"{cases}/eth_basic"
+    basic = f"+eth_case={basic_case}"
+
+    def own(name: str, slots: int, extra: list[str] | None = None, seed: int = 31) -> Run:
+        return Run(f"{tag}_{name}", binary, f"{cases}/{name}",
+                   [f"+eth_case={cases}/{name}", f"+slots={slots}", f"+seed={seed}"] + (extra or []))
+
+    runs = [
+        Run(f"{tag}_eth_basic", binary, basic_case, [basic, f"+slots={SHORT_SLOTS}", "+seed=31"]),
+        Run(f"{tag}_eth_clock_stop", binary, f"{cases}/eth_clock_stop",
+            [f"+eth_case={cases}/eth_clock_stop", f"+slots={SHORT_SLOTS}", "+loss_at=1200", "+loss_count=1",
+             "+loss_ps=6000000", "+seed=32"]),
+        own("readout_20k", CI_SLOTS, seed=33),
+        own("readout_burst", CI_SLOTS, seed=34),
+        own("readout_loss", 4000, ["+loss_at=2000", "+loss_count=1", "+loss_ps=3000000"], seed=35),
+        own("page_switch", CI_SLOTS, seed=36),
+        own("reset_clk_rx", 4000, seed=37),
+        own("reset_clk_sys", 4000, seed=38),
+        own("reset_clk125", 4000, seed=39),
+    ]
+    # PHY and slot clock at +100 ppm against the oscillator at -100 ppm
+    runs.append(Run(f"{tag}_eth_ppm_apart", binary, basic_case,
+                    [basic, "+slots=500", "+seed=41", "+timeout_us=800", "+phy_ppm=100", "+osc_period_ps=40004",
+                     "+slot_period_ps=39996"]))
+    return runs
+
+
+def ppm_runs(binary: str, tag: str) -> list[Run]:
+    """Every clock 100 ppm fast, and every clock 100 ppm slow."""
+    basic_case = "tests/cases/top_pins/eth_basic"
+    return [Run(f"{tag}_eth_{name}", binary, basic_case,
+                [f"+eth_case={basic_case}", "+slots=500", "+seed=41", "+timeout_us=800"] + extra)
+            for name, extra in (("ppm_plus", ["+phy_ppm=100", "+osc_period_ps=39996", "+slot_period_ps=39996"]),
+                                ("ppm_minus", ["+phy_ppm=-100", "+osc_period_ps=40004", "+slot_period_ps=40004"]))]
+
+
+def skew_runs(binary: str, tag: str) -> list[Run]:
+    """RGMII receive data at both ends of the PHY's valid window around RXC (Specification, section 8.2)."""
+    basic_case = "tests/cases/top_pins/eth_basic"
+    return [Run(f"{tag}_eth_{name}", binary, basic_case,
+                [f"+eth_case={basic_case}", "+slots=500", "+seed=42", "+timeout_us=800", arg])
+            for name, arg in (("rx_skew_early", "+rgmii_rx_delay_ps=1200"), ("rx_skew_late", "+rgmii_rx_delay_ps=2800"),
+                              ("tx_sample_early", "+rgmii_tx_delay_ps=1500"),
+                              ("tx_sample_late", "+rgmii_tx_delay_ps=2500"))]
+
+
 def suites(build: str) -> dict[str, list[Run]]:
     """Every suite by name."""
     loop = f"{build}/cases/loopback"
@@ -119,16 +192,36 @@ def suites(build: str) -> dict[str, list[Run]]:
         Run("bad_vector", "loopback", bad, ["+slots=1500"], False),
         Run("wrong_latency_offset", "loopback", loop, ["+slots=500", "+latency_offset_ps=8000"], False),
         Run("missing_vectors", "loopback", f"{build}/cases/missing", ["+slots=100"], False),
+    ] + echo_runs(build)
+    # timing-lane sweep and dead lanes (Specification, sections 3.2 and 7.2)
+    nominal = "tests/cases/top_nominal"
+    early = [Run(f"timing_skew_{skew}ps", "top", nominal,
+                 [f"+slots={SWEEP_SHORT_SLOTS}", f"+timing_skew_ps={skew}"],
+                 known_miss="" if TIMING_WINDOW_START_PS <= skew < TIMING_WINDOW_END_PS else
+                 "before the one-slot timing window: slots numbered one or two ahead"
+                 if skew < TIMING_WINDOW_START_PS else
+                 "after the one-slot timing window: slots numbered one behind")
+             for skew in list(TIMING_SWEEP_PS) + list(TIMING_EDGE_PS)]
+    early += [
+        Run("lane_down_stuck_low_4", "top", nominal,
+            [f"+slots={SHORT_SLOTS}", "+dead_lane=4", "+dead_kind=stuck_low", "+expect=expect_F_down4.hex",
+             "+timeout_us=1500"]),
+        Run("lane_down_random_14", "top", nominal,
+            [f"+slots={SHORT_SLOTS}", "+dead_lane=14", "+dead_kind=random", "+expect=expect_F_down14.hex",
+             "+seed=4", "+timeout_us=1500"]),
+        Run("lane_down_stuck_high_21", "top", nominal,
+            [f"+slots={SHORT_SLOTS}", "+dead_lane=21", "+dead_kind=stuck_high", "+expect=expect_F_down21.hex",
+             "+seed=5", "+timeout_us=1500"]),
+        Run("lane_rejoin_0", "top", nominal,
+            [f"+slots={SHORT_SLOTS}", "+dead_lane=0", "+dead_kind=random", f"+dead_return={SHORT_SLOTS + 100}",
+             "+rejoins=1", "+expect_first=expect_F_down0.hex", "+seed=6",
+             "+timeout_us=3000"]),
     ]
-    early = [Run(f"timing_skew_{skew}ps", "top", "tests/cases/top_nominal",
-                 [f"+slots={SHORT_SLOTS}", f"+timing_skew_ps={skew}"],
-                 known_miss="slot numbering one or two slots ahead of the timing source")
-             for skew in EARLY_TIMING_SKEWS_PS]
     marked = (top_runs("top", "top", CI_SLOTS) + recovery_runs("top", "top")
               + sweep_runs("top", "dr10", CI_SWEEP_PHASES_PS, SHORT_SLOTS)
               + [Run("dr12_handoff8_nominal", "top_handoff8", "tests/cases/top_nominal", [f"+slots={SHORT_SLOTS}"])]
               + sweep_runs("top_handoff8", "dr12_handoff8", (0, 5000), SHORT_SLOTS))
-    ci = marked + early
+    ci = marked + early + ethernet_runs("top", "top")
     phases = list(range(0, SWEEP_SPAN_PS, SWEEP_STEP_PS))
     full = (top_runs("top", "full", CI_SLOTS, ["+jitter_ps=200"])
             + sweep_runs("top", "dr10_full", phases, CI_SLOTS)
@@ -140,7 +233,15 @@ def suites(build: str) -> dict[str, list[Run]]:
                    [f"+slots={CI_SLOTS}", "+expect=expect_F_upgrade.hex"]),
                Run("dr11_restarts", "top", "tests/cases/top_nominal",
                    [f"+slots={SHORT_SLOTS}", "+loss_at=1500", "+loss_count=6", "+loss_ps=3000000",
-                    "+loss_phase_ps=-1", "+seed=21"])])
+                    "+loss_phase_ps=-1", "+seed=21"]),
+               *skew_runs("top", "full"), *ppm_runs("top", "full"),
+               Run("readout_sustained", "top", "tests/cases/top_pins/readout_sustained",
+                   ["+eth_case=tests/cases/top_pins/readout_sustained", f"+slots={CI_SLOTS}", "+seed=51",
+                    "+timeout_us=3000"])]
+            + [Run(run.name, run.binary, run.case, run.plusargs + ["+expect=expect_F_upgrade.hex"],
+                   known_miss=UPGRADE_F_MISS, f_only=True)
+               for run in ethernet_runs("top_upgrade", "upgrade")
+               if "readout" not in run.name and "reset" not in run.name])
     return {"self": self_test, "ci": ci, "full": full}
 
 
@@ -158,6 +259,16 @@ def prepare_self_test(build: str) -> None:
     value = int(lines[corrupt_line], 16) ^ (1 << 40)
     lines[corrupt_line] = f"{value:017x}\n"
     with open(os.path.join(bad, "expect_F.hex"), "w") as target:
+        target.writelines(lines)
+    cases = os.path.join(build, "cases")
+    subprocess.run([sys.executable, "tb/top/top_vectors.py", "echo", "--out", cases], check=True)
+    echo_bad = os.path.join(cases, "echo_bad")
+    os.makedirs(echo_bad, exist_ok=True)
+    shutil.copy(os.path.join(cases, "echo", "eth_requests.txt"), echo_bad)
+    with open(os.path.join(cases, "echo", "eth_expect.txt")) as source:
+        lines = source.readlines()
+    lines[3] = lines[3][:-3] + ("0" if lines[3][-3] != "0" else "1") + lines[3][-2:]
+    with open(os.path.join(echo_bad, "eth_expect.txt"), "w") as target:
         target.writelines(lines)
 
 

@@ -1,24 +1,24 @@
 // Pin bench of krump_top
-//
-// Drives every input pin of the board and checks its output link (Specification, sections 1, 3, 5,
-// 6 and 7). Eight front-end emulators and the timing-link emulator run on the bench's slot clock;
-// four lane receivers deserialise the output link for the timing emulator (which answers
-// train_req and sync_req) and for the output checker. The slot clock can stop and restart at a
-// random or given phase. A rise of the phase-error LED during a run fails (design review DR-10).
-// The run prints one final line 'N passed, N failed' and exits with status 1 on any failure.
-//
-// Plusargs (tb/top/README.md has the table): +case=DIR, +expect=NAME, +seed=N, +slots=N,
-// +jitter_ps=N, +link_skew_max_ps=N, +link<l>_skew_ps=N, +lane_skew_max_ps=N, +timing_skew_min_ps=N,
-// +timing_skew_max_ps=N, +timing_skew_ps=N, +latency_offset_ps=N, +latency_tolerance_ps=N,
-// +loss_at=I (frame index of each run after which the clock stops), +loss_count=N, +loss_ps=N,
-// +loss_phase_ps=N (-1 random), +osc_period_ps=N, +timeout_us=N, and those of the primitive
-// models (EHXPLLL, CLKDIVF).
 `timescale 1ps/1ps
 `default_nettype none
+
+// Reset nets of the board that the Ethernet request list can wait for
+`ifndef TOPBENCH_RESET_SYS
+`define TOPBENCH_RESET_SYS dut.reset_sys
+`endif
+`ifndef TOPBENCH_RESET_CLK_RX
+`define TOPBENCH_RESET_CLK_RX dut.control.network.reset_clk_rx
+`endif
+`ifndef TOPBENCH_RESET_CLK125
+`define TOPBENCH_RESET_CLK125 dut.hold_main_clk125
+`endif
+
 module tb_top #(
     parameter integer UPGRADE = 0,                  // board image
     parameter integer T_STABLE_CYCLES = 250,        // regular slot clock before recovery, clk_sys cycles
-    parameter integer STATE_TIMEOUT = 25000         // sequencer retry, clk_sys cycles
+    parameter integer STATE_TIMEOUT = 25000,        // sequencer retry, clk_sys cycles
+    parameter integer PHY_RESET_CYCLES = 1250,      // PHY reset after clk_sys starts, 10 us
+    parameter integer T_TRAIN_CYCLES = 50000        // TRAIN time-out, 400 us, above one link's 160 us
 );
     import top_bench_pkg::*;
 
@@ -27,10 +27,10 @@ module tb_top #(
     localparam integer N_OUT_LANES = 4;
     localparam integer RUN_START_SLOT = 1024;
     localparam integer LATENCY_SLOTS = 40;
-    localparam integer RX_CLOCK_PS = 8000;
     localparam integer START_UP_SLOTS = 6000;
     localparam integer PROGRESS_FRAMES = 2000;
     localparam integer LED_PHASE_ERROR = 3;       // clk100 slot-phase error seen (design review DR-10)
+    localparam longint ETHERNET_SETTLE_PS = 20000000;
 
     // plusargs
     integer seed;
@@ -39,24 +39,27 @@ module tb_top #(
     integer loss_ps;
     integer loss_phase_ps;
     integer osc_period_ps;
+    integer slot_period_ps;
     integer timeout_us;
     integer slots;
+    integer rejoins;                     // recoveries a lane rejoin causes
     initial begin
+        if (!$value$plusargs("rejoins=%d", rejoins)) rejoins = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("loss_at=%d", loss_at)) loss_at = 0;
         if (!$value$plusargs("loss_count=%d", loss_count)) loss_count = 0;
         if (!$value$plusargs("loss_ps=%d", loss_ps)) loss_ps = 3000000;
         if (!$value$plusargs("loss_phase_ps=%d", loss_phase_ps)) loss_phase_ps = -1;
         if (!$value$plusargs("osc_period_ps=%d", osc_period_ps)) osc_period_ps = 40001;
+        if (!$value$plusargs("slot_period_ps=%d", slot_period_ps)) slot_period_ps = SLOT_PS;
         if (!$value$plusargs("slots=%d", slots)) slots = 10000;
-        if (!$value$plusargs("timeout_us=%d", timeout_us))
-            timeout_us = integer'((longint'(loss_count + 1) * (slots + RUN_START_SLOT + START_UP_SLOTS) * SLOT_PS
-                                   + longint'(loss_count) * loss_ps) / 1000000);
+        if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 0;
     end
 
     // slot clock with planned stops
     reg slot_clk = 1'b0;
     reg [31:0] clock_stops = 0;
+    longint unsigned stop_time = 0;
     initial begin : slot_clock
         integer draw;
         integer clock_seed;
@@ -67,23 +70,27 @@ module tb_top #(
         #(draw % SLOT_PS + 1000);
         forever begin
             slot_clk = 1'b1;
-            #(SLOT_PS / 2);
+            #(slot_period_ps / 2);
             slot_clk = 1'b0;
-            #(SLOT_PS / 2);
+            #(slot_period_ps - slot_period_ps / 2);
             if (clock_stops < loss_count && timing.syncs == clock_stops + 1 &&
                     timing.slot == RUN_START_SLOT + loss_at) begin
                 draw = $random(clock_seed);
                 if (draw < 0) draw = -draw;
                 pause = loss_ps + ((loss_phase_ps < 0) ? draw % SLOT_PS : loss_phase_ps);
                 clock_stops = clock_stops + 1;
+                stop_time = $time;
                 $display("bench: slot clock stopped at %0t ps for %0d ps", $time, pause);
                 #(pause);
             end
         end
     end
 
-    // local oscillator and PHY receive clock
+    // local oscillator, with stops asked for by the Ethernet request list
     reg osc_clk = 1'b0;
+    wire osc_stop_toggle;
+    integer osc_stop_ps;
+    reg osc_stop_seen = 1'b0;
     initial begin
         #(SLOT_PS / 3);
         forever begin
@@ -91,11 +98,13 @@ module tb_top #(
             #(osc_period_ps / 2);
             osc_clk = 1'b0;
             #(osc_period_ps - osc_period_ps / 2);
+            if (osc_stop_toggle != osc_stop_seen) begin
+                osc_stop_seen = osc_stop_toggle;
+                $display("bench: oscillator stopped at %0t ps for %0d ps", $time, osc_stop_ps);
+                #(osc_stop_ps);
+            end
         end
     end
-
-    reg rgmii_rxc = 1'b0;
-    always #(RX_CLOCK_PS / 2) rgmii_rxc = ~rgmii_rxc;
 
     // timing source and front ends
     wire tick;
@@ -139,13 +148,16 @@ module tb_top #(
         end
     endgenerate
 
-    // output checker
+    // output checker; a recovery the Ethernet list causes ends a run like a clock stop
+    wire [31:0] stops_and_recoveries = clock_stops + eth_recoveries;
+    wire [31:0] runs_planned = loss_count + eth_recoveries_planned + rejoins + 1;
     wire done;
     integer passed;
     integer failed;
     output_checker #(.N_LANES(N_OUT_LANES), .RUN_START_SLOT(RUN_START_SLOT),
                      .LATENCY_SLOTS(LATENCY_SLOTS)) out_check (
-        .tick(tick), .slot(slot), .run(syncs), .run_toggle(sync_toggle), .clock_stops(clock_stops), .lane_aligned(out_aligned),
+        .tick(tick), .slot(slot), .run(syncs), .run_toggle(sync_toggle), .clock_stops(stops_and_recoveries),
+        .runs_planned(runs_planned), .lane_aligned(out_aligned),
         .lane_word(out_words_flat), .lane_time(out_time), .lane_toggle(out_toggle), .done(done),
         .passed(passed), .failed(failed)
     );
@@ -154,6 +166,9 @@ module tb_top #(
     wire rgmii_txc;
     wire rgmii_tx_ctl;
     wire [3:0] rgmii_txd;
+    wire rgmii_rxc;
+    wire rgmii_rx_ctl;
+    wire [3:0] rgmii_rxd;
     wire mdc;
     tri1 mdio;
     wire phy_reset_n;
@@ -165,19 +180,56 @@ module tb_top #(
     krump_top #(
         .UPGRADE(UPGRADE),
         .T_STABLE_RESET(T_STABLE_CYCLES),
-        .STATE_TIMEOUT(STATE_TIMEOUT)
+        .STATE_TIMEOUT(STATE_TIMEOUT),
+        .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+        .T_TRAIN_RESET(T_TRAIN_CYCLES)
     ) dut (
 `endif
         .slot_clk_p(slot_clk), .osc_clk(osc_clk), .timing_rx_p(timing_p), .link_rx_p(link_p), .out_link_p(out_p),
-        .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0), .rgmii_txc(rgmii_txc),
-        .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd), .mdc(mdc), .mdio(mdio),
+        .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+        .rgmii_txc(board_txc), .rgmii_tx_ctl(board_tx_ctl), .rgmii_txd(board_txd), .mdc(mdc), .mdio(mdio),
         .phy_reset_n(phy_reset_n), .led(led)
+    );
+
+    // Ethernet PHY, request driver and frame checker
+    wire board_txc;
+    wire board_tx_ctl;
+    wire [3:0] board_txd;
+    wire [2:0] board_resets;
+    wire eth_enabled;
+    integer eth_recoveries;
+    integer eth_recoveries_planned;
+    wire eth_done;
+    integer eth_passed;
+    integer eth_failed;
+
+`ifdef TOPBENCH_LOOPBACK
+    // the stand-in answers every good frame with itself
+    rgmii_echo echo (
+        .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+        .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
+    );
+    assign board_resets = 3'b000;
+`else
+    assign rgmii_txc = board_txc;
+    assign rgmii_tx_ctl = board_tx_ctl;
+    assign rgmii_txd = board_txd;
+    assign board_resets = {`TOPBENCH_RESET_CLK125, `TOPBENCH_RESET_CLK_RX, `TOPBENCH_RESET_SYS};
+`endif
+
+    ethernet_tester #(.RUN_START_SLOT(RUN_START_SLOT)) ethernet (
+        .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+        .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd), .phy_reset_n(phy_reset_n),
+        .slot(slot), .syncs(syncs), .clock_stops(clock_stops), .stop_time(stop_time),
+        .resets(board_resets), .osc_stop_toggle(osc_stop_toggle), .osc_stop_ps(osc_stop_ps),
+        .recoveries(eth_recoveries), .recoveries_planned(eth_recoveries_planned),
+        .enabled(eth_enabled), .done(eth_done), .passed(eth_passed), .failed(eth_failed)
     );
 
     // a clk100 phase error must never be flagged once a run has started (design review DR-10)
     integer phase_errors = 0;
     always @(posedge led[LED_PHASE_ERROR]) begin
-        if (syncs > 0 && clock_stops == out_check.stops_at_run_start) begin
+        if (syncs > 0 && stops_and_recoveries == out_check.stops_at_run_start) begin
             phase_errors = phase_errors + 1;
             $display("FAIL %0t ps: clk100 phase error flagged on led[%0d] in run %0d", $time, LED_PHASE_ERROR,
                      syncs);
@@ -196,18 +248,24 @@ module tb_top #(
         integer total_passed;
         integer total_failed;
         bit timed_out;
+        #1;
+        if (timeout_us == 0)
+            timeout_us = integer'((longint'(runs_planned) * (slots + RUN_START_SLOT + START_UP_SLOTS) * SLOT_PS
+                                   + longint'(loss_count) * loss_ps) / 1000000);
         fork
-            wait (done);
+            wait (done && eth_done);
             #(longint'(timeout_us) * 1000000);
         join_any
-        timed_out = !done;
-        #(2 * SLOT_PS);
+        timed_out = !(done && eth_done);
+        // leave time for frames nobody asked for
+        #(eth_enabled ? ETHERNET_SETTLE_PS : 2 * SLOT_PS);
         out_check.close_run(1'b1);
-        total_passed = passed;
-        total_failed = failed;
+        $display("bench: %s", ethernet.close_run());
+        total_passed = passed + eth_passed;
+        total_failed = failed + eth_failed;
         if (timed_out) begin
-            $display("FAIL time-out after %0d us: run %0d, %0d frames checked", timeout_us, syncs,
-                     out_check.frames_total);
+            $display("FAIL time-out after %0d us: run %0d, %0d frames checked, Ethernet %s", timeout_us, syncs,
+                     out_check.frames_total, eth_done ? "done" : "not done");
             total_failed = total_failed + 1;
         end
 
@@ -215,11 +273,11 @@ module tb_top #(
         else total_failed = total_failed + 1;
 
         // every stop of the clock must be followed by exactly one retraining and one sync
-        if (syncs == loss_count + 1 && clock_stops == loss_count && training_requests == loss_count + 1)
+        if (syncs == runs_planned && clock_stops == loss_count && training_requests == runs_planned)
             total_passed = total_passed + 1;
         else begin
             $display("FAIL %0d clock stops, %0d training requests, %0d syncs (expected %0d, %0d, %0d)",
-                     clock_stops, training_requests, syncs, loss_count, loss_count + 1, loss_count + 1);
+                     clock_stops, training_requests, syncs, loss_count, runs_planned, runs_planned);
             total_failed = total_failed + 1;
         end
         $display("bench: first bit of each frame %0d..%0d ps after its slot edge, %0d frames, %0d us simulated",

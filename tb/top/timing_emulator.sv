@@ -1,11 +1,4 @@
 // Timing-link emulator
-//
-// The experiment's timing source (Specification, sections 1.4 and 7.2). It owns the experiment's
-// slot counter, which advances on every slot-clock edge and restarts at 0 in the slot that carries
-// a sync. It reads the flags of the board's training words on output lane 0: while train_req is
-// set it commands training on every front end and sends training words itself; when train_req is
-// clear and sync_req set it sends exactly one sync, and from slot RUN_START_SLOT on the payloads of
-// timing.hex, one per slot. Otherwise it sends data words with no accept and no command.
 `timescale 1ps/1ps
 `default_nettype none
 module timing_emulator #(
@@ -17,7 +10,7 @@ module timing_emulator #(
     input  wire        monitor_toggle,  // changes with every output lane 0 word
     output reg         tick,            // changes after every slot edge
     output reg  [31:0] slot,            // experiment slot counter
-    output reg         train,           // training commanded on the front ends
+    output wire        train,           // training commanded on the front ends
     output reg  [31:0] syncs,           // syncs sent
     output reg         sync_toggle,     // changes with every sync
     output reg  [31:0] training_requests, // episodes of train_req seen
@@ -29,6 +22,7 @@ module timing_emulator #(
     localparam logic [17:0] PAYLOAD_SYNC = 18'h28000;
     localparam integer FLAG_TRAIN_REQ = 0;
     localparam integer FLAG_SYNC_REQ = 1;
+    localparam integer TRAIN_AFTER_SYNC_SLOTS = 16;
 
     logic [17:0] payloads [$];
     integer skew_ps;
@@ -36,6 +30,11 @@ module timing_emulator #(
     reg sync_next;
     reg sync_now;
     reg train_req_seen;
+    reg training;                       // train_req seen: own lane sends training words
+    integer slots_since_sync = 1 << 30;
+
+    // Front ends train on through the sync, so that the receivers see their restarted counters.
+    assign train = training || slots_since_sync < TRAIN_AFTER_SYNC_SLOTS;
 
     lane_serializer u_serializer (.lane(timing_p));
 
@@ -53,7 +52,7 @@ module timing_emulator #(
         logic [17:0] payload;
         tick = 1'b0;
         sync_toggle = 1'b0;
-        train = 1'b0;
+        training = 1'b0;
         syncs = 0;
         training_requests = 0;
         sync_armed = 1'b1;
@@ -95,11 +94,11 @@ module timing_emulator #(
             if (monitor_word[4 + FLAG_TRAIN_REQ]) begin
                 if (!train_req_seen) training_requests = training_requests + 1;
                 train_req_seen = 1'b1;
-                train = 1'b1;
+                training = 1'b1;
                 sync_armed = 1'b1;
             end else begin
                 train_req_seen = 1'b0;
-                train = 1'b0;
+                training = 1'b0;
                 if (monitor_word[4 + FLAG_SYNC_REQ] && sync_armed) begin
                     sync_armed = 1'b0;
                     sync_next = 1'b1;
@@ -119,14 +118,16 @@ module timing_emulator #(
             slot = 0;
             syncs = syncs + 1;
             sync_toggle = ~sync_toggle;
+            slots_since_sync = 0;
         end else begin
             slot = slot + 1;
+            if (slots_since_sync < TRAIN_AFTER_SYNC_SLOTS) slots_since_sync = slots_since_sync + 1;
         end
         run_slot = integer'(slot) - RUN_START_SLOT;
         if (sync_now) payload = PAYLOAD_SYNC;
         else if (syncs > 0 && run_slot >= 0 && run_slot < payloads.size()) payload = payloads[run_slot];
         else payload = PAYLOAD_IDLE;
-        if (train) word = training_word(0, slot[7:0], 4'd0);
+        if (training) word = training_word(0, slot[7:0], 4'd0);
         else word = lane_word(slot[0], payload);
         u_serializer.push($time + skew_ps, word);
         tick = ~tick;

@@ -1,0 +1,727 @@
+#!/usr/bin/env python3
+"""Ethernet request lists, expected frames and case files of the pin bench.
+
+usage: top_vectors.py CASE|all [--out DIR]
+"""
+from __future__ import annotations
+
+import argparse
+import json
+import os
+import pathlib
+import struct
+import sys
+import zlib
+from dataclasses import dataclass, field
+
+import numpy as np
+
+REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPOSITORY / "model"))
+GENERATOR = "tb/top/top_vectors.py"
+CASES_DIR = REPOSITORY / "tests" / "cases"
+OWN_CASES = CASES_DIR / "top_pins"
+RUN_START_SLOT = 1024
+SLOT_NS = 40
+
+BOARD_MAC = bytes.fromhex("02004B524D50")
+BOARD_IP = bytes([192, 168, 1, 100])
+HOST_MAC = bytes.fromhex("020000000001")
+HOST_IP = bytes([192, 168, 1, 1])
+OTHER_MAC = bytes.fromhex("020000000077")
+OTHER_IP = bytes([192, 168, 1, 101])
+BROADCAST = b"\xff" * 6
+HOST_PORT = 50000
+REGISTER_PORT = 0x4B52
+EVENT_PORT = 0x4B45
+ETHERTYPE_IP = 0x0800
+ETHERTYPE_ARP = 0x0806
+MIN_PAYLOAD = 46
+WILD = None
+
+# register protocol
+BURST_WORDS = 255
+OP_READ = 1
+OP_WRITE = 2
+OP_BURST = 3
+STATUS_OK = 0
+STATUS_ABSENT = 1
+STATUS_REFUSED = 2
+
+# register map (the specification, section 8.1)
+ID = 0x0000
+VERSION = 0x0004
+STATUS = 0x0008
+CONTROL = 0x000C
+T_LOST = 0x0010
+T_STABLE = 0x0014
+SEQUENCE = 0x0018
+LOSS_COUNT = 0x001C
+LANE_DOWN = 0x0020
+T_TRAIN = 0x0024
+MAC_HIGH = 0x0030
+MAC_LOW = 0x0034
+IP_ADDRESS = 0x0038
+RX_GOOD = 0x0040
+RX_BAD_FCS = 0x0044
+RX_RUNT = 0x0048
+RX_OTHER = 0x004C
+RX_OVERFLOW = 0x0050
+TX_FRAMES = 0x0054
+UDP_BAD = 0x0058
+EVENTS_SENT = 0x005C
+EVENTS_NOWHERE = 0x0064
+ARP_ICMP = 0x0068
+FIND_THRESHOLD = 0x0100
+Z_CUT = 0x0104
+W_MULT = 0x010C
+READOUT_WINDOW = 0x0118
+SLOT_NOW = 0x011C
+LINK_ERR_0 = 0x0300
+PAGE_SWITCH_SLOT = 0x0400
+PAGE_ACTIVE = 0x0404
+PHASE_ERRORS = 0x0500
+FIT_COUNT = 0x0504
+TABLE_WINDOW = 0x10000
+CLASSIFIER_STRIDE = 0x20000
+PAGE_STRIDE = 0x8000
+
+# T_TRAIN and T_STABLE as the pin bench sets them through krump_top's parameters
+RESET_VALUES = {
+    ID: 0x4B524D50, MAC_HIGH: 0x00000200, MAC_LOW: 0x4B524D50, IP_ADDRESS: 0xC0A80164,
+    T_TRAIN: 50000, T_STABLE: 250, FIND_THRESHOLD: 3, Z_CUT: 60, W_MULT: 3, READOUT_WINDOW: 0x00000702,
+    T_LOST: 125, PAGE_ACTIVE: 0, PHASE_ERRORS: 0,
+}
+
+# reset nets the request list can wait for
+RESET_SYS = 0
+RESET_CLK_RX = 1
+RESET_CLK125 = 2
+
+
+def crc32(data: bytes) -> bytes:
+    """Frame check sequence, least significant byte first."""
+    return struct.pack("<I", zlib.crc32(data) & 0xFFFFFFFF)
+
+
+def ones_complement(data: bytes) -> int:
+    """Internet checksum."""
+    if len(data) % 2:
+        data += b"\0"
+    total = sum(struct.unpack(f">{len(data) // 2}H", data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def ethernet(destination: bytes, source: bytes, ethertype: int, payload: bytes, pad: bool = True) -> bytes:
+    """Frame without FCS, padded to 60 bytes."""
+    frame = destination + source + struct.pack(">H", ethertype) + payload
+    if pad and len(frame) < 60:
+        frame += bytes(60 - len(frame))
+    return frame
+
+
+def ipv4(source: bytes, destination: bytes, protocol: int, payload: bytes, ident: int = 0) -> bytes:
+    header = struct.pack(">BBHHHBB", 0x45, 0, 20 + len(payload), ident, 0x4000, 64, protocol)
+    header += b"\0\0" + source + destination
+    checksum = ones_complement(header)
+    return header[:10] + struct.pack(">H", checksum) + header[12:] + payload
+
+
+def udp(source: bytes, destination: bytes, source_port: int, destination_port: int, payload: bytes) -> bytes:
+    length = 8 + len(payload)
+    pseudo = source + destination + struct.pack(">BBH", 0, 17, length)
+    header = struct.pack(">HHHH", source_port, destination_port, length, 0)
+    checksum = ones_complement(pseudo + header + payload) or 0xFFFF
+    return struct.pack(">HHHH", source_port, destination_port, length, checksum) + payload
+
+
+def arp(operation: int, sender_mac: bytes, sender_ip: bytes, target_mac: bytes, target_ip: bytes) -> bytes:
+    return struct.pack(">HHBBH", 1, ETHERTYPE_IP, 6, 4, operation) + sender_mac + sender_ip + target_mac + target_ip
+
+
+def icmp_echo(kind: int, ident: int, sequence: int, data: bytes) -> bytes:
+    body = struct.pack(">BBHHH", kind, 0, 0, ident, sequence) + data
+    return body[:2] + struct.pack(">H", ones_complement(body)) + body[4:]
+
+
+@dataclass
+class Expected:
+    """An expected frame as bytes, None for a byte the specification leaves free."""
+
+    stream: str
+    data: list
+    optional: bool = False
+
+    alternative: bool = False
+
+    def line(self) -> str:
+        text = "".join("xx" if b is None else f"{b:02x}" for b in self.data)
+        flag = "alt" if self.alternative else "opt" if self.optional else "req"
+        return f"{self.stream} {flag} {text}"
+
+
+def expect_ip_frame(destination_mac: bytes, destination_ip: bytes, protocol: int, payload: list) -> list:
+    """Board frame carrying an IPv4 packet: identification 0, DF, TTL 64, zero padding to 60 bytes."""
+    header = ipv4(BOARD_IP, destination_ip, protocol, bytes(len(payload)), ident=0)[:20]
+    frame = list(destination_mac + BOARD_MAC + struct.pack(">H", ETHERTYPE_IP) + header) + list(payload)
+    if len(frame) < 60:
+        frame += [0] * (60 - len(frame))
+    return frame
+
+
+def expect_udp(destination_port: int, source_port: int, payload: list, destination_ip: bytes = HOST_IP,
+               destination_mac: bytes = HOST_MAC) -> list:
+    """Board UDP datagram, checksum 0x0000."""
+    body = list(struct.pack(">HHHH", source_port, destination_port, 8 + len(payload), 0)) + list(payload)
+    return expect_ip_frame(destination_mac, destination_ip, 17, body)
+
+
+@dataclass
+class Entry:
+    address: int
+    data: int = 0
+    status: int | None = STATUS_OK
+    value: int | None = None         # expected read value, None when free
+
+
+@dataclass
+class Case:
+    """Request list and expected frames of one case."""
+
+    name: str
+    requests: list = field(default_factory=list)
+    expected: list = field(default_factory=list)
+    sequence: int = 1
+    replies: int = 0                 # reply-stream frames expected so far
+    note: str = ""
+    counters: dict = field(default_factory=lambda: {k: 0 for k in (
+        RX_GOOD, RX_BAD_FCS, RX_RUNT, RX_OTHER, RX_OVERFLOW, TX_FRAMES, UDP_BAD)})
+    arp_replies: int = 0
+    echo_replies: int = 0
+    events: int = 0
+    files: dict = field(default_factory=dict)      # name: lines written into the case
+    links: dict = field(default_factory=dict)      # name: file of another case it points to
+    meta: dict = field(default_factory=dict)
+
+    def send(self, frame: bytes, when: str = "gap", first: int = 0, second: int = 0, action: str = "send",
+             value: int = 0) -> None:
+        self.requests.append(f"{when} {first} {second} {action} {value} {frame.hex()}")
+
+    def act(self, action: str, value: int, when: str = "gap", first: int = 0, second: int = 0) -> None:
+        self.requests.append(f"{when} {first} {second} {action} {value} -")
+
+    def expect(self, data: list, stream: str = "reply", optional: bool = False) -> None:
+        self.expected.append(Expected(stream, data, optional))
+        if stream == "reply" and not optional:
+            self.replies += 1
+            self.counters[TX_FRAMES] += 1
+
+    def good_frame(self) -> None:
+        self.counters[RX_GOOD] += 1
+
+    # ARP and ICMP
+    def arp_request(self, target_ip: bytes = BOARD_IP, **when) -> None:
+        self.send(ethernet(BROADCAST, HOST_MAC, ETHERTYPE_ARP, arp(1, HOST_MAC, HOST_IP, bytes(6), target_ip)),
+                  **when)
+        self.good_frame()
+        if target_ip == BOARD_IP:
+            self.expect(list(ethernet(HOST_MAC, BOARD_MAC, ETHERTYPE_ARP,
+                                      arp(2, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP))))
+            self.arp_replies += 1
+        else:
+            self.counters[RX_OTHER] += 1
+
+    def ping(self, size: int, sequence: int, **when) -> None:
+        data = bytes((i * 7 + sequence) & 0xFF for i in range(size))
+        request = icmp_echo(8, 0x1234, sequence, data)
+        self.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP, ipv4(HOST_IP, BOARD_IP, 1, request, sequence)),
+                  **when)
+        self.good_frame()
+        self.expect(expect_ip_frame(HOST_MAC, HOST_IP, 1, list(icmp_echo(0, 0x1234, sequence, data))))
+        self.echo_replies += 1
+
+    # register protocol
+    def register_frame(self, payload: bytes) -> bytes:
+        return ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
+                        ipv4(HOST_IP, BOARD_IP, 17, udp(HOST_IP, BOARD_IP, HOST_PORT, REGISTER_PORT, payload)))
+
+    def access(self, operation: int, entries: list, optional: bool = False, answered: bool = True,
+               **when) -> int:
+        """Read or write request; entries' status and value give the expected reply."""
+        sequence = self.sequence
+        self.sequence = (self.sequence + 1) & 0xFFFF
+        payload = struct.pack(">HBB", sequence, len(entries), operation)
+        for entry in entries:
+            payload += struct.pack(">II", entry.address, entry.data)
+        self.send(self.register_frame(payload), **when)
+        self.good_frame()
+        if not answered:
+            return sequence
+        reply = list(struct.pack(">HBB", sequence, len(entries), operation | 0x80))
+        for entry in entries:
+            reply += list(struct.pack(">I", entry.address))
+            if operation == OP_WRITE:
+                reply += list(struct.pack(">I", entry.data))
+            elif entry.value is None:
+                reply += [WILD] * 4
+            else:
+                reply += list(struct.pack(">I", entry.value))
+            reply += [WILD] * 4 if entry.status is None else list(struct.pack(">I", entry.status))
+        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply), optional=optional)
+        return sequence
+
+    def read(self, pairs: list, **keywords) -> int:
+        return self.access(OP_READ, [Entry(a, 0, s, v) for a, v, s in pairs], **keywords)
+
+    def write(self, pairs: list, **keywords) -> int:
+        return self.access(OP_WRITE, [Entry(a, d, s) for a, d, s in pairs], **keywords)
+
+    def burst(self, address: int, words: list, performed: int, status: int, **when) -> None:
+        sequence = self.sequence
+        self.sequence += 1
+        payload = struct.pack(">HBBI", sequence, len(words), OP_BURST, address)
+        payload += b"".join(struct.pack(">I", w) for w in words)
+        self.send(self.register_frame(payload), **when)
+        self.good_frame()
+        reply = list(struct.pack(">HBBIII", sequence, len(words), OP_BURST | 0x80, address, performed, status))
+        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply))
+
+    def malformed(self, payload: bytes, **when) -> None:
+        self.send(self.register_frame(payload), **when)
+        self.good_frame()
+        self.counters[UDP_BAD] += 1
+
+    def event(self, words: list, optional: bool = False, free_words: tuple = ()) -> None:
+        payload = list(b"".join(struct.pack(">I", w) for w in words))
+        for index in free_words:
+            payload[4 * index:4 * index + 4] = [WILD] * 4
+        self.expect(expect_udp(HOST_PORT, EVENT_PORT, payload), stream="event", optional=optional)
+        if not optional:
+            self.events += 1
+            self.counters[TX_FRAMES] += 1
+
+    def alternative(self, data: list) -> None:
+        """Another reply the last expected frame may be replaced by."""
+        self.expected.append(Expected("reply", data, False))
+        self.expected[-1].alternative = True
+
+    def wait_replies(self) -> dict:
+        """Condition: every reply so far has come back."""
+        return {"when": "replies", "first": self.replies}
+
+    def write_files(self, out: pathlib.Path, command: str) -> None:
+        out.mkdir(parents=True, exist_ok=True)
+        header = f"# generated by `{command}`"
+        for name, lines in self.files.items():
+            # never write through a link left by an older version of the case
+            if (out / name).is_symlink():
+                (out / name).unlink()
+            with open(out / name, "w") as handle:
+                handle.write(f"{header}; {lines[0]}\n")
+                for line in lines[1:]:
+                    handle.write(line + "\n")
+        for name, target in self.links.items():
+            link = out / name
+            if link.is_symlink() or link.exists():
+                link.unlink()
+            os.symlink(os.path.relpath(CASES_DIR / target, out.resolve()), link)
+        if self.meta:
+            (out / "meta.json").write_text(json.dumps(dict(self.meta, generated_by=command), indent=1,
+                                                      sort_keys=True) + "\n")
+        with open(out / "eth_requests.txt", "w") as handle:
+            handle.write(f"{header}; when first second action value frame (without FCS)\n")
+            for line in self.requests:
+                handle.write(line + "\n")
+        with open(out / "eth_expect.txt", "w") as handle:
+            handle.write(f"{header}; stream req|opt frame without FCS, xx a free byte\n")
+            for item in self.expected:
+                handle.write(item.line() + "\n")
+
+
+def counter_reads(case: Case, **when) -> None:
+    """Read the receive and transmit counters; the reading request itself is counted as received."""
+    counters = dict(case.counters)
+    counters[RX_GOOD] += 1
+    counters[EVENTS_SENT] = case.events
+    counters[EVENTS_NOWHERE] = 0
+    entries = [(address, value, STATUS_OK) for address, value in sorted(counters.items())]
+    entries.append((ARP_ICMP, case.arp_replies | (case.echo_replies << 16), STATUS_OK))
+    case.read(entries, **when)
+
+
+def quiet_timing(case: Case, source: str = "top_nominal", slots: int = 10000) -> None:
+    """The source case's records and frames with a timing link that sends no accept."""
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * slots
+    for name_ in ("links.hex", "expect_F.hex", "expect_F_upgrade.hex"):
+        case.links[name_] = f"{source}/{name_}"
+
+
+def basic_case() -> Case:
+    """ARP, ping, register round trips, refused accesses, dropped frames and counters."""
+    case = Case("eth_basic")
+    quiet_timing(case)
+    start = {"when": "slot", "first": 1, "second": 100}
+    case.arp_request(**start)
+    case.ping(56, 1, **case.wait_replies())
+    case.ping(1472, 2, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (MAC_HIGH, RESET_VALUES[MAC_HIGH], STATUS_OK),
+               (MAC_LOW, RESET_VALUES[MAC_LOW], STATUS_OK), (IP_ADDRESS, RESET_VALUES[IP_ADDRESS], STATUS_OK),
+               (T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK), (READOUT_WINDOW, RESET_VALUES[READOUT_WINDOW], STATUS_OK),
+               (Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK), (PAGE_ACTIVE, 0, STATUS_OK)],
+              **case.wait_replies())
+    case.write([(T_TRAIN, 50001, STATUS_OK), (READOUT_WINDOW, 0x00000503, STATUS_OK)], **case.wait_replies())
+    case.read([(T_TRAIN, 50001, STATUS_OK), (READOUT_WINDOW, 0x00000503, STATUS_OK)], **case.wait_replies())
+    case.write([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK), (READOUT_WINDOW, RESET_VALUES[READOUT_WINDOW], STATUS_OK)],
+               **case.wait_replies())
+
+    # refused: read-only, unmapped, table read, table write to the page in use
+    case.write([(ID, 0x12345678, STATUS_REFUSED)], **case.wait_replies())
+    case.read([(0x0FFC, None, STATUS_REFUSED), (0x0002FFFC, None, STATUS_REFUSED), (ID, RESET_VALUES[ID], STATUS_OK)],
+              **case.wait_replies())
+    case.write([(TABLE_WINDOW, 0x1FF, STATUS_REFUSED)], **case.wait_replies())
+    case.burst(TABLE_WINDOW + PAGE_STRIDE, [0x001, 0x002, 0x003, 0x004], 4, 0, **case.wait_replies())
+
+    # a request that arrives while another is served is dropped; a retry of a served seq gets the stored reply
+    words = [0x100 + n for n in range(BURST_WORDS)]
+    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, **case.wait_replies())
+    served = case.sequence - 1
+    case.malformed(struct.pack(">HBBII", 0x7300, 1, OP_READ, ID, 0), when="gap", first=0)
+    case.sequence = served
+    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], **case.wait_replies())
+
+    # ARP and echo requests for another IP address are good frames that get no reply
+    case.arp_request(OTHER_IP, **case.wait_replies())
+    case.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
+                       ipv4(HOST_IP, OTHER_IP, 1, icmp_echo(8, 0x1234, 77, bytes(32)), 77)), when="gap", first=200)
+    case.good_frame()
+    case.counters[RX_OTHER] += 1
+
+    # dropped frames
+    good = case.register_frame(struct.pack(">HBBII", 0x7000, 1, OP_READ, ID, 0))
+    case.send(good, **case.wait_replies(), action="badfcs")
+    case.counters[RX_BAD_FCS] += 1
+    case.send(good, when="gap", first=200, action="rxer", value=30)
+    case.counters[RX_BAD_FCS] += 1
+    runt = ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP, bytes(40), pad=False)
+    case.send(runt, when="gap", first=200)
+    case.counters[RX_RUNT] += 1
+    other = ethernet(OTHER_MAC, HOST_MAC, ETHERTYPE_IP,
+                     ipv4(HOST_IP, OTHER_IP, 17, udp(HOST_IP, OTHER_IP, HOST_PORT, REGISTER_PORT,
+                                                     struct.pack(">HBBII", 0x7001, 1, OP_READ, ID, 0))))
+    case.send(other, when="gap", first=200)
+    case.counters[RX_OTHER] += 1
+
+    # malformed register requests: length against count, count 0, count over 120, unknown op
+    case.malformed(struct.pack(">HBBII", 0x7100, 2, OP_READ, ID, 0), when="gap", first=200)
+    case.malformed(struct.pack(">HBB", 0x7101, 0, OP_READ), when="gap", first=200)
+    case.malformed(struct.pack(">HBB", 0x7102, 121, OP_READ) + bytes(8 * 121), when="gap", first=200)
+    case.malformed(struct.pack(">HBBII", 0x7103, 1, 9, ID, 0), when="gap", first=200)
+    counter_reads(case, when="gap", first=2000)
+    return case
+
+
+def echo_case() -> Case:
+    """Self-test on the echo stand-in: every good frame comes back unchanged."""
+    case = Case("echo")
+    frames = [ethernet(BROADCAST, HOST_MAC, ETHERTYPE_ARP, arp(1, HOST_MAC, HOST_IP, bytes(6), BOARD_IP))]
+    frames += [ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
+                        ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(8, 1, n, bytes(range(size % 256)) * (size // 256 + 1))))
+               for n, size in enumerate((18, 300, 1400))]
+    frames.append(case.register_frame(struct.pack(">HBBII", 1, 1, OP_READ, ID, 0)))
+    for index, frame in enumerate(frames):
+        case.send(frame, when="time" if index == 0 else "gap", first=20 if index == 0 else 0)
+        case.expect(list(frame))
+    # dropped by the stand-in as by a MAC
+    case.send(frames[1], when="gap", first=100, action="badfcs")
+    case.send(frames[2], when="gap", first=100, action="rxer", value=50)
+    case.send(frames[4], when="gap", first=100)
+    case.expect(list(frames[4]))
+    return case
+
+
+def status_reads(case: Case, status: int, **when) -> None:
+    """clk_sys registers answer; the main-path registers answer with the given status."""
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK),
+               (MAC_LOW, RESET_VALUES[MAC_LOW], STATUS_OK), (LOSS_COUNT, None, STATUS_OK)], **when)
+    main_path = [(Z_CUT, RESET_VALUES[Z_CUT]), (READOUT_WINDOW, RESET_VALUES[READOUT_WINDOW]),
+                 (SLOT_NOW, None), (LINK_ERR_0, None), (PAGE_ACTIVE, 0), (PHASE_ERRORS, 0), (FIT_COUNT, None)]
+    case.read([(a, v if status == STATUS_OK else None, status) for a, v in main_path], **case.wait_replies())
+    case.write([(Z_CUT, RESET_VALUES[Z_CUT], status), (W_MULT, RESET_VALUES[W_MULT], status)], **case.wait_replies())
+    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x40, [0x011, 0x012], 2, 0, **case.wait_replies())
+
+
+def clock_stop_case() -> Case:
+    """Registers while the slot clock is stopped, and the same requests after it returns."""
+    case = Case("eth_clock_stop")
+    quiet_timing(case)
+    case.note = "run with +loss_at=1200 +loss_count=1 +loss_ps=6000000"
+    status_reads(case, STATUS_OK, when="slot", first=1, second=100)
+    status_reads(case, STATUS_ABSENT, when="stopped", first=1, second=2000)
+    status_reads(case, STATUS_OK, when="slot", first=2, second=100)
+    case.read([(LOSS_COUNT, 1, STATUS_OK)], **case.wait_replies())
+    return case
+
+
+# readout (the specification, section 10)
+ACCEPT_PAYLOAD = 0x30000
+IDLE_PAYLOAD = 0x20000
+ACCEPT_RATE_HZ = 20000
+READOUT_COUNTERS = 0x0070
+
+
+def readout_model(source: str, accept_slots: list, slots: int, extend_empty: bool = False):
+    """Events the readout model builds from a case's records and F for accepts in model slots."""
+    from krump import readout
+    records, _, fields = readout.read_case(CASES_DIR / source)
+    if extend_empty:
+        # empty occupancy: every later frame carries only the run bit and e mod 16
+        for i in range(len(fields), slots + 64):
+            fields.append(0x100 | (((i + RUN_START_SLOT - 40) % 16) << 12))
+    ring = readout.Ring(records, fields)
+    timing = [ACCEPT_PAYLOAD if i in set(accept_slots) else IDLE_PAYLOAD for i in range(slots)]
+    result = readout.build(ring, readout.accepts_of(timing), readout.Config(), RUN_START_SLOT,
+                           ring.last_slot() + readout.FIELD_DELAY - 10)
+    return timing, result
+
+
+def poisson_slots(seed: int, first: int, last: int) -> list:
+    rng = np.random.default_rng(seed)
+    probability = ACCEPT_RATE_HZ * SLOT_NS * 1e-9
+    return [int(i) for i in np.flatnonzero(rng.random(last - first) < probability) + first]
+
+
+def readout_case(name: str, source: str, accept_slots: list, slots: int, extend_empty: bool = False,
+                 end_reads: bool = True) -> Case:
+    """Events of the accepts, sent to the host of the first register request."""
+    from krump import readout
+    case = Case(name)
+    timing, result = readout_model(source, accept_slots, slots, extend_empty)
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), accepts at "
+                                f"{ACCEPT_RATE_HZ} Hz or as listed"] + [f"{v:05x}" for v in timing]
+    for name_ in ("links.hex", "expect_F.hex", "expect_F_upgrade.hex"):
+        case.links[name_] = f"{source}/{name_}"
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    built = [e for e in result.events if e.status == readout.BUILT]
+    for event in built:
+        case.event(event.words, optional=event.uncertain)
+    case.meta = {"accepts": len(accept_slots), "events_built": result.events_built,
+                 "dropped_full": result.dropped_full, "uncertain": sum(e.uncertain for e in built),
+                 "bytes_per_event": 4 * built[0].length if built else 0}
+    if end_reads and not any(e.uncertain for e in result.events):
+        case.read([(READOUT_COUNTERS, result.accepts_seen, STATUS_OK),
+                   (READOUT_COUNTERS + 4, result.events_built, STATUS_OK),
+                   (READOUT_COUNTERS + 8, result.dropped_full, STATUS_OK),
+                   (READOUT_COUNTERS + 12, 0, STATUS_OK), (EVENTS_SENT, case.events, STATUS_OK),
+                   (EVENTS_NOWHERE, 0, STATUS_OK)], when="events", first=case.events)
+    return case
+
+
+def readout_20k_case() -> Case:
+    return readout_case("readout_20k", "top_nominal", poisson_slots(3101, 300, 9800), 10000)
+
+
+def readout_burst_case() -> Case:
+    accepts = [1000, 1001, 1002, 1003, 1004, 2000, 2001, 2010] + list(range(3000, 3020)) + [6000, 6003]
+    return readout_case("readout_burst", "top_saturated", accepts, 10000)
+
+
+def readout_sustained_case() -> Case:
+    # the model's ring does not follow the 16-bit slot counter through its wrap at 65,536
+    slots = 60000
+    case = readout_case("readout_sustained", "top_empty", poisson_slots(3102, 300, slots - 200), slots,
+                        extend_empty=True)
+    case.links.pop("expect_F_upgrade.hex")
+    return case
+
+
+# a reset of one domain alone in mid-traffic (the specification, section 7.3)
+RESET_ACCEPTS = [400, 700, 1000, 1300, 1600, 1900, 2200, 2500, 2800, 3100, 3400]
+RESET_SLOT = 2000
+PARTIAL_SLOTS = 60           # an accept this close before a reset may leave a partial event
+EVENT_NUMBER_WORD = 1
+EVENT_FLAGS_WORD = 3
+
+
+def run_two_events(case: Case, result, reset_slot: int, numbers_known: bool = True,
+                   partial_slots: int = PARTIAL_SLOTS) -> None:
+    """Events of the run before the reset, then the same accepts replayed after the recovery.
+
+    Numbers go on from the accepts taken before the reset, and the first event after it has flag
+    bit 2, and bit 0 when accepts were lost (the specification, section 10.6). After a clk_sys
+    reset the numbers and flags are left free.
+    """
+    from krump import readout
+    case.expected = [item for item in case.expected if item.stream != "event"]
+    case.events = 0
+    taken = 0
+    last_sent = -1
+    for event in result.events:
+        slot = event.accept_slot - RUN_START_SLOT - readout.ACCEPT_DELAY
+        if slot >= reset_slot:
+            continue
+        taken += 1
+        if event.status != readout.BUILT:
+            continue
+        if slot < reset_slot - partial_slots:
+            case.event(event.words)
+            last_sent = event.number
+        else:
+            case.event(event.words, optional=True)
+    first = True
+    for event in result.events:
+        if event.status != readout.BUILT:
+            continue
+        words = list(event.words)
+        words[EVENT_NUMBER_WORD] = event.number + taken
+        if first and event.number + taken != last_sent + 1:
+            words[EVENT_FLAGS_WORD] |= readout.FLAG_GAP
+        first = False
+        case.event(words, free_words=() if numbers_known else (EVENT_NUMBER_WORD, EVENT_FLAGS_WORD))
+
+
+def reset_rx_case() -> Case:
+    """RXC stopped in the middle of a frame while events flow; the first request after the reset."""
+    case = readout_case("reset_clk_rx", "top_nominal", RESET_ACCEPTS, 10000, end_reads=False)
+    case.note = "clk_rx reset by an RXC stop of 3 us"
+    case.ping(1472, 9, when="slot", first=1, second=RESET_SLOT)
+    case.expected.pop()
+    case.counters[TX_FRAMES] -= 1
+    case.replies -= 1
+    case.echo_replies -= 1
+    case.counters[RX_GOOD] -= 1
+    case.act("rxc_stop", 3000, when="started", first=4000)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (RX_GOOD, case.counters[RX_GOOD] + 1, STATUS_OK)],
+              when="reset_end", first=RESET_CLK_RX, second=0)
+    case.ping(56, 10, **case.wait_replies())
+    case.read([(RX_BAD_FCS, 1, STATUS_OK), (RX_RUNT, 0, STATUS_OK), (RX_OVERFLOW, 0, STATUS_OK),
+               (EVENTS_SENT, len(RESET_ACCEPTS), STATUS_OK)],
+              when="events", first=len(RESET_ACCEPTS))
+    return case
+
+
+def reset_sys_case() -> Case:
+    """Oscillator stopped: clk_sys reset, registers back to reset values, then a full recovery."""
+    case = readout_case("reset_clk_sys", "top_nominal", RESET_ACCEPTS, 10000, end_reads=False)
+    case.write([(T_TRAIN, 50001, STATUS_OK)], when="slot", first=1, second=100)
+    case.act("recovery", 0, when="slot", first=1, second=RESET_SLOT)
+    case.act("osc_stop", 2000, when="now")
+    # asked while in reset: never answered
+    case.send(case.register_frame(struct.pack(">HBBII", 0x7200, 1, OP_READ, ID, 0)), when="reset_start",
+              first=RESET_SYS, second=200)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK),
+               (RX_GOOD, 1, STATUS_OK)], when="reset_end", first=RESET_SYS, second=0)
+    case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2, second=100)
+    from krump import readout
+    _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000)
+    # an event on the wire when clk_sys resets is cut (up to 7 us, about 175 slots, per event)
+    run_two_events(case, result, RESET_SLOT, numbers_known=False, partial_slots=300)
+    return case
+
+
+def reset_clk125_case() -> Case:
+    """CONTROL bit 0 forces a recovery in mid-traffic; the first request after the clk125 reset ends."""
+    case = readout_case("reset_clk125", "top_nominal", RESET_ACCEPTS, 10000, end_reads=False)
+    case.act("recovery", 0, when="slot", first=1, second=RESET_SLOT)
+    case.write([(CONTROL, 1, STATUS_OK)], when="now")
+    case.write([(CONTROL, 0, STATUS_OK)], **case.wait_replies())
+    case.read([(Z_CUT, None, STATUS_ABSENT)], when="gap", first=1000)
+    case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK), (LOSS_COUNT, None, STATUS_OK)],
+              when="reset_end", first=RESET_CLK125, second=0)
+    case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2, second=100)
+    from krump import readout
+    _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000)
+    run_two_events(case, result, RESET_SLOT)
+    return case
+
+
+def readout_loss_case() -> Case:
+    """Slot clock stopped while events are built (design review DR-9)."""
+    accepts = RESET_ACCEPTS + list(range(RESET_SLOT - 40, RESET_SLOT - 8, 4))
+    case = readout_case("readout_loss", "top_nominal", sorted(accepts), 10000, end_reads=False)
+    case.note = "run with +loss_at=2000 +loss_count=1"
+    from krump import readout
+    _, result = readout_model("top_nominal", sorted(accepts), 10000)
+    run_two_events(case, result, RESET_SLOT)
+    case.read([(READOUT_COUNTERS + 12, None, STATUS_OK)], when="events", first=case.events)
+    return case
+
+
+# weight page switch under saturated traffic (design review DR-2)
+LOAD_SLOT = 100
+LOAD_WORDS = 6 * BURST_WORDS
+SWITCH_SLOT = RUN_START_SLOT + 5600
+SWITCH_WRITE_SLOT = 5200
+
+
+def page_switch_case() -> Case:
+    from krump import export, readout, vectors
+    from krump import model as m
+    case = Case("page_switch")
+    # Only the first LOAD_WORDS fitter writes of the list are sent, because the board takes about
+    # 100 ns per table write (25 us per 255-word burst) and the case has 10,000 slots; the model's
+    # page 1 is the initial tables with those writes applied.
+    load = [(address, value) for address, value in
+            export.read_register_load(CASES_DIR / "unit" / "tables" / "load_page1.txt")
+            if address < TABLE_WINDOW + CLASSIFIER_STRIDE][:LOAD_WORDS]
+    fitter, classifier = export.read_mem_weights()
+    fitter, classifier = export.apply_register_load(fitter, classifier, load)
+    records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
+    records = records.reshape(len(records), 8, 3)
+    params = m.ModelParams(PAGE_SWITCH_SLOT=SWITCH_SLOT, weights=(fitter, classifier))
+    trace, upgrade_f = vectors.model_both_images(records, params)
+    case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image, page 1 from event slot "
+                                  f"{SWITCH_SLOT}"] + [vectors.hex_field(v, 68) for v in trace.F]
+    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image, page 1 from event slot "
+                                          f"{SWITCH_SLOT}"] + [vectors.hex_field(v, 68) for v in upgrade_f]
+    case.links["links.hex"] = "top_saturated/links.hex"
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * 10000
+    original = [int(line, 16) for line in (CASES_DIR / "top_saturated" / "expect_F.hex").read_text().split("\n")
+                if line and not line.startswith("#")]
+    changed = [i for i, (a, b) in enumerate(zip(original, trace.F)) if a != b]
+    case.meta = {"switch_slot": SWITCH_SLOT, "writes": len(load), "frames_changed": len(changed),
+                 "first_changed_output_slot": changed[0] if changed else None}
+
+    # bursts of consecutive addresses, one request at a time
+    runs = []
+    for address, value in load:
+        if runs and address == runs[-1][0] + 4 * len(runs[-1][1]) and len(runs[-1][1]) < BURST_WORDS:
+            runs[-1][1].append(value)
+        else:
+            runs.append((address, [value]))
+    case.read([(PAGE_ACTIVE, 0, STATUS_OK)], when="slot", first=1, second=LOAD_SLOT)
+    for address, values in runs:
+        case.burst(address, values, len(values), 0, **case.wait_replies())
+    case.act("wait", 0, **case.wait_replies())
+    case.write([(PAGE_SWITCH_SLOT, (1 << 16) | SWITCH_SLOT, STATUS_OK)], when="slot", first=1,
+               second=SWITCH_WRITE_SLOT)
+    case.read([(PAGE_ACTIVE, 0xF, STATUS_OK)], when="slot", first=1, second=SWITCH_SLOT - RUN_START_SLOT + 200)
+    case.meta["bursts"] = len(runs)
+    return case
+
+
+CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_stop_case,
+         "readout_20k": readout_20k_case, "readout_burst": readout_burst_case,
+         "readout_sustained": readout_sustained_case, "page_switch": page_switch_case,
+         "reset_clk_rx": reset_rx_case, "reset_clk_sys": reset_sys_case,
+         "reset_clk125": reset_clk125_case, "readout_loss": readout_loss_case}
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("case", choices=sorted(CASES) + ["all"])
+    parser.add_argument("--out", default=str(OWN_CASES.relative_to(REPOSITORY)))
+    args = parser.parse_args()
+    names = sorted(set(CASES) - {"echo"}) if args.case == "all" else [args.case]
+    for name in names:
+        case = CASES[name]()
+        out = pathlib.Path(args.out) / name
+        case.write_files(out, f"python3 {GENERATOR} {name}")
+        print(f"top_vectors: {out}: {len(case.requests)} requests, {len(case.expected)} expected frames")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

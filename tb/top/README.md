@@ -3,20 +3,26 @@
 The pin bench drives every input pin of `krump_top` in Verilator (`--timing`, `timescale 1ps/1ps`)
 and checks the output link against the bit-exact model's vectors in `tests/cases/top_*`. It runs
 the whole board: the three PLLs, ECLKSYNCB, CLKDIVF and the I/O cells through the behavioural
-models in `sim/prims/`, the start-up and recovery sequence, and the main path. Each run prints
-one final line `N passed, N failed` and exits with status 1 on any failure.
+models in `sim/prims/`, the start-up and recovery sequence, and the main path. An RGMII PHY model
+plays a list of Ethernet frames into the board and compares every frame the board sends with the
+expected one, byte for byte. Each run prints one final line `N passed, N failed` and exits with
+status 1 on any failure.
 
 ## Parts
 
 | file | part |
 |---|---|
-| `tb_top.sv` | bench top: slot clock (25 MHz, with planned stops), local oscillator (25 MHz, 40,001 ps), PHY receive clock, emulators, checker, summary |
+| `tb_top.sv` | bench top: slot clock (25 MHz, with planned stops), local oscillator (25 MHz, 40,001 ps, with stops the Ethernet list asks for), emulators, checkers, summary |
 | `front_end_emulator.sv` | one front-end board: three lanes at 500 Mb/s, training words while training is commanded, then the records of `links.hex` from local slot 1024 on, idle words otherwise; per-link skew, per-lane skew, bit-edge jitter |
 | `timing_emulator.sv` | timing source: owns the experiment's slot counter, reads `train_req` and `sync_req` from the board's training words, commands training, sends exactly one sync per training episode, then the payloads of `timing.hex` |
 | `output_checker.sv` | groups the four output lanes into frames, compares F with `expect_F.hex` in every local slot from 1024 on, measures the first-bit time of every frame |
 | `lane_serializer.sv`, `lane_deserializer.sv` | bench-side serial lanes: jittered sender, and a receiver that samples mid-bit on a grid taken from the transitions and acquires on three training words |
 | `top_bench_pkg.sv` | lane word, training word and acquisition check (Specification, sections 1.1 and 1.3) |
 | `loopback_board.sv`, `loopback_vectors.py` | bench self-test: a behavioural board with the pins of `krump_top` whose frame is a fixed function of the received records |
+| `rgmii_phy_model.sv` | RGMII PHY in RGMII-ID mode: RXC at 125 MHz with its own ppm offset, RXD and RX_CTL as DDR with RX_ER on a chosen byte, RXC stops; decodes TXC, TX_CTL and TXD and checks setup, hold, preamble, TX_ER and the inter-frame gap |
+| `ethernet_tester.sv` | Ethernet driver and checker: sends the frames of `eth_requests.txt` when their condition is met, checks FCS, IPv4, ICMP and UDP checksums of every frame the board sends and compares it with `eth_expect.txt` |
+| `rgmii_echo.sv` | Ethernet self-test stand-in: sends back every good frame it receives |
+| `top_vectors.py` | writes the cases of `tests/cases/top_pins` from the specification and the model: request frames, expected replies, event datagrams (`krump.readout`), timing links with accepts, frames after a weight-page switch |
 | `run_topbench.py` | runs a suite in parallel and prints one line per run and a total line |
 
 The clock-primitive models are `sim/prims/EHXPLLL.v`, `ECLKSYNCB.v`, `ECLKBRIDGECS.v`,
@@ -37,7 +43,14 @@ A single run, from the repository root (the weight files are read from `rtl/gen/
     build/topbench/top/Vtb_top +case=tests/cases/top_nominal +slots=2000 +latency_offset_ps=0 \
         +timing_skew_min_ps=62000 +timing_skew_max_ps=78000
 
-Each run writes its log to `build/topbench/logs/<run>.log`.
+Each run writes its log to `build/topbench/logs/<run>.log`. A run with Ethernet traffic adds
+`+eth_case=DIR`, for example
+
+    build/topbench/top/Vtb_top +case=tests/cases/top_pins/eth_basic +eth_case=tests/cases/top_pins/eth_basic \
+        +slots=2000 +latency_offset_ps=0 +timing_skew_min_ps=62000 +timing_skew_max_ps=78000
+
+`make top-vectors` rewrites `tests/cases/top_pins` and `make test-top-vectors` (CI) fails when
+the committed cases differ from what `tb/top/top_vectors.py` writes.
 
 ## Checks
 
@@ -59,6 +72,54 @@ first bit leaves the ODDRX2F model at the slot-clock edge of local slot e + 40),
 the loopback stand-in. A vector file that is missing or empty, a bad line or a missing argument
 fails the run with its summary line.
 
+## Ethernet
+
+The PHY model works as a PHY strapped for RGMII with internal delay on both clocks (Specification,
+section 8.2). It drives each RXD nibble and RX_CTL `+rgmii_rx_delay_ps` before the RXC edge that
+takes it. RXC reaches the board a further `+rgmii_rxc_network_ps` (1,300 ps) late, which stands
+for the clock-network insertion (1.9 ns) less the data-pin path (0.6 ns) of the specification's
+receive budget, because the primitive models have no routing delay. RXC runs at 125 MHz with
+`+phy_ppm` and is held low while `phy_reset_n` is low and for 1 us after. The board's TXD and
+TX_CTL are sampled `+rgmii_tx_delay_ps` after each TXC edge and must be stable 1 ns before and
+1 ns after that point.
+
+`ethernet_tester.sv` reads two lists of the case named by `+eth_case=DIR`. Each line of
+`eth_requests.txt` is `when first second action value frame`. The frame is hex without preamble
+and FCS, and the driver appends the FCS.
+
+| when | the request goes out |
+|---|---|
+| `now` | at once |
+| `gap N` | N ns after the previous frame has left the PHY (at least 12 idle bytes) |
+| `slot R N` | in run R (the R-th sync) once the bench's slot counter reaches 1024 + N |
+| `replies N`, `events N` | once N replies or N event datagrams have come back |
+| `stopped K N` | N ns after the K-th stop of the slot clock |
+| `started N` | N ns after the previous frame started on the wire |
+| `reset_start K N`, `reset_end K N` | N ns after the next rise or fall of board reset K (0 `reset_sys`, 1 `reset_clk_rx`, 2 `hold_main_clk125`) |
+| `time N` | at N ns of simulated time |
+
+| action | effect |
+|---|---|
+| `send` | the frame with its FCS |
+| `badfcs` | the frame with one FCS bit flipped |
+| `rxer` | the frame with RX_ER on byte `value` (counted from the destination address) |
+| `nofcs` | the frame as given |
+| `rxc_stop` | RXC stops for `value` ns; a frame in progress is cut off |
+| `osc_stop` | the local oscillator stops for `value` ns (a clk_sys reset through PLL_LOCAL) |
+| `recovery` | marks a recovery that the list causes, which the output checker treats as a clock stop with one more training request and sync |
+| `wait` | holds back the lines after it and prints when it was reached |
+
+Each line of `eth_expect.txt` is `stream flag frame`. A frame the board sends is an event when it
+is UDP from port 0x4B45 and a reply otherwise, and each stream is compared in its own order. `req`
+must come, `opt` may be missing (an event the model marks uncertain, or one that a reset may cut),
+and `alt` may stand in for the line above it. A byte written `xx` is not compared. Every frame must
+also be at least 64 bytes with a right FCS and right IPv4, ICMP and non-zero UDP checksums. A
+frame that matches no line, a `req` line that never comes and every pin fault of the PHY model
+fail the run. The bench waits 20 us after the last expected frame for frames nobody asked for.
+A frame with a wrong FCS that was on the wire when `reset_sys` rose is reported as cut by the
+reset and not compared, because the specification does not say what happens to it. TXC stops
+while `reset_sys` is held, so the PHY model sees the end of that frame only when the reset ends.
+
 ## Plusargs
 
 | plusarg | default | meaning |
@@ -71,12 +132,19 @@ fails the run with its summary line.
 | `+link_skew_max_ps=N`, `+link<l>_skew_ps=N` | 78,000 | link skew drawn in 0..N ps, or set per link |
 | `+lane_skew_max_ps=N` | 400 | further skew per lane |
 | `+timing_skew_min_ps=N`, `+timing_skew_max_ps=N`, `+timing_skew_ps=N` | 0, 78,000 | timing-lane skew |
+| `+dead_lane=N`, `+dead_kind=K` | none, `stuck_low` | lane `N % 3` of link `N / 3` sends nothing but 0 (`stuck_low`), 1 (`stuck_high`) or random bits (`random`) |
+| `+dead_return=I` | never | the dead lane's front end comes back after data slot `I` of the first run and sends training words until the next training command has ended, as after its own reset |
 | `+loss_at=I`, `+loss_count=N`, `+loss_ps=N`, `+loss_phase_ps=N` | 0, 0, 3 us, random | after frame I of a run the slot clock stops for N ps plus the phase (random in one slot when -1) |
 | `+latency_offset_ps=N`, `+latency_tolerance_ps=N` | none, 100 | expected first-bit offset; without it the run only reports the offset and fails |
 | `+timeout_us=N` | from the slots | simulated time limit |
 | `+pll_clkos_phase_ps=N`, `+pll_clkos_jitter_ps=N`, `+pll_match=TEXT` | 0, 0, all | extra phase and edge jitter of a PLL output (`clkop`, `clkos`, `clkos2`, `clkos3`), for instances whose name contains TEXT |
 | `+pll_phase_convention=absolute` | | CPHASE without the DIV - 1 offset (see `sim/prims/EHXPLLL.v`) |
 | `+clkdivf_phase=P` | -1 | start phase of the first CLKDIVF release (later releases take the next phase), -1 random |
+| `+slot_period_ps=N`, `+osc_period_ps=N` | 40,000, 40,001 | slot clock and local oscillator periods (39,996 and 40,004 are +-100 ppm) |
+| `+eth_case=DIR` | none | Ethernet request list and expected frames; without it the PHY model only runs RXC |
+| `+phy_ppm=N`, `+rgmii_rx_delay_ps=N`, `+rgmii_rxc_network_ps=N`, `+rgmii_tx_delay_ps=N` | 0, 2,000, 1,300, 2,000 | PHY clock offset and RGMII timing (section Ethernet) |
+| `+rejoins=N`, `+expect_first=NAME` | 0, none | recoveries a lane rejoin causes; expected frames of the first run |
+| `+echo_fault=N` | 0 | planted fault of the echo stand-in (self suite) |
 
 ## Known misses
 
@@ -87,6 +155,9 @@ slot 1024, the two-track bit and some quadrant summaries); they may fail only by
 order, alignment, recovery or time-out failure still fails the suite. The runs with a timing-lane
 skew below about 1.5 slots are marked because `krump_top` then numbers its slots one or two ahead
 of the timing source; the other runs use a timing-lane skew of 62 to 78 ns for that reason.
+The upgrade image's Ethernet runs (`upgrade_eth_*`, `upgrade_page_switch`) are marked because
+the upgrade image's F differs from `expect_F_upgrade.hex` in some slots with or without Ethernet
+traffic; they may fail only by F, so any Ethernet failure still fails the suite.
 
 ## Suites
 
@@ -96,9 +167,29 @@ The DR-12 runs use the build with `HANDOFF_DELAY_PS=8000` in both hand-off modul
 
 | suite | runs |
 |---|---|
-| self | loopback stand-in: nominal, two clock stops, 0.4 us gap, CLKDIVF phase 1 first; planted faults (one F bit, one bit late, data during the flush, frames one slot late, no recovery), a corrupted expected frame, a wrong latency offset and missing vectors, all of which must fail |
+| self | loopback stand-in: nominal, two clock stops, 0.4 us gap, CLKDIVF phase 1 first; planted faults (one F bit, one bit late, data during the flush, frames one slot late, no recovery), a corrupted expected frame, a wrong latency offset and missing vectors, all of which must fail. Echo stand-in: Ethernet frames at 0 and +-100 ppm and at RXC skews of 0.5 and 3.5 ns; planted faults (a byte flipped, a frame dropped, a wrong FCS, a short inter-frame gap, TXD changing 0.5 ns before the sampling point, a frame sent twice), a corrupted expected frame and a missing request list, all of which must fail |
 | ci | empty, nominal, saturated with 10,000 slots each; CLKDIVF first phase 0 and 1; two clock stops restarting at random phases; the 0.4 us gap; clk100 at nine phases (2,000 slots); hand-off delay 8 ns; early timing-lane skews (known misses) |
 | full | the three occupancies with 200 ps jitter; clk100 swept in 0.1 ns steps over 10 ns with 10,000 slots per step at hand-off delays of 0 and 8 ns; the upgrade image; six restarts at random phases |
+
+The Ethernet, readout and reset runs use the cases of `tests/cases/top_pins`; every one of them
+also checks F and latency in every slot.
+
+| run | suite | what it does |
+|---|---|---|
+| `top_eth_basic` | ci | ARP, echo of 56 and 1,472 bytes, reads and writes of clk_sys and clk125 registers, refused accesses (read-only, unmapped, table read, page in use), a 255-word burst to page 1, a request sent while another is served (dropped), a retry answered from the stored reply, ARP and echo for another address, a bad FCS, RX_ER, a runt, another MAC, four malformed requests, then every counter read back |
+| `top_eth_clock_stop` | ci | the clk_sys and main-path registers before, during (2 us after the stop, answered 1 on the slot side) and after a 6 us slot-clock stop; table burst during the stop |
+| `top_eth_ppm_apart` | ci | `top_eth_basic` with the PHY and the slot clock at +100 ppm and the oscillator at -100 ppm |
+| `full_eth_ppm_plus`, `full_eth_ppm_minus` | full | `top_eth_basic` with the PHY, the oscillator and the slot clock all at +100 ppm, and all at -100 ppm |
+| `top_readout_20k` | ci | 20 kHz Poisson accepts over 10,000 slots (10 events), each datagram compared with `krump.readout`, readout counters read back |
+| `top_readout_burst` | ci | accepts in 5, 2 and 20 consecutive slots on saturated traffic; the model drops 8 as full |
+| `top_readout_loss` | ci | a slot-clock stop 12 slots after eight accepts 4 slots apart: whole events before the stop, numbers going on with flag bits 0 and 2 after the recovery (design review DR-9) |
+| `top_page_switch` | ci | all 4,884 writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in 26 bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 8624; F equal to the model with that switch in every slot (DR-2) |
+| `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
+| `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
+| `top_reset_clk125` | ci | CONTROL bit 0 in mid-traffic: a read during the hold answered 1, a read sent when `hold_main_clk125` falls answered 0, events numbered on after the recovery |
+| `readout_sustained` | full | 20 kHz Poisson accepts over 60,000 slots (2.4 ms) of empty occupancy, 46 events of 816 bytes, none dropped; it stops before the slot counter wraps at 65,536, because `krump.readout` does not follow the wrap |
+| `full_eth_rx_skew_*`, `full_eth_tx_sample_*` | full | RXC 1.2 and 2.8 ns after the data, TX sampled 1.5 and 2.5 ns after TXC |
+| `upgrade_eth_*`, `upgrade_page_switch` | full | the Ethernet runs that carry no events, on the upgrade image |
 
 ## Results
 
@@ -114,6 +205,32 @@ about 2 to 3.5 minutes after the two builds, and the full suite 40 minutes on 12
 | full | 209 known misses, no other failure (run before the phase-error LED check was added). The 100 clk100 phases at 0 and 8 ns hand-off delay give the same mismatching frames as the reference run |
 
 The mismatches are a training frame in local slot 1024 (the run state reaches the output link one
-slot late) and z0 or theta summaries of single candidates that differ from the model. The
-register path (reads during a clock stop) is not exercised, because this image has no UDP
-register protocol.
+slot late) and z0 or theta summaries of single candidates that differ from the model.
+
+### Ethernet, readout and reset runs
+
+These runs used `krump_top` of the working tree based on commit e6eaf69 with the Ethernet unit,
+the readout and the control plane in it, built at 16:46 (`make topbench-top`) and at 16:10
+(`make topbench-top-upgrade`), started one by one with `python3 tb/top/run_topbench.py ci --only
+NAME` (or `full`) on a machine loaded by other jobs, at 45 to 100 simulated slots per second.
+
+| run | result |
+|---|---|
+| `top_eth_basic` | 4,017 passed, 0 failed: 15 replies byte for byte; the last reads RX_GOOD 22, RX_BAD_FCS 2, RX_RUNT 1, RX_OTHER 3, RX_OVERFLOW 0, TX_FRAMES 14, UDP_BAD 5, one ARP and two echo replies, as the list implies |
+| `top_eth_clock_stop` | 6,417 passed, 0 failed (failed once before the control-plane fix, see design review DR-8) |
+| `top_eth_ppm_apart` | 1,017 passed, 0 failed |
+| `top_readout_20k` | 20,014 passed, 0 failed: 10 events of 816 bytes equal to `krump.readout` |
+| `top_readout_burst` | 20,026 passed, 0 failed: 22 events built and 8 dropped as full, as the model has it |
+| `top_readout_loss` | 12,031 passed, 0 failed |
+| `top_page_switch` | 20,014 passed, 0 failed |
+| `top_reset_clk_rx` | 8,017 passed, 0 failed |
+| `top_reset_clk_sys` | 12,022 passed, 0 failed; one event frame on the wire cut by the reset |
+| `top_reset_clk125` | 12,025 passed, 0 failed |
+| `full_eth_ppm_plus`, `full_eth_ppm_minus` | 1,017 passed, 0 failed each |
+| `full_eth_rx_skew_early`, `_late`, `full_eth_tx_sample_early`, `_late` | 1,017 passed, 0 failed each |
+| `upgrade_eth_basic`, `upgrade_eth_clock_stop`, `upgrade_eth_ppm_apart`, `upgrade_page_switch` | known misses: no Ethernet failure, but F differs from `expect_F_upgrade.hex` in 28, 44, 4 and 4,205 frames, as it does without Ethernet traffic (`upgrade_nominal` 160 of 10,000, `upgrade_saturated` 3,676) |
+| `readout_sustained` | 20,050 passed, 0 failed: 46 Poisson accepts in 60,000 slots (2.4 ms, 19.2 kHz), 46 events of 816 bytes sent, each equal to the model's, ACCEPTS_SEEN, EVENTS_BUILT and EVENTS_SENT 46, DROPPED_FULL, DROPPED_PARTIAL and EVENTS_NOWHERE 0 |
+
+The echo self-test runs and the planted faults of the self suite show the Ethernet checks failing
+on bad input. On `krump_top`, a copy of `readout_20k` with one nibble of one event changed fails
+with 20,013 passed, 1 failed (event frame 4 differs at byte 163).
