@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""List the Verilog sources of krump_top for the flow (Specification, section 12).
-
-Every module file under the RTL areas of rtl/ is listed, one path per line. The script
-fails when a unit of the specification's unit table has no file.
-"""
+"""Source list of krump_top."""
 
 from __future__ import annotations
 
@@ -12,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-RTL_AREAS = ("prims", "ctrl", "top", "link", "find", "build", "fit", "cdc", "decide")
+RTL_AREAS = ("prims", "ctrl", "top", "link", "find", "build", "fit", "cdc", "decide", "eth", "readout")
 UNITS = ("link_rx", "timing_rx", "seg_window", "hough_finder", "track_scheduler",
          "input_builder", "handoff_125_100", "fitter_engine", "classifier_engine",
          "handoff_100_125", "decision", "out_link")
@@ -20,7 +16,7 @@ MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)", re.MULTILINE)
 
 
 def main() -> int:
-    """Print one source path per line."""
+    """Print one source path per line; fail when a unit has no file."""
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=Path("."))
     args = parser.parse_args()

@@ -1,25 +1,54 @@
 #!/usr/bin/env bash
-# Synthesis of krump_top for the LFE5U-85F-8BG554
-# usage: flow/synth.sh UPGRADE OUTDIR    (run from the repository root)
+# Synthesis of krump_top
 set -euo pipefail
 upgrade=$1
 out=$2
-mkdir -p "$out"
+boundaries=${3:-flat}
+mkdir -p "$out/units"
 export TMPDIR=/tmp
 
 # list the sources
 python3 flow/sources.py > "$out/sources.txt"
-echo "synth.sh: $(wc -l < "$out/sources.txt") source files, UPGRADE=$upgrade"
+sources=$(tr '\n' ' ' < "$out/sources.txt")
+echo "synth.sh: $(wc -l < "$out/sources.txt") source files, UPGRADE=$upgrade, $boundaries"
+
+# Elaborate the quadrant units side by side, as they take most of the elaboration time. The
+# main run finds each of them under its derived name and takes it unchanged, so the netlist is
+# the one a single run makes.
+start=$(date +%s)
+rm -f "$out"/units/*
+for unit in hough_finder track_scheduler input_builder; do
+  for quadrant in 0 1 2 3; do
+    printf 'module elaborate_stub;\n    %s #(.QUADRANT(%d)) unit ();\nendmodule\n' \
+        "$unit" "$quadrant" > "$out/units/${unit}_$quadrant.v"
+  done
+done
+ls "$out"/units/*.v | xargs -P "${SYNTH_JOBS:-4}" -I {} \
+    yosys -q -l {}.log -p "read_verilog -defer -I rtl/gen $sources {}; hierarchy -top elaborate_stub;
+        delete elaborate_stub; write_rtlil {}.il"
+echo "synth.sh: quadrant units elaborated in $(( $(date +%s) - start )) s"
+
+# Keep the unit boundaries for CI when asked. Each distinct module is then synthesised once,
+# which takes about 40% less time, but nothing is optimised across a boundary, so the netlist
+# has about 5% more LUT4 and flip-flops than the flat one that place and route use.
+options=-nowidelut
+[ "$boundaries" = hierarchy ] && options="$options -noflatten"
 
 # synthesise; -nowidelut keeps every LUT a LUT4 for the placer. read_slang elaborates in
 # seconds but turns the shared loop and function variables of several units into
 # conflicting drivers, so the flow stays on read_verilog.
-start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "
-read_verilog -defer -I rtl/gen $(tr '\n' ' ' < "$out/sources.txt")
+$(for unit in "$out"/units/*.il; do echo "read_rtlil -nooverwrite $unit"; done)
+read_verilog -defer -I rtl/gen $sources
 chparam -set UPGRADE $upgrade krump_top
 hierarchy -top krump_top
-synth_ecp5 -nowidelut -top krump_top -json $out/krump_top.json
+synth_ecp5 $options -top krump_top
+flatten
+write_json $out/krump_top.json
 tee -q -o $out/stat.txt stat
 "
+if grep -E 'Generating RTLIL representation for module .[$]paramod.(hough_finder|track_scheduler|input_builder)' \
+        "$out/yosys.log"; then
+    echo "synth.sh: the main run elaborated a quadrant unit again"; exit 1
+fi
 echo "synth.sh: wrote $out/krump_top.json in $(( $(date +%s) - start )) s"

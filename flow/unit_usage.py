@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Resources per unit of a synthesised krump_top (krump-l1t architecture, Device budget).
-
-Reads the flattened Yosys JSON netlist, groups cells by the instance path of the unit that
-holds them and prints LUT4 equivalents, block RAMs and multipliers per unit type next to
-the customer's unit estimates.
-"""
+"""Resources per unit of a synthesised krump_top."""
 
 from __future__ import annotations
 
@@ -29,7 +24,8 @@ UNITS = [
     ("classifier engines", r"^engine\[\d\]\.classify\.", 4, 1600, 4, 9),
     ("hand-offs", r"^engine\[\d\]\.(to_fit|from_fit)\.", 4, 0, 0, 0),
     ("decision and output link", r"^decide\.|^sender\.|^output_lane\[", 1, 1500, 2, 0),
-    ("control, registers, PHY pins", r"^(timing|phase_check|phase100_unit|monitor|sequencer|registers|phy_pins|clocks)\.",
+    ("readout ring and event builder", r"^event_builder\.", 1, 2500, 28, 0),
+    ("Ethernet, registers, clock monitor", r"^(timing|phase_check|phase100_unit|monitor|sequencer|registers|phy_pins|clocks|control)\.",
      1, 3000, 8, 0),
 ]
 

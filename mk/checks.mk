@@ -1,12 +1,22 @@
-# Project-level checks: pin constraints against the top level, the device and the specification
+# Project-level checks: pin constraints and planted faults
 
-.PHONY: check-constraints test-faults
+.PHONY: check-constraints test-faults test-faults-pack
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
 
-# planted faults (tests/mutations.tsv): each must be caught by the check its row names
-test-faults:
-	$(PYTHON) scripts/mutate.py run --work $(abspath $(BUILD))/mutants
+# Planted faults (tests/mutations.tsv): each must be caught by the check its row names. The
+# pack rows reuse the shipping netlist, whose stamp redoes it when a fault touches its inputs.
+FAULT_JOBS ?= 3
+FAULT_PACK_CHECKS := pack-ship
 
-TEST_TARGETS += check-constraints test-faults
+test-faults:
+	$(PYTHON) scripts/mutate.py run --jobs $(FAULT_JOBS) --work $(abspath $(BUILD))/mutants \
+	    --skip-checks $(FAULT_PACK_CHECKS)
+
+test-faults-pack: synth-ci
+	$(PYTHON) scripts/mutate.py run --jobs $(FAULT_JOBS) --work $(abspath $(BUILD))/mutants-pack \
+	    --checks $(FAULT_PACK_CHECKS) --build $(BUILD)
+
+TEST_TARGETS += check-constraints test-faults test-faults-pack
+TEST_AFTER += test-faults-pack:synth-ci

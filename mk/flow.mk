@@ -7,9 +7,9 @@ UNIT ?=
 FREQ ?= 125
 SYNTH_INPUTS := rtl flow/synth.sh flow/sources.py
 
-.PHONY: synth synth-upgrade pnr-ship pnr-upgrade pack-ship ooc
+.PHONY: synth synth-upgrade synth-ci synth-upgrade-ci pnr-ship pnr-upgrade pack-ship pack-upgrade ooc
 
-# shipping image, then the utilisation check
+# shipping and upgrade image, then the utilisation check
 synth:
 	scripts/stamp.sh $(FLOW_BUILD)/ship/synth.stamp $(SYNTH_INPUTS) -- \
 	    flow/synth.sh 0 $(FLOW_BUILD)/ship
@@ -20,6 +20,17 @@ synth-upgrade:
 	    flow/synth.sh 1 $(FLOW_BUILD)/upgrade
 	$(PYTHON) flow/utilisation.py $(FLOW_BUILD)/upgrade/stat.txt --image upgrade
 
+# CI: the same images with the unit boundaries kept, for packing only
+synth-ci:
+	scripts/stamp.sh $(FLOW_BUILD)/ship-ci/synth.stamp $(SYNTH_INPUTS) -- \
+	    flow/synth.sh 0 $(FLOW_BUILD)/ship-ci hierarchy
+	$(PYTHON) flow/utilisation.py $(FLOW_BUILD)/ship-ci/stat.txt --image shipping
+
+synth-upgrade-ci:
+	scripts/stamp.sh $(FLOW_BUILD)/upgrade-ci/synth.stamp $(SYNTH_INPUTS) -- \
+	    flow/synth.sh 1 $(FLOW_BUILD)/upgrade-ci hierarchy
+	$(PYTHON) flow/utilisation.py $(FLOW_BUILD)/upgrade-ci/stat.txt --image upgrade
+
 # release runs: every clock met on the committed seed and on at least one other
 pnr-ship: synth
 	flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship shipping \
@@ -29,12 +40,24 @@ pnr-upgrade: synth-upgrade
 	flow/seeds.sh $(FLOW_BUILD)/upgrade/krump_top.json $(FLOW_BUILD)/upgrade upgrade \
 	    $(FLOW_PLACER) strict $(FLOW_SEEDS)
 
-# CI: place, route and pack the committed seed; timing is printed, judged by pnr-ship
-pack-ship: synth
-	PNR_TIME_LIMIT=$${PNR_TIME_LIMIT:-60m} flow/seeds.sh $(FLOW_BUILD)/ship/krump_top.json $(FLOW_BUILD)/ship-pack shipping \
-	    $(FLOW_PLACER) explore $(firstword $(FLOW_SEEDS))
-	test -s $(FLOW_BUILD)/ship-pack/seed$(firstword $(FLOW_SEEDS))/krump.bit
-	@echo "pack-ship: bitstream packed"
+# CI: pack an image with the pins and I/O types of the LPF applied, then check what nextpnr
+# applied. Place, route and ecppack run in pnr-ship and pnr-upgrade (make full).
+define flow_pack
+	mkdir -p $(2)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(1)/krump_top.json \
+	    --lpf constraints/krump.lpf --pack-only --write $(2)/packed.json \
+	    --log $(2)/nextpnr.log --quiet
+	$(PYTHON) scripts/check_constraints.py --packed $(2)/packed.json
+	rm -f $(2)/packed.json
+endef
+
+pack-ship: synth-ci
+	$(call flow_pack,$(FLOW_BUILD)/ship-ci,$(FLOW_BUILD)/ship-pack)
+	@echo "pack-ship: shipping image packed with every pin and I/O type"
+
+pack-upgrade: synth-upgrade-ci
+	$(call flow_pack,$(FLOW_BUILD)/upgrade-ci,$(FLOW_BUILD)/upgrade-pack)
+	@echo "pack-upgrade: upgrade image packed with every pin and I/O type"
 
 # out-of-context timing of one unit: make ooc UNIT=hough_finder FREQ=125
 ooc:
@@ -51,7 +74,8 @@ ooc:
 	    --quiet --timing-allow-fail
 	@grep -E "Max frequency|Total LUT4s" $(FLOW_BUILD)/ooc/$(UNIT)/nextpnr.log | tail -n 4
 
-TEST_TARGETS += synth pack-ship
+TEST_TARGETS += synth-ci pack-ship synth-upgrade-ci pack-upgrade
+TEST_AFTER += pack-ship:synth-ci pack-upgrade:synth-upgrade-ci
 FULL_TARGETS += pnr-ship pnr-upgrade
 
 # one flash image: upgrade primary, shipping golden (configs from the first seed of each run)

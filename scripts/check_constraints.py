@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Check the pin constraints against the top level, the device database and the specification.
-
-Every port bit of krump_top needs a site and an I/O type, every bank runs at 2.5 V, no site is
-used twice, true-LVDS outputs sit on A/B pairs of the left and right banks, links 0-3 are on the
-left banks and links 4-7 on the right ones (krump-l1t architecture, "Pins"), and every clock of the
-specification's clock table (section 6.1) is constrained at its frequency. Prints one line per
-failed check and a summary line; exits non-zero on any failure or on anything it cannot read.
-"""
+"""Pin constraint check."""
 
 from __future__ import annotations
 
@@ -100,8 +93,28 @@ def pin_database(database: Path) -> dict[str, dict]:
     pins = {}
     for pin, where in data["packages"]["CABGA554"].items():
         info = meta.get((where["row"], where["col"], where["pio"]), {})
-        pins[pin] = {"bank": info.get("bank"), "pio": where["pio"]}
+        pins[pin] = {"bank": info.get("bank"), "pio": where["pio"],
+                     "bel": f"X{where['col']}/Y{where['row']}/PIO{where['pio']}"}
     return pins
+
+
+def packed_io(path: Path) -> dict[str, dict]:
+    """Port bit -> site, I/O type and bel of the I/O cells in a netlist packed by nextpnr."""
+    if not path.is_file():
+        raise SystemExit(f"check_constraints: packed netlist missing: {path}")
+    modules = json.loads(path.read_text())["modules"]
+    if len(modules) != 1:
+        raise SystemExit(f"check_constraints: {path} holds {len(modules)} modules, expected one")
+    cells = next(iter(modules.values()))["cells"]
+    io = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO" and name.endswith("$tr_io"):
+            attributes = cell.get("attributes", {})
+            io[name[: -len("$tr_io")]] = {"site": attributes.get("LOC"), "io_type": attributes.get("IO_TYPE"),
+                                         "bel": attributes.get("BEL")}
+    if not io:
+        raise SystemExit(f"check_constraints: no I/O cells in {path}")
+    return io
 
 
 def main() -> int:
@@ -110,6 +123,8 @@ def main() -> int:
     parser.add_argument("--top", default=str(ROOT / "rtl" / "top" / "krump_top.v"))
     parser.add_argument("--spec", default=str(ROOT / "docs" / "specification.md"))
     parser.add_argument("--database", default=None)
+    parser.add_argument("--packed", type=Path, default=None,
+                        help="check the pins and I/O types nextpnr applied in this packed netlist")
     args = parser.parse_args()
 
     database = Path(args.database) if args.database else next((d for d in DATABASE_DIRS if d.exists()), None)
@@ -119,6 +134,7 @@ def main() -> int:
     ports = top_ports(Path(args.top))
     lpf = parse_lpf(Path(args.lpf))
     clocks = spec_clocks(Path(args.spec))
+    packed = packed_io(args.packed) if args.packed else None
 
     passed = failed = 0
 
@@ -140,13 +156,24 @@ def main() -> int:
         for bit in range(width):
             key = f"{name}[{bit}]" if width > 1 else name
             site = lpf["sites"].get(key)
+            io_type = lpf["io_types"].get(name) or lpf["io_types"].get(key)
+
+            # take the site and I/O type from the packed cell instead
+            if packed is not None:
+                cell = packed.get(key)
+                check(cell is not None, f"{key}: no I/O cell in the packed netlist")
+                if cell is None:
+                    continue
+                site, io_type = cell["site"], cell["io_type"]
+                check(site is None or cell["bel"] == pins.get(site, {}).get("bel"),
+                      f"{key}: packed on {cell['bel']}, not on site {site}")
+
             check(site is not None, f"{key}: no LOCATE")
             if site is None:
                 continue
             check(site in pins, f"{key}: site {site} is not a CABGA554 pin")
             check(site not in used, f"{key}: site {site} also used by {used.get(site)}")
             used[site] = key
-            io_type = lpf["io_types"].get(name) or lpf["io_types"].get(key)
             check(io_type in IO_TYPES_25V, f"{key}: I/O type {io_type} not a 2.5 V type")
             # the LVDS pairs of the architecture's pin table carry the _p suffix
             if name.endswith("_p"):
