@@ -1,142 +1,359 @@
-# nextpnr pre-place script: floorplan of krump_top
-#
-# Run by nextpnr-ecp5 --pre-place; ctx is nextpnr's context. Implements the floorplan of
-# the krump-l1t architecture ("Floorplan"):
-#   - four column bands, one per quadrant engine;
-#   - fitter q on the multiplier rows 34 and 58 of band q, its weights in EBR row 46;
-#   - classifier q on multiplier row 10 of band q, its weights in row 22 (upgrade image);
-#     the shipping image keeps row 10 and the classifiers' share of row 22 free;
-#   - every other block RAM on rows 70 and 82 and the rest of row 22;
-#   - link receivers 0-3 and the timing receiver in a strip beside the left pins, receivers
-#     4-7 beside the right pins, so the edge-clocked lane logic stays near its I/O cells.
-# Cell names are hierarchical instance paths of krump_top (engine[q].fitter..., for example).
-#
-# The hand-offs and the clk100 slot phase synchroniser are not boxed (design review DR-12):
-# with nextpnr 0.11 the static placer's strict legaliser never finishes once a small region
-# holds a few flip-flops whose packing partners lie outside it, even for the eight
-# synchroniser cells alone. Their routed delays are read from every run instead.
+# Floorplan of krump_top
+
+import os
 
 BANDS = 4
 FIRST_COLUMN = 2
 LAST_COLUMN = 125
-MULT_ROWS_FIT = (34, 58)
-MULT_ROW_CLASSIFY = 10
-EBR_ROW_FIT = 46
 EBR_ROW_CLASSIFY = 22
 CLASSIFIER_EBR_PER_BAND = 6
 FIT_ROWS = (30, 62)
 CLASSIFY_ROWS = (4, 28)
-RECEIVER_STRIP = 24       # columns of the receiver strips at each side
+RECEIVER_STRIP = 12
+FIT_COLUMNS = 24
+CORE_COLUMNS = 24
 LEFT_LINKS = 4
+CHAIN_CELLS_PER_TILE = 8
+KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+
+# Hand-off sites: sender and receiver columns side by side at the band centre
+HANDOFF_COLUMNS = 3
+TO_FIT_FIRST_ROW = 30
+FROM_FIT_FIRST_ROW = 63
+SYNC_TILE = (63, 64)
+TOGGLE_TILE = (62, 64)
+
+parts = os.environ.get("FLOORPLAN_PARTS", "fit,classify,receivers,ebr,handoff,exclusive").split(",")
+print(f"floorplan: parts {', '.join(parts)}")
 
 
 def band_columns(band):
-    """First and last column of a quadrant band."""
     width = (LAST_COLUMN - FIRST_COLUMN + 1) // BANDS
     first = FIRST_COLUMN + band * width
     last = LAST_COLUMN if band == BANDS - 1 else first + width - 1
     return first, last
 
 
-def bels_of_type(kind):
-    """(bel, location) of every bel of one type."""
-    found = []
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == kind:
-            found.append((bel, ctx.getBelLocation(bel)))
-    return found
-
-
 def engine_of(name):
-    """Quadrant and unit of a cell inside engine[q], or (None, None)."""
     if not name.startswith("engine["):
         return None, None
     close = name.index("]")
-    quadrant = int(name[len("engine["):close])
-    unit = name[close + 2:].split(".")[0]
-    return quadrant, unit
+    return int(name[len("engine["):close]), name[close + 2:].split(".")[0]
 
 
-def port_net(cell, port):
-    """Net on a cell port, or None."""
+def net_of(cell, port):
     try:
         return cell.ports[port].net
-    except KeyError:
+    except (KeyError, IndexError):
         return None
 
 
-def constrain(prefix_test, region):
-    """Constrain every cell whose name passes prefix_test to region, with its LUT partners.
-
-    nextpnr packs a LUT that feeds a flip-flop's DI into one cluster with it; a cluster with
-    one member inside a region and one outside stalls the strict legaliser, so the partner
-    is constrained too."""
-    chosen = {}
-    for name, cell in ctx.cells:
-        if prefix_test(name, cell):
-            chosen[name] = cell
-    partners = {}
-    for name, cell in chosen.items():
-        if cell.type == "TRELLIS_FF":
-            net = port_net(cell, "DI")
-            if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
-                partners[net.driver.cell.name] = net.driver.cell
-        elif cell.type == "TRELLIS_COMB":
-            net = port_net(cell, "F")
-            if net is not None:
-                for user in net.users:
-                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
-                        partners[user.cell.name] = user.cell
-    chosen.update(partners)
-    for name in chosen:
-        ctx.constrainCellToRegion(name, region)
-    return len(chosen)
+def net_name(cell, port):
+    net = net_of(cell, port)
+    return None if net is None else str(net.name)
 
 
-# Reserved classifier share of row 22: the first EBR columns of each band
-ebr = bels_of_type("DP16KD")
+def mode_of(cell):
+    return str(cell.params["MODE"]) if "MODE" in cell.params else ""
+
+
+# Index the sites once
+tile_bels = {}
+ebr_bels = []
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind not in KINDS:
+        continue
+    loc = ctx.getBelLocation(bel)
+    tile_bels.setdefault((loc.x, loc.y), []).append((kind, str(bel), bel))
+    if kind == "DP16KD":
+        ebr_bels.append((bel, loc))
+
+# Regions
+regions = {}
+
+
+def rectangle(name, x0, y0, x1, y1):
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    regions[name] = (x0, y0, x1, y1)
+
+
+def fit_columns(band):
+    first, last = band_columns(band)
+    centre = (first + last) // 2
+    return centre - FIT_COLUMNS // 2, centre + FIT_COLUMNS // 2 - 1
+
+
+for band in range(BANDS):
+    first, last = fit_columns(band)
+    rectangle(f"fit{band}", first, FIT_ROWS[0], last, FIT_ROWS[1])
+    rectangle(f"classify{band}", first, CLASSIFY_ROWS[0], last, CLASSIFY_ROWS[1])
+rectangle("receivers_left", 1, 1, RECEIVER_STRIP, 94)
+rectangle("receivers_right", LAST_COLUMN - RECEIVER_STRIP + 1, 1, LAST_COLUMN, 94)
+
+# Block RAM rows: the classifiers' share of row 22 and the shared rows
 classifier_ebr = set()
 for band in range(BANDS):
-    first, last = band_columns(band)
-    row = sorted(loc.x for bel, loc in ebr if loc.y == EBR_ROW_CLASSIFY and first <= loc.x <= last)
+    first, last = fit_columns(band)
+    row = sorted(loc.x for bel, loc in ebr_bels if loc.y == EBR_ROW_CLASSIFY and first <= loc.x <= last)
     classifier_ebr.update((x, EBR_ROW_CLASSIFY) for x in row[:CLASSIFIER_EBR_PER_BAND])
-
-# Fitter and classifier bands
-for band in range(BANDS):
-    first, last = band_columns(band)
-    fit_region = f"fit{band}"
-    ctx.createRectangularRegion(fit_region, first, FIT_ROWS[0], last, FIT_ROWS[1])
-    placed = constrain(lambda name, cell, band=band: engine_of(name) == (band, "fitter"), fit_region)
-    print(f"floorplan: fitter {band} -> columns {first}..{last}, rows {FIT_ROWS}: {placed} cells")
-
-    # The engine's copy of the clk100 slot phase drives most of the fitter
-    placed = constrain(lambda name, cell, band=band: name.startswith(f"phase100_unit.replica[{band}]."),
-                       fit_region)
-    print(f"floorplan: clk100 slot phase copy {band} -> fitter band {band}: {placed} cells")
-
-    classify_region = f"classify{band}"
-    ctx.createRectangularRegion(classify_region, first, CLASSIFY_ROWS[0], last, CLASSIFY_ROWS[1])
-    placed = constrain(lambda name, cell, band=band: engine_of(name)[0] == band
-                       and engine_of(name)[1] == "classify", classify_region)
-    print(f"floorplan: classifier {band} -> rows {CLASSIFY_ROWS}: {placed} cells")
-
-# Receivers beside their pins
-ctx.createRectangularRegion("receivers_left", 1, 1, RECEIVER_STRIP, 94)
-ctx.createRectangularRegion("receivers_right", LAST_COLUMN - RECEIVER_STRIP + 1, 1, LAST_COLUMN, 94)
-for link in range(8):
-    region = "receivers_left" if link < LEFT_LINKS else "receivers_right"
-    placed = constrain(lambda name, cell, link=link: name.startswith(f"receiver[{link}]."), region)
-    print(f"floorplan: link receiver {link} -> {region}: {placed} cells")
-placed = constrain(lambda name, cell: name.startswith("timing_receiver."), "receivers_left")
-print(f"floorplan: timing receiver -> receivers_left: {placed} cells")
-
-# Every other block RAM: rows 70 and 82 and the unreserved part of row 22
 ctx.createRectangularRegion("shared_ebr", 0, 0, 0, 0)
-for bel, loc in ebr:
-    shared_row = loc.y in (70, 82) or (loc.y == EBR_ROW_CLASSIFY
-                                       and (loc.x, loc.y) not in classifier_ebr)
-    if shared_row:
+shared_ebr = set()
+for bel, loc in ebr_bels:
+    if loc.y in (70, 82) or (loc.y == EBR_ROW_CLASSIFY and (loc.x, loc.y) not in classifier_ebr):
         ctx.addBelToRegion("shared_ebr", bel)
-placed = constrain(lambda name, cell: cell.type == "DP16KD"
-                   and engine_of(name)[1] not in ("fitter", "classify"), "shared_ebr")
-print(f"floorplan: {placed} other block RAMs -> rows 70, 82 and the free part of row 22")
+        shared_ebr.add((loc.x, loc.y))
+regions["shared_ebr"] = None
+
+# Plan: cell name to region
+plan = {}
+for name, cell in ctx.cells:
+    quadrant, unit = engine_of(name)
+    if unit == "fitter" and "fit" in parts:
+        plan[name] = f"fit{quadrant}"
+    elif name.startswith("phase100_unit.replica[") and "fit" in parts:
+        plan[name] = "fit" + name[len("phase100_unit.replica["):].split("]")[0]
+    elif unit == "classify" and "classify" in parts:
+        plan[name] = f"classify{quadrant}"
+    elif name.startswith("receiver[") and "receivers" in parts:
+        link = int(name[len("receiver["):].split("]")[0])
+        plan[name] = "receivers_left" if link < LEFT_LINKS else "receivers_right"
+    elif name.startswith("timing_receiver.") and "receivers" in parts:
+        plan[name] = "receivers_left"
+    elif cell.type == "DP16KD" and unit not in ("fitter", "classify") and "ebr" in parts:
+        plan[name] = "shared_ebr"
+
+# Find placement groups: carry chains, LUTs with the flip-flops on their outputs, LUT RAMs
+parent = {}
+
+
+def find(name):
+    while parent.setdefault(name, name) != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+def join(a, b):
+    parent[find(a)] = find(b)
+
+
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        # A flip-flop fed on DI sits in the slice of the LUT that feeds it
+        net = net_of(cell, "DI")
+        if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
+            join(name, net.driver.cell.name)
+    elif cell.type == "TRELLIS_COMB" and mode_of(cell) == "CCU2":
+        carry = net_of(cell, "FCO")
+        if carry is not None:
+            for user in carry.users:
+                join(name, user.cell.name)
+    elif cell.type == "TRELLIS_RAMW":
+        for port in ("WADO0", "WADO1", "WADO2", "WADO3", "WDO0", "WDO1", "WDO2", "WDO3", "WCKO", "WREO"):
+            net = net_of(cell, port)
+            if net is not None:
+                for user in net.users:
+                    join(name, user.cell.name)
+groups = {}
+for name in list(parent):
+    groups.setdefault(find(name), []).append(name)
+groups = [members for members in groups.values() if len(members) > 1]
+
+# Close the plan over groups, because the static placer's legaliser stalls on a group split by a region edge
+split_free = []
+split_regions = []
+for members in groups:
+    named = {plan.get(name) for name in members}
+    if len(named - {None}) > 1:
+        split_regions.append(members)
+    elif len(named) > 1:
+        split_free.append(members)
+print(f"floorplan: {len(groups)} placement groups; by name alone {len(split_free)} lie partly in a region "
+      f"and partly outside, {len(split_regions)} across two regions")
+for members in (split_free + split_regions)[:5]:
+    named = sorted({str(plan.get(name)) for name in members})
+    print(f"floorplan:   split: {sorted(members)[0]} and {len(members) - 1} more, in {', '.join(named)}")
+for members in split_free:
+    region = ({plan.get(name) for name in members} - {None}).pop()
+    for name in members:
+        plan[name] = region
+for members in split_regions:
+    for name in members:
+        plan.pop(name, None)
+print(f"floorplan: groups pulled whole into their region {len(split_free)}, left free {len(split_regions)}")
+
+# Keep every other flip-flop, and the LUTs grouped with it, out of the receiver strips and the
+# central columns of the engine bands. A tile takes flip-flops of one clock only, and the static
+# legaliser never clears a tile of foreign flip-flops, so a region shared with other clock domains
+# can leave a constrained flip-flop no legal site.
+used = {region for region in plan.values() if region != "shared_ebr"}
+
+
+def kept_clear(x, y):
+    """Tile inside the part of a used region that other flip-flops may not enter."""
+    for region in used:
+        x0, y0, x1, y1 = regions[region]
+        if region.startswith(("fit", "classify")):
+            centre = (x0 + x1 + 1) // 2
+            x0, x1 = centre - CORE_COLUMNS // 2, centre + CORE_COLUMNS // 2 - 1
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            return True
+    return False
+
+
+if "exclusive" in parts and used:
+    ctx.createRectangularRegion("rest", 0, 0, 0, 0)
+    rest_tiles = 0
+    for (x, y), bels in tile_bels.items():
+        if kept_clear(x, y):
+            continue
+        rest_tiles += 1
+        for kind, _, bel in bels:
+            if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                ctx.addBelToRegion("rest", bel)
+    regions["rest"] = None
+    grouped = set()
+    for members in groups:
+        grouped.update(members)
+        if plan.get(members[0]) is None and any(ctx.cells[name].type == "TRELLIS_FF" for name in members):
+            for name in members:
+                plan[name] = "rest"
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and name not in grouped and name not in plan:
+            plan[name] = "rest"
+    print(f"floorplan: other flip-flops kept to {rest_tiles} tiles outside {len(used)} regions")
+
+# Count sites and cells per region
+sites = {region: dict.fromkeys(KINDS, 0) for region in regions}
+for (x, y), bels in tile_bels.items():
+    for region, box in regions.items():
+        if region == "rest":
+            inside = not kept_clear(x, y)
+        elif box is None:
+            inside = (x, y) in shared_ebr
+        else:
+            inside = box[0] <= x <= box[2] and box[1] <= y <= box[3]
+        if inside:
+            for kind, _, _ in bels:
+                if (region != "shared_ebr" or kind == "DP16KD") and (region != "rest" or kind not in ("DP16KD", "MULT18X18D")):
+                    sites[region][kind] += 1
+cells = {region: dict.fromkeys(KINDS, 0) for region in regions}
+for name, cell in ctx.cells:
+    region = plan.get(name)
+    if region is not None and str(cell.type) in KINDS:
+        cells[region][str(cell.type)] += 1
+widest = {}
+for members in groups:
+    region = plan.get(members[0])
+    if region is not None:
+        chain = sum(1 for name in members if ctx.cells[name].type == "TRELLIS_COMB")
+        widest[region] = max(widest.get(region, 0), -(-chain // CHAIN_CELLS_PER_TILE))
+print("floorplan: region | columns | LUT cells/sites | FF | RAMW | EBR | MULT | widest group, tiles")
+impossible = 0
+for region, box in regions.items():
+    columns = box[2] - box[0] + 1 if box else 0
+    counts = " | ".join(f"{cells[region][kind]}/{sites[region][kind]}" for kind in KINDS)
+    print(f"floorplan: {region} | {columns or '-'} | {counts} | {widest.get(region, 0)}")
+    for kind in KINDS:
+        if cells[region][kind] > sites[region][kind]:
+            impossible += 1
+            print(f"floorplan:   {region} holds more {kind} cells than sites")
+    if box and widest.get(region, 0) > columns:
+        impossible += 1
+        print(f"floorplan:   {region} is narrower than its widest carry chain")
+
+# Hand-off flip-flops on fixed sites (DR-12): sender and receiver in adjacent tiles
+fixed = {}
+
+
+def tiles_from(columns, first_row, count):
+    found = []
+    row = first_row
+    while len(found) < count:
+        for x in columns:
+            if any(kind == "TRELLIS_FF" for kind, _, _ in tile_bels.get((x, row), [])):
+                found.append((x, row))
+        row += 1
+    return found[:count]
+
+
+def pin_flops(names, columns, first_row):
+    """Fix flip-flops on consecutive FF sites, a new slice for every new clock enable."""
+    names = sorted(names)
+    tiles = tiles_from(columns, first_row, -(-len(names) // 4) + 1)
+    sites = [site for tile in tiles for kind, site, _ in sorted(tile_bels[tile], key=lambda item: item[1])
+             if kind == "TRELLIS_FF"]
+    index = 0
+    last_enable = None
+    for name in names:
+        cell = ctx.cells[name]
+        enable = (net_name(cell, "CE"), net_name(cell, "LSR"), net_name(cell, "CLK"))
+        if index % 2 == 1 and enable != last_enable:
+            index += 1
+        cell.setAttr("BEL", sites[index])
+        fixed[name] = sites[index]
+        index += 1
+        last_enable = enable
+    return tiles[0], sites[index - 1]
+
+
+if "handoff" in parts:
+    flops = {}
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or net_of(cell, "DI") is not None:
+            continue
+        quadrant, unit = engine_of(name)
+        if unit in ("to_fit", "from_fit"):
+            local = name[len(f"engine[{quadrant}].{unit}."):]
+            side = "send" if local.startswith(("held_", "late_held_")) else "receive"
+            flops.setdefault((quadrant, unit, side), []).append(name)
+        elif name.startswith("phase100_unit.toggle_"):
+            flops.setdefault((None, "sync", "receive"), []).append(name)
+    for band in range(BANDS):
+        first, last = band_columns(band)
+        centre = (first + last) // 2
+        send_columns = range(centre - HANDOFF_COLUMNS, centre)
+        receive_columns = range(centre, centre + HANDOFF_COLUMNS)
+        for unit, row in (("to_fit", TO_FIT_FIRST_ROW), ("from_fit", FROM_FIT_FIRST_ROW)):
+            for side, columns in (("send", send_columns), ("receive", receive_columns)):
+                names = flops.get((band, unit, side), [])
+                if names:
+                    start, end = pin_flops(names, columns, row)
+                    print(f"floorplan: engine[{band}].{unit} {side}: {len(names)} flip-flops fixed from {start} to {end}")
+
+    # Toggle source beside its synchroniser, the source with the LUT that feeds its DI
+    names = flops.get((None, "sync", "receive"), [])
+    start, end = pin_flops(names, [SYNC_TILE[0]], SYNC_TILE[1])
+    print(f"floorplan: slot toggle synchroniser: {len(names)} flip-flops fixed from {start} to {end}")
+    toggle = None
+    for name, cell in ctx.cells:
+        if name.startswith("timing.slot_toggle") and cell.type == "TRELLIS_FF":
+            toggle = cell
+    toggle_net = net_of(toggle, "DI") if toggle is not None else None
+    if toggle_net is None or toggle_net.driver.cell is None:
+        print("floorplan: slot toggle source not found, left to the placer")
+    else:
+        x, y = TOGGLE_TILE
+        toggle_lut = toggle_net.driver.cell
+        toggle.setAttr("BEL", f"X{x}/Y{y}/SLICEA.FF0")
+        toggle_lut.setAttr("BEL", f"X{x}/Y{y}/SLICEA.K0")
+        fixed[toggle.name] = f"X{x}/Y{y}/SLICEA.FF0"
+        fixed[toggle_lut.name] = f"X{x}/Y{y}/SLICEA.K0"
+        print(f"floorplan: slot toggle source {toggle.name} fixed at X{x}/Y{y}/SLICEA")
+    for name in fixed:
+        plan.pop(name, None)
+    if len(set(fixed.values())) != len(fixed):
+        impossible += 1
+        print("floorplan:   two hand-off cells on one site")
+
+# Stop before placement on a dry run or an impossible plan
+if os.environ.get("FLOORPLAN_DRY") == "1":
+    raise SystemExit("floorplan: dry run, stopping before placement")
+if impossible:
+    raise SystemExit(f"floorplan: {impossible} regions cannot hold their cells")
+
+# Apply
+for name, region in plan.items():
+    ctx.constrainCellToRegion(name, region)
+print(f"floorplan: {len(plan)} cells constrained to {len(regions)} regions, {len(fixed)} fixed")
