@@ -37,10 +37,13 @@ First review
      - a weight load spans about 15 candidates that mix old and new weights.
      - medium
      - two pages per table, load the idle page, switch at a named event slot (8.3).
-     - top bench loading tables under saturated traffic (needs the register bus)
-     - pass at unit level (12,230 checks); top-level load under saturated traffic open (no register
-       bridge)
-     - d260244
+     - table bench; pin bench ``top_page_switch``: 1,530 fitter writes of weight set B in nine UDP
+       bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 6624, every decision frame
+       checked against the model with that switch
+     - pass at unit level (12,230 checks); pin bench 20,014 passed, 0 failed (1,580 frames differ
+       between the pages, so a switch that does not happen fails). The classifier's page and a
+       threshold change through APPLY_SLOT are not run at the pins
+     - working tree on e6eaf69
    * - DR-3
      - axial windows keep only a hit map, so no event time reaches the builder.
      - high
@@ -86,15 +89,29 @@ First review
        or a write runs twice.
      - high
      - request id and status in the acknowledge, reset absorbs, four-phase reset handshake (6.4).
-     - Rumur model ``formal/reg_bridge.m``; bridge bench cases of 8.4 (bridge not built)
-     - design holds; four unsafe variants fail as expected; bridge RTL and its bench open
-     - d260244
+     - Rumur model ``formal/reg_bridge.m`` (``make model``); bridge bench ``make test-unit-bridge``
+       (cases B-1 to B-4 and DR-8 of 8.4, each checked against a copy of the bridge without its
+       rule); ``make test-unit-registers`` (domain resets in mid-traffic); pin bench
+       ``top_eth_clock_stop`` (UDP requests before, during and after a slot-clock stop)
+     - model: design holds, four unsafe variants fail; bench 22,828 passed, 0 failed; each of the
+       four planted copies fails its case (4 passed, 0 failed); pin bench pass (its first run found
+       a Z_CUT read sent just before the PLL reset performed after the outage, fixed in the
+       control plane); registers 1,182 passed, 0 failed
+       in both images
+     - working tree on e6eaf69
    * - DR-9
      - a FIFO reset from one side lets the DAQ read half an event and misframe the next.
      - medium
-     - reset order reader stop, writer reset, reader reset; partial events dropped (7.3).
-     - readout bench (readout not built)
-     - open (readout not built)
+     - reset order reader stop, writer reset, reader reset, done inside the readout from one
+       clk_sys level; whole stored events are still sent, partial ones dropped and counted, and
+       event numbers go on (10.6).
+     - event FIFO: readout bench with clk125 stopped for 3 us and with the reset forced at 10
+       points of one event's copy (``make test-unit-readout``) and at every clk125 cycle of it
+       (``make test-unit-readout-sweep``); the receive FIFO belongs to the Ethernet unit
+     - event FIFO, unit level: pass, 20 loss runs 0 failed; sweep 422 runs, 0 failed. At the pins
+       (``top_readout_loss``, ``top_reset_clk125``, ``top_reset_clk_rx``): every datagram equal to
+       the model's event, numbers going on across the recovery with flag bits 0 and 2; the receive
+       FIFO drops the frame cut by an RXC stop and counts it in RX_BAD_FCS; all pass
      - open
    * - DR-10
      - near a clk100 edge the phase synchroniser resolves randomly, so an exact-match check
@@ -200,6 +217,89 @@ Second review
      - pass
      - d260244
 
+Timing lane and dead-lane review
+--------------------------------
+
+This review worked cases through the timing lane's one-slot receive window (specification 3.2)
+and the TRAIN time-out that marks dead lanes down (3.1, 7.2). The pin-bench runs are 300 slots
+of ``tests/cases/top_nominal`` unless a row names another case, and the time-out cases run the
+sequencer with one real link receiver in ``tb/unit/link/tb_train_timeout.sv``, both on the working
+tree of 13a1cdc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 5 20 18 24 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+     - commit
+   * - T-1
+     - timing words arrive 101 or 102 ns after the nominal edge, inside the 64 to 104 ns that 3.2
+       derives from the cycle table; every frame carries its event slot one behind (``e mod 16`` 7
+       where 8 is expected). The measured window is 61 to 100.5 ns, and the sweep stops at 95 ns.
+     - medium
+     - state the window as measured (from 61 ns up to, not including, 101 ns) instead of 64 to
+       104 ns, and extend the ``timing_skew`` sweep to 100.5 and 101 ns, the latter a known miss.
+     - pin bench ``+timing_skew_ps=`` 100500, 101000, 102000; 61000 and 100500 again with
+       ``+clkdivf_phase=1`` and with ``+seed=7``
+     - open: 101 and 102 ns 302 passed, 300 failed; 100.5 ns 602 passed, 0 failed; the four edge runs
+       at the other CLKDIVF start phase and seed: 602 passed, 0 failed each
+     - open
+   * - T-2
+     - T_TRAIN = 10,000 (80 us) with every lane live: a link scans its lanes in turn, up to about
+       6,600 clk125 cycles each, so its last lane is still scanning at the time-out and is marked
+       down. The board goes on to SYNC, the front ends stop training, the scan cannot finish on
+       data words, and the board runs with a healthy lane's records empty. Nothing bounds T_TRAIN
+       from below.
+     - medium
+     - none yet: mark a lane down only after one complete eye scan of it has found no good tap, or
+       refuse T_TRAIN values under three lane scans with margin (about 25,000 cycles).
+     - ``tb_train_timeout`` case "every lane live, T_TRAIN 10000"; pin bench built with
+       ``-GT_TRAIN_CYCLES=12500`` on ``top_saturated``, ``+seed=3``
+     - open: run with LANE_DOWN 0x0000001 and every lane live (at T_TRAIN 50,000 the same bench
+       runs with LANE_DOWN 0); pin bench 468 passed, 134 failed (F wrong in 134 of 300 frames,
+       latency right), against 602 passed, 0 failed at T_TRAIN 50,000
+     - open
+   * - T-3
+     - the first lane of a link to align (lane 1, at 376.8 us) then sends zeros before the other
+       two align. Its aligned flag stays set until ``train`` rises again, so the time-out marks
+       nothing, the link never groups, and the board stays in TRAIN with LANE_DOWN 0 and no
+       recovery.
+     - medium
+     - none yet: when a link has not grouped T_TRAIN after the marks, start one recovery as a
+       rejoin does (the dead lane is then unaligned at the next time-out and marked), or clear a
+       lane's alignment when its words stop passing the training check before its link groups.
+     - ``tb_train_timeout`` case "first aligned lane fails before the link groups"
+     - open: still in TRAIN after 200,000 clk_sys cycles (4 T_TRAIN); a lane that fails after its
+       link grouped reaches run
+     - open
+   * - T-4
+     - one bit error in the sync word: ``timing_rx`` drops it (parity), ``sync_load`` never rises,
+       and the sequencer leaves SYNC only on a sync, a loss event, a rejoin or CONTROL bit 0. The
+       timing source sends one sync per request (1.4), so the board waits in SYNC for ever.
+     - medium
+     - none yet: a time-out in SYNC that starts one recovery, or a timing source that repeats the
+       sync while ``sync_req`` stays set.
+     - worked through ``timing_rx.v`` and ``recovery_sequencer.v``; no test yet
+     - open
+     - open
+   * - T-5
+     - check of the argument in 3.2 that no slot tag in the timing payload can number every
+       arrival phase of a two-slot range
+     - none
+     - none needed, the argument holds. The timing lane is the board's only numbered input: the
+       slot clock on the neighbouring pair carries no number, and the front ends number their
+       slots from the same sync, so words arriving 40 ns later show the board exactly what it saw
+       one edge earlier. A longer cable that carries both pairs delays the slot clock as well, so
+       what moves the arrival is the skew between the pairs at the source.
+     - reasoning; edge runs of T-1
+     - holds: window exactly one slot (61 to 100.5 ns pass, 60.5 and 101 ns fail)
+     - working tree on 13a1cdc
+
 Protocol model findings
 -----------------------
 
@@ -223,24 +323,24 @@ Cases found while the design was built, with the test or run that shows each.
      - commit
    * - B-1
      - absorbed register request answered ok after ids wrap
-     - Rumur variant ``absorb-unmarked``
-     - counterexample; rule in specification 6.4
-     - d260244
+     - Rumur variant ``absorb-unmarked``; bridge bench case ``b1_absorb_wrap`` (``make test-unit-bridge``)
+     - counterexample; rule in specification 6.4; the case passes, and fails on the planted copy without the rule
+     - working tree on e6eaf69
    * - B-2
      - bare time-out answers absent for a performed write
-     - Rumur variant ``naive-timeout``
-     - counterexample; rule in 6.4
-     - d260244
+     - Rumur variant ``naive-timeout``; bridge bench case ``b2_clock_stop``
+     - counterexample; rule in 6.4; the case passes, and fails on the planted copy with a bare time-out
+     - working tree on e6eaf69
    * - B-3
      - stale in-reset flag
-     - Rumur variant ``two-phase-reset``
-     - counterexample; four-phase handshake in 6.4
-     - d260244
+     - Rumur variant ``two-phase-reset``; bridge bench case ``b3_reset_pulses``
+     - counterexample; four-phase handshake in 6.4; the case passes, and fails on the planted two-phase copy
+     - working tree on e6eaf69
    * - B-4
      - request reaches the unit after its reset ends
-     - Rumur variant ``short-reset-path``
-     - counterexample; reset path longer than request path in 6.4
-     - d260244
+     - Rumur variant ``short-reset-path``; bridge bench case ``b4_release_edge``
+     - counterexample; reset path longer than request path in 6.4; the case passes, and fails on the planted copy
+     - working tree on e6eaf69
    * - B-5
      - two local maxima astride a quadrant boundary in one find slot
      - model boundary sweep
@@ -283,6 +383,26 @@ Cases found while the design was built, with the test or run that shows each.
      - d260244
    * - B-13
      - the timing lane numbers the slots one or two ahead when its words arrive under about 61 ns late
-     - pin bench ``timing_skew_0/20/40ps``
-     - open: strict known misses; receive window of 62-78 ns specified (3.2)
+     - pin bench ``timing_skew_0ps`` .. ``timing_skew_95000ps`` (5 ns steps)
+     - open by design: a slot tag cannot widen the window, because a cable one slot longer shows the board the same words one edge later (3.2); window measured from 61 ns, runs under it are strict known misses
      - d260244
+   * - B-14
+     - one dead lane held the board in TRAIN for ever, and a dead lane 0 or 1 kept the later lanes of its link from being scanned
+     - ``make test-unit-link`` down runs, ``make test-unit-lane-down``, pin bench ``lane_down_*``
+     - fixed: round-robin scan, T_TRAIN time-out marks lanes down (LANE_DOWN), the link groups without them (3.1, 7.2)
+     - (this round)
+   * - B-15
+     - a link with a down lane loses the down lane's tag bit, and the front ends' counters jump at the sync
+     - ``make test-unit-link`` down runs (counter restarted inside training)
+     - fixed: the down lane's tag comes from the link's slot tag, and front ends train on for 16 slots after the sync (1.4, 3.1)
+     - (this round)
+   * - B-16
+     - the builder's nearest-match compare straight after the stereo store's read port (12.8 ns, 29 steps) and the slot-phase register driving the whole die held clk125 at 78-84 MHz
+     - place and route of d260244, seeds 1, 3, 4; ``make ooc-find`` pair ``pair_window_builder``
+     - fixed: read data and the port A write registered beside the receiver (4.2), every lookup id from a register, slot timing copied per area (4.1); the window with its builder reaches 167.7 MHz out of context; the device run of this round is not yet read
+     - (this round)
+   * - B-17
+     - the forward of a same-cycle write, compared in series with the builder's match window, kept the window with its builder at 120 MHz out of context
+     - ``make ooc-find`` pair ``pair_window_builder``; builder bench answers one lookup in eight through the write port
+     - fixed: the read and the forwarded entry are both tested and the forward selects last; 167.7 MHz
+     - (this round)

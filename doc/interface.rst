@@ -43,7 +43,8 @@ edge of local slot ``e``, whatever the occupancy.
    * - Ethernet
      - RGMII, MDC, MDIO, PHY reset, bank 0/1
      - LVCMOS25
-     - I/O cells only in this image: transmit idle, receive unused
+     - 1000 Mb/s RGMII with the PHY's internal clock delays: ARP, ICMP echo, the UDP register
+       protocol and the UDP event stream (specification 8.2); MDC low, MDIO released
    * - oscillator
      - 1 pin, bank 1 (PLL_LOCAL input)
      - LVCMOS25, 25 MHz
@@ -76,9 +77,57 @@ the pin bench runs); earlier words number the board's slots one or two ahead.
 Registers
 ---------
 
-The register map is specification section 8.1. This image has the register block with its reset
-values but no Ethernet protocol, so the registers cannot yet be reached from outside; thresholds
-and tables take their reset values and the EBR initial values.
+The register map is specification section 8.1, and you reach it with the UDP register protocol of
+section 8.2. Every register access in a reply carries a status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - performed; a read gives the value, a write echoes the written value
+   * - 1
+     - clock absent: the slot-clocked unit behind the address is held in reset, and the access was
+       not performed
+   * - 2
+     - bad address, a write to a read-only register, a read of a table window, or a table write to
+       a weight page in use
+
+The clk_sys registers (0x0000..0x00FC and the table windows) answer at any time, also while the
+slot clock is absent. They include the status mirrors LINK_STATUS, DROPS and DROPS_NO_T0, which
+hold their last values while clk125 is absent and read 0 while the clk125 units are held in
+reset with their clock running. The slot-clocked registers (0x0100..0x05FC) answer
+1 from the moment the board leaves RUN for HOLD until it reaches FLUSH, so you can read them in
+FLUSH and RUN. A request that was already on its way to a slot-clocked unit when the slot clock
+stopped is answered once the unit has taken its reset, a few cycles later. Only if the clocks
+die before that (a PLL that stops with its input) does such a request stay pending until the
+slot clock returns: the reply comes late, but its status is right, and no other register is
+answered in the meantime.
+
+Thresholds take effect at a slot you name. Write FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT or L_ACC
+(reads return what you wrote), then write the local slot in APPLY_SLOT; read SLOT_NOW to pick one
+ahead. To load weights, write the idle page through the table windows, then name the page and the
+event slot in PAGE_SWITCH_SLOT; table writes are refused from that write until 48 slots after the
+named slot (8.3).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what you see at the registers
+   * - clk125 and clk100, from HOLD to FLUSH (clock loss, CONTROL bit 0, lane rejoin)
+     - slot-clocked registers answer 1; thresholds, READOUT_WINDOW and PAGE_SWITCH_SLOT keep what
+       you wrote, an armed APPLY_SLOT is dropped, the drop counters, LINK_ERR and FIT_COUNT restart
+       from 0, and the engines return to weight page 0
+   * - clk_sys, at power-up until the local PLL locks
+     - no reply; afterwards every clk_sys register has its reset value
+   * - clk_rx, RXC absent for 1 us
+     - the frame being received is lost and counted in RX_BAD_FCS, frames that arrive before the
+       receive side restarts are lost without a count, and the counters keep their values (8.2)
 
 Where requests can meet
 -----------------------
@@ -90,7 +139,11 @@ Where requests can meet
      - outcome
    * - a register write to a slot-clocked unit while its clock is lost
      - answered "clock absent" and never performed, or performed and answered ok, never both
-       (6.4; model-checked)
+       (6.4; model-checked, and the bridge bench runs every counterexample, 8.4)
+   * - a table write and a PAGE_SWITCH_SLOT write
+     - table writes are refused (2) from the switch until 48 slots after the named slot (8.3)
+   * - a DROP_BUSY read and a busy drop in the same clk125 cycle
+     - the read returns the count before that drop and clears it, so that one drop is not counted
    * - a table write and the engines' reads
      - writes go to the idle page only; a write to the page in use is refused (8.3)
    * - a page switch and candidates in flight
@@ -102,9 +155,18 @@ Where requests can meet
      - the later admission is dropped and counted as busy (4.4)
    * - two quadrants selecting one cluster in the same find slot
      - the quadrant before keeps it (4.3, same-slot boundary rule)
+   * - a register request while another is served or its reply waits
+     - the later request is dropped and counted in UDP_BAD; there is no queue, so wait for each
+       reply (8.2)
+   * - a repeat of the last request (same seq, source IP address and port) after its reply
+     - the stored reply is sent again and no register is accessed (8.2)
+   * - an ARP or echo request while the previous reply of its kind waits
+     - the later request is dropped and counted in RX_OTHER (8.2)
+   * - ARP, echo and register replies and events waiting for the transmitter together
+     - sent one whole frame at a time in that priority order (8.2)
 
 Known limits of this image
 --------------------------
 
-The register bridge, the UDP register and event protocols and the readout ring are specified but
-not built, so APPLY_SLOT, table loads and page switches cannot be exercised at the pins yet.
+A clock loss returns the engines to weight page 0 (8.3), so you must write PAGE_SWITCH_SLOT
+again after a recovery if page 1 was in use.

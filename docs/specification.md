@@ -5,8 +5,8 @@ drift-chamber track trigger on the LFE5U-85F-8BG554. The Python model (`model/kr
 it bit for bit and the RTL is judged against the model. Where this document and the model
 disagree, the model is wrong until this document is changed. It refines the architecture
 ("krump-l1t architecture") and answers the customer's "Requirements"; the design-review findings
-DR-1 to DR-13 and the second-review cases are tracked in the design-review table
-(`doc/design_review.rst`).
+DR-1 to DR-13 and the second-review cases are tracked in the table of the
+project's "Design review".
 
 Symbols used below: a slot is 40 ns, `D = 8` is the maximum drift depth in slots, `s` is a local
 slot number, `e` an event slot, `f` a find slot, `q` a quadrant (0..3), `SL` a superlayer (0..7).
@@ -92,6 +92,11 @@ The timing source serves the board's requests (section 7.2), and treats an outpu
 carries no valid words (its lanes held low in reset) as requesting training: while the output link shows
 `train_req`, it commands link training on every front end and sends training words on the timing
 lane itself; when `train_req` clears and `sync_req` is set, it sends data words, and one sync.
+It also commands link training on the front ends for 16 slots from the sync slot on.
+The sync restarts every front end's slot counter, and these training words show the restarted
+counter to the receivers, which number the slots of a link with a down lane from it (3.1 step 3).
+The timing payload carries no slot tag beyond bit 19, because a tag cannot widen the timing lane's
+receive window (3.2).
 
 ### 1.5 Output link payload
 
@@ -188,14 +193,24 @@ DELAYF in front of it has 128 taps. Start-up and recovery (section 7) run, per l
    the next 8 words at that offset pass the training check. The chosen tap is the centre of the
    longest run of consecutive good taps that found the same offset (the lower centre for an even
    count; on equal runs the first). The lane fails when no tap is good. One alignment unit per
-   link serves its three lanes in turn.
+   link serves its three lanes in turn: after each scan it takes the next lane, counting up
+   modulo 3, that is not aligned, so a dead lane cannot keep the other two from aligning. While
+   `train` is low it scans only the lanes marked down (7.2), which is how a returning front end
+   is found in the run state.
 2. **Bit alignment.** Offsets 0..19 are tried in order, three words each; the first that passes the
    acquisition check of 1.3 is taken.
 3. **Lane grouping.** The three lanes of a link are grouped by training counter value: each lane
    word enters a 2-word delay line, and the link word of one slot (60 bits) is formed in the cycle
    in which the last of the three lanes delivers its word with that counter. The delays found are
    frozen for the run state; lane-to-lane skew up to one slot is absorbed (counters compared
-   modulo 4).
+   modulo 4). Lanes marked down (`lane_down`, 7.2) are left out of the grouping and a link whose
+   three lanes are down counts as grouped. A down lane's word in the link word is replaced by an
+   idle word (payload 0, even parity) whose tag is bit `k` of the link's slot tag. That tag is the
+   counter bits 2..0 of the emitting lane's word when that word has even parity, type `01` and
+   bits 3..0 equal to the complement of bits 11..8, and otherwise the previous link word's tag
+   plus 1. Because the front ends train on through the sync (1.4),
+   the slot tag follows the restarted counter, and every record of the live lanes is written at
+   the index of its data slot.
 4. **Run.** The link word's 3-bit tag is `{lane2.tag, lane1.tag, lane0.tag}`. The link word is
    written into an 8-entry alignment buffer at index tag; entry `(s - L_RX) mod 8` is read at phase
    0 of local slot `s`, where `L_RX = 5`. Tag mismatch, parity error or a word that is neither data
@@ -210,9 +225,11 @@ after the nominal arrival (the local slot `s` edge) is delivered in local slot `
 **Output per link:** in every local slot `s`, at phase 0, the three 18-bit records of data slot
 `s - 5` and a valid flag, held for the slot. `rec_valid` requires the run state and the link
 aligned for 15 slots (which also covers stale FIFO entries after a one-side reset); otherwise the
-records read as zero. Errors are counted only in run: tag (the expected 3-bit tag free-runs in run),
-parity and word type, per lane into a saturating 16-bit count cleared by reset; `lock` is the AND
-of the three lanes' lock.
+records read as zero. The records of a lane marked down always read as zero. Errors are counted
+only in run: tag (the expected 3-bit tag free-runs in run), parity and word type, per lane into a
+saturating 16-bit count cleared by reset; a down lane's replacement word is never an error.
+`lock` is the AND of the three lanes' lock. `lane_aligned[2:0]` gives each lane's alignment in
+clk125 (through two flip-flops on a right link) for the sequencer.
 
 ### 3.2 Timing receiver (clk125)
 
@@ -225,13 +242,40 @@ is `L_RX + 1` (the sync word's own slot becomes slot 0). The load is not taken f
 tag-indexed read: before the first sync the counter's parity is arbitrary, and the indexed read
 would present the sync one slot early or late depending on it, moving the slot labelling, and the
 latency, by one slot from one recovery to the next. After the load the indexed read presents every
-word in slot `u + 2` too, so both agree in run. The labelling follows the clk125 cycle in which
-the timing word completes, so the timing lane has a receive window one slot wide where the front-end
-links have two slots: the timing source must deliver the word of its slot `m` at the board's pins
-between 62 and 78 ns after the nominal edge of slot `m` (the range the pin bench runs; its exact
-edges were not measured). Arrivals 0 to 60 ns late number the board's slots one or two ahead of the
-timing source (pin-bench runs `timing_skew_*`, kept as known misses). A three-bit slot tag in the
-timing payload's reserved bits would give the timing lane the same two-slot window as the links.
+word in slot `u + 2` too, so both agree in run.
+
+**Receive window.** The word written in local slot `u` belongs to the timing source's slot
+`u - 3`, so the timing source must deliver the first bit of the word of its slot `m` at the
+board's pins so that the word is written in local slot `m + 3`. With the cycle table of
+`link_rx` (rows 1 to 5) that is an arrival of about 64 to 104 ns after the nominal edge of slot
+`m`, but the eye-scan tap and the deserialiser's bit grid move both edges, so the window is the
+measured one: the pin bench, with the tap it chooses and 100 ps of jitter, numbers every slot
+right from 61 ns up to 100.5 ns, every slot one ahead at 60.5 ns and earlier, and every slot one
+behind at 101 ns and later (runs `timing_skew_*` in the table below, and the edge runs of review
+case T-1 at both CLKDIVF start phases). Set the timing source so that its words arrive near the
+middle of that window, about 80 ns after the nominal edge.
+An arrival one slot earlier than the window numbers the board's slots one ahead of the timing
+source, two slots earlier two ahead.
+
+The timing lane cannot have the two-slot window of the front-end links, and no slot tag in its
+payload would give it one. The board's slot counter is unrelated to the timing source's until the
+first sync, and the slot clock carries no slot number, so everything the board knows about a
+slot's number arrives on the timing lane. Compare a timing lane whose words arrive `a` ns after
+their nominal edge with one whose cable is one slot longer (`a + 40` ns). At every slot-clock
+edge the second shows the board exactly the word, tag, sync and command included, that the first
+showed one edge earlier. The two cases differ only in the board's own counter value at the
+sync, which is arbitrary, so no receiver can number both correctly. At most one slot of arrival
+phases can therefore be numbered right, and the window above is one slot. The front-end links
+have two slots because their numbering comes from the board's counter, which the timing lane has
+already set. An installation whose timing cable moves the arrival out of the window needs its
+timing source's output delay set so that it falls inside again. A cable that carries both the
+slot clock and the timing pair delays both alike, so what moves the arrival is the skew between
+the two pairs at the source and in the cable.
+
+| run (`python3 tb/top/run_topbench.py ci --only timing_skew`) | timing-lane arrival | result |
+|---|---|---|
+| `timing_skew_0ps` .. `timing_skew_60000ps` | 0 to 60 ns | slots numbered one or two ahead (known misses) |
+| `timing_skew_65000ps` .. `timing_skew_95000ps` | 65 to 95 ns | every frame right, latency 40 slots |
 
 ## 4 Main path
 
@@ -240,6 +284,24 @@ timing payload's reserved bits would give the timing lane the same two-slot wind
 `phase` counts 0..4 in clk125, 0 being the first clk125 cycle of a local slot; `slot` is a 16-bit
 local slot counter incremented at phase 0. Phase 0 is aligned to the slot-clock edge by the
 CLKDIVF phase check (section 6.2).
+
+Every main-path area gets its own copy of the slot timing, so that no register drives the whole
+die. A copy of `phase` and `slot_start` counts on its own from the same reset and alignment and
+equals the master in every cycle; the slot counter copy loads from the master's sync flag. The
+main-path reset reaches each area one cycle after `hold_main`, and `clear` is registered per area
+as `armed` of the cycle before and not `run`, so it still falls exactly when `run` rises.
+
+| area | copies |
+|---|---|
+| segment window 0..7 | phase, slot_start, slot, reset, clear |
+| Hough finder 0..3 | phase, slot_start, slot, reset, clear |
+| scheduler 0..3 | phase, slot_start, slot, reset, clear |
+| decision and output link | phase, slot_start, slot, reset |
+| input builder 0..3 | phase, reset |
+| hand-offs of quadrant 0..3 | phase, reset |
+
+The copies carry a keep attribute so that synthesis does not merge them. The link and timing
+receivers, the CLKDIVF phase check and the clk100 slot toggle use the master.
 
 ### 4.2 Segment window (one per superlayer, clk125)
 
@@ -256,6 +318,13 @@ walks all ids, one per slot, so no entry can alias; it never changes a lookup re
 the lookups of one quadrant, one id per cycle. **Lookup visibility:** a lookup read in cycle `p` of
 local slot `L` returns the latest record for that id among data slots up to `L - 6` and the records
 `r <= p` of data slot `L - 5` (a same-cycle write is forwarded).
+
+**Lookup return.** The block RAM read data leaves the window with no logic after it, together
+with the window's port A write of the request cycle, registered (`lk_write`, `lk_write_id`,
+`lk_write_data`, one set per window). The receiver registers both where they arrive, in cycle
+`j + 1` for a request in cycle `j`, and in cycle `j + 2` takes the write data when `lk_write` is set
+and `lk_write_id` equals the id it requested, else the read data. This is the forwarding of the
+visibility rule above, so the result is the same as a forwarded read in cycle `j + 1`.
 
 Outputs of the window, the finder and the scheduler are held for all five phases of their slot.
 
@@ -329,7 +398,10 @@ record: rare, when newer hits on the same ids have overwritten every voted recor
 is the weight page of event slot `e` (section 8.3).
 
 **Release.** The candidate is released to the input builder at phase 0 of local slot `e + B` with
-`B = 18`. At most two admitted candidates wait at a time.
+`B = 18`. At most two admitted candidates wait at a time. The column and row of the next release
+are presented ahead, in phases 3 and 4 of local slot `e + 17`: the waiting candidate of event
+slot `e`, or else the selection being decided in that slot. The ahead port can therefore be
+valid for a selection that the admission then drops.
 
 ### 4.5 Input builder (one per quadrant, clk125)
 
@@ -349,8 +421,16 @@ Build slots `e + 18 .. e + 20`. For each stereo superlayer `s'` (1, 3, 5, 7; inp
   -1 left, 0 undecided (wire position), `x[3i+2] = ALPHA[w][i]` (crossing angle table:
   `round(256*asin(r_s'*omega_w/2))`). Without a match `x[3i] = x[3i+1] = 0`.
 
-Output from phase 1 of local slot `e + 21` (the last lookup's data returns in phase 0): the 12
-inputs, `e`, `page`, valid, held through the slot.
+The builder registers the candidate where it arrives. The first lookup id is formed from the
+column and row presented ahead and registered in phase 4 of `e + 17`, so every lookup id leaves
+the builder from a register. Lookups 0 and 1 are made before the candidate is known, and the
+sequence stops after lookup 1 when no candidate is released at phase 0 of `e + 18`. The data of
+lookup `j` is compared in cycle `j + 2` (lookup return, 4.2).
+
+| output | cycles of local slot `e + 21` |
+|---|---|
+| `valid`, `e`, `page` | phases 0..4 |
+| the 12 inputs `x` | phases 2..4, held until the next candidate |
 
 The stereo window opens one maximum drift before `t0` (second-review case 2): a stereo hit can be
 faster than the fastest axial hit, so the drift time is signed. Because every segment of a
@@ -360,9 +440,15 @@ lookups from local slot `e + 13`, every stereo segment of the event is in the st
 
 ### 4.6 Hand-off clk125 to clk100
 
-The sender loads the builder output at the end of clk125 phase 1 of local slot `e + 21` and holds
-it. The receiver loads it at the end of the clk100 cycle of slot phase 2 of that slot (6.3); the
-fit starts at clk100 slot phase 0 of local slot `e + 22`. One slot.
+The hand-off carries two groups, two clk125 phases apart, and each is held for a slot.
+
+| group | sender loads (clk125, slot `e + 21`) | receiver loads (clk100) |
+|---|---|---|
+| control: valid, `e`, page | end of phase 0 | end of phase 1 of `e + 21` |
+| inputs `x` | end of phase 2 | end of phase 3 of `e + 21` |
+
+The fitter takes the control word in clk100 phase 2 of `e + 21` (schedule cycle -2, in which it
+issues its first weight read) and the inputs in cycle 0, clk100 phase 0 of `e + 22`. One slot.
 
 ### 4.7 Fitter engine (one per quadrant, clk100)
 
@@ -389,7 +475,10 @@ used): multipliers 0..13 compute layer 1 (`c = 0..12`, input `i = c`, `i = 12` t
 2 (`c = 17..31`, input `i = c - 17`); multipliers 14..17 compute layer 3 for `c = 36..43`
 (`mult 14 + 2o + half`, input `i = (c - 36) + 8*half`, `i = 14` the bias, `i = 15` weight 0). A new
 candidate can start every 32 cycles (one per 8 slots), so two are in flight; every multiplier takes
-a new weight in every cycle in which it works (DR-1). Outputs are registered by cycle 47. Cycle
+a new weight in every cycle in which it works (DR-1). The weight word of cycle `c` is read in cycle
+`c - 2` and passes a register placed halfway between the block RAM row and the multiplier row in
+cycle `c - 1`; every multiplier has its own operand register beside it. Outputs are registered by
+cycle 47. Cycle
 `c = 0` is clk100 slot phase 0 of local slot `e + 22`, so the fit takes 12 slots and its results
 are loaded into the return hand-off register at clk100 slot phase 0 of local slot `e + 34`.
 
@@ -459,6 +548,24 @@ the decision for event slot `e`.
 | slot-addressed pad | 2 | e+38 | e+40 |
 | total | 40 | | |
 
+The paths between units below leave from a register and arrive in one, so each is a route with
+no logic on it. The stages sit inside the slots of the table and move no result between slots.
+The records from the link receivers into the window's write port, the finders' exchange of hold
+edges and selections, and the finder's selection ahead into the scheduler's tables still pass
+logic before their first register.
+
+| path | leaves from | arrives in | cycle |
+|---|---|---|---|
+| lookup id, builder or scheduler to window | the receiver's id register | the block RAM address register | request cycle `j` |
+| lookup data, window to builder or scheduler | the block RAM read port, no logic after it | the lookup return register beside the receiver (4.2) | `j + 1`, used in `j + 2` |
+| next candidate, scheduler to builder | scheduler register loaded at the end of phase 2 of `e + 17` | builder register loaded at the end of phase 3; first id at the end of phase 4 | |
+| candidate, scheduler to builder | scheduler register loaded at the end of phase 4 of `e + 17` | builder register loaded at the end of phase 0 of `e + 18`, taken in phase 1 | |
+| hit maps, window to finder | window register loaded at the end of phase 4 of `f + 5`, held to phase 4 of `f + 6` | finder register loaded at the end of phase 0 of `f + 6` with the ids of the first 16 owned columns and at the end of phase 1 with those of the second 16 | |
+| builder to clk100 | builder registers, final in phase 0 (control) and 2 (inputs) of `e + 21` | hand-off sender at the end of that phase (4.6) | |
+| results, clk125 hand-off receiver to decision | receiver register loaded at the end of phase 2 of `e + 34` | decision register loaded in every cycle, cut at phase 0 of `e + 35` | |
+| weights, block RAM row to multipliers (clk100) | block RAM read port, cycle `c - 2` | halfway register in `c - 1`, operand register beside the multiplier in `c` (4.7) | |
+| slot timing to every area | area copy (4.1) | | |
+
 The sum without the pad is `30 + D` slots. The largest drift depth that 1.6 us supports is
 `D = 10`; with one more stereo input per fitter later (three more layer-1 inputs, three clk100
 cycles, one more fit slot) it is `D = 9`. Every stage has a fixed count independent of occupancy,
@@ -510,11 +617,16 @@ the same across recoveries but the output moves 4 ns (two bits) early.
 | 1 | clk125_r | clk125 | 8-deep gray-pointer FIFO per right link | absorbed by the alignment buffer |
 | 1 | clk125 | clk125_r | `train` level, two-flop synchroniser per right link | level, held for slots |
 | 1 | clk125_r | clk125 | lanes-grouped flag, two-flop synchroniser per right link | level, held for slots |
-| 2 | clk125 | clk100 | hand-off register held a whole slot; capture at clk100 slot phase 2 | routed delay < 8 ns |
+| 2 | clk125 | clk100 | hand-off registers held a whole slot; control captured at clk100 slot phase 1, inputs at phase 3 (4.6) | routed delay < 8 ns |
 | 2 | clk100 | clk125 | same, capture at clk125 phase 2 | routed delay < 8 ns |
 | 2 | clk125 | clk100 | slot toggle, 2-flop synchroniser, two legal outcomes | |
-| 3 | clk_sys | clk125, clk100 | toggle request with id, echoed acknowledge with status, four-phase reset handshake (6.4) | |
-| 4 | clk125 | clk_sys | event FIFO, gray pointers | |
+| 3 | clk_sys | clk125, clk100 | register bridge (`reg_bridge`, one per domain): request toggle, 2-bit id, write flag, word address and data held from the toggle to the acknowledge, two flip-flops into the unit; acknowledge toggle, id, status and read data held until the next acknowledge, two flip-flops into clk_sys (6.4) | data stable before its toggle is seen |
+| 3 | clk_sys | clk125, clk100 | unit reset request of the bridge, three flip-flops; in-reset flag back, two flip-flops (6.4) | four-phase handshake |
+| 3 | clk125 | clk_sys | weight pages in use, 2 bits that change one at a time, two flip-flops per bit (8.3) | level |
+| 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 17 counter words of LINK_STATUS, DROPS and DROPS_NO_T0 taken in one clk125 cycle, two flip-flops each way | copy stable before its toggle is seen |
+| 3 | clk125, clk100 | clk_sys | progress levels (PLL locks, CLKDIVF check, clk100 phase found, every lane aligned, sync seen, run, timing lock, phase error seen), two flip-flops per bit | levels held for slots |
+| 3 | clk_sys | clk125, clk125_r, clk100 | sequencer levels (holds, train, train_req, sync_req, armed, clk100 phase find), two flip-flops per bit | levels held for slots |
+| 4 | clk125 | clk_sys | event FIFO (EBR, 4,096 words): descriptor write pointer and taken and full counts as Gray codes, reader's word and descriptor pointers back, two flip-flops each, reset in order (section 10.6) | events presented only when whole |
 | 4 | clk_rx | clk_sys | receive FIFO, gray pointers | |
 
 clk100 slot phase: clk125 toggles a flag at phase 0 of every slot. clk100 synchronises it; at
@@ -525,11 +637,13 @@ Afterwards the counter free-runs modulo 4 and the toggle is checked every slot: 
 the cycle of phase 1 or phase 2 (the two legal synchroniser outcomes, DR-10); other outcomes are
 counted and flagged, never re-found while running. clk100 slot phase 0 starts between 0 and 10 ns
 after the slot edge. "Capture at phase p" means the receiver loads at the end of its phase-p
-cycle: the forward receiver (clk100) at the end of phase 2 of the slot in which the clk125 sender
-loaded at the end of phase 1; the return sender (clk100) loads at the end of phase 3 of the slot
-before, and the clk125 receiver at the end of phase 2. At the 8 ns routed bound this leaves at
-least 6 ns of setup and 16 ns of hold margin in both directions for every clk100 phase offset from
-0 to 10 ns (swept in 0.1 ns steps in the engine benches).
+cycle. The forward receiver (clk100) loads the control word at the end of phase 1 of the slot in
+which the clk125 sender loaded it at the end of phase 0 (at least 4 ns of setup and 18 ns of
+hold), and the inputs at the end of phase 3 after a sender load at the end of phase 2 (at least
+8 ns of setup and 14 ns of hold). The return sender (clk100) loads at the end of phase 3 of the
+slot before, and the clk125 receiver at the end of phase 2 (at least 6 ns of setup and 16 ns of
+hold). These margins hold at the 8 ns routed bound for every clk100 phase offset from 0 to 10 ns,
+swept in 0.1 ns steps in the hand-off bench.
 
 ### 6.4 Register crossing protocol (crossing 3)
 
@@ -546,16 +660,38 @@ the counterexample named.
 | The reset request and the in-reset flag form a four-phase handshake: a new reset request waits until the flag has been seen low | a stale in-reset flag lets clk_sys answer absent while the unit is out of reset (`two-phase-reset`) |
 | The unit's reset path has at least one synchroniser stage more than the request path, and the reset is released only when no request is pending | a request answered absent reaches the unit after its reset ends (`short-reset-path`) |
 
-New requests while the unit is seen in reset are answered "clock absent" without being sent. The
-sequencer stops the unit's clock (PLL reset) only after the in-reset flag; the model shows that this
-is not needed for safety once there is no bare time-out (`pll-reset-without-flag` holds), and the
-design keeps it. A request pending when a clock dies before the unit captures its reset stays
-pending until the clock returns, so a UDP reply can be late but never wrong; a client retry with the
-same sequence number is not executed twice. The model leaves out the address and data (abstracted
-to the id), the second destination domain (clk100 is a copy of the clk125 case), liveness, and clock
-ratios (every interleaving of the two clocks is allowed). It checks four requests with 1-bit wire
-ids (five requests: 3,237 states, under a second). The register bridge RTL is not built yet; each
-counterexample is a directed case in its test plan (section 8.4).
+New requests while the unit is seen in reset, or while the sequencer holds it, are answered
+"clock absent" without being sent. The PLL reset of the sequencer reaches the PLLs only once both
+register ports (clk125 and clk100) have their reset requested and their in-reset flag seen. The
+model shows that resetting the PLLs without the flag is safe (`pll-reset-without-flag` holds), but
+it is not live: the pin bench (`top_eth_clock_stop`) found that a PLL reset at the entry to HOLD
+stopped clk125 before the port had captured its reset, so a read sent just before stayed pending
+for the whole outage, and the Ethernet register engine, which serves one access at a time, left
+every register unanswered until the slot clock returned. A request pending when a clock dies
+before the unit captures its reset (a PLL that stops with its input, `+pll_on_loss=stop` in the
+benches) still stays pending until the clock returns, so a UDP reply can be late but never wrong;
+a client retry with the same sequence number is not executed twice. The model leaves out the address and data (abstracted to the id), the
+second destination domain (clk100 is a copy of the clk125 case), liveness, and clock ratios (every
+interleaving of the two clocks is allowed). It checks four requests with 1-bit wire ids (five
+requests: 3,237 states, under a second).
+
+The RTL is `rtl/ctrl/reg_bridge.v`, one instance for clk125 and one for clk100. Both request a
+unit reset while the sequencer holds the main path (`hold_main_sys`, HOLD to FLUSH), so the
+slot-clocked registers are reachable from FLUSH on. The RTL fixes what the model leaves open:
+
+- Ids are 2 bits wide and advance only for a request that is sent.
+- When the acknowledge and the in-reset flag arrive in the same clk_sys cycle, the acknowledge
+  decides the answer: "ok" (or "refused", status 2, for an address the unit does not have) for a
+  performed acknowledge with the current id, "clock absent" otherwise.
+- A request that arrives while the previous toggle is still unanswered by the unit (possible only
+  after a clk_sys reset) waits until the acknowledge matches, or is answered absent if the unit is
+  seen in reset.
+- The toggles, ids and held buses have power-up values and no reset, because a clk_sys reset that
+  cleared the request toggle would look like a new request to a running unit. The reset request
+  powers up set and the in-reset flag powers up seen, so a unit whose clock has never run is
+  answered absent.
+- The unit performs a request in the clk125 or clk100 cycle after its synchronised toggle changes,
+  with the address and data taken from the held bus.
 
 ## 7 Clock loss and start-up
 
@@ -565,7 +701,10 @@ The slot-clock pair is sampled by clk_sys through a two-flop synchroniser; a lev
 than 4 clk_sys cycles is a missing edge. Any missing edge, a loss of lock of PLL_SLOT or PLL_RIGHT,
 or loss of the timing lane's lock is latched and starts the full recovery below (second-review
 case 4). The slot clock is lost when edges are missing for 1 us; it has returned when edges are
-regular for 1 ms (both register-settable; benches use shorter values).
+regular for 1 ms (both register-settable; benches use shorter values). LOSS_COUNT counts the loss
+events that abort a recovery or a run (the sequencer out of HOLD), saturating at 65,535. A write
+of CONTROL bit 0 and a lane rejoin are not counted. SEQUENCE gives the sequencer state and the
+number of CLKDIVF check retries.
 
 ### 7.2 Sequence
 
@@ -575,7 +714,7 @@ regular for 1 ms (both register-settable; benches use shorter values).
 | PLL | PLL_SLOT and PLL_RIGHT reset, then released | both locked |
 | ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, phase check (6.2), repeat | phase is the first one |
 | PHASE | clk100 slot phase found (6.3) | found |
-| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment | all lanes aligned (no time-out: one dead lane holds the board here) |
+| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment; after T_TRAIN the lanes not aligned are marked down | every link grouped without its down lanes, and the timing lane aligned |
 | SYNC | train_req = 0, sync_req = 1 | a sync received on the timing link |
 | FLUSH | FIFOs reset in order; receivers deliver no records; every window store entry is emptied (port A, one id per cycle); hold, maps, queues and pads cleared | the local slot counter reaches 1024 after the sync |
 | RUN | data frames on the output link | any loss event (7.1) -> HOLD |
@@ -586,6 +725,42 @@ stores; the model's slot index `i` is local slot `1024 + i`, and front ends tag 
 `i mod 8`. Because the slot counter restarts from the sync and every stage is slot
 addressed, latency returns to 40 slots.
 
+**Dead lanes.** A lane that is not aligned T_TRAIN clk_sys cycles after TRAIN is entered
+(register T_TRAIN, reset value 1,250,000 = 10 ms, 0 turns the time-out off) is marked down in
+LANE_DOWN, bit `3l + k` for lane `k` of link `l` and bit 24 for the timing lane. The marks are
+taken once, at the time-out, and cleared when TRAIN is entered again, except bit 24, which
+follows the timing lane for as long as the board waits in TRAIN. The sequencer drives LANE_DOWN
+as a clk_sys level, and the receivers take it through a two-flip-flop synchroniser. A link
+groups the lanes that are not down (3.1 step 3), so its other lanes and every other link keep
+the latency of 40 slots, and the records of a down lane read as empty. The model gives the
+expected frames with the lane's records removed (`frames.remove_lanes`).
+
+| LANE_DOWN bit set | board |
+|---|---|
+| lane of a front-end link | runs without the lane; the lane is searched for training words in every state after TRAIN |
+| all three lanes of a link | runs with the link's records empty |
+| 24, the timing lane | stays in TRAIN with train_req = 1, because the slot numbering comes from the timing lane; goes on to SYNC when it aligns |
+
+A front end that was dead sends training words after its own reset (1.3). When the search aligns
+a down lane, in TRAIN after the time-out or in SYNC, FLUSH or RUN, the sequencer starts one
+recovery from HOLD, as a write of CONTROL bit 0 would. It is not a loss event (LOSS_COUNT does
+not count it). Every lane then trains together and the next sync restarts the returning front
+end's slot counter, so the lane rejoins with the slot numbering and latency unchanged. A lane
+that comes back sending data words without a reset is not found, and it stays down until the
+next recovery. A lane that aligns in TRAIN and fails before its link groups still holds the
+board in TRAIN, because the time-out marks only lanes that are not aligned.
+
+The pin bench runs these cases with T_TRAIN = 50,000 cycles (400 us) on `top_nominal`, 2,000
+frames per run (`python3 tb/top/run_topbench.py ci --only lane_`). Every frame equals the model's
+with the lane removed, and the first bit of every frame leaves 40 slots after its event slot.
+
+| run | lane (link, lane) | dead lane sends | frames checked | result |
+|---|---|---|---|---|
+| `lane_down_stuck_low_4` | 4 (1, 1) | 0 | 2,000 against `expect_F_down4.hex` | 4002 passed, 0 failed |
+| `lane_down_random_14` | 14 (4, 2) | random bits | 2,000 against `expect_F_down14.hex` | 4002 passed, 0 failed |
+| `lane_down_stuck_high_21` | 21 (7, 0) | 1 | 2,000 against `expect_F_down21.hex` | 4002 passed, 0 failed |
+| `lane_rejoin_0` | 0 (0, 0) | random bits, then its front end resets after data slot 2,100 | 2,000 against `expect_F_down0.hex`, then 2,000 after the rejoin against `expect_F.hex` | 8002 passed, 0 failed |
+
 ### 7.3 Reset of one domain alone
 
 Every reset is synchronous in its own domain and comes from the sequencer in clk_sys through a
@@ -593,46 +768,116 @@ synchroniser. No port accepts a transfer while the logic behind it is in reset.
 
 | domain | reset when | what it clears | ports while in reset |
 |---|---|---|---|
-| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers, builders, decision, pad; the output link drives its lanes low while its own reset is held and sends training words from the TRAIN state on | register requests absorbed (6.4); hand-off to clk100 presents valid 0; event FIFO write side stopped first |
+| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers (drop counters, page state back to page 0), builders, decision, pad; an armed APPLY_SLOT; the output link drives its lanes low while its own reset is held and sends training words from the TRAIN state on | register requests absorbed and answered "clock absent" (6.4); hand-off to clk100 presents valid 0; event FIFO reset in order (10.6); the status mirrors copy the cleared counters, or keep their last words while the clock is stopped |
 | clk125_r | with clk125 | right lane receivers, write side of the right-link FIFOs | FIFO reset in order: reader stopped, writer reset, reader reset |
-| clk100 | with clk125 | fitter and classifier pipelines; candidates in flight are dropped | hand-off captures ignored; register requests absorbed |
-| clk_sys | power-up until PLL_LOCAL locks | registers to their reset values, sequencer to HOLD | the UDP port answers nothing |
+| clk100 | with clk125 | fitter and classifier pipelines (candidates in flight are dropped), FIT_COUNT | hand-off captures ignored; register requests absorbed and answered "clock absent" |
+| clk_sys | power-up, or a loss of lock of PLL_LOCAL, until PLL_LOCAL locks | the RW registers of 0x0000..0x00FC to their reset values, every clk_sys counter, sequencer to HOLD, both register bridges idle, the Ethernet unit (8.2), the event FIFO reader (10.6) | the UDP port answers nothing; an access in flight on the register bus is dropped with its master; the frame on the wire is cut; the event stream presents nothing |
 | clk_rx | RXC absent for 1 us | receive FIFO write side | FIFO reset in order; a partial frame is dropped and counted |
 
-The test plan for each domain: its reset alone in mid-traffic, and a register access or transfer in
-the first cycle after the reset ends. In this image the clk125/clk100 case is run by the pin bench
-through clock loss; the others wait for the register bridge, readout and Ethernet.
+A clk125 reset keeps the thresholds, READOUT_WINDOW and PAGE_SWITCH_SLOT that were written, both
+the values in effect and the staged ones, so the board comes back from a clock loss with its
+settings. It does not keep the weight page: the engines use page 0 again, so after a clock loss
+you must write PAGE_SWITCH_SLOT again if page 1 was in use. Register reads and writes to the
+clk_sys registers are served throughout a clk125 or clk100 reset.
+
+A clk_sys reset alone, as when PLL_LOCAL loses lock while the slot clock runs, restarts the
+control plane. The frame on the wire is cut (8.2) and the events waiting in the event FIFO are
+lost. The clk_sys registers are back at their reset values, so you must write T_TRAIN, the
+addresses and any other clk_sys setting again. The slot-clocked settings and the weight tables
+are kept. Because the sequencer is in HOLD, the board then runs a full recovery, which LOSS_COUNT
+does not count. Event numbers start again from 0 as after power-up, and the first event after
+the recovery has flag bit 2 set and bit 0 clear (10.6). The reset also clears the event
+destination, so events are discarded and counted in EVENTS_NOWHERE until a register request has
+been served. Send one (a read of ID is enough) once the board answers again.
+
+| test | run | result |
+|---|---|---|
+| clk125 and clk100 reset alone in mid-traffic: 24 holds, half of them with both clocks stopped for 50 cycles, reads of Z_CUT and PHASE_ERRORS back to back; every answer is the right value or "clock absent" | `make test-unit-registers` | passes in both images, more than 100 absent answers |
+| reads back to back through the end of the clk125/clk100 reset (each issued in the cycle after the previous answer), then one more read | same | "ok" with the right value, or "clock absent" |
+| clk_sys reset alone with a slot register read in flight, and a read of ID in the first cycle after it | same | answered "ok"; T_LOST back to 125, Z_CUT kept |
+| clk125/clk100 reset through a slot-clock loss | `make test-topbench` (`top_clock_loss`) | passes |
+| clk_sys reset alone in mid-traffic (local oscillator stopped for 2 us): a request during the reset gets no answer, the first one after it finds T_TRAIN at its reset value, the events after the recovery are whole and equal to the model's | `python3 tb/top/run_topbench.py ci --only top_reset_clk_sys` | 12022 passed, 0 failed |
 
 ## 8 Registers
 
 ### 8.1 Register map
 
-32-bit registers, byte addresses. Access from the UDP register protocol (8.2) in clk_sys.
+32-bit registers, byte addresses. You reach them from the UDP register protocol (8.2) through the
+register bus in clk_sys. Every access is answered with a status: 0 ok, 1 clock absent, 2 bad
+address or refused. A write to a read-only register, a read of a table window and an address in
+no row are answered 2. The clk_sys registers (domain sys) are readable at any time, also while
+the slot clock is absent. The slot-clocked registers are reached through the register bridges
+(6.4) and answered 1 while their domain is held, from HOLD until FLUSH. Addresses 0x0100..0x04FC
+go to the clk125 register file and 0x0500..0x05FC to the clk100 file, so an unused address in
+those ranges is answered 1 rather than 2 while the domain is held. A write answer carries the
+written value.
 
 | address | name | access | domain | reset | meaning |
 |---|---|---|---|---|---|
 | 0x0000 | ID | R | sys | 0x4B524D50 | "KRMP" |
 | 0x0004 | VERSION | R | sys | build | bit 31 image (1 upgrade) |
-| 0x0008 | STATUS | R | sys | | bit 0 run, 1 train_req, 2 sync_req, 3 slot clock present, 4 PLL_SLOT lock, 5 PLL_RIGHT lock, 6 clk100 phase error seen |
+| 0x0008 | STATUS | R | sys | | bit 0 run, 1 train_req, 2 sync_req, 3 slot clock present, 4 PLL_SLOT lock, 5 PLL_RIGHT lock, 6 clk100 phase error seen, 7 RXC present |
 | 0x000C | CONTROL | RW | sys | 0 | bit 0 force recovery |
 | 0x0010 | T_LOST | RW | sys | 125 | clk_sys cycles of missing edges that mean loss |
 | 0x0014 | T_STABLE | RW | sys | 125000 | clk_sys cycles of regular edges before recovery |
-| 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | bits 2..0, 1..4 |
-| 0x0104 | Z_CUT | RW | clk125 | 60 | bits 15..0, 0.25 cm |
-| 0x0108 | S_CUT | RW | clk125 | 93 | bits 8..0, 0..256 (256 blocks every candidate); upgrade image |
-| 0x010C | W_MULT | RW | clk125 | 3 | bits 3..0, slots |
-| 0x0110 | L_ACC | RW | clk125 | 10 | accept latency, slots |
-| 0x0114 | APPLY_SLOT | RW | clk125 | 0 | slot at which 0x0100..0x0110 take effect |
+| 0x0018 | SEQUENCE | R | sys | | bits 2..0 sequencer state (7.2, HOLD = 0 to RUN = 7), bits 15..8 CLKDIVF check retries |
+| 0x001C | LOSS_COUNT | R | sys | 0 | recoveries started by a loss event (7.1), saturating 16 bits |
+| 0x0020 | LANE_DOWN | R | sys | 0 | bit 3l+k: lane k of link l marked down by the TRAIN time-out; bit 24 the timing lane |
+| 0x0024 | T_TRAIN | RW | sys | 1250000 | clk_sys cycles in TRAIN before lanes that have not locked are marked down |
+| 0x0030 | MAC_HIGH | RW | sys | 0x00000200 | bits 15..0: MAC address bytes 0 and 1 (02:00) |
+| 0x0034 | MAC_LOW | RW | sys | 0x4B524D50 | MAC address bytes 2 to 5 (4B:52:4D:50) |
+| 0x0038 | IP_ADDRESS | RW | sys | 0xC0A80164 | 192.168.1.100 |
+| 0x0040 | RX_GOOD | R | sys | 0 | frames received with a good FCS for this MAC or broadcast (32-bit, saturating, as every counter below) |
+| 0x0044 | RX_BAD_FCS | R | sys | 0 | frames dropped for a bad FCS or an RX_ER |
+| 0x0048 | RX_RUNT | R | sys | 0 | frames dropped for being shorter than 64 bytes |
+| 0x004C | RX_OTHER | R | sys | 0 | good frames for another MAC address, or IP packets for another IP address |
+| 0x0050 | RX_OVERFLOW | R | sys | 0 | frames dropped because the receive FIFO was full |
+| 0x0054 | TX_FRAMES | R | sys | 0 | frames sent (ARP, ICMP, register replies, events) |
+| 0x0058 | UDP_BAD | R | sys | 0 | register requests dropped as malformed |
+| 0x005C | EVENTS_SENT | R | sys | 0 | event datagrams sent |
+| 0x0064 | EVENTS_NOWHERE | R | sys | 0 | built events discarded because no register request has given a destination |
+| 0x0068 | ARP_ICMP | R | sys | 0 | bits 15..0 ARP replies sent, bits 31..16 echo replies sent |
+| 0x0070 | ACCEPTS_SEEN | R | sys | 0 | accepts seen by the readout |
+| 0x0074 | EVENTS_BUILT | R | sys | 0 | events built |
+| 0x0078 | DROPPED_FULL | R | sys | 0 | events dropped because the event FIFO was full |
+| 0x007C | DROPPED_PARTIAL | R | sys | 0 | events dropped as partial by a clock loss |
+| 0x0080 + 4l | LINK_STATUS_l | R | sys | 0 | l = 0..8 (8 = timing): bits 15..0 error count (mirror of LINK_ERR_l), bit 16 lock, bit 17 aligned (mirrors), bits 20..18 lanes marked down (bit 18 only for the timing link) |
+| 0x00C0 + 4q | DROPS_q | R | sys | 0 | bits 15..0 busy drops, bits 31..16 late drops of quadrant q (mirror) |
+| 0x00D0 + 4q | DROPS_NO_T0_q | R | sys | 0 | bits 15..0 no-t0 drops of quadrant q (mirror) |
+| 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | bits 2..0, 1..4 (staged, see below) |
+| 0x0104 | Z_CUT | RW | clk125 | 60 | bits 15..0, 0.25 cm (staged) |
+| 0x0108 | S_CUT | RW | clk125 | 93 | bits 8..0, 0..256 (256 blocks every candidate); upgrade image (staged) |
+| 0x010C | W_MULT | RW | clk125 | 3 | bits 3..0, slots (staged) |
+| 0x0110 | L_ACC | RW | clk125 | 10 | bits 9..0, accept latency, slots (staged) |
+| 0x0114 | APPLY_SLOT | RW | clk125 | 0 | local slot at which the staged 0x0100..0x0110 take effect |
+| 0x0118 | READOUT_WINDOW | RW | clk125 | 0x00000702 | bits 3..0 slots before e, bits 11..8 slots after e; takes effect at once |
+| 0x011C | SLOT_NOW | R | clk125 | | the local slot counter |
 | 0x0200 + 4q | DROP_BUSY_q | R, clear on read | clk125 | 0 | |
 | 0x0210 + 4q | DROP_LATE_q | R | clk125 | 0 | |
 | 0x0300 + 4l | LINK_ERR_l | R | clk125 | 0 | l = 0..8 (8 = timing) |
-| 0x0400 | PAGE_SWITCH_SLOT | RW | clk125 | 0 | event slot from which the other page is used |
-| 0x0404 | PAGE_ACTIVE | R | clk125 | 0 | page of the newest admitted candidate |
-| 0x10000 .. 0x3FFFC | table windows | W | clk_sys | | weights and activation tables, idle page only, all four quadrants at once |
+| 0x0400 | PAGE_SWITCH_SLOT | RW | clk125 | 0 | bit 16 page, bits 15..0 event slot from which that page is used (8.3) |
+| 0x0404 | PAGE_ACTIVE | R | clk125 | 0 | bit q: page of the newest admitted candidate of quadrant q |
+| 0x0500 | PHASE_ERRORS | R | clk100 | 0 | clk100 slot-phase errors (16 bits) |
+| 0x0504 | FIT_COUNT | R | clk100 | 0 | candidates the fitters started, all quadrants (16 bits, saturating) |
+| 0x10000 .. 0x3FFFC | table windows | W | sys | | weights and activation tables, idle page only, all four quadrants at once |
+
+The mirrors are copies in clk_sys of the clk125 counters. One handshake (6.3) copies all 17 words
+from the same clk125 cycle, so the mirrors are consistent with each other. The handshake repeats
+about every six cycles while clk125 runs, and the mirrors keep their last values while clk125 is
+absent. While clk125 runs with its units in reset, the mirrors follow the counters, which are 0.
+
+Writes to 0x0100..0x0110 are staged, and a read returns the staged value. A write of `S` to
+APPLY_SLOT arms the load: the staged values reach the finders, the decision and the readout at the end
+of phase 0 of local slot `S`, so they are in effect from phase 1 of `S`. If `S` has already been
+reached, that is `(slot - S) mod 2^16 < 2^15`, they take effect at the next phase 0. A clk125
+reset drops an armed load (7.3). To change a threshold you write its register and then
+APPLY_SLOT.
 
 Table window address: `0x10000 + 0x20000*network + 0x8000*page + 0x1000*table + 4*word`, network 0
 the fitter and 1 the classifier. Fitter tables 0..4 are the weight blocks, 5 ACT1, 6 ACT2;
-classifier tables 0..2 the weight blocks, 3 CACT1, 4 CACT2. A weight write has `word = 4*row +
+classifier tables 0..2 the weight blocks, 3 CACT1, 4 CACT2. A write to a table number without a
+table, to 0x20000..0x2FFFC or, in the shipping image, which has no classifier, to the classifier
+windows is answered 2. A weight write has `word = 4*row +
 lane` with the weight in data bits 8..0 (one lane per write, the 9-bit byte enables of PDPW16KD);
 an activation write has `word = addr + 512`. `model/krump/data/table_load_page1.txt` is a load of
 page 1. Inside the engines the table-write port address is `{page, table[2:0], word[9:0]}` (window
@@ -640,10 +885,222 @@ offset bits 15..2); a write to ACT2 goes to both copies.
 
 ### 8.2 UDP protocols
 
-Register protocol on UDP port 0x4B52: request `{seq[15:0], count[7:0], op[7:0]}` followed by
-`count` entries `{address[31:0], data[31:0]}`; op 1 read, 2 write. The reply echoes seq and gives
-per entry the data and a status byte (0 ok, 1 clock absent, 2 bad address). Event stream on UDP
-port 0x4B45 to the address of the last register request. Not built in this image.
+The Ethernet unit (`ethernet`, rtl/eth) is a 1000 Mb/s RGMII MAC with ARP, ICMP echo, the UDP
+register protocol and the UDP event stream. It answers at the MAC address in MAC_HIGH and MAC_LOW
+(byte 0 first on the wire, default 02:00:4B:52:4D:50) and the IP address in IP_ADDRESS (default
+192.168.1.100). The PHY must be strapped for 1000 Mb/s RGMII with internal delay on both clocks,
+because MDC is held low and MDIO is released. The unit holds the PHY reset low for
+PHY_RESET_CYCLES clk_sys cycles (1,250,000, 10 ms) after `reset_sys` falls. 10 and 100 Mb/s are
+not supported. Every multi-byte field on the wire is big-endian.
+
+| port | dir | width | clock | meaning |
+|---|---|---|---|---|
+| `clk_sys`, `reset_sys` | in | 1 | | transmit, protocol engines, counters |
+| `rgmii_txc`, `rgmii_tx_ctl`, `rgmii_txd` | out | 1, 1, 4 | clk_sys | RGMII transmit pins |
+| `clk_rx`, `rgmii_rx_ctl`, `rgmii_rxd` | in | 1, 1, 4 | clk_rx | RGMII receive pins (RXC is `clk_rx`) |
+| `mdc`, `mdio`, `phy_reset_n` | out, inout, out | 1 | clk_sys | MDC low, MDIO released, PHY reset |
+| `mac_address` | in | 48 | clk_sys | `{MAC_HIGH[15:0], MAC_LOW}`, byte 0 in bits 47..40 |
+| `ip_address` | in | 32 | clk_sys | IP_ADDRESS |
+| `bus_request`, `bus_write`, `bus_address`, `bus_write_data` | out | 1, 1, 32, 32 | clk_sys | register bus request, one cycle per access |
+| `bus_answer`, `bus_read_data`, `bus_status` | in | 1, 32, 2 | clk_sys | answer from `reg_block` |
+| `event_valid`, `event_data`, `event_last`, `event_words` | in | 1, 32, 1, 10 | clk_sys | event stream from the readout |
+| `event_ready` | out | 1 | clk_sys | event word taken |
+| `counters` | out | 320 | clk_sys | counter n in bits 32n+31..32n, in the order of the table below |
+| `rx_clock_present` | out | 1 | clk_sys | RXC seen and the receive side out of reset |
+
+#### Receive
+
+The PHY's RXC clocks the receive MAC. A frame starts with any number of 0x55 bytes and the SFD
+0xD5; the frame length counts the bytes from the destination address through the FCS. A frame is
+written to a 2,048-byte receive FIFO (2,047 bytes usable) while it arrives and is handed to
+clk_sys only when it is whole and good. The checks below are made in this order, and a frame that fails one is dropped and
+counted once.
+
+| check | counter |
+|---|---|
+| a preamble byte other than 0x55 or 0xD5, RX_ER before the SFD, or RX_DV low before the SFD | RX_BAD_FCS |
+| frame length under 64 bytes | RX_RUNT |
+| RX_ER in any byte, or an FCS that does not match | RX_BAD_FCS |
+| frame longer than 2,047 bytes, more than the free FIFO space, or 32 frames already waiting | RX_OVERFLOW |
+| destination address neither MAC_HIGH/MAC_LOW nor FF:FF:FF:FF:FF:FF | RX_OTHER |
+| RXC absent while the frame arrives | RX_BAD_FCS |
+
+Every frame that passes counts once in RX_GOOD and is then served or dropped by these rules, which
+are checked on every frame:
+
+| frame | action |
+|---|---|
+| ARP (ethertype 0x0806), bytes 14..21 `00 01 08 00 06 04 00 01`, target protocol address IP_ADDRESS | ARP reply |
+| IPv4 echo request (below), ICMP type 8, code 0, IP total length at most 1,500 | echo reply |
+| IPv4 UDP to port 0x4B52 | register request (below) |
+| any other frame, including the cases in the next sentence | dropped, counted in RX_OTHER |
+
+An IPv4 packet (ethertype 0x0800) is taken only when its first byte is 0x45 (no options), its
+flags and fragment offset field has bits 13..0 zero (DF may be set), its header checksum is right,
+its destination address is IP_ADDRESS, its total length is at least 28 and it fits in the frame
+(14 + total length + 4 at most the frame length). TOS, identification and TTL are ignored, and
+neither the ICMP nor the UDP checksum is checked. Bytes after the IP total length (padding) are
+ignored. One ARP reply and one echo reply can wait at a time. A request of either kind that arrives
+while its reply waits is dropped and counted in RX_OTHER.
+
+#### Register protocol
+
+A register request is UDP to port 0x4B52 with the payload `seq[15:0], count[7:0], op[7:0]` and
+then, for op 1 (read) and op 2 (write), `count` entries of `address[31:0], data[31:0]` (data
+ignored for reads); for op 3 (burst write) one `address[31:0]` and `count` data words written to
+address, address + 4 and so on. The request is dropped and counted in UDP_BAD when its UDP length
+differs from the IP total length minus 20, when count is 0, when op is not 1, 2 or 3, when op 1 or
+2 has count over 120 or a UDP length other than 12 + 8 x count, and when op 3 has a UDP length
+other than 16 + 4 x count.
+
+The unit holds one request. While a request is served and until its reply has been sent, every
+further register request is dropped and counted in UDP_BAD, so you must wait for the reply (or a
+time-out) before you send the next one. ARP and echo requests are still answered while a request
+waits for a late bus answer. The entries are served in order, one bus access at a time: the unit
+raises `bus_request` for one cycle with `bus_write`, `bus_address` and `bus_write_data`, and waits
+for the one-cycle `bus_answer` with `bus_read_data` and `bus_status`, however late it comes
+(section 6.4), before the next request. A burst stops at the first word
+that is not answered ok.
+
+The reply goes to the Ethernet source address, IP source address and UDP source port of the
+request, from UDP port 0x4B52, with the payload `seq, count, op | 0x80` and then:
+
+| op | reply entries (three 32-bit words each) |
+|---|---|
+| 1 | per entry `address`, the value read, `status` |
+| 2 | per entry `address`, the value written, `status` |
+| 3 | one entry `address` (the first), the number of words answered ok, the status of the word that failed or 0 |
+
+Status is 0 ok, 1 clock absent, 2 bad address or refused. For a read that is not ok the value is
+the `bus_read_data` of the answer. A request that repeats the seq, source IP address and source
+port of the last request served, and arrives after its reply was sent, is answered with the stored
+reply again, whatever its op and entries, without any bus access, so a client retry is executed once. Use a new seq for every
+new request.
+
+#### Event stream
+
+Each event from the readout is sent as one UDP datagram from port 0x4B45 to the Ethernet source
+address, IP source address and UDP source port of the last register request served (a repeated
+reply counts). The payload is the event's `event_words` words, most significant byte first. Until
+a register request has been served, every event is read from the stream and discarded, and counted
+in EVENTS_NOWHERE. The unit never fragments a datagram, so an event over 368 words (1,472 bytes)
+gives an IP packet over 1,500 bytes, which the receiving host must accept as a jumbo frame.
+
+#### Transmit
+
+When the transmitter is free it starts the waiting frame of highest priority: ARP reply, echo
+reply, register reply, event. A frame is never interrupted. Each frame is 7 bytes 0x55, the SFD
+0xD5, the frame bytes, zero padding up to 60 bytes and the FCS. At least 12 idle bytes follow
+every frame (14 between frames sent back to back).
+
+| bytes | ARP reply |
+|---|---|
+| 0..5 | sender hardware address of the request |
+| 6..11 | MAC address |
+| 12..13 | 0x0806 |
+| 14..21 | `00 01 08 00 06 04 00 02` |
+| 22..27 | MAC address |
+| 28..31 | IP_ADDRESS |
+| 32..37 | sender hardware address of the request |
+| 38..41 | sender protocol address of the request |
+| 42..59 | zero |
+
+| bytes | echo reply, register reply, event datagram |
+|---|---|
+| 0..5 | Ethernet source address of the request (for events, of the last register request) |
+| 6..11 | MAC address |
+| 12..13 | 0x0800 |
+| 14..17 | 0x45, 0x00, IP total length |
+| 18..21 | identification 0x0000, flags and offset 0x4000 (DF) |
+| 22..25 | TTL 64, protocol 1 (echo) or 17 (UDP), header checksum |
+| 26..29 | IP_ADDRESS |
+| 30..33 | IP source address of the request |
+| 34.. | echo: the ICMP message. UDP: source port, destination port, UDP length, checksum 0x0000, payload |
+
+The echo reply carries the request's ICMP message, as many bytes as the request's IP total length
+minus 20, with the type set to 0 and the checksum updated for the type change (RFC 1624,
+equation 3), which equals a recomputed checksum when the request's checksum was right.
+
+#### Counters
+
+| n | counter | counts |
+|---|---|---|
+| 0 | RX_GOOD | frames with a good FCS for the MAC address or broadcast |
+| 1 | RX_BAD_FCS | frames dropped for a bad FCS, RX_ER, a bad preamble, or cut by an RXC loss |
+| 2 | RX_RUNT | frames shorter than 64 bytes |
+| 3 | RX_OTHER | frames for another MAC address, and frames counted in RX_GOOD that get no reply and are not register requests |
+| 4 | RX_OVERFLOW | frames dropped because the receive FIFO was full or the frame was longer than it |
+| 5 | TX_FRAMES | frames sent |
+| 6 | UDP_BAD | register requests dropped as malformed or because a request was being served |
+| 7 | EVENTS_SENT | event datagrams sent |
+| 8 | EVENTS_NOWHERE | events discarded before any register request |
+| 9 | ARP_ICMP | bits 15..0 ARP replies sent, bits 31..16 echo replies sent |
+
+Every counter saturates (the halves of ARP_ICMP at 16 bits) and is cleared only by `reset_sys`.
+The register block shows them at 0x0040..0x0068 (section 8.1).
+
+#### Clock loss and resets
+
+The receive side runs on RXC. A clk_sys counter is cleared by every change of an RXC-divided
+toggle (RXC / 8) and RXC is lost when it reaches RXC_LOST_CYCLES (125 clk_sys cycles, 1 us). The
+receive FIFO is then reset in order, and `rx_clock_present` is low until the end of the sequence:
+
+| step | action | leaves when |
+|---|---|---|
+| drain | the FIFO reader is frozen at the frames committed before the loss, which are still delivered; a frame in progress is counted in RX_BAD_FCS | the reader is empty |
+| writer | `reset_clk_rx` held (clk_rx side: MAC, FIFO write side) | 16 toggles seen, at least 64 RXC cycles |
+| reader | FIFO read side and parser position reset for one cycle | next cycle |
+| run | `reset_clk_rx` released | RXC lost again |
+
+The sequence also runs from `reset_sys`, starting at the writer step. RX_BAD_FCS, RX_RUNT and
+RX_OVERFLOW cross from clk_rx as gray counts, which are not taken from the loss to the end of the
+sequence, so a frame that arrives in that time is lost without a count. A `reset_sys` clears the
+waiting replies, the stored register reply, the event destination and the counters, and a bus
+answer for a request issued before it is ignored.
+
+The transmit pins, TXC included, are held low while `reset_sys` is high. A frame on the wire when
+the reset rises therefore ends there, without its remaining bytes and FCS, and the host drops it
+as a bad frame. The reply or event it carried is lost, and the readout does not send that event
+again (10.6). After the reset, events are discarded and counted in EVENTS_NOWHERE until a register
+request has been served, because the event destination is cleared.
+
+#### RGMII interface and timing budget
+
+The PHY adds the 2 ns clock delay in both directions (RGMII-ID). On transmit, TXC is forwarded by
+an ODDRX1F clocked by clk_sys with 1 on the rising and 0 on the falling edge, so TXC leaves in
+phase with TXD and TX_CTL, which leave from ODDRX1F cells of the same clock (TXD bits 3..0 of the
+byte while TXC is high, bits 7..4 while it is low; TX_CTL is TX_EN in both halves, TX_ER is never
+sent). On receive, RXC enters on the PCLK pin D13 and drives clk_rx through the primary clock
+network. RXD and RX_CTL pass through DELAYF cells with a fixed delay of RX_DELAY_TAPS taps (52) into
+IDDRX1F cells, which take bits 3..0 and RX_DV at the rising edge and bits 7..4 and RX_DV xor RX_ER
+at the falling edge. The delay makes up for the insertion delay of RXC in the clock network.
+
+nextpnr does not time the I/O cells, so these budgets are the check. No PHY or ECP5 I/O data sheet
+figures are in the project, so every figure marked (A) is assumed and must be replaced by the data
+sheet value of the PHY and of the ECP5 speed grade before a board is built. One bit time is 4.0 ns.
+
+| transmit, at the PHY pins | figure |
+|---|---|
+| skew of TXD and TX_CTL to TXC between ODDRX1F outputs of one bank | ±0.25 ns (A) |
+| duty-cycle difference between the data and clock cells | ±0.10 ns (A) |
+| board trace mismatch | ±0.05 ns (A) |
+| total skew at the PHY | ±0.40 ns |
+| PHY limit for edge-aligned input with its internal TXC delay (RGMII TskewT) | ±0.50 ns (A) |
+| margin | 0.10 ns each side |
+
+| receive, at the IDDRX1F | figure |
+|---|---|
+| data valid before and after each RXC edge at the PHY pins, internal RXC delay on | 1.20 ns (A) |
+| board trace mismatch | ±0.05 ns (A) |
+| RXC pin to IDDRX1F clock through the primary network | 1.9 ± 0.3 ns (A) |
+| data pin to IDDRX1F input without delay | 0.6 ± 0.1 ns (A) |
+| DELAYF, 52 taps of 25 ps | 1.3 ± 0.1 ns (A) |
+| clock shift against data, 1.9 - 0.6 - 1.3 | 0.0 ± 0.5 ns |
+| IDDRX1F setup, hold | 0.20, 0.30 ns (A) |
+| setup margin, 1.20 - 0.05 - 0.5 - 0.20 | 0.45 ns |
+| hold margin, 1.20 - 0.05 - 0.5 - 0.30 | 0.35 ns |
+
+If the measured insertion delay differs, set RX_DELAY_TAPS to (clock insertion - data path) / 25 ps.
 
 ### 8.3 Weight pages (DR-2, second-review case 5)
 
@@ -654,18 +1111,52 @@ ones the page in use before the write. 32 slots after `S` the new page becomes t
 the rule does not flip back 2^15 slots later. (The model implements `P = 1` only and does not
 commit; it differs from the RTL only after 1.3 ms.)
 The page bit is taken at admission and travels with the candidate through builder, fitter and
-classifier, so a candidate never mixes pages. Writes to the old page are refused (status 2) until
-the last candidate on it has left the engines (48 slots after PAGE_SWITCH_SLOT has been reached
-by admission). A named slot already passed takes effect for the next admitted candidate.
+classifier, so a candidate never mixes pages. A named slot already passed takes effect for the
+next admitted candidate.
 
-### 8.4 Register bridge test plan
+Table writes go to the engines' write ports in clk_sys, and a write to a page in use is refused
+with status 2. The clk125 register file keeps the pages in use:
 
-Directed cases for the register bridge bench, one per counterexample of 6.4: a request absorbed by a
-reset after the ids wrap (answer must be "clock absent"); a request pending across a clock stop and
-a reset (never performed and answered absent); a second reset request while the in-reset flag is
-still high from the first; a request issued one cycle before the reset release. Requests on every
-clk_sys cycle around reset assertion and release of clk125 and clk100 (DR-8): each write is
-performed exactly once or answered "clock absent", never both.
+| event | pages in use |
+|---|---|
+| clk125 reset | page 0 |
+| PAGE_SWITCH_SLOT write naming the other page, or any while a switch is pending | both |
+| 48 local slots after the named slot `S`, or after the write if `S` had already been reached | the new page only |
+
+The last candidate on the old page has event slot `S - 1`, is admitted by local slot `S + 17` and
+leaves the engines by `S + 37`, so 48 slots leave a margin of 11. The pages in use reach clk_sys
+through a two-flip-flop synchroniser per bit, and one bit changes at a time. Because that level
+trails the bridge's acknowledge by up to a cycle, the register block also refuses every table write
+from a PAGE_SWITCH_SLOT write until 16 clk_sys cycles after its answer.
+
+### 8.4 Register bridge tests
+
+The bridge bench (`tb/unit/bridge/tb_bridge.sv`, `make test-unit-bridge`) drives a bridge with a
+bus master that sends a new request in the cycle after each answer, and a unit whose register file
+counts every access it performs by the request's tag. At the end of each case every request must
+have been answered once, with "ok" or "refused" only if it was performed exactly once and with
+"clock absent" only if it was never performed. Each counterexample of 6.4 has a directed case, and
+`tb/unit/bridge/run_planted.py` builds the bench on a copy of the bridge with that case's rule
+removed and requires the case to fail.
+
+| case | what it does | rule removed in the planted copy | planted copy |
+|---|---|---|---|
+| `basic` | reads and writes at unit periods of 8, 10, 2.5, 3.3, 7.9 and 23 ns, read-back of every word, refused addresses | | |
+| `b1_absorb_wrap` | one request per reset, issued 0 or 1 cycle after a one-cycle hold (so it is sent while the unit enters reset unseen), five resets in a row so the ids wrap; the unit clock is restarted at a phase swept in 0.2 ns steps so that every round meets the same race | reset marks the acknowledge absorbed (`absorb-unmarked`) | fails: absorbed requests answered ok |
+| `b2_clock_stop` | a request issued 0 to 7 cycles before the unit clock stops for 3,000 cycles, with and without a hold during the stop | no bare time-out (`naive-timeout`, planted as an answer after 1,023 cycles) | fails: performed after an absent answer |
+| `b3_reset_pulses` | traffic while the hold rises and falls every 1 to 6 cycles, 400 pulses per unit period | four-phase reset handshake (`two-phase-reset`) | fails: performed after an absent answer |
+| `b4_release_edge` | holds of 1 to 3 cycles, with a request issued 0 to 9 cycles after the hold rises | reset path longer than the request path and release only with no request pending (`short-reset-path`) | fails (so does `b3_reset_pulses`) |
+| `dr8_every_cycle` (DR-8) | traffic in every cycle around reset assertion and release, 12 by 12 assertion and release offsets, at 8 ns (clk125) and 10 ns (clk100), a third of the holds with the unit clock stopped for 40 cycles | | |
+
+Case `b1_absorb_wrap` needs a unit clock of 2.3 to 2.9 ns: the absorbed acknowledge and the
+in-reset flag must reach clk_sys in the same cycle, which at 125 MHz happens only through
+synchroniser resolution time, and the bench has no model of that. Results, from the working tree
+based on commit e6eaf69:
+
+| run | result |
+|---|---|
+| `make test-unit-bridge`, bench | 22,828 passed, 0 failed |
+| `make test-unit-bridge`, planted copies | 4 passed, 0 failed (each case fails on its planted copy) |
 
 ## 9 Training and physics figures
 
@@ -683,13 +1174,255 @@ slots of either end of a run are left out; bar (a) is counted per track and bar 
 S_CUT is the largest cut that keeps 98.5% of the shipping-accepted vertex candidates on the tuning
 seeds.
 
-## 10 Readout (specified, not built in this image)
+## 10 Readout
 
-A ring of 512 slots holds each slot's 8 aligned link words (54 bits) and its output frame. An
-accept read in local slot `t` selects event slot `e = t - L_ACC` and copies slots
-`e - 2 .. e + D + 1` to the event FIFO. Event: header of four 32-bit words (0x4B455654, event
-number, local slot of `e`, flags), then per slot 18 32-bit words (slot number, 8 x 2 words of link
-data, 1 word of trigger bits and status). 12 slots give 880 bytes.
+The readout keeps the last 512 slots of what the main path received and decided, and for every
+accept of the timing link copies a window of slots around the accepted event slot into an event
+FIFO that the Ethernet packetiser reads in clk_sys, one UDP datagram per event (section 8.2). The
+ring is written in every slot whatever the builder does, and nothing of the readout feeds back
+into the main path, so the readout never stalls it or changes its latency. The unit is `readout`
+(`rtl/readout/readout.v`, ring and builder in clk125) with `event_fifo`
+(`rtl/readout/event_fifo.v`, the crossing and the clk_sys reader); the model is
+`model/krump/readout.py`.
+
+### 10.1 Ring
+
+Two memories of 512 entries, both written at phase 1 of every local slot `s` with what the main
+path presents at phase 0:
+
+| memory | entry written in slot `s` | address | contents | EBR |
+|---|---|---|---|---|
+| records | data slot `s - 5`, as the windows receive it | `(s - 5) mod 512` | per link `l`, bits `55l+54 .. 55l`: `{rec_valid, rec2, rec1, rec0}`; a tag, bits 12..9 of `s - 5` | 13 |
+| F | event slot `s - 37`, as the decision presents it | `(s - 37) mod 512` | `F[67:0]`; a tag, bits 12..9 of `s - 37` | 2 |
+
+Entry `k` therefore holds the records of data slot `k` and the decision of event slot `k`. The
+records of data slot `k` are overwritten at phase 1 of local slot `k + 517`, its F at `k + 549`.
+Both memories are built of `prim_dp16kd_wide` blocks (512 x 36, one clock, output register), so
+a read shows its entry two cycles after the address.
+
+### 10.2 Accepts and the event slot
+
+The timing receiver presents the accept of timing slot `m` at phase 0 of local slot `t = m + 5`
+(section 3.2). Because the slot counter is loaded from the timing link's sync, a timing slot and
+the local slot of the same number are the same slot of the experiment. The accept selects the
+event slot
+
+    e = m - L_ACC = t - 5 - L_ACC   (16-bit local slot arithmetic)
+
+so L_ACC is the distance that the timing source keeps between an event slot and the slot in which
+it sends the accept, and the receive latency does not enter it. L_ACC and READOUT_WINDOW
+(`before` in bits 3..0, `after` in bits 11..8) are taken at phase 0 of `t`. The window is the
+`N = before + after + 1` slots `e - before .. e + after` (1 to 31 slots).
+
+Every accept presented with `valid` while the builder runs is taken. A taken accept receives the
+next event number, a count of taken accepts since power-up or the last clk_sys reset, and ends as exactly one of: a built
+event, a drop counted as full, or a drop counted as partial (10.6). Accepts presented while the
+builder is held in reset are not taken, get no number and are not counted.
+
+### 10.3 Copy schedule
+
+Taken accepts wait in order in a queue of 16. An accept presented in slot `t` is dropped as full
+when 16 accepts are waiting after the builder's decision of slot `t`. The builder makes one
+decision at phase 2 of slot `S`, when it is idle and the oldest waiting accept was presented in
+slot `S - 2` or earlier:
+
+| condition | action |
+|---|---|
+| `S < e + after + 38` | wait: F of `e + after` is written in slot `e + after + 37` |
+| `S > e - before + 519 - 3N` | drop, counted as full: the window's last slot would be overwritten before it is read |
+| the event FIFO has fewer than `4 + 20N` free words, or 32 events that the reader has not begun | drop, counted as full |
+| otherwise | copy |
+
+Counting clk125 cycles from phase 2 of `S` as cycle 0, a copy forms the four header words in
+cycles 1 to 4 and the 20 words of window slot `j` (`j = 0 .. N - 1`) in cycles
+`5 + 20j .. 24 + 20j`, each written into the FIFO memory one cycle later. It reads the ring entry
+of slot `j` in cycle `2 + 20j` (the cycle in which the block latches it), that is in phase 4 of
+slot `S + 4j`. The builder is idle again at phase 2 of slot `S + 4N + 1`. The entry of window slot
+`j` (slot `e - before + j`) is overwritten at phase 1 of slot `e - before + j + 517`, so every
+read is in time when `S + 4j <= e - before + j + 516` for every `j`, which is the limit of the
+table for `j = N - 1`.
+A window whose copy starts at the earliest slot `e + after + 38` always meets it, because
+`4N <= 482` for every window the register can hold.
+
+| quantity | rule | default window (2, 7), L_ACC 10 | widest window (15, 15) |
+|---|---|---|---|
+| event length | `4 + 20N` words | 204 words (816 bytes) | 624 words |
+| earliest start | `max(t + 2, e + after + 38)` | `e + 45`, which is `t + 30` | `e + 53` |
+| builder busy per event | `4N + 1` slots | 41 slots (1.64 us) | 125 slots |
+| last start | `e - before + 519 - 3N` | `e + 487` | `e + 411` |
+| largest L_ACC whose accept is built when the builder is idle | `512 - before - 3N` | 480 | 404 |
+
+The shortest spacing of accepts is one slot: the timing link can carry an accept in every slot
+and every one is taken. Each accept becomes its own complete event, whatever its window shares
+with others, and the builder serves them in order. At the default window and L_ACC the builder
+serves a burst of 12 accepts in consecutive slots in full and sustained accepts every 41 slots.
+With `e1` the first accept's event slot, the twelfth starts at `e1 + 45 + 11 x 41 = e1 + 496`,
+within its own limit `e1 + 11 + 487`, and the thirteenth would start after its limit. Poisson
+accepts at 20 kHz (one per 1,250 slots on average) stay far from both limits. Whether the event FIFO keeps up depends
+on the packetiser's drain: a default event is about 7 us on a gigabit link, and the FIFO holds 20
+default events.
+
+Bit 1 of the flags (overlap) is set when the window shares at least one slot with the window of
+the previous taken accept, built or dropped. With equal windows that is the case for accepts
+`before + after` slots apart or closer (9 at the default).
+
+### 10.4 Event format
+
+Header:
+
+| word | contents |
+|---|---|
+| 0 | 0x4B455654 ("KEVT") |
+| 1 | event number |
+| 2 | bits 15..0 event slot `e`, bits 31..16 READOUT_WINDOW bits 15..0 as taken |
+| 3 | flags: bit 0 events were dropped since the previous event sent (its number is not the previous one plus one), bit 1 overlap (10.3), bit 2 first event after a reset of the reader (after power-up, a recovery or a clk_sys reset); other bits 0 |
+
+Then, for each window slot `k = e - before .. e + after` in that order, 20 words:
+
+| word | contents |
+|---|---|
+| 0 | bits 15..0 the local slot `k`, bits 31..16 zero |
+| `1 + 2l`, `2 + 2l` | link `l` (0..7): the 55-bit field `{rec_valid, rec2, rec1, rec0}` of data slot `k`; word a holds bits 54..32 in bits 22..0, word b bits 31..0 |
+| 17, 18 | F[31:0], F[63:32] of event slot `k` |
+| 19 | bits 3..0 F[67:64], bit 4 the records entry is the one of slot `k` (its tag matches), bit 5 the F entry is the one of slot `k`, bits 31..6 zero |
+
+Status bits 4 and 5 are 1 in normal operation; a 0 shows an entry that has not been written since
+the slot counter was loaded. Words go on the wire most significant byte first.
+
+### 10.5 Event FIFO
+
+The event FIFO holds 4,096 words in 8 EBR blocks of 4,096 x 4 (`prim_dp16kd`, written in clk125,
+read in clk_sys through the block's output register, because the EBR output without it leaves
+too little of a 6 ns cycle for routing), and a 32-entry descriptor memory (distributed RAM) with
+the length of every stored event. The builder writes a descriptor in the cycle of an event's
+last word. These cross as Gray codes through two
+flip-flops: the descriptor write pointer and the 16-bit counts of taken and full-dropped accepts
+into clk_sys, the word and descriptor read pointers into clk125 (crossing table, section 6.3).
+The words themselves never cross a fabric path.
+
+The reader takes an event only when its descriptor is visible, so the whole event is stored. It
+then sets `event_words` and presents the first word with `event_valid`, and afterwards one word in
+every cycle in which `event_ready` is high, so the packetiser never waits in the middle of an
+event. The reader writes the event number into word 1 (the builder's count since its own reset
+plus the count of accepts taken before that reset) and bits 0 and 2 into word 3.
+
+The builder checks the room at the start against the reader's pointers as seen in clk125, which
+lag the reader by about six cycles. While the reader is stalled the check is exact. When the
+reader is moving and the FIFO is within a few words of full, a drop can depend on the crossing,
+and the model marks such an event uncertain.
+
+### 10.6 Reset and clock loss (design review DR-9)
+
+The reader and the writer are reset in order by the unit itself, from one clk_sys level:
+
+1. **Stop the reader.** When `stop_sys` rises, the reader freezes its synchronisers, finishes the
+   event it is sending and then sends every event whose descriptor it had already seen, all of
+   them whole. It reads only memory that the writer no longer writes.
+2. **Reset the writer.** The writer is held in reset whenever the reader is not running (seen in
+   clk125 through two flip-flops) or `rst_clk125` is high. If clk125 is stopped, this happens when
+   it returns.
+3. **Reset the reader.** When the writer's reset is seen in clk_sys and the reader has drained,
+   the reader clears its pointers and synchronisers. Every accept of the ended run that was taken
+   and neither built nor dropped as full is counted as dropped partial, and the event numbers go
+   on from the count of accepts taken.
+4. **Run.** The reader runs again when `stop_sys` is low; the writer leaves reset when it sees
+   that and `rst_clk125` is low.
+
+You must drive the reset inputs as follows:
+
+| input | clock | drive with |
+|---|---|---|
+| `rst_sys` | clk_sys | `reset_sys` (high until PLL_LOCAL locks) |
+| `stop_sys` | clk_sys | the sequencer's clk125 reset request before its synchroniser (`hold_main_sys`). It must be high whenever `rst_clk125` is, rise no later than the request that makes `rst_clk125`, and stay high until clk125 runs again |
+| `rst_clk125` | clk125 | the synchronised main-path reset (`hold_main_clk125`) |
+
+After a clock loss the DAQ therefore sees only whole events. Their numbers keep rising across the
+recovery; the first event after it has bit 2 set, and bit 0 when accepts were lost. Events that
+were whole in the FIFO when the stop came are sent, and events that were partial or still waiting
+are lost and counted. An accept taken in the few cycles between the stop and the writer's reset is
+lost without being counted.
+
+A clk_sys reset (`rst_sys`, a loss of lock of PLL_LOCAL) does not wait for this order, because
+the packetiser is reset by the same signal. The reader clears its pointers, output buffer and
+counters at once, including the event it was sending, and waits in step 3. The writer follows in
+step 2 because the reader has stopped running, and the sequencer's HOLD keeps `stop_sys` high
+until the recovery reaches FLUSH. Every event in the FIFO and every accept in the builder is
+lost without a count. The counters of 10.7 and the event numbers start again from 0, and the
+first event after the recovery has bit 2 set and bit 0 clear, exactly as after power-up, so it
+equals the model's first event of a run (10.9).
+
+### 10.7 Counters
+
+All four are 32-bit saturating counters in clk_sys, readable while the slot clock is absent
+(section 8.1, 0x0070 to 0x007C).
+
+| port | register | counts |
+|---|---|---|
+| `accepts_seen_sys` | 0x0070 | taken accepts |
+| `events_built_sys` | 0x0074 | whole events taken by the reader |
+| `dropped_full_sys` | 0x0078 | accepts dropped because the queue was full, the window was too old, or the event FIFO had no room |
+| `dropped_partial_sys` | 0x007C | accepts lost at a reset of the readout (10.6) |
+
+After every recovery `accepts_seen = events_built + dropped_full + dropped_partial` plus the
+accepts still in the builder.
+
+### 10.8 Ports of `readout`
+
+| port | clock | direction | meaning |
+|---|---|---|---|
+| `clk125`, `rst_clk125` | clk125 | in | main clock and reset (10.6) |
+| `slot_start`, `slot[15:0]` | clk125 | in | from slot timing |
+| `rec0`, `rec1`, `rec2` `[143:0]`, `rec_valid[7:0]` | clk125 | in | link `l` in bits `18l+17 .. 18l` and bit `l`, as the receivers present them |
+| `F[67:0]` | clk125 | in | the decision's output field vector |
+| `accept`, `accept_valid` | clk125 | in | timing receiver `accept` and `valid` |
+| `l_acc[9:0]`, `readout_window[15:0]` | clk125 | in | registers L_ACC and READOUT_WINDOW |
+| `clk_sys`, `rst_sys`, `stop_sys` | clk_sys | in | reader clock and resets (10.6) |
+| `event_valid`, `event_data[31:0]`, `event_last`, `event_words[9:0]` | clk_sys | out | event stream |
+| `event_ready` | clk_sys | in | from the packetiser |
+| `accepts_seen_sys`, `events_built_sys`, `dropped_full_sys`, `dropped_partial_sys` `[31:0]` | clk_sys | out | counters (10.7) |
+
+Parameters `DESCRIPTOR_ADDRESS_BITS` (5) and `QUEUE_ADDRESS_BITS` (4) set the number of stored
+events and of waiting accepts; the FIFO's 4,096 words are fixed by `prim_dp16kd`.
+
+### 10.9 Expected events
+
+`python -m krump.readout CASE OUT [--l-acc N] [--window W] [--drain R]` writes the expected events
+of a top-level case, one line per taken accept: number, status (1 built, 2 dropped full), slot of
+presentation, event slot, start slot (0 when dropped), flags, uncertain, word count and the words,
+all in hex. It assumes what the pin bench drives: records of data slot `k` from line `k - 1024` of
+`links.hex` (zero outside the run), `rec_valid` 1 from data slot 1020 on (the receivers need the
+run state in the slot before, section 3.1), F of event slot `k` from line `k - 984` of
+`expect_F.hex`, the accept of line `i` of `timing.hex` presented in local slot `1029 + i`, a
+packetiser that takes `R` words per clk_sys cycle in evenly spread cycles (default 1, always
+ready), and a readout reset just before the run, so that the first event has bit 2 set.
+`krump.readout.build` takes another ready pattern (`stalled`) for the FIFO-full case. The model
+does not model a clock loss; for that you check the rules of 10.6.
+
+### 10.10 Results
+
+The figures below are from the tree that adds this unit, run in `build/readout/`.
+
+| check | command | result |
+|---|---|---|
+| unit bench against the model: 20 kHz Poisson accepts over 10,000 slots; back to back (40 accepts in consecutive slots, triples at spacings 1 to 49, 40 more in consecutive slots with one-slot windows); overlapping windows at L_ACC 300 with the window changed per accept; full FIFO (reader stalled through a burst that runs out of descriptors and one that runs out of words); ten loss points across one event's copy, each with clk125 stopped for 3 us and with the reset forced while clk125 runs, the reader stalled before the loss so that whole events wait in the FIFO | `make test-unit-readout` | 24 runs, 0 failed (643,123 checks) |
+| clock stop and forced reset at every clk125 cycle from the decision to one slot after the copy of one event (211 points each) | `make test-unit-readout-sweep` (outside CI) | 422 runs, 0 failed (12,214,670 checks) |
+| model: event format, event slot and wait, burst limit, L_ACC bound, full FIFO, descriptor limit, overlap, slow drain, command line | `make test-readout-py` | 9 passed |
+| timing out of context, every port registered in its clock, 6 ns on clk125 and clk_sys | `make ooc-readout` (outside CI) | seed 1: clk125 208.2, clk_sys 188.1 MHz; seeds 2 and 3 (same netlist, by hand): 210.1 and 189.0, 225.1 and 186.3 MHz; largest crossing path 1.14 ns |
+
+Resources of `readout` synthesised alone (`synth_ecp5`, `build/readout/synth.stat`), against the
+customer's estimate for the readout ring and event builder:
+
+| resource | built | estimate |
+|---|---|---|
+| LUT4 (two per CCU2C, six per DPR16X4, as nextpnr counts) | 2,264 (1,192 LUT4, 446 CCU2C, 30 DPR16X4) | 2,500 |
+| EBR | 23 (13 records ring, 2 F ring, 8 event FIFO) | 28 |
+| flip-flops | 2,034 | |
+
+The loss runs check that every event is whole (length, header, slot words), equal to the model's
+event of the same event slot, that numbers rise with bit 0 exactly at a gap and bit 2 exactly on
+the first event after the recovery, that every event stored before the stop is sent, and that
+the counters balance. They run at the unit's ports; the same at the pins waits for the top-level
+bench.
 
 ## 11 Pins
 
@@ -699,20 +1432,20 @@ Generated by `scripts/pins.py` from the device database into `docs/pins.md` and
 ## 12 Unit interfaces
 
 Every clk125 unit sees `slot_start` (1 in phase 0), `phase[2:0]` and `slot[15:0]` from the slot
-timing unit. Times below are local slots and phases as defined above. All resets are synchronous
+timing unit, the main-path units from their area's copy (4.1). Times below are local slots and phases as defined above. All resets are synchronous
 and active high; a unit in reset presents `valid = 0` on every output and accepts nothing.
 
 | module | clock | inputs | outputs |
 |---|---|---|---|
-| `link_rx` | clk125 (right links also clk125_r with `rst_r`) | 3 x IDDRX2F 4-bit groups; `train` (level: rising edge clears alignment); `run` | DELAYF controls; at phase 0 of slot s: `rec0..rec2[17:0]` of data slot s-5, `rec_valid`; `aligned`, `lock`, `error_count` |
+| `link_rx` | clk125 (right links also clk125_r with `rst_r`) | 3 x IDDRX2F 4-bit groups; `train` (level: rising edge clears alignment); `run`; `lane_down[2:0]` (7.2) | DELAYF controls; at phase 0 of slot s: `rec0..rec2[17:0]` of data slot s-5, `rec_valid`; `aligned`, `lane_aligned[2:0]`, `lock`, `error_count` |
 | `timing_rx` | clk125 | 1 x 4-bit group; `train`; `run` | at phase 0 of slot s: `accept`, `sync`, `cmd[2:0]` of timing slot s-5, `valid`; `sync_load`; `aligned`, `lock`, `error_count` |
-| `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant) | lookup data `lk_data[17:0]` one cycle after the request; axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
+| `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant) | one cycle after the request: block RAM read data `lk_data[17:0]` per quadrant and the registered port A write `lk_write`, `lk_write_id[8:0]`, `lk_write_data[17:0]` (4.2, lookup return); axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
 | `hough_finder` | clk125 | the four axial hit maps; neighbours' hold edge columns and `sel` | at phase 0 of f+9: `sel_valid`, `sel_col[6:0]`, `sel_row[3:0]`, `sel_slot[15:0]` (= f) |
-| `track_scheduler` | clk125 | `sel`; lookup data from the four axial windows' copy q; page select | lookup requests; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
-| `input_builder` | clk125 | candidate; lookup data from the four stereo windows' copy q | lookup requests; from phase 1 of slot e+21, held through the slot: `x[119:0]` (input `i` in bits `10i+9..10i`), `e`, `page`, `valid` |
-| `handoff_125_100` | clk125 -> clk100 | held register | captured at clk100 slot phase 2 |
-| `fitter_engine` | clk100 | captured inputs | valid in cycles 47..50 (phase 3 of e+33 to phase 2 of e+34): `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
-| `classifier_engine` | clk100 | captured inputs | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
+| `track_scheduler` | clk125 | `sel`; lookup return from the four axial windows (copy q); page select | lookup requests from registers; in phases 3 and 4 of e+17: `next_valid`, `next_col[6:0]`, `next_row[3:0]`; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
+| `input_builder` | clk125 | `next_*` and the candidate; lookup return from the four stereo windows (copy q) | lookup requests from registers; in phases 0..4 of slot e+21: `valid`, `e`, `page`; from phase 2 of e+21, held until the next candidate: `x[119:0]` (input `i` in bits `10i+9..10i`) |
+| `handoff_125_100` | clk125 -> clk100 | control word held from phase 0, inputs from phase 2 | control captured at clk100 slot phase 1, inputs at phase 3 |
+| `fitter_engine` | clk100 | captured control word from phase 2 of e+21, inputs from phase 0 of e+22 | valid in cycles 47..50 (phase 3 of e+33 to phase 2 of e+34): `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
+| `classifier_engine` | clk100 | as the fitter | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
 | `handoff_100_125` | clk100 -> clk125 | held register | captured at clk125 phase 2 |
 | `decision` | clk125 | four quadrant results | at phase 0 of e+37: `F[67:0]` for event slot e |
 | `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |
