@@ -165,15 +165,16 @@ module control_plane #(
         .loss_count(loss_count)
     );
 
-    // The PLLs are reset only once both register ports are seen in reset. Resetting them
-    // first stops clk125 before the ports capture their reset, and a register request sent
-    // just before would then wait for the whole outage.
+    // Hold the PLL reset of HOLD until both register ports are seen in reset, so that a request
+    // sent just before the hold does not wait for the outage. Always pass the reset of the PLL
+    // state, because CLKDIVF stops clk125 from HOLD on and the clk125 port is never seen held.
     wire sequencer_pll_reset;
     wire slot_units_held_sys;
     reg  pll_reset_gated;
     initial pll_reset_gated = 1'b1;
     always @(posedge clk_sys)
-        pll_reset_gated <= sequencer_pll_reset && slot_units_held_sys;
+        pll_reset_gated <= sequencer_pll_reset
+                           && (slot_units_held_sys || sequence_state_sys != SEQUENCE_HOLD);
     assign pll_reset = pll_reset_gated;
 
     recovery_sequencer #(
