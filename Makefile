@@ -14,11 +14,11 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI test suite, CI_JOBS targets at a time. The long runs start first, longest first as
-# measured on a clean clone, and the syntheses, the long pole, run at a higher priority than the
-# rest. A TEST_AFTER entry target:prerequisite holds a target until its prerequisite passed, for
-# targets that share build products.
+# measured on a clean clone, and the syntheses and the pin bench, the long poles, run at a
+# higher priority than the rest. A TEST_AFTER entry target:prerequisite holds a target until
+# its prerequisite passed, for targets that share build products.
 CI_JOBS ?= 8
-URGENT_TARGETS := synth-ci synth-upgrade-ci
+URGENT_TARGETS := synth-ci synth-upgrade-ci test-topbench
 SLOW_TARGETS := synth-ci synth-upgrade-ci test-topbench test-faults test-unit-finder test-unit-window \
     lint-top test-topbench-self test-model-py lint-find test-vectors
 ORDERED_TARGETS = $(foreach target,$(SLOW_TARGETS),$(filter $(target),$(TEST_TARGETS))) \

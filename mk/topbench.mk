@@ -7,7 +7,7 @@ TOPBENCH_SOURCES := tb/top/top_bench_pkg.sv tb/top/lane_serializer.sv tb/top/lan
 TOPBENCH_MODELS := $(wildcard sim/prims/*.v)
 # Verilator jobs per build and simulations at a time, shared with the other CI targets
 TOPBENCH_JOBS ?= 7
-TOPBENCH_RUN_JOBS ?= 8
+TOPBENCH_RUN_JOBS ?= 12
 TOPBENCH_VERILATOR := verilator --binary --timing -j $(TOPBENCH_JOBS) --timescale 1ps/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
 	--top-module tb_top -y sim/prims -Irtl/gen

@@ -235,6 +235,8 @@ def suites(build: str) -> dict[str, list[Run]]:
                    [f"+slots={SHORT_SLOTS}", "+loss_at=1500", "+loss_count=6", "+loss_ps=3000000",
                     "+loss_phase_ps=-1", "+seed=21"]),
                *skew_runs("top", "full"), *ppm_runs("top", "full"),
+               Run("page_switch_whole", "top", "tests/cases/top_pins/page_switch_whole",
+                   ["+eth_case=tests/cases/top_pins/page_switch_whole", "+slots=16000", "+seed=52"]),
                Run("readout_sustained", "top", "tests/cases/top_pins/readout_sustained",
                    ["+eth_case=tests/cases/top_pins/readout_sustained", f"+slots={CI_SLOTS}", "+seed=51",
                     "+timeout_us=3000"])]

@@ -651,38 +651,55 @@ def readout_loss_case() -> Case:
 
 # weight page switch under saturated traffic (design review DR-2)
 LOAD_SLOT = 100
+OWN_SATURATED_SEED = 3201
+WHOLE_PAGE_SLOTS = 16000
 LOAD_WORDS = 6 * BURST_WORDS
 SWITCH_SLOT = RUN_START_SLOT + 5600
 SWITCH_WRITE_SLOT = 5200
 
 
-def page_switch_case() -> Case:
+def page_switch_case(name: str = "page_switch", load_words: int | None = LOAD_WORDS, switch_slot: int = SWITCH_SLOT,
+                     write_slot: int = SWITCH_WRITE_SLOT, own_slots: int = 0) -> Case:
+    """A fitter page-1 load over UDP under saturated traffic and a switch at a named event slot.
+
+    The board takes about 100 ns per table write (25 us per 255-word burst), so the CI case sends
+    the first LOAD_WORDS fitter writes of the list within the 10,000 slots of top_saturated, and
+    the full-suite case sends the whole fitter page in a saturated run of its own. The model's
+    page 1 is the initial tables with the writes sent applied.
+    """
     from krump import export, readout, vectors
+    from krump import generator as gen
     from krump import model as m
-    case = Case("page_switch")
-    # Only the first LOAD_WORDS fitter writes of the list are sent, because the board takes about
-    # 100 ns per table write (25 us per 255-word burst) and the case has 10,000 slots; the model's
-    # page 1 is the initial tables with those writes applied.
+    case = Case(name)
     load = [(address, value) for address, value in
             export.read_register_load(CASES_DIR / "unit" / "tables" / "load_page1.txt")
-            if address < TABLE_WINDOW + CLASSIFIER_STRIDE][:LOAD_WORDS]
+            if address < TABLE_WINDOW + CLASSIFIER_STRIDE][:load_words]
     fitter, classifier = export.read_mem_weights()
     fitter, classifier = export.apply_register_load(fitter, classifier, load)
-    records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
-    records = records.reshape(len(records), 8, 3)
-    params = m.ModelParams(PAGE_SWITCH_SLOT=SWITCH_SLOT, weights=(fitter, classifier))
+    if own_slots:
+        run = gen.generate(own_slots, "saturated", OWN_SATURATED_SEED)
+        records = run.records
+        case.files["links.hex"] = ["records of data slot i (18 bit), saturated, seed "
+                                   f"{OWN_SATURATED_SEED}, l0r0 .. l7r2"] + [
+            " ".join(vectors.hex_field(v, 18) for v in row.reshape(-1)) for row in records]
+        original = list(vectors.model_both_images(records, m.ModelParams())[0].F)
+    else:
+        records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
+        records = records.reshape(len(records), 8, 3)
+        case.links["links.hex"] = "top_saturated/links.hex"
+        original = [int(line, 16) for line in (CASES_DIR / "top_saturated" / "expect_F.hex").read_text().split("\n")
+                    if line and not line.startswith("#")]
+    slots = len(records)
+    params = m.ModelParams(PAGE_SWITCH_SLOT=switch_slot, weights=(fitter, classifier))
     trace, upgrade_f = vectors.model_both_images(records, params)
     case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image, page 1 from event slot "
-                                  f"{SWITCH_SLOT}"] + [vectors.hex_field(v, 68) for v in trace.F]
+                                  f"{switch_slot}"] + [vectors.hex_field(v, 68) for v in trace.F]
     case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image, page 1 from event slot "
-                                          f"{SWITCH_SLOT}"] + [vectors.hex_field(v, 68) for v in upgrade_f]
-    case.links["links.hex"] = "top_saturated/links.hex"
-    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * 10000
-    original = [int(line, 16) for line in (CASES_DIR / "top_saturated" / "expect_F.hex").read_text().split("\n")
-                if line and not line.startswith("#")]
+                                          f"{switch_slot}"] + [vectors.hex_field(v, 68) for v in upgrade_f]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * slots
     changed = [i for i, (a, b) in enumerate(zip(original, trace.F)) if a != b]
-    case.meta = {"switch_slot": SWITCH_SLOT, "writes": len(load), "frames_changed": len(changed),
-                 "first_changed_output_slot": changed[0] if changed else None}
+    case.meta = {"switch_slot": switch_slot, "writes": len(load), "frames_changed": len(changed),
+                 "first_changed_output_slot": changed[0] if changed else None, "slots": slots}
 
     # bursts of consecutive addresses, one request at a time
     runs = []
@@ -695,16 +712,19 @@ def page_switch_case() -> Case:
     for address, values in runs:
         case.burst(address, values, len(values), 0, **case.wait_replies())
     case.act("wait", 0, **case.wait_replies())
-    case.write([(PAGE_SWITCH_SLOT, (1 << 16) | SWITCH_SLOT, STATUS_OK)], when="slot", first=1,
-               second=SWITCH_WRITE_SLOT)
-    case.read([(PAGE_ACTIVE, 0xF, STATUS_OK)], when="slot", first=1, second=SWITCH_SLOT - RUN_START_SLOT + 200)
+    case.write([(PAGE_SWITCH_SLOT, (1 << 16) | switch_slot, STATUS_OK)], when="slot", first=1, second=write_slot)
+    case.read([(PAGE_ACTIVE, 0xF, STATUS_OK)], when="slot", first=1, second=switch_slot - RUN_START_SLOT + 200)
     case.meta["bursts"] = len(runs)
     return case
 
 
+def page_switch_whole_case() -> Case:
+    return page_switch_case("page_switch_whole", None, RUN_START_SLOT + 10300, 9800, WHOLE_PAGE_SLOTS)
+
+
 CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_stop_case,
          "readout_20k": readout_20k_case, "readout_burst": readout_burst_case,
-         "readout_sustained": readout_sustained_case, "page_switch": page_switch_case,
+         "readout_sustained": readout_sustained_case, "page_switch": page_switch_case, "page_switch_whole": page_switch_whole_case,
          "reset_clk_rx": reset_rx_case, "reset_clk_sys": reset_sys_case,
          "reset_clk125": reset_clk125_case, "readout_loss": readout_loss_case}
 

@@ -187,6 +187,7 @@ also checks F and latency in every slot.
 | `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
 | `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
 | `top_reset_clk125` | ci | CONTROL bit 0 in mid-traffic: a read during the hold answered 1, a read sent when `hold_main_clk125` falls answered 0, events numbered on after the recovery |
+| `page_switch_whole` | full | the fitter's whole page 1 (2,592 writes, weights and activation tables) in 14 bursts under saturated traffic of a 16,000-slot run of its own (seed 3201), switch at event slot 11324 |
 | `readout_sustained` | full | 20 kHz Poisson accepts over 60,000 slots (2.4 ms) of empty occupancy, 46 events of 816 bytes, none dropped; it stops before the slot counter wraps at 65,536, because `krump.readout` does not follow the wrap |
 | `full_eth_rx_skew_*`, `full_eth_tx_sample_*` | full | RXC 1.2 and 2.8 ns after the data, TX sampled 1.5 and 2.5 ns after TXC |
 | `upgrade_eth_*`, `upgrade_page_switch` | full | the Ethernet runs that carry no events, on the upgrade image |
@@ -209,10 +210,13 @@ slot late) and z0 or theta summaries of single candidates that differ from the m
 
 ### Ethernet, readout and reset runs
 
-These runs used `krump_top` of the working tree based on commit e6eaf69 with the Ethernet unit,
-the readout and the control plane in it, built at 16:46 (`make topbench-top`) and at 16:10
-(`make topbench-top-upgrade`), started one by one with `python3 tb/top/run_topbench.py ci --only
-NAME` (or `full`) on a machine loaded by other jobs, at 45 to 100 simulated slots per second.
+These runs used `krump_top` of the working tree with the Ethernet unit, the readout and the
+control plane in it, in builds made with `make topbench-top` and `make topbench-top-upgrade`
+between 15:50 and 17:18 on 21 December (the last one contains commit df4e567), on a machine
+loaded by other jobs at 45 to 170 simulated slots per second. The whole ci suite
+(`python3 tb/top/run_topbench.py ci --jobs 4`, build of 17:18) gave 41 passed, 0 failed and 15
+known misses (the timing-lane skews outside the one-slot window) in 1,015 s. The Ethernet,
+readout and reset runs take about 1,200 s of it, that is 2.5 minutes on 8 cores.
 
 | run | result |
 |---|---|
@@ -229,6 +233,7 @@ NAME` (or `full`) on a machine loaded by other jobs, at 45 to 100 simulated slot
 | `full_eth_ppm_plus`, `full_eth_ppm_minus` | 1,017 passed, 0 failed each |
 | `full_eth_rx_skew_early`, `_late`, `full_eth_tx_sample_early`, `_late` | 1,017 passed, 0 failed each |
 | `upgrade_eth_basic`, `upgrade_eth_clock_stop`, `upgrade_eth_ppm_apart`, `upgrade_page_switch` | known misses: no Ethernet failure, but F differs from `expect_F_upgrade.hex` in 28, 44, 4 and 4,205 frames, as it does without Ethernet traffic (`upgrade_nominal` 160 of 10,000, `upgrade_saturated` 3,676) |
+| `page_switch_whole` | 32,019 passed, 0 failed: 16,000 frames checked, 2,096 of them differ between the pages |
 | `readout_sustained` | 20,050 passed, 0 failed: 46 Poisson accepts in 60,000 slots (2.4 ms, 19.2 kHz), 46 events of 816 bytes sent, each equal to the model's, ACCEPTS_SEEN, EVENTS_BUILT and EVENTS_SENT 46, DROPPED_FULL, DROPPED_PARTIAL and EVENTS_NOWHERE 0 |
 
 The echo self-test runs and the planted faults of the self suite show the Ethernet checks failing
