@@ -41,8 +41,9 @@ First review
        bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 6624, every decision frame
        checked against the model with that switch
      - pass at unit level (12,230 checks); pin bench 20,014 passed, 0 failed (1,580 frames differ
-       between the pages, so a switch that does not happen fails). The classifier's page and a
-       threshold change through APPLY_SLOT are not run at the pins
+       between the pages, so a switch that does not happen fails); the whole fitter page (2,592
+       writes) in ``page_switch_whole`` of the full suite, 32,019 passed, 0 failed. The
+       classifier's page and a threshold change through APPLY_SLOT are not run at the pins
      - working tree on e6eaf69
    * - DR-3
      - axial windows keep only a hit map, so no event time reaches the builder.
@@ -256,37 +257,37 @@ tree of 13a1cdc.
        data words, and the board runs with a healthy lane's records empty. Nothing bounds T_TRAIN
        from below.
      - medium
-     - none yet: mark a lane down only after one complete eye scan of it has found no good tap, or
-       refuse T_TRAIN values under three lane scans with margin (about 25,000 cycles).
-     - ``tb_train_timeout`` case "every lane live, T_TRAIN 10000"; pin bench built with
-       ``-GT_TRAIN_CYCLES=12500`` on ``top_saturated``, ``+seed=3``
-     - open: run with LANE_DOWN 0x0000001 and every lane live (at T_TRAIN 50,000 the same bench
-       runs with LANE_DOWN 0); pin bench 468 passed, 134 failed (F wrong in 134 of 300 frames,
-       latency right), against 602 passed, 0 failed at T_TRAIN 50,000
-     - open
+     - the sequencer takes T_TRAIN values from 1 to 29,999 as 30,000 (240 us), half as much again
+       as three lane scans (7.2).
+     - ``make test-unit-train-timeout`` case "every lane live, T_TRAIN 10000"; pin bench built
+       with ``-GT_TRAIN_CYCLES=12500`` on ``top_saturated``, ``+seed=3``, 300 slots
+     - pass: run with LANE_DOWN 0 (before the fix 0x0000001); pin bench 602 passed, 0 failed
+       (before 468 passed, 134 failed)
+     - working tree on 01ba020
    * - T-3
      - the first lane of a link to align (lane 1, at 376.8 us) then sends zeros before the other
        two align. Its aligned flag stays set until ``train`` rises again, so the time-out marks
        nothing, the link never groups, and the board stays in TRAIN with LANE_DOWN 0 and no
        recovery.
      - medium
-     - none yet: when a link has not grouped T_TRAIN after the marks, start one recovery as a
-       rejoin does (the dead lane is then unaligned at the next time-out and marked), or clear a
-       lane's alignment when its words stop passing the training check before its link groups.
-     - ``tb_train_timeout`` case "first aligned lane fails before the link groups"
-     - open: still in TRAIN after 200,000 clk_sys cycles (4 T_TRAIN); a lane that fails after its
-       link grouped reaches run
-     - open
+     - when the timing lane is aligned and a link has not grouped T_TRAIN after the marks, the
+       sequencer starts one recovery as a rejoin does, and the next time-out marks the dead lane
+       (7.2). A lane that aligns and fails in every attempt repeats the recovery.
+     - ``make test-unit-train-timeout`` case "first aligned lane fails before the link groups"
+     - pass: SYNC 144,646 clk_sys cycles after the lane failed, after one extra recovery, with
+       LANE_DOWN 0x0000002, then run (before: still in TRAIN after 200,000 cycles); a lane that
+       fails after its link grouped reaches run
+     - working tree on 01ba020
    * - T-4
      - one bit error in the sync word: ``timing_rx`` drops it (parity), ``sync_load`` never rises,
        and the sequencer leaves SYNC only on a sync, a loss event, a rejoin or CONTROL bit 0. The
        timing source sends one sync per request (1.4), so the board waits in SYNC for ever.
      - medium
-     - none yet: a time-out in SYNC that starts one recovery, or a timing source that repeats the
-       sync while ``sync_req`` stays set.
-     - worked through ``timing_rx.v`` and ``recovery_sequencer.v``; no test yet
-     - open
-     - open
+     - a SYNC time-out of 1 ms (125,000 clk_sys cycles) starts one recovery (7.2).
+     - ``make test-ctrl`` case "sync lost" (time-out 2,000 cycles in the bench)
+     - pass: SYNC left for HOLD after 2,001 cycles, then run; with the time-out removed the bench
+       fails (still in SYNC after 20,000 cycles)
+     - working tree on 01ba020
    * - T-5
      - check of the argument in 3.2 that no slot tag in the timing payload can number every
        arrival phase of a two-slot range

@@ -9,7 +9,7 @@ LINK_MODELS := sim/prims/IDDRX2F.v sim/prims/ODDRX2F.v sim/prims/DELAYF.v
 LINK_LINT := verilator --lint-only -Wall
 LINK_OOC_FREQ := 167
 
-.PHONY: lint-link ooc-link test-unit-lane-down
+.PHONY: lint-link ooc-link test-unit-lane-down test-unit-train-timeout
 
 # lint every link top, both link_rx sides, and the primitive wrappers on their models
 lint-link:
@@ -61,5 +61,21 @@ $(LINK_BUILD)/lane_down/tb_lane_down: tb/unit/link/tb_lane_down.sv rtl/ctrl/reco
 test-unit-lane-down: $(LINK_BUILD)/lane_down/tb_lane_down
 	$<
 
-TEST_TARGETS += lint-link test-unit-lane-down
+# TRAIN time-out with one real link receiver: dead, slow and failing lanes
+TRAIN_TIMEOUT_SOURCES := tb/unit/link/tb_train_timeout.sv rtl/ctrl/recovery_sequencer.v \
+	rtl/ctrl/sync_level.v $(LINK_RTL)
+
+$(LINK_BUILD)/train_timeout/tb_train_timeout: $(TRAIN_TIMEOUT_SOURCES) tb/unit/common/unit_bench.svh
+	rm -rf $(LINK_BUILD)/train_timeout
+	mkdir -p $(LINK_BUILD)/train_timeout
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -Itb/unit/common --top-module tb_train_timeout --Mdir $(LINK_BUILD)/train_timeout/obj \
+	  -o tb_train_timeout $(TRAIN_TIMEOUT_SOURCES) \
+	  > $(LINK_BUILD)/train_timeout/build.log 2>&1 || { tail -n 30 $(LINK_BUILD)/train_timeout/build.log; exit 1; }
+	cp $(LINK_BUILD)/train_timeout/obj/tb_train_timeout $@
+
+test-unit-train-timeout: $(LINK_BUILD)/train_timeout/tb_train_timeout
+	$<
+
+TEST_TARGETS += lint-link test-unit-lane-down test-unit-train-timeout
 FULL_TARGETS += ooc-link

@@ -44,6 +44,7 @@ CTRL_BENCH_RTL := rtl/ctrl/slot_timing.v rtl/ctrl/area_register.v rtl/ctrl/clkdi
 .PHONY: test-ctrl
 test-ctrl:
 	rm -rf $(TOP_BUILD)/tb_ctrl
+	mkdir -p $(TOP_BUILD)
 	verilator --binary --timing -Wno-fatal --top-module tb_ctrl -Itb/unit/common \
 	    -Mdir $(TOP_BUILD)/tb_ctrl tb/unit/ctrl/tb_ctrl.sv $(CTRL_BENCH_RTL) > $(TOP_BUILD)/tb_ctrl.build.log
 	$(TOP_BUILD)/tb_ctrl/Vtb_ctrl

@@ -5,6 +5,8 @@ module recovery_sequencer #(
     parameter integer PLL_RESET_CYCLES = 32,     // PLL reset pulse, clk_sys cycles
     parameter integer ECLK_STEP_CYCLES = 16,     // each step of the ECLKSYNCB/CLKDIVF sequence
     parameter integer STATE_TIMEOUT = 1250000,   // 10 ms in PLL, ECLK or PHASE before a retry
+    parameter integer T_TRAIN_MINIMUM = 30000,   // 240 us, shortest TRAIN time-out taken
+    parameter integer SYNC_TIMEOUT = 125000,     // 1 ms in SYNC before a new recovery
     parameter integer TIMER_BITS = 24
 ) (
     input  wire       clk_sys,
@@ -63,11 +65,17 @@ module recovery_sequencer #(
     localparam [TIMER_BITS-1:0] RESET_TIME = PLL_RESET_CYCLES[TIMER_BITS-1:0];
     localparam [TIMER_BITS-1:0] STEP_TIME = ECLK_STEP_CYCLES[TIMER_BITS-1:0];
     localparam [TIMER_BITS-1:0] TIMEOUT = STATE_TIMEOUT[TIMER_BITS-1:0];
+    localparam [TIMER_BITS-1:0] SYNC_TIME = SYNC_TIMEOUT[TIMER_BITS-1:0];
+    localparam [31:0] TRAIN_MINIMUM = T_TRAIN_MINIMUM;
 
     reg [TIMER_BITS-1:0] timer;
     reg [1:0]            step;
     reg [31:0]           train_timer;
     reg                  timed_out;
+
+    // Take a short T_TRAIN as the minimum, because one link scans its three lanes in turn and
+    // a shorter time-out marks a healthy lane down while it waits for its scan.
+    wire [31:0] train_limit = (t_train < TRAIN_MINIMUM) ? TRAIN_MINIMUM : t_train;
 
     // A down lane that finds the training sequence again starts one recovery, so that it
     // trains with every other lane and the front end's slot counter is set by the next sync.
@@ -148,18 +156,36 @@ module recovery_sequencer #(
                 STATE_TRAIN: begin
                     // mark the lanes not aligned at the time-out; the timing lane's mark follows it
                     train_timer <= train_timer + 32'd1;
-                    if (!timed_out && t_train != 32'd0 && train_timer >= t_train) begin
-                        lane_down_sys <= ~lane_aligned_sys;
-                        timed_out <= 1'b1;
-                    end else if (timed_out) begin
+                    if (!timed_out) begin
+                        if (t_train != 32'd0 && train_timer >= train_limit) begin
+                            lane_down_sys <= ~lane_aligned_sys;
+                            timed_out <= 1'b1;
+                            train_timer <= 32'd0;
+                        end
+                    end else begin
                         lane_down_sys[24] <= !lane_aligned_sys[24];
+                        if (!lane_aligned_sys[24])
+                            train_timer <= 32'd0;
                     end
-                    if (lanes_aligned_sys)
+
+                    // A lane that aligned and then failed keeps its link from grouping. Retrain
+                    // every lane once more, so that the next time-out finds it unaligned.
+                    if (lanes_aligned_sys) begin
                         state <= STATE_SYNC;
+                        timer <= {TIMER_BITS{1'b0}};
+                    end else if (timed_out && train_timer >= train_limit) begin
+                        state <= STATE_HOLD;
+                        restart_monitor <= 1'b1;
+                    end
                 end
                 STATE_SYNC: begin
-                    if (sync_seen_sys)
+                    // retrain after a lost sync word
+                    if (sync_seen_sys) begin
                         state <= STATE_FLUSH;
+                    end else if (timer == SYNC_TIME) begin
+                        state <= STATE_HOLD;
+                        restart_monitor <= 1'b1;
+                    end
                 end
                 STATE_FLUSH: begin
                     if (run_sys)
@@ -171,12 +197,13 @@ module recovery_sequencer #(
         end
     end
 
-    // Outputs by state
+    // Outputs by state. The clk125 control reset lasts until the phase check, because clk125
+    // runs only from STEP_START on and a reset applied while it is stopped never takes effect.
     always @(posedge clk_sys) begin
         pll_reset <= (state == STATE_HOLD) || (state == STATE_PLL && timer <= RESET_TIME);
         eclk_stop <= (state < STATE_ECLK) || (state == STATE_ECLK && step < STEP_START);
         clkdiv_reset <= (state < STATE_ECLK) || (state == STATE_ECLK && step == STEP_STOP);
-        hold_control_sys <= (state < STATE_ECLK);
+        hold_control_sys <= (state < STATE_ECLK) || (state == STATE_ECLK && step != STEP_CHECK);
         hold_links_sys <= (state < STATE_TRAIN);
         hold_main_sys <= (state < STATE_FLUSH);
         check_start_sys <= (state == STATE_ECLK && step == STEP_CHECK && !check_done_sys);

@@ -352,6 +352,7 @@ module tb_ctrl;
     logic       lanes_aligned = 1'b0;
     logic       sync_seen = 1'b0;
     logic       run_reached = 1'b0;
+    logic       sync_lost = 1'b0;
     wire        pll_reset;
     wire        eclk_stop;
     wire        clkdiv_reset;
@@ -368,7 +369,11 @@ module tb_ctrl;
     wire        restart;
     wire [7:0]  retries;
 
-    recovery_sequencer #(.PLL_RESET_CYCLES(8), .ECLK_STEP_CYCLES(4), .STATE_TIMEOUT(5000)) sequencer (
+    localparam int ECLK_STEP = 4;
+    localparam int SYNC_TIMEOUT = 2000;
+
+    recovery_sequencer #(.PLL_RESET_CYCLES(8), .ECLK_STEP_CYCLES(ECLK_STEP), .STATE_TIMEOUT(5000),
+                         .SYNC_TIMEOUT(SYNC_TIMEOUT)) sequencer (
         .clk_sys(clk_sys), .reset(reset_sequencer), .force_recovery(force_recovery),
         .clock_present(clock_present), .loss_event(sequencer_loss),
         .pll_locked_sys(pll_locked), .check_done_sys(check_done), .check_good_sys(check_good),
@@ -395,8 +400,29 @@ module tb_ctrl;
         end
         phase_found <= find_phase;
         lanes_aligned <= train;
-        sync_seen <= sync_req || (sync_seen && sequence_armed);
+        sync_seen <= (sync_req && !sync_lost) || (sync_seen && sequence_armed);
         run_reached <= sequence_armed && sync_seen && !sync_req;
+    end
+
+    // check the clk125 control reset against the clock steps
+    int  held_running = 0;
+    int  checks_after_reset = 0;
+    int  checks_started = 0;
+    int  checks_still_held = 0;
+    int  stopped_not_held = 0;
+    logic check_start_previous = 1'b0;
+    always @(posedge clk_sys) begin
+        if (!reset_sequencer) begin
+            check_start_previous <= check_start;
+            if (eclk_stop || clkdiv_reset) held_running <= 0;
+            else if (hold_control) held_running <= held_running + 1;
+            if ((eclk_stop || clkdiv_reset) && !hold_control) stopped_not_held++;
+            if (check_start && !check_start_previous) begin
+                checks_started++;
+                if (held_running >= ECLK_STEP) checks_after_reset++;
+                if (hold_control) checks_still_held++;
+            end
+        end
     end
 
     task automatic test_sequencer();
@@ -417,6 +443,10 @@ module tb_ctrl;
         for (int index = 0; index < order.size() && index < 8; index++)
             `CHECK("state order", order[index], index)
         `CHECK("one CLKDIVF retry", retries, 8'd1)
+        `CHECK("phase checks started", checks_started, 2)
+        `CHECK("phase checks after a clk125 control reset with clk125 running", checks_after_reset, 2)
+        `CHECK("clk125 control reset released as the check starts", checks_still_held, 0)
+        `CHECK("clk125 stopped with its control logic not held", stopped_not_held, 0)
         @(posedge clk_sys);
         #0.1;
         `CHECK("run outputs", {pll_reset, eclk_stop, clkdiv_reset, hold_control, hold_links,
@@ -432,6 +462,30 @@ module tb_ctrl;
         `CHECK("HOLD outputs", {pll_reset, eclk_stop, clkdiv_reset, hold_control, hold_links,
                                 hold_main, train_req},
                7'b111_1111)
+
+        // a sync word lost: SYNC times out, the board retrains once and runs
+        $display("tb_ctrl: sync lost");
+        sync_lost = 1'b1;
+        cycles = 0;
+        while (state != 3'd5 && cycles < 20000) begin
+            @(posedge clk_sys);
+            cycles++;
+        end
+        `CHECK("sync lost: SYNC reached", state, 3'd5)
+        cycles = 0;
+        while (state == 3'd5 && cycles < 20000) begin
+            @(posedge clk_sys);
+            cycles++;
+        end
+        `CHECK("sync lost: cycles in SYNC", cycles, SYNC_TIMEOUT + 1)
+        `CHECK("sync lost: recovery from HOLD", state, 3'd0)
+        sync_lost = 1'b0;
+        cycles = 0;
+        while (state != 3'd7 && cycles < 20000) begin
+            @(posedge clk_sys);
+            cycles++;
+        end
+        `CHECK("sync after the recovery: run reached", state, 3'd7)
     endtask
 
     // ------------------------------------------------------------------

@@ -9,6 +9,7 @@ module tb_lane_down;
     localparam int ALIGN_CYCLES = 40;                 // receivers align this long after TRAIN
     localparam int GROUP_CYCLES = 6;                  // down mark to link grouped
     localparam int STATE_LIMIT = 20000;
+    localparam int T_TRAIN_MINIMUM = 200;
     localparam logic [2:0] HOLD = 3'd0, TRAIN = 3'd4, SYNC = 3'd5, RUN = 3'd7;
 
     logic clk_sys = 1'b0;
@@ -30,7 +31,8 @@ module tb_lane_down;
     wire [2:0] state;
     wire [7:0] retries;
 
-    recovery_sequencer #(.PLL_RESET_CYCLES(8), .ECLK_STEP_CYCLES(4), .STATE_TIMEOUT(5000)) dut (
+    recovery_sequencer #(.PLL_RESET_CYCLES(8), .ECLK_STEP_CYCLES(4), .STATE_TIMEOUT(5000),
+                         .T_TRAIN_MINIMUM(T_TRAIN_MINIMUM)) dut (
         .clk_sys(clk_sys), .reset(reset), .force_recovery(force_recovery), .clock_present(1'b1),
         .loss_event(1'b0), .pll_locked_sys(pll_locked), .check_done_sys(check_done),
         .check_good_sys(1'b1), .phase_found_sys(phase_found), .lanes_aligned_sys(lanes_aligned),
@@ -159,6 +161,18 @@ module tb_lane_down;
         `CHECK("T_TRAIN lowered below the time spent: marked", lane_down, 25'(1 << 9))
         wait_state(RUN, cycles);
         `CHECK("T_TRAIN lowered: run reached", state, RUN)
+
+        // T_TRAIN under the minimum: the minimum is taken
+        $display("lane_down: T_TRAIN 50, minimum %0d", T_TRAIN_MINIMUM);
+        t_train <= 32'd50;
+        force_recovery <= 1'b1;
+        @(posedge clk_sys);
+        force_recovery <= 1'b0;
+        train_to_mark(cycles);
+        `CHECK("T_TRAIN under the minimum: cycles from TRAIN to the mark", cycles, T_TRAIN_MINIMUM + 1)
+        `CHECK("T_TRAIN under the minimum: LANE_DOWN", lane_down, 25'(1 << 9))
+        wait_state(RUN, cycles);
+        `CHECK("T_TRAIN under the minimum: run reached", state, RUN)
         bench_finish();
     end
 

@@ -197,8 +197,7 @@ module tb_train_timeout;
         `CHECK("live, T_TRAIN 50000: LANE_DOWN", lane_down_sys, 25'd0)
         $display("train_timeout: run after %0d clk_sys cycles, LANE_DOWN %h", cycles, lane_down_sys);
 
-        // Every lane live, T_TRAIN under the time one link needs to align its three lanes. A
-        // known miss until design-review case T-2 is fixed: a healthy lane is marked down.
+        // every lane live, T_TRAIN under one link's three lane scans: taken as the minimum
         $display("train_timeout: every lane live, T_TRAIN %0d", T_TRAIN_SHORT);
         recoveries_before = recoveries;
         restart_board(T_TRAIN_SHORT);
@@ -210,9 +209,9 @@ module tb_train_timeout;
         $display("train_timeout: state %0d, LANE_DOWN %h, lanes aligned %b, %0d recoveries",
                  state, lane_down_sys, lane_aligned, recoveries - recoveries_before);
 
-        // The first lane to align fails before its link groups. A known miss until design-review
-        // case T-3 is fixed: the board stays in TRAIN.
+        // the first lane to align fails before its link groups: one more recovery marks it
         $display("train_timeout: first aligned lane fails before the link groups");
+        recoveries_before = recoveries;
         restart_board(T_TRAIN_BENCH);
         wait (state == TRAIN);
         wait (lane_aligned !== 3'b000);
@@ -220,8 +219,12 @@ module tb_train_timeout;
         $display("train_timeout: lanes %b dead from %0t, link grouped %b", dead, $time, link_aligned);
         wait_state(SYNC, 4 * int'(T_TRAIN_BENCH), cycles);
         `CHECK("aligned lane failed before grouping: SYNC reached within 4 T_TRAIN", state, SYNC)
+        `CHECK("aligned lane failed before grouping: LANE_DOWN", lane_down_sys, 25'(dead))
+        `CHECK("aligned lane failed before grouping: recoveries, forced and one more", recoveries - recoveries_before, 2)
         $display("train_timeout: state %0d after %0d clk_sys cycles, LANE_DOWN %h, lanes aligned %b",
                  state, cycles, lane_down_sys, lane_aligned);
+        wait_state(RUN, 20000, cycles);
+        `CHECK("aligned lane failed before grouping: run reached", state, RUN)
 
         // the same failure after the link has grouped: the board goes on
         $display("train_timeout: lane 0 fails after the link grouped");

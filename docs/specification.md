@@ -710,14 +710,26 @@ number of CLKDIVF check retries.
 
 | state | action | leaves when |
 |---|---|---|
-| HOLD | links and engines in reset, output link idle (training words, train_req = 1), register accesses to slot-clocked units answer clock absent | slot clock regular for T_STABLE |
+| HOLD | links, engines and the clk125 control logic in reset, clk125 stopped, register accesses to slot-clocked units answer clock absent | slot clock regular for T_STABLE |
 | PLL | PLL_SLOT and PLL_RIGHT reset, then released | both locked |
-| ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, phase check (6.2), repeat | phase is the first one |
+| ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, clk125 control logic released, phase check (6.2), repeat | phase is the first one |
 | PHASE | clk100 slot phase found (6.3) | found |
-| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment; after T_TRAIN the lanes not aligned are marked down | every link grouped without its down lanes, and the timing lane aligned |
-| SYNC | train_req = 0, sync_req = 1 | a sync received on the timing link |
+| TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment; after T_TRAIN the lanes not aligned are marked down | every link grouped without its down lanes, and the timing lane aligned (a link not grouped T_TRAIN after the marks -> HOLD) |
+| SYNC | train_req = 0, sync_req = 1 | a sync received on the timing link (no sync within 1 ms -> HOLD) |
 | FLUSH | FIFOs reset in order; receivers deliver no records; every window store entry is emptied (port A, one id per cycle); hold, maps, queues and pads cleared | the local slot counter reaches 1024 after the sync |
 | RUN | data frames on the output link | any loss event (7.1) -> HOLD |
+
+The PLL reset of HOLD is passed to the PLLs only once both register bridges see their units in
+reset (6.4). Because CLKDIVF stops clk125 from HOLD on, the clk125 bridge does not see its reset
+before ECLK, so the PLLs are in practice reset by the 32 clk_sys cycles of the PLL state, which
+always reach them. In a recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts
+a single clk_sys cycle.
+
+The clk125 control logic (slot timing, the CLKDIVF phase check, the output link and its ODDRX2F
+cells) takes its reset through a synchroniser in clk125, so the reset must be held while clk125
+runs. The sequencer holds it through the ECLK step that starts ECLKSYNCB again (16 clk_sys cycles
+with clk125 running) and releases it in the cycle in which it starts the phase check. A check that
+finds the second phase stops clk125 again, and the next attempt resets the logic once more.
 
 The timing source answers train_req and sync_req as in 1.4 (second-review case 3), so no
 intervention is needed. The run state therefore always starts at local slot 1024 with empty
@@ -725,9 +737,14 @@ stores; the model's slot index `i` is local slot `1024 + i`, and front ends tag 
 `i mod 8`. Because the slot counter restarts from the sync and every stage is slot
 addressed, latency returns to 40 slots.
 
+The timing source sends one sync per request, and the timing receiver drops a word with a bit
+error. When no sync has been seen 1 ms (125,000 clk_sys cycles) after SYNC is entered, the
+sequencer therefore starts one recovery from HOLD. It is not a loss event.
+
 **Dead lanes.** A lane that is not aligned T_TRAIN clk_sys cycles after TRAIN is entered
-(register T_TRAIN, reset value 1,250,000 = 10 ms, 0 turns the time-out off) is marked down in
-LANE_DOWN, bit `3l + k` for lane `k` of link `l` and bit 24 for the timing lane. The marks are
+(register T_TRAIN, reset value 1,250,000 = 10 ms, 0 turns the time-out off, values from 1 to
+29,999 are taken as 30,000) is marked down in LANE_DOWN, bit `3l + k` for lane `k` of link `l`
+and bit 24 for the timing lane. The marks are
 taken once, at the time-out, and cleared when TRAIN is entered again, except bit 24, which
 follows the timing lane for as long as the board waits in TRAIN. The sequencer drives LANE_DOWN
 as a clk_sys level, and the receivers take it through a two-flip-flop synchroniser. A link
@@ -747,8 +764,20 @@ recovery from HOLD, as a write of CONTROL bit 0 would. It is not a loss event (L
 not count it). Every lane then trains together and the next sync restarts the returning front
 end's slot counter, so the lane rejoins with the slot numbering and latency unchanged. A lane
 that comes back sending data words without a reset is not found, and it stays down until the
-next recovery. A lane that aligns in TRAIN and fails before its link groups still holds the
-board in TRAIN, because the time-out marks only lanes that are not aligned.
+next recovery.
+
+The minimum of 30,000 cycles (240 us) is needed because a link scans its three lanes in turn. One
+lane's eye scan takes up to about 6,600 clk125 cycles, so the last lane of a link can be aligned
+only some 20,000 cycles after TRAIN is entered, and a shorter time-out would mark a healthy lane
+down. The register reads back the value written.
+
+A lane that aligns in TRAIN and fails before its link groups keeps its aligned flag, so the
+time-out does not mark it. When the timing lane is aligned and a link has still not grouped T_TRAIN
+after the marks, the sequencer starts one recovery from HOLD, as a rejoin does, and it is not a loss
+event. Every lane trains again, and the next time-out marks the failed lane because it no longer
+sends training words. The board then runs without it after one extra recovery. A lane that aligns
+and fails again in every attempt makes the board repeat this recovery, about every
+T_STABLE + 2 T_TRAIN, and never reach run.
 
 The pin bench runs these cases with T_TRAIN = 50,000 cycles (400 us) on `top_nominal`, 2,000
 frames per run (`python3 tb/top/run_topbench.py ci --only lane_`). Every frame equals the model's
@@ -761,6 +790,14 @@ with the lane removed, and the first bit of every frame leaves 40 slots after it
 | `lane_down_stuck_high_21` | 21 (7, 0) | 1 | 2,000 against `expect_F_down21.hex` | 4002 passed, 0 failed |
 | `lane_rejoin_0` | 0 (0, 0) | random bits, then its front end resets after data slot 2,100 | 2,000 against `expect_F_down0.hex`, then 2,000 after the rejoin against `expect_F.hex` | 8002 passed, 0 failed |
 
+The unit benches run the sequencer's own rules on the working tree of 01ba020.
+
+| bench | cases | result |
+|---|---|---|
+| `make test-unit-train-timeout` (one real link receiver) | every lane live at T_TRAIN 50,000 and at 10,000 (taken as 30,000), LANE_DOWN 0 in both; the first lane to align sends zeros before its link groups, one extra recovery, the lane marked, run; a lane that fails after its link grouped | 10 passed, 0 failed |
+| `make test-unit-lane-down` | time-out, marks, rejoin, timing lane, T_TRAIN 0, T_TRAIN under the bench's minimum of 200 taken as 200 | 25 passed, 0 failed |
+| `make test-ctrl` | clk125 control reset held while clk125 runs before both phase checks and released as each starts; a lost sync leaves SYNC after the time-out (2,000 cycles in the bench) for HOLD, then run | 170 passed, 0 failed |
+
 ### 7.3 Reset of one domain alone
 
 Every reset is synchronous in its own domain and comes from the sequencer in clk_sys through a
@@ -768,7 +805,7 @@ synchroniser. No port accepts a transfer while the logic behind it is in reset.
 
 | domain | reset when | what it clears | ports while in reset |
 |---|---|---|---|
-| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers (drop counters, page state back to page 0), builders, decision, pad; an armed APPLY_SLOT; the output link drives its lanes low while its own reset is held and sends training words from the TRAIN state on | register requests absorbed and answered "clock absent" (6.4); hand-off to clk100 presents valid 0; event FIFO reset in order (10.6); the status mirrors copy the cleared counters, or keep their last words while the clock is stopped |
+| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers (drop counters, page state back to page 0), builders, decision, pad; an armed APPLY_SLOT; the output link keeps its last level while eclk_l is stopped, drives its lanes low while its own reset is held with clk125 running (the ECLK step before the phase check), and sends training words with train_req = 1 from the phase check on | register requests absorbed and answered "clock absent" (6.4); hand-off to clk100 presents valid 0; event FIFO reset in order (10.6); the status mirrors copy the cleared counters, or keep their last words while the clock is stopped |
 | clk125_r | with clk125 | right lane receivers, write side of the right-link FIFOs | FIFO reset in order: reader stopped, writer reset, reader reset |
 | clk100 | with clk125 | fitter and classifier pipelines (candidates in flight are dropped), FIT_COUNT | hand-off captures ignored; register requests absorbed and answered "clock absent" |
 | clk_sys | power-up, or a loss of lock of PLL_LOCAL, until PLL_LOCAL locks | the RW registers of 0x0000..0x00FC to their reset values, every clk_sys counter, sequencer to HOLD, both register bridges idle, the Ethernet unit (8.2), the event FIFO reader (10.6) | the UDP port answers nothing; an access in flight on the register bus is dropped with its master; the frame on the wire is cut; the event stream presents nothing |
@@ -823,7 +860,7 @@ written value.
 | 0x0018 | SEQUENCE | R | sys | | bits 2..0 sequencer state (7.2, HOLD = 0 to RUN = 7), bits 15..8 CLKDIVF check retries |
 | 0x001C | LOSS_COUNT | R | sys | 0 | recoveries started by a loss event (7.1), saturating 16 bits |
 | 0x0020 | LANE_DOWN | R | sys | 0 | bit 3l+k: lane k of link l marked down by the TRAIN time-out; bit 24 the timing lane |
-| 0x0024 | T_TRAIN | RW | sys | 1250000 | clk_sys cycles in TRAIN before lanes that have not locked are marked down |
+| 0x0024 | T_TRAIN | RW | sys | 1250000 | clk_sys cycles in TRAIN before lanes that have not locked are marked down; 1 to 29,999 act as 30,000 and 0 turns the time-out off (7.2) |
 | 0x0030 | MAC_HIGH | RW | sys | 0x00000200 | bits 15..0: MAC address bytes 0 and 1 (02:00) |
 | 0x0034 | MAC_LOW | RW | sys | 0x4B524D50 | MAC address bytes 2 to 5 (4B:52:4D:50) |
 | 0x0038 | IP_ADDRESS | RW | sys | 0xC0A80164 | 192.168.1.100 |
