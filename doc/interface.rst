@@ -3,7 +3,7 @@ Board interface
 
 This page says what you see at the pins and registers of the krump-l1t trigger on the
 LFE5U-85F-8BG554, enough to verify the board from outside. Formats and algorithms behind it are in
-the specification (``docs/specification.md``); the pin and bank plan is ``docs/pins.md``, generated
+the specification; the pin and bank plan is in the pin table (``doc/pins.md``), generated
 from the device database.
 
 Normal operation

@@ -11,7 +11,7 @@ ECP5_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share
 
 .PHONY: pins test-pins lint-top
 
-# regenerate constraints/krump.lpf and docs/pins.md from the device database
+# regenerate constraints/krump.lpf and doc/pins.md from the device database
 pins:
 	$(PYTHON) scripts/pins.py --database $(TRELLIS_DATABASE)
 
@@ -21,7 +21,7 @@ test-pins:
 	$(PYTHON) scripts/pins.py --database $(TRELLIS_DATABASE) \
 	    --lpf $(TOP_BUILD)/krump.lpf --table $(TOP_BUILD)/pins.md
 	diff -u constraints/krump.lpf $(TOP_BUILD)/krump.lpf
-	diff -u docs/pins.md $(TOP_BUILD)/pins.md
+	diff -u doc/pins.md $(TOP_BUILD)/pins.md
 	@echo "test-pins: committed pin files match the generator"
 
 # Verilator -Wall on rtl/top and rtl/ctrl; other areas are linted by their own targets

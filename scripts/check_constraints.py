@@ -121,7 +121,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "krump.lpf"))
     parser.add_argument("--top", default=str(ROOT / "rtl" / "top" / "krump_top.v"))
-    parser.add_argument("--spec", default=str(ROOT / "docs" / "specification.md"))
+    parser.add_argument("--spec", default=str(ROOT / "doc" / "specification.md"))
     parser.add_argument("--database", default=None)
     parser.add_argument("--packed", type=Path, default=None,
                         help="check the pins and I/O types nextpnr applied in this packed netlist")

@@ -7,7 +7,7 @@ candidate; fixed-point networks estimate z0 and theta; the |z0| decision leaves 
 output link exactly 1.6 us (40 slots) after the input frame of its event slot. The upgrade image
 adds a track-quality classifier per quadrant on the same pins and clocks.
 
-Everything is specified in [docs/specification.md](docs/specification.md) and modelled bit for
+Everything is specified in [doc/specification.md](doc/specification.md) and modelled bit for
 bit by the Python package in `model/krump`; the RTL is judged against the model.
 
 ## Test command
@@ -56,7 +56,37 @@ Both synthesis modes elaborate the twelve quadrant units (Hough finder, schedule
 builder of each quadrant) in parallel Yosys processes, and the main run takes them by their
 derived names, so the elaboration is the one a single run makes.
 
-CI_TIMES_TABLE
+CI times were measured on this machine while other runs shared it (load 14 to 53 on 15 cores),
+so they are pessimistic. The run after this change is `HOME=$(mktemp -d) bash .ci/run` in a copy
+of the working tree on commit `13a1cdc` with a plain `build/` folder. `build/ci/times.txt` of
+that run gives the target times below. It ended with 39 passed, 3 failed: the pin bench (runs
+`lane_rejoin_0`, `top_reset_clk_sys` and `top_page_switch`), `test-vectors` and
+`test-unit-tables` failed on work then in progress in that copy.
+
+| run | wall time | longest targets |
+|---|---|---|
+| before: `.ci/run` at `e6eaf69`, one target at a time | 83 min | packing 29 min (place, route, ecppack), synthesis 22, pin bench 12 |
+| after: `.ci/run`, 8 targets at a time | 48 min 20 s | pin bench 48 min (37 of them building its two models), `synth-ci` and `synth-upgrade-ci` 31 each, finder bench 25, window bench 24, `lint-top` 23, planted faults 20, `pack-ship` and `pack-upgrade` 39 s each |
+
+On a machine that runs only CI, the synthesis path is about 10 minutes of processor time: the
+longest elaboration 75 s, the main Yosys run 466 s of user time (its log, same run) and the pack
+25 s. The pin bench then needs its two Verilator builds (139 s of Verilator time each, plus the
+C++ compile) and its 53 runs, which took 692 s on 8 cores after the builds.
+
+Synthesis of the shipping image, run by hand with `flow/synth.sh 0 OUT [hierarchy]` on one copy
+of the tree per pair, both runs of a pair side by side:
+
+| flow | wall time | LUT4 | TRELLIS_FF |
+|---|---|---|---|
+| one Yosys process (before) | 1204 s | 39,947 | 35,865 |
+| quadrant units elaborated in parallel, flat | 927 s | 39,955 | 35,865 |
+| quadrant units elaborated in parallel, flat (a later tree) | 1330 s | 52,928 | 40,734 |
+| same, unit boundaries kept (CI) | 841 s | 55,643 | 43,191 |
+
+The parallel elaboration gives the same cells except 8 LUT4 in 40,000, because abc9 sees other
+cell names. A profiled single run on an earlier tree (`yosys -t -d`, 1108 s) put 375 s in
+elaboration, of which the four Hough finders took 80 s each, 195 s in opt_expr, 181 s in
+memory_libmap (about 2 s per memory of the flat design) and 180 s in opt_clean.
 
 Runs outside CI:
 
@@ -82,7 +112,7 @@ runs named with them. Nothing here has run on a board.
 | RTL matches the model's decision bits in every slot | met in simulation | pin bench (`make test-topbench`): empty, nominal and saturated occupancy, 10,000 slots each, every output frame equal to the model's (20,002 checks per run, 0 failed) |
 | fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | the first bit of every frame leaves 0 ps after the slot edge of `e + 40` in every pin-bench run, including two clock stops, a 0.4 us gap, both CLKDIVF phases, clk100 at nine phases with jitter and 8 ns hand-off delay |
 | links retrain and latency returns after clock loss, registers reachable | retrain and latency met in simulation; registers reachable in the unit benches | pin-bench clock-loss and gap runs; `make test-unit-registers` reads the clk_sys registers with the slot clocks stopped and the slot registers through clk125/clk100 resets (1,182 checks, 0 failed, both images); no pin-bench run reads registers over RGMII yet |
-| links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `docs/pins.md`, `make check-constraints` (341 checks) |
+| links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `doc/pins.md`, `make check-constraints` (341 checks) |
 | each unit about a third faster than its clock, out of context | met for every unit and pair on some seed | every port registered, seed 1: window 177-191 MHz, finder 179, scheduler 181, builder 173-176, decision 192-199, window with builder 168 (167 MHz aim); fitter 150, classifier 153 (133 aim); finder with scheduler 159, 164 and 167 on seeds 1, 2, 3, on the finder's own hold path (`make ooc-find ooc-engine`); link_rx 201-215 (`make ooc-link`, earlier run) |
 | shipping image closes on the device | **not met** | 47,031 LUT4, 64 EBR, 72 MULT18X18D, 3 PLL; clk125 78.4 / 80.8 / 84.1 MHz of 125 on seeds 1, 3, 4 (seed 2 stalled in the placer's legalisation); clk100 134-137, clk_sys 143-147, clk125_r 144-153 (124.6 on seed 4); hand-offs 1.5-2.3 ns against 8 ns (`runs/2026-12-21-ship-final.md`, picture `runs/2026-12-21-ship-final-seed1.png`); bitstreams pack with timing allowed to fail |
 | upgrade image closes with the shipping floorplan at 69% of the multipliers | **not met** | 51,223 LUT4, 84 EBR, 108 MULT18X18D (69%), 3 PLL; with the shipping floorplan the placer stalls; without it seed 1 routes at clk125 83.7, clk100 92.4, clk125_r 105.1, clk_sys 145.6 MHz (`runs/2026-12-21-upgrade-final.md`) |
@@ -92,17 +122,17 @@ runs named with them. Nothing here has run on a board.
 | shipping figures | reported | vertex-track efficiency 42.2%, z0 resolution 7.6 cm RMS, theta 19.2 deg RMS, fake pass 90.0% (same run) |
 | design-review findings DR-1 to DR-13 and the second review | see `doc/design_review.rst` | 18 of 19 shown closed by a test (DR-8 by `make test-unit-bridge`); DR-9 (readout) open |
 | readout ring, event builder and event FIFO | built; unit bench against the model, not yet at the pins | `rtl/readout`; `make test-unit-readout` 24 runs and `make test-unit-readout-sweep` 422 clock-loss runs, 0 failed; 23 EBR and 2,264 LUT4 against 28 and 2,500; out of context clk125 208 and clk_sys 188 MHz against 167 (`make ooc-readout`, seed 1; seeds 2 and 3 pass too); specification section 10 |
-| UDP register and event protocols | specified, not built | `docs/specification.md` section 8.2 |
+| UDP register and event protocols | specified, not built | `doc/specification.md` section 8.2 |
 
 ## Layout
 
 | path | contents |
 |---|---|
-| `docs/specification.md` | formats, algorithms, cycle table, clocks, registers |
-| `docs/pins.md`, `constraints/krump.lpf` | pin plan, generated by `scripts/pins.py` from the device database |
+| `doc/specification.md` | formats, algorithms, cycle table, clocks, registers |
+| `doc/pins.md`, `constraints/krump.lpf` | pin plan, generated by `scripts/pins.py` from the device database |
 | `doc/design_review.rst` | design-review findings, their tests and results |
 | `doc/interface.rst` | what is seen at the pins and registers |
-| `docs/resources.md` | resources per unit against the customer's estimates |
+| `doc/resources.md` | resources per unit against the customer's estimates |
 | `model/krump` | generator, frames, bit-exact model, networks, training, export, physics |
 | `model/tests` | pytest of the model |
 | `rtl/` | link, find, build, fit, cdc, decide, ctrl, top, prims (thin primitive wrappers), gen (generated tables and memory images) |
@@ -119,7 +149,7 @@ runs named with them. Nothing here has run on a board.
 | clk125 does not close on the full device | best 84.1 MHz of 125 (seed 4, d260244). Worst paths there: the builder's nearest-match compare straight after the stereo store's read port, and the slot-phase register's fan-out across the die. The working tree registers every signal between units at both ends, copies the slot timing per area and registers the weights halfway to the multipliers (specification 4.1, 4.2, 4.6, 4.7, 5); it has not been placed and routed on the device yet |
 | Hough finders use 6,850 LUT4 each against the 3,300 estimate | the per-cell vote, level, peak and hold logic is built in parallel for 352 cells. In the routed seed 1 of d260244 the four finders hold 58% of the LUT4 and 37% of the routing pips (306,793 of 829,336) and each spreads over 1,100 to 1,700 tiles across the full die height, but no worst path of any seed lies in a finder. Closure therefore does not need the time-shared post-vote stages (about 3,000 LUT4 per finder, not built) as long as every path between units starts and ends in a register, which this round makes so; the finder's own hold path sets the finder-with-scheduler pair at 159 MHz out of context, which is 6.3 ns against the 8 ns of clk125 |
 | the timing lane has a one-slot receive window (from 61 ns after the slot edge in the pin bench) | slots are numbered by the arrival of the sync word; arrivals 0 to 60 ns late number the slots one or two ahead (pin-bench sweep `timing_skew_*`, 0 to 60 ns strict known misses, 65 to 95 ns pass). No tag in the timing payload can fix it, because a cable one slot longer shows the board the same words one edge later (specification 3.2); the timing source's output delay must put the arrival in the window |
-| a dead timing lane holds the board in TRAIN, and so does a lane that aligns and then fails before its link groups | the slot numbering comes from the timing lane, and the T_TRAIN time-out marks only lanes that are not aligned (specification 7.2); LANE_DOWN bit 24 shows the first case. Dead front-end lanes are run around and rejoin (pin-bench runs `lane_down_*`, `lane_rejoin_0`) |
+| a dead timing lane holds the board in TRAIN | the slot numbering comes from the timing lane (specification 7.2), and LANE_DOWN bit 24 shows it. Dead front-end lanes are run around and rejoin (pin-bench runs `lane_down_*`, `lane_rejoin_0`), and a lane that aligns and then fails before its link groups is marked after one extra recovery (`make test-unit-train-timeout`) |
 | which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |
 | 8% of clean single tracks get a second selection | the hold spreads one cell per slot; the second is dropped as busy and counted (pytest strict xfail) |
 | the event slot follows the fastest axial drift time | 8 of 120 two-track collisions miss the two-track bit at W_MULT 3 (pytest strict xfail) |

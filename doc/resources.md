@@ -10,36 +10,40 @@ The LFE5U-85F-8BG554 has 83,640 LUT4s, 208 block RAMs (EBR, 18 kbit), 156 MULT18
 PLLs. The customer's estimates are 49,000 LUT4s, 110 EBR and 72 multipliers for the shipping
 image and 55,400, 126 and 108 for the upgrade image.
 
-## Shipping image after synthesis
+## Resources per unit after synthesis
 
-Command: `flow/synth.sh 0 <dir>` then `python3 flow/utilisation.py <dir>/stat.txt` and
-`python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per CCU2C carry
-cell and six per distributed RAM cell, as nextpnr counts them.
+You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
+(upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
+CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
+from the flat netlists of commit `01ba020` that the last place-and-route round used
+(`build/impl/final/synth` and `synth-upgrade`).
 
-The table below is from the netlist of commit `d260244` (`flow/unit_usage.py` on the netlist of
-`runs/2026-12-21-ship-final.md`; upgrade totals from `make synth-upgrade` at the same commit). The
-readout ring, event builder and Ethernet protocol engines are not built yet, so the totals are
-incomplete.
+| unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
+|---|---|---|---|---|---|---|---|
+| link receivers (8) and timing receiver | 7,764 | 0 | 0 | 7,722 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 6,987 | 32 | 0 | 7,023 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 16,659 | 0 | 0 | 16,659 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,085 | 0 | 0 | 7,036 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,293 | 32 | 72 | 7,283 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,177 | 20 | 36 | 6,400, 16, 36 |
+| hand-offs | 4 | 0 | 0 | 4 | 0 | 0 | |
+| decision and output link | 585 | 0 | 0 | 596 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,218 | 23 | 0 | 2,248 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 5,710 | 4 | 0 | 5,822 | 4 | 0 | 3,000, 8, 0 |
+| other | 53 | 0 | 0 | 14 | 0 | 0 | |
+| total | 54,358 | 91 | 72 | 58,584 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
-| unit | LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
-|---|---|---|---|---|
-| link receivers (8) and timing receiver | 5,645 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 6,985 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 20,762 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 5,523 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,253 | 32 | 72 | 8,800, 24, 72 |
-| decision and output link | 452 | 0 | 0 | 1,500, 2, 0 |
-| control, registers, PHY pins | 330 | 0 | 0 | 3,000, 8, 0 |
-| other | 81 | 0 | 0 | |
-| shipping total | 47,031 | 64 | 72 | 49,000, 110, 72 |
-| upgrade total (classifier engines 4 x 9 multipliers) | 51,223 | 84 | 108 | 55,400, 126, 108 |
-
-The Hough finders are 1.6 times their estimate, so the shipping image leaves about 2,000 LUT4s of
-the customer's figure for the readout (2,500 estimated) and the Ethernet engines (3,000
-estimated, 330 built). The upgrade image uses 108 multipliers, 69 % of the device. An earlier
-netlist had eight more multipliers in the schedulers' lookup arithmetic; they went with the
-registered lookup ids. The fitters use 8 EBR each (five weight blocks and three activation
-tables) and the classifiers 5 each; the windows 4 each, one store copy per quadrant.
+The shipping image is 11 % above the customer's LUT estimate and the upgrade image 6 % above it.
+Three units are well above their estimates. The Hough finders compute votes, peaks and the
+selection for half of a quadrant's columns per clk125 cycle. This brought each from 6,860 to
+about 4,165 LUT4, and the parallel hold update of all 352 cells is most of what is left. The
+schedulers and builders carry the registered lookup path of the pipelined main path. The
+Ethernet, register and clock-monitor group holds about 3,060 LUT4 of Ethernet and a register read
+multiplexer of about 2,000 LUT4 over the mirrors and status registers. The block RAM count is below
+the estimates: the fitters use 8 EBR each (five weight blocks and three activation tables), the
+classifiers 5 each, the windows 4 each (one store copy per quadrant), the readout 23 (ring 15,
+event FIFO 8) and the Ethernet receive path 4. The upgrade image uses 108 multipliers, 69 % of the
+device.
 
 ## Clocks and sites
 
