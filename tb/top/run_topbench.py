@@ -47,7 +47,6 @@ TIMING_WINDOW_END_PS = 101000    # first arrival numbered one slot behind (revie
 TIMING_EDGE_PS = (60500, 100500, 101000)
 SWEEP_SHORT_SLOTS = 300
 LOOPBACK_TIMING_WINDOW = ["+timing_skew_max_ps=30000"]   # the stand-in files timing words by arrival slot
-UPGRADE_F_MISS = "upgrade image F differs from the model in some slots (main path, not Ethernet)"
 ECHO_FAULTS = ("byte_flipped", "frame_dropped", "fcs_wrong", "short_gap", "setup_violation", "frame_twice")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SIMULATED = re.compile(r"(\d+) us simulated")
@@ -240,8 +239,7 @@ def suites(build: str) -> dict[str, list[Run]]:
                Run("readout_sustained", "top", "tests/cases/top_pins/readout_sustained",
                    ["+eth_case=tests/cases/top_pins/readout_sustained", f"+slots={CI_SLOTS}", "+seed=51",
                     "+timeout_us=3000"])]
-            + [Run(run.name, run.binary, run.case, run.plusargs + ["+expect=expect_F_upgrade.hex"],
-                   known_miss=UPGRADE_F_MISS, f_only=True)
+            + [Run(run.name, run.binary, run.case, run.plusargs + ["+expect=expect_F_upgrade.hex"])
                for run in ethernet_runs("top_upgrade", "upgrade")
                if "readout" not in run.name and "reset" not in run.name])
     return {"self": self_test, "ci": ci, "full": full}

@@ -149,15 +149,11 @@ while `reset_sys` is held, so the PHY model sees the end of that frame only when
 ## Known misses
 
 `run_topbench.py` marks a run as a known miss with its reason; such a run is reported as `MISS`
-while it fails and as `FAIL` once it passes, so that the mark is removed. The `krump_top` runs
-of the ci and full suites are marked because F differs from the model (a training frame in local
-slot 1024, the two-track bit and some quadrant summaries); they may fail only by F, so a latency,
-order, alignment, recovery or time-out failure still fails the suite. The runs with a timing-lane
-skew below about 1.5 slots are marked because `krump_top` then numbers its slots one or two ahead
-of the timing source; the other runs use a timing-lane skew of 62 to 78 ns for that reason.
-The upgrade image's Ethernet runs (`upgrade_eth_*`, `upgrade_page_switch`) are marked because
-the upgrade image's F differs from `expect_F_upgrade.hex` in some slots with or without Ethernet
-traffic; they may fail only by F, so any Ethernet failure still fails the suite.
+while it fails and as `FAIL` once it passes, so that the mark is removed. A mark can be limited to
+F failures, so that a latency, order, alignment, recovery or time-out failure still fails the
+suite. The marked runs are the timing-lane sweep runs outside the one-slot receive window
+(`timing_skew_*` below 61 ns and at 101 ns), where the board numbers its slots one ahead or one
+behind the timing source (specification 3.2).
 
 ## Suites
 
@@ -183,7 +179,7 @@ also checks F and latency in every slot.
 | `top_readout_20k` | ci | 20 kHz Poisson accepts over 10,000 slots (10 events), each datagram compared with `krump.readout`, readout counters read back |
 | `top_readout_burst` | ci | accepts in 5, 2 and 20 consecutive slots on saturated traffic; the model drops 8 as full |
 | `top_readout_loss` | ci | a slot-clock stop 12 slots after eight accepts 4 slots apart: whole events before the stop, numbers going on with flag bits 0 and 2 after the recovery (design review DR-9) |
-| `top_page_switch` | ci | all 4,884 writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in 26 bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 8624; F equal to the model with that switch in every slot (DR-2) |
+| `top_page_switch` | ci | the first 1,530 fitter writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 6624; F equal to the model with that switch in every slot (DR-2). The load ends about 170 slots before the named slot, so a slower table write would make the switch late; the case then fails |
 | `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
 | `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
 | `top_reset_clk125` | ci | CONTROL bit 0 in mid-traffic: a read during the hold answered 1, a read sent when `hold_main_clk125` falls answered 0, events numbered on after the recovery |
@@ -202,11 +198,8 @@ about 2 to 3.5 minutes after the two builds, and the full suite 40 minutes on 12
 | suite | result |
 |---|---|
 | self | 12 of 12 as expected: the stand-in passes, every planted fault and bad input fails |
-| ci | 22 known misses, no other failure. Every frame leaves exactly 0 ps after its slot edge in every run, after clock stops, the gap and at every clk100 phase and hand-off delay. Nominal: F wrong in 97 of 10,000 frames, saturated 2, empty 110 |
-| full | 209 known misses, no other failure (run before the phase-error LED check was added). The 100 clk100 phases at 0 and 8 ns hand-off delay give the same mismatching frames as the reference run |
-
-The mismatches are a training frame in local slot 1024 (the run state reaches the output link one
-slot late) and z0 or theta summaries of single candidates that differ from the model.
+| ci | 41 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window), build of 17:18 from the tree of commit df4e567; every frame equal to the model and leaving exactly 0 ps after its slot edge |
+| full | not run whole in this round; its Ethernet, readout, page-switch and upgrade runs are listed below |
 
 ### Ethernet, readout and reset runs
 
@@ -232,7 +225,7 @@ readout and reset runs take about 1,200 s of it, that is 2.5 minutes on 8 cores.
 | `top_reset_clk125` | 12,025 passed, 0 failed |
 | `full_eth_ppm_plus`, `full_eth_ppm_minus` | 1,017 passed, 0 failed each |
 | `full_eth_rx_skew_early`, `_late`, `full_eth_tx_sample_early`, `_late` | 1,017 passed, 0 failed each |
-| `upgrade_eth_basic`, `upgrade_eth_clock_stop`, `upgrade_eth_ppm_apart`, `upgrade_page_switch` | known misses: no Ethernet failure, but F differs from `expect_F_upgrade.hex` in 28, 44, 4 and 4,205 frames, as it does without Ethernet traffic (`upgrade_nominal` 160 of 10,000, `upgrade_saturated` 3,676) |
+| `upgrade_eth_basic`, `upgrade_eth_clock_stop`, `upgrade_eth_ppm_apart`, `upgrade_page_switch` | 4,017, 6,417, 1,017 and 20,014 passed, 0 failed (upgrade build of 17:11 from the tree of commit 01ba020); an earlier build from 16:10 missed F in some frames because it held an intermediate finder that failed its own bench, and `upgrade_nominal` and `upgrade_saturated` pass too (20,002 passed, 0 failed each) |
 | `page_switch_whole` | 32,019 passed, 0 failed: 16,000 frames checked, 2,096 of them differ between the pages |
 | `readout_sustained` | 20,050 passed, 0 failed: 46 Poisson accepts in 60,000 slots (2.4 ms, 19.2 kHz), 46 events of 816 bytes sent, each equal to the model's, ACCEPTS_SEEN, EVENTS_BUILT and EVENTS_SENT 46, DROPPED_FULL, DROPPED_PARTIAL and EVENTS_NOWHERE 0 |
 
