@@ -34,15 +34,17 @@ echo "synth.sh: quadrant units elaborated in $(( $(date +%s) - start )) s"
 options=-nowidelut
 [ "$boundaries" = hierarchy ] && options="$options -noflatten"
 
-# synthesise; -nowidelut keeps every LUT a LUT4 for the placer. read_slang elaborates in
-# seconds but turns the shared loop and function variables of several units into
-# conflicting drivers, so the flow stays on read_verilog.
+# synthesise; -nowidelut keeps every LUT a LUT4 for the placer. The area registers keep their
+# own hierarchy through synthesis, so that their copies are not merged, and are flattened last.
+# read_slang elaborates in seconds but turns the shared loop and function variables of several
+# units into conflicting drivers, so the flow stays on read_verilog.
 yosys -q -l "$out/yosys.log" -p "
 $(for unit in "$out"/units/*.il; do echo "read_rtlil -nooverwrite $unit"; done)
 read_verilog -defer -I rtl/gen $sources
 chparam -set UPGRADE $upgrade krump_top
 hierarchy -top krump_top
 synth_ecp5 $options -top krump_top
+setattr -mod -unset keep_hierarchy A:keep_hierarchy
 flatten
 write_json $out/krump_top.json
 tee -q -o $out/stat.txt stat
