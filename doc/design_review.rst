@@ -139,9 +139,10 @@ First review
      - medium
      - hand-off registers placed side by side by the pre-place script; routed bound 8 ns.
      - worst clk125/clk100 path of every routed seed; pin bench with hand-off delay 0 and 8 ns
-     - pass: routed worst hand-off 1.87/2.29 ns (seed 1), 2.17/1.48 (seed 3), 1.90/1.63 (seed 4)
-       against 8 ns; pin bench at 8 ns passes; placement boxes not built (legaliser stalls)
-     - d260244
+     - pass: routed worst hand-off 1.64/1.34 ns (seed 1), 1.63/1.36 (seed 2), 1.66/1.36 (seed 3),
+       1.63/1.34 (seed 4) against 8 ns; upgrade 1.88/1.33; pin bench at 8 ns passes; sender, receiver and slot-toggle synchroniser fixed on
+       adjacent sites by ``flow/floorplan.py`` (``runs/2026-12-21-final.md``)
+     - 01ba020
    * - DR-13
      - the oscillator on the bank-0 PLL pin would take the slot PLL's site.
      - low
@@ -406,4 +407,9 @@ Cases found while the design was built, with the test or run that shows each.
      - the forward of a same-cycle write, compared in series with the builder's match window, kept the window with its builder at 120 MHz out of context
      - ``make ooc-find`` pair ``pair_window_builder``; builder bench answers one lookup in eight through the write port
      - fixed: the read and the forwarded entry are both tested and the forward selects last; 167.7 MHz
+     - (this round)
+   * - B-18
+     - nextpnr's static placer never ends "Strict legalising" when a floorplan region's tiles hold flip-flops of other clocks (a tile takes one clock, and the legaliser evicts one cell at a time with no attempt limit); seed 2 of d260244, the hand-off boxes and the upgrade stalled
+     - ``runs/2026-12-21-stall-probe/probe.sh`` (4 passed, 0 failed); bisection runs in ``runs/2026-12-21-floorplan-stall.md``
+     - open: regions closed over carry chains and LUT/flip-flop pairs and kept clear of other flip-flops legalise on e6eaf69 and the pipeline snapshot, but not on 01ba020; hand-off flip-flops fixed on sites instead of boxed (DR-12)
      - (this round)

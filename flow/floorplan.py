@@ -23,7 +23,9 @@ FROM_FIT_FIRST_ROW = 63
 SYNC_TILE = (63, 64)
 TOGGLE_TILE = (62, 64)
 
-parts = os.environ.get("FLOORPLAN_PARTS", "fit,classify,receivers,ebr,handoff,exclusive").split(",")
+# Regions stall the static legaliser on the complete image, so by default only the hand-off sites
+# are fixed; FLOORPLAN_PARTS=fit,classify,receivers,ebr,handoff,exclusive brings the bands back
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff").split(",")
 print(f"floorplan: parts {', '.join(parts)}")
 
 
@@ -160,7 +162,7 @@ for name in list(parent):
     groups.setdefault(find(name), []).append(name)
 groups = [members for members in groups.values() if len(members) > 1]
 
-# Close the plan over groups, because the static placer's legaliser stalls on a group split by a region edge
+# Close the plan over groups so that no group straddles a region edge
 split_free = []
 split_regions = []
 for members in groups:

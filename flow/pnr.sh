@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Place, route and pack krump_top on the LFE5U-85F-8BG554
-# usage: flow/pnr.sh NETLIST OUTDIR SEED PLACER TIMING [FLOORPLAN]   (from the repository root)
-#   PLACER static or heap; TIMING strict (timing failure fails the run) or explore
-#   FLOORPLAN a nextpnr pre-place script, default flow/floorplan.py, "none" for no floorplan
+# Place, route and pack krump_top
+# usage: flow/pnr.sh NETLIST OUTDIR SEED static|heap strict|explore [FLOORPLAN|none]   (from the repository root)
 set -euo pipefail
 netlist=$1
 out=$2

@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Place and route one netlist on several seeds side by side (nextpnr uses one core each)
+# Place and route on several seeds
 # usage: flow/seeds.sh NETLIST OUTDIR IMAGE PLACER TIMING SEED...   (from the repository root)
-#   The first seed is the committed one. With TIMING strict the run passes when the committed
-#   seed and at least one other seed meet every clock and the hand-off bound.
 set -uo pipefail
 netlist=$1
 out=$2
@@ -39,7 +37,9 @@ for seed in "${seeds[@]}"; do
     [ -f "$run/routed.json" ] && python3 flow/placement_png.py "$run/routed.json" "$run/placement.png"
 done
 
+# The committed seed and one other must meet every clock, the hand-off bound and hold
 echo "seeds.sh: $passed of ${#seeds[@]} seeds pass, committed seed ${seeds[0]} $committed"
+echo "$passed passed, $(( ${#seeds[@]} - passed )) failed"
 if [ "$timing" = strict ]; then
     [ "$committed" = pass ] && [ "$passed" -ge 2 ] || exit 1
 fi

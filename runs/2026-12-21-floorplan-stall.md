@@ -57,7 +57,7 @@ placement cluster (a toy box narrower than the chain stalls the same way).
 | `build/impl/r2/s2-rec` | strips only | 2 | passed (stopped later) | | | | |
 | `build/impl/r2/s1-ho` | hand-off flip-flops in 6-column boxes only | 1 | stopped after 10 min | | | | |
 | `build/impl/r3/seed1` | new, bands kept clear | 1 | 2 min | 68.7 | 148.1 | 158.6 | 153.2 |
-| `build/impl/r3/seed2` | new, bands kept clear | 2 | 2 min | see below | | | |
+| `build/impl/r3/seed2` | new, bands kept clear | 2 | 2 min | 59.2 | 137.2 | 162.2 | 154.6 |
 
 (Achieved MHz against 125, 100, 125 and 125 MHz from each run's `report.json`, all with
 `--timing-allow-fail`. A run marked "stopped" sat in one legalisation message for the time given.
@@ -81,8 +81,16 @@ Normal legalisation took 1.5 to 2 minutes on this machine at a load of 30 to 40.
 
 Keeping the whole 24-column bands clear (runs `r3`) cut the clk125 logic in two: the worst clk125
 path of `r3/seed1` is `decide.cut_event` to `decide.cut_pass`, 14.56 ns with 13.09 ns of routing,
-and the placer's clk125 estimate fell from 54 to 39-46 MHz. The floorplan therefore keeps only
-the 12 central columns of each band clear (runs `s1r/seed1` and later).
+and the placer's clk125 estimate fell from 54 to 39-46 MHz. Keeping only the 12 central columns
+clear legalised, but the run then sat 12 minutes in the tenth refinement iteration
+(`build/impl/s1r/seed1-core-stalled`, pipeline snapshot 2) and was stopped, so the whole-band form
+was kept. It legalised in 2 minutes on seeds 1 and 2 of `e6eaf69` and on seed 2 of the pipeline
+snapshot (clk125 78.9, clk100 143.3, clk125_r 159.8, clk_sys 161.6 MHz), but not on the complete
+tree of `01ba020`, which has 10 % more flip-flops: three seeds and the upgrade sat 7 to 10 minutes in
+strict legalisation. The final round (`2026-12-21-final.md`) therefore ran with the fixed hand-off
+sites alone, and the regions are an open issue.
+`flow/floorplan.py` now fixes only the hand-off sites unless `FLOORPLAN_PARTS` names the other
+parts (`fit,classify,receivers,ebr,handoff,exclusive` for the whole floorplan above).
 
 Hold is read in every run (`flow/report.py`, section "Hold"): nextpnr 0.11 prints "Hold/min time
 violation" only when it finds one, and found none; its model has no clock skew on the global
@@ -92,7 +100,7 @@ net and the Trellis hold figures, is 0.735 ns on clk100, clk125, clk125_r and cl
 
 ## Not checked
 
-- The refinement stall of the upgrade image is not reproduced here; the upgrade run with this
-  floorplan is `2026-12-21-upgrade-floorplan.md`.
+- Why the annealing refinement stalls (upgrade with the old floorplan, snapshot 2 with the
+  12-column form) is not found: nextpnr prints nothing while it loops there either.
 - The stall cause is inferred from nextpnr's behaviour on the probe and on the bisection runs;
   nextpnr prints nothing while it loops, and its source was not read.
