@@ -1,15 +1,5 @@
 // clk100 slot phase
-//
-// Finds the clk100 slot phase once from the clk125 slot toggle (the cycle that sees the
-// toggle becomes phase 1), then free-runs modulo 4 and checks the toggle every slot against
-// the two legal synchroniser outcomes, phase 1 or phase 2. Anything else is counted and
-// flagged, never re-found while running. Clock domain: clk100 (toggle from clk125).
-// Latency: found FIND_SLOTS slots after find_clk100 rises. Specification, section 6.3.
-//
-// Near a clk100 edge the synchroniser resolves either way from slot to slot (design review
-// DR-10). The find therefore watches FIND_SLOTS toggles and takes the earlier of the (at
-// most two, adjacent) cycles in which they were seen as phase 1; a find on the later
-// outcome would make every early outcome afterwards an illegal phase 0.
+
 `default_nettype none
 
 module clk100_slot_phase #(
@@ -64,6 +54,9 @@ module clk100_slot_phase #(
     wire [3:0] seen_now = seen_positions | (4'b0001 << position);
     wire       find_done = toggle_seen && (toggles_found == LAST_FIND);
 
+    // Near a clk100 edge the synchroniser resolves either way from slot to slot (DR-10), so the
+    // find takes the earlier of the two adjacent cycles; a find on the later outcome would make
+    // every early outcome afterwards an illegal phase 0.
     // One position, or two adjacent ones of which the first is the early outcome
     integer candidate;
     always @(*) begin

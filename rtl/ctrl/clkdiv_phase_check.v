@@ -1,10 +1,5 @@
 // CLKDIVF phase check
-//
-// Samples slot_ref (25 MHz, high from 10 to 30 ns of the slot) in clk125 through two
-// flip-flops, aligns the slot phase on its first rise and counts highs per slot over
-// CHECK_SLOTS slots. The first CLKDIVF phase shows two highs in every slot, the second
-// three. Clock domain: clk125 (slot_ref is asynchronous). Latency: CHECK_SLOTS + 1 slots
-// from start to done. Specification, section 6.2.
+
 `default_nettype none
 
 module clkdiv_phase_check #(

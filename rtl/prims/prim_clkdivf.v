@@ -1,7 +1,5 @@
 // Edge clock divider wrapper
-//
-// CLKDIVF dividing the 250 MHz edge clock by two for the 4:1 gearing.
-// Clock domains: edge clock in, 125 MHz out; reset asynchronous. Specification, section 6.2.
+
 `default_nettype none
 
 module prim_clkdivf (

@@ -1,6 +1,5 @@
 // Primary clock buffer wrapper
-//
-// DCCA putting a clock on the primary network. Clock domains: the buffered clock.
+
 `default_nettype none
 
 module prim_dcca (

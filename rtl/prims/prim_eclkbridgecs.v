@@ -1,8 +1,5 @@
 // Edge clock bridge wrapper
-//
-// ECLKBRIDGECS of one side. nextpnr places it beside the PLL that drives it and routes
-// its output through the bridge ECLKSYNCB to the edge clocks of both banks of that side.
-// Clock domains: PLL CLKOP in, edge clock out. Specification, section 6.1.
+
 `default_nettype none
 
 module prim_eclkbridgecs (

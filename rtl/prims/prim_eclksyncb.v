@@ -1,7 +1,5 @@
 // Edge clock synchroniser wrapper
-//
-// ECLKSYNCB after the bridge; stop gates the edge clock glitch-free while CLKDIVF is reset.
-// Clock domains: edge clock in and out; stop asynchronous. Specification, section 7.2.
+
 `default_nettype none
 
 module prim_eclksyncb (

@@ -1,7 +1,5 @@
 // Single-rate input DDR wrapper
-//
-// IDDRX1F for the RGMII receive pins. Clock domain: clk_rx. Latency: one cycle.
-// data_rise is the bit on the rising edge, data_fall the one on the following falling edge.
+
 `default_nettype none
 
 module prim_iddrx1f (

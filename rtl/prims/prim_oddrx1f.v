@@ -1,7 +1,5 @@
 // Single-rate output DDR wrapper
-//
-// ODDRX1F for the RGMII transmit pins. Clock domain: clk_sys. Latency: one cycle.
-// data_rise leaves on the rising edge, data_fall on the falling edge after it.
+
 `default_nettype none
 
 module prim_oddrx1f (

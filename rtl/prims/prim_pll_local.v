@@ -1,7 +1,5 @@
 // PLL_LOCAL wrapper
-//
-// EHXPLLL on the upper-right site, fed from the local oscillator pin (URC_GPLL1T_IN).
-// Clock domains: oscillator in; clk_sys 125 MHz out. Specification, section 6.1.
+
 `default_nettype none
 
 module prim_pll_local (

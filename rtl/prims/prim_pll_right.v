@@ -1,8 +1,5 @@
 // PLL_RIGHT wrapper
-//
-// EHXPLLL on the lower-right site. Its reference is the slot clock brought over the
-// primary clock network, so eclk_r has the slot frequency and an unknown phase.
-// Clock domains: slot_clk in; eclk_r 250 MHz out. Specification, section 6.1.
+
 `default_nettype none
 
 module prim_pll_right (

@@ -1,8 +1,5 @@
 // PLL_SLOT wrapper
-//
-// EHXPLLL on the upper-left site, fed from the slot clock pin (ULC_GPLL0T_IN).
-// Clock domains: slot_clk in; eclk 250 MHz, clk100, slot_ref 25 MHz at 90 degrees out.
-// Specification, section 6.1.
+
 `default_nettype none
 
 module prim_pll_slot (

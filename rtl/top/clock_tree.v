@@ -1,9 +1,5 @@
 // Clock tree
-//
-// The three PLLs, the left and right edge clocks (bridge, ECLKSYNCB, CLKDIVF) and the
-// primary buffer that carries the slot clock to PLL_RIGHT. Control inputs come from the
-// recovery sequencer in clk_sys and act asynchronously on the primitives.
-// Clock domains: all of them. Specification, section 6.1; krump-l1t architecture, Clocks.
+
 `default_nettype none
 
 module clock_tree (

@@ -1,12 +1,5 @@
 // krump-l1t top level
-//
-// Every pin of the LFE5U-85F-8BG554, the clock tree, the lane I/O cells (DELAYF and
-// IDDRX2F per input lane, ODDRX2F per output lane), the main path units of the
-// specification's unit table, the start-up and recovery control, the register block and
-// the RGMII/MDIO pins. UPGRADE = 1 adds one classifier engine per quadrant.
-// Clock domains: clk125, clk125_r, clk100, clk_sys, clk_rx (edge clocks eclk_l, eclk_r at
-// the I/O cells). Latency: 200 clk125 cycles pin to pin. Throughput: one frame per slot.
-// Specification, sections 4, 6, 7, 8.1, 11, 12.
+
 `default_nettype none
 
 module krump_top #(

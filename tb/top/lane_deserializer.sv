@@ -1,13 +1,5 @@
 // Serial lane receiver of the bench
-//
-// Samples a 500 Mb/s lane in the middle of each bit on a grid taken from its transitions, acquires
-// word alignment on three consecutive training words (Specification, section 1.3) and then delivers
-// every 20-bit word with the time of its first bit edge. A transition more than RESYNC_PS away from
-// the grid moves the grid and drops alignment (the sender restarted at another phase); so do
-// BAD_WORDS consecutive words that are neither a training word with the right tag and the next
-// counter value, nor a data or (where allowed) idle word with good parity. This catches a sender
-// that restarts on the same bit grid but at another word boundary, e.g. after a CLKDIVF release.
-// `restart` forces a new acquisition.
+
 `timescale 1ps/1ps
 `default_nettype none
 module lane_deserializer #(

@@ -1,8 +1,5 @@
 // Serial lane driver
-//
-// Plays 20-bit lane words MSB first at 500 Mb/s. Each word is queued with the time of its first bit
-// edge; every bit edge is displaced by a uniform random jitter in [-JITTER, +JITTER] ps that does not
-// accumulate. The line holds its last level while no word is queued.
+
 `timescale 1ps/1ps
 `default_nettype none
 module lane_serializer #(

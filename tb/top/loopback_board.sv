@@ -1,13 +1,5 @@
 // Loopback stand-in for the board
-//
-// Bench self-test only: a behavioural board with the pins of krump_top that exercises every part
-// of the pin bench without the trigger. It runs the clock primitives (EHXPLLL, ECLKSYNCB, CLKDIVF
-// with the phase check of Specification, section 6.2), the start-up and recovery sequence of
-// section 7.2 with a clock monitor on the oscillator clock, receives all 25 lanes with the bench's
-// own lane receiver and a tag-keyed alignment buffer read at L_RX = 5 (section 3.1), and sends in
-// local slot e + 40 a frame whose field vector is a fixed function of the records of data slot e
-// (loopback_vectors.py writes matching vectors). +loopback_fault=N plants one of the faults listed
-// at FAULT_* below, so that the checks of the bench can be seen to fail.
+
 `timescale 1ps/1ps
 `default_nettype none
 module loopback_board #(

@@ -1,6 +1,5 @@
 // Lane word helpers of the pin bench
-//
-// Lane word, training word and acquisition check of Specification, sections 1.1 and 1.3.
+
 `default_nettype none
 package top_bench_pkg;
     localparam integer SLOT_PS = 40000;

@@ -1,15 +1,5 @@
 // Input builder unit bench
-//
-// Four input_builder instances (one per quadrant) fed with the admitted candidates of
-// builder_<tag>.hex (Specification, section 4.5). A candidate is presented ahead in phases 3
-// and 4 of local slot e+17 and in full at phase 0 of e+18; the bench answers lookup j one cycle
-// after its request with the entry of the vector, checking that lookup j leaves in cycle j
-// (phase j mod 5 of slot e+18 + j div 5) with id k_c-7+j on all four stereo superlayers. One
-// answer in eight comes through the window's write port instead of the read port, and one in
-// eight has a write to another id beside it. Valid, e and page are checked in phases 0..4 of
-// slot e+21, the 12 inputs in phases 2..4, and valid must be low in phase 0 of e+22.
-//
-// Plusargs: +vectors=FILE (builder_<tag>.hex or builder_random_t0.hex).
+
 `timescale 1ns/1ps
 `default_nettype none
 

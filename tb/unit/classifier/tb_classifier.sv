@@ -1,24 +1,5 @@
 // Classifier engine unit bench
-//
-// One classifier_engine on clk100 fed with the candidates of network.hex as the clk125-to-clk100
-// hand-off presents them: the control word loaded at the end of clk100 slot phase 1 of local
-// slot e+21 and the inputs at the end of phase 3, each held for one slot (Specification,
-// sections 4.6 and 4.8). Schedule cycle 0 is clk100 slot phase 0 of e+22. Checked for every
-// candidate:
-//   - score and e in cycles 47..50 (loaded into the return hand-off at phase 0 of e+34 with
-//     the fitter's results), valid low in cycle 46;
-//   - DR-1: weight blocks 0 and 1 read word 256*page + c in cycle c-2 for every working cycle
-//     c = 0..12 and 17..25, and block 2 reads 256*page + (c-30) in cycle c-2 for c = 30..38,
-//     so every multiplier takes a new weight in every cycle, also with candidates back to back
-//     (the first half of network.hex arrives one every 8 slots). Section 4.8 does not give the
-//     address of block 2; the offset c-30 is read by analogy with the fitter's block 4.
-//
-// With +load=FILE the table write port (clk_sys) first writes every line of FILE
-// (`address data`, address {page, table, word}) before the first candidate, so that page 1
-// can hold tables that differ from page 0 (DR-2; vectors from page_vectors.py).
-//
-// Plusargs: +vectors=FILE (network.hex), +load=FILE. Run from the repository root (weight
-// images in rtl/gen).
+
 `timescale 1ns/1ps
 `default_nettype none
 

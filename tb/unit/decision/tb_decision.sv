@@ -1,13 +1,5 @@
 // Decision unit bench
-//
-// Two decision instances (shipping and upgrade image) fed with the quadrant results of
-// decision.hex as the return hand-off presents them: loaded at the end of clk125 phase 2 of
-// local slot e+34 and held for one slot (Specification, sections 4.9 and 12). F of event slot e
-// must be present in every phase of local slot e+37 and equal F_shipping and F_upgrade of the
-// vector, with F_valid set. Z_CUT, S_CUT and W_MULT are taken from the vector's header line;
-// a header without them fails.
-//
-// Plusargs: +vectors=FILE (decision.hex).
+
 `timescale 1ns/1ps
 `default_nettype none
 

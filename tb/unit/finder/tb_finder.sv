@@ -1,13 +1,5 @@
 // Hough finder unit bench
-//
-// Four hough_finder instances with their neighbour exchange closed in a ring, driven by the
-// hit maps of finder_<tag>.hex and checked, find slot by find slot, against the model
-// (Specification, section 4.3). The map of find slot f is applied at phase 0 of local slot f+6;
-// the selection of f must appear at phase 0 of local slot f+9 (15 cycles) and hold through
-// phase 4, while phase 4 of f+8 still shows the selection of f-1. The edge-column hold bits of
-// find slot f are checked at phase 0 of local slot f+8.
-//
-// Plusargs: +vectors=FILE (finder_<tag>.hex), +dr6=DIR (the DR-6 sweep, optional).
+
 `timescale 1ns/1ps
 `default_nettype none
 

@@ -1,27 +1,5 @@
 // Clock hand-off unit bench
-//
-// handoff_125_100 and handoff_100_125 between clk125 and clk100 from one behavioural source:
-// clk125 rises at every slot edge, clk100 rises OFFSET after a slot edge, with OFFSET swept
-// from 0 to 10 ns in 0.1 ns steps. The clk100 slot phase comes from clk100_slot_phase fed with
-// the clk125 slot toggle, whose change reaches it up to METASTABLE_PS late, chosen at random in
-// every slot, so that near a clk100 edge the synchroniser resolves either way from slot to slot
-// (design review DR-10). The routed delay of both hand-off nets is HANDOFF_DELAY_PS, a build
-// define (0 and the 8 ns bound of Specification, section 6.3; design review DR-12).
-//
-// At each offset, after the phase is found, the bench checks for CHECK_SLOTS slots:
-//   * clk100 slot phase 0 starts 0 to 10 ns after the slot edge (section 6.3), and the phase
-//     unit counts no illegal outcome;
-//   * forward: the clk125 sender presents a new random control word v[s] from phase 0 of slot
-//     s and a new random input word u[s] from phase 2 (section 4.6); the receiver holds v[s] in
-//     clk100 phases 2 and 3 of slot s and phases 0 and 1 of slot s + 1, and u[s] in clk100
-//     phases 0..3 of slot s + 1, every cycle compared;
-//   * return: the clk100 sender presents a new random word w[s] from clk100 phase 3 of slot
-//     s - 1 (engine results in cycles 47..50, section 4.7); the receiver output holds w[s] in
-//     clk125 phases 3 and 4 of slot s and phases 0..2 of slot s + 1 (section 4.9).
-// Every word is therefore handed over exactly once, in its slot.
-//
-// Plusargs: +delay_ps=N (the build define, checked), +slots=N (default 200), +seed=N,
-// +offset_step_ps=N (default 100).
+
 `timescale 1ps/1ps
 `default_nettype none
 

@@ -1,22 +1,5 @@
 // Track scheduler unit bench
-//
-// Four track_scheduler instances (one per quadrant) fed with the finder selections of
-// scheduler_<tag>.hex (Specification, sections 4.4 and 12). A selection of find slot f is
-// presented in phases 0..4 of local slot f+9, and on the ahead port in phases 2..4 of local
-// slot f+8, as the finder does. In cycle j of that slot the scheduler must
-// request, for every axial superlayer whose pattern is wider than j, the vector's id<a>_<j>;
-// the bench answers one cycle later with data<a>_<j> (zero for other requests). Checked:
-// every admitted candidate is presented with its column, row, t0, e and page in phases 0..4
-// of local slot e+18 and cand_valid is low in every other cycle; the drop counters equal the
-// vector's drops per cause, read at phase 0 of local slot f+11 after every selection.
-//
-// With +page_switch=S a write of {1, S} to PAGE_SWITCH_SLOT is made after reset, before the
-// first selection; every admitted candidate whose event slot e satisfies
-// (e - S) mod 2^16 < 2^15 must then carry page 1 and the others page 0, and PAGE_ACTIVE must
-// follow the newest admission (Specification, sections 8.1 and 8.3). The expected page is
-// computed here from that rule, not taken from the vectors.
-//
-// Plusargs: +vectors=FILE (scheduler_<tag>.hex), +page_switch=S (decimal local slot).
+
 `timescale 1ns/1ps
 `default_nettype none
 

@@ -1,23 +1,5 @@
 // Engine table and weight-page bench
-//
-// One fitter_engine and one classifier_engine (one quadrant) share a candidate stream and the
-// clk_sys table-write bus, as in Specification, sections 4.7, 4.8, 8.1 and 8.3. The bench plays
-// the register-load lists of tests/cases/unit/tables through the write ports, one write per
-// clk_sys cycle from the local slot named in plan.txt, while candidates run on the other page:
-//   - load_page1.txt writes page 1 of every table (weight set B) under page-0 traffic,
-//   - load_page0.txt writes page 0 of every table (weight set C) under page-1 traffic.
-// Checked:
-//   - z0, theta, score and e of every candidate in cycles 47..50 and valid low in cycle 46,
-//     bit-exact against the model for the page the candidate carries, with candidates 8 slots
-//     apart whose page changes while two are in flight;
-//   - no valid output outside those cycles;
-//   - after each load, every word of every weight block and activation table of both engines,
-//     both ACT2 copies included, equals the initial contents with the load applied (the loaded
-//     page changed in every table, the other page unchanged);
-//   - the plan itself: no write reaches a page that a candidate in flight uses (section 8.3).
-//
-// Plusargs: +cases=DIR (tests/cases/unit/tables). Run from the repository root (weight images in
-// rtl/gen).
+
 `timescale 1ns/1ps
 `default_nettype none
 

@@ -1,24 +1,5 @@
 // Timing receiver unit bench
-//
-// One timing_rx driven with 4-bit IDDRX2F groups directly (bit 0 earliest); the DELAYF controls
-// are ignored, so every tap sees the same clean bits. The bench keeps its own slot timing and
-// loads the local slot counter from sync_load as the slot-timing unit does (Specification,
-// section 3.2: sampled at phase 0, the next slot is L_RX + 1). Words come from the vectors of
-// timing_vectors.py (krump.frames encoding). Each run has an arrival delay of 0..39 bits after a
-// local slot edge and a local counter parity; runs come in pairs of equal delay and opposite
-// parity. Per run the bench:
-//   1. DR-7: holds train high for NEGATIVE_CYCLES on data-only words; aligned must stay low;
-//   2. sends training words (random counter start, flags 0 or random) with a rising train;
-//      the lane must align;
-//   3. sends the timing data stream: sync_load must be high in exactly one slot per sync word,
-//      two slots after the slot of the word's completion (three allowed when it completes in
-//      phase 3 or 4), the same for every sync of the run and for both counter parities;
-//   4. after the first sync and with run high, checks accept, sync, cmd and valid of timing
-//      word j in every phase of the j-th slot after the first sync_load slot, the local slot
-//      label (timing counter + L_RX), and the error count against the words sent with a parity
-//      error; valid must be low in every slot before run.
-//
-// Plusargs: +vectors=FILE (timing_vectors.py output), +runs=N (default 80), +seed=N.
+
 `timescale 1ns/1ps
 `default_nettype none
 

@@ -1,15 +1,5 @@
 // Segment window unit bench
-//
-// The eight seg_window instances (superlayers 0..7) driven with window_<tag>_sl<s>.hex
-// (Specification, sections 4.2 and 12). The records of data slot L-5 are presented from
-// phase 0 of local slot L, as the link receiver holds them. In cycle p of slot L the vector's
-// id<p> is requested on all four quadrant ports; in the next cycle the block RAM read data of
-// every port, or the window's registered port A write when its id is the one requested, must
-// equal data<p> (where chk<p> = 0 the scrubber may have emptied the entry, so an entry with
-// lr = 00 is also accepted). Axial windows must present the hit map of find slot
-// L-6 in every phase of slot L.
-//
-// Plusargs: +tag=TAG (nominal or saturated), +cases=DIR (default tests/cases/unit).
+
 `timescale 1ns/1ps
 `default_nettype none
 

@@ -7,8 +7,12 @@ candidate; fixed-point networks estimate z0 and theta; the |z0| decision leaves 
 output link exactly 1.6 us (40 slots) after the input frame of its event slot. The upgrade image
 adds a track-quality classifier per quadrant on the same pins and clocks.
 
-Everything is specified in [doc/specification.md](doc/specification.md) and modelled bit for
-bit by the Python package in `model/krump`; the RTL is judged against the model.
+The board also carries a gigabit RGMII port with ARP, ICMP echo, a UDP register protocol (with
+burst writes for the weight tables) and a UDP event stream fed by a 512-slot readout ring, a
+register bridge into the slot clocks that stays answerable while the slot clock is lost, and a
+recovery sequencer that retrains the links and returns to the same latency. Everything is
+specified in [doc/specification.md](doc/specification.md) and modelled bit for bit by the Python
+package in `model/krump`; the RTL is judged against the model.
 
 ## Test command
 
@@ -103,42 +107,51 @@ Stages are redone when their inputs' content changes (`scripts/stamp.sh`).
 
 ## Status
 
-Figures below come from commit `d260244` (the RTL, benches and vectors are unchanged since) and the
-runs named with them. Nothing here has run on a board.
+Nothing here has run on a board. Synthesis and place-and-route figures come from the RTL of commit
+`01ba020` with the floorplan of commit `3927945` (`runs/2026-12-21-final.md`). The RTL of the
+current commit differs from `01ba020` only in the clk_sys recovery sequencer, the PLL-reset gate
+of the control plane and comments. The unit-bench and ci-suite figures are from the clean-clone
+CI run named in the test-command section; the full-suite pin-bench figures name their builds in
+`tb/top/README.md`.
 
 | requirement | state | figure and run |
 |---|---|---|
-| main path at full width: 8 link receivers, timing receiver, 8 windows, 4 finders, 4 schedulers, 4 builders, 4 fitters, decision, output link | built | `rtl/`; every unit has a bit-exact unit bench against the model (`make test-unit-*`, about 5 million checks, 0 failed) |
-| RTL matches the model's decision bits in every slot | met in simulation | pin bench (`make test-topbench`): empty, nominal and saturated occupancy, 10,000 slots each, every output frame equal to the model's (20,002 checks per run, 0 failed) |
-| fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | the first bit of every frame leaves 0 ps after the slot edge of `e + 40` in every pin-bench run, including two clock stops, a 0.4 us gap, both CLKDIVF phases, clk100 at nine phases with jitter and 8 ns hand-off delay |
-| links retrain and latency returns after clock loss, registers reachable | retrain and latency met in simulation; registers reachable in the unit benches | pin-bench clock-loss and gap runs; `make test-unit-registers` reads the clk_sys registers with the slot clocks stopped and the slot registers through clk125/clk100 resets (1,182 checks, 0 failed, both images); no pin-bench run reads registers over RGMII yet |
-| links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `doc/pins.md`, `make check-constraints` (341 checks) |
-| each unit about a third faster than its clock, out of context | met for every unit and pair on some seed | every port registered, seed 1: window 177-191 MHz, finder 179, scheduler 181, builder 173-176, decision 192-199, window with builder 168 (167 MHz aim); fitter 150, classifier 153 (133 aim); finder with scheduler 159, 164 and 167 on seeds 1, 2, 3, on the finder's own hold path (`make ooc-find ooc-engine`); link_rx 201-215 (`make ooc-link`, earlier run) |
-| shipping image closes on the device | **not met** | 47,031 LUT4, 64 EBR, 72 MULT18X18D, 3 PLL; clk125 78.4 / 80.8 / 84.1 MHz of 125 on seeds 1, 3, 4 (seed 2 stalled in the placer's legalisation); clk100 134-137, clk_sys 143-147, clk125_r 144-153 (124.6 on seed 4); hand-offs 1.5-2.3 ns against 8 ns (`runs/2026-12-21-ship-final.md`, picture `runs/2026-12-21-ship-final-seed1.png`); bitstreams pack with timing allowed to fail |
-| upgrade image closes with the shipping floorplan at 69% of the multipliers | **not met** | 51,223 LUT4, 84 EBR, 108 MULT18X18D (69%), 3 PLL; with the shipping floorplan the placer stalls; without it seed 1 routes at clk125 83.7, clk100 92.4, clk125_r 105.1, clk_sys 145.6 MHz (`runs/2026-12-21-upgrade-final.md`) |
-| both images in one multiboot flash | packed, not closed | `flow/multiboot.sh` (`make multiboot`) assembled a 128 Mbit image, upgrade primary and shipping golden, from the runs above; neither image meets timing and no boot was tried |
-| physics: upgrade keeps at least 97% of the vertex tracks shipping accepts | met | 98.3% (`runs/physics/figures.md`, test seeds never used for training or cut tuning) |
-| physics: upgrade rejects at least 40% of the fakes shipping passes | met | 45.9% (same run) |
-| shipping figures | reported | vertex-track efficiency 42.2%, z0 resolution 7.6 cm RMS, theta 19.2 deg RMS, fake pass 90.0% (same run) |
-| design-review findings DR-1 to DR-13 and the second review | see `doc/design_review.rst` | 18 of 19 shown closed by a test (DR-8 by `make test-unit-bridge`); DR-9 (readout) open |
-| readout ring, event builder and event FIFO | built; unit bench against the model, not yet at the pins | `rtl/readout`; `make test-unit-readout` 24 runs and `make test-unit-readout-sweep` 422 clock-loss runs, 0 failed; 23 EBR and 2,264 LUT4 against 28 and 2,500; out of context clk125 208 and clk_sys 188 MHz against 167 (`make ooc-readout`, seed 1; seeds 2 and 3 pass too); specification section 10 |
-| UDP register and event protocols | specified, not built | `doc/specification.md` section 8.2 |
+| main path at full width: 8 link receivers, timing receiver, 8 windows, 4 finders, 4 schedulers, 4 builders, 4 fitters, decision, output link | built | every unit has a bit-exact unit bench against the model (`make test-unit-*`, about 5 million checks, 0 failed) |
+| RTL matches the model's decision bits in every slot | met in simulation in both images | pin bench `make test-topbench`, ci suite on a clean clone of `6f49104`: 41 passed, 0 failed, plus 15 timing-lane runs outside the window as strict known misses; `top_empty`, `top_nominal`, `top_saturated` 10,000 slots each, every frame equal to the model; upgrade image `upgrade_nominal`, `upgrade_saturated` 20,002 passed, 0 failed each and the four upgrade Ethernet and page-switch runs pass (full suite runs, build of the tree of `01ba020`) |
+| fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | the first bit of every frame leaves 0 ps after the slot edge of `e + 40` in every pin-bench run (0 to 3 ps in `top_eth_ppm_apart`), including clock stops, a 0.4 us gap, both CLKDIVF phases, clk100 at nine phases with jitter, an 8 ns hand-off delay and dead lanes |
+| Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | `top_eth_basic` 4,017 passed, 0 failed (every counter read back); `make test-unit-eth` 168 passed, 0 failed; `top_eth_ppm_apart` and the full suite's `ppm_plus`, `ppm_minus`, RGMII skew runs 1,017 passed, 0 failed each |
+| registers reachable while the slot clock is lost; slot registers answer "clock absent" | met in simulation | `top_eth_clock_stop` 6,417 passed, 0 failed; `make test-unit-bridge` 22,828 passed, 0 failed, with the four Rumur counterexamples and the DR-8 sweep as cases, each shown failing on a copy without its rule; `make test-unit-registers` 1,182 passed, 0 failed in each image |
+| weights loaded over the port, page switch at a named event slot under saturated traffic (DR-2) | met in simulation for the fitter page | `top_page_switch` 20,014 passed, 0 failed (1,530 fitter writes); full suite `page_switch_whole` 32,019 passed, 0 failed (the fitter's whole page, 2,592 writes); a write to the page in use is refused (`make test-unit-registers`) |
+| accepted slots to the DAQ, 20 kHz, byte for byte with the model | met in simulation | `top_readout_20k` 20,014, `top_readout_burst` 20,026, `top_readout_loss` 12,031 passed, 0 failed; full suite `readout_sustained` 46 events of 816 bytes at 19.2 kHz, none dropped, 20,050 passed, 0 failed; `make test-unit-readout` 24 runs and `make test-unit-readout-sweep` 422 clock-loss runs, 0 failed |
+| reset of each domain alone in mid-traffic (DR-9) | met in simulation for clk125, clk_sys and clk_rx | `top_reset_clk125` 12,025, `top_reset_clk_sys` 12,022, `top_reset_clk_rx` 8,017 passed, 0 failed; clk125_r and clk100 are reset only with clk125 (specification 7.3) |
+| a dead lane does not hold the board; it rejoins | met in simulation | `lane_down_stuck_low_4`, `lane_down_random_14`, `lane_down_stuck_high_21` 4,002 passed, 0 failed each against the model with that lane removed; `lane_rejoin_0` 8,002 passed, 0 failed; `make test-unit-train-timeout` 10 passed, 0 failed |
+| links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `doc/pins.md`, `make check-constraints` 341 passed, 0 failed; CI packs both images with the LPF applied and checks the packed I/O cells |
+| each unit about a third faster than its clock, out of context | met for every unit and pair on at least one seed | every port registered, 167 MHz aim for clk125 and clk_sys, 133 for clk100: window 177-191 MHz, finder 175-188, scheduler 181, builder 173-176, decision 192-199, window with builder 168, finder with scheduler 178, readout 208 (clk125) and 188 (clk_sys), Ethernet 172 (clk_sys) and 198 (clk_rx); fitter 150, classifier 153 (`make ooc-find ooc-engine ooc-readout ooc-eth`, seed 1) |
+| shipping image closes on the device | **not met** | strict runs of seeds 1 to 4: clk125 84.3 / 89.4 / 93.5 / 101.6 MHz of 125, clk_sys 97.2 / 106.8 / 108.2 / 104.7 of 125; clk100 114.4-130.0 passes, clk125_r 127.6-132.7 passes on seeds 1-3 and misses at 123.3 on seed 4; hand-offs 1.34-1.66 ns against 8 ns (`runs/2026-12-21-final.md`, picture `runs/2026-12-21-final-ship-seed1.png`) |
+| upgrade image closes with the shipping floorplan at 69 % of the multipliers | **not met** | seed 1 with the shipping floorplan (fixed hand-off sites): clk125 104.3, clk_sys 106.5 MHz of 125; clk100 104.4, clk125_r 127.6 pass; hand-offs 1.88 / 1.33 ns; 108 MULT18X18D (69 %) (`runs/2026-12-21-final-upgrade.md`) |
+| both images in one multiboot flash | packed, not closed | `flow/multiboot.sh` packed shipping seed 1 as golden and upgrade seed 1 as primary into one 16,777,018-byte image (`build/impl/final/multiboot`); neither meets timing and no boot was tried |
+| resources | reported | shipping 54,358 LUT4, 91 EBR, 72 MULT18X18D; upgrade 58,584, 111, 108 (customer 49,000, 110, 72 and 55,400, 126, 108); per unit in `doc/resources.md` |
+| physics: upgrade keeps at least 97 % of the vertex tracks shipping accepts | met | 98.3 % (`runs/physics/figures.md`, test seeds never used for training or cut tuning; the model is unchanged since) |
+| physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.9 % (same run) |
+| shipping figures | reported | vertex-track efficiency 42.2 %, z0 resolution 7.6 cm RMS, theta 19.2 deg RMS, fake pass 90.0 % (same run) |
+| design-review findings | see `doc/design_review.rst` | every DR and second-review case has its test; DR-2, DR-8 and DR-9 now also at the pins; the timing-lane and dead-lane review found T-1 to T-4, of which T-2 to T-4 are fixed and T-1 is a corrected window |
+| CI within 30 minutes | not shown | 48 min 20 s on this machine while seven other jobs shared it (load 14 to 53), before: 83 min; see the test-command section |
 
 ## Layout
 
 | path | contents |
 |---|---|
-| `doc/specification.md` | formats, algorithms, cycle table, clocks, registers |
-| `doc/pins.md`, `constraints/krump.lpf` | pin plan, generated by `scripts/pins.py` from the device database |
-| `doc/design_review.rst` | design-review findings, their tests and results |
+| `doc/specification.md` | formats, algorithms, cycle table, clocks, crossings, registers, protocols, readout |
 | `doc/interface.rst` | what is seen at the pins and registers |
-| `doc/resources.md` | resources per unit against the customer's estimates |
-| `model/krump` | generator, frames, bit-exact model, networks, training, export, physics |
+| `doc/design_review.rst` | design-review findings, their tests and results |
+| `doc/pins.md`, `constraints/krump.lpf` | pin plan, generated by `scripts/pins.py` from the device database |
+| `doc/resources.md` | resources per unit against the customer's estimates, clocks and sites |
+| `model/krump` | generator, frames, bit-exact model, networks, training, export, physics, readout events |
 | `model/tests` | pytest of the model |
-| `rtl/` | link, find, build, fit, cdc, decide, ctrl, top, prims (thin primitive wrappers), gen (generated tables and memory images) |
+| `rtl/` | link, find, build, fit, cdc, decide, ctrl (sequencer, register bridge, control plane), eth, readout, top, prims (thin primitive wrappers), gen (generated tables and memory images) |
 | `sim/prims` | behavioural models of the ECP5 primitives for the benches |
-| `tb/unit`, `tb/top` | unit benches and the top-level pin bench |
-| `tests/cases` | vectors written by the model; `tests/mutations.tsv` the planted faults |
+| `tb/unit`, `tb/top` | unit benches and the top-level pin bench with its RGMII PHY model |
+| `tests/cases` | vectors written by the model and by `tb/top/top_vectors.py`; `tests/mutations.tsv` the planted faults |
 | `formal/` | Rumur model of the register crossing |
 | `flow/`, `runs/` | synthesis and place-and-route scripts; run records with report excerpts and placement pictures |
 
@@ -146,15 +159,20 @@ runs named with them. Nothing here has run on a board.
 
 | issue | reason and best figure |
 |---|---|
-| clk125 does not close on the full device | best 84.1 MHz of 125 (seed 4, d260244). Worst paths there: the builder's nearest-match compare straight after the stereo store's read port, and the slot-phase register's fan-out across the die. The working tree registers every signal between units at both ends, copies the slot timing per area and registers the weights halfway to the multipliers (specification 4.1, 4.2, 4.6, 4.7, 5); it has not been placed and routed on the device yet |
-| Hough finders use 6,850 LUT4 each against the 3,300 estimate | the per-cell vote, level, peak and hold logic is built in parallel for 352 cells. In the routed seed 1 of d260244 the four finders hold 58% of the LUT4 and 37% of the routing pips (306,793 of 829,336) and each spreads over 1,100 to 1,700 tiles across the full die height, but no worst path of any seed lies in a finder. Closure therefore does not need the time-shared post-vote stages (about 3,000 LUT4 per finder, not built) as long as every path between units starts and ends in a register, which this round makes so; the finder's own hold path sets the finder-with-scheduler pair at 159 MHz out of context, which is 6.3 ns against the 8 ns of clk125 |
-| the timing lane has a one-slot receive window (from 61 ns after the slot edge in the pin bench) | slots are numbered by the arrival of the sync word; arrivals 0 to 60 ns late number the slots one or two ahead (pin-bench sweep `timing_skew_*`, 0 to 60 ns strict known misses, 65 to 95 ns pass). No tag in the timing payload can fix it, because a cable one slot longer shows the board the same words one edge later (specification 3.2); the timing source's output delay must put the arrival in the window |
-| a dead timing lane holds the board in TRAIN | the slot numbering comes from the timing lane (specification 7.2), and LANE_DOWN bit 24 shows it. Dead front-end lanes are run around and rejoin (pin-bench runs `lane_down_*`, `lane_rejoin_0`), and a lane that aligns and then fails before its link groups is marked after one extra recovery (`make test-unit-train-timeout`) |
+| clk125 does not close on the full device | best 101.6 MHz of 125 (seed 4 of `01ba020`). The worst paths leave the area copies of slot timing (`timing.copy[k]` reset, clear and phase registers) for the window each one serves, 9.5 to 11.9 ns with 85 to 90 % routing, and the timing receiver's slot word into those copies (10.7 ns); each copy still drives a whole window and is placed away from it |
+| clk_sys does not close on the full device with every unit | best 108.2 MHz of 125 (seed 3 of `01ba020`): the register engine's `bus_address` decodes in 8 levels into every register of `control.registers.block` (9.2 to 10.3 ns, 80 % routing). clk100 and clk125_r pass on seeds 1 to 3 |
+| the architecture's floorplan bands are not held | with the engine bands and receiver strips as regions, nextpnr's static legaliser loops on the complete tree (an ECP5 tile takes flip-flops of one clock only, and the legaliser searches only inside a region and evicts one cell per try; `runs/2026-12-21-floorplan-stall.md`, probe `runs/2026-12-21-stall-probe/`); the final images fix only the DR-12 hand-off sites, so the row-10 and row-22 reservations for the classifiers are not held either, and the upgrade was placed with that same floorplan |
+| the upgrade image was placed and routed on one seed only | seed 1, with `--timing-allow-fail` (`runs/2026-12-21-final-upgrade.md`) |
+| hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of the routed runs of this round) |
+| CI time | 48 min on a shared machine, not yet measured alone; the pin bench's two Verilator builds are the long pole, and one build with the hand-off delay as a plusarg would remove one of them |
+| the timing lane has a one-slot receive window (61 to 100.5 ns after the slot edge in the pin bench) | no tag in the timing payload can widen it, because a timing lane one slot later shows the board the same words one edge later and the slot clock carries no number (specification 3.2, review case T-5); the timing source's output delay must put the arrival in the window. The sweep runs outside the window are strict known misses |
+| a whole classifier page is not loaded at the pins | the shipping image refuses the classifier windows, and the upgrade image's page-switch run loads the fitter's tables only; the fitter's whole page is loaded in `page_switch_whole` |
 | which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |
-| 8% of clean single tracks get a second selection | the hold spreads one cell per slot; the second is dropped as busy and counted (pytest strict xfail) |
+| 8 % of clean single tracks get a second selection | the hold spreads one cell per slot; the second is dropped as busy and counted (pytest strict xfail) |
 | the event slot follows the fastest axial drift time | 8 of 120 two-track collisions miss the two-track bit at W_MULT 3 (pytest strict xfail) |
-| shipping vertex-track efficiency 42% at nominal occupancy | 64% of the finder's selections are fakes and block the engines for 8 event slots; 94.6% of the vertex tracks that reach an engine pass |
-| the upgrade image with the shipping floorplan stalls in nextpnr's static placer (refinement iteration 1 for 30 minutes, twice); a shipping seed stalled in strict legalisation | the cause is not found; the upgrade figures are from a run without the floorplan, so the requirement that the upgrade close with the shipping floorplan held is open |
-| DR-12 hand-off placement boxes not built | nextpnr's static legaliser never finished with them; the routed hand-off delays are read from every run instead (under 2.5 ns against 8 ns) |
+| shipping vertex-track efficiency 42 % at nominal occupancy | 64 % of the finder's selections are fakes and block the engines for 8 event slots; 94.6 % of the vertex tracks that reach an engine pass |
+| units above the customer's estimates | Hough finders 4,165 LUT4 each against 3,300 after sharing their post-vote stages (the parallel hold update of 352 cells remains), schedulers and builders 1,770 against 1,200, Ethernet, registers and clock monitor 5,710 against 3,000 (a register read multiplexer of about 2,000 LUT4) |
 | the register bridge case B-1 runs only with a unit clock near three times clk_sys | the bench has no model of synchroniser resolution time, which is what makes the race reachable at 125 MHz (specification 8.4) |
-| CI takes longer than the 20-minute aim | a run of `.ci/run` on a clean clone took 83 minutes on this machine while other runs shared it: synthesis 22, packing 29, pin bench 12 minutes |
+| two planted faults are not caught | row 15 (read data of a "clock absent" answer, which the specification does not fix) and row 17 (a tenth mirror word driving DROPS_0 twice, which the register bench does not see) are strict known misses in `tests/mutations.tsv` |
+| a rejoin and a link that never groups each cost a full recovery | a down lane that shows training again, and a link still ungrouped T_TRAIN after the marks, start one recovery from HOLD (specification 7.2); a lane that aligns and fails in every attempt repeats it about every T_STABLE + 2 T_TRAIN |
+| the Ethernet timing budget rests on assumed PHY and I/O figures | margins 0.10 ns on transmit and 0.35 to 0.45 ns on receive with figures marked as assumed (specification 8.2); no data sheet was available here |
