@@ -60,17 +60,16 @@ Both synthesis modes elaborate the twelve quadrant units (Hough finder, schedule
 builder of each quadrant) in parallel Yosys processes, and the main run takes them by their
 derived names, so the elaboration is the one a single run makes.
 
-CI times were measured on this machine while other runs shared it (load 14 to 53 on 15 cores),
-so they are pessimistic. The run after this change is `HOME=$(mktemp -d) bash .ci/run` in a copy
-of the working tree on commit `13a1cdc` with a plain `build/` folder. `build/ci/times.txt` of
-that run gives the target times below. It ended with 39 passed, 3 failed: the pin bench (runs
-`lane_rejoin_0`, `top_reset_clk_sys` and `top_page_switch`), `test-vectors` and
-`test-unit-tables` failed on work then in progress in that copy.
+The last CI run is `HOME=$(mktemp -d) bash .ci/run` on a clean clone of commit `3927945` with a
+plain `build/` folder, with no other long job on the machine: 43 passed, 0 failed in 959 s. An
+earlier run in a copy of the working tree on `13a1cdc` shared the machine with other runs (load 14
+to 53 on 15 cores) and took 48 min 20 s.
 
 | run | wall time | longest targets |
 |---|---|---|
 | before: `.ci/run` at `e6eaf69`, one target at a time | 83 min | packing 29 min (place, route, ecppack), synthesis 22, pin bench 12 |
-| after: `.ci/run`, 8 targets at a time | 48 min 20 s | pin bench 48 min (37 of them building its two models), `synth-ci` and `synth-upgrade-ci` 31 each, finder bench 25, window bench 24, `lint-top` 23, planted faults 20, `pack-ship` and `pack-upgrade` 39 s each |
+| shared machine: `.ci/run` at `13a1cdc`, 8 targets at a time | 48 min 20 s | pin bench 48 min (37 of them building its two models), `synth-ci` and `synth-upgrade-ci` 31 each, finder bench 25, window bench 24, `lint-top` 23, planted faults 20, `pack-ship` and `pack-upgrade` 39 s each |
+| after: `.ci/run` at `3927945`, 8 targets at a time, machine otherwise idle | 16 min (959 s) | pin bench 957 s, `synth-ci` 437 s, `synth-upgrade-ci` 432 s, window bench 285 s, `lint-top` 247 s, planted faults 231 s, finder bench 183 s, pin-bench self-test 174 s |
 
 On a machine that runs only CI, the synthesis path is about 10 minutes of processor time: the
 longest elaboration 75 s, the main Yosys run 466 s of user time (its log, same run) and the pack
@@ -111,13 +110,13 @@ Nothing here has run on a board. Synthesis and place-and-route figures come from
 `01ba020` with the floorplan of commit `3927945` (`runs/2026-12-21-final.md`). The RTL of the
 current commit differs from `01ba020` only in the clk_sys recovery sequencer, the PLL-reset gate
 of the control plane and comments. The unit-bench and ci-suite figures are from the clean-clone
-CI run named in the test-command section; the full-suite pin-bench figures name their builds in
+CI run of `3927945` named in the test-command section; the full-suite pin-bench figures name their builds in
 `tb/top/README.md`.
 
 | requirement | state | figure and run |
 |---|---|---|
 | main path at full width: 8 link receivers, timing receiver, 8 windows, 4 finders, 4 schedulers, 4 builders, 4 fitters, decision, output link | built | every unit has a bit-exact unit bench against the model (`make test-unit-*`, about 5 million checks, 0 failed) |
-| RTL matches the model's decision bits in every slot | met in simulation in both images | pin bench `make test-topbench`, ci suite on a clean clone of `6f49104`: 41 passed, 0 failed, plus 15 timing-lane runs outside the window as strict known misses; `top_empty`, `top_nominal`, `top_saturated` 10,000 slots each, every frame equal to the model; upgrade image `upgrade_nominal`, `upgrade_saturated` 20,002 passed, 0 failed each and the four upgrade Ethernet and page-switch runs pass (full suite runs, build of the tree of `01ba020`) |
+| RTL matches the model's decision bits in every slot | met in simulation in both images | pin bench `make test-topbench`, ci suite on a clean clone of `3927945`: 41 passed, 0 failed, plus 15 timing-lane runs outside the window as strict known misses; `top_empty`, `top_nominal`, `top_saturated` 10,000 slots each, every frame equal to the model; upgrade image `upgrade_nominal`, `upgrade_saturated` 20,002 passed, 0 failed each and the four upgrade Ethernet and page-switch runs pass (full suite runs, build of the tree of `01ba020`) |
 | fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | the first bit of every frame leaves 0 ps after the slot edge of `e + 40` in every pin-bench run (0 to 3 ps in `top_eth_ppm_apart`), including clock stops, a 0.4 us gap, both CLKDIVF phases, clk100 at nine phases with jitter, an 8 ns hand-off delay and dead lanes |
 | Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | `top_eth_basic` 4,017 passed, 0 failed (every counter read back); `make test-unit-eth` 168 passed, 0 failed; `top_eth_ppm_apart` and the full suite's `ppm_plus`, `ppm_minus`, RGMII skew runs 1,017 passed, 0 failed each |
 | registers reachable while the slot clock is lost; slot registers answer "clock absent" | met in simulation | `top_eth_clock_stop` 6,417 passed, 0 failed; `make test-unit-bridge` 22,828 passed, 0 failed, with the four Rumur counterexamples and the DR-8 sweep as cases, each shown failing on a copy without its rule; `make test-unit-registers` 1,182 passed, 0 failed in each image |
@@ -135,7 +134,7 @@ CI run named in the test-command section; the full-suite pin-bench figures name 
 | physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.9 % (same run) |
 | shipping figures | reported | vertex-track efficiency 42.2 %, z0 resolution 7.6 cm RMS, theta 19.2 deg RMS, fake pass 90.0 % (same run) |
 | design-review findings | see `doc/design_review.rst` | every DR and second-review case has its test; DR-2, DR-8 and DR-9 now also at the pins; the timing-lane and dead-lane review found T-1 to T-4, of which T-2 to T-4 are fixed and T-1 is a corrected window |
-| CI within 30 minutes | not shown | 48 min 20 s on this machine while seven other jobs shared it (load 14 to 53), before: 83 min; see the test-command section |
+| CI within 30 minutes | met on this machine | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `3927945`: 43 passed, 0 failed in 959 s (16 min), with no other long job running; before this round 83 min (`e6eaf69`) |
 
 ## Layout
 
@@ -164,7 +163,7 @@ CI run named in the test-command section; the full-suite pin-bench figures name 
 | the architecture's floorplan bands are not held | with the engine bands and receiver strips as regions, nextpnr's static legaliser loops on the complete tree (an ECP5 tile takes flip-flops of one clock only, and the legaliser searches only inside a region and evicts one cell per try; `runs/2026-12-21-floorplan-stall.md`, probe `runs/2026-12-21-stall-probe/`); the final images fix only the DR-12 hand-off sites, so the row-10 and row-22 reservations for the classifiers are not held either, and the upgrade was placed with that same floorplan |
 | the upgrade image was placed and routed on one seed only | seed 1, with `--timing-allow-fail` (`runs/2026-12-21-final-upgrade.md`) |
 | hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of the routed runs of this round) |
-| CI time | 48 min on a shared machine, not yet measured alone; the pin bench's two Verilator builds are the long pole, and one build with the hand-off delay as a plusarg would remove one of them |
+| CI time is set by the pin bench | 16 min on a clean clone, of which the pin bench takes all but its first minute; its two Verilator builds (hand-off delay 0 and 8 ns) are the long pole, and one build with the delay as a plusarg would remove one of them |
 | the timing lane has a one-slot receive window (61 to 100.5 ns after the slot edge in the pin bench) | no tag in the timing payload can widen it, because a timing lane one slot later shows the board the same words one edge later and the slot clock carries no number (specification 3.2, review case T-5); the timing source's output delay must put the arrival in the window. The sweep runs outside the window are strict known misses |
 | a whole classifier page is not loaded at the pins | the shipping image refuses the classifier windows, and the upgrade image's page-switch run loads the fitter's tables only; the fitter's whole page is loaded in `page_switch_whole` |
 | which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |
