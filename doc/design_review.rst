@@ -44,7 +44,7 @@ First review
        between the pages, so a switch that does not happen fails); the whole fitter page (2,592
        writes) in ``page_switch_whole`` of the full suite, 32,019 passed, 0 failed. The
        classifier's page and a threshold change through APPLY_SLOT are not run at the pins
-     - working tree on e6eaf69
+     - df4e567
    * - DR-3
      - axial windows keep only a hit map, so no event time reaches the builder.
      - high
@@ -99,7 +99,7 @@ First review
        a Z_CUT read sent just before the PLL reset performed after the outage, fixed in the
        control plane); registers 1,182 passed, 0 failed
        in both images
-     - working tree on e6eaf69
+     - 5e11086
    * - DR-9
      - a FIFO reset from one side lets the DAQ read half an event and misframe the next.
      - medium
@@ -113,7 +113,7 @@ First review
        (``top_readout_loss``, ``top_reset_clk125``, ``top_reset_clk_rx``): every datagram equal to
        the model's event, numbers going on across the recovery with flag bits 0 and 2; the receive
        FIFO drops the frame cut by an RXC stop and counts it in RX_BAD_FCS; all pass
-     - open
+     - df4e567
    * - DR-10
      - near a clk100 edge the phase synchroniser resolves randomly, so an exact-match check
        re-finds the phase mid-fit.
@@ -207,8 +207,9 @@ Second review
      - page chosen by event slot at admission and carried with the candidate; writes to the old page
        only after its last candidate has left (8.3).
      - model test of the page bit; top bench page switch under load (needs the register bus)
-     - pass at unit level; write refusal for the old page open (no register bridge)
-     - d260244
+     - pass: page carried per candidate (unit benches); a table write to the page in use is answered
+       2 (``make test-unit-registers``, 1,182 passed, 0 failed, and ``top_eth_basic`` at the pins)
+     - 5e11086
    * - R2-6
      - a track gets a new event slot once its first hit leaves the hit map, so its repeat is
        accepted with wrong drift times.
@@ -248,9 +249,11 @@ tree of 13a1cdc.
        104 ns, and extend the ``timing_skew`` sweep to 100.5 and 101 ns, the latter a known miss.
      - pin bench ``+timing_skew_ps=`` 100500, 101000, 102000; 61000 and 100500 again with
        ``+clkdivf_phase=1`` and with ``+seed=7``
-     - open: 101 and 102 ns 302 passed, 300 failed; 100.5 ns 602 passed, 0 failed; the four edge runs
-       at the other CLKDIVF start phase and seed: 602 passed, 0 failed each
-     - open
+     - fixed in the specification (3.2 states the measured window) and the sweep (60.5 and 101 ns
+       strict known misses, 100.5 ns a passing run). Review runs: 101 and 102 ns 302 passed, 300
+       failed; 100.5 ns 602 passed, 0 failed; the four edge runs at the other CLKDIVF start phase
+       and seed: 602 passed, 0 failed each
+     - 01ba020
    * - T-2
      - T_TRAIN = 10,000 (80 us) with every lane live: a link scans its lanes in turn, up to about
        6,600 clk125 cycles each, so its last lane is still scanning at the time-out and is marked
@@ -264,7 +267,7 @@ tree of 13a1cdc.
        with ``-GT_TRAIN_CYCLES=12500`` on ``top_saturated``, ``+seed=3``, 300 slots
      - pass: run with LANE_DOWN 0 (before the fix 0x0000001); pin bench 602 passed, 0 failed
        (before 468 passed, 134 failed)
-     - working tree on 01ba020
+     - 249fe51
    * - T-3
      - the first lane of a link to align (lane 1, at 376.8 us) then sends zeros before the other
        two align. Its aligned flag stays set until ``train`` rises again, so the time-out marks
@@ -278,7 +281,7 @@ tree of 13a1cdc.
      - pass: SYNC 144,646 clk_sys cycles after the lane failed, after one extra recovery, with
        LANE_DOWN 0x0000002, then run (before: still in TRAIN after 200,000 cycles); a lane that
        fails after its link grouped reaches run
-     - working tree on 01ba020
+     - 249fe51
    * - T-4
      - one bit error in the sync word: ``timing_rx`` drops it (parity), ``sync_load`` never rises,
        and the sequencer leaves SYNC only on a sync, a loss event, a rejoin or CONTROL bit 0. The
@@ -288,7 +291,7 @@ tree of 13a1cdc.
      - ``make test-ctrl`` case "sync lost" (time-out 2,000 cycles in the bench)
      - pass: SYNC left for HOLD after 2,001 cycles, then run; with the time-out removed the bench
        fails (still in SYNC after 20,000 cycles)
-     - working tree on 01ba020
+     - 249fe51
    * - T-5
      - check of the argument in 3.2 that no slot tag in the timing payload can number every
        arrival phase of a two-slot range
@@ -300,7 +303,7 @@ tree of 13a1cdc.
        what moves the arrival is the skew between the pairs at the source.
      - reasoning; edge runs of T-1
      - holds: window exactly one slot (61 to 100.5 ns pass, 60.5 and 101 ns fail)
-     - working tree on 13a1cdc
+     - 13a1cdc
 
 Protocol model findings
 -----------------------
@@ -327,22 +330,22 @@ Cases found while the design was built, with the test or run that shows each.
      - absorbed register request answered ok after ids wrap
      - Rumur variant ``absorb-unmarked``; bridge bench case ``b1_absorb_wrap`` (``make test-unit-bridge``)
      - counterexample; rule in specification 6.4; the case passes, and fails on the planted copy without the rule
-     - working tree on e6eaf69
+     - 5e11086
    * - B-2
      - bare time-out answers absent for a performed write
      - Rumur variant ``naive-timeout``; bridge bench case ``b2_clock_stop``
      - counterexample; rule in 6.4; the case passes, and fails on the planted copy with a bare time-out
-     - working tree on e6eaf69
+     - 5e11086
    * - B-3
      - stale in-reset flag
      - Rumur variant ``two-phase-reset``; bridge bench case ``b3_reset_pulses``
      - counterexample; four-phase handshake in 6.4; the case passes, and fails on the planted two-phase copy
-     - working tree on e6eaf69
+     - 5e11086
    * - B-4
      - request reaches the unit after its reset ends
      - Rumur variant ``short-reset-path``; bridge bench case ``b4_release_edge``
      - counterexample; reset path longer than request path in 6.4; the case passes, and fails on the planted copy
-     - working tree on e6eaf69
+     - 5e11086
    * - B-5
      - two local maxima astride a quadrant boundary in one find slot
      - model boundary sweep
@@ -392,24 +395,24 @@ Cases found while the design was built, with the test or run that shows each.
      - one dead lane held the board in TRAIN for ever, and a dead lane 0 or 1 kept the later lanes of its link from being scanned
      - ``make test-unit-link`` down runs, ``make test-unit-lane-down``, pin bench ``lane_down_*``
      - fixed: round-robin scan, T_TRAIN time-out marks lanes down (LANE_DOWN), the link groups without them (3.1, 7.2)
-     - (this round)
+     - 17aa128
    * - B-15
      - a link with a down lane loses the down lane's tag bit, and the front ends' counters jump at the sync
      - ``make test-unit-link`` down runs (counter restarted inside training)
      - fixed: the down lane's tag comes from the link's slot tag, and front ends train on for 16 slots after the sync (1.4, 3.1)
-     - (this round)
+     - 17aa128
    * - B-16
      - the builder's nearest-match compare straight after the stereo store's read port (12.8 ns, 29 steps) and the slot-phase register driving the whole die held clk125 at 78-84 MHz
      - place and route of d260244, seeds 1, 3, 4; ``make ooc-find`` pair ``pair_window_builder``
      - fixed: read data and the port A write registered beside the receiver (4.2), every lookup id from a register, slot timing copied per area (4.1); the window with its builder reaches 167.7 MHz out of context; the device run of this round is not yet read
-     - (this round)
+     - 2cc9ef5
    * - B-17
      - the forward of a same-cycle write, compared in series with the builder's match window, kept the window with its builder at 120 MHz out of context
      - ``make ooc-find`` pair ``pair_window_builder``; builder bench answers one lookup in eight through the write port
      - fixed: the read and the forwarded entry are both tested and the forward selects last; 167.7 MHz
-     - (this round)
+     - 2cc9ef5
    * - B-18
      - nextpnr's static placer never ends "Strict legalising" when a floorplan region's tiles hold flip-flops of other clocks (a tile takes one clock, and the legaliser evicts one cell at a time with no attempt limit); seed 2 of d260244, the hand-off boxes and the upgrade stalled
      - ``runs/2026-12-21-stall-probe/probe.sh`` (4 passed, 0 failed); bisection runs in ``runs/2026-12-21-floorplan-stall.md``
      - open: regions closed over carry chains and LUT/flip-flop pairs and kept clear of other flip-flops legalise on e6eaf69 and the pipeline snapshot, but not on 01ba020; hand-off flip-flops fixed on sites instead of boxed (DR-12)
-     - (this round)
+     - 3927945
