@@ -284,7 +284,8 @@ Thresholds and weight pages
        switch's page if its slot had been reached when the second write was performed, and the page
        in use otherwise. Both pages stay in use until 48 slots after the new slot
    * - a PAGE_SWITCH_SLOT write naming the page in use, with no switch pending
-     - nothing changes, and table writes are still refused for 16 clk_sys cycles after its answer
+     - nothing changes, and a table write whose answer comes at most 16 clk_sys cycles after its
+       answer is still refused (2); one answered 17 or more cycles after it is performed
 
 Main path, readout and links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,12 +116,17 @@ module tb_registers #(parameter int UPGRADE = 0);
         .classifier_table_write_sys(classifier_table_write),
         .table_address_sys(table_address), .table_data_sys(table_data));
 
+    // Count clk_sys cycles
+    int unsigned sys_cycle = 0;
+    always @(posedge clk_sys) sys_cycle++;
+
     // Record strobes
     int unsigned force_pulses = 0;
     int unsigned fitter_writes = 0;
     int unsigned classifier_writes = 0;
     logic [13:0] last_table_address;
     logic [8:0]  last_table_data;
+    logic        last_table_classifier;
     always @(posedge clk_sys) begin
         if (force_recovery) force_pulses++;
         if (fitter_table_write) fitter_writes++;
@@ -129,6 +134,7 @@ module tb_registers #(parameter int UPGRADE = 0);
         if (fitter_table_write || classifier_table_write) begin
             last_table_address <= table_address;
             last_table_data <= table_data;
+            last_table_classifier <= classifier_table_write;
         end
     end
     int unsigned busy_clears [4] = '{0, 0, 0, 0};
@@ -138,9 +144,22 @@ module tb_registers #(parameter int UPGRADE = 0);
     // One bus access, inputs driven at the falling edge
     int          last_status;
     logic [31:0] last_data;
+    int unsigned last_answer_cycle;
     task automatic access(input bit is_write, input logic [31:0] address, input logic [31:0] data);
-        int waited = 0;
         @(negedge clk_sys);
+        request(is_write, address, data);
+    endtask
+
+    // Request in a given clk_sys cycle; the earliest a master can follow an answer is the next one
+    task automatic access_in_cycle(input int unsigned cycle, input bit is_write, input logic [31:0] address,
+                                   input logic [31:0] data);
+        if (sys_cycle >= cycle) bench_error($sformatf("cycle %0d already passed at %0d", cycle, sys_cycle));
+        while (sys_cycle < cycle) @(negedge clk_sys);
+        request(is_write, address, data);
+    endtask
+
+    task automatic request(input bit is_write, input logic [31:0] address, input logic [31:0] data);
+        int waited = 0;
         bus_request = 1'b1;
         bus_write = is_write;
         bus_address = address;
@@ -158,6 +177,7 @@ module tb_registers #(parameter int UPGRADE = 0);
         end else begin
             last_status = int'(bus_status);
             last_data = bus_read_data;
+            last_answer_cycle = sys_cycle;
         end
     endtask
 
@@ -202,6 +222,79 @@ module tb_registers #(parameter int UPGRADE = 0);
     logic [31:0] table_page1 = 32'h10000 + 32'h8000 + 32'h1000 * 2 + 4 * 9;
 
     int unsigned absent_answers;
+
+    // Page-switch guard
+    localparam int GUARD_CYCLES = 16;
+    localparam int SWEEP_CYCLES = GUARD_CYCLES + 8;
+    localparam logic [31:0] PAGE_SWITCH_SLOT = 32'h0400;
+    bit guard_edges_seen [2] = '{0, 0};
+    int unsigned guard_writes_taken = 0;
+    int unsigned first_free_request = 0;
+
+    function automatic string network_name(input bit classifier);
+        return classifier ? "classifier" : "fitter";
+    endfunction
+
+    function automatic logic [31:0] table_window(input bit classifier, input bit page, input int table_number,
+                                                 input int word);
+        return 32'h10000 + (classifier ? 32'h20000 : 32'h0) + (page ? 32'h8000 : 32'h0)
+               + 32'(32'h1000 * table_number) + 32'(4 * word);
+    endfunction
+
+    // Write one table word at once and check its status and the strobe it leaves
+    task automatic table_write(input string name, input bit classifier, input bit page, input int number,
+                               input bit taken);
+        int unsigned fitter_before = fitter_writes;
+        int unsigned classifier_before = classifier_writes;
+        int table_number = 1 + number % 3;
+        int word = 4 * number + 2;
+        logic [8:0] data = 9'(37 * number + 256 * page + 5);
+
+        access(1'b1, table_window(classifier, page, table_number, word), {23'd0, data});
+        table_outcome(name, classifier, page, table_number, word, data, fitter_before, classifier_before, taken);
+    endtask
+
+    task automatic table_outcome(input string name, input bit classifier, input bit page, input int table_number,
+                                 input int word, input logic [8:0] data, input int unsigned fitter_before,
+                                 input int unsigned classifier_before, input bit taken);
+        cycles(4);
+        `CHECK({name, " status"}, last_status, taken ? 0 : 2)
+        `CHECK({name, " fitter strobes"}, fitter_writes - fitter_before, (taken && !classifier) ? 1 : 0)
+        `CHECK({name, " classifier strobes"}, classifier_writes - classifier_before, (taken && classifier) ? 1 : 0)
+        if (taken) begin
+            `CHECK({name, " address"}, last_table_address, {page, 3'(table_number), 10'(word)})
+            `CHECK({name, " data"}, last_table_data, data)
+            `CHECK({name, " network"}, last_table_classifier, classifier)
+        end
+    endtask
+
+    // Request a table write a number of cycles after the last answer, which must be the answer to
+    // a PAGE_SWITCH_SLOT write. The guard is judged on the table write's own answer: refused when
+    // that answer comes at most 16 cycles after the switch's, so the request offset at the edge
+    // depends on the register block's latency and is not fixed here.
+    task automatic table_write_after(input string label, input int offset, input bit classifier, input bit page,
+                                     input bit page_idle);
+        int unsigned switch_answer = last_answer_cycle;
+        int unsigned fitter_before = fitter_writes;
+        int unsigned classifier_before = classifier_writes;
+        int table_number = 1 + offset % 3;
+        int word = 4 * offset + 2;
+        logic [8:0] data = 9'(37 * offset + 256 * page + 5);
+        int unsigned answer_offset;
+        bit taken;
+
+        access_in_cycle(switch_answer + offset, 1'b1, table_window(classifier, page, table_number, word),
+                        {23'd0, data});
+        answer_offset = last_answer_cycle - switch_answer;
+        if (answer_offset == GUARD_CYCLES) guard_edges_seen[0] = 1'b1;
+        if (answer_offset == GUARD_CYCLES + 1) guard_edges_seen[1] = 1'b1;
+        taken = page_idle && answer_offset > GUARD_CYCLES;
+        if (taken && first_free_request == 0) first_free_request = offset;
+        if (taken) guard_writes_taken++;
+        table_outcome($sformatf("%s, %s page %0d, requested %0d and answered %0d cycles after the switch", label,
+                                network_name(classifier), page, offset, answer_offset),
+                      classifier, page, table_number, word, data, fitter_before, classifier_before, taken);
+    endtask
 
     initial begin
         logic [15:0] slot_now;
@@ -353,6 +446,70 @@ module tb_registers #(parameter int UPGRADE = 0);
         cycles(10);
         expect_status("page 0 free after the switch", 1'b1, table_page0, 0);
         expect_status("page 1 in use after the switch", 1'b1, table_page1, 2);
+
+        // A write naming the page in use changes no page, so only the guard refuses the idle page.
+        $display("page-switch guard, switch naming the page in use");
+        begin
+            int unsigned fitter_start;
+            int unsigned classifier_start;
+            fitter_start = fitter_writes;
+            classifier_start = classifier_writes;
+            guard_writes_taken = 0;
+            for (int network = 0; network <= UPGRADE; network++) begin
+                guard_edges_seen = '{0, 0};
+                first_free_request = 0;
+                for (int offset = 1; offset <= SWEEP_CYCLES; offset++) begin
+                    access(1'b1, PAGE_SWITCH_SLOT, {15'd0, 1'b1, 16'(slot + 16'd20)});
+                    `CHECK("PAGE_SWITCH_SLOT naming page 1", last_status, 0)
+                    table_write_after("guard", offset, network[0], 1'b0, 1'b1);
+
+                    access(1'b1, PAGE_SWITCH_SLOT, {15'd0, 1'b1, 16'(slot + 16'd20)});
+                    `CHECK("PAGE_SWITCH_SLOT naming page 1", last_status, 0)
+                    table_write_after("guard", offset, network[0], 1'b1, 1'b0);
+                end
+                `CHECK("guard sweep answered in the last refused cycle", guard_edges_seen[0], 1'b1)
+                `CHECK("guard sweep answered in the first free cycle", guard_edges_seen[1], 1'b1)
+                $display("%s: first idle-page write expected free was requested %0d cycles after the switch",
+                         network_name(network[0]), first_free_request);
+            end
+
+            // check that no refused write is performed later
+            cycles(40);
+            `CHECK("guard sweep, strobes against writes answered ok",
+                   fitter_writes + classifier_writes - fitter_start - classifier_start, guard_writes_taken)
+        end
+
+        // Variables of the static initial block are set once, so each is assigned in the loop.
+        $display("page-switch guard, switch to the idle page");
+        begin
+            bit page_in_use;
+            page_in_use = 1'b1;
+            for (int offset = 1; offset <= SWEEP_CYCLES; offset++) begin
+                bit new_page;
+                bit classifier;
+                logic [15:0] write_slot;
+                logic [15:0] named;
+                logic [15:0] in_use_from;
+                new_page = !page_in_use;
+                classifier = (UPGRADE != 0) && (offset % 3 == 0);
+                write_slot = slot;
+                named = (offset % 2 == 0) ? 16'(write_slot + 16'd8) : 16'(write_slot - 16'd100);
+                in_use_from = (offset % 2 == 0) ? named : write_slot;
+
+                access(1'b1, PAGE_SWITCH_SLOT, {15'd0, new_page, named});
+                `CHECK("PAGE_SWITCH_SLOT naming the idle page", last_status, 0)
+                table_write_after("switch", offset, classifier, new_page, 1'b0);
+
+                // both pages stay in use until 48 slots after the named slot, or after the write if passed
+                while (16'(slot - in_use_from) < 16'd40) @(negedge clk_sys);
+                table_write("40 slots into the switch, old page", classifier, page_in_use, offset, 1'b0);
+                table_write("40 slots into the switch, new page", classifier, new_page, offset, 1'b0);
+                while (16'(slot - in_use_from) < 16'd56) @(negedge clk_sys);
+                table_write("56 slots after the switch, old page", classifier, page_in_use, offset, 1'b1);
+                table_write("56 slots after the switch, new page", classifier, new_page, offset, 1'b0);
+                page_in_use = new_page;
+            end
+        end
 
         $display("clk125 and clk100 reset alone, in mid-traffic");
         absent_answers = 0;
