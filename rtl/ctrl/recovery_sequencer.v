@@ -133,7 +133,20 @@ module recovery_sequencer #(
         rejoin_seen <= training_or_later && |(lane_down_sys[23:0] & lane_aligned_sys[23:0]);
 
     wire rejoin = rejoin_seen && training_or_later;
-    wire abort = force_recovery || rejoin || (!in_state[STATE_HOLD] && loss_event);
+
+    // Register the forced and rejoin aborts, so that the register block and the lane
+    // reduction reach the state, timer and lane logic through one flag. Those recoveries start
+    // a cycle after their cause. A rejoin that meets an abort is dropped, because the state is
+    // HOLD in the next cycle. The loss event stays direct, so a lost clock holds at once.
+    reg  abort_requested;
+    wire abort = abort_requested || (!in_state[STATE_HOLD] && loss_event);
+
+    always @(posedge clk_sys) begin
+        if (reset)
+            abort_requested <= 1'b0;
+        else
+            abort_requested <= force_recovery || (!abort && rejoin);
+    end
 
     // Restart the timer on every state or step change that needs a fresh count
     wire timer_restart = reset || abort

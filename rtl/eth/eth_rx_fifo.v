@@ -162,9 +162,11 @@ module eth_rx_fifo (
 
     assign drained = !frame_available && !reading && !read_word_valid && !byte_valid;
 
+    // Leave the byte out of the reader reset, which is wide and late. The flags qualify it.
     always @(posedge clk_sys) begin
         if (reading)
             read_word <= memory[read_pointer[ADDRESS_BITS-1:0]];
+        byte_data <= read_word;
     end
 
     always @(posedge clk_sys) begin
@@ -181,7 +183,6 @@ module eth_rx_fifo (
             read_word_valid <= 1'b0;
             read_word_last <= 1'b0;
             byte_valid <= 1'b0;
-            byte_data <= 8'd0;
             byte_last <= 1'b0;
         end else begin
             frame_write_gray_meta <= frame_write_gray;
@@ -208,7 +209,6 @@ module eth_rx_fifo (
             read_word_valid <= reading;
             read_word_last <= reading && (remaining == {{(POINTER_BITS - 1){1'b0}}, 1'b1});
             byte_valid <= read_word_valid;
-            byte_data <= read_word;
             byte_last <= read_word_last;
         end
     end

@@ -74,31 +74,86 @@ module eth_rx_parser (
         request_read_data <= request_read_word;
     end
 
+    // Register the FIFO byte where it arrives, because the FIFO sits by its block RAM
+    reg       arrived_valid;
+    reg [7:0] arrived_data;
+    reg       arrived_last;
+
+    always @(posedge clk_sys) begin
+        arrived_data <= byte_data;
+        if (reset_sys || reset_reader) begin
+            arrived_valid <= 1'b0;
+            arrived_last <= 1'b0;
+        end else begin
+            arrived_valid <= byte_valid;
+            arrived_last <= byte_last;
+        end
+    end
+
+    // Compare the byte with the header constants a cycle ahead of its decode
+    reg       in_valid;
+    reg [7:0] in_data;
+    reg       in_last;
+    reg [7:0] arp_byte;
+    reg       echo_type_high;
+    reg       echo_type_low;
+    reg       version_byte;
+    reg       low_bits_set;
+    reg       any_bits_set;
+
+    integer byte_index;
+    always @(posedge clk_sys) begin
+        in_data <= arrived_data;
+        for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+            arp_byte[byte_index] <= (arrived_data == ARP_REQUEST_HEADER[63 - 8 * byte_index -: 8]);
+        echo_type_high <= (arrived_data == 8'h08);
+        echo_type_low <= (arrived_data == 8'h00);
+        version_byte <= (arrived_data == 8'h45);
+        low_bits_set <= (arrived_data[5:0] != 6'd0);
+        any_bits_set <= (arrived_data != 8'd0);
+        if (reset_sys || reset_reader) begin
+            in_valid <= 1'b0;
+            in_last <= 1'b0;
+        end else begin
+            in_valid <= arrived_valid;
+            in_last <= arrived_last;
+        end
+    end
+
     // Frame position and recent bytes
     reg [10:0] position;
     reg [23:0] recent;
-    wire [31:0] window = {recent, byte_data};
+    wire [31:0] window = {recent, in_data};
 
     // Decode the start of frame and the summed header words for the next byte, because the
     // position compare would otherwise sit in front of the checksum adder
     reg at_start;
     reg at_checksum_word;
-    wire first = byte_valid && at_start;
+    wire first = in_valid && at_start;
+
+    // Flag the positions below 64, so the field decode compares six position bits
+    reg position_low;
+    wire [6:0] field_position = {!position_low, position[5:0]};
 
     always @(posedge clk_sys) begin
         if (reset_sys || reset_reader) begin
             position <= 11'd0;
+            position_low <= 1'b1;
             recent <= 24'd0;
             at_start <= 1'b1;
             at_checksum_word <= 1'b0;
-        end else if (byte_valid) begin
+        end else if (in_valid) begin
             recent <= window[23:0];
-            at_start <= byte_last;
-            at_checksum_word <= !byte_last && position >= 11'd14 && position <= 11'd32 && !position[0];
-            if (byte_last)
+            at_start <= in_last;
+            at_checksum_word <= !in_last && field_position >= 7'd14 && field_position <= 7'd32
+                                && !position[0];
+            if (in_last) begin
                 position <= 11'd0;
-            else if (position != 11'h7FF)
+                position_low <= 1'b1;
+            end else if (position != 11'h7FF) begin
                 position <= position + 1'b1;
+                position_low <= position_low && position[5:0] != 6'd63;
+            end
         end
     end
 
@@ -130,14 +185,35 @@ module eth_rx_parser (
     reg        icmp_capture;
     reg        request_capture;
 
-    // Compare the ARP header halves on every byte, to be taken one byte later
-    reg arp_header_high;
-    reg arp_header_low;
+    // Compare the ARP header halves on every byte, to be taken one byte later. Each byte is
+    // compared on arrival and joined to the run of matching bytes before it, which gives the
+    // same flags as a compare of the whole window.
+    reg       arp_header_high;
+    reg       arp_header_low;
+    reg [2:0] arp_high_run;
+    reg [2:0] arp_low_run;
+    reg       echo_run;
+    reg       fragment_run;
 
     always @(posedge clk_sys) begin
-        if (byte_valid) begin
-            arp_header_high <= (window == ARP_REQUEST_HEADER[63:32]);
-            arp_header_low <= (window == ARP_REQUEST_HEADER[31:0]);
+        if (in_valid) begin
+            arp_header_high <= arp_high_run[2] && arp_byte[3];
+            arp_header_low <= arp_low_run[2] && arp_byte[7];
+        end
+    end
+
+    // Start each run as the cleared recent bytes would
+    always @(posedge clk_sys) begin
+        if (reset_sys || reset_reader) begin
+            arp_high_run <= 3'b001;
+            arp_low_run <= 3'b000;
+            echo_run <= 1'b0;
+            fragment_run <= 1'b0;
+        end else if (in_valid) begin
+            arp_high_run <= {arp_high_run[1] && arp_byte[2], arp_high_run[0] && arp_byte[1], arp_byte[0]};
+            arp_low_run <= {arp_low_run[1] && arp_byte[6], arp_low_run[0] && arp_byte[5], arp_byte[4]};
+            echo_run <= echo_type_high;
+            fragment_run <= low_bits_set;
         end
     end
 
@@ -150,7 +226,7 @@ module eth_rx_parser (
 
     always @(posedge clk_sys) begin
         checksum_clear <= first;
-        checksum_add <= byte_valid && at_checksum_word;
+        checksum_add <= in_valid && at_checksum_word;
         checksum_word <= window[15:0];
         if (checksum_clear)
             checksum_sum <= 20'd0;
@@ -169,40 +245,40 @@ module eth_rx_parser (
             request_capture <= !engine_busy && !request_start && !request_resend;
         end
 
-        if (byte_valid) begin
-            case (position)
-                11'd0, 11'd1, 11'd2, 11'd3, 11'd4, 11'd5:
-                    destination_mac <= {destination_mac[39:0], byte_data};
-                11'd6, 11'd7, 11'd8, 11'd9, 11'd10, 11'd11:
-                    source_mac <= {source_mac[39:0], byte_data};
-                11'd13: ethertype <= window[15:0];
-                11'd14: ip_version_ok <= (byte_data == 8'h45);
-                11'd17: ip_length <= window[15:0];
-                11'd21: ip_fragment <= (window[13:0] != 14'd0);
-                11'd22: arp_header_ok <= arp_header_low && arp_header_ok;
-                11'd23: ip_protocol <= byte_data;
-                11'd25: arp_sender_mac[47:16] <= window;
-                11'd27: arp_sender_mac[15:0] <= window[15:0];
-                11'd29: ip_source <= window;
-                11'd31: arp_sender_ip <= window;
-                11'd33: ip_destination <= window;
-                11'd35: begin
-                    icmp_echo <= (window[15:0] == 16'h0800);
+        if (in_valid) begin
+            case (field_position)
+                7'd0, 7'd1, 7'd2, 7'd3, 7'd4, 7'd5:
+                    destination_mac <= {destination_mac[39:0], in_data};
+                7'd6, 7'd7, 7'd8, 7'd9, 7'd10, 7'd11:
+                    source_mac <= {source_mac[39:0], in_data};
+                7'd13: ethertype <= window[15:0];
+                7'd14: ip_version_ok <= version_byte;
+                7'd17: ip_length <= window[15:0];
+                7'd21: ip_fragment <= fragment_run || any_bits_set;
+                7'd22: arp_header_ok <= arp_header_low && arp_header_ok;
+                7'd23: ip_protocol <= in_data;
+                7'd25: arp_sender_mac[47:16] <= window;
+                7'd27: arp_sender_mac[15:0] <= window[15:0];
+                7'd29: ip_source <= window;
+                7'd31: arp_sender_ip <= window;
+                7'd33: ip_destination <= window;
+                7'd35: begin
+                    icmp_echo <= echo_run && echo_type_low;
                     udp_source_port <= window[15:0];
                 end
-                11'd37: begin
+                7'd37: begin
                     icmp_checksum_in <= window[15:0];
                     udp_destination_port <= window[15:0];
                 end
-                11'd39: udp_length <= window[15:0];
-                11'd41: arp_target_ip <= window;
-                11'd43: payload_seq <= window[15:0];
-                11'd44: payload_count <= byte_data;
-                11'd45: payload_op <= byte_data;
+                7'd39: udp_length <= window[15:0];
+                7'd41: arp_target_ip <= window;
+                7'd43: payload_seq <= window[15:0];
+                7'd44: payload_count <= in_data;
+                7'd45: payload_op <= in_data;
                 default: ;
             endcase
 
-            if (position == 11'd18)
+            if (field_position == 7'd18)
                 arp_header_ok <= arp_header_high;
         end
     end
@@ -220,10 +296,10 @@ module eth_rx_parser (
 
     // Register the write ports, so the position compare does not meet the block RAM setup
     always @(posedge clk_sys) begin
-        icmp_write <= byte_valid && icmp_capture && position >= 11'd34;
+        icmp_write <= in_valid && icmp_capture && field_position >= 7'd34;
         icmp_write_address <= icmp_offset;
-        icmp_write_data <= byte_data;
-        request_write <= byte_valid && request_capture && position >= 11'd49 && request_offset[1:0] == 2'd3;
+        icmp_write_data <= in_data;
+        request_write <= in_valid && request_capture && field_position >= 7'd49 && request_offset[1:0] == 2'd3;
         request_write_address <= request_offset[10:2];
         request_write_data <= window;
     end
@@ -300,11 +376,11 @@ module eth_rx_parser (
         // The IP packet and the FCS fit when a byte follows position 16 + IP length
         if (first)
             ip_end_reached <= 1'b0;
-        else if (byte_valid && !byte_last && {1'b0, position} == ip_fit_position)
+        else if (in_valid && !in_last && {1'b0, position} == ip_fit_position)
             ip_end_reached <= 1'b1;
     end
 
-    wire judge = byte_valid && byte_last;
+    wire judge = in_valid && in_last;
     wire ip_taken = dest_match && ip_ok && ip_end_reached;
     wire judge_arp = judge && dest_match && arp_ok && !arp_pending;
     wire judge_icmp = judge && ip_taken && icmp_ok && icmp_capture;

@@ -63,7 +63,7 @@ module event_fifo #(
         end
     endfunction
 
-    reg [9:0]  descriptor_memory [0:(1<<DESCRIPTOR_ADDRESS_BITS)-1];
+    reg [11:0] descriptor_memory [0:(1<<DESCRIPTOR_ADDRESS_BITS)-1];
 
     // Writer reset follows the reader
     // The writer leaves reset only while the reader runs, so its pointers never move back while
@@ -100,9 +100,11 @@ module event_fifo #(
     wire [COUNT_BITS-1:0]      taken_next = taken_count + 1'b1;
     wire [COUNT_BITS-1:0]      full_next = full_count + 1'b1;
 
+    // Store each length with its zero and one flags, so the reader compares nothing
     always @(posedge clk125) begin
         if (commit)
-            descriptor_memory[descriptor_write[DESCRIPTOR_ADDRESS_BITS-1:0]] <= commit_length;
+            descriptor_memory[descriptor_write[DESCRIPTOR_ADDRESS_BITS-1:0]] <=
+                {commit_length[9:1] != 9'd0, commit_length != 10'd0, commit_length};
     end
 
     always @(posedge clk125) begin
@@ -280,9 +282,12 @@ module event_fifo #(
     // Read the head descriptor a cycle ahead. It is settled before it is taken, because a take
     // needs the last event gone and a new descriptor is seen two clk_sys cycles after its write.
     reg [9:0] descriptor_head;
+    reg       head_nonzero;
+    reg       head_above_one;
 
     always @(posedge clk_sys)
-        descriptor_head <= descriptor_memory[descriptor_read[DESCRIPTOR_ADDRESS_BITS-1:0]];
+        {head_above_one, head_nonzero, descriptor_head} <=
+            descriptor_memory[descriptor_read[DESCRIPTOR_ADDRESS_BITS-1:0]];
     wire descriptor_available = reading && (descriptor_read_gray != descriptor_gray_sync_sys);
 
     always @(posedge clk_sys) begin
@@ -316,6 +321,9 @@ module event_fifo #(
     // Fetch from the FIFO memory
     reg [POINTER_BITS-1:0] read_pointer;
     reg [9:0]  fetch_remaining;
+    reg        remaining_nonzero;
+    reg        remaining_above_one;
+    reg        descriptor_waiting;
     reg [9:0]  fetch_index;
     reg [9:0]  event_length;
     reg [3:0]  credits;
@@ -325,7 +333,7 @@ module event_fifo #(
     wire [31:0] stage1b_word;
     reg        gap_flag;
 
-    wire fetch = in_event && fetch_remaining != 10'd0 && credits != 4'd0;
+    reg  fetch;
     wire [POINTER_BITS-1:0] read_pointer_next = read_pointer + 1'b1;
     wire [DESCRIPTOR_BITS-1:0] descriptor_read_next = descriptor_read + 1'b1;
 
@@ -347,6 +355,17 @@ module event_fifo #(
     wire       filled_popped = push || buffer_count[3:1] != 3'd0;
     wire [3:0] credits_kept = credits - {3'd0, fetch};
     wire [3:0] credits_popped = credits_kept + 4'd1;
+
+    // Decide the next fetch a cycle ahead, so the block RAM enables come from a register. The
+    // count of words left and the head descriptor carry their own zero and one flags, and the
+    // count reaches zero only after the last word of the event, so in_event need not be tested.
+    // A descriptor is taken a cycle after it is seen. The cycle after a take is blocked by
+    // start_event, so the late flag never takes one twice.
+    wire take = reading && !in_event && !start_event && descriptor_waiting;
+    wire words_left = take ? head_nonzero
+                    : fetch ? remaining_above_one
+                    : remaining_nonzero;
+    wire credit_left = pop || credits_kept != 4'd0;
     assign {event_last, event_data} = buffer[buffer_read];
 
     always @(posedge clk_sys) begin
@@ -358,6 +377,10 @@ module event_fifo #(
             descriptor_read <= {DESCRIPTOR_BITS{1'b0}};
             descriptor_read_gray <= {DESCRIPTOR_BITS{1'b0}};
             fetch_remaining <= 10'd0;
+            remaining_nonzero <= 1'b0;
+            remaining_above_one <= 1'b0;
+            descriptor_waiting <= 1'b0;
+            fetch <= 1'b0;
             credits <= 4'd8;
             stage1_valid <= 1'b0;
             stage1b_valid <= 1'b0;
@@ -373,23 +396,30 @@ module event_fifo #(
             if (rst_sys)
                 event_words <= 10'd0;
         end else begin
+            descriptor_waiting <= (descriptor_read_gray != descriptor_gray_sync_sys);
+
             // take the next whole event
-            if (!in_event && !start_event && descriptor_available) begin
+            if (take) begin
                 in_event <= 1'b1;
                 start_event <= 1'b1;
                 event_length <= descriptor_head;
                 event_words <= descriptor_head;
                 fetch_remaining <= descriptor_head;
+                remaining_nonzero <= head_nonzero;
+                remaining_above_one <= head_above_one;
                 fetch_index <= 10'd0;
                 descriptor_read <= descriptor_read_next;
                 descriptor_read_gray <= descriptor_read_next ^ (descriptor_read_next >> 1);
             end
 
             // fetch
+            fetch <= words_left && credit_left;
             if (fetch) begin
                 read_pointer <= read_pointer_next;
                 read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
                 fetch_remaining <= fetch_remaining - 10'd1;
+                remaining_nonzero <= remaining_above_one;
+                remaining_above_one <= remaining_above_one && fetch_remaining != 10'd2;
                 fetch_index <= fetch_index + 10'd1;
             end
             stage1_valid <= fetch;
