@@ -120,7 +120,7 @@ class SegmentStore:
         does not follow); the window vectors use it and mark entries that old as unchecked.
         """
         for lane, pid, fine, lr, prio in reversed(self.pending):
-            if lane <= cycle and pid == seg_id:
+            if lane < cycle and pid == seg_id:
                 return self.pending_slot, fine, lr, prio
         slot = int(self.slot[seg_id])
         if slot < 0 or (not raw and self.pending_slot - slot >= SCRUB_AGE):

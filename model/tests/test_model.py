@@ -88,13 +88,13 @@ class Visibility:
                cycle: int) -> tuple[int, int, int, int] | None:
         """(data slot, fine, lr, prio) of the latest visible record, or None (section 4.2).
 
-        A read in cycle p of model slot L sees data slots up to L - 6 and records r <= p of
+        A read in cycle p of model slot L sees data slots up to L - 6 and records r < p of
         data slot L - 5; the scrubber has emptied a record 64 or more slots older than L - 5
         before its 10-bit tag could alias.
         """
         best = None
         for slot, lane, fine, lr, prio in self.history.get((superlayer, seg_id), []):
-            visible = slot <= local_slot - 6 or (slot == local_slot - 5 and lane <= cycle)
+            visible = slot <= local_slot - 6 or (slot == local_slot - 5 and lane < cycle)
             if visible and (best is None or (slot, lane) > best[:2]):
                 best = (slot, lane, fine, lr, prio)
         if best is None or local_slot - 5 - best[0] >= 64:

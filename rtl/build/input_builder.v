@@ -343,9 +343,7 @@ module input_builder #(
             wire [RECORD_BITS-1:0] memory_record;
             wire [RECORD_BITS-1:0] write_record;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire [ID_BITS-1:0]     entry_id;
-            wire                   write_valid;
-            wire [ID_BITS-1:0]     write_entry_id;
+            wire                   write_hit;
             wire [20:0]            window;
             wire [8:0]             window_low = window[8:0];
             wire [5:0]             window_high = window[14:9];
@@ -365,15 +363,13 @@ module input_builder #(
                 .write_strobe(lk_write[i]),
                 .write_id(lk_write_id[i * ID_BITS +: ID_BITS]),
                 .write_data(lk_write_data[i * RECORD_BITS +: RECORD_BITS]),
-                .entry_id(entry_id),
                 .memory_entry(memory_record),
-                .write_valid(write_valid),
-                .write_entry_id(write_entry_id),
+                .write_hit(write_hit),
                 .write_entry(write_record)
             );
 
             // forward a write that met the read
-            (* keep *) wire hit = write_valid && write_entry_id == entry_id;
+            (* keep *) wire hit = write_hit;
 
             // Both the read and the forwarded entry are tested and the forward selects at the
             // end, so the id compare is not in series with the window test.

@@ -4,8 +4,8 @@
 // Every quadrant registers the same window write, so the module keeps its own hierarchy until
 // the final flatten. Synthesis would otherwise merge the four copies into one register that
 // drives all quadrants across the die. For the same reason each copy keeps its own register of
-// the value the receiver compares the entry with. The module holds registers only: the
-// receivers compare themselves, so that synthesis sees the whole path from these registers.
+// the value the receiver compares the entry with. The id of the window's write is compared
+// where it arrives, so that the receiver selects the forwarded entry from one register.
 (* keep_hierarchy *)
 module lookup_entry #(
     parameter integer ID_WIDTH = 9,
@@ -28,24 +28,20 @@ module lookup_entry #(
     input  wire [REFERENCE_WIDTH-1:0] reference_next,
     output reg  [REFERENCE_WIDTH-1:0] reference,
 
-    // two cycles after the request: the entry is write_entry when write_valid is set and
-    // write_entry_id equals entry_id, else memory_entry
-    output reg  [ID_WIDTH-1:0]        entry_id,
+    // two cycles after the request: the entry is write_entry when write_hit is set, else
+    // memory_entry
     output reg  [DATA_WIDTH-1:0]      memory_entry,
-    output reg                        write_valid,
-    output reg  [ID_WIDTH-1:0]        write_entry_id,
+    output reg                        write_hit,
     output reg  [DATA_WIDTH-1:0]      write_entry
 );
 
     reg [ID_WIDTH-1:0] requested_id;
 
-    // register everything on arrival
+    // register on arrival, the write with its id compared
     always @(posedge clk125) begin
         requested_id <= request_id;
-        entry_id <= requested_id;
         memory_entry <= memory_data;
-        write_valid <= write_strobe;
-        write_entry_id <= write_id;
+        write_hit <= write_strobe && write_id == requested_id;
         write_entry <= write_data;
     end
 

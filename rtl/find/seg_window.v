@@ -21,6 +21,14 @@ module seg_window #(
     // flush
     input  wire                    clear,        // empty the store and the hit map
 
+    // The hit map's own copy of the reset, flush and phase, equal to the ones above in every
+    // cycle, so that the small store schedule and the wide map each have their copy nearby.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                    map_reset,    // not used by a stereo window
+    input  wire                    map_clear,
+    input  wire [2:0]              map_phase,
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // records of data slot n at phase 0 of local slot n+5
     input  wire [17:0]             rec0,
     input  wire [17:0]             rec1,
@@ -31,7 +39,7 @@ module seg_window #(
     input  wire [3:0]              lk_en,        // one lookup request
     input  wire [4*9-1:0]          lk_id,        // id of quadrant q in [9q+8:9q]
     output wire [4*18-1:0]         lk_data,      // block RAM read data of quadrant q in [18q+17:18q]
-    output reg                     lk_write,     // port A write of the cycle before
+    output reg                     lk_write,     // block RAM port A write of the cycle before
     output reg  [8:0]              lk_write_id,
     output reg  [17:0]             lk_write_data,
 
@@ -55,6 +63,7 @@ module seg_window #(
     localparam integer PHASE_RECORD2 = 2;
     localparam integer PHASE_SCRUB_READ = 3;
     localparam integer PHASE_SCRUB_WRITE = 4;
+    localparam integer PHASE_SCRUB_LOAD = 1;       // read data of phase 3, two cycles late
     localparam integer PHASE_LAST = 4;
 
     // record fields
@@ -110,7 +119,8 @@ module seg_window #(
     // The scrubber reads id k at phase 3 and empties it at phase 4 of the next slot, unless a
     // record was written to it in between, so that the age test runs from a register and not
     // from the block RAM output. The entry is then at least 64 slots old, which no lookup
-    // counts, so the one-slot delay is not visible.
+    // counts, so the one-slot delay is not visible. The read reaches the block RAM in phase 4
+    // and its data, registered beside the block, in phase 1 of the next slot.
     reg  [ID_WIDTH-1:0]       scrub_read_id;
     reg  [ID_WIDTH-1:0]       scrub_write_id;
     reg  [SLOT_TAG_WIDTH-1:0] scrub_tag;
@@ -123,16 +133,27 @@ module seg_window #(
     reg  [SLOT_TAG_WIDTH-1:0] scrub_now_tag;
     wire [SLOT_TAG_WIDTH-1:0] scrub_age = scrub_now_tag - scrub_tag;
 
-    // Test the age in two register stages ahead of phase 3, since the slot and the loaded tag
-    // hold from phase 0 to phase 3.
+    // Test the age in two register stages ahead of phase 3, since the slot holds from phase 0
+    // and the loaded tag from phase 2 to phase 3.
     always @(posedge clk125) begin
         scrub_now_tag <= data_slot_tag;
         scrub_expired <= scrub_age >= SCRUB_AGE;
     end
 
+    // port A schedule of the cycle before
+    reg                    write_q;
+    reg [ID_WIDTH-1:0]     write_id_q;
+    reg [RECORD_WIDTH-1:0] write_data_q;
+
     // The write of the cycle before is tested, from its registers, so the test covers the
     // record writes of phases 0..2 in phases 1..3.
-    wire scrub_collision = lk_write && lk_write_id == scrub_write_id;
+    wire scrub_collision = write_q && write_id_q == scrub_write_id;
+
+    always @(posedge clk125)
+        if (in_phase[PHASE_SCRUB_LOAD]) begin
+            scrub_tag <= scrub_read_tag;
+            scrub_lr <= scrub_read_lr;
+        end
 
     always @(posedge clk125) begin
         if (restart) begin
@@ -141,8 +162,6 @@ module seg_window #(
             scrub_entry_loaded <= 1'b0;
             scrub_cancel <= 1'b0;
         end else if (in_phase[PHASE_SCRUB_WRITE]) begin
-            scrub_tag <= scrub_read_tag;
-            scrub_lr <= scrub_read_lr;
             scrub_entry_loaded <= 1'b1;
             scrub_write_id <= scrub_read_id;
             scrub_read_id <= (scrub_read_id == LAST_ID[ID_WIDTH-1:0]) ? {ID_WIDTH{1'b0}} : scrub_read_id + 1'b1;
@@ -157,6 +176,7 @@ module seg_window #(
     reg [FIELDS_WIDTH-1:0] next_fields;
     reg                    next_record_write;
     reg                    next_scrub_write;
+    reg                    record2_collision;
 
     always @(posedge clk125) begin
         next_id <= {ID_WIDTH{slot_start}} & rec1[ID_LSB +: ID_WIDTH]
@@ -169,8 +189,13 @@ module seg_window #(
                              && (slot_start && rec_valid && !clear && rec1[VALID_BIT]
                                  || in_phase[PHASE_RECORD1] && records_valid_q && record2_q[VALID_BIT]);
         next_scrub_write <= in_phase[PHASE_SCRUB_READ] && !restart && scrub_entry_loaded
-                            && scrub_lr != 2'b00 && scrub_expired && !scrub_cancel && !scrub_collision;
+                            && scrub_lr != 2'b00 && scrub_expired && !scrub_cancel && !record2_collision;
     end
+
+    // The record write of phase 2 is issued from next_id, so its collision with the entry is
+    // tested a cycle ahead from registers; a flush in phase 2 leaves no entry loaded.
+    always @(posedge clk125)
+        record2_collision <= next_record_write && next_id == scrub_write_id;
 
     // port A schedule
     wire                    store_write = clear || next_scrub_write
@@ -182,14 +207,20 @@ module seg_window #(
     wire [RECORD_WIDTH-1:0] store_data = {RECORD_WIDTH{!store_blank}}
                                          & {data_slot_tag, slot_start ? rec0[FIELDS_WIDTH-1:0] : next_fields};
 
-    // port A write for the receivers' forward path
+    // The block RAM takes each access one cycle after this schedule, so the receivers' forward
+    // path carries the schedule two cycles late: the write that meets their read.
     always @(posedge clk125) begin
-        if (rst125)
+        if (rst125) begin
+            write_q <= 1'b0;
             lk_write <= 1'b0;
-        else
-            lk_write <= store_write;
-        lk_write_id <= store_id;
-        lk_write_data <= store_data;
+        end else begin
+            write_q <= store_write;
+            lk_write <= write_q;
+        end
+        write_id_q <= store_id;
+        write_data_q <= store_data;
+        lk_write_id <= write_id_q;
+        lk_write_data <= write_data_q;
     end
 
     // four identical copies, port B of copy q serves quadrant q
@@ -239,12 +270,25 @@ module seg_window #(
             reg  [N_CELLS-1:0]     hit;
             reg  [N_CELLS-1:0]     map_q;
             reg  [COUNT_WIDTH*N_CELLS-1:0] remaining;
+            reg  [PHASES-1:0]      map_in_phase;
             integer v;
+            integer u;
             genvar k;
+
+            // phase flags one cycle ahead, as in_phase
+            always @(posedge clk125) begin
+                map_in_phase[0] <= map_phase == 3'd4;
+                map_in_phase[1] <= map_phase == 3'd0;
+                map_in_phase[2] <= map_phase == 3'd1;
+                map_in_phase[3] <= map_phase == 3'd2;
+                map_in_phase[4] <= map_phase == 3'd3;
+            end
+
+            wire map_restart = map_reset || map_clear;
 
             // predecode records 1 and 2 into low and high one-hot groups at phase 0
             always @(posedge clk125)
-                if (in_phase[0]) begin
+                if (map_in_phase[0]) begin
                     for (v = 0; v < LOW_VALUES; v = v + 1) begin
                         low1[v] <= rec1[ID_LSB +: LOW_BITS] == v[LOW_BITS-1:0];
                         low2[v] <= rec2[ID_LSB +: LOW_BITS] == v[LOW_BITS-1:0];
@@ -255,17 +299,21 @@ module seg_window #(
                     end
                 end
 
-            // one record per cycle, record r in phase r, record 0 decoded where it arrives
-            wire record0_valid = in_phase[0] && rec_valid && !restart && rec0[VALID_BIT];
-            wire later_valid = records_valid_q && !rst125;
+            // One record per cycle, record r in phase r, record 0 decoded where it arrives. A
+            // clear resets id_high only in phase 0, since the later records are dropped through
+            // records_valid_q and the hit reset.
+            wire record0_valid = map_in_phase[0] && rec_valid && rec0[VALID_BIT];
 
             always @(posedge clk125) begin
-                for (v = 0; v < LOW_VALUES; v = v + 1)
-                    id_low[v] <= in_phase[0] ? rec0[ID_LSB +: LOW_BITS] == v[LOW_BITS-1:0] :
-                                 in_phase[1] ? low1[v] : low2[v];
-                for (v = 0; v < HIGH_VALUES; v = v + 1)
-                    id_high[v] <= record0_valid && rec0[ID_LSB + LOW_BITS +: HIGH_BITS] == v[HIGH_BITS-1:0]
-                                  || later_valid && (in_phase[1] && high1[v] || in_phase[2] && high2[v]);
+                for (u = 0; u < LOW_VALUES; u = u + 1)
+                    id_low[u] <= map_in_phase[0] ? rec0[ID_LSB +: LOW_BITS] == u[LOW_BITS-1:0] :
+                                 map_in_phase[1] ? low1[u] : low2[u];
+                if (map_reset || map_clear && map_in_phase[0])
+                    id_high <= {HIGH_VALUES{1'b0}};
+                else
+                    for (u = 0; u < HIGH_VALUES; u = u + 1)
+                        id_high[u] <= record0_valid && rec0[ID_LSB + LOW_BITS +: HIGH_BITS] == u[HIGH_BITS-1:0]
+                                      || records_valid_q && (map_in_phase[1] && high1[u] || map_in_phase[2] && high2[u]);
             end
 
             for (k = 0; k < N_CELLS; k = k + 1) begin : id_bit
@@ -273,9 +321,9 @@ module seg_window #(
 
                 // gather the three records of phases 1 to 3
                 always @(posedge clk125) begin
-                    if (restart)
+                    if (map_restart)
                         hit[k] <= 1'b0;
-                    else if (in_phase[PHASE_RECORD1])
+                    else if (map_in_phase[PHASE_RECORD1])
                         hit[k] <= match;
                     else
                         hit[k] <= hit[k] || match;
@@ -285,10 +333,10 @@ module seg_window #(
                 wire [COUNT_WIDTH-1:0] count = remaining[COUNT_WIDTH*k +: COUNT_WIDTH];
 
                 always @(posedge clk125) begin
-                    if (restart) begin
+                    if (map_restart) begin
                         remaining[COUNT_WIDTH*k +: COUNT_WIDTH] <= {COUNT_WIDTH{1'b0}};
                         map_q[k] <= 1'b0;
-                    end else if (in_phase[PHASE_LAST]) begin
+                    end else if (map_in_phase[PHASE_LAST]) begin
                         map_q[k] <= hit[k] || (count != 0);
                         remaining[COUNT_WIDTH*k +: COUNT_WIDTH] <=
                             hit[k] ? COUNT_START[COUNT_WIDTH-1:0] :

@@ -1,6 +1,11 @@
 // Segment store copy
 `default_nettype none
 
+// Each copy registers port A beside its block RAM, so the window's one write schedule reaches the
+// four copies through a route with no logic, wherever the placer puts them. The module keeps its
+// own hierarchy until the final flatten, so that synthesis does not merge the four copies' port
+// A registers into one.
+(* keep_hierarchy *)
 module seg_window_store #(
     parameter integer DATA_WIDTH = 18,
     parameter integer ADDRESS_WIDTH = 10
@@ -34,13 +39,28 @@ module seg_window_store #(
             memory[index] = {DATA_WIDTH{1'b0}};
     end
 
-    // port A, reads only in cycles without a write
+    // port A one cycle after the window's schedule
+    reg [ADDRESS_WIDTH-1:0] a_address_q;
+    reg                     a_write_q;
+    reg [DATA_WIDTH-1:0]    a_write_data_q;
+    reg [DATA_WIDTH-1:0]    a_read_raw;
+
     always @(posedge clk125) begin
-        if (a_write)
-            memory[a_address] <= a_write_data;
-        else
-            a_read_data <= memory[a_address];
+        a_address_q <= a_address;
+        a_write_q <= a_write;
+        a_write_data_q <= a_write_data;
     end
+
+    // reads only in cycles without a write, read data registered beside the block
+    always @(posedge clk125) begin
+        if (a_write_q)
+            memory[a_address_q] <= a_write_data_q;
+        else
+            a_read_raw <= memory[a_address_q];
+    end
+
+    always @(posedge clk125)
+        a_read_data <= a_read_raw;
 
     // port B
     always @(posedge clk125) begin

@@ -352,9 +352,7 @@ module track_scheduler #(
     // register the read data where it arrives
     generate
         for (a = 0; a < N_AXIAL; a = a + 1) begin : arrival
-            wire [ID_WIDTH-1:0] entry_id;
-            wire                write_valid;
-            wire [ID_WIDTH-1:0] write_entry_id;
+            wire                write_hit;
 
             lookup_entry #(
                 .ID_WIDTH(ID_WIDTH),
@@ -370,15 +368,13 @@ module track_scheduler #(
                 .write_strobe(lk_write[a]),
                 .write_id(lk_write_id[ID_WIDTH*a +: ID_WIDTH]),
                 .write_data(lk_write_data[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
-                .entry_id(entry_id),
                 .memory_entry(memory_q[ENTRY_WIDTH*a +: ENTRY_WIDTH]),
-                .write_valid(write_valid),
-                .write_entry_id(write_entry_id),
+                .write_hit(write_hit),
                 .write_entry(entry_q[ENTRY_WIDTH*a +: ENTRY_WIDTH])
             );
 
             // forward a write that met the read
-            assign entry_hit[a] = write_valid && write_entry_id == entry_id;
+            assign entry_hit[a] = write_hit;
         end
     endgenerate
 
@@ -502,7 +498,7 @@ module track_scheduler #(
             t0_relative <= earliest_value;
     end
 
-    integer i, b, choice, waiting, entry_index;
+    integer i, b, waiting, entry_index;
 
     // admitted event slots of this quadrant, newest first
     reg [HISTORY-1:0]    history_valid;
@@ -520,7 +516,7 @@ module track_scheduler #(
     reg [DRIFT_SLOTS-1:0]         page_for;
     reg [DRIFT_SLOTS-1:0]         allow_for;     // cycle 8: not busy, not late, room to wait
     reg [DRIFT_SLOTS-1:0]         refuse_for;    // cycle 8: busy, or no room to wait
-    reg [DRIFT_SLOTS-1:0]         late_next;
+    wire [DRIFT_SLOTS-1:0]        late_next;
 
     // weight page state (section 8.3)
     reg        page_before;                  // page of event slots before the switch
@@ -575,10 +571,14 @@ module track_scheduler #(
 
     // admission queue occupancy, kept in cycle 9
 
-    always @* begin
-        for (choice = 0; choice < DRIFT_SLOTS; choice = choice + 1)
-            late_next[choice] = late_for(choice[2:0]);
-    end
+    // constant per offset, as wires so that every simulator evaluates them
+    genvar late_index;
+    generate
+        for (late_index = 0; late_index < DRIFT_SLOTS; late_index = late_index + 1) begin : late_offset
+            localparam [2:0] OFFSET = late_index;
+            assign late_next[late_index] = late_for(OFFSET);
+        end
+    endgenerate
 
     // cycle 9: admission and release
     reg  [7*QUEUE-1:0]  queue_col;

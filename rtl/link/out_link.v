@@ -28,7 +28,7 @@ module out_link (
     localparam [2:0] LOAD_PHASE = 3'd2;
     localparam TYPE_TRAINING = 2'b01;
 
-    integer k;
+    integer p;
 
     // pad of three slots, with the parity of each lane's data payload
     reg  [67:0] pad_newest;
@@ -46,8 +46,8 @@ module out_link (
             pad_newest <= F;
             pad_middle <= pad_newest;
             pad_oldest <= pad_middle;
-            for (k = 0; k < LANES; k = k + 1)
-                pad_parity[k] <= ^{1'b1, pad_middle[FIELD_BITS*k +: FIELD_BITS]};
+            for (p = 0; p < LANES; p = p + 1)
+                pad_parity[p] <= ^{1'b1, pad_middle[FIELD_BITS*p +: FIELD_BITS]};
         end
     end
 
@@ -57,6 +57,7 @@ module out_link (
     wire [17:0] training_payload = {TYPE_TRAINING, send_slot, flags, ~send_slot[3:0]};
     reg  [WORD_BITS-1:0] next_word [0:LANES-1];
     reg  [17:0] payload;
+    integer k;
 
     // Form the parity from the stored payload parity, or for training from send_slot[7:4]
     // alone, because the slot bits 3..0 appear twice in the training word.
@@ -72,22 +73,23 @@ module out_link (
     // serialise, MSB first
     reg  [REST_BITS-1:0] rest [0:LANES-1];
     integer b;
+    integer lane;
 
     always @(posedge clk125) begin
         if (rst) begin
             lane_bits <= 16'd0;
-            for (k = 0; k < LANES; k = k + 1)
-                rest[k] <= {REST_BITS{1'b0}};
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                rest[lane] <= {REST_BITS{1'b0}};
         end else begin
-            for (k = 0; k < LANES; k = k + 1) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
                 if (phase == LOAD_PHASE) begin
                     for (b = 0; b < GROUP_BITS; b = b + 1)
-                        lane_bits[GROUP_BITS*k+b] <= next_word[k][WORD_BITS-1-b];
-                    rest[k] <= next_word[k][REST_BITS-1:0];
+                        lane_bits[GROUP_BITS*lane+b] <= next_word[lane][WORD_BITS-1-b];
+                    rest[lane] <= next_word[lane][REST_BITS-1:0];
                 end else begin
                     for (b = 0; b < GROUP_BITS; b = b + 1)
-                        lane_bits[GROUP_BITS*k+b] <= rest[k][REST_BITS-1-b];
-                    rest[k] <= {rest[k][REST_BITS-GROUP_BITS-1:0], {GROUP_BITS{1'b0}}};
+                        lane_bits[GROUP_BITS*lane+b] <= rest[lane][REST_BITS-1-b];
+                    rest[lane] <= {rest[lane][REST_BITS-GROUP_BITS-1:0], {GROUP_BITS{1'b0}}};
                 end
             end
         end

@@ -483,6 +483,26 @@ module krump_top #(
             );
 
             if (AXIAL != 0) begin : axial
+                wire [2:0] map_phase;
+                wire       map_reset;
+                wire       map_clear;
+
+                // the hit map's copy
+                slot_timing_copy #(
+                    .SLOT_COUNTER(1)
+                ) map_timing (
+                    .clk125(clk125),
+                    .timing_bus(timing_bus),
+                    .phase(map_phase),
+                    .slot_start(),
+                    .slot(),
+                    .unit_reset(map_reset),
+                    .sync_seen(),
+                    .run(),
+                    .run_soon(),
+                    .clear(map_clear)
+                );
+
                 seg_window #(
                     .SL(superlayer),
                     .AXIAL(1),
@@ -494,6 +514,9 @@ module krump_top #(
                     .phase(phase),
                     .slot(slot),
                     .clear(clear),
+                    .map_reset(map_reset),
+                    .map_clear(map_clear),
+                    .map_phase(map_phase),
                     .rec0(rec0[18*LINK+17:18*LINK]),
                     .rec1(rec1[18*LINK+17:18*LINK]),
                     .rec2(rec2[18*LINK+17:18*LINK]),
@@ -518,6 +541,9 @@ module krump_top #(
                     .phase(phase),
                     .slot(slot),
                     .clear(clear),
+                    .map_reset(reset),
+                    .map_clear(clear),
+                    .map_phase(phase),
                     .rec0(rec0[18*LINK+17:18*LINK]),
                     .rec1(rec1[18*LINK+17:18*LINK]),
                     .rec2(rec2[18*LINK+17:18*LINK]),

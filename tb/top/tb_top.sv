@@ -301,7 +301,7 @@ module tb_top #(
 `define TIMING_WHOLE(copy) {copy.phase, copy.slot_start, copy.slot, copy.unit_reset, copy.sync_seen, \
                             copy.run, copy.run_soon, copy.clear}
 `define TIMING_SHORT(copy) {copy.phase, copy.slot_start, copy.unit_reset}
-    localparam integer TIMING_WHOLE_COPIES = 8 + 8 + 8 + 5;   // windows, finders and schedulers, receivers, rest
+    localparam integer TIMING_WHOLE_COPIES = 8 + 8 + 8 + 4 + 5;   // windows, finders and schedulers, receivers, maps, rest
     localparam integer TIMING_SHORT_COPIES = 12;              // builders and both hand-offs
     wire [24:0] timing_master_whole = `TIMING_WHOLE(dut.timing.master);
     wire [4:0]  timing_master_short = `TIMING_SHORT(dut.timing.master);
@@ -316,9 +316,10 @@ module tb_top #(
             assign timing_short[5*index +: 5] = `TIMING_SHORT(dut.engine[index].builder_timing);
             assign timing_short[5*(4 + index) +: 5] = `TIMING_SHORT(dut.engine[index].to_fit_timing);
             assign timing_short[5*(8 + index) +: 5] = `TIMING_SHORT(dut.engine[index].from_fit_timing);
+            assign timing_whole[25*(24 + index) +: 25] = `TIMING_WHOLE(dut.window[2 * index].axial.map_timing);
         end
     end
-    assign timing_whole[25*24 +: 125] = {`TIMING_WHOLE(dut.timing_receiver_timing), `TIMING_WHOLE(dut.decide_timing),
+    assign timing_whole[25*28 +: 125] = {`TIMING_WHOLE(dut.timing_receiver_timing), `TIMING_WHOLE(dut.decide_timing),
                                         `TIMING_WHOLE(dut.sender_timing), `TIMING_WHOLE(dut.event_builder_timing),
                                         `TIMING_WHOLE(dut.control_timing)};
 

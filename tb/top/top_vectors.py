@@ -912,9 +912,10 @@ def netlist_smoke_case() -> Case:
     """Nominal traffic and one read of a clk_sys and a clk125 register, short enough for a netlist."""
     case = Case("netlist_smoke")
     quiet_timing(case)
-    case.note = "run on a synthesised netlist; the request waits in the PHY model until its reset ends"
+    case.note = "run on a synthesised netlist, whose PHY reset lasts 10 ms"
+    # 20 us after the receive side leaves reset: a frame 0.1 us after it is taken with a bad FCS
     case.read([(ID, RESET_VALUES[ID], STATUS_OK), (Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)],
-              when="slot", first=1, second=100)
+              when="reset_end", first=RESET_CLK_RX, second=20000)
     return case
 
 

@@ -86,7 +86,7 @@ module tb_window;
 
         seg_window #(.SL(sl), .AXIAL(IS_AXIAL[sl] ? 1 : 0), .N_CELLS(CELLS[sl])) dut (
             .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
-            .clear(1'b0), .rec0(rec0), .rec1(rec1), .rec2(rec2), .rec_valid(rec_valid),
+            .clear(1'b0), .map_reset(rst125), .map_clear(1'b0), .map_phase(phase), .rec0(rec0), .rec1(rec1), .rec2(rec2), .rec_valid(rec_valid),
             .lk_en(lk_en), .lk_id(lk_id), .lk_data(lk_data), .lk_write(lk_write),
             .lk_write_id(lk_write_id), .lk_write_data(lk_write_data), .hitmap(hitmap));
 

@@ -377,15 +377,20 @@ than data slot `L - 4` (10-bit slot arithmetic) and no record was written to it 
 lookup therefore reads every entry 64 or more slots old as empty or as a record outside every match
 window; the model reads it as empty. The scrubber
 walks all ids, one per slot, so no entry can alias; it never changes a lookup result. Port B serves
-the lookups of one quadrant, one id per cycle. **Lookup visibility:** a lookup read in cycle `p` of
-local slot `L` returns the latest record for that id among data slots up to `L - 6` and the records
-`r <= p` of data slot `L - 5` (a same-cycle write is forwarded).
+the lookups of one quadrant, one id per cycle. The cycles above are the window's port A schedule;
+each store copy registers port A beside its block RAM, which takes every access one cycle later,
+and registers its port A read data once more, so the scrubber loads the entry read in cycle 3 at
+the end of cycle 1 of the next slot. **Lookup visibility:** a lookup read in cycle `p` of local slot
+`L` returns the latest record for that id among data slots up to `L - 6` and the records `r < p` of
+data slot `L - 5` (the access of cycle `p - 1` reaches the block RAM with the read and is
+forwarded).
 
 **Lookup return.** The block RAM read data leaves the window with no logic after it, together
-with the window's port A write of the request cycle, registered (`lk_write`, `lk_write_id`,
-`lk_write_data`, one set per window). The receiver registers both where they arrive, in cycle
-`j + 1` for a request in cycle `j`, and in cycle `j + 2` takes the write data when `lk_write` is set
-and `lk_write_id` equals the id it requested, else the read data. This is the forwarding of the
+with the port A write that the block RAM takes in the request cycle, registered (`lk_write`,
+`lk_write_id`, `lk_write_data`, one set per window, two cycles after the schedule). The receiver
+registers both where they arrive, in cycle `j + 1` for a request in cycle `j`, comparing
+`lk_write_id` with the id it requested as it registers them, and in cycle `j + 2` takes the write
+data when `lk_write` was set and the ids matched, else the read data. This is the forwarding of the
 visibility rule above, so the result is the same as a forwarded read in cycle `j + 1`.
 
 Outputs of the window, the finder and the scheduler are held for all five phases of their slot.
@@ -612,9 +617,9 @@ the decision for event slot `e`.
 
 The paths between units below leave from a register and arrive in one, so each is a route with
 no logic on it. The stages sit inside the slots of the table and move no result between slots.
-The records from the link receivers into the window's write port, and the hold edge and the
-high-edge selection that each finder takes from its left neighbour, still pass logic before their
-first register.
+The records from the link receivers into the window's write port, the window's write id into the
+compare of each lookup return register, and the hold edge and the high-edge selection that each
+finder takes from its left neighbour, still pass logic before their first register.
 
 | path | leaves from | arrives in | cycle |
 |---|---|---|---|
@@ -1355,7 +1360,11 @@ The last candidate on the old page has event slot `S - 1`, is admitted by local 
 leaves the engines by `S + 37`, so 48 slots leave a margin of 11. The pages in use reach clk_sys
 through a two-flip-flop synchroniser per bit, and one bit changes at a time. Because that level
 trails the bridge's acknowledge by up to a cycle, the register block also refuses every table write
-from a PAGE_SWITCH_SLOT write until 16 clk_sys cycles after its answer.
+whose answer comes at most 16 clk_sys cycles after the answer to a PAGE_SWITCH_SLOT write; a table
+write answered 17 or more cycles after it is served against the pages in use. A table write is
+answered 5 clk_sys cycles after its request, so the first that can be performed is requested 12
+cycles after the PAGE_SWITCH_SLOT answer. A PAGE_SWITCH_SLOT write answered 1 (clock absent) starts
+the same refusal.
 
 ### 8.4 Register bridge tests
 
