@@ -1,10 +1,11 @@
 # Release run: every CI check and every full-size run, then the sign-off table
 
-RELEASE_JOBS ?= 6
+RELEASE_JOBS ?= 8
 RELEASE_TARGETS = $(TEST_TARGETS) $(FULL_TARGETS)
 RELEASE_AFTER := crossings-routed:pnr-ship crossings-routed:pnr-upgrade io-skew:pnr-ship \
     io-skew:pnr-upgrade multiboot:pnr-ship multiboot:pnr-upgrade
-RELEASE_URGENT := pnr-ship pnr-upgrade synth-ci synth-upgrade-ci test-topbench
+RELEASE_URGENT := netlist-smoke-ship netlist-smoke-upgrade pnr-ship pnr-upgrade topbench-release coverage \
+    synth-ci synth-upgrade-ci test-topbench
 
 .PHONY: release release-summary
 

@@ -13,6 +13,8 @@ module tb_finder;
     localparam int FIRST_SLOT = 1024;
     localparam int DRIFT_SLOTS = 8;
     localparam int FIND_THRESHOLD = 3;
+    localparam int EDGE_SLOTS = 8000;     // boundary slots after the DR-6 sweep
+    localparam int EDGE_CASES_MINIMUM = 20;
 
     logic clk125, rst125, slot_start;
     logic [2:0] phase;
@@ -181,6 +183,216 @@ module tb_finder;
         return 1;
     endfunction
 
+    // reference of the vote, peak, hold and edge-exchange rules
+    `include "hough_patterns.vh"
+    localparam int N_COLUMNS = 128;
+    localparam int N_ROWS = 11;
+    localparam int OWNED_COLUMNS = 32;
+    localparam int HOLD_RADIUS = 2;
+    localparam int LEVEL_OFFSET = 2;
+
+    bit reference_hold [N_COLUMNS][N_ROWS];
+    int column1_to_left;                  // column-1 selections holding the left neighbour's column 31
+    int column1_from_left;                // column-31 selections holding the right neighbour's column 1
+
+    // votes of one cell from the hit maps unpacked into bits, lowest id first
+    function automatic int cell_votes(ref bit hits [4][HOUGH_N_SL6], input int column, input int row);
+        int sizes [4] = '{HOUGH_N_SL0, HOUGH_N_SL2, HOUGH_N_SL4, HOUGH_N_SL6};
+        int votes = 0;
+        for (int superlayer = 0; superlayer < 4; superlayer++) begin
+            int entry, low, last;
+            bit hit = 0;
+            entry = (column * N_ROWS + row) * 4 + superlayer;
+            low = int'(HOUGH_PATTERN_LO[9 * entry +: 9]);
+            last = int'(HOUGH_PATTERN_WM1[3 * entry +: 3]);
+            for (int k = 0; k <= last; k++) hit |= hits[superlayer][(low + k) % sizes[superlayer]];
+            votes += int'(hit);
+        end
+        return votes;
+    endfunction
+
+    function automatic int column_distance(input int a, input int b);
+        int d;
+        d = (a - b + N_COLUMNS) % N_COLUMNS;
+        return d > N_COLUMNS / 2 ? N_COLUMNS - d : d;
+    endfunction
+
+    // one find slot: selections and edge hold columns into v, hold kept for the next slot
+    function automatic void reference_step(ref find_slot_t v);
+        int level [N_COLUMNS][N_ROWS];
+        bit over [N_COLUMNS][N_ROWS];
+        bit peak [N_COLUMNS][N_ROWS];
+        bit hold_in [N_COLUMNS][N_ROWS];
+        bit hold [N_COLUMNS][N_ROWS];
+        bit raw_valid [N_QUADRANTS];
+        int raw_column [N_QUADRANTS];
+        int raw_row [N_QUADRANTS];
+        bit hits [4][HOUGH_N_SL6];
+
+        // votes, threshold, level
+        for (int id = 0; id < HOUGH_N_SL6; id++) begin
+            hits[0][id] = id < HOUGH_N_SL0 && v.map0[id % HOUGH_N_SL0];
+            hits[1][id] = id < HOUGH_N_SL2 && v.map2[id % HOUGH_N_SL2];
+            hits[2][id] = id < HOUGH_N_SL4 && v.map4[id % HOUGH_N_SL4];
+            hits[3][id] = v.map6[id];
+        end
+        for (int c = 0; c < N_COLUMNS; c++)
+            for (int w = 0; w < N_ROWS; w++) begin
+                int votes;
+                votes = cell_votes(hits, c, w);
+                over[c][w] = votes >= FIND_THRESHOLD;
+                level[c][w] = votes > LEVEL_OFFSET ? votes - LEVEL_OFFSET : 0;
+            end
+
+        // peaks: above the neighbours before, not below those after
+        for (int c = 0; c < N_COLUMNS; c++)
+            for (int w = 0; w < N_ROWS; w++) begin
+                peak[c][w] = over[c][w];
+                for (int dc = -1; dc <= 1; dc++)
+                    for (int dw = -1; dw <= 1; dw++) begin
+                        int nc, nw;
+                        nc = (c + dc + N_COLUMNS) % N_COLUMNS;
+                        nw = w + dw;
+                        if ((dc == 0 && dw == 0) || nw < 0 || nw >= N_ROWS) continue;
+                        if (dc < 0 || (dc == 0 && dw < 0)) peak[c][w] &= level[c][w] > level[nc][nw];
+                        else peak[c][w] &= level[c][w] >= level[nc][nw];
+                    end
+            end
+
+        // hold_in from the hold of the previous find slot
+        for (int c = 0; c < N_COLUMNS; c++)
+            for (int w = 0; w < N_ROWS; w++) begin
+                bit near = 0;
+                for (int dc = -1; dc <= 1; dc++)
+                    for (int dw = -1; dw <= 1; dw++)
+                        if (w + dw >= 0 && w + dw < N_ROWS)
+                            near |= reference_hold[(c + dc + N_COLUMNS) % N_COLUMNS][w + dw];
+                hold_in[c][w] = over[c][w] && near;
+                hold[c][w] = hold_in[c][w];
+            end
+
+        // first unmasked peak of each quadrant's own columns
+        for (int q = 0; q < N_QUADRANTS; q++) begin
+            raw_valid[q] = 0;
+            raw_column[q] = 0;
+            raw_row[q] = 0;
+            for (int c = OWNED_COLUMNS * q; c < OWNED_COLUMNS * (q + 1) && !raw_valid[q]; c++)
+                for (int w = 0; w < N_ROWS && !raw_valid[q]; w++)
+                    if (peak[c][w] && !hold[c][w]) begin
+                        raw_valid[q] = 1;
+                        raw_column[q] = c;
+                        raw_row[q] = w;
+                    end
+        end
+
+        // hold around every selection, the dropped ones included
+        for (int q = 0; q < N_QUADRANTS; q++)
+            if (raw_valid[q]) begin
+                int column1_left, column1_right;
+                bit to_left = 0, to_right = 0;
+                column1_left = (raw_column[q] + N_COLUMNS - 2) % N_COLUMNS;
+                column1_right = (raw_column[q] + 2) % N_COLUMNS;
+                for (int dc = -HOLD_RADIUS; dc <= HOLD_RADIUS; dc++)
+                    for (int w = raw_row[q] - HOLD_RADIUS; w <= raw_row[q] + HOLD_RADIUS; w++) begin
+                        int c;
+                        c = (raw_column[q] + dc + N_COLUMNS) % N_COLUMNS;
+                        if (w < 0 || w >= N_ROWS || !over[c][w]) continue;
+                        if (!hold_in[c][w] && raw_column[q] % OWNED_COLUMNS == 1 && c == column1_left)
+                            to_left = 1;
+                        if (!hold_in[c][w] && raw_column[q] % OWNED_COLUMNS == OWNED_COLUMNS - 1
+                            && c == column1_right)
+                            to_right = 1;
+                        hold[c][w] = 1;
+                    end
+                if (to_left) column1_to_left++;
+                if (to_right) column1_from_left++;
+            end
+
+        // same-slot boundary rule: a quadrant yields to the one before it
+        for (int q = 0; q < N_QUADRANTS; q++) begin
+            int previous;
+            previous = (q + N_QUADRANTS - 1) % N_QUADRANTS;
+            v.valid[q] = raw_valid[q];
+            if (raw_valid[q] && raw_valid[previous]
+                && column_distance(raw_column[q], raw_column[previous]) <= HOLD_RADIUS
+                && (raw_row[q] - raw_row[previous] <= HOLD_RADIUS
+                    && raw_row[previous] - raw_row[q] <= HOLD_RADIUS))
+                v.valid[q] = 0;
+            v.col[q] = 7'(raw_column[q]);
+            v.row[q] = 4'(raw_row[q]);
+            for (int w = 0; w < N_ROWS; w++) begin
+                v.hold_first[q][w] = hold[OWNED_COLUMNS * q][w];
+                v.hold_last[q][w] = hold[OWNED_COLUMNS * q + OWNED_COLUMNS - 1][w];
+            end
+        end
+        reference_hold = hold;
+    endfunction
+
+    // run the reference over every find slot; fill or compare the expected values
+    function automatic void reference_run(input bit fill);
+        int differences = 0;
+        foreach (reference_hold[c, w]) reference_hold[c][w] = 0;
+        foreach (vectors[n]) begin
+            find_slot_t v;
+            v = vectors[n];
+            reference_step(v);
+            if (fill) vectors[n] = v;
+            else for (int q = 0; q < N_QUADRANTS; q++) begin
+                bit same;
+                same = v.valid[q] == vectors[n].valid[q] && v.hold_first[q] == vectors[n].hold_first[q]
+                       && v.hold_last[q] == vectors[n].hold_last[q]
+                       && (!v.valid[q] || (v.col[q] == vectors[n].col[q] && v.row[q] == vectors[n].row[q]));
+                if (!same) differences++;
+            end
+        end
+        if (!fill) `CHECK("reference against the vectors, quadrant slots differing", differences, 0)
+        $display("finder: reference, %0d column-1 selections hold column 31 on the left, %0d column-31 selections hold column 1 on the right",
+                 column1_to_left, column1_from_left);
+    endfunction
+
+    // set one hit in the pattern of a cell on most superlayers
+    function automatic void add_cluster(ref find_slot_t v, input int column, input int row);
+        for (int superlayer = 0; superlayer < 4; superlayer++) begin
+            int entry, id;
+            if ($urandom_range(5) == 0) continue;
+            entry = (column * N_ROWS + row) * 4 + superlayer;
+            id = int'(HOUGH_PATTERN_LO[9 * entry +: 9])
+                 + int'($urandom_range(int'(HOUGH_PATTERN_WM1[3 * entry +: 3])));
+            case (superlayer)
+                0: v.map0[id % HOUGH_N_SL0] = 1'b1;
+                1: v.map2[id % HOUGH_N_SL2] = 1'b1;
+                2: v.map4[id % HOUGH_N_SL4] = 1'b1;
+                default: v.map6[id % HOUGH_N_SL6] = 1'b1;
+            endcase
+        end
+    endfunction
+
+    // Boundary clusters within three columns of a quadrant edge. An inner cluster in half of the
+    // quadrants takes their selection, so that over cells at their edges stay unselected and
+    // unheld. Maps are kept four slots so that hold carries, and every 16th slot is empty.
+    function automatic void add_edge_slots(input int count, input int seed);
+        find_slot_t v;
+        int unused;
+        unused = $urandom(seed);
+        v.map0 = '0; v.map2 = '0; v.map4 = '0; v.map6 = '0; v.valid = '0;
+        for (int n = 0; n < count; n++) begin
+            if (n % 16 == 15) begin
+                v.map0 = '0; v.map2 = '0; v.map4 = '0; v.map6 = '0;
+            end else if (n % 4 == 0) begin
+                v.map0 = '0; v.map2 = '0; v.map4 = '0; v.map6 = '0;
+                for (int q = 0; q < N_QUADRANTS; q++)
+                    if ($urandom_range(1) == 0)
+                        add_cluster(v, OWNED_COLUMNS * q + 6 + int'($urandom_range(19)),
+                                    int'($urandom_range(N_ROWS - 1)));
+                for (int cluster = 0; cluster < 1 + int'($urandom_range(3)); cluster++)
+                    add_cluster(v, (OWNED_COLUMNS * int'($urandom_range(N_QUADRANTS - 1)) + N_COLUMNS - 3
+                                    + int'($urandom_range(5))) % N_COLUMNS,
+                                int'($urandom_range(N_ROWS - 1)));
+            end
+            vectors.push_back(v);
+        end
+    endfunction
+
     // drive the map of find slot slot-6 from phase 0 of each slot
     always @(posedge clk125) begin
         int index;
@@ -265,11 +477,9 @@ module tb_finder;
         string path, dir;
         bit loaded;
         hitmap_sl0 = '0; hitmap_sl2 = '0; hitmap_sl4 = '0; hitmap_sl6 = '0;
-        if ($value$plusargs("dr6=%s", dir)) begin
-            per_slot_expected = 0;
-            loaded = load_sweep(dir);
-        end else begin
-            per_slot_expected = 1;
+        per_slot_expected = 1;
+        if ($value$plusargs("dr6=%s", dir)) loaded = load_sweep(dir);
+        else begin
             if (!$value$plusargs("vectors=%s", path)) path = "";
             loaded = load_finder(path);
         end
@@ -277,6 +487,17 @@ module tb_finder;
             bench_error("cannot read the vectors (+vectors=FILE or +dr6=DIR)");
             bench_finish();
         end
+
+        // check the reference on the model's vectors; the sweep and the boundary slots after
+        // it take their expected values from it
+        if (sweep_tracks.size() > 0) begin
+            add_edge_slots(EDGE_SLOTS, 1);
+            reference_run(1);
+            `CHECK("column-1 selections holding column 31 on the left, at least the minimum",
+                   column1_to_left >= EDGE_CASES_MINIMUM, 1'b1)
+            `CHECK("column-31 selections holding column 1 on the right, at least the minimum",
+                   column1_from_left >= EDGE_CASES_MINIMUM, 1'b1)
+        end else reference_run(0);
         $display("finder: %0d find slots from %h", vectors.size(), first_find_slot);
         wait (!rst125);
         repeat ((vectors.size() + SELECT_SLOTS + 2) * 5) @(posedge clk125);

@@ -16,6 +16,7 @@ module tb_link #(
     localparam real BIT_NS = 2.0;
     localparam int LANE_SKEW_BITS [LANES] = '{0, 7, 13};
     localparam int NEGATIVE_CYCLES = 40000;             // longer than one full eye scan
+    localparam int SCAN_CYCLES = 8000;                  // one eye scan takes up to about 6,600
     localparam int ALIGN_TIMEOUT_CYCLES = 200000;
     localparam int RUN_DELAY_SLOTS = 20;                // data words before run is raised
     localparam int SETTLE_SLOTS = 20;                   // run slots before records are checked
@@ -74,6 +75,7 @@ module tb_link #(
     typedef enum {LIVE, STUCK_LOW, STUCK_HIGH, RANDOM_BITS, RETURNING} dead_t;
     dead_t dead_kind [LANES] = '{LIVE, LIVE, LIVE};
     int data_first_slot;                                // local slot of records[0]
+    bit random_payloads = 0;                            // a valid record on every lane in run
     int seed;
 
     function automatic logic parity_of(input logic [19:0] word);
@@ -102,6 +104,7 @@ module tb_link #(
         if (lane == 0 && index >= CRAFTED_FIRST && index <= CRAFTED_LAST)
             return (s % 2 == 0) ? CRAFTED_EVEN : CRAFTED_ODD;
         if (index < 0) return 18'd0;
+        if (random_payloads) return random_record(s, lane);
         return records[index % records.size()][lane];
     endfunction
 
@@ -166,6 +169,14 @@ module tb_link #(
     function automatic int slot_abs();
         return slot_wraps * 65536 + int'(slot);
     endfunction
+
+    // DELAYF loads and steps per lane
+    bit monitoring = 0;
+    int delay_activity [LANES];
+    always @(posedge lane_clock)
+        if (monitoring)
+            for (int lane = 0; lane < LANES; lane++)
+                if (!delay_loadn[lane] || delay_move[lane]) delay_activity[lane]++;
 
     // checks of the records in run
     bit checking = 0;
@@ -263,6 +274,18 @@ module tb_link #(
         `CHECK($sformatf("%s: error count", name), error_count, 16'd0)
         `CHECK($sformatf("%s: lock", name), lock, 1'b1)
 
+        // With train low only the lanes marked down are searched. Let a scan begun in training
+        // end first, because it would find a returning lane whatever the marks say, then watch
+        // long enough for the link's three lanes to take their turns.
+        repeat (SCAN_CYCLES) @(posedge clk125);
+        delay_activity = '{0, 0, 0};
+        monitoring = 1;
+        repeat (LANES * SCAN_CYCLES) @(posedge clk125);
+        monitoring = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            `CHECK($sformatf("%s: lane %0d searched in run", name, lane), delay_activity[lane] > 0,
+                   dead[lane])
+
         // the dead lane comes back with training words and is found in run
         if (dead != 3'b111) begin
             for (int lane = 0; lane < LANES; lane++) dead_kind[lane] = dead[lane] ? RETURNING : LIVE;
@@ -282,11 +305,19 @@ module tb_link #(
         for (int lane = 0; lane < LANES; lane++) dead_kind[lane] = LIVE;
     endtask
 
+    // Run every lane dead first, while the alignment buffer still holds the valid records of
+    // the last run on all three lanes. A link with every lane down never writes the buffer, so
+    // only the down marks keep those stale records out.
     task automatic down_runs();
         int r;
         int failed_before;
         dead_t kinds [3] = '{STUCK_LOW, STUCK_HIGH, RANDOM_BITS};
         r = 0;
+        random_payloads = 0;
+        failed_before = bench_failed;
+        down_run(r, 3'b111, RANDOM_BITS);
+        $display("link: down run %0d, every lane dead: %0d failed", r, bench_failed - failed_before);
+        r++;
         for (int lane = 0; lane < LANES; lane++)
             foreach (kinds[k]) begin
                 failed_before = bench_failed;
@@ -295,9 +326,6 @@ module tb_link #(
                          kinds[k].name(), lane_delay[0], bench_failed - failed_before);
                 r++;
             end
-        failed_before = bench_failed;
-        down_run(r, 3'b111, RANDOM_BITS);
-        $display("link: down run %0d, every lane dead: %0d failed", r, bench_failed - failed_before);
     endtask
 
     initial begin
@@ -355,7 +383,8 @@ module tb_link #(
                 continue;
             end
 
-            // data, then run
+            // data, then run; the last run leaves a valid record on every lane in the buffer
+            random_payloads = (r == runs - 1);
             wait_slot_start();
             data_first_slot = slot_abs() + 1 + max_delay_bits / WORD_BITS + 1;
             mode = SEND_RUN;

@@ -11,7 +11,7 @@ the CI targets). The model tests run with `make test-model-py`.
 
 | bench | unit | vectors | timing asserted | named cases |
 |---|---|---|---|---|
-| finder | `hough_finder` x 4, exchange in a ring | `finder_<tag>.hex`, `dr6_sweep/` | map at f+6, selection in every phase of f+9 | DR-6 sweep |
+| finder | `hough_finder` x 4, exchange in a ring | `finder_<tag>.hex`, `dr6_sweep/` | map at f+6, selection in every phase of f+9 | DR-6 sweep and 8,000 random boundary slots, every slot checked against the bench's reference of specification 4.3, which is checked against the model's vectors |
 | builder | `input_builder` x 4 | `builder_<tag>.hex`, random set | lookup j in cycle j of e+18, inputs in phases 1..4 of e+21 | DR-3 random t0 |
 | fitter | `fitter_engine` | `network.hex`, page set | results in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
 | classifier | `classifier_engine` | `network.hex`, page set | score in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
@@ -42,7 +42,9 @@ further 7 and 13 bits, at most two slots). Each run first holds train high on da
 in run. Ten down-lane runs follow: each lane stuck low, stuck high and random, and all three dead.
 The live lanes must align, the link groups once `lane_down` is raised, the training counter
 restarts inside training as a sync makes it, the dead lane's records read 0 with no error
-counted, and a dead lane that starts sending training words in run is found again.
+counted, and a dead lane that starts sending training words in run is found again. In run, once a
+scan begun in training has ended, the down lanes must load or step their DELAYF and the others
+must not. The every-lane-dead run comes first, after a run with a valid record on every lane.
 
 The link bench drives the 4-bit groups directly, so every DELAYF tap sees the same bits and the
 choice of tap is not exercised; jitter and the IDDRX2F itself are not modelled. The window has no
