@@ -419,7 +419,7 @@ Cases found while the design was built, with the test or run that shows each.
    * - B-19
      - each slot-timing area copy sat in the slot-timing unit and drove a whole window from wherever it was placed, and the timing receiver's slot word crossed the die into the copies in one cycle (9.5-11.9 ns)
      - place and route of 01ba020, seeds 1-4
-     - fixed: 41 copies beside their units, fed through three registered stages with the phase preloaded, each equal to the master in every cycle (4.1; ``make test-unit-slot-timing``, pin-bench assertion); clk125 84-102 -> 105-115 MHz in round 1
+     - fixed: 41 copies beside their units, fed through three registered stages with the phase preloaded, each equal to the master in every cycle (4.1; ``make test-unit-slot-timing``, pin-bench assertion; 45 since 45ce33f gave each axial hit map its own); clk125 84-102 -> 105-115 MHz in round 1
      - 23147df
    * - B-20
      - the register engine's 32-bit address decoded in 8-9 levels into every register of the register block (clk_sys 97-108 MHz)
@@ -451,3 +451,13 @@ Cases found while the design was built, with the test or run that shows each.
      - place and route of c7a4765, seeds 1-4 of both images
      - open: a registered write port per copy with forwarding over two writes, and the block RAM output register with one more lookup cycle (``runs/2026-12-21-round2.md``)
      - c7a4765
+   * - B-26
+     - the scheduler formed its constant late table in an ``always @*`` block whose only inputs are constants; Icarus never runs such a block, so the four-state run left the table at X while Verilator and synthesis saw the constants
+     - Icarus warning of the four-state run (``make fourstate``)
+     - fixed: the table is a set of continuous assignments per offset
+     - 45ce33f
+   * - B-27
+     - three faults passed their unit benches: a column-1 hold flag taken from the left neighbour forced to 0 (``test-unit-finder``), a receiver's lane-down input tied to 0 and a lane's record mask dropped (``test-unit-link``), because the finder's hold is seen only when it unmasks a later peak and the training scan finds a down lane again
+     - planted copies of the RTL
+     - fixed in the benches: the finder bench checks every slot of the DR-6 sweep and of 8,000 boundary slots against its own reference of 4.3; the link bench checks that in run only the down lanes search; planted faults 21 and 22 caught
+     - f501889

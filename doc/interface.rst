@@ -211,8 +211,9 @@ Ethernet and the register protocol
        performed can carry the old address in some fields and the new one in others (its IP header
        checksum is taken from the address a few bytes earlier), so the host drops it
    * - a write of CONTROL bit 0 and the entries after it in the same request
-     - the write is answered 0 and the recovery starts at once. Entries to slot-clocked registers
-       after it are answered 1
+     - the write is answered 0 and the recovery starts two clk_sys cycles after that answer, before
+       the next entry reaches the register bus. Entries to slot-clocked registers after it are
+       answered 1
 
 Registers and the slot clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,8 +285,9 @@ Thresholds and weight pages
        switch's page if its slot had been reached when the second write was performed, and the page
        in use otherwise. Both pages stay in use until 48 slots after the new slot
    * - a PAGE_SWITCH_SLOT write naming the page in use, with no switch pending
-     - nothing changes, and a table write whose answer comes at most 16 clk_sys cycles after its
-       answer is still refused (2); one answered 17 or more cycles after it is performed
+     - nothing changes, and a table write answered at most 16 clk_sys cycles after the
+       PAGE_SWITCH_SLOT write's answer is still refused (2). One answered 17 or more cycles after it
+       is judged against the pages in use as usual
 
 Main path, readout and links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,9 @@ block RAMs, which hold no flip-flops, avoid that cause.
 
 The placer still puts the logic of each engine next to its fixed multipliers and block RAMs,
 because those cells carry most of its nets. The receivers, windows and finders follow their I/O
-pins and the slot-timing copies follow the units they serve.
+pins and the slot-timing copies follow the units they serve. An axial window has two copies, one
+for its store schedule and one for its hit map, so that the copy of the small schedule is not
+pulled towards the wide map.
 
 The regions of the earlier floorplan are still in the script and can be named for experiments with
 `FLOORPLAN_PARTS` (`fit`, `classify`, `receivers`, `exclusive`), as can `ethernet`, which keeps the
@@ -63,8 +65,12 @@ through the same hand-off, so no hand-off site changes between the images.
 ## What the floorplan does not yet hold
 
 The segment windows' four store copies are left to the placer inside the block RAM region. The
-placer spreads them towards the quadrants that read them, so each window's write port fans out
-across the die, and these paths limit clk125 in closure round 2 (run record "Closure round 2").
+placer spreads them towards the quadrants that read them. In closure round 2 each window's one
+write port fanned out across the die from there, and these paths limited clk125 (run record
+"Closure round 2"). Each copy now registers its port A beside its block RAM. A trial of that change
+alone, two seeds of each image, is in the run record "Closure trial: a registered port A beside
+each segment-store copy". No run record yet places the later tree, in which each hit map also
+has its own slot-timing copy.
 The Ethernet block RAMs are not kept near the top banks by default; on one upgrade seed the
 receive FIFO landed in row 82 and clk_rx missed, and the optional part `ethernet` is not yet
 decided.

@@ -34,9 +34,9 @@ from the flat netlists of commit `c7a4765` that closure round 2 placed (`make sy
 
 The shipping image is 17 % above the customer's LUT estimate and the upgrade image 10 % above it.
 The pipelining of the closure rounds added about 2,800 LUT4 and 4,700 flip-flops to the shipping
-image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops now). Three units are
-well above their estimates. The Hough finders compute votes, peaks and the selection for half of
-a quadrant's columns per clk125 cycle, and the parallel hold update of all 352 cells is most of
+image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops at `c7a4765`). Three
+units are well above their estimates. The Hough finders compute votes, peaks and the selection
+for half of a quadrant's columns per clk125 cycle, and the parallel hold update of all 352 cells is most of
 what is left. The schedulers and builders carry the registered lookup path of the pipelined main
 path. The Ethernet, register and clock-monitor group holds the Ethernet core and a register read
 multiplexer gathered in registered groups over the mirrors and status registers. The block RAM
@@ -104,6 +104,12 @@ try the heap placer, and `PNR_EXTRA` to pass further nextpnr options. Each run d
 Closure round 2 (commit `c7a4765`, run record "Closure round 2") meets clk_sys, clk100, clk125_r
 and clk_rx on all four shipping seeds; clk125 reaches 113.0 to 121.6 MHz of its 125 MHz. The
 upgrade image meets clk100 and clk125_r on all four seeds, clk_sys on one, and reaches 93.8 to
-103.2 MHz on clk125. The limiting paths are the segment windows' write ports into their four
+103.2 MHz on clk125. The limiting paths were the segment windows' write ports into their four
 store copies and the copies' read data into the lookup registers. The routed hand-off paths stay
 between 1.33 and 2.53 ns, under the 8 ns bound.
+
+These are figures of `c7a4765`, before each store copy registered its port A beside its block RAM
+and before the other register stages of the later commits (the hit maps' own slot-timing copies,
+the lookup return's id compare, the sequencer's registered abort, the event FIFO's fetch flags and
+the receive parser's byte register). A trial of the store change alone is in the run record
+"Closure trial: a registered port A beside each segment-store copy".

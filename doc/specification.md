@@ -289,11 +289,12 @@ CLKDIVF phase check (section 6.2), which counts its own phase from the rise that
 once into a 5-bit timing bus, `{reset, align, sync_pending, armed, hold_main}`, where reset is
 `hold_control` and `sync_pending` is the sync flag sampled at phase 0. Every clk125 unit has its
 own `slot_timing_copy`, placed with the unit, which takes the bus through two more registers and
-runs the whole state machine from the third. The only nets that cross the die are therefore the
-bus, one register to one register, and every output of a copy is a flip-flop that drives its own
-unit alone. The stage registers are `area_register` instances, which keep their hierarchy through
-synthesis, so that the copies are not merged. The master's own outputs come from one more copy
-inside it, so every copy equals the master in every cycle.
+runs the whole state machine from the third. An axial window has a second copy for its hit map,
+so that the wide map and the small store schedule each have a copy nearby. The only nets that
+cross the die are therefore the bus, one register to one register, and every output of a copy is
+a flip-flop that drives its own unit alone. The stage registers are `area_register` instances,
+which keep their hierarchy through synthesis, so that the copies are not merged. The master's own
+outputs come from one more copy inside it, so every copy equals the master in every cycle.
 
 | stage | register | where |
 |---|---|---|
@@ -321,6 +322,7 @@ stage would miss it, and a copy with `STAGES` outside 1..3 does not elaborate.
 | unit | copy in `krump_top` | outputs used |
 |---|---|---|
 | segment window 0..7 | `window[k].timing` | phase, slot_start, slot, unit_reset, clear |
+| hit map of axial window 0, 2, 4, 6 | `window[k].axial.map_timing` | phase, unit_reset, clear |
 | Hough finder 0..3 | `engine[q].finder_timing` | phase, slot_start, slot, unit_reset, clear |
 | scheduler 0..3 | `engine[q].scheduler_timing` | phase, slot_start, slot, unit_reset, clear |
 | input builder 0..3 | `engine[q].builder_timing`, no counter | phase, unit_reset |
@@ -355,13 +357,15 @@ until the next sync loads it, and a change of armed reaches run and clear `STAGE
 The sequencer aligns only before it arms and syncs, so neither shows in run.
 
 The pin bench compares every copy inside `krump_top` with the master in every clk125 cycle from
-the first control reset on and fails a run on any difference.
+the first control reset on and fails a run on any difference. There are 45 copies: the 33 with a
+slot counter are compared in every output, and the 12 without one (builders and hand-offs) in
+phase, `slot_start` and `unit_reset`.
 
 | check | run | result |
 |---|---|---|
 | copies, both references, `STAGES` 1 to 3, 220,550 cycles each | `make test-unit-slot-timing` | 31 passed, 0 failed |
 | the same bench on seven planted faults (a copy with a wrong align load, loads not moved on by the stages, run one slot early, `run_soon` without slot 1023, unit reset one cycle late, sync sampled at phase 1) | same | 7 passed, 0 failed, each fault caught |
-| pin bench CI suite on commit ef5b3e3 with the distributed slot timing | `python3 tb/top/run_topbench.py ci --jobs 3` | 41 passed, 0 failed, 15 known misses; copies equal to the master in 2,332,534 clk125 cycles of 56 runs; every frame 40 slots after its event slot |
+| pin bench CI suite on commit ef5b3e3 with the distributed slot timing (41 copies, before the hit maps had their own) | `python3 tb/top/run_topbench.py ci --jobs 3` | 41 passed, 0 failed, 15 known misses; copies equal to the master in 2,332,534 clk125 cycles of 56 runs; every frame 40 slots after its event slot |
 | one run of `top_nominal` (300 frames) with `control_timing` loading the wrong phase on align | build of the same tree with that copy changed | 602 passed, 1 failed: F and latency pass, 24,700 of 24,732 cycles differ from the master |
 | out of context at 167 MHz, static placer | `make ooc UNIT=slot_timing FREQ=167`, `make ooc UNIT=slot_timing_copy FREQ=167` | 334 MHz (35 LUT4, 8 CCU2C, 40 FF) and 298 MHz (38 LUT4, 8 CCU2C, 36 FF) |
 
@@ -397,7 +401,9 @@ Outputs of the window, the finder and the scheduler are held for all five phases
 
 **Hit map (axial superlayers only).** Per id, bit `m(id)` for find slot `f` is 1 when the id has a
 valid record in some data slot in `[f - D + 1, f]`. The map for find slot `f` is presented to the
-finders at phase 0 of local slot `f + 6`.
+finders at phase 0 of local slot `f + 6`. The map takes its phase, reset and clear from its own
+slot-timing copy (`map_phase`, `map_reset`, `map_clear`), which equals the window's copy in every
+cycle (4.1).
 
 ### 4.3 Hough finder (one per quadrant, clk125)
 
@@ -915,7 +921,9 @@ The PLL reset of HOLD is passed to the PLLs only once both register bridges see 
 reset (6.4). Because CLKDIVF stops clk125 from HOLD on, the clk125 bridge does not see its reset
 before ECLK, so the PLLs are in practice reset by the 32 clk_sys cycles of the PLL state, which
 always reach them. In a recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts
-a single clk_sys cycle.
+a single clk_sys cycle. Both requests reach the state machine through a register, so HOLD is
+entered two clk_sys cycles after the answer to the CONTROL write, and three cycles after a down
+lane is first seen aligned in clk_sys. A loss event enters HOLD in the next cycle.
 
 The clk125 control logic (slot timing, the CLKDIVF phase check, the output link and its ODDRX2F
 cells) takes its reset through a synchroniser in clk125, so the reset must be held while clk125
@@ -982,7 +990,8 @@ with the lane removed, and the first bit of every frame leaves 40 slots after it
 | `lane_down_stuck_high_21` | 21 (7, 0) | 1 | 2,000 against `expect_F_down21.hex` | 4002 passed, 0 failed |
 | `lane_rejoin_0` | 0 (0, 0) | random bits, then its front end resets after data slot 2,100 | 2,000 against `expect_F_down0.hex`, then 2,000 after the rejoin against `expect_F.hex` | 8002 passed, 0 failed |
 
-The unit benches run the sequencer's own rules on the working tree of 01ba020.
+The unit benches run the sequencer's own rules. The figures are of the working tree of 01ba020,
+before the sequencer registered the CONTROL and rejoin requests.
 
 | bench | cases | result |
 |---|---|---|
@@ -1533,11 +1542,13 @@ the slot counter was loaded. Words go on the wire most significant byte first.
 The event FIFO holds 4,096 words in 8 EBR blocks of 4,096 x 4 (`prim_dp16kd`, written in clk125,
 read in clk_sys through the block's output register, because the EBR output without it leaves
 too little of a 6 ns cycle for routing), and a 32-entry descriptor memory (distributed RAM) with
-the length of every stored event. The builder writes a descriptor in the cycle of an event's
-last word. These cross as Gray codes through two
-flip-flops: the descriptor write pointer and the 16-bit counts of taken and full-dropped accepts
-into clk_sys, the word and descriptor read pointers into clk125 (crossing table, section 6.3).
-The words themselves never cross a fabric path.
+the length of every stored event and two flags, length above 0 and above 1. The reader decides
+each block RAM fetch a cycle ahead from these flags and from the same two flags of its count of
+words left, so the block RAM enables come from a register. The builder writes a descriptor in the
+cycle of an event's last word. These cross as Gray codes through two flip-flops: the descriptor
+write pointer and the 16-bit counts of taken and full-dropped accepts into clk_sys, the word and
+descriptor read pointers into clk125 (crossing table, section 6.3). The words themselves never
+cross a fabric path.
 
 The reader takes an event only when its descriptor is visible, so the whole event is stored. It
 then sets `event_words` and presents the first word with `event_valid`, and afterwards one word in
@@ -1639,7 +1650,8 @@ does not model a clock loss; for that you check the rules of 10.6.
 
 ### 10.10 Results
 
-The figures below are from the tree that adds this unit, run in `build/readout/`.
+The figures below are from the tree that adds this unit, run in `build/readout/`, before the
+event FIFO decided its fetch a cycle ahead (10.5).
 
 | check | command | result |
 |---|---|---|
@@ -1678,7 +1690,7 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 |---|---|---|---|
 | `link_rx` | clk125 (right links also clk125_r with `rst_r`) | 3 x IDDRX2F 4-bit groups; `train` (level: rising edge clears alignment); `run`; `lane_down[2:0]` (7.2) | DELAYF controls; at phase 0 of slot s: `rec0..rec2[17:0]` of data slot s-5, `rec_valid`; `aligned`, `lane_aligned[2:0]`, `lock`, `error_count` |
 | `timing_rx` | clk125 | 1 x 4-bit group; `train`; `run` | at phase 0 of slot s: `accept`, `sync`, `cmd[2:0]` of timing slot s-5, `valid`; `sync_load`; `aligned`, `lock`, `error_count` |
-| `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant) | one cycle after the request: block RAM read data `lk_data[17:0]` per quadrant and the registered port A write `lk_write`, `lk_write_id[8:0]`, `lk_write_data[17:0]` (4.2, lookup return); axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
+| `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant); `map_reset`, `map_clear`, `map_phase[2:0]` for the hit map (from an axial window's own slot-timing copy; a stereo window has no map and ignores them) | one cycle after the request: block RAM read data `lk_data[17:0]` per quadrant and the port A write that the block RAM takes in the request cycle, registered: `lk_write`, `lk_write_id[8:0]`, `lk_write_data[17:0]` (4.2, lookup return); axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
 | `hough_finder` | clk125 | the four axial hit maps; neighbours' hold edge columns and `sel` | at phase 0 of f+9: `sel_valid`, `sel_col[6:0]`, `sel_row[3:0]`, `sel_slot[15:0]` (= f) |
 | `track_scheduler` | clk125 | `sel`; lookup return from the four axial windows (copy q); page select | lookup requests from registers; in phases 3 and 4 of e+17: `next_valid`, `next_col[6:0]`, `next_row[3:0]`; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
 | `input_builder` | clk125 | `next_*` and the candidate; lookup return from the four stereo windows (copy q) | lookup requests from registers; in phases 0..4 of slot e+21: `valid`, `e`, `page`; from phase 2 of e+21, held until the next candidate: `x[119:0]` (input `i` in bits `10i+9..10i`) |

@@ -40,8 +40,9 @@ The run is `tests/cases/top_pins/netlist_smoke`: training, sync, 300 slots of th
 and one register request that reads ID (clk_sys) and Z_CUT (clk125). Every frame is compared
 with the model's, its latency is checked, and the reply is compared byte for byte. The netlist
 keeps the time-outs of `krump_top` as synthesised, so the sequencer waits 1 ms of regular slot
-clock before it starts and the PHY leaves reset after 10 ms. The request waits in the PHY model
-until then, which makes the run simulate about 10 ms.
+clock before it starts and the PHY leaves reset after 10 ms. The request is sent 20 us after the
+receive side leaves reset (a frame 0.1 us after it is taken with a bad FCS), so the run simulates
+about 10 ms.
 
 `tb/netlist/netlist_nets.vh` gives the bench the reset and PLL nets of the netlist. Flattening
 keeps the hierarchical names as escaped identifiers.

@@ -62,7 +62,7 @@ the committed cases differ from what `tb/top/top_vectors.py` writes.
 | recovery | every stop of the slot clock is followed by exactly one training request and one sync, and no retraining happens without one |
 | alignment | no output lane loses word alignment while frames are checked |
 | phase error | the clk100 phase-error LED (`led[3]`) does not rise during a run (design review DR-10) |
-| slot-timing copies | every copy of the slot timing inside `krump_top` equals the master's phase, slot start, slot, run state and clear in every clk125 cycle (not in the loopback and netlist builds) |
+| slot-timing copies | each of the 45 copies of the slot timing inside `krump_top` equals the master in every clk125 cycle from eight cycles into the first control reset on: the 33 with a slot counter (the four hit-map copies of the axial windows among them) in phase, slot start, slot, unit reset, run state and clear, the 12 of the builders and hand-offs in phase, slot start and unit reset (not in the loopback and netlist builds) |
 | completion | the last run reaches its last frame before the time-out |
 
 Before the final line each run prints how many frames had a wrong F and which bits of F differed,
