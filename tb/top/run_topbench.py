@@ -16,6 +16,7 @@ from __future__ import annotations
 
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -233,6 +234,9 @@ def suites(build: str) -> dict[str, list[Run]]:
             ["+slots=1500", "+loss_at=700", "+loss_count=1", "+loss_ps=400000", "+loss_phase_ps=0"]),
         Run("loopback_clkdivf_first_phase1", "loopback", loop, ["+slots=1500", "+clkdivf_phase=1"]),
         Run("planted_f_bit", "loopback", loop, ["+slots=1500", "+loopback_fault=1"], False),
+        # the full suite's whole-page run as it stood: it ended before its switch changed a frame
+        Run("planted_switch_unchecked", "top", "tests/cases/top_pins/page_switch_whole",
+            ["+eth_case=tests/cases/top_pins/page_switch_whole", "+slots=16000"], False),
         Run("planted_late_bit", "loopback", loop, ["+slots=1500", "+loopback_fault=2"], False),
         Run("planted_early_data", "loopback", loop, ["+slots=1500", "+loopback_fault=3"], False),
         Run("planted_slot_shift", "loopback", loop, ["+slots=1500", "+loopback_fault=4"], False),
@@ -286,7 +290,7 @@ def suites(build: str) -> dict[str, list[Run]]:
                     "+loss_phase_ps=-1", "+seed=21"]),
                *skew_runs("top", "full"), *ppm_runs("top", "full"),
                Run("page_switch_whole", "top", "tests/cases/top_pins/page_switch_whole",
-                   ["+eth_case=tests/cases/top_pins/page_switch_whole", "+slots=16000", "+seed=52"]),
+                   ["+eth_case=tests/cases/top_pins/page_switch_whole", "+slots=20000", "+seed=52"]),
                Run("pll_right_loss_long", "top", "tests/cases/top_pins/pll_right_loss",
                    ["+eth_case=tests/cases/top_pins/pll_right_loss", "+slots=4000", "+seed=45", "+loss_at=2000",
                     "+pll_loss_count=1", "+pll_loss_ps=300000000", "+timeout_us=2500"]),
@@ -340,8 +344,24 @@ def only_f_failures(lines: list[str], summary: str) -> bool:
     return bool(match and counts) and int(match.group(2)) == int(counts[-1].group(1))
 
 
+def switch_unchecked(run: Run) -> str:
+    """A page-switch run that ends before the first frame its switch changes checks nothing of it."""
+    meta = os.path.join(run.case, "meta.json")
+    slots = [int(arg[len("+slots="):]) for arg in run.plusargs if arg.startswith("+slots=")]
+    if not os.path.exists(meta) or not slots:
+        return ""
+    with open(meta) as handle:
+        first = json.load(handle).get("first_changed_output_slot")
+    if first is None or slots[0] > first:
+        return ""
+    return f"+slots={slots[0]} ends before output slot {first}, the first frame that the page switch changes"
+
+
 def execute(run: Run, build: str, coverage: str = "") -> tuple[Run, bool, str, float, float]:
     """Run one simulation; return its outcome, summary line, wall time and slots per second."""
+    unchecked = switch_unchecked(run)
+    if unchecked:
+        return run, False, unchecked, 0.0, 0.0
     binary = os.path.join(build, run.binary, "Vtb_top")
     offset = LATENCY_OFFSET_PS.get(run.binary, 0)
     # a run's own plusargs come first, because the first match of a plusarg is taken
