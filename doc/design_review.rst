@@ -449,8 +449,8 @@ Cases found while the design was built, with the test or run that shows each.
    * - B-25
      - each window writes four store copies through one port, and the placer spreads the copies towards their quadrants; the write port's fan-out and the copies' unregistered read data limit clk125 at 113-122 MHz (shipping) and 94-103 MHz (upgrade)
      - place and route of c7a4765, seeds 1-4 of both images
-     - open: a registered write port per copy with forwarding over two writes, and the block RAM output register with one more lookup cycle (``runs/2026-12-21-round2.md``)
-     - c7a4765
+     - fixed for the write port: each copy registers port A beside its block RAM, and the hit map has its own slot-timing copy; round 3 meets every clock on three of four seeds of each image. Open on the other two seeds: the copies' unregistered read data to the scheduler (9.54 ns shipping seed 4, 8.19 ns upgrade seed 3); a per-band store region or the output register with one more lookup cycle is not tried (``runs/2026-12-22-round3.md``)
+     - 45ce33f
    * - B-26
      - the scheduler formed its constant late table in an ``always @*`` block whose only inputs are constants; Icarus never runs such a block, so the four-state run left the table at X while Verilator and synthesis saw the constants
      - Icarus warning of the four-state run (``make fourstate``)

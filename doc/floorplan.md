@@ -5,7 +5,7 @@ script (`--pre-place`). It fixes the sites of the cells whose position the archi
 leaves every other cell to the placer. The upgrade image uses the same file unchanged: the sites it
 fixes for the classifiers are the sites the shipping image leaves free.
 
-![Placement of the shipping image, closure round 2, seed 1](../runs/2026-12-21-round2-ship-seed1.png)
+![Placement of the shipping image, closure round 3, seed 1](../runs/2026-12-22-round3-ship-seed1.png)
 
 ## What is fixed
 
@@ -59,18 +59,21 @@ through the same hand-off, so no hand-off site changes between the images.
 
 | image | MULT18X18D used / device | fixed block RAMs | pictures |
 |---|---|---|---|
-| shipping | 72 / 156 | 32 | `runs/2026-12-21-round2-ship-seed1.png` |
-| upgrade | 108 / 156 (69 %) | 52 | `runs/2026-12-21-round2-upgrade-seed1.png` |
+| shipping | 72 / 156 | 32 | `runs/2026-12-22-round3-ship-seed1.png` |
+| upgrade | 108 / 156 (69 %) | 52 | `runs/2026-12-22-round3-upgrade-seed1.png` |
 
 ## What the floorplan does not yet hold
 
-The segment windows' four store copies are left to the placer inside the block RAM region. The
-placer spreads them towards the quadrants that read them. In closure round 2 each window's one
-write port fanned out across the die from there, and these paths limited clk125 (run record
-"Closure round 2"). Each copy now registers its port A beside its block RAM. A trial of that change
-alone, two seeds of each image, is in the run record "Closure trial: a registered port A beside
-each segment-store copy". No run record yet places the later tree, in which each hit map also
-has its own slot-timing copy.
-The Ethernet block RAMs are not kept near the top banks by default; on one upgrade seed the
-receive FIFO landed in row 82 and clk_rx missed, and the optional part `ethernet` is not yet
-decided.
+The segment windows' four store copies are left to the placer inside the block RAM region, which
+spreads them towards the quadrants that read them. Each copy registers its port A beside its block
+RAM (run record "Closure trial: a registered port A beside each segment-store copy"). With that
+change and the hit map's own slot-timing copy, closure round 3 meets every clock on seeds 1, 2 and
+3 of the shipping image and seeds 1, 2 and 4 of the upgrade image (run record "Closure round 3").
+On the other two seeds a copy's read data, which leaves the block RAM without its output register,
+crosses to its quadrant's scheduler in 9.54 ns (shipping seed 4) and 8.19 ns (upgrade seed 3),
+because the region lets a quadrant's copies land in any column of rows 22, 70 and 82. A part that
+keeps each quadrant's copies in its own band's columns would remove that path; it is not written.
+
+The Ethernet block RAMs are not kept near the top banks by default. On one upgrade seed of an
+earlier tree the receive FIFO landed in row 82 and clk_rx missed; in round 3 clk_rx reaches 179 to
+198 MHz on all eight seeds, so the optional part `ethernet` stays off.

@@ -101,15 +101,14 @@ try the heap placer, and `PNR_EXTRA` to pass further nextpnr options. Each run d
 
 ## Timing status
 
-Closure round 2 (commit `c7a4765`, run record "Closure round 2") meets clk_sys, clk100, clk125_r
-and clk_rx on all four shipping seeds; clk125 reaches 113.0 to 121.6 MHz of its 125 MHz. The
-upgrade image meets clk100 and clk125_r on all four seeds, clk_sys on one, and reaches 93.8 to
-103.2 MHz on clk125. The limiting paths were the segment windows' write ports into their four
-store copies and the copies' read data into the lookup registers. The routed hand-off paths stay
-between 1.33 and 2.53 ns, under the 8 ns bound.
+Closure round 3 (the place and route of the release run, run record "Closure round 3") meets every
+clock on seeds 1, 2 and 3 of the shipping image and seeds 1, 2 and 4 of the upgrade image, with
+the committed seed 1 among them in both.
 
-These are figures of `c7a4765`, before each store copy registered its port A beside its block RAM
-and before the other register stages of the later commits (the hit maps' own slot-timing copies,
-the lookup return's id compare, the sequencer's registered abort, the event FIFO's fetch flags and
-the receive parser's byte register). A trial of the store change alone is in the run record
-"Closure trial: a registered port A beside each segment-store copy".
+| image | clk125 (125) | clk_sys (125) | clk100 (100) | clk125_r (125) | clk_rx (125) | hand-offs, ns (bound 8) |
+|---|---|---|---|---|---|---|
+| shipping, seeds 1-4 | 130.9 / 130.7 / 132.5 / 104.8 | 153.3 / 142.7 / 143.5 / 149.4 | 137.3-142.7 | 144.1-164.5 | 179.1-182.7 | 1.33-1.84 |
+| upgrade, seeds 1-4 | 132.8 / 137.2 / 122.2 / 131.6 | 143.0 / 138.9 / 137.5 / 143.8 | 126.6-141.6 | 150.1-166.8 | 186.0-197.6 | 1.37-2.17 |
+
+The two seeds that miss clk125 end in a segment store copy's read data into its quadrant's
+scheduler (README, known issues).
