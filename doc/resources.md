@@ -15,24 +15,24 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of commit `c7a4765` that closure round 2 placed (`make synth` and
-`make synth-upgrade` on a clean clone, run record "Closure round 2").
+from the flat netlists of the release run of `a833e6e` (`make synth` and `make synth-upgrade` on a
+clean clone, run record "Release 1.0").
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,719 | 0 | 0 | 8,672 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,593 | 32 | 0 | 7,592 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,299 | 0 | 0 | 17,220 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,232 | 0 | 0 | 7,077 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,565 | 32 | 72 | 7,395 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,165 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 588 | 0 | 0 | 650 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,324 | 23 | 0 | 2,303 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 5,093 | 4 | 0 | 5,156 | 4 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 700 | 0 | 0 | 694 | 0 | 0 | |
-| total | 57,113 | 91 | 72 | 60,924 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,613 | 0 | 0 | 8,610 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,946 | 32 | 0 | 7,949 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,221 | 0 | 0 | 17,222 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,175 | 0 | 0 | 7,183 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,487 | 32 | 72 | 7,487 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,217 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 596 | 0 | 0 | 642 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,307 | 23 | 0 | 2,310 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 5,199 | 4 | 0 | 5,190 | 4 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 696 | 0 | 0 | 657 | 0 | 0 | |
+| total | 57,240 | 91 | 72 | 61,467 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
-The shipping image is 17 % above the customer's LUT estimate and the upgrade image 10 % above it.
+The shipping image is 17 % above the customer's LUT estimate and the upgrade image 11 % above it.
 The pipelining of the closure rounds added about 2,800 LUT4 and 4,700 flip-flops to the shipping
 image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops at `c7a4765`). Three
 units are well above their estimates. The Hough finders compute votes, peaks and the selection

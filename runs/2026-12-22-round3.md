@@ -1,8 +1,9 @@
 # Closure round 3: store port A per copy, hit-map timing copies, arrival compare, clk_sys paths
 
-Round 3 is the place and route of the release run: `make release TOPBENCH_JOBS=4` on a clean clone
+Round 3 is the place and route of the release runs: `make release TOPBENCH_JOBS=4` on a clean clone
 of commit `14b543e` into an empty build folder (`pnr-ship`, `pnr-upgrade`: flow/synth.sh 0, then
-flow/seeds.sh ... static strict 1 2 3 4; shipping floorplan, default parts). The release run and
+flow/seeds.sh ... static strict 1 2 3 4; shipping floorplan, default parts), repeated with equal
+figures on every seed by the release run of `a833e6e`, whose RTL is the same. That release run and
 its sign-off table are in `runs/2026-12-22-release.md`.
 
 ## Causes found and fixes
