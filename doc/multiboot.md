@@ -12,9 +12,11 @@ images are build products and are never committed.
 
 ## Layout
 
-The layout below is read from the flash image packed from the shipping and upgrade images of commit
-`01ba020`, seed 1 (run record "Upgrade image with every unit, commit 01ba020, and the multiboot
-flash image").
+The layout below was read from the flash image packed from the shipping and upgrade images of
+commit `01ba020`, seed 1 (run record "Upgrade image with every unit, commit 01ba020, and the
+multiboot flash image"). The release run of `a833e6e` built the flash image again from seed 1 of
+both images, each of which meets every clock, with the same image sizes and addresses (run record
+"Release 1.0").
 
 | address | contents | bytes | next image on PROGRAMN (BOOTADDR) |
 |---|---|---|---|
@@ -65,6 +67,6 @@ default. Compression cannot be used, because `ecpmulti` writes the images uncomp
 ## What was tried
 
 The flash image was packed and its layout read back: the three bitstream headers at 0, 4 MB and
-8 MB, the BOOTADDR of each image by `ecpunpack`, and the jump command. Neither image meets timing
-yet (README, status), and no board boot was tried: there is no board, so neither the power-up
+8 MB, the BOOTADDR of each image by `ecpunpack`, and the jump command. Seed 1 of both images meets
+every clock (README, status), and no board boot was tried: there is no board, so neither the power-up
 boot, the fallback nor the PROGRAMN chain has run on a device.
