@@ -42,8 +42,9 @@ First review
        checked against the model with that switch
      - pass at unit level (12,230 checks); pin bench 20,014 passed, 0 failed (1,580 frames differ
        between the pages, so a switch that does not happen fails); the whole fitter page (2,592
-       writes) in ``page_switch_whole`` of the full suite, 32,019 passed, 0 failed. The
-       classifier's page and a threshold change through APPLY_SLOT are not run at the pins
+       writes) in ``page_switch_whole`` of the full suite, 32,019 passed, 0 failed. Threshold
+       loads through APPLY_SLOT run at the pins in ``top_thresholds`` and ``upgrade_thresholds``.
+       The classifier's page is not loaded at the pins
      - df4e567
    * - DR-3
      - axial windows keep only a hit map, so no event time reaches the builder.

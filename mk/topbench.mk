@@ -15,7 +15,8 @@ TOPBENCH_VERILATOR := verilator --binary --timing -j $(TOPBENCH_JOBS) --timescal
 TOPBENCH_RTL = $(shell $(PYTHON) flow/sources.py)
 
 .PHONY: topbench-loopback topbench-top topbench-top-handoff8 topbench-top-upgrade \
-	test-topbench-self test-topbench topbench-full topbench-release top-vectors test-top-vectors
+	test-topbench-self test-topbench topbench-full topbench-release top-vectors test-top-vectors \
+	test-threshold-boundaries
 
 # bench sources against the loopback stand-in
 topbench-loopback:
@@ -72,11 +73,15 @@ test-top-vectors:
 	diff -r -q tests/cases/top_pins $(TOPBENCH_BUILD)/top_pins && \
 	    echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 
+# the threshold case sees the slot and phase at which each unit takes its threshold
+test-threshold-boundaries:
+	$(PYTHON) tb/top/threshold_boundaries.py
+
 # full-length rate runs: readout at Poisson rates over 1,000 accepts and a sweep of rates, every
 # engine under saturated occupancy over 100,000 slots (release only, a few hours of simulation)
 topbench-release: topbench-top
 	$(PYTHON) tb/top/run_topbench.py release --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
-TEST_TARGETS += test-topbench-self test-topbench test-top-vectors
+TEST_TARGETS += test-topbench-self test-topbench test-top-vectors test-threshold-boundaries
 FULL_TARGETS += topbench-full
 RELEASE_TARGETS += topbench-release

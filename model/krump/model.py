@@ -37,6 +37,11 @@ SCRUB_AGE: int = 64  # slots; Specification, section 4.2
 MATCH_MIN_RECORDS: int = 2
 LEVEL_OFFSET: int = 2
 
+# Slots and phase at which the units take the threshold registers (sections 4.3, 4.9)
+FIND_DELAY: int = 6
+CUT_DELAY: int = 35
+WINDOW_PHASE: int = 2
+
 # Candidate states (section 4.4)
 ADMITTED: str = "admitted"
 DROP_BUSY: str = "busy"
@@ -57,6 +62,8 @@ class ModelParams:
     PAGE_SWITCH_SLOT is a local event slot or None; with None every candidate uses page 0, else
     candidates with (local(e) - PAGE_SWITCH_SLOT) mod 2^16 < 2^15 use page 1. S_CUT None takes
     the default of the committed weight file. ``weights`` None loads the committed weights.
+    ``loads`` holds the APPLY_SLOT loads of the run in order, each a local slot S and the staged
+    values that take effect at the end of phase 0 of S (section 8.1).
     """
 
     FIND_THRESHOLD: int = 3
@@ -66,6 +73,15 @@ class ModelParams:
     upgrade: bool = False
     PAGE_SWITCH_SLOT: int | None = None
     weights: tuple[network.FitterWeights, network.ClassifierWeights] | None = None
+    loads: tuple[tuple[int, dict[str, int]], ...] = ()
+
+    def value_at(self, name: str, local_slot: int, phase: int) -> int:
+        """A threshold register as it stands at a phase of a local slot (section 8.1)."""
+        value = self.s_cut() if name == "S_CUT" else int(getattr(self, name))
+        for apply_slot, values in self.loads:
+            if (local_slot, phase) > (apply_slot, 0) and name in values:
+                value = int(values[name])
+        return value
 
     def page_of(self, event_slot: int) -> int:
         """Weight page of a candidate of a model event slot (Specification, section 8.3)."""
@@ -246,15 +262,17 @@ def hough_votes(maps: list[np.ndarray], patterns: np.ndarray) -> np.ndarray:
     return votes.reshape(n_slots, g.N_COLS, g.N_ROWS)
 
 
-def hough_peaks(votes: np.ndarray, threshold: int) -> tuple[np.ndarray, np.ndarray]:
+def hough_peaks(votes: np.ndarray, threshold: int | np.ndarray) -> tuple[np.ndarray, np.ndarray]:
     """Over-threshold and peak flags, shape of ``votes`` (Specification, section 4.3).
+
+    ``threshold`` is one value or one per find slot.
 
     level = max(votes - 2, 0). A peak is over threshold, its level greater than the level of each
     neighbour before it and not less than each neighbour after it, cells ordered by column then
     row. The column before c is c - 1 modulo 128 and the one after is c + 1 modulo 128; rows do
     not wrap.
     """
-    over = votes >= threshold
+    over = votes >= np.asarray(threshold).reshape(-1, 1, 1)
     level = np.maximum(votes.astype(np.int16) - LEVEL_OFFSET, 0)
     padded = np.full((votes.shape[0], g.N_COLS, g.N_ROWS + 2), -1, dtype=np.int16)
     padded[:, :, 1:-1] = level
@@ -371,7 +389,10 @@ class TriggerModel:
         n_slots = records.shape[0]
         maps = hit_maps(records)
         votes = hough_votes(maps, self.patterns)
-        over, peak = hough_peaks(votes, self.params.FIND_THRESHOLD)
+        # FIND_THRESHOLD as it stands at phase 0 of local slot f + 6 (section 4.3)
+        threshold = np.array([self.params.value_at("FIND_THRESHOLD", local(f) + FIND_DELAY, 0)
+                              for f in range(n_slots)], dtype=np.int64)
+        over, peak = hough_peaks(votes, threshold)
         hold, sel_valid, sel_col, sel_row = select_and_hold(over, peak)
         trace = Trace(n_slots=n_slots, params=self.params, hitmaps=maps, votes=votes, over=over,
                       peak=peak, hold=hold, sel_valid=sel_valid, sel_col=sel_col,
@@ -520,15 +541,16 @@ def decide_events(results: list[Result], n_slots: int, params: ModelParams
     and per result its pass and ungated flags. The score is 0 in the shipping image.
     """
     upgrade = params.upgrade
-    s_cut = params.s_cut() if upgrade else 0
     image = int(upgrade)
     by_slot: dict[int, list[tuple[Result, bool, bool]]] = {}
     passing = np.zeros(n_slots, dtype=np.int64)
     passed_flags: list[bool] = []
     ungated_flags: list[bool] = []
     for result in results:
-        ungated = abs(result.z0) <= params.Z_CUT
-        passed = ungated and (not upgrade or result.score >= s_cut)
+        # Z_CUT and S_CUT as they stand at phase 0 of e + 35 (section 4.9)
+        cut_slot = local(result.event_slot) + CUT_DELAY
+        ungated = abs(result.z0) <= params.value_at("Z_CUT", cut_slot, 0)
+        passed = ungated and (not upgrade or result.score >= params.value_at("S_CUT", cut_slot, 0))
         passed_flags.append(passed)
         ungated_flags.append(ungated)
         by_slot.setdefault(result.event_slot, []).append((result, passed, ungated))
@@ -549,7 +571,9 @@ def decide_events(results: list[Result], n_slots: int, params: ModelParams
             score = result.score if upgrade else 0
             summaries[result.quadrant] = frames.pack_summary(frames.QuadrantSummary(
                 1, int(passed), result.z0, result.theta, score))
-        window = int(passing[max(e - params.W_MULT, 0):e + 1].sum())
+        # W_MULT as it stands at phase 2 of e + 36
+        w_mult = params.value_at("W_MULT", local(e) + CUT_DELAY + 1, WINDOW_PHASE)
+        window = int(passing[max(e - w_mult, 0):e + 1].sum())
         two_track = int(bool(vertex) and window >= 2)
         decision[e] = (vertex, two_track, any_ungated)
         fields.append(frames.pack_f(vertex, two_track, any_ungated, image, e, summaries))

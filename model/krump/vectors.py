@@ -71,7 +71,8 @@ def upgrade_of(params: m.ModelParams) -> m.ModelParams:
     """The same registers in the upgrade image."""
     return m.ModelParams(FIND_THRESHOLD=params.FIND_THRESHOLD, Z_CUT=params.Z_CUT,
                          S_CUT=params.S_CUT, W_MULT=params.W_MULT, upgrade=True,
-                         PAGE_SWITCH_SLOT=params.PAGE_SWITCH_SLOT, weights=params.weights)
+                         PAGE_SWITCH_SLOT=params.PAGE_SWITCH_SLOT, weights=params.weights,
+                         loads=params.loads)
 
 
 def model_both_images(records: np.ndarray, params: m.ModelParams) -> tuple[m.Trace, list[int]]:

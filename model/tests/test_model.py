@@ -809,3 +809,31 @@ def test_page_switch_by_event_slot(nominal) -> None:
     assert [c.z0 for c in built] == [int(v) for v in z0]
     wrapped = run_model(run.records, PAGE_SWITCH_SLOT=(1024 + switch_model_slot + 20000) % 65536)
     assert all(c.page == 0 for c in wrapped.candidates if c.built)
+
+
+def test_threshold_load_at_apply_slot(nominal) -> None:
+    """A load at local slot S is in effect from phase 1 of S: the finder takes FIND_THRESHOLD at
+    phase 0 of f + 6, the decision Z_CUT at phase 0 of e + 35 and W_MULT at phase 2 of e + 36
+    (Specification, sections 4.3, 4.9 and 8.1). Far from S the run equals a run with the old
+    values before and one with the new values after.
+    """
+    run, base = nominal
+    apply_model_slot = 600
+    apply_slot = 1024 + apply_model_slot
+    new = {"FIND_THRESHOLD": 4, "Z_CUT": 20, "W_MULT": 1}
+    params = model.ModelParams(loads=((apply_slot, new),))
+    assert params.value_at("Z_CUT", apply_slot, 0) == model.ModelParams().Z_CUT
+    assert params.value_at("Z_CUT", apply_slot, 1) == 20
+    assert params.value_at("S_CUT", apply_slot + 5, 0) == model.ModelParams().s_cut()
+    loaded = model.TriggerModel(params).run(run.records)
+    after = run_model(run.records, **new)
+    finds = np.arange(run.records.shape[0])
+    old_finds = 1024 + finds + 6 <= apply_slot
+    assert np.array_equal(loaded.over[old_finds], base.over[old_finds])
+    assert np.array_equal(loaded.over[~old_finds], after.over[~old_finds])
+    margin = 64
+    early = slice(0, apply_model_slot - margin)
+    late = slice(apply_model_slot + margin, run.records.shape[0] - margin)
+    assert np.array_equal(loaded.decision[early], base.decision[early])
+    assert np.array_equal(loaded.decision[late], after.decision[late])
+    assert not np.array_equal(base.decision[late], after.decision[late])

@@ -36,6 +36,7 @@ LATENCY_OFFSET_PS = {"loopback": 10000, "top": 0, "top_handoff8": 0, "top_upgrad
 SLOT_PS = 40000
 CI_SLOTS = 10000
 SHORT_SLOTS = 2000
+THRESHOLD_SLOTS = 10400          # the saturated records and an empty tail in which the drop counters are read
 SWEEP_STEP_PS = 100
 SWEEP_SPAN_PS = 10000
 CI_SWEEP_PHASES_PS = (0, 100, 200, 2500, 5000, 7500, 9700, 9800, 9900)
@@ -147,6 +148,8 @@ def ethernet_runs(binary: str, tag: str) -> list[Run]:
         own("reset_clk_rx", 4000, seed=37),
         own("reset_clk_sys", 4000, seed=38),
         own("reset_clk125", 4000, seed=39),
+        own("thresholds", THRESHOLD_SLOTS, seed=47),
+        own("address_change", SHORT_SLOTS, seed=48),
     ]
     # PHY and slot clock at +100 ppm against the oscillator at -100 ppm
     runs.append(Run(f"{tag}_eth_ppm_apart", binary, basic_case,
@@ -299,7 +302,10 @@ def suites(build: str) -> dict[str, list[Run]]:
                     "+timeout_us=3000"])]
             + [Run(run.name, run.binary, run.case, run.plusargs + ["+expect=expect_F_upgrade.hex"])
                for run in ethernet_runs("top_upgrade", "upgrade")
-               if "readout" not in run.name and "reset" not in run.name])
+               if "readout" not in run.name and "reset" not in run.name and "thresholds" not in run.name]
+            + [Run("upgrade_thresholds", "top_upgrade", "tests/cases/top_pins/thresholds_upgrade",
+                   ["+eth_case=tests/cases/top_pins/thresholds_upgrade", f"+slots={THRESHOLD_SLOTS}", "+seed=49",
+                    "+expect=expect_F_upgrade.hex"])])
     # Netlist smoke runs: training, sync, 300 slots of nominal traffic and one register read. A
     # synthesised netlist keeps krump_top's time-outs, so the PHY leaves reset only after 10 ms.
     smoke = "tests/cases/top_pins/netlist_smoke"

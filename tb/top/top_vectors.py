@@ -76,8 +76,15 @@ ARP_ICMP = 0x0068
 FIND_THRESHOLD = 0x0100
 Z_CUT = 0x0104
 W_MULT = 0x010C
+S_CUT = 0x0108
+L_ACC = 0x0110
+APPLY_SLOT = 0x0114
 READOUT_WINDOW = 0x0118
 SLOT_NOW = 0x011C
+DROPS = 0x00C0
+DROPS_NO_T0 = 0x00D0
+DROP_BUSY = 0x0200
+DROP_LATE = 0x0210
 LINK_ERR_0 = 0x0300
 PAGE_SWITCH_SLOT = 0x0400
 PAGE_ACTIVE = 0x0404
@@ -91,7 +98,7 @@ PAGE_STRIDE = 0x8000
 RESET_VALUES = {
     ID: 0x4B524D50, MAC_HIGH: 0x00000200, MAC_LOW: 0x4B524D50, IP_ADDRESS: 0xC0A80164,
     T_TRAIN: 50000, T_STABLE: 250, FIND_THRESHOLD: 3, Z_CUT: 60, W_MULT: 3, READOUT_WINDOW: 0x00000702,
-    T_LOST: 125, PAGE_ACTIVE: 0, PHASE_ERRORS: 0,
+    T_LOST: 125, PAGE_ACTIVE: 0, PHASE_ERRORS: 0, S_CUT: 93, L_ACC: 10, APPLY_SLOT: 0,
 }
 
 # reset nets the request list can wait for
@@ -163,20 +170,21 @@ class Expected:
         return f"{self.stream} {flag} {text}"
 
 
-def expect_ip_frame(destination_mac: bytes, destination_ip: bytes, protocol: int, payload: list) -> list:
+def expect_ip_frame(destination_mac: bytes, destination_ip: bytes, protocol: int, payload: list,
+                    board_mac: bytes = BOARD_MAC, board_ip: bytes = BOARD_IP) -> list:
     """Board frame carrying an IPv4 packet: identification 0, DF, TTL 64, zero padding to 60 bytes."""
-    header = ipv4(BOARD_IP, destination_ip, protocol, bytes(len(payload)), ident=0)[:20]
-    frame = list(destination_mac + BOARD_MAC + struct.pack(">H", ETHERTYPE_IP) + header) + list(payload)
+    header = ipv4(board_ip, destination_ip, protocol, bytes(len(payload)), ident=0)[:20]
+    frame = list(destination_mac + board_mac + struct.pack(">H", ETHERTYPE_IP) + header) + list(payload)
     if len(frame) < 60:
         frame += [0] * (60 - len(frame))
     return frame
 
 
 def expect_udp(destination_port: int, source_port: int, payload: list, destination_ip: bytes = HOST_IP,
-               destination_mac: bytes = HOST_MAC) -> list:
+               destination_mac: bytes = HOST_MAC, board_mac: bytes = BOARD_MAC, board_ip: bytes = BOARD_IP) -> list:
     """Board UDP datagram, checksum 0x0000."""
     body = list(struct.pack(">HHHH", source_port, destination_port, 8 + len(payload), 0)) + list(payload)
-    return expect_ip_frame(destination_mac, destination_ip, 17, body)
+    return expect_ip_frame(destination_mac, destination_ip, 17, body, board_mac, board_ip)
 
 
 @dataclass
@@ -205,6 +213,8 @@ class Case:
     files: dict = field(default_factory=dict)      # name: lines written into the case
     links: dict = field(default_factory=dict)      # name: file of another case it points to
     meta: dict = field(default_factory=dict)
+    board_mac: bytes = BOARD_MAC     # the board's address as the host knows it
+    board_ip: bytes = BOARD_IP
 
     def send(self, frame: bytes, when: str = "gap", first: int = 0, second: int = 0, action: str = "send",
              value: int = 0) -> None:
@@ -223,13 +233,14 @@ class Case:
         self.counters[RX_GOOD] += 1
 
     # ARP and ICMP
-    def arp_request(self, target_ip: bytes = BOARD_IP, **when) -> None:
+    def arp_request(self, target_ip: bytes | None = None, **when) -> None:
+        target_ip = self.board_ip if target_ip is None else target_ip
         self.send(ethernet(BROADCAST, HOST_MAC, ETHERTYPE_ARP, arp(1, HOST_MAC, HOST_IP, bytes(6), target_ip)),
                   **when)
         self.good_frame()
-        if target_ip == BOARD_IP:
-            self.expect(list(ethernet(HOST_MAC, BOARD_MAC, ETHERTYPE_ARP,
-                                      arp(2, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP))))
+        if target_ip == self.board_ip:
+            self.expect(list(ethernet(HOST_MAC, self.board_mac, ETHERTYPE_ARP,
+                                      arp(2, self.board_mac, self.board_ip, HOST_MAC, HOST_IP))))
             self.arp_replies += 1
         else:
             self.counters[RX_OTHER] += 1
@@ -237,16 +248,18 @@ class Case:
     def ping(self, size: int, sequence: int, **when) -> None:
         data = bytes((i * 7 + sequence) & 0xFF for i in range(size))
         request = icmp_echo(8, 0x1234, sequence, data)
-        self.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP, ipv4(HOST_IP, BOARD_IP, 1, request, sequence)),
-                  **when)
+        self.send(ethernet(self.board_mac, HOST_MAC, ETHERTYPE_IP,
+                           ipv4(HOST_IP, self.board_ip, 1, request, sequence)), **when)
         self.good_frame()
-        self.expect(expect_ip_frame(HOST_MAC, HOST_IP, 1, list(icmp_echo(0, 0x1234, sequence, data))))
+        self.expect(expect_ip_frame(HOST_MAC, HOST_IP, 1, list(icmp_echo(0, 0x1234, sequence, data)),
+                                    self.board_mac, self.board_ip))
         self.echo_replies += 1
 
     # register protocol
     def register_frame(self, payload: bytes) -> bytes:
-        return ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
-                        ipv4(HOST_IP, BOARD_IP, 17, udp(HOST_IP, BOARD_IP, HOST_PORT, REGISTER_PORT, payload)))
+        return ethernet(self.board_mac, HOST_MAC, ETHERTYPE_IP,
+                        ipv4(HOST_IP, self.board_ip, 17, udp(HOST_IP, self.board_ip, HOST_PORT, REGISTER_PORT,
+                                                             payload)))
 
     def access(self, operation: int, entries: list, optional: bool = False, answered: bool = True,
                **when) -> int:
@@ -270,7 +283,8 @@ class Case:
             else:
                 reply += list(struct.pack(">I", entry.value))
             reply += [WILD] * 4 if entry.status is None else list(struct.pack(">I", entry.status))
-        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply), optional=optional)
+        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=self.board_mac, board_ip=self.board_ip),
+                    optional=optional)
         return sequence
 
     def read(self, pairs: list, **keywords) -> int:
@@ -287,7 +301,7 @@ class Case:
         self.send(self.register_frame(payload), **when)
         self.good_frame()
         reply = list(struct.pack(">HBBIII", sequence, len(words), OP_BURST | 0x80, address, performed, status))
-        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply))
+        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=self.board_mac, board_ip=self.board_ip))
 
     def malformed(self, payload: bytes, **when) -> None:
         self.send(self.register_frame(payload), **when)
@@ -908,6 +922,156 @@ def release_cases() -> list:
     return (release_readout_cases() + release_spacing_cases() + release_sweep_cases() + [release_engine_case()])
 
 
+# thresholds changed through APPLY_SLOT under saturated traffic (the specification, section 8.1)
+THRESHOLD_NAMES = {FIND_THRESHOLD: "FIND_THRESHOLD", Z_CUT: "Z_CUT", S_CUT: "S_CUT", W_MULT: "W_MULT", L_ACC: "L_ACC"}
+FIRST_SET = {FIND_THRESHOLD: 4, Z_CUT: 20, S_CUT: 150, W_MULT: 1, L_ACC: 20}
+SECOND_SET = {FIND_THRESHOLD: 2, Z_CUT: 100, S_CUT: 60, W_MULT: 6, L_ACC: 12}
+# Slots at which a threshold taken one slot or phase early or late changes a frame of each image
+# (tb/top/threshold_boundaries.py)
+FIRST_APPLY = RUN_START_SLOT + 2482
+SECOND_APPLY_REPLACED = RUN_START_SLOT + 6000
+SECOND_APPLY = RUN_START_SLOT + 6588
+THRESHOLD_ACCEPTS = list(range(2700, 5700, 250))
+THRESHOLD_TAIL = 400                 # empty slots after the records, so every candidate is counted
+
+
+def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
+    """Two threshold loads at named slots, the second named twice, with accepts and the drop counters.
+
+    The first load takes effect at FIRST_APPLY. The second set is staged after it and named first at
+    SECOND_APPLY_REPLACED and then at SECOND_APPLY, so one load happens, at SECOND_APPLY. The accepts lie
+    between the loads and take the first set's L_ACC. In the empty slots after the records the drop
+    counters are read through the slot-register path and the mirrors, and DROP_BUSY is cleared by its read.
+    The events carry the frames of the image, so each image has its own case.
+    """
+    from krump import model as m
+    from krump import readout, vectors
+    case = Case(name)
+    records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
+    records = np.concatenate([records, np.zeros((THRESHOLD_TAIL, records.shape[1]), dtype=records.dtype)])
+    slots = len(records)
+    loads = ((FIRST_APPLY, {THRESHOLD_NAMES[a]: v for a, v in FIRST_SET.items()}),
+             (SECOND_APPLY, {THRESHOLD_NAMES[a]: v for a, v in SECOND_SET.items()}))
+    params = m.ModelParams(loads=loads)
+    trace, upgrade_f = vectors.model_both_images(records.reshape(slots, 8, 3), params)
+    unchanged_trace, unchanged_upgrade = vectors.model_both_images(records.reshape(slots, 8, 3), m.ModelParams())
+    unchanged = unchanged_upgrade if upgrade else list(unchanged_trace.F)
+    case.links["links.hex"] = "top_saturated/links.hex"
+    note = f"loads at local slots {FIRST_APPLY} and {SECOND_APPLY}"
+    fields = upgrade_f if upgrade else list(trace.F)
+    image = "upgrade" if upgrade else "shipping"
+    case.files["expect_F_upgrade.hex" if upgrade else "expect_F.hex"] = [
+        f"F (68 bit) sent in slot i, {image} image, {note}"] + [vectors.hex_field(v, 68) for v in fields]
+    accepted = set(THRESHOLD_ACCEPTS)
+    timing = [ACCEPT_PAYLOAD if i in accepted else IDLE_PAYLOAD for i in range(slots)]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), accepts as listed"] + [
+        f"{v:05x}" for v in timing]
+
+    # staged values read back, then the first load
+    reset = [(a, RESET_VALUES[a], STATUS_OK) for a in (FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, APPLY_SLOT)]
+    case.read(reset, when="slot", first=1, second=50)
+    case.write([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
+    case.read([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
+    case.write([(APPLY_SLOT, FIRST_APPLY, STATUS_OK)], **case.wait_replies())
+    case.read([(APPLY_SLOT, FIRST_APPLY, STATUS_OK)], **case.wait_replies())
+
+    # the monitor's limits written and read back, then their values restored
+    case.write([(T_LOST, 200, STATUS_OK), (T_STABLE, 300, STATUS_OK)], **case.wait_replies())
+    case.read([(T_LOST, 200, STATUS_OK), (T_STABLE, 300, STATUS_OK)], **case.wait_replies())
+    case.write([(T_LOST, RESET_VALUES[T_LOST], STATUS_OK), (T_STABLE, RESET_VALUES[T_STABLE], STATUS_OK)],
+               **case.wait_replies())
+
+    # the second set, named twice before either slot
+    case.write([(a, v, STATUS_OK) for a, v in SECOND_SET.items()], when="slot", first=1, second=4500)
+    case.write([(APPLY_SLOT, SECOND_APPLY_REPLACED, STATUS_OK)], **case.wait_replies())
+    case.write([(APPLY_SLOT, SECOND_APPLY, STATUS_OK)], **case.wait_replies())
+    case.read([(a, v, STATUS_OK) for a, v in SECOND_SET.items()] + [(APPLY_SLOT, SECOND_APPLY, STATUS_OK)],
+              **case.wait_replies())
+
+    # events of the accepts, built with the first set's L_ACC from the frames of this run
+    ring = readout.Ring(records, fields)
+    result = readout.build(ring, readout.accepts_of(timing), readout.Config(l_acc=FIRST_SET[L_ACC]),
+                           RUN_START_SLOT, ring.last_slot() + readout.FIELD_DELAY - 10)
+    for event in result.events:
+        if event.status == readout.BUILT:
+            case.event(event.words, optional=event.uncertain)
+
+    # drop counters after the records: mirrors, slot registers, DROP_BUSY cleared by its read
+    drops = [[int(v) for v in row] for row in trace.drops]
+    mirrors = [(DROPS + 4 * q, drops[q][0] | (drops[q][1] << 16), STATUS_OK) for q in range(4)]
+    case.read(mirrors + [(DROPS_NO_T0 + 4 * q, drops[q][2], STATUS_OK) for q in range(4)],
+              when="slot", first=1, second=slots - THRESHOLD_TAIL + 200)
+    case.read([(DROP_BUSY + 4 * q, drops[q][0], STATUS_OK) for q in range(4)]
+              + [(DROP_LATE + 4 * q, drops[q][1], STATUS_OK) for q in range(4)], **case.wait_replies())
+    case.read([(DROP_BUSY + 4 * q, 0, STATUS_OK) for q in range(4)]
+              + [(DROPS + 4 * q, drops[q][1] << 16, STATUS_OK) for q in range(4)], **case.wait_replies())
+    case.read([(READOUT_COUNTERS, result.accepts_seen, STATUS_OK), (READOUT_COUNTERS + 4, result.events_built, STATUS_OK),
+               (EVENTS_SENT, case.events, STATUS_OK)], **case.wait_replies())
+    changed = [i for i, (a, b) in enumerate(zip(unchanged, fields)) if a != b]
+    case.meta = {"slots": slots, "loads": [[slot, values] for slot, values in loads],
+                 "replaced_apply_slot": SECOND_APPLY_REPLACED, "frames_changed": len(changed),
+                 "first_changed_output_slot": changed[0] if changed else None,
+                 "accepts": len(THRESHOLD_ACCEPTS), "events_built": result.events_built,
+                 "drops_busy_late_no_t0": drops}
+    return case
+
+
+# a new IP address and MAC address written over the port (the specification, section 8.2)
+NEW_IP = bytes([192, 168, 1, 77])
+NEW_MAC = bytes.fromhex("02004B524D77")
+
+
+def address_change_case() -> Case:
+    """IP_ADDRESS and then MAC_HIGH and MAC_LOW written: the write's reply and every later frame use the new address."""
+    case = Case("address_change")
+    quiet_timing(case)
+    start = {"when": "slot", "first": 1, "second": 100}
+    case.read([(IP_ADDRESS, RESET_VALUES[IP_ADDRESS], STATUS_OK), (MAC_HIGH, RESET_VALUES[MAC_HIGH], STATUS_OK),
+               (MAC_LOW, RESET_VALUES[MAC_LOW], STATUS_OK)], **start)
+    # the request goes to the old IP address and its reply comes from the new one
+    value = int.from_bytes(NEW_IP, "big")
+    case.send(case.register_frame(struct.pack(">HBBII", case.sequence, 1, OP_WRITE, IP_ADDRESS, value)),
+              **case.wait_replies())
+    case.good_frame()
+    reply = list(struct.pack(">HBBIII", case.sequence, 1, OP_WRITE | 0x80, IP_ADDRESS, value, STATUS_OK))
+    case.board_ip = NEW_IP
+    case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_ip=NEW_IP))
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    # the old IP address is another host's now
+    case.arp_request(BOARD_IP, **case.wait_replies())
+    case.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
+                       ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(8, 0x1234, 78, bytes(32)), 78)), when="gap", first=200)
+    case.good_frame()
+    case.counters[RX_OTHER] += 1
+    case.arp_request(**case.wait_replies())
+    case.ping(56, 4, **case.wait_replies())
+    case.read([(IP_ADDRESS, int.from_bytes(NEW_IP, "big"), STATUS_OK)], **case.wait_replies())
+
+    # MAC_HIGH and MAC_LOW in one request: its reply comes from the new MAC address
+    new_high = int.from_bytes(NEW_MAC[:2], "big")
+    new_low = int.from_bytes(NEW_MAC[2:], "big")
+    frame = case.register_frame(struct.pack(">HBBIIII", case.sequence, 2, OP_WRITE, MAC_HIGH, new_high,
+                                            MAC_LOW, new_low))
+    case.send(frame, **case.wait_replies())
+    case.good_frame()
+    reply = list(struct.pack(">HBBIIIIII", case.sequence, 2, OP_WRITE | 0x80, MAC_HIGH, new_high, STATUS_OK,
+                             MAC_LOW, new_low, STATUS_OK))
+    case.board_mac = NEW_MAC
+    case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=NEW_MAC, board_ip=NEW_IP))
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    # a frame to the old MAC address is another station's
+    old = ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
+                   ipv4(HOST_IP, NEW_IP, 17, udp(HOST_IP, NEW_IP, HOST_PORT, REGISTER_PORT,
+                                                 struct.pack(">HBBII", 0x7002, 1, OP_READ, ID, 0))))
+    case.send(old, **case.wait_replies())
+    case.counters[RX_OTHER] += 1
+    case.arp_request(when="gap", first=200)
+    case.ping(1472, 5, **case.wait_replies())
+    case.read([(MAC_HIGH, new_high, STATUS_OK), (MAC_LOW, new_low, STATUS_OK)], **case.wait_replies())
+    counter_reads(case, **case.wait_replies())
+    return case
+
+
 def netlist_smoke_case() -> Case:
     """Nominal traffic and one read of a clk_sys and a clk125 register, short enough for a netlist."""
     case = Case("netlist_smoke")
@@ -924,7 +1088,9 @@ CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_sto
          "readout_sustained": readout_sustained_case, "page_switch": page_switch_case, "page_switch_whole": page_switch_whole_case,
          "reset_clk_rx": reset_rx_case, "reset_clk_sys": reset_sys_case,
          "reset_clk125": reset_clk125_case, "readout_loss": readout_loss_case, "drift": drift_case,
-         "pll_right_loss": pll_right_loss_case, "netlist_smoke": netlist_smoke_case}
+         "pll_right_loss": pll_right_loss_case, "netlist_smoke": netlist_smoke_case,
+         "thresholds": thresholds_case, "thresholds_upgrade": lambda: thresholds_case("thresholds_upgrade", True),
+         "address_change": address_change_case}
 
 
 def main() -> int:
