@@ -37,10 +37,11 @@ SCRUB_AGE: int = 64  # slots; Specification, section 4.2
 MATCH_MIN_RECORDS: int = 2
 LEVEL_OFFSET: int = 2
 
-# Slots and phase at which the units take the threshold registers (sections 4.3, 4.9)
-FIND_DELAY: int = 6
-CUT_DELAY: int = 35
-WINDOW_PHASE: int = 2
+# Threshold taken: slots after f, e or accept, phase.
+# Read at every call, so that a check can move one entry.
+THRESHOLD_TAKEN: dict[str, tuple[int, int]] = {
+    "FIND_THRESHOLD": (g.MAP_DELAY, 0), "Z_CUT": (g.CUT_DELAY, 0), "S_CUT": (g.CUT_DELAY, 0),
+    "W_MULT": (g.MULTIPLICITY_DELAY, g.MULTIPLICITY_PHASE), "L_ACC": (0, 0)}
 
 # Candidate states (section 4.4)
 ADMITTED: str = "admitted"
@@ -70,6 +71,7 @@ class ModelParams:
     Z_CUT: int = 60
     S_CUT: int | None = None
     W_MULT: int = 3
+    L_ACC: int = 10
     upgrade: bool = False
     PAGE_SWITCH_SLOT: int | None = None
     weights: tuple[network.FitterWeights, network.ClassifierWeights] | None = None
@@ -82,6 +84,11 @@ class ModelParams:
             if (local_slot, phase) > (apply_slot, 0) and name in values:
                 value = int(values[name])
         return value
+
+    def taken(self, name: str, slot: int) -> int:
+        """The value a unit takes for a find slot, an event slot or an accept slot, all local."""
+        delay, phase = THRESHOLD_TAKEN[name]
+        return self.value_at(name, slot + delay, phase)
 
     def page_of(self, event_slot: int) -> int:
         """Weight page of a candidate of a model event slot (Specification, section 8.3)."""
@@ -389,9 +396,8 @@ class TriggerModel:
         n_slots = records.shape[0]
         maps = hit_maps(records)
         votes = hough_votes(maps, self.patterns)
-        # FIND_THRESHOLD as it stands at phase 0 of local slot f + 6 (section 4.3)
-        threshold = np.array([self.params.value_at("FIND_THRESHOLD", local(f) + FIND_DELAY, 0)
-                              for f in range(n_slots)], dtype=np.int64)
+        threshold = np.array([self.params.taken("FIND_THRESHOLD", local(f)) for f in range(n_slots)],
+                             dtype=np.int64)
         over, peak = hough_peaks(votes, threshold)
         hold, sel_valid, sel_col, sel_row = select_and_hold(over, peak)
         trace = Trace(n_slots=n_slots, params=self.params, hitmaps=maps, votes=votes, over=over,
@@ -547,10 +553,9 @@ def decide_events(results: list[Result], n_slots: int, params: ModelParams
     passed_flags: list[bool] = []
     ungated_flags: list[bool] = []
     for result in results:
-        # Z_CUT and S_CUT as they stand at phase 0 of e + 35 (section 4.9)
-        cut_slot = local(result.event_slot) + CUT_DELAY
-        ungated = abs(result.z0) <= params.value_at("Z_CUT", cut_slot, 0)
-        passed = ungated and (not upgrade or result.score >= params.value_at("S_CUT", cut_slot, 0))
+        event = local(result.event_slot)
+        ungated = abs(result.z0) <= params.taken("Z_CUT", event)
+        passed = ungated and (not upgrade or result.score >= params.taken("S_CUT", event))
         passed_flags.append(passed)
         ungated_flags.append(ungated)
         by_slot.setdefault(result.event_slot, []).append((result, passed, ungated))
@@ -571,8 +576,7 @@ def decide_events(results: list[Result], n_slots: int, params: ModelParams
             score = result.score if upgrade else 0
             summaries[result.quadrant] = frames.pack_summary(frames.QuadrantSummary(
                 1, int(passed), result.z0, result.theta, score))
-        # W_MULT as it stands at phase 2 of e + 36
-        w_mult = params.value_at("W_MULT", local(e) + CUT_DELAY + 1, WINDOW_PHASE)
+        w_mult = params.taken("W_MULT", local(e))
         window = int(passing[max(e - w_mult, 0):e + 1].sum())
         two_track = int(bool(vertex) and window >= 2)
         decision[e] = (vertex, two_track, any_ungated)

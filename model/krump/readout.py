@@ -225,11 +225,11 @@ def stalled(intervals: Sequence[tuple[int, int]]) -> Callable[[int], bool]:
 
 def build(ring: Ring, accepts: dict[int, int], config: Config, first_slot: int, last_slot: int,
           ready: Callable[[int], bool] = always_ready,
-          windows: Optional[dict[int, int]] = None) -> Result:
+          windows: Optional[dict[int, int]] = None, l_accs: Optional[dict[int, int]] = None) -> Result:
     """Run the builder from local slot first_slot to last_slot.
 
     ``accepts`` maps a local slot t to 1 when an accept is presented at phase 0 of t.
-    ``windows`` may give READOUT_WINDOW per accept slot (default ``config.window``).
+    ``windows`` may give READOUT_WINDOW and ``l_accs`` L_ACC per accept slot (default ``config``).
     """
     reader = Reader(ready)
     events: list[Event] = []
@@ -278,7 +278,8 @@ def build(ring: Ring, accepts: dict[int, int], config: Config, first_slot: int, 
         # take the accept presented in this slot
         if accepts.get(slot, 0):
             window = config.window if windows is None else windows.get(slot, config.window)
-            event_slot = (slot - ACCEPT_DELAY - config.l_acc) & 0xFFFF
+            l_acc = config.l_acc if l_accs is None else l_accs.get(slot, config.l_acc)
+            event_slot = (slot - ACCEPT_DELAY - l_acc) & 0xFFFF
             event = Event(number=taken, accept_slot=slot, event_slot=event_slot, window=window,
                           overlap=False)
             low = (event_slot - event.before) & 0xFFFF

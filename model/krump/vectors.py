@@ -70,7 +70,7 @@ def param_dict(params: m.ModelParams) -> dict[str, object]:
 def upgrade_of(params: m.ModelParams) -> m.ModelParams:
     """The same registers in the upgrade image."""
     return m.ModelParams(FIND_THRESHOLD=params.FIND_THRESHOLD, Z_CUT=params.Z_CUT,
-                         S_CUT=params.S_CUT, W_MULT=params.W_MULT, upgrade=True,
+                         S_CUT=params.S_CUT, W_MULT=params.W_MULT, L_ACC=params.L_ACC, upgrade=True,
                          PAGE_SWITCH_SLOT=params.PAGE_SWITCH_SLOT, weights=params.weights,
                          loads=params.loads)
 

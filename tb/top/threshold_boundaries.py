@@ -16,21 +16,34 @@ from krump import model as m  # noqa: E402
 from krump import readout, vectors  # noqa: E402
 import top_vectors as tv  # noqa: E402
 
-# Each unit's slot or phase of taking its threshold, moved by one: a move that changes no frame
-# of an image means the case cannot see where that unit takes its threshold.
-MOVES = (("FIND_DELAY", -1), ("FIND_DELAY", 1), ("CUT_DELAY", -1), ("CUT_DELAY", 1), ("WINDOW_PHASE", -2))
+# Each register's slot of taking, moved by one slot either way. S_CUT takes part in the upgrade image only.
+MOVES = tuple((name, step) for name in ("FIND_THRESHOLD", "Z_CUT", "S_CUT", "W_MULT", "L_ACC") for step in (-1, 1))
 
 
 def frames(records: np.ndarray, loads: tuple, name: str = "", step: int = 0) -> tuple[list, list]:
-    original = getattr(m, name) if name else 0
+    """F of both images with one entry of the model's table moved; the table is read at every call."""
+    original = m.THRESHOLD_TAKEN[name] if name else None
     if name:
-        setattr(m, name, original + step)
+        m.THRESHOLD_TAKEN[name] = (original[0] + step, original[1])
     try:
         trace, upgrade = vectors.model_both_images(records, m.ModelParams(loads=loads))
     finally:
         if name:
-            setattr(m, name, original)
+            m.THRESHOLD_TAKEN[name] = original
     return list(trace.F), list(upgrade)
+
+
+def accept_event_slots(loads: tuple, accept_slots: list, name: str = "", step: int = 0) -> list:
+    """Event slot of each accept of the case, with the L_ACC taken at its slot."""
+    original = m.THRESHOLD_TAKEN[name] if name else None
+    if name:
+        m.THRESHOLD_TAKEN[name] = (original[0] + step, original[1])
+    try:
+        params = m.ModelParams(loads=loads)
+        return [t - readout.ACCEPT_DELAY - params.taken("L_ACC", t) for t in accept_slots]
+    finally:
+        if name:
+            m.THRESHOLD_TAKEN[name] = original
 
 
 def main() -> int:
@@ -44,16 +57,31 @@ def main() -> int:
     loads = ((args.first_apply, {tv.THRESHOLD_NAMES[a]: v for a, v in tv.FIRST_SET.items()}),
              (args.second_apply, {tv.THRESHOLD_NAMES[a]: v for a, v in tv.SECOND_SET.items()}))
     shipping, upgrade = frames(records, loads)
+    accept_slots = tv.threshold_accept_slots(args.first_apply, args.second_apply)
+    events = accept_event_slots(loads, accept_slots)
     passed = failed = 0
     for name, step in MOVES:
-        moved_shipping, moved_upgrade = frames(records, loads, name, step)
-        counts = (sum(a != b for a, b in zip(shipping, moved_shipping)),
-                  sum(a != b for a, b in zip(upgrade, moved_upgrade)))
-        ok = min(counts) > 0
+        if name == "L_ACC":
+            moved = accept_event_slots(loads, accept_slots, name, step)
+            counts = (sum(a != b for a, b in zip(events, moved)),) * 2
+            what = "accepts change their event slot"
+        else:
+            moved_shipping, moved_upgrade = frames(records, loads, name, step)
+            counts = (sum(a != b for a, b in zip(shipping, moved_shipping)),
+                      sum(a != b for a, b in zip(upgrade, moved_upgrade)))
+            what = "shipping and upgrade frames differ"
+        ok = counts[1] > 0 and (name == "S_CUT" or counts[0] > 0)
         passed += ok
         failed += not ok
-        print(f"{'ok  ' if ok else 'FAIL'} {name} {step:+d}: {counts[0]} shipping and {counts[1]} upgrade frames differ",
-              flush=True)
+        print(f"{'ok  ' if ok else 'FAIL'} {name} {step:+d}: {counts[0]} and {counts[1]} {what}", flush=True)
+    replaced = (loads[0], (tv.SECOND_APPLY_REPLACED, loads[1][1]))
+    moved_shipping, moved_upgrade = frames(records, replaced)
+    counts = (sum(a != b for a, b in zip(shipping, moved_shipping)), sum(a != b for a, b in zip(upgrade, moved_upgrade)))
+    ok = min(counts) > 0
+    passed += ok
+    failed += not ok
+    print(f"{'ok  ' if ok else 'FAIL'} second load at the replaced slot: {counts[0]} and {counts[1]} frames differ",
+          flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -73,16 +73,16 @@ UDP_BAD = 0x0058
 EVENTS_SENT = 0x005C
 EVENTS_NOWHERE = 0x0064
 ARP_ICMP = 0x0068
+DROPS = 0x00C0
+DROPS_NO_T0 = 0x00D0
 FIND_THRESHOLD = 0x0100
 Z_CUT = 0x0104
-W_MULT = 0x010C
 S_CUT = 0x0108
+W_MULT = 0x010C
 L_ACC = 0x0110
 APPLY_SLOT = 0x0114
 READOUT_WINDOW = 0x0118
 SLOT_NOW = 0x011C
-DROPS = 0x00C0
-DROPS_NO_T0 = 0x00D0
 DROP_BUSY = 0x0200
 DROP_LATE = 0x0210
 LINK_ERR_0 = 0x0300
@@ -922,28 +922,29 @@ def release_cases() -> list:
     return (release_readout_cases() + release_spacing_cases() + release_sweep_cases() + [release_engine_case()])
 
 
-# thresholds changed through APPLY_SLOT under saturated traffic (the specification, section 8.1)
+# threshold loads through APPLY_SLOT
 THRESHOLD_NAMES = {FIND_THRESHOLD: "FIND_THRESHOLD", Z_CUT: "Z_CUT", S_CUT: "S_CUT", W_MULT: "W_MULT", L_ACC: "L_ACC"}
-FIRST_SET = {FIND_THRESHOLD: 4, Z_CUT: 20, S_CUT: 150, W_MULT: 1, L_ACC: 20}
-SECOND_SET = {FIND_THRESHOLD: 2, Z_CUT: 100, S_CUT: 60, W_MULT: 6, L_ACC: 12}
-# Slots at which a threshold taken one slot or phase early or late changes a frame of each image
+FIRST_SET = {FIND_THRESHOLD: 4, Z_CUT: 100, S_CUT: 150, W_MULT: 6, L_ACC: 20}
+SECOND_SET = {FIND_THRESHOLD: 2, Z_CUT: 20, S_CUT: 60, W_MULT: 1, L_ACC: 12}
+# Slots at which a threshold taken one slot early or late changes a frame or an event
 # (tb/top/threshold_boundaries.py)
-FIRST_APPLY = RUN_START_SLOT + 2482
+FIRST_APPLY = RUN_START_SLOT + 2590
 SECOND_APPLY_REPLACED = RUN_START_SLOT + 6000
-SECOND_APPLY = RUN_START_SLOT + 6588
+SECOND_APPLY = RUN_START_SLOT + 6376
 THRESHOLD_ACCEPTS = list(range(2700, 5700, 250))
+
+
+def threshold_accept_slots(first_apply: int = FIRST_APPLY, second_apply: int = SECOND_APPLY) -> list:
+    """Local slots at which the case's accepts are presented: THRESHOLD_ACCEPTS, and at each load
+    slot and the slot after it, where L_ACC changes."""
+    from krump import readout
+    spaced = [RUN_START_SLOT + i + readout.ACCEPT_DELAY for i in THRESHOLD_ACCEPTS]
+    return sorted(spaced + [first_apply, first_apply + 1, second_apply, second_apply + 1])
 THRESHOLD_TAIL = 400                 # empty slots after the records, so every candidate is counted
 
 
 def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
-    """Two threshold loads at named slots, the second named twice, with accepts and the drop counters.
-
-    The first load takes effect at FIRST_APPLY. The second set is staged after it and named first at
-    SECOND_APPLY_REPLACED and then at SECOND_APPLY, so one load happens, at SECOND_APPLY. The accepts lie
-    between the loads and take the first set's L_ACC. In the empty slots after the records the drop
-    counters are read through the slot-register path and the mirrors, and DROP_BUSY is cleared by its read.
-    The events carry the frames of the image, so each image has its own case.
-    """
+    """Two threshold loads, the second named twice, with accepts and the drop counters read after the records."""
     from krump import model as m
     from krump import readout, vectors
     case = Case(name)
@@ -962,12 +963,14 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
     image = "upgrade" if upgrade else "shipping"
     case.files["expect_F_upgrade.hex" if upgrade else "expect_F.hex"] = [
         f"F (68 bit) sent in slot i, {image} image, {note}"] + [vectors.hex_field(v, 68) for v in fields]
-    accepted = set(THRESHOLD_ACCEPTS)
+    from krump.readout import ACCEPT_DELAY
+    accept_slots = threshold_accept_slots()
+    accepted = {t - RUN_START_SLOT - ACCEPT_DELAY for t in accept_slots}
     timing = [ACCEPT_PAYLOAD if i in accepted else IDLE_PAYLOAD for i in range(slots)]
     case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), accepts as listed"] + [
         f"{v:05x}" for v in timing]
 
-    # staged values read back, then the first load
+    # staged values, first load
     reset = [(a, RESET_VALUES[a], STATUS_OK) for a in (FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, APPLY_SLOT)]
     case.read(reset, when="slot", first=1, second=50)
     case.write([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
@@ -975,28 +978,29 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
     case.write([(APPLY_SLOT, FIRST_APPLY, STATUS_OK)], **case.wait_replies())
     case.read([(APPLY_SLOT, FIRST_APPLY, STATUS_OK)], **case.wait_replies())
 
-    # the monitor's limits written and read back, then their values restored
+    # monitor limits written, restored
     case.write([(T_LOST, 200, STATUS_OK), (T_STABLE, 300, STATUS_OK)], **case.wait_replies())
     case.read([(T_LOST, 200, STATUS_OK), (T_STABLE, 300, STATUS_OK)], **case.wait_replies())
     case.write([(T_LOST, RESET_VALUES[T_LOST], STATUS_OK), (T_STABLE, RESET_VALUES[T_STABLE], STATUS_OK)],
                **case.wait_replies())
 
-    # the second set, named twice before either slot
+    # second set, named twice
     case.write([(a, v, STATUS_OK) for a, v in SECOND_SET.items()], when="slot", first=1, second=4500)
     case.write([(APPLY_SLOT, SECOND_APPLY_REPLACED, STATUS_OK)], **case.wait_replies())
     case.write([(APPLY_SLOT, SECOND_APPLY, STATUS_OK)], **case.wait_replies())
     case.read([(a, v, STATUS_OK) for a, v in SECOND_SET.items()] + [(APPLY_SLOT, SECOND_APPLY, STATUS_OK)],
               **case.wait_replies())
 
-    # events of the accepts, built with the first set's L_ACC from the frames of this run
+    # events, L_ACC per accept
     ring = readout.Ring(records, fields)
-    result = readout.build(ring, readout.accepts_of(timing), readout.Config(l_acc=FIRST_SET[L_ACC]),
-                           RUN_START_SLOT, ring.last_slot() + readout.FIELD_DELAY - 10)
+    result = readout.build(ring, readout.accepts_of(timing), readout.Config(), RUN_START_SLOT,
+                           ring.last_slot() + readout.FIELD_DELAY - 10,
+                           l_accs={t: params.taken("L_ACC", t) for t in accept_slots})
     for event in result.events:
         if event.status == readout.BUILT:
             case.event(event.words, optional=event.uncertain)
 
-    # drop counters after the records: mirrors, slot registers, DROP_BUSY cleared by its read
+    # drop counters after the records
     drops = [[int(v) for v in row] for row in trace.drops]
     mirrors = [(DROPS + 4 * q, drops[q][0] | (drops[q][1] << 16), STATUS_OK) for q in range(4)]
     case.read(mirrors + [(DROPS_NO_T0 + 4 * q, drops[q][2], STATUS_OK) for q in range(4)],
@@ -1011,12 +1015,12 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
     case.meta = {"slots": slots, "loads": [[slot, values] for slot, values in loads],
                  "replaced_apply_slot": SECOND_APPLY_REPLACED, "frames_changed": len(changed),
                  "first_changed_output_slot": changed[0] if changed else None,
-                 "accepts": len(THRESHOLD_ACCEPTS), "events_built": result.events_built,
+                 "accepts": len(accept_slots), "events_built": result.events_built,
                  "drops_busy_late_no_t0": drops}
     return case
 
 
-# a new IP address and MAC address written over the port (the specification, section 8.2)
+# IP and MAC address changes
 NEW_IP = bytes([192, 168, 1, 77])
 NEW_MAC = bytes.fromhex("02004B524D77")
 
@@ -1028,7 +1032,7 @@ def address_change_case() -> Case:
     start = {"when": "slot", "first": 1, "second": 100}
     case.read([(IP_ADDRESS, RESET_VALUES[IP_ADDRESS], STATUS_OK), (MAC_HIGH, RESET_VALUES[MAC_HIGH], STATUS_OK),
                (MAC_LOW, RESET_VALUES[MAC_LOW], STATUS_OK)], **start)
-    # the request goes to the old IP address and its reply comes from the new one
+    # write to the old IP, reply from the new
     value = int.from_bytes(NEW_IP, "big")
     case.send(case.register_frame(struct.pack(">HBBII", case.sequence, 1, OP_WRITE, IP_ADDRESS, value)),
               **case.wait_replies())
@@ -1037,7 +1041,7 @@ def address_change_case() -> Case:
     case.board_ip = NEW_IP
     case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_ip=NEW_IP))
     case.sequence = (case.sequence + 1) & 0xFFFF
-    # the old IP address is another host's now
+    # old IP address ignored
     case.arp_request(BOARD_IP, **case.wait_replies())
     case.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
                        ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(8, 0x1234, 78, bytes(32)), 78)), when="gap", first=200)
@@ -1047,7 +1051,7 @@ def address_change_case() -> Case:
     case.ping(56, 4, **case.wait_replies())
     case.read([(IP_ADDRESS, int.from_bytes(NEW_IP, "big"), STATUS_OK)], **case.wait_replies())
 
-    # MAC_HIGH and MAC_LOW in one request: its reply comes from the new MAC address
+    # both MAC words, reply from the new MAC
     new_high = int.from_bytes(NEW_MAC[:2], "big")
     new_low = int.from_bytes(NEW_MAC[2:], "big")
     frame = case.register_frame(struct.pack(">HBBIIII", case.sequence, 2, OP_WRITE, MAC_HIGH, new_high,
@@ -1059,7 +1063,7 @@ def address_change_case() -> Case:
     case.board_mac = NEW_MAC
     case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=NEW_MAC, board_ip=NEW_IP))
     case.sequence = (case.sequence + 1) & 0xFFFF
-    # a frame to the old MAC address is another station's
+    # old MAC address ignored
     old = ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
                    ipv4(HOST_IP, NEW_IP, 17, udp(HOST_IP, NEW_IP, HOST_PORT, REGISTER_PORT,
                                                  struct.pack(">HBBII", 0x7002, 1, OP_READ, ID, 0))))

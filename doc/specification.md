@@ -580,11 +580,11 @@ and captured in clk125 at phase 2 of that slot (6.3). The decision then works pe
 
 * `pass_q(e)` = candidate of quadrant `q` with event slot `e` and `|z0| <= Z_CUT` (register,
   LSB 0.25 cm, default 60 = 15 cm), and in the upgrade image `score >= S_CUT` (register, default
-  from cut tuning, section 9), each as it stands at phase 0 of local slot `e + 35`.
+  from cut tuning, section 9). Both are taken at phase 0 of local slot `e + 35`.
 * `ungated_q(e)` = same without the score term.
 * bit 0 = any `pass_q(e)`; bit 2 = any `ungated_q(e)`.
 * bit 1 = bit 0 and the number of passing candidates (all quadrants) with event slot in
-  `[e - W_MULT, e]` is 2 or more (`W_MULT` register as it stands at phase 2 of `e + 36`, default 3, because the event slots of two tracks of one collision differ by up to 3 slots in most events). Multiplicity is over event slots,
+  `[e - W_MULT, e]` is 2 or more (`W_MULT` register, taken at phase 2 of `e + 36`, default 3, because the event slots of two tracks of one collision differ by up to 3 slots in most events). Multiplicity is over event slots,
   so two tracks of one collision found in different slots still count together (DR-5).
 
 The decision takes local slots `e + 35` and `e + 36`; the frame for event slot `e` is complete at
@@ -1106,13 +1106,17 @@ absent. While clk125 runs with its units in reset, the mirrors follow the counte
 
 Writes to 0x0100..0x0110 are staged, and a read returns the staged value. A write of `S` to
 APPLY_SLOT arms the load: the staged values reach the finders, the decision and the readout at the end
-of phase 0 of local slot `S`, so they are in effect from phase 1 of `S`: FIND_THRESHOLD for the
-find slots `f` with `f + 6 > S` (4.3), Z_CUT and S_CUT for the event slots `e` with `e + 35 > S` and
-W_MULT for those with `e + 36 >= S` (4.9), and L_ACC for the accepts presented from slot `S + 1`
-(10.2). If `S` has already been
+of phase 0 of local slot `S`, so they are in effect from phase 1 of `S`. If `S` has already been
 reached, that is `(slot - S) mod 2^16 < 2^15`, they take effect at the next phase 0. A clk125
 reset drops an armed load (7.3). To change a threshold you write its register and then
 APPLY_SLOT.
+
+| register | taken at | new value for |
+|---|---|---|
+| FIND_THRESHOLD | phase 0 of `f + 6` (4.3) | find slots `f > S - 6` |
+| Z_CUT, S_CUT | phase 0 of `e + 35` (4.9) | event slots `e > S - 35` |
+| W_MULT | phase 2 of `e + 36` (4.9) | event slots `e >= S - 36` |
+| L_ACC | phase 0 of the slot that presents the accept (10.2) | accepts presented in `S + 1` or later |
 
 Table window address: `0x10000 + 0x20000*network + 0x8000*page + 0x1000*table + 4*word`, network 0
 the fitter and 1 the classifier. Fitter tables 0..4 are the weight blocks, 5 ACT1, 6 ACT2;

@@ -189,8 +189,8 @@ also checks F and latency in every slot.
 | `top_readout_burst` | ci | accepts in 5, 2 and 20 consecutive slots on saturated traffic; the model drops 8 as full |
 | `top_readout_loss` | ci | a slot-clock stop 12 slots after eight accepts 4 slots apart: whole events before the stop, numbers going on with flag bits 0 and 2 after the recovery (design review DR-9) |
 | `top_page_switch` | ci | the first 1,020 fitter writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 9624; F equal to the model with that switch in every slot (DR-2). The named slot leaves the load at least 270 ns per table write; a slower write would make the switch late, and the case then fails |
-| `top_thresholds` | ci | top_saturated with 400 empty slots after it: the staged thresholds read and written, a load through APPLY_SLOT at local slot 3506 (FIND_THRESHOLD 4, Z_CUT 20, S_CUT 150, W_MULT 1, L_ACC 20), a second set named first at 7024 and then at 7612 (one load, at 7612), 12 accepts between the loads with events built at L_ACC 20, T_LOST and T_STABLE written and read back; in the empty tail DROPS, DROPS_NO_T0, DROP_BUSY and DROP_LATE read, DROP_BUSY cleared by its read. Every frame equal to the model with both loads. `make test-threshold-boundaries` shows that a unit taking its threshold one slot or phase early or late changes a frame of each image |
-| `upgrade_thresholds` | full | the same on the upgrade image, where S_CUT takes part, with the upgrade image's events |
+| `top_thresholds` | ci | Saturated traffic (top_saturated) with 400 empty slots after it. The staged thresholds are read, written and read back, and a load through APPLY_SLOT takes effect at local slot 3614 (FIND_THRESHOLD 4, Z_CUT 100, S_CUT 150, W_MULT 6, L_ACC 20). A second set (2, 20, 60, 1, 12) is named at 7024 and then at 7400, so one load happens, at 7400. 16 accepts, two of them at each load slot and the slot after it, give events built with the L_ACC taken at their slot. T_LOST and T_STABLE are written and read back. In the empty tail DROPS, DROPS_NO_T0, DROP_BUSY and DROP_LATE are read, and DROP_BUSY is cleared by its read; the late and no-t0 counts are 0 in this traffic, so those reads check 0 only. Every frame equals the model with both loads. `make test-threshold-boundaries` shows that each register taken one slot early or late changes a frame or an event of the case, and that a load at the replaced slot would too |
+| `upgrade_thresholds` | full | the same on the upgrade image with its own events. S_CUT changes a frame only here, so CI sees S_CUT as a staged register only |
 | `top_address_change` | ci | IP_ADDRESS written: the write's reply comes from the new address, ARP and echo for the old one are counted in RX_OTHER, ARP, echo and register reads at the new one are answered; MAC_HIGH and MAC_LOW written in one request: its reply comes from the new MAC, a frame to the old MAC is counted in RX_OTHER; then every counter read back |
 | `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
 | `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
