@@ -260,10 +260,11 @@ module ethernet_tester #(
                     if (request.action == "badfcs") fcs = fcs ^ 32'h00000100;
                     if (request.action != "nofcs")
                         for (i = 0; i < 4; i = i + 1) frame.push_back(fcs[8 * i +: 8]);
-                    if (!(request.action inside {"send", "badfcs", "rxer", "nofcs"}))
+                    if (!(request.action inside {"send", "badfcs", "rxer", "nofcs", "badpreamble"}))
                         load_failure($sformatf("eth_requests.txt line %0d: unknown action %s", request.line,
                                                request.action));
-                    phy.queue_frame(frame, request.action == "rxer" ? request.value : -1);
+                    phy.queue_frame(frame, request.action == "rxer" ? request.value : -1,
+                                    request.action == "badpreamble" ? request.value : -1);
                     frames_queued = frames_queued + 1;
                 end
             end

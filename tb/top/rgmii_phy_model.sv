@@ -76,10 +76,10 @@ module rgmii_phy_model #(
     longint unsigned last_send_start = 0;
     bit sending = 1'b0;
 
-    // queue one frame (preamble and SFD are added here)
-    task automatic queue_frame(input logic [7:0] frame [$], input integer error_at);
+    // queue one frame (preamble and SFD are added here); a preamble byte may be made 0x5D
+    task automatic queue_frame(input logic [7:0] frame [$], input integer error_at, input integer bad_preamble_at);
         integer i;
-        for (i = 0; i < PREAMBLE_BYTES; i = i + 1) send_bytes.push_back(8'h55);
+        for (i = 0; i < PREAMBLE_BYTES; i = i + 1) send_bytes.push_back(i == bad_preamble_at ? 8'h5D : 8'h55);
         send_bytes.push_back(8'hD5);
         for (i = 0; i < frame.size(); i = i + 1) send_bytes.push_back(frame[i]);
         send_lengths.push_back(frame.size() + PREAMBLE_BYTES + 1);

@@ -420,6 +420,8 @@ def basic_case() -> Case:
     case.counters[RX_BAD_FCS] += 1
     case.send(good, when="gap", first=200, action="rxer", value=30)
     case.counters[RX_BAD_FCS] += 1
+    case.send(good, when="gap", first=200, action="badpreamble", value=3)
+    case.counters[RX_BAD_FCS] += 1
     runt = ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP, bytes(40), pad=False)
     case.send(runt, when="gap", first=200)
     case.counters[RX_RUNT] += 1

@@ -105,6 +105,7 @@ and FCS, and the driver appends the FCS.
 | `badfcs` | the frame with one FCS bit flipped |
 | `rxer` | the frame with RX_ER on byte `value` (counted from the destination address) |
 | `nofcs` | the frame as given |
+| `badpreamble` | the frame with preamble byte `value` (0 to 6) sent as 0x5D |
 | `rxc_stop` | RXC stops for `value` ns; a frame in progress is cut off |
 | `osc_stop` | the local oscillator stops for `value` ns (a clk_sys reset through PLL_LOCAL) |
 | `recovery` | marks a recovery that the list causes, which the output checker treats as a clock stop with one more training request and sync |
@@ -181,7 +182,7 @@ also checks F and latency in every slot.
 
 | run | suite | what it does |
 |---|---|---|
-| `top_eth_basic` | ci | ARP, echo of 56 and 1,472 bytes, reads and writes of clk_sys and clk125 registers, refused accesses (read-only, unmapped, table read, page in use), a 255-word burst to page 1, a request sent while another is served (dropped), a retry answered from the stored reply, ARP and echo for another address, a bad FCS, RX_ER, a runt, another MAC, four malformed requests, then every counter read back |
+| `top_eth_basic` | ci | ARP, echo of 56 and 1,472 bytes, reads and writes of clk_sys and clk125 registers, refused accesses (read-only, unmapped, table read, page in use), a 255-word burst to page 1, a request sent while another is served (dropped), a retry answered from the stored reply, ARP and echo for another address, a bad FCS, RX_ER, a bad preamble byte, a runt, another MAC, four malformed requests, then every counter read back |
 | `top_eth_clock_stop` | ci | the clk_sys and main-path registers before, during (2 us after the stop, answered 1 on the slot side) and after a 6 us slot-clock stop; table burst during the stop |
 | `top_eth_ppm_apart` | ci | `top_eth_basic` with the PHY and the slot clock at +100 ppm and the oscillator at -100 ppm |
 | `full_eth_ppm_plus`, `full_eth_ppm_minus` | full | `top_eth_basic` with the PHY, the oscillator and the slot clock all at +100 ppm, and all at -100 ppm |
