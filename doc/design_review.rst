@@ -42,9 +42,10 @@ First review
        checked against the model with that switch
      - pass at unit level (12,230 checks); pin bench 20,014 passed, 0 failed (1,580 frames differ
        between the pages, so a switch that does not happen fails); the whole fitter page (2,592
-       writes) in ``page_switch_whole`` of the full suite, 32,019 passed, 0 failed. Threshold
-       loads through APPLY_SLOT run at the pins in ``top_thresholds`` and ``upgrade_thresholds``.
-       The classifier's page is not loaded at the pins
+       writes) in ``page_switch_whole`` of the full suite, 40,020 passed, 0 failed (release run of
+       e332344). Threshold loads through APPLY_SLOT at the pins: ``top_thresholds`` and
+       ``upgrade_thresholds`` 20,835 passed, 0 failed each (same run). The classifier's page is not
+       loaded at the pins
      - df4e567
    * - DR-3
      - axial windows keep only a hit map, so no event time reaches the builder.

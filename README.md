@@ -34,7 +34,7 @@ the mk files: the target waits until its prerequisite passes and fails without r
 prerequisite fails.
 
 The checks are the lint of every RTL area, the model's table and vector regeneration checks, the
-weight export check, pytest of the model, the unit benches, the slot-timing copy bench, the
+weight export check, pytest of the model, the threshold case's boundary check, the unit benches, the slot-timing copy bench, the
 table-load bench, the pin-constraint check, the planted faults, the control-unit bench, the pin
 bench (with drifting clocks and PLL_RIGHT losing lock), the crossing check of both CI netlists
 against `doc/crossings.tsv`, and the synthesis and packing of the shipping and upgrade images.
@@ -61,33 +61,31 @@ Both synthesis modes elaborate the twelve quadrant units (Hough finder, schedule
 builder of each quadrant) in parallel Yosys processes, and the main run takes them by their
 derived names, so the elaboration is the one a single run makes.
 
-The last CI run is `HOME=$(mktemp -d) bash .ci/run` on a clean clone of commit `4c9c17c` on an
-idle machine: 47 passed, 0 failed, 501 s wall time for the tests.
+The last CI run is `HOME=$(mktemp -d) bash .ci/run` on a clean clone of commit `e332344` on an
+idle machine: 48 passed, 0 failed, 526 s wall time for the tests.
 
 ## Status
 
 Nothing here has run on a board.
 
-**Release 1.0 is commit `a833e6e`.** The release run is `make release TOPBENCH_JOBS=4` on a clean
-clone of `a833e6e` into an empty build folder (2 h 40 min on 15 cores); its sign-off table and
-every figure below that names it are in `runs/2026-12-22-release.md`, and its place and route
-(closure round 3) in `runs/2026-12-22-round3.md`. The run marks 14 of 15 sign-off items met. The
-fifteenth, the pin bench's full suite, failed one of 222 runs: `page_switch_whole` checked 16,000
-of its case's 20,000 slots, before the page switch changes a frame, and timed out waiting for its
-last register read. `b9de46b` sets the run to 20,000 slots and makes a page-switch run that ends
-before its first changed frame fail; the run alone, on the release run's models, then passed
-(40,020 passed, 0 failed). The full suite has not been run again as a whole. Earlier release runs
-of `14b543e` and `f9f24a9`, whose RTL is the same, were cut short or failed one CI check (the
-table-load bench's vectors, rewritten in `f9f24a9`). Unmet and open items are in the table and in
-the known issues.
+**Release 1.0 is commit `e332344`.** The release run is `make release TOPBENCH_JOBS=4` on a clean
+clone of `e332344` into an empty build folder (73 min on 15 cores); it marks all 15 sign-off items
+met. Its sign-off table and every figure below that names "release run" are in
+`runs/2026-12-22-release2.md`, and its place and route, which gives the figures of closure round 3
+seed for seed, in `runs/2026-12-22-round3.md`. The RTL is that of `a833e6e`; the commits after it
+add pin-bench cases (threshold loads, address changes, a bad preamble), the model's threshold
+loads, and documents. Coverage, netlist, four-state and full-length runs run only in the release
+target, not in CI.
+
 | requirement | state | figure and run |
 |---|---|---|
 | main path at full width: 8 link receivers, timing receiver, 8 windows, 4 finders, 4 schedulers, 4 builders, 4 fitters, decision, output link | built | every unit has a bit-exact unit bench against the model (`make test-unit-*`, about 5 million checks, 0 failed) |
-| RTL matches the model's decision bits in every slot | met in simulation in both images | release run: pin bench ci suite (`make test-topbench`) 43 passed, 0 failed, plus 15 timing-lane runs outside the window as strict known misses; `top_empty`, `top_nominal`, `top_saturated` 10,000 slots each, every frame equal to the model; each of the 45 slot-timing copies equal to the master in every cycle; full suite (`make topbench-full`, both images) 221 passed, 1 failed in the release run: `page_switch_whole` checked too few slots and timed out (Status above); fixed in `b9de46b`, the run alone then 40,020 passed, 0 failed; every other run (DR-10 sweep at 0 and 8 ns hand-off delay, upgrade runs, `dr11_restarts`) passed |
+| RTL matches the model's decision bits in every slot | met in simulation in both images | release run: pin bench ci suite (`make test-topbench`) 45 passed, 0 failed, plus 15 timing-lane runs outside the window as strict known misses; `top_empty`, `top_nominal`, `top_saturated` 10,000 slots each, every frame equal to the model; each of the 45 slot-timing copies equal to the master in every cycle; full suite (`make topbench-full`, both images) 224 passed, 0 failed, including the DR-10 sweep at 0 and 8 ns hand-off delay, the upgrade runs, `dr11_restarts` and `page_switch_whole` |
 | fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | the first bit of every frame leaves 0 ps after the slot edge of `e + 40` in every pin-bench run (0 to 3 ps in `top_eth_ppm_apart`), including clock stops, a 0.4 us gap, both CLKDIVF phases, clk100 at nine phases with jitter, an 8 ns hand-off delay and dead lanes |
-| Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | `top_eth_basic` 4,018 passed, 0 failed (every counter read back); `make test-unit-eth` 168 passed, 0 failed; `top_eth_ppm_apart` 1,018 passed, 0 failed; the full suite's `ppm_plus`, `ppm_minus`, RGMII skew runs 1,018 passed, 0 failed each |
+| Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | release run: `top_eth_basic` 4,018 passed, 0 failed (a bad FCS, RX_ER, a bad preamble byte, a runt, another MAC and malformed requests; every counter read back); `top_address_change` 4,013 passed, 0 failed (IP_ADDRESS and MAC address written: the write's reply and every later frame from the new address, frames to the old one counted in RX_OTHER); `make test-unit-eth` 168 passed, 0 failed; `top_eth_ppm_apart`, and the full suite's `ppm_plus`, `ppm_minus` and RGMII skew runs 1,018 passed, 0 failed each |
 | registers reachable while the slot clock is lost; slot registers answer "clock absent" | met in simulation | release run: `top_eth_clock_stop` 6,418 passed, 0 failed; `make test-unit-bridge` 43,655 passed, 0 failed, with the four Rumur counterexamples and the DR-8 sweep as cases, each shown failing on a copy without its rule; `make test-unit-registers` 1,998 passed, 0 failed (shipping) and 2,231 (upgrade), with a table write at every cycle across the page-switch guard |
-| weights loaded over the port, page switch at a named event slot under saturated traffic (DR-2) | met in simulation for the fitter page | release run: `top_page_switch` 20,013 passed, 0 failed (1,020 fitter writes); the fitter's whole page (2,592 writes in 14 bursts) in `page_switch_whole`, 40,020 passed, 0 failed after `b9de46b`; a write to the page in use is refused, and the guard after a page-switch answer holds to the cycle (`make test-unit-registers`) |
+| weights loaded over the port, page switch at a named event slot under saturated traffic (DR-2) | met in simulation for the fitter page | release run: `top_page_switch` 20,013 passed, 0 failed (1,020 fitter writes); the fitter's whole page (2,592 writes in 14 bursts) in `page_switch_whole`, 40,020 passed, 0 failed; a write to the page in use is refused, and the guard after a page-switch answer holds to the cycle (`make test-unit-registers`) |
+| thresholds loaded through APPLY_SLOT at a named slot, drop counters read | met in simulation in both images | release run: `top_thresholds` and `upgrade_thresholds` 20,835 passed, 0 failed each: two loads of all five thresholds under saturated traffic, the second named twice, accepts at the load slots, every frame and event equal to the model, which takes each register at its unit's slot (specification 8.1); DROPS, DROPS_NO_T0, DROP_BUSY (cleared by its read) and DROP_LATE read back. `make test-threshold-boundaries` (CI) 11 passed, 0 failed: each register taken one slot early or late would change a frame or an event of the case |
 | accepted slots to the DAQ, 20 kHz, byte for byte with the model | met in simulation | release run: `top_readout_20k` 20,015, `top_readout_burst` 20,027, `top_readout_loss` 12,032 passed, 0 failed; `readout_sustained` 20,051 passed, 0 failed (full suite); `make test-unit-readout` and `make test-unit-readout-sweep` pass |
 | reset of each domain alone in mid-traffic (DR-9) | met in simulation for clk125, clk_sys and clk_rx | `top_reset_clk125` 12,026, `top_reset_clk_sys` 12,023, `top_reset_clk_rx` 8,018 passed, 0 failed; clk125_r and clk100 are reset only with clk125 (specification 7.3) |
 | a dead lane does not hold the board; it rejoins | met in simulation | `lane_down_stuck_low_4`, `lane_down_random_14`, `lane_down_stuck_high_21` 4,003 passed, 0 failed each against the model with that lane removed; `lane_rejoin_0` 8,003 passed, 0 failed; `make test-unit-train-timeout` 10 passed, 0 failed |
@@ -99,7 +97,7 @@ the known issues.
 | timing budget of each external interface | written | `doc/io_budgets.md`, assumed figures marked; release run `make io-skew` on seed 1 of both images: 40 lanes read, output-link lane spread 0.006 ns at the pins (2.030 to 2.036 ns); RGMII receive delay 36 taps, setup margin 0.415 ns |
 | planted faults | 20 active rows caught, none missed | release run: `make test-faults` 17 passed, 0 failed and `make test-faults-pack` 3 passed, 0 failed; rows 19 (page-switch guard), 21 and 22 (finder column-1 hold) are caught since the register and finder benches were extended; rows 2 and 5 do not build and stay listed |
 | full-length rates | met in simulation | release run `make topbench-release` 34 passed, 0 failed: 20 kHz Poisson over 22 runs of 60,000 slots, 1,048 accepts, 1,048 events of 816 bytes equal to the model, none dropped; drops begin between 140 and 160 kHz (19 of 341 at 160 kHz), where the Ethernet drain of one event per 176.4 slots (about 141.7 kHz) limits; at the shortest spacing (one slot) 25 of 1,000 accepts are built and 975 dropped and counted; every engine under saturated occupancy for 100,000 slots takes one candidate per 320 ns at most, 200,031 passed, 0 failed, with selections, admissions and drops per quadrant equal to the model's |
-| release checks: line coverage, netlist smoke test, four-state run | met | release run: line coverage of `rtl/` 95.2 % (3,346 of 3,516 lines) by the pin bench (ci suite on the shipping build and the full suite's upgrade runs, `make coverage`; uncovered lines listed by file in the run record); netlist smoke test 603 passed, 0 failed on each image's flat netlist; four-state run (`make fourstate`) 19 passed, 0 failed |
+| release checks: line coverage, netlist smoke test, four-state run | met | release run: line coverage of `rtl/` 96.2 % (3,382 of 3,516 lines) by the pin bench (ci suite on the shipping build and the full suite's upgrade runs, `make coverage`; uncovered lines listed by file in the run record); netlist smoke test 603 passed, 0 failed on each image's flat netlist; four-state run (`make fourstate`) 19 passed, 0 failed |
 | hand-off documents | written | `doc/pins.md`, `doc/clocks_resets.md`, `doc/floorplan.md`, `doc/interface.rst`, `doc/multiboot.md` |
 | shipping image closes on the device | met | release run, strict runs of seeds 1 to 4: clk125 130.9 / 130.7 / 132.5 / 104.8 MHz of 125, clk_sys 153.3 / 142.7 / 143.5 / 149.4, clk100 137.3-142.7, clk125_r 144.1-164.5, clk_rx 179.1-182.7; seeds 1 (committed), 2 and 3 meet every clock, seed 4 misses clk125 on a store read path; hand-offs 1.33-1.84 ns against 8 ns; smallest hold margin 0.735 ns at zero skew on every clock (`runs/2026-12-22-round3.md`, picture `runs/2026-12-22-round3-ship-seed1.png`) |
 | upgrade image closes with the shipping floorplan at 69 % of the multipliers | met | release run, strict runs of seeds 1 to 4 with the shipping floorplan: clk125 132.8 / 137.2 / 122.2 / 131.6, clk_sys 143.0 / 138.9 / 137.5 / 143.8, clk100 126.6-141.6, clk125_r 150.1-166.8, clk_rx 186.0-197.6; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk125 on a store read path; hand-offs 1.37-2.17 ns; 108 MULT18X18D (69 %) (same record, picture `runs/2026-12-22-round3-upgrade-seed1.png`) |
@@ -109,7 +107,7 @@ the known issues.
 | physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.8 % (same run; 45.9 % before the lookup visibility changed) |
 | shipping figures | reported | vertex-track efficiency 42.3 %, z0 resolution 7.65 cm RMS, theta 19.17 deg RMS, fake pass 90.1 % (same run) |
 | design-review findings | see `doc/design_review.rst` | every DR and second-review case has its test; DR-2, DR-8 and DR-9 now also at the pins; the timing-lane and dead-lane review found T-1 to T-4, of which T-2 to T-4 are fixed and T-1 is a corrected window |
-| CI within 20 minutes | met | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `4c9c17c`, idle machine: 47 passed, 0 failed in 501 s of test wall time |
+| CI within 20 minutes | met | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `e332344`, idle machine: 48 passed, 0 failed in 526 s of test wall time |
 
 ## Layout
 
@@ -139,13 +137,14 @@ the known issues.
 | issue | reason and best figure |
 |---|---|
 | two of the eight release seeds miss clk125 | shipping seed 4 reaches 104.8 MHz and upgrade seed 3 122.2 (the committed seed and two others of each image meet every clock). Both end in a segment store copy's read data, which leaves the block RAM 4.26 ns after the clock without its output register and crosses to its quadrant's scheduler (9.54 and 8.19 ns; `runs/2026-12-22-round3.md`). The shared block RAM region lets a quadrant's copies land in any column of rows 22, 70 and 82; keeping each quadrant's copies in its own band, or the output register with one more lookup cycle, would remove it. Neither was tried |
-| the pin bench's full suite has not run as a whole since `b9de46b` | the release run's full suite failed `page_switch_whole` only (it checked 16,000 of 20,000 slots and timed out); after the fix that run alone passed on the release run's models, and the other 221 runs are unchanged |
 | `make multiboot` places and routes the failing seeds again | a strict seed that misses writes no stamp, so the multiboot target's prerequisite `pnr-ship` and `pnr-upgrade` run those seeds once more (about 35 min in the release run); the result is the same |
 | the architecture's LUT and flip-flop bands are not held | regions over flip-flops stall nextpnr's static legaliser on the complete tree (an ECP5 tile takes flip-flops of one clock only; `runs/2026-12-21-floorplan-stall.md`), so the floorplan fixes the sites that the architecture decides (engine multipliers and block RAMs in their bands and rows, hand-offs, slot_ref sampler) and keeps the classifiers' block RAM share free, and leaves LUTs and flip-flops to the placer (`doc/floorplan.md`) |
 | the multiboot flash has not booted | no board exists here; the layout was read back from the packed image (`doc/multiboot.md`) |
 | hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every round-3 run) |
 | the timing lane has a one-slot receive window (61 to 100.5 ns after the slot edge in the pin bench) | no tag in the timing payload can widen it, because a timing lane one slot later shows the board the same words one edge later and the slot clock carries no number (specification 3.2, review case T-5); the timing source's output delay must put the arrival in the window. The sweep runs outside the window are strict known misses |
-| a whole classifier page and a threshold change through APPLY_SLOT are not run at the pins | the shipping image refuses the classifier windows, and the upgrade image's page-switch run loads the fitter's tables only; the fitter's whole page is loaded in `page_switch_whole`. The staged thresholds' lines are among the uncovered lines of the coverage run |
+| a whole classifier page is not loaded at the pins | the shipping image refuses the classifier windows, and the upgrade image's page-switch run loads the fitter's tables only; the fitter's whole page is loaded in `page_switch_whole` |
+| some threshold and counter checks at the pins are weak | S_CUT changes a frame only in the upgrade image, whose runs are in the full suite, not in CI; the late and no-t0 drop counters are 0 in the threshold case's traffic, so their reads check 0 only (`tb/top/README.md`) |
+| 134 RTL lines are not reached by the pin bench | fault and saturation paths (recovery time-outs and retries, clk100 phase errors, a request meeting a unit reset in the register bridge, receive FIFO overflow, counters at saturation, a link with all lanes down) and constant functions evaluated at elaboration; listed by file with what they are in `runs/2026-12-22-release2.md`. Some are reached by unit benches, whose coverage is not measured |
 | which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |
 | 8 % of clean single tracks get a second selection | the hold spreads one cell per slot; the second is dropped as busy and counted (pytest strict xfail) |
 | the event slot follows the fastest axial drift time | 8 of 120 two-track collisions miss the two-track bit at W_MULT 3 (pytest strict xfail) |

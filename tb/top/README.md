@@ -213,10 +213,20 @@ about 2 to 3.5 minutes after the two builds, and the full suite 40 minutes on 12
 
 | suite | result |
 |---|---|
-| self | 25 passed, 0 failed in 347 s, one run at a time (working tree of 21 December 22:50): the stand-ins pass, every planted fault and bad input fails |
-| ci | 42 passed, 1 failed and 15 strict known misses (the timing-lane skews outside the window) in 4,122 s, one run at a time, working tree of 21 December 20:40; the failure was `top_page_switch`, whose table writes were then too close together for the pipelined register block, and it passes on commit `c7a4765` (20,013 passed, 0 failed); every other frame equal to the model and leaving within 8 ps of its slot edge (0 ps without clock drift) |
-| full | not run whole in this round; its Ethernet, readout, page-switch, upgrade and PLL_RIGHT runs are listed below |
+| self | 26 passed, 0 failed (release run of `e332344`, `runs/2026-12-22-release2.md`): the stand-ins pass, every planted fault and bad input fails |
+| ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window), same run |
+| full | 224 passed, 0 failed in 1,242 s, same run |
 | release | 34 passed, 0 failed (below) |
+
+### Threshold and address runs
+
+Release run of `e332344` (`runs/2026-12-22-release2.md`).
+
+| run | result |
+|---|---|
+| `top_thresholds`, `upgrade_thresholds` | 20,835 passed, 0 failed each; 32 of 32 frames (16 replies, 16 events) |
+| `top_address_change`, `upgrade_address_change` | 4,013 passed, 0 failed each |
+| `top_eth_basic` with the bad preamble frame | 4,018 passed, 0 failed |
 
 ### Ethernet, readout and reset runs
 
