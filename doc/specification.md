@@ -113,7 +113,7 @@ A data frame carries a 68-bit field vector `F`; lane `k` payload = `{1'b1, F[17k
 | 0 | vertex track: at least one candidate of event slot `e` passes (4.9) |
 | 1 | two or more tracks |
 | 2 | vertex track without the score gate (equals bit 0 in the shipping image) |
-| 3 | reserved for the prescaled low-threshold bit, 0 |
+| 3 | prescaled low-threshold bit (4.9), upgrade image; 0 in the shipping image |
 | 7..4 | reserved, 0 |
 | 8 | run (always 1 in a data frame) |
 | 9 | image: 0 shipping, 1 upgrade |
@@ -493,6 +493,19 @@ Build slots `e + 18 .. e + 20`. For each stereo superlayer `s'` (1, 3, 5, 7; inp
   `x[3i] = 2*(t - t0)` (drift time), `x[3i+1] = 64*(k - k_c) + 16*lrs` with `lrs` = +1 right,
   -1 left, 0 undecided (wire position), `x[3i+2] = ALPHA[w][i]` (crossing angle table:
   `round(256*asin(r_s'*omega_w/2))`). Without a match `x[3i] = x[3i+1] = 0`.
+* Upgrade image only, stereo occupancy: `x[12] = 8*m - 240`, where `m` (0..60) is the number of
+  the 60 looked-up records (15 ids in each of the four stereo superlayers) that are a match under
+  the rule above, the chosen one or not. `x[12]` ranges over -240..240. The shipping image has
+  no `x[12]`.
+
+The twelve inputs carry only the chosen match of each superlayer, so the count of every match
+along the road is information that they do not hold (design review DR-14). The builder keeps it
+as a running count over the compare cycles. It uses the match flags that the compares already
+form, with no lookup, store port or slot of its own. The flags of compare cycle `j + 2` are
+registered at its end and added to the count in the next cycle, so the count of a candidate
+starts at -30 at phase 1 of `e + 18` (the count register holds `m - 30`, and `x[12]` is that
+value shifted left by three), takes the flags of the last compare (phase 1 of `e + 21`) at the end
+of phase 2 and is final from phase 3 of `e + 21`. It is held until the next candidate starts.
 
 The builder registers the candidate where it arrives. The first lookup id is formed from the
 column and row presented ahead and registered in phase 4 of `e + 17`, so every lookup id leaves
@@ -504,6 +517,7 @@ lookup `j` is compared in cycle `j + 2` (lookup return, 4.2).
 |---|---|
 | `valid`, `e`, `page` | phases 0..4 |
 | the 12 inputs `x` | phases 2..4, held until the next candidate |
+| `x[12]` (upgrade) | phases 3..4, held until the next candidate starts (phase 1 of its `e + 18`) |
 
 The stereo window opens one maximum drift before `t0` (second-review case 2): a stereo hit can be
 faster than the fastest axial hit, so the drift time is signed. Because every segment of a
@@ -513,19 +527,28 @@ lookups from local slot `e + 13`, every stereo segment of the event is in the st
 
 ### 4.6 Hand-off clk125 to clk100
 
-The hand-off carries two groups, two clk125 phases apart, and each is held for a slot.
+The hand-off carries two groups in the shipping image and three in the upgrade image. The senders
+load in every slot at a fixed clk125 phase and hold the value for a slot, and the receivers capture
+it in every slot at a fixed clk100 phase near the middle of that hold.
 
-| group | sender loads (clk125, slot `e + 21`) | receiver loads (clk100) |
-|---|---|---|
-| control: valid, `e`, page | end of phase 0 | end of phase 1 of `e + 21` |
-| inputs `x` | end of phase 2 | end of phase 3 of `e + 21` |
+| group | sender loads (clk125) | receiver loads (clk100) | taken by the engines |
+|---|---|---|---|
+| control: valid, `e`, page | end of phase 0 of `e + 21` | end of phase 1 of `e + 21` | clk100 phase 2 of `e + 21`, cycle -2 |
+| inputs `x[0..11]` (120 bits) | end of phase 2 of `e + 21` | end of phase 3 of `e + 21` | cycle 0, clk100 phase 0 of `e + 22` |
+| occupancy `x[12]` (10 bits, upgrade) | end of phase 2 of `e + 22` | end of phase 3 of `e + 22` | cycle 12, clk100 phase 0 of `e + 25` |
 
-The fitter takes the control word in clk100 phase 2 of `e + 21` (schedule cycle -2, in which it
-issues its first weight read) and the inputs in cycle 0, clk100 phase 0 of `e + 22`. One slot.
+The control word is taken in schedule cycle -2, in which the engine issues its first weight read.
+`x[12]` is final only in phase 3 of `e + 21`, after the inputs' sender has loaded, so it crosses
+in a group of its own one slot after the other inputs, with the same phases and therefore the same
+setup and hold (6.3). Its receiver holds the count of the candidate from the end of clk100 phase 3
+of `e + 22` until the end of clk100 phase 3 of the slot after the next candidate starts (`e' + 18`
+with `e' >= e + 8`), so the value taken in cycle 12 is the candidate's own. No stage grows, and the
+hand-off still takes one slot.
 
 ### 4.7 Fitter engine (one per quadrant, clk100)
 
-Network 12 -> 14 -> 14 -> 2 on 18 MULT18X18D. Fixed-point:
+Network `N -> 14 -> 14 -> 2` on 18 MULT18X18D, with `N = 12` inputs in the shipping image and
+`N = 13` in the upgrade image (`x[12]`, 4.5). Fixed-point:
 
 | quantity | format |
 |---|---|
@@ -539,16 +562,32 @@ Network 12 -> 14 -> 14 -> 2 on 18 MULT18X18D. Fixed-point:
 
 `>>>` is an arithmetic shift (floor); `sat10` saturates to -512..511.
 
-Layer 1: `a1[m] = sum_i W1[m][i]*x[i] + W1[m][12]*256` for `m = 0..13`, `h1[m] = ACT1[sat10(a1[m]>>>8)]`.
+Layer 1: `a1[m] = sum_{i<N} W1[m][i]*x[i] + W1[m][N]*256` for `m = 0..13`, `h1[m] = ACT1[sat10(a1[m]>>>8)]`.
 Layer 2: `a2[m] = sum_i W2[m][i]*h1[i] + W2[m][14]*256`, `h2[m] = ACT2[...]`.
 Layer 3: `a3[o] = sum_i W3[o][i]*h2[i] + W3[o][14]*256`, `o = 0` z0, `o = 1` theta.
 
 **Schedule** (cycle `c` counted from the clk100 cycle in which the candidate's inputs are first
-used): multipliers 0..13 compute layer 1 (`c = 0..12`, input `i = c`, `i = 12` the bias) and layer
-2 (`c = 17..31`, input `i = c - 17`); multipliers 14..17 compute layer 3 for `c = 36..43`
-(`mult 14 + 2o + half`, input `i = (c - 36) + 8*half`, `i = 14` the bias, `i = 15` weight 0). A new
-candidate can start every 32 cycles (one per 8 slots), so two are in flight; every multiplier takes
-a new weight in every cycle in which it works (DR-1). The weight word of cycle `c` is read in cycle
+used). Multipliers 0..13 compute layers 1 and 2 and multipliers 14..17 compute layer 3 for
+`c = 36..43` (`mult 14 + 2o + half`, input `i = (c - 36) + 8*half`, `i = 14` the bias, `i = 15`
+weight 0). The first h1 value is ready for cycle 17 in the shipping image and cycle 18 in the
+upgrade image, five cycles after the last layer-1 product, so the upgrade issues layer 2's bias,
+which needs no h1, in cycle 17.
+
+| cycles | shipping image (`N = 12`) | upgrade image (`N = 13`) |
+|---|---|---|
+| 0..11 | layer 1, input `x[c]` | layer 1, input `x[c]` |
+| 12 | layer 1, bias | layer 1, input `x[12]` |
+| 13 | idle | layer 1, bias |
+| 14..16 | idle | idle |
+| 17 | layer 2, input `h1[0]` | layer 2, bias |
+| 18..30 | layer 2, input `h1[c - 17]` | layer 2, input `h1[c - 18]` |
+| 31 | layer 2, bias | layer 2, input `h1[13]` |
+| 36..43 | layer 3 | layer 3 |
+
+A new candidate can start every 32 cycles (one per 8 slots), so two are in flight; every
+multiplier takes a new weight in every cycle in which it works (DR-1). In the upgrade image 29 of
+every 32 cycles of multipliers 0..13 are used. The engine takes `x[0..11]` from the inputs
+receiver in cycle 0 and `x[12]` from the occupancy receiver in cycle 12 (4.6). The weight word of cycle `c` is read in cycle
 `c - 2` and passes a register placed halfway between the block RAM row and the multiplier row in
 cycle `c - 1`; every multiplier has its own operand register beside it. Outputs are registered by
 cycle 47. Cycle
@@ -557,16 +596,18 @@ are loaded into the return hand-off register at clk100 slot phase 0 of local slo
 
 **Weight memories.** PDPW16KD, 36-bit read port on clk100, 36-bit write port on clk_sys. Block `b`
 (0..3) holds multipliers `4b .. 4b+3` (bits `9j+8 .. 9j` for multiplier `4b+j`), word address
-`256*page + c`, except that multipliers 14 and 15 live only in block 4 (block 3 lanes 2 and 3 are
+`256*page + c` with `c` the cycle of the schedule table, so row `c` holds the weight of the input
+that the table gives for cycle `c` (8.3 lists the rows of each layout), except that multipliers 14 and 15 live only in block 4 (block 3 lanes 2 and 3 are
 zero); block 4 holds multipliers 14..17 at address `256*page + (c - 36)`. Activation
 tables ACT1, ACT2: 2048 x 9 (address `1024*page + addr + 512`), own read ports; ACT2 is duplicated
 because layer 3 reads two values per cycle.
 
 ### 4.8 Classifier engine (upgrade image, one per quadrant, clk100)
 
-Network 12 -> 8 -> 8 -> 1 on 9 MULT18X18D, same formats and shifts as the fitter. Layer 1 on
-multipliers 0..7 (`c = 0..12`), layer 2 on 0..7 (`c = 17..25`, 8 inputs and bias), layer 3 on
-multiplier 8 (`c = 30..38`). `score = clamp((a3 >>> 8) + 128, 0, 255)`, unsigned 8-bit. Weight
+Network 13 -> 8 -> 8 -> 1 on 9 MULT18X18D, same formats and shifts as the fitter. The classifier
+exists only in the upgrade image, so it always has the 13 inputs. Layer 1 on multipliers 0..7
+(`c = 0..11` inputs `x[c]`, `c = 12` input `x[12]`, `c = 13` the bias), layer 2 on 0..7 (`c = 17`
+the bias, `c = 18..25` inputs `h1[c - 18]`), layer 3 on multiplier 8 (`c = 30..38`, unchanged). `score = clamp((a3 >>> 8) + 128, 0, 255)`, unsigned 8-bit. Weight
 blocks: 0 (mult 0..3), 1 (4..7), 2 (mult 8 in bits 8..0 at address `256*page + (c - 30)`, other
 lanes zero). Tables CACT1, CACT2.
 
@@ -586,6 +627,31 @@ and captured in clk125 at phase 2 of that slot (6.3). The decision then works pe
 * bit 1 = bit 0 and the number of passing candidates (all quadrants) with event slot in
   `[e - W_MULT, e]` is 2 or more (`W_MULT` register, taken at phase 2 of `e + 36`, default 3, because the event slots of two tracks of one collision differ by up to 3 slots in most events). Multiplicity is over event slots,
   so two tracks of one collision found in different slots still count together (DR-5).
+
+**Low-threshold bit (upgrade image).** Bit 3 flags one in every LOW_PRESCALE event slots whose low
+condition holds, so that you can record a prescaled sample under looser cuts.
+
+* `low(e)` holds when some candidate of event slot `e` has `|z0| <= Z_LOW` (register, LSB 0.25 cm,
+  default 120 = 30 cm) and `score >= S_LOW` (register, 0..256, default 32). Z_LOW and S_LOW are
+  taken at phase 0 of local slot `e + 35`, like Z_CUT.
+* The prescale count `n` (16 bits) is updated at the end of phase 1 of local slot `e + 35`, with
+  LOW_PRESCALE (register `P`, 16 bits, default 8) taken in that phase. When `low(e)` holds and
+  `P != 0`, bit 3 of `e` is set if `n + 1 = P` and `n` becomes 0, and otherwise `n` becomes
+  `n + 1`. When `low(e)` does not hold, `n` is unchanged and bit 3 is 0. So exactly one in every
+  `P` condition slots is flagged, and `P = 1` flags each of them.
+* `P = 0` turns the bit off and holds `n` at 0.
+* `n` is held at 0 until the first slot of the run state (local slot 1024 after the sync), so it
+  starts again after every recovery, and a clk125 reset clears it.
+* When the value of `P` taken for event slot `e` differs from the one taken for `e - 1`, the
+  count starts again: `n` is taken as 0 for the update of `e`. A load through APPLY_SLOT that
+  changes LOW_PRESCALE in slot `S` therefore restarts the count with event slot `S - 35`.
+* Two counters, LOW_CONDITIONS (event slots with `low(e)` in the run state, whatever `P` is) and
+  LOW_BITS (bit 3 set), are updated at the same edge. They are 32 bits wide and wrap modulo 2^32,
+  because a condition can hold in every slot: at 25 MHz a counter wraps after 171.8 s, and a
+  saturating counter would stop for good after that time. You read them at least once every
+  171 s and take differences modulo 2^32. A clk125 reset clears them.
+
+Bit 3 is 0 in the shipping image, which has none of these registers.
 
 The decision takes local slots `e + 35` and `e + 36`; the frame for event slot `e` is complete at
 phase 0 of local slot `e + 37`, serialised during `e + 37`, and held in a slot-addressed pad of 2
@@ -643,9 +709,16 @@ finder takes from its left neighbour, still pass logic before their first regist
 | slot timing to every unit | the unit's copy (4.1) | | |
 
 The sum without the pad is `30 + D` slots. The largest drift depth that 1.6 us supports is
-`D = 10`; with one more stereo input per fitter later (three more layer-1 inputs, three clk100
-cycles, one more fit slot) it is `D = 9`. Every stage has a fixed count independent of occupancy,
-and the unit benches assert it.
+`D = 10`, in both images. The upgrade image's one more stereo input is one more network input
+(`x[12]`, 4.5), not a third segment triplet. It adds one layer-1 cycle, and layer 2 issues its bias
+in cycle 17, which the shipping schedule leaves idle, so layer 2 still ends in cycle 31 and the fit
+still takes 12 slots. The interval bounds the inputs. Layer 1 with `N` inputs and a bias takes
+cycles 0..`N`, the first h1 value can be used five cycles after the last of them, and the 14
+activations then take cycles `N + 5 .. N + 18`. With layer 2's bias issued in an idle cycle before
+them, `N + 18 <= 31` gives `N <= 13`; with the bias last, as in the shipping image, `N <= 12`.
+Three more inputs (`N = 15`) would need 34 cycles, over the 32 cycles of one candidate per 320 ns
+on 14 multipliers. Every stage
+has a fixed count independent of occupancy, and the unit benches assert it.
 
 ## 6 Clocks
 
@@ -702,13 +775,14 @@ the same across recoveries but the output moves 4 ns (two bits) early.
 | 1 | clk125 | clk125_r | `train` level and the link's LANE_DOWN bits, two flip-flops per bit per right link | level, held for slots | `right-train`, `right-down` |
 | 1 | clk125_r | clk125 | lanes-grouped flag and lane-aligned levels, two flip-flops per bit per right link | level, held for slots | `right-grouped` |
 | 2 | clk125 | clk100 | hand-off registers held a whole slot; control captured at clk100 slot phase 1, inputs at phase 3 (4.6) | routed delay < 8 ns | `handoff-forward` |
+| 2 | clk125 | clk100 | occupancy group `x[12]` of the upgrade image, loaded at clk125 phase 2 and captured at clk100 phase 3 of the slot after the inputs (4.6) | routed delay < 8 ns | `handoff-occupancy` |
 | 2 | clk100 | clk125 | same, capture at clk125 phase 2 | routed delay < 8 ns | `handoff-return` |
 | 2 | clk125 | clk100 | slot toggle, 2-flop synchroniser, two legal outcomes | | `slot-toggle` |
 | 2 | slot_ref | clk125 | PLL_SLOT CLKOS2 sampled by two flip-flops for the CLKDIVF phase check (6.2) | every sample at least 2 ns from an edge | `clkdiv-phase` |
 | 3 | clk_sys | clk125, clk100 | register bridge (`reg_bridge`, one per domain): request toggle, 2-bit id, write flag, word address and data held from the toggle to the acknowledge, two flip-flops into the unit; acknowledge toggle, id, status and read data held until the next acknowledge, two flip-flops into clk_sys (6.4) | data settled before its toggle is seen (routed bounds) | `bridge-request`, `bridge-request-bus`, `bridge-acknowledge`, `bridge-answer-bus` |
 | 3 | clk_sys | clk125, clk100 | unit reset request of the bridge, three flip-flops; in-reset flag back, two flip-flops (6.4) | four-phase handshake | `bridge-reset`, `bridge-in-reset` |
 | 3 | clk125 | clk_sys | weight pages in use, 2 bits that change one at a time, two flip-flops per bit (8.3) | level | `pages-in-use` |
-| 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 17 counter words of LINK_STATUS, DROPS and DROPS_NO_T0 taken in one clk125 cycle, two flip-flops each way | copy settled before its toggle is seen (routed bounds) | `mirror-request`, `mirror-acknowledge`, `mirror-words` |
+| 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 17 counter words of LINK_STATUS, DROPS and DROPS_NO_T0 (19 with LOW_CONDITIONS and LOW_BITS in the upgrade image) taken in one clk125 cycle, two flip-flops each way | copy settled before its toggle is seen (routed bounds) | `mirror-request`, `mirror-acknowledge`, `mirror-words` |
 | 3 | clk125, clk100, PLL locks | clk_sys | progress levels (PLL locks, CLKDIVF check, clk100 phase found, every lane aligned, sync seen, run, timing lock, phase error seen, the aligned flag of every lane), two flip-flops per bit; the PLL_LOCAL lock, two flip-flops, is the clk_sys reset | levels held for slots | `progress`, `local-lock` |
 | 3 | clk_sys | clk125, clk125_r, clk100 | sequencer levels (holds, train, train_req, sync_req, armed, clk100 phase find, LANE_DOWN), two flip-flops per bit | levels held for slots | `sequencer-levels` |
 | 3 | clk_sys | clk100 | weight and activation tables, written on clk_sys into the idle page of their block RAMs and read on clk100 (8.3) | page switched at a named slot | `weight-tables` |
@@ -729,8 +803,8 @@ counted and flagged, never re-found while running. clk100 slot phase 0 starts be
 after the slot edge. "Capture at phase p" means the receiver loads at the end of its phase-p
 cycle. The forward receiver (clk100) loads the control word at the end of phase 1 of the slot in
 which the clk125 sender loaded it at the end of phase 0 (at least 4 ns of setup and 18 ns of
-hold), and the inputs at the end of phase 3 after a sender load at the end of phase 2 (at least
-8 ns of setup and 14 ns of hold). The return sender (clk100) loads at the end of phase 3 of the
+hold), and the inputs and the occupancy group at the end of phase 3 after a sender load at the end
+of phase 2 (at least 8 ns of setup and 14 ns of hold). The return sender (clk100) loads at the end of phase 3 of the
 slot before, and the clk125 receiver at the end of phase 2 (at least 6 ns of setup and 16 ns of
 hold). These margins hold at the 8 ns routed bound for every clk100 phase offset from 0 to 10 ns,
 swept in 0.1 ns steps in the hand-off bench.
@@ -1053,7 +1127,7 @@ written value.
 | address | name | access | domain | reset | meaning |
 |---|---|---|---|---|---|
 | 0x0000 | ID | R | sys | 0x4B524D50 | "KRMP" |
-| 0x0004 | VERSION | R | sys | build | bit 31 image (1 upgrade) |
+| 0x0004 | VERSION | R | sys | build | bit 31 image (1 upgrade), bits 27..24 weight layout (0 in the shipping image, 1 in the upgrade image, 8.3), bits 23..0 build number |
 | 0x0008 | STATUS | R | sys | | bit 0 run, 1 train_req, 2 sync_req, 3 slot clock present, 4 PLL_SLOT lock, 5 PLL_RIGHT lock, 6 clk100 phase error seen, 7 RXC present |
 | 0x000C | CONTROL | RW | sys | 0 | bit 0 force recovery |
 | 0x0010 | T_LOST | RW | sys | 125 | clk_sys cycles of missing edges that mean loss |
@@ -1082,16 +1156,23 @@ written value.
 | 0x0080 + 4l | LINK_STATUS_l | R | sys | 0 | l = 0..8 (8 = timing): bits 15..0 error count (mirror of LINK_ERR_l), bit 16 lock, bit 17 aligned (mirrors), bits 20..18 lanes marked down (bit 18 only for the timing link) |
 | 0x00C0 + 4q | DROPS_q | R | sys | 0 | bits 15..0 busy drops, bits 31..16 late drops of quadrant q (mirror) |
 | 0x00D0 + 4q | DROPS_NO_T0_q | R | sys | 0 | bits 15..0 no-t0 drops of quadrant q (mirror) |
+| 0x00E0 | LOW_CONDITIONS_MIRROR | R | sys | 0 | mirror of LOW_CONDITIONS; upgrade image |
+| 0x00E4 | LOW_BITS_MIRROR | R | sys | 0 | mirror of LOW_BITS; upgrade image |
 | 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | bits 2..0, 1..4 (staged, see below) |
 | 0x0104 | Z_CUT | RW | clk125 | 60 | bits 15..0, 0.25 cm (staged) |
-| 0x0108 | S_CUT | RW | clk125 | 93 | bits 8..0, 0..256 (256 blocks every candidate); upgrade image (staged) |
+| 0x0108 | S_CUT | RW | clk125 | 93 shipping, tuned upgrade | bits 8..0, 0..256 (256 blocks every candidate); used by the upgrade image, whose reset value is the cut tuned for its networks (section 9); the shipping image keeps 93 (staged) |
 | 0x010C | W_MULT | RW | clk125 | 3 | bits 3..0, slots (staged) |
 | 0x0110 | L_ACC | RW | clk125 | 10 | bits 9..0, accept latency, slots (staged) |
-| 0x0114 | APPLY_SLOT | RW | clk125 | 0 | local slot at which the staged 0x0100..0x0110 take effect |
+| 0x0114 | APPLY_SLOT | RW | clk125 | 0 | local slot at which the staged registers take effect |
 | 0x0118 | READOUT_WINDOW | RW | clk125 | 0x00000702 | bits 3..0 slots before e, bits 11..8 slots after e; takes effect at once |
 | 0x011C | SLOT_NOW | R | clk125 | | the local slot counter |
+| 0x0120 | Z_LOW | RW | clk125 | 120 | bits 15..0, 0.25 cm, low-threshold bit (4.9); upgrade image (staged) |
+| 0x0124 | S_LOW | RW | clk125 | 32 | bits 8..0, 0..256; upgrade image (staged) |
+| 0x0128 | LOW_PRESCALE | RW | clk125 | 8 | bits 15..0, 0 turns bit 3 off; upgrade image (staged) |
 | 0x0200 + 4q | DROP_BUSY_q | R, clear on read | clk125 | 0 | |
 | 0x0210 + 4q | DROP_LATE_q | R | clk125 | 0 | |
+| 0x0220 | LOW_CONDITIONS | R | clk125 | 0 | event slots whose low condition held (4.9), 32 bits, wraps; upgrade image |
+| 0x0224 | LOW_BITS | R | clk125 | 0 | low-threshold bits set, 32 bits, wraps; upgrade image |
 | 0x0300 + 4l | LINK_ERR_l | R | clk125 | 0 | l = 0..8 (8 = timing) |
 | 0x0400 | PAGE_SWITCH_SLOT | RW | clk125 | 0 | bit 16 page, bits 15..0 event slot from which that page is used (8.3) |
 | 0x0404 | PAGE_ACTIVE | R | clk125 | 0 | bit q: page of the newest admitted candidate of quadrant q |
@@ -1100,11 +1181,13 @@ written value.
 | 0x10000 .. 0x3FFFC | table windows | W | sys | | weights and activation tables, idle page only, all four quadrants at once |
 
 The mirrors are copies in clk_sys of the clk125 counters. One handshake (6.3) copies all 17 words
-from the same clk125 cycle, so the mirrors are consistent with each other. The handshake repeats
+(19 in the upgrade image) from the same clk125 cycle, so the mirrors are consistent with each other. The handshake repeats
 about every six cycles while clk125 runs, and the mirrors keep their last values while clk125 is
 absent. While clk125 runs with its units in reset, the mirrors follow the counters, which are 0.
 
-Writes to 0x0100..0x0110 are staged, and a read returns the staged value. A write of `S` to
+Writes to 0x0100..0x0110 and, in the upgrade image, 0x0120..0x0128 are staged, and a read returns
+the staged value. The shipping image has no register at 0x0120..0x0128, 0x0220, 0x0224, 0x00E0 and
+0x00E4 and answers them as addresses in no row (2, or 1 while the clk125 domain is held). A write of `S` to
 APPLY_SLOT arms the load: the staged values reach the finders, the decision and the readout at the end
 of phase 0 of local slot `S`, so they are in effect from phase 1 of `S`. If `S` has already been
 reached, that is `(slot - S) mod 2^16 < 2^15`, they take effect at the next phase 0. A clk125
@@ -1117,6 +1200,15 @@ APPLY_SLOT.
 | Z_CUT, S_CUT | phase 0 of `e + 35` (4.9) | event slots `e > S - 35` |
 | W_MULT | phase 2 of `e + 36` (4.9) | event slots `e >= S - 36` |
 | L_ACC | phase 0 of the slot that presents the accept (10.2) | accepts presented in `S + 1` or later |
+| Z_LOW, S_LOW | phase 0 of `e + 35` (4.9) | event slots `e > S - 35` |
+| LOW_PRESCALE | phase 1 of `e + 35` (4.9) | event slots `e >= S - 35`; a changed value restarts the count with `e = S - 35` |
+
+You must name a slot in APPLY_SLOT that the write reaches ahead of time, so that the load lands
+exactly in `S` (design review DR-17). Read SLOT_NOW and name a slot well beyond it and the
+request's round trip. A slot that has already been
+reached, the reset value 0 included, is taken at the next phase 0, which the register crossing
+makes uncertain by a slot. For LOW_PRESCALE that slot also fixes the prescale phase of every later
+bit 3, so a late load shifts every bit after it.
 
 Table window address: `0x10000 + 0x20000*network + 0x8000*page + 0x1000*table + 4*word`, network 0
 the fitter and 1 the classifier. Fitter tables 0..4 are the weight blocks, 5 ACT1, 6 ACT2;
@@ -1382,6 +1474,27 @@ answered 5 clk_sys cycles after its request, so the first that can be performed 
 cycles after the PAGE_SWITCH_SLOT answer. A PAGE_SWITCH_SLOT write answered 1 (clock absent) starts
 the same refusal.
 
+**Weight layouts.** The row of a weight in its block is the schedule cycle in which it is used
+(4.7, 4.8), so the two images lay out their pages differently. VERSION bits 27..24 give the layout
+of the image that answers.
+
+| rows of blocks 0..3 (fitter) and 0..1 (classifier) | layout 0 (shipping, 12 inputs) | layout 1 (upgrade, 13 inputs) |
+|---|---|---|
+| 0..11 | `W1[m][0..11]` | `W1[m][0..11]` |
+| 12 | `W1[m][12]`, the bias | `W1[m][12]`, the weight of `x[12]` |
+| 13 | 0 | `W1[m][13]`, the bias |
+| 14..16 | 0 | 0 |
+| 17 | `W2[m][0]` | `W2[m][14]`, the bias (classifier `W2[m][8]`) |
+| 18..30 | `W2[m][1..13]` | `W2[m][0..12]` (classifier rows 18..25, `W2[m][0..7]`) |
+| 31 | `W2[m][14]`, the bias | `W2[m][13]` |
+
+Layer 3 (fitter block 4, classifier block 2) and the activation tables are the same in both
+layouts. A page of layout 1 written into the shipping image would be accepted and misread, row 12
+taken as the bias and layer 2 one row off (design review DR-16). Before any table write the
+model's loader (`model/krump/export.py`) therefore reads VERSION and refuses a page whose layout
+differs from bits 27..24 or whose image differs from bit 31. Every page file names its layout and
+image in its first line. After a fallback to the shipping image you load a page of layout 0.
+
 ### 8.4 Register bridge tests
 
 The bridge bench (`tb/unit/bridge/tb_bridge.sv`, `make test-unit-bridge`) drives a bridge with a
@@ -1427,6 +1540,12 @@ slots of either end of a run are left out; bar (a) is counted per track and bar 
 S_CUT is the largest cut that keeps 98.5% of the shipping-accepted vertex candidates on the tuning
 seeds.
 
+The two images have their own networks. The shipping image keeps the 12-input fitter of release
+1.0 (`model/krump/data/weights.npz`). The upgrade image's fitter and classifier take the 13 inputs
+and are trained again with the same seeds and sample split (`model/krump/data/weights_upgrade.npz`),
+and S_CUT is tuned again for them. The two bars compare the upgrade image's decision with the
+release-1.0 shipping decision on the test seeds.
+
 ## 10 Readout
 
 The readout keeps the last 512 slots of what the main path received and decided, and for every
@@ -1448,7 +1567,11 @@ path presents at phase 0:
 | records | data slot `s - 5`, as the windows receive it | `(s - 5) mod 512` | per link `l`, bits `55l+54 .. 55l`: `{rec_valid, rec2, rec1, rec0}`; a tag, bits 12..9 of `s - 5` | 13 |
 | F | event slot `s - 37`, as the decision presents it | `(s - 37) mod 512` | `F[67:0]`; a tag, bits 12..9 of `s - 37` | 2 |
 
-Entry `k` therefore holds the records of data slot `k` and the decision of event slot `k`. The
+Entry `k` therefore holds the records of data slot `k` and the decision of event slot `k`, with
+bit 3 (the low-threshold bit) in the upgrade image. The release-1.1 change grows no stage of the
+main path (4.6), so the decision frame of `e` is still presented in slot `e + 37`. A stage that
+grew by a cycle would cost a whole slot, and the F offset of 37 above, the wait condition of 10.3
+and the decision's result delay of 34 slots would move with it (design review DR-15). The
 records of data slot `k` are overwritten at phase 1 of local slot `k + 517`, its F at `k + 549`.
 Both memories are built of `prim_dp16kd_wide` blocks (512 x 36, one clock, output register), and
 each block's read data is registered once more beside it, so that the route to the event builder
@@ -1700,12 +1823,12 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `seg_window` | clk125 | records at phase 0 of n+5; 4 lookup ports (`lk_en`, `lk_id[8:0]` per quadrant); `map_reset`, `map_clear`, `map_phase[2:0]` for the hit map (from an axial window's own slot-timing copy; a stereo window has no map and ignores them) | one cycle after the request: block RAM read data `lk_data[17:0]` per quadrant and the port A write that the block RAM takes in the request cycle, registered: `lk_write`, `lk_write_id[8:0]`, `lk_write_data[17:0]` (4.2, lookup return); axial: `hitmap[N-1:0]` for find slot f, updated at phase 0 of f+6 |
 | `hough_finder` | clk125 | the four axial hit maps; neighbours' hold edge columns and `sel` | at phase 0 of f+9: `sel_valid`, `sel_col[6:0]`, `sel_row[3:0]`, `sel_slot[15:0]` (= f) |
 | `track_scheduler` | clk125 | `sel`; lookup return from the four axial windows (copy q); page select | lookup requests from registers; in phases 3 and 4 of e+17: `next_valid`, `next_col[6:0]`, `next_row[3:0]`; at phase 0 of e+18: `cand_valid`, `col`, `row`, `t0[14:0]` (`{slot[9:0], fine}`), `e[15:0]`, `page`; drop counters |
-| `input_builder` | clk125 | `next_*` and the candidate; lookup return from the four stereo windows (copy q) | lookup requests from registers; in phases 0..4 of slot e+21: `valid`, `e`, `page`; from phase 2 of e+21, held until the next candidate: `x[119:0]` (input `i` in bits `10i+9..10i`) |
-| `handoff_125_100` | clk125 -> clk100 | control word held from phase 0, inputs from phase 2 | control captured at clk100 slot phase 1, inputs at phase 3 |
-| `fitter_engine` | clk100 | captured control word from phase 2 of e+21, inputs from phase 0 of e+22 | valid in cycles 47..50 (phase 3 of e+33 to phase 2 of e+34): `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
-| `classifier_engine` | clk100 | as the fitter | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
+| `input_builder` | clk125 | `next_*` and the candidate; lookup return from the four stereo windows (copy q) | lookup requests from registers; in phases 0..4 of slot e+21: `valid`, `e`, `page`; from phase 2 of e+21, held until the next candidate: `x[119:0]` (input `i` in bits `10i+9..10i`); upgrade: from phase 3 of e+21, held until the next candidate starts: `occupancy[9:0]` (`x[12]`) |
+| `handoff_125_100` | clk125 -> clk100 | control word held from phase 0, inputs from phase 2; upgrade: `occupancy_clk125[9:0]`, loaded in every slot at phase 2 | control captured at clk100 slot phase 1, inputs and occupancy at phase 3 (`occupancy_clk100[9:0]`) |
+| `fitter_engine` (`INPUTS` 12 or 13) | clk100 | captured control word from phase 2 of e+21, inputs from phase 0 of e+22; with 13 inputs `x12_in[9:0]`, taken in cycle 12 | valid in cycles 47..50 (phase 3 of e+33 to phase 2 of e+34): `z0[9:0]`, `theta[9:0]`, `e`, `valid` |
+| `classifier_engine` | clk100 | as the fitter with 13 inputs | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
 | `handoff_100_125` | clk100 -> clk125 | held register | captured at clk125 phase 2 |
-| `decision` | clk125 | four quadrant results | at phase 0 of e+37: `F[67:0]` for event slot e |
+| `decision` | clk125 | four quadrant results; `run` of its slot-timing copy; upgrade: `z_low[15:0]`, `s_low[8:0]`, `low_prescale[15:0]` | at phase 0 of e+37: `F[67:0]` for event slot e; upgrade: `low_conditions[31:0]`, `low_bits[31:0]` |
 | `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |
 
 The window, finder and scheduler also have `clear` (driven in SYNC and FLUSH); the finder presents
@@ -1713,4 +1836,6 @@ its selection ahead (`ahead_valid`, `ahead_col`, `ahead_row`, valid in phases 2.
 first lookup id; the scheduler has `page_switch_load` and `drop_busy_clear`.
 
 Generated tables live in `rtl/gen/` and are written by `python -m krump.gen`; weight and
-activation initial values are `rtl/gen/*.mem` files written by `python -m krump.export`.
+activation initial values are `rtl/gen/*.mem` files (shipping fitter, layout 0) and
+`rtl/gen/upgrade/*.mem` files (upgrade fitter and classifier, layout 1) written by
+`python -m krump.export`.
