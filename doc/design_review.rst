@@ -307,6 +307,82 @@ tree of 13a1cdc.
      - holds: window exactly one slot (61 to 100.5 ns pass, 60.5 and 101 ns fail)
      - 13a1cdc
 
+Review of the release 1.1 change
+--------------------------------
+
+One reading of the requirements, the architecture's section on the later change and the release
+1.0 specification, hunting faults in ordinary operation, at limits and mode changes, and against
+the budgets. Nothing was run in it. The schedule held when worked through: layer 1 in cycles
+0..13, layer 2's bias in 17 and its activations in 18..31 (18..25 in the classifier), five cycles of
+table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 5 20 18 24 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+     - commit
+   * - DR-14
+     - the planned 13th input, the number of stereo superlayers with a match, is fixed by the twelve
+       inputs (a match gives an odd multiple of 16 in the wire position, no match 0), so retrained
+       networks gain nothing; the latency section read the change as three inputs and one more fit
+       slot, which 320 ns does not allow.
+     - high
+     - ``x[12] = 8m - 240`` with ``m`` the matching records among the 60 stereo lookups, and the
+       reading of one more input with its bound ``N <= 13`` (specification 4.5, 5).
+     - model test that ``x[12]`` is not a function of the twelve inputs; physics with the 13-input
+       networks; builder bench at ``m = 0``, 60 and superlayers without a match
+     - open
+     -
+   * - DR-15
+     - a count registered after the last compare is final in phase 3 of ``e + 21``, after the input
+       sender loads; a fit one cycle later pushes the results to ``e + 35``, the decision frame of
+       ``e`` into the ring entry of ``e + 1`` and the copy schedule one slot early.
+     - high
+     - ``x[12]`` is used last in layer 1 and crosses in its own hand-off group one slot later, so no
+       stage grows (4.6, 10.1).
+     - upgrade pin bench: readout events equal to the model with the decision frame of each slot in
+       its own ring entry, latency 40 slots in every run
+     - open
+     -
+   * - DR-16
+     - after a fallback to the golden image the DAQ loads a 13-input page; the shipping fitter takes
+       the ``x[12]`` row as its bias and layer 2 one row off.
+     - medium
+     - VERSION carries the image and a layout number; the model's loader refuses a page of the other
+       layout (8.1, 8.3).
+     - loader test against both images' VERSION values
+     - open
+     -
+   * - DR-17
+     - APPLY_SLOT naming a slot already reached lands at a slot that the register crossing makes
+       uncertain by one, and the prescale restart moves against the condition slots for the rest of
+       the run.
+     - medium
+     - the user guide requires a slot named ahead; the bench names slots ahead (8.1, board
+       interface).
+     - pin bench loading LOW_PRESCALE, Z_LOW and S_LOW under saturated traffic; threshold-boundary
+       check moving each register one slot
+     - open
+     -
+   * - DR-18
+     - the staged block is full; S_LOW was placed "in the upgrade image" against the upgrade-only
+       scope; a store output register would change the shipping lookups; the band placement makes
+       the shipping bitstream new; the input sender grows; a 32-bit saturating counter stops after
+       172 s.
+     - low
+     - new addresses 0x0120..0x0128 staged with the others; upgrade-only registers; no store output
+       register; both images closed again; the hand-off sites follow a rule; 32-bit counters that
+       wrap, stated (4.9, 8.1).
+     - register map and register bench; decision bench at wrap; four-seed closure of both images
+     - open
+     -
+
 Protocol model findings
 -----------------------
 

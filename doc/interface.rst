@@ -134,15 +134,54 @@ and ``top_pll_right_loss``.
 Thresholds and weights
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Thresholds take effect at a slot you name. Write FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT or L_ACC
-(reads return what you wrote), then write the local slot ``S`` in APPLY_SLOT. Read SLOT_NOW to pick
-``S`` far enough ahead to cover your host's round trip, for example 2,500 slots (100 us). The
-values written reach the finders, the decision and the readout at the end of phase 0 of slot ``S``.
+Thresholds take effect at a slot you name. Write FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT or L_ACC,
+and in the upgrade image Z_LOW, S_LOW or LOW_PRESCALE (reads return what you wrote), then write the
+local slot ``S`` in APPLY_SLOT. Read SLOT_NOW to pick ``S`` far enough ahead to cover your host's
+round trip, for example 2,500 slots (100 us). The values written reach the finders, the decision
+and the readout at the end of phase 0 of slot ``S``. You must name a slot ahead. A slot already
+passed is taken at the next phase 0, a slot that the register crossing makes uncertain by one, and
+for LOW_PRESCALE that moves the prescale phase of every later low-threshold bit.
+
+Low-threshold bit
+~~~~~~~~~~~~~~~~~
+
+In the upgrade image, bit 3 of the output frame flags one in every LOW_PRESCALE event slots in
+which some candidate has ``|z0| <= Z_LOW`` and ``score >= S_LOW`` (specification 4.9). Exactly
+which slots are flagged follows from the frames you already see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - situation
+     - what you see
+   * - LOW_PRESCALE = 0
+     - bit 3 is never set. LOW_CONDITIONS still counts the condition slots
+   * - LOW_PRESCALE = 1
+     - bit 3 is set in every condition slot
+   * - LOW_PRESCALE = P
+     - bit 3 is set in the P-th, 2P-th, ... condition slot counted from the start of the run
+   * - a recovery or a clk125 reset
+     - the count starts again from the first slot of the run state, and LOW_CONDITIONS and
+       LOW_BITS restart from 0
+   * - a load that changes LOW_PRESCALE in slot ``S``
+     - the count starts again with event slot ``S - 35``, under the new value
+   * - LOW_CONDITIONS, LOW_BITS
+     - 32-bit counters that wrap. A condition can hold in every slot, so read them at least once
+       every 171 s and take differences modulo 2^32. LOW_CONDITIONS_MIRROR and LOW_BITS_MIRROR
+       give the same counts in clk_sys, readable while the slot clock is absent
+
+The shipping image has none of these registers and always sends bit 3 as 0.
 
 To load weights, write the idle page through the table windows, then write the page and an event
 slot ``S`` to PAGE_SWITCH_SLOT. Every candidate of event slot ``S`` or later uses the new page.
 Table writes are refused from that write until 48 slots after ``S`` (specification 8.3), and
 PAGE_ACTIVE shows the page of the newest admitted candidate of each quadrant.
+
+The two images lay out their weight pages differently (specification 8.3): the upgrade's networks
+take 13 inputs. Read VERSION before you load a page. Bit 31 gives the image and bits 27..24 the
+layout, and you load only a page of that layout. The board cannot tell a page of the wrong layout
+and would use it misread, for instance after the flash falls back to the shipping image. The
+project's loader (``model/krump/export.py``) reads VERSION first and refuses such a page.
 
 Resets
 ------
@@ -265,7 +304,16 @@ Thresholds and weight pages
    * - an APPLY_SLOT write naming a slot already passed
      - passed means up to 2^15 slots (1.3 ms) behind SLOT_NOW. The load happens at the next
        phase 0. A slot more than 2^15 slots behind counts as ahead and is reached when the counter
-       wraps, up to 2.6 ms later
+       wraps, up to 2.6 ms later. Not allowed for LOW_PRESCALE loads, whose restart slot would be
+       uncertain by one
+   * - a load of LOW_PRESCALE and the prescale count
+     - a load that changes the value restarts the count with event slot ``S - 35``. A load that
+       writes the same value leaves the count running
+   * - a read of LOW_CONDITIONS or LOW_BITS and a condition slot
+     - the read returns the count before or after that slot's update. Order free
+   * - a read of a mirror and the counters
+     - the 19 mirror words of the upgrade image are copied in one clk125 cycle, so LOW_CONDITIONS_MIRROR
+       and LOW_BITS_MIRROR always count up to the same event slot
    * - a READOUT_WINDOW write and an accept
      - the window is taken at phase 0 of the slot that presents the accept, so an accept already
        taken keeps its window. Order free within that slot
