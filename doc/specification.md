@@ -502,9 +502,9 @@ The twelve inputs carry only the chosen match of each superlayer, so the count o
 along the road is information that they do not hold (design review DR-14). The builder keeps it
 as a running count over the compare cycles. It uses the match flags that the compares already
 form, with no lookup, store port or slot of its own. The flags of compare cycle `j + 2` are
-registered at its end and added to the count in the next cycle, so the count of a candidate
-starts at -30 at phase 1 of `e + 18` (the count register holds `m - 30`, and `x[12]` is that
-value shifted left by three), takes the flags of the last compare (phase 1 of `e + 21`) at the end
+registered at its end and added to the count in the next cycle. The count register holds `m - 30`,
+and `x[12]` is that value shifted left by three. It is loaded with -30 at the end of phase 1 of
+`e + 18`, the cycle in which the candidate starts, takes the flags of the last compare (phase 1 of `e + 21`) at the end
 of phase 2 and is final from phase 3 of `e + 21`. It is held until the next candidate starts.
 
 The builder registers the candidate where it arrives. The first lookup id is formed from the
@@ -541,8 +541,9 @@ The control word is taken in schedule cycle -2, in which the engine issues its f
 `x[12]` is final only in phase 3 of `e + 21`, after the inputs' sender has loaded, so it crosses
 in a group of its own one slot after the other inputs, with the same phases and therefore the same
 setup and hold (6.3). Its receiver holds the count of the candidate from the end of clk100 phase 3
-of `e + 22` until the end of clk100 phase 3 of the slot after the next candidate starts (`e' + 18`
-with `e' >= e + 8`), so the value taken in cycle 12 is the candidate's own. No stage grows, and the
+of `e + 22` until the end of clk100 phase 3 of the slot in which the next candidate starts
+(`e' + 18` with `e' >= e + 8`), so the value taken in cycle 12 (in `e + 25`) is the candidate's
+own. No stage grows, and the
 hand-off still takes one slot.
 
 ### 4.7 Fitter engine (one per quadrant, clk100)
