@@ -504,8 +504,10 @@ as a running count over the compare cycles. It uses the match flags that the com
 form, with no lookup, store port or slot of its own. The flags of compare cycle `j + 2` are
 registered at its end and added to the count in the next cycle. The count register holds `m - 30`,
 and `x[12]` is that value shifted left by three. It is loaded with -30 at the end of phase 1 of
-`e + 18`, the cycle in which the candidate starts, takes the flags of the last compare (phase 1 of `e + 21`) at the end
-of phase 2 and is final from phase 3 of `e + 21`. It is held until the next candidate starts.
+`e + 18`, the cycle in which the candidate starts, takes the flags of the last compare (phase 1 of
+`e + 21`) at the end of phase 2 and is final from phase 3 of `e + 21`. It is held until the next
+candidate starts. Lookups 0 and 1 made for a selection that is then not released (below) are not
+counted and leave the count of the previous candidate as it is.
 
 The builder registers the candidate where it arrives. The first lookup id is formed from the
 column and row presented ahead and registered in phase 4 of `e + 17`, so every lookup id leaves
@@ -642,7 +644,8 @@ condition holds, so that you can record a prescaled sample under looser cuts.
   `P` condition slots is flagged, and `P = 1` flags each of them.
 * `P = 0` turns the bit off and holds `n` at 0.
 * `n` is held at 0 until the first slot of the run state (local slot 1024 after the sync), so it
-  starts again after every recovery, and a clk125 reset clears it.
+  starts again after every recovery, and a clk125 reset clears it. Outside the run state bit 3 is
+  0 and the counters below do not count.
 * When the value of `P` taken for event slot `e` differs from the one taken for `e - 1`, the
   count starts again: `n` is taken as 0 for the update of `e`. A load through APPLY_SLOT that
   changes LOW_PRESCALE in slot `S` therefore restarts the count with event slot `S - 35`.
@@ -1188,7 +1191,8 @@ absent. While clk125 runs with its units in reset, the mirrors follow the counte
 
 Writes to 0x0100..0x0110 and, in the upgrade image, 0x0120..0x0128 are staged, and a read returns
 the staged value. The shipping image has no register at 0x0120..0x0128, 0x0220, 0x0224, 0x00E0 and
-0x00E4 and answers them as addresses in no row (2, or 1 while the clk125 domain is held). A write of `S` to
+0x00E4 and answers them as addresses in no row: 0x00E0 and 0x00E4 with 2, the others with 2, or 1
+while the clk125 domain is held. A write of `S` to
 APPLY_SLOT arms the load: the staged values reach the finders, the decision and the readout at the end
 of phase 0 of local slot `S`, so they are in effect from phase 1 of `S`. If `S` has already been
 reached, that is `(slot - S) mod 2^16 < 2^15`, they take effect at the next phase 0. A clk125
