@@ -41,6 +41,7 @@ F_LANES: int = 4
 F_LANE_BITS: int = 17
 SUMMARY_BITS: int = 13
 SUMMARY_BASE: int = 16
+F_LOW_BIT: int = 3
 F_RUN_BIT: int = 8
 F_IMAGE_BIT: int = 9
 F_EVENT_SHIFT: int = 12
@@ -294,15 +295,18 @@ class FieldVector(NamedTuple):
     image: int
     event_mod16: int
     summaries: tuple[int, int, int, int]  # packed 13-bit summaries
+    low: int = 0
 
 
 def pack_f(vertex: int, two_track: int, ungated: int, image: int, event_slot: int,
-           summaries: Sequence[int]) -> int:
+           summaries: Sequence[int], low: int = 0) -> int:
     """68-bit field vector F of a data frame; run bit set (Specification, section 1.5).
 
-    ``summaries`` are the four packed 13-bit quadrant summaries.
+    ``summaries`` are the four packed 13-bit quadrant summaries; ``low`` is bit 3, the
+    prescaled low-threshold bit of the upgrade image.
     """
     value = (vertex & 1) | ((two_track & 1) << 1) | ((ungated & 1) << 2)
+    value |= (low & 1) << F_LOW_BIT
     value |= 1 << F_RUN_BIT
     value |= (image & 1) << F_IMAGE_BIT
     value |= (event_slot % F_EVENT_MODULUS) << F_EVENT_SHIFT
@@ -318,7 +322,8 @@ def unpack_f(value: int) -> FieldVector:
     return FieldVector(vertex=value & 1, two_track=(value >> 1) & 1, ungated=(value >> 2) & 1,
                        run=(value >> F_RUN_BIT) & 1, image=(value >> F_IMAGE_BIT) & 1,
                        event_mod16=(value >> F_EVENT_SHIFT) & 0xF,
-                       summaries=summaries)  # type: ignore[arg-type]
+                       summaries=summaries,  # type: ignore[arg-type]
+                       low=(value >> F_LOW_BIT) & 1)
 
 
 def empty_f(image: int, event_slot: int) -> int:

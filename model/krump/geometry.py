@@ -53,6 +53,7 @@ BUILT_DELAY: int = 21       # builder output at e + 21
 FIT_START_DELAY: int = 22
 FIT_DONE_DELAY: int = 34
 CUT_DELAY: int = 35          # Z_CUT and S_CUT taken at phase 0 of e + 35
+PRESCALE_PHASE: int = 1      # LOW_PRESCALE taken and the count updated in phase 1 of e + 35
 MULTIPLICITY_DELAY: int = 36 # W_MULT taken at phase 2 of e + 36
 MULTIPLICITY_PHASE: int = 2
 DECIDE_DELAY: int = 37

@@ -10,6 +10,7 @@ records. Every time and slot held here is in model numbering; fields sent to the
 
 from __future__ import annotations
 
+import copy
 from dataclasses import dataclass, field
 from typing import NamedTuple
 
@@ -41,7 +42,17 @@ LEVEL_OFFSET: int = 2
 # Read at every call, so that a check can move one entry.
 THRESHOLD_TAKEN: dict[str, tuple[int, int]] = {
     "FIND_THRESHOLD": (g.MAP_DELAY, 0), "Z_CUT": (g.CUT_DELAY, 0), "S_CUT": (g.CUT_DELAY, 0),
-    "W_MULT": (g.MULTIPLICITY_DELAY, g.MULTIPLICITY_PHASE), "L_ACC": (0, 0)}
+    "W_MULT": (g.MULTIPLICITY_DELAY, g.MULTIPLICITY_PHASE), "L_ACC": (0, 0),
+    "Z_LOW": (g.CUT_DELAY, 0), "S_LOW": (g.CUT_DELAY, 0),
+    "LOW_PRESCALE": (g.CUT_DELAY, g.PRESCALE_PHASE)}
+
+# Stereo occupancy x[12] = 8*m - 240 (Specification, section 4.5)
+OCCUPANCY_SCALE: int = 8
+OCCUPANCY_OFFSET: int = -240
+
+# Low-threshold bit (Specification, section 4.9)
+PRESCALE_MODULUS: int = 1 << 16
+LOW_COUNTER_MODULUS: int = 1 << 32
 
 # Candidate states (section 4.4)
 ADMITTED: str = "admitted"
@@ -62,9 +73,11 @@ class ModelParams:
 
     PAGE_SWITCH_SLOT is a local event slot or None; with None every candidate uses page 0, else
     candidates with (local(e) - PAGE_SWITCH_SLOT) mod 2^16 < 2^15 use page 1. S_CUT None takes
-    the default of the committed weight file. ``weights`` None loads the committed weights.
-    ``loads`` holds the APPLY_SLOT loads of the run in order, each a local slot S and the staged
-    values that take effect at the end of phase 0 of S (section 8.1).
+    the reset value of the image, the default of its committed weight file. ``weights`` are the
+    shipping image's networks (12 inputs) and ``upgrade_weights`` the upgrade image's (13
+    inputs); None loads the committed ones. ``loads`` holds the APPLY_SLOT loads of the run in
+    order, each a local slot S and the staged values that take effect at the end of phase 0 of S
+    (section 8.1). Z_LOW, S_LOW and LOW_PRESCALE exist only in the upgrade image.
     """
 
     FIND_THRESHOLD: int = 3
@@ -72,9 +85,13 @@ class ModelParams:
     S_CUT: int | None = None
     W_MULT: int = 3
     L_ACC: int = 10
+    Z_LOW: int = 120
+    S_LOW: int = 32
+    LOW_PRESCALE: int = 8
     upgrade: bool = False
     PAGE_SWITCH_SLOT: int | None = None
     weights: tuple[network.FitterWeights, network.ClassifierWeights] | None = None
+    upgrade_weights: tuple[network.FitterWeights, network.ClassifierWeights] | None = None
     loads: tuple[tuple[int, dict[str, int]], ...] = ()
 
     def value_at(self, name: str, local_slot: int, phase: int) -> int:
@@ -98,8 +115,19 @@ class ModelParams:
         return 1 if delta < PAGE_WINDOW else 0
 
     def s_cut(self) -> int:
-        """Effective S_CUT (Specification, section 4.9)."""
-        return network.default_s_cut() if self.S_CUT is None else int(self.S_CUT)
+        """Effective S_CUT (Specification, sections 4.9 and 8.1)."""
+        if self.S_CUT is not None:
+            return int(self.S_CUT)
+        return network.upgrade_s_cut() if self.upgrade else network.default_s_cut()
+
+    def image_weights(self) -> tuple[network.FitterWeights, network.ClassifierWeights]:
+        """Fitter and classifier of this image (Specification, sections 4.7, 4.8 and 9)."""
+        chosen = self.upgrade_weights if self.upgrade else self.weights
+        return chosen if chosen is not None else network.load_image_weights(self.upgrade)
+
+    def inputs(self) -> int:
+        """Network inputs of this image: 12 in the shipping image, 13 in the upgrade image."""
+        return network.UPGRADE_INPUTS if self.upgrade else network.INPUTS
 
 
 def pack_entry(slot: int, fine: int, lr: int, prio: int) -> int:
@@ -173,6 +201,8 @@ class Candidate:
     are the scheduler's lookup results per axial index and id offset (0 where not read);
     ``counted`` the records that set t0 as (superlayer, data slot, id, fine);
     ``build_entries`` (4, BUILDER_SPAN) the builder's per stereo index and offset j (id k_c - BUILDER_HALF_SPAN + j).
+    ``x`` holds the twelve inputs of both images and ``occupancy`` the upgrade image's x[12]
+    (section 4.5), so the same build serves both images.
     """
 
     quadrant: int
@@ -186,6 +216,7 @@ class Candidate:
     sched_entries: np.ndarray = field(default_factory=lambda: np.zeros((4, 5), dtype=np.int64))
     build_entries: np.ndarray = field(default_factory=lambda: np.zeros((4, g.BUILDER_SPAN), dtype=np.int64))
     x: np.ndarray = field(default_factory=lambda: np.zeros(12, dtype=np.int64))
+    occupancy: int = OCCUPANCY_OFFSET
     counted: list[tuple[int, int, int, int]] = field(default_factory=list)
     built: bool = False
     z0: int = 0
@@ -193,6 +224,13 @@ class Candidate:
     score: int = 0
     passed: bool = False
     ungated: bool = False
+    low: bool = False
+
+    def inputs(self, count: int = network.INPUTS) -> np.ndarray:
+        """Network inputs: x[0..11], and x[12] when ``count`` is 13."""
+        if count == network.INPUTS:
+            return self.x
+        return np.append(self.x, np.int64(self.occupancy))
 
 
 @dataclass
@@ -206,6 +244,10 @@ class Trace:
     drops: (4, 3) counts per quadrant and cause (busy, late, no_t0).
     decision: (n_slots, 3) bits 0..2 of F per model event slot.
     F: F of the frame sent in model slot i (event slot i - 40), as Python ints.
+    low, low_bit, low_count, low_conditions, low_bits: (n_slots,) per model event slot e, the
+    low condition, bit 3 of F, the prescale count n and the counters LOW_CONDITIONS and LOW_BITS
+    after the update of e at the end of phase 1 of local slot e + 35 (section 4.9); all zero in
+    the shipping image.
     """
 
     n_slots: int
@@ -222,6 +264,11 @@ class Trace:
     drops: np.ndarray
     decision: np.ndarray = field(default_factory=lambda: np.zeros((0, 3), dtype=np.int64))
     F: list[int] = field(default_factory=list)
+    low: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=bool))
+    low_bit: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
+    low_count: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
+    low_conditions: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
+    low_bits: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
 
     def admitted(self) -> list[Candidate]:
         """Admitted candidates in admission order (Specification, section 4.4)."""
@@ -352,24 +399,36 @@ def select_and_hold(over: np.ndarray, peak: np.ndarray) -> tuple[np.ndarray, np.
     return hold, sel_valid, sel_col, sel_row
 
 
+def match_time(entry: int, t0: int) -> int | None:
+    """t - t0 of a store entry that is a match for event time t0, else None (section 4.5).
+
+    An entry matches when it is not empty and -256 <= t - t0 < 256, the slot difference taken
+    modulo 1024 and sign-extended.
+    """
+    if (entry >> 1) & 3 == 0:
+        return None
+    slot = entry >> ENTRY_SLOT_SHIFT
+    fine = (entry >> 3) & 0x1F
+    slot_delta = (slot - (t0 >> 5)) % STORE_SLOT_MODULUS
+    if slot_delta >= STORE_SLOT_MODULUS // 2:
+        slot_delta -= STORE_SLOT_MODULUS
+    delta_t = g.FINE_PER_SLOT * slot_delta + fine - (t0 & 0x1F)
+    if not -MATCH_HALF_WINDOW <= delta_t < MATCH_HALF_WINDOW:
+        return None
+    return delta_t
+
+
 def build_inputs(candidate: Candidate, centre: np.ndarray, alpha: np.ndarray) -> np.ndarray:
-    """Inputs x[12] from the builder's lookup results (Specification, section 4.5)."""
+    """Inputs x[0..11] from the builder's lookup results (Specification, section 4.5)."""
     x = np.zeros(12, dtype=np.int64)
     for i in range(len(g.STEREO_SL)):
         best: tuple[int, int, int, int] | None = None  # (|dk|, dk, t - t0, lr)
         for j in range(g.BUILDER_SPAN):
             entry = int(candidate.build_entries[i, j])
+            delta_t = match_time(entry, candidate.t0)
+            if delta_t is None:
+                continue
             lr = (entry >> 1) & 3
-            if lr == 0:
-                continue
-            slot = entry >> ENTRY_SLOT_SHIFT
-            fine = (entry >> 3) & 0x1F
-            slot_delta = (slot - (candidate.t0 >> 5)) % STORE_SLOT_MODULUS
-            if slot_delta >= STORE_SLOT_MODULUS // 2:
-                slot_delta -= STORE_SLOT_MODULUS
-            delta_t = g.FINE_PER_SLOT * slot_delta + fine - (candidate.t0 & 0x1F)
-            if not -MATCH_HALF_WINDOW <= delta_t < MATCH_HALF_WINDOW:
-                continue
             dk = j - g.BUILDER_HALF_SPAN
             key = (abs(dk), dk, delta_t, lr)
             if best is None or key[:2] < best[:2]:
@@ -379,6 +438,13 @@ def build_inputs(candidate: Candidate, centre: np.ndarray, alpha: np.ndarray) ->
             x[3 * i + 1] = WIRE_SCALE * best[1] + LR_SCALE * LR_SIGN[best[3]]
         x[3 * i + 2] = alpha[candidate.row, i]
     return np.clip(x, X_MIN, X_MAX)
+
+
+def stereo_occupancy(candidate: Candidate) -> int:
+    """x[12] = 8*m - 240, m the matches among the 60 stereo lookups (section 4.5)."""
+    matches = sum(match_time(int(entry), candidate.t0) is not None
+                  for entry in candidate.build_entries.reshape(-1))
+    return OCCUPANCY_SCALE * matches + OCCUPANCY_OFFSET
 
 
 class TriggerModel:
@@ -446,6 +512,7 @@ class TriggerModel:
                         candidate.build_entries[i, j] = stores[sl].lookup_entry(seg_id, j % 5)
                 if 5 * step + 5 >= g.BUILDER_SPAN:
                     candidate.x = build_inputs(candidate, self.centre, self.alpha)
+                    candidate.occupancy = stereo_occupancy(candidate)
                     candidate.built = True
             building = [c for c in building if not c.built]
 
@@ -489,13 +556,17 @@ class TriggerModel:
             trace.drops[q, DROP_CAUSES.index(candidate.status)] += 1
 
     def network(self, trace: Trace) -> None:
-        """Fitter and classifier outputs of every built candidate (sections 4.7 and 4.8)."""
+        """Fitter and classifier outputs of every built candidate (sections 4.7 and 4.8).
+
+        The shipping image runs its 12-input fitter, the upgrade image its 13-input fitter and
+        classifier; the weights must have the image's input count.
+        """
         built = [c for c in trace.candidates if c.built]
         if not built:
             return
-        fitter, classifier = (self.params.weights if self.params.weights is not None
-                              else network.load_default_weights())
-        x = np.stack([c.x for c in built])
+        fitter, classifier = self.params.image_weights()
+        count = self.params.inputs()
+        x = np.stack([c.inputs(count) for c in built])
         pages = np.array([c.page for c in built], dtype=np.int64)
         z0, theta = network.fitter_forward(x, fitter, pages)
         score = (network.classifier_forward(x, classifier, pages) if self.params.upgrade
@@ -509,12 +580,18 @@ class TriggerModel:
         """Decision per event slot and F per output slot (Specification, sections 1.5, 4.9)."""
         built = [c for c in trace.candidates if c.built]
         results = [Result(c.quadrant, c.event_slot, c.z0, c.theta, c.score) for c in built]
-        decision, fields, passed, ungated = decide_events(results, trace.n_slots, self.params)
-        for candidate, p, u in zip(built, passed, ungated):
+        outcome = decide_all(results, trace.n_slots, self.params)
+        for candidate, p, u, low in zip(built, outcome.passed, outcome.ungated, outcome.low_flags):
             candidate.passed = bool(p)
             candidate.ungated = bool(u)
-        trace.decision = decision
-        trace.F = fields
+            candidate.low = bool(low)
+        trace.decision = outcome.decision
+        trace.F = outcome.F
+        trace.low = outcome.low
+        trace.low_bit = outcome.low_bit
+        trace.low_count = outcome.low_count
+        trace.low_conditions = outcome.low_conditions
+        trace.low_bits = outcome.low_bits
 
     def run(self, records: np.ndarray, timing: np.ndarray | None = None) -> Trace:
         """Model a run from its link records (n_slots, 8, 3) (Specification, sections 4 and 7.2).
@@ -538,29 +615,112 @@ class Result(NamedTuple):
     score: int
 
 
-def decide_events(results: list[Result], n_slots: int, params: ModelParams
-                  ) -> tuple[np.ndarray, list[int], list[bool], list[bool]]:
+@dataclass
+class Prescale:
+    """State of the low-threshold prescale in the decision unit (Specification, section 4.9).
+
+    ``count`` is n; ``previous`` the LOW_PRESCALE taken for the event slot before (None after a
+    reset); ``conditions`` and ``bits`` are LOW_CONDITIONS and LOW_BITS.
+    """
+
+    count: int = 0
+    previous: int | None = None
+    conditions: int = 0
+    bits: int = 0
+
+    def update(self, low: bool, prescale: int, run: bool = True, reset: bool = False) -> int:
+        """One update at the end of phase 1 of local slot e + 35; returns bit 3 of event slot e.
+
+        ``prescale`` is LOW_PRESCALE as taken for e, ``run`` the run state and ``reset`` a clk125
+        reset in that cycle.
+        """
+        if reset:
+            self.count = self.conditions = self.bits = 0
+            self.previous = None
+            return 0
+        prescale %= PRESCALE_MODULUS
+        count = self.count if prescale == self.previous else 0
+        self.previous = prescale
+        if not run:
+            self.count = 0
+            return 0
+        if low:
+            self.conditions = (self.conditions + 1) % LOW_COUNTER_MODULUS
+        if not low or prescale == 0:
+            self.count = count if prescale else 0
+            return 0
+        if count + 1 == prescale:
+            self.count = 0
+            self.bits = (self.bits + 1) % LOW_COUNTER_MODULUS
+            return 1
+        self.count = count + 1
+        return 0
+
+
+class Decision(NamedTuple):
+    """Everything the decision unit gives for one run (Specification, sections 1.5, 4.9).
+
+    decision (n_slots, 3) bits 0..2 per model event slot; F of the frame sent in model slot i
+    (event slot i - 40; before the first event slot only run, image and e mod 16); per result
+    its pass, ungated and low flags; per model event slot e the low condition, bit 3, and n,
+    LOW_CONDITIONS and LOW_BITS after the update of e. The low fields are zero in the shipping
+    image.
+    """
+
+    decision: np.ndarray
+    F: list[int]
+    passed: list[bool]
+    ungated: list[bool]
+    low_flags: list[bool]
+    low: np.ndarray
+    low_bit: np.ndarray
+    low_count: np.ndarray
+    low_conditions: np.ndarray
+    low_bits: np.ndarray
+
+
+def decide_all(results: list[Result], n_slots: int, params: ModelParams) -> Decision:
     """Decision bits per event slot and F per output slot (Specification, sections 1.5, 4.9).
 
-    Returns decision (n_slots, 3) of bits 0..2 per model event slot, F of the frame sent in
-    model slot i (event slot i - 40; before the first event slot only run, image and e mod 16),
-    and per result its pass and ungated flags. The score is 0 in the shipping image.
+    The score is 0 in the shipping image. The prescale runs over the event slots 0 to
+    n_slots - 1 in the run state from its first slot, so n starts at 0 (section 4.9).
     """
     upgrade = params.upgrade
     image = int(upgrade)
     by_slot: dict[int, list[tuple[Result, bool, bool]]] = {}
     passing = np.zeros(n_slots, dtype=np.int64)
+    low = np.zeros(n_slots, dtype=bool)
     passed_flags: list[bool] = []
     ungated_flags: list[bool] = []
+    low_flags: list[bool] = []
     for result in results:
         event = local(result.event_slot)
         ungated = abs(result.z0) <= params.taken("Z_CUT", event)
         passed = ungated and (not upgrade or result.score >= params.taken("S_CUT", event))
+        is_low = upgrade and (abs(result.z0) <= params.taken("Z_LOW", event)
+                              and result.score >= params.taken("S_LOW", event))
         passed_flags.append(passed)
         ungated_flags.append(ungated)
+        low_flags.append(bool(is_low))
         by_slot.setdefault(result.event_slot, []).append((result, passed, ungated))
         if passed and 0 <= result.event_slot < n_slots:
             passing[result.event_slot] += 1
+        if is_low and 0 <= result.event_slot < n_slots:
+            low[result.event_slot] = True
+
+    # prescale count and counters, one update per event slot
+    low_bit = np.zeros(n_slots, dtype=np.int64)
+    low_count = np.zeros(n_slots, dtype=np.int64)
+    low_conditions = np.zeros(n_slots, dtype=np.int64)
+    low_bits = np.zeros(n_slots, dtype=np.int64)
+    if upgrade:
+        prescale = Prescale()
+        for e in range(n_slots):
+            low_bit[e] = prescale.update(bool(low[e]), params.taken("LOW_PRESCALE", local(e)))
+            low_count[e] = prescale.count
+            low_conditions[e] = prescale.conditions
+            low_bits[e] = prescale.bits
+
     decision = np.zeros((n_slots, 3), dtype=np.int64)
     fields: list[int] = []
     for out_slot in range(n_slots):
@@ -580,8 +740,38 @@ def decide_events(results: list[Result], n_slots: int, params: ModelParams
         window = int(passing[max(e - w_mult, 0):e + 1].sum())
         two_track = int(bool(vertex) and window >= 2)
         decision[e] = (vertex, two_track, any_ungated)
-        fields.append(frames.pack_f(vertex, two_track, any_ungated, image, e, summaries))
-    return decision, fields, passed_flags, ungated_flags
+        fields.append(frames.pack_f(vertex, two_track, any_ungated, image, e, summaries,
+                                    int(low_bit[e])))
+    return Decision(decision, fields, passed_flags, ungated_flags, low_flags, low, low_bit,
+                    low_count, low_conditions, low_bits)
+
+
+def decide_events(results: list[Result], n_slots: int, params: ModelParams
+                  ) -> tuple[np.ndarray, list[int], list[bool], list[bool]]:
+    """Decision bits, F and the pass and ungated flags per result (see decide_all)."""
+    outcome = decide_all(results, n_slots, params)
+    return outcome.decision, outcome.F, outcome.passed, outcome.ungated
+
+
+def both_images(records: np.ndarray, params: ModelParams) -> tuple[Trace, Trace]:
+    """Shipping and upgrade traces of one run, with the registers of ``params``.
+
+    The windows, finders, schedulers and builders run once; each image then runs its own
+    networks and decision on its own copy of the candidates (sections 4.2-4.9).
+    """
+    shipping_params = copy.copy(params)
+    shipping_params.upgrade = False
+    upgrade_params = copy.copy(params)
+    upgrade_params.upgrade = True
+    shipping_model = TriggerModel(shipping_params)
+    shipping = shipping_model.find(records)
+    upgrade = copy.deepcopy(shipping)
+    upgrade.params = upgrade_params
+    upgrade_model = TriggerModel(upgrade_params)
+    for image_model, trace in ((shipping_model, shipping), (upgrade_model, upgrade)):
+        image_model.network(trace)
+        image_model.decide(trace)
+    return shipping, upgrade
 
 
 def match_cell(candidates: list[Candidate], tracks: list) -> np.ndarray:
@@ -637,13 +827,15 @@ def match_hits(candidates: list[Candidate], records: np.ndarray, source: np.ndar
 class Features:
     """Builder inputs of admitted candidates with their truth (Specification, sections 4.5, 9).
 
-    X (n, 12) int64; quadrant, event_slot, col, row, t0, page (n,) int64; track (n,) index of the
+    X (n, 12) int64; occupancy (n,) x[12] of the upgrade image; quadrant, event_slot, col, row,
+    t0, page (n,) int64; track (n,) index of the
     true track that made at least two of the counted axial records, or -1 (fake); cell_track (n,)
     the track matched by the cell rule of section 9 (see match_cell), or -1; kind (n,) the kind
     of ``track`` or -1; z0_true (cm), theta_true (rad) (n,) float64, NaN for fakes.
     """
 
     X: np.ndarray
+    occupancy: np.ndarray
     quadrant: np.ndarray
     event_slot: np.ndarray
     col: np.ndarray
@@ -655,6 +847,12 @@ class Features:
     kind: np.ndarray
     z0_true: np.ndarray
     theta_true: np.ndarray
+
+    def inputs(self, count: int = network.INPUTS) -> np.ndarray:
+        """(n, count) network inputs: x[0..11], with x[12] appended when ``count`` is 13."""
+        if count == network.INPUTS:
+            return self.X
+        return np.concatenate([self.X, self.occupancy.reshape(-1, 1)], axis=1)
 
 
 def features(run, params: ModelParams | None = None) -> Features:
@@ -675,7 +873,7 @@ def features(run, params: ModelParams | None = None) -> Features:
     theta_true = np.array([run.truth[m].theta if m >= 0 else np.nan for m in match],
                           dtype=np.float64)
     X = (np.stack([c.x for c in built]) if n else np.zeros((0, 12), dtype=np.int64))
-    return Features(X=X, quadrant=column("quadrant"), event_slot=column("event_slot"),
+    return Features(X=X, occupancy=column("occupancy"), quadrant=column("quadrant"), event_slot=column("event_slot"),
                     col=column("col"), row=column("row"), t0=column("t0"), page=column("page"),
                     track=match, cell_track=match_cell(built, run.truth), kind=kind.reshape(n), z0_true=z0_true.reshape(n),
                     theta_true=theta_true.reshape(n))

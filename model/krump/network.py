@@ -10,6 +10,8 @@ import numpy as np
 
 # Formats of section 4.7
 INPUTS = 12
+UPGRADE_INPUTS = 13
+INPUT_COUNTS = (INPUTS, UPGRADE_INPUTS)
 FIT_HIDDEN = 14
 FIT_OUTPUTS = 2
 CLS_HIDDEN = 8
@@ -32,6 +34,7 @@ THETA_OFFSET_DEG = 90.0
 
 DATA_DIR = Path(__file__).resolve().parent / "data"
 DEFAULT_WEIGHTS = DATA_DIR / "weights.npz"
+UPGRADE_WEIGHTS = DATA_DIR / "weights_upgrade.npz"
 
 PageSelect = Union[int, np.ndarray]
 
@@ -40,9 +43,9 @@ PageSelect = Union[int, np.ndarray]
 class FitterWeights:
     """Fitter tables, page axis first (Specification, sections 4.7 and 8.3).
 
-    W1 (2, 14, 13): column 12 is the bias. W2 (2, 14, 15): column 14 is the
-    bias. W3 (2, 2, 15): row 0 z0, row 1 theta, column 14 the bias. ACT1, ACT2
-    (2, 1024): entry ``addr + 512`` is the output for address ``addr``.
+    W1 (2, 14, N + 1) with N = 12 (shipping) or 13 (upgrade) inputs: column N is the bias.
+    W2 (2, 14, 15): column 14 is the bias. W3 (2, 2, 15): row 0 z0, row 1 theta, column 14
+    the bias. ACT1, ACT2 (2, 1024): entry ``addr + 512`` is the output for address ``addr``.
     """
 
     W1: np.ndarray
@@ -51,9 +54,15 @@ class FitterWeights:
     ACT1: np.ndarray
     ACT2: np.ndarray
 
+    @property
+    def inputs(self) -> int:
+        """Number of network inputs N, without the bias."""
+        return int(self.W1.shape[-1]) - 1
+
     def check(self) -> None:
         """Raise when a shape or a value does not fit the formats of section 4.7."""
-        _check("W1", self.W1, (PAGES, FIT_HIDDEN, INPUTS + 1), WEIGHT_MIN, WEIGHT_MAX)
+        _check_count("W1", self.inputs)
+        _check("W1", self.W1, (PAGES, FIT_HIDDEN, self.inputs + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("W2", self.W2, (PAGES, FIT_HIDDEN, FIT_HIDDEN + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("W3", self.W3, (PAGES, FIT_OUTPUTS, FIT_HIDDEN + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("ACT1", self.ACT1, (PAGES, TABLE_SIZE), TABLE_MIN, TABLE_MAX)
@@ -69,8 +78,9 @@ class FitterWeights:
 class ClassifierWeights:
     """Classifier tables, page axis first (Specification, sections 4.8 and 8.3).
 
-    W1 (2, 8, 13), W2 (2, 8, 9), W3 (2, 1, 9), the last column of each the
-    bias; CACT1, CACT2 (2, 1024) as the fitter's tables.
+    W1 (2, 8, N + 1) with N = 13 inputs (12 in the release-1.0 set), W2 (2, 8, 9),
+    W3 (2, 1, 9), the last column of each the bias; CACT1, CACT2 (2, 1024) as the fitter's
+    tables.
     """
 
     W1: np.ndarray
@@ -79,9 +89,15 @@ class ClassifierWeights:
     CACT1: np.ndarray
     CACT2: np.ndarray
 
+    @property
+    def inputs(self) -> int:
+        """Number of network inputs N, without the bias."""
+        return int(self.W1.shape[-1]) - 1
+
     def check(self) -> None:
         """Raise when a shape or a value does not fit the formats of section 4.8."""
-        _check("W1", self.W1, (PAGES, CLS_HIDDEN, INPUTS + 1), WEIGHT_MIN, WEIGHT_MAX)
+        _check_count("W1", self.inputs)
+        _check("W1", self.W1, (PAGES, CLS_HIDDEN, self.inputs + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("W2", self.W2, (PAGES, CLS_HIDDEN, CLS_HIDDEN + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("W3", self.W3, (PAGES, CLS_OUTPUTS, CLS_HIDDEN + 1), WEIGHT_MIN, WEIGHT_MAX)
         _check("CACT1", self.CACT1, (PAGES, TABLE_SIZE), TABLE_MIN, TABLE_MAX)
@@ -101,6 +117,12 @@ def _check(name: str, array: np.ndarray, shape: tuple[int, ...], low: int, high:
         raise ValueError(f"{name}: dtype {array.dtype} is not an integer type")
     if array.min() < low or array.max() > high:
         raise ValueError(f"{name}: values outside {low}..{high}")
+
+
+def _check_count(name: str, inputs: int) -> None:
+    """Raise when a layer-1 table is for neither 12 nor 13 inputs."""
+    if inputs not in INPUT_COUNTS:
+        raise ValueError(f"{name}: {inputs} inputs, expected one of {INPUT_COUNTS}")
 
 
 def sat10(value: np.ndarray) -> np.ndarray:
@@ -141,11 +163,11 @@ def _page_weights(weights: np.ndarray, page: PageSelect) -> np.ndarray:
     return weights[np.asarray(page, dtype=np.int64)]
 
 
-def _check_inputs(x: np.ndarray) -> np.ndarray:
+def _check_inputs(x: np.ndarray, count: int) -> np.ndarray:
     """Return ``x`` as int64 after checking its shape and the signed 10-bit range."""
     x = np.asarray(x)
-    if x.shape[-1] != INPUTS:
-        raise ValueError(f"inputs: last axis {x.shape[-1]}, expected {INPUTS}")
+    if x.shape[-1] != count:
+        raise ValueError(f"inputs: last axis {x.shape[-1]}, expected {count}")
     if not np.issubdtype(x.dtype, np.integer):
         raise ValueError(f"inputs: dtype {x.dtype} is not an integer type")
     if x.size and (x.min() < INPUT_MIN or x.max() > INPUT_MAX):
@@ -165,7 +187,7 @@ def fitter_trace(x: np.ndarray, w: FitterWeights, page: PageSelect = 0) -> dict[
 
     Returns a1, h1 (..., 14), a2, h2 (..., 14), a3 (..., 2), z0, theta (...).
     """
-    x64 = _check_inputs(x)
+    x64 = _check_inputs(x, w.inputs)
     _check_page(page)
     a1 = layer(x64, _page_weights(w.W1, page))
     h1 = activate(a1, w.ACT1, page)
@@ -180,7 +202,7 @@ def fitter_trace(x: np.ndarray, w: FitterWeights, page: PageSelect = 0) -> dict[
 def fitter_forward(x: np.ndarray, w: FitterWeights, page: PageSelect = 0) -> tuple[np.ndarray, np.ndarray]:
     """Fitter outputs z0 (0.25 cm) and theta - 90 deg (0.25 deg), signed 10 bit.
 
-    ``x`` (..., 12) integer inputs; vectorised over the leading axes
+    ``x`` (..., N) integer inputs, N that of the weights; vectorised over the leading axes
     (Specification, section 4.7).
     """
     trace = fitter_trace(x, w, page)
@@ -192,7 +214,7 @@ def classifier_trace(x: np.ndarray, w: ClassifierWeights, page: PageSelect = 0) 
 
     Returns a1, h1 (..., 8), a2, h2 (..., 8), a3 (..., 1) and score (...).
     """
-    x64 = _check_inputs(x)
+    x64 = _check_inputs(x, w.inputs)
     _check_page(page)
     a1 = layer(x64, _page_weights(w.W1, page))
     h1 = activate(a1, w.CACT1, page)
@@ -220,7 +242,7 @@ def tanh_table(scale: float) -> np.ndarray:
     return np.clip(values, TABLE_MIN, TABLE_MAX).astype(np.int16)
 
 
-def placeholder_weights(seed: int) -> tuple[FitterWeights, ClassifierWeights]:
+def placeholder_weights(seed: int, inputs: int = INPUTS) -> tuple[FitterWeights, ClassifierWeights]:
     """Deterministic untrained weights for benches before training exists.
 
     Weights are drawn from a seeded generator and include both extremes of the
@@ -238,11 +260,11 @@ def placeholder_weights(seed: int) -> tuple[FitterWeights, ClassifierWeights]:
     def table(scale: float) -> np.ndarray:
         return np.stack([tanh_table(scale), tanh_table(scale)])
 
-    fitter = FitterWeights(W1=draw((FIT_HIDDEN, INPUTS + 1), 24.0),
+    fitter = FitterWeights(W1=draw((FIT_HIDDEN, inputs + 1), 24.0),
                            W2=draw((FIT_HIDDEN, FIT_HIDDEN + 1), 40.0),
                            W3=draw((FIT_OUTPUTS, FIT_HIDDEN + 1), 60.0),
                            ACT1=table(128.0), ACT2=table(96.0))
-    classifier = ClassifierWeights(W1=draw((CLS_HIDDEN, INPUTS + 1), 24.0),
+    classifier = ClassifierWeights(W1=draw((CLS_HIDDEN, inputs + 1), 24.0),
                                    W2=draw((CLS_HIDDEN, CLS_HIDDEN + 1), 40.0),
                                    W3=draw((CLS_OUTPUTS, CLS_HIDDEN + 1), 60.0),
                                    CACT1=table(128.0), CACT2=table(96.0))
@@ -282,11 +304,30 @@ def load_weights(path: Path) -> tuple[FitterWeights, ClassifierWeights, int]:
 
 
 def load_default_weights() -> tuple[FitterWeights, ClassifierWeights]:
-    """The committed weights that are also the EBR initial values."""
+    """The committed release-1.0 weights: the shipping fitter's EBR initial values.
+
+    The classifier of this file has 12 inputs and is used by no image since release 1.1.
+    """
     fitter, classifier, _ = load_weights(DEFAULT_WEIGHTS)
     return fitter, classifier
 
 
+def load_upgrade_weights() -> tuple[FitterWeights, ClassifierWeights]:
+    """The committed 13-input weights of the upgrade image (Specification, section 9)."""
+    fitter, classifier, _ = load_weights(UPGRADE_WEIGHTS)
+    return fitter, classifier
+
+
+def load_image_weights(upgrade: bool) -> tuple[FitterWeights, ClassifierWeights]:
+    """The committed weights of one image."""
+    return load_upgrade_weights() if upgrade else load_default_weights()
+
+
 def default_s_cut() -> int:
-    """Default of register S_CUT from cut tuning (Specification, sections 4.9 and 9)."""
+    """Reset value of S_CUT in the shipping image (Specification, sections 4.9 and 9)."""
     return load_weights(DEFAULT_WEIGHTS)[2]
+
+
+def upgrade_s_cut() -> int:
+    """Reset value of S_CUT in the upgrade image, tuned for its networks (section 9)."""
+    return load_weights(UPGRADE_WEIGHTS)[2]

@@ -58,7 +58,7 @@ KIND_CODES = {"fake": FAKE, "vertex": VERTEX, "displaced": DISPLACED}
 
 @dataclass
 class Samples:
-    """Built candidates with truth: x (N, 12) int, kind (N,), z0_cm, theta_deg (NaN for fakes)."""
+    """Built candidates with truth: x (N, 12 or 13) int, kind (N,), z0_cm, theta_deg (NaN for fakes)."""
 
     x: np.ndarray
     kind: np.ndarray
@@ -66,12 +66,12 @@ class Samples:
     theta_deg: np.ndarray
 
 
-def collect(seed_range: range, label: str) -> Samples:
+def collect(seed_range: range, label: str, inputs: int = network.INPUTS) -> Samples:
     """Built candidates of one generator run per seed, with truth (Specification, section 9).
 
     A candidate is true when one truth track made at least two of its counted
     axial records, and a fake otherwise; its targets are that track's z0 and
-    theta.
+    theta. ``inputs`` is 12 for the shipping networks and 13 for the upgrade's.
     """
     parts = []
     start = time.time()
@@ -82,7 +82,8 @@ def collect(seed_range: range, label: str) -> Samples:
                         np.where(built.kind == generator.KIND_DISPLACED, DISPLACED, VERTEX))
         z0 = built.z0_true
         theta = np.degrees(built.theta_true)
-        parts.append(Samples(x=built.X.astype(np.int64), kind=kind, z0_cm=z0, theta_deg=theta))
+        parts.append(Samples(x=built.inputs(inputs).astype(np.int64), kind=kind, z0_cm=z0,
+                             theta_deg=theta))
         if count % 25 == 0 or count == len(seed_range):
             print(f"train: {label}: {count}/{len(seed_range)} runs ({time.time() - start:.0f} s)",
                   flush=True)
@@ -174,15 +175,19 @@ def _initial(shape_list: list[tuple[int, int]], x: np.ndarray, scales: tuple[flo
     return params
 
 
-def fit(layers: Layers, x: np.ndarray, loss_grad, rng: np.random.Generator, label: str) -> None:
-    """Adam over minibatches: float epochs, then quantisation-aware epochs."""
+def fit(layers: Layers, x: np.ndarray, loss_grad, rng: np.random.Generator, label: str,
+        first_epoch: int = 0) -> None:
+    """Adam over minibatches: float epochs, then quantisation-aware epochs.
+
+    ``first_epoch`` skips the start of the schedule, for a network that starts trained.
+    """
     moments = [np.zeros_like(p) for p in layers.params]
     squares = [np.zeros_like(p) for p in layers.params]
     step = 0
     float_epochs = FLOAT_EPOCHS[label]
     total = float_epochs + QUANTISED_EPOCHS[label]
     start = time.time()
-    for epoch in range(total):
+    for epoch in range(first_epoch, total):
         quantised = epoch >= float_epochs
         rate = LEARNING_RATE[0] * (LEARNING_RATE[1] / LEARNING_RATE[0]) ** (epoch / (total - 1))
         order = rng.permutation(len(x))
@@ -226,23 +231,40 @@ def fitter_targets(data: Samples) -> np.ndarray:
     return np.clip(np.stack([z0, theta], axis=1), network.INPUT_MIN, network.INPUT_MAX)
 
 
-def train_fitter(data: Samples) -> FitterWeights:
-    """Regress z0 and theta of candidates matched to a true track."""
+def widened(fitter: FitterWeights, inputs: int) -> list[np.ndarray]:
+    """Page 0 of a trained fitter as float parameters, with zero weights for the inputs it
+    lacks inserted before the bias column."""
+    w1 = fitter.W1[0].astype(np.float64)
+    extra = np.zeros((w1.shape[0], inputs - fitter.inputs))
+    w1 = np.concatenate([w1[:, :-1], extra, w1[:, -1:]], axis=1)
+    return [w1, fitter.W2[0].astype(np.float64), fitter.W3[0].astype(np.float64)]
+
+
+def train_fitter(data: Samples, start: FitterWeights | None = None) -> FitterWeights:
+    """Regress z0 and theta of candidates matched to a true track.
+
+    With ``start`` the fitter begins as that trained fitter, zero weights on the inputs it
+    lacks, and takes only the quantisation-aware epochs.
+    """
     rng = np.random.default_rng(seeds.FITTER_INIT_SEED)
     true = data.kind != FAKE
     x = data.x[true]
     target = fitter_targets(data)[true]
     spread = target.std(axis=0)
-    shapes = [(network.FIT_HIDDEN, network.INPUTS), (network.FIT_HIDDEN, network.FIT_HIDDEN),
+    shapes = [(network.FIT_HIDDEN, data.x.shape[1]), (network.FIT_HIDDEN, network.FIT_HIDDEN),
               (network.FIT_OUTPUTS, network.FIT_HIDDEN)]
     layers = Layers(_initial(shapes, x, FIT_TABLE_SCALES, rng), FIT_TABLE_SCALES)
     layers.params[-1][:, -1] = target.mean(axis=0)
+    first_epoch = 0
+    if start is not None:
+        layers.params = widened(start, data.x.shape[1])
+        first_epoch = FLOAT_EPOCHS["fitter"]
 
     def loss_grad(out: np.ndarray, batch: np.ndarray) -> tuple[float, np.ndarray]:
         error = (out - target[batch]) / spread
         return float(np.mean(np.sum(error ** 2, axis=1))), 2.0 * error / spread / len(batch)
 
-    fit(layers, x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED), "fitter")
+    fit(layers, x, loss_grad, np.random.default_rng(seeds.SHUFFLE_SEED), "fitter", first_epoch)
     w1, w2, w3 = _integer_layers(layers)
     act1, act2 = _tables(FIT_TABLE_SCALES)
     weights = FitterWeights(W1=w1, W2=w2, W3=w3, ACT1=act1, ACT2=act2)
@@ -258,7 +280,7 @@ def train_classifier(data: Samples, restart: int) -> ClassifierWeights:
     rng = np.random.default_rng(seeds.CLASSIFIER_INIT_SEED + restart)
     label = (data.kind != FAKE).astype(np.float64)
     balance = np.where(label > 0, 0.5 / label.mean(), 0.5 / (1.0 - label.mean()))
-    shapes = [(network.CLS_HIDDEN, network.INPUTS), (network.CLS_HIDDEN, network.CLS_HIDDEN),
+    shapes = [(network.CLS_HIDDEN, data.x.shape[1]), (network.CLS_HIDDEN, network.CLS_HIDDEN),
               (network.CLS_OUTPUTS, network.CLS_HIDDEN)]
     layers = Layers(_initial(shapes, data.x, CLS_TABLE_SCALES, rng), CLS_TABLE_SCALES)
 
@@ -280,26 +302,40 @@ def train_classifier(data: Samples, restart: int) -> ClassifierWeights:
     return weights
 
 
-def tune_s_cut(data: Samples, fitter: FitterWeights, classifier: ClassifierWeights) -> dict:
+def tune_s_cut(data: Samples, fitter: FitterWeights, classifier: ClassifierWeights,
+               shipping_fitter: FitterWeights | None = None) -> dict:
     """Choose S_CUT on the tuning seeds (Specification, sections 4.9 and 9).
 
     S_CUT is the largest value that keeps KEEP_TARGET of the vertex candidates
     the shipping cut accepts; candidates are judged with the integer networks.
+    With ``shipping_fitter`` the shipping image has a fitter of its own (12 inputs,
+    release 1.0), and a candidate is kept when it passes the upgrade's own |z0| cut
+    and the score cut.
     """
     z0, _ = network.fitter_forward(data.x, fitter)
     score = network.classifier_forward(data.x, classifier)
-    shipping = np.abs(z0) <= Z_CUT
+    if shipping_fitter is None:
+        shipping = np.abs(z0) <= Z_CUT
+        gate = np.ones(len(z0), dtype=bool)
+    else:
+        shipping_z0, _ = network.fitter_forward(data.x[:, :shipping_fitter.inputs], shipping_fitter)
+        shipping = np.abs(shipping_z0) <= Z_CUT
+        gate = np.abs(z0) <= Z_CUT
     vertex = shipping & (data.kind == VERTEX)
     fake = shipping & (data.kind == FAKE)
     best = 0
     for cut in range(network.SCORE_MAX + 1):
-        if np.mean(score[vertex] >= cut) >= KEEP_TARGET:
+        if np.mean(gate[vertex] & (score[vertex] >= cut)) >= KEEP_TARGET:
             best = cut
-    keep = float(np.mean(score[vertex] >= best))
-    reject = float(np.mean(score[fake] < best))
+    keep = float(np.mean(gate[vertex] & (score[vertex] >= best)))
+    reject = float(np.mean(~gate[fake] | (score[fake] < best)))
     print(f"train: S_CUT {best}: tuning keep {keep:.4f}, fake rejection {reject:.4f}")
-    return {"s_cut": best, "tuning_keep": keep, "tuning_fake_rejection": reject,
-            "tuning_vertex_candidates": int(vertex.sum()), "tuning_fake_candidates": int(fake.sum())}
+    record = {"s_cut": best, "tuning_keep": keep, "tuning_fake_rejection": reject,
+              "tuning_vertex_candidates": int(vertex.sum()), "tuning_fake_candidates": int(fake.sum())}
+    if shipping_fitter is not None:
+        record["tuning_keep_z0_alone"] = float(np.mean(gate[vertex]))
+        record["tuning_keep_score_alone"] = float(np.mean(score[vertex] >= best))
+    return record
 
 
 def z_cut_scan(data: Samples, fitter: FitterWeights) -> dict:
@@ -317,36 +353,46 @@ def z_cut_scan(data: Samples, fitter: FitterWeights) -> dict:
     return scan
 
 
-def write_placeholder() -> None:
-    """Write deterministic untrained weights to the default weight file."""
-    fitter, classifier = network.placeholder_weights(seeds.PLACEHOLDER_SEED)
-    network.save_weights(network.DEFAULT_WEIGHTS, fitter, classifier, PLACEHOLDER_S_CUT,
-                         "placeholder: python -m krump.train --placeholder")
-    print(f"train: wrote placeholder weights to {network.DEFAULT_WEIGHTS}")
+def write_placeholder(upgrade: bool) -> None:
+    """Write deterministic untrained weights to one image's default weight file."""
+    inputs = network.UPGRADE_INPUTS if upgrade else network.INPUTS
+    path = network.UPGRADE_WEIGHTS if upgrade else network.DEFAULT_WEIGHTS
+    fitter, classifier = network.placeholder_weights(seeds.PLACEHOLDER_SEED, inputs)
+    command = "python -m krump.train --placeholder" + (" --upgrade" if upgrade else "")
+    network.save_weights(path, fitter, classifier, PLACEHOLDER_S_CUT, "placeholder: " + command)
+    print(f"train: wrote placeholder weights to {path}")
 
 
 def main(argv: list[str] | None = None) -> int:
     """Command line entry point."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--placeholder", action="store_true", help="write untrained weights")
-    parser.add_argument("--out", type=Path, default=network.DEFAULT_WEIGHTS)
+    parser.add_argument("--upgrade", action="store_true",
+                        help="train the upgrade image's 13-input networks")
+    parser.add_argument("--out", type=Path, default=None)
     args = parser.parse_args(argv)
     if args.placeholder:
-        write_placeholder()
+        write_placeholder(args.upgrade)
         return 0
+    out = args.out or (network.UPGRADE_WEIGHTS if args.upgrade else network.DEFAULT_WEIGHTS)
+    inputs = network.UPGRADE_INPUTS if args.upgrade else network.INPUTS
+    shipping_fitter = network.load_default_weights()[0] if args.upgrade else None
 
     start = time.time()
-    train = collect(seeds.TRAIN_SEEDS, "train")
-    tune = collect(seeds.TUNE_SEEDS, "tune")
-    print(f"train: {len(train.x)} training and {len(tune.x)} tuning candidates "
-          f"({time.time() - start:.0f} s)", flush=True)
-    fitter = train_fitter(train)
+    train = collect(seeds.TRAIN_SEEDS, "train", inputs)
+    tune = collect(seeds.TUNE_SEEDS, "tune", inputs)
+    print(f"train: {len(train.x)} training and {len(tune.x)} tuning candidates with {inputs} "
+          f"inputs ({time.time() - start:.0f} s)", flush=True)
+    # The upgrade fitter starts as the shipping fitter. Trained from a random start it disagreed
+    # with the shipping |z0| cut on 2.6% of the shipped vertex candidates, more than the keep
+    # target leaves, so no S_CUT met the tuning rule.
+    fitter = train_fitter(train, shipping_fitter)
     # keep the restart that rejects most fakes at the keep target on the tuning seeds
     best: tuple[ClassifierWeights, dict] | None = None
     rejections = []
     for restart in range(CLASSIFIER_RESTARTS):
         candidate = train_classifier(train, restart)
-        tuned = tune_s_cut(tune, fitter, candidate)
+        tuned = tune_s_cut(tune, fitter, candidate, shipping_fitter)
         rejections.append(round(tuned["tuning_fake_rejection"], 4))
         if best is None or tuned["tuning_fake_rejection"] > best[1]["tuning_fake_rejection"]:
             best = (candidate, tuned)
@@ -358,10 +404,11 @@ def main(argv: list[str] | None = None) -> int:
     record["training_candidates"] = {name: int(np.sum(train.kind == code))
                                      for name, code in KIND_CODES.items()}
     record["seconds"] = round(time.time() - start)
-    network.save_weights(args.out, fitter, classifier, record["s_cut"], "python -m krump.train")
-    record_path = args.out.with_name("training.json")
+    command = "python -m krump.train" + (" --upgrade" if args.upgrade else "")
+    network.save_weights(out, fitter, classifier, record["s_cut"], command)
+    record_path = out.with_name("training_upgrade.json" if args.upgrade else "training.json")
     record_path.write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
-    print(f"train: wrote {args.out} and {record_path} ({record['seconds']} s)")
+    print(f"train: wrote {out} and {record_path} ({record['seconds']} s)")
     return 0
 
 

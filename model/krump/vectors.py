@@ -8,6 +8,7 @@ section 7.2); hex fields are unsigned, signed fields are two's complement of the
 from __future__ import annotations
 
 import argparse
+import copy
 import json
 import math
 import pathlib
@@ -29,6 +30,22 @@ LOOKUP_SEED: int = 2101
 NETWORK_SEED: int = 2201
 DECISION_SEED: int = 2301
 DECISION_SLOTS: int = 2000
+LOW_SEED: int = 2311
+LOW_SLOTS: int = 3000
+LOW_RESULT_RATE: float = 0.6
+LOW_EDGE_SHARE: float = 0.3      # results placed on a Z_LOW or S_LOW boundary
+# Register loads of decision_low.hex: model event slot from which LOW_PRESCALE changes, values
+LOW_LOADS: tuple[tuple[int, dict[str, int]], ...] = (
+    (400, {"LOW_PRESCALE": 1}),
+    (700, {"LOW_PRESCALE": 2}),
+    (1000, {"LOW_PRESCALE": 0}),
+    (1300, {"LOW_PRESCALE": 3, "Z_LOW": 60, "S_LOW": 128}),
+    (1600, {"LOW_PRESCALE": 5}),
+    (1650, {"LOW_PRESCALE": 7}),
+    (1900, {"LOW_PRESCALE": 65535, "Z_LOW": 200, "S_LOW": 0}),
+    (2200, {"LOW_PRESCALE": 4, "Z_LOW": 0, "S_LOW": 256}),
+    (2400, {"LOW_PRESCALE": 8, "Z_LOW": 120, "S_LOW": 32}),
+)
 SWEEP_SEED: int = 2401
 SWEEP_SPACING: int = 16
 SWEEP_STEPS: int = 17            # quarter-column steps over +-2 columns
@@ -67,37 +84,36 @@ def param_dict(params: m.ModelParams) -> dict[str, object]:
             "PAGE_SWITCH_SLOT": params.PAGE_SWITCH_SLOT}
 
 
+def upgrade_param_dict(params: m.ModelParams) -> dict[str, object]:
+    """Registers of the upgrade image that differ from the shipping image's, for meta.json."""
+    return {"S_CUT": params.s_cut(), "Z_LOW": params.Z_LOW, "S_LOW": params.S_LOW,
+            "LOW_PRESCALE": params.LOW_PRESCALE}
+
+
 def upgrade_of(params: m.ModelParams) -> m.ModelParams:
     """The same registers in the upgrade image."""
-    return m.ModelParams(FIND_THRESHOLD=params.FIND_THRESHOLD, Z_CUT=params.Z_CUT,
-                         S_CUT=params.S_CUT, W_MULT=params.W_MULT, L_ACC=params.L_ACC, upgrade=True,
-                         PAGE_SWITCH_SLOT=params.PAGE_SWITCH_SLOT, weights=params.weights,
-                         loads=params.loads)
+    upgrade = copy.copy(params)
+    upgrade.upgrade = True
+    return upgrade
 
 
 def model_both_images(records: np.ndarray, params: m.ModelParams) -> tuple[m.Trace, list[int]]:
     """Shipping trace and the upgrade image's F for the same records (sections 4.9, 8.3)."""
-    upgrade_model = m.TriggerModel(upgrade_of(params))
-    trace = upgrade_model.find(records)
-    upgrade_model.network(trace)
-    upgrade_model.decide(trace)
-    upgrade_f = list(trace.F)
-    shipping_model = m.TriggerModel(params)
-    shipping_model.network(trace)
-    shipping_model.decide(trace)
-    return trace, upgrade_f
+    shipping, upgrade = m.both_images(records, params)
+    return shipping, list(upgrade.F)
 
 
-def weight_info() -> str:
-    """Provenance line of the committed weight file."""
-    with np.load(network.DEFAULT_WEIGHTS) as data:
+def weight_info(path: pathlib.Path = network.DEFAULT_WEIGHTS) -> str:
+    """Provenance line of a committed weight file."""
+    with np.load(path) as data:
         return str(data["info"])
 
 
 def write_top(out: pathlib.Path, name: str, run: gen.Run, params: m.ModelParams,
               extra: dict[str, object]) -> dict[str, object]:
     """Top-level case: links.hex, timing.hex, expect_F.hex, expect_F_upgrade.hex, meta.json."""
-    trace, upgrade_f = model_both_images(run.records, params)
+    trace, upgrade = m.both_images(run.records, params)
+    upgrade_f = list(upgrade.F)
     case = out / name
     header = " ".join("l{}r{}".format(link, lane) for link in range(g.N_LINKS)
                       for lane in range(g.N_LANES))
@@ -119,7 +135,11 @@ def write_top(out: pathlib.Path, name: str, run: gen.Run, params: m.ModelParams,
         "drops": {cause: trace.drops[:, k].tolist() for k, cause in enumerate(m.DROP_CAUSES)},
         "decision_bits_set": trace.decision.sum(axis=0).tolist(),
         "upgrade_vertex_bits_set": int(sum(v & 1 for v in upgrade_f[g.OUTPUT_DELAY:])),
+        "upgrade_low_bits_set": int(sum((v >> frames.F_LOW_BIT) & 1
+                                        for v in upgrade_f[g.OUTPUT_DELAY:])),
+        "upgrade_params": upgrade_param_dict(upgrade.params),
         "weights": weight_info(),
+        "weights_upgrade": weight_info(network.UPGRADE_WEIGHTS),
     }
     meta.update(extra)
     (case / "meta.json").write_text(json.dumps(meta, indent=1, sort_keys=True) + "\n")
@@ -221,8 +241,11 @@ def scheduler_vectors(out: pathlib.Path, tag: str, trace: m.Trace,
     write_lines(out / "unit" / "scheduler_{}.hex".format(tag), header, lines)
 
 
-def builder_vectors(out: pathlib.Path, tag: str, trace: m.Trace, centre: np.ndarray) -> None:
-    """Per admitted candidate: candidate and lookup ids/data in; x[12] out (section 4.5)."""
+def builder_vectors(out: pathlib.Path, tag: str, trace: m.Trace, centre: np.ndarray,
+                    upgrade: bool = False) -> None:
+    """Per admitted candidate: candidate and lookup ids/data in; x[0..11] out, and x[12] in the
+    upgrade image (section 4.5)."""
+    inputs = network.UPGRADE_INPUTS if upgrade else network.INPUTS
     lines = []
     for c in trace.candidates:
         if not c.built:
@@ -233,24 +256,27 @@ def builder_vectors(out: pathlib.Path, tag: str, trace: m.Trace, centre: np.ndar
             for j in range(g.BUILDER_SPAN):
                 seg_id = (int(centre[c.col, c.row, i]) - g.BUILDER_HALF_SPAN + j) % g.N_SL[sl]
                 fields += [hex_field(seg_id, 9), hex_field(c.build_entries[i, j], 18)]
-        fields += [hex_field(v, 10) for v in c.x]
+        fields += [hex_field(v, 10) for v in c.inputs(inputs)]
         lines.append(" ".join(fields))
     header = "q e col row t0 page" + "".join(" id{0}_{1} data{0}_{1}".format(i, j)
                                              for i in range(4) for j in range(g.BUILDER_SPAN)) + "".join(
-        " x{}".format(k) for k in range(12))
-    write_lines(out / "unit" / "builder_{}.hex".format(tag), header, lines)
+        " x{}".format(k) for k in range(inputs))
+    name = "builder_{}_upgrade.hex" if upgrade else "builder_{}.hex"
+    write_lines(out / "unit" / name.format(tag), header, lines)
 
 
-def network_vectors(out: pathlib.Path, inputs: np.ndarray) -> None:
-    """Fitter and classifier stream: x[12], page in; z0, theta, score out (sections 4.7, 4.8).
+def network_vectors(out: pathlib.Path, inputs: np.ndarray, upgrade: bool = False) -> None:
+    """Fitter and classifier stream: inputs, page in; z0, theta, score out (sections 4.7, 4.8).
 
     The first half of the candidates arrive back to back (every 8 slots), the rest with random
     gaps of 8 to 20 slots; pages alternate in blocks of 16; the stream ends with the extreme
-    inputs -512 and 511 on every input.
+    inputs -512 and 511 on every input. The shipping file has 12 inputs and the release-1.0
+    weights, the upgrade file 13 inputs and the upgrade weights.
     """
     rng = np.random.default_rng(NETWORK_SEED)
-    fitter, classifier = network.load_default_weights()
-    x = np.concatenate([inputs, np.full((1, 12), m.X_MIN), np.full((1, 12), m.X_MAX)])
+    fitter, classifier = network.load_image_weights(upgrade)
+    count = inputs.shape[1]
+    x = np.concatenate([inputs, np.full((1, count), m.X_MIN), np.full((1, count), m.X_MAX)])
     n = len(x)
     gaps = np.where(np.arange(n) < n // 2, g.ENGINE_SPACING,
                     rng.integers(g.ENGINE_SPACING, 21, size=n))
@@ -263,16 +289,20 @@ def network_vectors(out: pathlib.Path, inputs: np.ndarray) -> None:
         fields = [hex_field(slots[k], 16), str(pages[k])] + [hex_field(v, 10) for v in x[k]]
         fields += [hex_field(z0[k], 10), hex_field(theta[k], 10), hex_field(score[k], 8)]
         lines.append(" ".join(fields))
-    header = "e page" + "".join(" x{}".format(k) for k in range(12)) + " z0 theta score"
-    write_lines(out / "unit" / "network.hex", header, lines)
+    header = "e page" + "".join(" x{}".format(k) for k in range(count)) + " z0 theta score"
+    write_lines(out / "unit" / ("network_upgrade.hex" if upgrade else "network.hex"), header, lines)
 
 
 def decision_vectors(out: pathlib.Path, params: m.ModelParams) -> None:
     """Quadrant results in, F of both images out, per event slot (sections 1.5 and 4.9).
 
     Each quadrant has a result with probability 0.5 in every eighth slot at a random phase
-    (engine spacing), z0 uniform in -100..100, theta in -512..511, score in 0..255.
+    (engine spacing), z0 uniform in -100..100, theta in -512..511, score in 0..255. Both images
+    take the S_CUT of ``params`` and LOW_PRESCALE is 0, so bit 3 is 0 in both columns.
     """
+    params = copy.copy(params)
+    params.S_CUT = params.s_cut()
+    params.LOW_PRESCALE = 0
     rng = np.random.default_rng(DECISION_SEED)
     results = []
     for q in range(g.N_QUADRANTS):
@@ -299,6 +329,68 @@ def decision_vectors(out: pathlib.Path, params: m.ModelParams) -> None:
         " F_shipping F_upgrade (Z_CUT {} S_CUT {} W_MULT {})".format(
             params.Z_CUT, params.s_cut(), params.W_MULT)
     write_lines(out / "unit" / "decision.hex", header, lines)
+
+
+def low_results(rng: np.random.Generator, params: m.ModelParams) -> list[m.Result]:
+    """Engine results for decision_low.hex, a share of them on the Z_LOW and S_LOW edges."""
+    results = []
+    for q in range(g.N_QUADRANTS):
+        e = int(rng.integers(g.ENGINE_SPACING))
+        while e < LOW_SLOTS - g.OUTPUT_DELAY:
+            if rng.random() < LOW_RESULT_RATE:
+                event = m.local(e)
+                z_low = params.taken("Z_LOW", event)
+                s_low = params.taken("S_LOW", event)
+                z0 = int(rng.integers(-200, 201))
+                score = int(rng.integers(256))
+                if rng.random() < LOW_EDGE_SHARE:
+                    z0 = int(rng.choice([-1, 1])) * min(z_low + int(rng.integers(2)), 511)
+                if rng.random() < LOW_EDGE_SHARE:
+                    score = min(max(s_low - int(rng.integers(2)), 0), 255)
+                results.append(m.Result(q, e, z0, int(rng.integers(-512, 512)), score))
+            e += g.ENGINE_SPACING + int(rng.integers(4))
+    return results
+
+
+def decision_low_vectors(out: pathlib.Path, params: m.ModelParams) -> None:
+    """Quadrant results and low-threshold registers in; F, low condition, bit 3, prescale
+    count and counters out, per event slot (Specification, sections 1.5 and 4.9).
+
+    The registers change through APPLY_SLOT loads named so that LOW_PRESCALE changes for the
+    event slots of LOW_LOADS (Z_LOW and S_LOW one event slot later); the first line is the
+    first event slot of the run state.
+    """
+    loads = tuple((m.local(e) + g.CUT_DELAY, values) for e, values in LOW_LOADS)
+    upgrade = upgrade_of(params)
+    upgrade.loads = loads
+    shipping = copy.copy(params)
+    shipping.loads = loads
+    rng = np.random.default_rng(LOW_SEED)
+    results = low_results(rng, upgrade)
+    shipping_f = m.decide_all(results, LOW_SLOTS, shipping).F
+    outcome = m.decide_all(results, LOW_SLOTS, upgrade)
+    table: dict[tuple[int, int], m.Result] = {(r.event_slot, r.quadrant): r for r in results}
+    lines = []
+    for e in range(LOW_SLOTS - g.OUTPUT_DELAY):
+        event = m.local(e)
+        fields = [hex_field(event, 16)]
+        for q in range(g.N_QUADRANTS):
+            r = table.get((e, q))
+            fields += ([str(1), hex_field(r.z0, 10), hex_field(r.theta, 10), hex_field(r.score, 8)]
+                       if r else ["0", "000", "000", "00"])
+        fields += [hex_field(upgrade.taken("Z_LOW", event), 16),
+                   hex_field(upgrade.taken("S_LOW", event), 9),
+                   hex_field(upgrade.taken("LOW_PRESCALE", event), 16),
+                   hex_field(shipping_f[e + g.OUTPUT_DELAY], frames.F_BITS),
+                   hex_field(outcome.F[e + g.OUTPUT_DELAY], frames.F_BITS),
+                   str(int(outcome.low[e])), str(int(outcome.low_bit[e])),
+                   hex_field(outcome.low_count[e], 16), hex_field(outcome.low_conditions[e], 32),
+                   hex_field(outcome.low_bits[e], 32)]
+        lines.append(" ".join(fields))
+    header = "e" + "".join(" valid{0} z0_{0} theta{0} score{0}".format(q) for q in range(4)) + \
+        " z_low s_low low_prescale F_shipping F_upgrade low bit3 count low_conditions low_bits" + \
+        " (Z_CUT {} S_CUT {} W_MULT {})".format(upgrade.Z_CUT, upgrade.s_cut(), upgrade.W_MULT)
+    write_lines(out / "unit" / "decision_low.hex", header, lines)
 
 
 def sweep_vectors(out: pathlib.Path, params: m.ModelParams) -> dict[str, object]:
@@ -364,6 +456,7 @@ def main() -> None:
     patterns = g.pattern_table()
     centre = g.builder_center_table()
     inputs = []
+    upgrade_inputs = []
     for tag, seed in UNIT_SEEDS.items():
         run = gen.generate(UNIT_SLOTS, tag, seed)
         trace = m.TriggerModel(params).find(run.records)
@@ -371,10 +464,14 @@ def main() -> None:
         finder_vectors(out, tag, trace)
         scheduler_vectors(out, tag, trace, patterns)
         builder_vectors(out, tag, trace, centre)
+        builder_vectors(out, tag, trace, centre, upgrade=True)
         inputs += [c.x for c in trace.candidates if c.built]
+        upgrade_inputs += [c.inputs(network.UPGRADE_INPUTS) for c in trace.candidates if c.built]
         print("vectors: unit {} selections {}".format(tag, len(trace.candidates)))
     network_vectors(out, np.stack(inputs))
+    network_vectors(out, np.stack(upgrade_inputs), upgrade=True)
     decision_vectors(out, params)
+    decision_low_vectors(out, params)
     meta = sweep_vectors(out, params)
     print("vectors: dr6_sweep tracks {} without exactly one selection {}".format(
         meta["sweep_tracks"], meta["tracks_without_exactly_one_selection"]))

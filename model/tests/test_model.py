@@ -147,6 +147,27 @@ def expected_inputs(visibility: Visibility, col: int, row: int, t0: int,
     return x
 
 
+def expected_occupancy(visibility: Visibility, col: int, row: int, t0: int,
+                       event_slot: int) -> int:
+    """x[12] = 8m - 240, m the records among the 60 stereo lookups that match under the rule
+    of the twelve inputs, chosen or not (Specification, section 4.5)."""
+    centres = g.builder_center_table()
+    matches = 0
+    for i, sl in enumerate(STEREO):
+        k_c = int(centres[col, row, i])
+        for j in range(15):
+            seen = visibility.lookup(sl, (k_c - 7 + j) % ref.CELLS[sl],
+                                     event_slot + 18 + j // 5, j % 5)
+            if seen is None:
+                continue
+            slot_delta = (seen[0] - (t0 >> 5)) % 1024
+            if slot_delta >= 512:
+                slot_delta -= 1024
+            if -256 <= 32 * slot_delta + seen[1] - (t0 & 31) < 256:
+                matches += 1
+    return 8 * matches - 240
+
+
 # Helpers on model results
 
 def run_model(records: np.ndarray, **params) -> "model.Trace":
@@ -437,6 +458,30 @@ def test_builder_inputs_bit_exact(nominal) -> None:
         assert [int(v) for v in c.x] == expected, (c.event_slot, c.quadrant)
 
 
+@pytest.mark.parametrize("occupancy", ["nominal", "saturated"])
+def test_occupancy_input_bit_exact(occupancy: str) -> None:
+    """x[12] of every built candidate recomputed from the raw records: the matches among the
+    60 stereo lookups, 8m - 240, in -240..240; the upgrade image's thirteen inputs are the
+    twelve with x[12] appended (Specification, section 4.5).
+
+    Seen to fail once with model.OCCUPANCY_SCALE monkeypatched to 4, and once with the
+    match rule's lr test removed from model.match_time (empty entries counted).
+    """
+    run = generator.generate(400, occupancy, 9002)
+    trace = model.TriggerModel(model.ModelParams()).find(run.records)
+    visibility = Visibility(run.records)
+    built = [c for c in trace.candidates if c.built]
+    assert len(built) > 30
+    values = set()
+    for c in built:
+        expected = expected_occupancy(visibility, c.col, c.row, c.t0, c.event_slot)
+        assert c.occupancy == expected, (c.event_slot, c.quadrant)
+        assert -240 <= c.occupancy <= 240
+        assert [int(v) for v in c.inputs(13)] == [int(v) for v in c.x] + [expected]
+        values.add(expected)
+    assert len(values) > 5
+
+
 def test_case2_stereo_hit_before_t0() -> None:
     """Second-review case 2: a stereo hit faster than the fastest axial hit is taken, with a
     negative drift-time input (Specification, section 4.5). The stereo record is placed on the
@@ -630,10 +675,15 @@ def test_decision_bits_recomputed(nominal, upgrade: bool) -> None:
     e mod 16, image bit, sent in slot e + 40 (Specification, sections 1.5, 4.7-4.10).
     Two register sets: a tight cut, and every candidate passing with W_MULT = 3.
 
+    The upgrade image runs its 13-input networks on x[0..11] and x[12], and sets bit 3 for
+    one in every LOW_PRESCALE event slots with a candidate of |z0| <= Z_LOW and score >= S_LOW.
+
     Seen to fail once with the |z0| <= Z_CUT comparison made strict in model.decide.
     """
     run, _ = nominal
-    fit, cls = network.load_default_weights()
+    fit, cls = network.load_image_weights(upgrade)
+    count = 13 if upgrade else 12
+    params = model.ModelParams()
 
     def listed(array):
         return [[int(v) for v in row] for row in array] if array.ndim == 2 else \
@@ -647,7 +697,7 @@ def test_decision_bits_recomputed(nominal, upgrade: bool) -> None:
         for c in trace.candidates:
             if not c.built:
                 continue
-            key = (tuple(int(v) for v in c.x), c.page)
+            key = (tuple(int(v) for v in c.inputs(count)), c.page)
             if key not in outputs:
                 x, page = list(key[0]), c.page
                 z0, theta = ref.fitter_reference(
@@ -664,23 +714,34 @@ def test_decision_bits_recomputed(nominal, upgrade: bool) -> None:
             per_slot.setdefault(c.event_slot, []).append((c.quadrant, z0, theta, score,
                                                           ungated, passed))
         counts = np.zeros(3, dtype=np.int64)
+        conditions = 0
+        low_bits = 0
         for e in range(trace.n_slots - 40):
             cands = per_slot.get(e, [])
             vertex = int(any(p for *_, p in cands))
             ungated = int(any(u for *_, u, _ in cands))
-            count = sum(int(p) for s in range(e - w_mult, e + 1)
-                        for *_, p in per_slot.get(s, []))
-            two = int(vertex and count >= 2)
+            passing = sum(int(p) for s in range(e - w_mult, e + 1)
+                          for *_, p in per_slot.get(s, []))
+            two = int(vertex and passing >= 2)
+            low = upgrade and any(abs(z0) <= params.Z_LOW and score >= params.S_LOW
+                                  for _, z0, _, score, _, _ in cands)
+            conditions += int(low)
+            bit3 = int(low and conditions % params.LOW_PRESCALE == 0)
+            low_bits += bit3
             summaries = [0, 0, 0, 0]
             for q, z0, theta, score, _, passed in cands:
                 summaries[q] = ref.quadrant_summary(1, int(passed), z0, theta, score)
             expected = ref.field_vector((vertex, two, ungated), int(upgrade), e, summaries)
+            expected |= bit3 << 3
             assert tuple(int(v) for v in trace.decision[e]) == (vertex, two, ungated), e
             assert trace.F[e + 40] == expected, e
+            assert (int(trace.low_conditions[e]), int(trace.low_bits[e])) == (conditions, low_bits)
             counts += (vertex, two, ungated)
         assert counts[0] > 10 and counts[2] > 10
         if z_cut == 512:
             assert counts[1] > 0
+        if upgrade:
+            assert low_bits > 3
 
 
 def independent_finder(records: np.ndarray, threshold: int) -> tuple:
@@ -837,3 +898,212 @@ def test_threshold_load_at_apply_slot(nominal) -> None:
     assert np.array_equal(loaded.decision[early], base.decision[early])
     assert np.array_equal(loaded.decision[late], after.decision[late])
     assert not np.array_equal(base.decision[late], after.decision[late])
+
+
+def test_dr14_occupancy_not_a_function_of_the_twelve_inputs() -> None:
+    """Design review DR-14: x[12] carries information that x[0..11] do not (section 4.5).
+
+    A crafted pair: the same track with and without one more matching stereo record beside the
+    chosen one gives equal x[0..11] and x[12] 8 apart. On the first ten test runs the number of
+    superlayers with a match, which the twelve inputs fix (the review's failing case), leaves
+    x[12] spread over many values.
+
+    Seen to fail once with model.stereo_occupancy counting only the chosen matches.
+    """
+    base = 20
+    ids = pattern_ids(70, 4)
+    records = empty_records(base + 60)
+    for a, sl in enumerate(AXIAL):
+        add_record(records, sl, base + 1, ids[a][len(ids[a]) // 2], 20 + a)
+    (first,) = [c for c in run_model(records).candidates if c.built]
+    k_c = int(g.builder_center_table()[first.col, first.row, 0])
+    add_record(records, 1, base + 2, k_c, 5)
+    (one,) = [c for c in run_model(records).candidates if c.built]
+    add_record(records, 1, base + 3, (k_c + 5) % ref.CELLS[1], 9, lr=LEFT)
+    (two,) = [c for c in run_model(records).candidates if c.built]
+    assert [int(v) for v in one.x] == [int(v) for v in two.x]
+    assert int(one.x[1]) == 16
+    assert (one.occupancy, two.occupancy) == (8 - 240, 16 - 240)
+
+    from krump import seeds
+    spread: dict[int, set[int]] = {}
+    inputs: dict[tuple[int, ...], set[int]] = {}
+    for seed in list(seeds.TEST_SEEDS)[:10]:
+        built = model.features(generator.generate(2000, "nominal", seed))
+        for x, occupancy in zip(built.X, built.occupancy):
+            matched = int(np.count_nonzero(x[1::3]))
+            spread.setdefault(matched, set()).add(int(occupancy))
+            inputs.setdefault(tuple(int(v) for v in x), set()).add(int(occupancy))
+    print("DR-14: x[12] values per count of superlayers with a match:",
+          {k: len(v) for k, v in sorted(spread.items())},
+          "; equal x[0..11] with different x[12]:", sum(len(v) > 1 for v in inputs.values()))
+    for matched in (1, 2, 3, 4):
+        assert len(spread[matched]) >= 4, matched
+
+
+# Low-threshold prescale (Specification, section 4.9)
+
+def reference_prescale(lows: list[bool], prescales: list[int], runs: list[bool] | None = None,
+                       resets: list[bool] | None = None) -> list[tuple[int, int, int, int]]:
+    """(bit 3, n, LOW_CONDITIONS, LOW_BITS) after each update, read from section 4.9.
+
+    n counts the condition slots and bit 3 is set when it reaches P, which starts it again. P = 0
+    holds n at 0, so does the state out of run, and a clk125 reset clears n and both counters.
+    A P that differs from the one taken for the slot before takes n as 0.
+    """
+    runs = runs or [True] * len(lows)
+    resets = resets or [False] * len(lows)
+    n = conditions = bits = 0
+    before = None
+    out = []
+    for low, p, running, reset in zip(lows, prescales, runs, resets):
+        bit = 0
+        if reset:
+            n = conditions = bits = 0
+            before = None
+            out.append((bit, n, conditions, bits))
+            continue
+        if before is not None and p != before:
+            n = 0
+        before = p
+        if not running or p == 0:
+            n = 0
+        if running and low:
+            conditions = (conditions + 1) % 2 ** 32
+            if p != 0:
+                n += 1
+                if n == p:
+                    bit, n = 1, 0
+                    bits = (bits + 1) % 2 ** 32
+        out.append((bit, n, conditions, bits))
+    return out
+
+
+def low_stream(n_slots: int, seed: int, rate: float = 0.5) -> tuple[list["model.Result"], list[bool]]:
+    """Engine results at random event slots: a low candidate (z0 0, score 255) or none."""
+    rng = np.random.default_rng(seed)
+    lows = [bool(v) for v in rng.random(n_slots) < rate]
+    results = [model.Result(int(rng.integers(4)), e, 0, 0, 255) for e in range(n_slots) if lows[e]]
+    return results, lows
+
+
+def decided(results: list, n_slots: int, **params) -> "model.Decision":
+    """Upgrade decision of a result stream with register values."""
+    return model.decide_all(results, n_slots, model.ModelParams(upgrade=True, **params))
+
+
+@pytest.mark.parametrize("prescale", [0, 1, 2, 3, 8, 1000, 65535])
+def test_prescale_constant(prescale: int) -> None:
+    """With LOW_PRESCALE constant from the first slot of the run, bit 3 flags exactly the k-th
+    condition slots with k a multiple of P (none for P = 0), n is 0 at the start, and
+    LOW_CONDITIONS and LOW_BITS count condition slots and bits; F carries bit 3.
+
+    Seen to fail once with the count compared against P - 1 in model.Prescale.update.
+    """
+    n_slots = 1200
+    results, lows = low_stream(n_slots, 31 + prescale)
+    outcome = decided(results, n_slots, LOW_PRESCALE=prescale)
+    expected = reference_prescale(lows, [prescale] * n_slots)
+    conditions = np.cumsum(lows)
+    for e in range(n_slots):
+        got = (int(outcome.low_bit[e]), int(outcome.low_count[e]), int(outcome.low_conditions[e]),
+               int(outcome.low_bits[e]))
+        assert got == expected[e], e
+        assert bool(outcome.low[e]) == lows[e]
+        multiple = prescale != 0 and lows[e] and conditions[e] % prescale == 0
+        assert got[0] == int(multiple), e
+        if e < n_slots - 40:
+            assert (outcome.F[e + 40] >> 3) & 1 == got[0]
+    assert int(outcome.low_bits[-1]) == (conditions[-1] // prescale if prescale else 0)
+    if prescale in (1, 2):
+        assert int(outcome.low_bits[-1]) > 100
+
+
+def test_prescale_change_restarts_at_the_load() -> None:
+    """A load that changes LOW_PRESCALE in local slot S restarts the count with event slot
+    S - 35, where the new value is taken in phase 1 of S; Z_LOW and S_LOW of the same load are
+    taken in phase 0 of S, so they change one event slot later (sections 4.9 and 8.1). A load
+    of the same value restarts nothing.
+
+    Seen to fail once with THRESHOLD_TAKEN of LOW_PRESCALE at phase 0.
+    """
+    n_slots = 900
+    results, lows = low_stream(n_slots, 41)
+    change = 400
+    apply_slot = model.local(change) + 35
+    params = model.ModelParams(upgrade=True, loads=((apply_slot, {"LOW_PRESCALE": 5, "Z_LOW": 7}),))
+    assert params.taken("LOW_PRESCALE", model.local(change)) == 5
+    assert params.taken("LOW_PRESCALE", model.local(change - 1)) == 8
+    assert params.taken("Z_LOW", model.local(change)) == 120
+    assert params.taken("Z_LOW", model.local(change + 1)) == 7
+    outcome = model.decide_all(results, n_slots, params)
+    expected = reference_prescale(lows, [8] * change + [5] * (n_slots - change))
+    got = [(int(outcome.low_bit[e]), int(outcome.low_count[e]), int(outcome.low_conditions[e]),
+            int(outcome.low_bits[e])) for e in range(n_slots)]
+    assert got == expected
+    assert int(outcome.low_count[change - 1]) != 0, "the change must cut a count"
+    assert int(outcome.low_count[change]) == int(lows[change])
+
+    same = model.ModelParams(upgrade=True, loads=((apply_slot, {"LOW_PRESCALE": 8}),))
+    unchanged = model.decide_all(results, n_slots, same)
+    plain = decided(results, n_slots)
+    assert np.array_equal(unchanged.low_bit, plain.low_bit)
+
+
+def test_prescale_recovery_reset_and_wrap() -> None:
+    """n starts at 0 in every run state: after a recovery (clk125 reset, then out of run) the
+    count and both counters start from 0; with run low alone n is held at 0 and the counters
+    keep their values; the counters wrap modulo 2^32 (section 4.9).
+
+    Seen to fail once with model.Prescale.update leaving n unchanged out of run.
+    """
+    rng = np.random.default_rng(51)
+    slots = 600
+    lows = [bool(v) for v in rng.random(slots) < 0.6]
+    prescales = [3] * slots
+    runs = [True] * slots
+    resets = [False] * slots
+    for e in range(200, 260):
+        runs[e] = False
+    resets[400] = True
+    for e in range(401, 450):
+        runs[e] = False
+    expected = reference_prescale(lows, prescales, runs, resets)
+    state = model.Prescale()
+    got = []
+    for e in range(slots):
+        bit = state.update(lows[e], prescales[e], runs[e], resets[e])
+        got.append((bit, state.count, state.conditions, state.bits))
+    assert got == expected
+    assert got[199][1] != 0 or got[198][1] != 0
+    assert all(row[1] == 0 for row in got[200:260])
+    assert got[259][2] == got[199][2] and got[259][3] == got[199][3]
+    assert got[400] == (0, 0, 0, 0)
+    first = next(e for e in range(450, slots) if lows[e])
+    assert got[first][1] == 1 and got[first][2] == 1
+
+    wrap = model.Prescale(conditions=2 ** 32 - 2, bits=2 ** 32 - 1)
+    for _ in range(3):
+        wrap.update(True, 1)
+    assert (wrap.conditions, wrap.bits) == (1, 2)
+
+
+def test_low_condition_edges_and_shipping() -> None:
+    """low(e) holds for |z0| = Z_LOW and score = S_LOW, of either sign of z0, and not for
+    Z_LOW + 1 or S_LOW - 1; the shipping image never sets bit 3 and counts nothing
+    (Specification, sections 1.5 and 4.9).
+
+    Seen to fail once with the score comparison made strict in model.decide_all.
+    """
+    z_low, s_low = 120, 32
+    cases = [(z_low, s_low, True), (-z_low, s_low, True), (z_low + 1, s_low, False),
+             (-z_low - 1, 255, False), (0, s_low - 1, False), (5, 255, True)]
+    results = [model.Result(0, 10 * k, z0, 0, score) for k, (z0, score, _) in enumerate(cases)]
+    outcome = decided(results, 200, LOW_PRESCALE=1)
+    for k, (_, _, low) in enumerate(cases):
+        assert bool(outcome.low[10 * k]) == low, cases[k]
+        assert int(outcome.low_bit[10 * k]) == int(low)
+    assert outcome.low_flags == [c[2] for c in cases]
+    shipping = model.decide_all(results, 200, model.ModelParams(LOW_PRESCALE=1))
+    assert not shipping.low.any() and not shipping.low_bits.any()
+    assert all((f >> 3) & 1 == 0 for f in shipping.F)

@@ -286,3 +286,196 @@ def test_committed_mem_images_match_default_weights() -> None:
     fit_back, cls_back = export.read_mem_weights(export.DEFAULT_OUT)
     assert fit.equal(fit_back)
     assert cls.equal(cls_back)
+
+
+# Upgrade image: 13 inputs, layout 1 (Specification, sections 4.7, 4.8 and 8.3)
+
+def random_upgrade(rng: np.random.Generator) -> tuple["network.FitterWeights", "network.ClassifierWeights"]:
+    """13-input fitter and classifier with weights over the whole signed 9-bit range."""
+    def weights(shape: tuple[int, ...]) -> np.ndarray:
+        return rng.integers(-256, 256, size=(2,) + shape).astype(np.int16)
+
+    def table() -> np.ndarray:
+        return rng.integers(-256, 256, size=(2, 1024)).astype(np.int16)
+
+    fit = network.FitterWeights(W1=weights((14, 14)), W2=weights((14, 15)), W3=weights((2, 15)),
+                                ACT1=table(), ACT2=table())
+    cls = network.ClassifierWeights(W1=weights((8, 14)), W2=weights((8, 9)), W3=weights((1, 9)),
+                                    CACT1=table(), CACT2=table())
+    return fit, cls
+
+
+def random_inputs13(rng: np.random.Generator, count: int) -> np.ndarray:
+    """Twelve inputs as random_inputs and x[12] over -240..240 and the 10-bit extremes."""
+    x12 = rng.choice(np.array([-512, -240, 0, 240, 511]), size=(count, 1))
+    x12 = np.where(rng.random((count, 1)) < 0.5, 8 * rng.integers(0, 61, size=(count, 1)) - 240, x12)
+    return np.concatenate([random_inputs(rng, count), x12], axis=1).astype(np.int64)
+
+
+def test_upgrade_forward_matches_reference() -> None:
+    """The 13-input fitter and classifier equal the loop re-implementation on both pages, and
+    a network refuses inputs of the other count (Specification, sections 4.7 and 4.8).
+
+    Seen to fail once with network.layer dropping the last input column.
+    """
+    rng = np.random.default_rng(8)
+    fit, cls = random_upgrade(rng)
+    x = random_inputs13(rng, N_CASES)
+    for page in range(2):
+        z0, theta = network.fitter_forward(x, fit, page)
+        score = network.classifier_forward(x, cls, page)
+        for n in range(N_CASES):
+            assert (int(z0[n]), int(theta[n])) == fitter_expected(x[n], fit, page)
+            assert int(score[n]) == classifier_expected(x[n], cls, page)
+    with pytest.raises(ValueError):
+        network.fitter_forward(x[:, :12], fit)
+    shipping_fit = random_fitter(rng)
+    with pytest.raises(ValueError):
+        network.fitter_forward(x, shipping_fit)
+
+
+def decode_layout1(directory) -> dict[str, dict[str, list]]:
+    """Both networks' tables decoded from .mem images by the layout-1 table of section 8.3:
+    rows 0..12 the weights of x[0..12], row 13 the layer-1 bias, rows 14..16 zero, row 17 the
+    layer-2 bias, rows 18.. the layer-2 inputs h1[0..]; layer 3 and the tables as in layout 0.
+    Every row the schedule does not read must be zero.
+    """
+    decoded: dict[str, dict[str, list]] = {}
+    for net, blocks_count, hidden, tables in (("fit", 5, 14, ("fit_act1", "fit_act2")),
+                                               ("cls", 3, 8, ("cls_act1", "cls_act2"))):
+        blocks = [read_hex_file(directory / f"{net}_w{b}.mem") for b in range(blocks_count)]
+        acts = [read_hex_file(directory / f"{name}.mem") for name in tables]
+        pages: dict[str, list] = {"W1": [], "W2": [], "W3": [], "ACT1": [], "ACT2": []}
+        last_row = 17 + hidden
+        for page in range(2):
+            def weight(block: int, address: int, lane: int) -> int:
+                return signed9(blocks[block][256 * page + address] >> (9 * lane))
+            weight_blocks = blocks_count - 1
+            for block in range(weight_blocks):
+                for row in list(range(14, 17)) + list(range(last_row + 1, 256)):
+                    assert blocks[block][256 * page + row] == 0, (net, block, row)
+            w1 = [[weight(m // 4, c, m % 4) for c in range(14)] for m in range(hidden)]
+            w2 = [[weight(m // 4, 18 + i, m % 4) for i in range(hidden)] + [weight(m // 4, 17, m % 4)]
+                  for m in range(hidden)]
+            if net == "fit":
+                w3 = [[0] * 16 for _ in range(2)]
+                for o in range(2):
+                    for half in range(2):
+                        for cycle in range(36, 44):
+                            w3[o][(cycle - 36) + 8 * half] = weight(4, cycle - 36, 2 * o + half)
+                w3 = [row[:15] for row in w3]
+            else:
+                w3 = [[weight(2, cycle - 30, 0) for cycle in range(30, 39)]]
+            pages["W1"].append(w1)
+            pages["W2"].append(w2)
+            pages["W3"].append(w3)
+            pages["ACT1"].append([signed9(v) for v in acts[0][1024 * page:1024 * page + 1024]])
+            pages["ACT2"].append([signed9(v) for v in acts[1][1024 * page:1024 * page + 1024]])
+        decoded[net] = pages
+    return decoded
+
+
+def forward_from_decoded(decoded: dict[str, dict[str, list]], x: np.ndarray,
+                         page: int) -> tuple[list[tuple[int, int]], list[int]]:
+    """Loop fitter and classifier outputs on decoded tables."""
+    fit, cls = decoded["fit"], decoded["cls"]
+    fitted = [ref.fitter_reference(listed(row), fit["W1"][page], fit["W2"][page], fit["W3"][page],
+                                   fit["ACT1"][page], fit["ACT2"][page]) for row in x]
+    scores = [ref.classifier_reference(listed(row), cls["W1"][page], cls["W2"][page],
+                                       cls["W3"][page], cls["ACT1"][page], cls["ACT2"][page])
+              for row in x]
+    return fitted, scores
+
+
+def test_upgrade_export_round_trip(tmp_path) -> None:
+    """13-input weights -> layout-1 .mem images -> decoded here by the layout-1 rows of
+    section 8.3 -> loop forward equals network.fitter_forward and classifier_forward on both
+    pages; the images also read back through export.read_upgrade_mem_weights, and the page
+    file names layout 1 and the upgrade image.
+
+    Seen to fail once with export.layer2_row giving layout 1 the layout-0 rows.
+    """
+    from krump import export
+    rng = np.random.default_rng(9)
+    fit, cls = random_upgrade(rng)
+    weights_path = tmp_path / "weights_upgrade.npz"
+    network.save_weights(weights_path, fit, cls, 100, "test")
+    export.export(weights_path, tmp_path / "mem", tmp_path / "load", 1)
+    decoded = decode_layout1(tmp_path / "mem")
+    x = random_inputs13(rng, 60)
+    for page in range(2):
+        z0, theta = network.fitter_forward(x, fit, page)
+        score = network.classifier_forward(x, cls, page)
+        fitted, scores = forward_from_decoded(decoded, x, page)
+        assert [(int(a), int(b)) for a, b in zip(z0, theta)] == fitted
+        assert [int(v) for v in score] == scores
+    fit_back, cls_back = export.read_upgrade_mem_weights(tmp_path / "mem")
+    assert fit.equal(fit_back) and cls.equal(cls_back)
+    assert export.page_header(tmp_path / "load" / "table_load_page1_upgrade.txt") == (1, 1)
+
+
+def test_committed_upgrade_images_match_upgrade_weights() -> None:
+    """rtl/gen/upgrade/*.mem hold the committed upgrade weights in layout 1, and the 13-input
+    forward on them, decoded independently, equals the model's (sections 4.7, 4.8 and 8.3).
+
+    Seen to fail once with one layer-2 weight of the upgrade fitter changed in memory before
+    compare.
+    """
+    from krump import export
+    fit, cls = network.load_upgrade_weights()
+    assert fit.inputs == cls.inputs == 13
+    fit_back, cls_back = export.read_upgrade_mem_weights()
+    assert fit.equal(fit_back) and cls.equal(cls_back)
+    x = random_inputs13(np.random.default_rng(10), 40)
+    fitted, scores = forward_from_decoded(decode_layout1(export.UPGRADE_OUT), x, 0)
+    z0, theta = network.fitter_forward(x, fit, 0)
+    assert [(int(a), int(b)) for a, b in zip(z0, theta)] == fitted
+    assert [int(v) for v in network.classifier_forward(x, cls, 0)] == scores
+
+
+def test_loader_checks_version_before_any_write(tmp_path) -> None:
+    """Design review DR-16: the loader reads VERSION (bit 31 image, bits 27..24 layout) and
+    refuses a page of the other layout or image before its first write; the committed page
+    files load into their own image (Specification, sections 8.1 and 8.3).
+
+    Seen to fail once with export.load_page comparing the layout only.
+    """
+    from krump import export
+    assert export.VERSION_SHIPPING == 0x00000001
+    assert export.VERSION_UPGRADE == 0x81000001
+    shipping_page = network.DATA_DIR / "table_load_page1.txt"
+    upgrade_page = network.DATA_DIR / "table_load_page1_upgrade.txt"
+    assert export.page_header(shipping_page) == (0, 0)
+    assert export.page_header(upgrade_page) == (1, 1)
+
+    writes: list[tuple[int, int]] = []
+    for path, version, other in ((shipping_page, export.VERSION_SHIPPING, export.VERSION_UPGRADE),
+                                 (upgrade_page, export.VERSION_UPGRADE, export.VERSION_SHIPPING)):
+        with pytest.raises(export.PageRefused):
+            export.load_page(other, path, lambda a, d: writes.append((a, d)))
+        assert writes == []
+    count = export.load_page(export.VERSION_UPGRADE, upgrade_page, lambda a, d: writes.append((a, d)))
+    assert count == len(writes) == len(export.read_register_load(upgrade_page))
+    fit, cls = network.load_upgrade_weights()
+    cleared = export._cleared_page(fit, cls, 1)
+    loaded = export.apply_register_load(*cleared, writes)
+    assert loaded[0].equal(fit) and loaded[1].equal(cls)
+
+    writes.clear()
+    export.load_page(export.VERSION_SHIPPING, shipping_page, lambda a, d: writes.append((a, d)))
+    assert writes and all(a < export.WINDOW_BASE + export.WINDOW_NETWORK_STRIDE for a, _ in writes)
+
+    # a page whose first line mixes layout 1 with the shipping image, and one with no line
+    body = upgrade_page.read_text().splitlines()[1:]
+    mixed = tmp_path / "mixed.txt"
+    mixed.write_text("// layout 1, shipping image: test\n" + "\n".join(body) + "\n")
+    bare = tmp_path / "bare.txt"
+    bare.write_text("\n".join(body) + "\n")
+    writes.clear()
+    for path in (mixed, bare):
+        for version in (export.VERSION_SHIPPING, export.VERSION_UPGRADE):
+            with pytest.raises(export.PageRefused):
+                export.load_page(version, path, lambda a, d: writes.append((a, d)))
+    assert writes == []
+    # another build number is still the same image
+    assert export.load_page(export.version_word(True, 77), upgrade_page, lambda a, d: None) > 0

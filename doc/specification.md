@@ -1548,8 +1548,13 @@ seeds.
 The two images have their own networks. The shipping image keeps the 12-input fitter of release
 1.0 (`model/krump/data/weights.npz`). The upgrade image's fitter and classifier take the 13 inputs
 and are trained again with the same seeds and sample split (`model/krump/data/weights_upgrade.npz`),
-and S_CUT is tuned again for them. The two bars compare the upgrade image's decision with the
-release-1.0 shipping decision on the test seeds.
+and S_CUT is tuned again for them (89). The classifier is trained from random starting points as
+before. The upgrade fitter starts from the release-1.0 fitter with zero weights on `x[12]` and runs
+only the quantisation-aware epochs. A fitter trained from random weights disagreed with the
+shipping fitter's `|z0|` cut on 2.6 % of the shipped vertex candidates, more than the 98.5 % keep of
+the cut tuning allows, so no S_CUT met the rule and bar (b) fell to 4.8 %; started from the
+release-1.0 fitter the two agree on 99.7 %. The two bars compare the upgrade image's decision with
+the release-1.0 shipping decision on the test seeds.
 
 ## 10 Readout
 

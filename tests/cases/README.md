@@ -2,7 +2,10 @@
 
 Every file here except this one and `unit/tables/` (see its own README, written by
 `tb/unit/tables/gen_tables.py`) is written by `python -m krump.vectors` (or `make vectors`) from
-fixed seeds, with the committed weights in `model/krump/data/weights.npz`. `make test-vectors`
+fixed seeds, with the committed weights: `model/krump/data/weights.npz` (release 1.0, the
+shipping image's 12-input fitter) and `model/krump/data/weights_upgrade.npz` (the upgrade image's
+13-input fitter and classifier). Every file for the shipping image is the same as in release 1.0.
+`make test-vectors`
 regenerates them into `build/model/cases` and fails on any difference, so you must run
 `make vectors` and commit the result whenever the model, the generator or the weights change.
 Generation takes about one minute.
@@ -16,9 +19,10 @@ slot `i` is local slot `1024 + i`, the first slot of the run state (Specificatio
 Data slots before the first one carry no records, and front ends tag data slot `i` with `i mod 8`.
 Store entries are `{slot[9:0], fine[4:0], lr[1:0], prio}` with `slot` the local data slot modulo
 1024; an empty entry reads `00000`. `t0` is `{slot[9:0], fine[4:0]}`. Register values are the
-reset values (FIND_THRESHOLD 3, Z_CUT 60, W_MULT 2, PAGE_SWITCH_SLOT unset, so every candidate
-uses page 0) and S_CUT is the default of the weight file; `meta.json` of each top-level case lists
-them.
+reset values (FIND_THRESHOLD 3, Z_CUT 60, W_MULT 3, PAGE_SWITCH_SLOT unset, so every candidate
+uses page 0, and in the upgrade image Z_LOW 120, S_LOW 32, LOW_PRESCALE 8). S_CUT is the default
+of each image's weight file, 93 in the shipping image and the tuned cut in the upgrade image;
+`meta.json` of each top-level case lists them.
 
 ## Top-level cases
 
@@ -32,9 +36,9 @@ them.
 | `links.hex` | data slot `i` | 24 records of 18 bits (5 hex digits), link-major then lane: `l0r0 l0r1 l0r2 l1r0 ... l7r2`; `00000` is an idle word |
 | `timing.hex` | timing slot `i` | timing payload of 18 bits (section 1.4); accepts are drawn with probability 0.002 per slot and do not change F |
 | `expect_F.hex` | output slot `i` | F (68 bits, 17 hex digits) of the data frame sent in local slot `1024 + i`, which carries event slot `i - 40`; for `i < 40` only run, image and `e mod 16` are set. Shipping image |
-| `expect_F_upgrade.hex` | output slot `i` | the same for the upgrade image (score gate, image bit 1) |
+| `expect_F_upgrade.hex` | output slot `i` | the same for the upgrade image: 13-input networks, score gate, bit 3 (the prescaled low-threshold bit) and image bit 1 |
 | `expect_F_down<n>.hex` | output slot `i` | `top_nominal` only: the shipping F with the records of lane `n` (lane `n % 3` of link `n / 3`) removed, for the pin bench's down-lane runs (lanes 0, 4, 14, 21) |
-| `meta.json` | | seed, slots, occupancy, rates, registers, weight file provenance, candidate and drop counts, decision bits set |
+| `meta.json` | | seed, slots, occupancy, rates, registers, weight file provenance, candidate and drop counts, decision bits set; for the upgrade image its registers (`upgrade_params`), vertex bits and low-threshold bits set and weight file provenance |
 
 ## Pin-bench Ethernet cases
 
@@ -55,8 +59,11 @@ top-level case whose records the case replays.
 | `finder_<tag>.hex` | find slot `f` | `f`; `map0 map2 map4 map6`, the hit maps of find slot f (presented at f + 6); per quadrant q: `valid<q> col<q> row<q>` (sel of f, output at f + 9), `hold_first<q> hold_last<q>` the 11 hold bits (bit = row) of the quadrant's first and last owned column after find slot f |
 | `scheduler_<tag>.hex` | finder selection, in order of f then quadrant | `f q col row`; per axial index a = 0..3 and j = 0..4 `id<a>_<j> data<a>_<j>`, the id read in cycle j of slot f + 9 and the entry returned (`000 00000` for j at or beyond the pattern width); `status` (0 admitted, 1 busy, 2 late, 3 no_t0); `t0`; `e` (local event slot, 0 for no_t0); `page` |
 | `builder_<tag>.hex` | admitted candidate | `q e col row t0 page`; per stereo index i = 0..3 and j = 0..14 `id<i>_<j> data<i>_<j>`, id `k_c - 7 + j` read in cycle `j mod 5` of slot `e + 18 + j div 5` and the entry returned; `x0 .. x11` (10 bits) |
-| `network.hex` | candidate at one engine | `e` (local event slot), `page`, `x0 .. x11`, expected `z0 theta` (10 bits) of the fitter and `score` (8 bits) of the classifier |
-| `decision.hex` | event slot `e` | `e`; per quadrant `valid z0 theta score` of the engine result for e; `F_shipping F_upgrade` (68 bits) |
+| `builder_<tag>_upgrade.hex` | admitted candidate | the columns of `builder_<tag>.hex`, then `x12` (10 bits), the stereo occupancy of the upgrade image |
+| `network.hex` | candidate at one engine | `e` (local event slot), `page`, `x0 .. x11`, expected `z0 theta` (10 bits) of the fitter and `score` (8 bits) of the classifier, both of release 1.0 (`weights.npz`) |
+| `network_upgrade.hex` | candidate at one engine | `e`, `page`, `x0 .. x12`, expected `z0 theta score` of the upgrade image's 13-input fitter and classifier (`weights_upgrade.npz`) |
+| `decision.hex` | event slot `e` | `e`; per quadrant `valid z0 theta score` of the engine result for e; `F_shipping F_upgrade` (68 bits), with LOW_PRESCALE 0 so that bit 3 is 0 in both |
+| `decision_low.hex` | event slot `e` | `e`; per quadrant `valid z0 theta score`; `z_low` (16 bits), `s_low` (9 bits), `low_prescale` (16 bits), the values the decision takes for e; `F_shipping F_upgrade`; `low` (the low condition of e), `bit3`, `count` (16 bits, n after the update of e), `low_conditions low_bits` (32 bits, after the update of e) |
 | `dr6_sweep/tracks.txt` | sweep track | `e`, `phi0`, `omega` (1/m), true column and row, finder selections and admitted candidates of the track, then `q:col:row` of each selection |
 
 Lookups of the window files read, in cycles 0 and 1, the id of record 1 of the current data slot
@@ -69,7 +76,32 @@ entry with `lr = 00`.
 511. The first half of the stream arrives back to back (one candidate every 8 slots), the rest with
 gaps of 8 to 20 slots, and the page alternates every 16 candidates. `decision.hex` is drawn with
 seed 2301: each quadrant has a result with probability 0.5 at spacings of 8 to 11 slots, z0 in
--100..100 (across the Z_CUT of 60), theta in -512..511 and score in 0..255.
+-100..100 (across the Z_CUT of 60), theta in -512..511 and score in 0..255. Both images take
+S_CUT 93 there.
+
+`decision_low.hex` (seed 2311, 2,960 event slots from local slot 1024) has a result with
+probability 0.6 at the same spacings, z0 in -200..200 and score in 0..255, and about a third of
+the z0 values and scores sit on the edges `|z0| = Z_LOW`, `Z_LOW + 1`, `score = S_LOW`,
+`S_LOW - 1`. The registers change through APPLY_SLOT loads in local slot `e + 35` of these model
+event slots `e` (local slot `1024 + e`), so that LOW_PRESCALE changes from `e` on and Z_LOW and
+S_LOW from `e + 1` on:
+
+| event slot (model) | LOW_PRESCALE | Z_LOW | S_LOW |
+|---|---|---|---|
+| 0 (reset values) | 8 | 120 | 32 |
+| 400 | 1 | | |
+| 700 | 2 | | |
+| 1000 | 0 | | |
+| 1300 | 3 | 60 | 128 |
+| 1600 | 5 | | |
+| 1650 | 7 (a change in mid-count) | | |
+| 1900 | 65535 | 200 | 0 |
+| 2200 | 4 | 0 | 256 (no condition) |
+| 2400 | 8 | 120 | 32 |
+
+A bench that drives the decision's register inputs with the columns of line `e` through local
+slot `e + 35` presents them as the register file would. The run state holds from the first line,
+so the count and the counters start at 0.
 
 The DR-6 sweep puts one noise-free vertex track (z0 = 0, theta = 90 degrees, every segment
 recorded, no background) every 16 slots, with its azimuth at R_REF from two columns below to two
