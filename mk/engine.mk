@@ -11,25 +11,39 @@ ENGINE_BUILD := $(BUILD)/engine
 
 ENGINE_MEMORIES := rtl/fit/weight_memory.v rtl/fit/activation_table.v rtl/ctrl/area_register.v
 ENGINE_SOURCES_fitter_engine := rtl/fit/fitter_engine.v $(ENGINE_MEMORIES)
+ENGINE_SOURCES_fitter_engine_13 := rtl/fit/fitter_engine.v $(ENGINE_MEMORIES)
 ENGINE_SOURCES_classifier_engine := rtl/fit/classifier_engine.v $(ENGINE_MEMORIES)
 ENGINE_SOURCES_input_builder := rtl/build/input_builder.v rtl/find/lookup_entry.v
 ENGINE_SOURCES_input_builder_q3 := rtl/build/input_builder.v rtl/find/lookup_entry.v
+ENGINE_SOURCES_input_builder_upgrade := rtl/build/input_builder.v rtl/find/lookup_entry.v
 ENGINE_SOURCES_decision := rtl/decide/decision.v
 ENGINE_SOURCES_decision_upgrade := rtl/decide/decision.v
 ENGINE_SOURCES_handoff_125_100 := rtl/cdc/handoff_125_100.v
+ENGINE_SOURCES_handoff_125_100_occupancy := rtl/cdc/handoff_125_100.v
 ENGINE_SOURCES_handoff_100_125 := rtl/cdc/handoff_100_125.v
 
+ENGINE_TOP_fitter_engine_13 := fitter_engine
 ENGINE_TOP_input_builder_q3 := input_builder
+ENGINE_TOP_input_builder_upgrade := input_builder
 ENGINE_TOP_decision_upgrade := decision
+ENGINE_TOP_handoff_125_100_occupancy := handoff_125_100
+# the upgrade fitter reads its layout-1 tables
+ENGINE_PARAMETERS_fitter_engine_13 := chparam -set INPUTS 13 \
+    -set W0_FILE \"rtl/gen/upgrade/fit_w0.mem\" -set W1_FILE \"rtl/gen/upgrade/fit_w1.mem\" \
+    -set W2_FILE \"rtl/gen/upgrade/fit_w2.mem\" -set W3_FILE \"rtl/gen/upgrade/fit_w3.mem\" \
+    -set W4_FILE \"rtl/gen/upgrade/fit_w4.mem\" -set ACT1_FILE \"rtl/gen/upgrade/fit_act1.mem\" \
+    -set ACT2_FILE \"rtl/gen/upgrade/fit_act2.mem\" fitter_engine;
 ENGINE_PARAMETERS_input_builder_q3 := chparam -set QUADRANT 3 input_builder;
+ENGINE_PARAMETERS_input_builder_upgrade := chparam -set UPGRADE 1 input_builder;
 ENGINE_PARAMETERS_decision_upgrade := chparam -set UPGRADE 1 decision;
+ENGINE_PARAMETERS_handoff_125_100_occupancy := chparam -set OCCUPANCY 1 handoff_125_100;
 
-ENGINE_TABLES := $(wildcard rtl/gen/fit_*.mem rtl/gen/cls_*.mem) rtl/gen/builder_tables.vh
+ENGINE_TABLES := $(wildcard rtl/gen/fit_*.mem rtl/gen/cls_*.mem rtl/gen/upgrade/*.mem) rtl/gen/builder_tables.vh
 
 # unit:MULT18X18D:EBR expected from synthesis
-ENGINE_EXPECT := fitter_engine:18:8 classifier_engine:9:5 input_builder:0:0 \
-                 input_builder_q3:0:0 decision:0:0 decision_upgrade:0:0 \
-                 handoff_125_100:0:0 handoff_100_125:0:0
+ENGINE_EXPECT := fitter_engine:18:8 fitter_engine_13:18:8 classifier_engine:9:5 input_builder:0:0 \
+                 input_builder_q3:0:0 input_builder_upgrade:0:0 decision:0:0 decision_upgrade:0:0 \
+                 handoff_125_100:0:0 handoff_125_100_occupancy:0:0 handoff_100_125:0:0
 ENGINE_UNITS := $(foreach entry,$(ENGINE_EXPECT),$(firstword $(subst :, ,$(entry))))
 
 engine_top = $(or $(ENGINE_TOP_$(1)),$(1))
@@ -39,18 +53,26 @@ ENGINE_LINT := verilator --lint-only -Wall -Irtl/gen
 .PHONY: lint-engine synth-engine ooc-engine
 
 lint-engine:
-	$(ENGINE_LINT) --top-module fitter_engine $(ENGINE_SOURCES_fitter_engine)
+	for inputs in 12 13; do \
+	  $(ENGINE_LINT) -GINPUTS=$$inputs --top-module fitter_engine $(ENGINE_SOURCES_fitter_engine) || exit 1; \
+	done
 	$(ENGINE_LINT) --top-module classifier_engine $(ENGINE_SOURCES_classifier_engine)
-	for quadrant in 0 1 2 3; do \
-	  $(ENGINE_LINT) -GQUADRANT=$$quadrant --top-module input_builder rtl/build/input_builder.v rtl/find/lookup_entry.v || exit 1; \
+	for image in 0 1; do \
+	  for quadrant in 0 1 2 3; do \
+	    $(ENGINE_LINT) -GQUADRANT=$$quadrant -GUPGRADE=$$image --top-module input_builder \
+	      rtl/build/input_builder.v rtl/find/lookup_entry.v || exit 1; \
+	  done; \
 	done
 	for image in 0 1; do \
 	  $(ENGINE_LINT) -GUPGRADE=$$image --top-module decision rtl/decide/decision.v || exit 1; \
 	done
-	for unit in handoff_125_100 handoff_100_125; do \
-	  $(ENGINE_LINT) --top-module $$unit rtl/cdc/$$unit.v || exit 1; \
-	  $(ENGINE_LINT) --timing -DKRUMP_SIM --top-module $$unit rtl/cdc/$$unit.v || exit 1; \
+	for occupancy in 0 1; do \
+	  $(ENGINE_LINT) -GOCCUPANCY=$$occupancy --top-module handoff_125_100 rtl/cdc/handoff_125_100.v || exit 1; \
+	  $(ENGINE_LINT) -GOCCUPANCY=$$occupancy --timing -DKRUMP_SIM --top-module handoff_125_100 \
+	    rtl/cdc/handoff_125_100.v || exit 1; \
 	done
+	$(ENGINE_LINT) --top-module handoff_100_125 rtl/cdc/handoff_100_125.v
+	$(ENGINE_LINT) --timing -DKRUMP_SIM --top-module handoff_100_125 rtl/cdc/handoff_100_125.v
 	@echo "lint-engine: passed"
 
 # Synthesis per unit
@@ -66,14 +88,14 @@ $(ENGINE_BUILD)/synth/%.stat: $$(ENGINE_SOURCES_$$*) $(ENGINE_TABLES) mk/engine.
 
 synth-engine: $(foreach unit,$(ENGINE_UNITS),$(ENGINE_BUILD)/synth/$(unit).stat)
 	@status=0; \
-	printf '%-18s %6s %6s %6s %5s %4s\n' unit LUT4 CCU2C FF MULT EBR > $(ENGINE_BUILD)/synth/summary.txt; \
+	printf '%-26s %6s %6s %6s %5s %4s\n' unit LUT4 CCU2C FF MULT EBR > $(ENGINE_BUILD)/synth/summary.txt; \
 	for entry in $(ENGINE_EXPECT); do \
 	  unit=$${entry%%:*}; rest=$${entry#*:}; want_mult=$${rest%%:*}; want_ebr=$${rest#*:}; \
 	  stat=$(ENGINE_BUILD)/synth/$$unit.stat; \
 	  count() { awk -v cell=$$1 '$$2 == cell { n = $$1 } END { print n + 0 }' $$stat; }; \
 	  if [ ! -s $$stat ]; then echo "synth-engine: $$unit: no synthesis report"; status=1; continue; fi; \
 	  mult=$$(count MULT18X18D); ebr=$$(( $$(count DP16KD) + $$(count PDPW16KD) )); \
-	  printf '%-18s %6s %6s %6s %5s %4s\n' $$unit $$(count LUT4) $$(count CCU2C) $$(count TRELLIS_FF) $$mult $$ebr \
+	  printf '%-26s %6s %6s %6s %5s %4s\n' $$unit $$(count LUT4) $$(count CCU2C) $$(count TRELLIS_FF) $$mult $$ebr \
 	    >> $(ENGINE_BUILD)/synth/summary.txt; \
 	  if [ "$$mult" != "$$want_mult" ] || [ "$$ebr" != "$$want_ebr" ]; then \
 	    echo "synth-engine: $$unit: $$mult MULT18X18D and $$ebr EBR, expected $$want_mult and $$want_ebr"; status=1; \
@@ -149,13 +171,13 @@ ooc-engine: $(foreach unit,$(ENGINE_UNITS),$(ENGINE_BUILD)/ooc/$(unit).pnr.log)
 define ENGINE_OOC_SUMMARY_PY
 import json, sys
 directory, units = sys.argv[1], sys.argv[2:]
-print("{:18} {:>6} {:>6} {:>4} {:>4}  fmax MHz (target)".format("unit", "COMB", "FF", "EBR", "MULT"))
+print("{:26} {:>6} {:>6} {:>4} {:>4}  fmax MHz (target)".format("unit", "COMB", "FF", "EBR", "MULT"))
 for unit in units:
     report = json.load(open("{}/{}.report.json".format(directory, unit)))
     used = {name: value["used"] for name, value in report["utilization"].items()}
     clocks = "  ".join("{} {:.1f} ({:.0f})".format(name, value["achieved"], value["constraint"])
                        for name, value in sorted(report["fmax"].items()))
-    print("{:18} {:6} {:6} {:4} {:4}  {}".format(unit, used.get("TRELLIS_COMB", 0), used.get("TRELLIS_FF", 0),
+    print("{:26} {:6} {:6} {:4} {:4}  {}".format(unit, used.get("TRELLIS_COMB", 0), used.get("TRELLIS_FF", 0),
           used.get("DP16KD", 0), used.get("MULT18X18D", 0), clocks))
 endef
 export ENGINE_OOC_SUMMARY_PY

@@ -36,7 +36,7 @@ TEST_TARGETS += lint-find
 # units are timed as they are on the device. A design is a list of instances
 # (name:module:parameters) and connections (driver=receiver, bit ranges allowed).
 FIND_OOC_DESIGNS := window_sl6 window_sl7 finder_q0 finder_q3 scheduler_q1 \
-                    pair_window_builder pair_finder_scheduler
+                    pair_window_builder pair_window_builder_upgrade pair_finder_scheduler
 FIND_OOC_FREQ := 167
 FIND_OOC_SEED := 1
 FIND_OOC_SOURCES := $(FIND_SOURCES) rtl/build/input_builder.v
@@ -60,6 +60,11 @@ find_connections_pair_window_builder := builder.lk_en[3]=window.lk_en[3] \
     builder.lk_id[35:27]=window.lk_id[35:27] window.lk_data[71:54]=builder.lk_data[71:54] \
     window.lk_write=builder.lk_write[3] window.lk_write_id=builder.lk_write_id[35:27] \
     window.lk_write_data=builder.lk_write_data[71:54]
+
+# the same pair with the upgrade image's builder, which counts the stereo occupancy
+find_instances_pair_window_builder_upgrade := window:seg_window:SL=7,AXIAL=0,N_CELLS=352 \
+                                              builder:input_builder:QUADRANT=3,UPGRADE=1
+find_connections_pair_window_builder_upgrade := $(find_connections_pair_window_builder)
 
 # finder and scheduler of quadrant 1
 find_instances_pair_finder_scheduler := finder:hough_finder:QUADRANT=1 \

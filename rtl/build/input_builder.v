@@ -6,7 +6,8 @@
 // there against every entry of the quadrant's 32 columns; a table that does not decompose
 // stops the elaboration, and so does a span that the 4-bit offset cannot hold.
 module input_builder #(
-    parameter QUADRANT = 0
+    parameter QUADRANT = 0,
+    parameter UPGRADE = 0                      // 1: stereo occupancy x[12]
 ) (
     // clock, reset and slot timing (clk125)
     input  wire         clk125,
@@ -36,7 +37,8 @@ module input_builder #(
     output reg          valid,               // phases 0..4 of e+21
     output wire [119:0] x,                   // input i in bits 10i+9..10i, final from phase 2 of e+21
     output reg  [15:0]  event_slot,          // e
-    output reg          page                 // weight page
+    output reg          page,                // weight page
+    output wire [9:0]   occupancy            // x[12] = 8*m - 240, final from phase 3 of e+21
 );
 
 `include "builder_tables.vh"
@@ -336,6 +338,13 @@ module input_builder #(
         end
     endfunction
 
+    // match of each superlayer's previous compare, for the occupancy count
+    /* verilator lint_off UNUSEDSIGNAL */
+    /* verilator lint_off UNDRIVEN */
+    wire [STEREO-1:0] previous_matches;
+    /* verilator lint_on UNDRIVEN */
+    /* verilator lint_on UNUSEDSIGNAL */
+
     generate
         for (i = 0; i < STEREO; i = i + 1) begin : superlayer
             // the priority flag (bit 0) is not used by the main path
@@ -415,6 +424,9 @@ module input_builder #(
             reg [ALPHA_BITS-1:0] alpha;
 
             wire previous_match = previous_hit ? previous_write_match : previous_memory_match;
+            if (UPGRADE != 0) begin : occupancy_flag
+                assign previous_matches[i] = previous_match;
+            end
             (* keep *) wire open = !(blocked || previous_upper && (previous_match || below_matches[0]));
 
             always @(posedge clk125) begin
@@ -473,6 +485,31 @@ module input_builder #(
             assign x[(3 * i) * INPUT_BITS +: INPUT_BITS] = best_drift;
             assign x[(3 * i + 1) * INPUT_BITS +: INPUT_BITS] = best_position;
             assign x[(3 * i + 2) * INPUT_BITS +: INPUT_BITS] = alpha;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Stereo occupancy x[12], upgrade image
+    // ------------------------------------------------------------------
+
+    // The match registers of the nearest-match search are zero outside the candidate's
+    // compares, so the count adds them in every cycle and holds between candidates.
+    generate
+        if (UPGRADE != 0) begin : stereo_occupancy
+            localparam [5:0] COUNT_START = 6'd34;            // -30, the count holds m - 30
+            reg  [5:0] count;
+            wire [2:0] match_count = {2'b00, previous_matches[0]} + {2'b00, previous_matches[1]}
+                                     + {2'b00, previous_matches[2]} + {2'b00, previous_matches[3]};
+
+            always @(posedge clk125)
+                if (rst_clk125 || start)
+                    count <= COUNT_START;
+                else
+                    count <= count + {3'b000, match_count};
+
+            assign occupancy = {count[5], count, 3'b000};
+        end else begin : shipping
+            assign occupancy = 10'd0;
         end
     endgenerate
 

@@ -2,11 +2,11 @@
 `default_nettype none
 
 module classifier_engine #(
-    parameter W0_FILE   = "rtl/gen/cls_w0.mem",
-    parameter W1_FILE   = "rtl/gen/cls_w1.mem",
-    parameter W2_FILE   = "rtl/gen/cls_w2.mem",
-    parameter ACT1_FILE = "rtl/gen/cls_act1.mem",
-    parameter ACT2_FILE = "rtl/gen/cls_act2.mem"
+    parameter W0_FILE   = "rtl/gen/upgrade/cls_w0.mem",
+    parameter W1_FILE   = "rtl/gen/upgrade/cls_w1.mem",
+    parameter W2_FILE   = "rtl/gen/upgrade/cls_w2.mem",
+    parameter ACT1_FILE = "rtl/gen/upgrade/cls_act1.mem",
+    parameter ACT2_FILE = "rtl/gen/upgrade/cls_act2.mem"
 ) (
     // clock, reset and slot phase (clk100)
     input  wire         clk100,
@@ -18,6 +18,7 @@ module classifier_engine #(
     input  wire [119:0] x_in,                // input i in bits 10i+9..10i
     input  wire [15:0]  e_in,                // event slot
     input  wire         page_in,             // weight page
+    input  wire [9:0]   x12_in,              // x[12] from the occupancy group, taken in cycle 12
 
     // results, to the return hand-off
     output reg          valid_out,           // set in cycles 47..50
@@ -47,8 +48,9 @@ module classifier_engine #(
     // schedule
     localparam [1:0] START_PHASE = 2'd2;
     localparam [4:0] LAYER1_FIRST = 5'd0;
-    localparam [4:0] LAYER1_LAST = 5'd12;
-    localparam [4:0] LAYER2_FIRST = 5'd17;
+    localparam [4:0] OCCUPANCY_CYCLE = 5'd12;
+    localparam [4:0] LAYER1_LAST = 5'd13;         // the bias
+    localparam [4:0] LAYER2_FIRST = 5'd17;        // the bias, before h1[0] is ready
     localparam [4:0] LAYER2_LAST = 5'd25;
     localparam [3:0] LAYER3_LAST_STEP = 4'd8;     // step 8 is the bias
     localparam OUTPUT_DELAY = 5;                  // score of cycle 41 presented from cycle 47
@@ -144,7 +146,7 @@ module classifier_engine #(
     end
 
     // operand-stage control (schedule cycle c)
-    reg op_work, op_hidden, op_bias, op_first, op_last;
+    reg op_work, op_hidden, op_bias, op_first, op_last, op_occupancy;
 
     always @(posedge clk100) begin
         if (rst_clk100)
@@ -153,9 +155,10 @@ module classifier_engine #(
             op_work <= read_valid &&
                        (read_cycle <= LAYER1_LAST || read_cycle >= LAYER2_FIRST);
         op_hidden <= read_cycle >= LAYER2_FIRST;
-        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_FIRST;
         op_first <= read_cycle == LAYER1_FIRST || read_cycle == LAYER2_FIRST;
         op_last <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_occupancy <= read_cycle == OCCUPANCY_CYCLE;
     end
 
     // take the candidate in cycle -2, its inputs in cycle 0
@@ -316,7 +319,7 @@ module classifier_engine #(
             reg signed [INPUT_BITS-1:0]  hidden_operand_next;
             wire signed [INPUT_BITS-1:0] hidden_operand;
 
-            // select input, hidden value or bias
+            // select input, occupancy, hidden value or bias
             always @* begin
                 if (op_bias)
                     hidden_operand_next = BIAS_INPUT;
@@ -324,6 +327,8 @@ module classifier_engine #(
                     hidden_operand_next = {act1_data[8], act1_data};
                 else if (take_inputs)
                     hidden_operand_next = x_in[INPUT_BITS-1:0];
+                else if (op_occupancy)
+                    hidden_operand_next = x12_in;
                 else
                     hidden_operand_next = x_shift[INPUT_BITS-1:0];
             end

@@ -8,7 +8,8 @@ module fitter_engine #(
     parameter W3_FILE   = "rtl/gen/fit_w3.mem",
     parameter W4_FILE   = "rtl/gen/fit_w4.mem",
     parameter ACT1_FILE = "rtl/gen/fit_act1.mem",
-    parameter ACT2_FILE = "rtl/gen/fit_act2.mem"
+    parameter ACT2_FILE = "rtl/gen/fit_act2.mem",
+    parameter INPUTS    = 12                 // 13 adds x[12] (upgrade image)
 ) (
     // clock, reset and slot phase (clk100)
     input  wire         clk100,
@@ -20,6 +21,7 @@ module fitter_engine #(
     input  wire [119:0] x_in,                // input i in bits 10i+9..10i
     input  wire [15:0]  e_in,                // event slot
     input  wire         page_in,             // weight page
+    input  wire [9:0]   x12_in,              // x[12] from the occupancy group, taken in cycle 12
 
     // results, to the return hand-off
     output reg          valid_out,           // set in cycles 47..50
@@ -50,9 +52,13 @@ module fitter_engine #(
     // schedule
     localparam [1:0] START_PHASE = 2'd2;
     localparam [4:0] LAYER1_FIRST = 5'd0;
-    localparam [4:0] LAYER1_LAST = 5'd12;
+    localparam [4:0] LAYER1_LAST = (INPUTS == 13) ? 5'd13 : 5'd12;    // the bias
+    localparam [4:0] OCCUPANCY_CYCLE = 5'd12;
     localparam [4:0] LAYER2_FIRST = 5'd17;
     localparam [4:0] LAYER2_LAST = 5'd31;
+    // With 13 inputs the first h1 value is ready one cycle later, so layer 2 issues its bias
+    // in cycle 17 and still ends in cycle 31.
+    localparam [4:0] LAYER2_BIAS = (INPUTS == 13) ? LAYER2_FIRST : LAYER2_LAST;
     localparam [2:0] LAYER3_LAST_STEP = 3'd7;
     localparam ACT2_LOW_LAST = 7;            // h2[0..7] on the low copy, h2[8..13] on the high
     localparam [2:0] LAYER3_BIAS_STEP = 3'd6;
@@ -61,6 +67,13 @@ module fitter_engine #(
     // write window tables
     localparam [2:0] TABLE_ACT1 = 3'd5;
     localparam [2:0] TABLE_ACT2 = 3'd6;
+
+    // stop the elaboration on an input count without a schedule
+    generate
+        if (INPUTS != 12 && INPUTS != 13) begin : inputs_check
+            fitter_inputs_must_be_12_or_13 check_inputs ();
+        end
+    endgenerate
 
     // sat10(value >>> 8), two's complement
     function [ADDRESS_BITS-1:0] saturate_shifted;
@@ -141,7 +154,7 @@ module fitter_engine #(
     end
 
     // operand-stage control (schedule cycle c)
-    reg op_work, op_hidden, op_bias, op_first, op_last;
+    reg op_work, op_hidden, op_bias, op_first, op_last, op_occupancy;
 
     always @(posedge clk100) begin
         if (rst_clk100)
@@ -150,9 +163,10 @@ module fitter_engine #(
             op_work <= read_valid &&
                        (read_cycle <= LAYER1_LAST || read_cycle >= LAYER2_FIRST);
         op_hidden <= read_cycle >= LAYER2_FIRST;
-        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_bias <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_BIAS;
         op_first <= read_cycle == LAYER1_FIRST || read_cycle == LAYER2_FIRST;
         op_last <= read_cycle == LAYER1_LAST || read_cycle == LAYER2_LAST;
+        op_occupancy <= INPUTS == 13 && read_cycle == OCCUPANCY_CYCLE;
     end
 
     // take the candidate in cycle -2, its inputs in cycle 0
@@ -348,7 +362,7 @@ module fitter_engine #(
             reg signed [INPUT_BITS-1:0]  hidden_operand_next;
             wire signed [INPUT_BITS-1:0] hidden_operand;
 
-            // select input, hidden value or bias
+            // select input, occupancy, hidden value or bias
             always @* begin
                 if (op_bias)
                     hidden_operand_next = BIAS_INPUT;
@@ -356,6 +370,8 @@ module fitter_engine #(
                     hidden_operand_next = {act1_data[8], act1_data};
                 else if (take_inputs)
                     hidden_operand_next = x_in[INPUT_BITS-1:0];
+                else if (op_occupancy)
+                    hidden_operand_next = x12_in;
                 else
                     hidden_operand_next = x_shift[INPUT_BITS-1:0];
             end
