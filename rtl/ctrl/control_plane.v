@@ -3,7 +3,7 @@
 
 module control_plane #(
     parameter integer UPGRADE = 0,
-    parameter [30:0]  BUILD = 31'd1,
+    parameter [23:0]  BUILD = 24'd1,
     parameter [31:0]  T_LOST_RESET = 32'd125,
     parameter [31:0]  T_STABLE_RESET = 32'd125000,
     parameter [31:0]  T_TRAIN_RESET = 32'd1250000,
@@ -57,6 +57,8 @@ module control_plane #(
     input  wire [4*16-1:0] drop_no_t0,
     input  wire [3:0]    page_active,
     output wire [3:0]    drop_busy_clear,
+    input  wire [31:0]   low_conditions,       // upgrade image
+    input  wire [31:0]   low_bits,
 
     // clk125 settings
     output wire [2:0]    find_threshold,
@@ -64,6 +66,9 @@ module control_plane #(
     output wire [8:0]    s_cut,
     output wire [3:0]    w_mult,
     output wire [9:0]    l_acc,
+    output wire [15:0]   z_low,                // upgrade image
+    output wire [8:0]    s_low,
+    output wire [15:0]   low_prescale,
     output wire [15:0]   readout_window,
     output wire [16:0]   page_switch_slot,
     output wire          page_switch_load,
@@ -307,11 +312,16 @@ module control_plane #(
         .drop_no_t0(drop_no_t0),
         .page_active(page_active),
         .drop_busy_clear(drop_busy_clear),
+        .low_conditions(low_conditions),
+        .low_bits(low_bits),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),
         .w_mult(w_mult),
         .l_acc(l_acc),
+        .z_low(z_low),
+        .s_low(s_low),
+        .low_prescale(low_prescale),
         .readout_window(readout_window),
         .page_switch_slot(page_switch_slot),
         .page_switch_load(page_switch_load),

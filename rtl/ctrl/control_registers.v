@@ -3,7 +3,7 @@
 
 module control_registers #(
     parameter integer UPGRADE = 0,
-    parameter [30:0]  BUILD = 31'd1,
+    parameter [23:0]  BUILD = 24'd1,
     parameter [31:0]  T_LOST_RESET = 32'd125,
     parameter [31:0]  T_STABLE_RESET = 32'd125000,
     parameter [31:0]  T_TRAIN_RESET = 32'd1250000
@@ -52,6 +52,10 @@ module control_registers #(
     input  wire [4*16-1:0] drop_no_t0,
     input  wire [3:0]    page_active,
     output wire [3:0]    drop_busy_clear,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]   low_conditions,       // upgrade image
+    input  wire [31:0]   low_bits,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // clk125 settings
     output wire [2:0]    find_threshold,
@@ -59,6 +63,9 @@ module control_registers #(
     output wire [8:0]    s_cut,
     output wire [3:0]    w_mult,
     output wire [9:0]    l_acc,
+    output wire [15:0]   z_low,                // upgrade image
+    output wire [8:0]    s_low,
+    output wire [15:0]   low_prescale,
     output wire [15:0]   readout_window,
     output wire [16:0]   page_switch_slot,
     output wire          page_switch_load,
@@ -75,9 +82,11 @@ module control_registers #(
     output wire [8:0]    table_data_sys
 );
 
-    // Status mirror of the clk125 counters
-    wire [17*32-1:0] mirror_clk125;
-    wire [17*32-1:0] mirror_sys;
+    // Status mirror of the clk125 counters, with the low-threshold counters in the upgrade image
+    localparam integer MIRROR_WORDS = (UPGRADE != 0) ? 19 : 17;
+
+    wire [MIRROR_WORDS*32-1:0] mirror_clk125;
+    wire [MIRROR_WORDS*32-1:0] mirror_sys;
 
     genvar index;
     generate
@@ -90,10 +99,13 @@ module control_registers #(
                                                           drop_busy[16*index +: 16]};
             assign mirror_clk125[32*(13 + index) +: 32] = {16'd0, drop_no_t0[16*index +: 16]};
         end
+        if (UPGRADE != 0) begin : low_words
+            assign mirror_clk125[32*17 +: 64] = {low_bits, low_conditions};
+        end
     endgenerate
 
     status_mirror #(
-        .WORDS(17)
+        .WORDS(MIRROR_WORDS)
     ) mirror (
         .clk_sys(clk_sys),
         .clk125(clk125),
@@ -149,7 +161,9 @@ module control_registers #(
 
     wire [1:0] page_busy_clk125;
 
-    registers_clk125 slot_registers (
+    registers_clk125 #(
+        .UPGRADE(UPGRADE)
+    ) slot_registers (
         .clk125(clk125),
         .reset(clk125_unit_reset),
         .slot_start(slot_start),
@@ -165,11 +179,16 @@ module control_registers #(
         .link_error_count(link_error_count),
         .page_active(page_active),
         .drop_busy_clear(drop_busy_clear),
+        .low_conditions(low_conditions),
+        .low_bits(low_bits),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),
         .w_mult(w_mult),
         .l_acc(l_acc),
+        .z_low(z_low),
+        .s_low(s_low),
+        .low_prescale(low_prescale),
         .readout_window(readout_window),
         .page_switch_slot(page_switch_slot),
         .page_switch_load(page_switch_load),
@@ -236,6 +255,7 @@ module control_registers #(
     // Register block
     reg_block #(
         .UPGRADE(UPGRADE),
+        .MIRROR_WORDS(MIRROR_WORDS),
         .BUILD(BUILD),
         .T_LOST_RESET(T_LOST_RESET),
         .T_STABLE_RESET(T_STABLE_RESET),

@@ -3,7 +3,8 @@
 
 module reg_block #(
     parameter integer UPGRADE = 0,
-    parameter [30:0]  BUILD = 31'd1,
+    parameter integer MIRROR_WORDS = (UPGRADE != 0) ? 19 : 17,
+    parameter [23:0]  BUILD = 24'd1,
     parameter [31:0]  T_LOST_RESET = 32'd125,
     parameter [31:0]  T_STABLE_RESET = 32'd125000,
     parameter [31:0]  T_TRAIN_RESET = 32'd1250000
@@ -28,8 +29,10 @@ module reg_block #(
     input  wire [24:0]    lane_down,
     input  wire [319:0]   ethernet_counters,
     input  wire [127:0]   readout_counters,
+    // LINK_STATUS 0..8 bits 17..0, DROPS 0..3, DROPS_NO_T0 0..3, then LOW_CONDITIONS and
+    // LOW_BITS in the upgrade image
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [17*32-1:0] mirror_words,     // LINK_STATUS 0..8 bits 17..0, DROPS 0..3, DROPS_NO_T0 0..3
+    input  wire [MIRROR_WORDS*32-1:0] mirror_words,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [1:0]     page_busy,          // synchronised from clk125
 
@@ -62,7 +65,8 @@ module reg_block #(
 );
 
     localparam [31:0] ID_VALUE = 32'h4B524D50;
-    localparam [31:0] VERSION_VALUE = {UPGRADE[0], BUILD};
+    localparam [3:0]  LAYOUT = (UPGRADE != 0) ? 4'd1 : 4'd0;
+    localparam [31:0] VERSION_VALUE = {UPGRADE[0], 3'd0, LAYOUT, BUILD};
 
     localparam [1:0] STATUS_OK = 2'd0;
     localparam [1:0] STATUS_REFUSED = 2'd2;
@@ -83,7 +87,8 @@ module reg_block #(
     localparam integer INDEX_MAC_LOW = 13;
     localparam integer INDEX_IP_ADDRESS = 14;
 
-    localparam [WORDS-1:0] KNOWN_WORDS = 64'h00FF_01FF_F6FF_73FF;
+    localparam [WORDS-1:0] LOW_WORDS = 64'h0300_0000_0000_0000;     // 0x0E0 and 0x0E4, upgrade image
+    localparam [WORDS-1:0] KNOWN_WORDS = 64'h00FF_01FF_F6FF_73FF | ((UPGRADE != 0) ? LOW_WORDS : 64'd0);
     localparam [WORDS-1:0] WRITABLE_WORDS = (64'd1 << INDEX_CONTROL) | (64'd1 << INDEX_T_LOST)
         | (64'd1 << INDEX_T_STABLE) | (64'd1 << INDEX_T_TRAIN) | (64'd1 << INDEX_MAC_HIGH)
         | (64'd1 << INDEX_MAC_LOW) | (64'd1 << INDEX_IP_ADDRESS);
@@ -126,7 +131,7 @@ module reg_block #(
         for (link = 0; link < 8; link = link + 1)
             words[32*(32 + link) +: 32] = {11'd0, lane_down[3*link +: 3], mirror_words[32*link +: 18]};
         words[32*40 +: 32] = {11'd0, 2'd0, lane_down[24], mirror_words[32*8 +: 18]};
-        for (counter = 9; counter < 17; counter = counter + 1)
+        for (counter = 9; counter < MIRROR_WORDS; counter = counter + 1)
             words[32*(39 + counter) +: 32] = mirror_words[32*counter +: 32];
     end
 

@@ -1,7 +1,9 @@
 // Slot-clocked register file
 `default_nettype none
 
-module registers_clk125 (
+module registers_clk125 #(
+    parameter integer UPGRADE = 0
+) (
     input  wire          clk125,
     input  wire          reset,                // the bridge's unit reset
     input  wire          slot_start,
@@ -23,6 +25,10 @@ module registers_clk125 (
     input  wire [9*16-1:0] link_error_count,   // link l in 16l+15..16l, 8 the timing link
     input  wire [3:0]      page_active,        // per quadrant
     output wire [3:0]      drop_busy_clear,     // in the cycle of the read
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]     low_conditions,      // upgrade image
+    input  wire [31:0]     low_bits,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // settings in effect
     output reg  [2:0]    find_threshold,
@@ -30,6 +36,9 @@ module registers_clk125 (
     output reg  [8:0]    s_cut,
     output reg  [3:0]    w_mult,
     output reg  [9:0]    l_acc,
+    output reg  [15:0]   z_low,                // upgrade image
+    output reg  [8:0]    s_low,
+    output reg  [15:0]   low_prescale,
     output reg  [15:0]   readout_window,
     output reg  [16:0]   page_switch_slot,
     output reg           page_switch_load,
@@ -44,8 +53,13 @@ module registers_clk125 (
     localparam [9:0] WORD_APPLY_SLOT = 10'h045;
     localparam [9:0] WORD_READOUT_WINDOW = 10'h046;
     localparam [9:0] WORD_SLOT_NOW = 10'h047;
+    localparam [9:0] WORD_Z_LOW = 10'h048;
+    localparam [9:0] WORD_S_LOW = 10'h049;
+    localparam [9:0] WORD_LOW_PRESCALE = 10'h04A;
     localparam [9:0] WORD_DROP_BUSY = 10'h080;     // 0x0200, four quadrants
     localparam [9:0] WORD_DROP_LATE = 10'h084;     // 0x0210
+    localparam [9:0] WORD_LOW_CONDITIONS = 10'h088;
+    localparam [9:0] WORD_LOW_BITS = 10'h089;
     localparam [9:0] WORD_LINK_ERR = 10'h0C0;      // 0x0300, nine links
     localparam [9:0] WORD_PAGE_SWITCH_SLOT = 10'h100;
     localparam [9:0] WORD_PAGE_ACTIVE = 10'h101;
@@ -55,12 +69,18 @@ module registers_clk125 (
 
 `include "reg_defaults.vh"
 
+    localparam [8:0] S_CUT_RESET = (UPGRADE != 0) ? S_CUT_UPGRADE_DEFAULT : S_CUT_DEFAULT;
+    localparam       LOW_REGISTERS = (UPGRADE != 0);
+
     // Staged thresholds, loaded into the settings at APPLY_SLOT
     reg [2:0]  staged_find_threshold;
     reg [15:0] staged_z_cut;
     reg [8:0]  staged_s_cut;
     reg [3:0]  staged_w_mult;
     reg [9:0]  staged_l_acc;
+    reg [15:0] staged_z_low;
+    reg [8:0]  staged_s_low;
+    reg [15:0] staged_low_prescale;
     reg [15:0] apply_slot;
     reg        apply_armed;
 
@@ -69,15 +89,21 @@ module registers_clk125 (
     initial begin
         staged_find_threshold = FIND_THRESHOLD_DEFAULT;
         staged_z_cut = Z_CUT_DEFAULT;
-        staged_s_cut = S_CUT_DEFAULT;
+        staged_s_cut = S_CUT_RESET;
         staged_w_mult = W_MULT_DEFAULT;
         staged_l_acc = 10'd10;
+        staged_z_low = Z_LOW_DEFAULT;
+        staged_s_low = S_LOW_DEFAULT;
+        staged_low_prescale = LOW_PRESCALE_DEFAULT;
         apply_slot = 16'd0;
         find_threshold = FIND_THRESHOLD_DEFAULT;
         z_cut = Z_CUT_DEFAULT;
-        s_cut = S_CUT_DEFAULT;
+        s_cut = S_CUT_RESET;
         w_mult = W_MULT_DEFAULT;
         l_acc = 10'd10;
+        z_low = Z_LOW_DEFAULT;
+        s_low = S_LOW_DEFAULT;
+        low_prescale = LOW_PRESCALE_DEFAULT;
         readout_window = 16'h0702;
         page_switch_slot = 17'd0;
         page_switch_load = 1'b0;
@@ -111,6 +137,26 @@ module registers_clk125 (
                 access_read_data = {16'd0, slot};
                 access_refused = access_write;
             end
+            WORD_Z_LOW: begin
+                access_read_data = LOW_REGISTERS ? {16'd0, staged_z_low} : 32'd0;
+                access_refused = !LOW_REGISTERS;
+            end
+            WORD_S_LOW: begin
+                access_read_data = LOW_REGISTERS ? {23'd0, staged_s_low} : 32'd0;
+                access_refused = !LOW_REGISTERS;
+            end
+            WORD_LOW_PRESCALE: begin
+                access_read_data = LOW_REGISTERS ? {16'd0, staged_low_prescale} : 32'd0;
+                access_refused = !LOW_REGISTERS;
+            end
+            WORD_LOW_CONDITIONS: begin
+                access_read_data = LOW_REGISTERS ? low_conditions : 32'd0;
+                access_refused = access_write || !LOW_REGISTERS;
+            end
+            WORD_LOW_BITS: begin
+                access_read_data = LOW_REGISTERS ? low_bits : 32'd0;
+                access_refused = access_write || !LOW_REGISTERS;
+            end
             WORD_PAGE_SWITCH_SLOT: access_read_data = {15'd0, page_switch_slot};
             WORD_PAGE_ACTIVE: begin
                 access_read_data = {28'd0, page_active};
@@ -142,6 +188,9 @@ module registers_clk125 (
                 WORD_S_CUT: staged_s_cut <= access_data[8:0];
                 WORD_W_MULT: staged_w_mult <= access_data[3:0];
                 WORD_L_ACC: staged_l_acc <= access_data[9:0];
+                WORD_Z_LOW: if (LOW_REGISTERS) staged_z_low <= access_data[15:0];
+                WORD_S_LOW: if (LOW_REGISTERS) staged_s_low <= access_data[8:0];
+                WORD_LOW_PRESCALE: if (LOW_REGISTERS) staged_low_prescale <= access_data[15:0];
                 WORD_APPLY_SLOT: apply_slot <= access_data[15:0];
                 WORD_READOUT_WINDOW: readout_window <= {4'd0, access_data[11:8], 4'd0, access_data[3:0]};
                 WORD_PAGE_SWITCH_SLOT: begin
@@ -167,6 +216,11 @@ module registers_clk125 (
             s_cut <= staged_s_cut;
             w_mult <= staged_w_mult;
             l_acc <= staged_l_acc;
+            if (LOW_REGISTERS) begin
+                z_low <= staged_z_low;
+                s_low <= staged_s_low;
+                low_prescale <= staged_low_prescale;
+            end
         end
     end
 

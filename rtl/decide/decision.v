@@ -10,11 +10,19 @@ module decision #(
     input  wire         slot_start,               // 1 in phase 0
     input  wire [2:0]   phase,                    // slot phase 0..4
     input  wire [15:0]  slot,                     // local slot counter
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         run,                      // run state of the slot (upgrade image)
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // registers, changed only at slot boundaries
     input  wire [15:0]  z_cut,                    // Z_CUT, 0.25 cm
     input  wire [8:0]   s_cut,                    // S_CUT (upgrade image)
     input  wire [3:0]   w_mult,                   // W_MULT, slots
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  z_low,                    // Z_LOW, 0.25 cm (upgrade image)
+    input  wire [8:0]   s_low,                    // S_LOW (upgrade image)
+    input  wire [15:0]  low_prescale,             // LOW_PRESCALE, 0 turns bit 3 off (upgrade image)
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // quadrant results from the return hand-offs, quadrant q in field q
     input  wire [3:0]   result_valid,             // result present
@@ -27,7 +35,11 @@ module decision #(
 
     // output frame field vector
     output reg  [67:0]  F,                        // for event slot slot - 37
-    output reg          F_valid                   // 0 in reset and until the first full frame
+    output reg          F_valid,                  // 0 in reset and until the first full frame
+
+    // low-threshold counters, wrapping (upgrade image)
+    output wire [31:0]  low_conditions,           // event slots with the low condition in run
+    output wire [31:0]  low_bits                  // bit 3 set
 );
 
     localparam QUADRANTS = 4;
@@ -39,9 +51,11 @@ module decision #(
     localparam [2:0] LAST_PHASE = 3'd4;
     localparam [2:0] WINDOW_PHASE = 3'd2;
     localparam [2:0] OUTPUT_PHASE = 3'd4;
+    localparam [2:0] PRESCALE_PHASE = 3'd1;
     localparam VERTEX_BIT = 0;
     localparam TWO_TRACK_BIT = 1;
     localparam UNGATED_BIT = 2;
+    localparam LOW_BIT = 3;
     localparam RUN_BIT = 8;
     localparam IMAGE_BIT = 9;
     localparam EVENT_SHIFT = 12;
@@ -150,6 +164,100 @@ module decision #(
                                : {SUMMARY_BITS{1'b0}};
 
     // ------------------------------------------------------------------
+    // Low-threshold bit, phase 0 and 1 of e+35 (upgrade image)
+    // ------------------------------------------------------------------
+
+    wire low_flag;                                // bit 3 of the frame being formed
+
+    generate
+        if (UPGRADE != 0) begin : low_threshold
+            reg [QUADRANTS-1:0] cut_low;
+
+            // |z0| <= Z_LOW and score >= S_LOW, taken with the cuts
+            for (q = 0; q < QUADRANTS; q = q + 1) begin : quadrant
+                wire signed [9:0] z0 = arrived_z0[q * 10 +: 10];
+                wire [7:0]        score = arrived_score[q * 8 +: 8];
+                wire [9:0]        z0_inverted = ~z0;
+                wire              within_below = {6'd0, z0_inverted} < z_low;
+                wire              within_above = {6'd0, z0} <= z_low;
+                wire              score_passes = {1'b0, score} >= s_low;
+
+                always @(posedge clk125)
+                    if (slot_start)
+                        cut_low[q] <= (z0[9] ? within_below : within_above) && score_passes;
+            end
+
+            wire low_now = |(cut_present & cut_low);
+
+            reg [15:0] count;
+            reg [15:0] count_next;                // count + 1, settled long before phase 1
+            reg [15:0] prescale_before;           // LOW_PRESCALE taken for the event slot before
+            reg        low_bit;
+            reg [31:0] condition_total;
+            reg [31:0] bit_total;
+
+            // A LOW_PRESCALE that differs from the one of the event slot before restarts the
+            // count from 0. LOW_PRESCALE changes at the end of phase 0, so it is compared here
+            // in phase 1 itself and not a cycle ahead.
+            wire        restart = (low_prescale != prescale_before);
+            wire        prescale_off = (low_prescale == 16'd0);
+            wire        reached = restart ? (low_prescale == 16'd1) : (count_next == low_prescale);
+            wire [15:0] count_kept = restart ? 16'd0 : count;
+            wire [15:0] count_counted = reached ? 16'd0 : restart ? 16'd1 : count_next;
+
+            always @(posedge clk125) begin
+                if (rst_clk125)
+                    count_next <= 16'd1;
+                else
+                    count_next <= count + 16'd1;
+            end
+
+            // Update the count, the bit and the totals at the end of phase 1
+            always @(posedge clk125) begin
+                if (rst_clk125) begin
+                    count <= 16'd0;
+                    prescale_before <= 16'd0;
+                    low_bit <= 1'b0;
+                    condition_total <= 32'd0;
+                    bit_total <= 32'd0;
+                end else if (phase == PRESCALE_PHASE) begin
+                    prescale_before <= low_prescale;
+                    low_bit <= 1'b0;
+                    if (!run || prescale_off) begin
+                        count <= 16'd0;
+                    end else if (low_now) begin
+                        count <= count_counted;
+                        low_bit <= reached;
+                    end else begin
+                        count <= count_kept;
+                    end
+                    if (run && low_now)
+                        condition_total <= condition_total + 32'd1;
+                    if (run && low_now && !prescale_off && reached)
+                        bit_total <= bit_total + 32'd1;
+                end
+            end
+
+            reg frame_low;
+
+            always @(posedge clk125) begin
+                if (rst_clk125)
+                    frame_low <= 1'b0;
+                else if (slot_start)
+                    frame_low <= low_bit;
+            end
+
+            assign low_flag = frame_low;
+            assign low_conditions = condition_total;
+            assign low_bits = bit_total;
+        end else begin : no_low_threshold
+            assign low_flag = 1'b0;
+            assign low_conditions = 32'd0;
+            assign low_bits = 32'd0;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
     // Multiplicity over event slots, slot e+36
     // ------------------------------------------------------------------
 
@@ -209,6 +317,7 @@ module decision #(
         frame[VERTEX_BIT] = frame_vertex;
         frame[TWO_TRACK_BIT] = frame_two_tracks;
         frame[UNGATED_BIT] = frame_ungated;
+        frame[LOW_BIT] = low_flag;
         frame[RUN_BIT] = 1'b1;
         frame[IMAGE_BIT] = (UPGRADE != 0);
         frame[EVENT_SHIFT +: 4] = frame_e;

@@ -4,7 +4,7 @@
 
 module krump_top #(
     parameter integer UPGRADE = 0,                  // 0 shipping, 1 upgrade
-    parameter [30:0]  BUILD = 31'd1,                // VERSION bits 30..0
+    parameter [23:0]  BUILD = 24'd1,                // VERSION bits 23..0
     parameter [31:0]  T_LOST_RESET = 32'd125,       // 1 us of missing slot clock edges
     parameter [31:0]  T_STABLE_RESET = 32'd125000,  // 1 ms of regular edges
     parameter [31:0]  T_TRAIN_RESET = 32'd1250000,  // 10 ms in TRAIN before lanes are marked down
@@ -39,6 +39,12 @@ module krump_top #(
     localparam integer INPUT_WIDTH = 120;        // 12 inputs of 10 bits
     localparam integer TO_FIT_WIDTH = 1 + 16 + 1;
     localparam integer FROM_FIT_WIDTH = 1 + 10 + 10 + 8 + 16;
+    localparam integer FIT_INPUTS = (UPGRADE != 0) ? 13 : 12;
+
+    // Default tables: the upgrade image's pages are of weight layout 1. A shorter name is padded
+    // with leading NUL characters by the conditional, which the tools drop from a file name.
+    localparam FIT_TABLES = (UPGRADE != 0) ? "rtl/gen/upgrade/fit_" : "rtl/gen/fit_";
+    localparam CLASSIFIER_TABLES = "rtl/gen/upgrade/cls_";
 
     // Timing outputs that nothing reads
     /* verilator lint_off UNUSEDSIGNAL */
@@ -413,6 +419,9 @@ module krump_top #(
     wire [15:0] z_cut;
     wire [8:0]  s_cut;
     wire [3:0]  w_mult;
+    wire [15:0] z_low;
+    wire [8:0]  s_low;
+    wire [15:0] low_prescale;
     wire [15:0] readout_window;
     wire [16:0] page_switch_slot;
     wire        page_switch_load;
@@ -424,6 +433,8 @@ module krump_top #(
     wire [QUADRANTS-1:0]    drop_busy_clear;
     wire [QUADRANTS-1:0]    page_active;
     wire [QUADRANTS-1:0]    fit_valid_clk100;
+    wire [31:0]             low_conditions;
+    wire [31:0]             low_bits;
 
     // Table writes from the registers (clk_sys); the shipping image has no classifier
     /* verilator lint_off UNUSEDSIGNAL */
@@ -715,6 +726,7 @@ module krump_top #(
             // Builder: inputs from the stereo windows' copy of this quadrant
             wire                   built_valid;
             wire [INPUT_WIDTH-1:0] built_inputs;
+            wire [9:0]             built_occupancy;
             wire [15:0]            built_event;
             wire                   built_page;
             wire [3:0]             stereo_enable;
@@ -739,7 +751,8 @@ module krump_top #(
             );
 
             input_builder #(
-                .QUADRANT(quadrant)
+                .QUADRANT(quadrant),
+                .UPGRADE(UPGRADE)
             ) builder (
                 .clk125(clk125),
                 .rst_clk125(builder_reset),
@@ -760,7 +773,8 @@ module krump_top #(
                 .valid(built_valid),
                 .x(built_inputs),
                 .event_slot(built_event),
-                .page(built_page)
+                .page(built_page),
+                .occupancy(built_occupancy)
             );
 
             // Lookup ports of the windows
@@ -786,9 +800,11 @@ module krump_top #(
                 .q(reset_engine_clk100)
             );
 
-            // Hand-off to clk100, the inputs one phase after the control word
+            // Hand-off to clk100, the inputs two phases after the control word and x[12] a
+            // slot after the inputs
             wire [TO_FIT_WIDTH-1:0] to_fit_clk100;
             wire [INPUT_WIDTH-1:0]  fit_inputs;
+            wire [9:0]              fit_occupancy;
             wire [2:0]              to_fit_phase;
             wire                    to_fit_reset;
 
@@ -809,7 +825,8 @@ module krump_top #(
 
             handoff_125_100 #(
                 .WIDTH(TO_FIT_WIDTH),
-                .LATE_WIDTH(INPUT_WIDTH)
+                .LATE_WIDTH(INPUT_WIDTH),
+                .OCCUPANCY(UPGRADE)
             ) to_fit (
                 .clk125(clk125),
                 .rst_clk125(to_fit_reset),
@@ -819,8 +836,10 @@ module krump_top #(
                 .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
                 .data_clk125({built_valid, built_event, built_page}),
                 .late_clk125(built_inputs),
+                .occupancy_clk125(built_occupancy),
                 .data_clk100(to_fit_clk100),
-                .late_clk100(fit_inputs)
+                .late_clk100(fit_inputs),
+                .occupancy_clk100(fit_occupancy)
             );
 
             wire                   fit_valid_in = to_fit_clk100[TO_FIT_WIDTH-1];
@@ -834,7 +853,16 @@ module krump_top #(
             wire [9:0]  fit_theta;
             wire [15:0] fit_event;
 
-            fitter_engine fitter (
+            fitter_engine #(
+                .W0_FILE({FIT_TABLES, "w0.mem"}),
+                .W1_FILE({FIT_TABLES, "w1.mem"}),
+                .W2_FILE({FIT_TABLES, "w2.mem"}),
+                .W3_FILE({FIT_TABLES, "w3.mem"}),
+                .W4_FILE({FIT_TABLES, "w4.mem"}),
+                .ACT1_FILE({FIT_TABLES, "act1.mem"}),
+                .ACT2_FILE({FIT_TABLES, "act2.mem"}),
+                .INPUTS(FIT_INPUTS)
+            ) fitter (
                 .clk100(clk100),
                 .rst_clk100(reset_engine_clk100),
                 .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
@@ -842,6 +870,7 @@ module krump_top #(
                 .x_in(fit_inputs),
                 .e_in(fit_event_in),
                 .page_in(fit_page),
+                .x12_in(fit_occupancy),
                 .valid_out(fit_valid),
                 .z0(fit_z0),
                 .theta(fit_theta),
@@ -855,7 +884,13 @@ module krump_top #(
             // Classifier in the upgrade image
             wire [7:0] score;
             if (UPGRADE != 0) begin : classify
-                classifier_engine classifier (
+                classifier_engine #(
+                    .W0_FILE({CLASSIFIER_TABLES, "w0.mem"}),
+                    .W1_FILE({CLASSIFIER_TABLES, "w1.mem"}),
+                    .W2_FILE({CLASSIFIER_TABLES, "w2.mem"}),
+                    .ACT1_FILE({CLASSIFIER_TABLES, "act1.mem"}),
+                    .ACT2_FILE({CLASSIFIER_TABLES, "act2.mem"})
+                ) classifier (
                     .clk100(clk100),
                     .rst_clk100(reset_engine_clk100),
                     .phase_clk100(phase100_engine[2*quadrant+1:2*quadrant]),
@@ -863,6 +898,7 @@ module krump_top #(
                     .x_in(fit_inputs),
                     .e_in(fit_event_in),
                     .page_in(fit_page),
+                    .x12_in(fit_occupancy),
                     .valid_out(),
                     .score(score),
                     .e_out(),
@@ -923,6 +959,7 @@ module krump_top #(
     wire        decide_slot_start;
     wire [15:0] decide_slot;
     wire        decide_reset;
+    wire        decide_run;
 
     slot_timing_copy #(
         .SLOT_COUNTER(1)
@@ -934,11 +971,10 @@ module krump_top #(
         .slot(decide_slot),
         .unit_reset(decide_reset),
         .sync_seen(),
-        .run(),
+        .run(decide_run),
         .run_soon(),
         .clear()
     );
-
 
     decision #(
         .UPGRADE(UPGRADE)
@@ -948,6 +984,7 @@ module krump_top #(
         .slot_start(decide_slot_start),
         .phase(decide_phase),
         .slot(decide_slot),
+        .run(decide_run),
         .result_valid(result_valid),
         .result_z0(result_z0),
         .result_theta(result_theta),
@@ -956,8 +993,13 @@ module krump_top #(
         .z_cut(z_cut),
         .s_cut(s_cut),
         .w_mult(w_mult),
+        .z_low(z_low),
+        .s_low(s_low),
+        .low_prescale(low_prescale),
         .F(field_vector),
-        .F_valid()
+        .F_valid(),
+        .low_conditions(low_conditions),
+        .low_bits(low_bits)
     );
 
     // The output link forms the word of slot s in phase 2 of slot s - 1, so it is given the
@@ -1135,11 +1177,16 @@ module krump_top #(
         .drop_no_t0(drop_no_t0),
         .page_active(page_active),
         .drop_busy_clear(drop_busy_clear),
+        .low_conditions(low_conditions),
+        .low_bits(low_bits),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),
         .w_mult(w_mult),
         .l_acc(l_acc),
+        .z_low(z_low),
+        .s_low(s_low),
+        .low_prescale(low_prescale),
         .readout_window(readout_window),
         .page_switch_slot(page_switch_slot),
         .page_switch_load(page_switch_load),
