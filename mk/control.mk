@@ -3,6 +3,7 @@
 CONTROL_BUILD := $(BUILD)/control-ci
 CONTROL_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/yosys)/ecp5/cells_bb.v
 BRIDGE_RTL := rtl/ctrl/reg_bridge.v rtl/ctrl/sync_level.v
+REGISTERS_TOP := rtl/ctrl/control_registers.v
 REGISTERS_RTL := rtl/ctrl/reg_block.v rtl/ctrl/registers_clk125.v rtl/ctrl/registers_clk100.v \
 	rtl/ctrl/status_mirror.v $(BRIDGE_RTL)
 
@@ -39,12 +40,12 @@ TEST_TARGETS += lint-control test-unit-bridge
 
 # register map, slot registers through the bridges, mirrors, table windows and domain resets
 $(CONTROL_BUILD)/tb_registers_%/Vtb_registers: tb/unit/bridge/tb_registers.sv $(REGISTERS_RTL) \
-		rtl/ctrl/control_registers.v rtl/gen/reg_defaults.vh tb/unit/common/unit_bench.svh
+		$(REGISTERS_TOP) rtl/gen/reg_defaults.vh tb/unit/common/unit_bench.svh
 	rm -rf $(CONTROL_BUILD)/tb_registers_$*
 	mkdir -p $(CONTROL_BUILD)/tb_registers_$*
 	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_registers -GUPGRADE=$* \
 	    -Itb/unit/common -Irtl/gen -Mdir $(CONTROL_BUILD)/tb_registers_$* tb/unit/bridge/tb_registers.sv \
-	    rtl/ctrl/control_registers.v $(REGISTERS_RTL) \
+	    $(REGISTERS_TOP) $(REGISTERS_RTL) \
 	    > $(CONTROL_BUILD)/tb_registers_$*.build.log 2>&1 \
 	    || { tail -n 30 $(CONTROL_BUILD)/tb_registers_$*.build.log; exit 1; }
 

@@ -43,6 +43,9 @@ $(eval $(call verif_io_bench,timing_rx,tb_timing_rx,$(VERIF_IO_TIMING_SOURCES)))
 $(eval $(call verif_io_bench,out_link,tb_out_link,$(VERIF_IO_OUT_LINK_SOURCES),--timescale 1ps/1ps))
 $(foreach delay,$(VERIF_IO_HANDOFF_DELAYS),$(eval $(call verif_io_bench,handoff_$(delay),tb_handoff,\
 	$(VERIF_IO_HANDOFF_SOURCES),--timescale 1ps/1ps +define+KRUMP_SIM +define+HANDOFF_DELAY_PS=$(delay))))
+$(foreach delay,$(VERIF_IO_HANDOFF_DELAYS),$(eval $(call verif_io_bench,handoff_upgrade_$(delay),tb_handoff,\
+	$(VERIF_IO_HANDOFF_SOURCES),--timescale 1ps/1ps +define+KRUMP_SIM +define+HANDOFF_DELAY_PS=$(delay) \
+	-GOCCUPANCY=1)))
 
 # vectors written at run time from krump.frames
 $(VERIF_IO_BUILD)/vectors/timing_rx.hex: tb/unit/timing_rx/timing_vectors.py model/krump/frames.py
@@ -61,12 +64,16 @@ test-unit-timing-rx: $(VERIF_IO_DIR)/timing_rx/tb_timing_rx $(VERIF_IO_BUILD)/ve
 test-unit-out-link: $(VERIF_IO_DIR)/out_link/tb_out_link $(VERIF_IO_BUILD)/vectors/out_link.hex
 	$< +vectors=$(VERIF_IO_BUILD)/vectors/out_link.hex
 
-# hand-offs: clk100 offset 0..10 ns in 0.1 ns steps at each routed delay (DR-10, DR-12)
-test-unit-handoff: $(foreach delay,$(VERIF_IO_HANDOFF_DELAYS),$(VERIF_IO_DIR)/handoff_$(delay)/tb_handoff)
+# hand-offs: clk100 offset 0..10 ns in 0.1 ns steps at each routed delay (DR-10, DR-12), the
+# upgrade's occupancy group too
+test-unit-handoff: $(foreach delay,$(VERIF_IO_HANDOFF_DELAYS),$(VERIF_IO_DIR)/handoff_$(delay)/tb_handoff \
+		$(VERIF_IO_DIR)/handoff_upgrade_$(delay)/tb_handoff)
 	@status=0; \
 	for delay in $(VERIF_IO_HANDOFF_DELAYS); do \
 	  echo "handoff, routed delay $$delay ps"; \
 	  $(VERIF_IO_DIR)/handoff_$$delay/tb_handoff +delay_ps=$$delay || status=1; \
+	  echo "handoff with the occupancy group, routed delay $$delay ps"; \
+	  $(VERIF_IO_DIR)/handoff_upgrade_$$delay/tb_handoff +delay_ps=$$delay || status=1; \
 	done; \
 	exit $$status
 

@@ -4,8 +4,12 @@
 
 module tb_registers #(parameter int UPGRADE = 0);
     `include "unit_bench.svh"
+    `include "reg_defaults.vh"
 
     localparam int LIMIT = 4000;
+    localparam logic [31:0] VERSION_SHIPPING = 32'h0000_0001;
+    localparam logic [31:0] VERSION_UPGRADE = 32'h8100_0001;     // image 1, weight layout 1, build 1
+    localparam logic [8:0] S_CUT_RESET = (UPGRADE != 0) ? S_CUT_UPGRADE_DEFAULT : S_CUT_DEFAULT;
 
     // Clocks; the slot clocks can stop
     logic clk_sys = 1'b0;
@@ -51,6 +55,8 @@ module tb_registers #(parameter int UPGRADE = 0);
     logic [24:0]   lane_down = 25'h1000005;
     logic [319:0]  ethernet_counters;
     logic [127:0]  readout_counters;
+    logic [31:0]   low_conditions_count = 32'hC0DE_0001;
+    logic [31:0]   low_bits_count = 32'h0B17_0002;
     initial begin
         for (int i = 0; i < 9; i++) link_error_count[16*i +: 16] = 16'(16'h0100 + i);
         for (int q = 0; q < 4; q++) begin
@@ -83,6 +89,9 @@ module tb_registers #(parameter int UPGRADE = 0);
     wire  [8:0]  s_cut;
     wire  [3:0]  w_mult;
     wire  [9:0]  l_acc;
+    wire  [15:0] z_low;
+    wire  [8:0]  s_low;
+    wire  [15:0] low_prescale;
     wire  [15:0] readout_window;
     wire  [16:0] page_switch_slot;
     wire         page_switch_load;
@@ -107,8 +116,10 @@ module tb_registers #(parameter int UPGRADE = 0);
         .slot_start(slot_start), .slot(slot), .link_lock(link_lock), .link_aligned(link_aligned),
         .link_error_count(link_error_count), .drop_busy(drop_busy), .drop_late(drop_late),
         .drop_no_t0(drop_no_t0), .page_active(page_active), .drop_busy_clear(drop_busy_clear),
+        .low_conditions(low_conditions_count), .low_bits(low_bits_count),
         .find_threshold(find_threshold), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
-        .l_acc(l_acc), .readout_window(readout_window), .page_switch_slot(page_switch_slot),
+        .l_acc(l_acc), .z_low(z_low), .s_low(s_low), .low_prescale(low_prescale),
+        .readout_window(readout_window), .page_switch_slot(page_switch_slot),
         .page_switch_load(page_switch_load),
         .slot_start100(slot_start100), .fit_valid_clk100(fit_valid),
         .phase_error_count_clk100(phase_error_count),
@@ -216,6 +227,43 @@ module tb_registers #(parameter int UPGRADE = 0);
             expect_read($sformatf("%s DROPS_NO_T0_%0d", label, q), 32'(32'h00D0 + 4 * q),
                         {16'd0, drop_no_t0[16*q +: 16]});
         end
+        if (UPGRADE != 0) begin
+            expect_read($sformatf("%s LOW_CONDITIONS_MIRROR", label), 32'h00E0, low_conditions_count);
+            expect_read($sformatf("%s LOW_BITS_MIRROR", label), 32'h00E4, low_bits_count);
+        end
+    endtask
+
+    // Watch the low-threshold outputs: slot and phase of their last change
+    logic [15:0] low_change_slot [3];
+    logic [2:0]  low_change_phase [3];
+    logic [15:0] z_low_before = '0;
+    logic [8:0]  s_low_before = '0;
+    logic [15:0] low_prescale_before = '0;
+    always @(posedge clk125) begin
+        z_low_before <= z_low;
+        s_low_before <= s_low;
+        low_prescale_before <= low_prescale;
+    end
+    always @(negedge clk125) begin
+        if (z_low != z_low_before) begin low_change_slot[0] = slot; low_change_phase[0] = phase; end
+        if (s_low != s_low_before) begin low_change_slot[1] = slot; low_change_phase[1] = phase; end
+        if (low_prescale != low_prescale_before) begin low_change_slot[2] = slot; low_change_phase[2] = phase; end
+    end
+
+    // Addresses of the release-1.1 registers, none of which the shipping image has
+    localparam int NEW_SLOT_ADDRESSES = 5;
+    localparam logic [31:0] NEW_SLOT_ADDRESS [NEW_SLOT_ADDRESSES] = '{32'h0120, 32'h0124, 32'h0128, 32'h0220, 32'h0224};
+    localparam logic [31:0] NEW_SYS_ADDRESS [2] = '{32'h00E0, 32'h00E4};
+
+    task automatic shipping_has_no_low_rows(input string label, input int slot_status);
+        foreach (NEW_SLOT_ADDRESS[i]) begin
+            expect_status($sformatf("%s read %h", label, NEW_SLOT_ADDRESS[i]), 1'b0, NEW_SLOT_ADDRESS[i], slot_status);
+            expect_status($sformatf("%s write %h", label, NEW_SLOT_ADDRESS[i]), 1'b1, NEW_SLOT_ADDRESS[i], slot_status);
+        end
+        foreach (NEW_SYS_ADDRESS[i]) begin
+            expect_status($sformatf("%s read %h", label, NEW_SYS_ADDRESS[i]), 1'b0, NEW_SYS_ADDRESS[i], 2);
+            expect_status($sformatf("%s write %h", label, NEW_SYS_ADDRESS[i]), 1'b1, NEW_SYS_ADDRESS[i], 2);
+        end
     endtask
 
     logic [31:0] table_page0 = 32'h10000 + 32'h0000 + 4 * 5;
@@ -304,7 +352,7 @@ module tb_registers #(parameter int UPGRADE = 0);
 
         $display("clk_sys registers, slot units held");
         expect_read("ID", 32'h0000, 32'h4B524D50);
-        expect_read("VERSION", 32'h0004, {UPGRADE[0], 31'd1});
+        expect_read("VERSION", 32'h0004, (UPGRADE != 0) ? VERSION_UPGRADE : VERSION_SHIPPING);
         expect_read("STATUS", 32'h0008, 32'h5A);
         expect_read("SEQUENCE", 32'h0018, 32'h0207);
         expect_read("LOSS_COUNT", 32'h001C, 32'd3);
@@ -334,6 +382,13 @@ module tb_registers #(parameter int UPGRADE = 0);
         expect_status("FIND_THRESHOLD held", 1'b0, 32'h0100, 1);
         expect_status("PHASE_ERRORS held", 1'b0, 32'h0500, 1);
         expect_status("PAGE_SWITCH_SLOT held", 1'b1, 32'h0400, 1);
+        if (UPGRADE == 0) shipping_has_no_low_rows("shipping, held", 1);
+        else begin
+            expect_status("Z_LOW held", 1'b0, 32'h0120, 1);
+            expect_status("LOW_PRESCALE write held", 1'b1, 32'h0128, 1);
+            expect_status("LOW_BITS held", 1'b0, 32'h0224, 1);
+            expect_status("LOW_CONDITIONS_MIRROR write refused", 1'b1, 32'h00E0, 2);
+        end
 
         $display("slot clocks stopped");
         clk125_running = 1'b0;
@@ -349,7 +404,9 @@ module tb_registers #(parameter int UPGRADE = 0);
         `CHECK("ports not held after the release", slot_units_held, 1'b0)
         expect_read("FIND_THRESHOLD", 32'h0100, 32'd3);
         expect_read("Z_CUT", 32'h0104, 32'd60);
-        expect_read("S_CUT", 32'h0108, 32'd93);
+        expect_read("S_CUT", 32'h0108, {23'd0, S_CUT_RESET});
+        `CHECK("S_CUT output at reset", s_cut, S_CUT_RESET)
+        if (UPGRADE == 0) `CHECK("S_CUT reset of the shipping image", S_CUT_RESET, 9'd93)
         expect_read("W_MULT", 32'h010C, 32'd3);
         expect_read("L_ACC", 32'h0110, 32'd10);
         expect_read("READOUT_WINDOW", 32'h0118, 32'h0702);
@@ -357,7 +414,25 @@ module tb_registers #(parameter int UPGRADE = 0);
         `CHECK("SLOT_NOW status", last_status, 0)
         `CHECK("SLOT_NOW near slot", (slot - last_data[15:0]) < 16'd4, 1'b1)
         expect_status("SLOT_NOW write refused", 1'b1, 32'h011C, 2);
-        expect_status("0x0120 refused", 1'b0, 32'h0120, 2);
+        if (UPGRADE == 0) shipping_has_no_low_rows("shipping", 2);
+        else begin
+            expect_read("Z_LOW", 32'h0120, 32'd120);
+            expect_read("S_LOW", 32'h0124, 32'd32);
+            expect_read("LOW_PRESCALE", 32'h0128, 32'd8);
+            `CHECK("Z_LOW output at reset", z_low, 16'd120)
+            `CHECK("S_LOW output at reset", s_low, 9'd32)
+            `CHECK("LOW_PRESCALE output at reset", low_prescale, 16'd8)
+            `CHECK("Z_LOW reset against the generated default", Z_LOW_DEFAULT, 16'd120)
+            `CHECK("S_LOW reset against the generated default", S_LOW_DEFAULT, 9'd32)
+            `CHECK("LOW_PRESCALE reset against the generated default", LOW_PRESCALE_DEFAULT, 16'd8)
+            expect_read("LOW_CONDITIONS", 32'h0220, low_conditions_count);
+            expect_read("LOW_BITS", 32'h0224, low_bits_count);
+            expect_status("LOW_CONDITIONS write refused", 1'b1, 32'h0220, 2);
+            expect_status("LOW_BITS write refused", 1'b1, 32'h0224, 2);
+            expect_status("0x012C refused", 1'b0, 32'h012C, 2);
+            expect_status("0x0228 refused", 1'b0, 32'h0228, 2);
+            expect_status("0x00E8 refused", 1'b0, 32'h00E8, 2);
+        end
         expect_read("DROP_LATE_2", 32'h0218, 32'h0302);
         expect_read("LINK_ERR_8", 32'h0320, 32'h0108);
         expect_read("PAGE_ACTIVE", 32'h0404, 32'h6);
@@ -400,6 +475,70 @@ module tb_registers #(parameter int UPGRADE = 0);
         cycles(20);
         `CHECK("passed APPLY_SLOT takes effect at once", s_cut, 9'd50)
 
+        if (UPGRADE != 0) begin
+            $display("Z_LOW, S_LOW and LOW_PRESCALE through APPLY_SLOT");
+            access(1'b1, 32'h0120, 32'd301);
+            `CHECK("Z_LOW write", last_status, 0)
+            `CHECK("Z_LOW write echo", last_data, 32'd301)
+            access(1'b1, 32'h0124, 32'd256);
+            `CHECK("S_LOW write", last_status, 0)
+            access(1'b1, 32'h0128, 32'd65535);
+            `CHECK("LOW_PRESCALE write", last_status, 0)
+            expect_read("Z_LOW reads staged", 32'h0120, 32'd301);
+            expect_read("S_LOW reads staged", 32'h0124, 32'd256);
+            expect_read("LOW_PRESCALE reads staged", 32'h0128, 32'd65535);
+            cycles(200);
+            `CHECK("Z_LOW not yet in effect", z_low, 16'd120)
+            `CHECK("S_LOW not yet in effect", s_low, 9'd32)
+            `CHECK("LOW_PRESCALE not yet in effect", low_prescale, 16'd8)
+            slot_now = slot;
+            access(1'b1, 32'h0114, 32'(slot_now + 16'd30));
+            while (16'(slot - slot_now) < 16'd40) @(negedge clk_sys);
+            `CHECK("Z_LOW in effect", z_low, 16'd301)
+            `CHECK("S_LOW in effect", s_low, 9'd256)
+            `CHECK("LOW_PRESCALE in effect", low_prescale, 16'd65535)
+            for (int i = 0; i < 3; i++) begin
+                `CHECK($sformatf("low register %0d in effect at APPLY_SLOT", i), low_change_slot[i],
+                       16'(slot_now + 16'd30))
+                `CHECK($sformatf("low register %0d applied in phase 1", i), low_change_phase[i], 3'd1)
+            end
+
+            // a passed slot takes effect at the next phase 0
+            access(1'b1, 32'h0128, 32'd3);
+            access(1'b1, 32'h0114, 32'(slot - 16'd100));
+            cycles(20);
+            `CHECK("passed APPLY_SLOT, LOW_PRESCALE at once", low_prescale, 16'd3)
+
+            // a clk125 reset drops an armed load and keeps the staged and effective values
+            access(1'b1, 32'h0120, 32'd55);
+            slot_now = slot;
+            access(1'b1, 32'h0114, 32'(slot_now + 16'd60));
+            hold_main_sys = 1'b1;
+            cycles(40);
+            release_hold();
+            while (16'(slot - slot_now) < 16'd70) @(negedge clk_sys);
+            `CHECK("armed load dropped by the clk125 reset", z_low, 16'd301)
+            `CHECK("LOW_PRESCALE kept by the clk125 reset", low_prescale, 16'd3)
+            expect_read("Z_LOW staged kept by the clk125 reset", 32'h0120, 32'd55);
+            access(1'b1, 32'h0114, 32'(slot + 16'd10));
+            while (z_low != 16'd55 && 16'(slot - slot_now) < 16'd200) @(negedge clk_sys);
+            `CHECK("Z_LOW applied again", z_low, 16'd55)
+
+            $display("low-threshold counters");
+            low_conditions_count = 32'hFFFF_FFFF;
+            low_bits_count = 32'h8000_0000;
+            cycles(4);
+            expect_read("LOW_CONDITIONS", 32'h0220, 32'hFFFF_FFFF);
+            expect_read("LOW_BITS", 32'h0224, 32'h8000_0000);
+            low_conditions_count = 32'h0000_0000;
+            low_bits_count = 32'h0000_0001;
+            cycles(4);
+            expect_read("LOW_CONDITIONS after its wrap", 32'h0220, 32'h0000_0000);
+            expect_read("LOW_BITS after a change", 32'h0224, 32'h0000_0001);
+            low_conditions_count = 32'h1357_9BDF;
+            low_bits_count = 32'h0246_8ACE;
+        end
+
         $display("mirrors");
         cycles(400);
         read_mirrors("mirror");
@@ -417,13 +556,22 @@ module tb_registers #(parameter int UPGRADE = 0);
         drop_no_t0[16*0 +: 16] = 16'h0777;
         cycles(400);
         read_mirrors("after drops");
+        if (UPGRADE != 0) begin
+            low_conditions_count = 32'hFFFF_FFFE;
+            low_bits_count = 32'h7FFF_FFFF;
+            cycles(400);
+            read_mirrors("after low-threshold counts");
+        end
         clk125_running = 1'b0;
         drop_late[16*2 +: 16] = 16'h0999;
         cycles(400);
+        if (UPGRADE != 0) low_conditions_count = 32'h0000_0005;
         expect_read("DROPS_2 holds without clk125", 32'h00C8, 32'h03020202);
+        if (UPGRADE != 0) expect_read("LOW_CONDITIONS_MIRROR holds without clk125", 32'h00E0, 32'hFFFF_FFFE);
         clk125_running = 1'b1;
         cycles(400);
         expect_read("DROPS_2 refreshed", 32'h00C8, 32'h09990202);
+        if (UPGRADE != 0) expect_read("LOW_CONDITIONS_MIRROR refreshed", 32'h00E0, 32'h0000_0005);
 
         $display("table windows");
         expect_status("page 0 in use refused", 1'b1, table_page0, 2);
@@ -551,6 +699,13 @@ module tb_registers #(parameter int UPGRADE = 0);
         end
 
         `CHECK("some reads answered absent", absent_answers > 100, 1'b1)
+        if (UPGRADE != 0) begin
+            expect_read("Z_LOW kept through the resets", 32'h0120, 32'd55);
+            expect_read("S_LOW kept through the resets", 32'h0124, 32'd256);
+            expect_read("LOW_PRESCALE kept through the resets", 32'h0128, 32'd3);
+            `CHECK("Z_LOW in effect kept through the resets", z_low, 16'd55)
+        end else
+            shipping_has_no_low_rows("shipping after the resets", 2);
 
         $display("clk_sys reset alone, in mid-traffic");
         @(negedge clk_sys);

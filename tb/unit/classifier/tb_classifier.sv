@@ -3,16 +3,19 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_classifier;
+module tb_classifier #(parameter WEIGHT_DIR = "rtl/gen/upgrade/");
 `include "unit_bench.svh"
 
-    localparam int N_INPUTS = 12;
+    localparam int N_INPUTS = 13;
+    localparam int X12_SLOTS = 22;           // occupancy receiver loads at the end of phase 3 of e+22
+    localparam int X12_CYCLE = 12;
     localparam int SLOT_CYCLES = 4;          // clk100 cycles per slot
     localparam int HANDOFF_SLOTS = 21;       // hand-off holds the candidate in slot e+21
     localparam int START_SLOTS = 22;         // schedule cycle 0 at phase 0 of e+22
+    localparam int RELEASE_SLOTS = 18;       // the builder starts the next count in e'+18
     localparam int RESULT_FIRST = 47;        // results registered by cycle 47
     localparam int RESULT_LAST = 50;
-    localparam int LAYER1_LAST = 12;
+    localparam int LAYER1_LAST = 13;         // x[12] in cycle 12, the bias in 13
     localparam int LAYER2_FIRST = 17;
     localparam int LAYER2_LAST = 25;
     localparam int LAYER3_FIRST = 30;
@@ -24,6 +27,7 @@ module tb_classifier;
         logic [15:0] event_slot;
         logic        page;
         logic [119:0] x;
+        logic [9:0]  x12;
         logic [7:0]  score;
     } candidate_t;
 
@@ -42,7 +46,8 @@ module tb_classifier;
             end
             c.event_slot = 16'(bench_hex(fields[0]));
             c.page = bench_hex(fields[1]) != 0;
-            for (int i = 0; i < N_INPUTS; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            for (int i = 0; i < 12; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            c.x12 = 10'(bench_hex(fields[14]));
             c.score = 8'(bench_hex(fields[4 + N_INPUTS]));
             if (candidates.size() > 0 && int'(c.event_slot) < int'(candidates[$].event_slot) + 8) begin
                 bench_error($sformatf("line %0d: candidates closer than 8 slots", n));
@@ -95,9 +100,15 @@ module tb_classifier;
     logic [7:0] score;
     logic [15:0] e_out;
 
-    classifier_engine dut (
+    logic [9:0] x12_in = '0;
+
+    classifier_engine #(
+        .W0_FILE({WEIGHT_DIR, "cls_w0.mem"}), .W1_FILE({WEIGHT_DIR, "cls_w1.mem"}),
+        .W2_FILE({WEIGHT_DIR, "cls_w2.mem"}), .ACT1_FILE({WEIGHT_DIR, "cls_act1.mem"}),
+        .ACT2_FILE({WEIGHT_DIR, "cls_act2.mem"})
+    ) dut (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase_clk100),
-        .valid_in(valid_in), .x_in(x_in), .e_in(e_in), .page_in(page_in),
+        .valid_in(valid_in), .x_in(x_in), .x12_in(x12_in), .e_in(e_in), .page_in(page_in),
         .valid_out(valid_out), .score(score), .e_out(e_out),
         .clk_sys(clk_sys), .table_write_sys(table_write_sys),
         .table_address_sys(table_address_sys), .table_data_sys(table_data_sys));
@@ -165,6 +176,30 @@ module tb_classifier;
         return (int'(slot) - int'(c.event_slot) - START_SLOTS) * SLOT_CYCLES + int'(phase_clk100);
     endfunction
 
+    // Drive x12_in as the occupancy receiver does, which holds x[12] of e from phase 0 of e+23
+    // until the builder starts the next count in e'+18. +x12_window=cycle leaves it there in
+    // schedule cycle 12 only.
+    bit x12_cycle_only = 0;
+    int x12_owner = -1;
+    initial begin
+        string window;
+        if ($value$plusargs("x12_window=%s", window)) x12_cycle_only = (window == "cycle");
+    end
+    always @(posedge clk100) begin
+        if (x12_cycle_only) begin
+            x12_in <= 10'($urandom);
+            foreach (candidates[n])
+                if (schedule_cycle(candidates[n]) == X12_CYCLE - 1) x12_in <= candidates[n].x12;
+        end else if (phase_clk100 == 2'd3) begin
+            if (x12_owner >= 0 && x12_owner + 1 < candidates.size()
+                    && slot == 16'(candidates[x12_owner + 1].event_slot + RELEASE_SLOTS))
+                x12_owner = -1;
+            foreach (candidates[n])
+                if (slot == 16'(candidates[n].event_slot + X12_SLOTS)) x12_owner = n;
+            x12_in <= (x12_owner >= 0) ? candidates[x12_owner].x12 : 10'($urandom);
+        end
+    end
+
     // checks in the middle of each cycle
     int results_checked = 0;
     int reads_checked = 0;
@@ -218,8 +253,8 @@ module tb_classifier;
             if (candidates[n].event_slot == candidates[n - 1].event_slot + 8) back_to_back++;
         if (int'(candidates[0].event_slot) + HANDOFF_SLOTS < FIRST_SLOT + 1)
             bench_error("first candidate before the bench starts");
-        $display("classifier: %0d candidates, %0d of them 8 slots after the previous one",
-                 candidates.size(), back_to_back);
+        $display("classifier: %0d inputs, %0d candidates, %0d of them 8 slots after the previous one",
+                 N_INPUTS, candidates.size(), back_to_back);
         if ($value$plusargs("load=%s", load_path)) begin
             load_tables(load_path);
             if (int'(slot) >= int'(candidates[0].event_slot) + HANDOFF_SLOTS)

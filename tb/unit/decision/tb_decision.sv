@@ -3,13 +3,22 @@
 `timescale 1ns/1ps
 `default_nettype none
 
+// counters of the upgrade instance, set directly for the wrap case
+`define LOW_CONDITIONS_REGISTER upgrade.low_threshold.condition_total
+`define LOW_BITS_REGISTER upgrade.low_threshold.bit_total
+
 module tb_decision;
 `include "unit_bench.svh"
 
     localparam int N_QUADRANTS = 4;
     localparam int RESULT_SLOTS = 34;
+    localparam int DECISION_SLOTS = 35;
     localparam int FRAME_SLOTS = 37;
     localparam int FIRST_SLOT = 1024;
+    localparam int DIRECTED_RESET_CYCLES = 7;
+    localparam logic [31:0] WRAP_START = 32'hFFFF_FFFE;
+    localparam logic [15:0] Z_LOW_DEFAULT = 16'd120;
+    localparam logic [8:0] S_LOW_DEFAULT = 9'd32;
     logic [15:0] z_cut = '0;
     logic [8:0] s_cut = '0;
     logic [3:0] w_mult = '0;
@@ -55,20 +64,38 @@ module tb_decision;
         logic [7:0]  score [N_QUADRANTS];
         logic [67:0] f_shipping;
         logic [67:0] f_upgrade;
+        // directed stimulus of local slot e+35
+        logic        run;
+        logic [15:0] z_low;
+        logic [8:0]  s_low;
+        logic [15:0] low_prescale;
+        logic        reset;
+        logic        deposit;
+        // decision_low.hex: the model's low condition, bit 3 and counters after the update of e
+        logic        low;
+        logic        bit3;
+        logic [31:0] conditions;
+        logic [31:0] bits;
     } event_t;
 
     event_t events [$];
     int first_event;
+    bit directed = 0;
+    bit low_vectors = 0;
 
+    // decision.hex: results and both frames; the directed file: results and stimulus
     function automatic bit load(input string path);
         string lines[$];
         string fields[$];
+        int expected_fields;
+        expected_fields = directed ? 1 + 4 * N_QUADRANTS + 6
+                          : low_vectors ? 1 + 4 * N_QUADRANTS + 10 : 1 + 4 * N_QUADRANTS + 2;
         if (!bench_read_lines(path, lines)) return 0;
         foreach (lines[n]) begin
             event_t v;
             logic [511:0] wide;
             bench_split(lines[n], fields);
-            if (fields.size() != 1 + 4 * N_QUADRANTS + 2) return 0;
+            if (fields.size() != expected_fields) return 0;
             v.event_slot = 16'(bench_hex(fields[0]));
             for (int q = 0; q < N_QUADRANTS; q++) begin
                 v.valid[q] = bench_hex(fields[1 + 4 * q]) != 0;
@@ -76,10 +103,34 @@ module tb_decision;
                 v.theta[q] = 10'(bench_hex(fields[3 + 4 * q]));
                 v.score[q] = 8'(bench_hex(fields[4 + 4 * q]));
             end
-            if (!bench_hex_wide(fields[17], wide)) return 0;
-            v.f_shipping = wide[67:0];
-            if (!bench_hex_wide(fields[18], wide)) return 0;
-            v.f_upgrade = wide[67:0];
+            if (low_vectors) begin
+                v.run = 1'b1;
+                v.z_low = 16'(bench_hex(fields[17]));
+                v.s_low = 9'(bench_hex(fields[18]));
+                v.low_prescale = 16'(bench_hex(fields[19]));
+                if (!bench_hex_wide(fields[20], wide)) return 0;
+                v.f_shipping = wide[67:0];
+                if (!bench_hex_wide(fields[21], wide)) return 0;
+                v.f_upgrade = wide[67:0];
+                v.low = bench_hex(fields[22]) != 0;
+                v.bit3 = bench_hex(fields[23]) != 0;
+                v.conditions = bench_hex(fields[25]);
+                v.bits = bench_hex(fields[26]);
+                v.reset = 1'b0;
+                v.deposit = 1'b0;
+            end else if (directed) begin
+                v.run = bench_hex(fields[17]) != 0;
+                v.z_low = 16'(bench_hex(fields[18]));
+                v.s_low = 9'(bench_hex(fields[19]));
+                v.low_prescale = 16'(bench_hex(fields[20]));
+                v.reset = bench_hex(fields[21]) != 0;
+                v.deposit = bench_hex(fields[22]) != 0;
+            end else begin
+                if (!bench_hex_wide(fields[17], wide)) return 0;
+                v.f_shipping = wide[67:0];
+                if (!bench_hex_wide(fields[18], wide)) return 0;
+                v.f_upgrade = wide[67:0];
+            end
             if (n == 0) first_event = int'(v.event_slot);
             else if (int'(v.event_slot) != first_event + n) return 0;
             events.push_back(v);
@@ -87,35 +138,106 @@ module tb_decision;
         return events.size() > 0;
     endfunction
 
+    // index of the event slot whose step of the decision falls in this local slot
+    function automatic int event_index(input int slots_after);
+        return int'(slot) - slots_after - first_event;
+    endfunction
+
+    function automatic bit in_range(input int index);
+        return index >= 0 && index < events.size();
+    endfunction
+
+    // low-threshold registers and run
+    logic run = 1'b1;
+    logic [15:0] z_low = Z_LOW_DEFAULT;
+    logic [8:0] s_low = S_LOW_DEFAULT;
+    logic [15:0] low_prescale = '0;
+    int directed_reset_count = 0;
+    wire directed_reset = directed_reset_count > 0;
+    wire decision_reset = rst125 | directed_reset;
+
+    // directed stimulus: registers load at the end of phase 0 of e+35, run from phase 0, a reset
+    // from phase 2
+    // decision_low.hex gives the values taken for each e; they change at the end of phase 0 as
+    // the register file changes them, Z_LOW and S_LOW to those of e+1, LOW_PRESCALE to those of e
+    always @(posedge clk125) begin
+        if (low_vectors && phase == 3'd0) begin
+            int index;
+            index = event_index(DECISION_SLOTS);
+            if (in_range(index + 1)) begin
+                z_low <= events[index + 1].z_low;
+                s_low <= events[index + 1].s_low;
+            end
+            if (in_range(index)) low_prescale <= events[index].low_prescale;
+        end
+    end
+
+    always @(posedge clk125) begin
+        if (directed) begin
+            int index;
+            int next_index;
+            index = event_index(DECISION_SLOTS);
+            next_index = index + 1;
+            if (phase == 3'd0 && in_range(index)) begin
+                z_low <= events[index].z_low;
+                s_low <= events[index].s_low;
+                low_prescale <= events[index].low_prescale;
+            end
+            if (phase == 3'd4 && in_range(next_index)) run <= events[next_index].run;
+            if (phase == 3'd1 && in_range(index) && events[index].reset)
+                directed_reset_count <= DIRECTED_RESET_CYCLES;
+            else if (directed_reset_count > 0)
+                directed_reset_count <= directed_reset_count - 1;
+        end
+    end
+
     logic [3:0] result_valid = '0;
     logic [63:0] result_e = '0;
     logic [39:0] result_z0 = '0;
     logic [39:0] result_theta = '0;
     logic [31:0] result_score = '0;
-    logic [67:0] f_shipping, f_upgrade;
-    logic f_valid_shipping, f_valid_upgrade;
+    logic [67:0] f_shipping, f_upgrade, f_companion;
+    logic f_valid_shipping, f_valid_upgrade, f_valid_companion;
+    logic [31:0] low_conditions, low_bits;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] shipping_conditions, shipping_bits, companion_conditions, companion_bits;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     decision #(.UPGRADE(0)) shipping (
-        .clk125(clk125), .rst_clk125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
-        .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .clk125(clk125), .rst_clk125(decision_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .run(run), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .z_low(z_low), .s_low(s_low), .low_prescale(low_prescale),
         .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
         .result_theta(result_theta), .result_score(result_score),
-        .F(f_shipping), .F_valid(f_valid_shipping));
+        .F(f_shipping), .F_valid(f_valid_shipping),
+        .low_conditions(shipping_conditions), .low_bits(shipping_bits));
 
     decision #(.UPGRADE(1)) upgrade (
-        .clk125(clk125), .rst_clk125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
-        .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .clk125(clk125), .rst_clk125(decision_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .run(run), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .z_low(z_low), .s_low(s_low), .low_prescale(low_prescale),
         .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
         .result_theta(result_theta), .result_score(result_score),
-        .F(f_upgrade), .F_valid(f_valid_upgrade));
+        .F(f_upgrade), .F_valid(f_valid_upgrade),
+        .low_conditions(low_conditions), .low_bits(low_bits));
+
+    // the upgrade with bit 3 off gives every other bit of the directed runs
+    decision #(.UPGRADE(1)) companion (
+        .clk125(clk125), .rst_clk125(decision_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .run(run), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
+        .z_low(z_low), .s_low(s_low), .low_prescale(16'd0),
+        .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
+        .result_theta(result_theta), .result_score(result_score),
+        .F(f_companion), .F_valid(f_valid_companion),
+        .low_conditions(companion_conditions), .low_bits(companion_bits));
 
     // return hand-off: results of e loaded at the end of phase 2 of e+34
     always @(posedge clk125) begin
         if (phase == 3'd2) begin
             int index;
-            index = int'(slot) - RESULT_SLOTS - first_event;
+            index = event_index(RESULT_SLOTS);
             result_valid <= '0;
-            if (!rst125 && index >= 0 && index < events.size())
+            if (!rst125 && in_range(index))
                 for (int q = 0; q < N_QUADRANTS; q++) begin
                     result_valid[q] <= events[index].valid[q];
                     result_e[16 * q +: 16] <= events[index].event_slot;
@@ -126,41 +248,214 @@ module tb_decision;
         end
     end
 
+    // Reference of the low-threshold bit (Specification, section 4.9): Z_LOW and S_LOW taken at
+    // phase 0 of e+35, the count, LOW_PRESCALE and both counters at the end of phase 1.
+    logic [15:0] reference_count = '0;
+    logic [15:0] reference_prescale_before = '0;
+    logic [31:0] reference_conditions = '0;
+    logic [31:0] reference_bits = '0;
+    logic [15:0] z_low_taken;
+    logic [8:0] s_low_taken;
+    bit expected_bit [int];       // bit 3 of event slot index, where it is defined
+    bit expected_low [int];
+    bit disturbed [int];          // a reset fell inside the decision of the event slot
+    int condition_slots = 0;
+    int bits_set = 0;
+
+    function automatic bit low_condition(input int index, input logic [15:0] z_limit, input logic [8:0] s_limit);
+        if (!in_range(index)) return 0;
+        for (int q = 0; q < N_QUADRANTS; q++) begin
+            int z0;
+            z0 = int'($signed(events[index].z0[q]));
+            if (z0 < 0) z0 = -z0;
+            if (events[index].valid[q] && z0 <= int'(z_limit) && {1'b0, events[index].score[q]} >= s_limit)
+                return 1;
+        end
+        return 0;
+    endfunction
+
+    always @(posedge clk125) begin
+        if (decision_reset) begin
+            reference_count = '0;
+            reference_prescale_before = '0;
+            reference_conditions = '0;
+            reference_bits = '0;
+            for (int k = DECISION_SLOTS - 1; k <= FRAME_SLOTS; k++) disturbed[event_index(k)] = 1;
+        end else begin
+            if (phase == 3'd0) begin
+                z_low_taken = z_low;
+                s_low_taken = s_low;
+            end
+            if (phase == 3'd1) begin
+                int index;
+                bit low;
+                bit restart;
+                bit flag;
+                logic [15:0] count;
+                index = event_index(DECISION_SLOTS);
+                low = low_condition(index, z_low_taken, s_low_taken);
+                if (in_range(index)) expected_low[index] = low;
+                restart = low_prescale != reference_prescale_before;
+                reference_prescale_before = low_prescale;
+                count = restart ? 16'd0 : reference_count;
+                flag = 0;
+                if (!run || low_prescale == 16'd0)
+                    reference_count = '0;
+                else if (low) begin
+                    flag = 16'(count + 16'd1) == low_prescale;
+                    reference_count = flag ? 16'd0 : 16'(count + 16'd1);
+                end else
+                    reference_count = count;
+                if (run && low) begin
+                    reference_conditions++;
+                    condition_slots++;
+                end
+                if (run && flag) begin
+                    reference_bits++;
+                    bits_set++;
+                end
+                // bit 3 outside the run state is left open by the specification
+                if (run) expected_bit[index] = flag;
+            end
+        end
+    end
+
+    // LOW_CONDITIONS and LOW_BITS near their wrap, in phase 3 of the marked slot
+    always @(negedge clk125) begin
+        if (directed && phase == 3'd3 && !decision_reset) begin
+            int index;
+            index = event_index(DECISION_SLOTS);
+            if (in_range(index) && events[index].deposit) begin
+                `LOW_CONDITIONS_REGISTER = WRAP_START;
+                `LOW_BITS_REGISTER = WRAP_START;
+                reference_conditions = WRAP_START;
+                reference_bits = WRAP_START;
+                $display("decision: both counters set to %h in slot %h", WRAP_START, slot);
+            end
+        end
+    end
+
     int frames_checked = 0;
+    int low_bits_checked = 0;
+    int low_bits_one = 0;
+    int counter_checks = 0;
+    int wraps_seen = 0;
+    logic [31:0] conditions_before = '0;
     always @(negedge clk125) begin
         int index;
-        index = int'(slot) - FRAME_SLOTS - first_event;
+        index = event_index(FRAME_SLOTS);
         if (in_reset_q) begin
             `CHECK($sformatf("slot %h phase %0d F_valid shipping in reset", slot, phase), f_valid_shipping, 1'b0)
             `CHECK($sformatf("slot %h phase %0d F_valid upgrade in reset", slot, phase), f_valid_upgrade, 1'b0)
             bench_reset_checks++;
         end
-        if (!rst125 && !after_reset && index >= 0 && index < events.size()) begin
-            `CHECK($sformatf("e=%h phase %0d F_valid shipping", events[index].event_slot, phase),
-                   f_valid_shipping, 1'b1)
-            `CHECK($sformatf("e=%h phase %0d F_valid upgrade", events[index].event_slot, phase),
-                   f_valid_upgrade, 1'b1)
-            `CHECK($sformatf("e=%h phase %0d F shipping", events[index].event_slot, phase),
-                   f_shipping, events[index].f_shipping)
-            `CHECK($sformatf("e=%h phase %0d F upgrade", events[index].event_slot, phase),
-                   f_upgrade, events[index].f_upgrade)
+
+        // counters in every cycle, updated at the end of phase 1 of e+35
+        if (!after_reset) begin
+            `CHECK($sformatf("slot %h phase %0d LOW_CONDITIONS", slot, phase), low_conditions, reference_conditions)
+            `CHECK($sformatf("slot %h phase %0d LOW_BITS", slot, phase), low_bits, reference_bits)
+            counter_checks++;
+            if (low_conditions == 32'd0 && conditions_before == 32'hFFFF_FFFF) wraps_seen++;
+            conditions_before = low_conditions;
+        end
+
+        // the model's condition, bit 3 and counters after the update of e, from phase 2 of e+35
+        // until the next update
+        if (low_vectors && !rst125 && !after_reset) begin
+            int updated;
+            updated = (phase >= 3'd2) ? event_index(DECISION_SLOTS) : event_index(DECISION_SLOTS + 1);
+            if (in_range(updated)) begin
+                `CHECK($sformatf("e=%h phase %0d LOW_CONDITIONS against the model", events[updated].event_slot, phase),
+                       low_conditions, events[updated].conditions)
+                `CHECK($sformatf("e=%h phase %0d LOW_BITS against the model", events[updated].event_slot, phase),
+                       low_bits, events[updated].bits)
+                if (phase == 3'd2) begin
+                    `CHECK($sformatf("e=%h reference low condition against the model", events[updated].event_slot),
+                           expected_low.exists(updated) && expected_low[updated], events[updated].low)
+                    `CHECK($sformatf("e=%h reference bit 3 against the model", events[updated].event_slot),
+                           expected_bit.exists(updated) && expected_bit[updated], events[updated].bit3)
+                end
+            end
+        end
+
+        if (!rst125 && !after_reset && in_range(index)) begin
+            bit bit_known;
+            bit_known = expected_bit.exists(index) && !disturbed.exists(index);
+            `CHECK($sformatf("e=%h phase %0d F bit 3 shipping", events[index].event_slot, phase), f_shipping[3], 1'b0)
+            if (directed) begin
+                `CHECK($sformatf("e=%h phase %0d F_valid upgrade", events[index].event_slot, phase),
+                       f_valid_upgrade, f_valid_companion)
+                `CHECK($sformatf("e=%h phase %0d F upgrade without bit 3", events[index].event_slot, phase),
+                       f_upgrade & ~68'h8, f_companion)
+            end else if (low_vectors) begin
+                `CHECK($sformatf("e=%h phase %0d F_valid upgrade", events[index].event_slot, phase),
+                       f_valid_upgrade, 1'b1)
+                `CHECK($sformatf("e=%h phase %0d F shipping", events[index].event_slot, phase),
+                       f_shipping, events[index].f_shipping)
+                `CHECK($sformatf("e=%h phase %0d F upgrade", events[index].event_slot, phase),
+                       f_upgrade, events[index].f_upgrade)
+            end else begin
+                `CHECK($sformatf("e=%h phase %0d F_valid shipping", events[index].event_slot, phase),
+                       f_valid_shipping, 1'b1)
+                `CHECK($sformatf("e=%h phase %0d F_valid upgrade", events[index].event_slot, phase),
+                       f_valid_upgrade, 1'b1)
+                `CHECK($sformatf("e=%h phase %0d F shipping", events[index].event_slot, phase),
+                       f_shipping, events[index].f_shipping)
+                `CHECK($sformatf("e=%h phase %0d F upgrade without bit 3", events[index].event_slot, phase),
+                       f_upgrade & ~68'h8, events[index].f_upgrade & ~68'h8)
+                if (!bit_known) bench_error($sformatf("e=%h: bit 3 not predicted", events[index].event_slot));
+            end
+            if (bit_known) begin
+                `CHECK($sformatf("e=%h phase %0d F bit 3 upgrade", events[index].event_slot, phase),
+                       f_upgrade[3], expected_bit[index])
+                if (phase == 3'd0) begin
+                    low_bits_checked++;
+                    if (expected_bit[index]) low_bits_one++;
+                end
+            end
             if (phase == 3'd0) frames_checked++;
         end
     end
 
     initial begin
         string path;
-        if (!$value$plusargs("vectors=%s", path)) path = "";
-        if (!load(path) || !load_registers(path)) begin
-            bench_error("cannot read the vectors or their register line (+vectors=FILE)");
+        int prescale;
+        if ($value$plusargs("directed=%s", path)) directed = 1;
+        else if ($value$plusargs("low_vectors=%s", path)) low_vectors = 1;
+        else if (!$value$plusargs("vectors=%s", path)) path = "";
+        if (!load(path) || (!directed && !load_registers(path))) begin
+            bench_error("cannot read the vectors or their register line (+vectors, +low_vectors or +directed=FILE)");
             bench_finish();
         end
+        if (directed) begin
+            z_cut = 16'd60;
+            s_cut = 9'd93;
+            w_mult = 4'd3;
+            run = events[0].run;
+            z_low = events[0].z_low;
+            s_low = events[0].s_low;
+            low_prescale = events[0].low_prescale;
+        end else if (low_vectors) begin
+            z_low = events[0].z_low;
+            s_low = events[0].s_low;
+            low_prescale = events[0].low_prescale;
+        end else if ($value$plusargs("low_prescale=%d", prescale))
+            low_prescale = 16'(prescale);
         if (first_event + RESULT_SLOTS < FIRST_SLOT + 1) bench_error("first event before the bench starts");
         $display("decision: %0d event slots from %h, Z_CUT %0d S_CUT %0d W_MULT %0d", events.size(),
                  first_event, z_cut, s_cut, w_mult);
+        if (directed) $display("decision: directed low-threshold stimulus");
+        else if (low_vectors) $display("decision: the model's low-threshold vectors");
+        else $display("decision: Z_LOW %0d S_LOW %0d LOW_PRESCALE %0d", z_low, s_low, low_prescale);
         wait (!rst125);
         wait (slot == 16'(first_event + events.size() + FRAME_SLOTS + 1));
         if (!after_reset) `CHECK("frames checked", frames_checked, events.size())
+        $display("decision: %0d condition slots, %0d bits set, bit 3 checked in %0d frames (%0d set), counters in %0d cycles",
+                 condition_slots, bits_set, low_bits_checked, low_bits_one, counter_checks);
+        if (directed) begin
+            `CHECK("LOW_CONDITIONS wrapped to 0", wraps_seen, 1)
+            if (low_bits_one == 0) bench_error("no bit 3 set in the directed run");
+        end
         bench_finish();
     end
 endmodule

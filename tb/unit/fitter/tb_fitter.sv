@@ -3,16 +3,22 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_fitter;
+module tb_fitter #(
+    parameter int INPUTS = 12,
+    parameter WEIGHT_DIR = "rtl/gen/"
+);
 `include "unit_bench.svh"
 
-    localparam int N_INPUTS = 12;
+    localparam int N_INPUTS = INPUTS;
+    localparam int X12_SLOTS = 22;           // occupancy receiver loads at the end of phase 3 of e+22
+    localparam int X12_CYCLE = 12;
     localparam int SLOT_CYCLES = 4;          // clk100 cycles per slot
     localparam int HANDOFF_SLOTS = 21;       // hand-off holds the candidate in slot e+21
     localparam int START_SLOTS = 22;         // schedule cycle 0 at phase 0 of e+22
+    localparam int RELEASE_SLOTS = 18;       // the builder starts the next count in e'+18
     localparam int RESULT_FIRST = 47;        // results registered by cycle 47
     localparam int RESULT_LAST = 50;
-    localparam int LAYER1_LAST = 12;
+    localparam int LAYER1_LAST = INPUTS;     // the bias follows the last input
     localparam int LAYER2_FIRST = 17;
     localparam int LAYER2_LAST = 31;
     localparam int LAYER3_FIRST = 36;
@@ -24,6 +30,7 @@ module tb_fitter;
         logic [15:0] event_slot;
         logic        page;
         logic [119:0] x;
+        logic [9:0]  x12;
         logic [9:0]  z0;
         logic [9:0]  theta;
     } candidate_t;
@@ -43,7 +50,8 @@ module tb_fitter;
             end
             c.event_slot = 16'(bench_hex(fields[0]));
             c.page = bench_hex(fields[1]) != 0;
-            for (int i = 0; i < N_INPUTS; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            for (int i = 0; i < 12; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            c.x12 = (N_INPUTS == 13) ? 10'(bench_hex(fields[14])) : 10'd0;
             c.z0 = 10'(bench_hex(fields[2 + N_INPUTS]));
             c.theta = 10'(bench_hex(fields[3 + N_INPUTS]));
             if (candidates.size() > 0 && int'(c.event_slot) < int'(candidates[$].event_slot) + 8) begin
@@ -97,9 +105,17 @@ module tb_fitter;
     logic [9:0] z0, theta;
     logic [15:0] e_out;
 
-    fitter_engine dut (
+    logic [9:0] x12_in = '0;
+
+    fitter_engine #(
+        .INPUTS(INPUTS),
+        .W0_FILE({WEIGHT_DIR, "fit_w0.mem"}), .W1_FILE({WEIGHT_DIR, "fit_w1.mem"}),
+        .W2_FILE({WEIGHT_DIR, "fit_w2.mem"}), .W3_FILE({WEIGHT_DIR, "fit_w3.mem"}),
+        .W4_FILE({WEIGHT_DIR, "fit_w4.mem"}), .ACT1_FILE({WEIGHT_DIR, "fit_act1.mem"}),
+        .ACT2_FILE({WEIGHT_DIR, "fit_act2.mem"})
+    ) dut (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase_clk100),
-        .valid_in(valid_in), .x_in(x_in), .e_in(e_in), .page_in(page_in),
+        .valid_in(valid_in), .x_in(x_in), .x12_in(x12_in), .e_in(e_in), .page_in(page_in),
         .valid_out(valid_out), .z0(z0), .theta(theta), .e_out(e_out),
         .clk_sys(clk_sys), .table_write_sys(table_write_sys),
         .table_address_sys(table_address_sys), .table_data_sys(table_data_sys));
@@ -167,6 +183,31 @@ module tb_fitter;
         return (int'(slot) - int'(c.event_slot) - START_SLOTS) * SLOT_CYCLES + int'(phase_clk100);
     endfunction
 
+    // Drive x12_in as the occupancy receiver does, which holds x[12] of e from phase 0 of e+23
+    // until the builder starts the next count in e'+18. +x12_window=cycle leaves it there in
+    // schedule cycle 12 only. The 12-input engine gets garbage in every cycle.
+    bit x12_cycle_only = 0;
+    int x12_owner = -1;
+    initial begin
+        string window;
+        if ($value$plusargs("x12_window=%s", window)) x12_cycle_only = (window == "cycle");
+    end
+    always @(posedge clk100) begin
+        if (N_INPUTS == 12) x12_in <= 10'($urandom);
+        else if (x12_cycle_only) begin
+            x12_in <= 10'($urandom);
+            foreach (candidates[n])
+                if (schedule_cycle(candidates[n]) == X12_CYCLE - 1) x12_in <= candidates[n].x12;
+        end else if (phase_clk100 == 2'd3) begin
+            if (x12_owner >= 0 && x12_owner + 1 < candidates.size()
+                    && slot == 16'(candidates[x12_owner + 1].event_slot + RELEASE_SLOTS))
+                x12_owner = -1;
+            foreach (candidates[n])
+                if (slot == 16'(candidates[n].event_slot + X12_SLOTS)) x12_owner = n;
+            x12_in <= (x12_owner >= 0) ? candidates[x12_owner].x12 : 10'($urandom);
+        end
+    end
+
     // checks in the middle of each cycle
     int results_checked = 0;
     int reads_checked = 0;
@@ -226,8 +267,8 @@ module tb_fitter;
             if (candidates[n].event_slot == candidates[n - 1].event_slot + 8) back_to_back++;
         if (int'(candidates[0].event_slot) + HANDOFF_SLOTS < FIRST_SLOT + 1)
             bench_error("first candidate before the bench starts");
-        $display("fitter: %0d candidates, %0d of them 8 slots after the previous one",
-                 candidates.size(), back_to_back);
+        $display("fitter: %0d inputs, %0d candidates, %0d of them 8 slots after the previous one",
+                 N_INPUTS, candidates.size(), back_to_back);
         if ($value$plusargs("load=%s", load_path)) begin
             load_tables(load_path);
             if (int'(slot) >= int'(candidates[0].event_slot) + HANDOFF_SLOTS)

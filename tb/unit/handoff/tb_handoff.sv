@@ -7,11 +7,12 @@
 `define HANDOFF_DELAY_PS 0
 `endif
 
-module tb_handoff;
+module tb_handoff #(parameter int OCCUPANCY = 0);
 `include "unit_bench.svh"
 
     localparam int FORWARD_WIDTH = 18;
     localparam int LATE_WIDTH = 120;
+    localparam int OCCUPANCY_WIDTH = 10;
     localparam int RETURN_WIDTH = 45;
     localparam longint CLK125_HALF_PS = 4000;
     localparam longint CLK100_HALF_PS = 5000;
@@ -82,17 +83,19 @@ module tb_handoff;
     logic [LATE_WIDTH-1:0] late_clk100;
     logic [RETURN_WIDTH-1:0] return_clk100 = '0;
     logic [RETURN_WIDTH-1:0] return_clk125;
+    logic [OCCUPANCY_WIDTH-1:0] occupancy_clk125 = '0;
+    logic [OCCUPANCY_WIDTH-1:0] occupancy_clk100;
 
     clk100_slot_phase phase_unit (
         .clk100(clk100), .reset(rst_clk100), .slot_toggle_clk125(toggle_late),
         .find_clk100(find_clk100), .phase100(phase100), .slot_start100(slot_start100),
         .found_clk100(found_clk100), .error_count(phase_errors), .error_seen(error_seen));
 
-    handoff_125_100 #(.WIDTH(FORWARD_WIDTH), .LATE_WIDTH(LATE_WIDTH)) forward (
+    handoff_125_100 #(.WIDTH(FORWARD_WIDTH), .LATE_WIDTH(LATE_WIDTH), .OCCUPANCY(OCCUPANCY)) forward (
         .clk125(clk125), .rst_clk125(rst_clk125), .phase_clk125(phase125), .data_clk125(forward_clk125),
-        .late_clk125(late_clk125),
+        .late_clk125(late_clk125), .occupancy_clk125(occupancy_clk125),
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase100), .data_clk100(forward_clk100),
-        .late_clk100(late_clk100));
+        .late_clk100(late_clk100), .occupancy_clk100(occupancy_clk100));
 
     handoff_100_125 #(.WIDTH(RETURN_WIDTH)) back (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase100), .data_clk100(return_clk100),
@@ -102,6 +105,7 @@ module tb_handoff;
     logic [FORWARD_WIDTH-1:0] forward_words [longint];
     logic [RETURN_WIDTH-1:0] return_words [longint];
     logic [LATE_WIDTH-1:0] late_words [longint];
+    logic [OCCUPANCY_WIDTH-1:0] occupancy_words [longint];
 
     function automatic logic [LATE_WIDTH-1:0] random_late();
         logic [LATE_WIDTH-1:0] value;
@@ -128,6 +132,7 @@ module tb_handoff;
     longint check_last = -2;
     int forward_windows = 0;
     int return_windows = 0;
+    int occupancy_windows = 0;
 
     // clk125 side: forward sender input from phase 1, return receiver output
     always @(posedge clk125) begin
@@ -143,6 +148,12 @@ module tb_handoff;
             late_words[next_slot] = random_late();
             late_clk125 <= late_words[next_slot];
         end
+        // the occupancy word is there only in the sender's phase, garbage in the other four
+        if (next_phase == LATE_SEND_PHASE125) begin
+            occupancy_words[next_slot] = OCCUPANCY_WIDTH'($urandom);
+            occupancy_clk125 <= occupancy_words[next_slot];
+        end else
+            occupancy_clk125 <= OCCUPANCY_WIDTH'($urandom);
 
         // the cycle that ends here
         if (slot125 >= check_first && slot125 <= check_last) begin
@@ -190,6 +201,13 @@ module tb_handoff;
                     `CHECK($sformatf("slot %0d clk100 phase %0d: input word of slot %0d", slot100, phase100, slot100 - 1),
                            late_clk100, late_words[slot100 - 1])
                 else bench_error($sformatf("slot %0d: no input word sent for slot %0d", slot100, slot100 - 1));
+                if (OCCUPANCY != 0) begin
+                    if (occupancy_words.exists(slot100 - 1))
+                        `CHECK($sformatf("slot %0d clk100 phase %0d: occupancy word of slot %0d", slot100, phase100,
+                                         slot100 - 1), occupancy_clk100, occupancy_words[slot100 - 1])
+                    else bench_error($sformatf("slot %0d: no occupancy word sent for slot %0d", slot100, slot100 - 1));
+                    if (phase100 == 2'd3) occupancy_windows++;
+                end
                 if (phase100 == 2'd3) forward_windows++;
             end
 
@@ -226,17 +244,19 @@ module tb_handoff;
             bench_error($sformatf("+delay_ps must name the build's routed delay, %0d ps", `HANDOFF_DELAY_PS));
             bench_finish();
         end
-        $display("handoff: routed delay %0d ps, clk100 offset 0..%0d ps in %0d ps steps, %0d slots each",
-                 `HANDOFF_DELAY_PS, OFFSET_LAST_PS, step_ps, slots);
+        $display("handoff: routed delay %0d ps, clk100 offset 0..%0d ps in %0d ps steps, %0d slots each, OCCUPANCY %0d",
+                 `HANDOFF_DELAY_PS, OFFSET_LAST_PS, step_ps, slots, OCCUPANCY);
 
         for (int offset = 0; offset <= OFFSET_LAST_PS; offset += step_ps) begin
             int waited;
             int failed_before;
             int forward_before;
             int return_before;
+            int occupancy_before;
             failed_before = bench_failed;
             forward_before = forward_windows;
             return_before = return_windows;
+            occupancy_before = occupancy_windows;
 
             // stop clk100, restart it OFFSET after a slot edge, reset both sides
             check_first = -1;
@@ -275,6 +295,9 @@ module tb_handoff;
                    forward_windows - forward_before, slots)
             `CHECK($sformatf("offset %0d ps: return words handed over", offset),
                    return_windows - return_before, slots)
+            if (OCCUPANCY != 0)
+                `CHECK($sformatf("offset %0d ps: occupancy words handed over", offset),
+                       occupancy_windows - occupancy_before, slots)
             `CHECK($sformatf("offset %0d ps: illegal synchroniser outcomes", offset), phase_errors, 16'd0)
             if (early_outcomes != 0 && late_outcomes != 0) both_outcomes++;
             // the synchroniser model must have resolved both ways inside its window
@@ -287,8 +310,8 @@ module tb_handoff;
                 $display("handoff: offset %0d ps: %0d failed", offset, bench_failed - failed_before);
             offsets++;
         end
-        $display("handoff: %0d offsets, %0d forward and %0d return slots checked, %0d offsets with both synchroniser outcomes",
-                 offsets, forward_windows, return_windows, both_outcomes);
+        $display("handoff: %0d offsets, %0d forward, %0d occupancy and %0d return slots checked, %0d offsets with both synchroniser outcomes",
+                 offsets, forward_windows, occupancy_windows, return_windows, both_outcomes);
         bench_finish();
     end
 endmodule

@@ -12,24 +12,60 @@ the CI targets). The model tests run with `make test-model-py`.
 | bench | unit | vectors | timing asserted | named cases |
 |---|---|---|---|---|
 | finder | `hough_finder` x 4, exchange in a ring | `finder_<tag>.hex`, `dr6_sweep/` | map at f+6, selection in every phase of f+9 | DR-6 sweep and 8,000 random boundary slots, every slot checked against the bench's reference of specification 4.3, which is checked against the model's vectors |
-| builder | `input_builder` x 4 | `builder_<tag>.hex`, random set | lookup j in cycle j of e+18, inputs in phases 1..4 of e+21 | DR-3 random t0 |
-| fitter | `fitter_engine` | `network.hex`, page set | results in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
-| classifier | `classifier_engine` | `network.hex`, page set | score in cycles 47..50, weight word per cycle | DR-1, DR-2 page load |
+| builder | `input_builder` x 4, both images | `builder_<tag>.hex`, `builder_<tag>_upgrade.hex`, random and occupancy sets | lookup j in cycle j of e+18, inputs in phases 2..4 of e+21, x[12] from phase 3 of e+21 until the next candidate starts | DR-3 random t0, DR-14 occupancy |
+| fitter | `fitter_engine`, 12 and 13 inputs | `network.hex`, `network_upgrade.hex`, page sets | results in cycles 47..50, weight word per cycle, x[12] in cycle 12 | DR-1, DR-2 page load in both layouts |
+| classifier | `classifier_engine`, 13 inputs | `network_upgrade.hex`, layout-1 page set | score in cycles 47..50, weight word per cycle, x[12] in cycle 12 | DR-1, DR-2 page load |
 | link | `link_rx`, left and right | `top_nominal/links.hex` | records of data slot s in slot s+5 | DR-7 payloads; a lane stuck low, stuck high or random on each lane, and all three, marked down and found again |
 | window | `seg_window` x 8 | `window_<tag>_sl<s>.hex` | lookup data one cycle later, map in slot f+6 | |
 | scheduler | `track_scheduler` x 4 | `scheduler_<tag>.hex` | lookups in f+9, candidate in slot e+18, counters at f+11 | page switch |
-| decision | `decision`, both images | `decision.hex` | F in every phase of e+37 | |
+| decision | `decision`, both images | `decision.hex`, `decision_low.hex`, directed low-threshold set | F in every phase of e+37, LOW_CONDITIONS and LOW_BITS in every cycle | low-threshold bit of section 4.9, counter wrap |
 
-Two vector sets are written at run time into `build/verif/` by committed scripts:
-`tb/unit/builder/random_t0_vectors.py` (random event times and store entries, expected inputs
-from `krump.model.build_inputs`) and `tb/unit/fitter/page_vectors.py` (random page-1 tables,
-their write-port load and candidates on both pages, expected outputs from `krump.network`).
+Five vector sets are written at run time into `build/verif/` by committed scripts:
+
+| script | what it writes | expected values from |
+|---|---|---|
+| `builder/random_t0_vectors.py` | random event times and store entries | `krump.model.build_inputs` |
+| `builder/occupancy_vectors.py` | directed x[12] cases: m = 0 with empty and with filled windows, m = 60, every set of stereo superlayers with and without matches, every m from 0 to 60, records on both edges of the match window | x0..x11 from `krump.model.build_inputs`, x12 from the script's own count |
+| `fitter/page_vectors.py` | random page-1 tables in layout 0, their write-port load and candidates on both pages | `krump.network` |
+| `fitter/upgrade_page_vectors.py` | the same for the upgrade's fitter and classifier in layout 1, page 0 read back from `rtl/gen/upgrade/*.mem` | the script's own forward pass of sections 4.7 and 4.8 |
+| `decision/low_directed_vectors.py` | results and register, run, reset and counter stimulus per event slot | the bench's own reference of section 4.9 |
+
+The builder bench counts x[12] itself from the 60 store entries of every candidate (section 4.5)
+and checks the count of a vector file that carries an x12 column against it, so the model's
+upgrade vectors, the occupancy set and the random set are all judged by the same count. In the
+shipping build it requires `occupancy` to be 0 in every cycle. The fitter and classifier benches
+drive `x12_in` as the occupancy receiver does: x[12] of e from the end of clk100 phase 3 of e+22
+until the builder starts the next candidate's count in e'+18, and a new random value in every
+other slot. The shipping fitter gets a random value in every cycle, which it must ignore.
+
+The decision bench instantiates the shipping image, the upgrade image and a second upgrade image
+with LOW_PRESCALE held at 0. Its reference evaluates `low(e)` with Z_LOW and S_LOW as they stand
+at phase 0 of e+35 and updates the count and both counters with LOW_PRESCALE and `run` as they
+stand in phase 1. On the model's `decision.hex` it checks F against the file, with bit 3 from the
+reference. On `decision_low.hex` it drives the registers as the register file would, changing them
+at the end of phase 0, and checks both frames, both counters from phase 2 of e+35 on, and its own
+low condition and bit 3 against the model's columns. In the directed run every bit of the
+upgrade's F other than bit 3 must equal the second instance's. Bit 3 is checked only for event
+slots updated in the run state, because the specification leaves it open outside run, and not for
+event slots whose decision a reset of the unit cuts through. The shipping image's bit 3 must be 0
+in every frame. The wrap case sets both counters of the upgrade instance to 2^32 - 2 through their
+hierarchical names (`low_threshold.condition_total`, `low_threshold.bit_total`), which you must
+update if the RTL renames them.
+
+The classifier exists only in the upgrade image, so its bench runs 13 inputs only. Its
+release-1.0 run on `network.hex` with 12 inputs is obsolete and was replaced by the run on
+`network_upgrade.hex`.
 
 ## Options
 
 | plusarg | benches | meaning |
 |---|---|---|
 | `+reset_at=S` | finder, builder, scheduler, decision, fitter, classifier | raise the unit reset again in local slot S; valid outputs must stay low through it and in the first cycle after, comparisons stop there |
+| `+phantoms=P` | builder | in P percent of the slots in which the builder is idle, present a selection ahead (phases 3 and 4) that is never released, as the scheduler does for a selection that its admission drops; its two lookups must be made and must leave x[12] unchanged |
+| `+x12_window=cycle` | fitter (13 inputs), classifier | drive x[12] only in schedule cycle 12 and a random value in every other cycle |
+| `+low_prescale=N` | decision | LOW_PRESCALE for a run on `+vectors=FILE` (0 by default, as `decision.hex` was written) |
+| `+low_vectors=FILE` | decision | run the model's low-threshold vectors (`decision_low.hex`) |
+| `+directed=FILE` | decision | run the directed low-threshold stimulus instead of vectors |
 | `+page_switch=S` | scheduler | write `{1, S}` to PAGE_SWITCH_SLOT after reset; pages are checked by the rule of Specification, section 8.3 |
 | `+load=FILE` | fitter, classifier | write the tables of FILE through the clk_sys port before the first candidate |
 | `+runs=N`, `+right_phase_ns=X` | link | arrival delays swept, phase of clk125_r on a right link |
@@ -51,9 +87,22 @@ choice of tap is not exercised; jitter and the IDDRX2F itself are not modelled. 
 valid output, so it has no reset run. `timing_rx/`, `out_link/` and `handoff/` have their own
 benches (`make test-unit-timing-rx test-unit-out-link test-unit-handoff`, mk/verif_io.mk): the
 timing lane at every delay of 0..39 bits and both counter parities, the output words at every bit
-time across the slot-counter wrap, and the hand-offs with the clk100 offset swept 0..10 ns in
-0.1 ns steps at routed delays of 0 and 8 ns. The control units have their own bench in `ctrl/` (`make test-ctrl`) and the
-table loads under traffic theirs in `tables/` (`make test-unit-tables`); both use
-`common/unit_bench.svh`. `link/tb_lane_down.sv` (`make test-unit-lane-down`, mk/link.mk) checks
-the sequencer's TRAIN time-out, LANE_DOWN, the rejoin recovery and the timing lane held in TRAIN
-against a behavioural model of the receivers.
+time across the slot-counter wrap, and the hand-offs with the clk100 offset swept 0..10 ns in 0.1
+ns steps at routed delays of 0 and 8 ns, and again with the upgrade's occupancy group, whose input
+carries its word only in clk125 phase 2 and a random value in the other four phases, so that a
+sender loading in another phase fails. The control units have their own bench in `ctrl/` (`make
+test-ctrl`) and the table loads under traffic theirs in `tables/` (`make test-unit-tables`); both
+use `common/unit_bench.svh`. `link/tb_lane_down.sv` (`make test-unit-lane-down`, mk/link.mk)
+checks the sequencer's TRAIN time-out, LANE_DOWN, the rejoin recovery and the timing lane held in
+TRAIN against a behavioural model of the receivers.
+
+The register bench (`bridge/tb_registers.sv`, `make test-unit-registers`, mk/control.mk) is built
+once per image. In the upgrade image it reads Z_LOW, S_LOW and LOW_PRESCALE at their reset values,
+writes them, reads back the staged values while the outputs keep the old ones, and requires all
+three outputs to change in phase 1 of the slot named in APPLY_SLOT. A clk125 reset must drop an
+armed load and keep the staged and effective values. LOW_CONDITIONS, LOW_BITS and their mirrors
+must follow their inputs, and the mirrors must hold while clk125 stops. VERSION must read
+0x81000001 (image 1, weight layout 1, build 1) and S_CUT must reset to `S_CUT_UPGRADE_DEFAULT` of
+`rtl/gen/reg_defaults.vh`. In the shipping image VERSION must read 0x00000001, S_CUT 93, and every
+address of those registers and mirrors must be answered as an address in no row (1 for the slot
+registers while the clk125 domain is held, 2 otherwise).
