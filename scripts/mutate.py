@@ -93,6 +93,15 @@ def _lpf_unlocate(text: str) -> str | None:
     return None
 
 
+def _tsv_swap_clocks(text: str) -> str | None:
+    """Swap the from and to clocks of a row of the crossing list."""
+    fields = text.split("\t")
+    if len(fields) < 5 or fields[0] != "crossing" or fields[3] == fields[4]:
+        return None
+    fields[3], fields[4] = fields[4], fields[3]
+    return "\t".join(fields)
+
+
 # fixed operator list
 OPERATORS = {
     "eq-to-ne": _swap(r"==", "!="),
@@ -107,11 +116,12 @@ OPERATORS = {
     "lpf-iotype": _lpf_iotype,
     "lpf-iotype-33": _lpf_iotype_33,
     "lpf-unlocate": _lpf_unlocate,
+    "tsv-swap-clocks": _tsv_swap_clocks,
 }
 # operators that only the named check should see: a draw gives them only when asked
-ASKED_ONLY = ("lpf-iotype-33", "lpf-unlocate", "const-dec")
+ASKED_ONLY = ("lpf-iotype-33", "lpf-unlocate", "const-dec", "tsv-swap-clocks")
 # folders of build products that a copy may reuse: their stamps redo them when an input changed
-REUSED_BUILDS = ("flow/ship-ci",)
+REUSED_BUILDS = ("flow/ship-ci", "flow/upgrade-ci")
 
 
 def read_table() -> list[dict[str, str]]:
@@ -124,14 +134,18 @@ def read_table() -> list[dict[str, str]]:
         fields = raw.split("\t")
         if len(fields) != len(COLUMNS):
             raise SystemExit(f"mutate: malformed row in {TABLE}: {raw!r}")
-        rows.append(dict(zip(COLUMNS, fields)))
+        row = dict(zip(COLUMNS, fields))
+        row["line"] = row["line"].replace("\\t", "\t")
+        rows.append(row)
     return rows
 
 
 def write_table(rows: list[dict[str, str]]) -> None:
     header = "# planted faults; written by scripts/mutate.py draw, rows only appended\n"
     header += "#" + "\t".join(COLUMNS) + "\n"
-    body = "".join("\t".join(row[c] for c in COLUMNS) + "\n" for row in rows)
+    # a tab inside a line of a tab-separated file is written as \t
+    body = "".join("\t".join(row[c].replace("\t", "\\t") if c == "line" else row[c] for c in COLUMNS) + "\n"
+                   for row in rows)
     TABLE.write_text(header + body)
 
 
@@ -146,6 +160,21 @@ def locate(path: Path, line_text: str, occurrence: int) -> int:
     raise LookupError(f"{path}: line not found (occurrence {occurrence}): {line_text}")
 
 
+def changed_lines(name: str, commit: str) -> set[int]:
+    """Indices of the lines that the working tree adds to a file since a commit."""
+    diff = subprocess.run(["git", "-C", str(ROOT), "diff", "--unified=0", commit, "--", name],
+                          stdout=subprocess.PIPE, text=True, check=True).stdout
+    added = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.M):
+        first, count = int(match.group(1)), int(match.group(2) or "1")
+        added.update(range(first - 1, first - 1 + count))
+    return added
+
+
+def code_of(text: str) -> str:
+    return text.split("//")[0]
+
+
 def draw(args: argparse.Namespace) -> int:
     rows = read_table()
     rng = random.Random(args.seed)
@@ -157,15 +186,20 @@ def draw(args: argparse.Namespace) -> int:
         raise SystemExit(f"mutate: unknown operators {unknown}")
     for name in args.files:
         lines = (ROOT / name).read_text().splitlines()
+        changed = changed_lines(name, args.changed_since) if args.changed_since else None
         counts: dict[str, int] = {}
-        for text in lines:
+        for index, text in enumerate(lines):
             stripped = text.strip()
             occurrence = counts.get(stripped, 0)
             counts[stripped] = occurrence + 1
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
                 continue
+            if changed is not None and index not in changed:
+                continue
             for operator in operators:
-                if OPERATORS[operator](stripped) is not None:
+                mutated = OPERATORS[operator](stripped)
+                # a fault planted in a comment alone changes nothing
+                if mutated is not None and code_of(mutated) != code_of(stripped):
                     candidates.append((name, occurrence, stripped, operator))
     rng.shuffle(candidates)
     taken = {(r["file"], r["line"]) for r in rows}
@@ -296,6 +330,7 @@ def main() -> int:
     p_draw.add_argument("--check", required=True, help="make target that must catch the fault")
     p_draw.add_argument("--operators", default=",".join(o for o in OPERATORS if o not in ASKED_ONLY),
                         help="comma-separated subset of: " + ", ".join(OPERATORS))
+    p_draw.add_argument("--changed-since", help="draw only lines that the working tree adds since this commit")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run", help="plant every active fault and run its check")
     p_run.add_argument("--work", default=str(ROOT / "build" / "mutants"))
