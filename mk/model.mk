@@ -25,7 +25,7 @@ test-gen:
 test-vectors:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) -m krump.vectors --out $(MODEL_BUILD)/cases
-	diff -r -q -x README.md -x tables -x top_pins -x crossings tests/cases $(MODEL_BUILD)/cases
+	diff -r -q -x README.md -x tables -x tables_upgrade -x top_pins -x crossings tests/cases $(MODEL_BUILD)/cases
 	@echo "test-vectors: regenerated vectors match tests/cases"
 
 TEST_TARGETS += test-gen test-vectors

@@ -6,9 +6,21 @@
 module tb_tables;
 `include "unit_bench.svh"
 
+    // image: TABLES_UPGRADE builds the 13-input fitter and the classifier
+`ifdef TABLES_UPGRADE
+    localparam bit UPGRADE = 1'b1;
+    localparam int N_INPUTS = 13;
+    localparam string WEIGHT_DIR = "rtl/gen/upgrade/";
+`else
+    localparam bit UPGRADE = 1'b0;
     localparam int N_INPUTS = 12;
+    localparam string WEIGHT_DIR = "rtl/gen/";
+`endif
+
     localparam int SLOT_CYCLES = 4;          // clk100 cycles per slot
     localparam int HANDOFF_SLOTS = 21;       // hand-off holds the candidate in slot e+21
+    localparam int OCCUPANCY_SLOTS = 22;     // occupancy receiver loads at the end of phase 3 of e+22
+    localparam int RELEASE_SLOTS = 18;       // the builder starts the next count in e'+18
     localparam int START_SLOTS = 22;         // schedule cycle 0 at phase 0 of e+22
     localparam int RESULT_FIRST = 47;        // results registered by cycle 47
     localparam int RESULT_LAST = 50;
@@ -42,6 +54,7 @@ module tb_tables;
         logic [15:0]  event_slot;
         logic         page;
         logic [119:0] x;
+        logic [9:0]   x12;
         logic [9:0]   z0;
         logic [9:0]   theta;
         logic [7:0]   score;
@@ -75,7 +88,8 @@ module tb_tables;
             end
             c.event_slot = 16'(bench_hex(fields[0]));
             c.page = bench_hex(fields[1]) != 0;
-            for (int i = 0; i < N_INPUTS; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            for (int i = 0; i < 12; i++) c.x[10 * i +: 10] = 10'(bench_hex(fields[2 + i]));
+            c.x12 = UPGRADE ? 10'(bench_hex(fields[14])) : 10'd0;
             c.z0 = 10'(bench_hex(fields[2 + N_INPUTS]));
             c.theta = 10'(bench_hex(fields[3 + N_INPUTS]));
             c.score = 8'(bench_hex(fields[4 + N_INPUTS]));
@@ -166,6 +180,7 @@ module tb_tables;
 
     logic valid_in = 1'b0;
     logic [119:0] x_in = '0;
+    logic [9:0] x12_in = '0;
     logic [15:0] e_in = '0;
     logic page_in = 1'b0;
 
@@ -179,19 +194,36 @@ module tb_tables;
     logic [13:0] table_address_sys = '0;
     logic [8:0] table_data_sys = '0;
 
-    fitter_engine dut_fit (
+    fitter_engine #(
+        .INPUTS(N_INPUTS),
+        .W0_FILE({WEIGHT_DIR, "fit_w0.mem"}), .W1_FILE({WEIGHT_DIR, "fit_w1.mem"}),
+        .W2_FILE({WEIGHT_DIR, "fit_w2.mem"}), .W3_FILE({WEIGHT_DIR, "fit_w3.mem"}),
+        .W4_FILE({WEIGHT_DIR, "fit_w4.mem"}), .ACT1_FILE({WEIGHT_DIR, "fit_act1.mem"}),
+        .ACT2_FILE({WEIGHT_DIR, "fit_act2.mem"})
+    ) dut_fit (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase_clk100),
-        .valid_in(valid_in), .x_in(x_in), .e_in(e_in), .page_in(page_in),
+        .valid_in(valid_in), .x_in(x_in), .x12_in(x12_in), .e_in(e_in), .page_in(page_in),
         .valid_out(fit_valid), .z0(fit_z0), .theta(fit_theta), .e_out(fit_e),
         .clk_sys(clk_sys), .table_write_sys(fit_write_sys),
         .table_address_sys(table_address_sys), .table_data_sys(table_data_sys));
 
-    classifier_engine dut_cls (
+    // the classifier exists only in the upgrade image
+`ifdef TABLES_UPGRADE
+    classifier_engine #(
+        .W0_FILE({WEIGHT_DIR, "cls_w0.mem"}), .W1_FILE({WEIGHT_DIR, "cls_w1.mem"}),
+        .W2_FILE({WEIGHT_DIR, "cls_w2.mem"}), .ACT1_FILE({WEIGHT_DIR, "cls_act1.mem"}),
+        .ACT2_FILE({WEIGHT_DIR, "cls_act2.mem"})
+    ) dut_cls (
         .clk100(clk100), .rst_clk100(rst_clk100), .phase_clk100(phase_clk100),
-        .valid_in(valid_in), .x_in(x_in), .e_in(e_in), .page_in(page_in),
+        .valid_in(valid_in), .x_in(x_in), .x12_in(x12_in), .e_in(e_in), .page_in(page_in),
         .valid_out(cls_valid), .score(cls_score), .e_out(cls_e),
         .clk_sys(clk_sys), .table_write_sys(cls_write_sys),
         .table_address_sys(table_address_sys), .table_data_sys(table_data_sys));
+`else
+    assign cls_valid = 1'b0;
+    assign cls_score = '0;
+    assign cls_e = '0;
+`endif
 
     // ------------------------------------------------------------------
     // Candidates and results (clk100)
@@ -216,6 +248,27 @@ module tb_tables;
         if (phase_clk100 == 2'd3 && late_index >= 0) begin
             x_in <= candidates[late_index].x;
             late_index <= -1;
+        end
+    end
+
+    // Drive x12_in as the occupancy receiver does. It holds x[12] of e from the end of phase 3
+    // of e+22 until the builder starts the next count in e'+18 and carries a random value in
+    // the other slots. The 12-input fitter gets a random value in every cycle and must ignore it.
+    int occupancy_next = 0;
+    int occupancy_owner = -1;
+    always @(posedge clk100) begin
+        if (!UPGRADE) begin
+            x12_in <= 10'($urandom);
+        end else if (phase_clk100 == 2'd3) begin
+            if (occupancy_next < candidates.size()
+                    && slot == 16'(candidates[occupancy_next].event_slot + RELEASE_SLOTS))
+                occupancy_owner = -1;
+            if (occupancy_next < candidates.size()
+                    && slot == 16'(candidates[occupancy_next].event_slot + OCCUPANCY_SLOTS)) begin
+                occupancy_owner = occupancy_next;
+                occupancy_next++;
+            end
+            x12_in <= (occupancy_owner >= 0) ? candidates[occupancy_owner].x12 : 10'($urandom);
         end
     end
 
@@ -244,7 +297,9 @@ module tb_tables;
                 name = $sformatf("e=%h page %0d", candidates[n].event_slot, candidates[n].page);
                 if (c == RESULT_FIRST - 1) begin
                     `CHECK({name, " fitter valid before cycle 47"}, fit_valid, 1'b0)
-                    `CHECK({name, " classifier valid before cycle 47"}, cls_valid, 1'b0)
+                    if (UPGRADE) begin
+                        `CHECK({name, " classifier valid before cycle 47"}, cls_valid, 1'b0)
+                    end
                     continue;
                 end
                 result_due = 1;
@@ -252,9 +307,11 @@ module tb_tables;
                 `CHECK({name, " z0"}, fit_z0, candidates[n].z0)
                 `CHECK({name, " theta"}, fit_theta, candidates[n].theta)
                 `CHECK({name, " fitter e"}, fit_e, candidates[n].event_slot)
-                `CHECK($sformatf("%s classifier valid in cycle %0d", name, c), cls_valid, 1'b1)
-                `CHECK({name, " score"}, cls_score, candidates[n].score)
-                `CHECK({name, " classifier e"}, cls_e, candidates[n].event_slot)
+                if (UPGRADE) begin
+                    `CHECK($sformatf("%s classifier valid in cycle %0d", name, c), cls_valid, 1'b1)
+                    `CHECK({name, " score"}, cls_score, candidates[n].score)
+                    `CHECK({name, " classifier e"}, cls_e, candidates[n].event_slot)
+                end
                 if (c == RESULT_FIRST) results_checked++;
             end
             if (!result_due && (fit_valid || cls_valid)) begin
@@ -286,15 +343,19 @@ module tb_tables;
             fit_block_image[2][i] = dut_fit.weight_block_2.memory[i];
             fit_block_image[3][i] = dut_fit.weight_block_3.memory[i];
             fit_block_image[4][i] = dut_fit.weight_block_4.memory[i];
+`ifdef TABLES_UPGRADE
             cls_block_image[0][i] = dut_cls.weight_block_0.memory[i];
             cls_block_image[1][i] = dut_cls.weight_block_1.memory[i];
             cls_block_image[2][i] = dut_cls.weight_block_2.memory[i];
+`endif
         end
         for (int i = 0; i < TABLE_ENTRIES; i++) begin
             fit_act1_image[i] = dut_fit.act1_table.memory[i];
             fit_act2_image[i] = dut_fit.act2_low_table.memory[i];
+`ifdef TABLES_UPGRADE
             cls_act1_image[i] = dut_cls.act1_table.memory[i];
             cls_act2_image[i] = dut_cls.act2_table.memory[i];
+`endif
         end
     endtask
 
@@ -372,6 +433,7 @@ module tb_tables;
                    table_mismatches(dut_fit.act2_low_table.memory, fit_act2_image, page), 0)
             `CHECK({where, " fitter ACT2 high copy entries wrong"},
                    table_mismatches(dut_fit.act2_high_table.memory, fit_act2_image, page), 0)
+`ifdef TABLES_UPGRADE
             `CHECK({where, " classifier block 0 words wrong"},
                    block_mismatches(dut_cls.weight_block_0.memory, cls_block_image[0], page), 0)
             `CHECK({where, " classifier block 1 words wrong"},
@@ -382,6 +444,7 @@ module tb_tables;
                    table_mismatches(dut_cls.act1_table.memory, cls_act1_image, page), 0)
             `CHECK({where, " classifier CACT2 entries wrong"},
                    table_mismatches(dut_cls.act2_table.memory, cls_act2_image, page), 0)
+`endif
         end
     endtask
 
@@ -393,6 +456,7 @@ module tb_tables;
     int guard_violations = 0;
 
     task automatic play_load(input int index);
+        int left_out = 0;
         for (int n = 0; n < 2; n++)
             for (int t = 0; t < 8; t++) entries_changed[n][t] = 0;
         $display("tables: %s, %0d writes from slot %0d", load_names[index],
@@ -403,15 +467,22 @@ module tb_tables;
             logic [31:0] offset = w.address - WINDOW_BASE;
             bit network = offset[NETWORK_BIT];
             bit page = offset[PAGE_BIT];
-            @(negedge clk_sys);
-            fit_write_sys = 1'b0;
-            cls_write_sys = 1'b0;
             if (w.address < WINDOW_BASE || w.address > WINDOW_LAST || w.address[1:0] != 2'b00
                     || offset[HOLE_BIT] || w.data > 32'h1ff) begin
                 bench_error($sformatf("%s: bad window write %h %h", load_names[index],
                                       w.address, w.data));
                 continue;
             end
+
+            // leave out classifier writes in the shipping image, as the model's loader does
+            if (network && !UPGRADE) begin
+                left_out++;
+                continue;
+            end
+
+            @(negedge clk_sys);
+            fit_write_sys = 1'b0;
+            cls_write_sys = 1'b0;
             // section 8.3: the idle page only
             if (in_flight[page] != 0) begin
                 if (guard_violations == 0)
@@ -430,14 +501,18 @@ module tb_tables;
         cls_write_sys = 1'b0;
         repeat (SETTLE_CYCLES) @(posedge clk_sys);
         $display("tables: %s done in slot %0d", load_names[index], slot);
+        if (!UPGRADE)
+            $display("tables: %0d classifier writes of %s left out, the shipping image has no classifier",
+                     left_out, load_names[index]);
 
         // every table of the loaded page changed
         for (int t = 0; t <= FIT_ACT2; t++)
             `CHECK($sformatf("%s changes fitter table %0d", load_names[index], t),
                    entries_changed[0][t] > 0, 1'b1)
-        for (int t = 0; t <= CLS_ACT2; t++)
-            `CHECK($sformatf("%s changes classifier table %0d", load_names[index], t),
-                   entries_changed[1][t] > 0, 1'b1)
+        if (UPGRADE)
+            for (int t = 0; t <= CLS_ACT2; t++)
+                `CHECK($sformatf("%s changes classifier table %0d", load_names[index], t),
+                       entries_changed[1][t] > 0, 1'b1)
         check_tables(load_names[index]);
         loads_done++;
     endtask
@@ -474,6 +549,10 @@ module tb_tables;
         for (int n = 1; n < candidates.size(); n++)
             if (candidates[n].page != candidates[n - 1].page
                     && candidates[n].event_slot == candidates[n - 1].event_slot + 8) switches++;
+        if (UPGRADE)
+            $display("tables: upgrade image, 13-input fitter and classifier, x[12] from the occupancy receiver");
+        else
+            $display("tables: shipping image, 12-input fitter; the image has no classifier, so no score is checked");
         $display("tables: %0d candidates, %0d page changes 8 slots apart", candidates.size(), switches);
         end_slot = int'(candidates[$].event_slot) + START_SLOTS + RESULT_LAST / SLOT_CYCLES + 2;
         while (int'(slot) < end_slot) @(posedge clk100);

@@ -56,6 +56,15 @@ The classifier exists only in the upgrade image, so its bench runs 13 inputs onl
 release-1.0 run on `network.hex` with 12 inputs is obsolete and was replaced by the run on
 `network_upgrade.hex`.
 
+The table bench (`tables/`, `make test-unit-tables`) is built once per image and loads both
+pages through the clk_sys write port under traffic. The shipping run has the 12-input fitter and
+its release-1.0 vectors in `tests/cases/unit/tables/`. The shipping image has no classifier, so
+this run leaves out the classifier writes of its load lists, as the model's loader does, and
+checks no score. The upgrade run has the 13-input fitter and the classifier on the vectors in
+`tests/cases/unit/tables_upgrade/` (layout 1) and drives `x12_in` as the occupancy receiver does.
+It checks z0, theta and score of every candidate against the model on the page that the
+candidate carries.
+
 ## Options
 
 | plusarg | benches | meaning |

@@ -1,7 +1,7 @@
 # Test vectors
 
-Every file here except this one and `unit/tables/` (see its own README, written by
-`tb/unit/tables/gen_tables.py`) is written by `python -m krump.vectors` (or `make vectors`) from
+Every file here except this one, `unit/tables/` and `unit/tables_upgrade/` (see their own
+READMEs, written by `tb/unit/tables/gen_tables.py`) is written by `python -m krump.vectors` (or `make vectors`) from
 fixed seeds, with the committed weights: `model/krump/data/weights.npz` (release 1.0, the
 shipping image's 12-input fitter) and `model/krump/data/weights_upgrade.npz` (the upgrade image's
 13-input fitter and classifier). Every file for the shipping image is the same as in release 1.0.

@@ -1,9 +1,14 @@
 # Table-load and weight-page vectors
 
 These files are written by `python3 tb/unit/tables/gen_tables.py` (or `make tables-vectors`) and
-read by the engine table bench (`make test-unit-tables`), which first regenerates them into
-`build/verif_tables/cases` and fails on any difference. Regenerate and commit them whenever the
-weight images in `rtl/gen` or `../network.hex` change.
+read by the shipping run of the engine table bench (`make test-unit-tables`), which first
+regenerates them into `build/verif_tables/cases/tables` and fails on any difference. Regenerate and
+commit them whenever the weight images in `rtl/gen` or `../network.hex` change.
+
+The shipping image has no classifier, so its run checks the 12-input fitter only and skips the
+classifier writes of the load lists. The classifier entries and the score column are those of the
+release-1.0 12-input classifier and are kept so that the files stay as they were at release 1.0.
+The upgrade image's run reads `../tables_upgrade`.
 
 Weight set A is the EBR initial value of both pages. Set B replaces page 1 and set C then replaces
 page 0. Both are drawn from seed 2601 and differ from the values they replace in every weight and
