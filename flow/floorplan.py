@@ -1,6 +1,7 @@
 # Floorplan of krump_top
 
 import os
+import re
 
 BANDS = 4
 FIRST_COLUMN = 2
@@ -15,6 +16,7 @@ CORE_COLUMNS = 24
 LEFT_LINKS = 4
 CHAIN_CELLS_PER_TILE = 8
 KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+STORE_COPY = re.compile(r"window\[\d+\]\.(?:axial|stereo)\.unit\.copy\[(\d+)\]\.store\.")
 
 # Hand-off sites: sender and receiver columns side by side at the band centre
 HANDOFF_COLUMNS = 3
@@ -24,10 +26,10 @@ SYNC_TILE = (63, 64)
 TOGGLE_TILE = (62, 64)
 
 # Regions over flip-flops stall the static legaliser on the complete image, so by default only
-# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM region are used;
+# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM regions are used;
 # FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
 # ethernet keeps the Ethernet's block RAMs in row 22
-parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr").split(",")
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
 print(f"floorplan: parts {', '.join(parts)}")
 
 
@@ -38,11 +40,22 @@ def band_columns(band):
     return first, last
 
 
+def store_copy_of(name):
+    """Quadrant whose builder or scheduler reads this segment store copy, None for other cells."""
+    match = STORE_COPY.match(name)
+    return int(match.group(1)) if match else None
+
+
 def engine_of(name):
     if not name.startswith("engine["):
         return None, None
     close = name.index("]")
     return int(name[len("engine["):close]), name[close + 2:].split(".")[0]
+
+
+def register_of(name):
+    """Register of a flip-flop cell, without its unit path and bit suffix."""
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name.split(".")[-1])
 
 
 def net_of(cell, port):
@@ -119,6 +132,20 @@ for bel, loc in ebr_bels:
 regions["ethernet_ebr"] = None
 region_sites = {"shared_ebr": shared_ebr, "ethernet_ebr": ethernet_ebr}
 
+# Each quadrant's segment store copies in its own band of the shared rows. A copy's port B read
+# data leaves the block RAM 4.26 ns after the clock with no register, and its only reader is the
+# scheduler or builder of that quadrant.
+for band in range(BANDS):
+    first, last = band_columns(band)
+    region = f"store_ebr{band}"
+    ctx.createRectangularRegion(region, 0, 0, 0, 0)
+    region_sites[region] = set()
+    for bel, loc in ebr_bels:
+        if (loc.x, loc.y) in shared_ebr and first <= loc.x <= last:
+            ctx.addBelToRegion(region, bel)
+            region_sites[region].add((loc.x, loc.y))
+    regions[region] = None
+
 # Plan: cell name to region
 plan = {}
 for name, cell in ctx.cells:
@@ -134,6 +161,8 @@ for name, cell in ctx.cells:
         plan[name] = "receivers_left" if link < LEFT_LINKS else "receivers_right"
     elif name.startswith("timing_receiver.") and "receivers" in parts:
         plan[name] = "receivers_left"
+    elif cell.type == "DP16KD" and store_copy_of(name) is not None and "stores" in parts:
+        plan[name] = f"store_ebr{store_copy_of(name)}"
     elif cell.type == "DP16KD" and name.startswith("control.") and "ethernet" in parts:
         plan[name] = "ethernet_ebr"
     elif cell.type == "DP16KD" and unit not in ("fitter", "classify") and "ebr" in parts:
@@ -279,6 +308,17 @@ for region, box in regions.items():
         impossible += 1
         print(f"floorplan:   {region} is narrower than its widest carry chain")
 
+# The store and Ethernet regions lie inside the shared rows, which must hold all of them
+inside_shared = [region for region in regions if region == "shared_ebr" or region.startswith("store_ebr")]
+if "ethernet" in parts:
+    inside_shared.append("ethernet_ebr")
+shared_cells = sum(cells[region]["DP16KD"] for region in inside_shared)
+held = ", ".join(f"{region} {cells[region]['DP16KD']}" for region in inside_shared)
+print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites ({held})")
+if shared_cells > len(shared_ebr):
+    impossible += 1
+    print("floorplan:   the shared block RAM rows hold more cells than sites")
+
 # Hand-off flip-flops on fixed sites (DR-12): sender and receiver in adjacent tiles
 fixed = {}
 
@@ -314,6 +354,12 @@ def pin_flops(names, columns, first_row):
     return tiles[0], sites[index - 1]
 
 
+# Every group of a hand-off unit takes the same rule: senders are the registers named
+# <group>held_clk<MHz>, receivers are the other flip-flops of the unit, and both sides are laid
+# down in name order from the same row, each group in slices of its own. A receiver group then
+# lies beside its sender group, and a group added to the unit takes tiles after the others.
+SENDER = re.compile(r"(?:\w+_)?held_clk\d+")
+
 if "handoff" in parts:
     flops = {}
     for name, cell in ctx.cells:
@@ -322,7 +368,7 @@ if "handoff" in parts:
         quadrant, unit = engine_of(name)
         if unit in ("to_fit", "from_fit"):
             local = name[len(f"engine[{quadrant}].{unit}."):]
-            side = "send" if local.startswith(("held_", "late_held_")) else "receive"
+            side = "send" if SENDER.match(local) else "receive"
             flops.setdefault((quadrant, unit, side), []).append(name)
         elif name.startswith("phase100_unit.toggle_"):
             flops.setdefault((None, "sync", "receive"), []).append(name)
@@ -336,7 +382,9 @@ if "handoff" in parts:
                 names = flops.get((band, unit, side), [])
                 if names:
                     start, end = pin_flops(names, columns, row)
-                    print(f"floorplan: engine[{band}].{unit} {side}: {len(names)} flip-flops fixed from {start} to {end}")
+                    groups_found = sorted({register_of(name) for name in names})
+                    print(f"floorplan: engine[{band}].{unit} {side}: {len(names)} flip-flops fixed from {start} to {end}, "
+                          f"groups {', '.join(groups_found)}")
 
     # Toggle source beside its synchroniser, the source with the LUT that feeds its DI
     names = flops.get((None, "sync", "receive"), [])
