@@ -16,6 +16,7 @@ ESTIMATES = {
 }
 CROSSING_BOUND_NS = 8.0
 CROSSING_CLOCKS = ("clk125", "clk100")
+HANDOFF_SENDER = re.compile(r"engine\[(\d+)\]\.(to_fit|from_fit)\.((?:\w+_)?held)_clk\d+$")
 WORST_PATHS = 10
 
 # Cell delays in ns, the speed-8 figures of the Trellis timing database that nextpnr uses
@@ -197,6 +198,22 @@ def analyse(arcs_path: Path, periods: dict[str, float]):
     return result
 
 
+def handoff_groups(arcs_path: Path) -> dict[str, tuple]:
+    """Worst sender-to-receiver delay of every hand-off group, named by its sender register."""
+    data = json.loads(arcs_path.read_text())
+    cells = data["cells"]
+    groups: dict[str, tuple] = {}
+    for driver, _, user, _, delay, _ in data["arcs"]:
+        match = HANDOFF_SENDER.match(register_name(driver))
+        if match is None or cells[user][0] != "TRELLIS_FF" or cells[user][2] == cells[driver][2]:
+            continue
+        group = f"{match.group(2)}.{match.group(3)}"
+        total = FF_CLOCK_TO_Q + delay
+        if group not in groups or groups[group][0] < total:
+            groups[group] = (total, driver, user)
+    return groups
+
+
 def hold_margins(report: dict) -> dict[str, tuple]:
     """Smallest hold margin per clock at zero clock skew, a lower bound from the last net's minimum delay."""
     margins: dict[str, tuple] = {}
@@ -298,6 +315,21 @@ def main() -> int:
         print(f"- {source} -> {target}: {delay:.2f} ns ({result}), "
               f"{path['path'][0]['from']['cell']} -> {path['path'][-1]['to']['cell']}")
 
+    # Every hand-off group by name, from the routed arcs
+    arcs_path = args.run / "arcs.json"
+    print("\nHand-off groups, sender register to receiver (bound 8 ns):\n")
+    groups = handoff_groups(arcs_path) if arcs_path.is_file() else {}
+    if not groups:
+        problems.append(f"no hand-off group found in {arcs_path}")
+        print("none found")
+    for group, (delay, driver, user) in sorted(groups.items()):
+        result = "pass" if delay < CROSSING_BOUND_NS else "FAIL"
+        if result == "FAIL":
+            problems.append(f"hand-off group {group} at {delay:.2f} ns")
+        else:
+            passed += 1
+        print(f"- group {group}: {delay:.2f} ns ({result}), {driver} -> {user}")
+
     # Worst path of every failing clock as nextpnr reports it
     if failing:
         print("\nWorst path of each failing clock (nextpnr):\n")
@@ -311,7 +343,6 @@ def main() -> int:
                   f"{path['path'][0]['from']['cell']} -> {path['path'][-1]['to']['cell']}")
 
     # Ten worst registers of every failing clock from the routed arcs
-    arcs_path = args.run / "arcs.json"
     if failing and arcs_path.is_file():
         worst = analyse(arcs_path, periods)
         print(f"\nWorst {WORST_PATHS} registers of each failing clock (flow/report.py from arcs.json; "
