@@ -7,7 +7,7 @@ UNIT ?=
 FREQ ?= 125
 SYNTH_INPUTS := rtl flow/synth.sh flow/sources.py
 
-.PHONY: synth synth-upgrade synth-ci synth-upgrade-ci pnr-ship pnr-upgrade pack-ship pack-upgrade ooc
+.PHONY: synth synth-upgrade synth-ci synth-upgrade-ci pnr-ship pnr-upgrade pack-ship pack-upgrade ooc multiboot
 
 # shipping and upgrade image, then the utilisation check
 synth:
@@ -78,8 +78,14 @@ TEST_TARGETS += synth-ci pack-ship synth-upgrade-ci pack-upgrade
 TEST_AFTER += pack-ship:synth-ci pack-upgrade:synth-upgrade-ci
 FULL_TARGETS += pnr-ship pnr-upgrade
 
-# one flash image: upgrade primary, shipping golden (configs from the first seed of each run)
+# One flash image, upgrade primary and shipping golden, from the committed (first) seed of each
+# image. It reads the seeds that pnr-ship and pnr-upgrade left and routes none again, so it fails
+# when a committed seed misses. Under make full it waits for both runs.
+multiboot:
+	flow/multiboot.sh $(FLOW_BUILD)/ship/seed$(firstword $(FLOW_SEEDS)) \
+	    $(FLOW_BUILD)/upgrade/seed$(firstword $(FLOW_SEEDS)) $(FLOW_BUILD)/multiboot
+
+ifneq ($(filter full,$(MAKECMDGOALS)),)
 multiboot: pnr-ship pnr-upgrade
-	flow/multiboot.sh $(FLOW_BUILD)/ship/seed$(firstword $(FLOW_SEEDS))/krump.config \
-	    $(FLOW_BUILD)/upgrade/seed$(firstword $(FLOW_SEEDS))/krump.config $(FLOW_BUILD)/multiboot
+endif
 FULL_TARGETS += multiboot

@@ -5,10 +5,12 @@ loads at power-up. The shipping image is the golden image at 4 MB, and a jump co
 256 bytes of the flash points to it. When the primary fails to configure, the device reads the jump
 command and loads the shipping image instead, so the board always comes up with one of the two.
 
-You build the flash image with `make multiboot`, which runs `flow/multiboot.sh` on the first seed
-of each image after `make pnr-ship pnr-upgrade`. The script packs both routed configurations into
-uncompressed bitstreams with `ecppack` and assembles them with `ecpmulti`. Bitstreams and flash
-images are build products and are never committed.
+You build the flash image with `make multiboot` after `make pnr-ship pnr-upgrade`. It runs
+`flow/multiboot.sh` on the first (committed) seed of each image and routes no seed again. The script
+takes a seed only when it finished place and route and its summary meets every clock, the hand-off
+bound and hold, and it stops without a flash image when either committed seed misses. It then packs
+both routed configurations into uncompressed bitstreams with `ecppack` and assembles them with
+`ecpmulti`. Bitstreams and flash images are build products and are never committed.
 
 ## Layout
 
