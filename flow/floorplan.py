@@ -132,20 +132,6 @@ for bel, loc in ebr_bels:
 regions["ethernet_ebr"] = None
 region_sites = {"shared_ebr": shared_ebr, "ethernet_ebr": ethernet_ebr}
 
-# Each quadrant's segment store copies in its own band of the shared rows. A copy's port B read
-# data leaves the block RAM 4.26 ns after the clock with no register, and its only reader is the
-# scheduler or builder of that quadrant.
-for band in range(BANDS):
-    first, last = band_columns(band)
-    region = f"store_ebr{band}"
-    ctx.createRectangularRegion(region, 0, 0, 0, 0)
-    region_sites[region] = set()
-    for bel, loc in ebr_bels:
-        if (loc.x, loc.y) in shared_ebr and first <= loc.x <= last:
-            ctx.addBelToRegion(region, bel)
-            region_sites[region].add((loc.x, loc.y))
-    regions[region] = None
-
 # Plan: cell name to region
 plan = {}
 for name, cell in ctx.cells:
@@ -162,7 +148,7 @@ for name, cell in ctx.cells:
     elif name.startswith("timing_receiver.") and "receivers" in parts:
         plan[name] = "receivers_left"
     elif cell.type == "DP16KD" and store_copy_of(name) is not None and "stores" in parts:
-        plan[name] = f"store_ebr{store_copy_of(name)}"
+        continue
     elif cell.type == "DP16KD" and name.startswith("control.") and "ethernet" in parts:
         plan[name] = "ethernet_ebr"
     elif cell.type == "DP16KD" and unit not in ("fitter", "classify") and "ebr" in parts:
@@ -307,17 +293,6 @@ for region, box in regions.items():
     if box and widest.get(region, 0) > columns:
         impossible += 1
         print(f"floorplan:   {region} is narrower than its widest carry chain")
-
-# The store and Ethernet regions lie inside the shared rows, which must hold all of them
-inside_shared = [region for region in regions if region == "shared_ebr" or region.startswith("store_ebr")]
-if "ethernet" in parts:
-    inside_shared.append("ethernet_ebr")
-shared_cells = sum(cells[region]["DP16KD"] for region in inside_shared)
-held = ", ".join(f"{region} {cells[region]['DP16KD']}" for region in inside_shared)
-print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites ({held})")
-if shared_cells > len(shared_ebr):
-    impossible += 1
-    print("floorplan:   the shared block RAM rows hold more cells than sites")
 
 # Hand-off flip-flops on fixed sites (DR-12): sender and receiver in adjacent tiles
 fixed = {}
@@ -467,6 +442,43 @@ if "blocks" in parts:
             print(f"floorplan: engine[{band}] classifier block RAMs: {len(names)} fixed in row {EBR_ROW_CLASSIFY}")
     for name in fixed:
         plan.pop(name, None)
+
+# Each quadrant's segment store copies on fixed sites of the shared rows in its own band, row 22
+# first and nearest the band centre, axial copies before stereo ones. A copy's port B read data
+# leaves the block RAM 4.26 ns after the clock with no register, and its only reader is that
+# quadrant's scheduler (axial) or builder (stereo), which sits lower than the scheduler. A region
+# per band stalled nextpnr's annealer, so the sites are fixed like the fitter's.
+STORE_ROWS = (EBR_ROW_CLASSIFY, 70, 82)
+
+if "stores" in parts:
+    ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
+    copies = {}
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and store_copy_of(name) is not None:
+            copies.setdefault(store_copy_of(name), []).append(name)
+    for band in range(BANDS):
+        first, last = band_columns(band)
+        centre = (first + last) / 2
+        names = sorted(copies.get(band, []), key=lambda name: (".stereo." in name, name))
+        sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr if first <= x <= last)
+        if len(sites) < len(names):
+            impossible += 1
+            print(f"floorplan:   engine[{band}] store copies: {len(names)} cells, {len(sites)} sites")
+            continue
+        for name, (_, _, x, y) in zip(names, sites):
+            ctx.cells[name].setAttr("BEL", ebr_site[(x, y)])
+            fixed[name] = ebr_site[(x, y)]
+        rows = [y for _, _, _, y in sites[:len(names)]]
+        print(f"floorplan: engine[{band}] store copies: {len(names)} fixed in columns {first}-{last}, "
+              + ", ".join(f"{rows.count(row)} in row {row}" for row in STORE_ROWS if row in rows)
+              + f", last {names[-1]} at {fixed[names[-1]]}")
+
+# The shared rows hold the fixed store copies and every block RAM of the shared region
+shared_cells = cells["shared_ebr"]["DP16KD"] + sum(1 for name in fixed if store_copy_of(name) is not None)
+print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites")
+if shared_cells > len(shared_ebr):
+    impossible += 1
+    print("floorplan:   the shared block RAM rows hold more cells than sites")
 
 PLL_SLOT_TILE = (1, 4)
 
