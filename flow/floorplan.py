@@ -27,9 +27,8 @@ TOGGLE_TILE = (62, 64)
 
 # Regions over flip-flops stall the static legaliser on the complete image, so by default only
 # fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM regions are used;
-# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
-# ethernet keeps the Ethernet's block RAMs in row 22
-parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
+# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores,ethernet").split(",")
 print(f"floorplan: parts {', '.join(parts)}")
 
 
@@ -38,6 +37,14 @@ def band_columns(band):
     first = FIRST_COLUMN + band * width
     last = LAST_COLUMN if band == BANDS - 1 else first + width - 1
     return first, last
+
+
+def band_of(column):
+    for band in range(BANDS):
+        first, last = band_columns(band)
+        if first <= column <= last:
+            return band
+    return None
 
 
 def store_copy_of(name):
@@ -121,16 +128,7 @@ for bel, loc in ebr_bels:
         ctx.addBelToRegion("shared_ebr", bel)
         shared_ebr.add((loc.x, loc.y))
 regions["shared_ebr"] = None
-
-# The Ethernet's block RAMs in row 22, next to the top banks that carry the RGMII pins
-ctx.createRectangularRegion("ethernet_ebr", 0, 0, 0, 0)
-ethernet_ebr = set()
-for bel, loc in ebr_bels:
-    if loc.y == EBR_ROW_CLASSIFY and (loc.x, loc.y) not in classifier_ebr:
-        ctx.addBelToRegion("ethernet_ebr", bel)
-        ethernet_ebr.add((loc.x, loc.y))
-regions["ethernet_ebr"] = None
-region_sites = {"shared_ebr": shared_ebr, "ethernet_ebr": ethernet_ebr}
+region_sites = {"shared_ebr": shared_ebr}
 
 # Plan: cell name to region
 plan = {}
@@ -150,7 +148,7 @@ for name, cell in ctx.cells:
     elif cell.type == "DP16KD" and store_copy_of(name) is not None and "stores" in parts:
         continue
     elif cell.type == "DP16KD" and name.startswith("control.") and "ethernet" in parts:
-        plan[name] = "ethernet_ebr"
+        continue
     elif cell.type == "DP16KD" and unit not in ("fitter", "classify") and "ebr" in parts:
         plan[name] = "shared_ebr"
 
@@ -347,6 +345,20 @@ if "handoff" in parts:
             flops.setdefault((quadrant, unit, side), []).append(name)
         elif name.startswith("phase100_unit.toggle_"):
             flops.setdefault((None, "sync", "receive"), []).append(name)
+
+    # A receiver that synthesis merged with an engine register carries the engine's name, so
+    # every flip-flop that a sender drives in another clock counts as a receiver too
+    for (quadrant, unit, side), names in list(flops.items()):
+        if side != "send":
+            continue
+        receivers = flops.setdefault((quadrant, unit, "receive"), [])
+        for name in names:
+            clock = net_name(ctx.cells[name], "CLK")
+            for user in net_of(ctx.cells[name], "Q").users:
+                other = user.cell
+                if other.type == "TRELLIS_FF" and str(user.port) == "M" and net_name(other, "CLK") != clock \
+                        and str(other.name) not in receivers:
+                    receivers.append(str(other.name))
     for band in range(BANDS):
         first, last = band_columns(band)
         centre = (first + last) // 2
@@ -449,9 +461,44 @@ if "blocks" in parts:
 # quadrant's scheduler (axial) or builder (stereo), which sits lower than the scheduler. A region
 # per band stalled nextpnr's annealer, so the sites are fixed like the fitter's.
 STORE_ROWS = (EBR_ROW_CLASSIFY, 70, 82)
+ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
+ebr_taken = set()
+
+# The Ethernet's block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
+# and at most two from one band, so that every band keeps its axial copies in row 22. Left in rows
+# 70 and 82 they pulled the parser's carry chains 55 rows away from the rest of the Ethernet,
+# which sits under the top banks.
+ETHERNET_PER_BAND = 2
+
+if "ethernet" in parts:
+    names = []
+    columns = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and name.startswith("control."):
+            names.append(name)
+        match = re.match(r"X(\d+)/Y\d+/", str(cell.attrs["BEL"])) if "rgmii" in name and "BEL" in cell.attrs else None
+        if match:
+            columns.append(int(match.group(1)))
+    names.sort()
+    if not columns:
+        impossible += 1
+        print("floorplan:   no RGMII pin found for the Ethernet's block RAMs")
+    else:
+        pins = sum(columns) / len(columns)
+        sites = []
+        per_band = {}
+        for distance, x, y in sorted((abs(x - pins), x, y) for x, y in shared_ebr if y == EBR_ROW_CLASSIFY):
+            if len(sites) < len(names) and per_band.get(band_of(x), 0) < ETHERNET_PER_BAND:
+                sites.append((distance, x, y))
+                per_band[band_of(x)] = per_band.get(band_of(x), 0) + 1
+        for name, (_, x, y) in zip(names, sites):
+            ctx.cells[name].setAttr("BEL", ebr_site[(x, y)])
+            fixed[name] = ebr_site[(x, y)]
+            ebr_taken.add((x, y))
+        print(f"floorplan: Ethernet block RAMs: {len(names)} fixed in row {EBR_ROW_CLASSIFY} at columns "
+              f"{', '.join(str(x) for _, x, _ in sites)}, RGMII pins at column {pins:.0f}")
 
 if "stores" in parts:
-    ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
     copies = {}
     for name, cell in ctx.cells:
         if cell.type == "DP16KD" and store_copy_of(name) is not None:
@@ -460,7 +507,8 @@ if "stores" in parts:
         first, last = band_columns(band)
         centre = (first + last) / 2
         names = sorted(copies.get(band, []), key=lambda name: (".stereo." in name, name))
-        sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr if first <= x <= last)
+        sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr - ebr_taken
+                       if first <= x <= last)
         if len(sites) < len(names):
             impossible += 1
             print(f"floorplan:   engine[{band}] store copies: {len(names)} cells, {len(sites)} sites")
@@ -473,8 +521,9 @@ if "stores" in parts:
               + ", ".join(f"{rows.count(row)} in row {row}" for row in STORE_ROWS if row in rows)
               + f", last {names[-1]} at {fixed[names[-1]]}")
 
-# The shared rows hold the fixed store copies and every block RAM of the shared region
-shared_cells = cells["shared_ebr"]["DP16KD"] + sum(1 for name in fixed if store_copy_of(name) is not None)
+# The shared rows hold the fixed store copies and Ethernet block RAMs and the shared region's cells
+shared_cells = cells["shared_ebr"]["DP16KD"] + sum(1 for name in fixed if ctx.cells[name].type == "DP16KD"
+                                                   and engine_of(name)[0] is None)
 print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites")
 if shared_cells > len(shared_ebr):
     impossible += 1
