@@ -27,8 +27,9 @@ TOGGLE_TILE = (62, 64)
 
 # Regions over flip-flops stall the static legaliser on the complete image, so by default only
 # fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM regions are used;
-# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back
-parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores,ethernet").split(",")
+# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
+# ethernet fixes the Ethernet's block RAMs in row 22
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
 print(f"floorplan: parts {', '.join(parts)}")
 
 
@@ -465,9 +466,9 @@ ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
 ebr_taken = set()
 
 # The Ethernet's block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
-# and at most two from one band, so that every band keeps its axial copies in row 22. Left in rows
-# 70 and 82 they pulled the parser's carry chains 55 rows away from the rest of the Ethernet,
-# which sits under the top banks.
+# and at most two from one band, so that every band keeps its axial copies in row 22. It shortens
+# the parser's paths but crowds the top of the die, where right link receivers then lost their
+# logic to the far side, so it is not a default part.
 ETHERNET_PER_BAND = 2
 
 if "ethernet" in parts:
