@@ -5,7 +5,7 @@ script (`--pre-place`). It fixes the sites of the cells whose position the archi
 leaves every other cell to the placer. The upgrade image uses the same file unchanged: the sites it
 fixes for the classifiers are the sites the shipping image leaves free.
 
-![Placement of the shipping image, closure round 3, seed 1](../runs/2026-12-22-round3-ship-seed1.png)
+![Placement of the shipping image, closure round 6, seed 1](../runs/2026-12-23-round6-ship-seed1.png)
 
 ## What is fixed
 
@@ -19,14 +19,57 @@ of the band centre (columns 17, 48, 79 and 110).
 | fitter block RAMs (weights and activation tables), 8 per engine | block RAM row 46, nearest the band centre | as above |
 | classifier multipliers, 9 per engine (upgrade) | multiplier row 10, nearest the band centre | the shipping image uses no multiplier in row 10, so the classifiers never displace a shipping cell |
 | classifier block RAMs, 5 per engine (upgrade) | the classifiers' share of block RAM row 22: the first 6 sites of the engine columns | kept free in the shipping image by the block RAM region below |
-| every other block RAM (windows, readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 and the part of row 22 outside the classifiers' share | keeps the classifiers' share free in both images |
-| clk125 to clk100 hand-off senders and receivers of each engine | adjacent columns at the band centre, from row 30 (to the engine) and row 63 (back) | design review DR-12: each hand-off net stays well under its 8 ns bound on every seed |
+| segment store copies of quadrant q, 8 per quadrant (copy q of every window) | the shared sites of band q, row 22 first and nearest the band centre, then row 70, axial copies before stereo ones | a copy's port B read data leaves the block RAM 4.26 ns after the clock without a register, and only the scheduler (axial) or builder (stereo) of its quadrant reads it |
+| every other block RAM (readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 and the part of row 22 outside the classifiers' share | keeps the classifiers' share free in both images |
+| clk125 to clk100 hand-off senders and receivers of each engine, every group | adjacent columns at the band centre, from row 30 (to the engine) and row 63 (back), by the rule below | design review DR-12: each hand-off net stays well under its 8 ns bound on every seed |
 | slot-toggle synchroniser and its source | tiles (62, 64) and (63, 64) | the clk100 slot phase is found from this toggle; a short fixed route keeps both synchroniser outcomes legal (DR-10) |
 | slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed and keeps the sampling margin of specification 6.2 |
 
 Fixed cells never enter nextpnr's legaliser. The script stops before placement when a group of
 cells has fewer sites than cells, and `FLOORPLAN_DRY=1` runs it up to that point and prints its
 plan.
+
+## Store copies
+
+Each segment window keeps four copies of its store, and copy q answers the lookups of quadrant q
+only. Row 22 has 28 shared sites outside the classifiers' share, against 32 copies, so the
+copies that do not fit go to row 70 of their band. Axial copies are placed first because the
+schedulers sit higher on the die than the builders.
+
+| band | columns | copies in row 22 | copies in row 70 |
+|---|---|---|---|
+| 0 | 2 to 32 | 7 | 1 |
+| 1 | 33 to 63 | 8 | 0 |
+| 2 | 64 to 94 | 7 | 1 |
+| 3 | 95 to 125 | 6 | 2 |
+
+In closure round 6 a copy in row 22 reaches its reader in 5.24 to 5.76 ns and a copy in row 70
+in 6.51 to 7.03 ns, clock-to-out included. The copies were first kept to a region per band
+instead of fixed sites, and nextpnr's annealer then looped after its first iteration on every
+seed (run record "Closure round 4"), so you should give such groups sites rather than regions.
+
+## Hand-off sites
+
+Every hand-off unit (`engine[q].to_fit` and `engine[q].from_fit`) is placed by one rule, so a
+group added to a unit needs no change to the script. The senders are the flip-flops whose
+register is named `<group>held_clk<MHz>` (`held_clk125`, `late_held_clk125`, `held_clk100`). The
+receivers are the other flip-flops of the unit and every flip-flop that a sender drives directly
+in the other clock, which covers receivers that synthesis merges into engine registers (for
+example `fit_valid_in` and `fit_page`). Senders fill the three columns left of the band centre
+and receivers the three columns right of it, both from the same row and in name order, each
+group in slices of its own. A receiver group therefore lies beside its sender group, and a new
+group takes the tiles after the existing ones.
+
+| unit | groups (shipping) | flip-flops per side | rows |
+|---|---|---|---|
+| to_fit | `held`, `late_held` | 99 | 30 to 35 |
+| from_fit | `held` | 30 | 63 to 64 |
+
+The x[12] hand-off of the upgrade (sender `occupancy_held_clk125[9:0]`, receiver
+`occupancy_clk100[9:0]`, inside to_fit) falls under the rule and takes about two tiles more per
+side. `flow/report.py` bounds every group by its sender's name, and the new group is listed as
+`to_fit.occupancy_held`. `flow/crossings.py` still needs the two register names in the row
+handoff-forward of the crossing list, or it reports the group as an unlisted crossing.
 
 ## What is left to the placer
 
@@ -35,8 +78,9 @@ architecture's engine bands and receiver strips, drawn as regions over LUTs and 
 the static legaliser on the complete tree. The cause is that an ECP5 logic tile takes flip-flops of
 one clock only, and the legaliser neither clears a tile of foreign flip-flops nor gives up, so a
 region that shares tiles with other clock domains can leave a constrained flip-flop with no legal
-site (run record "Placer stall with the floorplan: cause and fix"). Fixed sites and regions over
-block RAMs, which hold no flip-flops, avoid that cause.
+site (run record "Placer stall with the floorplan: cause and fix"). Fixed sites and the one region
+over the shared block RAM rows, which hold no flip-flops, avoid that cause. Narrow regions over
+block RAMs stall the annealer instead (see "Store copies").
 
 The placer still puts the logic of each engine next to its fixed multipliers and block RAMs,
 because those cells carry most of its nets. The receivers, windows and finders follow their I/O
@@ -45,9 +89,9 @@ for its store schedule and one for its hit map, so that the copy of the small sc
 pulled towards the wide map.
 
 The regions of the earlier floorplan are still in the script and can be named for experiments with
-`FLOORPLAN_PARTS` (`fit`, `classify`, `receivers`, `exclusive`), as can `ethernet`, which keeps the
-Ethernet's block RAMs in row 22 (run record "Ethernet block RAMs in row 22, one seed per image").
-The default is `handoff,blocks,ebr`.
+`FLOORPLAN_PARTS` (`fit`, `classify`, `receivers`, `exclusive`), as can `ethernet`, which fixes the
+Ethernet's four block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
+(run record "Closure round 5"). The default is `handoff,blocks,ebr,stores`.
 
 ## How the classifiers fit
 
@@ -55,25 +99,33 @@ In the shipping image, multiplier row 10 and the first six block RAM sites of ea
 columns in row 22 stay empty. The upgrade image places its 36 classifier multipliers and 20
 classifier block RAMs on exactly these sites, beside the fitter of the same quadrant, and every
 shipping cell keeps its fixed site. The classifier reads the same built inputs as the fitter
-through the same hand-off, so no hand-off site changes between the images.
+through the same hand-off, so the upgrade's hand-off sites are those of the shipping image plus
+the tiles that its x[12] group takes after them.
 
 | image | MULT18X18D used / device | fixed block RAMs | pictures |
 |---|---|---|---|
-| shipping | 72 / 156 | 32 | `runs/2026-12-22-round3-ship-seed1.png` |
-| upgrade | 108 / 156 (69 %) | 52 | `runs/2026-12-22-round3-upgrade-seed1.png` |
+| shipping | 72 / 156 | 64 | `runs/2026-12-23-round6-ship-seed1.png` |
+| upgrade | 108 / 156 (69 %) | 84 | `runs/2026-12-22-round3-upgrade-seed1.png` (before the store copies were fixed) |
 
-## What the floorplan does not yet hold
+A dry run on the release-1.0 upgrade netlist fixes the 20 classifier block RAMs in their share and
+the 32 store copies on the same sites as in the shipping image.
 
-The segment windows' four store copies are left to the placer inside the block RAM region, which
-spreads them towards the quadrants that read them. Each copy registers its port A beside its block
-RAM (run record "Closure trial: a registered port A beside each segment-store copy"). With that
-change and the hit map's own slot-timing copy, closure round 3 meets every clock on seeds 1, 2 and
-3 of the shipping image and seeds 1, 2 and 4 of the upgrade image (run record "Closure round 3").
-On the other two seeds a copy's read data, which leaves the block RAM without its output register,
-crosses to its quadrant's scheduler in 9.54 ns (shipping seed 4) and 8.19 ns (upgrade seed 3),
-because the region lets a quadrant's copies land in any column of rows 22, 70 and 82. A part that
-keeps each quadrant's copies in its own band's columns would remove that path; it is not written.
+## Closure with this floorplan
 
-The Ethernet block RAMs are not kept near the top banks by default. On one upgrade seed of an
-earlier tree the receive FIFO landed in row 82 and clk_rx missed; in round 3 clk_rx reaches 179 to
-198 MHz on all eight seeds, so the optional part `ethernet` stays off.
+Closure round 6 placed the shipping image with the default parts on seeds 1 to 4
+(`flow/seeds.sh build/flow/ship/krump_top.json build/flow/ship shipping static strict 1 2 3 4` on
+commit `513fdc5`, run record "Closure round 6"). Figures are MHz.
+
+| seed | clk125 | clk_sys | clk100 | clk125_r | clk_rx | hand-offs, ns (bound 8) | result |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 142.7 | 128.7 | 137.1 | 138.3 | 171.0 | 1.64 / 1.34 | every clock met |
+| 2 | 141.4 | 122.0 | 143.0 | 140.9 | 171.9 | 1.73 / 1.37 | clk_sys misses |
+| 3 | 143.9 | 137.6 | 144.5 | 145.4 | 178.3 | 1.63 / 1.43 | every clock met |
+| 4 | 140.0 | 133.0 | 138.9 | 148.5 | 185.0 | 1.64 / 1.36 | every clock met |
+
+The far store read that cost shipping seed 4 of round 3 its clk125 (104.8 MHz) is gone, and
+clk125 gains 11 to 35 MHz on every seed. clk_sys is now the weakest clock. On seed 2 the clk_sys
+reset, synchronised next to PLL_LOCAL in the top right corner, reaches the event FIFO in 8.20 ns.
+Fixing the Ethernet's block RAMs in row 22 shortened the clk_sys paths but made clk125 and
+clk125_r miss on every seed, so it stays optional. The upgrade image has not yet been placed with
+this floorplan.
