@@ -26,7 +26,7 @@ SYNC_TILE = (63, 64)
 TOGGLE_TILE = (62, 64)
 
 # Regions over flip-flops stall the static legaliser on the complete image, so by default only
-# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM regions are used;
+# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM region are used;
 # FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
 # ethernet fixes the Ethernet's block RAMs in row 22
 parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
@@ -329,9 +329,10 @@ def pin_flops(names, columns, first_row):
 
 
 # Every group of a hand-off unit takes the same rule: senders are the registers named
-# <group>held_clk<MHz>, receivers are the other flip-flops of the unit, and both sides are laid
-# down in name order from the same row, each group in slices of its own. A receiver group then
-# lies beside its sender group, and a group added to the unit takes tiles after the others.
+# <group>held_clk<MHz>, receivers are the other flip-flops of the unit and those the senders drive,
+# and both sides are laid down in name order from the same row, each group in slices of its own.
+# A receiver group then lies beside its sender group, and a group added to the unit takes tiles
+# after the others.
 SENDER = re.compile(r"(?:\w+_)?held_clk\d+")
 
 if "handoff" in parts:
@@ -457,18 +458,19 @@ if "blocks" in parts:
         plan.pop(name, None)
 
 # Each quadrant's segment store copies on fixed sites of the shared rows in its own band, row 22
-# first and nearest the band centre, axial copies before stereo ones. A copy's port B read data
-# leaves the block RAM 4.26 ns after the clock with no register, and its only reader is that
-# quadrant's scheduler (axial) or builder (stereo), which sits lower than the scheduler. A region
-# per band stalled nextpnr's annealer, so the sites are fixed like the fitter's.
+# first and nearest the band centre. A copy's port B read data leaves the block RAM 4.26 ns after
+# the clock with no register, and its only reader is that quadrant's scheduler (axial copy) or
+# builder (stereo copy). Stereo copies go last, to row 70 once row 22 is full, because the builders
+# sit lower on the die than the schedulers. A region per band stalled nextpnr's annealer, so the
+# sites are fixed like the fitter's.
 STORE_ROWS = (EBR_ROW_CLASSIFY, 70, 82)
 ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
 ebr_taken = set()
 
 # The Ethernet's block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
-# and at most two from one band, so that every band keeps its axial copies in row 22. It shortens
-# the parser's paths but crowds the top of the die, where right link receivers then lost their
-# logic to the far side, so it is not a default part.
+# and at most two from one band, so that every band keeps its axial copies in row 22. It shortened
+# the parser's paths but cost clk125 and clk125_r on every seed of closure round 5, so it is not
+# a default part.
 ETHERNET_PER_BAND = 2
 
 if "ethernet" in parts:
@@ -508,6 +510,8 @@ if "stores" in parts:
         first, last = band_columns(band)
         centre = (first + last) / 2
         names = sorted(copies.get(band, []), key=lambda name: (".stereo." in name, name))
+        if not names:
+            continue
         sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr - ebr_taken
                        if first <= x <= last)
         if len(sites) < len(names):
