@@ -2,7 +2,7 @@
 
 Round 4 places the shipping image with the segment store copies of quadrant q kept in band q of
 the shared block RAM rows, the fix that round 3 named for the two seeds that missed clk125
-(`runs/2026-12-22-round3.md`). The shipping RTL is that of round 3, and synthesis gave a netlist
+(run record "Closure round 3"). The shipping RTL is that of round 3, and synthesis gave a netlist
 identical byte for byte to the release run's (57,240 LUT4, 46,639 FF, 91 EBR, 72 MULT18X18D).
 The upgrade image was not placed.
 

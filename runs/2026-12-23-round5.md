@@ -1,6 +1,6 @@
 # Closure round 5: Ethernet block RAMs in row 22 (worse, reverted)
 
-Round 5 tries the fix that round 4 named for clk_sys on seed 3 (`runs/2026-12-23-round4.md`).
+Round 5 tries the fix that round 4 named for clk_sys on seed 3 (run record "Closure round 4").
 The floorplan of commit `611c8cd` fixes the Ethernet's four block RAMs (receive FIFO, request,
 reply and ICMP memories) on the row 22 sites nearest the RGMII pins, at most two from one band,
 before the store copies take their sites. The RGMII pins lie around column 78, so the Ethernet

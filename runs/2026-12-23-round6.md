@@ -1,8 +1,8 @@
 # Closure round 6: round 4 block RAM placement, merged hand-off receivers fixed
 
 Round 6 places the shipping image with the floorplan of commit `513fdc5`: the store copies on the
-fixed sites of round 4 (`runs/2026-12-23-round4.md`), the Ethernet's block RAMs back in the shared
-region after round 5 (`runs/2026-12-23-round5.md`), and the two hand-off receivers per quadrant
+fixed sites of round 4 (run record "Closure round 4"), the Ethernet's block RAMs back in the shared
+region after round 5 (run record "Closure round 5"), and the two hand-off receivers per quadrant
 that synthesis merges into engine registers fixed beside their senders. Netlist and commands as
 in round 4. The runs shared the machine with other jobs and took 849 to 921 s.
 
@@ -73,7 +73,7 @@ Both sides of every to_fit unit took 148 flip-flops from row 30 to row 37, again
 36 without the group. In quadrant 1 the new senders sit at (47, 36) and (45, 37), beside their
 receivers at (50, 36) and (48, 37), and `flow/report.py` lists the group as
 `to_fit.occupancy_held` at 1.36 ns. `flow/crossings.py --routed` bounds it within the row
-handoff-forward once that row of `doc/crossings.tsv` names the two new registers, and reports it
+handoff-forward once that row of the crossing list names the two new registers, and reports it
 as an unlisted crossing otherwise. `flow/report.py --check` fails on a copy of that run whose
 occupancy arcs were set to 8.9 ns (9.29 ns, FAIL, 14 passed, 1 failed).
 
@@ -82,7 +82,7 @@ occupancy arcs were set to 8.9 ns (9.29 ns, FAIL, 14 passed, 1 failed).
 `make BUILD=build multiboot` on this build folder no longer routes anything. It accepts shipping
 seed 1 (its summary ends "20 passed, 0 failed") and stops with "1 passed, 1 failed" because no
 upgrade seed has been routed. Given a build folder whose shipping seed 1 is round 3's seed 4, it
-stops in the same way, and with round 3's seeds 1 it writes the 16 MB flash image.
+stops too, and with seed 1 of both images of round 3 it writes the 16 MB flash image.
 
 ## Not run
 
