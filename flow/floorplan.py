@@ -1,6 +1,7 @@
 # Floorplan of krump_top
 
 import os
+import re
 
 BANDS = 4
 FIRST_COLUMN = 2
@@ -15,6 +16,7 @@ CORE_COLUMNS = 24
 LEFT_LINKS = 4
 CHAIN_CELLS_PER_TILE = 8
 KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+STORE_COPY = re.compile(r"window\[\d+\]\.(?:axial|stereo)\.unit\.copy\[(\d+)\]\.store\.")
 
 # Hand-off sites: sender and receiver columns side by side at the band centre
 HANDOFF_COLUMNS = 3
@@ -26,8 +28,8 @@ TOGGLE_TILE = (62, 64)
 # Regions over flip-flops stall the static legaliser on the complete image, so by default only
 # fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM region are used;
 # FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
-# ethernet keeps the Ethernet's block RAMs in row 22
-parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr").split(",")
+# ethernet fixes the Ethernet's block RAMs in row 22
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
 print(f"floorplan: parts {', '.join(parts)}")
 
 
@@ -38,11 +40,30 @@ def band_columns(band):
     return first, last
 
 
+def band_of(column):
+    for band in range(BANDS):
+        first, last = band_columns(band)
+        if first <= column <= last:
+            return band
+    return None
+
+
+def store_copy_of(name):
+    """Quadrant whose builder or scheduler reads this segment store copy, None for other cells."""
+    match = STORE_COPY.match(name)
+    return int(match.group(1)) if match else None
+
+
 def engine_of(name):
     if not name.startswith("engine["):
         return None, None
     close = name.index("]")
     return int(name[len("engine["):close]), name[close + 2:].split(".")[0]
+
+
+def register_of(name):
+    """Register of a flip-flop cell, without its unit path and bit suffix."""
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name.split(".")[-1])
 
 
 def net_of(cell, port):
@@ -108,16 +129,7 @@ for bel, loc in ebr_bels:
         ctx.addBelToRegion("shared_ebr", bel)
         shared_ebr.add((loc.x, loc.y))
 regions["shared_ebr"] = None
-
-# The Ethernet's block RAMs in row 22, next to the top banks that carry the RGMII pins
-ctx.createRectangularRegion("ethernet_ebr", 0, 0, 0, 0)
-ethernet_ebr = set()
-for bel, loc in ebr_bels:
-    if loc.y == EBR_ROW_CLASSIFY and (loc.x, loc.y) not in classifier_ebr:
-        ctx.addBelToRegion("ethernet_ebr", bel)
-        ethernet_ebr.add((loc.x, loc.y))
-regions["ethernet_ebr"] = None
-region_sites = {"shared_ebr": shared_ebr, "ethernet_ebr": ethernet_ebr}
+region_sites = {"shared_ebr": shared_ebr}
 
 # Plan: cell name to region
 plan = {}
@@ -134,8 +146,10 @@ for name, cell in ctx.cells:
         plan[name] = "receivers_left" if link < LEFT_LINKS else "receivers_right"
     elif name.startswith("timing_receiver.") and "receivers" in parts:
         plan[name] = "receivers_left"
+    elif cell.type == "DP16KD" and store_copy_of(name) is not None and "stores" in parts:
+        continue
     elif cell.type == "DP16KD" and name.startswith("control.") and "ethernet" in parts:
-        plan[name] = "ethernet_ebr"
+        continue
     elif cell.type == "DP16KD" and unit not in ("fitter", "classify") and "ebr" in parts:
         plan[name] = "shared_ebr"
 
@@ -314,6 +328,13 @@ def pin_flops(names, columns, first_row):
     return tiles[0], sites[index - 1]
 
 
+# Every group of a hand-off unit takes the same rule: senders are the registers named
+# <group>held_clk<MHz>, receivers are the other flip-flops of the unit and those the senders drive,
+# and both sides are laid down in name order from the same row, each group in slices of its own.
+# A receiver group then lies beside its sender group, and a group added to the unit takes tiles
+# after the others.
+SENDER = re.compile(r"(?:\w+_)?held_clk\d+")
+
 if "handoff" in parts:
     flops = {}
     for name, cell in ctx.cells:
@@ -322,10 +343,24 @@ if "handoff" in parts:
         quadrant, unit = engine_of(name)
         if unit in ("to_fit", "from_fit"):
             local = name[len(f"engine[{quadrant}].{unit}."):]
-            side = "send" if local.startswith(("held_", "late_held_")) else "receive"
+            side = "send" if SENDER.match(local) else "receive"
             flops.setdefault((quadrant, unit, side), []).append(name)
         elif name.startswith("phase100_unit.toggle_"):
             flops.setdefault((None, "sync", "receive"), []).append(name)
+
+    # A receiver that synthesis merged with an engine register carries the engine's name, so
+    # every flip-flop that a sender drives in another clock counts as a receiver too
+    for (quadrant, unit, side), names in list(flops.items()):
+        if side != "send":
+            continue
+        receivers = flops.setdefault((quadrant, unit, "receive"), [])
+        for name in names:
+            clock = net_name(ctx.cells[name], "CLK")
+            for user in net_of(ctx.cells[name], "Q").users:
+                other = user.cell
+                if other.type == "TRELLIS_FF" and str(user.port) == "M" and net_name(other, "CLK") != clock \
+                        and str(other.name) not in receivers:
+                    receivers.append(str(other.name))
     for band in range(BANDS):
         first, last = band_columns(band)
         centre = (first + last) // 2
@@ -336,7 +371,9 @@ if "handoff" in parts:
                 names = flops.get((band, unit, side), [])
                 if names:
                     start, end = pin_flops(names, columns, row)
-                    print(f"floorplan: engine[{band}].{unit} {side}: {len(names)} flip-flops fixed from {start} to {end}")
+                    groups_found = sorted({register_of(name) for name in names})
+                    print(f"floorplan: engine[{band}].{unit} {side}: {len(names)} flip-flops fixed from {start} to {end}, "
+                          f"groups {', '.join(groups_found)}")
 
     # Toggle source beside its synchroniser, the source with the LUT that feeds its DI
     names = flops.get((None, "sync", "receive"), [])
@@ -419,6 +456,83 @@ if "blocks" in parts:
             print(f"floorplan: engine[{band}] classifier block RAMs: {len(names)} fixed in row {EBR_ROW_CLASSIFY}")
     for name in fixed:
         plan.pop(name, None)
+
+# Each quadrant's segment store copies on fixed sites of the shared rows in its own band, row 22
+# first and nearest the band centre. A copy's port B read data leaves the block RAM 4.26 ns after
+# the clock with no register, and its only reader is that quadrant's scheduler (axial copy) or
+# builder (stereo copy). Stereo copies go last, to row 70 once row 22 is full, because the builders
+# sit lower on the die than the schedulers. A region per band stalled nextpnr's annealer, so the
+# sites are fixed like the fitter's.
+STORE_ROWS = (EBR_ROW_CLASSIFY, 70, 82)
+ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
+ebr_taken = set()
+
+# The Ethernet's block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
+# and at most two from one band, so that every band keeps its axial copies in row 22. It shortened
+# the parser's paths but cost clk125 and clk125_r on every seed of closure round 5, so it is not
+# a default part.
+ETHERNET_PER_BAND = 2
+
+if "ethernet" in parts:
+    names = []
+    columns = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and name.startswith("control."):
+            names.append(name)
+        match = re.match(r"X(\d+)/Y\d+/", str(cell.attrs["BEL"])) if "rgmii" in name and "BEL" in cell.attrs else None
+        if match:
+            columns.append(int(match.group(1)))
+    names.sort()
+    if not columns:
+        impossible += 1
+        print("floorplan:   no RGMII pin found for the Ethernet's block RAMs")
+    else:
+        pins = sum(columns) / len(columns)
+        sites = []
+        per_band = {}
+        for distance, x, y in sorted((abs(x - pins), x, y) for x, y in shared_ebr if y == EBR_ROW_CLASSIFY):
+            if len(sites) < len(names) and per_band.get(band_of(x), 0) < ETHERNET_PER_BAND:
+                sites.append((distance, x, y))
+                per_band[band_of(x)] = per_band.get(band_of(x), 0) + 1
+        for name, (_, x, y) in zip(names, sites):
+            ctx.cells[name].setAttr("BEL", ebr_site[(x, y)])
+            fixed[name] = ebr_site[(x, y)]
+            ebr_taken.add((x, y))
+        print(f"floorplan: Ethernet block RAMs: {len(names)} fixed in row {EBR_ROW_CLASSIFY} at columns "
+              f"{', '.join(str(x) for _, x, _ in sites)}, RGMII pins at column {pins:.0f}")
+
+if "stores" in parts:
+    copies = {}
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and store_copy_of(name) is not None:
+            copies.setdefault(store_copy_of(name), []).append(name)
+    for band in range(BANDS):
+        first, last = band_columns(band)
+        centre = (first + last) / 2
+        names = sorted(copies.get(band, []), key=lambda name: (".stereo." in name, name))
+        if not names:
+            continue
+        sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr - ebr_taken
+                       if first <= x <= last)
+        if len(sites) < len(names):
+            impossible += 1
+            print(f"floorplan:   engine[{band}] store copies: {len(names)} cells, {len(sites)} sites")
+            continue
+        for name, (_, _, x, y) in zip(names, sites):
+            ctx.cells[name].setAttr("BEL", ebr_site[(x, y)])
+            fixed[name] = ebr_site[(x, y)]
+        rows = [y for _, _, _, y in sites[:len(names)]]
+        print(f"floorplan: engine[{band}] store copies: {len(names)} fixed in columns {first}-{last}, "
+              + ", ".join(f"{rows.count(row)} in row {row}" for row in STORE_ROWS if row in rows)
+              + f", last {names[-1]} at {fixed[names[-1]]}")
+
+# The shared rows hold the fixed store copies and Ethernet block RAMs and the shared region's cells
+shared_cells = cells["shared_ebr"]["DP16KD"] + sum(1 for name in fixed if ctx.cells[name].type == "DP16KD"
+                                                   and engine_of(name)[0] is None)
+print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites")
+if shared_cells > len(shared_ebr):
+    impossible += 1
+    print("floorplan:   the shared block RAM rows hold more cells than sites")
 
 PLL_SLOT_TILE = (1, 4)
 
