@@ -53,10 +53,10 @@ topbench-top-upgrade:
 test-topbench-self: topbench-loopback
 	$(PYTHON) tb/top/run_topbench.py self --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
-# CI: empty, nominal, saturated (10,000 slots each), recovery, CLKDIVF phases, short DR-10, DR-12
-# build both models side by side
+# CI: empty, nominal, saturated (10,000 slots each), recovery, CLKDIVF phases, short DR-10, DR-12,
+# and the upgrade image's low-threshold, page and first-access cases; the three models build side by side
 test-topbench:
-	$(MAKE) --no-print-directory -j 2 topbench-top topbench-top-handoff8
+	$(MAKE) --no-print-directory -j 3 topbench-top topbench-top-handoff8 topbench-top-upgrade
 	$(PYTHON) tb/top/run_topbench.py ci --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
 # full DR-10 sweep at 0 and 8 ns hand-off delay, 10,000 slots per step, upgrade image, restarts

@@ -13,6 +13,7 @@ module ethernet_tester #(
     input  wire        phy_reset_n,
     input  wire [31:0] slot,               // bench timing slot
     input  wire [31:0] syncs,
+    input  integer     sync_edges_left,    // slot edges until the timing source's pending sync
     input  wire [31:0] clock_stops,        // slot-clock stops so far
     input  longint unsigned stop_time,     // time of the last slot-clock stop
     input  wire [2:0]  resets,             // 0 clk_sys, 1 clk_rx, 2 clk125 (board nets)
@@ -274,6 +275,10 @@ module ethernet_tester #(
         end
     end
 
+    // time of the last slot edge
+    longint unsigned edge_time = 0;
+    always @(slot) edge_time = $time;
+
     // wait for the condition of one request
     task automatic wait_for(input request_t request);
         longint unsigned target;
@@ -288,6 +293,13 @@ module ethernet_tester #(
             "started": begin
                 wait (phy.frames_started >= frames_queued);
                 target = phy.last_send_start + longint'(request.first) * 1000;
+                if (target > $time) #(target - $time);
+            end
+            "sync_ahead": begin
+                // the last slot edge at least N ns before the edge that sends sync number `first`
+                wait (syncs + 1 == request.first && sync_edges_left > 0);
+                while (longint'(sync_edges_left - 1) * top_bench_pkg::SLOT_PS >= longint'(request.second) * 1000) @(slot);
+                target = edge_time + longint'(sync_edges_left) * top_bench_pkg::SLOT_PS - longint'(request.second) * 1000;
                 if (target > $time) #(target - $time);
             end
             "replies": wait (received[STREAM_REPLY] >= request.first);

@@ -28,6 +28,7 @@ module front_end_emulator #(
     integer link_skew_ps;
     integer lane_skew_ps [0:N_LANES-1];
     integer n_vectors;
+    bit repeat_records = 1'b0;          // +links_repeat: start again from the first line after the last
 
     genvar k;
     generate
@@ -108,8 +109,9 @@ module front_end_emulator #(
         end
         $fclose(file);
         n_vectors = records.size() / N_LANES;
-        $display("front end %0d: skew %0d ps, lanes +%0d/+%0d/+%0d ps, %0d slots", LINK, link_skew_ps,
-                 lane_skew_ps[0], lane_skew_ps[1], lane_skew_ps[2], n_vectors);
+        if ($value$plusargs("links_repeat=%d", value)) repeat_records = value != 0;
+        $display("front end %0d: skew %0d ps, lanes +%0d/+%0d/+%0d ps, %0d slots%s", LINK, link_skew_ps,
+                 lane_skew_ps[0], lane_skew_ps[1], lane_skew_ps[2], n_vectors, repeat_records ? ", repeated" : "");
     end
 
     // queue the words of this slot
@@ -146,6 +148,8 @@ module front_end_emulator #(
                 words[lane_index] = training_word(lane_index, slot[7:0], 4'd0);
             else if (data_slot >= 0 && data_slot < n_vectors)
                 words[lane_index] = lane_word(slot[lane_index], records[data_slot * N_LANES + lane_index]);
+            else if (data_slot >= 0 && repeat_records && n_vectors > 0)
+                words[lane_index] = lane_word(slot[lane_index], records[(data_slot % n_vectors) * N_LANES + lane_index]);
             else
                 words[lane_index] = lane_word(slot[lane_index], IDLE_PAYLOAD);
         end

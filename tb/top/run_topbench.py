@@ -69,7 +69,7 @@ class Run:
     plusargs: list[str] = field(default_factory=list)
     expect_pass: bool = True
     known_miss: str = ""       # reason: the run is expected to fail until the design is fixed
-    f_only: bool = False       # the known miss may only be F failures (latency, order, recovery pass)
+    f_only: bool = False       # a known miss or planted run may only fail in F (latency, order, recovery pass)
 
 
 def top_runs(binary: str, tag: str, slots: int, extra: list[str] | None = None) -> list[Run]:
@@ -195,6 +195,58 @@ def clock_runs(binary: str, tag: str) -> list[Run]:
     ]
 
 
+# a first access must reach the register bus in the first clk_sys cycle after the clk125 reset
+FIRST_ACCESS_CYCLES = 1
+
+
+def case_meta(case: str) -> dict:
+    """meta.json of a case, empty when it has none; a missing case fails in its run."""
+    path = os.path.join(case, "meta.json")
+    if not os.path.exists(path):
+        return {}
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def upgrade_runs(binary: str = "top_upgrade") -> list[Run]:
+    """Low-threshold bit, page of layout 1 and first access of the upgrade image (Specification,
+    sections 4.9, 7.3, 8.1 and 8.3). Slot counts and the stop slot come from each case."""
+    cases = "tests/cases/top_pins"
+
+    def own(name: str, seed: int, slots: int = 0, extra: list[str] | None = None) -> Run:
+        folder = f"{cases}/{name}"
+        slots = slots or case_meta(folder).get("slots", CI_SLOTS)
+        return Run(name, binary, folder, [f"+eth_case={folder}", f"+slots={slots}", f"+seed={seed}",
+                                          "+expect=expect_F_upgrade.hex"] + (extra or []))
+
+    stop = case_meta(f"{cases}/upgrade_low_clock_stop").get("loss_at", 0)
+    return [
+        own("upgrade_low_threshold", 71),
+        own("upgrade_low_clock_stop", 72, extra=[f"+loss_at={stop}", "+loss_count=1", "+loss_ps=3000000",
+                                                 "+expect_first=expect_F_upgrade_first.hex"]),
+        own("upgrade_first_access", 73, 4000, ["+sync_delay_slots=80", f"+first_access_cycles={FIRST_ACCESS_CYCLES}"]),
+        own("upgrade_page_switch", 74),
+    ]
+
+
+def upgrade_full_runs(binary: str = "top_upgrade") -> list[Run]:
+    """The whole upgrade page, and the clock-stop case against the count kept over the stop, which
+    must fail."""
+    cases = "tests/cases/top_pins"
+    whole = f"{cases}/upgrade_page_whole"
+    stop_case = f"{cases}/upgrade_low_clock_stop"
+    stop = case_meta(stop_case).get("loss_at", 0)
+    return [
+        Run("upgrade_page_whole", binary, whole,
+            [f"+eth_case={whole}", f"+slots={case_meta(whole).get('slots', CI_SLOTS)}", "+seed=75",
+             "+links_repeat=1", "+expect=expect_F_upgrade.hex"]),
+        Run("planted_low_count_kept", binary, stop_case,
+            [f"+eth_case={stop_case}", f"+slots={case_meta(stop_case).get('slots', CI_SLOTS)}", "+seed=72",
+             f"+loss_at={stop}", "+loss_count=1", "+loss_ps=3000000", "+expect=expect_F_upgrade_kept.hex",
+             "+expect_first=expect_F_upgrade_first.hex"], False, f_only=True),
+    ]
+
+
 def release_runs(build: str) -> list[Run]:
     """Full-length runs: readout at 20 kHz, at fixed spacings and a sweep of rates, engines over 100,000 slots."""
     cases = os.path.join(build, "cases", "release")
@@ -278,7 +330,7 @@ def suites(build: str) -> dict[str, list[Run]]:
               + sweep_runs("top", "dr10", CI_SWEEP_PHASES_PS, SHORT_SLOTS)
               + [Run("dr12_handoff8_nominal", "top_handoff8", "tests/cases/top_nominal", [f"+slots={SHORT_SLOTS}"])]
               + sweep_runs("top_handoff8", "dr12_handoff8", (0, 5000), SHORT_SLOTS))
-    ci = marked + early + ethernet_runs("top", "top") + clock_runs("top", "top")
+    ci = marked + early + ethernet_runs("top", "top") + clock_runs("top", "top") + upgrade_runs()
     phases = list(range(0, SWEEP_SPAN_PS, SWEEP_STEP_PS))
     full = (top_runs("top", "full", CI_SLOTS, ["+jitter_ps=200"])
             + sweep_runs("top", "dr10_full", phases, CI_SLOTS)
@@ -302,7 +354,9 @@ def suites(build: str) -> dict[str, list[Run]]:
                     "+timeout_us=3000"])]
             + [Run(run.name, run.binary, run.case, run.plusargs + ["+expect=expect_F_upgrade.hex"])
                for run in ethernet_runs("top_upgrade", "upgrade")
-               if "readout" not in run.name and "reset" not in run.name and "thresholds" not in run.name]
+               if "readout" not in run.name and "reset" not in run.name and "thresholds" not in run.name
+               and "page_switch" not in run.name]
+            + upgrade_full_runs()
             + [Run("upgrade_thresholds", "top_upgrade", "tests/cases/top_pins/thresholds_upgrade",
                    ["+eth_case=tests/cases/top_pins/thresholds_upgrade", f"+slots={THRESHOLD_SLOTS}", "+seed=49",
                     "+expect=expect_F_upgrade.hex"])])
@@ -397,7 +451,7 @@ def execute(run: Run, build: str, coverage: str = "") -> tuple[Run, bool, str, f
                            if line.startswith(("bench: readout counters", "bench: quadrant")))
     if run.f_only and not passed and not only_f_failures(lines, summary):
         summary += ", and failures other than F"
-        run = Run(run.name, run.binary, run.case, run.plusargs, run.expect_pass, "")
+        run = Run(run.name, run.binary, run.case, run.plusargs, True, "")
     log = os.path.join(build, "logs", f"{run.name}.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
     with open(log, "w") as out:

@@ -167,6 +167,7 @@ module tb_top #(
     wire train;
     wire [31:0] syncs;
     wire [31:0] training_requests;
+    integer sync_edges_left;
     wire timing_p;
     wire [N_LINKS*N_LANES-1:0] link_p;
     wire [N_OUT_LANES-1:0] out_p;
@@ -181,7 +182,7 @@ module tb_top #(
         .slot_clk(slot_clk), .monitor_aligned(out_aligned[0]), .monitor_word(out_word[0]),
         .monitor_toggle(out_toggle[0]), .tick(tick), .slot(slot), .train(train), .syncs(syncs),
         .sync_toggle(sync_toggle),
-        .training_requests(training_requests), .timing_p(timing_p)
+        .training_requests(training_requests), .sync_edges_left(sync_edges_left), .timing_p(timing_p)
     );
 
     genvar l, k;
@@ -277,7 +278,7 @@ module tb_top #(
     ethernet_tester #(.RUN_START_SLOT(RUN_START_SLOT)) ethernet (
         .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
         .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd), .phy_reset_n(phy_reset_n),
-        .slot(slot), .syncs(syncs), .clock_stops(clock_stops), .stop_time(stop_time),
+        .slot(slot), .syncs(syncs), .sync_edges_left(sync_edges_left), .clock_stops(clock_stops), .stop_time(stop_time),
         .resets(board_resets), .osc_stop_toggle(osc_stop_toggle), .osc_stop_ps(osc_stop_ps),
         .recoveries(eth_recoveries), .recoveries_planned(eth_recoveries_planned),
         .enabled(eth_enabled), .done(eth_done), .passed(eth_passed), .failed(eth_failed)
@@ -341,6 +342,43 @@ module tb_top #(
     end
 `undef TIMING_WHOLE
 `undef TIMING_SHORT
+`endif
+`endif
+
+`ifndef TOPBENCH_LOOPBACK
+`ifndef TOPBENCH_NETLIST
+    // Count clk_sys cycles from the end of each clk125 reset to the next register access. With
+    // +first_access_cycles=N the first access after every reset but the start-up one must come
+    // within N cycles, so that a first-access case fails when its request misses the cycle.
+    integer release_cycles = 0;
+    integer releases = 0;
+    integer first_access_limit = 0;
+    integer first_access_misses = 0;
+    integer first_access_hits = 0;
+    bit release_armed = 1'b0;
+    initial if (!$value$plusargs("first_access_cycles=%d", first_access_limit)) first_access_limit = 0;
+    always @(posedge dut.clk_sys) begin
+        if (dut.hold_main_sys) begin
+            if (!release_armed) releases = releases + 1;
+            release_cycles = 0;
+            release_armed = 1'b1;
+        end else if (release_armed) begin
+            release_cycles = release_cycles + 1;
+            if (dut.control.bus_request) begin
+                $display("bench: first register access %0d clk_sys cycles after the clk125 reset ended, at %0t ps",
+                         release_cycles, $time);
+                release_armed = 1'b0;
+                if (first_access_limit > 0 && releases > 1) begin
+                    if (release_cycles <= first_access_limit) first_access_hits = first_access_hits + 1;
+                    else begin
+                        first_access_misses = first_access_misses + 1;
+                        $display("FAIL %0t ps: first access %0d clk_sys cycles after the clk125 reset ended, %0d allowed",
+                                 $time, release_cycles, first_access_limit);
+                    end
+                end
+            end
+        end
+    end
 `endif
 `endif
 
@@ -558,6 +596,13 @@ module tb_top #(
 `ifndef TOPBENCH_LOOPBACK
 `ifndef TOPBENCH_NETLIST
         report_counts();
+        if (first_access_limit > 0) begin
+            if (first_access_hits > 0 && first_access_misses == 0) total_passed = total_passed + 1;
+            else begin
+                if (first_access_hits == 0) $display("FAIL no first access after a clk125 reset was checked");
+                total_failed = total_failed + 1;
+            end
+        end
         check_counts(total_passed, total_failed);
         check_accepts(total_passed, total_failed);
 `endif

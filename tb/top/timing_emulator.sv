@@ -14,6 +14,7 @@ module timing_emulator #(
     output reg  [31:0] syncs,           // syncs sent
     output reg         sync_toggle,     // changes with every sync
     output reg  [31:0] training_requests, // episodes of train_req seen
+    output integer     sync_edges_left, // slot edges until the one that sends the pending sync, 0 none
     output wire        timing_p         // timing lane, P side
 );
     import top_bench_pkg::*;
@@ -27,14 +28,15 @@ module timing_emulator #(
     logic [17:0] payloads [$];
     integer skew_ps;
     reg sync_armed;
-    reg sync_next;
     reg sync_now;
     reg train_req_seen;
     reg training;                       // train_req seen: own lane sends training words
     integer slots_since_sync = 1 << 30;
+    integer sync_delay_slots;           // +sync_delay_slots: slots between sync_req and the sync
 
-    // Front ends train on through the sync, so that the receivers see their restarted counters.
-    assign train = training || slots_since_sync < TRAIN_AFTER_SYNC_SLOTS;
+    // Front ends train on through the sync, so that the receivers see their restarted counters,
+    // and while a delayed sync is pending.
+    assign train = training || slots_since_sync < TRAIN_AFTER_SYNC_SLOTS || sync_edges_left > 1;
 
     lane_serializer u_serializer (.lane(timing_p));
 
@@ -56,9 +58,10 @@ module timing_emulator #(
         syncs = 0;
         training_requests = 0;
         sync_armed = 1'b1;
-        sync_next = 1'b0;
         sync_now = 1'b0;
         train_req_seen = 1'b0;
+        sync_edges_left = 0;
+        if (!$value$plusargs("sync_delay_slots=%d", sync_delay_slots)) sync_delay_slots = 0;
         if (!$value$plusargs("case=%s", case_dir)) setup_failure($sformatf("timing_emulator: +case=DIR missing"));
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         seed = seed * 31 + 5;
@@ -101,7 +104,7 @@ module timing_emulator #(
                 training = 1'b0;
                 if (monitor_word[4 + FLAG_SYNC_REQ] && sync_armed) begin
                     sync_armed = 1'b0;
-                    sync_next = 1'b1;
+                    sync_edges_left = 1 + sync_delay_slots;
                 end
             end
         end
@@ -112,13 +115,14 @@ module timing_emulator #(
         integer run_slot;
         logic [17:0] payload;
         logic [19:0] word;
-        sync_now = sync_next;
-        sync_next = 1'b0;
+        sync_now = sync_edges_left == 1;
+        if (sync_edges_left > 0) sync_edges_left = sync_edges_left - 1;
         if (sync_now) begin
             slot = 0;
             syncs = syncs + 1;
             sync_toggle = ~sync_toggle;
             slots_since_sync = 0;
+            if (sync_delay_slots > 0) $display("timing emulator: sync %0d sent at %0t ps", syncs, $time);
         end else begin
             slot = slot + 1;
             if (slots_since_sync < TRAIN_AFTER_SYNC_SLOTS) slots_since_sync = slots_since_sync + 1;

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Ethernet request lists, expected frames and case files of the pin bench.
 
-usage: top_vectors.py CASE|all [--out DIR]
+usage: top_vectors.py CASE|all [--out DIR] [--jobs N]
 """
 from __future__ import annotations
 
 import argparse
+import concurrent.futures
 import functools
 import json
 import os
@@ -75,6 +76,8 @@ EVENTS_NOWHERE = 0x0064
 ARP_ICMP = 0x0068
 DROPS = 0x00C0
 DROPS_NO_T0 = 0x00D0
+LOW_CONDITIONS_MIRROR = 0x00E0
+LOW_BITS_MIRROR = 0x00E4
 FIND_THRESHOLD = 0x0100
 Z_CUT = 0x0104
 S_CUT = 0x0108
@@ -83,8 +86,13 @@ L_ACC = 0x0110
 APPLY_SLOT = 0x0114
 READOUT_WINDOW = 0x0118
 SLOT_NOW = 0x011C
+Z_LOW = 0x0120
+S_LOW = 0x0124
+LOW_PRESCALE = 0x0128
 DROP_BUSY = 0x0200
 DROP_LATE = 0x0210
+LOW_CONDITIONS = 0x0220
+LOW_BITS = 0x0224
 LINK_ERR_0 = 0x0300
 PAGE_SWITCH_SLOT = 0x0400
 PAGE_ACTIVE = 0x0404
@@ -99,7 +107,16 @@ RESET_VALUES = {
     ID: 0x4B524D50, MAC_HIGH: 0x00000200, MAC_LOW: 0x4B524D50, IP_ADDRESS: 0xC0A80164,
     T_TRAIN: 50000, T_STABLE: 250, FIND_THRESHOLD: 3, Z_CUT: 60, W_MULT: 3, READOUT_WINDOW: 0x00000702,
     T_LOST: 125, PAGE_ACTIVE: 0, PHASE_ERRORS: 0, S_CUT: 93, L_ACC: 10, APPLY_SLOT: 0,
+    Z_LOW: 120, S_LOW: 32, LOW_PRESCALE: 8,
 }
+
+
+def reset_value(address: int, upgrade: bool = False) -> int:
+    """Reset value of a register in one image; S_CUT is tuned for each image's networks."""
+    if address == S_CUT:
+        from krump import network
+        return network.upgrade_s_cut() if upgrade else network.default_s_cut()
+    return RESET_VALUES[address]
 
 # reset nets the request list can wait for
 RESET_SYS = 0
@@ -262,14 +279,15 @@ class Case:
                                                              payload)))
 
     def access(self, operation: int, entries: list, optional: bool = False, answered: bool = True,
-               **when) -> int:
-        """Read or write request; entries' status and value give the expected reply."""
+               padding: int = 0, **when) -> int:
+        """Read or write request; entries' status and value give the expected reply. ``padding``
+        bytes follow the IP packet in the frame, which the board ignores."""
         sequence = self.sequence
         self.sequence = (self.sequence + 1) & 0xFFFF
         payload = struct.pack(">HBB", sequence, len(entries), operation)
         for entry in entries:
             payload += struct.pack(">II", entry.address, entry.data)
-        self.send(self.register_frame(payload), **when)
+        self.send(self.register_frame(payload) + bytes(padding), **when)
         self.good_frame()
         if not answered:
             return sequence
@@ -507,10 +525,11 @@ def fields_after_records(source: str) -> tuple:
     return tuple(int(v) for v in trace.F)
 
 
-def readout_model(source: str, accept_slots: list, slots: int, extend_empty: bool = False):
+def readout_model(source: str, accept_slots: list, slots: int, extend_empty: bool = False,
+                  expect: str = "expect_F.hex"):
     """Events the readout model builds from a case's records and F for accepts in model slots."""
     from krump import readout
-    records, _, fields = readout.read_case(CASES_DIR / source)
+    records, _, fields = readout.read_case(CASES_DIR / source, expect)
     if extend_empty:
         # empty occupancy after the records: every later frame carries only the run bit and e mod 16
         fields = list(fields_after_records(source))
@@ -531,11 +550,11 @@ def poisson_slots(seed: int, first: int, last: int) -> list:
 
 
 def readout_case(name: str, source: str, accept_slots: list, slots: int, extend_empty: bool = False,
-                 end_reads: bool = True) -> Case:
+                 end_reads: bool = True, expect: str = "expect_F.hex") -> Case:
     """Events of the accepts, sent to the host of the first register request."""
     from krump import readout
     case = Case(name)
-    timing, result = readout_model(source, accept_slots, slots, extend_empty)
+    timing, result = readout_model(source, accept_slots, slots, extend_empty, expect)
     case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), accepts at "
                                 f"{ACCEPT_RATE_HZ} Hz or as listed"] + [f"{v:05x}" for v in timing]
     for name_ in ("links.hex", "expect_F.hex", "expect_F_upgrade.hex"):
@@ -703,57 +722,68 @@ def page_switch_case(name: str = "page_switch", load_words: int | None = LOAD_WO
     the pin bench with its pipelined register block), so the CI case sends the first LOAD_WORDS fitter writes of the
     list within the 10,000 slots of top_saturated, and the full-suite case sends the whole fitter
     page in a saturated run of its own. The model's
-    page 1 is the initial tables with the writes sent applied.
+    page 1 is the initial tables with the writes sent applied. The list is a layout-0 page, so the
+    case is for the shipping image only; the upgrade image has its own (upgrade_page_case).
     """
-    from krump import export, readout, vectors
-    from krump import generator as gen
+    from krump import export, network, vectors
     from krump import model as m
     case = Case(name)
     load = [(address, value) for address, value in
             export.read_register_load(CASES_DIR / "unit" / "tables" / "load_page1.txt")
             if address < TABLE_WINDOW + CLASSIFIER_STRIDE][:load_words]
-    fitter, classifier = export.read_mem_weights()
+    # the EBR initial values, which the export check holds equal to the weight file
+    fitter, classifier = network.load_default_weights()
     fitter, classifier = export.apply_register_load(fitter, classifier, load)
+    records, original = saturated_records(case, own_slots)
+    slots = len(records)
+    params = m.ModelParams(PAGE_SWITCH_SLOT=switch_slot, weights=(fitter, classifier))
+    trace, _ = m.both_images(records, params)
+    case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image, page 1 from event slot "
+                                  f"{switch_slot}"] + [vectors.hex_field(v, 68) for v in trace.F]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * slots
+    changed = [i for i, (a, b) in enumerate(zip(original, trace.F)) if a != b]
+    case.meta = {"switch_slot": switch_slot, "writes": len(load), "frames_changed": len(changed),
+                 "first_changed_output_slot": changed[0] if changed else None, "slots": slots}
+    case.meta["bursts"] = send_page(case, load, [(PAGE_ACTIVE, 0, STATUS_OK)], switch_slot, write_slot)
+    return case
+
+
+def saturated_records(case: Case, own_slots: int = 0, upgrade: bool = False) -> tuple[np.ndarray, list]:
+    """Records of top_saturated, or a saturated run of the case's own, and the model's F for them
+    without any register change."""
+    from krump import generator as gen
+    from krump import model as m
+    from krump import readout, vectors
     if own_slots:
         run = gen.generate(own_slots, "saturated", OWN_SATURATED_SEED)
         records = run.records
         case.files["links.hex"] = ["records of data slot i (18 bit), saturated, seed "
                                    f"{OWN_SATURATED_SEED}, l0r0 .. l7r2"] + [
             " ".join(vectors.hex_field(v, 18) for v in row.reshape(-1)) for row in records]
-        original = list(vectors.model_both_images(records, m.ModelParams())[0].F)
-    else:
-        records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
-        records = records.reshape(len(records), 8, 3)
-        case.links["links.hex"] = "top_saturated/links.hex"
-        original = [int(line, 16) for line in (CASES_DIR / "top_saturated" / "expect_F.hex").read_text().split("\n")
-                    if line and not line.startswith("#")]
-    slots = len(records)
-    params = m.ModelParams(PAGE_SWITCH_SLOT=switch_slot, weights=(fitter, classifier))
-    trace, upgrade_f = vectors.model_both_images(records, params)
-    case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image, page 1 from event slot "
-                                  f"{switch_slot}"] + [vectors.hex_field(v, 68) for v in trace.F]
-    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image, page 1 from event slot "
-                                          f"{switch_slot}"] + [vectors.hex_field(v, 68) for v in upgrade_f]
-    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * slots
-    changed = [i for i, (a, b) in enumerate(zip(original, trace.F)) if a != b]
-    case.meta = {"switch_slot": switch_slot, "writes": len(load), "frames_changed": len(changed),
-                 "first_changed_output_slot": changed[0] if changed else None, "slots": slots}
+        shipping, upgraded = m.both_images(records, m.ModelParams())
+        return records, list(upgraded.F if upgrade else shipping.F)
+    records, _, original = readout.read_case(CASES_DIR / "top_saturated",
+                                             "expect_F_upgrade.hex" if upgrade else "expect_F.hex")
+    case.links["links.hex"] = "top_saturated/links.hex"
+    return records.reshape(len(records), 8, 3), original
 
-    # bursts of consecutive addresses, one request at a time
+
+def send_page(case: Case, load: list, first_reads: list, switch_slot: int, write_slot: int) -> int:
+    """Bursts of consecutive addresses, one request at a time, from LOAD_SLOT, then the switch to
+    page 1 at the named event slot; returns the number of bursts."""
     runs = []
     for address, value in load:
         if runs and address == runs[-1][0] + 4 * len(runs[-1][1]) and len(runs[-1][1]) < BURST_WORDS:
             runs[-1][1].append(value)
         else:
             runs.append((address, [value]))
-    case.read([(PAGE_ACTIVE, 0, STATUS_OK)], when="slot", first=1, second=LOAD_SLOT)
+    case.read(first_reads, when="slot", first=1, second=LOAD_SLOT)
     for address, values in runs:
         case.burst(address, values, len(values), 0, **case.wait_replies())
     case.act("wait", 0, **case.wait_replies())
     case.write([(PAGE_SWITCH_SLOT, (1 << 16) | switch_slot, STATUS_OK)], when="slot", first=1, second=write_slot)
     case.read([(PAGE_ACTIVE, 0xF, STATUS_OK)], when="slot", first=1, second=switch_slot - RUN_START_SLOT + 200)
-    case.meta["bursts"] = len(runs)
-    return case
+    return len(runs)
 
 
 def page_switch_whole_case() -> Case:
@@ -973,7 +1003,7 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
         f"{v:05x}" for v in timing]
 
     # staged values, first load
-    reset = [(a, RESET_VALUES[a], STATUS_OK) for a in (FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, APPLY_SLOT)]
+    reset = [(a, reset_value(a, upgrade), STATUS_OK) for a in (FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, APPLY_SLOT)]
     case.read(reset, when="slot", first=1, second=50)
     case.write([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
     case.read([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
@@ -1020,6 +1050,367 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
                  "accepts": len(accept_slots), "events_built": result.events_built,
                  "drops_busy_late_no_t0": drops}
     return case
+
+
+# Low-threshold bit of the upgrade image (the specification, sections 4.9 and 8.1)
+LOW_NAMES = {Z_LOW: "Z_LOW", S_LOW: "S_LOW", LOW_PRESCALE: "LOW_PRESCALE"}
+LOW_COUNTERS = (LOW_CONDITIONS, LOW_BITS, LOW_CONDITIONS_MIRROR, LOW_BITS_MIRROR)
+LOW_SLOTS = 3000                     # records of top_saturated replayed by the low-threshold cases
+LOW_TAIL = 300                       # empty slots after them, so the counters stand still when read
+LOW_FIRST_SET = {LOW_PRESCALE: 3, Z_LOW: 24, S_LOW: 150}
+LOW_SECOND_SET = {LOW_PRESCALE: 2, Z_LOW: 48, S_LOW: 128}
+# The loads go to the first slots at or after these at which each register taken one slot early or
+# late changes the low condition of the boundary slot (tb/top/threshold_boundaries.py)
+LOW_FIRST_FROM = RUN_START_SLOT + 600
+LOW_SECOND_FROM = RUN_START_SLOT + 2000
+LOW_SECOND_WRITES = 100              # slots after the first load at which the second set is written
+LOW_ACCEPTS = list(range(400, 2800, 300))
+LOW_STOP_SET = {LOW_PRESCALE: 3, Z_LOW: 40, S_LOW: 140}
+LOW_STOP_APPLY = RUN_START_SLOT + 400
+LOW_STOP_FROM = 1500                 # earliest frame after which the slot clock stops
+LOW_STOP_MARGIN = 6                  # event slots either side of the last one decided before the stop
+FIRST_ACCESS_SET = {Z_LOW: 64, S_LOW: 100, LOW_PRESCALE: 5}
+# The request reaches the register bus on a grid of five clk_sys cycles, and each padding byte
+# moves that grid by two cycles. This lead and padding put its first entry in the first cycle after
+# the clk125 reset in the run's seed.
+FIRST_ACCESS_LEAD = 1710             # ns before the sync's slot edge at which the first access is sent
+FIRST_ACCESS_PADDING = 4             # bytes after the IP packet of that request
+
+
+def low_records() -> np.ndarray:
+    """The first LOW_SLOTS slots of top_saturated and LOW_TAIL empty slots, (slots, 8, 3)."""
+    from krump import readout
+    records, _, _ = readout.read_case(CASES_DIR / "top_saturated")
+    records = np.concatenate([records[:LOW_SLOTS], np.zeros((LOW_TAIL, records.shape[1]), dtype=records.dtype)])
+    return records.reshape(len(records), 8, 3)
+
+
+def low_loads(first_apply: int, second_apply: int) -> tuple:
+    """Model loads of the low-threshold case."""
+    return ((first_apply, {LOW_NAMES[a]: v for a, v in LOW_FIRST_SET.items()}),
+            (second_apply, {LOW_NAMES[a]: v for a, v in LOW_SECOND_SET.items()}))
+
+
+def low_apply_slots(records: np.ndarray) -> tuple[int, int]:
+    """Load slots of the low-threshold case.
+
+    Z_LOW and S_LOW are taken for event slot e at local slot e + 35, so a load in S reaches event
+    slots from b + 1 on, with b = S - 35; LOW_PRESCALE reaches b and restarts the count there. The
+    first set is stricter than the reset values, so a cut taken one slot late (b then has the new
+    value) changes the condition of b when a candidate of b passes the old cuts and fails either
+    new one. The second set is looser than the first, so a cut taken one slot early (b + 1 keeps
+    the old value) changes b + 1 when a candidate of b + 1 passes the new cuts and fails either old
+    one. LOW_PRESCALE taken a slot early moves the restart to b + 1, which changes the count when
+    the condition of b holds (first load), and a slot late moves it to b - 1, which changes the
+    count when that of b - 1 holds (second load).
+    """
+    from krump import model as m
+    _, upgraded = m.both_images(records, m.ModelParams())
+    results: dict[int, list] = {}
+    for candidate in upgraded.candidates:
+        if candidate.built:
+            results.setdefault(candidate.event_slot, []).append((abs(candidate.z0), candidate.score))
+
+    def low(e: int, z_low: int, s_low: int) -> bool:
+        return any(z <= z_low and s >= s_low for z, s in results.get(e, []))
+
+    reset = (RESET_VALUES[Z_LOW], RESET_VALUES[S_LOW])
+    first = (LOW_FIRST_SET[Z_LOW], LOW_FIRST_SET[S_LOW])
+    second = (LOW_SECOND_SET[Z_LOW], LOW_SECOND_SET[S_LOW])
+
+    def boundary(apply_slot: int) -> int:
+        return apply_slot - RUN_START_SLOT - m.THRESHOLD_TAKEN["Z_LOW"][0]
+
+    def first_fits(apply_slot: int) -> bool:
+        b = boundary(apply_slot)
+        return low(b, *reset) and not low(b, first[0], reset[1]) and not low(b, reset[0], first[1])
+
+    def second_fits(apply_slot: int) -> bool:
+        b = boundary(apply_slot)
+        return (low(b - 1, *first) and low(b + 1, *second) and not low(b + 1, first[0], second[1])
+                and not low(b + 1, second[0], first[1]))
+
+    last = RUN_START_SLOT + LOW_SLOTS - 100
+    first_apply = next((s for s in range(LOW_FIRST_FROM, LOW_SECOND_FROM) if first_fits(s)), None)
+    second_apply = next((s for s in range(LOW_SECOND_FROM, last) if second_fits(s)), None)
+    if first_apply is None or second_apply is None:
+        raise SystemExit("top_vectors: no load slot of the low-threshold case meets its boundary rule")
+    return first_apply, second_apply
+
+
+def low_bit(value: int) -> int:
+    from krump import frames
+    return (value >> frames.F_LOW_BIT) & 1
+
+
+def upgrade_reads(case: Case, registers: dict, **when) -> int:
+    """Read the upgrade registers with their expected values, None where free."""
+    return case.read([(address, value, STATUS_OK) for address, value in registers.items()], **when)
+
+
+def low_threshold_case() -> Case:
+    """Saturated traffic, LOW_PRESCALE, Z_LOW and S_LOW changed by two loads, accepts and the counters."""
+    from krump import geometry as g
+    from krump import model as m
+    from krump import readout, vectors
+    case = Case("upgrade_low_threshold")
+    records = low_records()
+    slots = len(records)
+    first_apply, second_apply = low_apply_slots(records)
+    loads = low_loads(first_apply, second_apply)
+    _, upgraded = m.both_images(records, m.ModelParams(loads=loads))
+    fields = list(upgraded.F)
+    case.files["links.hex"] = [f"records of data slot i (18 bit), the first {LOW_SLOTS} slots of top_saturated, "
+                               "l0r0 .. l7r2"] + [
+        " ".join(vectors.hex_field(v, 18) for v in row.reshape(-1)) for row in records[:LOW_SLOTS]]
+    case.files["expect_F_upgrade.hex"] = [
+        f"F (68 bit) sent in slot i, upgrade image, low-threshold loads at local slots {first_apply} and "
+        f"{second_apply}"] + [vectors.hex_field(v, 68) for v in fields]
+    accepted = set(LOW_ACCEPTS)
+    timing = [ACCEPT_PAYLOAD if i in accepted else IDLE_PAYLOAD for i in range(slots)]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), accepts as listed"] + [
+        f"{v:05x}" for v in timing]
+    flagged = sum(low_bit(v) for v in fields[g.OUTPUT_DELAY:])
+    if not 0 < flagged < slots - g.OUTPUT_DELAY:
+        raise SystemExit(f"top_vectors: bit 3 set in {flagged} frames of the low-threshold case")
+
+    # reset values, then the first set staged and named ahead
+    reset = {a: reset_value(a, True) for a in (Z_LOW, S_LOW, LOW_PRESCALE, S_CUT, APPLY_SLOT)}
+    upgrade_reads(case, reset, when="slot", first=1, second=50)
+    case.write([(a, v, STATUS_OK) for a, v in LOW_FIRST_SET.items()], **case.wait_replies())
+    upgrade_reads(case, LOW_FIRST_SET, **case.wait_replies())
+    case.write([(APPLY_SLOT, first_apply, STATUS_OK)], **case.wait_replies())
+    upgrade_reads(case, {APPLY_SLOT: first_apply}, **case.wait_replies())
+
+    # second set, written once the first has been taken
+    case.write([(a, v, STATUS_OK) for a, v in LOW_SECOND_SET.items()], when="slot", first=1,
+               second=first_apply - RUN_START_SLOT + LOW_SECOND_WRITES)
+    case.write([(APPLY_SLOT, second_apply, STATUS_OK)], **case.wait_replies())
+    upgrade_reads(case, {**LOW_SECOND_SET, APPLY_SLOT: second_apply}, **case.wait_replies())
+
+    # events carry bit 3
+    ring = readout.Ring(records.reshape(slots, -1), fields)
+    result = readout.build(ring, readout.accepts_of(timing), readout.Config(), RUN_START_SLOT,
+                           ring.last_slot() + readout.FIELD_DELAY - 10)
+    built = [event for event in result.events if event.status == readout.BUILT]
+    for event in built:
+        case.event(event.words, optional=event.uncertain)
+    with_bit = sum(any(low_bit(ring.field((event.event_slot + k) & 0xFFFF))
+                       for k in range(-event.before, event.after + 1)) for event in built)
+    if not with_bit:
+        raise SystemExit("top_vectors: no event of the low-threshold case carries bit 3")
+
+    case.read([(READOUT_COUNTERS, result.accepts_seen, STATUS_OK),
+               (READOUT_COUNTERS + 4, result.events_built, STATUS_OK),
+               (EVENTS_SENT, case.events, STATUS_OK)], when="events", first=case.events)
+
+    # counters once the records have ended, in clk125 and in the mirrors
+    conditions = int(upgraded.low_conditions[-1])
+    bits = int(upgraded.low_bits[-1])
+    upgrade_reads(case, {LOW_CONDITIONS: conditions, LOW_BITS: bits, LOW_CONDITIONS_MIRROR: conditions,
+                         LOW_BITS_MIRROR: bits}, when="slot", first=1, second=LOW_SLOTS + 200)
+    case.meta = {"slots": slots, "loads": [[slot, values] for slot, values in loads],
+                 "frames_with_bit_3": flagged, "low_conditions": conditions, "low_bits": bits,
+                 "accepts": len(LOW_ACCEPTS), "events_built": result.events_built,
+                 "events_with_bit_3": with_bit}
+    return case
+
+
+def low_clock_stop_case() -> Case:
+    """A slot-clock stop in the middle of a prescale count: the next run counts from its start."""
+    from krump import frames
+    from krump import geometry as g
+    from krump import model as m
+    from krump import vectors
+    case = Case("upgrade_low_clock_stop")
+    records = low_records()
+    slots = len(records)
+    load = ((LOW_STOP_APPLY, {LOW_NAMES[a]: v for a, v in LOW_STOP_SET.items()}),)
+    _, first_run = m.both_images(records, m.ModelParams(loads=load))
+    kept = {LOW_NAMES[a]: v for a, v in LOW_STOP_SET.items()}
+    _, second_run = m.both_images(records, m.ModelParams(**kept))
+
+    # the stop, where the count stands above 0 for every event slot that may be the last decided
+    decided = g.CUT_DELAY + 1
+    stop = next((i for i in range(LOW_STOP_FROM, LOW_SLOTS - 100)
+                 if all(first_run.low_count[i - decided - LOW_STOP_MARGIN:i - decided + LOW_STOP_MARGIN + 1])),
+                None)
+    if stop is None:
+        raise SystemExit("top_vectors: no stop slot of the low clock-stop case with a count above 0")
+    count = int(first_run.low_count[stop - decided])
+
+    # the second run as it would be if the stop had kept the count, a file the run must fail on
+    carried = m.Prescale(count=count, previous=LOW_STOP_SET[LOW_PRESCALE])
+    kept_bits = [carried.update(bool(low), LOW_STOP_SET[LOW_PRESCALE]) for low in second_run.low]
+    kept_fields = [(v & ~(1 << frames.F_LOW_BIT)) | (kept_bits[i - g.OUTPUT_DELAY] << frames.F_LOW_BIT)
+                   if i >= g.OUTPUT_DELAY else v for i, v in enumerate(second_run.F)]
+    moved = sum(a != b for a, b in zip(kept_fields, second_run.F))
+    if not moved:
+        raise SystemExit("top_vectors: a kept count would not change the second run of the low clock-stop case")
+
+    case.links["links.hex"] = "top_pins/upgrade_low_threshold/links.hex"
+    case.files["expect_F_upgrade_first.hex"] = [
+        f"F (68 bit) sent in slot i of the first run, upgrade image, load at local slot {LOW_STOP_APPLY}"] + [
+        vectors.hex_field(v, 68) for v in first_run.F]
+    case.files["expect_F_upgrade.hex"] = [
+        "F (68 bit) sent in slot i of the run after the stop, upgrade image, the loaded values from its "
+        "first slot"] + [vectors.hex_field(v, 68) for v in second_run.F]
+    case.files["expect_F_upgrade_kept.hex"] = [
+        f"F (68 bit) sent in slot i of the run after the stop if the count {count} of the first run were "
+        "kept, upgrade image; a planted expectation"] + [vectors.hex_field(v, 68) for v in kept_fields]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [
+        f"{IDLE_PAYLOAD:05x}"] * slots
+    case.note = f"run with +loss_at={stop} +loss_count=1 +expect_first=expect_F_upgrade_first.hex"
+
+    case.write([(a, v, STATUS_OK) for a, v in LOW_STOP_SET.items()], when="slot", first=1, second=50)
+    case.write([(APPLY_SLOT, LOW_STOP_APPLY, STATUS_OK)], **case.wait_replies())
+    upgrade_reads(case, {**LOW_STOP_SET, APPLY_SLOT: LOW_STOP_APPLY}, **case.wait_replies())
+
+    # the clk125 reset of the recovery keeps the values and clears the counters
+    upgrade_reads(case, {**LOW_STOP_SET, LOSS_COUNT: 1}, when="slot", first=2, second=50)
+    conditions = int(second_run.low_conditions[-1])
+    bits = int(second_run.low_bits[-1])
+    upgrade_reads(case, {LOW_CONDITIONS: conditions, LOW_BITS: bits, LOW_CONDITIONS_MIRROR: conditions,
+                         LOW_BITS_MIRROR: bits}, when="slot", first=2, second=LOW_SLOTS + 200)
+    case.meta = {"slots": slots, "loss_at": stop, "count_at_stop": count, "load": [LOW_STOP_APPLY, kept],
+                 "frames_moved_if_count_kept": moved, "low_conditions": conditions, "low_bits": bits,
+                 "frames_with_bit_3": [sum(low_bit(v) for v in run.F) for run in (first_run, second_run)]}
+    return case
+
+
+def first_access_case() -> Case:
+    """CONTROL bit 0 in mid-traffic on the upgrade image; an access in the first clk_sys cycle after
+    the clk125 reset reads the low-threshold registers and counters.
+
+    The reset ends when the board takes the sync, so the read is sent FIRST_ACCESS_LEAD ns before
+    the slot edge at which the timing source sends it, held back by +sync_delay_slots. The lead is
+    the request's way from the PHY to the register bus less the sync's way to the sequencer, as
+    measured in the pin bench, and the bench checks with +first_access_cycles that the access came
+    in the first cycle after the reset.
+    """
+    case = readout_case("upgrade_first_access", "top_nominal", RESET_ACCEPTS, 10000, end_reads=False,
+                        expect="expect_F_upgrade.hex")
+    case.links.pop("expect_F.hex")
+    case.write([(a, v, STATUS_OK) for a, v in FIRST_ACCESS_SET.items()], **case.wait_replies())
+    upgrade_reads(case, FIRST_ACCESS_SET, **case.wait_replies())
+    case.act("recovery", 0, when="slot", first=1, second=RESET_SLOT)
+    case.write([(CONTROL, 1, STATUS_OK)], when="now")
+    case.write([(CONTROL, 0, STATUS_OK)], **case.wait_replies())
+    case.read([(a, 0, STATUS_ABSENT) for a in (Z_LOW, S_LOW, LOW_PRESCALE, LOW_CONDITIONS, LOW_BITS)],
+              when="gap", first=1000)
+
+    # staged values kept, counters cleared and not yet counting before the run state; a clk125
+    # register reached before its unit has left the reset may still answer "clock absent"
+    expected = {**FIRST_ACCESS_SET, **dict.fromkeys(LOW_COUNTERS, 0)}
+    sequence = upgrade_reads(case, expected, padding=FIRST_ACCESS_PADDING, when="sync_ahead", first=2,
+                             second=FIRST_ACCESS_LEAD)
+    slot_registers = [a for a in expected if a >= FIND_THRESHOLD]
+    for absent in range(1, len(slot_registers) + 1):
+        entries = [(a, 0, STATUS_ABSENT) if a in slot_registers[:absent] else (a, v, STATUS_OK)
+                   for a, v in expected.items()]
+        reply = list(struct.pack(">HBB", sequence, len(entries), OP_READ | 0x80))
+        for address, value, status in entries:
+            reply += list(struct.pack(">III", address, value, status))
+        case.alternative(expect_udp(HOST_PORT, REGISTER_PORT, reply))
+    upgrade_reads(case, expected, **case.wait_replies())
+    upgrade_reads(case, {**FIRST_ACCESS_SET, **dict.fromkeys(LOW_COUNTERS)},
+                  when="slot", first=2, second=100)
+    _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000, expect="expect_F_upgrade.hex")
+    run_two_events(case, result, RESET_SLOT)
+    return case
+
+
+# Whole weight pages of the upgrade image: layout 1, fitter and classifier (design review DR-16)
+UPGRADE_PAGE_FILE = "unit/tables_upgrade/load_page1.txt"   # weight set B of the table bench
+UPGRADE_PAGE_SLOTS = 32000
+UPGRADE_PAGE_SWITCH = RUN_START_SLOT + 30000
+UPGRADE_PAGE_WRITE_SLOT = 29600
+UPGRADE_PAGE_CI_SLOTS = 7000
+UPGRADE_PAGE_CI_SWITCH = RUN_START_SLOT + 5400
+UPGRADE_PAGE_CI_WRITE_SLOT = 5000
+
+
+def weight_block_write(address: int, data: int) -> bool:
+    """True for a table-window write to a weight block rather than an activation table."""
+    from krump import export
+    network_index, _, table, _ = export.check_window_write(address, data)
+    blocks = export.FIT_BLOCK_NAMES if network_index == export.NETWORK_FITTER else export.CLS_BLOCK_NAMES
+    return table < len(blocks)
+
+
+def load_both_images(path: pathlib.Path) -> tuple[str, list]:
+    """Hand a page file to the model's loader, first as the shipping image answers VERSION, then
+    as the upgrade image does. The first must be refused before any write; returns the refusal
+    and the writes made for the upgrade image."""
+    from krump import export
+    written = []
+    try:
+        export.load_page(export.VERSION_SHIPPING, path, lambda address, data: written.append(address))
+    except export.PageRefused as error:
+        refusal = str(error).split(": ", 1)[-1]
+    else:
+        raise SystemExit(f"top_vectors: the loader took {path.name} for the shipping image")
+    if written:
+        raise SystemExit("top_vectors: the loader wrote before it refused the page")
+    load = []
+    export.load_page(export.VERSION_UPGRADE, path, lambda address, data: load.append((address, data)))
+    return refusal, load
+
+
+def upgrade_page_case(name: str, weights_only: bool, repeated_slots: int, switch_slot: int, write_slot: int) -> Case:
+    """A page-1 load of the upgrade image in layout 1 over UDP under saturated traffic, switched at
+    a named event slot.
+
+    The page is weight set B of the engine table bench, which differs from the EBR initial values
+    in every weight and activation entry. The host reads VERSION first, and the model's loader
+    takes the page only from the image whose VERSION names layout 1; the shipping image's VERSION
+    makes it refuse the page before any write. The CI case loads the weight blocks of both
+    networks in top_saturated, the full-suite case every table in the records of
+    page_switch_whole sent again after they end, because the load takes longer than they last.
+    """
+    from krump import export, readout, vectors
+    from krump import model as m
+    case = Case(name)
+    refusal, load = load_both_images(CASES_DIR / UPGRADE_PAGE_FILE)
+    if weights_only:
+        load = [(a, d) for a, d in load if weight_block_write(a, d)]
+    fitter, classifier = export.apply_register_load(*export.read_upgrade_mem_weights(), load)
+    if repeated_slots:
+        # the whole-page case's records, sent again from the first once they end (+links_repeat=1)
+        base, _, _ = readout.read_case(OWN_CASES / "page_switch_whole")
+        records = np.resize(base, (repeated_slots, base.shape[1])).reshape(repeated_slots, 8, 3)
+        case.links["links.hex"] = "top_pins/page_switch_whole/links.hex"
+        original = list(m.both_images(records, m.ModelParams())[1].F)
+    else:
+        records, original = saturated_records(case, upgrade=True)
+    slots = len(records)
+    _, upgraded = m.both_images(records, m.ModelParams(PAGE_SWITCH_SLOT=switch_slot,
+                                                       upgrade_weights=(fitter, classifier)))
+    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image, page 1 (weight set B) "
+                                          f"from event slot {switch_slot}"] + [
+        vectors.hex_field(v, 68) for v in upgraded.F]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [
+        f"{IDLE_PAYLOAD:05x}"] * slots
+    changed = [i for i, (a, b) in enumerate(zip(original, upgraded.F)) if a != b]
+    checked = UPGRADE_PAGE_CI_SLOTS if weights_only else slots
+    if not changed or changed[0] >= checked:
+        raise SystemExit(f"top_vectors: the page switch of {name} changes no checked frame")
+    case.meta = {"page_file": UPGRADE_PAGE_FILE, "switch_slot": switch_slot, "writes": len(load),
+                 "frames_changed": len(changed), "first_changed_output_slot": changed[0], "slots": checked,
+                 "version_read": f"{export.VERSION_UPGRADE:#010x}",
+                 "shipping_version_refused": f"{export.VERSION_SHIPPING:#010x}: {refusal}"}
+    case.meta["bursts"] = send_page(case, load, [(VERSION, export.VERSION_UPGRADE, STATUS_OK),
+                                                 (PAGE_ACTIVE, 0, STATUS_OK)], switch_slot, write_slot)
+    return case
+
+
+def upgrade_page_switch_case() -> Case:
+    return upgrade_page_case("upgrade_page_switch", True, 0, UPGRADE_PAGE_CI_SWITCH, UPGRADE_PAGE_CI_WRITE_SLOT)
+
+
+def upgrade_page_whole_case() -> Case:
+    return upgrade_page_case("upgrade_page_whole", False, UPGRADE_PAGE_SLOTS, UPGRADE_PAGE_SWITCH,
+                             UPGRADE_PAGE_WRITE_SLOT)
 
 
 # IP and MAC address changes
@@ -1096,13 +1487,27 @@ CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_sto
          "reset_clk125": reset_clk125_case, "readout_loss": readout_loss_case, "drift": drift_case,
          "pll_right_loss": pll_right_loss_case, "netlist_smoke": netlist_smoke_case,
          "thresholds": thresholds_case, "thresholds_upgrade": lambda: thresholds_case("thresholds_upgrade", True),
-         "address_change": address_change_case}
+         "address_change": address_change_case, "upgrade_low_threshold": low_threshold_case,
+         "upgrade_low_clock_stop": low_clock_stop_case, "upgrade_first_access": first_access_case,
+         "upgrade_page_switch": upgrade_page_switch_case, "upgrade_page_whole": upgrade_page_whole_case}
+
+
+# the longest cases first, so that they start at once when the cases are written in parallel
+LONG_CASES = ("upgrade_page_whole", "page_switch_whole", "thresholds", "thresholds_upgrade")
+
+
+def write_case(name: str, out: str) -> str:
+    case = CASES[name]()
+    folder = pathlib.Path(out) / name
+    case.write_files(folder, f"python3 {GENERATOR} {name}")
+    return f"top_vectors: {folder}: {len(case.requests)} requests, {len(case.expected)} expected frames"
 
 
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", choices=sorted(CASES) + ["all", "release"])
     parser.add_argument("--out", default=str(OWN_CASES.relative_to(REPOSITORY)))
+    parser.add_argument("--jobs", type=int, default=4, help="cases written at a time")
     args = parser.parse_args()
     if args.case == "release":
         for case in release_cases():
@@ -1111,12 +1516,11 @@ def main() -> int:
             print(f"top_vectors: {out}: {len(case.requests)} requests, {len(case.expected)} expected frames",
                   flush=True)
         return 0
-    names = sorted(set(CASES) - {"echo"}) if args.case == "all" else [args.case]
-    for name in names:
-        case = CASES[name]()
-        out = pathlib.Path(args.out) / name
-        case.write_files(out, f"python3 {GENERATOR} {name}")
-        print(f"top_vectors: {out}: {len(case.requests)} requests, {len(case.expected)} expected frames")
+    names = sorted(set(CASES) - {"echo"}, key=lambda n: (n not in LONG_CASES, n)) if args.case == "all" \
+        else [args.case]
+    with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for line in pool.map(write_case, names, [args.out] * len(names)):
+            print(line, flush=True)
     return 0
 
 

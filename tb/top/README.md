@@ -22,7 +22,7 @@ status 1 on any failure.
 | `rgmii_phy_model.sv` | RGMII PHY in RGMII-ID mode: RXC at 125 MHz with its own ppm offset, RXD and RX_CTL as DDR with RX_ER on a chosen byte, RXC stops; decodes TXC, TX_CTL and TXD and checks setup, hold, preamble, TX_ER and the inter-frame gap |
 | `ethernet_tester.sv` | Ethernet driver and checker: sends the frames of `eth_requests.txt` when their condition is met, checks FCS, IPv4, ICMP and UDP checksums of every frame the board sends and compares it with `eth_expect.txt` |
 | `rgmii_echo.sv` | Ethernet self-test stand-in: sends back every good frame it receives |
-| `top_vectors.py` | writes the cases of `tests/cases/top_pins` from the specification and the model: request frames, expected replies, event datagrams (`krump.readout`), timing links with accepts, frames after a weight-page switch |
+| `top_vectors.py` | writes the cases of `tests/cases/top_pins` from the specification and the model: request frames, expected replies, event datagrams (`krump.readout`), timing links with accepts, frames after a weight-page switch or a threshold load, page writes through the model's loader |
 | `run_topbench.py` | runs a suite in parallel and prints one line per run and a total line |
 
 The clock-primitive models are `sim/prims/EHXPLLL.v`, `ECLKSYNCB.v`, `ECLKBRIDGECS.v`,
@@ -34,11 +34,12 @@ to the link receivers.
 | command | what it runs |
 |---|---|
 | `make test-topbench-self` | builds the bench on the loopback stand-in and runs its self-test (CI) |
-| `make test-topbench` | builds `krump_top` with hand-off delays of 0 and 8 ns and runs the CI suite |
-| `make topbench-full` | also builds the upgrade image and runs the full suite (outside CI) |
+| `make test-topbench` | builds `krump_top` with hand-off delays of 0 and 8 ns and the upgrade image, and runs the CI suite |
+| `make topbench-full` | runs the full suite on the same three builds (outside CI) |
 | `python3 tb/top/run_topbench.py ci --only dr10` | a subset of a suite, by name |
 
-A single run, from the repository root (the weight files are read from `rtl/gen/`):
+A single run, from the repository root (the weight files are read from `rtl/gen/`, and from
+`rtl/gen/upgrade/` in the upgrade image):
 
     build/topbench/top/Vtb_top +case=tests/cases/top_nominal +slots=2000 +latency_offset_ps=0 \
         +timing_skew_min_ps=62000 +timing_skew_max_ps=78000
@@ -64,6 +65,7 @@ the committed cases differ from what `tb/top/top_vectors.py` writes.
 | phase error | the clk100 phase-error LED (`led[3]`) does not rise during a run (design review DR-10) |
 | slot-timing copies | each of the 45 copies of the slot timing inside `krump_top` equals the master in every clk125 cycle from eight cycles into the first control reset on: the 33 with a slot counter (the four hit-map copies of the axial windows among them) in phase, slot start, slot, unit reset, run state and clear, the 12 of the builders and hand-offs in phase, slot start and unit reset (not in the loopback and netlist builds) |
 | completion | the last run reaches its last frame before the time-out |
+| first access | with `+first_access_cycles=N`, the first register access after every clk125 reset but the start-up one reaches the register bus within N clk_sys cycles of the reset's end (`hold_main_sys` low) |
 
 Before the final line each run prints how many frames had a wrong F and which bits of F differed,
 and the range of first-bit offsets it measured.
@@ -98,6 +100,7 @@ and FCS, and the driver appends the FCS.
 | `started N` | N ns after the previous frame started on the wire |
 | `reset_start K N`, `reset_end K N` | N ns after the next rise or fall of board reset K (0 `reset_sys`, 1 `reset_clk_rx`, 2 `hold_main_clk125`) |
 | `time N` | at N ns of simulated time |
+| `sync_ahead R N` | N ns before the slot edge at which the timing source sends sync R, which `+sync_delay_slots` holds back for long enough |
 
 | action | effect |
 |---|---|
@@ -110,6 +113,10 @@ and FCS, and the driver appends the FCS.
 | `osc_stop` | the local oscillator stops for `value` ns (a clk_sys reset through PLL_LOCAL) |
 | `recovery` | marks a recovery that the list causes, which the output checker treats as a clock stop with one more training request and sync |
 | `wait` | holds back the lines after it and prints when it was reached |
+
+A request frame may end in padding bytes after its IP packet, which the board ignores
+(specification 8.2). The first-access case uses them to move the cycle in which its request
+reaches the register bus.
 
 Each line of `eth_expect.txt` is `stream flag frame`. A frame the board sends is an event when it
 is UDP from port 0x4B45 and a reply otherwise, and each stream is compared in its own order. `req`
@@ -153,6 +160,9 @@ while `reset_sys` is held, so the PHY model sees the end of that frame only when
 | `+eth_case=DIR` | none | Ethernet request list and expected frames; without it the PHY model only runs RXC |
 | `+phy_ppm=N`, `+rgmii_rx_delay_ps=N`, `+rgmii_rxc_network_ps=N`, `+rgmii_tx_delay_ps=N` | 0, 2,000, 900, 2,000 | PHY clock offset and RGMII timing (section Ethernet) |
 | `+rejoins=N`, `+expect_first=NAME` | 0, none | recoveries a lane rejoin causes; expected frames of the first run |
+| `+links_repeat=1` | 0 | the front ends send the records of `links.hex` again from its first line once they reach its end |
+| `+sync_delay_slots=N` | 0 | the timing source sends the sync N slots after the slot in which it would send it, and commands training on the front ends until then |
+| `+first_access_cycles=N` | none | the first-access check (section Checks) |
 | `+echo_fault=N` | 0 | planted fault of the echo stand-in (self suite) |
 
 ## Known misses
@@ -173,7 +183,7 @@ The DR-12 runs use the build with `HANDOFF_DELAY_PS=8000` in both hand-off modul
 | suite | runs |
 |---|---|
 | self | loopback stand-in: nominal, two clock stops, 0.4 us gap, CLKDIVF phase 1 first; planted faults (one F bit, one bit late, data during the flush, frames one slot late, no recovery), a corrupted expected frame, a wrong latency offset and missing vectors, all of which must fail. Echo stand-in: Ethernet frames at 0 and +-100 ppm and at RXC skews of 0.5 and 3.5 ns; planted faults (a byte flipped, a frame dropped, a wrong FCS, a short inter-frame gap, TXD changing 0.5 ns before the sampling point, a frame sent twice), a corrupted expected frame and a missing request list, all of which must fail |
-| ci | empty, nominal, saturated with 10,000 slots each; CLKDIVF first phase 0 and 1; two clock stops restarting at random phases; the 0.4 us gap; clk100 at nine phases (2,000 slots); hand-off delay 8 ns; early timing-lane skews (known misses) |
+| ci | empty, nominal, saturated with 10,000 slots each; CLKDIVF first phase 0 and 1; two clock stops restarting at random phases; the 0.4 us gap; clk100 at nine phases (2,000 slots); hand-off delay 8 ns; early timing-lane skews (known misses); the Ethernet, readout, reset and threshold cases below, and the upgrade image's low-threshold, page and first-access cases |
 | full | the three occupancies with 200 ps jitter; clk100 swept in 0.1 ns steps over 10 ns with 10,000 slots per step at hand-off delays of 0 and 8 ns; the upgrade image; six restarts at random phases |
 | release | full-length runs of the readout and the engines (below); their cases are written into `<build>/cases/release` by `top_vectors.py release`, about 20 minutes, and again only when the generator, the model or the source cases change |
 
@@ -189,9 +199,9 @@ also checks F and latency in every slot.
 | `top_readout_20k` | ci | 20 kHz Poisson accepts over 10,000 slots (10 events), each datagram compared with `krump.readout`, readout counters read back |
 | `top_readout_burst` | ci | accepts in 5, 2 and 20 consecutive slots on saturated traffic; the model drops 8 as full |
 | `top_readout_loss` | ci | a slot-clock stop 12 slots after eight accepts 4 slots apart: whole events before the stop, numbers going on with flag bits 0 and 2 after the recovery (design review DR-9) |
-| `top_page_switch` | ci | the first 1,020 fitter writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 9624; F equal to the model with that switch in every slot (DR-2). The named slot leaves the load at least 270 ns per table write; a slower write would make the switch late, and the case then fails |
+| `top_page_switch` | ci | the first 1,020 fitter writes of `tests/cases/unit/tables/load_page1.txt` (weight set B) in bursts under saturated traffic, PAGE_SWITCH_SLOT at event slot 9624; F equal to the model with that switch in every slot (DR-2). The named slot leaves the load at least 270 ns per table write; a slower write would make the switch late, and the case then fails. The list is a page of layout 0, so the case runs on the shipping image only |
 | `top_thresholds` | ci | Saturated traffic (top_saturated) with 400 empty slots after it. The staged thresholds are read, written and read back, and a load through APPLY_SLOT takes effect at local slot 3614 (FIND_THRESHOLD 4, Z_CUT 100, S_CUT 150, W_MULT 6, L_ACC 20). A second set (2, 20, 60, 1, 12) is named at 7024 and then at 7400, so one load happens, at 7400. 16 accepts, two of them at each load slot and the slot after it, give events built with the L_ACC taken at their slot. T_LOST and T_STABLE are written and read back. In the empty tail DROPS, DROPS_NO_T0, DROP_BUSY and DROP_LATE are read, and DROP_BUSY is cleared by its read; the late and no-t0 counts are 0 in this traffic, so those reads check 0 only. Every frame equals the model with both loads. `make test-threshold-boundaries` shows that each register taken one slot early or late changes a frame or an event of the case, and that a load at the replaced slot would too |
-| `upgrade_thresholds` | full | the same on the upgrade image with its own events. S_CUT changes a frame only here, so CI sees S_CUT as a staged register only |
+| `upgrade_thresholds` | full | the same on the upgrade image with its own events, and S_CUT read at the upgrade image's reset value of 89. S_CUT changes a frame only here, so CI sees S_CUT as a staged register only |
 | `top_address_change` | ci | IP_ADDRESS written: the write's reply comes from the new address, ARP and echo for the old one are counted in RX_OTHER, ARP, echo and register reads at the new one are answered; MAC_HIGH and MAC_LOW written in one request: its reply comes from the new MAC, a frame to the old MAC is counted in RX_OTHER; then every counter read back |
 | `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
 | `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
@@ -202,21 +212,66 @@ also checks F and latency in every slot.
 | `page_switch_whole` | full | the fitter's whole page 1 (2,592 writes, weights and activation tables) in 14 bursts under saturated traffic of a 20,000-slot run of its own (seed 3201), switch at event slot 19324 |
 | `readout_sustained` | full | 20 kHz Poisson accepts over 60,000 slots (2.4 ms) of empty occupancy, 46 events of 816 bytes, none dropped; it stops before the slot counter wraps at 65,536, because `krump.readout` does not follow the wrap |
 | `full_eth_rx_skew_*`, `full_eth_tx_sample_*` | full | RXC 1.2 and 2.8 ns after the data, TX sampled 1.5 and 2.5 ns after TXC |
-| `upgrade_eth_*`, `upgrade_page_switch` | full | the Ethernet runs that carry no events, on the upgrade image |
+| `upgrade_eth_*`, `upgrade_address_change` | full | the Ethernet runs that carry no events and load no page, on the upgrade image |
+| `upgrade_low_threshold` | ci | Upgrade image, the first 3,000 slots of `top_saturated` and 300 empty slots, 8 accepts. Z_LOW, S_LOW, LOW_PRESCALE and S_CUT are read at their reset values (120, 32, 8, 89). Two loads through APPLY_SLOT, each named well ahead of its slot (design review DR-17), set LOW_PRESCALE 3, Z_LOW 24, S_LOW 150 at local slot 1639 and LOW_PRESCALE 2, Z_LOW 48, S_LOW 128 at 3385, and every staged value is read back. The generator puts each load at the first slot at which every one of the three registers, taken a slot early or late, changes the low condition of the slot at the boundary. Bit 3 is set in 185 frames and in 4 of the 8 events. After the records LOW_CONDITIONS and LOW_BITS read 595 and 185, in clk125 and in the mirrors, as the model counts |
+| `upgrade_low_clock_stop` | ci | Upgrade image, the records of `upgrade_low_threshold`. LOW_PRESCALE 3, Z_LOW 40, S_LOW 140 are loaded at local slot 1424, and the slot clock stops after frame 1562, where the prescale count stands at 1 in every slot that may be the last one decided. The first run is checked against the model with the load (`expect_F_upgrade_first.hex`), the second against the model with those values from its first slot, because the clk125 reset of the recovery keeps them and clears the count and the counters. The second run reads the three values, LOSS_COUNT 1, and LOW_CONDITIONS and LOW_BITS of 614 and 204 after its records, as the model counts for it alone |
+| `planted_low_count_kept` | full | `upgrade_low_clock_stop` against the frames that its second run would give if the count of 1 were kept over the stop (`expect_F_upgrade_kept.hex`, 409 frames differ); the run must fail, and in F only |
+| `upgrade_first_access` | ci | Upgrade image, `top_reset_clk125` with the upgrade image's frames and events, and Z_LOW, S_LOW and LOW_PRESCALE staged at 64, 100 and 5 (never applied, so F stays that of `top_nominal`). CONTROL bit 0 in mid-traffic, and a read during the hold answered 1. The clk125 reset ends when the board takes the sync, which the timing source holds back by 80 slots, so a read of the three registers, LOW_CONDITIONS, LOW_BITS and both mirrors is sent 1,710 ns before the sync's slot edge, with 4 bytes of padding. Its first entry reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`). It must read the staged values and counters of 0, or, for a leading run of its clk125 entries, "clock absent" (specification 7.3); the read after it must be ok throughout |
+| `upgrade_page_switch` | ci | Upgrade image. VERSION is read (0x81000001) before any table write, then the weight blocks of both networks from the table bench's layout-1 page 1 (`tests/cases/unit/tables_upgrade/load_page1.txt`, weight set B, 788 writes) are sent in bursts under saturated traffic, and PAGE_SWITCH_SLOT names event slot 6424; 7,000 frames equal to the model, 560 of them changed by the page. The generator hands the page file to the model's loader with the shipping image's VERSION (0x00000001) first, and the loader must refuse it before any write (design review DR-16) |
+| `upgrade_page_whole` | full | the same with the whole page, 4,884 writes to every table of the fitter and the classifier in 26 bursts, over the 20,000 records of `page_switch_whole` sent again after they end (`+links_repeat=1`), switch at event slot 31024; 32,000 frames |
 
 ## Results
 
 The suites were run on 15 cores shared with other jobs. One `krump_top` build takes 4 to 6
-minutes; a run simulates 80 to 250 slots per second, and its start-up (training, sync and the
-flush to local slot 1024) is about 4,900 slots. The self suite takes about 1 minute, the ci suite
-about 2 to 3.5 minutes after the two builds, and the full suite 40 minutes on 12 cores.
+minutes, and the three builds of `make test-topbench` take about 5 minutes side by side; a run
+simulates 80 to 250 slots per second, and its start-up (training, sync and the flush to local slot
+1024) is about 4,900 slots. The self suite takes about 1 minute, the ci suite about 6 minutes after
+the builds, and the full suite 40 minutes on 12 cores. `make test-top-vectors` writes the cases
+four at a time in about 2 minutes.
 
-| suite | result |
+| suite | release 1.0 (release run of `e332344`, `runs/2026-12-22-release2.md`) | release 1.1 (working tree on `62f2d0e`, below) |
+|---|---|---|
+| self | 26 passed, 0 failed: the stand-ins pass, every planted fault and bad input fails | 26 passed, 0 failed |
+| ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window) | 49 passed, 0 failed and the same 15 known misses |
+| full | 224 passed, 0 failed in 1,242 s | the 9 runs on the upgrade build: 9 passed, 0 failed; the others not run |
+| release | 34 passed, 0 failed (below) | not run |
+
+### Release 1.1 runs
+
+These runs used the working tree on commit `62f2d0e` (the RTL, model and vectors of release 1.1)
+with the bench changes of this release. The ci figures are from `make test-topbench` with the
+three builds current (358 s of runs, 6.0 minutes in all). The first such run, which built the three
+models, took 10.0 minutes. The full runs came from
+`python3 tb/top/run_topbench.py full --binaries top_upgrade --jobs 9` (232 s).
+
+| run | result |
 |---|---|
-| self | 26 passed, 0 failed (release run of `e332344`, `runs/2026-12-22-release2.md`): the stand-ins pass, every planted fault and bad input fails |
-| ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window), same run |
-| full | 224 passed, 0 failed in 1,242 s, same run |
-| release | 34 passed, 0 failed (below) |
+| `upgrade_low_threshold` | 6,621 passed, 0 failed: 3,300 frames, 8 events and 10 replies; LOW_CONDITIONS and LOW_BITS 595 and 185 in clk125 and in the mirrors |
+| `upgrade_low_clock_stop` | 9,734 passed, 0 failed: 1,563 frames of the first run and 3,300 of the second, every first bit 0 ps from its slot edge |
+| `upgrade_first_access` | 12,030 passed, 0 failed: the aimed read reached the register bus 1 clk_sys cycle after the clk125 reset ended and was answered ok with the staged values and counters of 0 |
+| `upgrade_page_switch` | 14,014 passed, 0 failed: the 788 writes, sent from local slot 1,124, ended at local slot 4,676 (180 ns each), 1,748 slots before the named slot |
+| `upgrade_page_whole` (full) | 64,032 passed, 0 failed in 231 s: the 4,884 writes ended at local slot 21,834 (170 ns each), 9,190 slots before the named slot |
+| `planted_low_count_kept` (full) | 9,325 passed, 409 failed, in F only, as it must |
+| `upgrade_thresholds` (full) | 20,835 passed, 0 failed |
+| `upgrade_nominal`, `upgrade_saturated` (full) | 20,003 passed, 0 failed each |
+| `upgrade_eth_basic`, `upgrade_eth_clock_stop`, `upgrade_eth_ppm_apart`, `upgrade_address_change` (full) | 4,018, 6,418, 1,018 and 4,013 passed, 0 failed |
+| `make test-top-vectors` | 1 passed, 0 failed; no shipping file of `tests/cases/top_pins` changed |
+| `make test-threshold-boundaries` | 17 passed, 0 failed: each of Z_LOW, S_LOW and LOW_PRESCALE taken a slot early or late changes 137 to 319 frames of `upgrade_low_threshold` |
+
+Each new check was seen to fail once. `threshold_boundaries.py --low-first-apply 1645
+--low-second-apply 3390` gives 11 passed, 6 failed, because no frame changes at those slots. With
+a lead of 1,652 ns and no padding the read's first entry landed in the reset and its next access
+came 14 cycles after it, and `upgrade_first_access` failed with 12,029 passed, 1 failed. A copy of `upgrade_page_switch` checked
+against the frames of `top_saturated` without the switch fails with 13,454 passed, 560 failed, and a
+copy of `upgrade_low_threshold` that expects LOW_BITS one higher fails with 6,620 passed, 1 failed.
+
+The request path of the Ethernet unit takes a register request to the bus on a grid of five
+clk_sys cycles. Moving the first-access request 1 ns earlier than a lead that lands in cycle 3 puts
+its first entry in the reset, where it is answered "clock absent". Each padding byte moves the grid
+by two cycles, so a lead of 1,705 to 1,715 ns with 4 bytes of padding lands in cycle 1 for seed 73.
+A change of the request path or of the sequencer's timing moves that cycle, and the check then
+fails with the cycle that the access reached. The shipping part of the full suite, the release
+suite and the netlist suite were not run for release 1.1.
 
 ### Threshold and address runs
 
