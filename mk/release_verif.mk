@@ -28,7 +28,8 @@ endef
 $(eval $(call coverage_build,top,))
 $(eval $(call coverage_build,top_upgrade,-GUPGRADE=1))
 
-# the ci suite on the shipping build, the upgrade runs of the full suite, then the merged report
+# the ci suite on the shipping and upgrade builds, the upgrade runs of the full suite, then the
+# merged report
 coverage:
 	@$(PYTHON) flow/sources.py > /dev/null || { echo "coverage: krump_top incomplete"; exit 1; }
 	rm -rf $(COVERAGE_SOURCE) $(COVERAGE_BUILD)/data
@@ -37,7 +38,7 @@ coverage:
 	$(MAKE) --no-print-directory coverage-top
 	$(MAKE) --no-print-directory coverage-top_upgrade
 	@failed=0; \
-	$(PYTHON) tb/top/run_topbench.py ci --build $(COVERAGE_BUILD) --binaries top \
+	$(PYTHON) tb/top/run_topbench.py ci --build $(COVERAGE_BUILD) --binaries top,top_upgrade \
 	    --coverage $(COVERAGE_BUILD)/data --jobs $(VERIF_JOBS) || failed=$$((failed + 1)); \
 	$(PYTHON) tb/top/run_topbench.py full --build $(COVERAGE_BUILD) --binaries top_upgrade \
 	    --coverage $(COVERAGE_BUILD)/data --jobs $(VERIF_JOBS) || failed=$$((failed + 1)); \

@@ -1074,6 +1074,16 @@ module krump_top #(
         .clear()
     );
 
+    // The readout takes the clk_sys reset one cycle later from a register of its own, so that
+    // the reset does not run from the flip-flop beside PLL_LOCAL to the event FIFO in one cycle.
+    reg reset_sys_readout;
+
+    initial
+        reset_sys_readout = 1'b1;
+
+    always @(posedge clk_sys)
+        reset_sys_readout <= reset_sys;
+
     readout event_builder (
         .clk125(clk125),
         .rst_clk125(hold_main_clk125),
@@ -1089,7 +1099,7 @@ module krump_top #(
         .l_acc(l_acc),
         .readout_window(readout_window),
         .clk_sys(clk_sys),
-        .rst_sys(reset_sys),
+        .rst_sys(reset_sys_readout),
         .stop_sys(hold_main_sys),
         .event_valid(event_valid),
         .event_data(event_data),
