@@ -79,7 +79,7 @@ test-threshold-boundaries:
 
 # full-length rate runs: readout at Poisson rates over 1,000 accepts and a sweep of rates, every
 # engine under saturated occupancy over 100,000 slots (release only, a few hours of simulation)
-topbench-release: topbench-top
+topbench-release: topbench-top topbench-top-upgrade
 	$(PYTHON) tb/top/run_topbench.py release --build $(TOPBENCH_BUILD) --jobs $(TOPBENCH_RUN_JOBS)
 
 TEST_TARGETS += test-topbench-self test-topbench test-top-vectors test-threshold-boundaries

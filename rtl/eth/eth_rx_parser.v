@@ -131,6 +131,11 @@ module eth_rx_parser (
     reg at_checksum_word;
     wire first = in_valid && at_start;
 
+    // The IP header words start at the even positions 14 to 32. A table lookup keeps the test in
+    // LUTs; as a range compare, synthesis merged it into the carry chains of the buffer offsets,
+    // which the placer pulls towards the buffers' block RAMs.
+    localparam [63:0] CHECKSUM_POSITIONS = 64'h0000_0001_5555_4000;
+
     // Flag the positions below 64, so the field decode compares six position bits
     reg position_low;
     wire [6:0] field_position = {!position_low, position[5:0]};
@@ -145,8 +150,7 @@ module eth_rx_parser (
         end else if (in_valid) begin
             recent <= window[23:0];
             at_start <= in_last;
-            at_checksum_word <= !in_last && field_position >= 7'd14 && field_position <= 7'd32
-                                && !position[0];
+            at_checksum_word <= !in_last && position_low && CHECKSUM_POSITIONS[position[5:0]];
             if (in_last) begin
                 position <= 11'd0;
                 position_low <= 1'b1;

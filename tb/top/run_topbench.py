@@ -257,6 +257,9 @@ def release_runs(build: str) -> list[Run]:
         if name.startswith("release_engines"):
             runs.append(Run(name, "top", folder, ["+slots=100000", "+seed=70", "+timeout_us=5000",
                                                   "+expect_counts=expect_counts.txt"]))
+            runs.append(Run(name + "_upgrade", "top_upgrade", folder,
+                            ["+slots=100000", "+seed=71", "+timeout_us=5000", "+expect_counts=expect_counts.txt",
+                             "+expect=expect_F_upgrade.hex"]))
             continue
         extra = ["+expect_accepts=expect_accepts.txt"] if os.path.exists(os.path.join(folder, "expect_accepts.txt")) \
             else []

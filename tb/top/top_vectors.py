@@ -932,13 +932,15 @@ def release_engine_case() -> Case:
     run = gen.generate(RELEASE_ENGINE_SLOTS, "saturated", RELEASE_ENGINE_SEED)
     records = np.array(run.records)
     records[-RELEASE_ENGINE_TAIL:] = 0
-    trace, _ = vectors.model_both_images(records, m.ModelParams())
+    trace, upgrade_f = vectors.model_both_images(records, m.ModelParams())
     slots = len(records)
     case.files["links.hex"] = [f"records of data slot i (18 bit), saturated, seed {RELEASE_ENGINE_SEED}, the last "
                                f"{RELEASE_ENGINE_TAIL} slots empty, l0r0 .. l7r2"] + [
         " ".join(vectors.hex_field(int(v), 18) for v in row.reshape(-1)) for row in records]
     case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image"] + [
         vectors.hex_field(v, 68) for v in trace.F]
+    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image (13 inputs)"] + [
+        vectors.hex_field(v, 68) for v in upgrade_f]
     case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [f"{IDLE_PAYLOAD:05x}"] * slots
     rows = []
     for quadrant in range(4):
