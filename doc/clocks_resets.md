@@ -54,7 +54,7 @@ CLKDIVF reset) are driven straight from clk_sys registers, because their pins ar
 
 | reset | source | into its domain | clears |
 |---|---|---|---|
-| `reset_sys` | PLL_LOCAL not locked | two flip-flops in clk_sys | RW registers of 0x0000 to 0x00FC, every clk_sys counter, the sequencer (to HOLD), both register bridges, the Ethernet unit and PHY reset timer, the event FIFO reader |
+| `reset_sys` | PLL_LOCAL not locked | two flip-flops in clk_sys | RW registers of 0x0000 to 0x00FC, every clk_sys counter, the sequencer (to HOLD), both register bridges, the Ethernet unit and PHY reset timer; the event FIFO reader one cycle later, through a register of its own placed by the readout, because the reset's route from beside PLL_LOCAL to the FIFO missed clk_sys on one seed (closure round 6) |
 | `pll_reset` | sequencer, HOLD and the first 32 cycles of PLL | none, PLL reset pins of PLL_SLOT and PLL_RIGHT | the PLLs; in HOLD it is passed on only once both register ports are seen in reset (specification 6.4) |
 | `eclk_stop`, `clkdiv_reset` | sequencer, up to the ECLK steps | none, ECLKSYNCB stop and CLKDIVF reset of both sides | stop eclk_l, eclk_r, clk125 and clk125_r |
 | `hold_control` | sequencer, up to the phase check of the ECLK step | two flip-flops in clk125; two in clk100 | slot timing, the CLKDIVF phase check, the output link and its ODDRX2F cells; the clk100 slot-phase unit |

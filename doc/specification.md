@@ -846,6 +846,7 @@ of a place-and-route run of that netlist.
 |---|---|
 | CI netlist of the shipping image, commit ef5b3e3 (`flow/synth.sh 0 OUT hierarchy`) | 38 passed, 0 failed (with the known fault, since closed) |
 | CI netlist of the upgrade image, commit ef5b3e3 | 38 passed, 0 failed (with the known fault, since closed) |
+| CI netlists of commit ce93613 (release 1.1 change), shipping and upgrade | 38 passed, 0 failed and 39 passed, 0 failed; the row `handoff-occupancy` finds 40 receiving cells, and the upgrade check without it gives 37 passed, 5 failed |
 | flat netlists of both images that the final place-and-route round routed (RTL of 01ba020) | 38 passed, 0 failed each (with the known fault, since closed) |
 | the shipping CI netlist with one stage removed from the request synchroniser of both register bridges (planted fault 20) | 36 passed, 23 failed |
 
