@@ -337,8 +337,11 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
        reading of one more input with its bound ``N <= 13`` (specification 4.5, 5).
      - model test that ``x[12]`` is not a function of the twelve inputs; physics with the 13-input
        networks; builder bench at ``m = 0``, 60 and superlayers without a match
-     - open
-     -
+     - pass: ``test_dr14_occupancy_not_a_function_of_the_twelve_inputs`` (equal ``x[0..11]``,
+       ``x[12]`` 8 apart; on ten test runs the superlayer count leaves ``x[12]`` spread); physics
+       (a) 98.3 %, (b) 45.3 % (``make physics``, ``runs/physics/figures.md``); builder bench
+       upgrade runs 0 failed, every ``m`` from 0 to 60 and all 16 superlayer subsets
+     - 4963180, b5fedfe
    * - DR-15
      - a count registered after the last compare is final in phase 3 of ``e + 21``, after the input
        sender loads; a fit one cycle later pushes the results to ``e + 35``, the decision frame of
@@ -348,8 +351,10 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
        stage grows (4.6, 10.1).
      - upgrade pin bench: readout events equal to the model with the decision frame of each slot in
        its own ring entry, latency 40 slots in every run
-     - open
-     -
+     - pass: ``upgrade_low_threshold`` 6,621 passed, 0 failed, its 8 events byte for byte, bit 3 set
+       in 4 of them; every upgrade run of ``make test-topbench`` and the full suite at exactly 40
+       slots
+     - 7dd4104
    * - DR-16
      - after a fallback to the golden image the DAQ loads a 13-input page; the shipping fitter takes
        the ``x[12]`` row as its bias and layer 2 one row off.
@@ -357,8 +362,10 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
      - VERSION carries the image and a layout number; the model's loader refuses a page of the other
        layout (8.1, 8.3).
      - loader test against both images' VERSION values
-     - open
-     -
+     - pass: ``test_loader_checks_version_before_any_write`` (0x81000001 accepted, 0x00000001
+       refused before any write, and the reverse); the table bench's generator and
+       ``upgrade_page_whole`` load through the loader
+     - 4963180, 7dd4104
    * - DR-17
      - APPLY_SLOT naming a slot already reached lands at a slot that the register crossing makes
        uncertain by one, and the prescale restart moves against the condition slots for the rest of
@@ -368,8 +375,10 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
        interface).
      - pin bench loading LOW_PRESCALE, Z_LOW and S_LOW under saturated traffic; threshold-boundary
        check moving each register one slot
-     - open
-     -
+     - pass: ``upgrade_low_threshold`` (loads at local slots 1639 and 3385 named ahead, counters 595
+       and 185 read at both addresses); ``make test-threshold-boundaries`` 17 passed, 0 failed, and
+       11 passed, 6 failed with wrong load slots
+     - 7dd4104
    * - DR-18
      - the staged block is full; S_LOW was placed "in the upgrade image" against the upgrade-only
        scope; a store output register would change the shipping lookups; the band placement makes
@@ -380,8 +389,12 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
        register; both images closed again; the hand-off sites follow a rule; 32-bit counters that
        wrap, stated (4.9, 8.1).
      - register map and register bench; decision bench at wrap; four-seed closure of both images
-     - open
-     -
+     - pass for the registers and counters: ``make test-unit-registers`` 2,041 and 2,357 passed, 0
+       failed (shipping answers the new addresses as no row); ``make test-unit-decision`` directed
+       run 90,004 passed, 0 failed, with both counters wrapping from 2^32 - 2. Closure: round 6
+       (shipping) and round 7 (upgrade) each meet every clock on the committed seed and two others
+       (``runs/2026-12-23-round6.md``, ``runs/2026-12-23-round7.md``)
+     - b5fedfe, 62f2d0e
 
 Protocol model findings
 -----------------------
@@ -527,8 +540,10 @@ Cases found while the design was built, with the test or run that shows each.
    * - B-25
      - each window writes four store copies through one port, and the placer spreads the copies towards their quadrants; the write port's fan-out and the copies' unregistered read data limit clk125 at 113-122 MHz (shipping) and 94-103 MHz (upgrade)
      - place and route of c7a4765, seeds 1-4 of both images
-     - fixed for the write port: each copy registers port A beside its block RAM, and the hit map has its own slot-timing copy; round 3 meets every clock on three of four seeds of each image. Open on the other two seeds: the copies' unregistered read data to the scheduler (9.54 ns shipping seed 4, 8.19 ns upgrade seed 3); a per-band store region or the output register with one more lookup cycle is not tried (``runs/2026-12-22-round3.md``)
-     - 45ce33f
+     - fixed for the write port: each copy registers port A beside its block RAM, and the hit map has its own slot-timing copy; round 3 meets every clock on three of four seeds of each image. Open on the other two seeds: the copies' unregistered read data to the scheduler (9.54 ns shipping seed 4, 8.19 ns upgrade seed 3); a per-band store region or the output register with one more lookup cycle is not tried (``runs/2026-12-22-round3.md``). The store copies on fixed sites of their quadrant's band
+       remove it: clk125 140.0-143.9 MHz on all four shipping seeds of round 6 and 134.3-144.8 on the
+       upgrade seeds of round 7 (``runs/2026-12-23-round6.md``, ``runs/2026-12-23-round7.md``)
+     - 45ce33f, 513fdc5
    * - B-26
      - the scheduler formed its constant late table in an ``always @*`` block whose only inputs are constants; Icarus never runs such a block, so the four-state run left the table at X while Verilator and synthesis saw the constants
      - Icarus warning of the four-state run (``make fourstate``)
@@ -539,3 +554,13 @@ Cases found while the design was built, with the test or run that shows each.
      - planted copies of the RTL
      - fixed in the benches: the finder bench checks every slot of the DR-6 sweep and of 8,000 boundary slots against its own reference of 4.3; the link bench checks that in run only the down lanes search; planted faults 21 and 22 caught
      - f501889
+   * - B-28
+     - the parser's test for the IP header words, a range compare on the frame position, was merged by synthesis into the carry chains of the buffer offsets, which the placer pulls towards the buffers' block RAMs; clk_sys missed at 111.0 MHz on upgrade seed 2 of round 7
+     - place and route of ``62f2d0e``, upgrade seed 2
+     - fixed: the test is a table lookup on six position bits, the same function (``make test-unit-eth`` 168 passed, 0 failed)
+     - 768995b
+   * - B-29
+     - the pin-bench runs that meant to access a register in the first clk_sys cycle after a clk125 reset sent the request when the reset fell, and it reached the register bus about 243 cycles later
+     - pin bench, measured while writing ``upgrade_first_access``
+     - fixed for the new case: the sync is held back and the request aimed so that it reaches the bus in the first cycle, which the bench checks (``+first_access_cycles``); the aim depends on the request path's timing and is re-tuned when it changes. The release-1.0 reset runs keep their aim
+     - 7dd4104
