@@ -68,8 +68,9 @@ group takes the tiles after the existing ones.
 The x[12] hand-off of the upgrade (sender `occupancy_held_clk125[9:0]`, receiver
 `occupancy_clk100[9:0]`, inside to_fit) falls under the rule and takes about two tiles more per
 side. `flow/report.py` bounds every group by its sender's name, and the new group is listed as
-`to_fit.occupancy_held`. `flow/crossings.py` still needs the two register names in the row
-handoff-forward of the crossing list, or it reports the group as an unlisted crossing.
+`to_fit.occupancy_held`. The crossing list bounds it in a row of its own, `handoff-occupancy`. In
+closure round 7 both sides of each upgrade to_fit unit took the tiles after the other groups, and
+the group's routed delay was 1.34 to 1.43 ns (run record "Closure round 7").
 
 ## What is left to the placer
 
@@ -105,7 +106,7 @@ the tiles that its x[12] group takes after them.
 | image | MULT18X18D used / device | fixed block RAMs | pictures |
 |---|---|---|---|
 | shipping | 72 / 156 | 64 | `runs/2026-12-23-round6-ship-seed1.png` |
-| upgrade | 108 / 156 (69 %) | 84 | `runs/2026-12-22-round3-upgrade-seed1.png` (before the store copies were fixed) |
+| upgrade | 108 / 156 (69 %) | 84 | `runs/2026-12-23-round7-upgrade-seed1.png` |
 
 A dry run on the release-1.0 upgrade netlist fixes the 20 classifier block RAMs in their share and
 the 32 store copies on the same sites as in the shipping image.

@@ -15,24 +15,30 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of the release run of `a833e6e` (`make synth` and `make synth-upgrade` on a
-clean clone, run record "Release 1.0").
+from the flat netlists of the release-1.1 run of `768995b` (`make synth` and `make synth-upgrade` on
+a clean clone, run record "Release 1.1"). The release-1.0 totals were 57,240 and 61,467 LUT4.
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,613 | 0 | 0 | 8,610 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,946 | 32 | 0 | 7,949 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,221 | 0 | 0 | 17,222 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,175 | 0 | 0 | 7,183 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,487 | 32 | 72 | 7,487 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,217 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 596 | 0 | 0 | 642 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,307 | 23 | 0 | 2,310 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 5,199 | 4 | 0 | 5,190 | 4 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 696 | 0 | 0 | 657 | 0 | 0 | |
-| total | 57,240 | 91 | 72 | 61,467 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,583 | 0 | 0 | 8,583 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,941 | 32 | 0 | 7,940 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,209 | 0 | 0 | 17,190 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,177 | 0 | 0 | 7,273 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,477 | 32 | 72 | 7,543 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,269 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 584 | 0 | 0 | 940 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,312 | 23 | 0 | 2,303 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 5,216 | 4 | 0 | 5,333 | 4 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 705 | 0 | 0 | 713 | 0 | 0 | |
+| total | 57,204 | 91 | 72 | 62,087 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
-The shipping image is 17 % above the customer's LUT estimate and the upgrade image 11 % above it.
+Against the release-1.0 upgrade image the change adds about 620 LUT4: the occupancy count of the
+builders (about 90), the 13-input schedules of the fitters and classifiers (about 110), the
+low-threshold bit with its prescale count and two 32-bit counters (about 300) and the new
+registers and mirrors (about 140). The shipping image's function is that of release 1.0; its
+netlist differs by the readout's copy of the clk_sys reset and the parser's table lookup.
+
+The shipping image is 17 % above the customer's LUT estimate and the upgrade image 12 % above it.
 The pipelining of the closure rounds added about 2,800 LUT4 and 4,700 flip-flops to the shipping
 image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops at `c7a4765`). Three
 units are well above their estimates. The Hough finders compute votes, peaks and the selection
