@@ -5,7 +5,7 @@ script (`--pre-place`). It fixes the sites of the cells whose position the archi
 leaves every other cell to the placer. The upgrade image uses the same file unchanged: the sites it
 fixes for the classifiers are the sites the shipping image leaves free.
 
-![Placement of the shipping image, closure round 6, seed 1](../runs/2026-12-23-round6-ship-seed1.png)
+![Placement of the shipping image, closure round 8, seed 1](../runs/2026-12-23-round8-ship-seed1.png)
 
 ## What is fixed
 
@@ -105,8 +105,8 @@ the tiles that its x[12] group takes after them.
 
 | image | MULT18X18D used / device | fixed block RAMs | pictures |
 |---|---|---|---|
-| shipping | 72 / 156 | 64 | `runs/2026-12-23-round6-ship-seed1.png` |
-| upgrade | 108 / 156 (69 %) | 84 | `runs/2026-12-23-round7-upgrade-seed1.png` |
+| shipping | 72 / 156 | 64 | `runs/2026-12-23-round8-ship-seed1.png` |
+| upgrade | 108 / 156 (69 %) | 84 | `runs/2026-12-23-round8-upgrade-seed1.png` |
 
 A dry run on the release-1.0 upgrade netlist fixes the 20 classifier block RAMs in their share and
 the 32 store copies on the same sites as in the shipping image.
@@ -128,5 +128,18 @@ The far store read that cost shipping seed 4 of round 3 its clk125 (104.8 MHz) i
 clk125 gains 11 to 35 MHz on every seed. clk_sys is now the weakest clock. On seed 2 the clk_sys
 reset, synchronised next to PLL_LOCAL in the top right corner, reaches the event FIFO in 8.20 ns.
 Fixing the Ethernet's block RAMs in row 22 shortened the clk_sys paths but made clk125 and
-clk125_r miss on every seed, so it stays optional. The upgrade image has not yet been placed with
-this floorplan.
+clk125_r miss on every seed, so it stays optional.
+
+The release-1.1 run placed both images with this floorplan unchanged (closure round 8, `768995b`,
+run record "Release 1.1, run on 768995b"), after the readout took its own copy of the clk_sys reset
+and the parser's compare became a table lookup (run record "Closure round 7").
+
+| image | clk125, seeds 1 / 2 / 3 / 4 | clk_sys | seeds that meet every clock |
+|---|---|---|---|
+| shipping | 143.7 / 146.7 / 138.4 / 149.5 | 151.6 / 148.7 / 158.5 / 152.6 | 4 of 4 |
+| upgrade | 140.7 / 120.6 / 142.4 / 129.1 | 147.6 / 145.9 / 148.3 / 132.3 | 1 (committed), 3 and 4 |
+
+Upgrade seed 2 misses clk125 because window 7, whose copies come last in the store-copy order,
+has three of its four copies in row 70 and one in row 22, and its write and scrub logic is
+stretched between the rows (8.29 ns). Keeping every copy of one window in one row would avoid it;
+it has not been tried.

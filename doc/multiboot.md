@@ -18,7 +18,10 @@ The layout below was read from the flash image packed from the shipping and upgr
 commit `01ba020`, seed 1 (run record "Upgrade image with every unit, commit 01ba020, and the
 multiboot flash image"). The release run of `a833e6e` built the flash image again from seed 1 of
 both images, each of which meets every clock, with the same image sizes and addresses (run record
-"Release 1.0").
+"Release 1.0"). The release-1.1 run of `768995b` built it from seed 1 of both images of closure
+round 8, each meeting every clock, without routing any seed again: the same sizes and addresses,
+16,777,018 bytes in all (run record "Release 1.1, run on 768995b"). The upgrade image in it is the
+13-input image with the low-threshold bit; the shipping image has the function of release 1.0.
 
 | address | contents | bytes | next image on PROGRAMN (BOOTADDR) |
 |---|---|---|---|
