@@ -66,8 +66,8 @@ Both synthesis modes elaborate the twelve quadrant units (Hough finder, schedule
 builder of each quadrant) in parallel Yosys processes, and the main run takes them by their
 derived names, so the elaboration is the one a single run makes.
 
-The last CI run is `HOME=$(mktemp -d) bash .ci/run` on a clean clone of commit `e332344` on an
-idle machine: 48 passed, 0 failed, 526 s wall time for the tests.
+The last CI run is `HOME=$(mktemp -d) bash .ci/run` on a clean clone of commit `22239aa` on an
+idle machine: 48 passed, 0 failed, 536 s wall time for the tests (8 min 56 s with the tool checks).
 
 ## Status
 
@@ -119,7 +119,7 @@ run only in the release target, not in CI.
 | physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.8 % (same run; 45.9 % before the lookup visibility changed) | 45.3 % (same run); S_CUT 89 |
 | shipping figures | reported | vertex-track efficiency 42.3 %, z0 resolution 7.65 cm RMS, theta 19.17 deg RMS, fake pass 90.1 % (same run) | unchanged: the shipping networks are those of release 1.0 |
 | design-review findings | see `doc/design_review.rst` | every DR and second-review case has its test; DR-2, DR-8 and DR-9 now also at the pins; the timing-lane and dead-lane review found T-1 to T-4, of which T-2 to T-4 are fixed and T-1 is a corrected window | DR-14 to DR-18 of the review of the change each have their test, all pass |
-| CI within 20 minutes | met | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `e332344`, idle machine: 48 passed, 0 failed in 526 s of test wall time | release run's CI 48 of 48; `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `49c4d04` on a loaded machine (load 16 to 35): 48 passed, 0 failed, 12 min 9 s |
+| CI within 20 minutes | met | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `e332344`, idle machine: 48 passed, 0 failed in 526 s of test wall time | release run's CI 48 of 48; `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `22239aa`, idle machine: 48 passed, 0 failed in 536 s of test wall time |
 
 ## Layout
 
