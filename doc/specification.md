@@ -786,7 +786,7 @@ the same across recoveries but the output moves 4 ns (two bits) early.
 | 3 | clk_sys | clk125, clk100 | register bridge (`reg_bridge`, one per domain): request toggle, 2-bit id, write flag, word address and data held from the toggle to the acknowledge, two flip-flops into the unit; acknowledge toggle, id, status and read data held until the next acknowledge, two flip-flops into clk_sys (6.4) | data settled before its toggle is seen (routed bounds) | `bridge-request`, `bridge-request-bus`, `bridge-acknowledge`, `bridge-answer-bus` |
 | 3 | clk_sys | clk125, clk100 | unit reset request of the bridge, three flip-flops; in-reset flag back, two flip-flops (6.4) | four-phase handshake | `bridge-reset`, `bridge-in-reset` |
 | 3 | clk125 | clk_sys | weight pages in use, 2 bits that change one at a time, two flip-flops per bit (8.3) | level | `pages-in-use` |
-| 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 17 counter words of LINK_STATUS, DROPS and DROPS_NO_T0 (19 with LOW_CONDITIONS and LOW_BITS in the upgrade image) taken in one clk125 cycle, two flip-flops each way | copy settled before its toggle is seen (routed bounds) | `mirror-request`, `mirror-acknowledge`, `mirror-words` |
+| 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 25 counter words (LINK_STATUS, DROPS, DROPS_NO_T0 with COUNTER_CLEARS, RUN_SLOTS, BITS_0..2, ADMITTED_0..3; 27 with LOW_CONDITIONS and LOW_BITS in the upgrade image) taken in one clk125 cycle, two flip-flops each way; no new copy is taken while a register request executes (8.1) | copy settled before its toggle is seen (routed bounds) | `mirror-request`, `mirror-acknowledge`, `mirror-words` |
 | 3 | clk125, clk100, PLL locks | clk_sys | progress levels (PLL locks, CLKDIVF check, clk100 phase found, every lane aligned, sync seen, run, timing lock, phase error seen, the aligned flag of every lane), two flip-flops per bit; the PLL_LOCAL lock, two flip-flops, is the clk_sys reset | levels held for slots | `progress`, `local-lock` |
 | 3 | clk_sys | clk125, clk125_r, clk100 | sequencer levels (holds, train, train_req, sync_req, armed, clk100 phase find, LANE_DOWN), two flip-flops per bit | levels held for slots | `sequencer-levels` |
 | 3 | clk_sys | clk100 | weight and activation tables, written on clk_sys into the idle page of their block RAMs and read on clk100 (8.3) | page switched at a named slot | `weight-tables` |
@@ -939,12 +939,13 @@ the counterexample named.
 
 New requests while the unit is seen in reset, or while the sequencer holds it, are answered
 "clock absent" without being sent. The PLL reset of the sequencer reaches the PLLs only once both
-register ports (clk125 and clk100) have their reset requested and their in-reset flag seen. The
-model shows that resetting the PLLs without the flag is safe (`pll-reset-without-flag` holds), but
-it is not live: the pin bench (`top_eth_clock_stop`) found that a PLL reset at the entry to HOLD
-stopped clk125 before the port had captured its reset, so a read sent just before stayed pending
-for the whole outage, and the Ethernet register engine, which serves one access at a time, left
-every register unanswered until the slot clock returned. A request pending when a clock dies
+register ports (clk125 and clk100) have their reset requested and their in-reset flag seen, and
+from release 1.2 the edge-clock stop and the CLKDIVF reset of HOLD wait for the same condition or a
+time-out (7.2). The model shows that resetting the PLLs or stopping a clock without the flag is
+safe (`pll-reset-without-flag` holds), but it is not live: the pin bench (`top_eth_clock_stop`)
+found that stopping clk125 at the entry to HOLD left a read sent just before pending for the whole
+outage, and the Ethernet register engine, which serves one access at a time, left every register
+unanswered until the slot clock returned (design review DR-22). A request pending when a clock dies
 before the unit captures its reset (a PLL that stops with its input, `+pll_on_loss=stop` in the
 benches) still stays pending until the clock returns, so a UDP reply can be late but never wrong;
 a client retry with the same sequence number is not executed twice. The model leaves out the address and data (abstracted to the id), the
@@ -996,11 +997,19 @@ number of CLKDIVF check retries.
 | FLUSH | FIFOs reset in order; receivers deliver no records; every window store entry is emptied (port A, one id per cycle); hold, maps, queues and pads cleared | the local slot counter reaches 1024 after the sync |
 | RUN | data frames on the output link | any loss event (7.1) -> HOLD |
 
-The PLL reset of HOLD is passed to the PLLs only once both register bridges see their units in
-reset (6.4). Because CLKDIVF stops clk125 from HOLD on, the clk125 bridge does not see its reset
-before ECLK, so the PLLs are in practice reset by the 32 clk_sys cycles of the PLL state, which
-always reach them. In a recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts
-a single clk_sys cycle. Both requests reach the state machine through a register, so HOLD is
+At the entry to HOLD the sequencer requests the unit resets at once, but keeps ECLKSYNCB and
+CLKDIVF running, and the clk125 control logic out of reset, until both register ports (clk125
+and clk100) show their reset seen, or until HOLD_PORT_TIMEOUT (64) clk_sys cycles have passed
+(design review DR-22). HOLD is left no earlier. With clk125 running, the reset reaches a port and
+its in-reset flag comes back within about 12 clk_sys cycles, so the time-out is reached only when
+a clock has already stopped; 64 cycles (512 ns) leaves room for a PLL that runs slow out of lock
+and stays well under T_LOST. A slot-clocked access sent in the last cycles before a loss is then
+absorbed by the port's reset and answered "clock absent", and the registers behind it are answered
+at once. When the PLL output stops with its input before the port captures its reset, the access
+stays pending until the clock returns, and the requests behind it wait (interface guide, "Clock
+absent answers"). The PLL reset of HOLD is passed to the PLLs only once both register bridges see
+their units in reset (6.4). The 32 clk_sys cycles of the PLL reset in the PLL state always reach the PLLs. In a recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts
+until both register ports show their reset seen, about 12 clk_sys cycles. Both requests reach the state machine through a register, so HOLD is
 entered two clk_sys cycles after the answer to the CONTROL write, and three cycles after a down
 lane is first seen aligned in clk_sys. A loss event enters HOLD in the next cycle.
 
@@ -1104,8 +1113,9 @@ addresses and any other clk_sys setting again. The slot-clocked settings and the
 are kept. Because the sequencer is in HOLD, the board then runs a full recovery, which LOSS_COUNT
 does not count. Event numbers start again from 0 as after power-up, and the first event after
 the recovery has flag bit 2 set and bit 0 clear (10.6). The reset also clears the event
-destination, so events are discarded and counted in EVENTS_NOWHERE until a register request has
-been served. Send one (a read of ID is enough) once the board answers again.
+destination and the source table, so events are discarded and counted in EVENTS_NOWHERE until
+EVENT_DESTINATION is written again, and every client must start again with seq 0. Once the board
+answers again, send a seq-0 read of ID, then write EVENT_DESTINATION from the DAQ client.
 
 | test | run | result |
 |---|---|---|
@@ -1121,7 +1131,8 @@ been served. Send one (a read of ID is enough) once the board answers again.
 
 32-bit registers, byte addresses. You reach them from the UDP register protocol (8.2) through the
 register bus in clk_sys. Every access is answered with a status: 0 ok, 1 clock absent, 2 bad
-address or refused. A write to a read-only register, a read of a table window and an address in
+address or refused. A request that the engine does not execute gets a short reply with status 3
+or 4 instead (8.2). A write to a read-only register, a read of a table window and an address in
 no row are answered 2. The clk_sys registers (domain sys) are readable at any time, also while
 the slot clock is absent. The slot-clocked registers are reached through the register bridges
 (6.4) and answered 1 while their domain is held, from HOLD until FLUSH. Addresses 0x0100..0x04FC
@@ -1141,6 +1152,8 @@ written value.
 | 0x001C | LOSS_COUNT | R | sys | 0 | recoveries started by a loss event (7.1), saturating 16 bits |
 | 0x0020 | LANE_DOWN | R | sys | 0 | bit 3l+k: lane k of link l marked down by the TRAIN time-out; bit 24 the timing lane |
 | 0x0024 | T_TRAIN | RW | sys | 1250000 | clk_sys cycles in TRAIN before lanes that have not locked are marked down; 1 to 29,999 act as 30,000 and 0 turns the time-out off (7.2) |
+| 0x0028 | EVENT_DESTINATION | RW | sys | 0 | a write with bit 0 set sends the events to the Ethernet, IP and UDP source addresses of the request that carries it, a write with bit 0 clear discards them (8.2); read: bit 0 a destination is set, bits 31..16 its UDP port |
+| 0x002C | EVENT_DESTINATION_IP | R | sys | 0 | IP address of the event destination |
 | 0x0030 | MAC_HIGH | RW | sys | 0x00000200 | bits 15..0: MAC address bytes 0 and 1 (02:00) |
 | 0x0034 | MAC_LOW | RW | sys | 0x4B524D50 | MAC address bytes 2 to 5 (4B:52:4D:50) |
 | 0x0038 | IP_ADDRESS | RW | sys | 0xC0A80164 | 192.168.1.100 |
@@ -1152,17 +1165,25 @@ written value.
 | 0x0054 | TX_FRAMES | R | sys | 0 | frames sent (ARP, ICMP, register replies, events) |
 | 0x0058 | UDP_BAD | R | sys | 0 | register requests dropped as malformed |
 | 0x005C | EVENTS_SENT | R | sys | 0 | event datagrams sent |
-| 0x0064 | EVENTS_NOWHERE | R | sys | 0 | built events discarded because no register request has given a destination |
+| 0x0060 | QUEUE_FULL | R | sys | 0 | well-formed register requests dropped because the request queue was full |
+| 0x0064 | EVENTS_NOWHERE | R | sys | 0 | built events discarded because no event destination is set |
 | 0x0068 | ARP_ICMP | R | sys | 0 | bits 15..0 ARP replies sent, bits 31..16 echo replies sent |
+| 0x006C | REQUESTS_REFUSED | R | sys | 0 | register requests answered with status 3 or 4 and not executed (8.2) |
 | 0x0070 | ACCEPTS_SEEN | R | sys | 0 | accepts seen by the readout |
 | 0x0074 | EVENTS_BUILT | R | sys | 0 | events built |
 | 0x0078 | DROPPED_FULL | R | sys | 0 | events dropped because the event FIFO was full |
 | 0x007C | DROPPED_PARTIAL | R | sys | 0 | events dropped as partial by a clock loss |
 | 0x0080 + 4l | LINK_STATUS_l | R | sys | 0 | l = 0..8 (8 = timing): bits 15..0 error count (mirror of LINK_ERR_l), bit 16 lock, bit 17 aligned (mirrors), bits 20..18 lanes marked down (bit 18 only for the timing link) |
+| 0x00A4 | RUN_SLOTS | R | sys | 0 | event slots decided in the run state (mirror, 32 bits, wraps, 8.5) |
+| 0x00A8 + 4k | BITS_k | R | sys | 0 | k = 0..2: data frames with F bit k set (mirror, 32 bits, wraps) |
+| 0x00B4 | COUNTER_CLEARS | R | sys | 0 | bits 15..0: clears of the clk125 counters, wrapping (mirror, 8.5) |
+| 0x00B8 | EVENT_DESTINATION_MAC_HIGH | R | sys | 0 | bits 15..0: bytes 0 and 1 of the event destination's Ethernet address |
+| 0x00BC | EVENT_DESTINATION_MAC_LOW | R | sys | 0 | bytes 2 to 5 of that address |
 | 0x00C0 + 4q | DROPS_q | R | sys | 0 | bits 15..0 busy drops, bits 31..16 late drops of quadrant q (mirror) |
 | 0x00D0 + 4q | DROPS_NO_T0_q | R | sys | 0 | bits 15..0 no-t0 drops of quadrant q (mirror) |
 | 0x00E0 | LOW_CONDITIONS_MIRROR | R | sys | 0 | mirror of LOW_CONDITIONS; upgrade image |
 | 0x00E4 | LOW_BITS_MIRROR | R | sys | 0 | mirror of LOW_BITS; upgrade image |
+| 0x00E8 + 4q | ADMITTED_q | R | sys | 0 | candidates admitted by the scheduler of quadrant q (mirror, 32 bits, wraps) |
 | 0x0100 | FIND_THRESHOLD | RW | clk125 | 3 | bits 2..0, 1..4 (staged, see below) |
 | 0x0104 | Z_CUT | RW | clk125 | 60 | bits 15..0, 0.25 cm (staged) |
 | 0x0108 | S_CUT | RW | clk125 | 93 shipping, tuned upgrade | bits 8..0, 0..256 (256 blocks every candidate); used by the upgrade image, whose reset value is the cut tuned for its networks (section 9); the shipping image keeps 93 (staged) |
@@ -1185,10 +1206,15 @@ written value.
 | 0x0504 | FIT_COUNT | R | clk100 | 0 | candidates the fitters started, all quadrants (16 bits, saturating) |
 | 0x10000 .. 0x3FFFC | table windows | W | sys | | weights and activation tables, idle page only, all four quadrants at once |
 
-The mirrors are copies in clk_sys of the clk125 counters. One handshake (6.3) copies all 17 words
-(19 in the upgrade image) from the same clk125 cycle, so the mirrors are consistent with each other. The handshake repeats
-about every six cycles while clk125 runs, and the mirrors keep their last values while clk125 is
-absent. While clk125 runs with its units in reset, the mirrors follow the counters, which are 0.
+The mirrors are copies in clk_sys of the clk125 counters. One handshake (6.3) copies all 25 words
+(27 in the upgrade image) from the same clk125 cycle, so the mirrors are consistent with each other.
+The words are LINK_STATUS 0..8, DROPS 0..3, DROPS_NO_T0 0..3 (COUNTER_CLEARS rides in bits 31..16 of
+the word of DROPS_NO_T0_0, which reads those bits as 0), LOW_CONDITIONS and LOW_BITS in the upgrade
+image, then RUN_SLOTS, BITS_0..2 and ADMITTED_0..3. The handshake repeats about every six cycles
+while clk125 runs, and the mirrors keep their last values while clk125 is absent. While clk125 runs
+with its units in reset, the mirrors follow the counters, which are 0. While the register engine
+executes a request, from its first bus access to the answer of its last, the clk_sys side takes no
+new copy, so every mirror word read within one request comes from one copy (design review DR-23).
 
 Writes to 0x0100..0x0110 and, in the upgrade image, 0x0120..0x0128 are staged, and a read returns
 the staged value. The shipping image has no register at 0x0120..0x0128, 0x0220, 0x0224, 0x00E0 and
@@ -1248,7 +1274,9 @@ not supported. Every multi-byte field on the wire is big-endian.
 | `bus_answer`, `bus_read_data`, `bus_status` | in | 1, 32, 2 | clk_sys | answer from `reg_block` |
 | `event_valid`, `event_data`, `event_last`, `event_words` | in | 1, 32, 1, 10 | clk_sys | event stream from the readout |
 | `event_ready` | out | 1 | clk_sys | event word taken |
-| `counters` | out | 320 | clk_sys | counter n in bits 32n+31..32n, in the order of the table below |
+| `counters` | out | 384 | clk_sys | counter n in bits 32n+31..32n, in the order of the table below |
+| `event_destination` | out | 97 | clk_sys | `{set, mac[47:0], ip[31:0], port[15:0]}` for the register block |
+| `request_active` | out | 1 | clk_sys | a request is executed, from its first bus access to its last answer (freezes the status mirrors) |
 | `rx_clock_present` | out | 1 | clk_sys | RXC seen and the receive side out of reset |
 
 #### Receive
@@ -1296,10 +1324,53 @@ differs from the IP total length minus 20, when count is 0, when op is not 1, 2 
 2 has count over 120 or a UDP length other than 12 + 8 x count, and when op 3 has a UDP length
 other than 16 + 4 x count.
 
-The unit holds one request. While a request is served and until its reply has been sent, every
-further register request is dropped and counted in UDP_BAD, so you must wait for the reply (or a
-time-out) before you send the next one. ARP and echo requests are still answered while a request
-waits for a late bus answer. The entries are served in order, one bus access at a time: the unit
+The parser reads every frame as it arrives, so the receive FIFO always drains and ARP and echo
+requests are answered whatever register traffic waits (design review DR-20). A register request is
+written, as it arrives, into one of four slots of the request queue (256 words each, 1,024 words
+in two block RAMs). The slots hold the request being served and up to three waiting ones, each of
+the largest size (a 255-word burst). The parser takes a free slot at the first byte of every frame
+and gives it back unless the frame turns out to be a well-formed register request. A well-formed
+request that arrives while all four slots are held is dropped and counted in QUEUE_FULL, so only
+malformed requests count in UDP_BAD. The engine serves the requests in arrival order, one at a
+time, and takes the next one when the reply of the previous one has been sent.
+
+Each request is checked against a table of sources before any bus access. A source is an IP
+source address and UDP source port, and the table keeps four of them, each with the seq of its
+newest executed request. The rows below are tried in order, and the check and the update of the
+table happen together when the engine takes the request, so no later request is checked against
+a stale entry.
+
+| request | action | reply |
+|---|---|---|
+| repeat: source in the table and seq equal to its newest executed seq, and the stored reply is this request's | nothing executed | the stored reply |
+| repeat, and the stored reply is another request's | nothing executed, counted in REQUESTS_REFUSED | short reply, status 4 |
+| source in the table and seq equal to its newest plus one (mod 2^16), or seq 0 | executed, the source's newest seq becomes seq | full reply, which is stored |
+| any other seq, or a non-zero seq from a source not in the table | nothing executed, counted in REQUESTS_REFUSED | short reply, status 3 |
+
+Because the repeat is tried first, a seq-0 request from a source whose newest executed seq is 0
+is a repeat. A seq-0 request from a source not in the table takes a free entry or, when all four
+are in use, the entry of the source whose newest request was executed longest ago. That source is
+forgotten, and its next request is refused with status 3 unless its seq is 0. The stored reply is
+the reply of the last request executed. Short replies are not stored, so a refusal does not
+disturb a repeat of the last request executed.
+
+A short reply has the payload `seq, 0x00, op | 0x80` and one word, with the status (3 or 4) in
+bits 31..16 and the seq that the engine expects next from this source in bits 15..0 (0 when the
+source is not in the table). These rules give a client the following behaviour (design review
+DR-21):
+
+- Start with seq 0 and a request that may be repeated, such as a read of ID, because it is answered
+  as a repeat when the board's newest seq for that source is already 0. Then count up by one per
+  request (65,535 is followed by 0, a restart).
+- After a time-out, send the same request with the same seq. It is executed at most once, and
+  answered with the stored reply, or with status 4 when another request has been executed since.
+- On status 3, send again from the expected seq. A lost request makes every later one refused,
+  so a table load never goes on past a lost burst.
+- Status 4 tells you the request was executed but its reply is gone. Read back what you need.
+- Use at most four clients at a time.
+
+The Rumur model of these rules, what it checks and what it leaves out are in 8.6. The entries of
+an executed request are served in order, one bus access at a time: the unit
 raises `bus_request` for one cycle with `bus_write`, `bus_address` and `bus_write_data`, and waits
 for the one-cycle `bus_answer` with `bus_read_data` and `bus_status`, however late it comes
 (section 6.4), before the next request. A burst stops at the first word
@@ -1315,18 +1386,18 @@ request, from UDP port 0x4B52, with the payload `seq, count, op | 0x80` and then
 | 3 | one entry `address` (the first), the number of words answered ok, the status of the word that failed or 0 |
 
 Status is 0 ok, 1 clock absent, 2 bad address or refused. For a read that is not ok the value is
-the `bus_read_data` of the answer. A request that repeats the seq, source IP address and source
-port of the last request served, and arrives after its reply was sent, is answered with the stored
-reply again, whatever its op and entries, without any bus access, so a client retry is executed once. Use a new seq for every
-new request.
+the `bus_read_data` of the answer. While the engine executes a request, from its first bus access
+to the answer of its last, the status mirrors take no new copy (8.1).
 
 #### Event stream
 
-Each event from the readout is sent as one UDP datagram from port 0x4B45 to the Ethernet source
-address, IP source address and UDP source port of the last register request served (a repeated
-reply counts). The payload is the event's `event_words` words, most significant byte first. Until
-a register request has been served, every event is read from the stream and discarded, and counted
-in EVENTS_NOWHERE. The unit never fragments a datagram, so an event over 368 words (1,472 bytes)
+Each event from the readout is sent as one UDP datagram from port 0x4B45 to the event
+destination. An executed write of EVENT_DESTINATION with bit 0 set makes the Ethernet source
+address, IP source address and UDP source port of the request that carries it the destination,
+and one with bit 0 clear removes it. No other request moves it (design review DR-19), and an event
+already on the wire keeps its destination. The payload is the event's `event_words` words, most
+significant byte first. While no destination is set, after a reset included, every event is read
+from the stream, discarded and counted in EVENTS_NOWHERE. The unit never fragments a datagram, so an event over 368 words (1,472 bytes)
 gives an IP packet over 1,500 bytes, which the receiving host must accept as a jumbo frame.
 
 #### Transmit
@@ -1350,14 +1421,14 @@ every frame (14 between frames sent back to back).
 
 | bytes | echo reply, register reply, event datagram |
 |---|---|
-| 0..5 | Ethernet source address of the request (for events, of the last register request) |
+| 0..5 | Ethernet source address of the request (for events, the event destination) |
 | 6..11 | MAC address |
 | 12..13 | 0x0800 |
 | 14..17 | 0x45, 0x00, IP total length |
 | 18..21 | identification 0x0000, flags and offset 0x4000 (DF) |
 | 22..25 | TTL 64, protocol 1 (echo) or 17 (UDP), header checksum |
 | 26..29 | IP_ADDRESS |
-| 30..33 | IP source address of the request |
+| 30..33 | IP source address of the request (for events, the event destination) |
 | 34.. | echo: the ICMP message. UDP: source port, destination port, UDP length, checksum 0x0000, payload |
 
 The echo reply carries the request's ICMP message, as many bytes as the request's IP total length
@@ -1374,13 +1445,15 @@ equation 3), which equals a recomputed checksum when the request's checksum was 
 | 3 | RX_OTHER | frames for another MAC address, and frames counted in RX_GOOD that get no reply and are not register requests |
 | 4 | RX_OVERFLOW | frames dropped because the receive FIFO was full or the frame was longer than it |
 | 5 | TX_FRAMES | frames sent |
-| 6 | UDP_BAD | register requests dropped as malformed or because a request was being served |
+| 6 | UDP_BAD | register requests dropped as malformed |
 | 7 | EVENTS_SENT | event datagrams sent |
-| 8 | EVENTS_NOWHERE | events discarded before any register request |
+| 8 | EVENTS_NOWHERE | events discarded while no event destination is set |
 | 9 | ARP_ICMP | bits 15..0 ARP replies sent, bits 31..16 echo replies sent |
+| 10 | QUEUE_FULL | well-formed register requests dropped because the queue was full |
+| 11 | REQUESTS_REFUSED | register requests answered with status 3 or 4 |
 
 Every counter saturates (the halves of ARP_ICMP at 16 bits) and is cleared only by `reset_sys`.
-The register block shows them at 0x0040..0x0068 (section 8.1).
+The register block shows them at 0x0040..0x006C (section 8.1).
 
 #### Clock loss and resets
 
@@ -1397,15 +1470,19 @@ receive FIFO is then reset in order, and `rx_clock_present` is low until the end
 
 The sequence also runs from `reset_sys`, starting at the writer step. RX_BAD_FCS, RX_RUNT and
 RX_OVERFLOW cross from clk_rx as gray counts, which are not taken from the loss to the end of the
-sequence, so a frame that arrives in that time is lost without a count. A `reset_sys` clears the
-waiting replies, the stored register reply, the event destination and the counters, and a bus
-answer for a request issued before it is ignored.
+sequence, so a frame that arrives in that time is lost without a count. A frame that the parser
+is reading when the reader step resets it is lost and its queue slot is given back. The queued
+requests, the source table, the stored reply and the event destination are kept through an RXC
+loss. A `reset_sys` clears the waiting replies, the request queue and its requests, the source
+table, the stored register reply, the event destination and the counters, and a bus answer for a
+request issued before it is ignored. Every client must then start again with seq 0, because a
+non-zero seq from a source not in the table is refused.
 
 The transmit pins, TXC included, are held low while `reset_sys` is high. A frame on the wire when
 the reset rises therefore ends there, without its remaining bytes and FCS, and the host drops it
 as a bad frame. The reply or event it carried is lost, and the readout does not send that event
-again (10.6). After the reset, events are discarded and counted in EVENTS_NOWHERE until a register
-request has been served, because the event destination is cleared.
+again (10.6). After the reset, events are discarded and counted in EVENTS_NOWHERE until
+EVENT_DESTINATION is written again, because the event destination is cleared.
 
 #### RGMII interface and timing budget
 
@@ -1529,6 +1606,43 @@ CI run of commit c7a4765 (the bench also checks the read data of every absent an
 |---|---|
 | `make test-unit-bridge`, bench | 43,655 passed, 0 failed |
 | `make test-unit-bridge`, planted copies | 4 passed, 0 failed (each case fails on its planted copy) |
+
+### 8.5 Rate counters
+
+The rate counters count in clk125 while the main path runs, and the status mirror copies them
+into clk_sys (8.1). A rate is their difference between two reads over the difference of RUN_SLOTS.
+
+| counter | counts | unit |
+|---|---|---|
+| RUN_SLOTS | event slots decided in the run state, one per data frame | decision |
+| BITS_k, k = 0..2 | data frames with F bit k set | decision |
+| ADMITTED_q | candidates admitted by the scheduler of quadrant q (4.4), one per fitter run | scheduler |
+| COUNTER_CLEARS | clears of these counters (bits 15..0) | register file |
+
+All are 32 bits wide and wrap, which takes 171.8 s at one count per slot. A clk125 reset (HOLD to
+FLUSH, CONTROL bit 0, 7.3) clears them with the drop counters and adds one to COUNTER_CLEARS in the
+same clk125 cycle. COUNTER_CLEARS is not reset itself. It powers up at 0 and reads 1 after the
+start-up, and it rides in the same mirror copy as the counters, so a read always sees a clear and
+the cleared counters together. A clk_sys reset clears none of them.
+
+To compute a rate, read RUN_SLOTS, the counter `X` and COUNTER_CLEARS in one request, twice and
+less than 171 s apart (design review DR-23):
+
+| reads | rate of `X` |
+|---|---|
+| COUNTER_CLEARS equal | `((X2 - X1) mod 2^32) / ((R2 - R1) mod 2^32) x 25 MHz` |
+| COUNTER_CLEARS differ | the counters were cleared in between; `X2 / R2 x 25 MHz` is the rate since the clear |
+
+The F bit 0 rate is `X = BITS_0`. A candidate rate per quadrant is ADMITTED_q over RUN_SLOTS in the
+same way.
+
+### 8.6 Request protocol model
+
+(Written with the request-protocol model.)
+
+### 8.7 Service time
+
+(Written with the service-time measurements.)
 
 ## 9 Training and physics figures
 
