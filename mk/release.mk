@@ -13,10 +13,11 @@ RELEASE_URGENT := netlist-cells netlist-smoke-ship netlist-smoke-upgrade pnr-shi
 
 .PHONY: release release-summary
 
-# From a clean checkout into an empty build folder; the table is printed whatever failed. Each
-# pin-bench and netlist model build compiles with several processes of 2 to 4 GB, so on a 48 GB
-# machine give TOPBENCH_JOBS=4.
+# From a clean checkout into an empty build folder, after installing what the checks use. The
+# table is printed whatever failed. Each pin-bench and netlist model build compiles with several
+# processes of 2 to 4 GB, so on a 48 GB machine give TOPBENCH_JOBS=4.
 release:
+	@scripts/install_tools.sh
 	@status=0; \
 	scripts/run_tests.sh --jobs $(RELEASE_JOBS) $(addprefix --after ,$(TEST_AFTER) $(RELEASE_AFTER)) \
 	    $(addprefix --urgent ,$(RELEASE_URGENT)) $(RELEASE_URGENT) $(RELEASE_TARGETS) || status=1; \
