@@ -86,8 +86,9 @@ Registers
 ---------
 
 The register map is specification 8.1, and you reach it with the UDP register protocol of
-specification 8.2. The board serves one request at a time, and the entries of a request in order,
-one register access each. Every entry in a reply carries a status:
+specification 8.2. The board queues up to four requests (the one it serves and three waiting) and
+serves them in arrival order, one at a time, and the entries of a request in order, one register
+access each. Every entry in a reply carries a status:
 
 .. list-table::
    :header-rows: 1
@@ -103,16 +104,71 @@ one register access each. Every entry in a reply carries a status:
      - bad address, a write to a read-only register, a read of a table window, or a table write to
        a weight page in use
 
+A request that the board does not execute gets a short reply instead: the header with count 0 and
+one word that carries the status in bits 31..16 and, in bits 15..0, the seq that the board expects
+next from you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 3
+     - out of sequence: nothing was executed. Send again from the expected seq
+   * - 4
+     - a repeat of your newest executed request whose reply is no longer stored: it was executed
+       once and is not executed again. Read back what you need
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+The board keeps, for each of four sources (IP address and UDP port), the seq of the newest request
+it executed, and executes a request only when its seq is the next one or 0, which restarts the
+source. A lost request therefore stops every later request of its source until you send it again,
+so a table load never goes on past a lost burst, and a retry is never executed twice.
+
+- Start each client with seq 0 and a request that may be repeated, such as a read of ID, because a
+  seq-0 request is answered as a repeat when the board's newest seq for your source is already 0.
+- Count up by one per request. After 65,535 comes 0, which is a restart.
+- After a time-out, send the same request with the same seq. You get the stored reply, or status 4
+  if another request was executed since.
+- On status 3, send again from the expected seq that the reply gives.
+- Use at most four clients. A fifth client's seq-0 request takes the place of the client whose
+  newest request was executed longest ago, and that client's next request is refused with status 3
+  and expected seq 0.
+- A request that finds all four queue slots full is dropped without a reply and counted in
+  QUEUE_FULL. You see it as a time-out, or as status 3 on the requests you sent after it.
+
+Event destination
+~~~~~~~~~~~~~~~~~
+
+Events go to the client that last wrote EVENT_DESTINATION with bit 0 set, at its Ethernet, IP and
+UDP source addresses, and no other request moves them. Write it from your DAQ client at run start,
+and read EVENT_DESTINATION, EVENT_DESTINATION_IP and the two MAC words to see where events go.
+Until the first such write, after a write with bit 0 clear and after a clk_sys reset, events are
+discarded and counted in EVENTS_NOWHERE.
+
+Rates
+~~~~~
+
+RUN_SLOTS, BITS_0, BITS_1, BITS_2 and ADMITTED_0 to ADMITTED_3 count in the run state and wrap at
+2^32 (171.8 s at one count per slot). Read them together with COUNTER_CLEARS in one request: every
+mirror word of one request comes from one copy. Between two such reads less than 171 s apart, the
+rate of a counter is its difference over the difference of RUN_SLOTS, times 25 MHz, both modulo
+2^32. If COUNTER_CLEARS changed in between, a recovery or a clk125 reset cleared the counters, and
+the later read alone gives the rate since the clear (specification 8.5).
+
 The clk_sys registers (0x0000 to 0x00FC and the table windows) answer at any time, also while the
-slot clock is absent. They include the status mirrors LINK_STATUS, DROPS and DROPS_NO_T0, which
+slot clock is absent. They include the status mirrors LINK_STATUS, DROPS, DROPS_NO_T0 and the rate counters, which
 hold their last values while clk125 is absent and read 0 while the clk125 units are held in
 reset with their clock running. The slot-clocked registers (0x0100 to 0x05FC) answer 1 from the
 moment the board leaves RUN for HOLD until it reaches FLUSH, so you can read them in FLUSH and
 RUN. A request that was already on its way to a slot-clocked unit when the slot clock stopped is
-answered once the unit has taken its reset, a few cycles later. Only if the clocks die before that
-(a PLL that stops with its input) does such a request stay pending until the slot clock returns.
-The reply then comes late, but its status is right, and no other register is answered in the
-meantime.
+answered once the unit has taken its reset, a few cycles later, because the board keeps clk125
+running until both register ports have taken their reset (specification 7.2). Only if the PLL
+output stops with its input before that does such a request stay pending until the slot clock
+returns. Its reply then comes late, but its status is right, and the requests queued behind it
+wait meanwhile. ARP and echo requests are still answered.
 
 Of the entries of one request, each is performed whatever the status of the ones before it. A burst
 write (op 3) stops at the first word that is not answered 0, and its reply gives the number of
@@ -200,8 +256,9 @@ Resets
        (specification 10.6)
    * - clk_sys, at power-up and whenever PLL_LOCAL loses lock
      - no reply until PLL_LOCAL locks. A frame on the wire is cut. Afterwards every clk_sys
-       register has its reset value, events are counted in EVENTS_NOWHERE until a register
-       request has been served, and the board runs a full recovery (specification 7.3)
+       register has its reset value, the request queue and the source table are empty, so every
+       client starts again with seq 0, events are counted in EVENTS_NOWHERE until EVENT_DESTINATION
+       is written again, and the board runs a full recovery (specification 7.3)
    * - clk_rx, RXC absent for 1 us
      - the frame being received is lost and counted in RX_BAD_FCS, frames that arrive before the
        receive side restarts are lost without a count, and the counters keep their values
@@ -224,20 +281,22 @@ Ethernet and the register protocol
    * - requests that meet
      - outcome
    * - two clients, or two requests of one client, while a request is served or its reply waits
-     - the later request is dropped and counted in UDP_BAD. There is no queue, so each client must
-       wait for its reply or a time-out
-   * - a repeat of the last request served (same seq, IP source address and UDP source port) after
-       its reply
+     - queued and served in arrival order, up to three waiting. A request that finds the queue full
+       is dropped and counted in QUEUE_FULL
+   * - a repeat of the newest executed request of its source, when it was the last request executed
      - the stored reply is sent again and no register is accessed
-   * - a client's retry after another client's request was served
-     - executed again, because only the last request served is stored. Make a request whose
-       repetition matters (CONTROL, DROP_BUSY, a table write) from one client at a time
+   * - a client's retry after another client's request was executed
+     - not executed again; answered with status 4
+   * - a request after a lost one of the same source
+     - refused with status 3 and the expected seq, nothing executed
    * - a retry after a clk_sys reset
-     - executed again, because the reset clears the stored reply
+     - refused with status 3 and expected seq 0, because the reset empties the source table
    * - events and register requests from two clients
-     - events go to the address and UDP port of the last request served, a repeated one included,
-       so the event stream moves to whichever client was served last. An event already on the wire
-       keeps its destination
+     - events go to the client that last wrote EVENT_DESTINATION with bit 0 set, whatever other
+       clients request. An event already on the wire keeps its destination
+   * - a mirror read and a mirror refresh
+     - every mirror word of one request comes from one copy, because the mirrors take no new copy
+       while a request is executed
    * - an ARP or echo request while the previous reply of its kind waits
      - the later request is dropped and counted in RX_OTHER
    * - ARP, echo and register replies and events waiting for the transmitter together
