@@ -1642,7 +1642,52 @@ same way.
 
 ### 8.7 Service time
 
-(Written with the service-time measurements.)
+A register request is served in a time bounded by its entries. The bound below runs from the
+request's last byte at the PHY pins to the last byte of its reply, in clk_sys cycles of 8 ns (one
+byte on the wire), for a request that finds the engine idle and the clocks running:
+
+    T = R + 8 + A + E + W + 8 + F_reply
+
+| term | cycles | what it is |
+|---|---|---|
+| R | 13 + max(L_request, L_before - 19) | the receive FIFO passes a frame on only when it is whole and is read at one byte per cycle, so a request also waits for the readout of the frame before it (up to 12.1 us behind a 1,518-byte ping) |
+| 8 | | verdict to the first bus access |
+| A | per access 5 (clk_sys register, table write) or 13 (clk125 or clk100 register, through the bridge), plus 9 per further entry (7 per further word of a burst) | the bus accesses |
+| E | 12, 13 for a burst | last answer to the reply's first byte |
+| W | frame on the wire + 86 + 1,540 | the transmitter never interrupts a frame and sends ARP and echo replies first, so ahead of the reply are the frame already on the wire (at most the largest event, 2,564 cycles, or an echo reply), one ARP reply and one echo reply |
+| F_reply | max(64, 50 + 12N) for N entries, 64 for a burst | the reply |
+
+`L_request` is the request's frame length: max(64, 50 + 8N) bytes for a read or write of N entries
+and 54 + 4N for a burst of N words. The largest event is 4 + 20 x 31 = 624 words (READOUT_WINDOW
+0x0F0F, 10.4), a 2,542-byte frame. The default window's event is a 884-cycle frame. The bound
+assumes that at most one ARP and one echo request arrive while the reply waits. Requests of other
+clients ahead in the queue add their own service times, up to three of them.
+
+| request | idle line | bound, default window | bound, largest event |
+|---|---|---|---|
+| 1 entry, clk_sys register or table write | 1.39 us | 32.95 us (824 slots) | 46.39 us (1,160 slots) |
+| 1 entry, clk125 or clk100 register | 1.45 us | 33.02 us | 46.46 us |
+| 120 entries, clk_sys registers | 33.70 us | 57.69 us | 71.13 us |
+| 120 entries, clk125 or clk100 registers | 40.42 to 41.04 us | 65.37 us | 78.81 us |
+| 255-word burst | 33.86 us | 57.34 us | 70.78 us |
+
+ARP and echo requests are parsed as they arrive, whatever register requests wait, and their
+replies go first. An ARP reply ends at most 13 + max(64, L_before - 19) + (frame on the wire) + 86
+cycles after the request's last byte: 25.1 us with the default window and 33.3 us with the
+largest event. An echo reply of a 1,472-byte ping ends within 13 + 1,518 + (frame on the wire) +
+86 + 1,540 cycles: 37.6 us and 45.8 us.
+
+The per-access figures, the waits and the idle-line times were measured on the release 1.1 RTL
+with probes in a copy of the pin bench (20 kHz accepts, 82 requests one at a time, every access
+kind: clk_sys register 5 cycles on the bus, clk125 and clk100 registers 12 to 13, table writes 5,
+96 ns per burst word). The earlier known slow case, in which single slot-clocked entries took 100
+to 450 slots and a 12-entry read about 25 us while events streamed, had no slow access in it. It
+came from a development form of the drift case, whose accepts came every 250 slots (100 kHz, so
+events held the transmitter 71 % of the time) and which sent a 1,472-byte ping. Its requests
+waited in the receive FIFO behind the ping, then behind an event on the wire and the 12.2 us echo
+reply, and its SLOT_NOW values were sampled well after the slot the request list named. Release
+1.1 also dropped a request that arrived while the previous reply was on the wire, which the queue
+now holds instead. The release 1.2 figures measured at the pins are in the pin-bench guide.
 
 ## 9 Training and physics figures
 
