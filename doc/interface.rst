@@ -239,6 +239,88 @@ layout, and you load only a page of that layout. The board cannot tell a page of
 and would use it misread, for instance after the flash falls back to the shipping image. The
 project's loader (``model/krump/export.py``) reads VERSION first and refuses such a page.
 
+Operating point
+~~~~~~~~~~~~~~~
+
+At nominal occupancy the shipping image sets F bit 0 in 14.9 % of the slots of background alone,
+which is 3.7 MHz. If you raise FIND_THRESHOLD to 4, that rate falls to 303 kHz and the collision
+efficiency rises from 65.8 % to 75.7 %. The efficiency rises because fewer fake selections hold
+the engines, so fewer candidates of real tracks are dropped as busy. With no background, threshold
+4 costs efficiency instead (82.0 % of collisions at threshold 3, 76.4 % at threshold 4). In the upgrade image at threshold 4, write S_CUT
+97 to meet both upgrade bars with margin. The reset value 89 meets bar (b) by 1.0 point only, which
+is one standard error.
+
+The table gives both images at nominal occupancy (0.25). It comes from ``make physics`` on the
+working tree on f6cef72: test seeds 300000 to 300099, one run of 2000 slots each, 187,200 counted
+slots. The S_CUT of 97 was chosen on the tuning seeds 200000 to 200049. The samples are 16,671
+collisions with a vertex track (542 of them isolated), 28,176 vertex tracks and 187,200 slots of
+background alone. Bar (a) counts 11,912 shipped vertex tracks at threshold 3 and 14,610 at
+threshold 4, and bar (b) counts 26,195 shipped fakes at threshold 3 and 2,330 at threshold 4. Errors
+are binomial standard errors. The bars are at least 97 % for (a) and at least 40 % for (b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - image
+     - FIND_THRESHOLD
+     - S_CUT
+     - collision efficiency
+     - isolated collisions
+     - vertex tracks
+     - background F bit 0 (kHz)
+     - bar (a)
+     - bar (b)
+   * - shipping
+     - 3
+     - 93 (no effect)
+     - 65.8 ± 0.4 %
+     - 75.1 ± 1.9 %
+     - 42.3 ± 0.3 %
+     - 3720 ± 21
+     -  
+     -  
+   * - upgrade
+     - 3
+     - 89 (reset)
+     - 65.0 ± 0.4 %
+     - 73.8 ± 1.9 %
+     - 41.7 ± 0.3 %
+     - 1668 ± 14
+     - 98.3 ± 0.1 %
+     - 45.3 ± 0.3 %
+   * - shipping
+     - 4
+     - 93 (no effect)
+     - 75.7 ± 0.3 %
+     - 87.6 ± 1.4 %
+     - 51.9 ± 0.3 %
+     - 303 ± 6
+     -  
+     -  
+   * - upgrade
+     - 4
+     - 89 (reset)
+     - 75.5 ± 0.3 %
+     - 87.6 ± 1.4 %
+     - 51.5 ± 0.3 %
+     - 133 ± 4
+     - 99.1 ± 0.1 %
+     - 41.0 ± 1.0 %
+   * - upgrade
+     - 4
+     - 97 (tuned)
+     - 75.2 ± 0.3 %
+     - 87.6 ± 1.4 %
+     - 51.3 ± 0.3 %
+     - 99 ± 4
+     - 98.6 ± 0.1 %
+     - 50.4 ± 1.0 %
+
+
+On the tuning seeds, S_CUT 97 at threshold 4 keeps 98.6 % of the shipped vertex tracks and
+rejects 50.8 % of the shipped fakes (7,125 tracks and 1,173 fakes). The figures at the other
+occupancies are in ``runs/physics/figures.md`` (section "Occupancy scan").
+
 Resets
 ------
 

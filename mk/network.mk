@@ -34,9 +34,10 @@ test-export:
 	[ $$status -eq 0 ] && echo "export: committed images match" || { echo "export: committed images differ"; exit 1; }
 	$(PYTHON) -m krump.export --check
 
-# physics figures on the test seeds (outside CI)
+# physics figures and operating point on the test seeds (outside CI)
+PHYSICS_JOBS ?= 6
 physics:
-	$(NETWORK_ENV) $(PYTHON) -m krump.physics
+	$(NETWORK_ENV) $(PYTHON) -m krump.physics --jobs $(PHYSICS_JOBS)
 
 TEST_TARGETS += test-export
 FULL_TARGETS += physics

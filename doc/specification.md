@@ -1716,6 +1716,38 @@ the cut tuning allows, so no S_CUT met the rule and bar (b) fell to 4.8 %; start
 release-1.0 fitter the two agree on 99.7 %. The two bars compare the upgrade image's decision with
 the release-1.0 shipping decision on the test seeds.
 
+The physics run also gives the figures that you need to set FIND_THRESHOLD and S_CUT. They are
+taken for both images on the test seeds at occupancies 0, 0.1, 0.25 (nominal), 0.5 and 1.0 and at
+FIND_THRESHOLD 3 and 4, and each is given with its sample size n and the binomial standard error
+sqrt(p(1 - p)/n). The occupancy is the generator's background probability (2.3). Each of the three
+lanes of a link carries a background record in a data slot with that probability, and at 1.0 the
+background fills every lane that the tracks leave free. Collisions and slots within 64 slots of
+either end of a run are left out, as tracks are.
+
+A collision is the set of tracks that the generator starts in one slot, its collision slot (2.3).
+At most one collision starts in a slot. A candidate belongs to a collision when it belongs to one
+of the collision's tracks by the rule above, and only built candidates are counted, as for every
+other figure of this section.
+
+* The collision efficiency is the fraction of collisions with at least one vertex track for which
+  F bit 0 is set in the event slot of at least one candidate of the collision. The bit may have
+  been set by any candidate of that slot, including a fake or a track of another collision.
+* The isolated-collision efficiency is the same fraction over the collisions that have no other
+  collision, of any kind, within 16 slots of their collision slot.
+* The vertex-track efficiency is the fraction of vertex tracks to which a passing candidate
+  belongs, as above.
+* The background rate of F bit 0 is measured on runs of the same seeds with no collisions, so
+  that the chamber holds background alone. It is the fraction of slots with F bit 0 set, times
+  25 MHz, given in kHz. F bit 0 of neighbouring slots is correlated, so the binomial error of the
+  rate is a lower bound.
+
+The shipping decision has no score term, so S_CUT does not change the shipping figures.
+
+The operating point at FIND_THRESHOLD 4 uses an S_CUT chosen by the rule above on the tuning
+seeds at nominal occupancy, with both images at FIND_THRESHOLD 4. The same rule gives 89 at
+FIND_THRESHOLD 3, the reset value. The two upgrade bars are then measured on the test seeds against
+the shipping image at the same threshold. Reset values do not change.
+
 ## 10 Readout
 
 The readout keeps the last 512 slots of what the main path received and decided, and for every
