@@ -1348,14 +1348,19 @@ a stale entry.
 | any other seq, or a non-zero seq from a source not in the table | nothing executed, counted in REQUESTS_REFUSED | short reply, status 3 |
 
 Because the repeat is tried first, a seq-0 request from a source whose newest executed seq is 0
-is a repeat. A seq-0 request from a source not in the table takes a free entry or, when all four
-are in use, the entry of the source whose newest request was executed longest ago. That source is
+is a repeat. A seq-0 request from a source not in the table takes the lowest-numbered free entry
+or, when all four are in use, the entry of the source whose newest request was executed longest
+ago. Only executions change that order; repeats and refusals do not. That source is
 forgotten, and its next request is refused with status 3 unless its seq is 0. The stored reply is
-the reply of the last request executed. Short replies are not stored, so a refusal does not
-disturb a repeat of the last request executed.
+the reply of the last request executed, and it belongs to that request once it has been sent.
+Short replies are not stored, so a refusal does not disturb a repeat of the last request executed.
+Every reply, a stored one sent again included, goes to the Ethernet, IP and UDP source addresses
+of the request it answers. A request keeps its queue slot until its reply, full or short, has been
+sent. The check takes about 7 clk_sys cycles between the release of one request and the verdict
+on the next.
 
-A short reply has the payload `seq, 0x00, op | 0x80` and one word, with the status (3 or 4) in
-bits 31..16 and the seq that the engine expects next from this source in bits 15..0 (0 when the
+A short reply has the payload `seq, 0x00, op | 0x80` and one word (IP total length 36, padded
+to a 60-byte frame), with the status (3 or 4) in bits 31..16 and the seq that the engine expects next from this source in bits 15..0 (0 when the
 source is not in the table). These rules give a client the following behaviour (design review
 DR-21):
 
@@ -1394,8 +1399,10 @@ to the answer of its last, the status mirrors take no new copy (8.1).
 Each event from the readout is sent as one UDP datagram from port 0x4B45 to the event
 destination. An executed write of EVENT_DESTINATION with bit 0 set makes the Ethernet source
 address, IP source address and UDP source port of the request that carries it the destination,
-and one with bit 0 clear removes it. No other request moves it (design review DR-19), and an event
-already on the wire keeps its destination. The payload is the event's `event_words` words, most
+and one with bit 0 clear removes it, so that EVENT_DESTINATION and its three address words read 0.
+The destination changes when the write is answered, so of several writes in one request the last
+one holds. No other request moves it (design review DR-19), and an event already on the wire keeps
+its destination. The payload is the event's `event_words` words, most
 significant byte first. While no destination is set, after a reset included, every event is read
 from the stream, discarded and counted in EVENTS_NOWHERE. The unit never fragments a datagram, so an event over 368 words (1,472 bytes)
 gives an IP packet over 1,500 bytes, which the receiving host must accept as a jumbo frame.
