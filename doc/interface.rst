@@ -130,6 +130,10 @@ so a table load never goes on past a lost burst, and a retry is never executed t
 - Start each client with seq 0 and a request that may be repeated, such as a read of ID, because a
   seq-0 request is answered as a repeat when the board's newest seq for your source is already 0.
 - Count up by one per request. After 65,535 comes 0, which is a restart.
+- Send nothing after seq 0 until seq 0 is answered, and restart with seq 0 only when every earlier
+  request has been answered. A new process on the same IP address and UDP port must wait until
+  none of the old requests can still be queued and discard the replies it has received first; a
+  new UDP port per process avoids that (specification 8.2).
 - After a time-out, send the same request with the same seq. You get the stored reply, or status 4
   if another request was executed since.
 - On status 3, send again from the expected seq that the reply gives.

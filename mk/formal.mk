@@ -1,4 +1,4 @@
 # Protocol models (Rumur), run outside CI: make model
 .PHONY: model
 model:
-	MODEL_BUILD=$(CURDIR)/$(BUILD)/formal formal/run_models.sh
+	MODEL_BUILD=$(abspath $(BUILD))/formal formal/run_models.sh

@@ -1367,10 +1367,20 @@ DR-21):
 - Start with seq 0 and a request that may be repeated, such as a read of ID, because it is answered
   as a repeat when the board's newest seq for that source is already 0. Then count up by one per
   request (65,535 is followed by 0, a restart).
+- Send nothing after seq 0 until seq 0 is answered (a full reply, the stored reply or status 4).
+  A copy of seq 0 that arrives after a later request would be executed as a restart, and the
+  later requests could then be executed again.
+- Send seq 0 to restart only when every earlier request has been answered, at the wrap from
+  65,535 too. A process that has lost its predecessor's state and uses the same IP address and UDP
+  port must first wait until none of the predecessor's requests can still be queued (four service
+  times, 8.7), then discard every reply it has received, and only then send seq 0. Otherwise it
+  takes the old requests' replies for its own, and one of its writes can be skipped without an
+  error. A new UDP source port for every process avoids the wait.
 - After a time-out, send the same request with the same seq. It is executed at most once, and
   answered with the stored reply, or with status 4 when another request has been executed since.
 - On status 3, send again from the expected seq. A lost request makes every later one refused,
-  so a table load never goes on past a lost burst.
+  so a table load never goes on past a lost burst. A status 3 whose expected seq is above the
+  refused seq means that the refused request was executed earlier.
 - Status 4 tells you the request was executed but its reply is gone. Read back what you need.
 - Use at most four clients at a time.
 
@@ -1645,7 +1655,109 @@ same way.
 
 ### 8.6 Request protocol model
 
-(Written with the request-protocol model.)
+The Rumur model `formal/request_protocol.m` holds the request queue, the engine with its source
+table and stored reply, and the hosts that send requests, at the smallest size at which requests
+collide. There are two sources, a queue of two slots and a table of two entries. Each host sends
+seqs 0, 1 and 2, keeps at most two requests waiting and can restart once. A slot is held from
+the arrival of its request until the reply has been sent. The engine takes the request at the
+head of the queue in one step (check, table update, execution and stored reply) and sends the
+reply in the next step. The engine serves one request at a time and takes the next only after
+that reply has been sent. The check and the update therefore happen together, as 8.2 requires,
+and no second model of a pipeline is needed.
+
+The network can lose any request, and a request that finds every slot held is dropped. It can
+lose any reply, and a reply that reaches a host whose socket is full is lost as well. Frames are
+never reordered. A host sends seq 0 first and then counts up. After a time-out it sends any
+waiting request again, and on status 3 it sends again from the expected seq. It follows the
+host rules of 8.2. In particular it sends nothing after seq 0 until seq 0 is answered, and it
+restarts only when every request is answered, or after it has lost its state, once none of its
+requests can still be queued and after it has dropped every reply received so far.
+
+`make model` runs the model and the register crossing model of 6.4 with `formal/run_models.sh`
+(outside CI). The script copies the model once per variant, sets the variant's constants, and
+compiles and runs the verifier. Each variant must give its expected result, and a failing
+variant must fail at the property named in the script. Set MODEL_BUILD for the build folder and
+MODEL_THREADS for the verifier threads (3 by default).
+
+#### What the model checks
+
+Each request carries ghost fields that the board never reads: the host's generation (one per
+restart) and, in the reply, the request that the reply belongs to.
+
+| property | how it is checked |
+|---|---|
+| no request is executed twice | assertion when a request is executed |
+| each source's requests are executed in seq order with no gap | assertion when a request is executed: within a generation the seq is one above the last executed, a generation starts at seq 0, or at seq 1 when its seq 0 was answered as a repeat of the previous generation's seq 0, and an older generation is never executed after a newer one |
+| every request is answered or refused | every request taken gets one reply, and a host counts a request as done only if it was executed. Liveness "every host can finish": from every reachable state the hosts can still finish. Deadlock detection (`stuck`): every state except the end state has a rule enabled |
+| a stored reply is sent only for its own request | the host checks the request named in every full or stored reply |
+| status 4 only when the reply is gone | assertion: the repeated request is not the last request executed |
+| no reply that a host does not expect | a status 3 must carry 0 or an expected seq that the host has sent |
+
+Cover statements make a run fail unless it reaches the stored reply, status 3, status 4, a
+restart by seq 0, a drop at a full queue, a host that sends again from the expected seq, an
+older request refused after it was executed, a seq 0 of a new generation answered from the
+stored reply, a forgotten source (in the variants with a short table) and the end state.
+
+#### Variants and results
+
+The unsafe variants change one rule each, and each must fail. Results are from one run of
+`make model` with three verifier threads. A failing variant stops at its first error, so its
+state count changes from run to run.
+
+| variant | change | expected | result | states | time |
+|---|---|---|---|---|---|
+| `request-design` | | pass | pass | 664,948 | 12 s |
+| `request-queue-one` | queue of one slot | pass | pass | 140,314 | 2 s |
+| `request-table-one` | table of one entry, the seq-0 request may be executed again | pass | pass | 743,580 | 12 s |
+| `request-three-sources` | three sources, two entries, seqs 0 and 1, queue of one, the seq-0 request may be executed again | pass | pass | 1,031,470 | 26 s |
+| `request-table-one-strict` | table of one entry | fail | request executed twice | 491 | 0 s |
+| `host-pipelines-seq0` | the host sends seq 1 before seq 0 is answered | fail | request executed twice | 4,441 | 0 s |
+| `host-restarts-undrained` | the host restarts at any time | fail | reply of another request | 19,115 | 0 s |
+| `repeat-executed` | a repeat is executed again | fail | request executed twice | 77 | 0 s |
+| `no-sequence` | any seq is executed | fail | request executed out of seq order | 193 | 0 s |
+| `stored-any-source` | the stored reply is sent on a seq match from any source | fail | reply of another request | 2,739 | 0 s |
+| `seq0-restart-first` | the seq-0 row is tried before the repeat rows | fail | request executed twice | 90 | 0 s |
+| `short-replies-stored` | short replies replace the stored reply | fail | status 4 for the last request executed | 597 | 0 s |
+| `host-without-timeout` | the host never resends | fail | deadlock | 72 | 0 s |
+| `host-ignores-status3` | the host resends only its newest request and ignores status 3 | fail | liveness "every host can finish" violated | 189,320 | 4 s |
+
+The seven register crossing variants take under a second each. The whole `make model` takes
+117 s for the 21 variants, or 1 min 58 s with the compiles. Each failing variant has a pin-bench
+case that drives its trace at the pins (DR-21).
+
+#### What the model leaves out
+
+- Addresses, data, ops and counts. A request is only its source and seq, so the burst rule
+  (stop at the first word not answered ok), the bus status and the reply entries are not
+  modelled.
+- Bus timing and the register crossing, which the model of 6.4 covers. The model also leaves
+  out the time that a request waits, the ARP and echo paths, the event stream, and the
+  transmitter with its priorities.
+- Malformed requests (UDP_BAD) and the counters.
+- Frames reordered on the way to the board. The rules depend on in-order delivery from host to
+  board, which a routed network does not guarantee.
+- The seq wrap from 65,535 to 0. A host in the model has three seqs per generation. The wrap is a
+  restart and follows the restart rule of 8.2.
+- A `reset_sys`, which clears the queue, the table and the stored reply, so every host starts
+  again at seq 0 as a new source. An RXC loss keeps all three, and the frame it cuts is a loss
+  on the wire, which the model does contain.
+- More than one restart per host, and more than three sources.
+
+#### Decisions not given by 8.2
+
+- A host matches a reply to its request by seq. A reply for a seq that is not waiting answers a
+  copy already answered, and the host drops it.
+- On status 3 with an expected seq `e` between its oldest waiting seq and one past its highest
+  sent seq, a host counts every request below `e` as done and sends again from `e`. A status 3
+  for an older request (`e` above its seq) therefore means that the request was executed
+  earlier. A status 3 with expected 0 to a host past seq 0 means that its source was forgotten,
+  and the host restarts.
+- The seq-0 request is the same read of ID in every generation. A stored reply of an earlier
+  generation's seq-0 request from the same source is therefore a correct answer to it.
+- The stored reply is "this request's" when it has the same source and seq.
+- "Executed longest ago" counts executions only. A repeat or a refusal does not refresh an entry.
+- A slot is held from the request's first byte until its reply has been sent, and the one being
+  served counts.
 
 ### 8.7 Service time
 
