@@ -3,12 +3,13 @@
 ETH_BUILD := $(BUILD)/eth
 ETH_RTL := rtl/eth/ethernet.v rtl/eth/eth_core.v rtl/eth/eth_pins.v rtl/eth/eth_rx_mac.v rtl/eth/eth_rx_fifo.v \
 	rtl/eth/eth_rx_monitor.v rtl/eth/eth_count_crossing.v rtl/eth/eth_rx_parser.v \
-	rtl/eth/eth_register_engine.v rtl/eth/eth_tx.v rtl/eth/eth_counters.v
+	rtl/eth/eth_request_queue.v rtl/eth/eth_source_table.v rtl/eth/eth_register_engine.v rtl/eth/eth_tx.v \
+	rtl/eth/eth_counters.v
 ETH_PRIMS := rtl/prims/prim_iddrx1f.v rtl/prims/prim_oddrx1f.v rtl/prims/prim_delayf.v
 ETH_MODELS := sim/prims/IDDRX1F.v sim/prims/ODDRX1F.v sim/prims/DELAYF.v
 ETH_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/yosys)/ecp5/cells_bb.v
 
-.PHONY: lint-eth test-unit-eth synth-eth ooc-eth
+.PHONY: lint-eth test-unit-eth test-unit-eth-request synth-eth ooc-eth
 
 # Verilator -Wall on the unit with the vendor cell declarations
 lint-eth:
@@ -38,6 +39,29 @@ test-unit-eth: $(ETH_BUILD)/tb_eth/tb_eth $(ETH_BUILD)/script.txt
 	$(ETH_BUILD)/tb_eth/tb_eth +script=$(ETH_BUILD)/script.txt
 
 TEST_TARGETS += lint-eth test-unit-eth
+
+# Request path bench: queue, sequence rule and event destination against the script's reference;
+# then every planted fault of the reference must make the bench fail
+$(ETH_BUILD)/tb_eth_request/tb_eth_request: tb/unit/eth/tb_eth_request.sv $(ETH_RTL) $(ETH_PRIMS) \
+		$(ETH_MODELS) tb/unit/common/unit_bench.svh
+	rm -rf $(ETH_BUILD)/tb_eth_request
+	mkdir -p $(ETH_BUILD)/tb_eth_request
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	    -Itb/unit/common --top-module tb_eth_request --Mdir $(ETH_BUILD)/tb_eth_request/obj_dir \
+	    -o tb_eth_request tb/unit/eth/tb_eth_request.sv $(ETH_RTL) $(ETH_PRIMS) $(ETH_MODELS) \
+	    > $(ETH_BUILD)/tb_eth_request/build.log 2>&1 || { tail -n 30 $(ETH_BUILD)/tb_eth_request/build.log; exit 1; }
+	cp $(ETH_BUILD)/tb_eth_request/obj_dir/tb_eth_request $@
+
+$(ETH_BUILD)/request_script.txt: tb/unit/eth/request_vectors.py tb/unit/eth/eth_vectors.py
+	mkdir -p $(ETH_BUILD)
+	$(PYTHON) tb/unit/eth/request_vectors.py $@
+
+test-unit-eth-request: $(ETH_BUILD)/tb_eth_request/tb_eth_request $(ETH_BUILD)/request_script.txt
+	$(ETH_BUILD)/tb_eth_request/tb_eth_request +script=$(ETH_BUILD)/request_script.txt
+	$(PYTHON) tb/unit/eth/run_request_planted.py --bench $(ETH_BUILD)/tb_eth_request/tb_eth_request \
+	    --build $(ETH_BUILD)/request_planted
+
+TEST_TARGETS += test-unit-eth-request
 
 # Synthesis per module (hierarchy kept) and of the whole unit
 synth-eth: $(ETH_RTL) $(ETH_PRIMS)
@@ -74,8 +98,8 @@ for name, counts in sorted(hierarchy.items()):
     print("{:22}".format(name) + "".join("{:>16}".format(counts.get(cell, 0)) for cell in cells))
 print("{:22}".format("ethernet (flat)") + "".join("{:>16}".format(flat["ethernet"].get(cell, 0)) for cell in cells))
 blocks = flat["ethernet"].get("DP16KD", 0) + flat["ethernet"].get("PDPW16KD", 0)
-ok = blocks == 4
-print("block RAMs {}, expected 4: {}".format(blocks, "ok" if ok else "MISMATCH"))
+ok = blocks == 5
+print("block RAMs {}, expected 5: {}".format(blocks, "ok" if ok else "MISMATCH"))
 print("{} passed, {} failed".format(int(ok), int(not ok)))
 sys.exit(0 if ok else 1)
 endef

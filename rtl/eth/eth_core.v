@@ -37,7 +37,9 @@ module eth_core #(
     output wire         event_ready,
 
     // status
-    output wire [319:0] counters,
+    output wire [383:0] counters,
+    output wire [96:0]  event_destination,
+    output wire         request_active,
     output wire         rx_clock_present
 );
 
@@ -162,22 +164,21 @@ module eth_core #(
     wire         icmp_done;
     wire [10:0]  icmp_read_address;
     wire [7:0]   icmp_read_data;
-    wire         engine_busy;
-    wire         engine_reply_stored;
-    wire         request_start;
-    wire         request_resend;
-    wire [15:0]  request_seq;
-    wire [7:0]   request_count;
-    wire [7:0]   request_op;
-    wire [47:0]  request_mac;
-    wire [31:0]  request_ip;
-    wire [15:0]  request_port;
-    wire         destination_valid;
-    wire [8:0]   request_read_address;
-    wire [31:0]  request_read_data;
+    wire         slot_free;
+    wire         queue_write;
+    wire [7:0]   queue_write_address;
+    wire [31:0]  queue_write_data;
+    wire         request_commit;
+    wire [15:0]  arrived_seq;
+    wire [7:0]   arrived_count;
+    wire [7:0]   arrived_op;
+    wire [47:0]  arrived_mac;
+    wire [31:0]  arrived_ip;
+    wire [15:0]  arrived_port;
     wire         count_good;
     wire         count_other;
     wire         count_udp_bad;
+    wire         count_queue_full;
 
     eth_rx_parser parser (
         .clk_sys(clk_sys),
@@ -200,22 +201,83 @@ module eth_core #(
         .icmp_done(icmp_done),
         .icmp_read_address(icmp_read_address),
         .icmp_read_data(icmp_read_data),
-        .engine_busy(engine_busy),
-        .engine_reply_stored(engine_reply_stored),
-        .request_start(request_start),
-        .request_resend(request_resend),
+        .slot_free(slot_free),
+        .queue_write(queue_write),
+        .queue_write_address(queue_write_address),
+        .queue_write_data(queue_write_data),
+        .request_commit(request_commit),
+        .request_seq(arrived_seq),
+        .request_count(arrived_count),
+        .request_op(arrived_op),
+        .request_mac(arrived_mac),
+        .request_ip(arrived_ip),
+        .request_port(arrived_port),
+        .count_good(count_good),
+        .count_other(count_other),
+        .count_udp_bad(count_udp_bad),
+        .count_queue_full(count_queue_full)
+    );
+
+    // Request queue
+    wire         request_waiting;
+    wire [15:0]  request_seq;
+    wire [7:0]   request_count;
+    wire [7:0]   request_op;
+    wire [47:0]  request_mac;
+    wire [31:0]  request_ip;
+    wire [15:0]  request_port;
+    wire [7:0]   request_read_address;
+    wire [31:0]  request_read_data;
+    wire         request_release;
+
+    eth_request_queue queue (
+        .clk_sys(clk_sys),
+        .reset_sys(reset_sys),
+        .slot_free(slot_free),
+        .write(queue_write),
+        .write_address(queue_write_address),
+        .write_data(queue_write_data),
+        .commit(request_commit),
+        .commit_seq(arrived_seq),
+        .commit_count(arrived_count),
+        .commit_op(arrived_op),
+        .commit_mac(arrived_mac),
+        .commit_ip(arrived_ip),
+        .commit_port(arrived_port),
+        .waiting(request_waiting),
         .request_seq(request_seq),
         .request_count(request_count),
         .request_op(request_op),
         .request_mac(request_mac),
         .request_ip(request_ip),
         .request_port(request_port),
-        .destination_valid(destination_valid),
-        .request_read_address(request_read_address),
-        .request_read_data(request_read_data),
-        .count_good(count_good),
-        .count_other(count_other),
-        .count_udp_bad(count_udp_bad)
+        .read_address(request_read_address),
+        .read_data(request_read_data),
+        .release_slot(request_release)
+    );
+
+    // Source table
+    wire        check;
+    wire        verdict;
+    wire        verdict_resend;
+    wire        verdict_execute;
+    wire [2:0]  verdict_status;
+    wire [15:0] verdict_expected;
+    wire        reply_stored;
+
+    eth_source_table sources (
+        .clk_sys(clk_sys),
+        .reset_sys(reset_sys),
+        .check(check),
+        .check_ip(request_ip),
+        .check_port(request_port),
+        .check_seq(request_seq),
+        .verdict(verdict),
+        .verdict_resend(verdict_resend),
+        .verdict_execute(verdict_execute),
+        .verdict_status(verdict_status),
+        .verdict_expected(verdict_expected),
+        .reply_stored(reply_stored)
     );
 
     // Register engine
@@ -224,19 +286,28 @@ module eth_core #(
     wire        reply_done;
     wire [8:0]  reply_read_address;
     wire [31:0] reply_read_data;
+    wire        count_refused;
 
     eth_register_engine engine (
         .clk_sys(clk_sys),
         .reset_sys(reset_sys),
-        .request_start(request_start),
-        .request_resend(request_resend),
+        .request_waiting(request_waiting),
         .request_seq(request_seq),
         .request_count(request_count),
         .request_op(request_op),
+        .request_mac(request_mac),
+        .request_ip(request_ip),
+        .request_port(request_port),
         .request_read_address(request_read_address),
         .request_read_data(request_read_data),
-        .engine_busy(engine_busy),
-        .engine_reply_stored(engine_reply_stored),
+        .request_release(request_release),
+        .check(check),
+        .verdict(verdict),
+        .verdict_resend(verdict_resend),
+        .verdict_execute(verdict_execute),
+        .verdict_status(verdict_status),
+        .verdict_expected(verdict_expected),
+        .reply_stored(reply_stored),
         .bus_request(bus_request),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -248,7 +319,10 @@ module eth_core #(
         .reply_bytes(reply_bytes),
         .reply_done(reply_done),
         .reply_read_address(reply_read_address),
-        .reply_read_data(reply_read_data)
+        .reply_read_data(reply_read_data),
+        .event_destination(event_destination),
+        .request_active(request_active),
+        .count_refused(count_refused)
     );
 
     // Transmitter
@@ -280,10 +354,10 @@ module eth_core #(
         .reply_done(reply_done),
         .reply_read_address(reply_read_address),
         .reply_read_data(reply_read_data),
-        .destination_valid(destination_valid),
-        .destination_mac(request_mac),
-        .destination_ip(request_ip),
-        .destination_port(request_port),
+        .reply_mac(request_mac),
+        .reply_ip(request_ip),
+        .reply_port(request_port),
+        .event_destination(event_destination),
         .event_valid(event_valid),
         .event_data(event_data),
         .event_last(event_last),
@@ -314,6 +388,8 @@ module eth_core #(
         .nowhere(count_nowhere),
         .arp(count_arp),
         .icmp(count_icmp),
+        .queue_full(count_queue_full),
+        .refused(count_refused),
         .counters(counters)
     );
 

@@ -16,7 +16,9 @@ module eth_counters (
     input  wire         nowhere,
     input  wire         arp,
     input  wire         icmp,
-    output wire [319:0] counters
+    input  wire         queue_full,
+    input  wire         refused,
+    output wire [383:0] counters
 );
 
     // Add a gray count step, saturating
@@ -41,6 +43,8 @@ module eth_counters (
     reg [31:0] events_nowhere;
     reg [15:0] arp_sent;
     reg [15:0] icmp_sent;
+    reg [31:0] queue_full_count;
+    reg [31:0] refused_count;
 
     always @(posedge clk_sys) begin
         if (reset_sys) begin
@@ -55,6 +59,8 @@ module eth_counters (
             events_nowhere <= 32'd0;
             arp_sent <= 16'd0;
             icmp_sent <= 16'd0;
+            queue_full_count <= 32'd0;
+            refused_count <= 32'd0;
         end else begin
             if (good && rx_good != 32'hFFFFFFFF)
                 rx_good <= rx_good + 1'b1;
@@ -75,11 +81,15 @@ module eth_counters (
                 arp_sent <= arp_sent + 1'b1;
             if (icmp && icmp_sent != 16'hFFFF)
                 icmp_sent <= icmp_sent + 1'b1;
+            if (queue_full && queue_full_count != 32'hFFFFFFFF)
+                queue_full_count <= queue_full_count + 1'b1;
+            if (refused && refused_count != 32'hFFFFFFFF)
+                refused_count <= refused_count + 1'b1;
         end
     end
 
-    assign counters = {icmp_sent, arp_sent, events_nowhere, events_sent, udp_bad_count, tx_frames,
-                       rx_overflow, rx_other, rx_runt, rx_bad_fcs, rx_good};
+    assign counters = {refused_count, queue_full_count, icmp_sent, arp_sent, events_nowhere, events_sent,
+                       udp_bad_count, tx_frames, rx_overflow, rx_other, rx_runt, rx_bad_fcs, rx_good};
 
 endmodule
 

@@ -29,25 +29,24 @@ module eth_rx_parser (
     input  wire [10:0]  icmp_read_address,
     output reg  [7:0]   icmp_read_data,
 
-    // register request and its buffer
-    input  wire         engine_busy,
-    input  wire         engine_reply_stored,
-    output reg          request_start,
-    output reg          request_resend,
-    output reg  [15:0]  request_seq,
-    output reg  [7:0]   request_count,
-    output reg  [7:0]   request_op,
-    output reg  [47:0]  request_mac,
-    output reg  [31:0]  request_ip,
-    output reg  [15:0]  request_port,
-    output reg          destination_valid,
-    input  wire [8:0]   request_read_address,
-    output reg  [31:0]  request_read_data,
+    // register request into the queue
+    input  wire         slot_free,
+    output reg          queue_write,
+    output reg  [7:0]   queue_write_address,
+    output reg  [31:0]  queue_write_data,
+    output reg          request_commit,
+    output wire [15:0]  request_seq,
+    output wire [7:0]   request_count,
+    output wire [7:0]   request_op,
+    output wire [47:0]  request_mac,
+    output wire [31:0]  request_ip,
+    output wire [15:0]  request_port,
 
     // counts
     output reg          count_good,
     output reg          count_other,
-    output reg          count_udp_bad
+    output reg          count_udp_bad,
+    output reg          count_queue_full
 );
 
     localparam [15:0] ETHERTYPE_ARP = 16'h0806;
@@ -58,20 +57,15 @@ module eth_rx_parser (
     localparam [7:0]  PROTOCOL_UDP = 8'd17;
     localparam [7:0]  MAX_ENTRIES = 8'd120;
 
-    // Buffers. Each is written only while its reader is idle, so the read port needs no
+    // Echo buffer. It is written only while its reader is idle, so the read port needs no
     // collision logic, which would otherwise sit behind the block RAM output.
     (* no_rw_check *)
     reg [7:0]  icmp_memory [0:2047];
-    (* no_rw_check *)
-    reg [31:0] request_memory [0:511];
     reg [7:0]  icmp_read_word;
-    reg [31:0] request_read_word;
 
     always @(posedge clk_sys) begin
         icmp_read_word <= icmp_memory[icmp_read_address];
         icmp_read_data <= icmp_read_word;
-        request_read_word <= request_memory[request_read_address];
-        request_read_data <= request_read_word;
     end
 
     // Register the FIFO byte where it arrives, because the FIFO sits by its block RAM
@@ -244,9 +238,10 @@ module eth_rx_parser (
 
         if (first) begin
             // The FIFO reader leaves one idle cycle between frames, which is just enough for the
-            // previous frame's pending flags and request pulses to be current here.
+            // previous frame's pending flags and queue commit to be current here. A frame
+            // takes the free slot here and gives it back by not committing it.
             icmp_capture <= !icmp_pending;
-            request_capture <= !engine_busy && !request_start && !request_resend;
+            request_capture <= slot_free;
         end
 
         if (in_valid) begin
@@ -287,32 +282,30 @@ module eth_rx_parser (
         end
     end
 
-    // Store the echo message and the request payload
+    // Store the echo message, and the request payload in the queue slot taken
     wire [10:0] icmp_offset = position - 11'd34;
     wire [10:0] request_offset = position - 11'd46;
 
     reg        icmp_write;
     reg [10:0] icmp_write_address;
     reg [7:0]  icmp_write_data;
-    reg        request_write;
-    reg [8:0]  request_write_address;
-    reg [31:0] request_write_data;
 
-    // Register the write ports, so the position compare does not meet the block RAM setup
+    // Register the write ports, so the position compare does not meet the block RAM setup. A
+    // slot holds 256 words, and the words after them (the FCS of a 255-word burst, or bytes
+    // beyond the IP packet) are not written, because they would wrap onto the slot's first word.
     always @(posedge clk_sys) begin
         icmp_write <= in_valid && icmp_capture && field_position >= 7'd34;
         icmp_write_address <= icmp_offset;
         icmp_write_data <= in_data;
-        request_write <= in_valid && request_capture && field_position >= 7'd49 && request_offset[1:0] == 2'd3;
-        request_write_address <= request_offset[10:2];
-        request_write_data <= window;
+        queue_write <= in_valid && request_capture && field_position >= 7'd49 && request_offset[1:0] == 2'd3
+                       && !request_offset[10];
+        queue_write_address <= request_offset[9:2];
+        queue_write_data <= window;
     end
 
     always @(posedge clk_sys) begin
         if (icmp_write)
             icmp_memory[icmp_write_address] <= icmp_write_data;
-        if (request_write)
-            request_memory[request_write_address] <= request_write_data;
     end
 
     // Judge the fields as they arrive, so the last byte only combines flags
@@ -325,7 +318,6 @@ module eth_rx_parser (
     reg        icmp_ok;
     reg        udp_ours;
     reg        request_shape;
-    reg        retry;
     reg [11:0] ip_fit_position;
     reg        ip_end_reached;
 
@@ -373,8 +365,6 @@ module eth_rx_parser (
         request_shape <= count_nonzero && udp_length_ip
                          && ((op_short && count_in_range && udp_length_short)
                              || (op_burst && udp_length_burst));
-        retry <= destination_valid && (payload_seq == request_seq) && (ip_source == request_ip)
-                 && (udp_source_port == request_port) && engine_reply_stored;
         ip_fit_position <= {1'b0, ip_length[10:0]} + 12'd16;
 
         // The IP packet and the FCS fit when a byte follows position 16 + IP length
@@ -388,22 +378,28 @@ module eth_rx_parser (
     wire ip_taken = dest_match && ip_ok && ip_end_reached;
     wire judge_arp = judge && dest_match && arp_ok && !arp_pending;
     wire judge_icmp = judge && ip_taken && icmp_ok && icmp_capture;
-    wire judge_resend = judge && ip_taken && udp_ours && request_shape && request_capture && retry;
-    wire judge_request = judge && ip_taken && udp_ours && request_shape && request_capture && !retry;
-    wire judge_bad = judge && ip_taken && udp_ours && !(judge_request || judge_resend);
-    wire judge_other = judge && !(judge_arp || judge_icmp || judge_request || judge_resend || judge_bad);
+    wire judge_register = judge && ip_taken && udp_ours;
+    wire judge_request = judge_register && request_shape && request_capture;
+    wire judge_full = judge_register && request_shape && !request_capture;
+    wire judge_bad = judge_register && !request_shape;
+    wire judge_other = judge && !(judge_arp || judge_icmp || judge_register);
 
-    // Act on the verdict a cycle later, before the next frame's first byte changes the fields
+    // Act on the verdict a cycle later, before the next frame's first byte changes the fields.
+    // The commit moves the queue's write slot before that byte takes a slot.
     reg take_arp;
     reg take_icmp;
-    reg take_resend;
-    reg take_request;
     always @(posedge clk_sys) begin
         take_arp <= judge_arp && !reset_sys;
         take_icmp <= judge_icmp && !reset_sys;
-        take_resend <= judge_resend && !reset_sys;
-        take_request <= judge_request && !reset_sys;
+        request_commit <= judge_request && !reset_sys;
     end
+
+    assign request_seq = payload_seq;
+    assign request_count = payload_count;
+    assign request_op = payload_op;
+    assign request_mac = source_mac;
+    assign request_ip = ip_source;
+    assign request_port = udp_source_port;
 
     // Update the echo checksum for type 8 to 0 (RFC 1624, equation 3)
     reg [16:0] icmp_sum;
@@ -423,24 +419,15 @@ module eth_rx_parser (
             icmp_ip <= 32'd0;
             icmp_length <= 11'd0;
             icmp_checksum <= 16'd0;
-            request_start <= 1'b0;
-            request_resend <= 1'b0;
-            request_seq <= 16'd0;
-            request_count <= 8'd0;
-            request_op <= 8'd0;
-            request_mac <= 48'd0;
-            request_ip <= 32'd0;
-            request_port <= 16'd0;
-            destination_valid <= 1'b0;
             count_good <= 1'b0;
             count_other <= 1'b0;
             count_udp_bad <= 1'b0;
+            count_queue_full <= 1'b0;
         end else begin
             count_good <= judge && dest_match;
             count_other <= judge_other;
             count_udp_bad <= judge_bad;
-            request_start <= take_request;
-            request_resend <= take_resend;
+            count_queue_full <= judge_full;
 
             if (arp_done)
                 arp_pending <= 1'b0;
@@ -458,16 +445,6 @@ module eth_rx_parser (
                 icmp_ip <= ip_source;
                 icmp_length <= ip_length[10:0] - 11'd20;
                 icmp_checksum <= icmp_reply_checksum;
-            end
-
-            if (take_request || take_resend) begin
-                request_seq <= payload_seq;
-                request_count <= payload_count;
-                request_op <= payload_op;
-                request_mac <= source_mac;
-                request_ip <= ip_source;
-                request_port <= udp_source_port;
-                destination_valid <= 1'b1;
             end
         end
     end

@@ -23,18 +23,18 @@ module eth_tx (
     output wire [10:0]  icmp_read_address,
     input  wire [7:0]   icmp_read_data,
 
-    // register reply, and the destination of replies and events
+    // register reply to the request's source
     input  wire         reply_pending,
     input  wire [10:0]  reply_bytes,
     output reg          reply_done,
     output wire [8:0]   reply_read_address,
     input  wire [31:0]  reply_read_data,
-    input  wire         destination_valid,
-    input  wire [47:0]  destination_mac,
-    input  wire [31:0]  destination_ip,
-    input  wire [15:0]  destination_port,
+    input  wire [47:0]  reply_mac,
+    input  wire [31:0]  reply_ip,
+    input  wire [15:0]  reply_port,
 
-    // event stream
+    // event stream and its destination {set, mac, ip, port}
+    input  wire [96:0]  event_destination,
     input  wire         event_valid,
     input  wire [31:0]  event_data,
     input  wire         event_last,
@@ -109,6 +109,11 @@ module eth_tx (
     wire [15:0] event_total = 16'd28 + {4'd0, event_words, 2'b00};
 
     reg  [15:0] udp_length;
+
+    wire        destination_valid = event_destination[96];
+    wire [47:0] destination_mac = event_destination[95:48];
+    wire [31:0] destination_ip = event_destination[47:16];
+    wire [15:0] destination_port = event_destination[15:0];
 
     wire start_arp = arp_pending;
     wire start_icmp = !start_arp && icmp_pending;
@@ -432,9 +437,9 @@ module eth_tx (
                         icmp_sum <= icmp_checksum;
                     end else begin
                         kind <= choose_reply ? KIND_REPLY : KIND_EVENT;
-                        frame_mac <= destination_mac;
-                        frame_ip <= destination_ip;
-                        frame_port <= destination_port;
+                        frame_mac <= choose_reply ? reply_mac : destination_mac;
+                        frame_ip <= choose_reply ? reply_ip : destination_ip;
+                        frame_port <= choose_reply ? reply_port : destination_port;
                         source_port <= choose_reply ? REGISTER_PORT : EVENT_PORT;
                         ip_total <= choose_reply ? reply_total : event_total;
                         words_left <= event_words;

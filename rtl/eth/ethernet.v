@@ -41,7 +41,9 @@ module ethernet #(
     output wire         event_ready,
 
     // status
-    output wire [319:0] counters,
+    output wire [383:0] counters,
+    output wire [96:0]  event_destination,
+    output wire         request_active,
     output wire         rx_clock_present
 );
 
@@ -103,6 +105,8 @@ module ethernet #(
         .event_words(event_words),
         .event_ready(event_ready),
         .counters(counters),
+        .event_destination(event_destination),
+        .request_active(request_active),
         .rx_clock_present(rx_clock_present)
     );
 

@@ -16,7 +16,8 @@ EVENT_PORT = 0x4B45
 HOST_PORT = 40000
 
 COUNTERS = ["RX_GOOD", "RX_BAD_FCS", "RX_RUNT", "RX_OTHER", "RX_OVERFLOW", "TX_FRAMES",
-            "UDP_BAD", "EVENTS_SENT", "EVENTS_NOWHERE", "ARP_ICMP"]
+            "UDP_BAD", "EVENTS_SENT", "EVENTS_NOWHERE", "ARP_ICMP", "QUEUE_FULL", "REQUESTS_REFUSED"]
+EVENT_DESTINATION = 0x0028
 
 
 def checksum(data):
@@ -185,7 +186,6 @@ class Script:
         if not answered:
             self.counts["UDP_BAD"] += 1
             return None
-        self.destination = port
         if op == 3:
             performed, failed = 0, 0
             for k, word in enumerate(words):
@@ -200,6 +200,8 @@ class Script:
             for entry_address, data in entries:
                 value, status = self.bus.access(op == 2, entry_address, data)
                 results.append((entry_address, value, status))
+                if op == 2 and entry_address == EVENT_DESTINATION and status == 0:
+                    self.destination = port if data & 1 else None
             reply = self.register_reply(seq, len(entries), op, results, port)
         return reply
 
@@ -250,6 +252,9 @@ def build():
     script.check_counters()
 
     script.note("register read, write, read back")
+    reply = script.register_request(0, 1, [(0x0000, 0)])
+    script.expect(reply)
+    script.wait(1200)
     reply = script.register_request(1, 1, [(0x0000, 0), (0x0040, 0), (0x1234, 0)])
     script.expect(reply)
     script.wait(1200)
@@ -318,21 +323,22 @@ def build():
     script.check_counters()
 
     script.note("late register answer while ARP, ping and a second request arrive")
-    reply = script.register_request(30, 1, [(0xD0000000, 0), (0x0008, 0)])
+    reply = script.register_request(7, 1, [(0xD0000000, 0), (0x0008, 0)])
     script.wait(300)
     script.arp_request()
     script.wait(300)
     script.ping(100, sequence=31)
     script.wait(300)
-    script.register_request(31, 1, [(0x0000, 0)], answered=False)
+    queued = script.register_request(8, 1, [(0x0000, 0)])
     script.expect(reply)
+    script.expect(queued)
     script.wait(40000)
     script.check_counters()
 
     script.note("ARP, ping and register request back to back")
     script.arp_request(gap=12)
     script.ping(64, sequence=40, gap=12)
-    reply = script.register_request(41, 1, [(0x0200, 0)], gap=12)
+    reply = script.register_request(9, 1, [(0x0200, 0)], gap=12)
     script.expect(reply)
     script.wait(3000)
 
@@ -343,6 +349,11 @@ def build():
     script.arp_request(gap=12, answered=False)
     script.wait(2500)
     script.check_counters()
+
+    script.note("events go to the writer of EVENT_DESTINATION")
+    reply = script.register_request(10, 2, [(EVENT_DESTINATION, 1)])
+    script.expect(reply)
+    script.wait(1200)
 
     script.note("events of 204, 1 and 368 words")
     script.event(event_words(1, 204))
@@ -375,7 +386,7 @@ def build():
     script.check_counters()
 
     script.note("reset_sys while a request waits for a late answer, then traffic at once")
-    script.register_request(60, 1, [(0xD0000000, 0)], answered=True)
+    script.register_request(11, 1, [(0xD0000000, 0)], answered=True)
     script.wait(500)
     script.lines.append("sysreset 20")
     script.counts = dict.fromkeys(COUNTERS, 0)
@@ -387,10 +398,16 @@ def build():
     script.check_counters()
     script.arp_request(gap=0)
     script.wait(400)
-    reply = script.register_request(61, 1, [(0x0000, 0)])
+    reply = script.register_request(0, 1, [(0x0000, 0)])
     script.expect(reply)
     script.wait(1000)
     script.event(event_words(10, 8))
+    script.wait(500)
+    script.check_counters()
+    reply = script.register_request(1, 2, [(EVENT_DESTINATION, 1)])
+    script.expect(reply)
+    script.wait(1000)
+    script.event(event_words(11, 8))
     script.wait(500)
     script.check_counters()
     return script

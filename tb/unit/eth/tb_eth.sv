@@ -52,7 +52,9 @@ module tb_eth;
     logic       event_last = 1'b0;
     logic [9:0] event_words = 10'd0;
     wire        event_ready;
-    wire [319:0] counters;
+    wire [383:0] counters;
+    wire [96:0] event_destination;
+    wire        request_active;
     wire        rx_clock_present;
 
     ethernet #(
@@ -85,6 +87,8 @@ module tb_eth;
         .event_words(event_words),
         .event_ready(event_ready),
         .counters(counters),
+        .event_destination(event_destination),
+        .request_active(request_active),
         .rx_clock_present(rx_clock_present)
     );
 
@@ -314,8 +318,8 @@ module tb_eth;
             end else if (command == "event" && fields.size() > 1) begin
                 for (int i = 1; i < fields.size(); i++) event_queue.push_back(bench_hex(fields[i]));
                 event_lengths.push_back(fields.size() - 1);
-            end else if (command == "counters" && fields.size() == 11) begin
-                for (int c = 0; c < 10; c++)
+            end else if (command == "counters" && fields.size() == 13) begin
+                for (int c = 0; c < 12; c++)
                     `CHECK($sformatf("counter %0d", c), counters[32 * c +: 32], bench_hex(fields[c + 1]))
             end else if (command == "accesses" && fields.size() == 2) begin
                 `CHECK("bus accesses", bus_accesses, fields[1].atoi())
