@@ -59,6 +59,10 @@ module control_plane #(
     output wire [3:0]    drop_busy_clear,
     input  wire [31:0]   low_conditions,       // upgrade image
     input  wire [31:0]   low_bits,
+    input  wire          counter_reset,        // unit reset of the rate and drop counters
+    input  wire [31:0]   run_slots,
+    input  wire [3*32-1:0] bit_counts,         // BITS_k in [32k+31:32k]
+    input  wire [4*32-1:0] admitted,           // ADMITTED_q in [32q+31:32q]
 
     // clk125 settings
     output wire [2:0]    find_threshold,
@@ -172,7 +176,8 @@ module control_plane #(
 
     // Hold the PLL reset of HOLD until both register ports are seen in reset, so that a request
     // sent just before the hold does not wait for the outage. Always pass the reset of the PLL
-    // state, because CLKDIVF stops clk125 from HOLD on and the clk125 port is never seen held.
+    // state, because HOLD is left after its time-out also when a stopped clock kept a port from
+    // ever being seen held.
     wire sequencer_pll_reset;
     wire slot_units_held_sys;
     reg  pll_reset_gated;
@@ -197,6 +202,7 @@ module control_plane #(
         .lanes_aligned_sys(lanes_aligned_sys),
         .sync_seen_sys(sync_seen_sys),
         .run_sys(run_sys),
+        .ports_held_sys(slot_units_held_sys),
         .t_train(t_train),
         .lane_aligned_sys(lane_aligned_sys),
         .lane_down_sys(lane_down_sys),
@@ -229,7 +235,9 @@ module control_plane #(
     // Ethernet
     wire [47:0]  mac_address;
     wire [31:0]  ip_address;
-    wire [319:0] ethernet_counters;
+    wire [383:0] ethernet_counters;
+    wire [96:0]  event_destination;
+    wire         request_active;
     wire         rx_clock_present;
 
     ethernet #(
@@ -261,6 +269,8 @@ module control_plane #(
         .event_words(event_words),
         .event_ready(event_ready),
         .counters(ethernet_counters),
+        .event_destination(event_destination),
+        .request_active(request_active),
         .rx_clock_present(rx_clock_present)
     );
 
@@ -296,6 +306,8 @@ module control_plane #(
         .lane_down(lane_down_sys),
         .ethernet_counters(ethernet_counters),
         .readout_counters(readout_counters),
+        .event_destination(event_destination),
+        .request_active(request_active),
         .force_recovery(force_recovery),
         .t_lost(t_lost),
         .t_stable(t_stable),
@@ -314,6 +326,10 @@ module control_plane #(
         .drop_busy_clear(drop_busy_clear),
         .low_conditions(low_conditions),
         .low_bits(low_bits),
+        .counter_reset(counter_reset),
+        .run_slots(run_slots),
+        .bit_counts(bit_counts),
+        .admitted(admitted),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),

@@ -30,8 +30,10 @@ module control_registers #(
     input  wire [7:0]    check_retries,
     input  wire [15:0]   loss_count,
     input  wire [24:0]   lane_down,
-    input  wire [319:0]  ethernet_counters,
+    input  wire [383:0]  ethernet_counters,
     input  wire [127:0]  readout_counters,
+    input  wire [96:0]   event_destination,    // {set, mac, ip, port}
+    input  wire          request_active,       // register engine busy: mirror frozen
 
     // clk_sys settings
     output wire          force_recovery,
@@ -56,6 +58,10 @@ module control_registers #(
     input  wire [31:0]   low_conditions,       // upgrade image
     input  wire [31:0]   low_bits,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          counter_reset,        // unit reset of the counters below
+    input  wire [31:0]   run_slots,
+    input  wire [3*32-1:0] bit_counts,         // BITS_k in [32k+31:32k]
+    input  wire [4*32-1:0] admitted,           // ADMITTED_q in [32q+31:32q]
 
     // clk125 settings
     output wire [2:0]    find_threshold,
@@ -82,8 +88,31 @@ module control_registers #(
     output wire [8:0]    table_data_sys
 );
 
-    // Status mirror of the clk125 counters, with the low-threshold counters in the upgrade image
-    localparam integer MIRROR_WORDS = (UPGRADE != 0) ? 19 : 17;
+    // Clears of the clk125 counters, counted at the rising edge of their unit reset, so in the
+    // cycle in which they clear. The count has no reset and powers up at 0. The edge flag is
+    // loaded through an if, so that a four-state simulation, in which the reset is unknown
+    // for the first cycles, still counts the first reset.
+    reg [15:0] counter_clears;
+    reg        counter_reset_before;
+
+    initial begin
+        counter_clears = 16'd0;
+        counter_reset_before = 1'b0;
+    end
+
+    always @(posedge clk125) begin
+        if (counter_reset)
+            counter_reset_before <= 1'b1;
+        else
+            counter_reset_before <= 1'b0;
+        if (counter_reset && !counter_reset_before)
+            counter_clears <= counter_clears + 16'd1;
+    end
+
+    // Status mirror of the clk125 counters: LINK_STATUS, DROPS, DROPS_NO_T0 with the clears
+    // in word 13, the low-threshold counters in the upgrade image, then the rate counters
+    localparam integer RATE_BASE = (UPGRADE != 0) ? 19 : 17;
+    localparam integer MIRROR_WORDS = RATE_BASE + 8;
 
     wire [MIRROR_WORDS*32-1:0] mirror_clk125;
     wire [MIRROR_WORDS*32-1:0] mirror_sys;
@@ -97,18 +126,25 @@ module control_registers #(
         for (index = 0; index < 4; index = index + 1) begin : drop_word
             assign mirror_clk125[32*(9 + index) +: 32] = {drop_late[16*index +: 16],
                                                           drop_busy[16*index +: 16]};
-            assign mirror_clk125[32*(13 + index) +: 32] = {16'd0, drop_no_t0[16*index +: 16]};
+            if (index == 0) begin : with_clears
+                assign mirror_clk125[32*13 +: 32] = {counter_clears, drop_no_t0[15:0]};
+            end else begin : without_clears
+                assign mirror_clk125[32*(13 + index) +: 32] = {16'd0, drop_no_t0[16*index +: 16]};
+            end
         end
         if (UPGRADE != 0) begin : low_words
             assign mirror_clk125[32*17 +: 64] = {low_bits, low_conditions};
         end
     endgenerate
 
+    assign mirror_clk125[32*RATE_BASE +: 32*8] = {admitted, bit_counts, run_slots};
+
     status_mirror #(
         .WORDS(MIRROR_WORDS)
     ) mirror (
         .clk_sys(clk_sys),
         .clk125(clk125),
+        .freeze(request_active),
         .words_clk125(mirror_clk125),
         .words_sys(mirror_sys)
     );
@@ -277,6 +313,7 @@ module control_registers #(
         .lane_down(lane_down),
         .ethernet_counters(ethernet_counters),
         .readout_counters(readout_counters),
+        .event_destination(event_destination),
         .mirror_words(mirror_sys),
         .page_busy(page_busy_sys),
         .force_recovery(force_recovery),

@@ -7,6 +7,7 @@ module recovery_sequencer #(
     parameter integer STATE_TIMEOUT = 1250000,   // 10 ms in PLL, ECLK or PHASE before a retry
     parameter integer T_TRAIN_MINIMUM = 30000,   // 240 us, shortest TRAIN time-out taken
     parameter integer SYNC_TIMEOUT = 125000,     // 1 ms in SYNC before a new recovery
+    parameter integer HOLD_PORT_TIMEOUT = 64,    // HOLD cycles before the clocks stop without both ports held
     parameter integer TIMER_BITS = 24
 ) (
     input  wire       clk_sys,
@@ -23,6 +24,7 @@ module recovery_sequencer #(
     input  wire       lanes_aligned_sys,   // all 25 input lanes aligned
     input  wire       sync_seen_sys,       // timing link sync loaded the slot counter
     input  wire       run_sys,             // clk125 run state reached at slot 1024
+    input  wire       ports_held_sys,      // both register ports show their reset seen
     // lanes
     input  wire [31:0] t_train,            // T_TRAIN, 0 turns the time-out off
     input  wire [24:0] lane_aligned_sys,   // lane 3l + k of link l, bit 24 the timing lane
@@ -67,6 +69,8 @@ module recovery_sequencer #(
     localparam [TIMER_BITS-1:0] TIMEOUT = STATE_TIMEOUT[TIMER_BITS-1:0];
     localparam [TIMER_BITS-1:0] SYNC_TIME = SYNC_TIMEOUT[TIMER_BITS-1:0];
     localparam [31:0] TRAIN_MINIMUM = T_TRAIN_MINIMUM;
+    localparam integer HOLD_WAIT_LAST_VALUE = HOLD_PORT_TIMEOUT - 1;
+    localparam [6:0]  HOLD_WAIT_LAST = HOLD_WAIT_LAST_VALUE[6:0];
 
     reg [TIMER_BITS-1:0] timer;
     reg                  timer_restarted;
@@ -148,9 +152,40 @@ module recovery_sequencer #(
             abort_requested <= force_recovery || (!abort && rejoin);
     end
 
+    // Keep the clocks running in HOLD until both register ports are held, so that a request
+    // sent just before the hold is absorbed by the port's reset and not left pending for the
+    // outage. The time-out covers a clock that has already stopped, with which a port is never
+    // seen in reset. Outside HOLD the flag follows the ports, so that HOLD entered from a state
+    // with the units held stops no clock late and restarts none that is stopped.
+    reg [6:0] hold_wait;
+    reg       hold_settled;
+
+    generate
+        if (HOLD_PORT_TIMEOUT < 1 || HOLD_PORT_TIMEOUT > 128) begin : hold_timeout_out_of_range
+            recovery_sequencer_hold_port_timeout_must_be_1_to_128 check ();
+        end
+    endgenerate
+
+    initial begin
+        hold_wait = 7'd0;
+        hold_settled = 1'b0;
+    end
+
+    always @(posedge clk_sys) begin
+        if (!in_state[STATE_HOLD]) begin
+            hold_wait <= 7'd0;
+            hold_settled <= ports_held_sys;
+        end else if (!hold_settled) begin
+            hold_wait <= hold_wait + 7'd1;
+            hold_settled <= ports_held_sys || (hold_wait == HOLD_WAIT_LAST);
+        end
+    end
+
+    wire hold_done = hold_settled && clock_present;
+
     // Restart the timer on every state or step change that needs a fresh count
     wire timer_restart = reset || abort
-        || (in_state[STATE_HOLD] && clock_present)
+        || (in_state[STATE_HOLD] && hold_done)
         || (in_state[STATE_PLL] && reset_elapsed && pll_locked_sys)
         || (in_state[STATE_ECLK] && step != STEP_CHECK && step_elapsed)
         || (in_state[STATE_ECLK] && step == STEP_CHECK && (check_done_sys || timeout_elapsed))
@@ -177,7 +212,7 @@ module recovery_sequencer #(
         end else begin
             case (state)
                 STATE_HOLD: begin
-                    if (clock_present) begin
+                    if (hold_done) begin
                         enter(STATE_PLL);
                     end
                 end
@@ -278,11 +313,13 @@ module recovery_sequencer #(
 
     // Outputs by state. The clk125 control reset lasts until the phase check, because clk125
     // runs only from STEP_START on and a reset applied while it is stopped never takes effect.
+    wire clocks_stopped = (state == STATE_HOLD && hold_settled) || (state == STATE_PLL);
+
     always @(posedge clk_sys) begin
         pll_reset <= (state == STATE_HOLD) || (state == STATE_PLL && !reset_elapsed);
-        eclk_stop <= (state < STATE_ECLK) || (state == STATE_ECLK && step < STEP_START);
-        clkdiv_reset <= (state < STATE_ECLK) || (state == STATE_ECLK && step == STEP_STOP);
-        hold_control_sys <= (state < STATE_ECLK) || (state == STATE_ECLK && step != STEP_CHECK);
+        eclk_stop <= clocks_stopped || (state == STATE_ECLK && step < STEP_START);
+        clkdiv_reset <= clocks_stopped || (state == STATE_ECLK && step == STEP_STOP);
+        hold_control_sys <= clocks_stopped || (state == STATE_ECLK && step != STEP_CHECK);
         hold_links_sys <= (state < STATE_TRAIN);
         hold_main_sys <= (state < STATE_FLUSH);
         check_start_sys <= (state == STATE_ECLK && step == STEP_CHECK && !check_done_sys);

@@ -3,7 +3,7 @@
 
 module reg_block #(
     parameter integer UPGRADE = 0,
-    parameter integer MIRROR_WORDS = (UPGRADE != 0) ? 19 : 17,
+    parameter integer MIRROR_WORDS = (UPGRADE != 0) ? 27 : 25,
     parameter [23:0]  BUILD = 24'd1,
     parameter [31:0]  T_LOST_RESET = 32'd125,
     parameter [31:0]  T_STABLE_RESET = 32'd125000,
@@ -27,10 +27,12 @@ module reg_block #(
     input  wire [7:0]     check_retries,
     input  wire [15:0]    loss_count,
     input  wire [24:0]    lane_down,
-    input  wire [319:0]   ethernet_counters,
+    input  wire [383:0]   ethernet_counters,
     input  wire [127:0]   readout_counters,
-    // LINK_STATUS 0..8 bits 17..0, DROPS 0..3, DROPS_NO_T0 0..3, then LOW_CONDITIONS and
-    // LOW_BITS in the upgrade image
+    input  wire [96:0]    event_destination,   // {set, mac, ip, port}
+    // LINK_STATUS 0..8 bits 17..0, DROPS 0..3, DROPS_NO_T0 0..3 (COUNTER_CLEARS in bits 31..16
+    // of the first), LOW_CONDITIONS and LOW_BITS in the upgrade image, RUN_SLOTS, BITS_0..2,
+    // ADMITTED_0..3
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [MIRROR_WORDS*32-1:0] mirror_words,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -83,15 +85,27 @@ module reg_block #(
     localparam integer INDEX_T_LOST = 4;
     localparam integer INDEX_T_STABLE = 5;
     localparam integer INDEX_T_TRAIN = 9;
+    localparam integer INDEX_EVENT_DESTINATION = 10;
     localparam integer INDEX_MAC_HIGH = 12;
     localparam integer INDEX_MAC_LOW = 13;
     localparam integer INDEX_IP_ADDRESS = 14;
 
     localparam [WORDS-1:0] LOW_WORDS = 64'h0300_0000_0000_0000;     // 0x0E0 and 0x0E4, upgrade image
-    localparam [WORDS-1:0] KNOWN_WORDS = 64'h00FF_01FF_F6FF_73FF | ((UPGRADE != 0) ? LOW_WORDS : 64'd0);
+    localparam [WORDS-1:0] KNOWN_WORDS = 64'h3CFF_FFFF_FFFF_7FFF | ((UPGRADE != 0) ? LOW_WORDS : 64'd0);
+    // EVENT_DESTINATION is taken by the Ethernet unit, so its write only echoes the value here
     localparam [WORDS-1:0] WRITABLE_WORDS = (64'd1 << INDEX_CONTROL) | (64'd1 << INDEX_T_LOST)
-        | (64'd1 << INDEX_T_STABLE) | (64'd1 << INDEX_T_TRAIN) | (64'd1 << INDEX_MAC_HIGH)
-        | (64'd1 << INDEX_MAC_LOW) | (64'd1 << INDEX_IP_ADDRESS);
+        | (64'd1 << INDEX_T_STABLE) | (64'd1 << INDEX_T_TRAIN) | (64'd1 << INDEX_EVENT_DESTINATION)
+        | (64'd1 << INDEX_MAC_HIGH) | (64'd1 << INDEX_MAC_LOW) | (64'd1 << INDEX_IP_ADDRESS);
+
+    // Mirror words
+    localparam integer MIRROR_DROPS_NO_T0 = 13;
+    localparam integer MIRROR_RATES = MIRROR_WORDS - 8;
+
+    // Fields of the event destination
+    wire        destination_set = event_destination[96];
+    wire [47:0] destination_mac = event_destination[95:48];
+    wire [31:0] destination_ip = event_destination[47:16];
+    wire [15:0] destination_port = event_destination[15:0];
 
     reg [31:0] control;
     reg [15:0] mac_high;
@@ -115,24 +129,42 @@ module reg_block #(
         words[32*7 +: 32] = {16'd0, loss_count};
         words[32*8 +: 32] = {7'd0, lane_down};
         words[32*INDEX_T_TRAIN +: 32] = t_train;
+        words[32*INDEX_EVENT_DESTINATION +: 32] = {destination_port, 15'd0, destination_set};
+        words[32*11 +: 32] = destination_ip;
         words[32*INDEX_MAC_HIGH +: 32] = {16'd0, mac_high};
         words[32*INDEX_MAC_LOW +: 32] = mac_low;
         words[32*INDEX_IP_ADDRESS +: 32] = ip_address;
 
-        // Ethernet counters at 0x040..0x05C and 0x064..0x068, readout counters at 0x070
+        // Ethernet counters at 0x040..0x06C, readout counters at 0x070
         for (counter = 0; counter < 8; counter = counter + 1)
             words[32*(16 + counter) +: 32] = ethernet_counters[32*counter +: 32];
-        for (counter = 8; counter < 10; counter = counter + 1)
-            words[32*(17 + counter) +: 32] = ethernet_counters[32*counter +: 32];
+        words[32*24 +: 32] = ethernet_counters[32*10 +: 32];
+        words[32*25 +: 32] = ethernet_counters[32*8 +: 32];
+        words[32*26 +: 32] = ethernet_counters[32*9 +: 32];
+        words[32*27 +: 32] = ethernet_counters[32*11 +: 32];
         for (counter = 0; counter < 4; counter = counter + 1)
             words[32*(28 + counter) +: 32] = readout_counters[32*counter +: 32];
 
-        // LINK_STATUS, DROPS and DROPS_NO_T0 from the mirror
+        // LINK_STATUS from the mirror
         for (link = 0; link < 8; link = link + 1)
             words[32*(32 + link) +: 32] = {11'd0, lane_down[3*link +: 3], mirror_words[32*link +: 18]};
         words[32*40 +: 32] = {11'd0, 2'd0, lane_down[24], mirror_words[32*8 +: 18]};
-        for (counter = 9; counter < MIRROR_WORDS; counter = counter + 1)
+
+        // RUN_SLOTS, BITS_0..2, COUNTER_CLEARS and the event destination's MAC address
+        for (counter = 0; counter < 4; counter = counter + 1)
+            words[32*(41 + counter) +: 32] = mirror_words[32*(MIRROR_RATES + counter) +: 32];
+        words[32*45 +: 32] = {16'd0, mirror_words[32*MIRROR_DROPS_NO_T0 + 16 +: 16]};
+        words[32*46 +: 32] = {16'd0, destination_mac[47:32]};
+        words[32*47 +: 32] = destination_mac[31:0];
+
+        // DROPS and DROPS_NO_T0, the clears masked out, and the low-threshold counters
+        for (counter = 9; counter < MIRROR_RATES; counter = counter + 1)
             words[32*(39 + counter) +: 32] = mirror_words[32*counter +: 32];
+        words[32*(39 + MIRROR_DROPS_NO_T0) + 16 +: 16] = 16'd0;
+
+        // ADMITTED_0..3
+        for (counter = 0; counter < 4; counter = counter + 1)
+            words[32*(58 + counter) +: 32] = mirror_words[32*(MIRROR_RATES + 4 + counter) +: 32];
     end
 
     // A request passes five stages: capture, decode, gather, combine, perform. The master waits

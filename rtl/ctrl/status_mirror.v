@@ -2,10 +2,11 @@
 `default_nettype none
 
 module status_mirror #(
-    parameter integer WORDS = 17
+    parameter integer WORDS = 25
 ) (
     input  wire                clk_sys,
     input  wire                clk125,
+    input  wire                freeze,           // clk_sys: keep the copy, no new handshake
     input  wire [WORDS*32-1:0] words_clk125,     // counters
     output reg  [WORDS*32-1:0] words_sys         // copy taken in one clk125 cycle
 );
@@ -37,7 +38,8 @@ module status_mirror #(
         end
     end
 
-    // Copy them into clk_sys and ask again
+    // Copy them into clk_sys and ask again. A freeze holds the answer that has arrived until
+    // it ends, so the words read while it lasts all come from one copy.
     wire ack_seen;
     sync_level #(.STAGES(2)) ack_to_sys (
         .clk(clk_sys),
@@ -46,7 +48,7 @@ module status_mirror #(
     );
 
     always @(posedge clk_sys) begin
-        if (ack_seen == request_toggle) begin
+        if (ack_seen == request_toggle && !freeze) begin
             words_sys <= held_words;
             request_toggle <= !request_toggle;
         end

@@ -10,9 +10,7 @@ module decision #(
     input  wire         slot_start,               // 1 in phase 0
     input  wire [2:0]   phase,                    // slot phase 0..4
     input  wire [15:0]  slot,                     // local slot counter
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire         run,                      // run state of the slot (upgrade image)
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         run,                      // run state of the slot
 
     // registers, changed only at slot boundaries
     input  wire [15:0]  z_cut,                    // Z_CUT, 0.25 cm
@@ -39,7 +37,11 @@ module decision #(
 
     // low-threshold counters, wrapping (upgrade image)
     output wire [31:0]  low_conditions,           // event slots with the low condition in run
-    output wire [31:0]  low_bits                  // bit 3 set
+    output wire [31:0]  low_bits,                 // bit 3 set
+
+    // rate counters, wrapping
+    output reg  [31:0]  run_slots,                // frames formed in run
+    output reg  [3*32-1:0] bit_counts             // frames with F bit k set, in [32k+31:32k]
 );
 
     localparam QUADRANTS = 4;
@@ -331,6 +333,21 @@ module decision #(
         end else if (phase == OUTPUT_PHASE) begin
             F <= frame;
             F_valid <= frame_loaded;
+        end
+    end
+
+    // Count the frames of the run and their trigger bits 0..2 with the load of F
+    integer bit_index;
+
+    always @(posedge clk125) begin
+        if (rst_clk125) begin
+            run_slots <= 32'd0;
+            bit_counts <= {3*32{1'b0}};
+        end else if (phase == OUTPUT_PHASE && run) begin
+            run_slots <= run_slots + 32'd1;
+            for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1)
+                if (frame[bit_index])
+                    bit_counts[32*bit_index +: 32] <= bit_counts[32*bit_index +: 32] + 32'd1;
         end
     end
 

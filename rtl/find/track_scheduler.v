@@ -58,7 +58,10 @@ module track_scheduler #(
     input  wire                   drop_busy_clear,    // DROP_BUSY read (clear on read)
     output reg  [COUNT_WIDTH-1:0] drop_busy,
     output reg  [COUNT_WIDTH-1:0] drop_late,
-    output reg  [COUNT_WIDTH-1:0] drop_no_t0
+    output reg  [COUNT_WIDTH-1:0] drop_no_t0,
+
+    // admissions, wrapping
+    output reg  [31:0]            admitted
 );
 
     /* verilator lint_off UNUSEDPARAM */
@@ -752,6 +755,14 @@ module track_scheduler #(
             if (empty_drop && drop_no_t0 != COUNT_MAX)
                 drop_no_t0 <= drop_no_t0 + 1'b1;
         end
+    end
+
+    // admission counter
+    always @(posedge clk125) begin
+        if (rst125)
+            admitted <= 32'd0;
+        else if (admit)
+            admitted <= admitted + 32'd1;
     end
 
 endmodule

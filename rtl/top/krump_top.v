@@ -435,6 +435,9 @@ module krump_top #(
     wire [QUADRANTS-1:0]    fit_valid_clk100;
     wire [31:0]             low_conditions;
     wire [31:0]             low_bits;
+    wire [31:0]             run_slots;
+    wire [3*32-1:0]         bit_counts;
+    wire [QUADRANTS*32-1:0] admitted;
 
     // Table writes from the registers (clk_sys); the shipping image has no classifier
     /* verilator lint_off UNUSEDSIGNAL */
@@ -720,7 +723,8 @@ module krump_top #(
                 .drop_busy_clear(drop_busy_clear[quadrant]),
                 .drop_busy(drop_busy[16*quadrant+15:16*quadrant]),
                 .drop_late(drop_late[16*quadrant+15:16*quadrant]),
-                .drop_no_t0(drop_no_t0[16*quadrant+15:16*quadrant])
+                .drop_no_t0(drop_no_t0[16*quadrant+15:16*quadrant]),
+                .admitted(admitted[32*quadrant +: 32])
             );
 
             // Builder: inputs from the stereo windows' copy of this quadrant
@@ -999,7 +1003,9 @@ module krump_top #(
         .F(field_vector),
         .F_valid(),
         .low_conditions(low_conditions),
-        .low_bits(low_bits)
+        .low_bits(low_bits),
+        .run_slots(run_slots),
+        .bit_counts(bit_counts)
     );
 
     // The output link forms the word of slot s in phase 2 of slot s - 1, so it is given the
@@ -1122,6 +1128,7 @@ module krump_top #(
 
     wire        control_slot_start;
     wire [15:0] control_slot;
+    wire        counter_reset;
 
     slot_timing_copy #(
         .SLOT_COUNTER(1)
@@ -1131,7 +1138,7 @@ module krump_top #(
         .phase(),
         .slot_start(control_slot_start),
         .slot(control_slot),
-        .unit_reset(),
+        .unit_reset(counter_reset),
         .sync_seen(),
         .run(),
         .run_soon(),
@@ -1189,6 +1196,10 @@ module krump_top #(
         .drop_busy_clear(drop_busy_clear),
         .low_conditions(low_conditions),
         .low_bits(low_bits),
+        .counter_reset(counter_reset),
+        .run_slots(run_slots),
+        .bit_counts(bit_counts),
+        .admitted(admitted),
         .find_threshold(find_threshold),
         .z_cut(z_cut),
         .s_cut(s_cut),

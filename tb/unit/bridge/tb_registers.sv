@@ -53,8 +53,10 @@ module tb_registers #(parameter int UPGRADE = 0);
     logic [3:0]    fit_valid = '0;
     logic [15:0]   phase_error_count = 16'd7;
     logic [24:0]   lane_down = 25'h1000005;
-    logic [319:0]  ethernet_counters;
+    logic [383:0]  ethernet_counters;
     logic [127:0]  readout_counters;
+    logic [96:0]   event_destination = '0;
+    logic          request_active = 1'b0;
     logic [31:0]   low_conditions_count = 32'hC0DE_0001;
     logic [31:0]   low_bits_count = 32'h0B17_0002;
     initial begin
@@ -64,9 +66,57 @@ module tb_registers #(parameter int UPGRADE = 0);
             drop_late[16*q +: 16] = 16'(16'h0300 + q);
             drop_no_t0[16*q +: 16] = 16'(16'h0400 + q);
         end
-        for (int i = 0; i < 10; i++) ethernet_counters[32*i +: 32] = 32'(32'h0E000000 + i);
+        for (int i = 0; i < 12; i++) ethernet_counters[32*i +: 32] = 32'(32'h0E000000 + i);
         for (int i = 0; i < 4; i++) readout_counters[32*i +: 32] = 32'(32'h0D000000 + i);
     end
+
+    // Rate counters in clk125: the unit reset follows the hold through two flip-flops and
+    // clears them, as the decision and the schedulers do; each rise of it is one clear
+    logic [1:0]  counter_reset_sync = '0;
+    wire         counter_reset = counter_reset_sync[1];
+    logic [31:0] run_slots_count = '0;
+    logic [3*32-1:0] bit_counts = '0;
+    logic [4*32-1:0] admitted_counts = '0;
+    bit          rates_running = 1'b0;     // every counter moves in every clk125 cycle
+    bit          rate_load = 1'b0;
+    logic [31:0] rate_load_value [8];
+    int unsigned clears_seen = 0;
+    always @(posedge clk125) begin
+        counter_reset_sync <= {counter_reset_sync[0], hold_main_sys};
+        if (counter_reset_sync[0] && !counter_reset_sync[1]) clears_seen++;
+        if (counter_reset_sync[0]) begin
+            run_slots_count <= '0;
+            bit_counts <= '0;
+            admitted_counts <= '0;
+        end else if (rate_load) begin
+            run_slots_count <= rate_load_value[0];
+            for (int k = 0; k < 3; k++) bit_counts[32*k +: 32] <= rate_load_value[1 + k];
+            for (int q = 0; q < 4; q++) admitted_counts[32*q +: 32] <= rate_load_value[4 + q];
+        end else if (rates_running) begin
+            run_slots_count <= run_slots_count + 32'd1;
+            for (int k = 0; k < 3; k++) bit_counts[32*k +: 32] <= bit_counts[32*k +: 32] + 32'd1;
+            for (int q = 0; q < 4; q++) admitted_counts[32*q +: 32] <= admitted_counts[32*q +: 32] + 32'd1;
+        end
+    end
+
+    // value of rate word w (RUN_SLOTS, BITS_0..2, ADMITTED_0..3) as the bench drives it
+    function automatic logic [31:0] rate_input(input int word);
+        if (word == 0) return run_slots_count;
+        if (word < 4) return bit_counts[32*(word - 1) +: 32];
+        return admitted_counts[32*(word - 4) +: 32];
+    endfunction
+
+    task automatic load_rates(input logic [31:0] values [8]);
+        rate_load_value = values;
+        rate_load = 1'b1;
+        repeat (2) @(posedge clk125);
+        rate_load = 1'b0;
+    endtask
+
+    function automatic logic [31:0] rate_address(input int word);
+        if (word < 4) return 32'(32'h00A4 + 4 * word);
+        return 32'(32'h00E8 + 4 * (word - 4));
+    endfunction
 
     // Bus
     logic        bus_request = 1'b0;
@@ -110,13 +160,16 @@ module tb_registers #(parameter int UPGRADE = 0);
         .bus_status(bus_status),
         .status_bits(8'h5A), .sequence_state(3'd7), .check_retries(8'd2), .loss_count(16'd3),
         .lane_down(lane_down), .ethernet_counters(ethernet_counters),
-        .readout_counters(readout_counters),
+        .readout_counters(readout_counters), .event_destination(event_destination),
+        .request_active(request_active),
         .force_recovery(force_recovery), .t_lost(t_lost), .t_stable(t_stable), .t_train(t_train),
         .mac_address(mac_address), .ip_address(ip_address),
         .slot_start(slot_start), .slot(slot), .link_lock(link_lock), .link_aligned(link_aligned),
         .link_error_count(link_error_count), .drop_busy(drop_busy), .drop_late(drop_late),
         .drop_no_t0(drop_no_t0), .page_active(page_active), .drop_busy_clear(drop_busy_clear),
         .low_conditions(low_conditions_count), .low_bits(low_bits_count),
+        .counter_reset(counter_reset), .run_slots(run_slots_count), .bit_counts(bit_counts),
+        .admitted(admitted_counts),
         .find_threshold(find_threshold), .z_cut(z_cut), .s_cut(s_cut), .w_mult(w_mult),
         .l_acc(l_acc), .z_low(z_low), .s_low(s_low), .low_prescale(low_prescale),
         .readout_window(readout_window), .page_switch_slot(page_switch_slot),
@@ -230,6 +283,33 @@ module tb_registers #(parameter int UPGRADE = 0);
         if (UPGRADE != 0) begin
             expect_read($sformatf("%s LOW_CONDITIONS_MIRROR", label), 32'h00E0, low_conditions_count);
             expect_read($sformatf("%s LOW_BITS_MIRROR", label), 32'h00E4, low_bits_count);
+        end
+        for (int word = 0; word < 8; word++)
+            expect_read($sformatf("%s rate word %0d", label, word), rate_address(word), rate_input(word));
+        expect_read($sformatf("%s COUNTER_CLEARS", label), 32'h00B4, {16'd0, 16'(clears_seen)});
+    endtask
+
+    // Words of one request come from one copy: while the counters move in every clk125 cycle,
+    // every rate word read between the request's first access and its last answer must be equal
+    task automatic request_of_reads(input int reads, input int spacing, input bit active);
+        logic [31:0] first_value;
+        bit differ;
+        differ = 0;
+        @(negedge clk_sys);
+        for (int n = 0; n < reads; n++) begin
+            if (n == 0 && active) request_active = 1'b1;
+            if (n > 0) cycles(spacing);
+            request(1'b0, rate_address((n * 3) % 8), 32'd0);
+            `CHECK("rate word read status", last_status, 0)
+            if (n == 0) first_value = last_data;
+            else if (last_data != first_value) differ = 1;
+        end
+        request_active = 1'b0;
+        if (active) begin
+            `CHECK($sformatf("%0d reads %0d cycles apart from one copy", reads, spacing), differ, 1'b0)
+        end else begin
+            `CHECK($sformatf("%0d reads %0d cycles apart without request_active see new copies", reads, spacing),
+                   differ, 1'b1)
         end
     endtask
 
@@ -367,11 +447,39 @@ module tb_registers #(parameter int UPGRADE = 0);
         expect_read("EVENTS_SENT", 32'h005C, 32'h0E000007);
         expect_read("EVENTS_NOWHERE", 32'h0064, 32'h0E000008);
         expect_read("ARP_ICMP", 32'h0068, 32'h0E000009);
+        expect_read("QUEUE_FULL", 32'h0060, 32'h0E00000A);
+        expect_read("REQUESTS_REFUSED", 32'h006C, 32'h0E00000B);
         expect_read("READOUT 0x7C", 32'h007C, 32'h0D000003);
         expect_status("write ID refused", 1'b1, 32'h0000, 2);
-        expect_status("unknown 0x0060", 1'b0, 32'h0060, 2);
+        expect_status("QUEUE_FULL write refused", 1'b1, 32'h0060, 2);
+        expect_status("unknown 0x00F8", 1'b0, 32'h00F8, 2);
+        expect_status("unknown 0x00FC", 1'b0, 32'h00FC, 2);
         expect_status("unknown 0x0600", 1'b0, 32'h0600, 2);
         expect_status("unknown 0x1000", 1'b0, 32'h1000, 2);
+        $display("event destination words from the Ethernet unit");
+        expect_read("EVENT_DESTINATION none", 32'h0028, 32'h0);
+        expect_read("EVENT_DESTINATION_IP none", 32'h002C, 32'h0);
+        expect_read("EVENT_DESTINATION_MAC_HIGH none", 32'h00B8, 32'h0);
+        expect_read("EVENT_DESTINATION_MAC_LOW none", 32'h00BC, 32'h0);
+        event_destination = {1'b1, 48'hAA01_0203_0405, 32'hC0A8_010A, 16'hC350};
+        expect_read("EVENT_DESTINATION", 32'h0028, 32'hC350_0001);
+        expect_read("EVENT_DESTINATION_IP", 32'h002C, 32'hC0A8_010A);
+        expect_read("EVENT_DESTINATION_MAC_HIGH", 32'h00B8, 32'h0000_AA01);
+        expect_read("EVENT_DESTINATION_MAC_LOW", 32'h00BC, 32'h0203_0405);
+        access(1'b1, 32'h0028, 32'h0000_0003);
+        `CHECK("EVENT_DESTINATION write", last_status, 0)
+        `CHECK("EVENT_DESTINATION write echo", last_data, 32'h0000_0003)
+        expect_read("EVENT_DESTINATION read from the unit, not the write", 32'h0028, 32'hC350_0001);
+        expect_status("EVENT_DESTINATION_IP write refused", 1'b1, 32'h002C, 2);
+        expect_status("EVENT_DESTINATION_MAC_HIGH write refused", 1'b1, 32'h00B8, 2);
+        expect_status("EVENT_DESTINATION_MAC_LOW write refused", 1'b1, 32'h00BC, 2);
+        event_destination[96] = 1'b0;
+        access(1'b0, 32'h0028, 32'd0);
+        `CHECK("EVENT_DESTINATION bit 0 follows the unit", last_data[0], 1'b0)
+        expect_status("RUN_SLOTS write refused", 1'b1, 32'h00A4, 2);
+        expect_status("COUNTER_CLEARS write refused", 1'b1, 32'h00B4, 2);
+        expect_status("ADMITTED_3 write refused", 1'b1, 32'h00F4, 2);
+
         access(1'b1, 32'h0010, 32'd77);
         `CHECK("T_LOST write", last_status, 0)
         `CHECK("T_LOST echo", last_data, 32'd77)
@@ -431,7 +539,6 @@ module tb_registers #(parameter int UPGRADE = 0);
             expect_status("LOW_BITS write refused", 1'b1, 32'h0224, 2);
             expect_status("0x012C refused", 1'b0, 32'h012C, 2);
             expect_status("0x0228 refused", 1'b0, 32'h0228, 2);
-            expect_status("0x00E8 refused", 1'b0, 32'h00E8, 2);
         end
         expect_read("DROP_LATE_2", 32'h0218, 32'h0302);
         expect_read("LINK_ERR_8", 32'h0320, 32'h0108);
@@ -538,6 +645,27 @@ module tb_registers #(parameter int UPGRADE = 0);
             low_conditions_count = 32'h1357_9BDF;
             low_bits_count = 32'h0246_8ACE;
         end
+
+        $display("rate counters and COUNTER_CLEARS");
+        `CHECK("clears of the bench before the rate section", clears_seen, 1 + UPGRADE)
+        cycles(400);
+        read_mirrors("rates cleared");
+        load_rates('{32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0000, 32'h7FFF_FFFF,
+                     32'h1234_5678, 32'h9ABC_DEF0, 32'h0F0F_0F0F, 32'hF0F0_F0F0});
+        cycles(400);
+        read_mirrors("rates loaded");
+        expect_read("DROPS_NO_T0_0 reads COUNTER_CLEARS bits as 0", 32'h00D0, {16'd0, drop_no_t0[15:0]});
+
+        $display("mirror words of one request come from one copy");
+        load_rates('{default: 32'hFFFF_FF00});
+        rates_running = 1'b1;
+        request_of_reads(4, 10, 1'b0);
+        for (int n = 0; n < 60; n++)
+            request_of_reads(2 + n % 5, n % 23, 1'b1);
+        request_of_reads(3, 12, 1'b0);
+        rates_running = 1'b0;
+        cycles(400);
+        read_mirrors("rates stopped");
 
         $display("mirrors");
         cycles(400);
@@ -699,6 +827,9 @@ module tb_registers #(parameter int UPGRADE = 0);
         end
 
         `CHECK("some reads answered absent", absent_answers > 100, 1'b1)
+        cycles(400);
+        `CHECK("clears of the bench after the resets", clears_seen, 25 + UPGRADE)
+        read_mirrors("after the resets");
         if (UPGRADE != 0) begin
             expect_read("Z_LOW kept through the resets", 32'h0120, 32'd55);
             expect_read("S_LOW kept through the resets", 32'h0124, 32'd256);
@@ -735,6 +866,9 @@ module tb_registers #(parameter int UPGRADE = 0);
             `CHECK("first access after clk_sys reset value", bus_read_data, 32'h4B524D50)
         end
         expect_read("T_LOST back to reset value", 32'h0010, 32'd125);
+        cycles(40);
+        expect_read("COUNTER_CLEARS kept by a clk_sys reset", 32'h00B4, {16'd0, 16'(clears_seen)});
+        expect_read("DROPS_NO_T0_0 after a clk_sys reset", 32'h00D0, {16'd0, drop_no_t0[15:0]});
         expect_read("slot register kept", 32'h0104, 32'd77);
 
         bench_finish();

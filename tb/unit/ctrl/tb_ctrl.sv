@@ -372,10 +372,22 @@ module tb_ctrl;
 
     localparam int ECLK_STEP = 4;
     localparam int SYNC_TIMEOUT = 2000;
+    localparam int HOLD_PORT_TIMEOUT = 64;
+    localparam int HOLD_SLACK = 2;          // cycles the clock stop may trail its condition
+
+    // register ports: both show their reset seen port_delay cycles after the hold, or never
+    int  port_delay = 12;
+    int  held_for = 0;
+    logic ports_held = 1'b0;
+    always @(posedge clk_sys) begin
+        held_for <= hold_main ? held_for + 1 : 0;
+        ports_held <= hold_main && port_delay >= 0 && held_for >= port_delay;
+    end
 
     recovery_sequencer #(.PLL_RESET_CYCLES(8), .ECLK_STEP_CYCLES(ECLK_STEP), .STATE_TIMEOUT(5000),
-                         .SYNC_TIMEOUT(SYNC_TIMEOUT)) sequencer (
+                         .SYNC_TIMEOUT(SYNC_TIMEOUT), .HOLD_PORT_TIMEOUT(HOLD_PORT_TIMEOUT)) sequencer (
         .clk_sys(clk_sys), .reset(reset_sequencer), .force_recovery(force_recovery),
+        .ports_held_sys(ports_held),
         .clock_present(clock_present), .loss_event(sequencer_loss),
         .pll_locked_sys(pll_locked), .check_done_sys(check_done), .check_good_sys(check_good),
         .phase_found_sys(phase_found), .lanes_aligned_sys(lanes_aligned),
@@ -426,6 +438,132 @@ module tb_ctrl;
         end
     end
 
+    // HOLD order (7.2): from an entry with clk125 running, ECLKSYNCB stop, CLKDIVF reset and the
+    // clk125 control reset wait until both ports show their reset seen, or HOLD_PORT_TIMEOUT
+    // cycles in HOLD, and HOLD is left no earlier. Sample n is the n-th cycle since the entry;
+    // the sequencer can answer a port level seen in sample n from sample n + 1 on.
+    int  hold_sample = -1;
+    int  ports_seen_at = -1;
+    int  clocks_stopped_at = -1;
+    int  hold_left_at = -1;
+    bit  hold_watched = 0;
+    int  hold_entries_watched = 0;
+    int  hold_stop_sample [$];
+    int  hold_left_sample [$];
+    int  hold_ports_sample [$];
+    logic [2:0] state_before = 3'd0;
+    logic clocks_running_before = 1'b0;
+
+    function automatic int hold_condition_sample();
+        if (ports_seen_at >= 0 && ports_seen_at + 1 < HOLD_PORT_TIMEOUT) return ports_seen_at + 1;
+        return HOLD_PORT_TIMEOUT;
+    endfunction
+
+    // The time-out may count from either end of its first cycle, so it gets one cycle early.
+    function automatic int hold_earliest_sample();
+        return hold_condition_sample() - (ports_seen_at < 0 ? 1 : 0);
+    endfunction
+
+    always @(posedge clk_sys) begin
+        if (reset_sequencer) begin
+            hold_watched = 0;
+        end else begin
+            bit stop_any;
+            bit stop_all;
+            stop_any = eclk_stop || clkdiv_reset || hold_control;
+            stop_all = eclk_stop && clkdiv_reset && hold_control;
+            if (state == 3'd0 && state_before != 3'd0 && clocks_running_before) begin
+                if (hold_watched) bench_error("HOLD entered again before clk125 was stopped");
+                hold_watched = 1;
+                hold_sample = 0;
+                ports_seen_at = -1;
+                clocks_stopped_at = -1;
+                hold_left_at = -1;
+                hold_entries_watched++;
+            end else if (hold_watched)
+                hold_sample++;
+            if (hold_watched) begin
+                // the unit resets may trail the state by the one cycle of a registered output
+                if (hold_sample == 1)
+                    `CHECK("unit resets requested at the entry to HOLD", {hold_main, hold_links}, 2'b11)
+                if (state != 3'd0 && hold_left_at < 0) begin
+                    hold_left_at = hold_sample;
+                    if (hold_sample < hold_earliest_sample())
+                        bench_error($sformatf("HOLD left in cycle %0d, ports seen in %0d, time-out %0d",
+                                              hold_sample, ports_seen_at, HOLD_PORT_TIMEOUT));
+                    else bench_passed++;
+                end
+                if (stop_any) begin
+                    clocks_stopped_at = hold_sample;
+                    if (hold_sample < hold_earliest_sample())
+                        bench_error($sformatf("clk125 stopped in cycle %0d of HOLD, ports seen in %0d, time-out %0d",
+                                              hold_sample, ports_seen_at, HOLD_PORT_TIMEOUT));
+                    else bench_passed++;
+                    `CHECK("ECLKSYNCB stop, CLKDIVF reset and clk125 control reset together", stop_all, 1'b1)
+                    `CHECK("clk125 stopped by the first cycle after HOLD", hold_left_at < 0 || hold_left_at >= hold_sample, 1'b1)
+                    hold_stop_sample.push_back(clocks_stopped_at);
+                    hold_left_sample.push_back(hold_left_at);
+                    hold_ports_sample.push_back(ports_seen_at);
+                    hold_watched = 0;
+                end else if (hold_sample > hold_condition_sample() + HOLD_SLACK) begin
+                    bench_error($sformatf("clk125 still running in cycle %0d of HOLD, ports seen in %0d",
+                                          hold_sample, ports_seen_at));
+                    hold_watched = 0;
+                end
+                if (hold_watched && ports_held && ports_seen_at < 0 && state == 3'd0) ports_seen_at = hold_sample;
+            end
+            state_before = state;
+            clocks_running_before = !(eclk_stop || clkdiv_reset);
+        end
+    end
+
+    task automatic run_until(input logic [2:0] target, input int limit);
+        int cycles;
+        cycles = 0;
+        while (state != target && cycles < limit) begin
+            @(posedge clk_sys);
+            cycles++;
+        end
+        `CHECK($sformatf("state %0d reached", target), state, target)
+    endtask
+
+    // loss events and forced recoveries from RUN with the ports held after 0 to 80 cycles, or never
+    task automatic test_hold_order();
+        int delays [$] = '{0, 1, 5, 12, 30, 61, 62, 63, 64, 65, 80, -1};
+        $display("tb_ctrl: HOLD order against the register ports");
+        foreach (delays[index]) begin
+            for (int forced = 0; forced < 2; forced++) begin
+                int stop;
+                int left;
+                int seen;
+                int expected_stop;
+                port_delay = delays[index];
+                run_until(3'd7, 20000);
+                #1.0;
+                if (forced != 0) force_recovery = 1'b1;
+                else sequencer_loss = 1'b1;
+                @(posedge clk_sys);
+                #1.0;
+                force_recovery = 1'b0;
+                sequencer_loss = 1'b0;
+                run_until(3'd1, 2000);
+                @(posedge clk_sys);
+                #0.1;
+                stop = hold_stop_sample.size() > 0 ? hold_stop_sample[$] : -1;
+                left = hold_left_sample.size() > 0 ? hold_left_sample[$] : -1;
+                seen = hold_ports_sample.size() > 0 ? hold_ports_sample[$] : -1;
+                expected_stop = (seen >= 0 && seen + 1 < HOLD_PORT_TIMEOUT) ? seen + 1 : HOLD_PORT_TIMEOUT;
+                $display("tb_ctrl: %s, ports after %0d cycles: seen in HOLD cycle %0d, clk125 stopped in %0d, HOLD left in %0d",
+                         forced ? "CONTROL bit 0" : "loss event", port_delay, seen, stop, left);
+                `CHECK($sformatf("port delay %0d: clk125 stopped within %0d cycles of its condition", port_delay, HOLD_SLACK),
+                       stop >= expected_stop - 1 && stop <= expected_stop + HOLD_SLACK, 1'b1)
+                `CHECK($sformatf("port delay %0d: HOLD left with the stop or after it", port_delay), left >= stop, 1'b1)
+            end
+        end
+        port_delay = 12;
+        run_until(3'd7, 20000);
+    endtask
+
     task automatic test_sequencer();
         int order[$];
         int cycles;
@@ -460,8 +598,12 @@ module tb_ctrl;
         `CHECK("loss event returns to HOLD", state, 3'd0)
         repeat (2) @(posedge clk_sys);
         #0.1;
-        `CHECK("HOLD outputs", {pll_reset, eclk_stop, clkdiv_reset, hold_control, hold_links,
-                                hold_main, train_req},
+        `CHECK("HOLD outputs at once", {hold_links, hold_main, train_req}, 3'b111)
+        `CHECK("clk125 kept running until the ports are held", {eclk_stop, clkdiv_reset, hold_control}, 3'b000)
+        repeat (port_delay + 4) @(posedge clk_sys);
+        #0.1;
+        `CHECK("HOLD outputs once the ports are held", {pll_reset, eclk_stop, clkdiv_reset, hold_control, hold_links,
+                                                        hold_main, train_req},
                7'b111_1111)
 
         // a sync word lost: SYNC times out, the board retrains once and runs
@@ -499,6 +641,8 @@ module tb_ctrl;
         check_clk100();
         test_monitor();
         test_sequencer();
+        test_hold_order();
+        `CHECK("HOLD entries from a running clk125 watched", hold_entries_watched >= 26, 1'b1)
         bench_finish();
     end
 

@@ -202,6 +202,8 @@ module tb_decision;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] shipping_conditions, shipping_bits, companion_conditions, companion_bits;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] run_slots [3];             // shipping, upgrade, companion
+    logic [3*32-1:0] bit_counts [3];
 
     decision #(.UPGRADE(0)) shipping (
         .clk125(clk125), .rst_clk125(decision_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
@@ -210,7 +212,8 @@ module tb_decision;
         .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
         .result_theta(result_theta), .result_score(result_score),
         .F(f_shipping), .F_valid(f_valid_shipping),
-        .low_conditions(shipping_conditions), .low_bits(shipping_bits));
+        .low_conditions(shipping_conditions), .low_bits(shipping_bits),
+        .run_slots(run_slots[0]), .bit_counts(bit_counts[0]));
 
     decision #(.UPGRADE(1)) upgrade (
         .clk125(clk125), .rst_clk125(decision_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
@@ -219,7 +222,8 @@ module tb_decision;
         .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
         .result_theta(result_theta), .result_score(result_score),
         .F(f_upgrade), .F_valid(f_valid_upgrade),
-        .low_conditions(low_conditions), .low_bits(low_bits));
+        .low_conditions(low_conditions), .low_bits(low_bits),
+        .run_slots(run_slots[1]), .bit_counts(bit_counts[1]));
 
     // the upgrade with bit 3 off gives every other bit of the directed runs
     decision #(.UPGRADE(1)) companion (
@@ -229,7 +233,8 @@ module tb_decision;
         .result_valid(result_valid), .result_e(result_e), .result_z0(result_z0),
         .result_theta(result_theta), .result_score(result_score),
         .F(f_companion), .F_valid(f_valid_companion),
-        .low_conditions(companion_conditions), .low_bits(companion_bits));
+        .low_conditions(companion_conditions), .low_bits(companion_bits),
+        .run_slots(run_slots[2]), .bit_counts(bit_counts[2]));
 
     // return hand-off: results of e loaded at the end of phase 2 of e+34
     always @(posedge clk125) begin
@@ -334,6 +339,162 @@ module tb_decision;
             end
         end
     end
+
+    // Rate counters (8.5). The specification fixes no edge for their update, so the bench records
+    // per local slot the change of RUN_SLOTS and BITS_k from phase 0 to phase 0, the run level
+    // and the F bits the unit sent, and requires one fixed alignment under which every change is
+    // run(s - M) and run(s - M) & F_k(s - L), with s - M in e + 35 .. e + 37 for e = s - L.
+    localparam int RATE_QUIET_SLOTS = 45;   // slots after a reset that are not compared
+    bit          run_of [int];
+    logic [2:0]  frame_bits [3][int];
+    logic [31:0] rate_change [3][int][4];   // RUN_SLOTS, BITS_0..2
+    logic [31:0] rate_before [3][4];
+    bit          rate_baseline = 0;
+    int          rate_deposit_slot = -1;
+    int          counts_after_deposit [3][4];
+    logic [67:0] frame_of [3];
+    logic        frame_valid_of [3];
+    bit          reset_before = 1'b0;
+
+    function automatic logic [31:0] rate_word(input int unit, input int word);
+        return (word == 0) ? run_slots[unit] : bit_counts[unit][32 * (word - 1) +: 32];
+    endfunction
+
+    always @(negedge clk125) begin
+        frame_of = '{f_shipping, f_upgrade, f_companion};
+        frame_valid_of = '{f_valid_shipping, f_valid_upgrade, f_valid_companion};
+
+        // cleared by the reset: zero in every cycle that follows a reset edge
+        if (reset_before) begin
+            for (int unit = 0; unit < 3; unit++)
+                `CHECK($sformatf("unit %0d slot %h phase %0d rate counters after a reset edge", unit, slot, phase),
+                       {run_slots[unit], bit_counts[unit]}, 128'd0)
+            rate_baseline = 0;
+        end
+        reset_before = decision_reset;
+
+        if (phase == 3'd2) run_of[int'(slot)] = run;
+        if (phase == 3'd1)
+            for (int unit = 0; unit < 3; unit++)
+                if (frame_valid_of[unit]) frame_bits[unit][int'(slot) - FRAME_SLOTS] = frame_of[unit][2:0];
+
+        if (phase == 3'd0 && !decision_reset) begin
+            // near the wrap: the directed run's deposit slot
+            if (directed) begin
+                int index;
+                index = event_index(DECISION_SLOTS);
+                if (in_range(index) && events[index].deposit && rate_deposit_slot < 0) begin
+                    for (int unit = 0; unit < 3; unit++) begin
+                        if (unit == 0) begin
+                            shipping.run_slots = WRAP_START;
+                            shipping.bit_counts = {3{32'hFFFF_FFFF}};
+                        end else if (unit == 1) begin
+                            upgrade.run_slots = WRAP_START;
+                            upgrade.bit_counts = {3{32'hFFFF_FFFF}};
+                        end else begin
+                            companion.run_slots = WRAP_START;
+                            companion.bit_counts = {3{32'hFFFF_FFFF}};
+                        end
+                        rate_before[unit] = '{WRAP_START, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+                    end
+                    rate_deposit_slot = int'(slot);
+                    $display("decision: rate counters set near 2^32 in slot %h", slot);
+                    rate_baseline = 1;
+                end else
+                    record_rates();
+            end else
+                record_rates();
+        end
+    end
+
+    function automatic void record_rates();
+        for (int unit = 0; unit < 3; unit++)
+            for (int word = 0; word < 4; word++) begin
+                logic [31:0] now;
+                now = rate_word(unit, word);
+                if (rate_baseline) begin
+                    rate_change[unit][int'(slot)][word] = now - rate_before[unit][word];
+                    if (rate_deposit_slot >= 0 && now != rate_before[unit][word]) counts_after_deposit[unit][word]++;
+                end
+                rate_before[unit][word] = now;
+            end
+        rate_baseline = 1;
+    endfunction
+
+    task automatic check_rates();
+        string names [3] = '{"shipping", "upgrade", "companion"};
+        for (int unit = 0; unit < 3; unit++) begin
+            int best_mismatches;
+            int best_m;
+            int best_l;
+            int best_compared;
+            best_mismatches = -1;
+            for (int m = 0; m <= 2; m++)
+                for (int l = m + 35; l <= m + 37; l++) begin
+                    int mismatches;
+                    int compared;
+                    mismatches = 0;
+                    compared = 0;
+                    foreach (rate_change[unit][s]) begin
+                        if (s - last_reset_before(s) <= RATE_QUIET_SLOTS) continue;
+                        if (!run_of.exists(s - m) || !frame_bits[unit].exists(s - l)) continue;
+                        compared++;
+                        if (rate_change[unit][s][0] != 32'(run_of[s - m])) mismatches++;
+                        for (int k = 0; k < 3; k++)
+                            if (rate_change[unit][s][k + 1] != 32'(run_of[s - m] && frame_bits[unit][s - l][k]))
+                                mismatches++;
+                    end
+                    if (best_mismatches < 0 || mismatches < best_mismatches
+                            || (mismatches == best_mismatches && compared > best_compared)) begin
+                        best_mismatches = mismatches;
+                        best_compared = compared;
+                        best_m = m;
+                        best_l = l;
+                    end
+                end
+            $display("decision: %s rate counters, %0d slots compared, best alignment M=%0d L=%0d with %0d mismatches",
+                     names[unit], best_compared, best_m, best_l, best_mismatches);
+            `CHECK($sformatf("%s rate counters: changes equal run and F bits at one alignment", names[unit]),
+                   best_mismatches, 0)
+            `CHECK($sformatf("%s rate counters: slots compared", names[unit]), best_compared > 100, 1'b1)
+            if (best_mismatches > 0) begin
+                int shown;
+                shown = 0;
+                foreach (rate_change[unit][s]) begin
+                    bit expected_run;
+                    if (shown >= 8 || s - last_reset_before(s) <= RATE_QUIET_SLOTS) continue;
+                    if (!run_of.exists(s - best_m) || !frame_bits[unit].exists(s - best_l)) continue;
+                    expected_run = run_of[s - best_m];
+                    if (rate_change[unit][s][0] != 32'(expected_run)
+                            || rate_change[unit][s][1] != 32'(expected_run && frame_bits[unit][s - best_l][0])
+                            || rate_change[unit][s][2] != 32'(expected_run && frame_bits[unit][s - best_l][1])
+                            || rate_change[unit][s][3] != 32'(expected_run && frame_bits[unit][s - best_l][2])) begin
+                        $display("  slot %h: changes %0d %0d %0d %0d, run %0d, F[2:0] of e=%h %b", s,
+                                 rate_change[unit][s][0], rate_change[unit][s][1], rate_change[unit][s][2],
+                                 rate_change[unit][s][3], expected_run, s - best_l, frame_bits[unit][s - best_l]);
+                        shown++;
+                    end
+                end
+            end
+            if (directed)
+                for (int word = 0; word < 4; word++)
+                    `CHECK($sformatf("%s rate word %0d counted across its wrap", names[unit], word),
+                           counts_after_deposit[unit][word] > 0, 1'b1)
+        end
+    endtask
+
+    // resets seen, by slot, for the quiet rule
+    int reset_slots [$];
+    always @(negedge clk125) if (decision_reset) begin
+        if (reset_slots.size() == 0 || reset_slots[$] != int'(slot)) reset_slots.push_back(int'(slot));
+    end
+
+    function automatic int last_reset_before(input int s);
+        int last;
+        last = -1000;
+        foreach (reset_slots[i]) if (reset_slots[i] <= s) last = reset_slots[i];
+        return last;
+    endfunction
 
     int frames_checked = 0;
     int low_bits_checked = 0;
@@ -452,6 +613,7 @@ module tb_decision;
         if (!after_reset) `CHECK("frames checked", frames_checked, events.size())
         $display("decision: %0d condition slots, %0d bits set, bit 3 checked in %0d frames (%0d set), counters in %0d cycles",
                  condition_slots, bits_set, low_bits_checked, low_bits_one, counter_checks);
+        check_rates();
         if (directed) begin
             `CHECK("LOW_CONDITIONS wrapped to 0", wraps_seen, 1)
             if (low_bits_one == 0) bench_error("no bit 3 set in the directed run");

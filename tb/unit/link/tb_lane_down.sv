@@ -36,7 +36,7 @@ module tb_lane_down;
         .clk_sys(clk_sys), .reset(reset), .force_recovery(force_recovery), .clock_present(1'b1),
         .loss_event(1'b0), .pll_locked_sys(pll_locked), .check_done_sys(check_done),
         .check_good_sys(1'b1), .phase_found_sys(phase_found), .lanes_aligned_sys(lanes_aligned),
-        .sync_seen_sys(sync_seen), .run_sys(run_reached), .t_train(t_train),
+        .sync_seen_sys(sync_seen), .run_sys(run_reached), .ports_held_sys(hold_main), .t_train(t_train),
         .lane_aligned_sys(lane_aligned), .lane_down_sys(lane_down),
         .pll_reset(pll_reset), .eclk_stop(eclk_stop), .clkdiv_reset(clkdiv_reset),
         .hold_control_sys(hold_control), .hold_links_sys(hold_links), .hold_main_sys(hold_main),

@@ -127,6 +127,7 @@ module tb_scheduler;
         logic [14:0] cand_t0;
         logic [15:0] cand_e;
         logic [15:0] drop_busy, drop_late, drop_no_t0;
+        logic [31:0] admitted;
 
         track_scheduler #(.QUADRANT(q)) dut (
             .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
@@ -140,7 +141,7 @@ module tb_scheduler;
             .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row), .cand_t0(cand_t0),
             .cand_e(cand_e), .cand_page(cand_page),
             .drop_busy_clear(1'b0), .drop_busy(drop_busy), .drop_late(drop_late),
-            .drop_no_t0(drop_no_t0));
+            .drop_no_t0(drop_no_t0), .admitted(admitted));
 
         int next = 0;          // next selection to present
         int current = -1;      // selection of the current slot
@@ -191,6 +192,58 @@ module tb_scheduler;
                                lk_id[9 * a +: 9], s.id[a][j])
                         lk_data[18 * a +: 18] <= s.data[a][j];
                     end
+                end
+            end
+        end
+
+        // ADMITTED_q (8.5): the edge of its count is not fixed, so at phase 0 of every slot it must
+        // lie between the candidates released (phase 0 of e+18) and those admitted (slot f+10)
+        // so far, step by one, reach the total, and wrap; it is set near 2^32 once in the run,
+        // in a slot with no admission in flight
+        int          admitted_finds [$];
+        int          admitted_events [$];
+        int          decided_count = 0;
+        int          released_count = 0;
+        logic [31:0] admitted_base = '0;
+        logic [31:0] admitted_before = '0;
+        bit          admitted_deposited = 0;
+        int          admitted_after_deposit = 0;
+        initial begin
+            wait (total > 0);
+            foreach (selections[q][n])
+                if (selections[q][n].status == STATUS_ADMITTED) begin
+                    admitted_finds.push_back(int'(selections[q][n].find_slot));
+                    admitted_events.push_back(int'(selections[q][n].event_slot));
+                end
+            admitted_events.sort();
+        end
+
+        always @(negedge clk125) begin
+            if (in_reset_q) begin
+                `CHECK($sformatf("q=%0d slot %h phase %0d ADMITTED in reset", q, slot, phase), admitted, 32'd0)
+                admitted_before = '0;
+            end
+            if (!rst125 && !after_reset && phase == 3'd0) begin
+                logic [31:0] counted;
+                while (decided_count < admitted_finds.size() && admitted_finds[decided_count] + 10 <= int'(slot))
+                    decided_count++;
+                while (released_count < admitted_events.size()
+                       && admitted_events[released_count] + RELEASE_SLOTS + 1 <= int'(slot))
+                    released_count++;
+                counted = admitted - admitted_base;
+                `CHECK($sformatf("q=%0d slot %h ADMITTED %0d between %0d released and %0d admitted", q, slot,
+                                 counted, released_count, decided_count),
+                       int'(counted) >= released_count && int'(counted) <= decided_count, 1'b1)
+                `CHECK($sformatf("q=%0d slot %h ADMITTED steps by at most one", q, slot),
+                       admitted - admitted_before <= 32'd1, 1'b1)
+                if (admitted_deposited && admitted != admitted_before) admitted_after_deposit++;
+                admitted_before = admitted;
+                if (!admitted_deposited && int'(slot) >= FIRST_SLOT + 400 && released_count == decided_count
+                        && released_count < admitted_events.size() - 4) begin
+                    dut.admitted = 32'hFFFF_FFFE;
+                    admitted_base = 32'hFFFF_FFFE - 32'(released_count);
+                    admitted_before = 32'hFFFF_FFFE;
+                    admitted_deposited = 1;
                 end
             end
         end
@@ -275,8 +328,25 @@ module tb_scheduler;
             $display("scheduler: PAGE_SWITCH_SLOT written with page 1, slot %0d", page_switch);
         end
         wait (slot == 16'(last_find_slot + RELEASE_SLOTS + 12));
-        if (!after_reset)
+        if (!after_reset) begin
             `CHECK("candidates released", released[0] + released[1] + released[2] + released[3], admitted)
+            `CHECK("q=0 ADMITTED total", quadrant[0].admitted - quadrant[0].admitted_base, 32'(quadrant[0].admitted_events.size()))
+            `CHECK("q=1 ADMITTED total", quadrant[1].admitted - quadrant[1].admitted_base, 32'(quadrant[1].admitted_events.size()))
+            `CHECK("q=2 ADMITTED total", quadrant[2].admitted - quadrant[2].admitted_base, 32'(quadrant[2].admitted_events.size()))
+            `CHECK("q=3 ADMITTED total", quadrant[3].admitted - quadrant[3].admitted_base, 32'(quadrant[3].admitted_events.size()))
+            for (int q = 0; q < N_QUADRANTS; q++) begin
+                int counted_after;
+                bit deposited;
+                case (q)
+                    0: begin counted_after = quadrant[0].admitted_after_deposit; deposited = quadrant[0].admitted_deposited; end
+                    1: begin counted_after = quadrant[1].admitted_after_deposit; deposited = quadrant[1].admitted_deposited; end
+                    2: begin counted_after = quadrant[2].admitted_after_deposit; deposited = quadrant[2].admitted_deposited; end
+                    default: begin counted_after = quadrant[3].admitted_after_deposit; deposited = quadrant[3].admitted_deposited; end
+                endcase
+                `CHECK($sformatf("q=%0d ADMITTED set near 2^32 and counted across the wrap", q),
+                       deposited && counted_after >= 2, 1'b1)
+            end
+        end
         bench_finish();
     end
 endmodule
