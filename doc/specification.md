@@ -1636,6 +1636,13 @@ into clk_sys (8.1). A rate is their difference between two reads over the differ
 | ADMITTED_q | candidates admitted by the scheduler of quadrant q (4.4), one per fitter run | scheduler |
 | COUNTER_CLEARS | clears of these counters (bits 15..0) | register file |
 
+The decision counts RUN_SLOTS and BITS_k at the end of phase 4 of local slot `e + 36`, the edge
+that loads the F of event slot `e`, while its run flag is set. The run state starts at phase 0 of
+local slot 1024, so the first event slot counted is `e = 988`, and the first four data frames of a
+run (event slots 984 to 987, decided before the run state) are not counted. ADMITTED_q counts at
+the end of phase 4 of local slot `f + 10`, the cycle after the scheduler's admission of a
+candidate of find slot `f`. Outside the run state the scheduler admits nothing.
+
 All are 32 bits wide and wrap, which takes 171.8 s at one count per slot. A clk125 reset (HOLD to
 FLUSH, CONTROL bit 0, 7.3) clears them with the drop counters and adds one to COUNTER_CLEARS in the
 same clk125 cycle. COUNTER_CLEARS is not reset itself. It powers up at 0 and reads 1 after the
