@@ -1,7 +1,9 @@
 # Floorplan of krump_top
 
+import json
 import os
 import re
+import sys
 
 BANDS = 4
 FIRST_COLUMN = 2
@@ -16,7 +18,10 @@ CORE_COLUMNS = 24
 LEFT_LINKS = 4
 CHAIN_CELLS_PER_TILE = 8
 KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
-STORE_COPY = re.compile(r"window\[\d+\]\.(?:axial|stereo)\.unit\.copy\[(\d+)\]\.store\.")
+STORE_COPY = re.compile(r"window\[(\d+)\]\.(?:axial|stereo)\.unit\.copy\[(\d+)\]\.store\.")
+
+# Block RAM row of all four store copies of each window, axial windows first
+STORE_ROW = {0: 22, 2: 22, 4: 22, 6: 22, 1: 22, 3: 22, 5: 70, 7: 70}
 
 # Hand-off sites: sender and receiver columns side by side at the band centre
 HANDOFF_COLUMNS = 3
@@ -24,13 +29,6 @@ TO_FIT_FIRST_ROW = 30
 FROM_FIT_FIRST_ROW = 63
 SYNC_TILE = (63, 64)
 TOGGLE_TILE = (62, 64)
-
-# Regions over flip-flops stall the static legaliser on the complete image, so by default only
-# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM region are used;
-# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
-# ethernet fixes the Ethernet's block RAMs in row 22
-parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
-print(f"floorplan: parts {', '.join(parts)}")
 
 
 def band_columns(band):
@@ -49,9 +47,70 @@ def band_of(column):
 
 
 def store_copy_of(name):
-    """Quadrant whose builder or scheduler reads this segment store copy, None for other cells."""
+    """Window and reading quadrant of a segment store copy, None for other cells."""
     match = STORE_COPY.match(name)
-    return int(match.group(1)) if match else None
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def store_faults(sites):
+    """Every window's copies in its table row, one copy per quadrant, each in its quadrant's band."""
+    faults = {window: [] for window in STORE_ROW}
+    found = {window: set() for window in STORE_ROW}
+    for name, (x, y) in sorted(sites.items()):
+        window, quadrant = store_copy_of(name)
+        found.setdefault(window, set()).add(quadrant)
+        if window not in STORE_ROW:
+            faults.setdefault(window, []).append(f"{name} has no row in the table")
+        elif y != STORE_ROW[window]:
+            faults[window].append(f"{name} in row {y}, not {STORE_ROW[window]}")
+        if band_of(x) != quadrant:
+            faults[window].append(f"{name} in column {x}, outside band {quadrant}")
+    for window, quadrants in found.items():
+        missing = sorted(set(range(BANDS)) - quadrants)
+        if missing:
+            faults.setdefault(window, []).append(f"no copy on a site for quadrant {', '.join(map(str, missing))}")
+    return faults
+
+
+def check_routed(path):
+    """Check the store copies of a placed netlist (nextpnr --write) against the table."""
+    try:
+        design = json.loads(open(path).read())
+    except (OSError, ValueError) as error:
+        print(f"floorplan: cannot read {path}: {error}")
+        return 1
+    top = next(iter(design["modules"].values()))
+    sites = {}
+    for name, cell in top["cells"].items():
+        match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if cell["type"] == "DP16KD" and store_copy_of(name) is not None and match:
+            sites[name] = (int(match.group(1)), int(match.group(2)))
+    print(f"floorplan: {len(sites)} store copies placed in {path}")
+    failed = 0
+    for window, faults in sorted(store_faults(sites).items()):
+        rows = sorted({y for name, (_, y) in sites.items() if store_copy_of(name)[0] == window})
+        print(f"floorplan: window {window}: rows {', '.join(map(str, rows)) or 'none'}, "
+              + ("pass" if not faults else "FAIL"))
+        for fault in faults:
+            print(f"floorplan:   {fault}")
+        failed += bool(faults)
+    print(f"{len(STORE_ROW) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+# Outside nextpnr: check the store copies of a placed netlist
+if "ctx" not in globals():
+    if len(sys.argv) != 3 or sys.argv[1] != "--check":
+        print("usage: flow/floorplan.py --check ROUTED_JSON")
+        sys.exit(2)
+    sys.exit(check_routed(sys.argv[2]))
+
+# Regions over flip-flops stall the static legaliser on the complete image, so by default only
+# fixed sites (hand-offs, engine multipliers and block RAMs) and the block RAM region are used;
+# FLOORPLAN_PARTS=fit,classify,receivers,exclusive brings the bands and strips back, and
+# ethernet fixes the Ethernet's block RAMs in row 22
+parts = os.environ.get("FLOORPLAN_PARTS", "handoff,blocks,ebr,stores").split(",")
+print(f"floorplan: parts {', '.join(parts)}")
 
 
 def engine_of(name):
@@ -116,7 +175,10 @@ for band in range(BANDS):
 rectangle("receivers_left", 1, 1, RECEIVER_STRIP, 94)
 rectangle("receivers_right", LAST_COLUMN - RECEIVER_STRIP + 1, 1, LAST_COLUMN, 94)
 
-# Block RAM rows: the classifiers' share of row 22 and the shared rows
+# Block RAM rows: the classifiers' share of row 22, the rest of row 22 for fixed cells only, and
+# rows 70 and 82 as the shared region. The row 22 sites that the store copies leave stay empty,
+# because the placer split the Ethernet's block RAMs between them and row 70 when they were in the
+# region (clk_sys 124.4 MHz on upgrade seed 1).
 classifier_ebr = set()
 for band in range(BANDS):
     first, last = fit_columns(band)
@@ -124,10 +186,13 @@ for band in range(BANDS):
     classifier_ebr.update((x, EBR_ROW_CLASSIFY) for x in row[:CLASSIFIER_EBR_PER_BAND])
 ctx.createRectangularRegion("shared_ebr", 0, 0, 0, 0)
 shared_ebr = set()
+store_ebr = set()
 for bel, loc in ebr_bels:
-    if loc.y in (70, 82) or (loc.y == EBR_ROW_CLASSIFY and (loc.x, loc.y) not in classifier_ebr):
+    if loc.y in (70, 82):
         ctx.addBelToRegion("shared_ebr", bel)
         shared_ebr.add((loc.x, loc.y))
+    if loc.y in (70, 82) or (loc.y == EBR_ROW_CLASSIFY and (loc.x, loc.y) not in classifier_ebr):
+        store_ebr.add((loc.x, loc.y))
 regions["shared_ebr"] = None
 region_sites = {"shared_ebr": shared_ebr}
 
@@ -457,20 +522,19 @@ if "blocks" in parts:
     for name in fixed:
         plan.pop(name, None)
 
-# Each quadrant's segment store copies on fixed sites of the shared rows in its own band, row 22
-# first and nearest the band centre. A copy's port B read data leaves the block RAM 4.26 ns after
-# the clock with no register, and its only reader is that quadrant's scheduler (axial copy) or
-# builder (stereo copy). Stereo copies go last, to row 70 once row 22 is full, because the builders
-# sit lower on the die than the schedulers. A region per band stalled nextpnr's annealer, so the
-# sites are fixed like the fitter's.
-STORE_ROWS = (EBR_ROW_CLASSIFY, 70, 82)
+# Every copy of a window in the row that STORE_ROW gives the window, copy q in band q nearest the
+# band centre. A copy's port B read data leaves the block RAM 4.26 ns after the clock with no
+# register, and its only reader is that quadrant's scheduler (axial copy) or builder (stereo copy).
+# A window whose copies were split between rows 22 and 70 had its write and scrub logic stretched
+# between them (8.29 ns, release 1.1, upgrade seed 2). A region per band stalled nextpnr's
+# annealer, so the sites are fixed like the fitter's.
 ebr_site = {(loc.x, loc.y): str(bel) for bel, loc in ebr_bels}
 ebr_taken = set()
 
 # The Ethernet's block RAMs on the row 22 sites nearest the RGMII pins, ahead of the store copies
-# and at most two from one band, so that every band keeps its axial copies in row 22. It shortened
-# the parser's paths but cost clk125 and clk125_r on every seed of closure round 5, so it is not
-# a default part.
+# and at most two from one band, on sites that the store copies leave free. It shortened the
+# parser's paths but cost clk125 and clk125_r on every seed of closure round 5, so it is not a
+# default part.
 ETHERNET_PER_BAND = 2
 
 if "ethernet" in parts:
@@ -490,8 +554,11 @@ if "ethernet" in parts:
         pins = sum(columns) / len(columns)
         sites = []
         per_band = {}
-        for distance, x, y in sorted((abs(x - pins), x, y) for x, y in shared_ebr if y == EBR_ROW_CLASSIFY):
-            if len(sites) < len(names) and per_band.get(band_of(x), 0) < ETHERNET_PER_BAND:
+        windows = sum(1 for row in STORE_ROW.values() if row == EBR_ROW_CLASSIFY)
+        room = {band: sum(1 for x, y in store_ebr if y == EBR_ROW_CLASSIFY and band_of(x) == band) - windows
+                for band in range(BANDS)}
+        for distance, x, y in sorted((abs(x - pins), x, y) for x, y in store_ebr if y == EBR_ROW_CLASSIFY):
+            if len(sites) < len(names) and per_band.get(band_of(x), 0) < min(ETHERNET_PER_BAND, room[band_of(x)]):
                 sites.append((distance, x, y))
                 per_band[band_of(x)] = per_band.get(band_of(x), 0) + 1
         for name, (_, x, y) in zip(names, sites):
@@ -505,31 +572,43 @@ if "stores" in parts:
     copies = {}
     for name, cell in ctx.cells:
         if cell.type == "DP16KD" and store_copy_of(name) is not None:
-            copies.setdefault(store_copy_of(name), []).append(name)
-    for band in range(BANDS):
+            window, quadrant = store_copy_of(name)
+            copies.setdefault((quadrant, STORE_ROW.get(window)), []).append(name)
+    store_sites = {}
+
+    # Bind each band's copies row by row, the table's window order nearest the centre
+    for (band, row), names in sorted(copies.items(), key=lambda item: (item[0][0], str(item[0][1]))):
         first, last = band_columns(band)
         centre = (first + last) / 2
-        names = sorted(copies.get(band, []), key=lambda name: (".stereo." in name, name))
-        if not names:
-            continue
-        sites = sorted((STORE_ROWS.index(y), abs(x - centre), x, y) for x, y in shared_ebr - ebr_taken
-                       if first <= x <= last)
+        names.sort(key=lambda name: list(STORE_ROW).index(store_copy_of(name)[0])
+                   if store_copy_of(name)[0] in STORE_ROW else len(STORE_ROW))
+        sites = sorted((abs(x - centre), x, y) for x, y in store_ebr - ebr_taken
+                       if first <= x <= last and y == row)
         if len(sites) < len(names):
             impossible += 1
-            print(f"floorplan:   engine[{band}] store copies: {len(names)} cells, {len(sites)} sites")
-            continue
-        for name, (_, _, x, y) in zip(names, sites):
+            print(f"floorplan:   engine[{band}] store copies in row {row}: {len(names)} cells, {len(sites)} sites")
+        for name, (_, x, y) in zip(names, sites):
             ctx.cells[name].setAttr("BEL", ebr_site[(x, y)])
             fixed[name] = ebr_site[(x, y)]
-        rows = [y for _, _, _, y in sites[:len(names)]]
-        print(f"floorplan: engine[{band}] store copies: {len(names)} fixed in columns {first}-{last}, "
-              + ", ".join(f"{rows.count(row)} in row {row}" for row in STORE_ROWS if row in rows)
-              + f", last {names[-1]} at {fixed[names[-1]]}")
+            store_sites[name] = (x, y)
+            ebr_taken.add((x, y))
+        windows = ", ".join(str(store_copy_of(name)[0]) for name in names[:len(sites)])
+        print(f"floorplan: engine[{band}] store copies: {min(len(names), len(sites))} fixed in row {row} "
+              f"of {len(sites)} free sites, columns {first}-{last}, windows {windows}")
 
-# The shared rows hold the fixed store copies and Ethernet block RAMs and the shared region's cells
-shared_cells = cells["shared_ebr"]["DP16KD"] + sum(1 for name in fixed if ctx.cells[name].type == "DP16KD"
-                                                   and engine_of(name)[0] is None)
-print(f"floorplan: shared block RAM rows hold {shared_cells} of {len(shared_ebr)} sites")
+    # Check the bound sites against the table before placement
+    for window, faults in sorted(store_faults(store_sites).items()):
+        for fault in faults:
+            impossible += 1
+            print(f"floorplan:   window {window}: {fault}")
+    if not any(store_faults(store_sites).values()):
+        print(f"floorplan: store copies of {len(STORE_ROW)} windows each in one row and in their bands")
+
+# Rows 70 and 82 hold the store copies fixed there and the shared region's cells
+shared_cells = cells["shared_ebr"]["DP16KD"] + len(ebr_taken & shared_ebr)
+empty = sorted(x for x, y in store_ebr - ebr_taken if y == EBR_ROW_CLASSIFY)
+print(f"floorplan: block RAM rows 70 and 82 hold {shared_cells} of {len(shared_ebr)} sites, "
+      f"row 22 keeps {len(empty)} shared sites empty (columns {', '.join(map(str, empty))})")
 if shared_cells > len(shared_ebr):
     impossible += 1
     print("floorplan:   the shared block RAM rows hold more cells than sites")
@@ -562,7 +641,7 @@ if "handoff" in parts:
 
 # Stop before placement on a dry run or an impossible plan
 if os.environ.get("FLOORPLAN_DRY") == "1":
-    raise SystemExit("floorplan: dry run, stopping before placement")
+    raise SystemExit(f"floorplan: dry run, stopping before placement, {impossible} problems found")
 if impossible:
     raise SystemExit(f"floorplan: {impossible} regions cannot hold their cells")
 

@@ -19,8 +19,8 @@ of the band centre (columns 17, 48, 79 and 110).
 | fitter block RAMs (weights and activation tables), 8 per engine | block RAM row 46, nearest the band centre | as above |
 | classifier multipliers, 9 per engine (upgrade) | multiplier row 10, nearest the band centre | the shipping image uses no multiplier in row 10, so the classifiers never displace a shipping cell |
 | classifier block RAMs, 5 per engine (upgrade) | the classifiers' share of block RAM row 22: the first 6 sites of the engine columns | kept free in the shipping image by the block RAM region below |
-| segment store copies of quadrant q, 8 per quadrant (copy q of every window) | the shared sites of band q, row 22 first and nearest the band centre, then row 70, axial copies before stereo ones | a copy's port B read data leaves the block RAM 4.26 ns after the clock without a register, and only the scheduler (axial) or builder (stereo) of its quadrant reads it |
-| every other block RAM (readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 and the part of row 22 outside the classifiers' share | keeps the classifiers' share free in both images |
+| segment store copies, 4 per window (copy q for quadrant q) | every copy of a window in the window's row (22 or 70, see "Store copies"), copy q in band q nearest the band centre | a copy's port B read data leaves the block RAM 4.26 ns after the clock without a register, and only the scheduler (axial) or builder (stereo) of its quadrant reads it |
+| every other block RAM (readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 | keeps the classifiers' share free in both images and the row 22 sites that the store copies leave empty |
 | clk125 to clk100 hand-off senders and receivers of each engine, every group | adjacent columns at the band centre, from row 30 (to the engine) and row 63 (back), by the rule below | design review DR-12: each hand-off net stays well under its 8 ns bound on every seed |
 | slot-toggle synchroniser and its source | tiles (62, 64) and (63, 64) | the clk100 slot phase is found from this toggle; a short fixed route keeps both synchroniser outcomes legal (DR-10) |
 | slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed and keeps the sampling margin of specification 6.2 |
@@ -32,21 +32,45 @@ plan.
 ## Store copies
 
 Each segment window keeps four copies of its store, and copy q answers the lookups of quadrant q
-only. Row 22 has 28 shared sites outside the classifiers' share, against 32 copies, so the
-copies that do not fit go to row 70 of their band. Axial copies are placed first because the
-schedulers sit higher on the die than the builders.
+only. Every copy of a window is placed in one block RAM row, the row that `STORE_ROW` in the
+script gives the window, and copy q takes the free site of that row in band q nearest the band
+centre. The window's write and scrub logic drives all four copies, so it is not pulled between
+two rows.
 
-| band | columns | copies in row 22 | copies in row 70 |
+Row 22 has 28 shared sites outside the classifiers' share, 7, 8, 7 and 6 in bands 0 to 3. A
+window takes one site in every band, so row 22 holds at most six windows, and the other two go to
+row 70. The four axial windows take row 22 because the schedulers sit higher on the die than the
+builders, and stereo windows 1 and 3 take its last two places.
+
+| row | windows | sites in bands 0 / 1 / 2 / 3 | left free |
 |---|---|---|---|
-| 0 | 2 to 32 | 7 | 1 |
-| 1 | 33 to 63 | 8 | 0 |
-| 2 | 64 to 94 | 7 | 1 |
-| 3 | 95 to 125 | 6 | 2 |
+| 22 | 0, 2, 4, 6, 1, 3 | 7 / 8 / 7 / 6 | 1 / 2 / 1 / 0, kept empty |
+| 70 | 5, 7 | 13 / 14 / 13 / 12 | 11 / 12 / 11 / 10 |
+
+The readout ring, event FIFO and Ethernet take 27 block RAMs in both images and are placed in
+the region of rows 70 and 82, where the copies leave 96 of 104 sites. The four row 22 sites that
+the copies leave stay out of that region. In the first trial of this rule they were in it, and the
+placer put two of the Ethernet's four block RAMs there and two in row 70, and clk_sys missed on
+upgrade seed 1 (run record "Store copies by window"). The upgrade's classifier block RAMs stay in
+their own share of row 22, so the same table serves both images. The optional `ethernet` part
+takes only the row 22 sites that the copies leave.
+
+The script stops before placement when a row of a band has fewer free sites than the copies the
+table gives it, or when a window's bound copies are not all in its row and in their bands. After
+place and route, `python3 flow/floorplan.py --check <run>/routed.json` checks the placed copies
+the same way, one line per window.
 
 In closure round 6 a copy in row 22 reaches its reader in 5.24 to 5.76 ns and a copy in row 70
-in 6.51 to 7.03 ns, clock-to-out included. The copies were first kept to a region per band
-instead of fixed sites, and nextpnr's annealer then looped after its first iteration on every
-seed (run record "Closure round 4"), so you should give such groups sites rather than regions.
+in 6.51 to 7.03 ns, clock-to-out included. Until release 1.1 the copies of each quadrant filled
+row 22 first and took row 70 after, which split windows 5 and 7 between the rows. On upgrade seed
+2 of the release-1.1 run, window 7's scrub logic then ran from the top of the die to row 68 and
+back (8.29 ns, clk125 at 120.6 MHz). With one row per window, clk125 is 137.5 to 143.7 MHz on
+upgrade seeds 1 to 4 and seed 2 meets it at 142.5 MHz, but that seed now misses clk125_r on the
+link hold that one register sends to receivers 4 to 7 (run record "Store copies by window").
+
+The copies were first kept to a region per band instead of fixed sites, and nextpnr's annealer
+then looped after its first iteration on every seed (run record "Closure round 4"), so you should
+give such groups sites rather than regions.
 
 ## Hand-off sites
 
