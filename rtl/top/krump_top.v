@@ -141,6 +141,24 @@ module krump_top #(
         .data_out(hold_links_clk125_r)
     );
 
+    // Copy the right links' hold for each right receiver, because one register driving the
+    // receivers and gearboxes of both right banks took 5.5 ns of route to the far receivers
+    wire [LINKS-1:0] hold_right_clk125_r;
+    genvar right_link;
+    generate
+        for (right_link = 0; right_link < LINKS; right_link = right_link + 1) begin : right_hold
+            if (right_link >= LEFT_LINKS) begin : copy
+                area_register hold_copy (
+                    .clk(clk125_r),
+                    .d(hold_links_clk125_r),
+                    .q(hold_right_clk125_r[right_link])
+                );
+            end else begin : unused
+                assign hold_right_clk125_r[right_link] = 1'b1;
+            end
+        end
+    endgenerate
+
     wire hold_control_clk100;
     wire hold_main_clk100;
     wire find_phase_clk100;
@@ -247,7 +265,7 @@ module krump_top #(
                 prim_iddrx2f gearbox (
                     .eclk(eclk_r),
                     .sclk(clk125_r),
-                    .rst(hold_links_clk125_r),
+                    .rst(hold_right_clk125_r[lane / 3]),
                     .d(delayed),
                     .q(lane_bits[4*lane+3:4*lane])
                 );
@@ -333,7 +351,7 @@ module krump_top #(
                 .clk125(clk125),
                 .rst(hold_copy),
                 .clk125_r(clk125_r),
-                .rst_r(hold_links_clk125_r),
+                .rst_r(hold_right_clk125_r[link]),
                 .slot_start(slot_start),
                 .phase(phase),
                 .slot(slot),
