@@ -5,8 +5,8 @@ ETH_RTL := rtl/eth/ethernet.v rtl/eth/eth_core.v rtl/eth/eth_pins.v rtl/eth/eth_
 	rtl/eth/eth_rx_monitor.v rtl/eth/eth_count_crossing.v rtl/eth/eth_rx_parser.v \
 	rtl/eth/eth_request_queue.v rtl/eth/eth_source_table.v rtl/eth/eth_register_engine.v rtl/eth/eth_tx.v \
 	rtl/eth/eth_counters.v
-ETH_PRIMS := rtl/prims/prim_iddrx1f.v rtl/prims/prim_oddrx1f.v rtl/prims/prim_delayf.v
-ETH_MODELS := sim/prims/IDDRX1F.v sim/prims/ODDRX1F.v sim/prims/DELAYF.v
+ETH_PRIMS := rtl/prims/prim_iddrx1f.v rtl/prims/prim_oddrx1f.v rtl/prims/prim_delayf.v rtl/prims/prim_dp16kd_wide.v
+ETH_MODELS := sim/prims/IDDRX1F.v sim/prims/ODDRX1F.v sim/prims/DELAYF.v sim/prims/DP16KD.v
 ETH_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/yosys)/ecp5/cells_bb.v
 
 .PHONY: lint-eth test-unit-eth test-unit-eth-request synth-eth ooc-eth
@@ -15,10 +15,11 @@ ETH_CELLS ?= $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/
 lint-eth:
 	@test -f $(ETH_CELLS) || { echo "lint-eth: $(ETH_CELLS) missing"; echo "0 passed, 1 failed"; exit 1; }
 	mkdir -p $(ETH_BUILD)
-	printf '%s\n' '`verilator_config' 'lint_off -file "*/ecp5/cells_bb.v"' > $(ETH_BUILD)/lint.vlt
+	printf '%s\n' '`verilator_config' 'lint_off -file "*/ecp5/cells_bb.v"' 'lint_off -file "*sim/prims/DP16KD.v"' \
+	    > $(ETH_BUILD)/lint.vlt
 	@echo "lint-eth: verilator -Wall on ethernet"
-	@if verilator --lint-only -Wall --top-module ethernet $(ETH_BUILD)/lint.vlt $(ETH_CELLS) \
-	    $(ETH_RTL) $(ETH_PRIMS); then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
+	@if verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module ethernet $(ETH_BUILD)/lint.vlt $(ETH_CELLS) \
+	    $(ETH_RTL) $(ETH_PRIMS) sim/prims/DP16KD.v; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
 
 # Unit bench: RGMII PHY model, stub register slave and event source against the script
 $(ETH_BUILD)/tb_eth/tb_eth: tb/unit/eth/tb_eth.sv $(ETH_RTL) $(ETH_PRIMS) $(ETH_MODELS) \
@@ -136,13 +137,13 @@ open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 endef
 export ETH_WRAPPER_PY
 
-ETH_CORE_RTL := $(filter-out rtl/eth/ethernet.v rtl/eth/eth_pins.v,$(ETH_RTL))
+ETH_CORE_RTL := $(filter-out rtl/eth/ethernet.v rtl/eth/eth_pins.v,$(ETH_RTL)) rtl/prims/prim_dp16kd_wide.v
 
 ETH_OOC_SEED ?= 1
 
 ooc-eth: $(ETH_RTL)
 	mkdir -p $(ETH_BUILD)/ooc
-	TMPDIR=/tmp yosys -q -p "read_verilog $(ETH_CORE_RTL); hierarchy -top eth_core; proc; \
+	TMPDIR=/tmp yosys -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog $(ETH_CORE_RTL); hierarchy -top eth_core; proc; \
 	  write_json $(ETH_BUILD)/ooc/ports.json" > /dev/null
 	$(PYTHON) -c "$$ETH_WRAPPER_PY" $(ETH_BUILD)/ooc/ports.json $(ETH_BUILD)/ooc/wrapper.v
 	TMPDIR=/tmp yosys -q -l $(ETH_BUILD)/ooc/synth.log \

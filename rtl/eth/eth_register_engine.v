@@ -40,7 +40,7 @@ module eth_register_engine (
     output reg  [10:0] reply_bytes,
     input  wire        reply_done,
     input  wire [8:0]  reply_read_address,
-    output reg  [31:0] reply_read_data,
+    output wire [31:0] reply_read_data,
 
     // event destination {set, mac, ip, port}, execution in progress, refusals
     output reg  [96:0] event_destination,
@@ -62,9 +62,6 @@ module eth_register_engine (
 
     // Reply buffer, read only while no entry is written. The stored reply takes at most 361
     // words, and a short reply is written to the last two words, so it leaves the stored one whole.
-    (* no_rw_check *)
-    reg [31:0] reply_memory [0:511];
-    reg [31:0] reply_read_word;
     reg        reply_write;
     reg [8:0]  reply_write_address;
     reg [31:0] reply_write_data;
@@ -73,12 +70,21 @@ module eth_register_engine (
     wire [8:0] reply_memory_address = reply_short ? {SHORT_WORDS[8:1], reply_read_address[0]}
                                                   : reply_read_address;
 
-    always @(posedge clk_sys) begin
-        if (reply_write)
-            reply_memory[reply_write_address] <= reply_write_data;
-        reply_read_word <= reply_memory[reply_memory_address];
-        reply_read_data <= reply_read_word;
-    end
+    // Read through the block's output register, because the block RAM's own clock-to-out left
+    // 3.7 ns of a clk_sys cycle for the route to the transmitter; the latency stays two cycles
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] reply_read_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    prim_dp16kd_wide reply_memory (
+        .clock(clk_sys),
+        .write_enable(reply_write),
+        .write_address(reply_write_address),
+        .write_data({4'd0, reply_write_data}),
+        .read_enable(1'b1),
+        .read_address(reply_memory_address),
+        .read_data(reply_read_word)
+    );
+    assign reply_read_data = reply_read_word[31:0];
 
     reg [2:0]  state;
     reg [2:0]  step;

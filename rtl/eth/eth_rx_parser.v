@@ -284,11 +284,29 @@ module eth_rx_parser (
 
     // Store the echo message, and the request payload in the queue slot taken
     wire [10:0] icmp_offset = position - 11'd34;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [10:0] request_offset = position - 11'd46;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg        icmp_write;
     reg [10:0] icmp_write_address;
     reg [7:0]  icmp_write_data;
+
+    // Flag the bytes at positions 49 to 1069, whose words fit a queue slot, one byte ahead. As a
+    // compare of the offset, the test took 11 logic levels in front of the queue's write port.
+    reg in_request_words;
+    always @(posedge clk_sys) begin
+        if (reset_sys || reset_reader)
+            in_request_words <= 1'b0;
+        else if (in_valid) begin
+            if (in_last)
+                in_request_words <= 1'b0;
+            else if (position == 11'd48)
+                in_request_words <= 1'b1;
+            else if (position == 11'd1069)
+                in_request_words <= 1'b0;
+        end
+    end
 
     // Register the write ports, so the position compare does not meet the block RAM setup. A
     // slot holds 256 words, and the words after them (the FCS of a 255-word burst, or bytes
@@ -297,8 +315,7 @@ module eth_rx_parser (
         icmp_write <= in_valid && icmp_capture && field_position >= 7'd34;
         icmp_write_address <= icmp_offset;
         icmp_write_data <= in_data;
-        queue_write <= in_valid && request_capture && field_position >= 7'd49 && request_offset[1:0] == 2'd3
-                       && !request_offset[10];
+        queue_write <= in_valid && request_capture && in_request_words && position[1:0] == 2'd1;
         queue_write_address <= request_offset[9:2];
         queue_write_data <= window;
     end
