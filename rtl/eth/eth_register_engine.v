@@ -202,12 +202,12 @@ module eth_register_engine (
                     case (step)
                         3'd0: request_read_address <= burst ? 8'd0 : {entry[6:0], 1'b0};
                         3'd1: request_read_address <= burst ? entry_next : {entry[6:0], 1'b1};
-                        3'd3: begin
+                        3'd4: begin
                             entry_address <= request_read_data;
                             if (entry == 8'd0)
                                 base_address <= request_read_data;
                         end
-                        3'd4: begin
+                        3'd5: begin
                             entry_data <= request_read_data;
                             bus_request <= 1'b1;
                             bus_write <= burst || (request_op == 8'd2);

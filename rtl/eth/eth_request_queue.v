@@ -37,6 +37,7 @@ module eth_request_queue (
     reg [31:0]  memory [0:1023];
     reg [127:0] headers [0:3];
     reg [31:0]  read_word;
+    reg [31:0]  read_near;
     reg [127:0] header;
 
     reg [1:0] write_slot;
@@ -47,7 +48,11 @@ module eth_request_queue (
         if (write)
             memory[{write_slot, write_address}] <= write_data;
         read_word <= memory[{read_slot, read_address}];
-        read_data <= read_word;
+
+        // Register the block's output once more, so that a register can sit by the block; the
+        // read crossed the die from the block RAM's own output in closure round 10 (8.98 ns)
+        read_near <= read_word;
+        read_data <= read_near;
     end
 
     always @(posedge clk_sys) begin

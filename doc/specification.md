@@ -1777,8 +1777,8 @@ byte on the wire), for a request that finds the engine idle and the clocks runni
 | term | cycles | what it is |
 |---|---|---|
 | R | 13 + max(L_request, L_before - 19) | the receive FIFO passes a frame on only when it is whole and is read at one byte per cycle, so a request also waits for the readout of the frame before it (up to 12.1 us behind a 1,518-byte ping) |
-| 8 | | verdict to the first bus access |
-| A | per access 5 (clk_sys register, table write) or 13 (clk125 or clk100 register, through the bridge), plus 9 per further entry (7 per further word of a burst) | the bus accesses |
+| 8 | | verdict to the first bus access, and about 7 more for the sequence check |
+| A | per access 5 (clk_sys register, table write) or 13 (clk125 or clk100 register, through the bridge), plus 10 per further entry (8 per further word of a burst) | the bus accesses |
 | E | 12, 13 for a burst | last answer to the reply's first byte |
 | W | frame on the wire + 86 + 1,540 | the transmitter never interrupts a frame and sends ARP and echo replies first, so ahead of the reply are the frame already on the wire (at most the largest event, 2,564 cycles, or an echo reply), one ARP reply and one echo reply |
 | F_reply | max(64, 50 + 12N) for N entries, 64 for a burst | the reply |
