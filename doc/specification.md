@@ -1789,13 +1789,13 @@ and 54 + 4N for a burst of N words. The largest event is 4 + 20 x 31 = 624 words
 assumes that at most one ARP and one echo request arrive while the reply waits. Requests of other
 clients ahead in the queue add their own service times, up to three of them.
 
-| request | idle line | bound, default window | bound, largest event |
+| request | idle line, release 1.1 (measured) | bound, default window | bound, largest event |
 |---|---|---|---|
-| 1 entry, clk_sys register or table write | 1.39 us | 32.95 us (824 slots) | 46.39 us (1,160 slots) |
-| 1 entry, clk125 or clk100 register | 1.45 us | 33.02 us | 46.46 us |
-| 120 entries, clk_sys registers | 33.70 us | 57.69 us | 71.13 us |
-| 120 entries, clk125 or clk100 registers | 40.42 to 41.04 us | 65.37 us | 78.81 us |
-| 255-word burst | 33.86 us | 57.34 us | 70.78 us |
+| 1 entry, clk_sys register or table write | 1.39 us | 33.01 us (826 slots) | 46.45 us (1,162 slots) |
+| 1 entry, clk125 or clk100 register | 1.45 us | 33.08 us | 46.52 us |
+| 120 entries, clk_sys registers | 33.70 us | 58.71 us | 72.15 us |
+| 120 entries, clk125 or clk100 registers | 40.42 to 41.04 us | 66.39 us | 79.83 us |
+| 255-word burst | 33.86 us | 59.44 us | 72.88 us |
 
 ARP and echo requests are parsed as they arrive, whatever register requests wait, and their
 replies go first. An ARP reply ends at most 13 + max(64, L_before - 19) + (frame on the wire) + 86
