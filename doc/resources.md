@@ -15,24 +15,29 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of the release-1.1 run of `768995b` (`make synth` and `make synth-upgrade` on
-a clean clone, run record "Release 1.1"). The release-1.0 totals were 57,240 and 61,467 LUT4.
+from the flat netlists of closure round 11 (`make synth` and `make synth-upgrade` on a clean clone
+of `c61d23c`, the release 1.2 RTL). The release-1.1 totals were 57,204 and 62,087 LUT4 and the
+release-1.0 totals 57,240 and 61,467.
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,583 | 0 | 0 | 8,583 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,941 | 32 | 0 | 7,940 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,209 | 0 | 0 | 17,190 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,177 | 0 | 0 | 7,273 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,477 | 32 | 72 | 7,543 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,269 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 584 | 0 | 0 | 940 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,312 | 23 | 0 | 2,303 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 5,216 | 4 | 0 | 5,333 | 4 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 705 | 0 | 0 | 713 | 0 | 0 | |
-| total | 57,204 | 91 | 72 | 62,087 | 111 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,610 | 0 | 0 | 8,638 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,931 | 32 | 0 | 7,944 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,190 | 0 | 0 | 17,228 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,252 | 0 | 0 | 7,447 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,493 | 32 | 72 | 7,536 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,258 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 719 | 0 | 0 | 1,111 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,305 | 23 | 0 | 2,277 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 6,449 | 5 | 0 | 6,552 | 5 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 713 | 0 | 0 | 688 | 0 | 0 | |
+| total | 58,662 | 92 | 72 | 63,679 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
-Against the release-1.0 upgrade image the change adds about 620 LUT4: the occupancy count of the
+Release 1.2 adds about 1,450 LUT4 to the shipping image and 1,600 to the upgrade image: the request
+queue, the source table and the short replies of the Ethernet unit (about 650, and one more block
+RAM for the queue's second half), the event destination and the wider register map (about 500),
+the rate counters in the decision and the schedulers (about 300, and about 1,000 flip-flops with
+the wider mirror). Against the release-1.0 upgrade image, release 1.1 added about 620 LUT4: the occupancy count of the
 builders (about 90), the 13-input schedules of the fitters and classifiers (about 110), the
 low-threshold bit with its prescale count and two 32-bit counters (about 300) and the new
 registers and mirrors (about 140). The shipping image's function is that of release 1.0; its
@@ -48,7 +53,8 @@ path. The Ethernet, register and clock-monitor group holds the Ethernet core and
 multiplexer gathered in registered groups over the mirrors and status registers. The block RAM
 count is below the estimates: the fitters use 8 EBR each (five weight blocks and three activation
 tables), the classifiers 5 each, the windows 4 each (one store copy per quadrant), the readout 23
-(ring 15, event FIFO 8) and the Ethernet receive path 4. The upgrade image uses 108 multipliers,
+(ring 15, event FIFO 8) and the Ethernet unit 5 (receive FIFO, echo buffer, two for the request queue
+and the reply buffer). The upgrade image uses 108 multipliers,
 69 % of the device.
 
 ## Clocks and sites
