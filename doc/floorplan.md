@@ -165,5 +165,18 @@ and the parser's compare became a table lookup (run record "Closure round 7").
 
 Upgrade seed 2 misses clk125 because window 7, whose copies come last in the store-copy order,
 has three of its four copies in row 70 and one in row 22, and its write and scrub logic is
-stretched between the rows (8.29 ns). Keeping every copy of one window in one row would avoid it;
-it has not been tried.
+stretched between the rows (8.29 ns). The window-row rule of the store copies removes it (run
+record "Store copies by window": upgrade seed 2 at clk125 142.5 MHz on the release 1.1 RTL).
+
+The release 1.2 RTL was placed with the window-row rule in closure rounds 9 to 11 (run records
+"Closure round 9" to "Closure round 11"). No window path is among the worst clk125 paths of any
+seed.
+
+| image | seeds that meet every clock, rounds 9 / 10 / 11 | round 11 clk125, seeds 1 / 2 / 3 / 4 | round 11 clk_sys |
+|---|---|---|---|
+| shipping | 4 / 4 / 4 of 4 | 148.1 / 141.6 / 138.7 / 135.9 | 145.2 / 138.0 / 145.4 / 148.5 |
+| upgrade | 3 and 4 / 4 / 2, 3 and 4 | 134.5 / 134.3 / 131.8 / 141.8 | 118.9 / 143.4 / 133.4 / 126.2 |
+
+The upgrade image's committed seed misses clk_sys in round 11 on the reply buffer's read into the
+transmitter and the event FIFO's descriptor write, both Ethernet and readout paths in clk_sys that
+the floorplan leaves to the placer.
