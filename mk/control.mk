@@ -14,10 +14,10 @@ lint-control:
 	@test -f $(CONTROL_CELLS) || { echo "lint-control: $(CONTROL_CELLS) missing"; exit 1; }
 	mkdir -p $(CONTROL_BUILD)
 	$(PYTHON) flow/sources.py | sed "s|^|$(CURDIR)/|" > $(CONTROL_BUILD)/lint_sources.txt
-	verilator --lint-only -Wall --top-module control_plane -Irtl/gen flow/lint.vlt \
-	    $(CONTROL_CELLS) $$(cat $(CONTROL_BUILD)/lint_sources.txt)
-	verilator --lint-only -Wall --top-module control_plane -GUPGRADE=1 -Irtl/gen flow/lint.vlt \
-	    $(CONTROL_CELLS) $$(cat $(CONTROL_BUILD)/lint_sources.txt)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module control_plane -Irtl/gen flow/lint.vlt \
+	    $(CONTROL_CELLS) sim/prims/DP16KD.v $$(cat $(CONTROL_BUILD)/lint_sources.txt)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module control_plane -GUPGRADE=1 -Irtl/gen flow/lint.vlt \
+	    $(CONTROL_CELLS) sim/prims/DP16KD.v $$(cat $(CONTROL_BUILD)/lint_sources.txt)
 	@echo "lint-control: control_plane clean in both images"
 
 # register bridge: cases B-1 to B-4 and DR-8 of the specification's test plan (8.4)
