@@ -1,6 +1,18 @@
 // Ethernet test driver and checker
 `timescale 1ps/1ps
 `default_nettype none
+
+// Register bus and sequencer state of krump_top, for the probe at HOLD entry
+`ifndef TOPBENCH_BUS
+`define TOPBENCH_BUS tb_top.dut.control
+`endif
+`ifndef TOPBENCH_SEQUENCER_STATE
+`define TOPBENCH_SEQUENCER_STATE tb_top.dut.control.sequencer.state
+`endif
+`ifndef TOPBENCH_HOLD_MAIN_SYS
+`define TOPBENCH_HOLD_MAIN_SYS tb_top.dut.hold_main_sys
+`endif
+
 module ethernet_tester #(
     parameter integer RUN_START_SLOT = 1024
 ) (
@@ -26,9 +38,11 @@ module ethernet_tester #(
     output integer     passed,
     output integer     failed
 );
-    localparam integer STREAMS = 2;
+    localparam integer STREAMS = 4;
     localparam integer STREAM_REPLY = 0;
     localparam integer STREAM_EVENT = 1;
+    localparam integer STREAM_ARP = 2;
+    localparam integer STREAM_ECHO = 3;
     localparam integer EVENT_PORT = 16'h4B45;
     localparam integer MIN_FRAME = 64;
     localparam integer MAX_REPORTS = 30;
@@ -104,6 +118,20 @@ module ethernet_tester #(
     bit expect_optional [$];
     bit expect_alternative [$];         // may stand in for the entry before it
     integer expect_line [$];
+    string expect_delay_kind [$];       // tag delay:KIND:LINE, "" without
+    integer expect_delay_line [$];
+    bit expect_rates [$];               // tag rates
+    integer expect_equal [$];           // tag equal:LINE, the eth_expect.txt line of an earlier frame
+    bit icmp_streams = 1'b0;            // ARP and echo replies in streams of their own
+
+    // frames that a later entry must equal byte for byte (a repeat answered from the stored reply)
+    bit referenced [int];
+    typedef logic [7:0] frame_t [$];
+    frame_t matched_frames [int];
+
+    // the end of each request frame at the pins (its last FCS nibble), by request line
+    integer queued_lines [$];
+    longint unsigned request_end [int];
     logic [7:0] expect_bytes [$];
     bit expect_mask [$];
     integer cursor [0:STREAMS-1];
@@ -134,6 +162,37 @@ module ethernet_tester #(
         return 1'b1;
     endfunction
 
+    // Tags of an expected frame, comma-separated: delay:KIND:LINE, rates, equal:LINE
+    function automatic bit parse_tags(input string tags, output string kind, output integer delay_line,
+                                      output bit rates, output integer equal_line);
+        string item;
+        integer start;
+        integer colon;
+        kind = "";
+        delay_line = 0;
+        rates = 1'b0;
+        equal_line = 0;
+        start = 0;
+        for (int i = 0; i <= tags.len(); i++) begin
+            if (i < tags.len() && tags.getc(i) != ",") continue;
+            item = tags.substr(start, i - 1);
+            start = i + 1;
+            colon = -1;
+            for (int j = item.len() - 1; j >= 0 && colon < 0; j--) if (item.getc(j) == ":") colon = j;
+            if (item.len() == 0) continue;
+            if (item == "rates") rates = 1'b1;
+            else if (item.len() > 8 && item.substr(0, 5) == "delay:" && colon > 6) begin
+                kind = item.substr(6, colon - 1);
+                delay_line = item.substr(colon + 1, item.len() - 1).atoi();
+                if (delay_line <= 0) return 1'b0;
+            end else if (item.len() > 6 && item.substr(0, 5) == "equal:") begin
+                equal_line = item.substr(6, item.len() - 1).atoi();
+                if (equal_line <= 0) return 1'b0;
+            end else return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     task automatic load_failure(input string message);
         $display("FAIL ethernet: %s", message);
         $display("0 passed, 1 failed");
@@ -150,6 +209,12 @@ module ethernet_tester #(
         string stream;
         string flag;
         string text;
+        string tags;
+        string delay_kind;
+        integer delay_line;
+        integer equal_line;
+        integer fields;
+        bit rates;
         integer file;
         integer line_number;
         integer first;
@@ -210,13 +275,26 @@ module ethernet_tester #(
             while ($fgets(line, file) > 0) begin
                 line_number = line_number + 1;
                 if (line.len() < 2 || line.getc(0) == "#") continue;
-                if ($sscanf(line, "%s %s %s", stream, flag, text) != 3 || !parse_hex(text, bytes, mask) ||
-                        !(stream == "reply" || stream == "event") || !(flag inside {"req", "opt", "alt"}) ||
-                        (flag == "alt" && expect_length.size() == 0))
-                    load_failure($sformatf("%s line %0d: 'reply|event req|opt|alt HEX' expected", path, line_number));
+                // $sscanf gives -1 in this simulator when a line ends before the last conversion
+                tags = "";
+                fields = $sscanf(line, "%s %s %s", stream, flag, text);
+                if (fields == 3 && $sscanf(line, "%s %s %s %s", stream, flag, text, tags) != 4) tags = "";
+                if (fields != 3 || !parse_hex(text, bytes, mask) ||
+                        !(stream inside {"reply", "event", "arp", "echo"}) || !(flag inside {"req", "opt", "alt"}) ||
+                        (flag == "alt" && expect_length.size() == 0) ||
+                        !parse_tags(tags, delay_kind, delay_line, rates, equal_line))
+                    load_failure($sformatf("%s line %0d: 'reply|event|arp|echo req|opt|alt HEX [TAGS]' expected", path,
+                                           line_number));
+                if (stream inside {"arp", "echo"}) icmp_streams = 1'b1;
                 expect_offset.push_back(expect_bytes.size());
                 expect_length.push_back(bytes.size());
-                expect_stream.push_back(stream == "event" ? STREAM_EVENT : STREAM_REPLY);
+                expect_stream.push_back(stream == "event" ? STREAM_EVENT : stream == "arp" ? STREAM_ARP :
+                                        stream == "echo" ? STREAM_ECHO : STREAM_REPLY);
+                expect_delay_kind.push_back(delay_kind);
+                expect_delay_line.push_back(delay_line);
+                expect_rates.push_back(rates);
+                expect_equal.push_back(equal_line);
+                if (equal_line > 0) referenced[equal_line] = 1'b1;
                 expect_optional.push_back(flag == "opt");
                 expect_alternative.push_back(flag == "alt");
                 expect_line.push_back(line_number);
@@ -266,6 +344,7 @@ module ethernet_tester #(
                                                request.action));
                     phy.queue_frame(frame, request.action == "rxer" ? request.value : -1,
                                     request.action == "badpreamble" ? request.value : -1);
+                    queued_lines.push_back(request.line);
                     frames_queued = frames_queued + 1;
                 end
             end
@@ -275,9 +354,34 @@ module ethernet_tester #(
         end
     end
 
-    // time of the last slot edge
+    // Time of the last slot edge. The edge count keeps the simulator from taking the block for
+    // combinational logic, which never ran it. A condition that wakes on a slot change can run
+    // before this block in the same time step, so last_edge() then takes the present time.
     longint unsigned edge_time = 0;
-    always @(slot) edge_time = $time;
+    logic [31:0] edge_slot = 0;
+    integer slot_edges = 0;
+    always @(slot) begin
+        edge_time = $time;
+        edge_slot = slot;
+        slot_edges = slot_edges + 1;
+    end
+
+    function automatic longint unsigned last_edge();
+        return (edge_slot == slot) ? edge_time : $time;
+    endfunction
+
+    // request lines by the end of their frames
+    always @(phy.frames_sent)
+        if (phy.frames_sent > 0 && phy.frames_sent <= queued_lines.size())
+            request_end[queued_lines[phy.frames_sent - 1]] = $time;
+
+    // slot-clock stops as tb_top plans them: after local slot RUN_START_SLOT + loss_at of each run
+    integer loss_at;
+    integer slot_period_ps;
+    initial begin
+        if (!$value$plusargs("loss_at=%d", loss_at)) loss_at = 0;
+        if (!$value$plusargs("slot_period_ps=%d", slot_period_ps)) slot_period_ps = top_bench_pkg::SLOT_PS;
+    end
 
     // wait for the condition of one request
     task automatic wait_for(input request_t request);
@@ -299,8 +403,20 @@ module ethernet_tester #(
                 // the last slot edge at least N ns before the edge that sends sync number `first`
                 wait (syncs + 1 == request.first && sync_edges_left > 0);
                 while (longint'(sync_edges_left - 1) * top_bench_pkg::SLOT_PS >= longint'(request.second) * 1000) @(slot);
-                target = edge_time + longint'(sync_edges_left) * top_bench_pkg::SLOT_PS - longint'(request.second) * 1000;
+                target = last_edge() + longint'(sync_edges_left) * top_bench_pkg::SLOT_PS - longint'(request.second) * 1000;
                 if (target > $time) #(target - $time);
+                $display("ethernet: line %0d sent at %0t ps, %0d slot edges before sync %0d", request.line, $time,
+                         sync_edges_left, request.first);
+            end
+            "stop_edge": begin
+                // N ns (signed) from the first missing slot-clock edge of the stop in run `first`
+                wait (syncs == request.first && slot + 2 + (request.second < 0 ? (-request.second) * 1000 / slot_period_ps : 0)
+                      >= RUN_START_SLOT + loss_at);
+                target = last_edge() + longint'(RUN_START_SLOT + loss_at + 1 - slot) * slot_period_ps;
+                target = target + longint'(request.second) * 1000;
+                if (target > $time) #(target - $time);
+                else fail($sformatf("eth_requests.txt line %0d: stop_edge %0d %0d already passed", request.line,
+                                    request.first, request.second));
             end
             "replies": wait (received[STREAM_REPLY] >= request.first);
             "events": wait (received[STREAM_EVENT] >= request.first);
@@ -379,6 +495,9 @@ module ethernet_tester #(
 
     function automatic integer stream_of(input logic [7:0] data [$]);
         integer header;
+        if (icmp_streams && data.size() >= 14 && data[12] == 8'h08 && data[13] == 8'h06) return STREAM_ARP;
+        if (icmp_streams && data.size() >= 24 && data[12] == 8'h08 && data[13] == 8'h00 && data[23] == 1)
+            return STREAM_ECHO;
         if (data.size() < 42 || data[12] != 8'h08 || data[13] != 8'h00 || data[23] != 17) return STREAM_REPLY;
         header = 4 * data[14][3:0];
         if (data.size() < 14 + header + 8) return STREAM_REPLY;
@@ -419,6 +538,232 @@ module ethernet_tester #(
         return i;
     endfunction
 
+    // Reply delays: the end of the request at the pins to the end of the frame that answers it,
+    // checked against +bound_KIND_ns and summed up per kind
+    integer delay_count [string];
+    longint delay_min [string];
+    longint delay_max [string];
+    integer delay_bound [string];
+
+    task automatic check_delay(input integer entry);
+        string kind;
+        integer line;
+        integer bound;
+        longint delay;
+        kind = expect_delay_kind[entry];
+        line = expect_delay_line[entry];
+        if (!request_end.exists(line)) begin
+            fail($sformatf("eth_expect.txt line %0d: request line %0d has not been sent", expect_line[entry], line));
+            return;
+        end
+        if (!$value$plusargs({"bound_", kind, "_ns=%d"}, bound)) begin
+            fail($sformatf("no +bound_%s_ns for the delay of eth_expect.txt line %0d", kind, expect_line[entry]));
+            return;
+        end
+        delay = longint'(phy.frame_end_time) - longint'(request_end[line]);
+        if (!delay_count.exists(kind)) begin
+            delay_count[kind] = 0;
+            delay_min[kind] = delay;
+            delay_max[kind] = delay;
+        end
+        delay_count[kind] = delay_count[kind] + 1;
+        if (delay < delay_min[kind]) delay_min[kind] = delay;
+        if (delay > delay_max[kind]) delay_max[kind] = delay;
+        delay_bound[kind] = bound;
+        $display("ethernet: %s answered %0d ns after request line %0d ended (bound %0d ns), at %0t ps", kind,
+                 delay / 1000, line, bound, $time);
+        if (delay > longint'(bound) * 1000)
+            fail($sformatf("%s reply to request line %0d came %0d ns after it, bound %0d ns", kind, line, delay / 1000,
+                           bound));
+        else passed = passed + 1;
+    endtask
+
+
+    task automatic check_equal(input integer entry, input logic [7:0] data [$]);
+        integer line;
+        line = expect_equal[entry];
+        if (!matched_frames.exists(line)) begin
+            fail($sformatf("eth_expect.txt line %0d: the frame of line %0d never came", expect_line[entry], line));
+            return;
+        end
+        if (matched_frames[line] == data) passed = passed + 1;
+        else fail($sformatf("reply of eth_expect.txt line %0d differs from the one of line %0d", expect_line[entry],
+                            line));
+    endtask
+
+    // Rate counters (design review DR-23). A read tagged "rates" holds RUN_SLOTS, BITS_0..2,
+    // ADMITTED_0..3 and COUNTER_CLEARS. With R = RUN_SLOTS, BITS_k must equal the frames with F bit
+    // k among the R frames of the expected file from its first counted frame on, and ADMITTED_q
+    // the model's admissions of quadrant q before model slot R + offset, because both count at the
+    // same clock edge of their slots. The model's figures come from the case's +rates file
+    // (default rates.txt) and the expected frames.
+    localparam integer RUN_SLOTS = 32'h00A4;
+    localparam integer BITS_0 = 32'h00A8;
+    localparam integer COUNTER_CLEARS = 32'h00B4;
+    localparam integer ADMITTED_0 = 32'h00E8;
+    localparam integer QUADRANTS = 4;
+    localparam real SLOT_RATE_KHZ = 25000.0;
+    bit rates_loaded = 1'b0;
+    bit rates_bad = 1'b0;
+    integer rate_first_frame = 0;
+    integer rate_offset = 0;
+    logic [95:0] bit_prefix [$];          // frames with F bit k set before each frame, k in bits 32k+31..32k
+    integer admissions [0:QUADRANTS-1][$];
+    bit rate_previous = 1'b0;
+    longint unsigned previous_words [0:8];
+    longint previous_model [0:7];
+    integer rate_reads = 0;
+
+    task automatic load_rates();
+        string case_dir;
+        string name;
+        string line;
+        string word;
+        integer file;
+        integer a;
+        integer b;
+        logic [67:0] field;
+        rates_loaded = 1'b1;
+        void'($value$plusargs("case=%s", case_dir));
+        if (!$value$plusargs("rates=%s", name)) name = "rates.txt";
+        file = $fopen({case_dir, "/", name}, "r");
+        if (file == 0) begin
+            rates_bad = 1'b1;
+            fail($sformatf("cannot open %s/%s", case_dir, name));
+            return;
+        end
+        while ($fgets(line, file) > 0) begin
+            if (line.len() < 2 || line.getc(0) == "#") continue;
+            if ($sscanf(line, "first_frame %d", a) == 1) rate_first_frame = a;
+            else if ($sscanf(line, "admit_offset %d", a) == 1) rate_offset = a;
+            else if ($sscanf(line, "admission %d %d", a, b) == 2 && a >= 0 && a < QUADRANTS) admissions[a].push_back(b);
+            else begin
+                rates_bad = 1'b1;
+                fail($sformatf("bad line in %s: %s", name, line));
+            end
+        end
+        $fclose(file);
+        if (!$value$plusargs("expect=%s", name)) name = "expect_F.hex";
+        file = $fopen({case_dir, "/", name}, "r");
+        if (file == 0) begin
+            rates_bad = 1'b1;
+            fail($sformatf("cannot open %s/%s", case_dir, name));
+            return;
+        end
+        bit_prefix.push_back(96'd0);
+        while ($fgets(line, file) > 0) begin
+            if (line.len() < 2 || line.getc(0) == "#") continue;
+            if ($sscanf(line, "%h", field) != 1) begin
+                rates_bad = 1'b1;
+                fail($sformatf("bad line in %s: %s", name, line));
+                break;
+            end
+            bit_prefix.push_back(bit_prefix[$] + {31'd0, field[2], 31'd0, field[1], 31'd0, field[0]});
+        end
+        $fclose(file);
+        $display("ethernet: rate model from %s: %0d frames, first counted frame %0d, admissions %0d %0d %0d %0d",
+                 name, bit_prefix.size() - 1, rate_first_frame, admissions[0].size(), admissions[1].size(),
+                 admissions[2].size(), admissions[3].size());
+    endtask
+
+    function automatic integer admitted_before(input integer quadrant, input longint slot);
+        integer count;
+        count = 0;
+        foreach (admissions[quadrant][i]) if (admissions[quadrant][i] < slot) count = count + 1;
+        return count;
+    endfunction
+
+    // the value of the entry with this address in a read reply, -1 when the read has none
+    function automatic longint reply_value(input logic [7:0] data [$], input integer address);
+        integer entries;
+        integer at;
+        entries = data[44];
+        for (int n = 0; n < entries; n++) begin
+            at = 46 + 12 * n;
+            if ({data[at], data[at + 1], data[at + 2], data[at + 3]} == address)
+                return {data[at + 4], data[at + 5], data[at + 6], data[at + 7]};
+        end
+        return -1;
+    endfunction
+
+    task automatic check_rates(input integer entry, input logic [7:0] data [$]);
+        longint unsigned words [0:8];       // RUN_SLOTS, BITS_0..2, ADMITTED_0..3, COUNTER_CLEARS
+        longint model [0:7];
+        longint run_slots;
+        integer first;
+        bit cleared;
+        bit good;
+        string clear_text;
+        real rate;
+        real model_rate;
+        string text;
+        if (!rates_loaded) load_rates();
+        if (rates_bad) return;
+        words[0] = reply_value(data, RUN_SLOTS);
+        for (int k = 0; k < 3; k++) words[1 + k] = reply_value(data, BITS_0 + 4 * k);
+        for (int q = 0; q < QUADRANTS; q++) words[4 + q] = reply_value(data, ADMITTED_0 + 4 * q);
+        words[8] = reply_value(data, COUNTER_CLEARS);
+        foreach (words[i]) if (words[i] > 32'hFFFFFFFF) begin
+            fail($sformatf("eth_expect.txt line %0d: the rate read lacks a counter", expect_line[entry]));
+            return;
+        end
+        run_slots = words[0];
+        first = rate_first_frame;
+        if (first + run_slots >= bit_prefix.size()) begin
+            fail($sformatf("RUN_SLOTS %0d is past the %0d expected frames", run_slots, bit_prefix.size() - 1));
+            return;
+        end
+        good = 1'b1;
+        text = "";
+        for (int k = 0; k < 3; k++) begin
+            model[1 + k] = bit_prefix[first + run_slots][32 * k +: 32] - bit_prefix[first][32 * k +: 32];
+            if (words[1 + k] != model[1 + k]) good = 1'b0;
+            text = {text, $sformatf(", BITS_%0d %0d (model %0d)", k, words[1 + k], model[1 + k])};
+        end
+        for (int q = 0; q < QUADRANTS; q++) begin
+            model[4 + q] = admitted_before(q, run_slots + rate_offset);
+            if (words[4 + q] != model[4 + q]) good = 1'b0;
+            text = {text, $sformatf(", ADMITTED_%0d %0d (model %0d)", q, words[4 + q], model[4 + q])};
+        end
+        rate_reads = rate_reads + 1;
+        $display("ethernet: rate read %0d (eth_expect.txt line %0d): RUN_SLOTS %0d, COUNTER_CLEARS %0d%s", rate_reads,
+                 expect_line[entry], run_slots, words[8], text);
+        if (good) passed = passed + 1;
+        else fail($sformatf("rate read of eth_expect.txt line %0d differs from the model", expect_line[entry]));
+
+        // rates against the previous read, or since the clear between them
+        if (rate_previous) begin
+            cleared = words[8] != previous_words[8];
+            text = "";
+            for (int i = 1; i < 8; i++) begin
+                if (cleared) begin
+                    rate = (run_slots == 0) ? 0.0 : SLOT_RATE_KHZ * words[i] / run_slots;
+                    model_rate = (run_slots == 0) ? 0.0 : SLOT_RATE_KHZ * model[i] / run_slots;
+                end else begin
+                    rate = SLOT_RATE_KHZ * ((words[i] - previous_words[i]) & 32'hFFFFFFFF)
+                           / ((words[0] - previous_words[0]) & 32'hFFFFFFFF);
+                    model_rate = SLOT_RATE_KHZ * ((model[i] - previous_model[i]) & 32'hFFFFFFFF)
+                                 / ((words[0] - previous_words[0]) & 32'hFFFFFFFF);
+                end
+                text = {text, $sformatf(" %s %0.3f kHz (model %0.3f)", i < 4 ? $sformatf("BITS_%0d", i - 1)
+                                        : $sformatf("ADMITTED_%0d", i - 4), rate, model_rate)};
+            end
+            if (cleared) clear_text = "counters cleared between them (COUNTER_CLEARS changed)";
+            else clear_text = "no clear";
+            $display("ethernet: rates from read %0d to read %0d, %s:%s", rate_reads - 1, rate_reads, clear_text, text);
+        end
+        rate_previous = 1'b1;
+        for (int i = 0; i < 9; i++) previous_words[i] = words[i];
+        for (int i = 1; i < 8; i++) previous_model[i] = model[i];
+    endtask
+
+    task automatic take_matched(input integer entry, input logic [7:0] data [$]);
+        if (expect_delay_kind[entry] != "") check_delay(entry);
+        if (expect_equal[entry] > 0) check_equal(entry, data);
+        if (expect_rates[entry]) check_rates(entry, data);
+        if (referenced.exists(expect_line[entry])) matched_frames[expect_line[entry]] = data;
+    endtask
+
     // compare one frame with the next expected frame of its stream; optional entries may be skipped
     task automatic compare(input logic [7:0] data [$]);
         integer stream;
@@ -433,6 +778,7 @@ module ethernet_tester #(
             entry = next_entry(stream, group_end(entry));
         if (entry >= 0 && match_group(data, entry) >= 0) begin
             passed = passed + 1;
+            take_matched(match_group(data, entry), data);
             if (!expect_optional[entry]) required_left = required_left - 1;
             cursor[stream] = group_end(entry);
         end else if (first_entry < 0) begin
@@ -502,6 +848,64 @@ module ethernet_tester #(
 
     always @* if (enabled && requests_done && required_left <= 0) done = 1'b1;
 
+`ifndef TOPBENCH_LOOPBACK
+`ifndef TOPBENCH_NETLIST
+    // Slot-clocked accesses near the entry to HOLD (design review DR-22): for every entry, the
+    // clk_sys cycles from the last access to 0x0100..0x05FC before it, and when and how that
+    // access was answered.
+    localparam integer HOLD_NEAR_CYCLES = 64;
+    localparam integer SEQUENCE_HOLD = 0;
+    integer sys_cycle = 0;
+    integer slot_access_cycle = -1000000;
+    longint unsigned slot_access_time = 0;
+    logic [31:0] slot_access_address = 0;
+    bit slot_access_open = 1'b0;
+    bit slot_access_watched = 1'b0;
+    logic [2:0] state_before = 3'd0;
+    integer hold_entries = 0;
+    // the address of the first access after each clk125 reset, for aiming a request at it
+    bit hold_before = 1'b0;
+    integer release_cycle = -1;
+    always @(posedge `TOPBENCH_BUS.clk_sys) begin
+        sys_cycle = sys_cycle + 1;
+        if (hold_before && !`TOPBENCH_HOLD_MAIN_SYS) release_cycle = sys_cycle;
+        hold_before = `TOPBENCH_HOLD_MAIN_SYS;
+        if (release_cycle >= 0 && `TOPBENCH_BUS.bus_request) begin
+            $display("ethernet: first access after the clk125 reset to %04h, %0d clk_sys cycles after it ended",
+                     `TOPBENCH_BUS.bus_address, sys_cycle - release_cycle);
+            release_cycle = -1;
+        end
+        if (`TOPBENCH_BUS.bus_answer && slot_access_open) begin
+            slot_access_open = 1'b0;
+            if (slot_access_watched)
+                $display("ethernet: that access answered with status %0d, %0d clk_sys cycles (%0d ns) after it",
+                         `TOPBENCH_BUS.bus_status, sys_cycle - slot_access_cycle, ($time - slot_access_time) / 1000);
+            slot_access_watched = 1'b0;
+        end
+        if (`TOPBENCH_BUS.bus_request && `TOPBENCH_BUS.bus_address >= 32'h0100 && `TOPBENCH_BUS.bus_address < 32'h0600)
+        begin
+            slot_access_cycle = sys_cycle;
+            slot_access_time = $time;
+            slot_access_address = `TOPBENCH_BUS.bus_address;
+            slot_access_open = 1'b1;
+            slot_access_watched = 1'b0;
+        end
+        if (`TOPBENCH_SEQUENCER_STATE == SEQUENCE_HOLD && state_before != SEQUENCE_HOLD && $time > 0) begin
+            hold_entries = hold_entries + 1;
+            if (sys_cycle - slot_access_cycle <= HOLD_NEAR_CYCLES) begin
+                $display("ethernet: HOLD entry %0d at %0t ps, %0d clk_sys cycles after a slot-clocked access to %04h (%s)",
+                         hold_entries, $time, sys_cycle - slot_access_cycle, slot_access_address,
+                         slot_access_open ? "pending" : "answered");
+                slot_access_watched = slot_access_open;
+            end else
+                $display("ethernet: HOLD entry %0d at %0t ps, no slot-clocked access in the %0d clk_sys cycles before",
+                         hold_entries, $time, HOLD_NEAR_CYCLES);
+        end
+        state_before = `TOPBENCH_SEQUENCER_STATE;
+    end
+`endif
+`endif
+
     // final accounting: missing frames and pin faults
     function automatic string close_run();
         integer entry;
@@ -515,6 +919,9 @@ module ethernet_tester #(
                                            expect_line[entry]);
             end
         end
+        foreach (delay_count[kind])
+            $display("ethernet: %s delays: %0d replies, %0d..%0d ns, bound %0d ns", kind, delay_count[kind],
+                     delay_min[kind] / 1000, delay_max[kind] / 1000, delay_bound[kind]);
         failed = failed + missing + pin_errors;
         if (!requests_done) begin
             $display("FAIL ethernet: requests not all sent");

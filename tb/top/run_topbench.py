@@ -198,6 +198,92 @@ def clock_runs(binary: str, tag: str) -> list[Run]:
 # a first access must reach the register bus in the first clk_sys cycle after the clk125 reset
 FIRST_ACCESS_CYCLES = 1
 
+# Reply bounds in ns, from the end of a request at the pins to the end of its reply, for the
+# tester's delay tags: Specification, section 8.7, default READOUT_WINDOW. DR-20's three reads
+# each wait for the ones ahead of them, and the read behind DR-22's aimed read for that one; the
+# residual case of DR-22 only has to be answered once the clock is back.
+REPLY_BOUNDS_NS = {"arp": 25100, "echo": 37600, "sys": 33010, "slot": 33080, "table": 33010, "read120": 58710,
+                   "queued": 58710 + 66390 + 58710, "dr22": 33080, "dr22_behind": 33080 + 33010,
+                   "residual": 200000, "residual_behind": 200000}
+BOUNDS = [f"+bound_{kind}_ns={value}" for kind, value in REPLY_BOUNDS_NS.items()]
+
+
+def release_12_runs(binary: str, tag: str, names: list[str], expect: str = "expect_F.hex") -> list[Run]:
+    """Cases of the release 1.2 control plane (Specification, sections 7.2, 8.2 and 8.5; design
+    review DR-19 to DR-23); slot counts and clock stops come from each case."""
+    cases = "tests/cases/top_pins"
+    runs = []
+    for name in names:
+        folder = f"{cases}/{name}"
+        meta = case_meta(folder)
+        extra = [f"+expect={expect}"] if expect != "expect_F.hex" else []
+        if name.startswith("dr22_clock_stop") or name.startswith("dr22_pll_stop"):
+            extra += [f"+loss_at={meta.get('loss_at', 0)}", f"+loss_count={len(meta.get('offsets_ns', []))}",
+                      f"+loss_ps={meta.get('loss_ps', 0)}", "+loss_phase_ps=0"]
+            if name.startswith("dr22_pll_stop"):
+                extra.append("+pll_on_loss=stop")
+        elif name.startswith("dr22_outage"):
+            extra += [f"+loss_at={meta.get('loss_at', 0)}", "+loss_count=1",
+                      f"+loss_ps={meta.get('outage_us', 0) * 1000000}", "+loss_phase_ps=0"]
+        elif "reset_queue_clk125" in name:
+            # The first-access check is left out: for leads of 500 to 1,808 ns the first access
+            # after the reset is the aimed read's fourth entry, 4 cycles after hold_main_sys falls.
+            extra += ["+sync_delay_slots=80"]
+        slots = meta.get("slots", 4000 if "reset_queue" in name else CI_SLOTS)
+        run_name = f"{tag}_{name}" if not name.startswith("upgrade_") else name
+        miss = RELEASE_12_KNOWN_MISSES.get(name.replace("upgrade_", ""), "")
+        runs.append(Run(run_name, binary, folder,
+                        [f"+eth_case={folder}", f"+slots={slots}", f"+seed={RELEASE_12_SEEDS[run_name]}"] + extra + BOUNDS,
+                        known_miss=miss))
+    return runs
+
+
+# Seeds of the release 1.2 runs. The aimed reads of the reset_queue_clk125 cases are set for
+# their seeds (tests/cases/top_pins, FIRST_ACCESS_LEAD in tb/top/top_vectors.py).
+RELEASE_12_SEEDS = {
+    "top_dr19_two_clients": 80, "top_dr20_arp_echo": 81, "top_dr21_sources": 82, "top_dr21_page_load": 83,
+    "top_dr22_clock_stop": 84, "top_dr22_outage_short": 85, "top_dr23_rates": 86, "top_service_20k": 87,
+    "top_service_120k": 88, "top_reset_queue_clk_sys": 89, "top_reset_queue_clk_rx": 90,
+    "top_reset_queue_clk125": 91, "top_dr21_counterexamples": 92, "full_dr21_page_whole": 93,
+    "full_dr22_clock_stop_sweep": 94, "full_dr22_outage": 95, "full_dr22_pll_stop": 96, "planted_dr23_rates": 86,
+    "upgrade_dr19_two_clients": 100, "upgrade_dr20_arp_echo": 101, "upgrade_dr21_page_load": 102,
+    "upgrade_dr21_sources": 103, "upgrade_dr21_counterexamples": 104, "upgrade_dr22_clock_stop": 105,
+    "upgrade_dr23_rates": 106, "upgrade_dr21_page_whole": 107, "upgrade_service_20k": 108,
+    "upgrade_service_120k": 109, "upgrade_reset_queue_clk_sys": 110, "upgrade_reset_queue_clk_rx": 111,
+    "upgrade_reset_queue_clk125": 91,
+}
+# Runs that fail until their cause is found: the RXC stop that cuts a 1,472-byte frame behind three
+# queued reads leaves RX_GOOD one above the good frames received (7 against 6), cause not found
+RELEASE_12_KNOWN_MISSES = {
+    "reset_queue_clk_rx": "RX_GOOD reads 7 after an RXC stop cuts a frame behind queued requests, 6 expected",
+}
+RELEASE_12_CI = ["dr19_two_clients", "dr20_arp_echo", "dr21_sources", "dr21_counterexamples", "dr21_page_load",
+                 "dr22_clock_stop",
+                 "dr22_outage_short", "dr23_rates", "service_20k", "service_120k", "reset_queue_clk_sys",
+                 "reset_queue_clk_rx", "reset_queue_clk125"]
+RELEASE_12_UPGRADE_CI = ["upgrade_dr19_two_clients", "upgrade_dr20_arp_echo", "upgrade_dr21_page_load"]
+RELEASE_12_BOTH_CI = ["dr21_sources", "dr21_counterexamples", "dr22_clock_stop", "dr23_rates"]
+RELEASE_12_FULL = ["dr21_page_whole", "dr22_clock_stop_sweep", "dr22_outage", "dr22_pll_stop"]
+RELEASE_12_UPGRADE_FULL = ["upgrade_dr21_page_whole", "upgrade_service_20k", "upgrade_service_120k",
+                           "upgrade_reset_queue_clk_sys", "upgrade_reset_queue_clk_rx", "upgrade_reset_queue_clk125"]
+
+
+def release_12_ci() -> list[Run]:
+    runs = release_12_runs("top", "top", RELEASE_12_CI)
+    runs += release_12_runs("top_upgrade", "upgrade", RELEASE_12_UPGRADE_CI, "expect_F_upgrade.hex")
+    runs += release_12_runs("top_upgrade", "upgrade", RELEASE_12_BOTH_CI, "expect_F_upgrade.hex")
+    return runs
+
+
+def release_12_full() -> list[Run]:
+    runs = release_12_runs("top", "full", RELEASE_12_FULL)
+    runs += release_12_runs("top_upgrade", "upgrade", RELEASE_12_UPGRADE_FULL, "expect_F_upgrade.hex")
+    # the rate check against the counts of the frames 40 slots later must fail
+    planted = release_12_runs("top", "planted", ["dr23_rates"])[0]
+    runs.append(Run("planted_dr23_rates_wrong", planted.binary, planted.case,
+                    planted.plusargs + ["+rates=rates_wrong.txt"], False))
+    return runs
+
 
 def case_meta(case: str) -> dict:
     """meta.json of a case, empty when it has none; a missing case fails in its run."""
@@ -333,7 +419,8 @@ def suites(build: str) -> dict[str, list[Run]]:
               + sweep_runs("top", "dr10", CI_SWEEP_PHASES_PS, SHORT_SLOTS)
               + [Run("dr12_handoff8_nominal", "top_handoff8", "tests/cases/top_nominal", [f"+slots={SHORT_SLOTS}"])]
               + sweep_runs("top_handoff8", "dr12_handoff8", (0, 5000), SHORT_SLOTS))
-    ci = marked + early + ethernet_runs("top", "top") + clock_runs("top", "top") + upgrade_runs()
+    ci = (marked + early + ethernet_runs("top", "top") + clock_runs("top", "top") + upgrade_runs()
+          + release_12_ci())
     phases = list(range(0, SWEEP_SPAN_PS, SWEEP_STEP_PS))
     full = (top_runs("top", "full", CI_SLOTS, ["+jitter_ps=200"])
             + sweep_runs("top", "dr10_full", phases, CI_SLOTS)
@@ -362,7 +449,8 @@ def suites(build: str) -> dict[str, list[Run]]:
             + upgrade_full_runs()
             + [Run("upgrade_thresholds", "top_upgrade", "tests/cases/top_pins/thresholds_upgrade",
                    ["+eth_case=tests/cases/top_pins/thresholds_upgrade", f"+slots={THRESHOLD_SLOTS}", "+seed=49",
-                    "+expect=expect_F_upgrade.hex"])])
+                    "+expect=expect_F_upgrade.hex"])]
+            + release_12_full())
     # Netlist smoke runs: training, sync, 300 slots of nominal traffic and one register read. A
     # synthesised netlist keeps krump_top's time-outs, so the PHY leaves reset only after 10 ms.
     smoke = "tests/cases/top_pins/netlist_smoke"

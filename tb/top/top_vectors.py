@@ -7,6 +7,7 @@ from __future__ import annotations
 
 import argparse
 import concurrent.futures
+import dataclasses
 import functools
 import json
 import os
@@ -20,6 +21,9 @@ import numpy as np
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPOSITORY / "model"))
+from krump import register_protocol as protocol_model  # noqa: E402
+from krump.register_protocol import Client  # noqa: E402
+
 GENERATOR = "tb/top/top_vectors.py"
 CASES_DIR = REPOSITORY / "tests" / "cases"
 OWN_CASES = CASES_DIR / "top_pins"
@@ -34,6 +38,7 @@ OTHER_MAC = bytes.fromhex("020000000077")
 OTHER_IP = bytes([192, 168, 1, 101])
 BROADCAST = b"\xff" * 6
 HOST_PORT = 50000
+HOST = Client(HOST_MAC, HOST_IP, HOST_PORT)
 REGISTER_PORT = 0x4B52
 EVENT_PORT = 0x4B45
 ETHERTYPE_IP = 0x0800
@@ -49,6 +54,8 @@ OP_BURST = 3
 STATUS_OK = 0
 STATUS_ABSENT = 1
 STATUS_REFUSED = 2
+STATUS_OUT_OF_SEQUENCE = 3
+STATUS_REPLY_GONE = 4
 
 # register map (the specification, section 8.1)
 ID = 0x0000
@@ -61,6 +68,8 @@ SEQUENCE = 0x0018
 LOSS_COUNT = 0x001C
 LANE_DOWN = 0x0020
 T_TRAIN = 0x0024
+EVENT_DESTINATION = 0x0028
+EVENT_DESTINATION_IP = 0x002C
 MAC_HIGH = 0x0030
 MAC_LOW = 0x0034
 IP_ADDRESS = 0x0038
@@ -72,12 +81,20 @@ RX_OVERFLOW = 0x0050
 TX_FRAMES = 0x0054
 UDP_BAD = 0x0058
 EVENTS_SENT = 0x005C
+QUEUE_FULL = 0x0060
 EVENTS_NOWHERE = 0x0064
 ARP_ICMP = 0x0068
+REQUESTS_REFUSED = 0x006C
+RUN_SLOTS = 0x00A4
+BITS = 0x00A8
+COUNTER_CLEARS = 0x00B4
+EVENT_DESTINATION_MAC_HIGH = 0x00B8
+EVENT_DESTINATION_MAC_LOW = 0x00BC
 DROPS = 0x00C0
 DROPS_NO_T0 = 0x00D0
 LOW_CONDITIONS_MIRROR = 0x00E0
 LOW_BITS_MIRROR = 0x00E4
+ADMITTED = 0x00E8
 FIND_THRESHOLD = 0x0100
 Z_CUT = 0x0104
 S_CUT = 0x0108
@@ -173,18 +190,21 @@ def icmp_echo(kind: int, ident: int, sequence: int, data: bytes) -> bytes:
 
 @dataclass
 class Expected:
-    """An expected frame as bytes, None for a byte the specification leaves free."""
+    """An expected frame as bytes, None for a byte the specification leaves free. Tags ask the
+    tester for more: ``delay:KIND:LINE`` measures the time from the end of request line LINE to
+    the end of this frame against the bound ``+bound_KIND_ns``, ``rates`` checks the rate
+    counters of a read against the model."""
 
     stream: str
     data: list
     optional: bool = False
-
     alternative: bool = False
+    tags: list = field(default_factory=list)
 
     def line(self) -> str:
         text = "".join("xx" if b is None else f"{b:02x}" for b in self.data)
         flag = "alt" if self.alternative else "opt" if self.optional else "req"
-        return f"{self.stream} {flag} {text}"
+        return f"{self.stream} {flag} {text}" + (f" {','.join(self.tags)}" if self.tags else "")
 
 
 def expect_ip_frame(destination_mac: bytes, destination_ip: bytes, protocol: int, payload: list,
@@ -214,16 +234,17 @@ class Entry:
 
 @dataclass
 class Case:
-    """Request list and expected frames of one case."""
+    """Request list and expected frames of one case. Every register request goes through the
+    protocol model, which gives the reply the board sends: the full reply, the stored one or a
+    short one."""
 
     name: str
     requests: list = field(default_factory=list)
     expected: list = field(default_factory=list)
-    sequence: int = 1
     replies: int = 0                 # reply-stream frames expected so far
     note: str = ""
     counters: dict = field(default_factory=lambda: {k: 0 for k in (
-        RX_GOOD, RX_BAD_FCS, RX_RUNT, RX_OTHER, RX_OVERFLOW, TX_FRAMES, UDP_BAD)})
+        RX_GOOD, RX_BAD_FCS, RX_RUNT, RX_OTHER, RX_OVERFLOW, TX_FRAMES)})
     arp_replies: int = 0
     echo_replies: int = 0
     events: int = 0
@@ -232,66 +253,111 @@ class Case:
     meta: dict = field(default_factory=dict)
     board_mac: bytes = BOARD_MAC     # the board's address as the host knows it
     board_ip: bytes = BOARD_IP
+    protocol: protocol_model.RegisterProtocol = field(default_factory=protocol_model.RegisterProtocol)
+    next_seq: dict = field(default_factory=dict)   # client: seq of its next new request
+    icmp_streams: bool = False       # ARP and echo replies compared in streams of their own
+    events_nowhere: int = 0          # events the case means to be discarded
+    outcome: protocol_model.Outcome | None = None  # the model's outcome of the last request
 
     def send(self, frame: bytes, when: str = "gap", first: int = 0, second: int = 0, action: str = "send",
-             value: int = 0) -> None:
+             value: int = 0) -> int:
+        """Append a request line; returns its line number in eth_requests.txt."""
         self.requests.append(f"{when} {first} {second} {action} {value} {frame.hex()}")
+        return len(self.requests) + 1
 
     def act(self, action: str, value: int, when: str = "gap", first: int = 0, second: int = 0) -> None:
         self.requests.append(f"{when} {first} {second} {action} {value} -")
 
-    def expect(self, data: list, stream: str = "reply", optional: bool = False) -> None:
-        self.expected.append(Expected(stream, data, optional))
-        if stream == "reply" and not optional:
-            self.replies += 1
+    def expect(self, data: list, stream: str = "reply", optional: bool = False, tags: list | None = None) -> None:
+        self.expected.append(Expected(stream, data, optional, tags=list(tags or [])))
+        if not optional and stream != "event":
             self.counters[TX_FRAMES] += 1
+            if stream == "reply":
+                self.replies += 1
 
     def good_frame(self) -> None:
         self.counters[RX_GOOD] += 1
 
     # ARP and ICMP
-    def arp_request(self, target_ip: bytes | None = None, **when) -> None:
+    def arp_request(self, target_ip: bytes | None = None, measure: str = "", **when) -> None:
         target_ip = self.board_ip if target_ip is None else target_ip
-        self.send(ethernet(BROADCAST, HOST_MAC, ETHERTYPE_ARP, arp(1, HOST_MAC, HOST_IP, bytes(6), target_ip)),
-                  **when)
+        line = self.send(ethernet(BROADCAST, HOST_MAC, ETHERTYPE_ARP, arp(1, HOST_MAC, HOST_IP, bytes(6), target_ip)),
+                         **when)
         self.good_frame()
         if target_ip == self.board_ip:
             self.expect(list(ethernet(HOST_MAC, self.board_mac, ETHERTYPE_ARP,
-                                      arp(2, self.board_mac, self.board_ip, HOST_MAC, HOST_IP))))
+                                      arp(2, self.board_mac, self.board_ip, HOST_MAC, HOST_IP))),
+                        "arp" if self.icmp_streams else "reply", tags=[f"delay:{measure}:{line}"] if measure else [])
             self.arp_replies += 1
         else:
             self.counters[RX_OTHER] += 1
 
-    def ping(self, size: int, sequence: int, **when) -> None:
+    def ping(self, size: int, sequence: int, measure: str = "", **when) -> None:
         data = bytes((i * 7 + sequence) & 0xFF for i in range(size))
         request = icmp_echo(8, 0x1234, sequence, data)
-        self.send(ethernet(self.board_mac, HOST_MAC, ETHERTYPE_IP,
-                           ipv4(HOST_IP, self.board_ip, 1, request, sequence)), **when)
+        line = self.send(ethernet(self.board_mac, HOST_MAC, ETHERTYPE_IP,
+                                  ipv4(HOST_IP, self.board_ip, 1, request, sequence)), **when)
         self.good_frame()
         self.expect(expect_ip_frame(HOST_MAC, HOST_IP, 1, list(icmp_echo(0, 0x1234, sequence, data)),
-                                    self.board_mac, self.board_ip))
+                                    self.board_mac, self.board_ip),
+                    "echo" if self.icmp_streams else "reply", tags=[f"delay:{measure}:{line}"] if measure else [])
         self.echo_replies += 1
 
     # register protocol
-    def register_frame(self, payload: bytes) -> bytes:
-        return ethernet(self.board_mac, HOST_MAC, ETHERTYPE_IP,
-                        ipv4(HOST_IP, self.board_ip, 17, udp(HOST_IP, self.board_ip, HOST_PORT, REGISTER_PORT,
-                                                             payload)))
+    def register_frame(self, payload: bytes, client: Client = HOST) -> bytes:
+        return ethernet(self.board_mac, client.mac, ETHERTYPE_IP,
+                        ipv4(client.ip, self.board_ip, 17, udp(client.ip, self.board_ip, client.port, REGISTER_PORT,
+                                                               payload)))
+
+    def take_seq(self, client: Client, seq: int | None) -> int:
+        """The client's next seq, counted up; an explicit seq (a repeat, a restart) leaves the count."""
+        if seq is not None:
+            return seq
+        seq = self.next_seq.get(client, 0)
+        self.next_seq[client] = (seq + 1) & 0xFFFF
+        return seq
+
+    def reset_sys(self) -> None:
+        """A clk_sys reset: the model's table and destination are cleared and every client starts again."""
+        self.protocol.reset_sys()
+        self.next_seq.clear()
+
+    def restart(self, client: Client = HOST) -> None:
+        """The client starts again from seq 0, as after a clk_sys reset or an eviction."""
+        self.next_seq[client] = 0
+
+    def submit(self, frame: bytes, full_reply: list, client: Client, optional: bool, answered: bool,
+               queue_full: bool, reply_board: tuple | None, tags: list, **when) -> None:
+        """Send a register request and expect what the model says the board sends back."""
+        line = self.send(frame, **when)
+        self.good_frame()
+        self.outcome = None
+        if not answered:
+            return
+        parsed = self.protocol.receive(frame, self.board_mac, self.board_ip, queue_full)
+        if parsed.kind != protocol_model.REGISTER:
+            raise SystemExit(f"top_vectors: {self.name}: a request the model takes as {parsed.kind}: {parsed.reason}")
+        if parsed.request is None:
+            return
+        self.outcome = self.protocol.serve(parsed.request, full_reply)
+        board_mac, board_ip = reply_board or (self.board_mac, self.board_ip)
+        tags = [tag.replace("LINE", str(line)) for tag in tags]
+        self.expect(expect_udp(client.port, REGISTER_PORT, list(self.outcome.payload), client.ip, client.mac,
+                               board_mac, board_ip), optional=optional, tags=tags)
 
     def access(self, operation: int, entries: list, optional: bool = False, answered: bool = True,
-               padding: int = 0, **when) -> int:
-        """Read or write request; entries' status and value give the expected reply. ``padding``
+               padding: int = 0, client: Client = HOST, seq: int | None = None, queue_full: bool = False,
+               reply_board: tuple | None = None, measure: str = "", rates: bool = False, **when) -> int:
+        """Read or write request; entries' status and value give the full reply. ``padding``
         bytes follow the IP packet in the frame, which the board ignores."""
-        sequence = self.sequence
-        self.sequence = (self.sequence + 1) & 0xFFFF
-        payload = struct.pack(">HBB", sequence, len(entries), operation)
+        if seq is None and client not in self.next_seq and (
+                operation != OP_READ or any(DROP_BUSY <= e.address < DROP_BUSY + 16 for e in entries)):
+            raise SystemExit(f"top_vectors: {self.name}: a client's first request must be a read that may be repeated")
+        seq = self.take_seq(client, seq)
+        payload = struct.pack(">HBB", seq, len(entries), operation)
         for entry in entries:
             payload += struct.pack(">II", entry.address, entry.data)
-        self.send(self.register_frame(payload) + bytes(padding), **when)
-        self.good_frame()
-        if not answered:
-            return sequence
-        reply = list(struct.pack(">HBB", sequence, len(entries), operation | 0x80))
+        reply = list(struct.pack(">HBB", seq, len(entries), operation | 0x80))
         for entry in entries:
             reply += list(struct.pack(">I", entry.address))
             if operation == OP_WRITE:
@@ -301,9 +367,10 @@ class Case:
             else:
                 reply += list(struct.pack(">I", entry.value))
             reply += [WILD] * 4 if entry.status is None else list(struct.pack(">I", entry.status))
-        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=self.board_mac, board_ip=self.board_ip),
-                    optional=optional)
-        return sequence
+        tags = ([f"delay:{measure}:LINE"] if measure else []) + (["rates"] if rates else [])
+        self.submit(self.register_frame(payload, client) + bytes(padding), reply, client, optional, answered,
+                    queue_full, reply_board, tags, **when)
+        return seq
 
     def read(self, pairs: list, **keywords) -> int:
         return self.access(OP_READ, [Entry(a, 0, s, v) for a, v, s in pairs], **keywords)
@@ -311,34 +378,49 @@ class Case:
     def write(self, pairs: list, **keywords) -> int:
         return self.access(OP_WRITE, [Entry(a, d, s) for a, d, s in pairs], **keywords)
 
-    def burst(self, address: int, words: list, performed: int, status: int, **when) -> None:
-        sequence = self.sequence
-        self.sequence += 1
-        payload = struct.pack(">HBBI", sequence, len(words), OP_BURST, address)
+    def burst(self, address: int, words: list, performed: int, status: int, client: Client = HOST,
+              seq: int | None = None, queue_full: bool = False, measure: str = "", optional: bool = False,
+              **when) -> int:
+        if seq is None and client not in self.next_seq:
+            raise SystemExit(f"top_vectors: {self.name}: a client's first request must be a read that may be repeated")
+        seq = self.take_seq(client, seq)
+        payload = struct.pack(">HBBI", seq, len(words), OP_BURST, address)
         payload += b"".join(struct.pack(">I", w) for w in words)
-        self.send(self.register_frame(payload), **when)
-        self.good_frame()
-        reply = list(struct.pack(">HBBIII", sequence, len(words), OP_BURST | 0x80, address, performed, status))
-        self.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=self.board_mac, board_ip=self.board_ip))
+        reply = list(struct.pack(">HBBIII", seq, len(words), OP_BURST | 0x80, address, performed, status))
+        self.submit(self.register_frame(payload, client), reply, client, optional, True, queue_full, None,
+                    [f"delay:{measure}:LINE"] if measure else [], **when)
+        return seq
 
-    def malformed(self, payload: bytes, **when) -> None:
-        self.send(self.register_frame(payload), **when)
+    def malformed(self, payload: bytes, client: Client = HOST, **when) -> None:
+        frame = self.register_frame(payload, client)
+        self.send(frame, **when)
         self.good_frame()
-        self.counters[UDP_BAD] += 1
+        parsed = self.protocol.receive(frame, self.board_mac, self.board_ip)
+        if parsed.kind != protocol_model.MALFORMED:
+            raise SystemExit(f"top_vectors: {self.name}: a malformed request the model takes as {parsed.kind}")
 
-    def event(self, words: list, optional: bool = False, free_words: tuple = ()) -> None:
+    def event_destination(self, client: Client = HOST, **when) -> int:
+        """The client takes the event stream (EVENT_DESTINATION bit 0)."""
+        return self.write([(EVENT_DESTINATION, 1, STATUS_OK)], client=client, **when)
+
+    def event(self, words: list, optional: bool = False, free_words: tuple = (), client: Client | None = None) -> None:
+        """An event datagram to the client given, or else to the model's event destination; an
+        event while no destination is set is discarded and counted in EVENTS_NOWHERE."""
+        target = client or self.protocol.event()
+        if target is None:
+            return
         payload = list(b"".join(struct.pack(">I", w) for w in words))
         for index in free_words:
             payload[4 * index:4 * index + 4] = [WILD] * 4
-        self.expect(expect_udp(HOST_PORT, EVENT_PORT, payload), stream="event", optional=optional)
+        self.expect(expect_udp(target.port, EVENT_PORT, payload, target.ip, target.mac), stream="event",
+                    optional=optional)
         if not optional:
             self.events += 1
             self.counters[TX_FRAMES] += 1
 
     def alternative(self, data: list) -> None:
         """Another reply the last expected frame may be replaced by."""
-        self.expected.append(Expected("reply", data, False))
-        self.expected[-1].alternative = True
+        self.expected.append(Expected(self.expected[-1].stream, data, False, True, list(self.expected[-1].tags)))
 
     def wait_replies(self) -> dict:
         """Condition: every reply so far has come back."""
@@ -368,7 +450,7 @@ class Case:
             for line in self.requests:
                 handle.write(line + "\n")
         with open(out / "eth_expect.txt", "w") as handle:
-            handle.write(f"{header}; stream req|opt frame without FCS, xx a free byte\n")
+            handle.write(f"{header}; stream req|opt|alt frame without FCS, xx a free byte; tags\n")
             for item in self.expected:
                 handle.write(item.line() + "\n")
 
@@ -378,9 +460,11 @@ def counter_reads(case: Case, **when) -> None:
     counters = dict(case.counters)
     counters[RX_GOOD] += 1
     counters[EVENTS_SENT] = case.events
-    counters[EVENTS_NOWHERE] = 0
+    model = case.protocol.counters
+    counters.update({UDP_BAD: model["UDP_BAD"], QUEUE_FULL: model["QUEUE_FULL"],
+                     EVENTS_NOWHERE: model["EVENTS_NOWHERE"], REQUESTS_REFUSED: model["REQUESTS_REFUSED"],
+                     ARP_ICMP: case.arp_replies | (case.echo_replies << 16)})
     entries = [(address, value, STATUS_OK) for address, value in sorted(counters.items())]
-    entries.append((ARP_ICMP, case.arp_replies | (case.echo_replies << 16), STATUS_OK))
     case.read(entries, **when)
 
 
@@ -416,13 +500,13 @@ def basic_case() -> Case:
     case.write([(TABLE_WINDOW, 0x1FF, STATUS_REFUSED)], **case.wait_replies())
     case.burst(TABLE_WINDOW + PAGE_STRIDE, [0x001, 0x002, 0x003, 0x004], 4, 0, **case.wait_replies())
 
-    # a request that arrives while another is served is dropped; a retry of a served seq gets the stored reply
+    # A request that arrives while another is served waits in the queue and is answered. A repeat
+    # of the newest request gets the stored reply, a repeat of an older one status 3.
     words = [0x100 + n for n in range(BURST_WORDS)]
-    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, **case.wait_replies())
-    served = case.sequence - 1
-    case.malformed(struct.pack(">HBBII", 0x7300, 1, OP_READ, ID, 0), when="gap", first=0)
-    case.sequence = served
-    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, **case.wait_replies())
+    served = case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, **case.wait_replies())
+    queued = case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="gap", first=0)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], seq=queued, **case.wait_replies())
+    case.burst(TABLE_WINDOW + PAGE_STRIDE + 0x400, words, BURST_WORDS, 0, seq=served, **case.wait_replies())
     case.read([(ID, RESET_VALUES[ID], STATUS_OK)], **case.wait_replies())
 
     # ARP and echo requests for another IP address are good frames that get no reply
@@ -560,6 +644,7 @@ def readout_case(name: str, source: str, accept_slots: list, slots: int, extend_
     for name_ in ("links.hex", "expect_F.hex", "expect_F_upgrade.hex"):
         case.links[name_] = f"{source}/{name_}"
     case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    case.event_destination(**case.wait_replies())
     built = [e for e in result.events if e.status == readout.BUILT]
     for event in built:
         case.event(event.words, optional=event.uncertain)
@@ -667,8 +752,11 @@ def reset_sys_case() -> Case:
     # asked while in reset: never answered
     case.send(case.register_frame(struct.pack(">HBBII", 0x7200, 1, OP_READ, ID, 0)), when="reset_start",
               first=RESET_SYS, second=200)
+    # the reset clears the source table and the event destination: seq 0 again, then the destination
+    case.reset_sys()
     case.read([(ID, RESET_VALUES[ID], STATUS_OK), (T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK),
                (RX_GOOD, 1, STATUS_OK)], when="reset_end", first=RESET_SYS, second=0)
+    case.event_destination(**case.wait_replies())
     case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2, second=100)
     from krump import readout
     _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000)
@@ -1007,6 +1095,7 @@ def thresholds_case(name: str = "thresholds", upgrade: bool = False) -> Case:
     # staged values, first load
     reset = [(a, reset_value(a, upgrade), STATUS_OK) for a in (FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, APPLY_SLOT)]
     case.read(reset, when="slot", first=1, second=50)
+    case.event_destination(**case.wait_replies())
     case.write([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
     case.read([(a, v, STATUS_OK) for a, v in FIRST_SET.items()], **case.wait_replies())
     case.write([(APPLY_SLOT, FIRST_APPLY, STATUS_OK)], **case.wait_replies())
@@ -1075,7 +1164,7 @@ FIRST_ACCESS_SET = {Z_LOW: 64, S_LOW: 100, LOW_PRESCALE: 5}
 # The request reaches the register bus on a grid of five clk_sys cycles, and each padding byte
 # moves that grid by two cycles. This lead and padding put its first entry in the first cycle after
 # the clk125 reset in the run's seed.
-FIRST_ACCESS_LEAD = 1710             # ns before the sync's slot edge at which the first access is sent
+FIRST_ACCESS_LEAD = 1776             # ns before the sync's slot edge at which the first access is sent
 FIRST_ACCESS_PADDING = 4             # bytes after the IP packet of that request
 
 
@@ -1179,6 +1268,7 @@ def low_threshold_case() -> Case:
     # reset values, then the first set staged and named ahead
     reset = {a: reset_value(a, True) for a in (Z_LOW, S_LOW, LOW_PRESCALE, S_CUT, APPLY_SLOT)}
     upgrade_reads(case, reset, when="slot", first=1, second=50)
+    case.event_destination(**case.wait_replies())
     case.write([(a, v, STATUS_OK) for a, v in LOW_FIRST_SET.items()], **case.wait_replies())
     upgrade_reads(case, LOW_FIRST_SET, **case.wait_replies())
     case.write([(APPLY_SLOT, first_apply, STATUS_OK)], **case.wait_replies())
@@ -1264,7 +1354,8 @@ def low_clock_stop_case() -> Case:
         f"{IDLE_PAYLOAD:05x}"] * slots
     case.note = f"run with +loss_at={stop} +loss_count=1 +expect_first=expect_F_upgrade_first.hex"
 
-    case.write([(a, v, STATUS_OK) for a, v in LOW_STOP_SET.items()], when="slot", first=1, second=50)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    case.write([(a, v, STATUS_OK) for a, v in LOW_STOP_SET.items()], **case.wait_replies())
     case.write([(APPLY_SLOT, LOW_STOP_APPLY, STATUS_OK)], **case.wait_replies())
     upgrade_reads(case, {**LOW_STOP_SET, APPLY_SLOT: LOW_STOP_APPLY}, **case.wait_replies())
 
@@ -1428,14 +1519,9 @@ def address_change_case() -> Case:
     case.read([(IP_ADDRESS, RESET_VALUES[IP_ADDRESS], STATUS_OK), (MAC_HIGH, RESET_VALUES[MAC_HIGH], STATUS_OK),
                (MAC_LOW, RESET_VALUES[MAC_LOW], STATUS_OK)], **start)
     # write to the old IP, reply from the new
-    value = int.from_bytes(NEW_IP, "big")
-    case.send(case.register_frame(struct.pack(">HBBII", case.sequence, 1, OP_WRITE, IP_ADDRESS, value)),
-              **case.wait_replies())
-    case.good_frame()
-    reply = list(struct.pack(">HBBIII", case.sequence, 1, OP_WRITE | 0x80, IP_ADDRESS, value, STATUS_OK))
+    case.write([(IP_ADDRESS, int.from_bytes(NEW_IP, "big"), STATUS_OK)], reply_board=(BOARD_MAC, NEW_IP),
+               **case.wait_replies())
     case.board_ip = NEW_IP
-    case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_ip=NEW_IP))
-    case.sequence = (case.sequence + 1) & 0xFFFF
     # old IP address ignored
     case.arp_request(BOARD_IP, **case.wait_replies())
     case.send(ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
@@ -1449,15 +1535,9 @@ def address_change_case() -> Case:
     # both MAC words, reply from the new MAC
     new_high = int.from_bytes(NEW_MAC[:2], "big")
     new_low = int.from_bytes(NEW_MAC[2:], "big")
-    frame = case.register_frame(struct.pack(">HBBIIII", case.sequence, 2, OP_WRITE, MAC_HIGH, new_high,
-                                            MAC_LOW, new_low))
-    case.send(frame, **case.wait_replies())
-    case.good_frame()
-    reply = list(struct.pack(">HBBIIIIII", case.sequence, 2, OP_WRITE | 0x80, MAC_HIGH, new_high, STATUS_OK,
-                             MAC_LOW, new_low, STATUS_OK))
+    case.write([(MAC_HIGH, new_high, STATUS_OK), (MAC_LOW, new_low, STATUS_OK)], reply_board=(NEW_MAC, NEW_IP),
+               **case.wait_replies())
     case.board_mac = NEW_MAC
-    case.expect(expect_udp(HOST_PORT, REGISTER_PORT, reply, board_mac=NEW_MAC, board_ip=NEW_IP))
-    case.sequence = (case.sequence + 1) & 0xFFFF
     # old MAC address ignored
     old = ethernet(BOARD_MAC, HOST_MAC, ETHERTYPE_IP,
                    ipv4(HOST_IP, NEW_IP, 17, udp(HOST_IP, NEW_IP, HOST_PORT, REGISTER_PORT,
@@ -1482,6 +1562,669 @@ def netlist_smoke_case() -> Case:
     return case
 
 
+# Release 1.2: event destination, request queue, sequence rule, HOLD order and rate counters
+# (the specification, sections 7.2, 8.1, 8.2 and 8.5)
+CLIENT_B = Client(bytes.fromhex("020000000002"), bytes([192, 168, 1, 2]), 50001)
+OTHER_CLIENTS = [CLIENT_B] + [Client(bytes([2, 0, 0, 0, 0, n]), bytes([192, 168, 1, n]), 50000 + n - 1)
+                              for n in (3, 4, 5)]
+RATE_ENTRIES = [RUN_SLOTS, BITS, BITS + 4, BITS + 8] + [ADMITTED + 4 * q for q in range(4)]
+# RUN_SLOTS and BITS_k count a frame at the end of phase 4 of local slot e + 36 (specification
+# 8.5), frame i (event slot i - 40 in model numbering) in model slot i - 4, so the first frame
+# counted is frame 4. ADMITTED_q counts at the same edge of slot f + 10, so a copy with
+# RUN_SLOTS = R holds the admissions of model slots before R.
+RATE_FIRST_FRAME = 4
+RATE_ADMIT_OFFSET = 0
+RATE_WRONG_SHIFT = 40                # the planted expectation counts the frames 40 slots later
+EVENT_DESTINATION_SET = 1
+
+
+def rates_file(records: np.ndarray, first_frame: int = RATE_FIRST_FRAME) -> list:
+    """The model's admissions of a case's records for the rate check of the tester."""
+    from krump import geometry as g
+    from krump import model as m
+    trace = m.TriggerModel(m.ModelParams()).find(records)
+    lines = ["rate model: first frame counted by RUN_SLOTS, model slot of the last admission counted "
+             "against RUN_SLOTS, admissions (quadrant, model slot)", f"first_frame {first_frame}",
+             f"admit_offset {RATE_ADMIT_OFFSET}"]
+    lines += [f"admission {c.quadrant} {c.find_slot + g.ADMIT_DELAY}" for c in trace.candidates
+              if c.status == m.ADMITTED]
+    return lines
+
+
+def rate_read(case: Case, clears: int, client: Client = HOST, **when) -> int:
+    """RUN_SLOTS, BITS_0..2, ADMITTED_0..3 and COUNTER_CLEARS in one request, checked by the tester."""
+    entries = [(address, None, STATUS_OK) for address in RATE_ENTRIES] + [(COUNTER_CLEARS, clears, STATUS_OK)]
+    return case.read(entries, client=client, rates=True, **when)
+
+
+def records_of(source: str) -> np.ndarray:
+    from krump import readout
+    records, _, _ = readout.read_case(CASES_DIR / source)
+    return records.reshape(len(records), 8, 3)
+
+
+def dr23_case() -> Case:
+    """A forced recovery between rate reads (design review DR-23)."""
+    case = Case("dr23_rates")
+    quiet_timing(case, "top_saturated")
+    case.note = "rate reads checked by the tester against rates.txt; rates_wrong.txt is a planted expectation"
+    rates = rates_file(records_of("top_saturated"))
+    case.files["rates.txt"] = rates
+    case.files["rates_wrong.txt"] = [rates[0] + "; planted: the frames 40 slots later",
+                                     f"first_frame {RATE_FIRST_FRAME + RATE_WRONG_SHIFT}"] + rates[2:]
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    rate_read(case, 1, when="slot", first=1, second=DR23_READS[0])
+    rate_read(case, 1, when="slot", first=1, second=DR23_READS[1])
+    case.act("recovery", 0, when="slot", first=1, second=DR23_RECOVERY)
+    case.write([(CONTROL, 1, STATUS_OK)], when="now")
+    case.write([(CONTROL, 0, STATUS_OK)], **case.wait_replies())
+    rate_read(case, 2, when="slot", first=2, second=DR23_READS[0])
+    rate_read(case, 2, when="slot", first=2, second=DR23_READS[2])
+    case.meta = {"slots": DR23_SLOTS, "reads": list(DR23_READS), "recovery_slot": DR23_RECOVERY,
+                 "admissions": len(rates) - 3}
+    return case
+
+
+DR23_SLOTS = 3000
+DR23_READS = (1000, 2200, 2800)
+DR23_RECOVERY = 2400
+
+
+def dr19_case(name: str = "dr19_two_clients", expect: str = "expect_F.hex") -> Case:
+    """Two clients: the DAQ client takes the events with EVENT_DESTINATION, the other polls the rate
+    counters every 2,000 slots (design review DR-19)."""
+    from krump import readout
+    accepts = [s for s in range(300, 9800, DR19_ACCEPT_SLOTS) if abs(s - DR19_WRITE_SLOT) > DR19_QUIET]
+    case = Case(name)
+    timing, result = readout_model("top_nominal", accepts, 10000, expect=expect)
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), an accept every "
+                                f"{DR19_ACCEPT_SLOTS} slots"] + [f"{v:05x}" for v in timing]
+    for name_ in ("links.hex", expect):
+        case.links[name_] = f"top_nominal/{name_}"
+    case.files["rates.txt"] = rates_file(records_of("top_nominal"))
+    built = [e for e in result.events if e.status == readout.BUILT]
+    before = [e for e in built if e.accept_slot - RUN_START_SLOT - readout.ACCEPT_DELAY < DR19_WRITE_SLOT]
+    after = built[len(before):]
+
+    # both clients start; the poller reads rates from slot 100 on
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=CLIENT_B, when="slot", first=1, second=50)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], **case.wait_replies())
+    for event in before:
+        case.event(event.words)
+    polls = list(range(100, 9800, DR19_POLL_SLOTS))
+    for slot in [s for s in polls if s < DR19_WRITE_SLOT]:
+        rate_read(case, 1, client=CLIENT_B, when="slot", first=1, second=slot)
+    case.read([(EVENTS_NOWHERE, len(before), STATUS_OK), (EVENT_DESTINATION, 0, STATUS_OK)], client=CLIENT_B,
+              when="slot", first=1, second=DR19_WRITE_SLOT - 100)
+
+    # the DAQ client takes the stream; polls go on without moving it
+    case.event_destination(when="slot", first=1, second=DR19_WRITE_SLOT)
+    for event in after:
+        case.event(event.words, optional=event.uncertain)
+    for slot in [s for s in polls if s > DR19_WRITE_SLOT]:
+        rate_read(case, 1, client=CLIENT_B, when="slot", first=1, second=slot)
+    mac = int.from_bytes(HOST_MAC, "big")
+    uncertain = any(event.uncertain for event in after)
+    case.read([(EVENTS_NOWHERE, len(before), STATUS_OK), (EVENTS_SENT, None if uncertain else case.events, STATUS_OK),
+               (EVENT_DESTINATION, (HOST_PORT << 16) | EVENT_DESTINATION_SET, STATUS_OK),
+               (EVENT_DESTINATION_IP, int.from_bytes(HOST_IP, "big"), STATUS_OK),
+               (EVENT_DESTINATION_MAC_HIGH, mac >> 32, STATUS_OK),
+               (EVENT_DESTINATION_MAC_LOW, mac & 0xFFFFFFFF, STATUS_OK)], client=CLIENT_B,
+              when="events", first=case.events)
+    case.events_nowhere = len(before)
+    case.meta = {"accepts": len(accepts), "events_nowhere": len(before), "events_to_daq": len(after),
+                 "destination_write_slot": DR19_WRITE_SLOT, "polls": polls}
+    return case
+
+
+DR19_WRITE_SLOT = 3000
+DR19_ACCEPT_SLOTS = 1250             # one accept every 50 us, 20 kHz
+DR19_QUIET = 400                     # no accept this close to the destination write
+DR19_POLL_SLOTS = 2000
+
+
+def constant_reads(count: int, addresses: list, upgrade: bool = False) -> list:
+    return [(addresses[n % len(addresses)], reset_value(addresses[n % len(addresses)], upgrade), STATUS_OK)
+            for n in range(count)]
+
+
+SYS_CONSTANTS = [ID, MAC_HIGH, MAC_LOW, IP_ADDRESS, T_LOST, T_STABLE, T_TRAIN]
+SLOT_CONSTANTS = [FIND_THRESHOLD, Z_CUT, S_CUT, W_MULT, L_ACC, READOUT_WINDOW, APPLY_SLOT]
+MAX_READ = 120
+
+
+def dr20_case(name: str = "dr20_arp_echo", expect: str = "expect_F.hex") -> Case:
+    """Three 120-entry reads back to back, then a 1,472-byte ping and an ARP request, while events
+    stream at 20 kHz (design review DR-20)."""
+    upgrade = expect != "expect_F.hex"
+    case = readout_case(name, "top_nominal", poisson_slots(3104, 300, 9800), 10000, end_reads=False, expect=expect)
+    case.links.pop("expect_F_upgrade.hex" if not upgrade else "expect_F.hex")
+    case.icmp_streams = True
+    # each read waits for the ones ahead of it, so their delays are bounded by three reads in turn
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), measure="queued", when="slot", first=1, second=DR20_SLOT)
+    case.read(constant_reads(MAX_READ, SLOT_CONSTANTS, upgrade), measure="queued", when="gap", first=0)
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), measure="queued", when="gap", first=0)
+    case.ping(1472, 11, measure="echo", when="gap", first=0)
+    case.arp_request(measure="arp", when="gap", first=0)
+    case.read([(RX_OVERFLOW, 0, STATUS_OK), (QUEUE_FULL, 0, STATUS_OK), (ARP_ICMP, 1 | (1 << 16), STATUS_OK)],
+              when="slot", first=1, second=DR20_SLOT + 3000)
+    return case
+
+
+DR20_SLOT = 4000
+
+
+def dr21_sources_case() -> Case:
+    """Repeats, seq 0, refusals and a fifth source (design review DR-21), and a clear-on-read
+    counter read twice, over saturated records with an empty tail."""
+    from krump import model as m
+    from krump import vectors
+    case = Case("dr21_sources")
+    records = low_records()
+    shipping, upgraded = m.both_images(records, m.ModelParams())
+    case.links["links.hex"] = "top_pins/upgrade_low_threshold/links.hex"
+    case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image"] + [
+        vectors.hex_field(v, 68) for v in shipping.F]
+    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image"] + [
+        vectors.hex_field(v, 68) for v in upgraded.F]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [
+        f"{IDLE_PAYLOAD:05x}"] * len(records)
+    c, d, e = OTHER_CLIENTS[1:]
+
+    # a repeat of an older request is refused and not executed
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    older = case.write([(T_TRAIN, 50001, STATUS_OK)], **case.wait_replies())
+    case.write([(T_TRAIN, 50002, STATUS_OK)], **case.wait_replies())
+    case.write([(T_TRAIN, 50001, STATUS_OK)], seq=older, **case.wait_replies())
+    case.read([(T_TRAIN, 50002, STATUS_OK)], **case.wait_replies())
+
+    # seq 0 restarts the source; the old count is refused, the new one executed
+    old_count = case.next_seq[HOST]
+    case.restart()
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], **case.wait_replies())
+    case.read([(T_TRAIN, 50002, STATUS_OK)], seq=old_count, **case.wait_replies())
+    newest = case.write([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK)], **case.wait_replies())
+
+    # once another source has executed, a repeat of the newest is answered with status 4
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=CLIENT_B, **case.wait_replies())
+    case.write([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK)], seq=newest, **case.wait_replies())
+
+    # A fifth source takes the entry of the one executed longest ago, here CLIENT_B. Its next
+    # request is refused with 0 expected, and it starts again with seq 0.
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=c, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=d, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=e, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=CLIENT_B, **case.wait_replies())
+    case.restart(CLIENT_B)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=CLIENT_B, **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], client=c, **case.wait_replies())
+    eviction = case.outcome
+
+    # DROP_BUSY once the records have ended: the repeat gets the stored reply with the counts, and
+    # the read after it finds them cleared
+    drops = [int(shipping.drops[q][0]) for q in range(4)]
+    busy = [(DROP_BUSY + 4 * q, drops[q], STATUS_OK) for q in range(4)]
+    first = case.read(busy, when="slot", first=1, second=LOW_SLOTS + 200)
+    line = len(case.expected) + 1
+    case.read(busy, seq=first, **case.wait_replies())
+    case.expected[-1].tags.append(f"equal:{line}")
+    case.read([(DROP_BUSY + 4 * q, 0, STATUS_OK) for q in range(4)], **case.wait_replies())
+    counter_reads(case, **case.wait_replies())
+    case.meta = {"slots": len(records), "drop_busy": drops,
+                 "requests_refused": case.protocol.counters["REQUESTS_REFUSED"],
+                 "evicted_client_answer": [eviction.action, eviction.status, eviction.expected]}
+    return case
+
+
+def dr22_clock_stop_case(name: str, offsets: list, measure: str = "dr22") -> Case:
+    """A slot-clocked read sent at each of the offsets from a slot-clock stop, one stop per run, and
+    a STATUS read right behind it (design review DR-22)."""
+    case = Case(name)
+    quiet_timing(case)
+    case.note = (f"run with +loss_at={DR22_LOSS_AT} +loss_count={len(offsets)} +loss_ps={DR22_LOSS_PS}; "
+                 "offsets in ns from the first missing slot-clock edge")
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    for run, offset in enumerate(offsets, start=1):
+        case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], measure=measure, when="stop_edge", first=run,
+                  second=offset)
+        reply = list(case.expected[-1].data)
+        reply[42 + 4 + 4:42 + 4 + 12] = list(struct.pack(">II", 0, STATUS_ABSENT))
+        case.alternative(reply)
+        case.read([(STATUS, None, STATUS_OK), (LOSS_COUNT, None, STATUS_OK)], measure=f"{measure}_behind",
+                  when="gap", first=0)
+    case.read([(LOSS_COUNT, len(offsets), STATUS_OK), (Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot",
+              first=len(offsets) + 1, second=100)
+    case.meta = {"offsets_ns": list(offsets), "loss_at": DR22_LOSS_AT, "loss_ps": DR22_LOSS_PS,
+                 "slots": DR22_SLOTS}
+    return case
+
+
+DR22_LOSS_AT = 200
+DR22_LOSS_PS = 6000000
+DR22_SLOTS = 300
+# HOLD is entered about 60 ns after the first missing slot-clock edge (a level held for 4 clk_sys
+# cycles), and a 1-entry read reaches the bus about 1.33 us after its first byte, so reads sent
+# 1,335 to 1,270 ns before the missing edge land 0 to 8 cycles before HOLD; the sweeps go wider.
+DR22_STEP_NS = 8
+DR22_FIRST_NS = -1328                # send time of the first offset against the first missing edge
+DR22_CI_OFFSETS = 12
+DR22_FULL_FIRST_NS = -1400
+DR22_FULL_OFFSETS = 24
+DR22_RESIDUAL_FIRST_NS = -1312
+DR22_RESIDUAL_OFFSETS = 3
+
+
+def dr22_offsets(count: int, first: int = DR22_FIRST_NS) -> list:
+    return [first + DR22_STEP_NS * n for n in range(count)]
+
+
+def dr22_outage_case(name: str, outage_us: int) -> Case:
+    """A STATUS read and an ARP request every 10 us through a slot-clock outage."""
+    case = Case(name)
+    quiet_timing(case)
+    case.icmp_streams = True
+    case.note = f"run with +loss_at={DR22_LOSS_AT} +loss_count=1 +loss_ps={outage_us * 1000000}"
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    for step in range(outage_us // DR22_OUTAGE_STEP_US):
+        case.read([(STATUS, None, STATUS_OK)], measure="sys", when="stopped", first=1,
+                  second=2000 + 1000 * DR22_OUTAGE_STEP_US * step)
+        case.arp_request(measure="arp", when="gap", first=0)
+    case.read([(LOSS_COUNT, 1, STATUS_OK), (Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2,
+              second=100)
+    case.meta = {"outage_us": outage_us, "loss_at": DR22_LOSS_AT, "reads": outage_us // DR22_OUTAGE_STEP_US,
+                 "slots": DR22_SLOTS}
+    return case
+
+
+DR22_OUTAGE_STEP_US = 10
+# The bench's loss_ps is a 32-bit count of ps, so an outage is at most 2,147 us; the specified
+# 5 ms outage needs a wider plusarg in tb_top.sv.
+DR22_OUTAGE_US = 2000
+DR22_OUTAGE_SHORT_US = 500
+
+
+def service_case(name: str, rate_khz: int, expect: str = "expect_F.hex", rounds: int = 6) -> Case:
+    """Each access kind alone, one request at a time, while events stream; the tester measures the
+    request's last byte to the reply's last byte."""
+    from krump import readout
+    upgrade = expect != "expect_F.hex"
+    accepts = poisson_at(3105 + rate_khz, rate_khz * 1000.0, 300, 9600)
+    case = readout_case(name, "top_nominal", accepts, 10000, end_reads=False, expect=expect)
+    case.links.pop("expect_F_upgrade.hex" if not upgrade else "expect_F.hex")
+    if rate_khz > ACCEPT_RATE_HZ // 1000:
+        # the Ethernet drain decides which accepts give events, so every event is optional with
+        # its number and flags free (as in the release suite)
+        records, _, fields = readout.read_case(CASES_DIR / "top_nominal", expect)
+        ring = readout.Ring(records, fields)
+        config = readout.Config()
+        case.expected = [item for item in case.expected if item.stream != "event"]
+        case.events = 0
+        for number, slot in enumerate(accepts):
+            accept_slot = RUN_START_SLOT + slot + readout.ACCEPT_DELAY
+            event = readout.Event(number=number, accept_slot=accept_slot,
+                                  event_slot=(accept_slot - readout.ACCEPT_DELAY - config.l_acc) & 0xFFFF,
+                                  window=config.window, overlap=False)
+            case.event(readout.event_words(ring, event), optional=True,
+                       free_words=(EVENT_NUMBER_WORD, EVENT_FLAGS_WORD))
+    for index in range(rounds):
+        case.act("wait", 0, **case.wait_replies())
+        start = {"when": "slot", "first": 1, "second": SERVICE_FIRST_SLOT + index * SERVICE_ROUND_SLOTS}
+        case.read([(ID, RESET_VALUES[ID], STATUS_OK)], measure="sys", **start)
+        case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], measure="slot", **case.wait_replies())
+        case.write([(TABLE_WINDOW + PAGE_STRIDE + 4 * index, 0x100 + index, STATUS_OK)], measure="table",
+                   **case.wait_replies())
+        case.read(constant_reads(MAX_READ, SYS_CONSTANTS), measure="read120", **case.wait_replies())
+    case.meta = {"accept_rate_khz": rate_khz, "accepts": len(accepts), "rounds": rounds}
+    return case
+
+
+SERVICE_FIRST_SLOT = 400
+SERVICE_ROUND_SLOTS = 1400
+
+
+def reset_queue_clk_rx_case(name: str = "reset_queue_clk_rx", expect: str = "expect_F.hex") -> Case:
+    """Three 120-entry reads queued, then RXC stopped in a 1,472-byte frame behind them: the reads
+    are kept and answered in order, and the first request after the reset is answered."""
+    upgrade = expect != "expect_F.hex"
+    case = readout_case(name, "top_nominal", RESET_ACCEPTS, 10000, end_reads=False, expect=expect)
+    case.links.pop("expect_F_upgrade.hex" if not upgrade else "expect_F.hex")
+    case.note = "clk_rx reset by an RXC stop of 3 us"
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), when="slot", first=1, second=RESET_SLOT)
+    case.read(constant_reads(MAX_READ, SLOT_CONSTANTS, upgrade), when="gap", first=0)
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), when="gap", first=0)
+    cut = ethernet(case.board_mac, HOST_MAC, ETHERTYPE_IP,
+                   ipv4(HOST_IP, case.board_ip, 1, icmp_echo(8, 0x1234, 9, bytes(1472)), 9))
+    case.send(cut, when="gap", first=0)
+    case.act("rxc_stop", 3000, when="started", first=4000)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (RX_GOOD, case.counters[RX_GOOD] + 1, STATUS_OK),
+               (RX_BAD_FCS, 1, STATUS_OK), (RX_OTHER, 0, STATUS_OK), (RX_OVERFLOW, 0, STATUS_OK),
+               (UDP_BAD, 0, STATUS_OK), (QUEUE_FULL, 0, STATUS_OK)],
+              when="reset_end", first=RESET_CLK_RX, second=0)
+    case.read([(EVENTS_SENT, len(RESET_ACCEPTS), STATUS_OK)], when="events", first=len(RESET_ACCEPTS))
+    return case
+
+
+def reset_queue_clk_sys_case(name: str = "reset_queue_clk_sys", expect: str = "expect_F.hex") -> Case:
+    """Three 120-entry reads queued when the oscillator stops: the clk_sys reset drops them, and
+    the table and event destination with them."""
+    from krump import readout
+    upgrade = expect != "expect_F.hex"
+    case = readout_case(name, "top_nominal", RESET_ACCEPTS, 10000, end_reads=False, expect=expect)
+    case.links.pop("expect_F_upgrade.hex" if not upgrade else "expect_F.hex")
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), when="slot", first=1, second=RESET_SLOT)
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), when="gap", first=0, optional=True)
+    case.read(constant_reads(MAX_READ, SYS_CONSTANTS), when="gap", first=0, optional=True)
+    old_seq = case.next_seq[HOST]
+    case.act("recovery", 0, when="replies", first=case.replies)
+    case.act("osc_stop", 2000, when="now")
+
+    # The table is gone: the old count is refused with 0 expected, and seq 0 starts again. The
+    # receive side is reset once more when RXC comes back after the PHY reset, so the first frame
+    # that can be taken starts when that reset ends.
+    case.reset_sys()
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], seq=old_seq, when="reset_end", first=RESET_CLK_RX, second=0)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (EVENT_DESTINATION, 0, STATUS_OK), (QUEUE_FULL, 0, STATUS_OK)],
+              **case.wait_replies())
+    case.event_destination(**case.wait_replies())
+    case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2, second=100)
+    _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000, expect=expect)
+    run_two_events(case, result, RESET_SLOT + QUEUE_RESET_SLOTS, numbers_known=False, partial_slots=400)
+    return case
+
+
+# The oscillator stops once the first 120-entry read is answered, about 34 us (850 slots) after it
+QUEUE_RESET_SLOTS = 850
+# Lead of the read aimed at the end of the clk125 reset (see FIRST_ACCESS_LEAD). The runs do not
+# check the cycle it lands in (tb/top/README.md, "Release 1.2 runs").
+QUEUE_FIRST_ACCESS_LEAD = 1744
+
+
+def reset_queue_clk125_case(name: str = "reset_queue_clk125", expect: str = "expect_F.hex",
+                            lead: int = QUEUE_FIRST_ACCESS_LEAD) -> Case:
+    """CONTROL bit 0 with two slot-clocked reads and a clk_sys read queued behind it, and a read
+    aimed at the first clk_sys cycle after the clk125 reset."""
+    upgrade = expect != "expect_F.hex"
+    case = readout_case(name, "top_nominal", RESET_ACCEPTS, 10000, end_reads=False, expect=expect)
+    case.links.pop("expect_F_upgrade.hex" if not upgrade else "expect_F.hex")
+    case.act("recovery", 0, when="slot", first=1, second=RESET_SLOT)
+    case.write([(CONTROL, 1, STATUS_OK)], when="now")
+    case.read([(Z_CUT, 0, STATUS_ABSENT), (W_MULT, 0, STATUS_ABSENT)], when="gap", first=0)
+    case.read([(SLOT_NOW, 0, STATUS_ABSENT)], when="gap", first=0)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (LOSS_COUNT, 0, STATUS_OK)], when="gap", first=0)
+    case.write([(CONTROL, 0, STATUS_OK)], **case.wait_replies())
+
+    # a read aimed at the end of the clk125 reset, as in upgrade_first_access, then the cleared counters
+    expected = {Z_CUT: RESET_VALUES[Z_CUT], W_MULT: RESET_VALUES[W_MULT], ID: RESET_VALUES[ID],
+                T_LOST: RESET_VALUES[T_LOST]}
+    sequence = case.read([(a, v, STATUS_OK) for a, v in expected.items()], padding=FIRST_ACCESS_PADDING,
+                         when="sync_ahead", first=2, second=lead)
+    slot_registers = [a for a in expected if a >= FIND_THRESHOLD]
+    for absent in range(1, len(slot_registers) + 1):
+        entries = [(a, 0, STATUS_ABSENT) if a in slot_registers[:absent] else (a, v, STATUS_OK)
+                   for a, v in expected.items()]
+        reply = list(struct.pack(">HBB", sequence, len(entries), OP_READ | 0x80))
+        for address, value, status in entries:
+            reply += list(struct.pack(">III", address, value, status))
+        case.alternative(expect_udp(HOST_PORT, REGISTER_PORT, reply))
+    case.read([(a, v, STATUS_OK) for a, v in expected.items() if a >= FIND_THRESHOLD]
+              + [(RUN_SLOTS, 0, STATUS_OK), (COUNTER_CLEARS, 2, STATUS_OK)], **case.wait_replies())
+    case.read([(Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)], when="slot", first=2, second=100)
+    _, result = readout_model("top_nominal", RESET_ACCEPTS, 10000, expect=expect)
+    run_two_events(case, result, RESET_SLOT)
+    return case
+
+
+# The request path as the pin bench measured it (tb/top/README.md, "Release 1.2 runs"); the
+# page-load case takes from it which burst finds the queue full, and the tester then checks it.
+SERVICE_ESTIMATE = protocol_model.ServiceEstimate()
+QUEUE_MARGIN_NS = 800                # every arrival this far from a slot release either way
+RESEND_WINDOW = 3                    # requests a host keeps outstanding when it sends again
+
+
+def burst_runs(load: list) -> list:
+    """Bursts of consecutive addresses, at most BURST_WORDS words each."""
+    runs = []
+    for address, value in load:
+        if runs and address == runs[-1][0] + 4 * len(runs[-1][1]) and len(runs[-1][1]) < BURST_WORDS:
+            runs[-1][1].append(value)
+        else:
+            runs.append((address, [value]))
+    return runs
+
+
+def burst_frame_bytes(words: int) -> int:
+    return 14 + 20 + 8 + 8 + 4 * words
+
+
+def queue_plan(runs: list, refused_from: int | None = None) -> list:
+    """Queue results of bursts sent back to back from an empty queue; bursts from ``refused_from``
+    on are refused and make no bus access."""
+    ends = protocol_model.back_to_back([burst_frame_bytes(len(words)) for _, words in runs])
+    arrivals = [protocol_model.Arrival(end, burst_frame_bytes(len(words)), ["table"] * len(words), 60,
+                                       refused=refused_from is not None and index >= refused_from)
+                for index, (end, (_, words)) in enumerate(zip(ends, runs))]
+    return protocol_model.QueueTiming(SERVICE_ESTIMATE).run(arrivals)
+
+
+def burst_alone_ns(words: int) -> float:
+    """A burst sent alone: its frame on the wire, its service and its reply."""
+    estimate = SERVICE_ESTIMATE
+    length = burst_frame_bytes(words)
+    return (protocol_model.back_to_back([length])[0] + estimate.receive_ns + length * estimate.parse_ns_per_byte
+            + estimate.execute_ns(["table"] * words) + estimate.reply_ns + protocol_model.back_to_back([60])[0])
+
+
+def window_ends(runs: list, window: int) -> list:
+    """Reply ends of bursts sent with at most ``window`` outstanding, from an empty queue at 0."""
+    ends: list[float] = []
+    results = []
+    for index, (_, words) in enumerate(runs):
+        start = max(ends[-1] + protocol_model.GAP_BYTES * protocol_model.BYTE_NS if ends else 0.0,
+                    results[index - window].reply_end_ns if index >= window else 0.0)
+        ends.append(protocol_model.back_to_back([burst_frame_bytes(len(words))], start)[0])
+        arrivals = [protocol_model.Arrival(end, burst_frame_bytes(len(w)), ["table"] * len(w), 60)
+                    for end, (_, w) in zip(ends, runs)]
+        results = protocol_model.QueueTiming(SERVICE_ESTIMATE).run(arrivals)
+    return [result.reply_end_ns for result in results]
+
+
+def page_load_slots(load: list) -> int:
+    """Slots from LOAD_SLOT to the end of send_page_queue_full's requests, about."""
+    shorter = [run for run in burst_runs(load) if len(run[1]) < BURST_WORDS]
+    runs = [run for run in burst_runs(load) if len(run[1]) == BURST_WORDS]
+    plan = queue_plan(runs)
+    lost = next((index for index, result in enumerate(plan) if result.full), len(runs))
+    total = sum(burst_alone_ns(len(words)) for _, words in shorter)
+    total += max([r.reply_end_ns for r in plan[:lost]], default=0.0)
+    total += sum(protocol_model.back_to_back([burst_frame_bytes(len(words))])[0] for _, words in runs[lost + 1:])
+    total += max(window_ends(runs[lost:], RESEND_WINDOW), default=0.0)
+    return int(total / SLOT_NS)
+
+
+def send_page_queue_full(case: Case, load: list, first_reads: list, switch_slot: int) -> dict:
+    """Bursts back to back until one finds the queue full, the rest and PAGE_SWITCH_SLOT refused
+    behind the lost one, then everything again from the lost burst (design review DR-21)."""
+    # the shorter bursts one at a time, then the full ones back to back
+    shorter = [run for run in burst_runs(load) if len(run[1]) < BURST_WORDS]
+    runs = [run for run in burst_runs(load) if len(run[1]) == BURST_WORDS]
+    plan = queue_plan(runs)
+    lost = next((index for index, result in enumerate(plan) if result.full), None)
+    if lost is None:
+        raise SystemExit(f"top_vectors: {case.name}: no burst of {len(runs)} finds the queue full")
+    margins = [result.margin_ns for result in plan[:lost + 1]]
+    case.read(first_reads, when="slot", first=1, second=LOAD_SLOT)
+    for address, words in shorter:
+        case.burst(address, words, len(words), 0, **case.wait_replies())
+
+    # back to back up to the lost burst
+    seqs = []
+    for index, (address, words) in enumerate(runs[:lost + 1]):
+        when = case.wait_replies() if index == 0 else {"when": "gap", "first": 0}
+        seqs.append(case.burst(address, words, len(words), 0, queue_full=index == lost, **when))
+
+    # once the queue has drained, the rest and the switch are refused with the lost burst's seq
+    refused = queue_plan(runs[lost + 1:] + [(PAGE_SWITCH_SLOT, [0])], refused_from=0)
+    margins += [result.margin_ns for result in refused]
+    for index, (address, words) in enumerate(runs[lost + 1:]):
+        when = case.wait_replies() if index == 0 else {"when": "gap", "first": 0}
+        seqs.append(case.burst(address, words, len(words), 0, **when))
+    switch = case.write([(PAGE_SWITCH_SLOT, (1 << 16) | switch_slot, STATUS_OK)], when="gap", first=0)
+    status = case.outcome.status, case.outcome.expected
+    case.write([(PAGE_SWITCH_SLOT, (1 << 16) | switch_slot, STATUS_OK)], seq=switch, **case.wait_replies())
+
+    if any(result.full for result in refused) or min(margins) < QUEUE_MARGIN_NS:
+        raise SystemExit(f"top_vectors: {case.name}: a queue decision within {min(margins):.0f} ns of a release")
+
+    # again from the lost burst, with at most RESEND_WINDOW requests outstanding
+    answered = [case.replies]
+    for index, (address, words) in enumerate(runs[lost:]):
+        when = {"when": "replies", "first": answered[max(0, index + 1 - RESEND_WINDOW)]}
+        case.burst(address, words, len(words), 0, seq=seqs[lost + index], **when)
+        answered.append(case.replies)
+    case.write([(PAGE_SWITCH_SLOT, (1 << 16) | switch_slot, STATUS_OK)], seq=switch,
+               when="replies", first=answered[max(0, len(answered) - RESEND_WINDOW)])
+    case.read([(PAGE_ACTIVE, 0xF, STATUS_OK)], when="slot", first=1, second=switch_slot - RUN_START_SLOT + 200)
+    return {"bursts": len(shorter) + len(runs), "full_bursts": len(runs), "lost_burst": lost, "lost_seq": seqs[lost],
+            "switch_refused": list(status),
+            "queue_margin_ns": round(min(margins)), "estimate": dataclasses.asdict(SERVICE_ESTIMATE)}
+
+
+def dr21_page_case(name: str, upgrade: bool, whole: bool) -> Case:
+    """A page-1 load in back-to-back bursts under saturated traffic in which one burst finds the
+    queue full; the switch is refused and the load sent again from the lost burst. The CI case
+    loads the first DR21_CI_BURSTS bursts of the fitter's activation tables, the full-suite case
+    the whole fitter page over the records of page_switch_whole."""
+    from krump import export, network, readout, vectors
+    from krump import model as m
+    case = Case(name)
+    if upgrade:
+        _, load = load_both_images(CASES_DIR / UPGRADE_PAGE_FILE)
+        load = [(a, d) for a, d in load if a < TABLE_WINDOW + CLASSIFIER_STRIDE]
+        first_reads = [(VERSION, export.VERSION_UPGRADE, STATUS_OK), (PAGE_ACTIVE, 0, STATUS_OK)]
+    else:
+        load = [(address, value) for address, value in
+                export.read_register_load(CASES_DIR / "unit" / "tables" / "load_page1.txt")
+                if address < TABLE_WINDOW + CLASSIFIER_STRIDE]
+        first_reads = [(PAGE_ACTIVE, 0, STATUS_OK)]
+    if not whole:
+        load = [(a, d) for a, d in load if not weight_block_write(a, d)][:DR21_CI_BURSTS * BURST_WORDS]
+    if upgrade:
+        weights = export.apply_register_load(*export.read_upgrade_mem_weights(), load)
+    else:
+        weights = export.apply_register_load(*network.load_default_weights(), load)
+    if whole:
+        records, _, _ = readout.read_case(OWN_CASES / "page_switch_whole")
+        records = records.reshape(len(records), 8, 3)
+        case.links["links.hex"] = "top_pins/page_switch_whole/links.hex"
+    else:
+        records, _ = saturated_records(case)
+    slots = len(records)
+    switch_slot = RUN_START_SLOT + LOAD_SLOT + int(DR21_SWITCH_MARGIN * page_load_slots(load))
+    params = m.ModelParams(PAGE_SWITCH_SLOT=switch_slot,
+                           **({"upgrade_weights": weights} if upgrade else {"weights": weights}))
+    shipping, upgraded = m.both_images(records, params)
+    plain_shipping, plain_upgraded = m.both_images(records, m.ModelParams())
+    fields = list(upgraded.F) if upgrade else list(shipping.F)
+    original = list(plain_upgraded.F) if upgrade else list(plain_shipping.F)
+    image = "upgrade" if upgrade else "shipping"
+    case.files["expect_F_upgrade.hex" if upgrade else "expect_F.hex"] = [
+        f"F (68 bit) sent in slot i, {image} image, page 1 from event slot {switch_slot}"] + [
+        vectors.hex_field(v, 68) for v in fields]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [
+        f"{IDLE_PAYLOAD:05x}"] * slots
+    changed = [i for i, (a, b) in enumerate(zip(original, fields)) if a != b]
+    if not changed:
+        raise SystemExit(f"top_vectors: the page switch of {name} changes no frame in {slots} slots")
+    case.meta = {"switch_slot": switch_slot, "writes": len(load), "frames_changed": len(changed),
+                 "first_changed_output_slot": changed[0], "slots": slots,
+                 "load_slots_estimated": page_load_slots(load)}
+    case.meta.update(send_page_queue_full(case, load, first_reads, switch_slot))
+    return case
+
+
+DR21_SWITCH_MARGIN = 1.25            # the named slot against the estimated length of the load
+DR21_CI_BURSTS = 7                   # 255-word bursts of the CI case
+
+
+def rumur_clients(first: int, count: int) -> list:
+    return [Client(bytes([2, 0, 0, 0, 2, n]), bytes([192, 168, 1, n]), 51000 + n) for n in range(first, first + count)]
+
+
+def counterexamples_case() -> Case:
+    """The counterexamples of the Rumur model of the request protocol (specification 8.6), each with
+    clients of its own, as the board answers them by the rules of 8.2."""
+    case = Case("dr21_counterexamples")
+    quiet_timing(case)
+    back = {"when": "gap", "first": 0}
+    idle = case.wait_replies
+    busy_0 = [(DROP_BUSY, None, STATUS_OK)]
+    ident = [(ID, RESET_VALUES[ID], STATUS_OK)]
+    start = {"when": "slot", "first": 1, "second": 100}
+
+    # H1: a resend of seq 0 queued behind seq 1 restarts the source, and seq 1 runs again
+    (a,) = rumur_clients(10, 1)
+    case.read(ident, client=a, **start)
+    case.read(busy_0, client=a, **back)
+    case.read(ident, client=a, seq=0, **back)
+    case.restart(a)
+    case.take_seq(a, None)
+    case.read(busy_0, client=a, **idle())
+
+    # H2: a new process on the same address and port inherits the old one's requests; its write
+    # is answered from the old one's stored reply and never executed
+    (a,) = rumur_clients(11, 1)
+    case.read(ident, client=a, **idle())
+    case.read(ident, client=a, seq=0, **back)
+    old = case.write([(T_TRAIN, 1000000, STATUS_OK)], client=a, **back)
+    case.write([(T_TRAIN, 2000000, STATUS_OK)], client=a, seq=old, **back)
+    case.read([(T_TRAIN, 1000000, STATUS_OK)], client=a, **idle())
+    case.write([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK)], client=a, **idle())
+
+    # E2: a seq-0 copy of a clear-on-read read gets the stored reply, not a restart
+    (a,) = rumur_clients(12, 1)
+    case.read(busy_0, client=a, seq=0, **idle())
+    case.next_seq[a] = 1
+    line = len(case.expected) + 1
+    case.read(busy_0, client=a, seq=0, **back)
+    case.expected[-1].tags.append(f"equal:{line}")
+
+    # E3: a request after a lost one is refused, and the lost one sent again recovers
+    (a,) = rumur_clients(13, 1)
+    case.read(ident, client=a, **idle())
+    lost = case.take_seq(a, None)
+    case.read([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK)], client=a, **idle())
+    case.write([(T_TRAIN, 50003, STATUS_OK)], client=a, seq=lost, **idle())
+    case.read([(T_TRAIN, 50003, STATUS_OK)], client=a, seq=(lost + 1) & 0xFFFF, **idle())
+    case.next_seq[a] = (lost + 2) & 0xFFFF
+    case.write([(T_TRAIN, RESET_VALUES[T_TRAIN], STATUS_OK)], client=a, **idle())
+
+    # E4 and E5: the stored reply goes only to its own source, and a refusal does not replace it
+    a, b = rumur_clients(14, 2)
+    case.read(ident, client=a, **idle())
+    case.read([(VERSION, None, STATUS_OK)], client=b, **idle())
+    line = len(case.expected) + 1
+    case.read(ident, client=a, seq=0, **idle())
+    case.read([(VERSION, None, STATUS_OK)], client=b, seq=0, **idle())
+    case.expected[-1].tags.append(f"equal:{line}")
+
+    # S1: a forgotten source's seq-0 copy is executed again, as a new source
+    a, b, c, d, e = rumur_clients(16, 5)
+    case.read(ident, client=a, **idle())
+    for other in (b, c, d, e):
+        case.read(ident, client=other, **idle())
+    case.read(ident, client=a, **idle())
+    case.read(ident, client=a, seq=0, **idle())
+    case.next_seq[a] = 1
+    case.read(ident, client=a, **idle())
+    counter_reads(case, **idle())
+    case.meta = {"slots": COUNTEREXAMPLE_SLOTS, "requests_refused": case.protocol.counters["REQUESTS_REFUSED"]}
+    return case
+
+
+COUNTEREXAMPLE_SLOTS = 2000
+
+
 CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_stop_case,
          "readout_20k": readout_20k_case, "readout_burst": readout_burst_case,
          "readout_sustained": readout_sustained_case, "page_switch": page_switch_case, "page_switch_whole": page_switch_whole_case,
@@ -1491,15 +2234,51 @@ CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_sto
          "thresholds": thresholds_case, "thresholds_upgrade": lambda: thresholds_case("thresholds_upgrade", True),
          "address_change": address_change_case, "upgrade_low_threshold": low_threshold_case,
          "upgrade_low_clock_stop": low_clock_stop_case, "upgrade_first_access": first_access_case,
-         "upgrade_page_switch": upgrade_page_switch_case, "upgrade_page_whole": upgrade_page_whole_case}
+         "upgrade_page_switch": upgrade_page_switch_case, "upgrade_page_whole": upgrade_page_whole_case,
+         "dr19_two_clients": dr19_case,
+         "upgrade_dr19_two_clients": lambda: dr19_case("upgrade_dr19_two_clients", "expect_F_upgrade.hex"),
+         "dr20_arp_echo": dr20_case,
+         "upgrade_dr20_arp_echo": lambda: dr20_case("upgrade_dr20_arp_echo", "expect_F_upgrade.hex"),
+         "dr21_page_load": lambda: dr21_page_case("dr21_page_load", False, False),
+         "upgrade_dr21_page_load": lambda: dr21_page_case("upgrade_dr21_page_load", True, False),
+         "dr21_page_whole": lambda: dr21_page_case("dr21_page_whole", False, True),
+         "upgrade_dr21_page_whole": lambda: dr21_page_case("upgrade_dr21_page_whole", True, True),
+         "dr21_sources": dr21_sources_case,
+         "dr21_counterexamples": counterexamples_case,
+         "dr22_clock_stop": lambda: dr22_clock_stop_case("dr22_clock_stop", dr22_offsets(DR22_CI_OFFSETS)),
+         "dr22_clock_stop_sweep": lambda: dr22_clock_stop_case("dr22_clock_stop_sweep",
+                                                               dr22_offsets(DR22_FULL_OFFSETS, DR22_FULL_FIRST_NS)),
+         "dr22_pll_stop": lambda: dr22_clock_stop_case("dr22_pll_stop", dr22_offsets(DR22_RESIDUAL_OFFSETS,
+                                                                                        DR22_RESIDUAL_FIRST_NS),
+                                                       "residual"),
+         "dr22_outage": lambda: dr22_outage_case("dr22_outage", DR22_OUTAGE_US),
+         "dr22_outage_short": lambda: dr22_outage_case("dr22_outage_short", DR22_OUTAGE_SHORT_US),
+         "dr23_rates": dr23_case,
+         "service_20k": lambda: service_case("service_20k", 20),
+         "service_120k": lambda: service_case("service_120k", 120),
+         "upgrade_service_20k": lambda: service_case("upgrade_service_20k", 20, "expect_F_upgrade.hex"),
+         "upgrade_service_120k": lambda: service_case("upgrade_service_120k", 120, "expect_F_upgrade.hex"),
+         "reset_queue_clk_sys": reset_queue_clk_sys_case,
+         "reset_queue_clk_rx": reset_queue_clk_rx_case,
+         "reset_queue_clk125": reset_queue_clk125_case,
+         "upgrade_reset_queue_clk_sys": lambda: reset_queue_clk_sys_case("upgrade_reset_queue_clk_sys",
+                                                                          "expect_F_upgrade.hex"),
+         "upgrade_reset_queue_clk_rx": lambda: reset_queue_clk_rx_case("upgrade_reset_queue_clk_rx",
+                                                                        "expect_F_upgrade.hex"),
+         "upgrade_reset_queue_clk125": lambda: reset_queue_clk125_case("upgrade_reset_queue_clk125",
+                                                                        "expect_F_upgrade.hex")}
 
 
 # the longest cases first, so that they start at once when the cases are written in parallel
-LONG_CASES = ("upgrade_page_whole", "page_switch_whole", "thresholds", "thresholds_upgrade")
+LONG_CASES = ("upgrade_page_whole", "page_switch_whole", "thresholds", "thresholds_upgrade", "dr21_page_whole",
+              "upgrade_dr21_page_whole", "dr21_page_load", "upgrade_dr21_page_load")
 
 
 def write_case(name: str, out: str) -> str:
     case = CASES[name]()
+    if case.protocol.counters["EVENTS_NOWHERE"] != case.events_nowhere:
+        raise SystemExit(f"top_vectors: {name}: {case.protocol.counters['EVENTS_NOWHERE']} events discarded "
+                         f"for want of an event destination, {case.events_nowhere} meant")
     folder = pathlib.Path(out) / name
     case.write_files(folder, f"python3 {GENERATOR} {name}")
     return f"top_vectors: {folder}: {len(case.requests)} requests, {len(case.expected)} expected frames"

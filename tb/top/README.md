@@ -22,7 +22,7 @@ status 1 on any failure.
 | `rgmii_phy_model.sv` | RGMII PHY in RGMII-ID mode: RXC at 125 MHz with its own ppm offset, RXD and RX_CTL as DDR with RX_ER on a chosen byte, RXC stops; decodes TXC, TX_CTL and TXD and checks setup, hold, preamble, TX_ER and the inter-frame gap |
 | `ethernet_tester.sv` | Ethernet driver and checker: sends the frames of `eth_requests.txt` when their condition is met, checks FCS, IPv4, ICMP and UDP checksums of every frame the board sends and compares it with `eth_expect.txt` |
 | `rgmii_echo.sv` | Ethernet self-test stand-in: sends back every good frame it receives |
-| `top_vectors.py` | writes the cases of `tests/cases/top_pins` from the specification and the model: request frames, expected replies, event datagrams (`krump.readout`), timing links with accepts, frames after a weight-page switch or a threshold load, page writes through the model's loader |
+| `top_vectors.py` | writes the cases of `tests/cases/top_pins` from the specification and the model: request frames, expected replies (`krump.register_protocol`), event datagrams (`krump.readout`), timing links with accepts, frames after a weight-page switch or a threshold load, page writes through the model's loader, the admissions of the rate check |
 | `run_topbench.py` | runs a suite in parallel and prints one line per run and a total line |
 
 The clock-primitive models are `sim/prims/EHXPLLL.v`, `ECLKSYNCB.v`, `ECLKBRIDGECS.v`,
@@ -66,6 +66,9 @@ the committed cases differ from what `tb/top/top_vectors.py` writes.
 | slot-timing copies | each of the 45 copies of the slot timing inside `krump_top` equals the master in every clk125 cycle from eight cycles into the first control reset on: the 33 with a slot counter (the four hit-map copies of the axial windows among them) in phase, slot start, slot, unit reset, run state and clear, the 12 of the builders and hand-offs in phase, slot start and unit reset (not in the loopback and netlist builds) |
 | completion | the last run reaches its last frame before the time-out |
 | first access | with `+first_access_cycles=N`, the first register access after every clk125 reset but the start-up one reaches the register bus within N clk_sys cycles of the reset's end (`hold_main_sys` low) |
+| reply delay | every expected frame tagged `delay:KIND:LINE` ends at most `+bound_KIND_ns` after the last byte of request line LINE left the PHY, and a tag without its bound fails |
+| rate counters | every read tagged `rates` (RUN_SLOTS, BITS_0..2, ADMITTED_0..3, COUNTER_CLEARS) agrees with the model for the RUN_SLOTS it read (section Ethernet) |
+| stored reply | a frame tagged `equal:LINE` is byte for byte the frame that matched line LINE of `eth_expect.txt` |
 
 Before the final line each run prints how many frames had a wrong F and which bits of F differed,
 and the range of first-bit offsets it measured.
@@ -101,6 +104,7 @@ and FCS, and the driver appends the FCS.
 | `reset_start K N`, `reset_end K N` | N ns after the next rise or fall of board reset K (0 `reset_sys`, 1 `reset_clk_rx`, 2 `hold_main_clk125`) |
 | `time N` | at N ns of simulated time |
 | `sync_ahead R N` | N ns before the slot edge at which the timing source sends sync R, which `+sync_delay_slots` holds back for long enough |
+| `stop_edge R N` | N ns (negative before) after the first slot-clock edge that the stop of run R leaves out, that is the edge after local slot 1024 + `+loss_at` |
 
 | action | effect |
 |---|---|
@@ -118,16 +122,48 @@ A request frame may end in padding bytes after its IP packet, which the board ig
 (specification 8.2). The first-access case uses them to move the cycle in which its request
 reaches the register bus.
 
-Each line of `eth_expect.txt` is `stream flag frame`. A frame the board sends is an event when it
-is UDP from port 0x4B45 and a reply otherwise, and each stream is compared in its own order. `req`
-must come, `opt` may be missing (an event the model marks uncertain, or one that a reset may cut),
-and `alt` may stand in for the line above it. A byte written `xx` is not compared. Every frame must
+Each line of `eth_expect.txt` is `stream flag frame`, and may end in comma-separated tags. A frame
+the board sends is an event when it is UDP from port 0x4B45 and a reply otherwise, and each stream
+is compared in its own order. A case whose list names the streams `arp` or `echo` compares ARP and
+echo replies in streams of their own, because the transmitter sends them ahead of a waiting
+register reply. `req` must come, `opt` may be missing (an event the model marks uncertain, or one
+that a reset may cut), and `alt` may stand in for the line above it. A byte written `xx` is not
+compared. Every frame must
 also be at least 64 bytes with a right FCS and right IPv4, ICMP and non-zero UDP checksums. A
 frame that matches no line, a `req` line that never comes and every pin fault of the PHY model
 fail the run. The bench waits 20 us after the last expected frame for frames nobody asked for.
 A frame with a wrong FCS that was on the wire when `reset_sys` rose is reported as cut by the
 reset and not compared, because the specification does not say what happens to it. TXC stops
 while `reset_sys` is held, so the PHY model sees the end of that frame only when the reset ends.
+
+| tag | check |
+|---|---|
+| `delay:KIND:LINE` | the time from the end of request line LINE (its last FCS nibble at the PHY) to the end of this frame is printed and must be at most `+bound_KIND_ns`. The run ends with the count and range per kind |
+| `rates` | the read's RUN_SLOTS R, BITS_k, ADMITTED_q and COUNTER_CLEARS are checked against the model and the rates since the previous tagged read are printed |
+| `equal:LINE` | the frame must equal the one that matched line LINE |
+
+For the rate check the tester reads the case's `rates.txt` (or `+rates=NAME`) and the expected
+frames of `+expect`. BITS_k must equal the number of frames with F bit k set among the R frames
+from the file's `first_frame` on (frame 4, the first decided in the run state). ADMITTED_q must
+equal the model's admissions of quadrant q before model slot R + `admit_offset` (0), because the
+decision and the scheduler count at the same clock edge of their slots (specification 8.5).
+COUNTER_CLEARS is compared as a byte value, so a clear between two reads is seen. The rates
+follow specification 8.5. They are the difference of two reads over the difference of RUN_SLOTS
+when COUNTER_CLEARS is unchanged, and X / R since the clear otherwise.
+
+`top_vectors.py` follows the host rules of specification 8.2, except where a case drives a
+counterexample of the protocol model. Every client starts with a seq-0 read, sends nothing more
+until it is answered, counts up by one, and sends a repeat with the same seq. A case that expects events writes
+EVENT_DESTINATION from the client that takes them before the first accept, and again after a
+clk_sys reset. The protocol model (`model/krump/register_protocol.py`) gives the reply of every
+request: the full reply, the stored reply of a repeat, or a short reply with status 3 or 4 and
+the expected seq. Whether a request finds the queue full is marked by the case. The page-load case
+takes it from the model's service estimate (`ServiceEstimate`), whose constants are the terms of
+specification 8.7, and the generator fails when an arrival comes within 800 ns of a slot release.
+
+On `krump_top` the tester also prints, at every entry to HOLD, how many clk_sys cycles after the
+last access to 0x0100..0x05FC it came, whether that access was still pending, and when and with
+which status it was answered (design review DR-22).
 
 ## Plusargs
 
@@ -163,6 +199,8 @@ while `reset_sys` is held, so the PHY model sees the end of that frame only when
 | `+links_repeat=1` | 0 | the front ends send the records of `links.hex` again from its first line once they reach its end |
 | `+sync_delay_slots=N` | 0 | the timing source sends the sync N slots after the slot in which it would send it, and commands training on the front ends until then |
 | `+first_access_cycles=N` | none | the first-access check (section Checks) |
+| `+bound_KIND_ns=N` | none | reply bound of the delay tags of kind KIND (`run_topbench.py` gives every kind) |
+| `+rates=NAME` | `rates.txt` | the model's admissions for the rate check |
 | `+echo_fault=N` | 0 | planted fault of the echo stand-in (self suite) |
 
 ## Known misses
@@ -192,7 +230,7 @@ also checks F and latency in every slot.
 
 | run | suite | what it does |
 |---|---|---|
-| `top_eth_basic` | ci | ARP, echo of 56 and 1,472 bytes, reads and writes of clk_sys and clk125 registers, refused accesses (read-only, unmapped, table read, page in use), a 255-word burst to page 1, a request sent while another is served (dropped), a retry answered from the stored reply, ARP and echo for another address, a bad FCS, RX_ER, a bad preamble byte, a runt, another MAC, four malformed requests, then every counter read back |
+| `top_eth_basic` | ci | ARP, echo of 56 and 1,472 bytes, reads and writes of clk_sys and clk125 registers, refused accesses (read-only, unmapped, table read, page in use), a 255-word burst to page 1, a read sent while the burst is served (queued and answered), its repeat answered from the stored reply, a repeat of the burst refused with status 3, ARP and echo for another address, a bad FCS, RX_ER, a bad preamble byte, a runt, another MAC, four malformed requests (UDP_BAD 4), then every counter read back, QUEUE_FULL and REQUESTS_REFUSED included |
 | `top_eth_clock_stop` | ci | the clk_sys and main-path registers before, during (2 us after the stop, answered 1 on the slot side) and after a 6 us slot-clock stop; table burst during the stop |
 | `top_eth_ppm_apart` | ci | `top_eth_basic` with the PHY and the slot clock at +100 ppm and the oscillator at -100 ppm |
 | `full_eth_ppm_plus`, `full_eth_ppm_minus` | full | `top_eth_basic` with the PHY, the oscillator and the slot clock all at +100 ppm, and all at -100 ppm |
@@ -216,9 +254,33 @@ also checks F and latency in every slot.
 | `upgrade_low_threshold` | ci | Upgrade image, the first 3,000 slots of `top_saturated` and 300 empty slots, 8 accepts. Z_LOW, S_LOW, LOW_PRESCALE and S_CUT are read at their reset values (120, 32, 8, 89). Two loads through APPLY_SLOT, each named well ahead of its slot (design review DR-17), set LOW_PRESCALE 3, Z_LOW 24, S_LOW 150 at local slot 1639 and LOW_PRESCALE 2, Z_LOW 48, S_LOW 128 at 3385, and every staged value is read back. The generator puts each load at the first slot at which every one of the three registers, taken a slot early or late, changes the low condition of the slot at the boundary. Bit 3 is set in 185 frames and in 4 of the 8 events. After the records LOW_CONDITIONS and LOW_BITS read 595 and 185, in clk125 and in the mirrors, as the model counts |
 | `upgrade_low_clock_stop` | ci | Upgrade image, the records of `upgrade_low_threshold`. LOW_PRESCALE 3, Z_LOW 40, S_LOW 140 are loaded at local slot 1424, and the slot clock stops after frame 1562, where the prescale count stands at 1 in every slot that may be the last one decided. The first run is checked against the model with the load (`expect_F_upgrade_first.hex`), the second against the model with those values from its first slot, because the clk125 reset of the recovery keeps them and clears the count and the counters. The second run reads the three values, LOSS_COUNT 1, and LOW_CONDITIONS and LOW_BITS of 614 and 204 after its records, as the model counts for it alone |
 | `planted_low_count_kept` | full | `upgrade_low_clock_stop` against the frames that its second run would give if the count of 1 were kept over the stop (`expect_F_upgrade_kept.hex`, 409 frames differ); the run must fail, and in F only |
-| `upgrade_first_access` | ci | Upgrade image, `top_reset_clk125` with the upgrade image's frames and events, and Z_LOW, S_LOW and LOW_PRESCALE staged at 64, 100 and 5 (never applied, so F stays that of `top_nominal`). CONTROL bit 0 in mid-traffic, and a read during the hold answered 1. The clk125 reset ends when the board takes the sync, which the timing source holds back by 80 slots, so a read of the three registers, LOW_CONDITIONS, LOW_BITS and both mirrors is sent 1,710 ns before the sync's slot edge, with 4 bytes of padding. Its first entry reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`). It must read the staged values and counters of 0, or, for a leading run of its clk125 entries, "clock absent" (specification 7.3); the read after it must be ok throughout |
+| `upgrade_first_access` | ci | Upgrade image, `top_reset_clk125` with the upgrade image's frames and events, and Z_LOW, S_LOW and LOW_PRESCALE staged at 64, 100 and 5 (never applied, so F stays that of `top_nominal`). CONTROL bit 0 in mid-traffic, and a read during the hold answered 1. The clk125 reset ends when the board takes the sync, which the timing source holds back by 80 slots, so a read of the three registers, LOW_CONDITIONS, LOW_BITS and both mirrors is sent 1,776 ns before the sync's slot edge, with 4 bytes of padding. Its first entry reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`). It must read the staged values and counters of 0, or, for a leading run of its clk125 entries, "clock absent" (specification 7.3); the read after it must be ok throughout |
 | `upgrade_page_switch` | ci | Upgrade image. VERSION is read (0x81000001) before any table write, then the weight blocks of both networks from the table bench's layout-1 page 1 (`tests/cases/unit/tables_upgrade/load_page1.txt`, weight set B, 788 writes) are sent in bursts under saturated traffic, and PAGE_SWITCH_SLOT names event slot 6424; 7,000 frames equal to the model, 560 of them changed by the page. The generator hands the page file to the model's loader with the shipping image's VERSION (0x00000001) first, and the loader must refuse it before any write (design review DR-16) |
 | `upgrade_page_whole` | full | the same with the whole page, 4,884 writes to every table of the fitter and the classifier in 26 bursts, over the 20,000 records of `page_switch_whole` sent again after they end (`+links_repeat=1`), switch at event slot 31024; 32,000 frames |
+
+The runs of release 1.2 (design review DR-19 to DR-23, specification 7.2, 8.2, 8.5 and 8.7) take
+their slot counts, clock stops and seeds from `run_topbench.py` and the cases' `meta.json`. Every
+run on the upgrade build uses `+expect=expect_F_upgrade.hex`, and the cases with events have an
+upgrade copy of their own (`upgrade_*`), because the events carry F.
+
+| run | suite | what it does |
+|---|---|---|
+| `top_dr19_two_clients`, `upgrade_dr19_two_clients` | ci | an accept every 1,250 slots (20 kHz) on `top_nominal`, none within 400 slots of slot 3,000. Client B (port 50001) reads ID and then the rate counters every 2,000 slots from slot 100, and EVENTS_NOWHERE before the write. Client A (port 50000) writes EVENT_DESTINATION at slot 3,000. The two events before the write are discarded and counted in EVENTS_NOWHERE, and the five after it reach A, with B's polls in between. B reads EVENTS_NOWHERE, EVENTS_SENT and the destination's port, IP address and MAC address at the end |
+| `top_dr20_arp_echo`, `upgrade_dr20_arp_echo` | ci | 20 kHz accepts. At slot 4,000, three 120-entry reads back to back (clk_sys, clk125 and clk_sys registers), then a 1,472-byte ping and an ARP request. ARP and echo replies in streams of their own within 25.1 and 37.6 us, the reads answered in order, RX_OVERFLOW and QUEUE_FULL 0 |
+| `top_dr21_sources`, `upgrade_dr21_sources` | ci | saturated records of `upgrade_low_threshold` with an empty tail. A repeat of an older write refused with status 3 and not executed, a restart with seq 0 after which the old count is refused, a repeat of the newest answered with status 4 once another source has executed, a fifth source that takes the entry of the one executed longest ago (its next request status 3 with 0 expected), and DROP_BUSY_0..3 read after the records, repeated (the stored reply, byte for byte, with the counts) and read again (0) |
+| `top_dr21_counterexamples`, `upgrade_dr21_counterexamples` | ci | the traces of the Rumur model's failing variants (specification 8.6), each with clients of its own. A seq-0 copy queued behind seq 1 restarts the source and seq 1 runs again (H1). A new process on the same port gets the old one's stored reply for its write, which never runs (H2). A seq-0 copy of a DROP_BUSY read gets the stored reply (E2), and a request after a lost one gets status 3 (E3). A repeat after another source's execution gets status 4, and that source's repeat its own stored reply (E4, E5). A forgotten source's seq-0 copy runs again as a new source (S1). S2 is the refused switch sent twice in the page load, and E1 the DROP_BUSY repeat of `dr21_sources` |
+| `top_dr21_page_load`, `upgrade_dr21_page_load` | ci | seven 255-word bursts of the fitter's activation tables (layout 0, and layout 1 from the table bench's page) sent back to back under saturated traffic. The fifth finds the queue full, as the model's service estimate gives it. The bursts after it and the PAGE_SWITCH_SLOT write (sent twice) are refused with status 3 and the lost burst's seq. The host then sends again from the lost burst, three outstanding at a time, the switch is executed, and F equals the model with page 1 from the named slot |
+| `full_dr21_page_whole`, `upgrade_dr21_page_whole` | full | the same with the whole fitter page over the records of `page_switch_whole` (20,000 slots), its shorter weight bursts one at a time before the 255-word ones |
+| `top_dr22_clock_stop`, `upgrade_dr22_clock_stop` | ci | twelve slot-clock stops of 6 us, one per run. Before each, a read of Z_CUT is sent 1,328 to 1,240 ns (8 ns steps) before the first missing edge, so that it reaches the bus 0 to 11 clk_sys cycles before HOLD, and a STATUS read right behind it. Each is answered ok or "clock absent" within its bound, and the tester prints the offset and the answer of every access |
+| `full_dr22_clock_stop_sweep` | full | the same with 24 stops, from 1,400 to 1,216 ns before the missing edge |
+| `full_dr22_pll_stop` | full | three stops with `+pll_on_loss=stop`, the PLL outputs stopping with their inputs, reads landing about 7 to 9 cycles before HOLD: the residual case, answered only when the clock is back |
+| `top_dr22_outage_short` (ci), `full_dr22_outage` (full) | | a STATUS read and an ARP request every 10 us through a slot-clock outage of 0.5 ms and 2 ms, each answered within its bound |
+| `top_dr23_rates`, `upgrade_dr23_rates` | ci | `top_saturated` with two rate reads in the first run, CONTROL bit 0 at slot 2,400, and two in the second. The tester checks every read against the model, sees COUNTER_CLEARS go from 1 to 2 and prints the rates |
+| `planted_dr23_rates_wrong` | full | `top_dr23_rates` checked against the counts of the frames 40 slots later, which must fail |
+| `top_service_20k`, `top_service_120k`, `upgrade_service_*` (full) | ci | Poisson accepts at 20 and 120 kHz (the highest rate without drops is between 140 and 160 kHz). Six rounds of a 1-entry clk_sys read, a 1-entry clk125 read, a table write and a 120-entry clk_sys read, one request at a time, each against its bound of 8.7 |
+| `top_reset_queue_clk_rx`, `upgrade_reset_queue_clk_rx` (full) | ci | three 120-entry reads back to back and a 1,472-byte frame behind them cut by an RXC stop of 3 us. The queued reads are kept and answered in order, and a read sent when `reset_clk_rx` falls is answered with the counters |
+| `top_reset_queue_clk_sys`, `upgrade_reset_queue_clk_sys` (full) | ci | three 120-entry reads back to back, and the oscillator stopped once the first is answered. The reset drops the other two, the table and the destination. The first request after the receive reset that follows (with the old seq) gets status 3 with 0 expected, a seq-0 read finds EVENT_DESTINATION 0, and the events of the second run come after a new write |
+| `top_reset_queue_clk125`, `upgrade_reset_queue_clk125` (full) | ci | CONTROL bit 0 with two clk125 reads and a clk_sys read queued behind it (answered 1, 1 and ok), a read sent 1,744 ns before the sync's slot edge, as in `upgrade_first_access`, and a read after it that finds RUN_SLOTS 0 and COUNTER_CLEARS 2. The cycle in which the aimed read lands is not checked (below) |
 
 ## Results
 
@@ -229,12 +291,99 @@ simulates 80 to 250 slots per second, and its start-up (training, sync and the f
 the builds, and the full suite 40 minutes on 12 cores. `make test-top-vectors` writes the cases
 four at a time in about 2 minutes.
 
-| suite | release 1.0 (release run of `e332344`, `runs/2026-12-22-release2.md`) | release 1.1 (working tree on `62f2d0e`, below) |
+| suite | release 1.0 (release run of `e332344`, `runs/2026-12-22-release2.md`) | release 1.1 (working tree on `62f2d0e`, below) | release 1.2 (RTL of `c61d23c`, below) |
+|---|---|---|---|
+| self | 26 passed, 0 failed: the stand-ins pass, every planted fault and bad input fails | 26 passed, 0 failed | 26 passed, 0 failed |
+| ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window) | 49 passed, 0 failed and the same 15 known misses | 68 passed, 1 failed (`top_reset_queue_clk_rx`) and the same 15 known misses |
+| full | 224 passed, 0 failed in 1,242 s | the 9 runs on the upgrade build: 9 passed, 0 failed; the others not run | the 11 runs of release 1.2: 10 passed, 1 failed (`upgrade_reset_queue_clk_rx`); the others not run |
+| release | 34 passed, 0 failed (below) | not run | not run |
+
+### Release 1.2 runs
+
+These runs used the release 1.2 RTL of commit `c61d23c` (the request queue read registered once
+more in `8f1da3b`) with the bench files of this section, built with `make topbench-top`,
+`topbench-top-upgrade` and `topbench-top-handoff8`. The ci suite came from
+`python3 tb/top/run_topbench.py ci --jobs 4` (1,120 s of runs on a shared machine, a median of 245
+simulated slots per second), and the release 1.2 runs of the full suite were run three at a time
+with `--only`. Every frame vector of both images is unchanged: `make test-vectors` passes, and of
+the release 1.1 cases of `tests/cases/top_pins` only `eth_requests.txt` and `eth_expect.txt`
+changed. `make test-top-vectors` gives 1 passed, 0 failed.
+
+The existing Ethernet runs changed in their lists only. Every client starts with a seq-0 read and
+counts up, the cases with events write EVENT_DESTINATION, and `top_eth_basic` now expects the read
+sent during the burst to be answered, its repeat to get the stored reply, the repeat of the burst
+status 3, UDP_BAD 4 and REQUESTS_REFUSED 1. All of them pass in both images.
+
+Reply delays at the pins, from the request's last byte to the reply's last byte, one request at a
+time, against the bounds of specification 8.7 for the default READOUT_WINDOW:
+
+| request | 20 kHz accepts (`top_service_20k`) | 120 kHz accepts (`top_service_120k`) | bound |
+|---|---|---|---|
+| 1 entry, clk_sys register (ID) | 1.44 to 2.87 us | 1.44 to 7.19 us | 33.01 us |
+| 1 entry, clk125 register (Z_CUT) | 1.49 to 7.19 us | 1.49 to 7.19 us | 33.08 us |
+| 1 table write | 1.44 us | 1.44 to 7.19 us | 33.01 us |
+| 120 entries, clk_sys registers | 34.70 to 40.72 us | 39.31 to 40.24 us | 58.71 us |
+
+Each kind has six replies per run, and the upgrade runs give the same figures within 10 ns. The
+longer ones took about 5.7 us more, less than one event datagram on the wire (7.07 us).
+
+| run | figures |
+|---|---|
+| `top_dr20_arp_echo` (both images) | ARP reply 24.55 us after the ARP request (bound 25.1 us), echo reply 24.53 us after the ping (bound 37.6 us), the three reads answered in order 34.70, 59.63 and 77.84 us after their requests, RX_OVERFLOW and QUEUE_FULL 0 |
+| `top_dr19_two_clients` (both images) | EVENTS_NOWHERE 2 before the write and after it, the 5 later events at port 50000, 5 rate polls from port 50001 equal to the model |
+| `top_dr21_page_load` (both images) | burst 5 of 7 found the queue full, as the model has it with a margin of 872 ns. Bursts 6 and 7 and the switch, sent twice, got status 3 with the lost seq. After the second pass the switch took effect at event slot 8722, and every frame equals the model |
+| `full_dr21_page_whole` (both images) | 40,024 passed, 0 failed: the same with the whole fitter page (2,592 writes), switch at event slot 13082 |
+| `top_dr21_sources`, `top_dr21_counterexamples` (both images) | every reply equal to the model, DROP_BUSY_0..3 after the records 2,237, 2,213, 2,194 and 2,220 in the read and in its stored repeat, 0 in the read after |
+| `top_dr22_outage_short`, `full_dr22_outage` | 50 and 200 STATUS reads and ARP requests through outages of 0.5 and 2 ms, STATUS answered in 1.44 us, ARP in 1.45 to 1.46 us |
+| `top_dr23_rates` (both images) | reads at RUN_SLOTS 1,054 and 2,254, then COUNTER_CLEARS from 1 to 2 across CONTROL bit 0, reads at 1,054 and 2,854; BITS_0 337, 733, 337, 941 and every other counter equal to the model; BITS_0 8.25 MHz between the first two reads, 7.99 MHz since the clear |
+| `planted_dr23_rates_wrong` | 10,810 passed, 4 failed, as it must (every read differs from the frames 40 slots later) |
+
+The DR-22 probe gives, for each stop, the clk_sys cycles from the aimed read's bus access to the
+entry to HOLD and the answer. HOLD is entered about 60 ns after the first missing slot-clock edge,
+because a missing edge is a loss event (specification 7.1), and not T_LOST after the last edge.
+
+| run | cycles before HOLD (one per stop) | answer |
 |---|---|---|
-| self | 26 passed, 0 failed: the stand-ins pass, every planted fault and bad input fails | 26 passed, 0 failed |
-| ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window) | 49 passed, 0 failed and the same 15 known misses |
-| full | 224 passed, 0 failed in 1,242 s | the 9 runs on the upgrade build: 9 passed, 0 failed; the others not run |
-| release | 34 passed, 0 failed (below) | not run |
+| `top_dr22_clock_stop` | 10, 8, 7, 7, 5, 4, 4, 2, 1, 0, and two after HOLD | ok 12 cycles after the access when 5 or more before HOLD, "clock absent" 7 cycles after it when 4 or fewer |
+| `upgrade_dr22_clock_stop` | 10, 8, 8, 7, 5, 5, 3, 2, 2, 0, 0, and one after HOLD | the same |
+| `full_dr22_clock_stop_sweep` | 19, 17, 17, 16, 14, 14, 13, 11, 11, 10, 8, 8, 7, 5, 5, 3, 2, 2, 0, 0, and four after HOLD | the same |
+
+Every aimed read was answered 1.45 to 1.50 us after its request and the STATUS read behind it
+1.73 to 1.77 us after its own (bounds 33.08 and 66.09 us). Together the three runs landed on every
+offset from 0 to 8 cycles but 6, because the access moves by 1 or 2 cycles per 8 ns step. With
+`+pll_on_loss=stop` (`full_dr22_pll_stop`) the reads pending 8, 7 and 6 cycles before HOLD were
+answered ok only 1,168 to 1,170 clk_sys cycles (9.34 to 9.36 us) after their access, for stops of
+6 us. Their replies came 10.75 to 10.76 us after the request, and the STATUS read behind them 11.02
+to 11.04 us after its own. That is the residual case.
+
+The rate check, the stored-reply check (`equal`), the delay bound and the stop-edge condition were
+each seen to fail. `planted_dr23_rates_wrong` fails as above. A copy of
+`dr21_counterexamples` whose E2 repeat is compared with another client's reply gives 4,034
+passed, 1 failed. With the bound of one 120-entry read on each of DR-20's queued reads the third
+failed at 75.1 us, and the service runs failed before each round waited for the replies of the
+one before it (40.1 us against 33.0 us). The protocol model's tests (`model/tests/test_register_protocol.py`,
+43 passed) include a lossy network of hosts that follow 8.2, on which a model that executes repeats
+or skips the sequence check is caught.
+
+These are open:
+
+- `top_reset_queue_clk_rx` and `upgrade_reset_queue_clk_rx` fail on one value. After the RXC stop
+  cut the 1,472-byte frame behind the three queued reads (the third still being read out of the
+  receive FIFO), the read sent when `reset_clk_rx` fell found RX_GOOD 7. Six good frames reached
+  the board (ID, EVENT_DESTINATION, the three reads and this read), and RX_BAD_FCS was 1,
+  RX_OTHER, RX_OVERFLOW, UDP_BAD and QUEUE_FULL 0. Every reply came, once and in order.
+  `top_reset_clk_rx`, which cuts the same frame with nothing queued, passes.
+- The read of `reset_queue_clk125` aimed at the end of the clk125 reset is not checked for its
+  cycle. For leads of 500 to 1,808 ns the first access after `hold_main_sys` falls is the read's
+  fourth entry, 4 clk_sys cycles after it, so the aim cannot move it. `upgrade_first_access`
+  lands in cycle 1 with a lead of 1,776 ns (seed 73).
+- `full_dr22_outage` lasts 2 ms, not 5 ms, because `+loss_ps` is a 32-bit count of ps in
+  `tb_top.sv`.
+- No DR-22 run landed the read 6 cycles before HOLD.
+
+The tester's slot-edge time never updated, because the simulator took its block for combinational
+logic. `sync_ahead` therefore sent at the slot edge at or before its lead, which is why the
+release 1.1 lead of 1,710 ns acted as 1,720 ns. Since the fix it sends at the lead itself.
 
 ### Release 1.1 runs
 
@@ -337,10 +486,10 @@ Each check was seen to fail once. With `+pll_track_ns=0` the PLL keeps the perio
 run without `+pll_loss_count` fails on its register replies and events. A copy of the `drift`
 case with `expect_accepts.txt` set to 12 for its 11 accepts fails with 6,022 passed, 1 failed.
 
-A register request that comes before the reply to the previous one is dropped (specification
-8.2), and while event datagrams are sent a reply can take 10 to 25 us, so a host that sends a
-request every 20 us loses some of them (UDP_BAD counts them). The `drift` case therefore waits for
-each reply, as a host must.
+In release 1.1 a register request that came before the reply to the previous one was dropped,
+and while event datagrams were sent a reply could take 10 to 25 us, so the `drift` case waits for
+each reply. With the request queue of release 1.2 such a request waits and is answered, and the
+case still waits.
 
 ### Release suite
 
