@@ -396,6 +396,97 @@ table latency, one candidate per 32 cycles, 12 fit slots and 40 slots pin to pin
        (``runs/2026-12-23-round6.md``, ``runs/2026-12-23-round7.md``)
      - b5fedfe, 62f2d0e
 
+Review of the release 1.2 plan
+------------------------------
+
+One reading of the requirements and the architecture's section on operation, working cases with
+several clients, a slot-clock loss and a recovery through the released images and the plan. Four
+serious faults and one minor were found. DR-19 and DR-22 are faults of the released images.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 5 20 18 24 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+     - commit
+   * - DR-19
+     - the DAQ at one UDP port takes the 20 kHz events; run control reads rates from another port
+       once a second; every event then goes to whichever client was served last.
+     - high
+     - events go only to the writer of EVENT_DESTINATION, which is readable; EVENTS_NOWHERE counts
+       them until then (8.1, 8.2).
+     - request-path bench; pin bench ``top_dr19_two_clients`` and ``upgrade_dr19_two_clients``
+     - pass: ``make test-unit-eth-request`` 3,370 passed, 0 failed; both pin-bench runs 20,023
+       passed, 0 failed (every event at the DAQ client while the other polls the rate counters
+       every 2,000 slots, EVENTS_NOWHERE read back before the write)
+     - 2d711a9, ebc79af
+   * - DR-20
+     - three 120-entry reads back to back hold the receive FIFO while the first is served; a
+       64-byte ARP request is dropped.
+     - high
+     - every frame is parsed as it arrives; well-formed requests go to a four-slot queue with its
+       own loss counter QUEUE_FULL; UDP_BAD counts malformed requests only (8.2, 8.7).
+     - pin bench ``top_dr20_arp_echo``, ``upgrade_dr20_arp_echo``, ``top_service_20k`` and
+       ``top_service_120k``
+     - pass: 20,022 passed, 0 failed in each image, the three reads answered in order and ARP and
+       echo within their bounds while events stream at 20 kHz; service-time runs 20,061 and 20,100
+       passed, 0 failed
+     - 2d711a9
+   * - DR-21
+     - a page is loaded with 255-word bursts back to back; one burst finds no room, the switch
+       request is served, and the engines use a page with 255 stale words.
+     - high
+     - a sequence number per source: out of sequence is refused with status 3 and no bus access, a
+       repeat of the newest is never executed again, seq 0 restarts; model-checked with Rumur
+       before the RTL (8.2, 8.6).
+     - ``make model`` (14 request variants); pin bench ``top_dr21_page_load``, ``top_dr21_sources``,
+       ``top_dr21_counterexamples`` and their upgrade runs; request-path bench
+     - pass: ``make model`` 21 passed, 0 failed in 139 s; page load 20,017 passed, 0 failed in each
+       image (the switch refused, the lost burst sent again, the page equal to the model and
+       switched at the named slot); sources 6,625 and counterexamples 4,035 passed, 0 failed. The
+       model found two host rules, now in 8.2 (send nothing after seq 0 until it is answered,
+       restart only when every request is answered)
+     - 1a81c44, 2d711a9
+   * - DR-22
+     - a host polls SLOT_NOW and the slot clock stops; clk125 stops in the cycle that the unit
+       resets are requested, so a read not yet seen by the port stays pending for the outage and
+       every register waits behind it.
+     - high
+     - ECLKSYNCB and CLKDIVF keep running in HOLD until both register ports show their reset
+       seen, with a 64-cycle time-out; the residual case of a PLL output that stops with its input
+       is stated (7.2, interface guide).
+     - control bench; planted faults 43, 44 and 48; pin bench ``top_dr22_clock_stop`` and
+       ``upgrade_dr22_clock_stop`` (read 0 to 8 cycles before the loss), ``top_dr22_outage_short``
+       and ``full_dr22_outage`` (STATUS and ARP every 10 us), ``full_dr22_pll_stop`` (residual case)
+     - pass: ``make test-ctrl`` 400 passed, 0 failed; faults 43, 44 and 48 caught; 5,477 passed, 0
+       failed in each image; outage runs 1,207 and 1,807 passed, 0 failed; residual case 1,823
+       passed, 0 failed
+     - ebc79af
+   * - DR-23
+     - a lane rejoin between two reads 100 s apart clears the counters and looks like a wrap;
+       two entries of one request come from different mirror copies.
+     - medium
+     - the mirror takes no new copy while a request executes; COUNTER_CLEARS rides in the same copy,
+       so a clear is told from a wrap (8.1, 8.5).
+     - register bench; planted fault 45; pin bench ``top_dr23_rates`` and ``upgrade_dr23_rates``
+     - pass: ``make test-unit-registers`` 2,671 and 3,020 passed, 0 failed; fault 45 caught; 10,814
+       passed, 0 failed in each image (a forced recovery between two rate reads, the clear seen and
+       the rates equal to the model's counts)
+     - ebc79af
+   * - minor
+     - the service bound counted one event datagram ahead of a reply but not the ARP and echo
+       replies that go first (an echo reply up to 1,538 bytes, 12.3 us).
+     - low
+     - the bound counts the frame on the wire, one ARP reply and one echo reply (8.7).
+     - service-time runs
+     - pass, as DR-20
+     - 71df56a
+
 Protocol model findings
 -----------------------
 
