@@ -433,9 +433,10 @@ serious faults and one minor were found. DR-19 and DR-22 are faults of the relea
        own loss counter QUEUE_FULL; UDP_BAD counts malformed requests only (8.2, 8.7).
      - pin bench ``top_dr20_arp_echo``, ``upgrade_dr20_arp_echo``, ``top_service_20k`` and
        ``top_service_120k``
-     - pass: 20,022 passed, 0 failed in each image, the three reads answered in order and ARP and
-       echo within their bounds while events stream at 20 kHz; service-time runs 20,061 and 20,100
-       passed, 0 failed
+     - pass: 20,022 passed, 0 failed in each image, the three reads answered in order (34.7, 59.6
+       and 77.8 us), the ARP reply after 24.55 us (bound 25.1) and the echo reply after 24.53 us
+       (bound 37.6) while events stream at 20 kHz; service-time runs 20,061 and 20,100 passed, 0
+       failed, a 1-entry read within 1.44 to 7.19 us and a 120-entry read within 34.7 to 40.7 us
      - 2d711a9
    * - DR-21
      - a page is loaded with 255-word bursts back to back; one burst finds no room, the switch
@@ -462,10 +463,15 @@ serious faults and one minor were found. DR-19 and DR-22 are faults of the relea
        is stated (7.2, interface guide).
      - control bench; planted faults 43, 44 and 48; pin bench ``top_dr22_clock_stop`` and
        ``upgrade_dr22_clock_stop`` (read 0 to 8 cycles before the loss), ``top_dr22_outage_short``
-       and ``full_dr22_outage`` (STATUS and ARP every 10 us), ``full_dr22_pll_stop`` (residual case)
+       and ``full_dr22_outage`` (STATUS and ARP every 10 us through 0.5 and 2 ms outages; 5 ms was
+       not run, because the bench's outage length is a 32-bit plusarg in ps), ``full_dr22_pll_stop``
+       (residual case)
      - pass: ``make test-ctrl`` 400 passed, 0 failed; faults 43, 44 and 48 caught; 5,477 passed, 0
-       failed in each image; outage runs 1,207 and 1,807 passed, 0 failed; residual case 1,823
-       passed, 0 failed
+       failed in each image, every aimed read answered within 1.45 to 1.50 us and the STATUS read
+       behind it within 1.77 us (offsets 0 to 8 cycles hit except 6); outage runs 1,207 and 1,807
+       passed, 0 failed, every STATUS read and ARP request answered in about 1.45 us; residual
+       case 1,823 passed, 0 failed, the pending access answered 9.35 us after it was sent for a
+       6 us stop
      - ebc79af
    * - DR-23
      - a lane rejoin between two reads 100 s apart clears the counters and looks like a wrap;

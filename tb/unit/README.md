@@ -18,7 +18,8 @@ the CI targets). The model tests run with `make test-model-py`.
 | link | `link_rx`, left and right | `top_nominal/links.hex` | records of data slot s in slot s+5 | DR-7 payloads; a lane stuck low, stuck high or random on each lane, and all three, marked down and found again |
 | window | `seg_window` x 8 | `window_<tag>_sl<s>.hex` | lookup data one cycle later, map in slot f+6 | |
 | scheduler | `track_scheduler` x 4 | `scheduler_<tag>.hex` | lookups in f+9, candidate in slot e+18, counters at f+11 | page switch |
-| decision | `decision`, both images | `decision.hex`, `decision_low.hex`, directed low-threshold set | F in every phase of e+37, LOW_CONDITIONS and LOW_BITS in every cycle | low-threshold bit of section 4.9, counter wrap |
+| decision | `decision`, both images | `decision.hex`, `decision_low.hex`, directed low-threshold set | F in every phase of e+37, LOW_CONDITIONS and LOW_BITS in every cycle | low-threshold bit of section 4.9, counter wrap; RUN_SLOTS and BITS_0..2 against the frames, at the wrap and through a reset |
+| eth request path | `ethernet` at its byte interface with a register-bus responder of its own | `request_vectors.py` script, reference model of specification 8.2 in the script | every bus access in order, every reply, event, ARP and echo frame byte for byte, the 12 counters, `event_destination`, `request_active` from the first access to the last answer | queue of four and QUEUE_FULL, every row of the sequence rule, the fifth source, short replies, the event destination, resets; the Rumur counterexamples; 18 planted reference faults that must fail (`run_request_planted.py`) |
 
 Five vector sets are written at run time into `build/verif/` by committed scripts:
 
@@ -29,6 +30,7 @@ Five vector sets are written at run time into `build/verif/` by committed script
 | `fitter/page_vectors.py` | random page-1 tables in layout 0, their write-port load and candidates on both pages | `krump.network` |
 | `fitter/upgrade_page_vectors.py` | the same for the upgrade's fitter and classifier in layout 1, page 0 read back from `rtl/gen/upgrade/*.mem` | the script's own forward pass of sections 4.7 and 4.8 |
 | `decision/low_directed_vectors.py` | results and register, run, reset and counter stimulus per event slot | the bench's own reference of section 4.9 |
+| `eth/request_vectors.py` | request frames, bus answer delays and resets of the request-path bench | the script's own reference of specification 8.2 |
 
 The builder bench counts x[12] itself from the 60 store entries of every candidate (section 4.5)
 and checks the count of a vector file that carries an x12 column against it, so the model's
