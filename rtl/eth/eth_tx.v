@@ -124,14 +124,19 @@ module eth_tx (
                          && (!destination_valid || event_open);
 
     // Memory read addresses, registered, two bytes ahead
+    // The reply word is addressed one byte further ahead, because a fabric register takes it
+    // from the block RAM before the byte selection: the block's clock-to-out with the route to
+    // the transmitter missed a clk_sys cycle.
     reg [10:0] icmp_address;
     reg [8:0]  reply_word;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] reply_offset = position[10:0] - 11'd40;
+    wire [10:0] reply_offset = position[10:0] - 11'd39;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg [31:0] reply_data_held;
     always @(posedge clk_sys) begin
         icmp_address <= position[10:0] - 11'd32;
         reply_word <= reply_offset[10:2];
+        reply_data_held <= reply_read_data;
     end
     assign icmp_read_address = icmp_address;
     assign reply_read_address = reply_word;
@@ -284,7 +289,7 @@ module eth_tx (
     always @(*) begin
         case (select[3:2])
             2'd0: dynamic_word = {icmp_read_data, 24'd0};
-            2'd1: dynamic_word = reply_read_data;
+            2'd1: dynamic_word = reply_data_held;
             default: dynamic_word = event_word;
         endcase
     end

@@ -207,7 +207,6 @@ module event_fifo #(
 
     // Counters
     reg        push;
-    reg [9:0]  stage2_index;
     reg [31:0] stage2_word;
     reg [COUNT_BITS-1:0] taken_binary, taken_last, taken_delta;
     reg [COUNT_BITS-1:0] full_binary, full_last, full_delta;
@@ -266,7 +265,7 @@ module event_fifo #(
             dropped_full_sys <= saturating_add(dropped_full_sys, {16'd0, full_delta});
             taken_episode <= taken_episode + {16'd0, taken_delta};
             full_episode <= full_episode + {16'd0, full_delta};
-            if (push && stage2_index == 10'd1)
+            if (push && stage2_number)
                 expected_stored <= stage2_word + 32'd1;
             if (start_event) begin
                 events_built_sys <= saturating_add(events_built_sys, 32'd1);
@@ -330,6 +329,7 @@ module event_fifo #(
     reg        stage1_valid, stage1b_valid, stage2_valid;
     reg [9:0]  stage1_index, stage1b_index;
     reg        stage1_last, stage1b_last, stage2_last;
+    reg        stage2_number, stage2_flags;
     wire [31:0] stage1b_word;
     reg        gap_flag;
 
@@ -430,7 +430,9 @@ module event_fifo #(
             stage1b_index <= stage1_index;
             stage1b_last <= stage1_last;
             stage2_valid <= stage1b_valid;
-            stage2_index <= stage1b_index;
+            // word-index flags a stage ahead of the buffer write
+            stage2_number <= stage1b_index == 10'd1;
+            stage2_flags <= stage1b_index == 10'd3;
             stage2_last <= stage1b_last;
             stage2_word <= stage1b_word;
 
@@ -438,10 +440,10 @@ module event_fifo #(
 
             // number and flags
             if (push) begin
-                if (stage2_index == 10'd1) begin
+                if (stage2_number) begin
                     buffer[buffer_write] <= {stage2_last, stage2_word + number_base};
                     gap_flag <= stage2_word != expected_stored;
-                end else if (stage2_index == 10'd3) begin
+                end else if (stage2_flags) begin
                     buffer[buffer_write] <= {stage2_last, stage2_word[31:3], first_flag,
                                              stage2_word[1], gap_flag};
                     first_flag <= 1'b0;
