@@ -66,8 +66,18 @@ path is 6.99 ns. The legalisation step moved 73,567 cells of the upgrade image (
 433,000 to 664,665) and the refinement that follows only swaps cells into compatible free sites,
 so it keeps such an outlier. No RTL change in this round is connected to either path.
 
-No fix was tried in this round. A register held near its unit would need the LUT and flip-flop
-regions that stall nextpnr's static legaliser (known issue, `doc/floorplan.md`).
+## Fix for the next round
+
+The clk125 path of upgrade seed 1 is the one that round 10 showed on builder 0 (8.35 ns, 5
+levels): the window register through the 6-bit compares of the high bits, the match select and
+the enable. Commit `f17fa4e` compares the high bits a cycle ahead, from the block RAM read and the
+window write, against the window that the next cycle sees (`window_next` in the cycle of start),
+so the enables start from registers and the path loses its two compare levels. The builder bench
+passed (13 runs, 0 failed) and, with the start bypass planted out, fails. Out of context the
+builders reach 207.6, 200.6 (quadrant 3) and 211.3 MHz (upgrade) against 197.6 MHz before.
+
+A register held near its unit would need the LUT and flip-flop regions that stall nextpnr's static
+legaliser (known issue, `doc/floorplan.md`), so the outlier on shipping seed 3 has no fix.
 
 Not checked in this round: `crossings-routed`, `io-skew` and `multiboot`, which a release run
 makes. The picture is `runs/2026-12-23-round12-upgrade-seed1.png`.
