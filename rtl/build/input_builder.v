@@ -355,6 +355,8 @@ module input_builder #(
             wire                   write_hit;
             wire [20:0]            window;
             wire [8:0]             window_low = window[8:0];
+            wire [5:0]             window_high = window[14:9];
+            wire [5:0]             window_high_borrow = window[20:15];
 
             lookup_entry #(
                 .ID_WIDTH(ID_BITS),
@@ -389,21 +391,10 @@ module input_builder #(
             wire [9:0] write_low = {1'b0, write_record[11:3]} - {1'b0, window_low};
             (* keep *) wire memory_side = response_valid && memory_record[2:1] != 2'b00;
             (* keep *) wire write_side = response_valid && write_record[2:1] != 2'b00;
-
-            // Compare the high bits a cycle ahead, as the entries are registered, so the
-            // enables start from four registers. The window that the compare of the next cycle
-            // sees is window_next in the cycle of start.
-            wire [11:0] window_ahead = start ? window_next[20:9] : window[20:9];
-            wire [5:0]  memory_ahead = lk_data[i * RECORD_BITS + 12 +: 6];
-            wire [5:0]  write_ahead = lk_write_data[i * RECORD_BITS + 12 +: 6];
-            reg memory_near, memory_near_borrow, write_near, write_near_borrow;
-
-            always @(posedge clk125) begin
-                memory_near <= memory_ahead == window_ahead[5:0];
-                memory_near_borrow <= memory_ahead == window_ahead[11:6];
-                write_near <= write_ahead == window_ahead[5:0];
-                write_near_borrow <= write_ahead == window_ahead[11:6];
-            end
+            (* keep *) wire memory_near = memory_record[17:12] == window_high;
+            (* keep *) wire memory_near_borrow = memory_record[17:12] == window_high_borrow;
+            (* keep *) wire write_near = write_record[17:12] == window_high;
+            (* keep *) wire write_near_borrow = write_record[17:12] == window_high_borrow;
             (* keep *) wire memory_match = memory_side && (memory_low[9] ? memory_near_borrow : memory_near);
             (* keep *) wire write_match = write_side && (write_low[9] ? write_near_borrow : write_near);
 

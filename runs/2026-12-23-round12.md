@@ -66,15 +66,29 @@ path is 6.99 ns. The legalisation step moved 73,567 cells of the upgrade image (
 433,000 to 664,665) and the refinement that follows only swaps cells into compatible free sites,
 so it keeps such an outlier. No RTL change in this round is connected to either path.
 
-## Fix for the next round
+## Fix tried after the round, and withdrawn
 
 The clk125 path of upgrade seed 1 is the one that round 10 showed on builder 0 (8.35 ns, 5
 levels): the window register through the 6-bit compares of the high bits, the match select and
-the enable. Commit `f17fa4e` compares the high bits a cycle ahead, from the block RAM read and the
+the enable. Commit `f17fa4e` compared the high bits a cycle ahead, from the block RAM read and the
 window write, against the window that the next cycle sees (`window_next` in the cycle of start),
-so the enables start from registers and the path loses its two compare levels. The builder bench
-passed (13 runs, 0 failed) and, with the start bypass planted out, fails. Out of context the
-builders reach 207.6, 200.6 (quadrant 3) and 211.3 MHz (upgrade) against 197.6 MHz before.
+so that the enables started from registers. The builder bench passed (13 runs, 0 failed) and
+failed in all 13 runs with the start bypass planted out, and out of context the builders reached
+207.6, 200.6 (quadrant 3) and 211.3 MHz against 197.6 MHz before.
+
+On the whole device it made clk125 worse. Shipping seed 1 of `dd45025` (place and route alone,
+760 s) reached clk125 115.8 MHz, because the compare now follows the store copy's read across the
+die, and synthesis chained it through the start bypass:
+
+```
+8.64 ns  4 levels  3.65 ns routing  window[7].stereo.unit.copy[3].store.memory.0.0 (111,70) -> engine[3].builder.superlayer[3].memory_near_borrow_TRELLIS_FF_Q (104,44)
+8.61 ns  4 levels                   window[5].stereo.unit.copy[3].store.memory.0.0 -> engine[3].builder.superlayer[2].memory_near_TRELLIS_FF_Q
+```
+
+The block RAM's 4.26 ns clock-to-out leaves no room for the compare in the read cycle, so the
+change was withdrawn (the builder is again as at `c98878d`) and the upgrade seed of that run was
+stopped. Without the outlier register, round 12's path is 5.2 ns, so the compare after the
+register is not itself too slow.
 
 A register held near its unit would need the LUT and flip-flop regions that stall nextpnr's static
 legaliser (known issue, `doc/floorplan.md`), so the outlier on shipping seed 3 has no fix.
