@@ -28,7 +28,7 @@ module ethernet_tester #(
     input  integer     sync_edges_left,    // slot edges until the timing source's pending sync
     input  wire [31:0] clock_stops,        // slot-clock stops so far
     input  longint unsigned stop_time,     // time of the last slot-clock stop
-    input  wire [2:0]  resets,             // 0 clk_sys, 1 clk_rx, 2 clk125 (board nets)
+    input  wire [3:0]  resets,             // 0 clk_sys, 1 clk_rx, 2 clk125, 3 clk_rx reset request (board nets)
     output reg         osc_stop_toggle,    // the bench stops the oscillator for osc_stop_ps
     output integer     osc_stop_ps,
     output integer     recoveries,         // recoveries the list causes without a slot-clock stop
@@ -810,7 +810,7 @@ module ethernet_tester #(
     // board reset edges, for the log
     genvar r;
     generate
-        for (r = 0; r < 3; r = r + 1) begin : reset_log
+        for (r = 0; r < 4; r = r + 1) begin : reset_log
             always @(resets[r])
                 if (enabled && $time > 0)
                     $display("ethernet: board reset %0d %s at %0t ps", r, resets[r] ? "rises" : "falls", $time);

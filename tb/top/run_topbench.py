@@ -197,6 +197,9 @@ def clock_runs(binary: str, tag: str) -> list[Run]:
 
 # a first access must reach the register bus in the first clk_sys cycle after the clk125 reset
 FIRST_ACCESS_CYCLES = 1
+# A first frame must reach the receive MAC within this many clk_rx cycles of the receive reset's
+# end: a byte at the pins at the reset's last edge passes the input cell and the byte register
+FIRST_FRAME_CYCLES = 3
 
 # Reply bounds in ns, from the end of a request at the pins to the end of its reply, for the
 # tester's delay tags: Specification, section 8.7, default READOUT_WINDOW. DR-20's three reads
@@ -226,9 +229,9 @@ def release_12_runs(binary: str, tag: str, names: list[str], expect: str = "expe
             extra += [f"+loss_at={meta.get('loss_at', 0)}", "+loss_count=1",
                       f"+loss_ps={meta.get('outage_us', 0) * 1000000}", "+loss_phase_ps=0"]
         elif "reset_queue_clk125" in name:
-            # The first-access check is left out: for leads of 500 to 1,808 ns the first access
-            # after the reset is the aimed read's fourth entry, 4 cycles after hold_main_sys falls.
-            extra += ["+sync_delay_slots=80"]
+            extra += ["+sync_delay_slots=80", f"+first_access_cycles={FIRST_ACCESS_CYCLES}"]
+        elif "reset_queue_clk_rx" in name or "reset_queue_clk_sys" in name:
+            extra += [f"+first_frame_cycles={FIRST_FRAME_CYCLES}"]
         slots = meta.get("slots", 4000 if "reset_queue" in name else CI_SLOTS)
         run_name = f"{tag}_{name}" if not name.startswith("upgrade_") else name
         miss = RELEASE_12_KNOWN_MISSES.get(name.replace("upgrade_", ""), "")
@@ -252,11 +255,8 @@ RELEASE_12_SEEDS = {
     "upgrade_service_120k": 109, "upgrade_reset_queue_clk_sys": 110, "upgrade_reset_queue_clk_rx": 111,
     "upgrade_reset_queue_clk125": 91,
 }
-# Runs that fail until their cause is found: the RXC stop that cuts a 1,472-byte frame behind three
-# queued reads leaves RX_GOOD one above the good frames received (7 against 6), cause not found
-RELEASE_12_KNOWN_MISSES = {
-    "reset_queue_clk_rx": "RX_GOOD reads 7 after an RXC stop cuts a frame behind queued requests, 6 expected",
-}
+# Runs that fail until their cause is found, by case name without the image prefix
+RELEASE_12_KNOWN_MISSES: dict[str, str] = {}
 RELEASE_12_CI = ["dr19_two_clients", "dr20_arp_echo", "dr21_sources", "dr21_counterexamples", "dr21_page_load",
                  "dr22_clock_stop",
                  "dr22_outage_short", "dr23_rates", "service_20k", "service_120k", "reset_queue_clk_sys",

@@ -12,6 +12,9 @@
 `ifndef TOPBENCH_RESET_CLK125
 `define TOPBENCH_RESET_CLK125 dut.hold_main_clk125
 `endif
+`ifndef TOPBENCH_RESET_RX_REQUEST
+`define TOPBENCH_RESET_RX_REQUEST dut.control.network.core.reset_writer_sys
+`endif
 `ifndef TOPBENCH_PLL_RIGHT
 `define TOPBENCH_PLL_RIGHT dut.clocks.pll_right.pll
 `endif
@@ -39,7 +42,7 @@ module tb_top #(
     integer seed;
     integer loss_at;
     integer loss_count;
-    integer loss_ps;
+    longint loss_ps;
     integer loss_phase_ps;
     integer osc_period_ps;
     integer slot_period_ps;
@@ -51,19 +54,49 @@ module tb_top #(
     integer osc_drift_ppm;
     integer osc_drift_us;
     integer pll_loss_count;
-    integer pll_loss_ps;
+    longint pll_loss_ps;
+    string  plusarg_text;
+
+    // Take a count of ps as text, because a plain %d would wrap a value too wide for its variable
+    task automatic read_picoseconds(input string name, input string text, output longint value);
+        longint digit;
+        value = 0;
+        for (int i = 0; i < text.len(); i++) begin
+            digit = longint'(text.getc(i)) - longint'("0");
+            if (digit < 0 || digit > 9 || value > (64'sh7FFFFFFFFFFFFFFF - digit) / 10) begin
+                $display("FAIL +%s=%s is not a count of ps from 0 to 9223372036854775807", name, text);
+                $display("0 passed, 1 failed");
+                $c("std::exit(1);");
+            end
+            value = value * 10 + digit;
+        end
+        if (text.len() == 0) begin
+            $display("FAIL +%s has no value", name);
+            $display("0 passed, 1 failed");
+            $c("std::exit(1);");
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("slot_drift_ppm=%d", slot_drift_ppm)) slot_drift_ppm = 0;
         if (!$value$plusargs("slot_drift_us=%d", slot_drift_us)) slot_drift_us = 100;
         if (!$value$plusargs("osc_drift_ppm=%d", osc_drift_ppm)) osc_drift_ppm = 0;
         if (!$value$plusargs("osc_drift_us=%d", osc_drift_us)) osc_drift_us = 100;
         if (!$value$plusargs("pll_loss_count=%d", pll_loss_count)) pll_loss_count = 0;
-        if (!$value$plusargs("pll_loss_ps=%d", pll_loss_ps)) pll_loss_ps = 2000000;
+        pll_loss_ps = 2000000;
+        if ($value$plusargs("pll_loss_ps=%s", plusarg_text)) read_picoseconds("pll_loss_ps", plusarg_text, pll_loss_ps);
+        // the PLL model counts its unlock time in a 32-bit integer
+        if (pll_loss_count > 0 && pll_loss_ps > 64'd2147483647) begin
+            $display("FAIL +pll_loss_ps=%0d is more than the PLL model's 2147483647 ps", pll_loss_ps);
+            $display("0 passed, 1 failed");
+            $c("std::exit(1);");
+        end
         if (!$value$plusargs("rejoins=%d", rejoins)) rejoins = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("loss_at=%d", loss_at)) loss_at = 0;
         if (!$value$plusargs("loss_count=%d", loss_count)) loss_count = 0;
-        if (!$value$plusargs("loss_ps=%d", loss_ps)) loss_ps = 3000000;
+        loss_ps = 3000000;
+        if ($value$plusargs("loss_ps=%s", plusarg_text)) read_picoseconds("loss_ps", plusarg_text, loss_ps);
         if (!$value$plusargs("loss_phase_ps=%d", loss_phase_ps)) loss_phase_ps = -1;
         if (!$value$plusargs("osc_period_ps=%d", osc_period_ps)) osc_period_ps = 40001;
         if (!$value$plusargs("slot_period_ps=%d", slot_period_ps)) slot_period_ps = SLOT_PS;
@@ -86,7 +119,7 @@ module tb_top #(
     initial begin : slot_clock
         integer draw;
         integer clock_seed;
-        integer pause;
+        longint pause;
         real due;
         clock_seed = seed * 13 + 7;
         draw = $random(clock_seed);
@@ -253,7 +286,7 @@ module tb_top #(
     wire board_txc;
     wire board_tx_ctl;
     wire [3:0] board_txd;
-    wire [2:0] board_resets;
+    wire [3:0] board_resets;
     wire eth_enabled;
     integer eth_recoveries;
     integer eth_recoveries_planned;
@@ -267,12 +300,18 @@ module tb_top #(
         .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
         .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
     );
-    assign board_resets = 3'b000;
+    assign board_resets = 4'b0000;
 `else
     assign rgmii_txc = board_txc;
     assign rgmii_tx_ctl = board_tx_ctl;
     assign rgmii_txd = board_txd;
-    assign board_resets = {`TOPBENCH_RESET_CLK125, `TOPBENCH_RESET_CLK_RX, `TOPBENCH_RESET_SYS};
+`ifdef TOPBENCH_NETLIST
+    // the flat netlist keeps no name for the receive reset request, so no list can wait for it
+    assign board_resets = {1'b0, `TOPBENCH_RESET_CLK125, `TOPBENCH_RESET_CLK_RX, `TOPBENCH_RESET_SYS};
+`else
+    assign board_resets = {`TOPBENCH_RESET_RX_REQUEST, `TOPBENCH_RESET_CLK125, `TOPBENCH_RESET_CLK_RX,
+                           `TOPBENCH_RESET_SYS};
+`endif
 `endif
 
     ethernet_tester #(.RUN_START_SLOT(RUN_START_SLOT)) ethernet (
@@ -376,6 +415,58 @@ module tb_top #(
                                  $time, release_cycles, first_access_limit);
                     end
                 end
+            end
+        end
+    end
+`endif
+`endif
+
+`ifndef TOPBENCH_LOOPBACK
+`ifndef TOPBENCH_NETLIST
+    // Count clk_rx cycles from the end of each receive reset to the first byte at the receive
+    // MAC. With +first_frame_cycles=N the first frame after every receive reset but the start-up
+    // one must reach the MAC within N cycles and be stored whole, so that a case whose request
+    // misses the first clk_rx cycle out of reset fails.
+    integer frame_cycles = 0;
+    integer receive_releases = 0;
+    integer first_frame_limit = 0;
+    integer first_frame_misses = 0;
+    integer first_frame_hits = 0;
+    bit frame_armed = 1'b0;
+    bit frame_watched = 1'b0;
+    initial if (!$value$plusargs("first_frame_cycles=%d", first_frame_limit)) first_frame_limit = 0;
+    always @(posedge dut.control.network.core.clk_rx) begin
+        if (`TOPBENCH_RESET_CLK_RX) begin
+            if (!frame_armed) receive_releases = receive_releases + 1;
+            if (frame_watched) begin
+                first_frame_misses = first_frame_misses + 1;
+                $display("FAIL %0t ps: the first frame after the receive reset was cut by the next one", $time);
+            end
+            frame_cycles = 0;
+            frame_armed = 1'b1;
+            frame_watched = 1'b0;
+        end else if (frame_armed) begin
+            frame_cycles = frame_cycles + 1;
+            if (dut.control.network.core.rx_valid) begin
+                $display("bench: first byte at the receive MAC %0d clk_rx cycles after the receive reset ended, at %0t ps",
+                         frame_cycles, $time);
+                frame_armed = 1'b0;
+                if (first_frame_limit > 0 && receive_releases > 1) begin
+                    if (frame_cycles <= first_frame_limit) frame_watched = 1'b1;
+                    else begin
+                        first_frame_misses = first_frame_misses + 1;
+                        $display("FAIL %0t ps: first frame %0d clk_rx cycles after the receive reset ended, %0d allowed",
+                                 $time, frame_cycles, first_frame_limit);
+                    end
+                end
+            end
+        end else if (frame_watched && (dut.control.network.core.fifo_commit || dut.control.network.core.fifo_discard))
+        begin
+            frame_watched = 1'b0;
+            if (dut.control.network.core.fifo_commit) first_frame_hits = first_frame_hits + 1;
+            else begin
+                first_frame_misses = first_frame_misses + 1;
+                $display("FAIL %0t ps: the first frame after the receive reset was dropped", $time);
             end
         end
     end
@@ -562,10 +653,18 @@ module tb_top #(
         integer total_passed;
         integer total_failed;
         bit timed_out;
+        longint timeout_wide;
         #1;
-        if (timeout_us == 0)
-            timeout_us = integer'((longint'(runs_planned) * (slots + RUN_START_SLOT + START_UP_SLOTS) * SLOT_PS
-                                   + longint'(loss_count) * loss_ps + longint'(pll_loss_count) * pll_loss_ps) / 1000000);
+        if (timeout_us == 0) begin
+            timeout_wide = (longint'(runs_planned) * (slots + RUN_START_SLOT + START_UP_SLOTS) * SLOT_PS
+                            + longint'(loss_count) * loss_ps + longint'(pll_loss_count) * pll_loss_ps) / 1000000;
+            if (timeout_wide <= 0 || timeout_wide > 64'd2147483647) begin
+                $display("FAIL the stops asked for give a time-out of %0d us, outside 1 to 2147483647", timeout_wide);
+                $display("0 passed, 1 failed");
+                $c("std::exit(1);");
+            end
+            timeout_us = integer'(timeout_wide);
+        end
         fork
             wait (done && eth_done);
             #(longint'(timeout_us) * 1000000);
@@ -600,6 +699,13 @@ module tb_top #(
             if (first_access_hits > 0 && first_access_misses == 0) total_passed = total_passed + 1;
             else begin
                 if (first_access_hits == 0) $display("FAIL no first access after a clk125 reset was checked");
+                total_failed = total_failed + 1;
+            end
+        end
+        if (first_frame_limit > 0) begin
+            if (first_frame_hits > 0 && first_frame_misses == 0 && !frame_watched) total_passed = total_passed + 1;
+            else begin
+                if (first_frame_hits == 0) $display("FAIL no first frame after a receive reset was stored");
                 total_failed = total_failed + 1;
             end
         end

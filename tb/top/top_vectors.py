@@ -139,6 +139,10 @@ def reset_value(address: int, upgrade: bool = False) -> int:
 RESET_SYS = 0
 RESET_CLK_RX = 1
 RESET_CLK125 = 2
+# The receive reset's request in clk_sys falls two RXC edges before reset_clk_rx does. A frame sent
+# then has a preamble byte at the pins at the last edge of the reset, the first byte that the
+# receive logic takes (tb/top/README.md, "Checks").
+RESET_RX_REQUEST = 3
 
 
 def crc32(data: bytes) -> bytes:
@@ -1838,9 +1842,7 @@ def dr22_outage_case(name: str, outage_us: int) -> Case:
 
 
 DR22_OUTAGE_STEP_US = 10
-# The bench's loss_ps is a 32-bit count of ps, so an outage is at most 2,147 us; the specified
-# 5 ms outage needs a wider plusarg in tb_top.sv.
-DR22_OUTAGE_US = 2000
+DR22_OUTAGE_US = 5000
 DR22_OUTAGE_SHORT_US = 500
 
 
@@ -1900,8 +1902,12 @@ def reset_queue_clk_rx_case(name: str = "reset_queue_clk_rx", expect: str = "exp
     case.read([(ID, RESET_VALUES[ID], STATUS_OK), (RX_GOOD, case.counters[RX_GOOD] + 1, STATUS_OK),
                (RX_BAD_FCS, 1, STATUS_OK), (RX_OTHER, 0, STATUS_OK), (RX_OVERFLOW, 0, STATUS_OK),
                (UDP_BAD, 0, STATUS_OK), (QUEUE_FULL, 0, STATUS_OK)],
-              when="reset_end", first=RESET_CLK_RX, second=0)
-    case.read([(EVENTS_SENT, len(RESET_ACCEPTS), STATUS_OK)], when="events", first=len(RESET_ACCEPTS))
+              when="reset_end", first=RESET_RX_REQUEST, second=0)
+
+    # The counter read is served behind the two queued reads, and RX_GOOD counts a frame when it
+    # arrives, so the last request waits for that reply as well as for the events.
+    case.act("wait", 0, when="events", first=len(RESET_ACCEPTS))
+    case.read([(EVENTS_SENT, len(RESET_ACCEPTS), STATUS_OK)], **case.wait_replies())
     return case
 
 
@@ -1920,10 +1926,11 @@ def reset_queue_clk_sys_case(name: str = "reset_queue_clk_sys", expect: str = "e
     case.act("osc_stop", 2000, when="now")
 
     # The table is gone: the old count is refused with 0 expected, and seq 0 starts again. The
-    # receive side is reset once more when RXC comes back after the PHY reset, so the first frame
-    # that can be taken starts when that reset ends.
+    # receive side stays in reset until RXC is back after the PHY reset, so the first frame that
+    # can be taken comes at the end of that reset.
     case.reset_sys()
-    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], seq=old_seq, when="reset_end", first=RESET_CLK_RX, second=0)
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], seq=old_seq, when="reset_end", first=RESET_RX_REQUEST,
+              second=0)
     case.read([(ID, RESET_VALUES[ID], STATUS_OK), (EVENT_DESTINATION, 0, STATUS_OK), (QUEUE_FULL, 0, STATUS_OK)],
               **case.wait_replies())
     case.event_destination(**case.wait_replies())
@@ -1935,9 +1942,9 @@ def reset_queue_clk_sys_case(name: str = "reset_queue_clk_sys", expect: str = "e
 
 # The oscillator stops once the first 120-entry read is answered, about 34 us (850 slots) after it
 QUEUE_RESET_SLOTS = 850
-# Lead of the read aimed at the end of the clk125 reset (see FIRST_ACCESS_LEAD). The runs do not
-# check the cycle it lands in (tb/top/README.md, "Release 1.2 runs").
-QUEUE_FIRST_ACCESS_LEAD = 1744
+# Lead of the read aimed at the end of the clk125 reset (see FIRST_ACCESS_LEAD). Its four entries
+# make a frame 24 bytes shorter than that of upgrade_first_access, so it reaches the bus sooner.
+QUEUE_FIRST_ACCESS_LEAD = 1384
 
 
 def reset_queue_clk125_case(name: str = "reset_queue_clk125", expect: str = "expect_F.hex",

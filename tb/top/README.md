@@ -66,9 +66,20 @@ the committed cases differ from what `tb/top/top_vectors.py` writes.
 | slot-timing copies | each of the 45 copies of the slot timing inside `krump_top` equals the master in every clk125 cycle from eight cycles into the first control reset on: the 33 with a slot counter (the four hit-map copies of the axial windows among them) in phase, slot start, slot, unit reset, run state and clear, the 12 of the builders and hand-offs in phase, slot start and unit reset (not in the loopback and netlist builds) |
 | completion | the last run reaches its last frame before the time-out |
 | first access | with `+first_access_cycles=N`, the first register access after every clk125 reset but the start-up one reaches the register bus within N clk_sys cycles of the reset's end (`hold_main_sys` low) |
+| first frame | with `+first_frame_cycles=N`, the first byte at the receive MAC after every receive reset but the start-up one comes within N clk_rx cycles of the reset's end (`reset_clk_rx` low), and its frame is stored in the receive FIFO |
 | reply delay | every expected frame tagged `delay:KIND:LINE` ends at most `+bound_KIND_ns` after the last byte of request line LINE left the PHY, and a tag without its bound fails |
 | rate counters | every read tagged `rates` (RUN_SLOTS, BITS_0..2, ADMITTED_0..3, COUNTER_CLEARS) agrees with the model for the RUN_SLOTS it read (section Ethernet) |
 | stored reply | a frame tagged `equal:LINE` is byte for byte the frame that matched line LINE of `eth_expect.txt` |
+
+The first cycle after a reset is taken from the reset rules of the specification (7.3 and 8.2).
+After a clk125 reset it is the first clk_sys cycle in which `hold_main_sys` is low, when a register
+access can first reach a slot-clocked unit. After a clk_rx reset it is the first RXC edge at which
+`reset_clk_rx` is low. The input cells sample the pins at every edge, but their outputs, the byte
+register and the receive MAC are held in that reset, so the first byte the board can take is the
+one at the pins at the reset's last edge, and it reaches the MAC 3 clk_rx cycles after the reset
+ends. A clk_sys reset has no first cycle of its own for requests, because it starts the receive
+reset sequence at its writer step and the receive side stays in reset until RXC runs again after
+the PHY reset. Its first request is therefore the first frame after that receive reset.
 
 Before the final line each run prints how many frames had a wrong F and which bits of F differed,
 and the range of first-bit offsets it measured.
@@ -101,7 +112,7 @@ and FCS, and the driver appends the FCS.
 | `replies N`, `events N` | once N replies or N event datagrams have come back |
 | `stopped K N` | N ns after the K-th stop of the slot clock |
 | `started N` | N ns after the previous frame started on the wire |
-| `reset_start K N`, `reset_end K N` | N ns after the next rise or fall of board reset K (0 `reset_sys`, 1 `reset_clk_rx`, 2 `hold_main_clk125`) |
+| `reset_start K N`, `reset_end K N` | N ns after the next rise or fall of board reset K (0 `reset_sys`, 1 `reset_clk_rx`, 2 `hold_main_clk125`, 3 the clk_sys request of the receive reset, which falls two RXC edges before `reset_clk_rx`; not in the netlist build) |
 | `time N` | at N ns of simulated time |
 | `sync_ahead R N` | N ns before the slot edge at which the timing source sends sync R, which `+sync_delay_slots` holds back for long enough |
 | `stop_edge R N` | N ns (negative before) after the first slot-clock edge that the stop of run R leaves out, that is the edge after local slot 1024 + `+loss_at` |
@@ -179,7 +190,7 @@ which status it was answered (design review DR-22).
 | `+timing_skew_min_ps=N`, `+timing_skew_max_ps=N`, `+timing_skew_ps=N` | 0, 78,000 | timing-lane skew |
 | `+dead_lane=N`, `+dead_kind=K` | none, `stuck_low` | lane `N % 3` of link `N / 3` sends nothing but 0 (`stuck_low`), 1 (`stuck_high`) or random bits (`random`) |
 | `+dead_return=I` | never | the dead lane's front end comes back after data slot `I` of the first run and sends training words until the next training command has ended, as after its own reset |
-| `+loss_at=I`, `+loss_count=N`, `+loss_ps=N`, `+loss_phase_ps=N` | 0, 0, 3 us, random | after frame I of a run the slot clock stops for N ps plus the phase (random in one slot when -1) |
+| `+loss_at=I`, `+loss_count=N`, `+loss_ps=N`, `+loss_phase_ps=N` | 0, 0, 3 us, random | after frame I of a run the slot clock stops for N ps plus the phase (random in one slot when -1). N is read as a 64-bit count, and a value that is not a decimal count below 2^63 fails the run |
 | `+latency_offset_ps=N`, `+latency_tolerance_ps=N` | none, 100 | expected first-bit offset; without it the run only reports the offset and fails |
 | `+timeout_us=N` | from the slots | simulated time limit |
 | `+pll_clkos_phase_ps=N`, `+pll_clkos_jitter_ps=N`, `+pll_match=TEXT` | 0, 0, all | extra phase and edge jitter of a PLL output (`clkop`, `clkos`, `clkos2`, `clkos3`), for instances whose name contains TEXT |
@@ -189,7 +200,7 @@ which status it was answered (design review DR-22).
 | `+slot_drift_ppm=N`, `+slot_drift_us=T` | 0, 100 | the slot clock's frequency moves by N ppm x sin(2 pi t / T), N may be negative |
 | `+osc_drift_ppm=N`, `+osc_drift_us=T` | 0, 100 | the same for the local oscillator |
 | `+phy_drift_ppm=N`, `+phy_drift_us=T` | 0, 100 | the same for RXC, on top of `+phy_ppm` |
-| `+pll_loss_count=N`, `+pll_loss_ps=N` | 0, 2 us | in the slot of `+loss_at` of the first N runs, PLL_RIGHT loses lock for N ps (a recovery each, like a clock stop) |
+| `+pll_loss_count=N`, `+pll_loss_ps=N` | 0, 2 us | in the slot of `+loss_at` of the first N runs, PLL_RIGHT loses lock for N ps (a recovery each, like a clock stop). N is read like `+loss_ps`, and a lock loss longer than the PLL model's 32-bit count (2,147,483,647 ps) fails the run |
 | `+pll_track_ns=N`, `+pll_unlock_ppm=N` | 1,000, 1,000 | PLL model: tracking time constant (0 keeps the period of lock), VCO offset while out of lock (`sim/prims/README.md`) |
 | `+expect_counts=NAME` | none | per quadrant `selections admitted busy late no_t0` from the model; the bench's counts of selections and admissions, the late and no-t0 counters, the busy drops they imply, the DROP_BUSY counter (saturating at 65,535), one fitter start per admission and no two starts closer than 32 clk100 cycles must agree |
 | `+expect_accepts=NAME` | none | the readout must take exactly that many accepts and build or drop every one |
@@ -199,6 +210,7 @@ which status it was answered (design review DR-22).
 | `+links_repeat=1` | 0 | the front ends send the records of `links.hex` again from its first line once they reach its end |
 | `+sync_delay_slots=N` | 0 | the timing source sends the sync N slots after the slot in which it would send it, and commands training on the front ends until then |
 | `+first_access_cycles=N` | none | the first-access check (section Checks) |
+| `+first_frame_cycles=N` | none | the first-frame check (section Checks) |
 | `+bound_KIND_ns=N` | none | reply bound of the delay tags of kind KIND (`run_topbench.py` gives every kind) |
 | `+rates=NAME` | `rates.txt` | the model's admissions for the rate check |
 | `+echo_fault=N` | 0 | planted fault of the echo stand-in (self suite) |
@@ -274,13 +286,13 @@ upgrade copy of their own (`upgrade_*`), because the events carry F.
 | `top_dr22_clock_stop`, `upgrade_dr22_clock_stop` | ci | twelve slot-clock stops of 6 us, one per run. Before each, a read of Z_CUT is sent 1,328 to 1,240 ns (8 ns steps) before the first missing edge, so that it reaches the bus 0 to 11 clk_sys cycles before HOLD, and a STATUS read right behind it. Each is answered ok or "clock absent" within its bound, and the tester prints the offset and the answer of every access |
 | `full_dr22_clock_stop_sweep` | full | the same with 24 stops, from 1,400 to 1,216 ns before the missing edge |
 | `full_dr22_pll_stop` | full | three stops with `+pll_on_loss=stop`, the PLL outputs stopping with their inputs, reads landing about 7 to 9 cycles before HOLD: the residual case, answered only when the clock is back |
-| `top_dr22_outage_short` (ci), `full_dr22_outage` (full) | | a STATUS read and an ARP request every 10 us through a slot-clock outage of 0.5 ms and 2 ms, each answered within its bound |
+| `top_dr22_outage_short` (ci), `full_dr22_outage` (full) | | a STATUS read and an ARP request every 10 us through a slot-clock outage of 0.5 ms and 5 ms, each answered within its bound |
 | `top_dr23_rates`, `upgrade_dr23_rates` | ci | `top_saturated` with two rate reads in the first run, CONTROL bit 0 at slot 2,400, and two in the second. The tester checks every read against the model, sees COUNTER_CLEARS go from 1 to 2 and prints the rates |
 | `planted_dr23_rates_wrong` | full | `top_dr23_rates` checked against the counts of the frames 40 slots later, which must fail |
 | `top_service_20k`, `top_service_120k`, `upgrade_service_*` (full) | ci | Poisson accepts at 20 and 120 kHz (the highest rate without drops is between 140 and 160 kHz). Six rounds of a 1-entry clk_sys read, a 1-entry clk125 read, a table write and a 120-entry clk_sys read, one request at a time, each against its bound of 8.7 |
-| `top_reset_queue_clk_rx`, `upgrade_reset_queue_clk_rx` (full) | ci | three 120-entry reads back to back and a 1,472-byte frame behind them cut by an RXC stop of 3 us. The queued reads are kept and answered in order, and a read sent when `reset_clk_rx` falls is answered with the counters |
-| `top_reset_queue_clk_sys`, `upgrade_reset_queue_clk_sys` (full) | ci | three 120-entry reads back to back, and the oscillator stopped once the first is answered. The reset drops the other two, the table and the destination. The first request after the receive reset that follows (with the old seq) gets status 3 with 0 expected, a seq-0 read finds EVENT_DESTINATION 0, and the events of the second run come after a new write |
-| `top_reset_queue_clk125`, `upgrade_reset_queue_clk125` (full) | ci | CONTROL bit 0 with two clk125 reads and a clk_sys read queued behind it (answered 1, 1 and ok), a read sent 1,744 ns before the sync's slot edge, as in `upgrade_first_access`, and a read after it that finds RUN_SLOTS 0 and COUNTER_CLEARS 2. The cycle in which the aimed read lands is not checked (below) |
+| `top_reset_queue_clk_rx`, `upgrade_reset_queue_clk_rx` (full) | ci | three 120-entry reads back to back and a 1,472-byte frame behind them cut by an RXC stop of 3 us. The queued reads are kept and answered in order. A read sent when the receive reset's request falls in clk_sys reaches the receive MAC 3 clk_rx cycles after `reset_clk_rx` falls (`+first_frame_cycles=3`) and is answered with the counters. A request that arrives after the counter read is served would be counted in its RX_GOOD, so the last read waits for that reply |
+| `top_reset_queue_clk_sys`, `upgrade_reset_queue_clk_sys` (full) | ci | three 120-entry reads back to back, and the oscillator stopped once the first is answered. The reset drops the other two, the table and the destination. The first request after the receive reset that follows (with the old seq) is sent as in `reset_queue_clk_rx`, reaches the receive MAC 3 clk_rx cycles after the reset (`+first_frame_cycles=3`) and gets status 3 with 0 expected, a seq-0 read finds EVENT_DESTINATION 0, and the events of the second run come after a new write |
+| `top_reset_queue_clk125`, `upgrade_reset_queue_clk125` (full) | ci | CONTROL bit 0 with two clk125 reads and a clk_sys read queued behind it (answered 1, 1 and ok), a read sent 1,384 ns before the sync's slot edge, as in `upgrade_first_access`, whose first entry reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`), and a read after it that finds RUN_SLOTS 0 and COUNTER_CLEARS 2 |
 
 ## Results
 
@@ -334,7 +346,7 @@ longer ones took about 5.7 us more, less than one event datagram on the wire (7.
 | `top_dr21_page_load` (both images) | burst 5 of 7 found the queue full, as the model has it with a margin of 872 ns. Bursts 6 and 7 and the switch, sent twice, got status 3 with the lost seq. After the second pass the switch took effect at event slot 8722, and every frame equals the model |
 | `full_dr21_page_whole` (both images) | 40,024 passed, 0 failed: the same with the whole fitter page (2,592 writes), switch at event slot 13082 |
 | `top_dr21_sources`, `top_dr21_counterexamples` (both images) | every reply equal to the model, DROP_BUSY_0..3 after the records 2,237, 2,213, 2,194 and 2,220 in the read and in its stored repeat, 0 in the read after |
-| `top_dr22_outage_short`, `full_dr22_outage` | 50 and 200 STATUS reads and ARP requests through outages of 0.5 and 2 ms, STATUS answered in 1.44 us, ARP in 1.45 to 1.46 us |
+| `top_dr22_outage_short`, `full_dr22_outage` | 50 and 200 STATUS reads and ARP requests through outages of 0.5 and 2 ms, STATUS answered in 1.44 us, ARP in 1.45 to 1.46 us (the 5 ms run follows below) |
 | `top_dr23_rates` (both images) | reads at RUN_SLOTS 1,054 and 2,254, then COUNTER_CLEARS from 1 to 2 across CONTROL bit 0, reads at 1,054 and 2,854; BITS_0 337, 733, 337, 941 and every other counter equal to the model; BITS_0 8.25 MHz between the first two reads, 7.99 MHz since the clear |
 | `planted_dr23_rates_wrong` | 10,810 passed, 4 failed, as it must (every read differs from the frames 40 slots later) |
 
@@ -365,20 +377,34 @@ one before it (40.1 us against 33.0 us). The protocol model's tests (`model/test
 43 passed) include a lossy network of hosts that follow 8.2, on which a model that executes repeats
 or skips the sequence check is caught.
 
+Three items that were open after these runs are closed. The runs below used the working tree on
+`0e34fa8` with the bench files of this section, each started alone with `--only`.
+
+- `reset_queue_clk_rx` failed on RX_GOOD (7 read, 6 expected), and the bench was wrong. RX_GOOD
+  counts a frame when the parser takes it (specification 8.2, counters), and the counter read is
+  served behind the two queued 120-entry reads, about 73 us after it arrived. The EVENTS_SENT read,
+  sent once the 11th event came, arrived before that and was counted. The last read now waits for
+  the counter read's reply as well, and the cut frame is counted once, in RX_BAD_FCS. Both images
+  pass (8,022 passed, 0 failed each).
+- The read aimed at the end of the clk125 reset in `reset_queue_clk125` was sent 45 clk_sys cycles
+  too early, so its three first entries were answered during the hold and the fourth came 4 cycles
+  after it. With a lead of 1,384 ns its first entry reaches the bus in the first cycle (12,031
+  passed, 0 failed in both images), and with 1,376 or 1,392 ns the check fails (cycle 2, and cycle
+  17 for the second entry).
+- `full_dr22_outage` stops the slot clock for 5 ms (`+loss_ps=5000000000`, read as a 64-bit count):
+  500 STATUS reads answered in 1,436 to 1,444 ns and 500 ARP requests in 1,453 to 1,460 ns, 3,007
+  passed, 0 failed in 97 s. A value of `+loss_ps` that is not a decimal count below 2^63 ends the
+  run with `0 passed, 1 failed`.
+
+The receive-reset cases now send their first request when the clk_sys request of the receive
+reset falls, and it reaches the receive MAC 3 clk_rx cycles after `reset_clk_rx` falls in
+`reset_queue_clk_rx` and `reset_queue_clk_sys` of both images. Sent 16 ns later, the request of
+`reset_queue_clk_rx` came in cycle 4 and the run failed on the first-frame check alone (8,021
+passed, 1 failed). Sent 8 ns later, it still came in cycle 3, because the frame's first preamble
+byte then falls on the reset's last edge instead of before it.
+
 These are open:
 
-- `top_reset_queue_clk_rx` and `upgrade_reset_queue_clk_rx` fail on one value. After the RXC stop
-  cut the 1,472-byte frame behind the three queued reads (the third still being read out of the
-  receive FIFO), the read sent when `reset_clk_rx` fell found RX_GOOD 7. Six good frames reached
-  the board (ID, EVENT_DESTINATION, the three reads and this read), and RX_BAD_FCS was 1,
-  RX_OTHER, RX_OVERFLOW, UDP_BAD and QUEUE_FULL 0. Every reply came, once and in order.
-  `top_reset_clk_rx`, which cuts the same frame with nothing queued, passes.
-- The read of `reset_queue_clk125` aimed at the end of the clk125 reset is not checked for its
-  cycle. For leads of 500 to 1,808 ns the first access after `hold_main_sys` falls is the read's
-  fourth entry, 4 clk_sys cycles after it, so the aim cannot move it. `upgrade_first_access`
-  lands in cycle 1 with a lead of 1,776 ns (seed 73).
-- `full_dr22_outage` lasts 2 ms, not 5 ms, because `+loss_ps` is a 32-bit count of ps in
-  `tb_top.sv`.
 - No DR-22 run landed the read 6 cycles before HOLD.
 
 The tester's slot-edge time never updated, because the simulator took its block for combinational
