@@ -168,15 +168,19 @@ has three of its four copies in row 70 and one in row 22, and its write and scru
 stretched between the rows (8.29 ns). The window-row rule of the store copies removes it (run
 record "Store copies by window": upgrade seed 2 at clk125 142.5 MHz on the release 1.1 RTL).
 
-The release 1.2 RTL was placed with the window-row rule in closure rounds 9 to 11 (run records
-"Closure round 9" to "Closure round 11"). No window path is among the worst clk125 paths of any
+The release 1.2 RTL was placed with the window-row rule in closure rounds 9 to 12 (run records
+"Closure round 9" to "Closure round 12"). No window path is among the worst clk125 paths of any
 seed.
 
-| image | seeds that meet every clock, rounds 9 / 10 / 11 | round 11 clk125, seeds 1 / 2 / 3 / 4 | round 11 clk_sys |
+| image | seeds that meet every clock, rounds 9 / 10 / 11 / 12 | round 12 clk125, seeds 1 / 2 / 3 / 4 | round 12 clk_sys |
 |---|---|---|---|
-| shipping | 4 / 4 / 4 of 4 | 148.1 / 141.6 / 138.7 / 135.9 | 145.2 / 138.0 / 145.4 / 148.5 |
-| upgrade | 3 and 4 / 4 / 2, 3 and 4 | 134.5 / 134.3 / 131.8 / 141.8 | 118.9 / 143.4 / 133.4 / 126.2 |
+| shipping | 4 / 4 / 4 / 3 of 4 | 137.6 / 135.8 / 145.9 / 144.8 | 143.9 / 146.9 / 144.0 / 158.5 |
+| upgrade | 3 and 4 / 4 / 2, 3 and 4 / 2, 3 and 4 | 118.8 / 138.4 / 134.9 / 129.6 | 131.3 / 127.2 / 149.2 / 139.0 |
 
-The upgrade image's committed seed misses clk_sys in round 11 on the reply buffer's read into the
-transmitter and the event FIFO's descriptor write, both Ethernet and readout paths in clk_sys that
-the floorplan leaves to the placer.
+Rounds 9 to 12 moved the Ethernet and readout paths in clk_sys that the floorplan leaves to the
+placer off the list (reply buffer read, queue write flag and read, event FIFO descriptor write).
+In round 12 the upgrade image's committed seed misses clk125 (118.8 MHz) and shipping seed 3
+misses clk_rx (113.5 MHz), each on one register that the strict legalisation placed far from the
+rest of its unit: bit 16 of builder 1's window register 36 columns from its other 20 bits, and
+bit 7 of the receive MAC's FIFO word across the die from the RGMII pins. Holding such registers
+in their unit's band needs the LUT and flip-flop regions that stall the legaliser (see above).
