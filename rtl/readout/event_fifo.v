@@ -208,6 +208,7 @@ module event_fifo #(
     // Counters
     reg        push;
     reg [31:0] stage2_word;
+    reg        stage2_number, stage2_flags;
     reg [COUNT_BITS-1:0] taken_binary, taken_last, taken_delta;
     reg [COUNT_BITS-1:0] full_binary, full_last, full_delta;
     reg [31:0] taken_episode, full_episode, built_episode;
@@ -329,7 +330,6 @@ module event_fifo #(
     reg        stage1_valid, stage1b_valid, stage2_valid;
     reg [9:0]  stage1_index, stage1b_index;
     reg        stage1_last, stage1b_last, stage2_last;
-    reg        stage2_number, stage2_flags;
     wire [31:0] stage1b_word;
     reg        gap_flag;
 
