@@ -463,16 +463,16 @@ serious faults and one minor were found. DR-19 and DR-22 are faults of the relea
        is stated (7.2, interface guide).
      - control bench; planted faults 43, 44 and 48; pin bench ``top_dr22_clock_stop`` and
        ``upgrade_dr22_clock_stop`` (read 0 to 8 cycles before the loss), ``top_dr22_outage_short``
-       and ``full_dr22_outage`` (STATUS and ARP every 10 us through 0.5 and 2 ms outages; 5 ms was
-       not run, because the bench's outage length is a 32-bit plusarg in ps), ``full_dr22_pll_stop``
-       (residual case)
+       and ``full_dr22_outage`` (STATUS and ARP every 10 us through 0.5 and 5 ms outages),
+       ``full_dr22_pll_stop`` (residual case)
      - pass: ``make test-ctrl`` 400 passed, 0 failed; faults 43, 44 and 48 caught; 5,477 passed, 0
        failed in each image, every aimed read answered within 1.45 to 1.50 us and the STATUS read
-       behind it within 1.77 us (offsets 0 to 8 cycles hit except 6); outage runs 1,207 and 1,807
-       passed, 0 failed, every STATUS read and ARP request answered in about 1.45 us; residual
+       behind it within 1.77 us (offsets 0 to 8 cycles hit except 6); outage runs 1,207 passed
+       (0.5 ms) and 3,007 passed (5 ms, bench of ``3b1afcf``), 0 failed, the 500 STATUS reads
+       answered in 1.436 to 1.444 us and the 500 ARP requests in 1.453 to 1.460 us; residual
        case 1,823 passed, 0 failed, the pending access answered 9.35 us after it was sent for a
        6 us stop
-     - ebc79af
+     - ebc79af, 3b1afcf
    * - DR-23
      - a lane rejoin between two reads 100 s apart clears the counters and looks like a wrap;
        two entries of one request come from different mirror copies.

@@ -75,16 +75,20 @@ idle machine: 49 passed, 0 failed, 807 s wall time for the tests (13 min 29 s wi
 
 Nothing here has run on a board.
 
-**Release 1.2 is not released.** Its RTL, tests and documents are on main from `dda9a15` on: the
-event destination register (DR-19), the request queue (DR-20), the sequence rule per source,
-model-checked with Rumur (DR-21), the HOLD order that keeps clk125 until both register ports are
-held (DR-22) and the rate counters read from one mirror copy (DR-23), in both images, with every
-output frame as at release 1.1. They pass CI and the pin bench of both images at 40 slots, apart
-from one new reset case with requests queued (`reset_queue_clk_rx`, a listed known miss). Closure
-rounds 9 to 11 met every clock on all four shipping seeds each time, but the upgrade image's
-committed seed still misses clk_sys after three rounds (118.9 MHz in round 11, three other seeds
-meet every clock), so the release 1.2 run (`make release`) has not been made and no release 1.2
-flash was built. The last column of the table gives the figures of this work with their runs.
+**Release 1.2 is commit `312a8c6`**, with one declaration of the event FIFO moved in `8f9ea4a`
+(no logic change). It adds the event destination register (DR-19), the request queue (DR-20), the
+sequence rule per source, model-checked with Rumur (DR-21), the HOLD order that keeps clk125 until
+both register ports are held (DR-22) and the rate counters read from one mirror copy (DR-23), in
+both images, with every output frame as at release 1.1, and the physics report's collision
+efficiency, background rate and operating point. The release run is `make release
+TOPBENCH_JOBS=4` on a clean clone of `312a8c6` into an empty build folder (15 cores); its sign-off
+table and the figures of the release 1.2 column are in `runs/2026-12-23-release12.md`, which is
+also closure round 13. It marks 10 of 15 sign-off items met. The routed crossing bounds and the
+I/O skew, which the run skips when an image misses, pass when run by hand in its build folder, and
+the four-state run, which Icarus refused on a flag used before its declaration, passes on
+`8f9ea4a`. Two items are not met: the upgrade image's committed seed misses clk125 (118.8 MHz)
+after rounds 9 to 13 while seeds 2, 3 and 4 meet every clock, so no release 1.2 flash was built.
+The shipping image meets the closure bar.
 
 **Release 1.1 is commit `768995b`.** The release run is `make release TOPBENCH_JOBS=4` on a clean
 clone of `768995b` into an empty build folder (75 min on 15 cores); it marks all 15 sign-off items
@@ -100,47 +104,47 @@ netlist, four-state and full-length runs run only in the release target, not in 
 installs what its checks use first (`scripts/install_tools.sh`, shared with `.ci/run`), so it runs
 on a machine without pytest.
 
-| requirement | state (release 1.2 work) | release 1.1: figure and run (`768995b`) | release 1.2 work on main: figure and run (`312ecae`, not a release) |
+| requirement | state (release 1.2) | release 1.1: figure and run (`768995b`) | release 1.2: figure and run (`312a8c6`, release run `runs/2026-12-23-release12.md` unless named) |
 |---|---|---|---|
 | one more stereo input (release 1.1, upgrade image) | met in simulation | `x[12] = 8m - 240`, the matching records among the 60 stereo lookups, in its own hand-off group one slot after the other inputs; 13-input fitter and classifier with layer 2's bias in cycle 17, no stage grown; `test_dr14_occupancy_not_a_function_of_the_twelve_inputs` passes; builder bench at m = 0 and 60, every m and superlayer subset | unchanged; every upgrade frame vector as at release 1.1 |
 | prescaled low-threshold bit (release 1.1, upgrade image) | met in simulation | F bit 3 with Z_LOW, S_LOW and LOW_PRESCALE staged through APPLY_SLOT, two 32-bit wrapping counters and their mirrors; decision bench every prescale rule, a clk125 reset mid-count and the wrap, 0 failed; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass | unchanged; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass with the new request rules |
 | shipping image keeps its release-1.0 function | met | every shipping vector in `tests/cases` byte for byte as at release 1.0 (`make test-vectors`, `test-top-vectors`, `test-unit-tables` regenerate and compare); shipping builder, fitter, hand-off, decision and register file proven equal to release 1.0 by Yosys `equiv_induct` (run by hand on the working tree of the change, not in CI) | every output-frame vector of both images byte for byte as at release 1.1: only the Ethernet request and expect lists of `tests/cases/top_pins` changed (`make test-vectors`, `test-top-vectors`) |
 | main path at full width: 8 link receivers, timing receiver, 8 windows, 4 finders, 4 schedulers, 4 builders, 4 fitters, decision, output link | built | upgrade image: builder x[12], 13-input fitter and classifier; unit benches of both images 0 failed (`make test-unit-*` in the release run's CI, 48 of 48 targets) | unchanged apart from the rate counters of the decision and schedulers; unit benches 0 failed |
-| RTL matches the model's decision bits in every slot | met in simulation in both images | release run: ci suite 49 passed, 0 failed plus the 15 strict known misses; full suite 225 passed, 0 failed; every upgrade file regenerated with the 13-input networks and bit 3, every shipping file as at release 1.0 | CI on a clean clone of `312ecae`: pin bench ci suite (`make test-topbench`, both images) 68 passed, 0 failed, plus 16 known misses (the 15 timing-lane runs outside the window and `top_reset_queue_clk_rx`); every output-frame vector unchanged; the full suite's release 1.2 runs (helper run on the working tree of `c61d23c`): 10 of 11 pass, `upgrade_reset_queue_clk_rx` fails as its shipping run does |
+| RTL matches the model's decision bits in every slot | met in simulation in both images | release run: ci suite 49 passed, 0 failed plus the 15 strict known misses; full suite 225 passed, 0 failed; every upgrade file regenerated with the 13-input networks and bit 3, every shipping file as at release 1.0 | release run: ci suite 69 passed, 0 failed plus the 15 strict known misses of the timing lane; full suite 236 passed, 0 failed; every output-frame vector of both images as at release 1.1 |
 | fixed 1.6 us pin-to-pin latency, constant from empty to saturated occupancy | met in simulation | every pin-bench run of both images at exactly 40 slots, `upgrade_low_clock_stop` back at 40 slots after the recovery | every pin-bench run of both images at exactly 40 slots, the new request, clock-stop and reset runs included |
-| Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | unchanged, passes in the release run; the parser's checksum-word test is a table lookup (`make test-unit-eth` 168 passed, 0 failed) | `top_eth_basic` 4,020 passed, 0 failed with the sequence rule (a request sent while another is served is now queued and answered); `make test-unit-eth` 209 passed, 0 failed |
-| registers reachable while the slot clock is lost; slot registers answer "clock absent" | met in simulation, except a PLL output that stops with its input | `make test-unit-registers` 2,041 (shipping) and 2,357 (upgrade) passed, 0 failed; `upgrade_first_access` reads Z_LOW, S_LOW, LOW_PRESCALE and both counters in the first clk_sys cycle after the clk125 reset, 12,030 passed, 0 failed | HOLD keeps ECLKSYNCB and CLKDIVF until both register ports are held (DR-22): `top_dr22_clock_stop` and `upgrade_dr22_clock_stop` 5,477 passed, 0 failed (a slot-clocked read 0 to 8 cycles before the loss), `full_dr22_outage` (STATUS and ARP every 10 us through a 2 ms outage; 5 ms not run) 1,807 passed, 0 failed; `make test-ctrl` 400 passed, 0 failed |
+| Ethernet: ARP, ping, register read, write and burst, bad frames dropped and counted | met in simulation | unchanged, passes in the release run; the parser's checksum-word test is a table lookup (`make test-unit-eth` 168 passed, 0 failed) | `top_eth_basic` 4,020 passed, 0 failed with the sequence rule (a request sent while another is served is now queued and answered); `make test-unit-eth` 209 passed, 0 failed; both pass in the release run |
+| registers reachable while the slot clock is lost; slot registers answer "clock absent" | met in simulation, except a PLL output that stops with its input | `make test-unit-registers` 2,041 (shipping) and 2,357 (upgrade) passed, 0 failed; `upgrade_first_access` reads Z_LOW, S_LOW, LOW_PRESCALE and both counters in the first clk_sys cycle after the clk125 reset, 12,030 passed, 0 failed | HOLD keeps ECLKSYNCB and CLKDIVF until both register ports are held (DR-22): `top_dr22_clock_stop` and `upgrade_dr22_clock_stop` 5,477 passed, 0 failed (a slot-clocked read 0 to 8 cycles before the loss); `full_dr22_outage`, a STATUS read and an ARP request every 10 us through a 5 ms outage, 3,007 passed, 0 failed, answered in 1,436 to 1,460 ns (bench of `3b1afcf`, and in the release run's full suite); `make test-ctrl` 400 passed, 0 failed |
 | weights loaded over the port, page switch at a named event slot under saturated traffic (DR-2) | met in simulation for both networks | `upgrade_page_switch` 14,014 passed, 0 failed; the upgrade's whole page, every fitter and classifier table in layout 1 (4,884 writes), in `upgrade_page_whole`, 64,032 passed, 0 failed; the loader reads VERSION and refuses the other image's layout | a lost burst stops the load (DR-21): `top_dr21_page_load` and `upgrade_dr21_page_load` 20,017 passed, 0 failed (a burst dropped as QUEUE_FULL, the switch refused with status 3, the burst sent again, the page equal to the model and switched at the named slot); `full_dr21_page_whole` 40,024 passed, 0 failed |
 | thresholds loaded through APPLY_SLOT at a named slot, drop counters read | met in simulation in both images | `upgrade_low_threshold` 6,621 passed, 0 failed: two loads of LOW_PRESCALE, Z_LOW and S_LOW named ahead, LOW_CONDITIONS 595 and LOW_BITS 185 at both addresses; `make test-threshold-boundaries` 17 passed, 0 failed, and 11 passed, 6 failed with wrong load slots | unchanged; `top_thresholds` passes with the new request rules |
 | accepted slots to the DAQ, 20 kHz, byte for byte with the model | met in simulation | release run: 22 runs at 20 kHz, 1,048 accepts, 1,048 built, none dropped; bit 3 carried in the upgrade's events (`upgrade_low_threshold`) | events go only to the writer of EVENT_DESTINATION (DR-19): `top_dr19_two_clients` and `upgrade_dr19_two_clients` 20,023 passed, 0 failed, every event at the DAQ client while a second client polls the rate counters every 2,000 slots; `top_readout_20k` passes |
-| reset of each domain alone in mid-traffic (DR-9) | met in simulation for clk125 and clk_sys; clk_rx with requests queued fails | unchanged, pass in the release run; the readout takes the clk_sys reset one cycle later from its own register | `top_reset_queue_clk_sys` 14,171 and `top_reset_queue_clk125` 12,030 passed, 0 failed with requests queued in mid-traffic; `top_reset_queue_clk_rx` and its upgrade run fail (RX_GOOD reads 7 against 6 after an RXC stop cuts a frame behind queued requests) and are listed known misses; `top_reset_clk125`, `top_reset_clk_sys` and `top_reset_clk_rx` pass; `upgrade_first_access` reaches the bus in the first cycle after the clk125 reset with its lead recalibrated to 1,776 ns |
+| reset of each domain alone in mid-traffic (DR-9) | met in simulation | unchanged, pass in the release run; the readout takes the clk_sys reset one cycle later from its own register | `top_reset_queue_clk_sys` 14,172, `top_reset_queue_clk_rx` 8,022 and `top_reset_queue_clk125` 12,031 passed, 0 failed with requests queued in mid-traffic, and the same in the upgrade image; the clk125 case's aimed read reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`), and the first frame after each receive reset reaches the receive MAC within 3 clk_rx cycles and is stored (`+first_frame_cycles=3`); each check seen failing one step off (`tb/top/README.md`). The clk_rx miss of the earlier work was the bench's: its last request arrived before the counter read was served and was counted in RX_GOOD |
 | a dead lane does not hold the board; it rejoins | met in simulation | unchanged, pass in the release run | unchanged |
 | links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `make check-constraints` 341 passed, 0 failed; both images packed, 441 passed, 0 failed each | unchanged; both images packed in CI |
-| each unit about a third faster than its clock, out of context | met for every changed unit on seed 1 | release run: builder with x[12] 197.6 MHz, fitter with 13 inputs 148.8 and classifier 152.3 (clk100, aim 133), decision with bit 3 186.7, hand-off with the x[12] group 394.2 / 377.2, window and upgrade builder pair 182.5; the other units as at release 1.0 | 167 MHz aim: Ethernet clk_sys 175.6, clk_rx 181.5 MHz (`make ooc-eth` on `8f1da3b`); decision 201.7 and 202.6 (upgrade); scheduler 214.8; control registers clk125 171.7, clk_sys 203.3; register block 254.8; sequencer 236.4; the other units as at release 1.1 |
+| each unit about a third faster than its clock, out of context | met for every changed unit on seed 1 | release run: builder with x[12] 197.6 MHz, fitter with 13 inputs 148.8 and classifier 152.3 (clk100, aim 133), decision with bit 3 186.7, hand-off with the x[12] group 394.2 / 377.2, window and upgrade builder pair 182.5; the other units as at release 1.0 | 167 MHz aim, release run: Ethernet clk_sys 167.9, clk_rx 215.1 MHz; readout clk_sys 206.2, clk125 223.4; link clk125 229.7, clk125_r 209.3; decision 201.7 and 202.6 (upgrade, `make ooc` on the release 1.2 RTL before the run); every other unit as at release 1.1 (ooc-find 8 passed, ooc-engine pass) |
 | drifting clocks | met in simulation | unchanged, passes in the release run | unchanged, `top_drift` passes |
 | PLL_RIGHT losing lock alone in mid-traffic | met in simulation | unchanged, passes in the release run | unchanged, `top_pll_right_loss` passes |
-| every clock crossing listed, synchronised and bounded | listed and synchronised; routed bounds not rerun | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `make check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed on `8cf97a6` (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds (`make crossings-routed`) not run on the release 1.2 seeds |
-| timing budget of each external interface | written | release run `make io-skew` 92 passed, 0 failed | unchanged; `make io-skew` not rerun |
-| planted faults | met | release run: `make test-faults` 27 passed, 0 failed and `make test-faults-pack` 4 passed, 0 failed; rows 23 to 38 drawn over the lines of release 1.1 (prescale restart and counters, x[12] in builder, hand-off and fitter, the crossing row), 11 caught, 4 equivalent (reset values nothing reads), 1 does not build | rows 39 to 51 drawn over the lines of release 1.2: sequence rule (40, 49), queue-full count (41, 42), HOLD order (43, 44, 48), mirror clears (45), rate counters (51), request engine (47), each caught (`scripts/mutate.py run`); rows 39, 46 and 50 equivalent |
-| full-length rates | not rerun | release run 35 passed, 0 failed: readout as at release 1.0 (drops begin at 160 kHz, 19 of 341); engines for 100,000 saturated slots 200,031 passed, 0 failed in each image, the upgrade with 13 inputs at one candidate per 320 ns | not rerun: the release 1.2 run has not been made |
-| release checks: line coverage, netlist smoke test, four-state run | not rerun | release run: line coverage 96.3 % (3,478 of 3,611), every line that release 1.1 added or changed reached; netlist smoke 603 passed, 0 failed on each image; four-state 19 passed, 0 failed | not rerun: the release 1.2 run has not been made |
-| hand-off documents | updated | updated for release 1.1: `doc/specification.md`, `doc/interface.rst`, `doc/floorplan.md`, `doc/resources.md`, `doc/clocks_resets.md`, `doc/multiboot.md` | specification 7.2, 8.1, 8.2, 8.5 to 8.7 and 9, the interface guide (sequence numbers, event destination, rates, operating point), `doc/clocks_resets.md`, `doc/resources.md`, `doc/floorplan.md`; `doc/multiboot.md` not changed, because no release 1.2 flash was built |
-| shipping image closes on the device | met in closure rounds 9 to 11 | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | round 11 (`c61d23c`), seeds 1 to 4: clk125 148.1 / 141.6 / 138.7 / 135.9, clk_sys 145.2 / 138.0 / 145.4 / 148.5, clk100 136.9-145.3, clk125_r 134.8-154.7, clk_rx 182.6-199.6; all four seeds meet every clock, as in rounds 9 and 10; hand-offs 1.33-1.72 ns; hold 0.735 ns (`runs/2026-12-23-round11.md`) |
-| upgrade image closes with the shipping floorplan at 69 % of the multipliers | not met: the committed seed misses clk_sys after three rounds | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | round 11 (`c61d23c`), seeds 1 to 4: clk125 134.5 / 134.3 / 131.8 / 141.8, clk_sys 118.9 / 143.4 / 133.4 / 126.2, clk100 118.7-144.8, clk125_r 130.9-141.0, clk_rx 143.9-176.1; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk_sys on the reply buffer read and the event FIFO descriptor write; rounds 9 and 10 met on seeds 3 and 4, and 4; 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round11.md`) |
-| both images in one multiboot flash | built at release 1.1 only | release run `make multiboot` from seed 1 of both images, each meeting every clock, without routing any seed again: upgrade 2,185,023 bytes at 0, shipping 2,138,663 at 4 MB and 8 MB | not built: the upgrade image's committed seed does not meet every clock, and `make multiboot` takes only committed seeds that do |
-| resources | reported | release run: shipping 57,204 LUT4, 46,640 FF, 91 EBR, 72 MULT18X18D; upgrade 62,087, 51,751, 111, 108 (`doc/resources.md`) | round 11 netlists: shipping 58,662 LUT4, 92 EBR, 72 MULT18X18D; upgrade 63,679, 112, 108 (`doc/resources.md`); the Ethernet unit takes one more block RAM for the request queue |
-| physics: upgrade keeps at least 97 % of the vertex tracks shipping accepts | met | 98.3 % with the 13-input networks against the release-1.0 shipping image (release run `make physics`) | 98.3 % at reset values, unchanged (`make physics` on the release 1.2 tree, `runs/physics/figures.md`); at FIND_THRESHOLD 4 with S_CUT 97, chosen on the tuning seeds, 98.6 % against the shipping image at threshold 4 |
+| every clock crossing listed, synchronised and bounded | met | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds `make crossings-routed` on the release run's eight seeds, run in its build folder after the run because the release skips it when pnr-upgrade fails: 52 passed, 0 failed, 116 rows, smallest margin 1.64 ns |
+| timing budget of each external interface | written | release run `make io-skew` 92 passed, 0 failed | `make io-skew` on seed 1 of both images of the release run, run after it as above: 92 passed, 0 failed |
+| planted faults | met | release run: `make test-faults` 27 passed, 0 failed and `make test-faults-pack` 4 passed, 0 failed; rows 23 to 38 drawn over the lines of release 1.1 (prescale restart and counters, x[12] in builder, hand-off and fitter, the crossing row), 11 caught, 4 equivalent (reset values nothing reads), 1 does not build | release run: `make test-faults` 37 passed, 0 failed (row 11 a listed known miss) and `make test-faults-pack` 4 passed, 0 failed; rows 39 to 51 drawn over the lines of release 1.2: sequence rule (40, 49), queue-full count (41, 42), HOLD order (43, 44, 48), mirror clears (45), rate counters (51), request engine (47), each caught; rows 39, 46 and 50 equivalent |
+| full-length rates | met in simulation | release run 35 passed, 0 failed: readout as at release 1.0 (drops begin at 160 kHz, 19 of 341); engines for 100,000 saturated slots 200,031 passed, 0 failed in each image, the upgrade with 13 inputs at one candidate per 320 ns | release run 35 passed, 0 failed: 22 readout runs at 20 kHz, none dropped; Poisson runs from 40 to 160 kHz; engines for 100,000 saturated slots 200,031 passed, 0 failed in each image |
+| release checks: line coverage, netlist smoke test, four-state run | met; the four-state run after one declaration was moved | release run: line coverage 96.3 % (3,478 of 3,611), every line that release 1.1 added or changed reached; netlist smoke 603 passed, 0 failed on each image; four-state 19 passed, 0 failed | line coverage 96.5 % (3,653 of 3,786), and none of the 838 lines added or changed since release 1.1 among the 133 unreached (`scripts/coverage_changed.py --since 768995b`); netlist smoke 603 passed, 0 failed on each image; four-state failed in the run, because Icarus refused a flag of the event FIFO used before its declaration, and passes on `8f9ea4a`, which moves the declaration (19 passed, 0 failed) |
+| hand-off documents | updated | updated for release 1.1: `doc/specification.md`, `doc/interface.rst`, `doc/floorplan.md`, `doc/resources.md`, `doc/clocks_resets.md`, `doc/multiboot.md` | specification 7.2, 8.1, 8.2, 8.5 to 8.7 and 9, the interface guide (sequence numbers, event destination, rates, operating point), `doc/clocks_resets.md`, `doc/resources.md` and `doc/floorplan.md` with the release 1.2 figures, `doc/multiboot.md` (no release 1.2 flash) |
+| shipping image closes on the device | met | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | release run (round 13, the figures of round 12 on the same RTL), seeds 1 to 4: clk125 137.6 / 135.8 / 145.9 / 144.8, clk_sys 143.9 / 146.9 / 144.0 / 158.5, clk100 136.0-146.2, clk125_r 137.5-152.3, clk_rx 180.7 / 160.5 / **113.5** / 185.8; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk_rx on the receive FIFO's write word taken to its block RAM in row 70; hand-offs 1.35-1.74 ns; hold 0.735 ns |
+| upgrade image closes with the shipping floorplan at 69 % of the multipliers | not met: the committed seed misses clk125 after rounds 9 to 13 | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | release run (round 13, as round 12), seeds 1 to 4: clk125 **118.8** / 138.4 / 134.9 / 129.6, clk_sys 131.3 / 127.2 / 149.2 / 139.0, clk100 120.1-140.6, clk125_r 131.6-144.9, clk_rx 152.3-197.0; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk125 on one register of builder 1 placed 36 columns from its unit (8.42 ns); 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round12.md`) |
+| both images in one multiboot flash | built at release 1.1 only | release run `make multiboot` from seed 1 of both images, each meeting every clock, without routing any seed again: upgrade 2,185,023 bytes at 0, shipping 2,138,663 at 4 MB and 8 MB | not built: the release run's `make multiboot` did not run, because the upgrade image's committed seed misses clk125 |
+| resources | reported | release run: shipping 57,204 LUT4, 46,640 FF, 91 EBR, 72 MULT18X18D; upgrade 62,087, 51,751, 111, 108 (`doc/resources.md`) | release run netlists (as round 12): shipping 58,698 LUT4, 48,226 FF, 92 EBR, 72 MULT18X18D; upgrade 63,660, 53,302, 112, 108 (`doc/resources.md`); the Ethernet unit takes one more block RAM for the request queue |
+| physics: upgrade keeps at least 97 % of the vertex tracks shipping accepts | met | 98.3 % with the 13-input networks against the release-1.0 shipping image (release run `make physics`) | 98.3 % at reset values, unchanged (release run `make physics`); at FIND_THRESHOLD 4 with S_CUT 97, chosen on the tuning seeds, 98.6 % against the shipping image at threshold 4 (`runs/physics/figures.md`) |
 | physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.3 % (same run); S_CUT 89 | 45.3 % at reset values, unchanged (same run); at FIND_THRESHOLD 4 with S_CUT 97, 50.4 % (41.0 % with the reset S_CUT 89) |
 | shipping figures | reported | unchanged: the shipping networks are those of release 1.0 | collision efficiency 65.8 % (75.1 % for isolated collisions), F bit 0 on background alone 3,720 kHz (14.9 % of slots) at nominal occupancy and reset values; the upgrade image 65.0 % and 1,668 kHz; both images at five occupancies and FIND_THRESHOLD 3 and 4 in `runs/physics/figures.md` and the interface guide's operating point (same run) |
-| design-review findings | see `doc/design_review.rst` | DR-14 to DR-18 of the review of the change each have their test, all pass | DR-19 to DR-23 and the minor finding of the release 1.2 review each have their test, all pass; the Rumur model of the request protocol, `make model` 21 passed, 0 failed in 139 s |
-| CI within 20 minutes | met | release run's CI 48 of 48; `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `22239aa`, idle machine: 48 passed, 0 failed in 536 s of test wall time | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `312ecae`, idle machine: 49 passed, 0 failed in 807 s of test wall time (13 min 29 s with the tool checks), both images packed; the pin bench's ci suite is the long pole at 807 s |
+| design-review findings | see `doc/design_review.rst` | DR-14 to DR-18 of the review of the change each have their test, all pass | DR-19 to DR-23 and the minor finding of the release 1.2 review each have their test, all pass; the Rumur model of the request protocol, `make model` 21 passed, 0 failed in 150 s (on `c98878d`, outside the release run) |
+| CI within 20 minutes | met | release run's CI 48 of 48; `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `22239aa`, idle machine: 48 passed, 0 failed in 536 s of test wall time | `HOME=$(mktemp -d) bash .ci/run` on a clean clone of `312ecae`, idle machine: 49 passed, 0 failed in 807 s of test wall time (13 min 29 s with the tool checks); in the release run the ci suite of the pin bench, the long pole, took 1,279 s under the release's load; not timed alone on `312a8c6` |
 | events to a destination that only EVENT_DESTINATION sets (release 1.2, DR-19) | met in simulation | | the request-path bench (`make test-unit-eth-request`, 3,370 passed, 0 failed, 18 planted reference faults caught) and `top_dr19_two_clients` in both images; EVENT_DESTINATION and its three address words read back |
 | request queue, ARP and echo answered within their bounds while requests wait (release 1.2, DR-20) | met in simulation | | four slots of 256 words, QUEUE_FULL and a UDP_BAD for malformed requests only; `top_dr20_arp_echo` and `upgrade_dr20_arp_echo` 20,022 passed, 0 failed (three 120-entry reads, a 1,472-byte ping and an ARP request at 20 kHz of events, answered in order and within the bounds of specification 8.7) |
 | sequence rule per source, model-checked before the RTL (release 1.2, DR-21) | met in simulation | | `make model` (outside CI): 14 request variants and the 7 register-crossing variants as expected, 21 passed, 0 failed in 139 s; every counterexample a pin-bench case (`top_dr21_counterexamples`, 4,035 passed, 0 failed); `top_dr21_sources` 6,625 passed, 0 failed (a repeated DROP_BUSY read loses no count, an older repeat refused, seq 0 restarts, a fifth source evicts the one executed longest ago) |
 | service time bounded per access kind (release 1.2) | met in simulation | | bounds in specification 8.7; `top_service_20k` 20,061 and `top_service_120k` 20,100 passed, 0 failed, every access kind within its bound at 20 kHz and 120 kHz of accepts; the earlier slow case came from a 100 kHz development case with a ping, not from a slow access |
 | rate counters, read from one mirror copy, a clear told from a wrap (release 1.2, DR-23) | met in simulation | | RUN_SLOTS, BITS_0..2, ADMITTED_0..3 and COUNTER_CLEARS in a 25-word (27) mirror frozen during a request; `top_dr23_rates` and `upgrade_dr23_rates` 10,814 passed, 0 failed (a forced recovery between two reads, the clear seen, the rates equal to the model's counts) |
 | collision efficiency and background rate at five occupancies, operating point (release 1.2) | reported | | `make physics` (3 min 22 s on 6 processes, test seeds; choices on the tuning seeds): the table in `runs/physics/figures.md` and the interface guide's operating point |
-| release 1.2 run | not made | | `make release` was not run on the release 1.2 work, because the upgrade image's committed seed does not yet meet every clock; CI, pin bench, physics and closure figures above come from the runs named in each row |
+| release 1.2 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `312a8c6`: 10 of 15 sign-off items met in the run, two more (routed crossings, I/O skew) met when run by hand in its build folder, the four-state run met on `8f9ea4a`; the upgrade closure and the multiboot flash are not met (`runs/2026-12-23-release12.md`) |
 
 ## Layout
 
@@ -169,15 +173,14 @@ on a machine without pytest.
 
 | issue | reason and best figure |
 |---|---|
-| an RXC stop that cuts a frame behind queued requests leaves RX_GOOD one too high | `top_reset_queue_clk_rx` and `upgrade_reset_queue_clk_rx`: after the stop cuts a 1,472-byte frame sent behind three queued 120-entry reads, RX_GOOD reads 7 where 6 good frames were received (RX_BAD_FCS 1, every reply once and in order); `top_reset_clk_rx` with nothing queued passes. Cause not found, in the RTL or the bench model; listed known misses of the pin bench |
-| the 5 ms outage of DR-22 runs as 2 ms | the bench's outage length is a 32-bit plusarg in ps, so `full_dr22_outage` stops the slot clock for 2 ms and `top_dr22_outage_short` for 0.5 ms; every STATUS read and ARP request every 10 us is answered in about 1.45 us |
 | the shipping F bit 0 fires on background alone | at nominal occupancy and FIND_THRESHOLD 3 it is set in 14.9 % of the slots of background alone (3.72 MHz, model, test seeds), and the upgrade with S_CUT 89 in 6.7 % (1.67 MHz). FIND_THRESHOLD 4 brings the shipping rate to 303 kHz and raises the collision efficiency from 65.8 % to 75.7 % (`runs/physics/figures.md`, the interface guide's operating point) |
 | a slot-clocked access stays pending while a PLL output that stops with its input is stopped | the HOLD time-out of 64 cycles lets the recovery go on, and the access is answered when the clock returns; the requests queued behind it wait, ARP and echo are still answered; in `full_dr22_pll_stop` the pending access is answered 9.35 us after it was sent, for a 6 us stop (interface guide) |
 | the protocol's guarantees rest on the host rules | a host that sends more after seq 0 before it is answered, or restarts with seq 0 while its old requests can still be queued, can have a request executed twice or take another request's reply (Rumur variants `host-pipelines-seq0` and `host-restarts-undrained`, specification 8.2 and 8.6); the board cannot tell a copy of an old request from a new one |
 | the request-protocol model is small | two sources, a queue of one or two, a table of one or two, three seqs per host and one restart; three sources only with a queue of one; no reordering, no seq wrap and no `reset_sys` (specification 8.6) |
 | planted fault 11 is a known miss | its line, the queue write flag, was rewritten; the fault now writes into a held queue slot only while the queue is full, which its check, the Ethernet unit bench, never reaches (the request-path bench fills the queue, but the row's check is fixed) |
-| the release 1.2 sign-off runs were not made | routed crossing bounds, `io-skew`, coverage, the netlist smoke test, the four-state run, the full-length rate runs and `make multiboot` ran at release 1.1 only |
-| the upgrade image's committed seed misses clk_sys after three closure rounds of release 1.2 | round 11 (`c61d23c`): seed 1 reaches clk_sys 118.9 MHz of 125 on the reply buffer's read into the transmitter (8.88 ns, the block RAM's clock-to-out and 48 % routing) and the event FIFO's descriptor write into distributed RAM (8.41 ns, 7 levels, 6.93 ns of route); seeds 2, 3 and 4 meet every clock, and all four shipping seeds do in rounds 9 to 11 (`runs/2026-12-23-round9.md` to `round11.md`). Rounds 9 and 10 fixed the reply buffer's read register, the queue write flag and the queue read, each shown by the round before. A fabric register by the reply block, with one more byte of look-ahead in the transmitter, and a registered descriptor write are named and not tried. The release 1.2 run waits for them |
+| the release 1.2 run found a declaration after its use | Icarus refused the four-state build of `312a8c6`, because the event FIFO used `stage2_number` before declaring it (Verilator and Yosys took it); `8f9ea4a` moves the declaration and `make fourstate` passes (19 passed, 0 failed). CI does not elaborate the RTL with Icarus, so only the release's four-state run sees such an error. Place and route was not rerun on `8f9ea4a`, whose netlist the change does not alter |
+| the upgrade image's committed seed misses clk125 after rounds 9 to 13 of release 1.2 | release run (round 13, `312a8c6`, the figures of round 12): seed 1 reaches clk125 118.8 MHz of 125, because strict legalisation put bit 16 of builder 1's window register 36 columns from its other 20 bits (8.42 ns, 7.30 ns of route); the next clk125 path is 7.67 ns. Seeds 2, 3 and 4 meet every clock, so the bar (the committed seed and one other) is missed and no release 1.2 flash was built. Rounds 9 to 12 removed the clk_sys paths that each round showed (reply buffer read, queue write flag and read, event FIFO descriptor write; clk_sys on seed 1 from 118.9 to 131.3 MHz). A compare of the window bits a cycle earlier was tried after round 12 and made shipping seed 1 miss clk125 (115.8 MHz on the store copies' block RAM reads), so it was withdrawn. Holding the builder's registers in its band needs the LUT and flip-flop regions that stall the legaliser (`runs/2026-12-23-round12.md`, `runs/2026-12-23-release12.md`) |
+| shipping seed 3 misses clk_rx | in rounds 12 and 13 the receive FIFO's write word goes to the block RAM that the placer put in row 70, across the die from the RGMII pins (8.81 ns, 113.5 MHz); the shipping bar is met by seeds 1, 2 and 4. The Ethernet block RAMs are left to the shared block RAM rows, because fixing them in row 22 cost clk125 on every seed in an earlier round (`doc/floorplan.md`) |
 | the architecture's LUT and flip-flop bands are not held | regions over flip-flops stall nextpnr's static legaliser on the complete tree (an ECP5 tile takes flip-flops of one clock only; `runs/2026-12-21-floorplan-stall.md`), so the floorplan fixes the sites that the architecture decides (engine multipliers and block RAMs in their bands and rows, hand-offs, slot_ref sampler) and keeps the classifiers' block RAM share free, and leaves LUTs and flip-flops to the placer (`doc/floorplan.md`) |
 | the multiboot flash has not booted | no board exists here; the layout was read back from the packed image (`doc/multiboot.md`) |
 | hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every release-1.1 run, 0.735 to 0.736 ns on clk_rx) |
@@ -185,7 +188,7 @@ on a machine without pytest.
 | some threshold and counter checks at the pins are weak | S_CUT taken a slot early or late changes only one upgrade frame of the threshold case; the late and no-t0 drop counters are 0 in the threshold case's traffic, so their reads check 0 only (`tb/top/README.md`) |
 | 133 RTL lines are not reached by the pin bench | fault and saturation paths (recovery time-outs and retries, clk100 phase errors, a request meeting a unit reset in the register bridge, receive FIFO overflow, counters at saturation, the classifier's score clamps, a link with all lanes down) and constant functions evaluated at elaboration; none of them was added by release 1.1; counted by file in `runs/2026-12-23-release.md`, described in `runs/2026-12-22-release2.md`. Some are reached by unit benches, whose coverage is not measured |
 | the upgrade fitter is not trained from scratch | trained from random weights, the 13-input fitter disagreed with the shipping fitter's z0 cut on 2.6 % of the shipped vertex candidates, so no S_CUT met the 98.5 % keep rule and bar (b) fell to 4.8 %; the committed upgrade fitter starts from the release-1.0 fitter with zero weights on x[12] (specification, section 9). The 13-input classifier alone rejects 50 % of the shipped fakes at that keep; the fitters' remaining 0.3 % disagreement costs most of that gain (45.3 % against 45.8 % at release 1.0) |
-| the first-access aims are tuned to the request path | the request reaches the register bus on a grid of a few cycles, and the lead that lands it in the first clk_sys cycle after the clk125 reset moved with every change of the request path; release 1.2 recalibrated `upgrade_first_access` to 1,776 ns. In `top_reset_queue_clk125` the first access after the reset is the aimed read's fourth entry, 4 cycles after the reset ends, for every lead from 500 to 1,808 ns, so its first-cycle check is left out (review B-29) |
+| the first-access aims are tuned to the request path | the request reaches the register bus on a grid of a few cycles, and the lead that lands it in the first clk_sys cycle after the clk125 reset moves with every change of the request path: `upgrade_first_access` uses 1,776 ns and `reset_queue_clk125` 1,384 ns (its four-entry read is 24 bytes shorter), both tuned to their stimulus seeds and checked with `+first_access_cycles=1`. The DR-22 clock-stop runs land their read 0 to 8 cycles before HOLD except 6 cycles, because the access moves by 1 or 2 cycles per 8 ns step (`tb/top/README.md`) |
 | four planted faults are equivalent | rows 26, 29, 30 and 34 change reset values that nothing reads (the x[12] hand-off registers, the prescale compare register and the shipping image's constant counter output); they stay listed with the status `equivalent`, and a row was drawn for each |
 | the shipping vectors of mixed files keep release-1.0 content that no image uses now | `tests/cases/unit/network.hex` and `tests/cases/unit/tables/` still carry the 12-input classifier's scores and writes, kept byte for byte; the shipping runs check the fitter only |
 | which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |

@@ -22,6 +22,10 @@ both images, each of which meets every clock, with the same image sizes and addr
 round 8, each meeting every clock, without routing any seed again: the same sizes and addresses,
 16,777,018 bytes in all (run record "Release 1.1, run on 768995b"). The upgrade image in it is the
 13-input image with the low-threshold bit; the shipping image has the function of release 1.0.
+The release 1.2 run of `312a8c6` built no flash image, because `make multiboot` takes only
+committed seeds that meet every clock and seed 1 of the upgrade image misses clk125 (run record
+"Release 1.2, run on 312a8c6"). Until an upgrade seed 1 closes, the flash of release 1.1 is the
+latest one.
 
 | address | contents | bytes | next image on PROGRAMN (BOOTADDR) |
 |---|---|---|---|

@@ -15,23 +15,23 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of closure round 11 (`make synth` and `make synth-upgrade` on a clean clone
-of `c61d23c`, the release 1.2 RTL). The release-1.1 totals were 57,204 and 62,087 LUT4 and the
-release-1.0 totals 57,240 and 61,467.
+from the flat netlists of closure round 12 (`make synth` and `make synth-upgrade` on a clean clone
+of `c98878d`, whose RTL the release 1.2 commit `312a8c6` keeps unchanged). The release-1.1 totals
+were 57,204 and 62,087 LUT4 and the release-1.0 totals 57,240 and 61,467.
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,610 | 0 | 0 | 8,638 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,931 | 32 | 0 | 7,944 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,190 | 0 | 0 | 17,228 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,252 | 0 | 0 | 7,447 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,493 | 32 | 72 | 7,536 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,258 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 719 | 0 | 0 | 1,111 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,305 | 23 | 0 | 2,277 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 6,449 | 5 | 0 | 6,552 | 5 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 713 | 0 | 0 | 688 | 0 | 0 | |
-| total | 58,662 | 92 | 72 | 63,679 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,601 | 0 | 0 | 8,595 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,931 | 32 | 0 | 7,945 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,188 | 0 | 0 | 17,273 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,314 | 0 | 0 | 7,394 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,481 | 32 | 72 | 7,534 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,254 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 718 | 0 | 0 | 1,108 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,310 | 23 | 0 | 2,327 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 6,444 | 5 | 0 | 6,538 | 5 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 711 | 0 | 0 | 692 | 0 | 0 | |
+| total | 58,698 | 92 | 72 | 63,660 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
 Release 1.2 adds about 1,450 LUT4 to the shipping image and 1,600 to the upgrade image: the request
 queue, the source table and the short replies of the Ethernet unit (about 650, and one more block
@@ -113,14 +113,11 @@ try the heap placer, and `PNR_EXTRA` to pass further nextpnr options. Each run d
 
 ## Timing status
 
-Closure round 3 (the place and route of the release run, run record "Closure round 3") meets every
-clock on seeds 1, 2 and 3 of the shipping image and seeds 1, 2 and 4 of the upgrade image, with
-the committed seed 1 among them in both.
+The release 1.2 run (closure round 13, run record "Release 1.2, run on 312a8c6") meets every clock
+on seeds 1, 2 and 4 of the shipping image and seeds 2, 3 and 4 of the upgrade image. The upgrade
+image's committed seed 1 misses clk125 (README, known issues).
 
 | image | clk125 (125) | clk_sys (125) | clk100 (100) | clk125_r (125) | clk_rx (125) | hand-offs, ns (bound 8) |
 |---|---|---|---|---|---|---|
-| shipping, seeds 1-4 | 130.9 / 130.7 / 132.5 / 104.8 | 153.3 / 142.7 / 143.5 / 149.4 | 137.3-142.7 | 144.1-164.5 | 179.1-182.7 | 1.33-1.84 |
-| upgrade, seeds 1-4 | 132.8 / 137.2 / 122.2 / 131.6 | 143.0 / 138.9 / 137.5 / 143.8 | 126.6-141.6 | 150.1-166.8 | 186.0-197.6 | 1.37-2.17 |
-
-The two seeds that miss clk125 end in a segment store copy's read data into its quadrant's
-scheduler (README, known issues).
+| shipping, seeds 1-4 | 137.6 / 135.8 / 145.9 / 144.8 | 143.9 / 146.9 / 144.0 / 158.5 | 136.0-146.2 | 137.5-152.3 | 180.7 / 160.5 / 113.5 / 185.8 | 1.35-1.74 |
+| upgrade, seeds 1-4 | 118.8 / 138.4 / 134.9 / 129.6 | 131.3 / 127.2 / 149.2 / 139.0 | 120.1-140.6 | 131.6-144.9 | 152.3-197.0 | 1.36-2.10 |
