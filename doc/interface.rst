@@ -32,7 +32,8 @@ Interfaces
    * - output link
      - 4 pairs on true-LVDS (A/B) sites, bank 6
      - LVDS, 500 Mb/s
-     - data frames (specification 1.5) in run, training words with the request flags otherwise
+     - data frames (specification 1.5) in run, lanes low while the board stops its clocks,
+       training words with the request flags otherwise
    * - Ethernet
      - RGMII, MDC, MDIO and PHY reset, bank 1
      - LVCMOS25
@@ -54,11 +55,11 @@ Normal operation
 
 After configuration the board runs the start-up sequence of specification 7.2, which you follow on
 the output link. It sends training words with ``train_req`` set until every input lane is aligned,
-then with ``sync_req`` set until a sync arrives on the timing link. Nothing changes at the pins
-until the local slot counter reaches 1024 after the sync, and from that slot on every slot carries
-a data frame. The frame for event slot ``e`` starts exactly 40 slots (200 clk125 cycles, 1.6 us)
-after the start of the input frames of slot ``e`` at their nominal arrival, the slot-clock edge of
-local slot ``e``, whatever the occupancy.
+then with ``sync_req`` set until a sync arrives on the timing link. ``sync_req`` clears once the
+sync is taken, and training words without flags follow until local slot 1024. From that slot on
+every slot carries a data frame. The frame for event slot ``e`` starts exactly 40 slots (200
+clk125 cycles, 1.6 us) after the start of the input frames of slot ``e`` at their nominal arrival,
+the slot-clock edge of local slot ``e``, whatever the occupancy.
 
 What the front ends must do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +336,12 @@ Resets
      - what you see at the pins and registers
    * - clk125 and clk100, from HOLD to FLUSH (clock loss, CONTROL bit 0, lane rejoin, a link that
        does not group)
-     - the output link stops or sends training words. Slot-clocked registers answer 1. Thresholds,
-       READOUT_WINDOW and PAGE_SWITCH_SLOT keep what you wrote, an armed APPLY_SLOT is dropped, the
+     - the output link ends the word it is sending, and its four lanes are low from the next word
+       boundary until the phase check of the recovery, so the global trigger sees only whole
+       words. Only if clk125 stops with the slot clock before the word ends do the lanes keep the
+       level of the last bit until the clocks return (specification 7.2). Training words follow
+       until the run state. Slot-clocked registers answer 1. Thresholds, READOUT_WINDOW and
+       PAGE_SWITCH_SLOT keep what you wrote, an armed APPLY_SLOT is dropped, the
        drop counters, LINK_ERR and FIT_COUNT restart from 0, and the engines return to weight
        page 0. The DAQ sees only whole events, the first after the recovery with flag bit 2 set
        (specification 10.6)
@@ -415,7 +420,8 @@ Registers and the slot clocks
      - every mirror word is a copy of one clk125 cycle, so the words agree with each other. The
        copy is renewed about every six clk_sys cycles, so it lags the counters by up to about 80 ns
    * - a read of DROP_BUSY and a busy drop of that quadrant in the same clk125 cycle
-     - the read returns the count before that drop and clears it, so that one drop is not counted
+     - the read returns the count before that drop, and the counter holds 1 afterwards, so the
+       next read counts the drop
    * - a read of DROP_BUSY and a read of DROPS
      - DROPS is not cleared by reading. After a DROP_BUSY read its busy half follows the cleared
        counter within about 80 ns
@@ -474,9 +480,10 @@ Thresholds and weight pages
      - takes effect for the next admitted candidate. The refusal of table writes lasts 48 slots from
        the write
    * - a PAGE_SWITCH_SLOT write while a switch is pending
-     - from the new slot on, candidates use the new page. Event slots before it keep the first
-       switch's page if its slot had been reached when the second write was performed, and the page
-       in use otherwise. Both pages stay in use until 48 slots after the new slot
+     - from the new slot on, candidates use the new page. Every event slot before it, those
+       before the first switch's slot too, uses the first switch's page if that slot had been
+       reached when the second write was performed, and the page in use otherwise. Both pages
+       stay in use until 48 slots after the new slot
    * - a PAGE_SWITCH_SLOT write naming the page in use, with no switch pending
      - nothing changes, and a table write answered at most 16 clk_sys cycles after the
        PAGE_SWITCH_SLOT write's answer is still refused (2). One answered 17 or more cycles after it
@@ -524,5 +531,5 @@ Known limits of this image
 --------------------------
 
 A clock loss returns the engines to weight page 0 (specification 8.3), so you must write
-PAGE_SWITCH_SLOT again after a recovery if page 1 was in use. A busy drop that meets a DROP_BUSY
-read is not counted, and a second sync in RUN moves the slot numbering without a recovery.
+PAGE_SWITCH_SLOT again after a recovery if page 1 was in use. A second sync in RUN moves the slot
+numbering without a recovery.

@@ -30,11 +30,13 @@ module control_plane #(
     input  wire          run_clk125,
     input  wire          timing_lock,
     input  wire          phase_error_seen_clk100,
+    input  wire          link_quiet_clk125,    // output link lanes low
 
     // sequencer outputs
     output wire          pll_reset,
     output wire          eclk_stop,
     output wire          clkdiv_reset,
+    output wire          link_stop_sys,
     output wire          hold_control_sys,
     output wire          hold_links_sys,
     output wire          hold_main_sys,
@@ -126,16 +128,24 @@ module control_plane #(
     wire        run_sys;
     wire        timing_lock_sys;
     wire        phase_error_seen_sys;
+    wire        link_quiet_sys;
     wire [24:0] lane_aligned_sys;
 
-    sync_level #(.WIDTH(10)) status_to_sys (
+    sync_level #(.WIDTH(9), .INITIAL(9'b0000_0000_1)) status_to_sys (
         .clk(clk_sys),
-        .data_in({pll_slot_locked, pll_right_locked, check_done_clk125, check_good_clk125,
-                  phase_found_clk100, lanes_aligned_clk125, sync_seen_clk125, run_clk125,
-                  timing_lock, phase_error_seen_clk100}),
-        .data_out({pll_slot_locked_sys, pll_right_locked_sys, check_done_sys, check_good_sys,
-                   phase_found_sys, lanes_aligned_sys, sync_seen_sys, run_sys,
-                   timing_lock_sys, phase_error_seen_sys})
+        .data_in({pll_slot_locked, pll_right_locked, phase_found_clk100, lanes_aligned_clk125,
+                  sync_seen_clk125, run_clk125, timing_lock, phase_error_seen_clk100,
+                  link_quiet_clk125}),
+        .data_out({pll_slot_locked_sys, pll_right_locked_sys, phase_found_sys, lanes_aligned_sys,
+                   sync_seen_sys, run_sys, timing_lock_sys, phase_error_seen_sys,
+                   link_quiet_sys})
+    );
+
+    // The sequencer reads good a cycle after it first sees done, as the bits resolve on their own
+    sync_level #(.WIDTH(2)) verdict_to_sys (
+        .clk(clk_sys),
+        .data_in({check_done_clk125, check_good_clk125}),
+        .data_out({check_done_sys, check_good_sys})
     );
     assign pll_locked_sys = pll_slot_locked_sys && pll_right_locked_sys;
 
@@ -174,18 +184,15 @@ module control_plane #(
         .loss_count(loss_count)
     );
 
-    // Hold the PLL reset of HOLD until both register ports are seen in reset, so that a request
-    // sent just before the hold does not wait for the outage. Always pass the reset of the PLL
-    // state, because HOLD is left after its time-out also when a stopped clock kept a port from
-    // ever being seen held.
+    // Register the PLL reset once more. The sequencer holds it in HOLD until both register ports
+    // are seen in reset and the output link is quiet.
     wire sequencer_pll_reset;
     wire slot_units_held_sys;
-    reg  pll_reset_gated;
-    initial pll_reset_gated = 1'b1;
+    reg  pll_reset_registered;
+    initial pll_reset_registered = 1'b1;
     always @(posedge clk_sys)
-        pll_reset_gated <= sequencer_pll_reset
-                           && (slot_units_held_sys || sequence_state_sys != SEQUENCE_HOLD);
-    assign pll_reset = pll_reset_gated;
+        pll_reset_registered <= sequencer_pll_reset;
+    assign pll_reset = pll_reset_registered;
 
     recovery_sequencer #(
         .STATE_TIMEOUT(STATE_TIMEOUT)
@@ -202,13 +209,15 @@ module control_plane #(
         .lanes_aligned_sys(lanes_aligned_sys),
         .sync_seen_sys(sync_seen_sys),
         .run_sys(run_sys),
-        .ports_held_sys(slot_units_held_sys),
+        .units_held_sys(slot_units_held_sys),
+        .link_quiet_sys(link_quiet_sys),
         .t_train(t_train),
         .lane_aligned_sys(lane_aligned_sys),
         .lane_down_sys(lane_down_sys),
         .pll_reset(sequencer_pll_reset),
         .eclk_stop(eclk_stop),
         .clkdiv_reset(clkdiv_reset),
+        .link_stop_sys(link_stop_sys),
         .hold_control_sys(hold_control_sys),
         .hold_links_sys(hold_links_sys),
         .hold_main_sys(hold_main_sys),

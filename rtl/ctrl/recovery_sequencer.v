@@ -8,6 +8,7 @@ module recovery_sequencer #(
     parameter integer T_TRAIN_MINIMUM = 30000,   // 240 us, shortest TRAIN time-out taken
     parameter integer SYNC_TIMEOUT = 125000,     // 1 ms in SYNC before a new recovery
     parameter integer HOLD_PORT_TIMEOUT = 64,    // HOLD cycles before the clocks stop without both ports held
+    parameter integer LINK_STOP_MINIMUM = 16,    // cycles of a link stop request before its quiet flag is read
     parameter integer TIMER_BITS = 24
 ) (
     input  wire       clk_sys,
@@ -24,7 +25,8 @@ module recovery_sequencer #(
     input  wire       lanes_aligned_sys,   // all 25 input lanes aligned
     input  wire       sync_seen_sys,       // timing link sync loaded the slot counter
     input  wire       run_sys,             // clk125 run state reached at slot 1024
-    input  wire       ports_held_sys,      // both register ports show their reset seen
+    input  wire       units_held_sys,      // both register ports show their reset seen
+    input  wire       link_quiet_sys,      // output link lanes low from a word boundary
     // lanes
     input  wire [31:0] t_train,            // T_TRAIN, 0 turns the time-out off
     input  wire [24:0] lane_aligned_sys,   // lane 3l + k of link l, bit 24 the timing lane
@@ -33,6 +35,7 @@ module recovery_sequencer #(
     output reg        pll_reset,
     output reg        eclk_stop,
     output reg        clkdiv_reset,
+    output reg        link_stop_sys,       // output link: end the word, then lanes low
     // levels for the other domains
     output reg        hold_control_sys,    // clk125 control logic (slot timing, phase check) in reset
     output reg        hold_links_sys,      // receivers and output link in reset
@@ -152,6 +155,43 @@ module recovery_sequencer #(
             abort_requested <= force_recovery || (!abort && rejoin);
     end
 
+    // Let the output link end its word before an edge clock stops, because an ODDRX2F keeps the
+    // level of the last bit it sent and a cut word reads as a data frame. The quiet flag is read
+    // only after LINK_STOP_MINIMUM cycles of the request, once a flag left from before the request
+    // has passed both synchronisers. The time-out covers a clk125 that has already stopped.
+    reg [6:0] drain_wait;
+    reg       link_drained;
+    reg       retry_pending;
+
+    localparam integer STOP_MINIMUM_LAST_VALUE = LINK_STOP_MINIMUM - 1;
+    localparam [6:0]   STOP_MINIMUM_LAST = STOP_MINIMUM_LAST_VALUE[6:0];
+
+    generate
+        if (LINK_STOP_MINIMUM < 1 || LINK_STOP_MINIMUM > HOLD_PORT_TIMEOUT) begin : link_stop_out_of_range
+            recovery_sequencer_link_stop_minimum_must_be_1_to_hold_port_timeout check ();
+        end
+    endgenerate
+
+    initial begin
+        drain_wait = 7'd0;
+        link_drained = 1'b1;
+        link_stop_sys = 1'b1;
+        retry_pending = 1'b0;
+    end
+
+    always @(posedge clk_sys) begin
+        if (!link_stop_sys) begin
+            drain_wait <= 7'd0;
+            link_drained <= 1'b0;
+        end else if (!link_drained) begin
+            drain_wait <= drain_wait + 7'd1;
+            link_drained <= (link_quiet_sys && drain_wait >= STOP_MINIMUM_LAST)
+                            || (drain_wait == HOLD_WAIT_LAST);
+        end
+    end
+
+    wire ports_held_sys = units_held_sys && link_drained;
+
     // Keep the clocks running in HOLD until both register ports are held, so that a request
     // sent just before the hold is absorbed by the port's reset and not left pending for the
     // outage. The time-out covers a clock that has already stopped, with which a port is never
@@ -183,13 +223,23 @@ module recovery_sequencer #(
 
     wire hold_done = hold_settled && clock_present;
 
+    // Take the CLKDIVF verdict a cycle after done is first seen, because done and good cross
+    // into clk_sys on separate synchroniser bits and good can arrive a cycle later
+    reg check_done_seen;
+
+    always @(posedge clk_sys)
+        check_done_seen <= check_done_sys;
+
+    wire check_decided = check_done_sys && check_done_seen && !retry_pending;
+    wire retry_now = retry_pending && link_drained;
+
     // Restart the timer on every state or step change that needs a fresh count
     wire timer_restart = reset || abort
         || (in_state[STATE_HOLD] && hold_done)
         || (in_state[STATE_PLL] && reset_elapsed && pll_locked_sys)
         || (in_state[STATE_ECLK] && step != STEP_CHECK && step_elapsed)
-        || (in_state[STATE_ECLK] && step == STEP_CHECK && (check_done_sys || timeout_elapsed))
-        || (in_state[STATE_PHASE] && !phase_found_sys && timeout_elapsed)
+        || (in_state[STATE_ECLK] && step == STEP_CHECK && (check_decided || retry_now))
+        || (in_state[STATE_PHASE] && retry_now)
         || (in_state[STATE_TRAIN] && lanes_aligned_sys);
 
     always @(posedge clk_sys) begin
@@ -206,6 +256,7 @@ module recovery_sequencer #(
         if (reset || abort) begin
             enter(STATE_HOLD);
             step <= STEP_STOP;
+            retry_pending <= 1'b0;
             restart_monitor <= 1'b1;
             if (reset)
                 check_retries <= 8'd0;
@@ -233,26 +284,36 @@ module recovery_sequencer #(
                             end
                         end
                         default: begin
-                            if (check_done_sys) begin
+                            // stop the edge clocks once the output link is quiet
+                            if (retry_now) begin
+                                step <= STEP_STOP;
+                                retry_pending <= 1'b0;
+                            end else if (check_decided) begin
                                 if (check_good_sys) begin
                                     enter(STATE_PHASE);
                                 end else begin
-                                    step <= STEP_STOP;
+                                    retry_pending <= 1'b1;
                                     if (check_retries != 8'hFF)
                                         check_retries <= check_retries + 1'b1;
                                 end
-                            end else if (timeout_elapsed) begin
-                                step <= STEP_STOP;
+                            end else if (!retry_pending && timeout_elapsed) begin
+                                retry_pending <= 1'b1;
                             end
                         end
                     endcase
                 end
                 STATE_PHASE: begin
-                    if (phase_found_sys) begin
+                    // stop the edge clocks once the output link is quiet
+                    if (retry_pending) begin
+                        if (link_drained) begin
+                            enter(STATE_ECLK);
+                            step <= STEP_STOP;
+                            retry_pending <= 1'b0;
+                        end
+                    end else if (phase_found_sys) begin
                         enter(STATE_TRAIN);
                     end else if (timeout_elapsed) begin
-                        enter(STATE_ECLK);
-                        step <= STEP_STOP;
+                        retry_pending <= 1'b1;
                     end
                 end
                 STATE_TRAIN: begin
@@ -316,16 +377,17 @@ module recovery_sequencer #(
     wire clocks_stopped = (state == STATE_HOLD && hold_settled) || (state == STATE_PLL);
 
     always @(posedge clk_sys) begin
-        pll_reset <= (state == STATE_HOLD) || (state == STATE_PLL && !reset_elapsed);
+        pll_reset <= (state == STATE_HOLD && ports_held_sys) || (state == STATE_PLL && !reset_elapsed);
         eclk_stop <= clocks_stopped || (state == STATE_ECLK && step < STEP_START);
         clkdiv_reset <= clocks_stopped || (state == STATE_ECLK && step == STEP_STOP);
         hold_control_sys <= clocks_stopped || (state == STATE_ECLK && step != STEP_CHECK);
         hold_links_sys <= (state < STATE_TRAIN);
         hold_main_sys <= (state < STATE_FLUSH);
-        check_start_sys <= (state == STATE_ECLK && step == STEP_CHECK && !check_done_sys);
+        check_start_sys <= (state == STATE_ECLK && step == STEP_CHECK && !check_done_sys && !retry_pending);
         find_phase_sys <= (state >= STATE_PHASE);
         train_sys <= (state == STATE_TRAIN);
         train_req_sys <= (state <= STATE_TRAIN);
+        link_stop_sys <= (state <= STATE_ECLK && !(state == STATE_ECLK && step == STEP_CHECK)) || retry_pending;
         sync_req_sys <= (state == STATE_SYNC);
         armed_sys <= (state >= STATE_SYNC);
     end

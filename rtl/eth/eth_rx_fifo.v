@@ -79,7 +79,9 @@ module eth_rx_fifo (
     reg                    overflowed;
     reg [3:0]              overflow_count;
 
-    // Full is registered one write early, so one byte of the memory stays unused
+    // Full is registered one write early, and the last byte of a frame is written with its commit
+    // after a gap cycle, so two bytes of the memory stay unused: a frame fits when it and the
+    // bytes waiting come to at most 2,046
     reg  full;
     wire [POINTER_BITS-1:0] fill = write_pointer - read_pointer_sync;
     wire frames_full = (frame_write[FRAME_BITS] != frame_read_sync[FRAME_BITS])

@@ -746,8 +746,9 @@ module track_scheduler #(
             drop_late <= {COUNT_WIDTH{1'b0}};
             drop_no_t0 <= {COUNT_WIDTH{1'b0}};
         end else begin
+            // A drop in the cycle of the read is counted after the clear
             if (drop_busy_clear)
-                drop_busy <= {COUNT_WIDTH{1'b0}};
+                drop_busy <= {{(COUNT_WIDTH-1){1'b0}}, busy_drop};
             else if (busy_drop && drop_busy != COUNT_MAX)
                 drop_busy <= drop_busy + 1'b1;
             if (late_drop && drop_late != COUNT_MAX)

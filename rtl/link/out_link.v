@@ -16,6 +16,9 @@ module out_link (
     input  wire        run,              // run state: data frames
     input  wire        train_req,        // training flag
     input  wire        sync_req,         // sync flag
+    // clock stop
+    input  wire        stop,             // end the word in progress, then lanes low
+    output reg         quiet,            // lanes low from a word boundary on
     // lanes to ODDRX2F
     output reg  [15:0] lane_bits         // lane k in [4k+3:4k], bit 4k sent first
 );
@@ -70,6 +73,15 @@ module out_link (
         end
     end
 
+    // Load zeros in place of the next word while a stop is asked, so that the lanes are low when
+    // eclk_l stops: the ODDRX2F cells keep the last bit sent.
+    always @(posedge clk125) begin
+        if (rst)
+            quiet <= 1'b1;
+        else if (phase == LOAD_PHASE)
+            quiet <= stop;
+    end
+
     // serialise, MSB first
     reg  [REST_BITS-1:0] rest [0:LANES-1];
     integer b;
@@ -82,7 +94,10 @@ module out_link (
                 rest[lane] <= {REST_BITS{1'b0}};
         end else begin
             for (lane = 0; lane < LANES; lane = lane + 1) begin
-                if (phase == LOAD_PHASE) begin
+                if (phase == LOAD_PHASE && stop) begin
+                    lane_bits[GROUP_BITS*lane +: GROUP_BITS] <= {GROUP_BITS{1'b0}};
+                    rest[lane] <= {REST_BITS{1'b0}};
+                end else if (phase == LOAD_PHASE) begin
                     for (b = 0; b < GROUP_BITS; b = b + 1)
                         lane_bits[GROUP_BITS*lane+b] <= next_word[lane][WORD_BITS-1-b];
                     rest[lane] <= next_word[lane][REST_BITS-1:0];

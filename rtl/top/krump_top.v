@@ -114,6 +114,7 @@ module krump_top #(
     wire       train_req_sys;
     wire       sync_req_sys;
     wire       armed_sys;
+    wire       link_stop_sys;
 
     // clk125 control levels
     wire hold_control_clk125;
@@ -124,14 +125,15 @@ module krump_top #(
     wire train_req_clk125;
     wire sync_req_clk125;
     wire armed_clk125;
+    wire link_stop_clk125;
 
     // Power up as the sequencer's HOLD state drives them
-    sync_level #(.WIDTH(8), .INITIAL(8'b1110_0100)) control_to_clk125 (
+    sync_level #(.WIDTH(9), .INITIAL(9'b1110_0100_1)) control_to_clk125 (
         .clk(clk125),
         .data_in({hold_control_sys, hold_links_sys, hold_main_sys, check_start_sys,
-                  train_sys, train_req_sys, sync_req_sys, armed_sys}),
+                  train_sys, train_req_sys, sync_req_sys, armed_sys, link_stop_sys}),
         .data_out({hold_control_clk125, hold_links_clk125, hold_main_clk125, check_start_clk125,
-                   train_clk125, train_req_clk125, sync_req_clk125, armed_clk125})
+                   train_clk125, train_req_clk125, sync_req_clk125, armed_clk125, link_stop_clk125})
     );
 
     wire hold_links_clk125_r;
@@ -1048,6 +1050,8 @@ module krump_top #(
         .clear()
     );
 
+    wire link_quiet_clk125;
+
     out_link sender (
         .clk125(clk125),
         .rst(hold_control_clk125),
@@ -1058,6 +1062,8 @@ module krump_top #(
         .run(sender_run_soon),
         .train_req(train_req_clk125),
         .sync_req(sync_req_clk125),
+        .stop(link_stop_clk125),
+        .quiet(link_quiet_clk125),
         .lane_bits(output_groups)
     );
 
@@ -1189,9 +1195,11 @@ module krump_top #(
         .run_clk125(run_clk125),
         .timing_lock(timing_lock),
         .phase_error_seen_clk100(phase_error_seen_clk100),
+        .link_quiet_clk125(link_quiet_clk125),
         .pll_reset(pll_reset),
         .eclk_stop(eclk_stop),
         .clkdiv_reset(clkdiv_reset),
+        .link_stop_sys(link_stop_sys),
         .hold_control_sys(hold_control_sys),
         .hold_links_sys(hold_links_sys),
         .hold_main_sys(hold_main_sys),

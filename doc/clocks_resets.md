@@ -55,8 +55,8 @@ CLKDIVF reset) are driven straight from clk_sys registers, because their pins ar
 | reset | source | into its domain | clears |
 |---|---|---|---|
 | `reset_sys` | PLL_LOCAL not locked | two flip-flops in clk_sys | RW registers of 0x0000 to 0x00FC, every clk_sys counter, the sequencer (to HOLD), both register bridges, the Ethernet unit and PHY reset timer; the event FIFO reader one cycle later, through a register of its own placed by the readout, because the reset's route from beside PLL_LOCAL to the FIFO missed clk_sys on one seed (closure round 6) |
-| `pll_reset` | sequencer, HOLD and the first 32 cycles of PLL | none, PLL reset pins of PLL_SLOT and PLL_RIGHT | the PLLs; in HOLD it is passed on only once both register ports are seen in reset (specification 6.4) |
-| `eclk_stop`, `clkdiv_reset` | sequencer, from HOLD (once both register ports are in reset, or 64 clk_sys cycles after HOLD is entered) up to the ECLK steps | none, ECLKSYNCB stop and CLKDIVF reset of both sides | stop eclk_l, eclk_r, clk125 and clk125_r |
+| `pll_reset` | sequencer, HOLD and the first 32 cycles of PLL | none, PLL reset pins of PLL_SLOT and PLL_RIGHT | the PLLs; in HOLD it is passed on only once both register ports are seen in reset and the output link is quiet (specification 6.4, 7.2) |
+| `eclk_stop`, `clkdiv_reset` | sequencer, from HOLD (once both register ports are in reset and the output link is quiet, or 64 clk_sys cycles after HOLD is entered) up to the ECLK steps | none, ECLKSYNCB stop and CLKDIVF reset of both sides | stop eclk_l, eclk_r, clk125 and clk125_r |
 | `hold_control` | sequencer, up to the phase check of the ECLK step | two flip-flops in clk125; two in clk100 | slot timing, the CLKDIVF phase check, the output link and its ODDRX2F cells; the clk100 slot-phase unit |
 | `hold_links` | sequencer, up to TRAIN | two flip-flops in clk125; two in clk125_r | link and timing receivers, the left IDDRX2F cells; the right IDDRX2F cells and the write side of the right-link FIFOs |
 | `hold_main` | sequencer, up to FLUSH | two flip-flops in clk125, then the area copies of the slot timing (specification 4.1); two flip-flops in clk100, then one register per quadrant | windows, finders, schedulers, builders, hand-offs, decision and pad; the readout ring, which takes the synchronised level directly; fitters and classifiers |
@@ -75,27 +75,32 @@ The sequencer releases the resets in this order, which the clocks require: a res
 reaches a stopped clock never takes effect, so every level below is held until its clock has run
 for at least the length of its synchroniser.
 
-| state (specification 7.2) | PLL reset | ECLK stopped | CLKDIVF reset | `hold_control` | `hold_links` | `hold_main` |
-|---|---|---|---|---|---|---|
-| HOLD | held (once both ports are in reset) | yes, once both ports are in reset or after 64 cycles | held, as ECLK stopped | held, as ECLK stopped | held | held |
-| PLL | first 32 cycles | yes | held | held | held | held |
-| ECLK, stop step | | yes | held | held | held | held |
-| ECLK, release step | | yes | | held | held | held |
-| ECLK, start step (16 cycles with clk125 running) | | | | held | held | held |
-| ECLK, phase check | | | | | held | held |
-| PHASE | | | | | held | held |
-| TRAIN, SYNC | | | | | | held |
-| FLUSH, RUN | | | | | | |
+| state (specification 7.2) | PLL reset | ECLK stopped | CLKDIVF reset | `hold_control` | `hold_links` | `hold_main` | output link |
+|---|---|---|---|---|---|---|---|
+| HOLD | held (once both ports are in reset and the link is quiet) | yes, once both ports are in reset and the link is quiet, or after 64 cycles | held, as ECLK stopped | held, as ECLK stopped | held | held | ends its word, then lanes low (last level if clk125 has stopped) |
+| PLL | first 32 cycles | yes | held | held | held | held | lanes low |
+| ECLK, stop step | | yes | held | held | held | held | lanes low |
+| ECLK, release step | | yes | | held | held | held | lanes low |
+| ECLK, start step (16 cycles with clk125 running) | | | | held | held | held | lanes low |
+| ECLK, phase check | | | | | held | held | training words |
+| PHASE | | | | | held | held | training words |
+| TRAIN, SYNC | | | | | | held | training words |
+| FLUSH, RUN | | | | | | | training words, data frames from slot 1024 |
 
-At the entry to HOLD the unit resets are requested at once, but ECLKSYNCB and CLKDIVF keep
-running, and the clk125 control logic out of reset, until both register ports show their reset
-seen (specification 7.2, design review DR-22). A slot-clocked access sent just before a loss is
-therefore absorbed by its port's reset and answered "clock absent", instead of waiting for the
-outage. If the clocks have already stopped, the 64-cycle time-out lets HOLD go on. A recovery from
-a running board (CONTROL bit 0, a lane rejoin, a link that does not group) stays in HOLD until both
-ports are in reset, about 12 clk_sys cycles, and then follows the same table, so every domain is
-reset again with its clock running. When the slot clock is lost, clk125 and clk100 stop while they
-are held, and their resets take effect when the clocks return in the ECLK step.
+At the entry to HOLD the unit resets and the output link stop are requested at once, but ECLKSYNCB
+and CLKDIVF keep running, and the clk125 control logic out of reset, until both register ports show
+their reset seen and the output link is quiet (specification 7.2, design review DR-22). A
+slot-clocked access sent just before a loss is therefore absorbed by its port's reset and answered
+"clock absent", instead of waiting for the outage. The output link ends the word it is sending and
+loads zeros from the next word boundary, and the sequencer reads its quiet flag no earlier than 16
+clk_sys cycles after the request, so the lanes are low before eclk_l stops. The same wait comes
+before the ECLKSYNCB stop of a CLKDIVF retry and of a PHASE time-out. If the clocks have already
+stopped, the 64-cycle time-out lets HOLD go on, and the lanes keep the level of the last bit sent
+until the ECLK step starts clk125 again with the link in reset. A recovery from a running board
+(CONTROL bit 0, a lane rejoin, a link that does not group) stays in HOLD until both ports are in
+reset and the link is quiet, at least 16 clk_sys cycles, and then follows the same table, so every
+domain is reset again with its clock running. When the slot clock is lost, clk125 and clk100 stop
+while they are held, and their resets take effect when the clocks return in the ECLK step.
 
 ## Reset of one domain alone
 

@@ -89,7 +89,7 @@ One lane, frame as in 1.1. Tag bit = bit 0 of the timing source's slot counter.
 | 11..0 | reserved, 0 |
 
 The timing source serves the board's requests (section 7.2), and treats an output link that
-carries no valid words (its lanes held low in reset) as requesting training: while the output link shows
+carries no valid words (its lanes low at a clock stop, 7.2) as requesting training: while the output link shows
 `train_req`, it commands link training on every front end and sends training words on the timing
 lane itself; when `train_req` clears and `sync_req` is set, it sends data words, and one sync.
 It also commands link training on the front ends for 16 slots from the sync slot on.
@@ -101,8 +101,10 @@ receive window (3.2).
 ### 1.5 Output link payload
 
 Four lanes. Tag bit of lane `k` = bit `k` of the local slot counter of the slot in which the word
-is sent. In the run state every slot carries a data frame; otherwise every lane sends training
-words (1.3) with the flags `{0, 0, sync_req, train_req}`. A data frame is sent in every slot of the
+is sent. The word sent in the first slot after the sync load carries the count before the load
+plus one. In the run state every slot carries a data frame. From a clock stop to the phase check
+of the ECLK step the lanes are low (7.2), and otherwise every lane sends training words (1.3) with
+the flags `{0, 0, sync_req, train_req}`. A data frame is sent in every slot of the
 run state, from local slot 1024 on; the request flags of a training word sent in slot `s` are those
 of slot `s - 1`, taken in phase 2.
 
@@ -226,8 +228,9 @@ after the nominal arrival (the local slot `s` edge) is delivered in local slot `
 `s - 5` and a valid flag, held for the slot. `rec_valid` requires the run state and the link
 aligned for 15 slots (which also covers stale FIFO entries after a one-side reset); otherwise the
 records read as zero. The records of a lane marked down always read as zero. Errors are counted
-only in run: tag (the expected 3-bit tag free-runs in run), parity and word type, per lane into a
-saturating 16-bit count cleared by reset; a down lane's replacement word is never an error.
+only in run: tag (the expected 3-bit tag free-runs in run), parity and word type. Every bad lane
+word adds one to its link's count, a saturating 16-bit count cleared by reset (LINK_ERR_l), and a
+down lane's replacement word is never an error.
 `lock` is the AND of the three lanes' lock. `lane_aligned[2:0]` gives each lane's alignment in
 clk125 (through two flip-flops on a right link) for the sequencer.
 
@@ -424,10 +427,11 @@ pattern, 0..4. `over = votes >= THR` with `THR` = register `FIND_THRESHOLD` (def
 of local slot `f + 6`.
 `level = max(votes - 2, 0)` (0..2).
 
-**Peaks.** Cells are ordered by global column then row; columns wrap modulo 128. A cell is a peak
-when it is over threshold and its level is greater than the level of each of its up to eight
-neighbours (rows do not wrap) that come before it in the order, and greater or equal to each
-neighbour that comes after it.
+**Peaks.** Cells are ordered by global column then row; columns wrap modulo 128, and column `c - 1`
+(mod 128) comes before column `c` on every boundary, so column 127 comes before column 0 as a
+neighbour. A cell is a peak when it is over threshold and its level is greater than the level of
+each of its up to eight neighbours (rows do not wrap) that come before it in the order, and greater
+or equal to each neighbour that comes after it.
 
 **Hold.** Each cell has a hold bit. For find slot `f`:
 `hold_in(c,w) = over(c,w) and (hold(c',w') of find slot f-1 for some (c',w') within one column and
@@ -610,7 +614,7 @@ because layer 3 reads two values per cycle.
 Network 13 -> 8 -> 8 -> 1 on 9 MULT18X18D, same formats and shifts as the fitter. The classifier
 exists only in the upgrade image, so it always has the 13 inputs. Layer 1 on multipliers 0..7
 (`c = 0..11` inputs `x[c]`, `c = 12` input `x[12]`, `c = 13` the bias), layer 2 on 0..7 (`c = 17`
-the bias, `c = 18..25` inputs `h1[c - 18]`), layer 3 on multiplier 8 (`c = 30..38`, unchanged). `score = clamp((a3 >>> 8) + 128, 0, 255)`, unsigned 8-bit. Weight
+the bias, `c = 18..25` inputs `h1[c - 18]`), layer 3 on multiplier 8 (`c = 30..37` inputs `h2[c - 30]`, `c = 38` the bias). `score = clamp((a3 >>> 8) + 128, 0, 255)`, unsigned 8-bit. Weight
 blocks: 0 (mult 0..3), 1 (4..7), 2 (mult 8 in bits 8..0 at address `256*page + (c - 30)`, other
 lanes zero). Tables CACT1, CACT2.
 
@@ -763,7 +767,9 @@ rises either at 0, 8, 16, 24, 32 ns or at 4, 12, 20, 28, 36 ns after the slot ed
 from 10 to 30 ns of the slot. clk125 samples slot_ref through two flip-flops; over five
 consecutive cycles the first phase sees two highs and the second three, each sample at least 2 ns
 from a slot_ref edge. The sequencer releases CLKDIVF, counts highs over 32 slots and, if any slot
-showed three, resets CLKDIVF and tries again. The specified phase is the first one (clk125 rises at
+showed three, resets CLKDIVF and tries again. The check's `done` and `good` reach clk_sys through
+separate synchroniser bits, so the sequencer takes the verdict in the cycle after it first sees
+`done`, when `good` has arrived. The specified phase is the first one (clk125 rises at
 the slot edge), and phase 0 of the slot counter is the clk125 cycle that starts at the slot edge:
 through the two-flop sampler the rise of slot_ref is seen in phase 3. Which CLKDIVF phase this
 selects rests on the EHXPLLL static-phase convention (CPHASE = DIV - 1 taken as zero phase, as the
@@ -787,8 +793,9 @@ the same across recoveries but the output moves 4 ns (two bits) early.
 | 3 | clk_sys | clk125, clk100 | unit reset request of the bridge, three flip-flops; in-reset flag back, two flip-flops (6.4) | four-phase handshake | `bridge-reset`, `bridge-in-reset` |
 | 3 | clk125 | clk_sys | weight pages in use, 2 bits that change one at a time, two flip-flops per bit (8.3) | level | `pages-in-use` |
 | 3 | clk125 | clk_sys | status mirror (`status_mirror`): request toggle into clk125, acknowledge toggle back with a copy of all 25 counter words (LINK_STATUS, DROPS, DROPS_NO_T0 with COUNTER_CLEARS, RUN_SLOTS, BITS_0..2, ADMITTED_0..3; 27 with LOW_CONDITIONS and LOW_BITS in the upgrade image) taken in one clk125 cycle, two flip-flops each way; no new copy is taken while a register request executes (8.1) | copy settled before its toggle is seen (routed bounds) | `mirror-request`, `mirror-acknowledge`, `mirror-words` |
-| 3 | clk125, clk100, PLL locks | clk_sys | progress levels (PLL locks, CLKDIVF check, clk100 phase found, every lane aligned, sync seen, run, timing lock, phase error seen, the aligned flag of every lane), two flip-flops per bit; the PLL_LOCAL lock, two flip-flops, is the clk_sys reset | levels held for slots | `progress`, `local-lock` |
-| 3 | clk_sys | clk125, clk125_r, clk100 | sequencer levels (holds, train, train_req, sync_req, armed, clk100 phase find, LANE_DOWN), two flip-flops per bit | levels held for slots | `sequencer-levels` |
+| 3 | clk125, clk100, PLL locks | clk_sys | progress levels (PLL locks, clk100 phase found, every lane aligned, sync seen, run, timing lock, phase error seen, output link quiet, the aligned flag of every lane), two flip-flops per bit; the PLL_LOCAL lock, two flip-flops, is the clk_sys reset | levels held for slots | `progress`, `local-lock` |
+| 3 | clk125 | clk_sys | CLKDIVF check verdict (done and good, set at one clk125 edge), two flip-flops per bit; the sequencer reads good a cycle after it first sees done (6.2) | each bit within a cycle of the other | `clkdiv-verdict` |
+| 3 | clk_sys | clk125, clk125_r, clk100 | sequencer levels (holds, train, train_req, sync_req, armed, output link stop, clk100 phase find, LANE_DOWN), two flip-flops per bit | levels held for slots | `sequencer-levels` |
 | 3 | clk_sys | clk100 | weight and activation tables, written on clk_sys into the idle page of their block RAMs and read on clk100 (8.3) | page switched at a named slot | `weight-tables` |
 | 3 | clk_sys | PLL, ECLKSYNCB, CLKDIVF | PLL reset, ECLK stop and CLKDIVF reset of the sequencer, each driven by a clk_sys flip-flop with no logic after it | asynchronous inputs, never glitching | `clock-control` |
 | 3 | slot_clk | clk_sys | slot-clock pin sampled by two flip-flops in the clock monitor (7.1) | levels of 20 ns | `slot-clock-monitor` |
@@ -941,7 +948,7 @@ New requests while the unit is seen in reset, or while the sequencer holds it, a
 "clock absent" without being sent. The PLL reset of the sequencer reaches the PLLs only once both
 register ports (clk125 and clk100) have their reset requested and their in-reset flag seen, and
 from release 1.2 the edge-clock stop and the CLKDIVF reset of HOLD wait for the same condition or a
-time-out (7.2). The model shows that resetting the PLLs or stopping a clock without the flag is
+time-out (7.2). In HOLD all three also wait for the output link to be quiet (7.2). The model shows that resetting the PLLs or stopping a clock without the flag is
 safe (`pll-reset-without-flag` holds), but it is not live: the pin bench (`top_eth_clock_stop`)
 found that stopping clk125 at the entry to HOLD left a read sent just before pending for the whole
 outage, and the Ethernet register engine, which serves one access at a time, left every register
@@ -988,36 +995,56 @@ number of CLKDIVF check retries.
 
 | state | action | leaves when |
 |---|---|---|
-| HOLD | links, engines and the clk125 control logic in reset, clk125 stopped, register accesses to slot-clocked units answer clock absent | slot clock regular for T_STABLE |
+| HOLD | links, engines and the clk125 control logic in reset, output link lanes low, clk125 stopped, register accesses to slot-clocked units answer clock absent | slot clock regular for T_STABLE |
 | PLL | PLL_SLOT and PLL_RIGHT reset, then released | both locked |
-| ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, clk125 control logic released, phase check (6.2), repeat | phase is the first one |
-| PHASE | clk100 slot phase found (6.3) | found |
+| ECLK | ECLKSYNCB stop/start, CLKDIVF reset and release, clk125 control logic released, phase check (6.2), repeat once the output link is quiet | phase is the first one |
+| PHASE | clk100 slot phase found (6.3) | found (not found within 10 ms -> ECLK, once the output link is quiet) |
 | TRAIN | output link sends training words with train_req = 1; all 25 input lanes run eye scan and alignment; after T_TRAIN the lanes not aligned are marked down | every link grouped without its down lanes, and the timing lane aligned (a link not grouped T_TRAIN after the marks -> HOLD) |
 | SYNC | train_req = 0, sync_req = 1 | a sync received on the timing link (no sync within 1 ms -> HOLD) |
 | FLUSH | FIFOs reset in order; receivers deliver no records; every window store entry is emptied (port A, one id per cycle); hold, maps, queues and pads cleared | the local slot counter reaches 1024 after the sync |
 | RUN | data frames on the output link | any loss event (7.1) -> HOLD |
 
-At the entry to HOLD the sequencer requests the unit resets at once, but keeps ECLKSYNCB and
-CLKDIVF running, and the clk125 control logic out of reset, until both register ports (clk125
-and clk100) show their reset seen, or until HOLD_PORT_TIMEOUT (64) clk_sys cycles have passed
-(design review DR-22). HOLD is left no earlier. With clk125 running, the reset reaches a port and
-its in-reset flag comes back within about 12 clk_sys cycles, so the time-out is reached only when
-a clock has already stopped; 64 cycles (512 ns) leaves room for a PLL that runs slow out of lock
-and stays well under T_LOST. A slot-clocked access sent in the last cycles before a loss is then
-absorbed by the port's reset and answered "clock absent", and the registers behind it are answered
-at once. When the PLL output stops with its input before the port captures its reset, the access
-stays pending until the clock returns, and the requests behind it wait (interface guide, "Clock
-absent answers"). The PLL reset of HOLD is passed to the PLLs only once both register bridges see
-their units in reset (6.4). The 32 clk_sys cycles of the PLL reset in the PLL state always reach the PLLs. In a recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts
-until both register ports show their reset seen, about 12 clk_sys cycles. Both requests reach the state machine through a register, so HOLD is
-entered two clk_sys cycles after the answer to the CONTROL write, and three cycles after a down
-lane is first seen aligned in clk_sys. A loss event enters HOLD in the next cycle.
+At the entry to HOLD the sequencer requests the unit resets and the output link stop at once, but
+keeps ECLKSYNCB and CLKDIVF running, and the clk125 control logic out of reset, until both register
+ports (clk125 and clk100) show their reset seen and the output link is quiet, or until
+HOLD_PORT_TIMEOUT (64) clk_sys cycles have passed (design review DR-22). HOLD is left no earlier.
+With clk125 running, the reset reaches a port and its in-reset flag comes back within about 12
+clk_sys cycles, so the time-out is reached only when a clock has already stopped; 64 cycles (512
+ns) leaves room for a PLL that runs slow out of lock and stays well under T_LOST. A slot-clocked
+access sent in the last cycles before a loss is then absorbed by the port's reset and answered
+"clock absent", and the registers behind it are answered at once. When the PLL output stops with
+its input before the port captures its reset, the access stays pending until the clock returns, and
+the requests behind it wait (interface guide, "Clock absent answers"). The PLL reset of HOLD is
+passed to the PLLs only once both register bridges see their units in reset and the output link is
+quiet (6.4). The 32 clk_sys cycles of the PLL reset in the PLL state always reach the PLLs. In a
+recovery from a running board (a lane rejoin or CONTROL bit 0) HOLD lasts until both register ports
+show their reset seen and the output link is quiet, at least 16 clk_sys cycles. Both requests reach
+the state machine through a register, so HOLD is entered two clk_sys cycles after the answer to the
+CONTROL write, and three cycles after a down lane is first seen aligned in clk_sys. A loss event
+enters HOLD in the next cycle.
 
 The clk125 control logic (slot timing, the CLKDIVF phase check, the output link and its ODDRX2F
 cells) takes its reset through a synchroniser in clk125, so the reset must be held while clk125
 runs. The sequencer holds it through the ECLK step that starts ECLKSYNCB again (16 clk_sys cycles
 with clk125 running) and releases it in the cycle in which it starts the phase check. A check that
-finds the second phase stops clk125 again, and the next attempt resets the logic once more.
+finds the second phase stops clk125 again once the output link is quiet, and the next attempt
+resets the logic once more.
+
+**Output link at a clock stop.** The sequencer stops the edge clocks only between whole words of
+the output link, because an ODDRX2F keeps the level of the last bit it sent and a cut word can
+read as a data frame. Before every stop (on entry to HOLD from a state with the clocks running,
+and before the ECLKSYNCB stop of a CLKDIVF retry or of a PHASE time-out) it raises `link_stop`, a
+clk_sys level taken into clk125 through two flip-flops. The output link ends the word in
+progress, loads zeros from the next word boundary (slot phase 2), so its four lanes are low, and
+raises `quiet`, which returns to clk_sys through two flip-flops. The sequencer reads `quiet` no
+earlier than 16 clk_sys cycles after it raised `link_stop`, so that a flag left from before the
+request has passed both synchronisers. It stops waiting after HOLD_PORT_TIMEOUT cycles, which
+happens only when clk125 has stopped and the flag can never come. The lanes stay low while
+eclk_l is stopped and until the phase check of the ECLK step, from which the link sends whole
+training words again. The last frame before a stop that the sequencer makes is therefore whole (a
+data frame or a training word), and no partial word reaches the global trigger. Only when clk125
+stops with the slot clock before the link has ended its word do the lanes keep the level of the
+last bit sent, until the ECLK step starts clk125 again and the link's reset drives them low.
 
 The timing source answers train_req and sync_req as in 1.4 (second-review case 3), so no
 intervention is needed. The run state therefore always starts at local slot 1024 with empty
@@ -1094,7 +1121,7 @@ synchroniser. No port accepts a transfer while the logic behind it is in reset.
 
 | domain | reset when | what it clears | ports while in reset |
 |---|---|---|---|
-| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers (drop counters, page state back to page 0), builders, decision, pad; an armed APPLY_SLOT; the output link keeps its last level while eclk_l is stopped, drives its lanes low while its own reset is held with clk125 running (the ECLK step before the phase check), and sends training words with train_req = 1 from the phase check on | register requests absorbed and answered "clock absent" (6.4); hand-off to clk100 presents valid 0; event FIFO reset in order (10.6); the status mirrors copy the cleared counters, or keep their last words while the clock is stopped |
+| clk125 | HOLD to FLUSH, or CONTROL bit 0 | receivers, windows (stores emptied in FLUSH), finders, schedulers (drop counters, page state back to page 0), builders, decision, pad; an armed APPLY_SLOT; the output link ends the word it is sending, holds its lanes low from the next word boundary until the phase check of the ECLK step, also while eclk_l is stopped, unless clk125 stopped with the slot clock first (7.2), and sends training words with train_req = 1 from the phase check on | register requests absorbed and answered "clock absent" (6.4); hand-off to clk100 presents valid 0; event FIFO reset in order (10.6); the status mirrors copy the cleared counters, or keep their last words while the clock is stopped |
 | clk125_r | with clk125 | right lane receivers, write side of the right-link FIFOs | FIFO reset in order: reader stopped, writer reset, reader reset |
 | clk100 | with clk125 | fitter and classifier pipelines (candidates in flight are dropped), FIT_COUNT | hand-off captures ignored; register requests absorbed and answered "clock absent" |
 | clk_sys | power-up, or a loss of lock of PLL_LOCAL, until PLL_LOCAL locks | the RW registers of 0x0000..0x00FC to their reset values, every clk_sys counter, sequencer to HOLD, both register bridges idle, the Ethernet unit (8.2), the event FIFO reader (10.6) | the UDP port answers nothing; an access in flight on the register bus is dropped with its master; the frame on the wire is cut; the event stream presents nothing |
@@ -1133,7 +1160,8 @@ answers again, send a seq-0 read of ID, then write EVENT_DESTINATION from the DA
 register bus in clk_sys. Every access is answered with a status: 0 ok, 1 clock absent, 2 bad
 address or refused. A request that the engine does not execute gets a short reply with status 3
 or 4 instead (8.2). A write to a read-only register, a read of a table window and an address in
-no row are answered 2. The clk_sys registers (domain sys) are readable at any time, also while
+no row are answered 2. In 0x0000..0x00FF an address whose bits 1..0 are not 0 is in no row; in the
+slot-clocked range and the table windows bits 1..0 are ignored (0x0102 is FIND_THRESHOLD). The clk_sys registers (domain sys) are readable at any time, also while
 the slot clock is absent. The slot-clocked registers are reached through the register bridges
 (6.4) and answered 1 while their domain is held, from HOLD until FLUSH. Addresses 0x0100..0x04FC
 go to the clk125 register file and 0x0500..0x05FC to the clk100 file, so an unused address in
@@ -1145,7 +1173,7 @@ written value.
 | 0x0000 | ID | R | sys | 0x4B524D50 | "KRMP" |
 | 0x0004 | VERSION | R | sys | build | bit 31 image (1 upgrade), bits 27..24 weight layout (0 in the shipping image, 1 in the upgrade image, 8.3), bits 23..0 build number |
 | 0x0008 | STATUS | R | sys | | bit 0 run, 1 train_req, 2 sync_req, 3 slot clock present, 4 PLL_SLOT lock, 5 PLL_RIGHT lock, 6 clk100 phase error seen, 7 RXC present |
-| 0x000C | CONTROL | RW | sys | 0 | bit 0 force recovery |
+| 0x000C | CONTROL | RW | sys | 0 | bit 0 force recovery: every write of bit 0 = 1 starts one recovery; a read returns the value written |
 | 0x0010 | T_LOST | RW | sys | 125 | clk_sys cycles of missing edges that mean loss |
 | 0x0014 | T_STABLE | RW | sys | 125000 | clk_sys cycles of regular edges before recovery |
 | 0x0018 | SEQUENCE | R | sys | | bits 2..0 sequencer state (7.2, HOLD = 0 to RUN = 7), bits 15..8 CLKDIVF check retries |
@@ -1161,7 +1189,7 @@ written value.
 | 0x0044 | RX_BAD_FCS | R | sys | 0 | frames dropped for a bad FCS or an RX_ER |
 | 0x0048 | RX_RUNT | R | sys | 0 | frames dropped for being shorter than 64 bytes |
 | 0x004C | RX_OTHER | R | sys | 0 | good frames for another MAC address, or IP packets for another IP address |
-| 0x0050 | RX_OVERFLOW | R | sys | 0 | frames dropped because the receive FIFO was full |
+| 0x0050 | RX_OVERFLOW | R | sys | 0 | frames dropped because they did not fit in the receive FIFO (8.2) |
 | 0x0054 | TX_FRAMES | R | sys | 0 | frames sent (ARP, ICMP, register replies, events) |
 | 0x0058 | UDP_BAD | R | sys | 0 | register requests dropped as malformed |
 | 0x005C | EVENTS_SENT | R | sys | 0 | event datagrams sent |
@@ -1173,7 +1201,7 @@ written value.
 | 0x0074 | EVENTS_BUILT | R | sys | 0 | events built |
 | 0x0078 | DROPPED_FULL | R | sys | 0 | events dropped because the event FIFO was full |
 | 0x007C | DROPPED_PARTIAL | R | sys | 0 | events dropped as partial by a clock loss |
-| 0x0080 + 4l | LINK_STATUS_l | R | sys | 0 | l = 0..8 (8 = timing): bits 15..0 error count (mirror of LINK_ERR_l), bit 16 lock, bit 17 aligned (mirrors), bits 20..18 lanes marked down (bit 18 only for the timing link) |
+| 0x0080 + 4l | LINK_STATUS_l | R | sys | 0 | l = 0..8 (8 = timing): bits 15..0 error count (mirror of LINK_ERR_l), bit 16 lock, bit 17 aligned (mirrors), bits 20..18 lanes marked down (bit 18 only for the timing link); a down lane counts as locked and aligned |
 | 0x00A4 | RUN_SLOTS | R | sys | 0 | event slots decided in the run state (mirror, 32 bits, wraps, 8.5) |
 | 0x00A8 + 4k | BITS_k | R | sys | 0 | k = 0..2: data frames with F bit k set (mirror, 32 bits, wraps) |
 | 0x00B4 | COUNTER_CLEARS | R | sys | 0 | bits 15..0: clears of the clk125 counters, wrapping (mirror, 8.5) |
@@ -1283,7 +1311,7 @@ not supported. Every multi-byte field on the wire is big-endian.
 
 The PHY's RXC clocks the receive MAC. A frame starts with any number of 0x55 bytes and the SFD
 0xD5; the frame length counts the bytes from the destination address through the FCS. A frame is
-written to a 2,048-byte receive FIFO (2,047 bytes usable) while it arrives and is handed to
+written to a 2,048-byte receive FIFO (2,046 bytes usable) while it arrives and is handed to
 clk_sys only when it is whole and good. The checks below are made in this order, and a frame that fails one is dropped and
 counted once.
 
@@ -1292,7 +1320,7 @@ counted once.
 | a preamble byte other than 0x55 or 0xD5, RX_ER before the SFD, or RX_DV low before the SFD | RX_BAD_FCS |
 | frame length under 64 bytes | RX_RUNT |
 | RX_ER in any byte, or an FCS that does not match | RX_BAD_FCS |
-| frame longer than 2,047 bytes, more than the free FIFO space, or 32 frames already waiting | RX_OVERFLOW |
+| frame longer than 2,046 bytes, more than the free FIFO space, or 32 frames already waiting | RX_OVERFLOW |
 | destination address neither MAC_HIGH/MAC_LOW nor FF:FF:FF:FF:FF:FF | RX_OTHER |
 | RXC absent while the frame arrives | RX_BAD_FCS |
 
@@ -1460,7 +1488,7 @@ equation 3), which equals a recomputed checksum when the request's checksum was 
 | 1 | RX_BAD_FCS | frames dropped for a bad FCS, RX_ER, a bad preamble, or cut by an RXC loss |
 | 2 | RX_RUNT | frames shorter than 64 bytes |
 | 3 | RX_OTHER | frames for another MAC address, and frames counted in RX_GOOD that get no reply and are not register requests |
-| 4 | RX_OVERFLOW | frames dropped because the receive FIFO was full or the frame was longer than it |
+| 4 | RX_OVERFLOW | frames dropped because they did not fit in the receive FIFO, or with 32 frames waiting |
 | 5 | TX_FRAMES | frames sent |
 | 6 | UDP_BAD | register requests dropped as malformed |
 | 7 | EVENTS_SENT | event datagrams sent |
@@ -1548,19 +1576,20 @@ If the measured insertion delay differs, set RX_DELAY_TAPS to (clock insertion -
 Each table has two pages. Writes go to the idle page only. After reset every candidate uses page 0.
 A write of `{P, S}` to PAGE_SWITCH_SLOT (bit 16 the page `P`, bits 15..0 the event slot `S`) makes
 every candidate whose event slot `e` satisfies `(e - S) mod 2^16 < 2^15` use page `P`, and earlier
-ones the page in use before the write. 32 slots after `S` the new page becomes the page in use, so
-the rule does not flip back 2^15 slots later. (The model implements `P = 1` only and does not
-commit; it differs from the RTL only after 1.3 ms.)
-The page bit is taken at admission and travels with the candidate through builder, fitter and
-classifier, so a candidate never mixes pages. A named slot already passed takes effect for the
-next admitted candidate.
+ones the page in use before the write. When the write comes while an earlier switch is pending
+whose slot has been reached, that switch's page is the page in use before the write for every
+earlier event slot, those before that switch's slot too. 32 slots after `S` the new page becomes
+the page in use, so the rule does not flip back 2^15 slots later. (The model implements `P = 1`
+only and does not commit; it differs from the RTL only after 1.3 ms.) The page bit is taken at
+admission and travels with the candidate through builder, fitter and classifier, so a candidate
+never mixes pages. A named slot already passed takes effect for the next admitted candidate.
 
 Table writes go to the engines' write ports in clk_sys, and a write to a page in use is refused
 with status 2. The clk125 register file keeps the pages in use:
 
 | event | pages in use |
 |---|---|
-| clk125 reset | page 0 |
+| clk125 reset, or power-up | page 0 |
 | PAGE_SWITCH_SLOT write naming the other page, or any while a switch is pending | both |
 | 48 local slots after the named slot `S`, or after the write if `S` had already been reached | the new page only |
 
@@ -1981,7 +2010,7 @@ Header:
 | 0 | 0x4B455654 ("KEVT") |
 | 1 | event number |
 | 2 | bits 15..0 event slot `e`, bits 31..16 READOUT_WINDOW bits 15..0 as taken |
-| 3 | flags: bit 0 events were dropped since the previous event sent (its number is not the previous one plus one), bit 1 overlap (10.3), bit 2 first event after a reset of the reader (after power-up, a recovery or a clk_sys reset); other bits 0 |
+| 3 | flags: bit 0 events were dropped since the previous event that the reader passed on, sent or discarded (its number is not the previous one plus one), bit 1 overlap (10.3), bit 2 first event that the reader passed on, sent or discarded, after its reset (after power-up, a recovery or a clk_sys reset); other bits 0 |
 
 Then, for each window slot `k = e - before .. e + after` in that order, 20 words:
 
@@ -2157,7 +2186,7 @@ and active high; a unit in reset presents `valid = 0` on every output and accept
 | `classifier_engine` | clk100 | as the fitter with 13 inputs | valid in cycles 47..50 with the fitter: `score[7:0]`, `e`, `valid` |
 | `handoff_100_125` | clk100 -> clk125 | held register | captured at clk125 phase 2 |
 | `decision` | clk125 | four quadrant results; `run` of its slot-timing copy; upgrade: `z_low[15:0]`, `s_low[8:0]`, `low_prescale[15:0]` | at phase 0 of e+37: `F[67:0]` for event slot e; upgrade: `low_conditions[31:0]`, `low_bits[31:0]` |
-| `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req` | 4 x 4-bit ODDRX2F groups |
+| `out_link` | clk125 | `F`, `run`, `train_req`, `sync_req`, `stop` (7.2) | 4 x 4-bit ODDRX2F groups; `quiet` |
 
 The window, finder and scheduler also have `clear` (driven in SYNC and FLUSH); the finder presents
 its selection ahead (`ahead_valid`, `ahead_col`, `ahead_row`, valid in phases 2..4 of f+8; the scheduler takes the cell in phase 3 and registers the ids in phase 4) so that the scheduler can register its
