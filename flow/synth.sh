@@ -14,13 +14,22 @@ echo "synth.sh: $(wc -l < "$out/sources.txt") source files, UPGRADE=$upgrade, $b
 
 # Elaborate the quadrant units side by side, as they take most of the elaboration time. The
 # main run finds each of them under its derived name and takes it unchanged, so the netlist is
-# the one a single run makes.
+# the one a single run makes. Each stub copies the parameter list of the unit's instance in
+# krump_top, because the derived name depends on which parameters are set and on their types.
 start=$(date +%s)
 rm -f "$out"/units/*
 for unit in hough_finder track_scheduler input_builder; do
+  parameters=$(sed -n "/^ *$unit #(/,/^ *)/p" rtl/top/krump_top.v |
+      grep -oE '[.][A-Z_0-9]+[(][^)]*[)]' | paste -sd, -) || true
+  [ -n "$parameters" ] || { echo "synth.sh: no parameters of $unit found in krump_top"; exit 1; }
   for quadrant in 0 1 2 3; do
-    printf 'module elaborate_stub;\n    %s #(.QUADRANT(%d)) unit ();\nendmodule\n' \
-        "$unit" "$quadrant" > "$out/units/${unit}_$quadrant.v"
+    cat > "$out/units/${unit}_$quadrant.v" <<EOF
+module elaborate_stub;
+    localparam integer UPGRADE = $upgrade;
+    localparam integer quadrant = $quadrant;
+    $unit #($parameters) unit ();
+endmodule
+EOF
   done
 done
 ls "$out"/units/*.v | xargs -P "${SYNTH_JOBS:-4}" -I {} \
@@ -49,8 +58,16 @@ flatten
 write_json $out/krump_top.json
 tee -q -o $out/stat.txt stat
 "
-if grep -E 'Generating RTLIL representation for module .[$]paramod.(hough_finder|track_scheduler|input_builder)' \
-        "$out/yosys.log"; then
+echo "synth.sh: wrote $out/krump_top.json in $(( $(date +%s) - start )) s"
+
+# check that the main run took every quadrant unit from the stubs
+unit_name='module .([$]paramod[^\]*)?.(hough_finder|track_scheduler|input_builder)\b'
+if grep -E "Generating RTLIL representation for $unit_name" "$out/yosys.log"; then
     echo "synth.sh: the main run elaborated a quadrant unit again"; exit 1
 fi
-echo "synth.sh: wrote $out/krump_top.json in $(( $(date +%s) - start )) s"
+cached=$(grep -E "Found cached RTLIL representation for $unit_name" "$out/yosys.log" | sort -u | wc -l) || true
+stubs=$(ls "$out"/units/*.v | wc -l)
+if [ "$cached" -ne "$stubs" ]; then
+    echo "synth.sh: the main run took $cached of the $stubs quadrant units from the stubs"; exit 1
+fi
+echo "synth.sh: the main run took all $stubs quadrant units from the stubs"
