@@ -14,6 +14,13 @@ TIMING_DIRS = [Path(d) / "ECP5" / "timing" / "speed_8" / "cells.json"
                          "/usr/share/trellis/database")]
 OUTPUT_SKEW_LIMIT_NS = 0.10
 
+# CLKDIVF check budget (I/O timing budgets, Front-end links): every sample 2.0 ns from a slot_ref edge
+# by design, less the shift of slot_ref against clk125 and the assumed spread and jitter
+SAMPLE_DISTANCE_NS = 2.0
+CLK125_INSERTION_NS = 2.0
+INSERTION_SPREAD_NS = 0.5
+PHASE_SKEW_JITTER_NS = 0.2
+
 
 @dataclass(frozen=True)
 class Lane:
@@ -283,15 +290,65 @@ def report_run(run: Path, timing: dict, output_limit: float, lines: list[str]) -
     # slot_ref as data into the CLKDIVF check
     samplers = [arc for arc in arcs["arcs"] if arc[5] == "slot_ref"]
     if samplers:
-        passed += 1
         for driver, driver_port, user, user_port, delay, _ in samplers:
             lines.append(f"| slot_ref ({driver}.{driver_port}) | {user}.{user_port} | data | {delay:.3f} |")
     else:
         failed += 1
         print(f"io_skew.py: FAIL {run.name} no slot_ref net", flush=True)
         lines.append("| slot_ref | not found | | |")
+
+    # sampling margin of the CLKDIVF check from the routed slot_ref delay and the CLKOS2 phase
+    lines += ["", "| CLKDIVF check | route ns | CLKOS2 shift after 90 degrees, ns | margin ns | bound |",
+              "|---|---|---|---|---|"]
+    shift = slot_ref_shift(cells, samplers)
+    if not samplers or isinstance(shift, str):
+        failed += 1
+        reason = shift if isinstance(shift, str) else "no slot_ref arc"
+        print(f"io_skew.py: FAIL {run.name} slot_ref margin not computed: {reason}", flush=True)
+        lines.append(f"| {run.name} | | | not computed: {reason} | 0.000 |")
+    else:
+        for _, _, user, _, delay, _ in samplers:
+            margin = (SAMPLE_DISTANCE_NS - abs(delay + shift - CLK125_INSERTION_NS)
+                      - INSERTION_SPREAD_NS - PHASE_SKEW_JITTER_NS)
+            lines.append(f"| {user} | {delay:.3f} | {shift:.3f} | {margin:.3f} | 0.000 |")
+            if margin >= 0.0:
+                passed += 1
+            else:
+                failed += 1
+                print(f"io_skew.py: FAIL {run.name} slot_ref margin {margin:.3f} ns at {user} "
+                      f"(route {delay:.3f} ns, shift {shift:.3f} ns)", flush=True)
     lines.append("")
     return passed, failed
+
+
+def parameter(cell: dict, name: str) -> int | None:
+    """Integer parameter of a routed cell, given as a binary string or a decimal."""
+    value = str(cell["parameters"].get(name, "")).strip()
+    if value and set(value) <= {"0", "1"} and len(value) >= 8:
+        return int(value, 2)
+    try:
+        return int(value)
+    except ValueError:
+        return None
+
+
+def slot_ref_shift(cells: dict, samplers: list) -> float | str:
+    """Delay of CLKOS2 beyond a quarter of its period, ns, from the PLL's divider and phase settings."""
+    drivers = {driver for driver, driver_port, *_ in samplers if driver_port == "CLKOS2"}
+    if len(drivers) != 1:
+        return f"slot_ref driven by {len(drivers)} CLKOS2 outputs, expected 1"
+    pll = cells.get(drivers.pop())
+    if pll is None or pll["type"] != "EHXPLLL":
+        return "slot_ref driver is not an EHXPLLL"
+    names = ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOS2_DIV", "CLKOS2_CPHASE", "CLKOS2_FPHASE")
+    values = {name: parameter(pll, name) for name in names}
+    missing = [name for name, value in values.items() if value is None]
+    frequency = pll["attributes"].get("FREQUENCY_PIN_CLKI") or pll["parameters"].get("FREQUENCY_PIN_CLKI")
+    if missing or frequency is None:
+        return f"PLL settings missing: {', '.join(missing + ([] if frequency else ['FREQUENCY_PIN_CLKI']))}"
+    vco_ns = 1000.0 * values["CLKI_DIV"] / (float(frequency) * values["CLKFB_DIV"] * values["CLKOP_DIV"])
+    phase_ns = (values["CLKOS2_CPHASE"] - (values["CLKOS2_DIV"] - 1) + values["CLKOS2_FPHASE"] / 8.0) * vco_ns
+    return phase_ns - values["CLKOS2_DIV"] * vco_ns / 4.0
 
 
 def main() -> int:

@@ -1,8 +1,7 @@
 # I/O timing of the routed images
 
 HANDOFF_BUILD := $(BUILD)/handoff
-IO_SKEW_RUNS ?= $(FLOW_BUILD)/ship/seed$(firstword $(FLOW_SEEDS)) \
-    $(FLOW_BUILD)/upgrade/seed$(firstword $(FLOW_SEEDS))
+IO_SKEW_RUNS ?= $(foreach image,ship upgrade,$(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/$(image)/seed$(seed)))
 
 .PHONY: io-skew
 

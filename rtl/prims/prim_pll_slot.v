@@ -9,7 +9,7 @@ module prim_pll_slot (
     // outputs
     output wire clk_eclk,     // CLKOP, 250 MHz, also the feedback
     output wire clk_100,      // CLKOS, 100 MHz
-    output wire clk_slot_ref, // CLKOS2, 25 MHz, 90 degrees after the slot edge
+    output wire clk_slot_ref, // CLKOS2, 25 MHz, 90 degrees and 1.5 ns after the slot edge
     output wire locked        // LOCK, asynchronous
 );
 
@@ -23,6 +23,10 @@ module prim_pll_slot (
     // Coarse phase counts VCO cycles on top of DIV - 1, the zero-phase setting.
     // 90 degrees of the 40 ns slot_ref period is 10 ns = 5 VCO cycles.
     localparam integer SLOT_REF_SHIFT = 5;
+
+    // Delay slot_ref by six eighths of a VCO cycle (1.5 ns) more, because its sampler is held
+    // beside the PLL and its short route would leave slot_ref early against the clk125 insertion
+    localparam integer SLOT_REF_FINE = 6;
 
     wire clk_feedback;
 
@@ -42,7 +46,7 @@ module prim_pll_slot (
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(SLOT_REF_DIVIDE),
         .CLKOS2_CPHASE(SLOT_REF_DIVIDE - 1 + SLOT_REF_SHIFT),
-        .CLKOS2_FPHASE(0),
+        .CLKOS2_FPHASE(SLOT_REF_FINE),
         .PLLRST_ENA("ENABLED")
     ) pll (
         .CLKI(clk_in),
