@@ -348,7 +348,7 @@ module recovery_sequencer #(
     // Mark the lanes not aligned at the time-out, the timing lane's mark following it
     always @(posedge clk_sys) begin
         train_restarted <= 1'b0;
-        if (reset || (!abort && in_state[STATE_PHASE] && phase_found_sys)) begin
+        if (reset || (!abort && in_state[STATE_PHASE] && phase_found_sys && !retry_pending)) begin
             lane_down_sys <= 25'd0;
             train_timer <= 32'd0;
             train_restarted <= 1'b1;
