@@ -49,12 +49,13 @@ ooc-link:
 
 # TRAIN time-out, LANE_DOWN and rejoin rules of the recovery sequencer
 $(LINK_BUILD)/lane_down/tb_lane_down: tb/unit/link/tb_lane_down.sv rtl/ctrl/recovery_sequencer.v \
-		tb/unit/common/unit_bench.svh
+		tb/unit/out_link/out_link_stop_model.sv tb/unit/common/unit_bench.svh
 	rm -rf $(LINK_BUILD)/lane_down
 	mkdir -p $(LINK_BUILD)/lane_down
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  -Itb/unit/common --top-module tb_lane_down --Mdir $(LINK_BUILD)/lane_down/obj \
 	  -o tb_lane_down tb/unit/link/tb_lane_down.sv rtl/ctrl/recovery_sequencer.v \
+	  tb/unit/out_link/out_link_stop_model.sv \
 	  > $(LINK_BUILD)/lane_down/build.log 2>&1 || { tail -n 30 $(LINK_BUILD)/lane_down/build.log; exit 1; }
 	cp $(LINK_BUILD)/lane_down/obj/tb_lane_down $@
 
@@ -63,7 +64,7 @@ test-unit-lane-down: $(LINK_BUILD)/lane_down/tb_lane_down
 
 # TRAIN time-out with one real link receiver: dead, slow and failing lanes
 TRAIN_TIMEOUT_SOURCES := tb/unit/link/tb_train_timeout.sv rtl/ctrl/recovery_sequencer.v \
-	rtl/ctrl/sync_level.v $(LINK_RTL)
+	rtl/ctrl/sync_level.v tb/unit/out_link/out_link_stop_model.sv $(LINK_RTL)
 
 $(LINK_BUILD)/train_timeout/tb_train_timeout: $(TRAIN_TIMEOUT_SOURCES) tb/unit/common/unit_bench.svh
 	rm -rf $(LINK_BUILD)/train_timeout

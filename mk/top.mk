@@ -46,7 +46,8 @@ test-ctrl:
 	rm -rf $(TOP_BUILD)/tb_ctrl
 	mkdir -p $(TOP_BUILD)
 	verilator --binary --timing -Wno-fatal --top-module tb_ctrl -Itb/unit/common \
-	    -Mdir $(TOP_BUILD)/tb_ctrl tb/unit/ctrl/tb_ctrl.sv $(CTRL_BENCH_RTL) > $(TOP_BUILD)/tb_ctrl.build.log
+	    -Mdir $(TOP_BUILD)/tb_ctrl tb/unit/ctrl/tb_ctrl.sv tb/unit/out_link/out_link_stop_model.sv \
+	    $(CTRL_BENCH_RTL) > $(TOP_BUILD)/tb_ctrl.build.log
 	$(TOP_BUILD)/tb_ctrl/Vtb_ctrl
 
 TEST_TARGETS += test-ctrl

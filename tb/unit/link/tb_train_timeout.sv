@@ -48,7 +48,7 @@ module tb_train_timeout;
     wire [24:0] lane_aligned_sys;
     wire [24:0] lane_down_sys;
     wire pll_reset, eclk_stop, clkdiv_reset, hold_control, hold_links, hold_main, check_start;
-    wire find_phase, train_sys, train_req_sys, sync_req_sys, armed_sys, restart;
+    wire find_phase, train_sys, train_req_sys, sync_req_sys, armed_sys, restart, link_stop, link_quiet;
     wire [2:0] state;
     wire [7:0] retries;
 
@@ -56,13 +56,25 @@ module tb_train_timeout;
         .clk_sys(clk_sys), .reset(reset), .force_recovery(force_recovery), .clock_present(1'b1),
         .loss_event(1'b0), .pll_locked_sys(pll_locked), .check_done_sys(check_done),
         .check_good_sys(1'b1), .phase_found_sys(phase_found), .lanes_aligned_sys(lanes_aligned_sys),
-        .sync_seen_sys(sync_seen), .run_sys(run_reached), .ports_held_sys(hold_main), .t_train(t_train),
+        .sync_seen_sys(sync_seen), .run_sys(run_reached), .units_held_sys(hold_main),
+        .link_quiet_sys(link_quiet), .t_train(t_train),
         .lane_aligned_sys(lane_aligned_sys), .lane_down_sys(lane_down_sys),
-        .pll_reset(pll_reset), .eclk_stop(eclk_stop), .clkdiv_reset(clkdiv_reset),
+        .pll_reset(pll_reset), .eclk_stop(eclk_stop), .clkdiv_reset(clkdiv_reset), .link_stop_sys(link_stop),
         .hold_control_sys(hold_control), .hold_links_sys(hold_links), .hold_main_sys(hold_main),
         .check_start_sys(check_start), .find_phase_sys(find_phase), .train_sys(train_sys),
         .train_req_sys(train_req_sys), .sync_req_sys(sync_req_sys), .armed_sys(armed_sys),
         .state(state), .restart_monitor(restart), .check_retries(retries));
+
+    // output link answering the stop request; every clock stop must find its lanes low
+    wire link_running, link_lanes_low, link_answered;
+    int  link_words_cut, link_words_frozen, link_stops_whole;
+
+    out_link_stop_model output_link (
+        .clk125(clk125), .clk_sys(clk_sys), .clock_alive(1'b1),
+        .pll_reset(pll_reset), .eclk_stop(eclk_stop), .clkdiv_reset(clkdiv_reset),
+        .hold_control_sys(hold_control), .link_stop_sys(link_stop), .link_quiet_sys(link_quiet),
+        .clock_running(link_running), .lanes_low(link_lanes_low), .answered(link_answered),
+        .words_cut(link_words_cut), .words_frozen(link_words_frozen), .stops_whole(link_stops_whole));
 
     // Model the clock steps, the sync and the run start in clk_sys
     int sync_wait = 0;
@@ -236,6 +248,12 @@ module tb_train_timeout;
         wait_state(RUN, 200000, cycles);
         `CHECK("lane 0 failed after grouping: run reached", state, RUN)
         dead[0] = 1'b0;
+
+        $display("train_timeout: output link: %0d clock stops with the lanes low, %0d cut, %0d recoveries",
+                 link_stops_whole, link_words_cut, recoveries);
+        `CHECK("output link: no word cut by a clock stop", link_words_cut, 0)
+        `CHECK("output link: a clock stop with the lanes low in every recovery",
+               link_stops_whole >= recoveries && recoveries >= 4, 1'b1)
 
         bench_finish();
     end

@@ -25,23 +25,36 @@ module tb_out_link;
     logic eclk = 1'b1;
     always #(BIT_NS) eclk = ~eclk;
 
+    // Clocks of the link and its gearboxes, stopped and started between the last falling eclk
+    // edge of a clk125 cycle and the next rising edge, as ECLKSYNCB and CLKDIVF do
+    logic clocks_on = 1'b1;
+    logic clock_next = 1'b1;
+    always @(negedge eclk) if (!clk125) clocks_on <= clock_next;
+    wire link_clk125 = clk125 && clocks_on;
+    wire link_eclk = eclk && clocks_on;
+
     // DUT and gearboxes
     logic [67:0] F = '0;
     logic run = 1'b0;
     logic train_req = 1'b0;
     logic sync_req = 1'b0;
+    logic stop = 1'b0;
+    logic reset_asked = 1'b0;
+    wire  link_reset = rst125 || reset_asked;
+    wire  quiet;
     logic [15:0] lane_bits;
     wire  [LANES-1:0] lane_pins;
 
     out_link dut (
-        .clk125(clk125), .rst(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
-        .F(F), .run(run), .train_req(train_req), .sync_req(sync_req), .lane_bits(lane_bits));
+        .clk125(link_clk125), .rst(link_reset), .slot_start(slot_start), .phase(phase), .slot(slot),
+        .F(F), .run(run), .train_req(train_req), .sync_req(sync_req), .stop(stop), .quiet(quiet),
+        .lane_bits(lane_bits));
 
     genvar k;
     generate
         for (k = 0; k < LANES; k++) begin : gearbox
             prim_oddrx2f oddr (
-                .eclk(eclk), .sclk(clk125), .rst(rst125),
+                .eclk(link_eclk), .sclk(link_clk125), .rst(link_reset),
                 .d(lane_bits[GROUP_BITS*k +: GROUP_BITS]), .q(lane_pins[k]));
         end
     endgenerate
@@ -55,6 +68,10 @@ module tb_out_link;
         logic sync_req;
         logic [19:0] words [LANES];
         logic check;
+        logic [4:0] stop;
+        logic [4:0] clock;
+        logic [4:0] reset;
+        logic [4:0] quiet;
     } line_t;
     line_t vectors [$];
 
@@ -66,7 +83,7 @@ module tb_out_link;
             line_t v;
             logic [511:0] wide;
             bench_split(lines[n], fields);
-            if (fields.size() != 10) return 0;
+            if (fields.size() != 14) return 0;
             v.slot = 16'(bench_hex(fields[0]));
             if (!bench_hex_wide(fields[1], wide)) return 0;
             v.f = wide[67:0];
@@ -75,6 +92,10 @@ module tb_out_link;
             v.sync_req = 1'(bench_hex(fields[4]));
             for (int lane = 0; lane < LANES; lane++) v.words[lane] = 20'(bench_hex(fields[5 + lane]));
             v.check = 1'(bench_hex(fields[9]));
+            v.stop = 5'(bench_hex(fields[10]));
+            v.clock = 5'(bench_hex(fields[11]));
+            v.reset = 5'(bench_hex(fields[12]));
+            v.quiet = 5'(bench_hex(fields[13]));
             if (v.slot != 16'(FIRST_SLOT + n)) return 0;
             vectors.push_back(v);
         end
@@ -97,10 +118,48 @@ module tb_out_link;
         end
     end
 
+    // index of the line of the current slot, -1 before the vectors
+    function automatic int line_index();
+        int index;
+        index = int'(16'(slot - 16'(FIRST_SLOT)));
+        return (rst125 || index >= vectors.size()) ? -1 : index;
+    endfunction
+
+    // stop and link reset for the clk125 edge that ends this phase, and the clock for it
+    always @(negedge clk125) begin
+        int index;
+        index = line_index();
+        stop = index >= 0 && vectors[index].stop[phase];
+        reset_asked = index >= 0 && vectors[index].reset[phase];
+        clock_next = index < 0 || vectors[index].clock[phase];
+    end
+
+    // quiet in the middle of every cycle
+    int quiet_checked = 0;
+    always @(negedge clk125) begin
+        int index;
+        index = line_index();
+        if (index >= 0 && vectors[index].check) begin
+            `CHECK($sformatf("slot %04h phase %0d quiet", slot, phase), quiet, vectors[index].quiet[phase])
+            quiet_checked++;
+        end
+    end
+
+    // lanes sampled while the link's clocks are stopped
+    int stopped_samples = 0;
+    int stopped_high = 0;
+    always @(posedge eclk or negedge eclk) begin
+        if (!clocks_on && !rst125) begin
+            #(SAMPLE_NS);
+            stopped_samples++;
+            if (lane_pins != '0) stopped_high++;
+        end
+    end
+
     // serial words as they leave the gearboxes, bit time b of a slot at 2b ns after its edge
     logic [19:0] received [LANES];
     int checked_slots = 0;
-    bit done = 0;
+    int blank_slots = 0;
 
     initial begin
         string path;
@@ -128,6 +187,10 @@ module tb_out_link;
                 int index;
                 index = int'(16'(cycle_slot - 16'(FIRST_SLOT)));
                 if (index >= vectors.size() - 1) break;
+                if (index > 0 && vectors[index].clock != 5'h1f && vectors[index - 1].clock == 5'h1f)
+                    $display("out_link: clocks stopped in slot %04h at the end of phase %0d, lanes read %05h %05h %05h %05h",
+                             cycle_slot, $clog2(int'(vectors[index].clock) + 1), received[0], received[1],
+                             received[2], received[3]);
                 if (vectors[index].check) begin
                     for (int lane = 0; lane < LANES; lane++) begin
                         logic [19:0] expected;
@@ -140,11 +203,17 @@ module tb_out_link;
                         `CHECK({where, " word"}, received[lane], expected)
                     end
                     checked_slots++;
+                    if (vectors[index].words[0] == '0) blank_slots++;
                 end
             end
         end
-        $display("out_link: %0d slots checked at the ODDRX2F outputs", checked_slots);
+        $display("out_link: %0d slots checked at the ODDRX2F outputs, %0d of them low on every lane", checked_slots,
+                 blank_slots);
+        $display("out_link: quiet checked in %0d cycles, lanes sampled %0d times with the clocks stopped, %0d high",
+                 quiet_checked, stopped_samples, stopped_high);
         if (checked_slots < vectors.size() - 8) bench_error("fewer slots checked than the vectors hold");
+        `CHECK("slots low on every lane after a stop", blank_slots > 100, 1'b1)
+        `CHECK("lanes low while the clocks are stopped", stopped_samples > 0 && stopped_high == 0, 1'b1)
         bench_finish();
     end
 endmodule

@@ -13,10 +13,13 @@ module tb_scheduler;
     localparam int N_AXIAL = 4;
     localparam int WIDTH_MAX = 5;
     localparam int SELECT_SLOTS = 9;       // selection at f+9
+    localparam int DROP_SLOTS = 10;        // busy drop counted at the end of phase 4 of f+10
     localparam int COUNT_SLOTS = 11;       // drop counters read at phase 0 of f+11
     localparam int RELEASE_SLOTS = 18;     // candidate in slot e+18
     localparam int FIRST_SLOT = 1024;
     localparam int STATUS_ADMITTED = 0;
+    localparam int STATUS_BUSY = 1;
+    localparam int READ_NONE = 0, READ_AT_DROP = 1, READ_BEFORE = 2, READ_AFTER = 3;
 
     logic clk125, rst125, slot_start;
     logic [2:0] phase;
@@ -128,6 +131,7 @@ module tb_scheduler;
         logic [15:0] cand_e;
         logic [15:0] drop_busy, drop_late, drop_no_t0;
         logic [31:0] admitted;
+        logic drop_busy_clear = 1'b0;
 
         track_scheduler #(.QUADRANT(q)) dut (
             .clk125(clk125), .rst125(rst125), .slot_start(slot_start), .phase(phase), .slot(slot),
@@ -140,7 +144,7 @@ module tb_scheduler;
             .next_valid(next_valid), .next_col(next_col), .next_row(next_row),
             .cand_valid(cand_valid), .cand_col(cand_col), .cand_row(cand_row), .cand_t0(cand_t0),
             .cand_e(cand_e), .cand_page(cand_page),
-            .drop_busy_clear(1'b0), .drop_busy(drop_busy), .drop_late(drop_late),
+            .drop_busy_clear(drop_busy_clear), .drop_busy(drop_busy), .drop_late(drop_late),
             .drop_no_t0(drop_no_t0), .admitted(admitted));
 
         int next = 0;          // next selection to present
@@ -248,6 +252,76 @@ module tb_scheduler;
             end
         end
 
+        // DROP_BUSY reads (8.1) around the busy drops of the vectors: none, in the clk125 cycle of
+        // the drop, a cycle before it and a cycle after it, in turn. The values read and the
+        // counter together must count every drop.
+        int read_kind [int];             // by {slot, phase}
+        int read_kind_now = READ_NONE;
+        int read_kind_last = READ_NONE;
+        int busy_read = 0;               // sum of the values read
+        int reads [4];
+        int reads_met_drop = 0;
+
+        function automatic int read_key(input logic [15:0] at_slot, input logic [2:0] at_phase);
+            return int'({at_slot, at_phase});
+        endfunction
+
+        initial begin
+            int busy;
+            wait (total > 0);
+            busy = 0;
+            foreach (reads[kind]) reads[kind] = 0;
+            foreach (selections[q][n])
+                if (selections[q][n].status == STATUS_BUSY) begin
+                    logic [15:0] drop_slot;
+                    drop_slot = 16'(selections[q][n].find_slot + DROP_SLOTS);
+                    case (busy % 4)
+                        READ_AT_DROP: read_kind[read_key(drop_slot, 3'd4)] = READ_AT_DROP;
+                        READ_BEFORE: read_kind[read_key(drop_slot, 3'd3)] = READ_BEFORE;
+                        READ_AFTER: read_kind[read_key(16'(drop_slot + 16'd1), 3'd0)] = READ_AFTER;
+                        default: ;
+                    endcase
+                    busy++;
+                end
+        end
+
+        // raise the clear for the whole cycle of the read
+        always @(negedge clk125) begin
+            int key;
+            key = read_key(slot, phase);
+            read_kind_now = (!rst125 && !after_reset && read_kind.exists(key)) ? read_kind[key] : READ_NONE;
+            drop_busy_clear = read_kind_now != READ_NONE;
+        end
+
+        // take the value in the cycle of the read, as the register port does
+        always @(posedge clk125) begin
+            if (drop_busy_clear) begin
+                busy_read += int'(drop_busy);
+                reads[read_kind_now]++;
+                if (read_kind_now == READ_AT_DROP && dut.busy_drop) reads_met_drop++;
+            end
+            read_kind_last <= drop_busy_clear ? read_kind_now : READ_NONE;
+        end
+
+        always @(negedge clk125)
+            if (read_kind_last != READ_NONE && !rst125 && !after_reset)
+                `CHECK($sformatf("q=%0d slot %h DROP_BUSY after a read %s", q, slot,
+                                 read_kind_last == READ_AT_DROP ? "in the cycle of a drop" : "beside a drop"),
+                       int'(drop_busy), read_kind_last == READ_AT_DROP ? 1 : 0)
+
+        initial begin
+            wait (total > 0);
+            wait (slot == 16'(last_find_slot + RELEASE_SLOTS + 8));
+            if (!after_reset) begin
+                $display("scheduler: q=%0d DROP_BUSY read %0d times in the cycle of a busy drop, %0d a cycle before, %0d a cycle after, %0d drops read",
+                         q, reads[READ_AT_DROP], reads[READ_BEFORE], reads[READ_AFTER], busy_read);
+                `CHECK($sformatf("q=%0d DROP_BUSY reads in the cycle of a busy drop, each meeting one", q),
+                       reads[READ_AT_DROP] > 0 && reads_met_drop == reads[READ_AT_DROP], 1'b1)
+                `CHECK($sformatf("q=%0d DROP_BUSY reads beside a busy drop", q),
+                       reads[READ_BEFORE] > 0 && reads[READ_AFTER] > 0, 1'b1)
+            end
+        end
+
         // candidates in slot e+18, drop counters at phase 0 of f+11
         int release_next = 0;
         always @(negedge clk125) begin
@@ -290,8 +364,9 @@ module tb_scheduler;
                 if (phase == 3'd0)
                     for (int n = 0; n < selections[q].size(); n++)
                         if (slot == 16'(selections[q][n].find_slot + COUNT_SLOTS)) begin
-                            `CHECK($sformatf("q=%0d f=%h busy drops", q, selections[q][n].find_slot),
-                                   int'(drop_busy), selections[q][n].drops[0])
+                            `CHECK($sformatf("q=%0d f=%h busy drops, %0d of them read", q,
+                                             selections[q][n].find_slot, busy_read),
+                                   int'(drop_busy), selections[q][n].drops[0] - busy_read)
                             `CHECK($sformatf("q=%0d f=%h late drops", q, selections[q][n].find_slot),
                                    int'(drop_late), selections[q][n].drops[1])
                             `CHECK($sformatf("q=%0d f=%h no_t0 drops", q, selections[q][n].find_slot),

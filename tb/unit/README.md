@@ -17,7 +17,7 @@ the CI targets). The model tests run with `make test-model-py`.
 | classifier | `classifier_engine`, 13 inputs | `network_upgrade.hex`, layout-1 page set | score in cycles 47..50, weight word per cycle, x[12] in cycle 12 | DR-1, DR-2 page load |
 | link | `link_rx`, left and right | `top_nominal/links.hex` | records of data slot s in slot s+5 | DR-7 payloads; a lane stuck low, stuck high or random on each lane, and all three, marked down and found again |
 | window | `seg_window` x 8 | `window_<tag>_sl<s>.hex` | lookup data one cycle later, map in slot f+6 | |
-| scheduler | `track_scheduler` x 4 | `scheduler_<tag>.hex` | lookups in f+9, candidate in slot e+18, counters at f+11 | page switch |
+| scheduler | `track_scheduler` x 4 | `scheduler_<tag>.hex` | lookups in f+9, candidate in slot e+18, counters at f+11 | page switch; DROP_BUSY read in the clk125 cycle of a busy drop, a cycle before and a cycle after |
 | decision | `decision`, both images | `decision.hex`, `decision_low.hex`, directed low-threshold set | F in every phase of e+37, LOW_CONDITIONS and LOW_BITS in every cycle | low-threshold bit of section 4.9, counter wrap; RUN_SLOTS and BITS_0..2 against the frames, at the wrap and through a reset |
 | eth request path | `ethernet` at its byte interface with a register-bus responder of its own | `request_vectors.py` script, reference model of specification 8.2 in the script | every bus access in order, every reply, event, ARP and echo frame byte for byte, the 12 counters, `event_destination`, `request_active` from the first access to the last answer | queue of four and QUEUE_FULL, every row of the sequence rule, the fifth source, short replies, the event destination, resets; the Rumur counterexamples; 18 planted reference faults that must fail (`run_request_planted.py`) |
 
@@ -66,6 +66,50 @@ checks no score. The upgrade run has the 13-input fitter and the classifier on t
 `tests/cases/unit/tables_upgrade/` (layout 1) and drives `x12_in` as the occupancy receiver does.
 It checks z0, theta and score of every candidate against the model on the page that the
 candidate carries.
+
+The scheduler bench reads DROP_BUSY around the busy drops of its vectors as the register port
+does, raising `drop_busy_clear` for one clk125 cycle and taking the count of that cycle. Of every
+four busy drops, one meets a read in its own cycle (phase 4 of f+10), one a read a cycle before,
+one a read a cycle after, and one no read. At f+11 the values read so far and the counter together
+must equal the drops of the vectors, and after a read in the cycle of a drop the counter must
+hold 1.
+
+## Output link stops
+
+The out_link bench drives the link's stop request, its reset and its clocks from four masks in
+its vector lines (bit p for slot phase p), written with the expected words by
+`out_link/out_link_vectors.py`. Stop requests start in any phase and last from one cycle to
+several slots. A word loaded before the request must leave whole, every lane must be low in each
+slot whose load (phase 2 of the slot before) saw the request, and `quiet` must follow the
+request from each load on. In three places the clocks of the link and its ODDRX2F cells stop 20
+clk125 cycles after the request, while all-ones data frames are due, for 30 cycles. They
+then restart with the link in reset, and reset and stop are released together. The lanes must
+stay low while the clocks are stopped, and whole training words must follow.
+
+The sequencer benches (`ctrl/`, `link/tb_lane_down.sv`, `link/tb_train_timeout.sv`) answer the
+stop request with `out_link/out_link_stop_model.sv`, a behavioural model of the link on its own
+clk125. It takes `link_stop_sys` and `hold_control_sys` through two flip-flops, loads a word or
+zeros at phase 2 of every five cycles, returns `quiet` through two clk_sys flip-flops and stops
+its clock on the PLL reset, the ECLKSYNCB stop or the CLKDIVF reset. Its lanes count as low two
+clk125 cycles after the load of zeros, as the out_link bench shows at the ODDRX2F outputs. A
+clock stop or a link reset with a word still leaving the lanes counts as a cut word, which every
+bench requires to be 0.
+
+The control bench also checks each rise of the PLL reset, the ECLKSYNCB stop, the CLKDIVF reset
+and the clk125 control reset. It must come while `link_stop_sys` is high, after the model has
+answered this request with its lanes low and at least 16 cycles into it, or at the 64-cycle
+time-out when the model's clk125 has stopped. It runs these paths:
+
+| path | cases |
+|---|---|
+| HOLD from RUN | CONTROL bit 0 and a loss event, register ports held after 0 to 80 cycles or never, clk125 at 125 MHz and at 100 MHz (the VCO of PLL_SLOT at 400 MHz); a loss with the link's clk125 stopped, which must wait for the time-out |
+| CLKDIVF wrong phase | 28 verdicts 0 to 15 cycles after the check start, some of them while the quiet flag of the link's first word is still on its way back, so that a flag from before the request is met; 6 with clk125 at 100 MHz; one with the link's clk125 stopped in the check |
+| CLKDIVF no verdict and PHASE time-out | one each, neither counted in `check_retries` |
+| CLKDIVF verdict | `good` one clk_sys cycle after `done` and one before, at the first phase (PHASE next, no retry) and at the second (one retry) |
+
+Every stop step after a retry must last the full step, ECLK_STEP_CYCLES + 1 cycles of CLKDIVF
+reset. The lane time-out bench also finds the clk100 phase just after a PHASE time-out, while the
+sequencer waits for the link, and requires LANE_DOWN to keep its marks until TRAIN.
 
 ## Options
 
