@@ -57,6 +57,10 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SIMULATED = re.compile(r"(\d+) us simulated")
 FRAME_FAILURES = re.compile(r"F wrong in (\d+) frames, (\d+) of them not data frames")
 # krump_top differs from the model in F; these runs must show no other kind of failure
+WINDOW_FAULTS = re.compile(r"(\d+) stop windows checked, (\d+) with faults, (\d+) faults")
+# The loopback stand-in stops its edge clock in its PLL step without ending the word on its lanes,
+# so its clock-stop runs report their cut words without failing, and planted_cut_word must fail on them
+STAND_IN_CUT = ["+link_cut_exempt"]
 
 
 @dataclass
@@ -70,6 +74,7 @@ class Run:
     expect_pass: bool = True
     known_miss: str = ""       # reason: the run is expected to fail until the design is fixed
     f_only: bool = False       # a known miss or planted run may only fail in F (latency, order, recovery pass)
+    window_only: bool = False  # a planted run may only fail in the output checker's stop window
 
 
 def top_runs(binary: str, tag: str, slots: int, extra: list[str] | None = None) -> list[Run]:
@@ -158,6 +163,17 @@ def ethernet_runs(binary: str, tag: str) -> list[Run]:
     return runs
 
 
+def link_stop_runs() -> list[Run]:
+    """CONTROL bit 0 in RUN at zero occupancy, in both images: the frame of the HOLD entry must be
+    whole and the model's, and the lanes low or sending training words after it (Specification,
+    sections 1.5 and 7.2)."""
+    folder = "tests/cases/top_pins/link_stop_empty"
+    slots = case_meta(folder).get("slots", SHORT_SLOTS)
+    common = [f"+eth_case={folder}", f"+slots={slots}", "+seed=53"]
+    return [Run("top_link_stop_empty", "top", folder, common),
+            Run("upgrade_link_stop_empty", "top_upgrade", folder, common + ["+expect=expect_F_upgrade.hex"])]
+
+
 def ppm_runs(binary: str, tag: str) -> list[Run]:
     """Every clock 100 ppm fast, and every clock 100 ppm slow."""
     basic_case = "tests/cases/top_pins/eth_basic"
@@ -224,7 +240,8 @@ def release_12_runs(binary: str, tag: str, names: list[str], expect: str = "expe
             extra += [f"+loss_at={meta.get('loss_at', 0)}", f"+loss_count={len(meta.get('offsets_ns', []))}",
                       f"+loss_ps={meta.get('loss_ps', 0)}", "+loss_phase_ps=0"]
             if name.startswith("dr22_pll_stop"):
-                extra.append("+pll_on_loss=stop")
+                # clk125 stops with the slot clock before the output link can end its word
+                extra += ["+pll_on_loss=stop", "+link_cut_exempt"]
         elif name.startswith("dr22_outage"):
             extra += [f"+loss_at={meta.get('loss_at', 0)}", "+loss_count=1",
                       f"+loss_ps={meta.get('outage_us', 0) * 1000000}", "+loss_phase_ps=0"]
@@ -373,9 +390,12 @@ def suites(build: str) -> dict[str, list[Run]]:
     self_test = [
         Run("loopback_nominal", "loopback", loop, ["+slots=3000"]),
         Run("loopback_clock_loss", "loopback", loop,
-            ["+slots=1500", "+loss_at=700", "+loss_count=2", "+loss_ps=3000000", "+seed=5"]),
+            ["+slots=1500", "+loss_at=700", "+loss_count=2", "+loss_ps=3000000", "+seed=5"] + STAND_IN_CUT),
         Run("loopback_gap_0u4", "loopback", loop,
-            ["+slots=1500", "+loss_at=700", "+loss_count=1", "+loss_ps=400000", "+loss_phase_ps=0"]),
+            ["+slots=1500", "+loss_at=700", "+loss_count=1", "+loss_ps=400000", "+loss_phase_ps=0"] + STAND_IN_CUT),
+        Run("planted_cut_word", "loopback", loop,
+            ["+slots=1500", "+loss_at=700", "+loss_count=1", "+loss_ps=400000", "+loss_phase_ps=0"], False,
+            window_only=True),
         Run("loopback_clkdivf_first_phase1", "loopback", loop, ["+slots=1500", "+clkdivf_phase=1"]),
         Run("planted_f_bit", "loopback", loop, ["+slots=1500", "+loopback_fault=1"], False),
         # the full suite's whole-page run as it stood: it ended before its switch changed a frame
@@ -419,8 +439,8 @@ def suites(build: str) -> dict[str, list[Run]]:
               + sweep_runs("top", "dr10", CI_SWEEP_PHASES_PS, SHORT_SLOTS)
               + [Run("dr12_handoff8_nominal", "top_handoff8", "tests/cases/top_nominal", [f"+slots={SHORT_SLOTS}"])]
               + sweep_runs("top_handoff8", "dr12_handoff8", (0, 5000), SHORT_SLOTS))
-    ci = (marked + early + ethernet_runs("top", "top") + clock_runs("top", "top") + upgrade_runs()
-          + release_12_ci())
+    ci = (marked + early + ethernet_runs("top", "top") + link_stop_runs() + clock_runs("top", "top")
+          + upgrade_runs() + release_12_ci())
     phases = list(range(0, SWEEP_SPAN_PS, SWEEP_STEP_PS))
     full = (top_runs("top", "full", CI_SLOTS, ["+jitter_ps=200"])
             + sweep_runs("top", "dr10_full", phases, CI_SLOTS)
@@ -495,6 +515,15 @@ def only_f_failures(lines: list[str], summary: str) -> bool:
     return bool(match and counts) and int(match.group(2)) == int(counts[-1].group(1))
 
 
+def only_window_failures(lines: list[str], summary: str) -> bool:
+    """True when a run failed and every failure is a fault of the stop window."""
+    match = SUMMARY.match(summary)
+    counts = [WINDOW_FAULTS.search(line) for line in lines]
+    counts = [c for c in counts if c]
+    faults = int(counts[-1].group(3)) if counts else 0
+    return bool(match) and faults > 0 and int(match.group(2)) == faults
+
+
 def switch_unchecked(run: Run) -> str:
     """A page-switch run that ends before the first frame its switch changes checks nothing of it."""
     meta = os.path.join(run.case, "meta.json")
@@ -542,6 +571,9 @@ def execute(run: Run, build: str, coverage: str = "") -> tuple[Run, bool, str, f
                            if line.startswith(("bench: readout counters", "bench: quadrant")))
     if run.f_only and not passed and not only_f_failures(lines, summary):
         summary += ", and failures other than F"
+        run = Run(run.name, run.binary, run.case, run.plusargs, True, "")
+    if run.window_only and not passed and not only_window_failures(lines, summary):
+        summary += ", and failures outside the stop window"
         run = Run(run.name, run.binary, run.case, run.plusargs, True, "")
     log = os.path.join(build, "logs", f"{run.name}.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)

@@ -236,6 +236,20 @@ module tb_top #(
         end
     endgenerate
 
+    // Count the sequencer's entries to HOLD, after which the output checker watches for cut words.
+    // The stand-in and a netlist show none, so there only the stops and listed recoveries count.
+    integer hold_entries = 0;
+`ifndef TOPBENCH_LOOPBACK
+`ifndef TOPBENCH_NETLIST
+    localparam logic [2:0] SEQUENCE_HOLD = 3'd0;
+    bit in_hold = 1'b1;
+    always @(posedge dut.clk_sys) begin
+        if (dut.control.sequencer.state == SEQUENCE_HOLD && !in_hold) hold_entries = hold_entries + 1;
+        in_hold = dut.control.sequencer.state == SEQUENCE_HOLD;
+    end
+`endif
+`endif
+
     // output checker; a recovery the Ethernet list causes ends a run like a clock stop
     wire [31:0] stops_and_recoveries = clock_stops + eth_recoveries + pll_losses;
     wire [31:0] runs_planned = loss_count + eth_recoveries_planned + rejoins + pll_loss_count + 1;
@@ -245,7 +259,7 @@ module tb_top #(
     output_checker #(.N_LANES(N_OUT_LANES), .RUN_START_SLOT(RUN_START_SLOT),
                      .LATENCY_SLOTS(LATENCY_SLOTS)) out_check (
         .tick(tick), .slot(slot), .run(syncs), .run_toggle(sync_toggle), .clock_stops(stops_and_recoveries),
-        .runs_planned(runs_planned), .lane_aligned(out_aligned),
+        .runs_planned(runs_planned), .hold_entries(hold_entries), .lane_level(out_p), .lane_aligned(out_aligned),
         .lane_word(out_words_flat), .lane_time(out_time), .lane_toggle(out_toggle), .done(done),
         .passed(passed), .failed(failed)
     );
@@ -725,6 +739,7 @@ module tb_top #(
         $display("bench: first bit of each frame %0d..%0d ps after its slot edge, %0d frames, %0d us simulated",
                  out_check.latency_min, out_check.latency_max, out_check.frames_total, $time / 1000000);
         $display("bench: %s", out_check.bit_error_summary());
+        $display("bench: %s", out_check.window_summary());
         $display("%0d passed, %0d failed", total_passed, total_failed);
         // leave directly, so that the summary stays the last line of the log
 `ifdef TOPBENCH_COVERAGE

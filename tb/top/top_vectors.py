@@ -797,6 +797,38 @@ def readout_loss_case() -> Case:
     return case
 
 
+# CONTROL bit 0 in RUN with no records on any link: the frame of the HOLD entry and the lanes up
+# to the restart's training words (the specification, sections 1.5 and 7.2)
+LINK_STOP_SLOTS = 500
+LINK_STOP_SLOT = 300
+
+
+def link_stop_empty_case() -> Case:
+    """Zero occupancy, then a CONTROL = 1 write in RUN. Every frame is the model's empty frame
+    (run bit, image bit and e mod 16), so a frame cut at the edge-clock stop differs from the model."""
+    from krump import model as m
+    from krump import vectors
+    case = Case("link_stop_empty")
+    records = np.zeros((LINK_STOP_SLOTS, 8, 3), dtype=np.int64)
+    trace, upgrade_f = vectors.model_both_images(records, m.ModelParams())
+    case.files["links.hex"] = ["records of data slot i (18 bit), none on any link, l0r0 .. l7r2"] + [
+        " ".join(vectors.hex_field(int(v), 18) for v in row.reshape(-1)) for row in records]
+    case.files["expect_F.hex"] = ["F (68 bit) sent in slot i, shipping image"] + [
+        vectors.hex_field(v, 68) for v in trace.F]
+    case.files["expect_F_upgrade.hex"] = ["F (68 bit) sent in slot i, upgrade image"] + [
+        vectors.hex_field(v, 68) for v in upgrade_f]
+    case.files["timing.hex"] = ["timing payload of timing slot i (18 bit), no accepts"] + [
+        f"{IDLE_PAYLOAD:05x}"] * LINK_STOP_SLOTS
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK)], when="slot", first=1, second=50)
+    case.act("recovery", 0, when="slot", first=1, second=LINK_STOP_SLOT)
+    case.write([(CONTROL, 1, STATUS_OK)], when="now")
+    case.write([(CONTROL, 0, STATUS_OK)], **case.wait_replies())
+    case.read([(ID, RESET_VALUES[ID], STATUS_OK), (Z_CUT, RESET_VALUES[Z_CUT], STATUS_OK)],
+              when="slot", first=2, second=100)
+    case.meta = {"slots": LINK_STOP_SLOTS, "recovery_slot": LINK_STOP_SLOT}
+    return case
+
+
 # weight page switch under saturated traffic (design review DR-2)
 LOAD_SLOT = 100
 OWN_SATURATED_SEED = 3201
@@ -2236,7 +2268,8 @@ CASES = {"eth_basic": basic_case, "echo": echo_case, "eth_clock_stop": clock_sto
          "readout_20k": readout_20k_case, "readout_burst": readout_burst_case,
          "readout_sustained": readout_sustained_case, "page_switch": page_switch_case, "page_switch_whole": page_switch_whole_case,
          "reset_clk_rx": reset_rx_case, "reset_clk_sys": reset_sys_case,
-         "reset_clk125": reset_clk125_case, "readout_loss": readout_loss_case, "drift": drift_case,
+         "reset_clk125": reset_clk125_case, "link_stop_empty": link_stop_empty_case,
+         "readout_loss": readout_loss_case, "drift": drift_case,
          "pll_right_loss": pll_right_loss_case, "netlist_smoke": netlist_smoke_case,
          "thresholds": thresholds_case, "thresholds_upgrade": lambda: thresholds_case("thresholds_upgrade", True),
          "address_change": address_change_case, "upgrade_low_threshold": low_threshold_case,

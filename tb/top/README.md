@@ -15,7 +15,7 @@ status 1 on any failure.
 | `tb_top.sv` | bench top: slot clock (25 MHz, with planned stops), local oscillator (25 MHz, 40,001 ps, with stops the Ethernet list asks for), emulators, checkers, summary |
 | `front_end_emulator.sv` | one front-end board: three lanes at 500 Mb/s, training words while training is commanded, then the records of `links.hex` from local slot 1024 on, idle words otherwise; per-link skew, per-lane skew, bit-edge jitter |
 | `timing_emulator.sv` | timing source: owns the experiment's slot counter, reads `train_req` and `sync_req` from the board's training words, commands training, sends exactly one sync per training episode, then the payloads of `timing.hex` |
-| `output_checker.sv` | groups the four output lanes into frames, compares F with `expect_F.hex` in every local slot from 1024 on, measures the first-bit time of every frame |
+| `output_checker.sv` | groups the four output lanes into frames, compares F with `expect_F.hex` in every local slot from 1024 on, measures the first-bit time of every frame, and checks the lanes from every clock stop and HOLD entry to the next sync |
 | `lane_serializer.sv`, `lane_deserializer.sv` | bench-side serial lanes: jittered sender, and a receiver that samples mid-bit on a grid taken from the transitions and acquires on three training words |
 | `top_bench_pkg.sv` | lane word, training word and acquisition check (Specification, sections 1.1 and 1.3) |
 | `loopback_board.sv`, `loopback_vectors.py` | bench self-test: a behavioural board with the pins of `krump_top` whose frame is a fixed function of the received records |
@@ -64,6 +64,7 @@ the committed cases differ from what `tb/top/top_vectors.py` writes.
 | alignment | no output lane loses word alignment while frames are checked |
 | phase error | the clk100 phase-error LED (`led[3]`) does not rise during a run (design review DR-10) |
 | slot-timing copies | each of the 45 copies of the slot timing inside `krump_top` equals the master in every clk125 cycle from eight cycles into the first control reset on: the 33 with a slot counter (the four hit-map copies of the axial windows among them) in phase, slot start, slot, unit reset, run state and clear, the 12 of the builders and hand-offs in phase, slot start and unit reset (not in the loopback and netlist builds) |
+| stop window | from the first clock stop, listed recovery or HOLD entry of a run to the next sync, every word on the output lanes belongs to a whole data frame with its tags and the model's F of its slot, or is a whole training word, or the lanes are low (section Stop window) |
 | completion | the last run reaches its last frame before the time-out |
 | first access | with `+first_access_cycles=N`, the first register access after every clk125 reset but the start-up one reaches the register bus within N clk_sys cycles of the reset's end (`hold_main_sys` low) |
 | first frame | with `+first_frame_cycles=N`, the first byte at the receive MAC after every receive reset but the start-up one comes within N clk_rx cycles of the reset's end (`reset_clk_rx` low), and its frame is stored in the receive FIFO |
@@ -82,7 +83,44 @@ reset sequence at its writer step and the receive side stays in reset until RXC 
 the PHY reset. Its first request is therefore the first frame after that receive reset.
 
 Before the final line each run prints how many frames had a wrong F and which bits of F differed,
-and the range of first-bit offsets it measured.
+the range of first-bit offsets it measured, and how many stop windows it checked.
+
+### Stop window
+
+An ODDRX2F keeps the level of the last bit it sent, so an edge clock that stops in the middle of
+a word leaves a cut word on the output link, which can read as a data frame with trailing ones or
+zeros. The board must therefore end its word before it stops eclk_l (specification 7.2). The
+output checker opens a stop window at the first slot-clock stop, recovery marked in the Ethernet
+list (`recovery`) or entry to HOLD of each run, and closes it at the next sync. The `krump_top`
+builds take the HOLD entries from the sequencer's state, so a lane rejoin and a PLL_RIGHT lock loss
+open the window too. The stand-in and a netlist show no state, and there only the stops and the
+marked recoveries open it.
+
+In the window every word that an output lane delivers must be one of these:
+
+- a word of a whole data frame, that is, all four lanes carry data words with the tags of the
+  slot and F equal to the model's F of that slot (`expect_F.hex`, or the first run's file);
+- a whole training word with its tag;
+- zero, with the four lanes low.
+
+A partial word, an all-ones word, a frame in which some lanes send a word and others are low or send
+none, a wrong tag, an F that the model does not have for that slot, and a lane held high for 120 ns
+(three words) each fail the run with the slot, the four lane words and F. While the slot clock is
+stopped and the board's clocks run on, the checker numbers the slots on from the last slot-clock
+edge. Each window prints the time the lanes went low, every later low period (one for each later
+stop of the edge clocks, such as a CLKDIVF retry), and a closing line with the data frames it
+matched, the last of them and its F, and the training words. A window without a fault counts as one
+pass.
+
+A word cut where the rest of it equals the level the lane keeps is the whole word at the pins, so
+the check cannot see such a cut, and the global trigger reads the right frame from it.
+
+Where clk125 stops together with the slot clock, the link cannot end its word. `run_topbench.py`
+then sets `+link_cut_exempt`, and the window prints its faults as `exempt` without failing. The
+runs that carry it are `full_dr22_pll_stop` (`+pll_on_loss=stop`) and the stand-in's clock-stop
+runs `loopback_clock_loss` and `loopback_gap_0u4`, because the stand-in stops its edge clock in
+its PLL step without ending its word. `planted_cut_word` is `loopback_gap_0u4` without the
+exemption and must fail in the stop window alone.
 
 The latency offset is the same constant for every slot, run and suite: 0 ps for `krump_top` (the
 first bit leaves the ODDRX2F model at the slot-clock edge of local slot e + 40), 10,000 ps for
@@ -211,6 +249,7 @@ which status it was answered (design review DR-22).
 | `+sync_delay_slots=N` | 0 | the timing source sends the sync N slots after the slot in which it would send it, and commands training on the front ends until then |
 | `+first_access_cycles=N` | none | the first-access check (section Checks) |
 | `+first_frame_cycles=N` | none | the first-frame check (section Checks) |
+| `+link_cut_exempt` | off | stop-window faults are printed as `exempt` and do not fail the run (section Stop window) |
 | `+bound_KIND_ns=N` | none | reply bound of the delay tags of kind KIND (`run_topbench.py` gives every kind) |
 | `+rates=NAME` | `rates.txt` | the model's admissions for the rate check |
 | `+echo_fault=N` | 0 | planted fault of the echo stand-in (self suite) |
@@ -232,8 +271,8 @@ The DR-12 runs use the build with `HANDOFF_DELAY_PS=8000` in both hand-off modul
 
 | suite | runs |
 |---|---|
-| self | loopback stand-in: nominal, two clock stops, 0.4 us gap, CLKDIVF phase 1 first; planted faults (one F bit, one bit late, data during the flush, frames one slot late, no recovery), a corrupted expected frame, a wrong latency offset and missing vectors, all of which must fail. Echo stand-in: Ethernet frames at 0 and +-100 ppm and at RXC skews of 0.5 and 3.5 ns; planted faults (a byte flipped, a frame dropped, a wrong FCS, a short inter-frame gap, TXD changing 0.5 ns before the sampling point, a frame sent twice), a corrupted expected frame and a missing request list, all of which must fail |
-| ci | empty, nominal, saturated with 10,000 slots each; CLKDIVF first phase 0 and 1; two clock stops restarting at random phases; the 0.4 us gap; clk100 at nine phases (2,000 slots); hand-off delay 8 ns; early timing-lane skews (known misses); the Ethernet, readout, reset and threshold cases below, and the upgrade image's low-threshold, page and first-access cases |
+| self | loopback stand-in: nominal, two clock stops, 0.4 us gap, CLKDIVF phase 1 first; planted faults (one F bit, one bit late, data during the flush, frames one slot late, no recovery, the stand-in's cut word at a clock stop), a corrupted expected frame, a wrong latency offset and missing vectors, all of which must fail. Echo stand-in: Ethernet frames at 0 and +-100 ppm and at RXC skews of 0.5 and 3.5 ns; planted faults (a byte flipped, a frame dropped, a wrong FCS, a short inter-frame gap, TXD changing 0.5 ns before the sampling point, a frame sent twice), a corrupted expected frame and a missing request list, all of which must fail |
+| ci | empty, nominal, saturated with 10,000 slots each; CLKDIVF first phase 0 and 1; two clock stops restarting at random phases; the 0.4 us gap; CONTROL bit 0 at zero occupancy in both images; clk100 at nine phases (2,000 slots); hand-off delay 8 ns; early timing-lane skews (known misses); the Ethernet, readout, reset and threshold cases below, and the upgrade image's low-threshold, page and first-access cases |
 | full | the three occupancies with 200 ps jitter; clk100 swept in 0.1 ns steps over 10 ns with 10,000 slots per step at hand-off delays of 0 and 8 ns; the upgrade image; six restarts at random phases |
 | release | full-length runs of the readout and the engines (below); their cases are written into `<build>/cases/release` by `top_vectors.py release`, about 20 minutes, and again only when the generator, the model or the source cases change |
 
@@ -256,6 +295,7 @@ also checks F and latency in every slot.
 | `top_reset_clk_rx` | ci | RXC stopped for 3 us in the middle of a 1,514-byte frame while events flow; the first request after `reset_clk_rx` falls, RX_BAD_FCS 1 |
 | `top_reset_clk_sys` | ci | the oscillator stopped for 2 us in mid-traffic: a request during the reset is not answered, the first one after it finds T_TRAIN back at its reset value; full recovery and events after it |
 | `top_reset_clk125` | ci | CONTROL bit 0 in mid-traffic: a read during the hold answered 1, a read sent when `hold_main_clk125` falls answered 0, events numbered on after the recovery |
+| `top_link_stop_empty`, `upgrade_link_stop_empty` | ci | no records on any link, so every frame of the model carries only the run bit, the image bit and e mod 16. CONTROL = 1 is written at local slot 1,324, and the stop window checks the frame of the HOLD entry and the lanes up to the sync of the second run, of which 500 frames are checked |
 | `top_drift` | ci | saturated traffic for 3,000 slots with 11 events and register reads every 500 slots, while the slot clock drifts across +-100 ppm on a 100 us sine, the oscillator across -+100 ppm on 73 us and RXC across +-100 ppm on 61 us; every frame equal to the model at the same latency, events byte for byte, link status, PHASE_ERRORS 0 and LOSS_COUNT 0 |
 | `top_pll_right_loss` | ci | PLL_RIGHT loses lock for 2 us at frame 2,000 in mid-traffic (events flowing): LOSS_COUNT 1, clk_sys registers answered and slot registers answered 1 with value 0 during the recovery, one training request and one sync, the second run equal to the model at 40 slots, events numbered on with flag bits 0 and 2 |
 | `pll_right_loss_long` | full | the same with the lock lost for 300 us, longer than the sequencer's PLL time-out of the bench (200 us) |
@@ -309,6 +349,70 @@ four at a time in about 2 minutes.
 | ci | 45 passed, 0 failed and 15 strict known misses (the timing-lane skews outside the window) | 49 passed, 0 failed and the same 15 known misses | 68 passed, 1 failed (`top_reset_queue_clk_rx`) and the same 15 known misses |
 | full | 224 passed, 0 failed in 1,242 s | the 9 runs on the upgrade build: 9 passed, 0 failed; the others not run | the 11 runs of release 1.2: 10 passed, 1 failed (`upgrade_reset_queue_clk_rx`); the others not run |
 | release | 34 passed, 0 failed (below) | not run | not run |
+
+### Output link at a clock stop
+
+These runs used the working tree on commit `025b91a` with the link stop of specification 7.2 in
+the sequencer, the control plane and the output link, built with `make topbench-top`,
+`topbench-top-handoff8`, `topbench-top-upgrade` and `topbench-loopback`. The first column is the
+RTL of `025b91a` itself with the bench files of this section. Every run was started on its own or
+up to four at a time with `--only`.
+
+| run | RTL of `025b91a` | working tree |
+|---|---|---|
+| `top_link_stop_empty` | 1,607 passed, 4 failed | 1,608 passed, 0 failed in 87 s |
+| `upgrade_link_stop_empty` | 1,607 passed, 4 failed | 1,608 passed, 0 failed in 92 s |
+| `lane_rejoin_0` | 8,003 passed, 2 failed | 8,004 passed, 0 failed |
+| `top_pll_right_loss` | 12,028 passed, 2 failed | 12,029 passed, 0 failed |
+| `top_reset_clk125` | 12,027 passed, 2 failed | 12,028 passed, 0 failed |
+| `top_dr22_clock_stop` (12 slot-clock stops) | 5,486 passed, 12 failed, in 3 of 12 windows | 5,489 passed, 0 failed |
+| `top_clock_loss` (2 slot-clock stops) | 8,809 passed, 0 failed | 8,809 passed, 0 failed |
+
+On the old RTL the CONTROL write of `link_stop_empty` enters HOLD at 212,250,639 ps, and lane 0
+stops changing 49 ns later, at F bit 14 of the word of slot 1359 (e mod 16 is 7), and keeps the 1
+it was sending. In the upgrade image the cut word has even parity, so it reads as a data frame
+with the trigger bits set:
+
+    FAIL 212328468 ps: stop window: run 1 slot 1359 (event slot 1319): lanes e7fff a0000 a0000 a0000 carry F 00000000000007fff, the model's frame is 00000000000007300, a frame the decision never formed
+    FAIL 212368468 ps: stop window: run 1 slot 1360: lane 0 sent an all-ones word, a lane held high after a cut word
+    FAIL 212420000 ps: stop window: run 1: output lane 0 held high from 212299468 ps, a cut word
+
+In the shipping image the same word (`a7fff`) has odd parity and fails as a partial word. The
+rejoin and the PLL_RIGHT loss fail in the same way:
+
+    FAIL 540678372 ps: stop window: run 1 slot 3357 (event slot 3317): lanes e0000 60000 a0000 a0000 are not a whole data frame (lane 0 sent a partial word), F 00000000000000000
+    FAIL 279499388 ps: stop window: run 1 slot 3027 (event slot 2987): lanes a8000 a0000 60000 60000 are not a whole data frame (lane 0 sent a partial word), F 00000000000008000
+
+With the link stop, the word of slot 1358 is the last data frame of `link_stop_empty` in both
+images, equal to the model, and the lanes are low 25 ns after the HOLD entry at 212,410,643 ps.
+Training words are seen from 216,005,468 ps. The lanes are low three more times, each after a
+32-slot phase check that ended in a CLKDIVF retry.
+
+A slot-clock stop enters HOLD about 55 ns after the first missing edge. In `top_clock_loss` the
+lanes are low from the same instant on both RTLs, 106 ns after the first missing edge and inside
+the word of slot 2227 (F 0xB100), which equals the model's frame. The rest of that frame is zero
+on every lane, so a cut there leaves the model's frame at the pins, and the pins cannot show
+whether the old RTL cut it. The run therefore passes on the old RTL as well. The old failures of
+`top_dr22_clock_stop` come later in the same recoveries, where a CLKDIVF retry stops the edge
+clocks at the end of a phase check and cuts a training word:
+
+    FAIL 601057799 ps: stop window: run 3 slot 1344 (event slot 1304): lanes 92118 52118 52118 52118 are not a whole data frame (lane 0 sent a partial word, lane 1 sent a partial word, lane 2 sent a partial word, lane 3 sent a partial word), F 908c4846242312118
+    FAIL 1443000000 ps: stop window: run 7: output lane 0 held high from 1442860799 ps, a cut word
+
+The whole ci suite on the working tree (`run_topbench.py ci --jobs 4`) gave 71 passed, 0 failed
+and the 15 known misses in 2,650 s, at a median of 98 simulated slots per second on a loaded
+machine. That is less than half the rate of the release 1.2 runs, so the wall time is not
+comparable. Its 19 runs with a clock stop, listed recovery or HOLD entry checked 42 stop windows
+without a fault. They are the clock stops (`top_clock_loss`, `top_gap_0u4`, `top_eth_clock_stop`,
+`top_readout_loss`, `upgrade_low_clock_stop`, `top_dr22_outage_short` and `top_dr22_clock_stop`
+in both images), the CONTROL writes (`top_reset_clk125`, `upgrade_first_access`,
+`top_reset_queue_clk125`, `top_dr23_rates` in both images, `link_stop_empty` in both images), the
+oscillator stops (`top_reset_clk_sys`, `top_reset_queue_clk_sys`), the lane rejoin
+(`lane_rejoin_0`) and the PLL_RIGHT lock loss (`top_pll_right_loss`). The first-access checks
+still land in the first clk_sys cycle after the clk125 reset (`top_reset_queue_clk125` and
+`upgrade_first_access`), so no lead changed. The self suite gave 27 passed, 0 failed, with
+`planted_cut_word` failing on its 10 stop-window faults alone, and `make test-top-vectors` 1
+passed, 0 failed. The full suite, `full_dr22_pll_stop` with its exemption among it, was not run.
 
 ### Release 1.2 runs
 
