@@ -23,7 +23,7 @@ of the band centre (columns 17, 48, 79 and 110).
 | every other block RAM (readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 | keeps the classifiers' share free in both images and the row 22 sites that the store copies leave empty |
 | clk125 to clk100 hand-off senders and receivers of each engine, every group | adjacent columns at the band centre, from row 30 (to the engine) and row 63 (back), by the rule below | design review DR-12: each hand-off net stays well under its 8 ns bound on every seed |
 | slot-toggle synchroniser and its source | tiles (62, 64) and (63, 64) | the clk100 slot phase is found from this toggle; a short fixed route keeps both synchroniser outcomes legal (DR-10) |
-| slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed and keeps the sampling margin of specification 6.2 |
+| slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed (0.357 ns in closure round 14); CLKOS2 is set 1.5 ns later to centre the samples, which leaves 1.157 ns of the sampling margin of specification 6.2 (I/O timing budgets) |
 
 Fixed cells never enter nextpnr's legaliser. The script stops before placement when a group of
 cells has fewer sites than cells, and `FLOORPLAN_DRY=1` runs it up to that point and prints its

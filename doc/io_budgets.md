@@ -10,10 +10,9 @@ from three kinds of figure:
 | (R) | the routed design, read by `flow/io_skew.py` (`make io-skew`) from nextpnr's routed net delays |
 | (A) | assumed: no data sheet of the device, the PHY, the front ends or the cables was available, so the figure must be replaced by the data sheet value before a board is built |
 
-Figures marked (R) are from `flow/io_skew.py` on the routed shipping image of commit `01ba020`,
-seeds 1 to 3, and the upgrade image of the same commit, seed 1 (run records "Shipping image with
-every unit, commit 01ba020" and "Upgrade image with every unit, commit 01ba020"): 184 passed,
-0 failed. The I/O figures are the same in all four runs, and only the slot_ref route differs. No
+Figures marked (R) are from `flow/io_skew.py` on the routed images of closure round 14, commit
+`e1b623c`, seeds 1 to 4 of both images (run record "Closure round 14"): 368 passed, 0 failed. The
+I/O figures are the same in all eight runs, and only the slot clock's route to PLL_RIGHT differs. No
 board was built, so nothing here was measured on hardware.
 
 ## Routed I/O delays
@@ -118,7 +117,7 @@ installation sets the timing source's output delay once so that its words arrive
 ## Slot clock into PLL_SLOT
 
 The slot clock enters on the PLL input pin of bank 7 (C2) and reaches PLL_SLOT in 0.250 ns (R). It
-also reaches PLL_RIGHT through a primary buffer in 2.143 ns (R), which only moves eclk_r's phase,
+also reaches PLL_RIGHT through a primary buffer in 2.143 to 2.165 ns (R), which only moves eclk_r's phase,
 and the clock monitor in clk_sys as data.
 
 | slot clock | figure |
@@ -131,22 +130,27 @@ and the clock monitor in clk_sys as data.
 The phase of clk125 against the slot clock is chosen by the CLKDIVF check (specification 6.2),
 which samples slot_ref in clk125 and needs each sample at least 2 ns from a slot_ref edge. slot_ref
 is routed as data from PLL_SLOT CLKOS2 to the first sampling flip-flop, while clk125 comes through
-the bridge, the divider and the primary tree.
+the bridge, the divider and the primary tree. The floorplan holds the sampling flip-flop on the site
+beside PLL_SLOT, so its route is short and the same on every seed, and CLKOS2 is set 1.5 ns (six
+eighths of a VCO cycle) later than 90 degrees so that slot_ref arrives with clk125 at the assumed
+insertion.
 
 | CLKDIVF check | ns |
 |---|---|
 | distance of every sample from a slot_ref edge, by design | 2.0 |
-| slot_ref route, PLL to the sampling flip-flop (R), shipping seeds 1, 2, 3: 1.135, 1.336, 2.009, upgrade seed 1: 0.785 | 0.785 to 2.009 |
+| slot_ref route, PLL to the held sampling flip-flop (R), every seed of both images | 0.357 |
+| CLKOS2 phase beyond 90 degrees (`CLKOS2_FPHASE` 6) | 1.500 |
 | clk125 insertion from PLL CLKOP through bridge, ECLKSYNCB, CLKDIVF and the primary tree (A) | 2.0 ± 0.5 |
-| shift of slot_ref against clk125, route minus insertion | -1.2 to 0.0, ± 0.5 |
+| shift of slot_ref against clk125, route plus phase minus insertion | -0.143 ± 0.5 |
 | static skew between CLKOP and CLKOS2 and jitter (A) | 0.2 |
-| worst margin: 2.0 - 1.2 - 0.5 - 0.2 | 0.1 |
+| worst margin: 2.0 - 0.143 - 0.5 - 0.2 | 1.157 |
 
-The slot_ref route is not held by the floorplan, so it moves by 1.2 ns between seeds, and the
-worst seed leaves 0.1 ns. A shift beyond the margin makes the check reject the right CLKDIVF
-phase, so the sequencer retries without end, or accept the other one, which moves the output 4 ns
-(two bits) early, as the other PLL phase convention of specification 6.2 would. Placing the first sampling flip-flop beside PLL_SLOT would
-hold the route.
+`make io-skew` computes the margin from the routed delay and the PLL's divider and phase settings
+of every seed and fails below 0. A shift beyond the margin makes the check reject the right
+CLKDIVF phase, so the sequencer retries without end, or accept the other one, which moves the
+output 4 ns (two bits) early, as the other PLL phase convention of specification 6.2 would. In
+simulation, where neither the route nor the insertion is modelled, slot_ref sits 1.5 ns late and
+every sample stays at least 0.5 ns from an edge.
 
 The board's slot edge lags the slot clock at the pin by the PLL's static offset and the edge-clock
 insertion, which are not in the database. They add a fixed offset of a few nanoseconds (A) to the

@@ -1105,14 +1105,14 @@ with the lane removed, and the first bit of every frame leaves 40 slots after it
 | `lane_down_stuck_high_21` | 21 (7, 0) | 1 | 2,000 against `expect_F_down21.hex` | 4002 passed, 0 failed |
 | `lane_rejoin_0` | 0 (0, 0) | random bits, then its front end resets after data slot 2,100 | 2,000 against `expect_F_down0.hex`, then 2,000 after the rejoin against `expect_F.hex` | 8002 passed, 0 failed |
 
-The unit benches run the sequencer's own rules. The figures are of the working tree of 01ba020,
-before the sequencer registered the CONTROL and rejoin requests.
+The unit benches run the sequencer's own rules, with a behavioural output link that answers its
+stop request. The figures are of commit e1b623c.
 
 | bench | cases | result |
 |---|---|---|
-| `make test-unit-train-timeout` (one real link receiver) | every lane live at T_TRAIN 50,000 and at 10,000 (taken as 30,000), LANE_DOWN 0 in both; the first lane to align sends zeros before its link groups, one extra recovery, the lane marked, run; a lane that fails after its link grouped | 10 passed, 0 failed |
-| `make test-unit-lane-down` | time-out, marks, rejoin, timing lane, T_TRAIN 0, T_TRAIN under the bench's minimum of 200 taken as 200 | 25 passed, 0 failed |
-| `make test-ctrl` | clk125 control reset held while clk125 runs before both phase checks and released as each starts; a lost sync leaves SYNC after the time-out (2,000 cycles in the bench) for HOLD, then run | 170 passed, 0 failed |
+| `make test-unit-train-timeout` (one real link receiver) | every lane live at T_TRAIN 50,000 and at 10,000 (taken as 30,000), LANE_DOWN 0 in both; the first lane to align sends zeros before its link groups, one extra recovery, the lane marked, run; a lane that fails after its link grouped; no word cut at any clock stop | 12 passed, 0 failed |
+| `make test-unit-lane-down` | time-out, marks, rejoin, timing lane, T_TRAIN 0, T_TRAIN under the bench's minimum of 200 taken as 200; LANE_DOWN kept through a PHASE time-out; no word cut | 31 passed, 0 failed |
+| `make test-ctrl` | clk125 control reset held while clk125 runs before both phase checks and released as each starts; a lost sync leaves SYNC after the time-out (2,000 cycles in the bench) for HOLD, then run; no clock stop before the output link is quiet on every path into HOLD and every retry; the CLKDIVF verdict with good a cycle after or before done | 1,510 passed, 0 failed |
 
 ### 7.3 Reset of one domain alone
 
