@@ -184,3 +184,8 @@ misses clk_rx (113.5 MHz), each on one register that the strict legalisation pla
 rest of its unit: bit 16 of builder 1's window register 36 columns from its other 20 bits, and
 bit 7 of the receive MAC's FIFO word across the die from the RGMII pins. Holding such registers
 in their unit's band needs the LUT and flip-flop regions that stall the legaliser (see above).
+
+Closure round 14 (release 1.2.1 RTL, run record "Closure round 14") moves the outlier to the other
+image: every upgrade seed but 3 meets every clock, seed 1 at clk125 132.2 MHz, and shipping seed 1
+misses clk125_r (123.9 MHz) on two LUTs of right receiver 5's alignment logic placed 40 columns
+from the rest of the receiver.

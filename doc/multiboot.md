@@ -22,10 +22,11 @@ both images, each of which meets every clock, with the same image sizes and addr
 round 8, each meeting every clock, without routing any seed again: the same sizes and addresses,
 16,777,018 bytes in all (run record "Release 1.1, run on 768995b"). The upgrade image in it is the
 13-input image with the low-threshold bit; the shipping image has the function of release 1.0.
-The release 1.2 run of `312a8c6` built no flash image, because `make multiboot` takes only
-committed seeds that meet every clock and seed 1 of the upgrade image misses clk125 (run record
-"Release 1.2, run on 312a8c6"). Until an upgrade seed 1 closes, the flash of release 1.1 is the
-latest one.
+The release 1.2 run of `312a8c6` and the release 1.2.1 run of `bd99dfa` built no flash image,
+because `make multiboot` takes only committed seeds that meet every clock: at release 1.2 seed 1
+of the upgrade image missed clk125, and at release 1.2.1 seed 1 of the shipping image misses
+clk125_r (run records "Release 1.2, run on 312a8c6" and "Release 1.2.1, run on bd99dfa"). The flash
+of release 1.1 is the latest one.
 
 | address | contents | bytes | next image on PROGRAMN (BOOTADDR) |
 |---|---|---|---|

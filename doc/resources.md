@@ -15,23 +15,23 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of closure round 12 (`make synth` and `make synth-upgrade` on a clean clone
-of `c98878d`, whose RTL the release 1.2 commit `312a8c6` keeps unchanged). The release-1.1 totals
-were 57,204 and 62,087 LUT4 and the release-1.0 totals 57,240 and 61,467.
+from the flat netlists of closure round 14 (`make pnr-ship pnr-upgrade` in a worktree of `e1b623c`,
+whose RTL the release 1.2.1 commit `bd99dfa` keeps). Closure round 12 gave 58,698 and 63,660 LUT4,
+release 1.1 57,204 and 62,087, and release 1.0 57,240 and 61,467.
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,601 | 0 | 0 | 8,595 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,931 | 32 | 0 | 7,945 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,188 | 0 | 0 | 17,273 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,314 | 0 | 0 | 7,394 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,481 | 32 | 72 | 7,534 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,254 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 718 | 0 | 0 | 1,108 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,310 | 23 | 0 | 2,327 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 6,444 | 5 | 0 | 6,538 | 5 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 711 | 0 | 0 | 692 | 0 | 0 | |
-| total | 58,698 | 92 | 72 | 63,660 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,624 | 0 | 0 | 8,565 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,938 | 32 | 0 | 7,951 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,188 | 0 | 0 | 17,222 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,416 | 0 | 0 | 7,537 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,489 | 32 | 72 | 7,549 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,253 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 724 | 0 | 0 | 1,066 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,307 | 23 | 0 | 2,301 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 6,369 | 5 | 0 | 6,438 | 5 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 698 | 0 | 0 | 720 | 0 | 0 | |
+| total | 58,753 | 92 | 72 | 63,602 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
 Release 1.2 adds about 1,450 LUT4 to the shipping image and 1,600 to the upgrade image: the request
 queue, the source table and the short replies of the Ethernet unit (about 650, and one more block
@@ -43,7 +43,7 @@ low-threshold bit with its prescale count and two 32-bit counters (about 300) an
 registers and mirrors (about 140). The shipping image's function is that of release 1.0; its
 netlist differs by the readout's copy of the clk_sys reset and the parser's table lookup.
 
-The shipping image is 17 % above the customer's LUT estimate and the upgrade image 12 % above it.
+The shipping image is 20 % above the customer's LUT estimate and the upgrade image 15 % above it (round 14).
 The pipelining of the closure rounds added about 2,800 LUT4 and 4,700 flip-flops to the shipping
 image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops at `c7a4765`). Three
 units are well above their estimates. The Hough finders compute votes, peaks and the selection
@@ -113,11 +113,11 @@ try the heap placer, and `PNR_EXTRA` to pass further nextpnr options. Each run d
 
 ## Timing status
 
-The release 1.2 run (closure round 13, run record "Release 1.2, run on 312a8c6") meets every clock
-on seeds 1, 2 and 4 of the shipping image and seeds 2, 3 and 4 of the upgrade image. The upgrade
-image's committed seed 1 misses clk125 (README, known issues).
+The release 1.2.1 run (closure round 14, run records "Closure round 14" and "Release 1.2.1, run
+on bd99dfa") meets every clock on seeds 2, 3 and 4 of the shipping image and seeds 1, 2 and 4 of
+the upgrade image. The shipping image's committed seed 1 misses clk125_r (README, known issues).
 
 | image | clk125 (125) | clk_sys (125) | clk100 (100) | clk125_r (125) | clk_rx (125) | hand-offs, ns (bound 8) |
 |---|---|---|---|---|---|---|
-| shipping, seeds 1-4 | 137.6 / 135.8 / 145.9 / 144.8 | 143.9 / 146.9 / 144.0 / 158.5 | 136.0-146.2 | 137.5-152.3 | 180.7 / 160.5 / 113.5 / 185.8 | 1.35-1.74 |
-| upgrade, seeds 1-4 | 118.8 / 138.4 / 134.9 / 129.6 | 131.3 / 127.2 / 149.2 / 139.0 | 120.1-140.6 | 131.6-144.9 | 152.3-197.0 | 1.36-2.10 |
+| shipping, seeds 1-4 | 138.2 / 134.8 / 139.5 / 140.9 | 143.5 / 145.1 / 139.0 / 139.6 | 136.6-145.1 | 123.9 / 128.8 / 140.9 / 151.1 | 165.0-189.6 | 1.33-1.63 |
+| upgrade, seeds 1-4 | 132.2 / 135.2 / 125.8 / 140.3 | 135.6 / 156.6 / 121.2 / 129.8 | 117.9-133.0 | 133.2-158.1 | 158.3-180.6 | 1.37-2.00 |
