@@ -75,6 +75,29 @@ idle machine: 49 passed, 0 failed, 807 s wall time for the tests (13 min 29 s wi
 
 Nothing here has run on a board.
 
+**Release 1.2.1 is commit `bd99dfa`.** It mends five faults of release 1.2 in both images and adds
+no feature; every output frame of the vectors is as at release 1.1.
+
+| change | figure and run |
+|---|---|
+| the output link ends its word and holds its lanes low before every edge-clock stop (HOLD from a running board, a CLKDIVF retry, a PHASE time-out); before, HOLD cut the word at whatever bit was leaving, and at zero occupancy the cut word read as F = 0x81FF with right tags | pin bench stop window on every run: `top_link_stop_empty` and `upgrade_link_stop_empty` 1,608 passed, 0 failed (1,607 passed, 4 failed on `025b91a`); `lane_rejoin_0`, `top_pll_right_loss`, `top_reset_clk125` and `top_dr22_clock_stop` fail on `025b91a` and pass; control bench 1,510 passed, 0 failed, out_link bench 25,102 passed, 0 failed (`tb/top/README.md`, `tb/unit/README.md`) |
+| the sequencer reads the CLKDIVF verdict a cycle after it first sees done, so a good bit that resolves a cycle late is not taken for the wrong phase; done and good cross in their own synchroniser (row `clkdiv-verdict`) | control bench case with good a cycle after done: before, 218 retries and PHASE never entered; after, no retry |
+| a busy drop in the clk125 cycle of a DROP_BUSY read is counted after the clear | scheduler bench, reads in, before and after the drop cycle: 0 failed in all six runs (989 and 6,161 failed on `025b91a`) |
+| CLKOS2 1.5 ns later, because the held slot_ref sampler's route is 0.357 ns; `make io-skew` bounds the CLKDIVF margin on every seed | margin 1.157 ns on all eight seeds of round 14 (before: -0.343 ns); the check fails on a copy with the old phase (`doc/io_budgets.md`) |
+| synthesis stubs pass each quadrant unit's parameters, and the guard matches every derived name | the main run takes all 12 units from the stubs; the old builder stub fails the guard |
+
+The release run is `make release TOPBENCH_JOBS=4` on a clean clone of `bd99dfa` into an empty
+build folder (15 cores); its sign-off table is in `runs/2026-12-24-release121.md`, and its place and
+route repeats closure round 14 (`runs/2026-12-24-round14.md`) seed for seed. CI passes in it with
+the pin bench's ci suite at 71 passed, 0 failed plus the 15 known misses of the timing lane, the
+planted faults at 37 passed, 0 failed, coverage at 96.4 %, the physics bars and every unit out of
+context. The routed crossing bounds (53 passed, 0 failed) and the I/O check (368 passed, 0 failed),
+which the run skips when an image misses, pass when run by hand in its build folder, and
+`make model` passes there too (21 passed, 0 failed). The netlist smoke tests (603 passed, 0 failed each), the four-state run (19 passed, 0 failed) and the full pin-bench suite (236 passed, 0 failed) pass. The upgrade image meets the closure
+bar (seeds 1, 2 and 4). The shipping image misses it on its committed seed, at clk125_r 123.9 MHz,
+while seeds 2, 3 and 4 meet every clock, so no release 1.2.1 flash was built and the release 1.1
+flash stays the latest.
+
 **Release 1.2 is commit `312a8c6`**, with one declaration of the event FIFO moved in `8f9ea4a`
 (no logic change). It adds the event destination register (DR-19), the request queue (DR-20), the
 sequence rule per source, model-checked with Rumur (DR-21), the HOLD order that keeps clk125 until
@@ -104,7 +127,7 @@ netlist, four-state and full-length runs run only in the release target, not in 
 installs what its checks use first (`scripts/install_tools.sh`, shared with `.ci/run`), so it runs
 on a machine without pytest.
 
-| requirement | state (release 1.2) | release 1.1: figure and run (`768995b`) | release 1.2: figure and run (`312a8c6`, release run `runs/2026-12-23-release12.md` unless named) |
+| requirement | state (release 1.2.1) | release 1.1: figure and run (`768995b`) | release 1.2: figure and run (`312a8c6`, release run `runs/2026-12-23-release12.md` unless named) |
 |---|---|---|---|
 | one more stereo input (release 1.1, upgrade image) | met in simulation | `x[12] = 8m - 240`, the matching records among the 60 stereo lookups, in its own hand-off group one slot after the other inputs; 13-input fitter and classifier with layer 2's bias in cycle 17, no stage grown; `test_dr14_occupancy_not_a_function_of_the_twelve_inputs` passes; builder bench at m = 0 and 60, every m and superlayer subset | unchanged; every upgrade frame vector as at release 1.1 |
 | prescaled low-threshold bit (release 1.1, upgrade image) | met in simulation | F bit 3 with Z_LOW, S_LOW and LOW_PRESCALE staged through APPLY_SLOT, two 32-bit wrapping counters and their mirrors; decision bench every prescale rule, a clk125 reset mid-count and the wrap, 0 failed; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass | unchanged; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass with the new request rules |
@@ -123,14 +146,14 @@ on a machine without pytest.
 | each unit about a third faster than its clock, out of context | met for every changed unit on seed 1 | release run: builder with x[12] 197.6 MHz, fitter with 13 inputs 148.8 and classifier 152.3 (clk100, aim 133), decision with bit 3 186.7, hand-off with the x[12] group 394.2 / 377.2, window and upgrade builder pair 182.5; the other units as at release 1.0 | 167 MHz aim, release run: Ethernet clk_sys 167.9, clk_rx 215.1 MHz; readout clk_sys 206.2, clk125 223.4; link clk125 229.7, clk125_r 209.3; decision 201.7 and 202.6 (upgrade, `make ooc` on the release 1.2 RTL before the run); every other unit as at release 1.1 (ooc-find 8 passed, ooc-engine pass) |
 | drifting clocks | met in simulation | unchanged, passes in the release run | unchanged, `top_drift` passes |
 | PLL_RIGHT losing lock alone in mid-traffic | met in simulation | unchanged, passes in the release run | unchanged, `top_pll_right_loss` passes |
-| every clock crossing listed, synchronised and bounded | met | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds `make crossings-routed` on the release run's eight seeds, run in its build folder after the run because the release skips it when pnr-upgrade fails: 52 passed, 0 failed, 116 rows, smallest margin 1.64 ns |
-| timing budget of each external interface | written | release run `make io-skew` 92 passed, 0 failed | `make io-skew` on seed 1 of both images of the release run, run after it as above: 92 passed, 0 failed |
+| every clock crossing listed, synchronised and bounded | met (release 1.2.1 run: 39 and 40 passed, routed bounds 53 passed over eight seeds, smallest margin 2.46 ns) | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds `make crossings-routed` on the release run's eight seeds, run in its build folder after the run because the release skips it when pnr-upgrade fails: 52 passed, 0 failed, 116 rows, smallest margin 1.64 ns |
+| timing budget of each external interface | written; the CLKDIVF margin 1.157 ns is checked on every seed (release 1.2.1 run, `make io-skew` 368 passed, 0 failed) | release run `make io-skew` 92 passed, 0 failed | `make io-skew` on seed 1 of both images of the release run, run after it as above: 92 passed, 0 failed |
 | planted faults | met | release run: `make test-faults` 27 passed, 0 failed and `make test-faults-pack` 4 passed, 0 failed; rows 23 to 38 drawn over the lines of release 1.1 (prescale restart and counters, x[12] in builder, hand-off and fitter, the crossing row), 11 caught, 4 equivalent (reset values nothing reads), 1 does not build | release run: `make test-faults` 37 passed, 0 failed (row 11 a listed known miss) and `make test-faults-pack` 4 passed, 0 failed; rows 39 to 51 drawn over the lines of release 1.2: sequence rule (40, 49), queue-full count (41, 42), HOLD order (43, 44, 48), mirror clears (45), rate counters (51), request engine (47), each caught; rows 39, 46 and 50 equivalent |
 | full-length rates | met in simulation | release run 35 passed, 0 failed: readout as at release 1.0 (drops begin at 160 kHz, 19 of 341); engines for 100,000 saturated slots 200,031 passed, 0 failed in each image, the upgrade with 13 inputs at one candidate per 320 ns | release run 35 passed, 0 failed: 22 readout runs at 20 kHz, none dropped; Poisson runs from 40 to 160 kHz; engines for 100,000 saturated slots 200,031 passed, 0 failed in each image |
 | release checks: line coverage, netlist smoke test, four-state run | met; the four-state run after one declaration was moved | release run: line coverage 96.3 % (3,478 of 3,611), every line that release 1.1 added or changed reached; netlist smoke 603 passed, 0 failed on each image; four-state 19 passed, 0 failed | line coverage 96.5 % (3,653 of 3,786), and none of the 838 lines added or changed since release 1.1 among the 133 unreached (`scripts/coverage_changed.py --since 768995b`); netlist smoke 603 passed, 0 failed on each image; four-state failed in the run, because Icarus refused a flag of the event FIFO used before its declaration, and passes on `8f9ea4a`, which moves the declaration (19 passed, 0 failed) |
 | hand-off documents | updated | updated for release 1.1: `doc/specification.md`, `doc/interface.rst`, `doc/floorplan.md`, `doc/resources.md`, `doc/clocks_resets.md`, `doc/multiboot.md` | specification 7.2, 8.1, 8.2, 8.5 to 8.7 and 9, the interface guide (sequence numbers, event destination, rates, operating point), `doc/clocks_resets.md`, `doc/resources.md` and `doc/floorplan.md` with the release 1.2 figures, `doc/multiboot.md` (no release 1.2 flash) |
-| shipping image closes on the device | met | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | release run (round 13, the figures of round 12 on the same RTL), seeds 1 to 4: clk125 137.6 / 135.8 / 145.9 / 144.8, clk_sys 143.9 / 146.9 / 144.0 / 158.5, clk100 136.0-146.2, clk125_r 137.5-152.3, clk_rx 180.7 / 160.5 / **113.5** / 185.8; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk_rx on the receive FIFO's write word taken to its block RAM in row 70; hand-offs 1.35-1.74 ns; hold 0.735 ns |
-| upgrade image closes with the shipping floorplan at 69 % of the multipliers | not met: the committed seed misses clk125 after rounds 9 to 13 | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | release run (round 13, as round 12), seeds 1 to 4: clk125 **118.8** / 138.4 / 134.9 / 129.6, clk_sys 131.3 / 127.2 / 149.2 / 139.0, clk100 120.1-140.6, clk125_r 131.6-144.9, clk_rx 152.3-197.0; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk125 on one register of builder 1 placed 36 columns from its unit (8.42 ns); 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round12.md`) |
+| shipping image closes on the device | not met at release 1.2.1: the committed seed misses clk125_r (123.9 MHz) in round 14, seeds 2 to 4 meet (`runs/2026-12-24-round14.md`); met at releases 1.0 to 1.2 | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | release run (round 13, the figures of round 12 on the same RTL), seeds 1 to 4: clk125 137.6 / 135.8 / 145.9 / 144.8, clk_sys 143.9 / 146.9 / 144.0 / 158.5, clk100 136.0-146.2, clk125_r 137.5-152.3, clk_rx 180.7 / 160.5 / **113.5** / 185.8; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk_rx on the receive FIFO's write word taken to its block RAM in row 70; hand-offs 1.35-1.74 ns; hold 0.735 ns |
+| upgrade image closes with the shipping floorplan at 69 % of the multipliers | met at release 1.2.1: seeds 1, 2 and 4 meet every clock in round 14 (`runs/2026-12-24-round14.md`) | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | release run (round 13, as round 12), seeds 1 to 4: clk125 **118.8** / 138.4 / 134.9 / 129.6, clk_sys 131.3 / 127.2 / 149.2 / 139.0, clk100 120.1-140.6, clk125_r 131.6-144.9, clk_rx 152.3-197.0; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk125 on one register of builder 1 placed 36 columns from its unit (8.42 ns); 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round12.md`) |
 | both images in one multiboot flash | built at release 1.1 only | release run `make multiboot` from seed 1 of both images, each meeting every clock, without routing any seed again: upgrade 2,185,023 bytes at 0, shipping 2,138,663 at 4 MB and 8 MB | not built: the release run's `make multiboot` did not run, because the upgrade image's committed seed misses clk125 |
 | resources | reported | release run: shipping 57,204 LUT4, 46,640 FF, 91 EBR, 72 MULT18X18D; upgrade 62,087, 51,751, 111, 108 (`doc/resources.md`) | release run netlists (as round 12): shipping 58,698 LUT4, 48,226 FF, 92 EBR, 72 MULT18X18D; upgrade 63,660, 53,302, 112, 108 (`doc/resources.md`); the Ethernet unit takes one more block RAM for the request queue |
 | physics: upgrade keeps at least 97 % of the vertex tracks shipping accepts | met | 98.3 % with the 13-input networks against the release-1.0 shipping image (release run `make physics`) | 98.3 % at reset values, unchanged (release run `make physics`); at FIND_THRESHOLD 4 with S_CUT 97, chosen on the tuning seeds, 98.6 % against the shipping image at threshold 4 (`runs/physics/figures.md`) |
@@ -145,6 +168,7 @@ on a machine without pytest.
 | rate counters, read from one mirror copy, a clear told from a wrap (release 1.2, DR-23) | met in simulation | | RUN_SLOTS, BITS_0..2, ADMITTED_0..3 and COUNTER_CLEARS in a 25-word (27) mirror frozen during a request; `top_dr23_rates` and `upgrade_dr23_rates` 10,814 passed, 0 failed (a forced recovery between two reads, the clear seen, the rates equal to the model's counts) |
 | collision efficiency and background rate at five occupancies, operating point (release 1.2) | reported | | `make physics` (3 min 22 s on 6 processes, test seeds; choices on the tuning seeds): the table in `runs/physics/figures.md` and the interface guide's operating point |
 | release 1.2 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `312a8c6`: 10 of 15 sign-off items met in the run, two more (routed crossings, I/O skew) met when run by hand in its build folder, the four-state run met on `8f9ea4a`; the upgrade closure and the multiboot flash are not met (`runs/2026-12-23-release12.md`) |
+| release 1.2.1 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `bd99dfa`: the sign-off table of `runs/2026-12-24-release121.md`; not met are the shipping closure and, because of it, the multiboot flash |
 
 ## Layout
 
@@ -179,11 +203,15 @@ on a machine without pytest.
 | the request-protocol model is small | two sources, a queue of one or two, a table of one or two, three seqs per host and one restart; three sources only with a queue of one; no reordering, no seq wrap and no `reset_sys` (specification 8.6) |
 | planted fault 11 is a known miss | its line, the queue write flag, was rewritten; the fault now writes into a held queue slot only while the queue is full, which its check, the Ethernet unit bench, never reaches (the request-path bench fills the queue, but the row's check is fixed) |
 | the release 1.2 run found a declaration after its use | Icarus refused the four-state build of `312a8c6`, because the event FIFO used `stage2_number` before declaring it (Verilator and Yosys took it); `8f9ea4a` moves the declaration and `make fourstate` passes (19 passed, 0 failed). CI does not elaborate the RTL with Icarus, so only the release's four-state run sees such an error. Place and route was not rerun on `8f9ea4a`, whose netlist the change does not alter |
-| the upgrade image's committed seed misses clk125 after rounds 9 to 13 of release 1.2 | release run (round 13, `312a8c6`, the figures of round 12): seed 1 reaches clk125 118.8 MHz of 125, because strict legalisation put bit 16 of builder 1's window register 36 columns from its other 20 bits (8.42 ns, 7.30 ns of route); the next clk125 path is 7.67 ns. Seeds 2, 3 and 4 meet every clock, so the bar (the committed seed and one other) is missed and no release 1.2 flash was built. Rounds 9 to 12 removed the clk_sys paths that each round showed (reply buffer read, queue write flag and read, event FIFO descriptor write; clk_sys on seed 1 from 118.9 to 131.3 MHz). A compare of the window bits a cycle earlier was tried after round 12 and made shipping seed 1 miss clk125 (115.8 MHz on the store copies' block RAM reads), so it was withdrawn. Holding the builder's registers in its band needs the LUT and flip-flop regions that stall the legaliser (`runs/2026-12-23-round12.md`, `runs/2026-12-23-release12.md`) |
-| shipping seed 3 misses clk_rx | in rounds 12 and 13 the receive FIFO's write word goes to the block RAM that the placer put in row 70, across the die from the RGMII pins (8.81 ns, 113.5 MHz); the shipping bar is met by seeds 1, 2 and 4. The Ethernet block RAMs are left to the shared block RAM rows, because fixing them in row 22 cost clk125 on every seed in an earlier round (`doc/floorplan.md`) |
+| the shipping image's committed seed misses clk125_r in closure round 14 | round 14 (`e1b623c`) and the release 1.2.1 run (`bd99dfa`, same netlists): seed 1 reaches clk125_r 123.9 MHz of 125, because strict legalisation put two LUTs of right receiver 5's word-count compare 40 columns from the rest of the receiver (8.07 ns, 6.59 ns of route); seeds 2, 3 and 4 meet every clock, so the bar (the committed seed and one other) is missed and no release 1.2.1 flash was built. The upgrade image meets the bar in the same round (seeds 1, 2 and 4), after missing it on seed 1 in rounds 9 to 13 with the same kind of outlier. Holding the receivers' logic near their banks needs the LUT and flip-flop regions that stall the legaliser; no repair of outliers after placement was tried (`runs/2026-12-24-round14.md`) |
+| upgrade seed 3 misses clk_sys | in round 14 the receive FIFO's block RAM is in row 70, 66 rows from its output register (8.25 ns, 121.2 MHz); the upgrade bar is met by seeds 1, 2 and 4. In rounds 12 and 13 shipping seed 3 missed clk_rx on the same FIFO's write side. The Ethernet block RAMs are left to the shared block RAM rows, because fixing them in row 22 cost clk125 on every seed in an earlier round (`doc/floorplan.md`) |
 | the architecture's LUT and flip-flop bands are not held | regions over flip-flops stall nextpnr's static legaliser on the complete tree (an ECP5 tile takes flip-flops of one clock only; `runs/2026-12-21-floorplan-stall.md`), so the floorplan fixes the sites that the architecture decides (engine multipliers and block RAMs in their bands and rows, hand-offs, slot_ref sampler) and keeps the classifiers' block RAM share free, and leaves LUTs and flip-flops to the placer (`doc/floorplan.md`) |
 | the multiboot flash has not booted | no board exists here; the layout was read back from the packed image (`doc/multiboot.md`) |
-| hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every release-1.1 run, 0.735 to 0.736 ns on clk_rx) |
+| the output link's quiet flag is raised two clk125 cycles before its last bit has left the ODDRX2F cells | the sequencer stops the clocks at least five clk_sys cycles after the flag is set, which covers a clk125 down to about half its rate; in control-bench variants 62.5 and 83 MHz cut no word and 41.7 MHz cut 8 (`tb/unit/README.md`). A clk125 that stops with the slot clock before the word ends still leaves a cut word, which the pin bench's stop window exempts only in `full_dr22_pll_stop` |
+| the pin bench's stop window cannot see every cut | a cut in the trailing zeros of a word is the whole word at the pins; netlist and stand-in builds open the window only at clock stops and listed recoveries, because they show no sequencer state; the retry count of the CLKDIVF check is not compared with the phases the bench's model drew, so the verdict read a cycle after done is checked in the control bench only (`tb/top/README.md`) |
+| an unaligned address outside 0x0000..0x00FF is taken as its aligned word | only the clk_sys registers refuse an address whose bits 1..0 are not 0; the slot-clocked range and the table windows ignore bits 1..0 (0x0102 reads FIND_THRESHOLD), as specification 8.1 states |
+| one loop variable drives registers in several always blocks of the source table | `eth_source_table` shares `integer i` between its clocked blocks, so the flat Yosys run warns of conflicting drivers on the registers it infers for `i`; nothing reads them and they are removed, and the netlist smoke tests pass; not changed |
+| hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every seed of round 14, 0.735 to 0.738 ns on clk_rx) |
 | the timing lane has a one-slot receive window (61 to 100.5 ns after the slot edge in the pin bench) | no tag in the timing payload can widen it, because a timing lane one slot later shows the board the same words one edge later and the slot clock carries no number (specification 3.2, review case T-5); the timing source's output delay must put the arrival in the window. The sweep runs outside the window are strict known misses |
 | some threshold and counter checks at the pins are weak | S_CUT taken a slot early or late changes only one upgrade frame of the threshold case; the late and no-t0 drop counters are 0 in the threshold case's traffic, so their reads check 0 only (`tb/top/README.md`) |
 | 133 RTL lines are not reached by the pin bench | fault and saturation paths (recovery time-outs and retries, clk100 phase errors, a request meeting a unit reset in the register bridge, receive FIFO overflow, counters at saturation, the classifier's score clamps, a link with all lanes down) and constant functions evaluated at elaboration; none of them was added by release 1.1; counted by file in `runs/2026-12-23-release.md`, described in `runs/2026-12-22-release2.md`. Some are reached by unit benches, whose coverage is not measured |
@@ -191,7 +219,7 @@ on a machine without pytest.
 | the first-access aims are tuned to the request path | the request reaches the register bus on a grid of a few cycles, and the lead that lands it in the first clk_sys cycle after the clk125 reset moves with every change of the request path: `upgrade_first_access` uses 1,776 ns and `reset_queue_clk125` 1,384 ns (its four-entry read is 24 bytes shorter), both tuned to their stimulus seeds and checked with `+first_access_cycles=1`. The DR-22 clock-stop runs land their read 0 to 8 cycles before HOLD except 6 cycles, because the access moves by 1 or 2 cycles per 8 ns step (`tb/top/README.md`) |
 | four planted faults are equivalent | rows 26, 29, 30 and 34 change reset values that nothing reads (the x[12] hand-off registers, the prescale compare register and the shipping image's constant counter output); they stay listed with the status `equivalent`, and a row was drawn for each |
 | the shipping vectors of mixed files keep release-1.0 content that no image uses now | `tests/cases/unit/network.hex` and `tests/cases/unit/tables/` still carry the 12-input classifier's scores and writes, kept byte for byte; the shipping runs check the fitter only |
-| which CLKDIVF phase is selected rests on the EHXPLLL static-phase convention, unconfirmed here | under the other convention the output moves 4 ns early, the same after every recovery (specification 6.2) |
+| which CLKDIVF phase is selected, and the direction of CLKOS2's 1.5 ns fine phase, rest on the EHXPLLL phase convention, unconfirmed here | under the other static-phase convention the output moves 4 ns early, the same after every recovery (specification 6.2); the fine phase is taken to delay slot_ref, as the coarse phase does. The CLKDIVF margin of 1.157 ns rests on the assumed clk125 insertion of 2.0 +- 0.5 ns (`doc/io_budgets.md`) |
 | 8 % of clean single tracks get a second selection | the hold spreads one cell per slot; the second is dropped as busy and counted (pytest strict xfail) |
 | the event slot follows the fastest axial drift time | 8 of 120 two-track collisions miss the two-track bit at W_MULT 3 (pytest strict xfail) |
 | shipping vertex-track efficiency 42 % at nominal occupancy | 64 % of the finder's selections are fakes and block the engines for 8 event slots; 94.6 % of the vertex tracks that reach an engine pass |
