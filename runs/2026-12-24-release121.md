@@ -1,7 +1,7 @@
 # Release 1.2.1, run on bd99dfa
 
 The release run is `make release TOPBENCH_JOBS=4` on a clean clone of commit `bd99dfa` into an
-empty build folder, started at 08:32 UTC on 15 cores. It ended at 11:12 UTC (160 min under the load of the helpers' runs), marking 11 of 15 items met as printed Its place and route repeats closure
+empty build folder, started at 08:32 UTC on 15 cores. It ended at 11:23 UTC (171 min under the load of the helpers' runs), marking 11 of 15 items met as printed Its place and route repeats closure
 round 14 (`e1b623c`, run record "Closure round 14"): the RTL is the same, and every seed gave the
 same figures. The commits after `bd99dfa` change only documents and run records.
 
