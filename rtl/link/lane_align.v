@@ -46,10 +46,17 @@ module lane_align #(
 
     assign delay_direction = {LANES{1'b0}};
 
+    // Register the word flags on entry. The placer may put the gearboxes far from this unit,
+    // and the lane select then meets them only after a register. The flags arrive a cycle
+    // later; an offset change still reaches the gearbox before its next word.
+    reg  [LANES-1:0] valid_held;
+    reg  [LANES-1:0] training_held;
+    reg  [LANES-1:0] follows_held;
+
     // per-lane signals padded to four lanes
-    wire [SLOTS-1:0] valid_padded = {{PAD{1'b0}}, word_valid};
-    wire [SLOTS-1:0] training_padded = {{PAD{1'b0}}, word_training};
-    wire [SLOTS-1:0] follows_padded = {{PAD{1'b0}}, word_follows};
+    wire [SLOTS-1:0] valid_padded = {{PAD{1'b0}}, valid_held};
+    wire [SLOTS-1:0] training_padded = {{PAD{1'b0}}, training_held};
+    wire [SLOTS-1:0] follows_padded = {{PAD{1'b0}}, follows_held};
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [SLOTS-1:0] loadn_padded;
     reg  [SLOTS-1:0] move_padded;
@@ -101,9 +108,15 @@ module lane_align #(
         if (rst) begin
             train_held <= 1'b0;
             down_held <= {LANES{1'b0}};
+            valid_held <= {LANES{1'b0}};
+            training_held <= {LANES{1'b0}};
+            follows_held <= {LANES{1'b0}};
         end else begin
             train_held <= train;
             down_held <= down;
+            valid_held <= word_valid;
+            training_held <= word_training;
+            follows_held <= word_follows;
         end
     end
 
