@@ -35,8 +35,9 @@ FF_HOLD = {"DI": 0.232, "M": 0.232, "CE": 0.116, "LSR": 0.0}
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "WCK", "CLKR", "CLKW", "SCLK")
 
 
-def dump_arcs(context, out: Path) -> None:
-    """Write every routed net arc and the clock of every clocked cell."""
+def collect_arcs(context) -> dict:
+    """Every net arc with its delay (routed, or nextpnr's estimate before routing) and the clock
+    of every clocked cell."""
     cells = {}
     for name, cell in context.cells:
         mode = str(cell.params["MODE"]) if "MODE" in cell.params else ""
@@ -59,8 +60,14 @@ def dump_arcs(context, out: Path) -> None:
             delay = context.getDelayNS(context.getNetinfoRouteDelay(net, user))
             arcs.append([str(driver.cell.name), str(driver.port), str(user.cell.name), str(user.port),
                          round(delay, 4), str(name)])
-    out.write_text(json.dumps({"cells": cells, "arcs": arcs}))
-    print(f"report.py: {len(arcs)} net arcs written to {out}")
+    return {"cells": cells, "arcs": arcs}
+
+
+def dump_arcs(context, out: Path) -> None:
+    """Write every routed net arc and the clock of every clocked cell."""
+    data = collect_arcs(context)
+    out.write_text(json.dumps(data))
+    print(f"report.py: {len(data['arcs'])} net arcs written to {out}")
 
 
 def clock_name(text: str | None) -> str:
@@ -100,9 +107,8 @@ def logic_delay(name: str, kind: str, mode: str, source: str, target: str) -> fl
     return None
 
 
-def analyse(arcs_path: Path, periods: dict[str, float]):
-    """Longest register-to-register paths per capture clock from the routed net arcs."""
-    data = json.loads(arcs_path.read_text())
+def arrivals(data: dict):
+    """Latest arrival at every pin from net arcs, with the path endpoints."""
     cells = data["cells"]
     fanout: dict[str, list] = {}
     inputs: dict[str, list] = {}
@@ -172,6 +178,15 @@ def analyse(arcs_path: Path, periods: dict[str, float]):
                 if best is not None:
                     arrival[(user, out_port)] = best
             ready.append(user)
+
+    return arrival, endpoints
+
+
+def analyse(arcs_path: Path, periods: dict[str, float]):
+    """Longest register-to-register paths per capture clock from the routed net arcs."""
+    data = json.loads(arcs_path.read_text())
+    cells = data["cells"]
+    arrival, endpoints = arrivals(data)
 
     # Worst endpoints per capture clock, one per register
     worst: dict[str, dict] = {}
