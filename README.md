@@ -75,6 +75,30 @@ idle machine: 49 passed, 0 failed, 807 s wall time for the tests (13 min 29 s wi
 
 Nothing here has run on a board.
 
+**Release 1.2.2 is commit `d749d31`.** It changes one unit in both images and adds no feature;
+every output frame of the vectors is as at release 1.1.
+
+| change | figure and run |
+|---|---|
+| the lane aligner takes the gearboxes' word flags through a register, so its lane select meets only its own registers wherever the placer puts the gearboxes | release 1.2.2 run: clk125_r 146.2 to 153.3 MHz on the four shipping seeds (release 1.2.1: 123.9 to 151.1) and 147.4 to 159.4 on the four upgrade seeds (146.2 to 159.4 on all eight); `make test-unit-link` (left, and right at three clk125_r phases, 40 runs each): 0 failed, every run aligned after as many cycles as before; in the left side's down runs a dead lane is found again 719 to 724 cycles sooner in eight runs and one cycle later in one, the right side's unchanged |
+
+The release run is `make release TOPBENCH_JOBS=4` on a clean clone of `d749d31` into an empty
+build folder (15 cores); its sign-off table, the closure table of all eight seeds and the limiting
+paths are in `runs/2026-12-24-release122.md`. Every seed of both images meets every clock, the
+hand-off bound and hold (shipping clk125 128.9 to 136.1 MHz, clk125_r 146.2 to 153.3; upgrade
+clk125 130.1 to 139.0, clk125_r 147.4 to 159.4), so the run built the multiboot flash from seed 1
+of both images (16,777,018 bytes). CI passes in it with the pin bench's ci suite at 71 passed,
+0 failed plus the 15 known misses of the timing lane; the routed crossing bounds 53 passed, 0 failed
+(smallest margin 2.0 ns), the I/O check 368 passed, 0 failed (CLKDIVF margin 1.157 ns on every
+seed), coverage 96.4 % with every changed line reached, the planted faults 37 passed, 0 failed,
+the physics bars and every unit out of context. The netlist smoke tests (603 passed, 0 failed each),
+the four-state run (19 passed, 0 failed) and the full pin-bench suite (236 passed, 0 failed) pass;
+the run marks all 15 sign-off items met.
+
+Before this change, moving cells after placement was tried on release 1.2.1's placements and made
+the clocks worse; `flow/repair.py` and `flow/reroute.sh` at `d749d31` repeat those trials
+(`runs/2026-12-24-detour-repair.md`), and the flow does not call them.
+
 **Release 1.2.1 is commit `bd99dfa`.** It mends five faults of release 1.2 in both images and adds
 no feature; every output frame of the vectors is as at release 1.1.
 
@@ -95,8 +119,7 @@ context. The routed crossing bounds (53 passed, 0 failed) and the I/O check (368
 which the run skips when an image misses, pass when run by hand in its build folder, and
 `make model` passes there too (21 passed, 0 failed). The netlist smoke tests (603 passed, 0 failed each), the four-state run (19 passed, 0 failed) and the full pin-bench suite (236 passed, 0 failed) pass. The upgrade image meets the closure
 bar (seeds 1, 2 and 4). The shipping image misses it on its committed seed, at clk125_r 123.9 MHz,
-while seeds 2, 3 and 4 meet every clock, so no release 1.2.1 flash was built and the release 1.1
-flash stays the latest.
+while seeds 2, 3 and 4 meet every clock, so no release 1.2.1 flash was built.
 
 **Release 1.2 is commit `312a8c6`**, with one declaration of the event FIFO moved in `8f9ea4a`
 (no logic change). It adds the event destination register (DR-19), the request queue (DR-20), the
@@ -127,7 +150,7 @@ netlist, four-state and full-length runs run only in the release target, not in 
 installs what its checks use first (`scripts/install_tools.sh`, shared with `.ci/run`), so it runs
 on a machine without pytest.
 
-| requirement | state (release 1.2.1) | release 1.1: figure and run (`768995b`) | release 1.2: figure and run (`312a8c6`, release run `runs/2026-12-23-release12.md` unless named) |
+| requirement | state (release 1.2.2) | release 1.1: figure and run (`768995b`) | release 1.2: figure and run (`312a8c6`, release run `runs/2026-12-23-release12.md` unless named) |
 |---|---|---|---|
 | one more stereo input (release 1.1, upgrade image) | met in simulation | `x[12] = 8m - 240`, the matching records among the 60 stereo lookups, in its own hand-off group one slot after the other inputs; 13-input fitter and classifier with layer 2's bias in cycle 17, no stage grown; `test_dr14_occupancy_not_a_function_of_the_twelve_inputs` passes; builder bench at m = 0 and 60, every m and superlayer subset | unchanged; every upgrade frame vector as at release 1.1 |
 | prescaled low-threshold bit (release 1.1, upgrade image) | met in simulation | F bit 3 with Z_LOW, S_LOW and LOW_PRESCALE staged through APPLY_SLOT, two 32-bit wrapping counters and their mirrors; decision bench every prescale rule, a clk125 reset mid-count and the wrap, 0 failed; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass | unchanged; `upgrade_low_threshold` and `upgrade_low_clock_stop` pass with the new request rules |
@@ -143,18 +166,18 @@ on a machine without pytest.
 | reset of each domain alone in mid-traffic (DR-9) | met in simulation | unchanged, pass in the release run; the readout takes the clk_sys reset one cycle later from its own register | `top_reset_queue_clk_sys` 14,172, `top_reset_queue_clk_rx` 8,022 and `top_reset_queue_clk125` 12,031 passed, 0 failed with requests queued in mid-traffic, and the same in the upgrade image; the clk125 case's aimed read reaches the register bus in the first clk_sys cycle after the reset (`+first_access_cycles=1`), and the first frame after each receive reset reaches the receive MAC within 3 clk_rx cycles and is stored (`+first_frame_cycles=3`); each check seen failing one step off (`tb/top/README.md`). The clk_rx miss of the earlier work was the bench's: its last request arrived before the counter read was served and was counted in RX_GOOD |
 | a dead lane does not hold the board; it rejoins | met in simulation | unchanged, pass in the release run | unchanged |
 | links on the left and right banks at 2.5 V, output on true-LVDS sites | met | `make check-constraints` 341 passed, 0 failed; both images packed, 441 passed, 0 failed each | unchanged; both images packed in CI |
-| each unit about a third faster than its clock, out of context | met for every changed unit on seed 1 | release run: builder with x[12] 197.6 MHz, fitter with 13 inputs 148.8 and classifier 152.3 (clk100, aim 133), decision with bit 3 186.7, hand-off with the x[12] group 394.2 / 377.2, window and upgrade builder pair 182.5; the other units as at release 1.0 | 167 MHz aim, release run: Ethernet clk_sys 167.9, clk_rx 215.1 MHz; readout clk_sys 206.2, clk125 223.4; link clk125 229.7, clk125_r 209.3; decision 201.7 and 202.6 (upgrade, `make ooc` on the release 1.2 RTL before the run); every other unit as at release 1.1 (ooc-find 8 passed, ooc-engine pass) |
+| each unit about a third faster than its clock, out of context | met for every changed unit on seed 1 (release 1.2.2 run: link clk125 204.1 left and 231.4 right, clk125_r 221.9 MHz, aim 167) | release run: builder with x[12] 197.6 MHz, fitter with 13 inputs 148.8 and classifier 152.3 (clk100, aim 133), decision with bit 3 186.7, hand-off with the x[12] group 394.2 / 377.2, window and upgrade builder pair 182.5; the other units as at release 1.0 | 167 MHz aim, release run: Ethernet clk_sys 167.9, clk_rx 215.1 MHz; readout clk_sys 206.2, clk125 223.4; link clk125 229.7, clk125_r 209.3; decision 201.7 and 202.6 (upgrade, `make ooc` on the release 1.2 RTL before the run); every other unit as at release 1.1 (ooc-find 8 passed, ooc-engine pass) |
 | drifting clocks | met in simulation | unchanged, passes in the release run | unchanged, `top_drift` passes |
 | PLL_RIGHT losing lock alone in mid-traffic | met in simulation | unchanged, passes in the release run | unchanged, `top_pll_right_loss` passes |
-| every clock crossing listed, synchronised and bounded | met (release 1.2.1 run: 39 and 40 passed, routed bounds 53 passed over eight seeds, smallest margin 2.46 ns) | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds `make crossings-routed` on the release run's eight seeds, run in its build folder after the run because the release skips it when pnr-upgrade fails: 52 passed, 0 failed, 116 rows, smallest margin 1.64 ns |
-| timing budget of each external interface | written; the CLKDIVF margin 1.157 ns is checked on every seed (release 1.2.1 run, `make io-skew` 368 passed, 0 failed) | release run `make io-skew` 92 passed, 0 failed | `make io-skew` on seed 1 of both images of the release run, run after it as above: 92 passed, 0 failed |
+| every clock crossing listed, synchronised and bounded | met (release 1.2.2 run: 39 and 40 passed, routed bounds 53 passed over eight seeds, smallest margin 2.0 ns) | release run: 38 and 39 passed, 0 failed (row `handoff-occupancy` for the x[12] group); routed bounds 116 of 116 rows over eight seeds, smallest margin 1.94 ns; planted fault 28 (the row's clocks swapped) caught | `check-crossings` 38 and `check-crossings-upgrade` 39 passed, 0 failed (the wider mirror's 800 and 864 receiving bits in row `mirror-words`); routed bounds `make crossings-routed` on the release run's eight seeds, run in its build folder after the run because the release skips it when pnr-upgrade fails: 52 passed, 0 failed, 116 rows, smallest margin 1.64 ns |
+| timing budget of each external interface | written; the CLKDIVF margin 1.157 ns is checked on every seed (release 1.2.2 run, `make io-skew` 368 passed, 0 failed) | release run `make io-skew` 92 passed, 0 failed | `make io-skew` on seed 1 of both images of the release run, run after it as above: 92 passed, 0 failed |
 | planted faults | met | release run: `make test-faults` 27 passed, 0 failed and `make test-faults-pack` 4 passed, 0 failed; rows 23 to 38 drawn over the lines of release 1.1 (prescale restart and counters, x[12] in builder, hand-off and fitter, the crossing row), 11 caught, 4 equivalent (reset values nothing reads), 1 does not build | release run: `make test-faults` 37 passed, 0 failed (row 11 a listed known miss) and `make test-faults-pack` 4 passed, 0 failed; rows 39 to 51 drawn over the lines of release 1.2: sequence rule (40, 49), queue-full count (41, 42), HOLD order (43, 44, 48), mirror clears (45), rate counters (51), request engine (47), each caught; rows 39, 46 and 50 equivalent |
 | full-length rates | met in simulation | release run 35 passed, 0 failed: readout as at release 1.0 (drops begin at 160 kHz, 19 of 341); engines for 100,000 saturated slots 200,031 passed, 0 failed in each image, the upgrade with 13 inputs at one candidate per 320 ns | release run 35 passed, 0 failed: 22 readout runs at 20 kHz, none dropped; Poisson runs from 40 to 160 kHz; engines for 100,000 saturated slots 200,031 passed, 0 failed in each image |
 | release checks: line coverage, netlist smoke test, four-state run | met; the four-state run after one declaration was moved | release run: line coverage 96.3 % (3,478 of 3,611), every line that release 1.1 added or changed reached; netlist smoke 603 passed, 0 failed on each image; four-state 19 passed, 0 failed | line coverage 96.5 % (3,653 of 3,786), and none of the 838 lines added or changed since release 1.1 among the 133 unreached (`scripts/coverage_changed.py --since 768995b`); netlist smoke 603 passed, 0 failed on each image; four-state failed in the run, because Icarus refused a flag of the event FIFO used before its declaration, and passes on `8f9ea4a`, which moves the declaration (19 passed, 0 failed) |
 | hand-off documents | updated | updated for release 1.1: `doc/specification.md`, `doc/interface.rst`, `doc/floorplan.md`, `doc/resources.md`, `doc/clocks_resets.md`, `doc/multiboot.md` | specification 7.2, 8.1, 8.2, 8.5 to 8.7 and 9, the interface guide (sequence numbers, event destination, rates, operating point), `doc/clocks_resets.md`, `doc/resources.md` and `doc/floorplan.md` with the release 1.2 figures, `doc/multiboot.md` (no release 1.2 flash) |
-| shipping image closes on the device | not met at release 1.2.1: the committed seed misses clk125_r (123.9 MHz) in round 14, seeds 2 to 4 meet (`runs/2026-12-24-round14.md`); met at releases 1.0 to 1.2 | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | release run (round 13, the figures of round 12 on the same RTL), seeds 1 to 4: clk125 137.6 / 135.8 / 145.9 / 144.8, clk_sys 143.9 / 146.9 / 144.0 / 158.5, clk100 136.0-146.2, clk125_r 137.5-152.3, clk_rx 180.7 / 160.5 / **113.5** / 185.8; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk_rx on the receive FIFO's write word taken to its block RAM in row 70; hand-offs 1.35-1.74 ns; hold 0.735 ns |
-| upgrade image closes with the shipping floorplan at 69 % of the multipliers | met at release 1.2.1: seeds 1, 2 and 4 meet every clock in round 14 (`runs/2026-12-24-round14.md`) | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | release run (round 13, as round 12), seeds 1 to 4: clk125 **118.8** / 138.4 / 134.9 / 129.6, clk_sys 131.3 / 127.2 / 149.2 / 139.0, clk100 120.1-140.6, clk125_r 131.6-144.9, clk_rx 152.3-197.0; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk125 on one register of builder 1 placed 36 columns from its unit (8.42 ns); 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round12.md`) |
-| both images in one multiboot flash | built at release 1.1 only | release run `make multiboot` from seed 1 of both images, each meeting every clock, without routing any seed again: upgrade 2,185,023 bytes at 0, shipping 2,138,663 at 4 MB and 8 MB | not built: the release run's `make multiboot` did not run, because the upgrade image's committed seed misses clk125 |
+| shipping image closes on the device | met at release 1.2.2: all four seeds meet every clock, committed seed 1 at clk125 128.9, clk125_r 153.3 MHz (`runs/2026-12-24-release122.md`); missed at release 1.2.1 (committed seed clk125_r 123.9 MHz) | release run (round 8), seeds 1 to 4: clk125 143.7 / 146.7 / 138.4 / 149.5, clk_sys 151.6 / 148.7 / 158.5 / 152.6, clk100 138.0-147.1, clk125_r 141.1-143.7, clk_rx 158.6-188.6; all four seeds meet every clock; hand-offs 1.33-1.64 ns; hold 0.735 ns on every clock; store copies on fixed sites of their band (`runs/2026-12-23-release.md`) | release run (round 13, the figures of round 12 on the same RTL), seeds 1 to 4: clk125 137.6 / 135.8 / 145.9 / 144.8, clk_sys 143.9 / 146.9 / 144.0 / 158.5, clk100 136.0-146.2, clk125_r 137.5-152.3, clk_rx 180.7 / 160.5 / **113.5** / 185.8; seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses clk_rx on the receive FIFO's write word taken to its block RAM in row 70; hand-offs 1.35-1.74 ns; hold 0.735 ns |
+| upgrade image closes with the shipping floorplan at 69 % of the multipliers | met at release 1.2.2: all four seeds meet every clock, committed seed 1 at clk125 135.1 MHz (`runs/2026-12-24-release122.md`) | release run (round 8), seeds 1 to 4: clk125 140.7 / 120.6 / 142.4 / 129.1, clk_sys 147.6 / 145.9 / 148.3 / 132.3, clk100 108.0-143.8, clk125_r 129.5-155.7, clk_rx 178.7-197.2; seeds 1 (committed), 3 and 4 meet every clock, seed 2 misses clk125 on a stereo window split between block RAM rows 22 and 70; hand-offs 1.15-1.81 ns, the x[12] group 1.15-1.35; 108 MULT18X18D (69 %), the shipping floorplan file | release run (round 13, as round 12), seeds 1 to 4: clk125 **118.8** / 138.4 / 134.9 / 129.6, clk_sys 131.3 / 127.2 / 149.2 / 139.0, clk100 120.1-140.6, clk125_r 131.6-144.9, clk_rx 152.3-197.0; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses clk125 on one register of builder 1 placed 36 columns from its unit (8.42 ns); 108 MULT18X18D, the shipping floorplan file with the window-row rule (`runs/2026-12-23-round9.md` to `round12.md`) |
+| both images in one multiboot flash | built at releases 1.1 and 1.2.2 (release 1.2.2 run, 16,777,018 bytes from seed 1 of both images) | release run `make multiboot` from seed 1 of both images, each meeting every clock, without routing any seed again: upgrade 2,185,023 bytes at 0, shipping 2,138,663 at 4 MB and 8 MB | not built: the release run's `make multiboot` did not run, because the upgrade image's committed seed misses clk125 |
 | resources | reported | release run: shipping 57,204 LUT4, 46,640 FF, 91 EBR, 72 MULT18X18D; upgrade 62,087, 51,751, 111, 108 (`doc/resources.md`) | release run netlists (as round 12): shipping 58,698 LUT4, 48,226 FF, 92 EBR, 72 MULT18X18D; upgrade 63,660, 53,302, 112, 108 (`doc/resources.md`); the Ethernet unit takes one more block RAM for the request queue |
 | physics: upgrade keeps at least 97 % of the vertex tracks shipping accepts | met | 98.3 % with the 13-input networks against the release-1.0 shipping image (release run `make physics`) | 98.3 % at reset values, unchanged (release run `make physics`); at FIND_THRESHOLD 4 with S_CUT 97, chosen on the tuning seeds, 98.6 % against the shipping image at threshold 4 (`runs/physics/figures.md`) |
 | physics: upgrade rejects at least 40 % of the fakes shipping passes | met | 45.3 % (same run); S_CUT 89 | 45.3 % at reset values, unchanged (same run); at FIND_THRESHOLD 4 with S_CUT 97, 50.4 % (41.0 % with the reset S_CUT 89) |
@@ -169,6 +192,7 @@ on a machine without pytest.
 | collision efficiency and background rate at five occupancies, operating point (release 1.2) | reported | | `make physics` (3 min 22 s on 6 processes, test seeds; choices on the tuning seeds): the table in `runs/physics/figures.md` and the interface guide's operating point |
 | release 1.2 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `312a8c6`: 10 of 15 sign-off items met in the run, two more (routed crossings, I/O skew) met when run by hand in its build folder, the four-state run met on `8f9ea4a`; the upgrade closure and the multiboot flash are not met (`runs/2026-12-23-release12.md`) |
 | release 1.2.1 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `bd99dfa`: the sign-off table of `runs/2026-12-24-release121.md`; not met are the shipping closure and, because of it, the multiboot flash |
+| release 1.2.2 run | made |  | `make release TOPBENCH_JOBS=4` on a clean clone of `d749d31`: the sign-off table of `runs/2026-12-24-release122.md`, all 15 items met, the multiboot flash built |
 
 ## Layout
 
@@ -203,15 +227,14 @@ on a machine without pytest.
 | the request-protocol model is small | two sources, a queue of one or two, a table of one or two, three seqs per host and one restart; three sources only with a queue of one; no reordering, no seq wrap and no `reset_sys` (specification 8.6) |
 | planted fault 11 is a known miss | its line, the queue write flag, was rewritten; the fault now writes into a held queue slot only while the queue is full, which its check, the Ethernet unit bench, never reaches (the request-path bench fills the queue, but the row's check is fixed) |
 | the release 1.2 run found a declaration after its use | Icarus refused the four-state build of `312a8c6`, because the event FIFO used `stage2_number` before declaring it (Verilator and Yosys took it); `8f9ea4a` moves the declaration and `make fourstate` passes (19 passed, 0 failed). CI does not elaborate the RTL with Icarus, so only the release's four-state run sees such an error. Place and route was not rerun on `8f9ea4a`, whose netlist the change does not alter |
-| the shipping image's committed seed misses clk125_r in closure round 14 | round 14 (`e1b623c`) and the release 1.2.1 run (`bd99dfa`, same netlists): seed 1 reaches clk125_r 123.9 MHz of 125, because strict legalisation put two LUTs of right receiver 5's word-count compare 40 columns from the rest of the receiver (8.07 ns, 6.59 ns of route); seeds 2, 3 and 4 meet every clock, so the bar (the committed seed and one other) is missed and no release 1.2.1 flash was built. The upgrade image meets the bar in the same round (seeds 1, 2 and 4), after missing it on seed 1 in rounds 9 to 13 with the same kind of outlier. Holding the receivers' logic near their banks needs the LUT and flip-flop regions that stall the legaliser; no repair of outliers after placement was tried (`runs/2026-12-24-round14.md`) |
-| upgrade seed 3 misses clk_sys | in round 14 the receive FIFO's block RAM is in row 70, 66 rows from its output register (8.25 ns, 121.2 MHz); the upgrade bar is met by seeds 1, 2 and 4. In rounds 12 and 13 shipping seed 3 missed clk_rx on the same FIFO's write side. The Ethernet block RAMs are left to the shared block RAM rows, because fixing them in row 22 cost clk125 on every seed in an earlier round (`doc/floorplan.md`) |
+| a unit's logic can still be placed in two distant parts | a right receiver is placed with its gearboxes beside its clock crossing and its aligner beside its pins, 40 to 60 columns apart. The aligner's register of the word flags removed its paths across the gap, but the lane monitor's check word and error counters still lie on both sides and limit clk125 on both committed seeds (shipping seed 1 7.76 ns, 0.24 ns of margin; release 1.2.2 run). The Ethernet's block RAMs are left to the shared rows 70 and 82, far from the receive FIFO's output register (upgrade seed 3 missed clk_sys at 121.2 MHz in release 1.2.1; every seed meets it in release 1.2.2). Moving cells after placement, tried by three rules on release 1.2.1's placements, lowered the clocks (`runs/2026-12-24-detour-repair.md`); `flow/repair.py` and `flow/reroute.sh` at `d749d31` repeat those trials and the flow does not call them |
 | the architecture's LUT and flip-flop bands are not held | regions over flip-flops stall nextpnr's static legaliser on the complete tree (an ECP5 tile takes flip-flops of one clock only; `runs/2026-12-21-floorplan-stall.md`), so the floorplan fixes the sites that the architecture decides (engine multipliers and block RAMs in their bands and rows, hand-offs, slot_ref sampler) and keeps the classifiers' block RAM share free, and leaves LUTs and flip-flops to the placer (`doc/floorplan.md`) |
 | the multiboot flash has not booted | no board exists here; the layout was read back from the packed image (`doc/multiboot.md`) |
 | the output link's quiet flag is raised two clk125 cycles before its last bit has left the ODDRX2F cells | the sequencer stops the clocks at least five clk_sys cycles after the flag is set, which covers a clk125 down to about half its rate; in control-bench variants 62.5 and 83 MHz cut no word and 41.7 MHz cut 8 (`tb/unit/README.md`). A clk125 that stops with the slot clock before the word ends still leaves a cut word, which the pin bench's stop window exempts only in `full_dr22_pll_stop` |
 | the pin bench's stop window cannot see every cut | a cut in the trailing zeros of a word is the whole word at the pins; netlist and stand-in builds open the window only at clock stops and listed recoveries, because they show no sequencer state; the retry count of the CLKDIVF check is not compared with the phases the bench's model drew, so the verdict read a cycle after done is checked in the control bench only (`tb/top/README.md`) |
 | an unaligned address outside 0x0000..0x00FF is taken as its aligned word | only the clk_sys registers refuse an address whose bits 1..0 are not 0; the slot-clocked range and the table windows ignore bits 1..0 (0x0102 reads FIND_THRESHOLD), as specification 8.1 states |
 | one loop variable drives registers in several always blocks of the source table | `eth_source_table` shares `integer i` between its clocked blocks, so the flat Yosys run warns of conflicting drivers on the registers it infers for `i`; nothing reads them and they are removed, and the netlist smoke tests pass; not changed |
-| hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every seed of round 14, 0.735 to 0.738 ns on clk_rx) |
+| hold is checked only at zero clock skew | nextpnr-ecp5 0.11 reports a hold violation only when it finds one and models no clock skew; `flow/report.py` gives the smallest same-clock margin from the report's minimum net delays (0.735 ns on every clock of every seed of the release 1.2.2 run, 0.735 to 0.738 ns on clk_rx) |
 | the timing lane has a one-slot receive window (61 to 100.5 ns after the slot edge in the pin bench) | no tag in the timing payload can widen it, because a timing lane one slot later shows the board the same words one edge later and the slot clock carries no number (specification 3.2, review case T-5); the timing source's output delay must put the arrival in the window. The sweep runs outside the window are strict known misses |
 | some threshold and counter checks at the pins are weak | S_CUT taken a slot early or late changes only one upgrade frame of the threshold case; the late and no-t0 drop counters are 0 in the threshold case's traffic, so their reads check 0 only (`tb/top/README.md`) |
 | 133 RTL lines are not reached by the pin bench | fault and saturation paths (recovery time-outs and retries, clk100 phase errors, a request meeting a unit reset in the register bridge, receive FIFO overflow, counters at saturation, the classifier's score clamps, a link with all lanes down) and constant functions evaluated at elaboration; none of them was added by release 1.1; counted by file in `runs/2026-12-23-release.md`, described in `runs/2026-12-22-release2.md`. Some are reached by unit benches, whose coverage is not measured |

@@ -23,7 +23,7 @@ of the band centre (columns 17, 48, 79 and 110).
 | every other block RAM (readout ring and event FIFO, Ethernet) | a region of rows 70 and 82 | keeps the classifiers' share free in both images and the row 22 sites that the store copies leave empty |
 | clk125 to clk100 hand-off senders and receivers of each engine, every group | adjacent columns at the band centre, from row 30 (to the engine) and row 63 (back), by the rule below | design review DR-12: each hand-off net stays well under its 8 ns bound on every seed |
 | slot-toggle synchroniser and its source | tiles (62, 64) and (63, 64) | the clk100 slot phase is found from this toggle; a short fixed route keeps both synchroniser outcomes legal (DR-10) |
-| slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed (0.357 ns in closure round 14); CLKOS2 is set 1.5 ns later to centre the samples, which leaves 1.157 ns of the sampling margin of specification 6.2 (I/O timing budgets) |
+| slot_ref sampler of the CLKDIVF phase check | the flip-flop site nearest PLL_SLOT (tile 2, 4) | the route from PLL_SLOT's CLKOS2 output is then the same on every seed (0.357 ns on all eight seeds of the release 1.2.2 run); CLKOS2 is set 1.5 ns later to centre the samples, which leaves 1.157 ns of the sampling margin of specification 6.2 (I/O timing budgets) |
 
 Fixed cells never enter nextpnr's legaliser. The script stops before placement when a group of
 cells has fewer sites than cells, and `FLOORPLAN_DRY=1` runs it up to that point and prints its
@@ -185,7 +185,9 @@ rest of its unit: bit 16 of builder 1's window register 36 columns from its othe
 bit 7 of the receive MAC's FIFO word across the die from the RGMII pins. Holding such registers
 in their unit's band needs the LUT and flip-flop regions that stall the legaliser (see above).
 
-Closure round 14 (release 1.2.1 RTL, run record "Closure round 14") moves the outlier to the other
-image: every upgrade seed but 3 meets every clock, seed 1 at clk125 132.2 MHz, and shipping seed 1
-misses clk125_r (123.9 MHz) on two LUTs of right receiver 5's alignment logic placed 40 columns
-from the rest of the receiver.
+A right receiver is placed in two parts: its gearboxes beside its clock crossing, 40 to 60 columns
+from its pins, and its lane aligner beside the DELAYF controls at the pins. The aligner takes the
+gearboxes' word flags through a register, so none of its paths crosses that gap (run record
+"Detour repair trials"). With it, the release 1.2.2 run meets every clock on every shipping seed,
+clk125_r at 146.2 to 153.3 MHz (run record "Release 1.2.2, run on d749d31"). Moving cells after
+placement, by three rules tried on round 14's placements, lowered the clocks instead.

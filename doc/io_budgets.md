@@ -10,10 +10,10 @@ from three kinds of figure:
 | (R) | the routed design, read by `flow/io_skew.py` (`make io-skew`) from nextpnr's routed net delays |
 | (A) | assumed: no data sheet of the device, the PHY, the front ends or the cables was available, so the figure must be replaced by the data sheet value before a board is built |
 
-Figures marked (R) are from `flow/io_skew.py` on the routed images of closure round 14, commit
-`e1b623c`, seeds 1 to 4 of both images (run record "Closure round 14"): 368 passed, 0 failed. The
-I/O figures are the same in all eight runs, and only the slot clock's route to PLL_RIGHT differs. No
-board was built, so nothing here was measured on hardware.
+Figures marked (R) are from `flow/io_skew.py` on the routed images of the release 1.2.2 run,
+commit `d749d31`, seeds 1 to 4 of both images (run record "Release 1.2.2, run on d749d31"): 368
+passed, 0 failed. The pad, cell and pin-to-register figures of every port are the same in all eight
+runs. No board was built, so nothing here was measured on hardware.
 
 ## Routed I/O delays
 

@@ -23,10 +23,10 @@ round 8, each meeting every clock, without routing any seed again: the same size
 16,777,018 bytes in all (run record "Release 1.1, run on 768995b"). The upgrade image in it is the
 13-input image with the low-threshold bit; the shipping image has the function of release 1.0.
 The release 1.2 run of `312a8c6` and the release 1.2.1 run of `bd99dfa` built no flash image,
-because `make multiboot` takes only committed seeds that meet every clock: at release 1.2 seed 1
-of the upgrade image missed clk125, and at release 1.2.1 seed 1 of the shipping image misses
-clk125_r (run records "Release 1.2, run on 312a8c6" and "Release 1.2.1, run on bd99dfa"). The flash
-of release 1.1 is the latest one.
+because `make multiboot` takes only committed seeds that meet every clock. The release 1.2.2 run
+of `d749d31` built it from seed 1 of both images, each meeting every clock: upgrade bitstream
+2,187,341 bytes, shipping 2,140,981, at the same addresses, 16,777,018 bytes in all (run record
+"Release 1.2.2, run on d749d31"). It is the latest flash.
 
 | address | contents | bytes | next image on PROGRAMN (BOOTADDR) |
 |---|---|---|---|

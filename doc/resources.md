@@ -15,23 +15,24 @@ image and 55,400, 126 and 108 for the upgrade image.
 You redo these figures with `flow/synth.sh 0 <dir>` (shipping) or `flow/synth.sh 1 <dir>`
 (upgrade), then `python3 flow/unit_usage.py <dir>/krump_top.json`. LUT4 counts include two per
 CCU2C carry cell and six per distributed RAM cell, as nextpnr counts them. The figures below come
-from the flat netlists of closure round 14 (`make pnr-ship pnr-upgrade` in a worktree of `e1b623c`,
-whose RTL the release 1.2.1 commit `bd99dfa` keeps). Closure round 12 gave 58,698 and 63,660 LUT4,
-release 1.1 57,204 and 62,087, and release 1.0 57,240 and 61,467.
+from the flat netlists of the release 1.2.2 run (`make release` on a clean clone of `d749d31`).
+Closure round 14 (release 1.2.1) gave 58,753 and 63,602 LUT4, closure round 12 58,698 and 63,660,
+release 1.1 57,204 and 62,087, and release 1.0 57,240 and 61,467. The flip-flops are 48,317 and
+53,393, 75 more than in round 14: the lane aligners' registers of the word flags.
 
 | unit | shipping LUT4 | EBR | MULT18X18D | upgrade LUT4 | EBR | MULT18X18D | customer estimate (LUT4, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| link receivers (8) and timing receiver | 8,624 | 0 | 0 | 8,565 | 0 | 0 | 7,200, 0, 0 |
-| segment windows (8) | 7,938 | 32 | 0 | 7,951 | 32 | 0 | 8,000, 16, 0 |
-| Hough finders (4) | 17,188 | 0 | 0 | 17,222 | 0 | 0 | 13,200, 16, 0 |
-| track schedulers and input builders (4) | 7,416 | 0 | 0 | 7,537 | 0 | 0 | 4,800, 16, 0 |
-| fitter engines (4) | 7,489 | 32 | 72 | 7,549 | 32 | 72 | 8,800, 24, 72 |
-| classifier engines (4) | | | | 4,253 | 20 | 36 | 6,400, 16, 36 |
-| decision and output link | 724 | 0 | 0 | 1,066 | 0 | 0 | 1,500, 2, 0 |
-| readout ring and event builder | 2,307 | 23 | 0 | 2,301 | 23 | 0 | 2,500, 28, 0 |
-| Ethernet, registers, clock monitor | 6,369 | 5 | 0 | 6,438 | 5 | 0 | 3,000, 8, 0 |
-| other (slot-timing copies, hand-offs) | 698 | 0 | 0 | 720 | 0 | 0 | |
-| total | 58,753 | 92 | 72 | 63,602 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
+| link receivers (8) and timing receiver | 8,603 | 0 | 0 | 8,579 | 0 | 0 | 7,200, 0, 0 |
+| segment windows (8) | 7,945 | 32 | 0 | 7,945 | 32 | 0 | 8,000, 16, 0 |
+| Hough finders (4) | 17,218 | 0 | 0 | 17,196 | 0 | 0 | 13,200, 16, 0 |
+| track schedulers and input builders (4) | 7,368 | 0 | 0 | 7,435 | 0 | 0 | 4,800, 16, 0 |
+| fitter engines (4) | 7,477 | 32 | 72 | 7,527 | 32 | 72 | 8,800, 24, 72 |
+| classifier engines (4) | | | | 4,243 | 20 | 36 | 6,400, 16, 36 |
+| decision and output link | 719 | 0 | 0 | 1,065 | 0 | 0 | 1,500, 2, 0 |
+| readout ring and event builder | 2,327 | 23 | 0 | 2,307 | 23 | 0 | 2,500, 28, 0 |
+| Ethernet, registers, clock monitor | 6,439 | 5 | 0 | 6,536 | 5 | 0 | 3,000, 8, 0 |
+| other (slot-timing copies, hand-offs) | 696 | 0 | 0 | 720 | 0 | 0 | |
+| total | 58,792 | 92 | 72 | 63,553 | 112 | 108 | 49,000, 110, 72 and 55,400, 126, 108 |
 
 Release 1.2 adds about 1,450 LUT4 to the shipping image and 1,600 to the upgrade image: the request
 queue, the source table and the short replies of the Ethernet unit (about 650, and one more block
@@ -43,7 +44,7 @@ low-threshold bit with its prescale count and two 32-bit counters (about 300) an
 registers and mirrors (about 140). The shipping image's function is that of release 1.0; its
 netlist differs by the readout's copy of the clk_sys reset and the parser's table lookup.
 
-The shipping image is 20 % above the customer's LUT estimate and the upgrade image 15 % above it (round 14).
+The shipping image is 20 % above the customer's LUT estimate and the upgrade image 15 % above it (release 1.2.2 run).
 The pipelining of the closure rounds added about 2,800 LUT4 and 4,700 flip-flops to the shipping
 image (54,358 LUT4 and 40,551 flip-flops at `01ba020`; 45,287 flip-flops at `c7a4765`). Three
 units are well above their estimates. The Hough finders compute votes, peaks and the selection
@@ -113,11 +114,10 @@ try the heap placer, and `PNR_EXTRA` to pass further nextpnr options. Each run d
 
 ## Timing status
 
-The release 1.2.1 run (closure round 14, run records "Closure round 14" and "Release 1.2.1, run
-on bd99dfa") meets every clock on seeds 2, 3 and 4 of the shipping image and seeds 1, 2 and 4 of
-the upgrade image. The shipping image's committed seed 1 misses clk125_r (README, known issues).
+The release 1.2.2 run (run record "Release 1.2.2, run on d749d31") meets every clock, the
+hand-off bound and hold on all four seeds of both images.
 
 | image | clk125 (125) | clk_sys (125) | clk100 (100) | clk125_r (125) | clk_rx (125) | hand-offs, ns (bound 8) |
 |---|---|---|---|---|---|---|
-| shipping, seeds 1-4 | 138.2 / 134.8 / 139.5 / 140.9 | 143.5 / 145.1 / 139.0 / 139.6 | 136.6-145.1 | 123.9 / 128.8 / 140.9 / 151.1 | 165.0-189.6 | 1.33-1.63 |
-| upgrade, seeds 1-4 | 132.2 / 135.2 / 125.8 / 140.3 | 135.6 / 156.6 / 121.2 / 129.8 | 117.9-133.0 | 133.2-158.1 | 158.3-180.6 | 1.37-2.00 |
+| shipping, seeds 1-4 | 128.9 / 136.1 / 130.2 / 134.5 | 138.2 / 151.3 / 147.9 / 147.6 | 139.2-144.1 | 153.3 / 146.2 / 147.3 / 153.0 | 190.7-203.7 | 1.32-1.72 |
+| upgrade, seeds 1-4 | 135.1 / 130.1 / 134.4 / 139.0 | 140.4 / 139.0 / 136.4 / 142.0 | 115.4-143.4 | 155.4 / 159.4 / 147.4 / 151.9 | 163.8-189.0 | 1.36-1.88 |
