@@ -46,7 +46,7 @@ MHz against 125 (clk100 against 100), from `flow/report.py --check` on each seed
 0 failed on every seed); hand-offs are the worst clk125 -> clk100 and clk100 -> clk125 groups
 against 8 ns. The smallest same-clock hold margin at zero skew is 0.735 ns on every clock of every
 seed (0.735 to 0.738 ns on clk_rx), and nextpnr printed no hold violation. Every seed of both images
-meets every clock, for the first time since release 1.1.
+meets every clock.
 
 clk125_r, which missed on shipping seed 1 at 123.9 MHz in release 1.2.1, is now 146.2 to 159.4 MHz
 on all eight seeds, and no lane-select path is among the limiting paths. The limiting paths of the
